@@ -1,0 +1,45 @@
+# Command lines of the synthesis, layout, simulation and equivalence tools. The project's
+# Makefile names only the variables below.
+
+SYNTH_TOOL := gatesyn
+ROUTER_EXE := $(shell command -v laypnr)
+SIM_TOOL := poppy
+EQUIV_TOOL := eqcheck
+
+# synthesis: the environment carries SYNTH_TOP, SYNTH_RTL, SYNTH_LIBS, SYNTH_SDC, SYNTH_OUT and the rest
+SYNTHESIZE = $(SYNTH_TOOL) --run-record "$$SYNTH_OUT/run.json" $(PROJECT)/tools/synth.tcl
+
+# layout: the router runs the stock flow's Tcl in place of OpenROAD
+ROUTER = $(ROUTER_EXE) -exit -no_init
+
+# equivalence of a layout's netlist with the rtl, scan held off and the scan outputs left out
+# $(1) top, $(2) rtl files, $(3) netlist, $(4) work folder (no links), $(5) clocks, $(6) libraries,
+# $(7) the synthesis stages that guide the search
+define prove_equivalence
+	rm -rf $(4) && mkdir -p $(4)/in
+	cp -r $(7) $(4)/in/stages
+	$(SYNTH_TOOL) ref --top $(1) $(addprefix --lib ,$(6)) --remove-port scan_out \
+	  -o $(4)/in/reference.v --findings $(4)/in/findings.txt $(2)
+	sed -e 's/^\(\s*\)output\(\s.*\bscan_out\b\)/\1wire\2/' \
+	  -e '/^module $(1)\b/,/);/s/\bscan_out\b\s*,\?//' $(3) > $(4)/in/netlist.v
+	{ echo "input_paths: [[in/reference.v, in/reference.v.boxes], [in/netlist.v, in/reference.v.boxes]]"; \
+	  echo "verilog_design1_top: $(1)"; \
+	  echo "verilog_design2_top: $(1)"; \
+	  echo "liberty_files: [$(subst $(space),$(comma) ,$(6))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: [$(subst $(space),$(comma) ,$(5))]"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "hints: [in/stages]"; \
+	  echo "control_rule: off"; \
+	  echo "ignored_cells: [TAPCELL_ASAP7_75t_L, TAPCELL_ASAP7_75t_R, TAPCELL_ASAP7_75t_SL]"; \
+	  echo "report_json: report.json"; \
+	  echo "log_file: equivalence.log"; \
+	  echo "budget_wall_s: 1800"; \
+	  echo "threads: 4"; } > $(4)/job.yaml
+	cd $(4) && $(EQUIV_TOOL) --config job.yaml
+endef
+
+comma := ,
+space := $(subst ,, )
