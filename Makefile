@@ -1,0 +1,163 @@
+include tools/tools.mk
+
+PROJECT := $(CURDIR)
+RUN ?= base
+BANK_RUN ?= $(RUN)
+THREADS := 4
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+NLDM := $(PLATFORM_DIR)/lib/NLDM
+LEF := $(PLATFORM_DIR)/lef
+BUILD := $(PROJECT)/build/flow
+export TMPDIR := /tmp
+export QT_QPA_PLATFORM := offscreen
+
+.PHONY: all ci ci-flow ci-equiv check-floorplan-cases
+all: kvsu-place
+
+# rtl of each level
+RTL_kvsu_bank := $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/bank/*.sv))
+RTL_kvsu := $(RTL_kvsu_bank) $(sort $(wildcard rtl/top/*.sv))
+
+# cells: lvt first, as it gives the units and the flops; flops without Q and scan flops wait for the layout
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
+CELL_LIBS := $(foreach vt,LVT RVT SLVT,$(NLDM)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+  $(NLDM)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz $(NLDM)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+  $(NLDM)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz $(NLDM)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz)
+TECH_LEFS := $(LEF)/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+# the partition's views, which the top reads in place of its rtl
+BANK_VIEWS := $(BUILD)/kvsu_bank/$(BANK_RUN)/views
+
+MACRO_LIBS_kvsu_bank := $(NLDM)/fakeram_256x128.lib
+MACRO_LIBS_kvsu := $(NLDM)/fakeram_256x64.lib $(BANK_VIEWS)/kvsu_bank_slow.lib
+MACRO_LEFS_kvsu_bank := $(LEF)/fakeram_256x128.lef
+MACRO_LEFS_kvsu := $(LEF)/fakeram_256x64.lef $(BANK_VIEWS)/kvsu_bank.lef
+BLACKBOX_kvsu := kvsu_bank
+
+# the srams have one view; the fast corner gets a copy under its own library name, as a session
+# keeps only the first library of a name
+MACRO_COPIES := $(BUILD)/macros
+fast_libs = $(foreach lib,$(1),$(if $(findstring fakeram,$(lib)),$(MACRO_COPIES)/$(notdir $(lib:.lib=_fast.lib)),$(subst _slow,_fast,$(lib))))
+FAST_CELL_LIBS := $(subst _SS_,_FF_,$(CELL_LIBS))
+
+$(MACRO_COPIES)/%_fast.lib: $(NLDM)/%.lib
+	@mkdir -p $(@D)
+	sed 's/^library *( *$*)/library($*_fast)/' $< > $@
+CLOCKS_kvsu_bank := clk
+CLOCKS_kvsu := clk axi_clk
+
+# the stock flow, run by the router, in a folder of the level's run
+orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT)/flow/$(1)/config.mk \
+  PROJECT=$(PROJECT) BANK_VIEWS=$(BANK_VIEWS) WORK_HOME=$(BUILD)/$(1)/$(RUN) FLOW_VARIANT=$(RUN) \
+  RESULTS_DIR=$(BUILD)/$(1)/$(RUN)/results LOG_DIR=$(BUILD)/$(1)/$(RUN)/logs \
+  REPORTS_DIR=$(BUILD)/$(1)/$(RUN)/reports OBJECTS_DIR=$(BUILD)/$(1)/$(RUN)/objects \
+  SYNTH_NETLIST_FILES=$(BUILD)/$(1)/$(RUN)/synth/$(1).v MACRO_FAST_LIBS='$(call fast_libs,$(MACRO_LIBS_$(1)))' \
+  OPENROAD_EXE=$(ROUTER_EXE) NUM_CORES=$(THREADS) \
+  DONT_USE_CELLS='$(DONT_USE)'
+
+# a stage's database as DEF, and its netlist, for the open tools
+export_stage = ODB=$(1).odb DEF=$(1).def NETLIST=$(2) $(ROUTER) $(PROJECT)/flow/export.tcl > $(1).export.log 2>&1
+
+# a stage of the stock flow, with its log kept and its tail shown on failure
+run_stage = $(call orfs,$(1)) $(2) > $(3) 2>&1 || { tail -40 $(3); false; }
+
+define LEVEL
+$(1)_DIR := $(BUILD)/$(1)/$(RUN)
+$(1)_RESULTS := $$($(1)_DIR)/results
+
+.PHONY: $(1)-synth $(1)-floorplan $(1)-gp $(1)-place $(1)-check $(1)-picture $(1)-equiv
+$(1)-synth: $$($(1)_DIR)/synth/$(1).v
+$(1)-floorplan: $$($(1)_RESULTS)/2_floorplan.def
+$(1)-gp: $$($(1)_RESULTS)/3_3_place_gp.def
+$(1)-place: $$($(1)_RESULTS)/3_placed.def $$($(1)_DIR)/reports/placed_timing.rpt
+
+# synthesis
+$$($(1)_DIR)/synth/$(1).v: $$(RTL_$(1)) constraints/$(1)/func.sdc tools/synth.tcl $$(MACRO_LIBS_$(1))
+	@mkdir -p $$(@D)
+	@SYNTH_TOP=$(1) SYNTH_OUT=$$(@D) SYNTH_RTL="$$(RTL_$(1))" SYNTH_SDC=constraints/$(1)/func.sdc \
+	SYNTH_LIBS="$$(CELL_LIBS) $$(MACRO_LIBS_$(1))" SYNTH_DONT_USE="$$(DONT_USE)" \
+	SYNTH_BLACKBOX="$$(BLACKBOX_$(1))" SYNTH_THREADS=$(THREADS) \
+	$$(SYNTHESIZE) > $$(@D)/synth.log 2>&1 || { tail -40 $$(@D)/synth.log; false; }
+	grep -h "FLOW-040\|FLOW-042" $$(@D)/synth.log
+
+# floorplan: import, size, scan swap, pins, macros, taps, power grid
+$$($(1)_RESULTS)/2_floorplan.odb: $$($(1)_DIR)/synth/$(1).v constraints/$(1)/func.sdc flow/common.mk \
+    $$(wildcard flow/$(1)/*) flow/scan_swap.tcl $$(MACRO_LEFS_$(1)) $$(call fast_libs,$$(MACRO_LIBS_$(1)))
+	mkdir -p $$($(1)_DIR)/logs
+	$$(call run_stage,$(1),clean_synth synth do-floorplan,$$($(1)_DIR)/logs/floorplan.log)
+
+# global placement and scan stitching
+$$($(1)_RESULTS)/3_3_place_gp.odb: $$($(1)_RESULTS)/2_floorplan.odb flow/scan_stitch.tcl
+	$$(call run_stage,$(1),do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp,$$($(1)_DIR)/logs/global_place.log)
+
+# repair, detailed placement, timing repair
+$$($(1)_RESULTS)/3_placed.odb: $$($(1)_RESULTS)/3_3_place_gp.odb
+	$$(call run_stage,$(1),do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-3_6_place_repair_timing,$$($(1)_DIR)/logs/place.log)
+	cp $$($(1)_RESULTS)/3_6_place_repair_timing.odb $$@
+
+$$($(1)_RESULTS)/%.def: $$($(1)_RESULTS)/%.odb
+	$$(call export_stage,$$($(1)_RESULTS)/$$*,$$($(1)_RESULTS)/$$*.v)
+
+$$($(1)_DIR)/reports/placed_timing.rpt: $$($(1)_RESULTS)/3_placed.odb flow/report_timing.tcl
+	ODB=$$< SDC=$$($(1)_RESULTS)/3_place.sdc REPORT=$$@ PLATFORM_DIR=$(PLATFORM_DIR) \
+	SLOW_LIBS="$$(CELL_LIBS) $$(MACRO_LIBS_$(1))" \
+	FAST_LIBS="$$(FAST_CELL_LIBS) $$(call fast_libs,$$(MACRO_LIBS_$(1)))" \
+	$$(ROUTER) $(PROJECT)/flow/report_timing.tcl > $$@.log 2>&1 || { tail -40 $$@.log; false; }
+	head -3 $$@
+
+# the floorplan and scan plan, held against the placed design and the flow's settings
+$(1)-check: $$($(1)_RESULTS)/3_placed.def
+	$$(call check_floorplan,$(1),$$<)
+
+$(1)-picture: $$($(1)_RESULTS)/3_placed.def
+	LEFS="$$(TECH_LEFS) $$(MACRO_LEFS_$(1))" DEF=$$< PNG=doc/images/$(1)_placed.png klayout -zz -r scripts/picture.py
+
+# equivalence of the globally placed netlist with the rtl
+$(1)-equiv: $$($(1)_RESULTS)/3_3_place_gp.def
+	$$(call prove_equivalence,$(1),$$(addprefix $(PROJECT)/,$$(RTL_$(1))),$$($(1)_RESULTS)/3_3_place_gp.v,$$(realpath $$($(1)_DIR))/equivalence,$$(CLOCKS_$(1)),$$(CELL_LIBS) $$(MACRO_LIBS_$(1)),$$(realpath $$($(1)_DIR))/synth/stages)
+endef
+
+$(eval $(call LEVEL,kvsu_bank))
+$(eval $(call LEVEL,kvsu))
+
+# the partition's abstract: LEF and one Liberty view a corner, each in a session of its own
+.PHONY: kvsu_bank-views
+kvsu_bank-views: $(BANK_VIEWS)/kvsu_bank.lef
+$(BANK_VIEWS)/kvsu_bank.lef: $(kvsu_bank_RESULTS)/3_placed.odb flow/views.tcl
+	mkdir -p $(BANK_VIEWS)
+	$(call write_views,$<,slow,$(CELL_LIBS) $(MACRO_LIBS_kvsu_bank))
+	$(call write_views,$<,fast,$(FAST_CELL_LIBS) $(call fast_libs,$(MACRO_LIBS_kvsu_bank)))
+
+write_views = ODB=$(1) CORNER=$(2) LIBS="$(3)" SDC=constraints/kvsu_bank/func.sdc \
+  VIEWS=$(BANK_VIEWS) PLATFORM_DIR=$(PLATFORM_DIR) $(ROUTER) $(PROJECT)/flow/views.tcl > $(BANK_VIEWS)/$(2).log 2>&1 \
+  || { tail -30 $(BANK_VIEWS)/$(2).log; false; }
+
+$(kvsu_DIR)/synth/kvsu.v: $(BANK_VIEWS)/kvsu_bank.lef
+$(kvsu_RESULTS)/2_floorplan.odb: $(BANK_VIEWS)/kvsu_bank.lef
+
+# floorplan check: settings of the flow, then the script on the placed design
+check_floorplan = LEVEL=$(1) DEF=$(2) LEFS="$(TECH_LEFS) $(MACRO_LEFS_$(1))" \
+  SETTINGS="$$($(call orfs,$(1)) print-MAX_ROUTING_LAYER print-CORE_UTILIZATION_TARGET print-SCAN_CHAINS print-SCAN_EXCLUDE)" \
+  openroad -exit -no_init scripts/check_floorplan.tcl
+
+# CI: the partition through global placement, its checks, and its equivalence with the rtl
+ci: ci-flow ci-equiv
+
+ci-flow: $(kvsu_bank_RESULTS)/3_3_place_gp.def
+	LEVEL=kvsu_bank DEF=$< LEFS="$(TECH_LEFS) $(MACRO_LEFS_kvsu_bank)" LIBS="$(CELL_LIBS) $(MACRO_LIBS_kvsu_bank)" \
+	SDCS="constraints/kvsu_bank/func.sdc constraints/kvsu_bank/shift.sdc" \
+	openroad -exit -no_init scripts/check_constraints.tcl
+	$(call check_floorplan,kvsu_bank,$<)
+
+ci-equiv: kvsu_bank-equiv
+
+# floorplan check cases: each breaks a copy of the placed partition, and the check must fail on it
+check-floorplan-cases: $(kvsu_bank_RESULTS)/3_3_place_gp.def
+	for case in tests/cases/floorplan_*.tcl; do \
+	  broken=$(kvsu_bank_DIR)/cases/$$(basename $$case .tcl).def; mkdir -p $$(dirname $$broken); \
+	  DEF=$< BROKEN=$$broken LEFS="$(TECH_LEFS) $(MACRO_LEFS_kvsu_bank)" openroad -exit -no_init $$case > $$broken.log 2>&1 || exit 1; \
+	  if $(call check_floorplan,kvsu_bank,$$broken) > $$broken.check.log 2>&1; then \
+	    echo "$$case: the check passed a broken floorplan"; exit 1; \
+	  else echo "$$case: the check failed as it should"; grep "^FAIL" $$broken.check.log; fi; \
+	done

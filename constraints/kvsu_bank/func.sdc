@@ -1,0 +1,27 @@
+source /opt/signoff/sdc.tcl
+
+# clock
+create_clock -name clk -period 888.9 [get_ports clk]
+set_clock_uncertainty -setup 27 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# on-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# the sram has a typical view only, so its delays carry twice the derate of the cells
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x128]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x128]
+
+# drivers and loads of the top level
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# every input comes from a top register one cycle earlier, every output goes to one a cycle later
+set outside [at_mean_arrival clk]
+set inputs [get_ports {app_* rdesc_* adesc_* rst_n scan_en scan_in*}]
+set outputs [get_ports {rd_* err_* scan_out*}]
+set_input_delay {*}$outside -max 400 $inputs
+set_input_delay {*}$outside -min 0 $inputs
+set_output_delay {*}$outside -max 400 $outputs
+set_output_delay {*}$outside -min 0 $outputs

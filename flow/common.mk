@@ -1,0 +1,42 @@
+export PLATFORM = asap7
+export FLOW = $(PROJECT)/flow
+
+# libraries: lvt first, rvt and slvt where timing needs them; srams have one view for both corners
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_FAST_LIBS)
+export ADDITIONAL_LIBS = $(MACRO_LIBS)
+export ADDITIONAL_LEFS += $(MACRO_LEFS)
+
+# synthesis happens before the flow, which only imports the netlist
+export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
+export SYNTH_HIERARCHICAL = 0
+
+# floorplan
+export PRE_FLOORPLAN_TCL = $(FLOW)/$(DESIGN_NAME)/size.tcl
+export POST_FLOORPLAN_TCL = $(FLOW)/$(DESIGN_NAME)/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW)/$(DESIGN_NAME)/macros.tcl
+export PDN_TCL = $(FLOW)/$(DESIGN_NAME)/pdn.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export TIE_SEPARATION = 4
+
+# placement
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
+export POST_GLOBAL_PLACE_TCL = $(FLOW)/scan_stitch.tcl
+export SKIP_REPORT_METRICS = 0
+
+# timing repair after placement
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 10
+export TNS_END_PERCENT = 100
+
+# routing layers, used by the placer's congestion model
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4

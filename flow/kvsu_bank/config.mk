@@ -1,0 +1,22 @@
+export DESIGN_NAME = kvsu_bank
+export SDC_FILE = $(PROJECT)/constraints/kvsu_bank/func.sdc
+
+export MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+export MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+
+# floorplan
+export CORE_UTILIZATION_TARGET = 0.52
+export CHANNEL_WIDTH = 17.28
+export BAND_HEIGHT_MIN = 21.6
+
+# scan: every flop is on a chain, eight chains on scan_in[7:0]
+export SCAN_CHAINS = 0 7
+export SCAN_EXCLUDE =
+
+# placement
+export PLACE_DENSITY = 0.62
+
+# routing stops at M6, so the top can route over the partition on M7
+export MAX_ROUTING_LAYER = M6
+
+include $(PROJECT)/flow/common.mk
