@@ -412,7 +412,11 @@ The beat that enters at t meets, in the cycle after edge t + 2, the read beat sc
      - both retire, oldest first, so the newer data remains
 
 The buffer count used for the overflow decision is the count held at the start of the cycle;
-entries that retire in that cycle free their place one cycle later. APPEND_DEPTH is 6.
+entries that retire in that cycle free their place one cycle later. APPEND_DEPTH is 7, the value
+in its accepted range of 4 to 7 that brings the partition nearest its planned size.
+
+A partition pulses ``err_busy`` for one cycle from edge S + 4 of the dropped stream, and
+``err_overflow`` for one cycle from edge t + 3 of the dropped beat.
 
 AXI4-Lite slave
 ---------------
@@ -489,8 +493,9 @@ Registers
      - ERR_XBAR
      - cycles in which two partitions sent a beat to one stream
 
-Any other address answers SLVERR; a read of it returns zero and a write changes nothing. Reserved
-bits read as zero. The counters count in ``clk``. A write to ERR_COUNT[i] clears it at the two
+Any other address answers SLVERR; a read of it returns zero and a write changes nothing. A write
+to a read-only register answers OKAY and changes nothing, and a read of DESC_COMMIT returns zero.
+Address bits [1:0] are ignored. Reserved bits read as zero. The counters count in ``clk``. A write to ERR_COUNT[i] clears it at the two
 ``clk`` edges that follow the ``axi_clk`` edge at which the write takes effect, and an event at
 those edges is lost. ``irq`` is high when any counter that is not masked is not zero, at most two
 ``axi_clk`` cycles after the count or the mask changes.
@@ -539,16 +544,18 @@ logic on a clock edge. All SRAM contents survive either reset.
      - staging registers, SYNC_VALUE, IRQ_MASK, the slave's channels, ``irq``
    * - first edge at which a transfer is certainly accepted after release
      - ``app_*`` and ``cmd_*``: the 7th ``clk`` edge after ``rst_n`` rises
-     - AXI: a valid presented at the 5th ``axi_clk`` edge after ``axi_rst_n`` rises is accepted
+     - AXI: a valid presented at the 7th ``axi_clk`` edge after ``axi_rst_n`` rises is accepted
        there
    * - effect on the other domain
      - AXI ready outputs are low before the clk logic enters reset and stay low until 5
-       ``axi_clk`` edges after ``rst_n`` rises; an accepted access that is not finished is answered
+       ``axi_clk`` edges after ``rst_n`` rises; an accepted access to the clk domain (DESC_COMMIT,
+       DESC_READ, ERR_COUNT, IRQ_STATUS) that is not finished when the core reset is seen is answered
        with SLVERR, and a read returns zero
      - a commit or read-back not yet taken by the macro port is cancelled; streams, appends and
        counters go on
 
-Both resets together clear both domains. Before the 7th ``clk`` edge after ``rst_n`` rises an
+Both resets together clear both domains, and the later of the two first-accept edges applies to
+AXI. Before the 7th ``clk`` edge after ``rst_n`` rises an
 append or command may be ignored. A SYNC is needed after every ``rst_n`` before streams can start.
 
 Bank partition ports

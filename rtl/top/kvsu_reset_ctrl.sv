@@ -32,19 +32,14 @@ module kvsu_reset_ctrl (
   end
 
   // AXI reset
-  // the synchronizer runs on clk, which releases the AXI logic early enough to take a transfer
-  // at the fifth axi_clk edge
   kvsu_reset_sync u_axi_sync (
-    .clk         (clk),
+    .clk         (axi_clk),
     .rst_n_async (axi_rst_n),
     .rst_n_sync  (axi_sync_n)
   );
 
-  always_ff @(posedge clk) begin
-    axi_up <= axi_sync_n;
-  end
-
   always_ff @(posedge axi_clk) begin
+    axi_up <= axi_sync_n;
     axi_logic_rst_n <= axi_up;
   end
 
