@@ -1,5 +1,5 @@
 module kvsu_bank #(
-  parameter int APPEND_DEPTH = 6
+  parameter int APPEND_DEPTH = 7
 ) (
   input  logic         clk,
   input  logic         rst_n,
