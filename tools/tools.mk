@@ -20,12 +20,13 @@ define prove_equivalence
 	cp -r $(7) $(4)/in/stages
 	$(SYNTH_TOOL) ref --top $(1) $(addprefix --lib ,$(6)) --remove-port scan_out \
 	  -o $(4)/in/reference.v --findings $(4)/in/findings.txt $(2)
-	sed -e 's/^\(\s*\)output\(\s.*\bscan_out\b\)/\1wire\2/' \
-	  -e '/^module $(1)\b/,/);/s/\bscan_out\b\s*,\?//' $(3) > $(4)/in/netlist.v
-	{ echo "input_paths: [[in/reference.v, in/reference.v.boxes], [in/netlist.v, in/reference.v.boxes]]"; \
+	python3 $(PROJECT)/scripts/remove_port.py $(3) $(4)/in/netlist.v $(1) scan_out
+	{ echo "input_paths:"; \
+	  echo "  - ['in/reference.v', 'in/reference.v.boxes']"; \
+	  echo "  - ['in/netlist.v', 'in/reference.v.boxes']"; \
 	  echo "verilog_design1_top: $(1)"; \
 	  echo "verilog_design2_top: $(1)"; \
-	  echo "liberty_files: [$(subst $(space),$(comma) ,$(6))]"; \
+	  echo "liberty_files: [$(subst $(space),$(comma) ,$(patsubst %,'%',$(6)))]"; \
 	  echo "mode: replace"; \
 	  echo "golden_x: free"; \
 	  echo "coarse_cells: true"; \
