@@ -17,8 +17,9 @@ set_keep_registers
 set_design_rules -same_polarity -keep_macros
 set_thread_count $::env(SYNTH_THREADS)
 
-# placement loses some of what the estimate gives, so paths between registers get 5% on top of the sdc derate
-set_layout_estimate -figures {derate 0.05}
+# placement loses some of what the estimate gives: paths between registers get 5% on top of the sdc
+# derate, and every path aims at 94% of the period, since the default spends all spare time on area
+set_layout_estimate -figures {derate 0.05 aim 0.94}
 
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
