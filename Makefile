@@ -66,11 +66,16 @@ define LEVEL
 $(1)_DIR := $(BUILD)/$(1)/$(RUN)
 $(1)_RESULTS := $$($(1)_DIR)/results
 
-.PHONY: $(1)-synth $(1)-floorplan $(1)-gp $(1)-place $(1)-check $(1)-picture $(1)-equiv
+.PHONY: $(1)-synth $(1)-floorplan $(1)-gp $(1)-place $(1)-timing $(1)-check $(1)-picture $(1)-equiv
 $(1)-synth: $$($(1)_DIR)/synth/$(1).v
 $(1)-floorplan: $$($(1)_RESULTS)/2_floorplan.def
 $(1)-gp: $$($(1)_RESULTS)/3_3_place_gp.def
 $(1)-place: $$($(1)_RESULTS)/3_placed.def $$($(1)_DIR)/reports/placed_timing.rpt
+
+# placed timing again, with the paths to the pins in THROUGH as well
+$(1)-timing: $$($(1)_RESULTS)/3_placed.odb
+	rm -f $$($(1)_DIR)/reports/placed_timing.rpt
+	$$(MAKE) --no-print-directory $$($(1)_DIR)/reports/placed_timing.rpt
 
 # synthesis
 $$($(1)_DIR)/synth/$(1).v: $$(RTL_$(1)) constraints/$(1)/func.sdc tools/synth.tcl $$(MACRO_LIBS_$(1))

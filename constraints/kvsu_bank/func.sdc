@@ -19,9 +19,15 @@ set_load 5 [all_outputs]
 
 # every input comes from a top register one cycle earlier, every output goes to one a cycle later
 set outside [at_mean_arrival clk]
-set inputs [get_ports {app_* rdesc_* adesc_* rst_n scan_en scan_in*}]
-set outputs [get_ports {rd_* err_* scan_out*}]
+set inputs [get_ports {app_* rdesc_* adesc_* rst_n}]
+set outputs [get_ports {rd_* err_*}]
 set_input_delay {*}$outside -max 400 $inputs
 set_input_delay {*}$outside -min 0 $inputs
 set_output_delay {*}$outside -max 400 $outputs
 set_output_delay {*}$outside -min 0 $outputs
+
+# scan ports come from the top's own ports, 300 ps after the clock and across the top
+set_input_delay {*}$outside -max 550 [get_ports {scan_en scan_in*}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in*}]
+set_output_delay {*}$outside -max 600 [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]

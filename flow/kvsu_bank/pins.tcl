@@ -1,7 +1,8 @@
 # Every pin lies on the north edge, the one that faces the spine, on M5. Groups run west to east
-# in the order of the spine's data flow: appends in, descriptors in, clock and reset, read data
-# out, then errors and scan. Pins sit on M5 tracks, which the 1.728 um origin grid keeps on the
-# top's tracks in every placement.
+# in the order of the spine's data flow: appends in, descriptors in, clock, reset and errors, scan,
+# read data out. Scan sits mid-edge, so that the top reaches it from the scan ports under the
+# channel alike in the west and east places. Pins sit on M5 tracks, which the 1.728 um origin
+# grid keeps on the top's tracks in every placement.
 set block [ord::get_db_block]
 set units [expr {double([$block getDbUnitsPerMicron])}]
 set die [$block getDieArea]
@@ -12,9 +13,9 @@ set die_top [expr {[$die yMax] / $units}]
 set groups {
   {app_valid app_data}
   {rdesc_valid rdesc_data adesc_valid adesc_data}
-  {clk rst_n}
+  {clk rst_n err_overflow err_busy}
+  {scan_en scan_in scan_out}
   {rd_valid rd_data}
-  {err_overflow err_busy scan_en scan_in scan_out}
 }
 
 # ports of each group, by the order of their bus in the group, then by bit
