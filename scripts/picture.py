@@ -12,13 +12,14 @@ view.load_layout(os.environ["DEF"], options, True)
 view.max_hier()
 view.zoom_fit()
 
-# cells and macros over the power grid; signal wires and vias hidden
+# cells and macros with M1 and M2; the grid above and all vias hidden
 for layer in view.each_layer():
-    source = layer.source
-    if any(name in source for name in ("VIA", "V1", "V2", "V3", "V4", "V5", "V6", "V7", "V8")):
+    name = layer.source.split("@")[0].split("/")[0].split(".")[0].upper()
+    if name.startswith("V") or (name.startswith("M") and name[1:2] not in ("1", "2")) or name == "PAD":
         layer.visible = False
 
 width = int(os.environ.get("WIDTH", "900"))
-box = view.box()
+box = view.active_cellview().cell.dbbox()
 height = max(1, int(width * box.height() / box.width()))
+view.zoom_box(box)
 view.save_image(os.environ["PNG"], width, height)

@@ -1,0 +1,123 @@
+Budgets
+=======
+
+This manual gives the port budgets of the bank partition ``kvsu_bank`` and the sizes of the
+partition and the top that the flow derives from each synthesis. The top's own port budgets are
+the specification's and stand in its constraints unchanged.
+
+Partition port budgets
+----------------------
+
+Every partition input is driven by a top register one cycle earlier and every output is captured
+by a top register one cycle later, so each port path is split between the two levels. The period
+is 888.9 ps and the setup uncertainty 27 ps, which leaves 861.9 ps for the path. Delays count
+from the mean clock arrival at the partition's registers, at both levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - top end
+     - budget
+     - top's share
+     - partition's share
+   * - ``app_*``
+     - append spine station beside the partition (edge t + 1)
+     - input, 400 ps after the clock
+     - 400 ps
+     - 461.9 ps
+   * - ``rdesc_*``, ``adesc_*``
+     - descriptor spine station (edge S + 2)
+     - input, 400 ps
+     - 400 ps
+     - 461.9 ps
+   * - ``rst_n``
+     - top reset register
+     - input, 400 ps
+     - 400 ps
+     - 461.9 ps
+   * - ``rd_valid``, ``rd_data``, ``err_*``
+     - read spine station, error counters
+     - output, 400 ps before the next edge
+     - 400 ps
+     - 461.9 ps
+   * - ``scan_en``, ``scan_in``
+     - top ports on the south edge
+     - input, 550 ps
+     - 550 ps
+     - 311.9 ps
+   * - ``scan_out``
+     - top ports on the south edge
+     - output, 600 ps
+     - 600 ps
+     - 261.9 ps
+
+The data ports are split evenly. The top's 400 ps hold the station register's clock-to-output of
+about 60 ps and a buffered route of up to about 150 um from the station to the pins, because the
+stations stand beside each partition's pin groups. The partition's 461.9 ps hold the pin buffer,
+the route to its input or output register and the register's setup or clock-to-output.
+
+The scan ports are not driven by registers. The top's ports carry a 300 ps delay of their own,
+and the route from the scan pins under the channel to a partition's mid-edge scan pins is up to
+about 320 um, so the top takes 550 ps of the input path and 600 ps of the output path. The
+partition keeps 311.9 ps for its scan-enable tree to about 4,900 flops and 261.9 ps for the last
+chain flop's clock-to-output and route to the pin. The first layout of the top, with these ports
+at 400 ps, missed by up to 106 ps on the scan-enable paths.
+
+Every partition input is driven by ``BUFx4_ASAP7_75t_L`` and every output drives 5 fF. All
+minimum delays are 0. The abstract views are written without the drivers, because a driver on
+the clock pin would count into every arc of the model.
+
+Partition size
+--------------
+
+Utilization is the synthesized standard-cell area (plain flops, before scan, taps and repair)
+over the core area less the macros. The target is 52%.
+
+The width is set by the macro row: eight macros of 16.72 um and four channels of 17.28 um. A
+channel row must keep at least 14 um between the macros' 1.08 um halos, or the tap cells are left
+out of it, so 17.28 um is the narrowest channel (ten steps of the 1.728 um grid). The height is the
+macros' 84 um, a 1.08 um halo and a logic band. The band brings the utilization to 52%, but is at
+least 21.6 um (40 rows) for the pins' input and output registers. The core has a margin of
+1.728 um in x and 2.16 um (eight rows) in y, and the partition is rounded up to the 1.728 um grid
+in x and the two-row grid (0.54 um) in y.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+   * - synthesized standard cells
+     - 12,747 cells, 2,301 um2
+   * - macros
+     - 11,236 um2
+   * - core
+     - 203.904 x 106.92 um, channels of 17.536 um
+   * - partition
+     - 207.36 x 111.24 um
+   * - utilization
+     - 21.8%, with the band at its minimum
+
+At this cell area the band stays at its minimum and the utilization is below the target. The
+band grows once the synthesized area passes about 5,300 um2, and 52% holds from there on.
+
+Top size
+--------
+
+The outline is two partitions, the 10.368 um plain channel and the 20.736 um east column side by
+side, and two partition rows with the spine between them. The spine is at least 79.92 um, and is
+made taller where the outline would be more than 1.4 times as wide as it is high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+   * - outline
+     - 449.28 x 321.3 um
+   * - width over height
+     - 1.398
+   * - spine
+     - 94.5 um (175 rows)
+   * - partition origins
+     - x 1.728 and 219.456 um, y 2.16 and 207.9 um

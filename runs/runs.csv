@@ -1,0 +1,5 @@
+run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
+bank-1,2026-12-25,628669c,kvsu_bank,placed,48.6,0.0,2.3,0.0996,,2691,13928,first partition layout at 888.9 ps; APPEND_DEPTH 6 RTL; drc not run before routing
+top-1,2026-12-25,72c8cfc,kvsu,placed,-105.9,-988.7,3.5,0.0982,,,,first top layout on the bank-1 abstract; scan ports at the data ports' 400 ps budget
+bank-2,2026-12-25,eb71a39,kvsu_bank,placed,21.5,0.0,3.5,0.0992,,2945,15536,APPEND_DEPTH 7 RTL; scan pins mid-edge with their own budget; synthesis aims at 94%
+top-2,2026-12-25,eb71a39,kvsu,placed,15.9,0.0,2.9,0.0991,,3830,22132,bank-2 abstract; synthesis aims at 94%
