@@ -90,22 +90,22 @@ $$($(1)_DIR)/synth/$(1).v: $$(RTL_$(1)) constraints/$(1)/func.sdc tools/synth.tc
 $$($(1)_RESULTS)/2_floorplan.odb: $$($(1)_DIR)/synth/$(1).v constraints/$(1)/func.sdc flow/common.mk \
     $$(wildcard flow/$(1)/*) flow/scan_swap.tcl $$(MACRO_LEFS_$(1)) $$(call fast_libs,$$(MACRO_LIBS_$(1)))
 	mkdir -p $$($(1)_DIR)/logs
-	$$(call run_stage,$(1),clean_synth synth do-floorplan,$$($(1)_DIR)/logs/floorplan.log)
+	@$$(call run_stage,$(1),clean_synth synth do-floorplan,$$($(1)_DIR)/logs/floorplan.log)
 
 # global placement and scan stitching
 $$($(1)_RESULTS)/3_3_place_gp.odb: $$($(1)_RESULTS)/2_floorplan.odb flow/scan_stitch.tcl
-	$$(call run_stage,$(1),do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp,$$($(1)_DIR)/logs/global_place.log)
+	@$$(call run_stage,$(1),do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp,$$($(1)_DIR)/logs/global_place.log)
 
 # repair, detailed placement, timing repair
 $$($(1)_RESULTS)/3_placed.odb: $$($(1)_RESULTS)/3_3_place_gp.odb
-	$$(call run_stage,$(1),do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-3_6_place_repair_timing,$$($(1)_DIR)/logs/place.log)
+	@$$(call run_stage,$(1),do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-3_6_place_repair_timing,$$($(1)_DIR)/logs/place.log)
 	cp $$($(1)_RESULTS)/3_6_place_repair_timing.odb $$@
 
 $$($(1)_RESULTS)/%.def: $$($(1)_RESULTS)/%.odb
-	$$(call export_stage,$$($(1)_RESULTS)/$$*,$$($(1)_RESULTS)/$$*.v)
+	@$$(call export_stage,$$($(1)_RESULTS)/$$*,$$($(1)_RESULTS)/$$*.v)
 
 $$($(1)_DIR)/reports/placed_timing.rpt: $$($(1)_RESULTS)/3_placed.odb flow/report_timing.tcl
-	ODB=$$< SDC=$$($(1)_RESULTS)/3_place.sdc REPORT=$$@ PLATFORM_DIR=$(PLATFORM_DIR) \
+	@ODB=$$< SDC=$$($(1)_RESULTS)/3_place.sdc REPORT=$$@ PLATFORM_DIR=$(PLATFORM_DIR) \
 	SLOW_LIBS="$$(CELL_LIBS) $$(MACRO_LIBS_$(1))" \
 	FAST_LIBS="$$(FAST_CELL_LIBS) $$(call fast_libs,$$(MACRO_LIBS_$(1)))" \
 	$$(ROUTER) $(PROJECT)/flow/report_timing.tcl > $$@.log 2>&1 || { tail -40 $$@.log; false; }
@@ -113,7 +113,7 @@ $$($(1)_DIR)/reports/placed_timing.rpt: $$($(1)_RESULTS)/3_placed.odb flow/repor
 
 # the floorplan and scan plan, held against the placed design and the flow's settings
 $(1)-check: $$($(1)_RESULTS)/3_placed.def
-	$$(call check_floorplan,$(1),$$<,$$($(1)_DIR)/logs/check_floorplan.log,1)
+	@$$(call check_floorplan,$(1),$$<,$$($(1)_DIR)/logs/check_floorplan.log,1)
 
 $(1)-picture: $$($(1)_RESULTS)/3_placed.def
 	LEFS="$$(TECH_LEFS) $$(MACRO_LEFS_$(1))" DEF=$$< PNG=doc/images/$(1)_placed.png klayout -zz -r scripts/picture.py
@@ -131,8 +131,8 @@ $(eval $(call LEVEL,kvsu))
 kvsu_bank-views: $(BANK_VIEWS)/kvsu_bank.lef
 $(BANK_VIEWS)/kvsu_bank.lef: $(kvsu_bank_RESULTS)/3_placed.odb flow/views.tcl
 	mkdir -p $(BANK_VIEWS)
-	$(call write_views,$<,slow,$(CELL_LIBS) $(MACRO_LIBS_kvsu_bank))
-	$(call write_views,$<,fast,$(FAST_CELL_LIBS) $(call fast_libs,$(MACRO_LIBS_kvsu_bank)))
+	@$(call write_views,$<,slow,$(CELL_LIBS) $(MACRO_LIBS_kvsu_bank))
+	@$(call write_views,$<,fast,$(FAST_CELL_LIBS) $(call fast_libs,$(MACRO_LIBS_kvsu_bank)))
 
 write_views = ODB=$(1) CORNER=$(2) LIBS="$(3)" SDC=constraints/kvsu_bank/func.sdc \
   VIEWS=$(BANK_VIEWS) PLATFORM_DIR=$(PLATFORM_DIR) $(ROUTER) $(PROJECT)/flow/views.tcl > $(BANK_VIEWS)/$(2).log 2>&1 \
@@ -153,9 +153,9 @@ ci: ci-flow ci-equiv
 # In shift mode the timer passes no clock edge through a clock gate whose test enable is held at 1,
 # so the registers behind the gates have no clock there; endpoints are judged in functional mode.
 ci-flow: $(kvsu_bank_RESULTS)/3_3_place_gp.def
-	$(call check_constraints,kvsu_bank,$<,func,1)
-	$(call check_constraints,kvsu_bank,$<,shift,0)
-	$(call check_floorplan,kvsu_bank,$<,$(kvsu_bank_DIR)/logs/check_floorplan_gp.log,0)
+	@$(call check_constraints,kvsu_bank,$<,func,1)
+	@$(call check_constraints,kvsu_bank,$<,shift,0)
+	@$(call check_floorplan,kvsu_bank,$<,$(kvsu_bank_DIR)/logs/check_floorplan_gp.log,0)
 
 check_constraints = DEF=$(2) SDC=constraints/$(1)/$(3).sdc ENDPOINTS=$(4) LEFS="$(TECH_LEFS) $(MACRO_LEFS_$(1))" \
   LIBS="$(CELL_LIBS) $(MACRO_LIBS_$(1))" openroad -exit -no_init scripts/check_constraints.tcl \

@@ -1,7 +1,3 @@
-# Scan chains are stitched by location once the cells have a global placement. Chains never mix
-# clocks: each clock gets a share of the chains by its flop count, at least one. A clock's flops are
-# cut into vertical strips of equal count, one a chain, and each strip is walked in rows of
-# 5.4 um, alternately west and east. The chain's scan_out replaces the tie that the RTL left on it.
 set block [ord::get_db_block]
 set units [expr {double([$block getDbUnitsPerMicron])}]
 lassign $::env(SCAN_CHAINS) first_chain last_chain
@@ -23,7 +19,7 @@ foreach clock [lsort [lmap object [all_clocks] { get_name $object }]] {
   }
 }
 
-# chains for each clock, by share
+# chains never mix clocks; each clock gets a share by its flop count, at least one
 set shares {}
 set left $chain_count
 set clocks [dict keys $domains]
@@ -60,7 +56,7 @@ foreach clock $clocks {
   for {set strip 0} {$strip < $strips} {incr strip} {
     set members [lrange $flops [expr {round($strip * $size)}] [expr {round(($strip + 1) * $size) - 1}]]
 
-    # serpentine walk, south to north
+    # one vertical strip a chain, walked in rows, alternately west and east
     set rows {}
     foreach member $members {
       lassign $member x y inst
@@ -94,7 +90,7 @@ foreach clock $clocks {
   }
 }
 
-# ties and port buffers that drove scan_out before, now without loads
+# the ties that the rtl left on scan_out, and their port buffers
 set removed 1
 while {$removed} {
   set removed 0

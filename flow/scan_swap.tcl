@@ -1,7 +1,3 @@
-# Each plain flop becomes the scan flop of its drive strength, D, CLK and QN kept, SE on scan_en
-# and SI left open until the chains are stitched after global placement. SDFH has no Q, so the
-# synthesis maps to DFFHQN only. Flops whose name matches SCAN_EXCLUDE (the reset synchronizers)
-# stay plain.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set exclude $::env(SCAN_EXCLUDE)
@@ -12,6 +8,7 @@ if {$scan_enable eq "NULL"} {
   [$block findBTerm scan_en] connect $scan_enable
 }
 
+# SI stays open until the chains are stitched after global placement
 set swapped 0
 set kept 0
 foreach inst [$block getInsts] {

@@ -1,5 +1,3 @@
-"""Turns output ports of a netlist's top module into plain wires."""
-
 import re
 import sys
 

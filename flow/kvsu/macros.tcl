@@ -1,7 +1,3 @@
-# Partitions in two rows with the spine between: u_bank0 (NW) and u_bank1 (NE) mirrored (MX) so that
-# their srams lie north and their pins face the spine, u_bank2 (SW) and u_bank3 (SE) as drawn. The
-# east partitions start past the plain channel. Origins fall on the 1.728 um grid in x and the
-# two-row grid in y, so the one abstract's pins lie on the top's tracks in all four places.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set units [expr {double([$block getDbUnitsPerMicron])}]
@@ -14,12 +10,15 @@ set partition_width [expr {[$partition getWidth] / $units}]
 set partition_height [expr {[$partition getHeight] / $units}]
 set channel $::env(CHANNEL_WIDTH)
 
+# partitions; the north ones mirrored so that their pins face the spine
 set west $core_left
 set east [expr {$core_left + $partition_width + $channel}]
 set south $core_bottom
 set north [expr {$core_top - $partition_height}]
 set plan [list u_bank0 [list $west $north MX] u_bank1 [list $east $north MX] \
   u_bank2 [list $west $south R0] u_bank3 [list $east $south R0]]
+# origins on the 1.728 um grid in x and the two-row grid in y keep the one abstract's pins on the
+# top's tracks in all four places
 set grid_x 1.728
 set grid_y 0.54
 dict for {name place} $plan {
@@ -30,8 +29,7 @@ dict for {name place} $plan {
   place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
 }
 
-# descriptor srams: a facing pair on the spine's north side, centred on the channel, the
-# sequencer's registers between them
+# descriptor srams, a facing pair on the spine's north side
 set spine_top $north
 set srams {}
 foreach inst [$block getInsts] {
@@ -48,7 +46,7 @@ set y [expr {$spine_top - $halo - 2.16 - $sram_height}]
 place_macro -macro_name [lindex $srams 0] -location [list [expr {$middle - $gap / 2 - $sram_width}] $y] -orientation MY
 place_macro -macro_name [lindex $srams 1] -location [list [expr {$middle + $gap / 2}] $y] -orientation R0
 
-# keep-out round every macro
+# keep-outs
 set keep [expr {round($halo * $units)}]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -56,7 +54,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-# the channels between west and east partitions carry wires only: no rows, and a blockage
+# plain channels: no rows and a blockage, as a channel row has no room for taps
 set channel_left [expr {round(($core_left + $partition_width) * $units)}]
 set channel_right [expr {round(($core_left + $partition_width + $channel) * $units)}]
 set spine_bottom_dbu [expr {round(($south + $partition_height) * $units)}]

@@ -1,7 +1,3 @@
-# Pins by edge: appends and commands on the west end of the spine, streams on the east edge
-# (slice 0 in the north half, slice 1 in the south half, each stream's valid ahead of its data),
-# the AXI slave, interrupt, clocks and resets on the north edge over the plain channel, scan on
-# the south edge under it. Pins alternate between two layers so that neighbours sit two tracks apart.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set units [expr {double([$block getDbUnitsPerMicron])}]
@@ -26,7 +22,7 @@ proc bus {name width} {
   return $bits
 }
 
-# spreads pins evenly over a stretch of an edge, from one end to the other
+# pins spread evenly over a stretch of an edge, alternately on two layers
 proc spread {names edge at from to layers} {
   set count [llength $names]
   set pitch [expr {($to - $from) / $count}]
@@ -44,16 +40,19 @@ proc spread {names edge at from to layers} {
   }
 }
 
+# west: appends and commands on the spine's end
 set corner 2.0
 set west [concat app_valid [bus app_data 256] cmd_valid [bus cmd_data 16]]
 spread [lreverse $west] west $die_left [expr {$spine_bottom + $corner}] [expr {$spine_top - $corner}] {M4 M6}
 
+# east: slice 0 in the north half, slice 1 in the south half, each valid ahead of its data
 set middle [expr {($die_bottom + $die_top) / 2}]
 set north_half [concat st_key0_valid [bus st_key0_data 256] st_val0_valid [bus st_val0_data 256]]
 set south_half [concat st_key1_valid [bus st_key1_data 256] st_val1_valid [bus st_val1_data 256]]
 spread [lreverse $north_half] east $die_right [expr {$middle + $corner}] [expr {$die_top - $corner}] {M4 M6}
 spread [lreverse $south_half] east $die_right [expr {$die_bottom + $corner}] [expr {$middle - $corner}] {M4 M6}
 
+# north, over the channel: clocks, resets, the AXI slave and the interrupt
 set north [concat clk rst_n axi_clk axi_rst_n \
   s_axi_awvalid s_axi_awready [bus s_axi_awaddr 16] [bus s_axi_awprot 3] \
   s_axi_wvalid s_axi_wready [bus s_axi_wdata 32] [bus s_axi_wstrb 4] \
@@ -63,6 +62,7 @@ set north [concat clk rst_n axi_clk axi_rst_n \
 set edge_margin 0.5
 spread $north north $die_top [expr {$channel_left + $edge_margin}] [expr {$channel_right - $edge_margin}] {M5 M7}
 
+# south, under the channel: scan
 set south [concat scan_en [bus scan_in 40] [bus scan_out 40]]
 spread $south south $die_bottom [expr {$channel_left + $edge_margin}] [expr {$channel_right - $edge_margin}] {M5 M7}
 

@@ -1,13 +1,10 @@
-# The top is sized from the partition's abstract: two partitions and the plain channel between
-# them side by side, the east column beside them, and two partition rows with the spine between.
-# The spine is SPINE_HEIGHT_MIN tall, or taller where the outline would be over
-# OUTLINE_RATIO_MAX times as wide as it is high.
 set db [ord::get_db]
 set units [expr {double([[$db getTech] getDbUnitsPerMicron])}]
 set partition [$db findMaster kvsu_bank]
 set partition_width [expr {[$partition getWidth] / $units}]
 set partition_height [expr {[$partition getHeight] / $units}]
 
+# the spine grows where the outline would be too wide for its height
 set grid_y 0.54
 set margin_x 1.728
 set margin_y 2.16

@@ -1,6 +1,3 @@
-# Eight srams in one row along the south edge, in facing pairs: the left one of a sub-bank is
-# mirrored (MY) so that both pin edges open onto the channel between them, which holds the
-# sub-bank's registers. Pairs sit back to back, and the outer ones are flush with the core.
 set block [ord::get_db_block]
 set units [expr {double([$block getDbUnitsPerMicron])}]
 set core [$block getCoreArea]
@@ -28,6 +25,8 @@ set pair [expr {2 * $macro_width + $channel}]
 set site 0.054
 puts [format "sram channel %.3f um, pair %.3f um" $channel $pair]
 
+# one row on the south edge; the left sram of a sub-bank is mirrored so that both pin edges
+# open onto the channel between them
 set halo [expr {round(1.08 * $units)}]
 set position 0
 foreach key $keys {

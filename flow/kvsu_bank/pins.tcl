@@ -1,8 +1,3 @@
-# Every pin lies on the north edge, the one that faces the spine, on M5. Groups run west to east
-# in the order of the spine's data flow: appends in, descriptors in, clock, reset and errors, scan,
-# read data out. Scan sits mid-edge, so that the top reaches it from the scan ports under the
-# channel alike in the west and east places. Pins sit on M5 tracks, which the 1.728 um origin
-# grid keeps on the top's tracks in every placement.
 set block [ord::get_db_block]
 set units [expr {double([$block getDbUnitsPerMicron])}]
 set die [$block getDieArea]
@@ -10,6 +5,8 @@ set die_left [expr {[$die xMin] / $units}]
 set die_right [expr {[$die xMax] / $units}]
 set die_top [expr {[$die yMax] / $units}]
 
+# groups west to east in the order of the spine's data flow; scan sits mid-edge, so that the top
+# reaches it from the ports under the channel alike in the west and east places
 set groups {
   {app_valid app_data}
   {rdesc_valid rdesc_data adesc_valid adesc_data}
@@ -57,6 +54,7 @@ if {$pitch < 2 * $track_pitch} {
   error [format "pin pitch %.3f um is under two M5 tracks" $pitch]
 }
 
+# on M5 tracks, which the origin grid of the top keeps on its own tracks
 set x [expr {$die_left + $corner}]
 foreach names $ordered {
   foreach name $names {

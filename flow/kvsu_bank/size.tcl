@@ -1,11 +1,7 @@
-# The partition is sized from the synthesized netlist. Its width is the sram row: eight srams and
-# four channels of CHANNEL_WIDTH, the least that leaves tapped rows of 14 um between two halos.
-# Its height is the srams' height, a halo, and a logic band that brings the standard-cell area
-# (plain flops, before scan, taps and repair) to CORE_UTILIZATION_TARGET of the core less the srams,
-# but never under BAND_HEIGHT_MIN.
 set block [ord::get_db_block]
 set units [expr {double([$block getDbUnitsPerMicron])}]
 
+# synthesized cells and srams
 set cell_area 0.0
 set macro_area 0.0
 set macro_count 0
@@ -22,6 +18,7 @@ foreach inst [$block getInsts] {
   }
 }
 
+# width from the sram row, height from a logic band that gives the target utilization
 set halo $::env(MACRO_ROWS_HALO_Y)
 set channel $::env(CHANNEL_WIDTH)
 set core_width [expr {$macro_count * $macro_width + $macro_count / 2 * $channel}]
