@@ -48,7 +48,7 @@ CLOCKS_kvsu_bank := clk
 CLOCKS_kvsu := clk axi_clk
 
 # the stock flow, run by the router, in a folder of the level's run
-orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT)/flow/$(1)/config.mk \
+stock_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT)/flow/$(1)/config.mk \
   PROJECT=$(PROJECT) BANK_VIEWS=$(BANK_VIEWS) WORK_HOME=$(BUILD)/$(1)/$(RUN) FLOW_VARIANT=$(RUN) \
   RESULTS_DIR=$(BUILD)/$(1)/$(RUN)/results LOG_DIR=$(BUILD)/$(1)/$(RUN)/logs \
   REPORTS_DIR=$(BUILD)/$(1)/$(RUN)/reports OBJECTS_DIR=$(BUILD)/$(1)/$(RUN)/objects \
@@ -60,7 +60,7 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PRO
 export_stage = ODB=$(1).odb DEF=$(1).def NETLIST=$(2) $(ROUTER) $(PROJECT)/flow/export.tcl > $(1).export.log 2>&1
 
 # a stage of the stock flow, with its log kept and its tail shown on failure
-run_stage = $(call orfs,$(1)) $(2) > $(3) 2>&1 || { tail -40 $(3); false; }
+run_stage = $(call stock_flow,$(1)) $(2) > $(3) 2>&1 || { tail -40 $(3); false; }
 
 define LEVEL
 $(1)_DIR := $(BUILD)/$(1)/$(RUN)
@@ -143,7 +143,7 @@ $(kvsu_RESULTS)/2_floorplan.odb: $(BANK_VIEWS)/kvsu_bank.lef
 
 # floorplan check: settings of the flow, then the script on the placed design
 check_floorplan = ( LEVEL=$(1) DEF=$(2) LEGAL=$(4) LEFS="$(TECH_LEFS) $(MACRO_LEFS_$(1))" \
-  SETTINGS="$$($(call orfs,$(1)) print-MAX_ROUTING_LAYER print-CORE_UTILIZATION_TARGET print-SCAN_CHAINS)" \
+  SETTINGS="$$($(call stock_flow,$(1)) print-MAX_ROUTING_LAYER print-CORE_UTILIZATION_TARGET print-SCAN_CHAINS)" \
   openroad -exit -no_init scripts/check_floorplan.tcl > $(3) 2>&1; status=$$?; \
   grep "^NOTE\|^PASS\|^FAIL" $(3); exit $$status )
 

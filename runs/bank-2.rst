@@ -3,11 +3,11 @@ bank-2: partition with scan budgets
 
 The partition was run again on the RTL with ``APPEND_DEPTH`` 7, with its scan pins mid-edge, the
 scan ports at 550 ps in and 600 ps out, and synthesis aimed at 94% of the period. Its worst path
-is now the scan-enable tree, which has 312 ps from the pin to about 4,900 scan flops.
+is now the scan-enable tree, which has 312 ps from the pin to about 4,900 scan flops. Synthesis gave
+12,747 cells, 4,875 of them registers, and estimated 56 ps to spare.
 
 .. code-block:: text
 
-   Note: [FLOW-040] 12747 cells, 4875 of them registers, area 13308.8; the clock of 889 ps is met with 56 ps to spare
    worst slack max 21.5
    tns max 0.0
    worst slack min 3.5
