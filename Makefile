@@ -19,7 +19,7 @@ all: kvsu-place
 RTL_kvsu_bank := $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/bank/*.sv))
 RTL_kvsu := $(RTL_kvsu_bank) $(sort $(wildcard rtl/top/*.sv))
 
-# cells: lvt first, as it gives the units and the flops; flops without Q and scan flops wait for the layout
+# cells: lvt first, as the first library gives the units; scan flops and flops with Q are left to the layout
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
 CELL_LIBS := $(foreach vt,LVT RVT SLVT,$(NLDM)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
   $(NLDM)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz $(NLDM)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
@@ -34,6 +34,8 @@ MACRO_LIBS_kvsu := $(NLDM)/fakeram_256x64.lib $(BANK_VIEWS)/kvsu_bank_slow.lib
 MACRO_LEFS_kvsu_bank := $(LEF)/fakeram_256x128.lef
 MACRO_LEFS_kvsu := $(LEF)/fakeram_256x64.lef $(BANK_VIEWS)/kvsu_bank.lef
 BLACKBOX_kvsu := kvsu_bank
+CLOCKS_kvsu_bank := clk
+CLOCKS_kvsu := clk axi_clk
 
 # the srams have one view; the fast corner gets a copy under its own library name, as a session
 # keeps only the first library of a name
@@ -44,8 +46,6 @@ FAST_CELL_LIBS := $(subst _SS_,_FF_,$(CELL_LIBS))
 $(MACRO_COPIES)/%_fast.lib: $(NLDM)/%.lib
 	@mkdir -p $(@D)
 	sed 's/^library *( *$*)/library($*_fast)/' $< > $@
-CLOCKS_kvsu_bank := clk
-CLOCKS_kvsu := clk axi_clk
 
 # the stock flow, run by the router, in a folder of the level's run
 stock_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT)/flow/$(1)/config.mk \
