@@ -14,11 +14,11 @@ ROUTER = $(ROUTER_EXE) -exit -no_init
 
 # equivalence of a layout's netlist with the rtl, scan held off and the scan outputs left out
 # $(1) top, $(2) rtl files, $(3) netlist, $(4) work folder (no links), $(5) clocks, $(6) libraries,
-# $(7) the synthesis stages that guide the search
+# $(7) the synthesis stages that guide the search, $(8) modules compared at their pins
 define prove_equivalence
 	rm -rf $(4) && mkdir -p $(4)/in
 	cp -r $(7) $(4)/in/stages
-	$(SYNTH_TOOL) ref --top $(1) $(addprefix --lib ,$(6)) --remove-port scan_out \
+	$(SYNTH_TOOL) ref --top $(1) $(addprefix --lib ,$(6)) $(addprefix --blackbox ,$(8)) --remove-port scan_out \
 	  -o $(4)/in/reference.v --findings $(4)/in/findings.txt $(2)
 	python3 $(PROJECT)/scripts/remove_port.py $(3) $(4)/in/netlist.v $(1) scan_out
 	{ echo "input_paths:"; \
