@@ -120,7 +120,7 @@ $(1)-picture: $$($(1)_RESULTS)/3_placed.def
 
 # equivalence of the globally placed netlist with the rtl
 $(1)-equiv: $$($(1)_RESULTS)/3_3_place_gp.def
-	$$(call prove_equivalence,$(1),$$(addprefix $(PROJECT)/,$$(RTL_$(1))),$$($(1)_RESULTS)/3_3_place_gp.v,$$(realpath $$($(1)_DIR))/equivalence,$$(CLOCKS_$(1)),$$(CELL_LIBS) $$(MACRO_LIBS_$(1)),$$(realpath $$($(1)_DIR))/synth/stages)
+	$$(call prove_equivalence,$(1),$$(addprefix $(PROJECT)/,$$(RTL_$(1))),$$($(1)_RESULTS)/3_3_place_gp.v,$$(realpath $$($(1)_DIR))/equivalence,$$(CLOCKS_$(1)),$$(CELL_LIBS) $$(MACRO_LIBS_$(1)),$$(realpath $$($(1)_DIR))/synth/stages,$$(BLACKBOX_$(1)))
 endef
 
 $(eval $(call LEVEL,kvsu_bank))
