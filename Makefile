@@ -133,6 +133,7 @@ $(BANK_VIEWS)/kvsu_bank.lef: $(kvsu_bank_RESULTS)/3_placed.odb flow/views.tcl
 	mkdir -p $(BANK_VIEWS)
 	@$(call write_views,$<,slow,$(CELL_LIBS) $(MACRO_LIBS_kvsu_bank))
 	@$(call write_views,$<,fast,$(FAST_CELL_LIBS) $(call fast_libs,$(MACRO_LIBS_kvsu_bank)))
+	@$(call write_views,$<,typical,$(subst _SS_,_TT_,$(CELL_LIBS)) $(MACRO_LIBS_kvsu_bank))
 
 write_views = ODB=$(1) CORNER=$(2) LIBS="$(3)" SDC=constraints/kvsu_bank/func.sdc \
   VIEWS=$(BANK_VIEWS) PLATFORM_DIR=$(PLATFORM_DIR) $(ROUTER) $(PROJECT)/flow/views.tcl > $(BANK_VIEWS)/$(2).log 2>&1 \

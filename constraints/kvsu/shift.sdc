@@ -6,7 +6,7 @@ create_clock -name axi_clk -period 5000 [get_ports axi_clk]
 set_clock_uncertainty -setup 27 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
-# shift mode
+# scan enable held high for the whole shift
 set_case_analysis 1 [get_ports scan_en]
 
 # on-chip variation
@@ -18,7 +18,6 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x64]
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 10 [all_outputs]
-set_load 4 [get_ports st_*]
 
 # ports
 set outside [at_mean_arrival clk]

@@ -5,7 +5,7 @@ create_clock -name clk -period 5000 [get_ports clk]
 set_clock_uncertainty -setup 27 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
-# shift mode
+# scan enable held high for the whole shift
 set_case_analysis 1 [get_ports scan_en]
 
 # on-chip variation

@@ -1,0 +1,42 @@
+include = "signoff/kvsu.limits.toml"
+design = "designs/kvsu.json"
+related_clocks = [["clk", "axi_clk"]]
+
+[files]
+synth = "build/flow/kvsu/base/synth/kvsu.v"
+def = "build/flow/kvsu/base/results/6_final.def"
+gds = "build/flow/kvsu/base/results/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/kvsu/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/kvsu/shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["model/macros/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["model/macros/fakeram_256x128.sv"]
+
+[[macro]]
+name = "kvsu_bank"
+lef = "build/flow/kvsu_bank/base/views/kvsu_bank.lef"
+gds = "build/flow/kvsu_bank/base/results/6_final.gds"
+lib = { slow = "build/flow/kvsu_bank/base/views/kvsu_bank_slow.lib", typical = "build/flow/kvsu_bank/base/views/kvsu_bank_typical.lib", fast = "build/flow/kvsu_bank/base/views/kvsu_bank_fast.lib" }
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "axi_rst_n"]
+modes = ["func"]
+reason = "both resets are asynchronous pins, each into a two-flop synchronizer of its own clock"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan flops are swapped in after the floorplan and stitched after global placement"

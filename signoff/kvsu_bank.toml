@@ -1,0 +1,60 @@
+include = "signoff/kvsu_bank.limits.toml"
+design = "designs/kvsu_bank.json"
+
+[files]
+synth = "build/flow/kvsu_bank/base/synth/kvsu_bank.v"
+def = "build/flow/kvsu_bank/base/results/6_final.def"
+gds = "build/flow/kvsu_bank/base/results/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/kvsu_bank/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/kvsu_bank/shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["model/macros/fakeram_256x128.sv"]
+
+# port budgets, split with the top's stations (the budgets manual)
+[[timing.port]]
+name = ["app_*", "rdesc_*", "adesc_*", "rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.40]
+
+[[timing.port]]
+name = ["rd_*", "err_*"]
+modes = ["func"]
+output_ns = [0.0, 0.40]
+
+[[timing.port]]
+name = ["scan_en", "scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.55]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.60]
+
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan flops are swapped in after the floorplan and stitched after global placement"
