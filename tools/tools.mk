@@ -44,3 +44,7 @@ endef
 
 comma := ,
 space := $(subst ,, )
+
+# simulation in four states of a file list: $(SIMULATE) -f FILES --top BENCH +ARGUMENTS; netlists run
+# with zero delay, so the cells' specify blocks are left out
+SIMULATE = $(SIM_TOOL) sim -nospecify --threads $(THREADS) --seed 1
