@@ -174,3 +174,5 @@ check-floorplan-cases: $(kvsu_bank_RESULTS)/3_placed.def
 	    echo "$$case: the check passed a broken floorplan"; exit 1; \
 	  else echo "$$case: the check failed as it should"; grep "^FAIL" $$broken.check.log; fi; \
 	done
+
+include checks.mk

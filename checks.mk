@@ -1,0 +1,139 @@
+# the checks read the final layouts; CHECK_STAGE=3_placed runs them on the placed ones
+CHECK_STAGE ?= 6_final
+CHECKS := $(PROJECT)/build/checks/$(RUN)
+BANK_RESULTS := $(BUILD)/kvsu_bank/$(BANK_RUN)/results
+SIGNOFF_OUT := $(PROJECT)/build/signoff
+NETLIST_kvsu_bank := $(BANK_RESULTS)/$(CHECK_STAGE).v
+NETLIST_kvsu := $(kvsu_RESULTS)/$(CHECK_STAGE).v
+DEF_kvsu_bank := $(BANK_RESULTS)/$(CHECK_STAGE).def
+DEF_kvsu := $(kvsu_RESULTS)/$(CHECK_STAGE).def
+
+export SIMULATE
+export CELL_MODELS := $(PROJECT)/build/checks/cells/flavours.f
+
+.PHONY: checks check-scan check-scan-kvsu_bank check-scan-kvsu check-xprop check-xprop-rtl check-xprop-netlist \
+  check-latency check-layout check-ir check-skew check-cases
+checks: check-scan check-xprop check-latency check-layout check-ir check-skew
+
+# the kit models only its RVT cells; the LVT and SLVT cells get copies under their own names
+$(CELL_MODELS): scripts/netlist_cells.py
+	python3 $< $(PLATFORM_DIR)/verilog/stdcell $(@:.f=.v)
+
+# scan shift through every chain of each level, the top's 40 through the partitions
+check-scan: check-scan-kvsu_bank check-scan-kvsu
+check-scan-kvsu_bank: $(CELL_MODELS)
+	@scripts/check_scan.sh kvsu_bank $(NETLIST_kvsu_bank) $(CHECKS)/scan/kvsu_bank
+check-scan-kvsu: $(CELL_MODELS)
+	@scripts/check_scan.sh kvsu $(NETLIST_kvsu) $(CHECKS)/scan/kvsu $(NETLIST_kvsu_bank)
+
+# four-state reset of the rtl and of the netlists
+check-xprop: check-xprop-rtl check-xprop-netlist
+check-xprop-rtl: $(CELL_MODELS)
+	@scripts/check_xprop.sh rtl $(CHECKS)/xprop/rtl $(RTL_kvsu)
+check-xprop-netlist: $(CELL_MODELS)
+	@scripts/check_xprop.sh netlists $(CHECKS)/xprop/netlist $(NETLIST_kvsu_bank) $(NETLIST_kvsu)
+
+# read latency per partition and sub-bank, written to the run records
+check-latency: $(CELL_MODELS)
+	@scripts/check_latency.sh $(CHECKS)/latency runs/latency.rst $(NETLIST_kvsu_bank) $(NETLIST_kvsu)
+
+# utilization, SLVT share, placement grid and channels of the layouts
+check-layout:
+	@$(call layout_check,$(DEF_kvsu_bank),$(DEF_kvsu),$(CHECKS)/layout)
+
+layout_check = mkdir -p $(3) && for file in $(1) $(2); do \
+    if [ ! -f $$file ]; then echo "FAIL layout targets: no layout at $$file, the layout is not finished"; exit 1; fi; \
+  done; \
+  LEVEL=kvsu_bank DEF=$(1) FIGURES=$(3)/kvsu_bank.figures \
+    LEFS="$(TECH_LEFS) $(MACRO_LEFS_kvsu_bank)" openroad -exit -no_init scripts/check_layout.tcl > $(3)/kvsu_bank.log 2>&1; \
+  partition=$$?; grep "^NOTE\|^PASS\|^FAIL" $(3)/kvsu_bank.log; \
+  LEVEL=kvsu DEF=$(2) FIGURES=$(3)/kvsu.figures PARTITION_FIGURES=$(3)/kvsu_bank.figures \
+    LEFS="$(TECH_LEFS) $(MACRO_LEFS_kvsu)" openroad -exit -no_init scripts/check_layout.tcl > $(3)/kvsu.log 2>&1; \
+  top=$$?; grep "^NOTE\|^PASS\|^FAIL" $(3)/kvsu.log; \
+  [ $$partition -eq 0 ] && [ $$top -eq 0 ] || { echo "FAIL layout targets, logs in $(3)"; exit 1; }
+
+# static IR drop of both levels added on each rail, from the sign-off reports
+check-ir:
+	@python3 scripts/check_ir.py --partition $(SIGNOFF_OUT)/kvsu_bank/report.json --top $(SIGNOFF_OUT)/kvsu/report.json \
+	  --layout $(CHECK_STAGE)
+
+# skew at the registers on both sides of the partition pins, flat, at every corner
+SKEW_LIBS_SS := $(CELL_LIBS)
+SKEW_LIBS_FF := $(FAST_CELL_LIBS)
+SKEW_LIBS_TT := $(subst _SS_,_TT_,$(CELL_LIBS))
+SKEW_MACROS := $(NLDM)/fakeram_256x64.lib $(NLDM)/fakeram_256x128.lib
+
+check-skew:
+	@$(call skew_check,$(SIGNOFF_OUT)/kvsu_bank,$(SIGNOFF_OUT)/kvsu,$(CHECKS)/skew,)
+
+skew_check = mkdir -p $(3) && failed=0 && for corner in SS FF TT; do \
+    for file in $(1)/layout/final.v $(2)/layout/final.v $(1)/parasitics/$$corner.spef $(2)/parasitics/$$corner.spef; do \
+      if [ ! -f $$file ]; then echo "FAIL skew at the partition pins: no $$file, the sign-off runs are not finished"; exit 1; fi; \
+    done; \
+    case $$corner in SS) libs="$(SKEW_LIBS_SS)";; FF) libs="$(SKEW_LIBS_FF)";; *) libs="$(SKEW_LIBS_TT)";; esac; \
+    LIBS="$$libs $(SKEW_MACROS)" CORNER=$$corner SDC=constraints/kvsu/func.sdc EXTRA=$(4) \
+      PARTITION_NETLIST=$(1)/layout/final.v TOP_NETLIST=$(2)/layout/final.v \
+      PARTITION_SPEF=$(1)/parasitics/$$corner.spef TOP_SPEF=$(2)/parasitics/$$corner.spef \
+      $(ROUTER) scripts/check_port_skew.tcl > $(3)/$$corner.log 2>&1 || failed=1; \
+    grep "^NOTE\|^PASS\|^FAIL" $(3)/$$corner.log; \
+  done; [ $$failed -eq 0 ] || { echo "FAIL skew at the partition pins, logs in $(3)"; exit 1; }
+
+# bad inputs, kept in tests/cases: every check must fail on its own
+CASES := $(CHECKS)/cases
+CASE_CHECKS := case-scan-enable case-scan-macro case-xprop case-latency case-layout-channel case-layout-slvt \
+  case-ir case-skew
+.PHONY: $(CASE_CHECKS)
+check-cases: $(CASE_CHECKS)
+
+# $(1) the case, $(2) the command that must fail, $(3) what its FAIL lines must name
+expect_failure = mkdir -p $(CASES) && if ( $(2) ) > $(CASES)/$(1).log 2>&1; then \
+    echo "FAIL $(1): the check passed a bad input, see $(CASES)/$(1).log"; exit 1; \
+  elif ! grep "^FAIL" $(CASES)/$(1).log | grep -q "$(3)"; then \
+    echo "FAIL $(1): the check failed, but not on '$(3)', see $(CASES)/$(1).log"; exit 1; \
+  else echo "PASS $(1): the check failed as it should"; grep "^FAIL" $(CASES)/$(1).log | head -4 | sed 's/^/  /'; fi
+
+# inputs that a case needs before it can break them
+case_inputs = for file in $(1); do \
+    if [ ! -f $$file ]; then echo "FAIL $@: no $$file, so the case cannot run"; exit 1; fi; \
+  done
+
+case-scan-enable: $(CELL_MODELS)
+	@$(call case_inputs,$(NETLIST_kvsu_bank))
+	@mkdir -p $(CASES) && python3 tests/cases/scan_enable_tied.py $(NETLIST_kvsu_bank) $(CASES)/scan_enable_tied.v
+	@$(call expect_failure,$@,scripts/check_scan.sh kvsu_bank $(CASES)/scan_enable_tied.v $(CASES)/scan_enable,scan chain)
+
+case-scan-macro: $(CELL_MODELS)
+	@$(call case_inputs,$(NETLIST_kvsu_bank))
+	@mkdir -p $(CASES) && python3 tests/cases/scan_macro_enabled.py $(NETLIST_kvsu_bank) $(CASES)/scan_macro_enabled.v
+	@$(call expect_failure,$@,scripts/check_scan.sh kvsu_bank $(CASES)/scan_macro_enabled.v $(CASES)/scan_macro,chip enable)
+
+case-xprop: $(CELL_MODELS)
+	@mkdir -p $(CASES) && python3 tests/cases/xprop_bvalid_unreset.py rtl/top/kvsu_axi_slave.sv $(CASES)/kvsu_axi_slave.sv
+	@$(call expect_failure,$@,scripts/check_xprop.sh rtl $(CASES)/xprop \
+	  $(patsubst rtl/top/kvsu_axi_slave.sv,$(CASES)/kvsu_axi_slave.sv,$(RTL_kvsu)),s_axi_bvalid)
+
+case-latency: $(CELL_MODELS)
+	@$(call case_inputs,$(NETLIST_kvsu_bank) $(NETLIST_kvsu))
+	@$(call expect_failure,$@,scripts/check_latency.sh $(CASES)/latency $(CASES)/latency.rst \
+	  $(NETLIST_kvsu_bank) $(NETLIST_kvsu) tests/cases/latency_slow_macro.sv,latency 6)
+
+case-layout-channel:
+	@$(call case_inputs,$(DEF_kvsu_bank) $(DEF_kvsu))
+	@mkdir -p $(CASES) && DEF=$(DEF_kvsu) BROKEN=$(CASES)/channel_wide.def LEFS="$(TECH_LEFS) $(MACRO_LEFS_kvsu)" \
+	  openroad -exit -no_init tests/cases/layout_channel_wide.tcl > $(CASES)/channel_wide.def.log 2>&1
+	@$(call expect_failure,$@,$(call layout_check,$(DEF_kvsu_bank),$(CASES)/channel_wide.def,$(CASES)/channel),channel between)
+
+case-layout-slvt:
+	@$(call case_inputs,$(DEF_kvsu_bank) $(DEF_kvsu))
+	@mkdir -p $(CASES) && DEF=$(DEF_kvsu_bank) BROKEN=$(CASES)/slvt_swap.def LEFS="$(TECH_LEFS) $(MACRO_LEFS_kvsu_bank)" \
+	  openroad -exit -no_init tests/cases/layout_slvt_swap.tcl > $(CASES)/slvt_swap.def.log 2>&1
+	@$(call expect_failure,$@,$(call layout_check,$(CASES)/slvt_swap.def,$(DEF_kvsu),$(CASES)/slvt),SLVT cells)
+
+case-ir:
+	@$(call expect_failure,$@,python3 scripts/check_ir.py --partition tests/cases/ir_over/kvsu_bank.json \
+	  --top tests/cases/ir_over/kvsu.json,VDD drops)
+
+case-skew:
+	@$(call case_inputs,$(foreach level,kvsu_bank kvsu,$(SIGNOFF_OUT)/$(level)/layout/final.v \
+	  $(foreach corner,SS FF TT,$(SIGNOFF_OUT)/$(level)/parasitics/$(corner).spef)))
+	@$(call expect_failure,$@,$(call skew_check,$(SIGNOFF_OUT)/kvsu_bank,$(SIGNOFF_OUT)/kvsu,$(CASES)/skew,$(PROJECT)/tests/cases/skew_late_partition.tcl),u_bank1 pins)
