@@ -3,6 +3,7 @@ import argparse
 import collections
 import re
 import sys
+import textwrap
 
 # frozen figures of the interface manual
 DISPATCH = 6
@@ -12,6 +13,10 @@ VISIBLE = 5
 
 def fields(line):
     return {key: int(value) for key, value in re.findall(r"(\w+)=(-?\d+)", line)}
+
+
+def paragraph(text):
+    return textwrap.fill(text, 100, break_on_hyphens=False, break_long_words=False) + "\n\n"
 
 
 def shown(values):
@@ -73,15 +78,15 @@ def main():
 
     with open(options.table, "w") as stream:
         stream.write("Read latency\n============\n\n")
-        stream.write(
+        stream.write(paragraph(
             "Every read beat of a partition is sampled by its sub-bank's macros at edge s and reaches the east port "
             f"register at edge s + {LATENCY}. The beat is scheduled {DISPATCH} cycles after its stream's start, and an "
             f"append beat that enters at edge t is returned by a read scheduled at t + {VISIBLE}. These figures are "
-            "frozen and must be the same for every partition and sub-bank.\n\n")
-        stream.write(
+            "frozen and must be the same for every partition and sub-bank."))
+        stream.write(paragraph(
             f"The table was measured on {options.source} by the netlist latency bench (``make check-latency``). "
             "It reads the sampling and write edges at the macro pins and the data at the east ports, and matches "
-            "each beat by its data.\n\n")
+            "each beat by its data."))
         stream.write(".. list-table::\n   :header-rows: 1\n\n")
         header = ("partition", "sub-bank", "beats", "dispatch", "latency", "append visible", "result")
         for row in [header] + rows:
