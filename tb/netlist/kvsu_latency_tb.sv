@@ -238,6 +238,8 @@ module kvsu_latency_tb;
     axi_rst_n = 1;
     repeat (16) @(negedge clk);
 
+    // the append stream's beat enters at start + 12 and the read that follows it one cycle later is
+    // scheduled at start + 17, the first cycle at which the beat must be visible
     group = 0;
     for (int partition = 0; partition < 4; partition++) begin
       for (int subbank = 0; subbank < 4; subbank++) begin
