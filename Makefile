@@ -36,6 +36,8 @@ MACRO_LEFS_kvsu := $(LEF)/fakeram_256x64.lef $(BANK_VIEWS)/kvsu_bank.lef
 BLACKBOX_kvsu := kvsu_bank
 CLOCKS_kvsu_bank := clk
 CLOCKS_kvsu := clk axi_clk
+METALS_kvsu_bank := 2 3 4 5 6
+METALS_kvsu := 2 3 4 5 6 7
 
 # the srams have one view; the fast corner gets a copy under its own library name, as a session
 # keeps only the first library of a name
@@ -49,7 +51,7 @@ $(MACRO_COPIES)/%_fast.lib: $(NLDM)/%.lib
 
 # the stock flow, run by the router, in a folder of the level's run
 stock_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT)/flow/$(1)/config.mk \
-  PROJECT=$(PROJECT) BANK_VIEWS=$(BANK_VIEWS) WORK_HOME=$(BUILD)/$(1)/$(RUN) FLOW_VARIANT=$(RUN) \
+  PROJECT=$(PROJECT) BANK_VIEWS=$(BANK_VIEWS) BANK_GDS=$(BUILD)/kvsu_bank/$(BANK_RUN)/results/6_final.gds WORK_HOME=$(BUILD)/$(1)/$(RUN) FLOW_VARIANT=$(RUN) \
   RESULTS_DIR=$(BUILD)/$(1)/$(RUN)/results LOG_DIR=$(BUILD)/$(1)/$(RUN)/logs \
   REPORTS_DIR=$(BUILD)/$(1)/$(RUN)/reports OBJECTS_DIR=$(BUILD)/$(1)/$(RUN)/objects \
   SYNTH_NETLIST_FILES=$(BUILD)/$(1)/$(RUN)/synth/$(1).v MACRO_FAST_LIBS='$(call fast_libs,$(MACRO_LIBS_$(1)))' \
@@ -62,15 +64,32 @@ export_stage = ODB=$(1).odb DEF=$(1).def NETLIST=$(2) $(ROUTER) $(PROJECT)/flow/
 # a stage of the stock flow, with its log kept and its tail shown on failure
 run_stage = $(call stock_flow,$(1)) $(2) > $(3) 2>&1 || { tail -40 $(3); false; }
 
+# Stages depend on content stamps. A stamp is rewritten only when its file's content changes, so
+# a stage runs again on new content and not on a new date. The kit's files are taken by date.
+STAMPS := $(PROJECT)/build/stamps
+sha = $(foreach file,$(1),$(if $(filter $(BUILD)/%,$(file)),$(file).sha,$(if $(filter /%,$(file)),$(file),$(STAMPS)/$(file).sha)))
+
+.PHONY: FORCE
+.PRECIOUS: $(STAMPS)/%.sha $(BUILD)/%.sha
+$(STAMPS)/%.sha: % FORCE
+	@mkdir -p $(@D) && sha256sum $< | cmp -s - $@ || sha256sum $< > $@
+$(BUILD)/%.sha: $(BUILD)/% FORCE
+	@sha256sum $< | cmp -s - $@ || sha256sum $< > $@
+
 define LEVEL
 $(1)_DIR := $(BUILD)/$(1)/$(RUN)
 $(1)_RESULTS := $$($(1)_DIR)/results
 
 .PHONY: $(1)-synth $(1)-floorplan $(1)-gp $(1)-place $(1)-timing $(1)-check $(1)-picture $(1)-equiv
+.PHONY: $(1)-cts $(1)-grt $(1)-route $(1)-final $(1)-layout-picture
 $(1)-synth: $$($(1)_DIR)/synth/$(1).v
 $(1)-floorplan: $$($(1)_RESULTS)/2_floorplan.def
 $(1)-gp: $$($(1)_RESULTS)/3_3_place_gp.def
 $(1)-place: $$($(1)_RESULTS)/3_placed.def $$($(1)_DIR)/reports/placed_timing.rpt
+$(1)-cts: $$($(1)_RESULTS)/4_cts.odb
+$(1)-grt: $$($(1)_RESULTS)/5_1_grt.odb
+$(1)-route: $$($(1)_RESULTS)/5_route.odb
+$(1)-final: $$($(1)_RESULTS)/6_final.gds
 
 # placed timing again, with the paths to the pins in THROUGH as well
 $(1)-timing: $$($(1)_RESULTS)/3_placed.odb
@@ -78,7 +97,7 @@ $(1)-timing: $$($(1)_RESULTS)/3_placed.odb
 	$$(MAKE) --no-print-directory $$($(1)_DIR)/reports/placed_timing.rpt
 
 # synthesis
-$$($(1)_DIR)/synth/$(1).v: $$(RTL_$(1)) constraints/$(1)/func.sdc tools/synth.tcl $$(MACRO_LIBS_$(1))
+$$($(1)_DIR)/synth/$(1).v: $$(call sha,$$(RTL_$(1)) constraints/$(1)/func.sdc tools/synth.tcl $$(MACRO_LIBS_$(1)))
 	@mkdir -p $$(@D)
 	@SYNTH_TOP=$(1) SYNTH_OUT=$$(@D) SYNTH_RTL="$$(RTL_$(1))" SYNTH_SDC=constraints/$(1)/func.sdc \
 	SYNTH_LIBS="$$(CELL_LIBS) $$(MACRO_LIBS_$(1))" SYNTH_DONT_USE="$$(DONT_USE)" \
@@ -87,19 +106,39 @@ $$($(1)_DIR)/synth/$(1).v: $$(RTL_$(1)) constraints/$(1)/func.sdc tools/synth.tc
 	grep -h "FLOW-040\|FLOW-042" $$(@D)/synth.log
 
 # floorplan: import, size, scan swap, pins, macros, taps, power grid
-$$($(1)_RESULTS)/2_floorplan.odb: $$($(1)_DIR)/synth/$(1).v constraints/$(1)/func.sdc flow/common.mk \
-    $$(wildcard flow/$(1)/*) flow/scan_swap.tcl $$(MACRO_LEFS_$(1)) $$(call fast_libs,$$(MACRO_LIBS_$(1)))
+$$($(1)_RESULTS)/2_floorplan.odb: $$(call sha,$$($(1)_DIR)/synth/$(1).v constraints/$(1)/func.sdc flow/common.mk \
+    $$(wildcard flow/$(1)/*) flow/scan_swap.tcl $$(MACRO_LEFS_$(1)) $$(call fast_libs,$$(MACRO_LIBS_$(1))))
 	mkdir -p $$($(1)_DIR)/logs
 	@$$(call run_stage,$(1),clean_synth synth do-floorplan,$$($(1)_DIR)/logs/floorplan.log)
 
 # global placement and scan stitching
-$$($(1)_RESULTS)/3_3_place_gp.odb: $$($(1)_RESULTS)/2_floorplan.odb flow/scan_stitch.tcl
+$$($(1)_RESULTS)/3_3_place_gp.odb: $$(call sha,$$($(1)_RESULTS)/2_floorplan.odb flow/scan_stitch.tcl)
 	@$$(call run_stage,$(1),do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp,$$($(1)_DIR)/logs/global_place.log)
 
 # repair, detailed placement, timing repair
-$$($(1)_RESULTS)/3_placed.odb: $$($(1)_RESULTS)/3_3_place_gp.odb
+$$($(1)_RESULTS)/3_placed.odb: $$(call sha,$$($(1)_RESULTS)/3_3_place_gp.odb)
 	@$$(call run_stage,$(1),do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-3_6_place_repair_timing,$$($(1)_DIR)/logs/place.log)
 	cp $$($(1)_RESULTS)/3_6_place_repair_timing.odb $$@
+
+# clock tree and its timing repair, from the repaired placement
+$$($(1)_RESULTS)/4_cts.odb: $$(call sha,$$($(1)_RESULTS)/3_placed.odb flow/cts_pre.tcl flow/cts_post.tcl)
+	cp $$($(1)_RESULTS)/3_placed.odb $$($(1)_RESULTS)/3_place.odb
+	@$$(call run_stage,$(1),do-4_1_cts do-4_cts,$$($(1)_DIR)/logs/cts.log)
+
+# global route, with repair on its parasitics
+$$($(1)_RESULTS)/5_1_grt.odb: $$(call sha,$$($(1)_RESULTS)/4_cts.odb)
+	@$$(call run_stage,$(1),do-5_1_grt,$$($(1)_DIR)/logs/global_route.log)
+	grep -h "overflow\|worst slack" $$($(1)_DIR)/logs/5_1_grt.log | tail -4
+
+# detailed route and fill
+$$($(1)_RESULTS)/5_route.odb: $$(call sha,$$($(1)_RESULTS)/5_1_grt.odb)
+	@$$(call run_stage,$(1),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,$$($(1)_DIR)/logs/route.log)
+
+# final database, DEF, netlist and parasitics, then the GDS
+$$($(1)_RESULTS)/6_final.odb: $$(call sha,$$($(1)_RESULTS)/5_route.odb)
+	@$$(call run_stage,$(1),do-finish,$$($(1)_DIR)/logs/final.log)
+$$($(1)_RESULTS)/6_final.gds: $$(call sha,$$($(1)_RESULTS)/6_final.odb)
+	@$$(call run_stage,$(1),do-gds,$$($(1)_DIR)/logs/gds.log)
 
 $$($(1)_RESULTS)/%.def: $$($(1)_RESULTS)/%.odb
 	@$$(call export_stage,$$($(1)_RESULTS)/$$*,$$($(1)_RESULTS)/$$*.v)
@@ -118,6 +157,11 @@ $(1)-check: $$($(1)_RESULTS)/3_placed.def
 $(1)-picture: $$($(1)_RESULTS)/3_placed.def
 	LEFS="$$(TECH_LEFS) $$(MACRO_LEFS_$(1))" DEF=$$< PNG=doc/images/$(1)_placed.png klayout -zz -r scripts/picture.py
 
+# the routed layout, signal layers shown and the supply mesh above them hidden
+$(1)-layout-picture: $$($(1)_RESULTS)/6_final.gds
+	LEFS="$$(TECH_LEFS) $$(MACRO_LEFS_$(1))" DEF=$$($(1)_RESULTS)/6_final.def PNG=doc/images/$(1)_routed.png \
+	METALS="$(METALS_$(1))" klayout -zz -r scripts/picture.py
+
 # equivalence of the globally placed netlist with the rtl
 $(1)-equiv: $$($(1)_RESULTS)/3_3_place_gp.def
 	$$(call prove_equivalence,$(1),$$(addprefix $(PROJECT)/,$$(RTL_$(1))),$$($(1)_RESULTS)/3_3_place_gp.v,$$(realpath $$($(1)_DIR))/equivalence,$$(CLOCKS_$(1)),$$(CELL_LIBS) $$(MACRO_LIBS_$(1)),$$(realpath $$($(1)_DIR))/synth/stages,$$(BLACKBOX_$(1)))
@@ -129,18 +173,20 @@ $(eval $(call LEVEL,kvsu))
 # the partition's abstract: LEF and one Liberty view a corner, each in a session of its own
 .PHONY: kvsu_bank-views
 kvsu_bank-views: $(BANK_VIEWS)/kvsu_bank.lef
-$(BANK_VIEWS)/kvsu_bank.lef: $(kvsu_bank_RESULTS)/3_placed.odb flow/views.tcl
+$(BANK_VIEWS)/kvsu_bank.lef: $(call sha,$(kvsu_bank_RESULTS)/6_final.odb flow/views.tcl constraints/kvsu_bank/func.sdc)
 	mkdir -p $(BANK_VIEWS)
-	@$(call write_views,$<,slow,$(CELL_LIBS) $(MACRO_LIBS_kvsu_bank))
-	@$(call write_views,$<,fast,$(FAST_CELL_LIBS) $(call fast_libs,$(MACRO_LIBS_kvsu_bank)))
-	@$(call write_views,$<,typical,$(subst _SS_,_TT_,$(CELL_LIBS)) $(MACRO_LIBS_kvsu_bank))
+	@$(call write_views,$(kvsu_bank_RESULTS)/6_final.odb,slow,$(CELL_LIBS) $(MACRO_LIBS_kvsu_bank))
+	@$(call write_views,$(kvsu_bank_RESULTS)/6_final.odb,fast,$(FAST_CELL_LIBS) $(call fast_libs,$(MACRO_LIBS_kvsu_bank)))
+	@$(call write_views,$(kvsu_bank_RESULTS)/6_final.odb,typical,$(subst _SS_,_TT_,$(CELL_LIBS)) $(MACRO_LIBS_kvsu_bank))
 
-write_views = ODB=$(1) CORNER=$(2) LIBS="$(3)" SDC=constraints/kvsu_bank/func.sdc \
+write_views = ODB=$(1) SPEF=$(1:.odb=.spef) CORNER=$(2) LIBS="$(3)" SDC=constraints/kvsu_bank/func.sdc \
   VIEWS=$(BANK_VIEWS) PLATFORM_DIR=$(PLATFORM_DIR) $(ROUTER) $(PROJECT)/flow/views.tcl > $(BANK_VIEWS)/$(2).log 2>&1 \
   || { tail -30 $(BANK_VIEWS)/$(2).log; false; }
 
-$(kvsu_DIR)/synth/kvsu.v: $(BANK_VIEWS)/kvsu_bank.lef
-$(kvsu_RESULTS)/2_floorplan.odb: $(BANK_VIEWS)/kvsu_bank.lef
+$(kvsu_DIR)/synth/kvsu.v: $(call sha,$(BANK_VIEWS)/kvsu_bank.lef)
+$(kvsu_RESULTS)/2_floorplan.odb: $(call sha,$(BANK_VIEWS)/kvsu_bank.lef)
+$(kvsu_RESULTS)/6_final.gds: $(call sha,$(kvsu_bank_RESULTS)/6_final.gds)
+$(BANK_VIEWS)/kvsu_bank_slow.lib $(BANK_VIEWS)/kvsu_bank_fast.lib $(BANK_VIEWS)/kvsu_bank_typical.lib: $(BANK_VIEWS)/kvsu_bank.lef
 
 # floorplan check: settings of the flow, then the script on the placed design
 check_floorplan = ( LEVEL=$(1) DEF=$(2) LEGAL=$(4) LEFS="$(TECH_LEFS) $(MACRO_LEFS_$(1))" \
@@ -176,3 +222,49 @@ check-floorplan-cases: $(kvsu_bank_RESULTS)/3_placed.def
 	done
 
 include checks.mk
+
+# Sign-off from a clean checkout: every level to GDS, the sign-off command on each, flat timing
+# across both levels, then the project's own checks, which plug in through OWN_CHECKS. Runs of
+# the sign-off command take a lock, since one can use 36 GB.
+SIGNOFF_OUT ?= $(PROJECT)/build/signoff
+SIGNOFF_THREADS := 8
+OWN_CHECKS ?= checks
+SIGNOFF_TARGETS = kvsu_bank-signoff kvsu-signoff flat-timing $(OWN_CHECKS)
+signoff_run = nice flock /tmp/kvsu-signoff.lock signoff run signoff/$(1).toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/$(1)
+
+.PHONY: signoff kvsu_bank-signoff kvsu-signoff flat-timing check-flat-timing-cases
+signoff:
+	@status=0; for target in $(SIGNOFF_TARGETS); do $(MAKE) --no-print-directory $$target || status=1; done; \
+	exit $$status
+
+kvsu_bank-signoff: $(kvsu_bank_RESULTS)/6_final.gds $(BANK_VIEWS)/kvsu_bank.lef
+	$(call signoff_run,kvsu_bank)
+
+kvsu-signoff: $(kvsu_RESULTS)/6_final.gds
+	$(call signoff_run,kvsu)
+
+# flat timing on the sign-off runs' netlists and parasitics: setup at the slow corner and hold at
+# the fast one, in both modes, with the partitions' parasitics under each instance
+FLAT_MACRO_LIBS := $(NLDM)/fakeram_256x128.lib $(NLDM)/fakeram_256x64.lib
+flat_timing = MODE=$(1) CORNER=$(2) ROLE=$(3) LIBS="$(4) $(FLAT_MACRO_LIBS)" SDC=constraints/kvsu/$(1).sdc \
+  TOP=kvsu INSTANCES="u_bank0 u_bank1 u_bank2 u_bank3" \
+  TOP_NETLIST=$(SIGNOFF_OUT)/kvsu/layout/final.v TOP_SPEF=$(SIGNOFF_OUT)/kvsu/parasitics/$(2).spef \
+  BLOCK_NETLIST=$(SIGNOFF_OUT)/kvsu_bank/layout/final.v BLOCK_SPEF=$(SIGNOFF_OUT)/kvsu_bank/parasitics/$(2).spef \
+  $(ROUTER) $(5) > $(SIGNOFF_OUT)/flat_timing/$(1)_$(2).log 2>&1; status=$$?; \
+  grep -h "^flat timing\|^FAIL" $(SIGNOFF_OUT)/flat_timing/$(1)_$(2).log; exit $$status
+
+flat-timing:
+	@mkdir -p $(SIGNOFF_OUT)/flat_timing
+	@status=0; for mode in func shift; do \
+	  ( $(call flat_timing,$${mode},SS,slow,$(CELL_LIBS),signoff/flat_timing.tcl) ) || status=1; \
+	  ( $(call flat_timing,$${mode},FF,fast,$(FAST_CELL_LIBS),signoff/flat_timing.tcl) ) || status=1; \
+	done; exit $$status
+
+# each case breaks an input of flat timing, which must then fail
+check-flat-timing-cases:
+	@mkdir -p $(SIGNOFF_OUT)/flat_timing
+	@for case in tests/cases/flat_timing_*.tcl; do \
+	  if ( $(call flat_timing,func,SS,slow,$(CELL_LIBS),$$case) ); then \
+	    echo "$$case: flat timing passed a broken input"; exit 1; \
+	  else echo "$$case: flat timing failed as it should"; fi; \
+	done

@@ -71,16 +71,21 @@ the clock pin would count into every arc of the model.
 Partition size
 --------------
 
-Utilization is the synthesized standard-cell area (plain flops, before scan, taps and repair)
-over the core area less the macros. The target is 52%.
+Utilization is counted as the sign-off placement check counts it: the placed standard cells, the
+tap cells and the macros over the core area. The partition is sized so that the placed design
+(after placement repair, before the clock tree) is at 52%. Counted instead as synthesized cells over
+the core less the macros, the plan's first estimate of about 24,000 cells would not fit its own
+220 x 134 um. It does once the macros count.
 
 The width is set by the macro row: eight macros of 16.72 um and four channels of 17.28 um. A
 channel row must keep at least 14 um between the macros' 1.08 um halos, or the tap cells are left
-out of it, so 17.28 um is the narrowest channel (ten steps of the 1.728 um grid). The height is the
-macros' 84 um, a 1.08 um halo and a logic band. The band brings the utilization to 52%, but is at
-least 21.6 um (40 rows) for the pins' input and output registers. The core has a margin of
-1.728 um in x and 2.16 um (eight rows) in y, and the partition is rounded up to the 1.728 um grid
-in x and the two-row grid (0.54 um) in y.
+out of it, so 17.28 um is the narrowest channel (ten steps of the 1.728 um grid). The height follows
+from the 52%. The floorplan script counts each synthesized flop as the scan flop that replaces it,
+adds 8% for the buffers and resizing of placement repair (the growth seen from the scan netlist to
+the placed design) and 0.4% of the core for the taps. The logic band above the macros is at least
+21.6 um (40 rows) for the pins' input and output registers. The core has a margin of 1.728 um in x
+and 2.16 um (eight rows) in y, and the partition is rounded up to the 1.728 um grid in x and the
+two-row grid (0.54 um) in y.
 
 .. list-table::
    :header-rows: 1
@@ -88,25 +93,28 @@ in x and the two-row grid (0.54 um) in y.
    * - item
      - figure
    * - synthesized standard cells
-     - 12,747 cells, 2,301 um2
+     - 12,747 cells, 2,301 um2, or 2,657 um2 with scan flops
+   * - placed standard cells
+     - 15,974 cells, 2,867 um2, and 3,640 taps of 106 um2
    * - macros
      - 11,236 um2
    * - core
-     - 203.904 x 106.92 um, channels of 17.536 um
+     - 203.904 x 135.0 um, logic band 49.9 um
    * - partition
-     - 207.36 x 111.24 um
-   * - utilization
-     - 21.8%, with the band at its minimum
-
-At this cell area the band stays at its minimum and the utilization is below the target. The
-band grows once the synthesized area passes about 5,300 um2, and 52% holds from there on.
+     - 207.36 x 139.32 um
+   * - utilization, placed
+     - 51.6% (estimate at the floorplan 51.6%)
+   * - utilization, routed
+     - 53.4%, after the clock tree and hold buffers
 
 Top size
 --------
 
 The outline is two partitions, the 10.368 um plain channel and the 20.736 um east column side by
 side, and two partition rows with the spine between them. The spine is at least 79.92 um, and is
-made taller where the outline would be more than 1.4 times as wide as it is high.
+made taller where the outline would be more than 1.4 times as wide as it is high. The floorplan
+stops if the outline is less than 1.2 times as wide as it is high, and the floorplan check holds it
+to 1.2 to 1.4 and the plain channels to at most 12 um.
 
 .. list-table::
    :header-rows: 1
@@ -114,10 +122,12 @@ made taller where the outline would be more than 1.4 times as wide as it is high
    * - item
      - figure
    * - outline
-     - 449.28 x 321.3 um
+     - 449.28 x 362.88 um
    * - width over height
-     - 1.398
+     - 1.238
    * - spine
-     - 94.5 um (175 rows)
+     - 79.92 um (148 rows)
+   * - channel
+     - 10.368 um
    * - partition origins
-     - x 1.728 and 219.456 um, y 2.16 and 207.9 um
+     - x 1.728 and 219.456 um, y 2.16 and 221.4 um

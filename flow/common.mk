@@ -34,9 +34,21 @@ export SKIP_REPORT_METRICS = 0
 
 # timing repair after placement
 export SETUP_SLACK_MARGIN = 0
-export HOLD_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 5
 export TNS_END_PERCENT = 100
 
 # routing layers, used by the placer's congestion model
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
+
+# clock tree: timing repair waits for POST_CTS_TCL, where the port budgets follow the tree
+export PRE_CTS_TCL = $(FLOW)/cts_pre.tcl
+export POST_CTS_TCL = $(FLOW)/cts_post.tcl
+export CONSTRAINTS_SDC = $(SDC_FILE)
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 20 -max_sink_slew 50
+export CLOCK_GATE_REGISTERS = 8
+
+# routing; the supply drop is judged at sign-off, fed where the integration notes place the feeds
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =

@@ -82,9 +82,17 @@ foreach clock $clocks {
       [$inst findITerm SI] connect $previous
       set previous [scan_net [$inst findITerm QN] $block "[$inst getName]_scan_q"]
     }
+    # the port gets a buffer of its own, as every output must
     set tail [$block findBTerm "scan_out\[$chain\]"]
     $tail disconnect
-    $tail connect $previous
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] scan_out_buffer_$chain]
+    set output [odb::dbNet_create $block "scan_out_$chain"]
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm Y] connect $output
+    $tail connect $output
+    set pin [[lindex [$tail getBPins] 0] getBBox]
+    $buffer setLocation [$pin xMin] [$pin yMin]
+    $buffer setPlacementStatus PLACED
     puts "scan chain $chain: clock $clock, [llength $order] flops"
     incr chain
   }
@@ -112,3 +120,6 @@ while {$removed} {
     }
   }
 }
+
+# supplies of the port buffers
+global_connect

@@ -6,12 +6,14 @@ read_db $::env(ODB)
 # the views leave out the sdc's port drivers, which would count into every arc of the model
 rename set_driving_cell views_set_driving_cell
 proc set_driving_cell {args} {}
+set ::clock_tree_built 1
 read_sdc $::env(SDC)
 rename set_driving_cell {}
 rename views_set_driving_cell set_driving_cell
 
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+# the routed wires, as the final step extracted them
+read_spef $::env(SPEF)
+set_propagated_clock [all_clocks]
 write_timing_model -library_name kvsu_bank_$corner -cell_name kvsu_bank $::env(VIEWS)/kvsu_bank_$corner.lib
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(VIEWS)/kvsu_bank.lef

@@ -20,25 +20,24 @@ proc on_grid {value grid} { expr {abs($value / $grid - round($value / $grid)) < 
 set die [$block getDieArea]
 set core [$block getCoreArea]
 set macros {}
-set cell_area 0.0
-set macro_area 0.0
+set placed_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
-  if {[$master isBlock]} {
-    lappend macros $inst
-    set macro_area [expr {$macro_area + $area}]
-  } elseif {![string match TAPCELL* [$master getName]]} {
-    set cell_area [expr {$cell_area + $area}]
+  if {[$master isBlock]} { lappend macros $inst }
+  if {[$master getType] ni {CORE_SPACER CORE_ANTENNACELL} && ![string match FILLER* [$master getName]] &&
+      ![string match DECAP* [$master getName]]} {
+    set placed_area [expr {$placed_area + $area}]
   }
 }
 
-# utilization: cells over the core less the macros, and the room left for the tree and repair
+# utilization as sign-off counts it: cells, taps and macros over the core; the partition is
+# sized for 52% once placed
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
-set utilization [expr {$cell_area / ($core_area - $macro_area)}]
-note [format "utilization %.1f%% of %.0f um2 beside the macros" [expr {100 * $utilization}] [expr {$core_area - $macro_area}]]
-if {$utilization > 0.70} {
-  fail [format "utilization %.1f%% leaves no room for the clock tree and repair (at most 70%%)" [expr {100 * $utilization}]]
+set utilization [expr {100 * $placed_area / $core_area}]
+note [format "utilization %.1f%% of a %.0f um2 core" $utilization $core_area]
+if {$level eq "kvsu_bank" && abs($utilization - 52) > 2} {
+  fail [format "utilization %.1f%% is not within 2 points of 52%%" $utilization]
 }
 
 # macros: placed and fixed, inside the core, apart, with their keep-out halo clear of cells
@@ -158,6 +157,16 @@ if {$level eq "kvsu_bank"} {
     if {[string first "$key." [$right getName]] != 0} { fail "[$left getName] and [$right getName] face each other but are not one sub-bank" }
   }
 } else {
+  set ratio [expr {double([$die dx]) / [$die dy]}]
+  note [format "outline %.3f x %.3f um, west-east %.3f of the height" [microns [$die dx]] [microns [$die dy]] $ratio]
+  if {$ratio < 1.2 || $ratio > 1.4} { fail [format "outline is %.3f times as wide as high, not 1.2 to 1.4" $ratio] }
+  foreach {west east} {u_bank0 u_bank1 u_bank2 u_bank3} {
+    set west_inst [$block findInst $west]
+    set east_inst [$block findInst $east]
+    if {$west_inst eq "NULL" || $east_inst eq "NULL"} continue
+    set channel [microns [expr {[[$east_inst getBBox] xMin] - [[$west_inst getBBox] xMax]}]]
+    if {$channel > 12} { fail [format "channel between %s and %s is %.3f um, over 12 um" $west $east $channel] }
+  }
   set grid_x [expr {round(1.728 * $units)}]
   set grid_y [expr {round(0.54 * $units)}]
   set wanted {u_bank0 {MX west north} u_bank1 {MX east north} u_bank2 {R0 west south} u_bank3 {R0 east south}}

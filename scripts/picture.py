@@ -12,10 +12,14 @@ view.load_layout(os.environ["DEF"], options, True)
 view.max_hier()
 view.zoom_fit()
 
-# cells and macros with M1 and M2; the grid above and all vias hidden
+# the metals in METALS (M1 and M2 by default) and, for a placement, the cells' outlines and
+# implants; all vias hidden
+metals = os.environ.get("METALS", "1 2").split()
 for layer in view.each_layer():
     name = layer.source.split("@")[0].split("/")[0].split(".")[0].upper()
-    if name.startswith("V") or (name.startswith("M") and name[1:2] not in ("1", "2")) or name == "PAD":
+    if name.startswith("M") and name[1:].isdigit():
+        layer.visible = name[1:] in metals
+    elif name.startswith("V") or name == "PAD" or "METALS" in os.environ:
         layer.visible = False
 
 width = int(os.environ.get("WIDTH", "900"))

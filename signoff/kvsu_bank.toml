@@ -18,6 +18,11 @@ sdc = ["constraints/kvsu_bank/shift.sdc"]
 name = "fakeram_256x128"
 model = ["model/macros/fakeram_256x128.sv"]
 
+# the descriptor macro of the top, which the bench around the partition holds
+[[macro]]
+name = "fakeram_256x64"
+model = ["model/macros/fakeram_256x64.sv"]
+
 # port budgets, split with the top's stations (the budgets manual)
 [[timing.port]]
 name = ["app_*", "rdesc_*", "adesc_*", "rst_n"]

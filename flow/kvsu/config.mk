@@ -8,8 +8,12 @@ export MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(BANK_VIEWS)/kv
 export CHANNEL_WIDTH = 10.368
 export EAST_COLUMN_WIDTH = 20.736
 export SPINE_HEIGHT_MIN = 79.92
+export OUTLINE_RATIO_MIN = 1.2
 export OUTLINE_RATIO_MAX = 1.4
 export PARTITION_HALO = 1.08
+
+# clock tree: the partitions' registers lie behind their clock pin by the latency in this view
+export PARTITION_SLOW_VIEW = $(BANK_VIEWS)/kvsu_bank_slow.lib
 
 # scan: the top's own flops on eight chains, scan_in[39:32]; the reset synchronizers stay plain
 export SCAN_CHAINS = 32 39
@@ -20,6 +24,9 @@ export PLACE_DENSITY = 0.55
 
 # signals route to M7 over the partitions; M8 and M9 carry the supply mesh
 export MAX_ROUTING_LAYER = M7
-export SET_RC_TCL = $(PROJECT)/flow/kvsu/set_rc.tcl
+export LAYER_PARASITICS_FILE = $(PROJECT)/flow/kvsu/set_rc.tcl
+
+# the partitions' layout goes into the GDS
+export ADDITIONAL_GDS = $(BANK_GDS)
 
 include $(PROJECT)/flow/common.mk

@@ -8,6 +8,8 @@ export MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 export CORE_UTILIZATION_TARGET = 0.52
 export CHANNEL_WIDTH = 17.28
 export BAND_HEIGHT_MIN = 21.6
+export PLACED_AREA_GROWTH = 1.08
+export TAP_AREA_SHARE = 0.004
 
 # scan: every flop is on a chain, eight chains on scan_in[7:0]
 export SCAN_CHAINS = 0 7

@@ -26,8 +26,10 @@ set site 0.054
 puts [format "sram channel %.3f um, pair %.3f um" $channel $pair]
 
 # one row on the south edge; the left sram of a sub-bank is mirrored so that both pin edges
-# open onto the channel between them
+# open onto the channel between them. The sram width is no whole number of sites, so the right
+# sram keeps 0.216 um from the next pair, where rounding alone left a 0.02 um M4 spacing fault.
 set halo [expr {round(1.08 * $units)}]
+set pair_gap 0.216
 set position 0
 foreach key $keys {
   set names [lsort -dictionary [dict get $banks $key]]
@@ -35,7 +37,7 @@ foreach key $keys {
     error "sub-bank $key has [llength $names] srams"
   }
   set left [expr {$core_left + $position * $pair}]
-  set right [expr {$left + $macro_width + $channel}]
+  set right [expr {$left + $macro_width + $channel - $pair_gap}]
   set left [expr {ceil($left / $site) * $site}]
   set right [expr {floor($right / $site) * $site}]
   place_macro -macro_name [lindex $names 0] -location [list $left $core_bottom] -orientation MY

@@ -1,30 +1,36 @@
+set db [ord::get_db]
 set block [ord::get_db_block]
 set units [expr {double([$block getDbUnitsPerMicron])}]
 
-# synthesized cells and srams
+# synthesized cells, each plain flop counted as the scan flop that replaces it, and srams
 set cell_area 0.0
 set macro_area 0.0
 set macro_count 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  set area [expr {[$master getWidth] * [$master getHeight] / ($units * $units)}]
   if {[$master isBlock]} {
-    set macro_area [expr {$macro_area + $area}]
+    set macro_area [expr {$macro_area + [$master getWidth] * [$master getHeight] / ($units * $units)}]
     set macro_width [expr {[$master getWidth] / $units}]
     set macro_height [expr {[$master getHeight] / $units}]
     incr macro_count
-  } else {
-    set cell_area [expr {$cell_area + $area}]
+    continue
   }
+  if {[regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} [$master getName] -> drive flavor]} {
+    set scan [$db findMaster SDFHx${drive}_ASAP7_75t_$flavor]
+    if {$scan ne "NULL"} { set master $scan }
+  }
+  set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / ($units * $units)}]
 }
 
-# width from the sram row, height from a logic band that gives the target utilization
+# the placed design, as sign-off counts it: cells after placement repair, taps and srams over the core
+set placed_area [expr {$cell_area * $::env(PLACED_AREA_GROWTH) + $macro_area}]
+set core_target [expr {$placed_area / ($::env(CORE_UTILIZATION_TARGET) - $::env(TAP_AREA_SHARE))}]
+
+# width from the sram row, height from the target, with the logic band at least its minimum
 set halo $::env(MACRO_ROWS_HALO_Y)
 set channel $::env(CHANNEL_WIDTH)
 set core_width [expr {$macro_count * $macro_width + $macro_count / 2 * $channel}]
-set free_area [expr {$cell_area / $::env(CORE_UTILIZATION_TARGET)}]
-set channel_area [expr {$macro_count / 2 * $channel * ($macro_height + $halo)}]
-set band [expr {max($::env(BAND_HEIGHT_MIN), ($free_area - $channel_area) / $core_width)}]
+set band [expr {max($::env(BAND_HEIGHT_MIN), $core_target / $core_width - $macro_height - $halo)}]
 set core_height [expr {$macro_height + $halo + $band}]
 
 # die edges lie on the 1.728 um grid in x and the two-row grid in y, so the abstract lands on
@@ -41,5 +47,6 @@ set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin_x $margin_y \
   [expr {$die_width - $margin_x}] [expr {$die_height - $margin_y}]]
 
 set core_area [expr {($die_width - 2 * $margin_x) * ($die_height - 2 * $margin_y)}]
-puts [format "partition size: cells %.1f um2, srams %.1f um2, band %.2f um, die %s, utilization %.1f%%" \
-  $cell_area $macro_area $band $::env(DIE_AREA) [expr {100 * $cell_area / ($core_area - $macro_area)}]]
+puts [format "partition size: scan cells %.1f um2, srams %.1f um2, band %.2f um, die %s, placed utilization %.1f%% (estimate)" \
+  $cell_area $macro_area $band $::env(DIE_AREA) \
+  [expr {100 * ($placed_area / $core_area + $::env(TAP_AREA_SHARE))}]]
