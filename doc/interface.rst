@@ -542,20 +542,27 @@ logic on a clock edge. All SRAM contents survive either reset.
      - counter (to zero, unsynchronized), command FIFO, queue, S_last, generators, append buffer
        (buffered beats are lost uncounted), pipelines, east outputs (zero), error counters
      - staging registers, SYNC_VALUE, IRQ_MASK, the slave's channels, ``irq``
+   * - entry into reset
+     - the clk logic keeps running for three edges after ``rst_n`` falls and is in reset from the
+       4th; every east output is zero from the 5th edge
+     - the AXI logic is in reset from the 3rd ``axi_clk`` edge after ``axi_rst_n`` falls
    * - first edge at which a transfer is certainly accepted after release
-     - ``app_*`` and ``cmd_*``: the 7th ``clk`` edge after ``rst_n`` rises
+     - ``app_*`` and ``cmd_*``: the 7th ``clk`` edge after ``rst_n`` rises; AXI: a valid presented
+       at the 7th ``axi_clk`` edge after ``rst_n`` rises is accepted there
      - AXI: a valid presented at the 7th ``axi_clk`` edge after ``axi_rst_n`` rises is accepted
        there
    * - effect on the other domain
-     - AXI ready outputs are low before the clk logic enters reset and stay low until 5
-       ``axi_clk`` edges after ``rst_n`` rises; an accepted access to the clk domain (DESC_COMMIT,
+     - AXI ready outputs are low from the 2nd ``axi_clk`` edge after ``rst_n`` falls, before the
+       clk logic enters reset, until the first-accept edge above; an accepted access to the clk domain (DESC_COMMIT,
        DESC_READ, ERR_COUNT, IRQ_STATUS) that is not finished when the core reset is seen is answered
        with SLVERR, and a read returns zero
      - a commit or read-back not yet taken by the macro port is cancelled; streams, appends and
        counters go on
 
 Both resets together clear both domains, and the later of the two first-accept edges applies to
-AXI. Before the 7th ``clk`` edge after ``rst_n`` rises an
+AXI. Between ``rst_n`` falling and the 5th edge after it, the east outputs are not specified, and
+an append or command that enters there may be lost. Each first-accept edge includes one cycle for the
+synchronizer, which can resolve in either of two cycles. Before the 7th ``clk`` edge after ``rst_n`` rises an
 append or command may be ignored. A SYNC is needed after every ``rst_n`` before streams can start.
 
 Bank partition ports
