@@ -173,11 +173,12 @@ $(eval $(call LEVEL,kvsu))
 # the partition's abstract: LEF and one Liberty view a corner, each in a session of its own
 .PHONY: kvsu_bank-views
 kvsu_bank-views: $(BANK_VIEWS)/kvsu_bank.lef
-$(BANK_VIEWS)/kvsu_bank.lef: $(call sha,$(kvsu_bank_RESULTS)/6_final.odb flow/views.tcl constraints/kvsu_bank/func.sdc)
+BANK_FINAL := $(BUILD)/kvsu_bank/$(BANK_RUN)/results/6_final.odb
+$(BANK_VIEWS)/kvsu_bank.lef: $(call sha,$(BANK_FINAL) flow/views.tcl constraints/kvsu_bank/func.sdc)
 	mkdir -p $(BANK_VIEWS)
-	@$(call write_views,$(kvsu_bank_RESULTS)/6_final.odb,slow,$(CELL_LIBS) $(MACRO_LIBS_kvsu_bank))
-	@$(call write_views,$(kvsu_bank_RESULTS)/6_final.odb,fast,$(FAST_CELL_LIBS) $(call fast_libs,$(MACRO_LIBS_kvsu_bank)))
-	@$(call write_views,$(kvsu_bank_RESULTS)/6_final.odb,typical,$(subst _SS_,_TT_,$(CELL_LIBS)) $(MACRO_LIBS_kvsu_bank))
+	@$(call write_views,$(BANK_FINAL),slow,$(CELL_LIBS) $(MACRO_LIBS_kvsu_bank))
+	@$(call write_views,$(BANK_FINAL),fast,$(FAST_CELL_LIBS) $(call fast_libs,$(MACRO_LIBS_kvsu_bank)))
+	@$(call write_views,$(BANK_FINAL),typical,$(subst _SS_,_TT_,$(CELL_LIBS)) $(MACRO_LIBS_kvsu_bank))
 
 write_views = ODB=$(1) SPEF=$(1:.odb=.spef) CORNER=$(2) LIBS="$(3)" SDC=constraints/kvsu_bank/func.sdc \
   VIEWS=$(BANK_VIEWS) PLATFORM_DIR=$(PLATFORM_DIR) $(ROUTER) $(PROJECT)/flow/views.tcl > $(BANK_VIEWS)/$(2).log 2>&1 \
@@ -185,7 +186,7 @@ write_views = ODB=$(1) SPEF=$(1:.odb=.spef) CORNER=$(2) LIBS="$(3)" SDC=constrai
 
 $(kvsu_DIR)/synth/kvsu.v: $(call sha,$(BANK_VIEWS)/kvsu_bank.lef)
 $(kvsu_RESULTS)/2_floorplan.odb: $(call sha,$(BANK_VIEWS)/kvsu_bank.lef)
-$(kvsu_RESULTS)/6_final.gds: $(call sha,$(kvsu_bank_RESULTS)/6_final.gds)
+$(kvsu_RESULTS)/6_final.gds: $(call sha,$(BUILD)/kvsu_bank/$(BANK_RUN)/results/6_final.gds)
 $(BANK_VIEWS)/kvsu_bank_slow.lib $(BANK_VIEWS)/kvsu_bank_fast.lib $(BANK_VIEWS)/kvsu_bank_typical.lib: $(BANK_VIEWS)/kvsu_bank.lef
 
 # floorplan check: settings of the flow, then the script on the placed design

@@ -46,7 +46,7 @@ export PRE_CTS_TCL = $(FLOW)/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW)/cts_post.tcl
 export CONSTRAINTS_SDC = $(SDC_FILE)
 export SKIP_CTS_REPAIR_TIMING = 1
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 20 -max_sink_slew 50
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 20 -max_sink_slew 50 $(CTS_BUFFERS)
 export CLOCK_GATE_REGISTERS = 8
 
 # routing; the supply drop is judged at sign-off, fed where the integration notes place the feeds

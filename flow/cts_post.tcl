@@ -281,6 +281,49 @@ dict for {branch pins} $branches {
   puts "scan enable: [llength $pins] pins of the $branch on a tree of [expr {$levels + 1}] levels"
 }
 
+# Inputs into the registers of HOLD_DELAY_CLOCKS are timed against the mean arrival of clk (in
+# shift mode all of them, in functional mode the scan input of their chain) but taken on another
+# tree, which shares no cell with clk's, so their hold gets no credit for a common path (about
+# 25 ps at the slow corner). Each gets three buffers at its pin, which the budgets can spare, kept
+# out of setup repair, which otherwise takes some of them away.
+set delayed 0
+set clock_ports [lmap clock [all_clocks] { get_full_name [get_property $clock sources] }]
+set inputs {}
+if {[info exists ::env(HOLD_DELAY_CLOCKS)]} {
+  foreach clock $::env(HOLD_DELAY_CLOCKS) {
+    foreach pin [get_fanin -to [all_registers -clock [get_clocks $clock] -data_pins] -startpoints_only -flat] {
+      set bterm [$block findBTerm [get_full_name $pin]]
+      if {$bterm eq "NULL" || [$bterm getIoType] ne "INPUT"} continue
+      set name [$bterm getName]
+      if {$name in $clock_ports || $name eq "scan_en" || [string match *rst* $name]} continue
+      dict set inputs $name $bterm
+    }
+  }
+}
+dict for {name bterm} $inputs {
+  set net [$bterm getNet]
+  set loads [$net getITerms]
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set input $net
+  set stem [string map {[ _ ] {}} $name]
+  foreach stage {0 1 2} {
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] ${stem}_hold_$stage]
+    set output [odb::dbNet_create $block ${stem}_hold_net_$stage]
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $output
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    $buffer setDoNotTouch 1
+    set input $output
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $input
+  }
+  incr delayed
+}
+if {$delayed} { puts "hold buffers at $delayed inputs of [join $::env(HOLD_DELAY_CLOCKS)]" }
+
 global_connect
 detailed_placement
 estimate_parasitics -placement

@@ -12,8 +12,13 @@ export OUTLINE_RATIO_MIN = 1.2
 export OUTLINE_RATIO_MAX = 1.4
 export PARTITION_HALO = 1.08
 
-# clock tree: the partitions' registers lie behind their clock pin by the latency in this view
+# clock tree: the partitions' registers lie behind their clock pin by the latency in this view.
+# The tree is built of LVT buffers, because its depth across the top costs about 5% of itself in
+# derates on paths between clk and axi_clk, whose trees share no cell.
 export PARTITION_SLOW_VIEW = $(BANK_VIEWS)/kvsu_bank_slow.lib
+export HOLD_DELAY_CLOCKS = axi_clk
+export CTS_BUFFERS = -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} \
+  -root_buf BUFx24_ASAP7_75t_L
 
 # scan: the top's own flops on eight chains, scan_in[39:32]; the reset synchronizers stay plain
 export SCAN_CHAINS = 32 39
