@@ -13,8 +13,9 @@ plan or an estimate until the runs record it.
 Outline and pins
 ----------------
 
-The outline is a rectangle of about 393.3 x 304.6 um (estimate). It is fixed at RTL freeze from the
-synthesized partition, with a width of 1.2 to 1.4 times the height. The block uses every layer up
+The outline is a rectangle of 449.28 x 362.88 um, 1.238 times as wide as it is high. It follows
+from the partition, which is sized for 52% utilization once placed, with a width of 1.2 to 1.4 times
+the height. The block uses every layer up
 to M9. Signals route up to M7, and M8 and M9 carry the supply mesh.
 
 .. list-table::
@@ -124,20 +125,21 @@ directions, so every pad covers two M9 straps and two M8 straps of its net.
    * - net
      - first centre (x, y) in um
      - pitch
-     - sites on the estimated outline
+     - sites on the outline
    * - VDD
      - 23.76, 23.76
      - 69.12 um in x and y
-     - 6 x 4 = 24
+     - 7 x 5 = 35
    * - VSS
      - 54.00, 54.00
      - 69.12 um in x and y
-     - 5 x 4 = 20
+     - 6 x 5 = 30
 
 At the mesh's design density of 2.5 W/mm2 a site supplies up to about 19 mA (estimate). The chip's
 physical design can move the sites to its bump plan. A site that keeps the pitch rule and the
 centre rule above needs no change in the block. The block's IR-drop check feeds the sites as given
-here, so any other placement must be checked again at both levels.
+here, each through ten points on the two M9 straps under its pad, so any other placement must be
+checked again at both levels.
 
 Scan
 ----
@@ -177,13 +179,14 @@ in the Liberty files are estimates.
 Not yet closed
 --------------
 
-The block is a first trial and is not signed off. No layout of it has been timed, and these items
+The block is a first trial and is not signed off. Both levels are routed to GDS and timed with
+extracted parasitics, alone and flat, and the run records give their sign-off results. These items
 are still open:
 
-* the outline and pin positions, fixed at RTL freeze from the synthesized partition
 * the bump sites, which the chip's physical design will adjust
-* the static IR drop and the power, which rest on estimated macro powers (4 mW per sub-bank macro,
-  2 mW per descriptor macro)
+* the static IR drop and the power, which have not been computed, since the workload that gives
+  the activity does not yet pass, and which rest on estimated macro powers (4 mW per sub-bank
+  macro, 2 mW per descriptor macro)
 * timing through the macros, which have a typical view only
 * the read latency (L = 5) and the append visibility (5 cycles), which stand as planned until the
   netlist testbench measures them for every partition and sub-bank

@@ -3,3 +3,5 @@ bank-1,2026-12-25,628669c,kvsu_bank,placed,48.6,0.0,2.3,0.0996,,2691,13928,first
 top-1,2026-12-25,72c8cfc,kvsu,placed,-105.9,-988.7,3.5,0.0982,,,,first top layout on the bank-1 abstract; scan ports at the data ports' 400 ps budget
 bank-2,2026-12-25,eb71a39,kvsu_bank,placed,21.5,0.0,3.5,0.0992,,2945,15536,APPEND_DEPTH 7 RTL; scan pins mid-edge with their own budget; synthesis aims at 94%
 top-2,2026-12-25,eb71a39,kvsu,placed,15.9,0.0,2.9,0.0991,,3830,22132,bank-2 abstract; synthesis aims at 94%
+bank-3,2026-12-25,,kvsu_bank,routed,14.0,0.0,3.3,0,0,3361,19656,first routed partition sized for 52% placed; sram clock buffers and clock gate copies; sign-off failed on scan output port buffers and a missing macro model
+bank-4,2026-12-25,976fcf1,kvsu_bank,signoff,13.1,0.0,2.2,0,0,3350,19803,scan output buffers and scan enable trees; sign-off passes layout timing logic and decks; bench fails on the RTL so power and IR are not judged
