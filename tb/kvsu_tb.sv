@@ -1,0 +1,1869 @@
+`timescale 1ns/1ps
+
+module kvsu_tb;
+
+  localparam logic [1:0] OKAY = 2'b00;
+  localparam logic [1:0] SLVERR = 2'b10;
+  localparam int LEAD_MIN = 7;
+  localparam int APPEND_DEPTH = 7;
+
+  localparam int ERR_OVF = 0;
+  localparam int ERR_BUSY = 4;
+  localparam int ERR_LATE = 8;
+  localparam int ERR_FULL = 9;
+  localparam int ERR_FLUSH = 10;
+  localparam int ERR_XBAR = 11;
+
+  localparam logic [15:0] DESC_COMMIT = 16'h0010;
+  localparam logic [15:0] SYNC_VALUE = 16'h0014;
+  localparam logic [15:0] IRQ_MASK = 16'h0018;
+  localparam logic [15:0] IRQ_STATUS = 16'h001c;
+  localparam logic [15:0] ERR_COUNT = 16'h0040;
+  localparam logic [15:0] DESC_READ = 16'h1000;
+
+  // irq may trail the model's count by the counting pipeline and two axi_clk cycles
+  localparam int IRQ_LAG_AXI = 4;
+
+  real    period_ns = 0.8889;
+  string  test_name = "workload";
+  int     seed = 1;
+  int     errors = 0;
+  int     error_limit = 20;
+  bit     finished = 0;
+
+  logic clk = 0;
+  logic axi_clk = 0;
+  logic rst_n = 0;
+  logic axi_rst_n = 0;
+
+  logic         app_valid = 0;
+  logic [255:0] app_data = '0;
+  logic         cmd_valid = 0;
+  logic [15:0]  cmd_data = '0;
+  logic         s_axi_awvalid = 0;
+  logic [15:0]  s_axi_awaddr = '0;
+  logic [2:0]   s_axi_awprot = '0;
+  logic         s_axi_wvalid = 0;
+  logic [31:0]  s_axi_wdata = '0;
+  logic [3:0]   s_axi_wstrb = '0;
+  logic         s_axi_bready = 0;
+  logic         s_axi_arvalid = 0;
+  logic [15:0]  s_axi_araddr = '0;
+  logic [2:0]   s_axi_arprot = '0;
+  logic         s_axi_rready = 0;
+  logic         scan_en = 0;
+  logic [39:0]  scan_in = '0;
+
+  logic [3:0]        dut_valid;
+  logic [3:0][255:0] dut_data;
+  logic              dut_awready;
+  logic              dut_wready;
+  logic              dut_bvalid;
+  logic [1:0]        dut_bresp;
+  logic              dut_arready;
+  logic              dut_rvalid;
+  logic [31:0]       dut_rdata;
+  logic [1:0]        dut_rresp;
+  logic              dut_irq;
+  logic [39:0]       dut_scan_out;
+
+  logic [3:0]        ref_valid;
+  logic [3:0][255:0] ref_data;
+  logic              ref_awready;
+  logic              ref_wready;
+  logic              ref_bvalid;
+  logic [1:0]        ref_bresp;
+  logic              ref_arready;
+  logic              ref_rvalid;
+  logic [31:0]       ref_rdata;
+  logic [1:0]        ref_rresp;
+  logic              ref_irq;
+  logic [39:0]       ref_scan_out;
+
+  kvsu dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .axi_clk       (axi_clk),
+    .axi_rst_n     (axi_rst_n),
+    .app_valid     (app_valid),
+    .app_data      (app_data),
+    .cmd_valid     (cmd_valid),
+    .cmd_data      (cmd_data),
+    .st_key0_valid (dut_valid[0]),
+    .st_key0_data  (dut_data[0]),
+    .st_val0_valid (dut_valid[1]),
+    .st_val0_data  (dut_data[1]),
+    .st_key1_valid (dut_valid[2]),
+    .st_key1_data  (dut_data[2]),
+    .st_val1_valid (dut_valid[3]),
+    .st_val1_data  (dut_data[3]),
+    .s_axi_awvalid (s_axi_awvalid),
+    .s_axi_awready (dut_awready),
+    .s_axi_awaddr  (s_axi_awaddr),
+    .s_axi_awprot  (s_axi_awprot),
+    .s_axi_wvalid  (s_axi_wvalid),
+    .s_axi_wready  (dut_wready),
+    .s_axi_wdata   (s_axi_wdata),
+    .s_axi_wstrb   (s_axi_wstrb),
+    .s_axi_bvalid  (dut_bvalid),
+    .s_axi_bready  (s_axi_bready),
+    .s_axi_bresp   (dut_bresp),
+    .s_axi_arvalid (s_axi_arvalid),
+    .s_axi_arready (dut_arready),
+    .s_axi_araddr  (s_axi_araddr),
+    .s_axi_arprot  (s_axi_arprot),
+    .s_axi_rvalid  (dut_rvalid),
+    .s_axi_rready  (s_axi_rready),
+    .s_axi_rdata   (dut_rdata),
+    .s_axi_rresp   (dut_rresp),
+    .irq           (dut_irq),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (dut_scan_out)
+  );
+
+  kvsu_model model (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .axi_clk       (axi_clk),
+    .axi_rst_n     (axi_rst_n),
+    .app_valid     (app_valid),
+    .app_data      (app_data),
+    .cmd_valid     (cmd_valid),
+    .cmd_data      (cmd_data),
+    .st_key0_valid (ref_valid[0]),
+    .st_key0_data  (ref_data[0]),
+    .st_val0_valid (ref_valid[1]),
+    .st_val0_data  (ref_data[1]),
+    .st_key1_valid (ref_valid[2]),
+    .st_key1_data  (ref_data[2]),
+    .st_val1_valid (ref_valid[3]),
+    .st_val1_data  (ref_data[3]),
+    .s_axi_awvalid (s_axi_awvalid),
+    .s_axi_awready (ref_awready),
+    .s_axi_awaddr  (s_axi_awaddr),
+    .s_axi_awprot  (s_axi_awprot),
+    .s_axi_wvalid  (s_axi_wvalid),
+    .s_axi_wready  (ref_wready),
+    .s_axi_wdata   (s_axi_wdata),
+    .s_axi_wstrb   (s_axi_wstrb),
+    .s_axi_bvalid  (ref_bvalid),
+    .s_axi_bready  (s_axi_bready),
+    .s_axi_bresp   (ref_bresp),
+    .s_axi_arvalid (s_axi_arvalid),
+    .s_axi_arready (ref_arready),
+    .s_axi_araddr  (s_axi_araddr),
+    .s_axi_arprot  (s_axi_arprot),
+    .s_axi_rvalid  (ref_rvalid),
+    .s_axi_rready  (s_axi_rready),
+    .s_axi_rdata   (ref_rdata),
+    .s_axi_rresp   (ref_rresp),
+    .irq           (ref_irq),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (ref_scan_out)
+  );
+
+  // checking windows and model probes for the properties
+  logic              stream_check = 0;
+  logic              latency_check = 0;
+  logic              axi_check = 0;
+  logic              irq_check = 0;
+  logic              irq_high_due = 0;
+  logic              irq_low_due = 0;
+  logic              overflow_read = 0;
+  logic [15:0]       overflow_low = '0;
+  logic [15:0]       overflow_high = '0;
+  logic [3:0]        model_scheduled;
+  logic [3:0]        model_fresh;
+  logic [3:0][255:0] model_fresh_data;
+
+  for (genvar k = 0; k < 4; k++) begin : g_probe
+    assign model_scheduled[k] = model.scheduled[k];
+    assign model_fresh[k] = model.fresh[k];
+    assign model_fresh_data[k] = model.fresh_data[k];
+  end
+
+  kvsu_tb_assertions checks (
+    .clk           (clk),
+    .axi_clk       (axi_clk),
+    .axi_rst_n     (axi_rst_n),
+    .stream_check  (stream_check),
+    .latency_check (latency_check),
+    .axi_check     (axi_check),
+    .irq_check     (irq_check),
+    .st_valid      (dut_valid),
+    .st_data       (dut_data),
+    .scheduled     (model_scheduled),
+    .fresh         (model_fresh),
+    .fresh_data    (model_fresh_data),
+    .s_axi_bvalid  (dut_bvalid),
+    .s_axi_bready  (s_axi_bready),
+    .s_axi_bresp   (dut_bresp),
+    .s_axi_rvalid  (dut_rvalid),
+    .s_axi_rready  (s_axi_rready),
+    .s_axi_rdata   (dut_rdata),
+    .s_axi_rresp   (dut_rresp),
+    .irq           (dut_irq),
+    .irq_high_due  (irq_high_due),
+    .irq_low_due   (irq_low_due),
+    .overflow_read (overflow_read),
+    .overflow_low  (overflow_low),
+    .overflow_high (overflow_high)
+  );
+
+  // clocks
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns / 2.0);
+      clk = 1;
+      axi_clk = !axi_clk;
+      #(period_ns / 2.0);
+      clk = 0;
+    end
+  end
+
+  longint edge_count = 0;
+  longint axi_count = 0;
+
+  always @(posedge clk) edge_count <= edge_count + 1;
+  always @(posedge axi_clk) axi_count <= axi_count + 1;
+
+  // reset bookkeeping, in clk edges and axi_clk edges already seen
+  longint core_fall_edge = 0;
+  longint core_rise_edge = 0;
+  longint core_rise_axi = 0;
+  longint axi_rise_axi = 0;
+  longint axi_quiet_until = 1 << 30;
+  longint irq_quiet_until = 1 << 30;
+  int     reset_generation = 0;
+
+  // reporting
+
+  function automatic void fail(string message);
+    $display("ERROR edge %0d axi %0d (%0t): %s", edge_count, axi_count, $realtime, message);
+    errors++;
+  endfunction
+
+  task automatic finish_bench();
+    if (finished) return;
+    finished = 1;
+    $display("FIGURE cycles %0d", edge_count);
+    if (model.lost) fail("the model fetched a descriptor that it does not know");
+    if (plan_faults != 0) fail($sformatf("%0d stimuli planned too late or twice", plan_faults));
+    if (errors == 0) begin
+      $display("BENCH PASS");
+      $finish;
+    end else begin
+      $display("BENCH FAIL");
+      $fatal(1, "%0d errors", errors);
+    end
+  endtask
+
+  initial begin
+    real limit_ns;
+    limit_ns = 40000.0 * period_ns;
+    #(limit_ns);
+    fail("watchdog expired");
+    finish_bench();
+  end
+
+  always @(negedge clk) if (errors >= error_limit) finish_bench();
+
+  // planned stimulus, keyed by the clk edge that samples it
+
+  logic [255:0] app_plan [longint];
+  logic [15:0]  cmd_plan [longint];
+
+  always @(negedge clk) begin
+    longint next;
+    next = edge_count + 1;
+    if (rst_n === 1'b1 && app_plan.exists(next)) begin
+      app_valid <= 1;
+      app_data <= app_plan[next];
+      app_plan.delete(next);
+    end else begin
+      app_valid <= 0;
+      app_data <= '0;
+    end
+    if (rst_n === 1'b1 && cmd_plan.exists(next)) begin
+      cmd_valid <= 1;
+      cmd_data <= cmd_plan[next];
+      cmd_plan.delete(next);
+    end else begin
+      cmd_valid <= 0;
+      cmd_data <= '0;
+    end
+  end
+
+  // a stimulus planned too late or twice for one edge is a fault of the bench itself
+  int plan_faults = 0;
+
+  function automatic void plan_beat(longint at_edge, logic [255:0] data);
+    if (at_edge <= edge_count + 1 || app_plan.exists(at_edge)) plan_faults++;
+    app_plan[at_edge] = data;
+  endfunction
+
+  function automatic void plan_command(longint at_edge, logic [15:0] command);
+    if (at_edge <= edge_count + 1 || cmd_plan.exists(at_edge)) plan_faults++;
+    cmd_plan[at_edge] = command;
+  endfunction
+
+  function automatic void arm(logic [7:0] index, longint at_edge);
+    plan_command(at_edge, {4'h1, 4'h0, index});
+  endfunction
+
+  // counter time as the bench expects it
+
+  longint      sync_edges [$];
+  logic [31:0] sync_values [$];
+
+  function automatic void plan_sync(longint at_edge, logic [31:0] value);
+    plan_command(at_edge, 16'h2000);
+    sync_edges.push_back(at_edge + 2);
+    sync_values.push_back(value);
+    latest_sync_edge = at_edge + 2;
+    latest_sync_value = value;
+  endfunction
+
+  function automatic logic [31:0] counter_at(longint at_edge);
+    for (int j = sync_edges.size() - 1; j >= 0; j--)
+      if (sync_edges[j] <= at_edge) return sync_values[j] + 32'(at_edge - sync_edges[j]);
+    return '0;
+  endfunction
+
+  function automatic logic [31:0] counter_now();
+    return counter_at(edge_count);
+  endfunction
+
+  longint      latest_sync_edge = 0;
+  logic [31:0] latest_sync_value = '0;
+
+  function automatic longint edge_of(logic [31:0] count);
+    return latest_sync_edge + longint'(int'(count - latest_sync_value));
+  endfunction
+
+  // waiting
+
+  task automatic wait_edges(int n);
+    repeat (n) @(negedge clk);
+  endtask
+
+  task automatic wait_until_edge(longint at_edge);
+    while (edge_count < at_edge) @(negedge clk);
+  endtask
+
+  task automatic wait_counter(logic [31:0] count);
+    wait_until_edge(edge_of(count));
+  endtask
+
+  // descriptors
+
+  function automatic logic [63:0] walk(int base, int stride0, int count0, int stride1 = 0, int count1 = 0,
+                                       int stride2 = 0, int count2 = 0);
+    return {8'(count2), 10'(stride2), 8'(count1), 10'(stride1), 8'(count0), 10'(stride0), 10'(base)};
+  endfunction
+
+  function automatic logic [127:0] read_descriptor(int partition, logic [3:0] mask, logic [63:0] beats,
+                                                   logic [31:0] start);
+    return {start, 25'd0, 1'b0, 2'(partition), mask, beats};
+  endfunction
+
+  function automatic logic [127:0] append_descriptor(int partition, logic [63:0] beats, logic [31:0] start);
+    return {start, 25'd0, 1'b1, 2'(partition), 4'd0, beats};
+  endfunction
+
+  function automatic logic [255:0] random_beat();
+    logic [255:0] data;
+    for (int w = 0; w < 8; w++) data[32 * w +: 32] = $urandom;
+    return data;
+  endfunction
+
+  // AXI master, stepping at the clk falling edge before each axi_clk edge
+
+  logic [31:0] staging_shadow [4];
+  logic [1:0]  last_bresp;
+  logic [1:0]  last_rresp;
+  logic [31:0] last_rdata;
+  longint      last_b_edge;
+  longint      last_r_edge;
+
+  task automatic axi_wait();
+    @(negedge clk);
+    while (axi_clk !== 1'b0) @(negedge clk);
+  endtask
+
+  task automatic axi_wait_for(longint at_edge);
+    axi_wait();
+    while (axi_count < at_edge - 1) axi_wait();
+  endtask
+
+  // One server for each direction runs the protocol, and the tests only queue
+  // requests. This keeps the protocol out of every call site.
+
+  typedef enum int {ACCESS, COMMIT, COUNTERS} axi_job_t;
+
+  typedef struct {
+    axi_job_t     job;
+    logic [15:0]  address;
+    logic [31:0]  data;
+    int           address_lag;
+    int           data_lag;
+    int           response_lag;
+    longint       at_edge;
+    bit           check;
+    logic [1:0]   response;
+    logic [127:0] descriptor;
+  } axi_request_t;
+
+  int expected_counts [12];
+
+  axi_request_t write_requests [$];
+  axi_request_t read_requests [$];
+  int           writes_issued = 0;
+  int           writes_served = 0;
+  int           reads_issued = 0;
+  int           reads_served = 0;
+  bit           write_aborted = 0;
+  bit           read_aborted = 0;
+
+  function automatic axi_request_t request_of(logic [15:0] address, logic [31:0] data);
+    axi_request_t request;
+    request.job = ACCESS;
+    request.address = address;
+    request.data = data;
+    request.address_lag = 0;
+    request.data_lag = 0;
+    request.response_lag = 0;
+    request.at_edge = -1;
+    request.check = 0;
+    request.response = OKAY;
+    request.descriptor = '0;
+    return request;
+  endfunction
+
+  task automatic queue_write(axi_request_t request);
+    int ticket;
+    write_requests.push_back(request);
+    ticket = ++writes_issued;
+    wait (writes_served >= ticket);
+  endtask
+
+  task automatic queue_read(axi_request_t request);
+    int ticket;
+    read_requests.push_back(request);
+    ticket = ++reads_issued;
+    wait (reads_served >= ticket);
+  endtask
+
+  task automatic axi_write(input logic [15:0] address, input logic [31:0] data,
+                           input int aw_lag = 0, input int w_lag = 0, input int b_lag = 0,
+                           input longint at_edge = -1);
+    axi_request_t request;
+    request = request_of(address, data);
+    request.address_lag = aw_lag;
+    request.data_lag = w_lag;
+    request.response_lag = b_lag;
+    request.at_edge = at_edge;
+    queue_write(request);
+  endtask
+
+  task automatic axi_read(input logic [15:0] address, input int r_lag = 0, input longint at_edge = -1);
+    axi_request_t request;
+    request = request_of(address, '0);
+    request.response_lag = r_lag;
+    request.at_edge = at_edge;
+    queue_read(request);
+  endtask
+
+  task automatic serve_write(axi_request_t request);
+    bit     aw_done;
+    bit     w_done;
+    bit     first;
+    int     cycles;
+    int     generation;
+    longint b_edge;
+    longint seen_edge;
+    int     expected;
+    if (request.at_edge < 0) axi_wait();
+    else axi_wait_for(request.at_edge);
+    generation = reset_generation;
+    write_aborted = 0;
+    aw_done = 0;
+    w_done = 0;
+    first = 1;
+    cycles = 0;
+    forever begin
+      bit hs_aw;
+      bit hs_w;
+      if (axi_rst_n !== 1'b1) begin
+        s_axi_awvalid = 0;
+        s_axi_wvalid = 0;
+        write_aborted = 1;
+        return;
+      end
+      if (!aw_done && cycles >= request.address_lag) begin
+        s_axi_awvalid = 1;
+        s_axi_awaddr = request.address;
+        s_axi_awprot = 3'($urandom);
+      end
+      if (!w_done && cycles >= request.data_lag) begin
+        s_axi_wvalid = 1;
+        s_axi_wdata = request.data;
+        s_axi_wstrb = 4'($urandom);
+      end
+      hs_aw = s_axi_awvalid && dut_awready === 1'b1;
+      hs_w = s_axi_wvalid && dut_wready === 1'b1;
+      if (first && request.at_edge >= 0 && !(hs_aw && hs_w))
+        fail($sformatf("write to %h not accepted at the first certain axi_clk edge %0d", request.address,
+                       request.at_edge));
+      first = 0;
+      axi_wait();
+      if (hs_aw) begin
+        aw_done = 1;
+        s_axi_awvalid = 0;
+      end
+      if (hs_w) begin
+        w_done = 1;
+        s_axi_wvalid = 0;
+      end
+      if (aw_done && w_done) break;
+      if (++cycles > 400) begin
+        fail($sformatf("write to %h never accepted", request.address));
+        s_axi_awvalid = 0;
+        s_axi_wvalid = 0;
+        return;
+      end
+    end
+    b_edge = axi_count;
+    seen_edge = -1;
+    cycles = 0;
+    forever begin
+      bit hs_b;
+      if (axi_rst_n !== 1'b1) begin
+        s_axi_bready = 0;
+        write_aborted = 1;
+        return;
+      end
+      if (dut_bvalid === 1'b1 && seen_edge < 0) seen_edge = axi_count;
+      s_axi_bready = seen_edge >= 0 && axi_count - seen_edge >= request.response_lag;
+      hs_b = s_axi_bready && dut_bvalid === 1'b1;
+      if (hs_b) begin
+        last_bresp = dut_bresp;
+        last_b_edge = axi_count + 1;
+      end
+      axi_wait();
+      if (hs_b) break;
+      if (++cycles > 400) begin
+        fail($sformatf("write to %h never answered", request.address));
+        s_axi_bready = 0;
+        return;
+      end
+    end
+    s_axi_bready = 0;
+    expected = request.address == DESC_COMMIT ? 3 : 1;
+    if (generation == reset_generation && seen_edge - b_edge != expected)
+      fail($sformatf("write to %h answered %0d axi_clk edges after the handshake, not %0d",
+                     request.address, seen_edge - b_edge, expected));
+    if (request.address[15:4] == 12'h000 && last_bresp == OKAY) staging_shadow[request.address[3:2]] = request.data;
+  endtask
+
+  task automatic serve_read(axi_request_t request);
+    bit     first;
+    int     cycles;
+    int     generation;
+    longint r_edge;
+    longint seen_edge;
+    int     expected;
+    if (request.at_edge < 0) axi_wait();
+    else axi_wait_for(request.at_edge);
+    generation = reset_generation;
+    read_aborted = 0;
+    first = 1;
+    cycles = 0;
+    forever begin
+      bit hs_ar;
+      if (axi_rst_n !== 1'b1) begin
+        s_axi_arvalid = 0;
+        read_aborted = 1;
+        return;
+      end
+      s_axi_arvalid = 1;
+      s_axi_araddr = request.address;
+      s_axi_arprot = 3'($urandom);
+      hs_ar = dut_arready === 1'b1;
+      if (first && request.at_edge >= 0 && !hs_ar)
+        fail($sformatf("read of %h not accepted at the first certain axi_clk edge %0d", request.address,
+                       request.at_edge));
+      first = 0;
+      axi_wait();
+      if (hs_ar) break;
+      if (++cycles > 400) begin
+        fail($sformatf("read of %h never accepted", request.address));
+        s_axi_arvalid = 0;
+        return;
+      end
+    end
+    s_axi_arvalid = 0;
+    r_edge = axi_count;
+    seen_edge = -1;
+    cycles = 0;
+    forever begin
+      bit hs_r;
+      if (axi_rst_n !== 1'b1) begin
+        s_axi_rready = 0;
+        read_aborted = 1;
+        return;
+      end
+      if (dut_rvalid === 1'b1 && seen_edge < 0) seen_edge = axi_count;
+      s_axi_rready = seen_edge >= 0 && axi_count - seen_edge >= request.response_lag;
+      hs_r = s_axi_rready && dut_rvalid === 1'b1;
+      if (hs_r) begin
+        last_rresp = dut_rresp;
+        last_rdata = dut_rdata;
+        last_r_edge = axi_count + 1;
+      end
+      axi_wait();
+      if (hs_r) break;
+      if (++cycles > 400) begin
+        fail($sformatf("read of %h never answered", request.address));
+        s_axi_rready = 0;
+        return;
+      end
+    end
+    s_axi_rready = 0;
+    expected = request.address[15:12] == 4'h1 ? 4 : 1;
+    if (generation == reset_generation && seen_edge - r_edge != expected)
+      fail($sformatf("read of %h answered %0d axi_clk edges after the handshake, not %0d",
+                     request.address, seen_edge - r_edge, expected));
+  endtask
+
+  task automatic serve_write_checked(axi_request_t request);
+    serve_write(request);
+    if (request.check && !write_aborted && last_bresp !== request.response)
+      fail($sformatf("write to %h answered %b, expected %b", request.address, last_bresp, request.response));
+  endtask
+
+  task automatic serve_read_checked(axi_request_t request);
+    serve_read(request);
+    if (request.check && !read_aborted && (last_rresp !== request.response || last_rdata !== request.data))
+      fail($sformatf("read of %h gave %h/%b, expected %h/%b", request.address, last_rdata, last_rresp,
+                     request.data, request.response));
+  endtask
+
+  initial begin
+    forever begin
+      axi_request_t request;
+      while (write_requests.size() == 0) @(negedge clk);
+      request = write_requests[0];
+      if (request.job == COMMIT) begin
+        axi_request_t word;
+        for (int w = 0; w < 4; w++)
+          if (staging_shadow[w] !== request.descriptor[32 * w +: 32]) begin
+            word = request_of(16'(4 * w), request.descriptor[32 * w +: 32]);
+            word.check = 1;
+            serve_write_checked(word);
+          end
+        word = request_of(DESC_COMMIT, request.data);
+        word.check = 1;
+        serve_write_checked(word);
+      end else begin
+        serve_write_checked(request);
+      end
+      void'(write_requests.pop_front());
+      writes_served++;
+    end
+  end
+
+  initial begin
+    forever begin
+      axi_request_t request;
+      while (read_requests.size() == 0) @(negedge clk);
+      request = read_requests[0];
+      if (request.job == COUNTERS) begin
+        for (int i = 0; i < 12; i++) begin
+          axi_request_t word;
+          word = request_of(ERR_COUNT + 16'(4 * i), 32'(expected_counts[i]));
+          word.check = 1;
+          serve_read_checked(word);
+        end
+      end else begin
+        serve_read_checked(request);
+      end
+      void'(read_requests.pop_front());
+      reads_served++;
+    end
+  end
+
+  task automatic write_expect(logic [15:0] address, logic [31:0] data, logic [1:0] response = OKAY);
+    axi_request_t request;
+    request = request_of(address, data);
+    request.check = 1;
+    request.response = response;
+    queue_write(request);
+  endtask
+
+  task automatic read_expect(logic [15:0] address, logic [31:0] data, logic [1:0] response = OKAY);
+    axi_request_t request;
+    request = request_of(address, data);
+    request.check = 1;
+    request.response = response;
+    queue_read(request);
+  endtask
+
+  task automatic counter_expect(int i, int value);
+    read_expect(ERR_COUNT + 16'(4 * i), 32'(value));
+  endtask
+
+  task automatic counters_expect(int ovf[4], int busy[4], int late, int full, int flush, int xbar);
+    axi_request_t request;
+    request = request_of(ERR_COUNT, '0);
+    request.job = COUNTERS;
+    for (int p = 0; p < 4; p++) begin
+      expected_counts[ERR_OVF + p] = ovf[p];
+      expected_counts[ERR_BUSY + p] = busy[p];
+    end
+    expected_counts[ERR_LATE] = late;
+    expected_counts[ERR_FULL] = full;
+    expected_counts[ERR_FLUSH] = flush;
+    expected_counts[ERR_XBAR] = xbar;
+    queue_read(request);
+  endtask
+
+  logic [127:0] desc_shadow [256];
+
+  task automatic commit(logic [7:0] index, logic [127:0] descriptor);
+    axi_request_t request;
+    request = request_of(DESC_COMMIT, {24'd0, index});
+    request.job = COMMIT;
+    request.descriptor = descriptor;
+    desc_shadow[index] = descriptor;
+    queue_write(request);
+  endtask
+
+  task automatic sync_now(logic [31:0] value);
+    longint at_edge;
+    write_expect(SYNC_VALUE, value);
+    at_edge = edge_count + 4;
+    while (cmd_plan.exists(at_edge)) at_edge++;
+    plan_sync(at_edge, value);
+    wait_until_edge(at_edge + 2);
+  endtask
+
+  // bench copy of beat contents, for the explicit expectations
+
+  logic [255:0] known_data [4][1024];
+  bit           known_valid [4][1024];
+
+  typedef struct {
+    longint       at_edge;
+    int           stream;
+    logic [255:0] data;
+    bit           present;
+  } expectation_t;
+
+  expectation_t expectations [$];
+
+  // a beat read at counter s is in the east port register at s + 5
+  function automatic void expect_beat(int stream, logic [31:0] scheduled, logic [255:0] data);
+    expectation_t e;
+    e.at_edge = edge_of(scheduled) + 5;
+    e.stream = stream;
+    e.data = data;
+    e.present = 1;
+    expectations.push_back(e);
+  endfunction
+
+  function automatic void expect_idle(int stream, logic [31:0] scheduled);
+    expectation_t e;
+    e.at_edge = edge_of(scheduled) + 5;
+    e.stream = stream;
+    e.data = '0;
+    e.present = 0;
+    expectations.push_back(e);
+  endfunction
+
+  always @(negedge clk) begin
+    for (int j = 0; j < expectations.size(); ) begin
+      if (expectations[j].at_edge == edge_count) begin
+        int k;
+        k = expectations[j].stream;
+        if (expectations[j].present && (dut_valid[k] !== 1'b1 || dut_data[k] !== expectations[j].data))
+          fail($sformatf("stream %0d expected beat %h, unit gives valid %b data %h", k,
+                         expectations[j].data, dut_valid[k], dut_data[k]));
+        if (!expectations[j].present && dut_valid[k] !== 1'b0)
+          fail($sformatf("stream %0d expected idle, unit gives valid %b", k, dut_valid[k]));
+        expectations.delete(j);
+      end else begin
+        j++;
+      end
+    end
+  end
+
+  // known content on every partition, from base for the given number of beats
+
+  int fill_index = 240;
+
+  task automatic fill(int base, int beats);
+    logic [31:0] start;
+    longint      first;
+    start = counter_now() + 200;
+    for (int p = 0; p < 4; p++)
+      commit(8'(fill_index + p), append_descriptor(p, walk(base, 1, beats - 1), start + 32'(p)));
+    for (int p = 0; p < 4; p++) arm(8'(fill_index + p), edge_of(start + 32'(p)) - 12);
+    first = edge_of(start) + 2;
+    for (int j = 0; j < beats + 3; j++) begin
+      logic [255:0] data;
+      data = random_beat();
+      plan_beat(first + j, data);
+      for (int p = 0; p < 4; p++)
+        if (j >= p && j - p < beats) begin
+          known_data[p][(base + j - p) % 1024] = data;
+          known_valid[p][(base + j - p) % 1024] = 1;
+        end
+    end
+    wait_until_edge(first + beats + 12);
+  endtask
+
+  // comparison with the model
+
+  function automatic void history_range(int i, longint around, output int low, output int high);
+    low = 16'hffff;
+    high = 0;
+    for (longint e = around - 8; e <= around + 4; e++) begin
+      int slot;
+      if (e < 0 || e > model.edge_index || e <= model.edge_index - model.HISTORY) continue;
+      slot = int'(e % model.HISTORY);
+      if (model.low_history[i][slot] < low) low = model.low_history[i][slot];
+      if (model.high_history[i][slot] > high) high = model.high_history[i][slot];
+    end
+  endfunction
+
+  // east outputs are unspecified for four edges after rst_n falls and zero from the 5th
+  always @(negedge clk) begin
+    bit check;
+    check = !(edge_count > core_fall_edge && edge_count <= core_fall_edge + 4) && edge_count > 4;
+    stream_check <= check;
+    latency_check <= !(edge_count > core_fall_edge && edge_count <= core_fall_edge + 10) && edge_count > 10;
+    if (check) begin
+      for (int k = 0; k < 4; k++) begin
+        if (dut_valid[k] !== ref_valid[k])
+          fail($sformatf("stream %0d valid: model %b, unit %b", k, ref_valid[k], dut_valid[k]));
+        else if (ref_valid[k] && model.east_known[k] && dut_data[k] !== ref_data[k])
+          fail($sformatf("stream %0d data: model %h, unit %h", k, ref_data[k], dut_data[k]));
+        else if (!ref_valid[k] && dut_data[k] !== '0)
+          fail($sformatf("stream %0d data not zero while idle: %h", k, dut_data[k]));
+      end
+    end
+  end
+
+  // AXI outputs are compared after every axi_clk edge outside the reset windows
+  always @(negedge clk) begin
+    if (axi_clk === 1'b1) begin
+      axi_check <= axi_count > axi_quiet_until && rst_n === 1'b1 && axi_rst_n === 1'b1;
+      irq_check <= axi_count > irq_quiet_until && rst_n === 1'b1 && axi_rst_n === 1'b1;
+      if (axi_count > axi_quiet_until && rst_n === 1'b1 && axi_rst_n === 1'b1) begin
+        if (dut_awready !== ref_awready || dut_wready !== ref_wready || dut_arready !== ref_arready)
+          fail($sformatf("ready aw/w/ar: model %b%b%b, unit %b%b%b", ref_awready, ref_wready, ref_arready,
+                         dut_awready, dut_wready, dut_arready));
+        if (dut_bvalid !== ref_bvalid)
+          fail($sformatf("bvalid: model %b, unit %b", ref_bvalid, dut_bvalid));
+        else if (ref_bvalid && dut_bresp !== ref_bresp)
+          fail($sformatf("bresp: model %b, unit %b", ref_bresp, dut_bresp));
+        if (dut_rvalid !== ref_rvalid)
+          fail($sformatf("rvalid: model %b, unit %b", ref_rvalid, dut_rvalid));
+        else if (ref_rvalid) begin
+          if (dut_rresp !== ref_rresp) fail($sformatf("rresp: model %b, unit %b", ref_rresp, dut_rresp));
+          case (model.read_kind)
+            0: if (dut_rdata !== ref_rdata) fail($sformatf("rdata: model %h, unit %h", ref_rdata, dut_rdata));
+            1: begin
+              int low;
+              int high;
+              history_range(model.read_counter, model.read_hs_edge, low, high);
+              if ($isunknown(dut_rdata) || dut_rdata[31:16] != 0 || dut_rdata[15:0] < low || dut_rdata[15:0] > high)
+                fail($sformatf("ERR_COUNT[%0d] read %h, model allows %0d to %0d", model.read_counter, dut_rdata,
+                               low, high));
+            end
+            2: begin
+              if ($isunknown(dut_rdata) || dut_rdata[31:12] != 0) fail($sformatf("IRQ_STATUS read %h", dut_rdata));
+              else
+                for (int i = 0; i < 12; i++) begin
+                  int low;
+                  int high;
+                  history_range(i, model.read_hs_edge, low, high);
+                  if (dut_rdata[i] ? high == 0 : low != 0)
+                    fail($sformatf("IRQ_STATUS bit %0d read %b, model counter %0d to %0d", i, dut_rdata[i], low, high));
+                end
+            end
+            default: ;
+          endcase
+        end
+      end
+    end
+  end
+
+  // irq judged against the model's counters and mask
+  int irq_high_run = 0;
+  int irq_low_run = 0;
+
+  always @(negedge clk) begin
+    if (axi_clk === 1'b1) begin
+      bit high;
+      bit low;
+      high = 0;
+      low = 1;
+      for (int i = 0; i < 12; i++)
+        if (!model.irq_mask[i]) begin
+          if (model.count_low[i] != 0) high = 1;
+          if (model.count_high[i] != 0) low = 0;
+        end
+      irq_high_run = high ? irq_high_run + 1 : 0;
+      irq_low_run = low ? irq_low_run + 1 : 0;
+      irq_high_due <= irq_high_run > IRQ_LAG_AXI;
+      irq_low_due <= irq_low_run > IRQ_LAG_AXI;
+    end
+  end
+
+  // ERR_OVF reads for the overflow property
+  always @(negedge clk) begin
+    if (axi_clk === 1'b1) begin
+      overflow_read <= 0;
+      if (ref_rvalid && model.read_kind == 1 && model.read_counter < 4) begin
+        int low;
+        int high;
+        history_range(model.read_counter, model.read_hs_edge, low, high);
+        overflow_read <= 1;
+        overflow_low <= 16'(low);
+        overflow_high <= 16'(high);
+      end
+    end
+  end
+
+  // resets
+
+  task automatic drop_plans_after(longint at_edge);
+    longint key;
+    longint doomed [$];
+    if (app_plan.first(key))
+      do if (key > at_edge) doomed.push_back(key); while (app_plan.next(key));
+    foreach (doomed[j]) app_plan.delete(doomed[j]);
+    doomed.delete();
+    if (cmd_plan.first(key))
+      do if (key > at_edge) doomed.push_back(key); while (cmd_plan.next(key));
+    foreach (doomed[j]) cmd_plan.delete(doomed[j]);
+  endtask
+
+  task automatic power_on();
+    rst_n = 0;
+    axi_rst_n = 0;
+    for (int w = 0; w < 4; w++) staging_shadow[w] = '0;
+    for (int p = 0; p < 4; p++)
+      for (int a = 0; a < 1024; a++) known_valid[p][a] = 0;
+    wait_edges(20);
+    #(period_ns * 0.25);
+    rst_n = 1;
+    axi_rst_n = 1;
+    core_rise_edge = edge_count;
+    core_rise_axi = axi_count;
+    axi_rise_axi = axi_count;
+    axi_quiet_until = axi_count + 6;
+    irq_quiet_until = axi_count + 9;
+    wait_until_edge(core_rise_edge + 7);
+    while (axi_count < core_rise_axi + 6) @(negedge clk);
+  endtask
+
+  // rst_n alone or with axi_rst_n, falling a fraction of clk periods after an axi_clk edge
+  task automatic reset_pulse(bit core, bit axi, real fall_after, int low_periods);
+    @(posedge axi_clk);
+    #(period_ns * fall_after);
+    reset_generation++;
+    if (core) begin
+      rst_n = 0;
+      app_valid = 0;
+      cmd_valid = 0;
+      core_fall_edge = edge_count;
+      drop_plans_after(edge_count);
+      sync_edges.delete();
+      sync_values.delete();
+    end
+    if (axi) begin
+      axi_rst_n = 0;
+      for (int w = 0; w < 4; w++) staging_shadow[w] = '0;
+    end
+    axi_quiet_until = 1 << 30;
+    irq_quiet_until = 1 << 30;
+    #(period_ns * low_periods);
+    if (core) begin
+      rst_n = 1;
+      core_rise_edge = edge_count;
+      core_rise_axi = axi_count;
+    end
+    if (axi) begin
+      axi_rst_n = 1;
+      axi_rise_axi = axi_count;
+    end
+    axi_quiet_until = axi_count + 6;
+    irq_quiet_until = axi_count + 9;
+  endtask
+
+  // sustained workload and the latency figures
+
+  bit          measuring = 0;
+  logic [31:0] measure_start [4];
+  int          measure_base [4];
+  int          measure_seen [4];
+  int          latency_low [4][4];
+  int          latency_high [4][4];
+  longint      window_first = 0;
+  longint      window_last = -1;
+  longint      window_beats = 0;
+
+  always @(negedge clk) begin
+    if (measuring) begin
+      for (int k = 0; k < 4; k++) begin
+        if (dut_valid[k] === 1'b1 && measure_seen[k] < 2000) begin
+          int i;
+          int bank;
+          int latency;
+          i = measure_seen[k];
+          bank = (measure_base[k] + i) % 4;
+          latency = int'(counter_now() - (measure_start[k] + 32'd6 + 32'(i)));
+          if (latency < latency_low[k][bank]) latency_low[k][bank] = latency;
+          if (latency > latency_high[k][bank]) latency_high[k][bank] = latency;
+          measure_seen[k]++;
+        end
+        if (edge_count >= window_first && edge_count <= window_last && dut_valid[k] === 1'b1) window_beats++;
+      end
+    end
+  end
+
+  typedef struct {
+    longint       at_edge;
+    int           partition;
+    int           lag;
+    logic [255:0] data;
+  } probe_t;
+
+  probe_t probes [$];
+  int     visible_least [4];
+
+  always @(negedge clk) begin
+    for (int j = 0; j < probes.size(); ) begin
+      if (probes[j].at_edge == edge_count) begin
+        int p;
+        p = probes[j].partition;
+        if (dut_valid[p] !== 1'b1) fail($sformatf("visibility probe on partition %0d returned no beat", p));
+        else if (dut_data[p] === probes[j].data && probes[j].lag < visible_least[p]) visible_least[p] = probes[j].lag;
+        probes.delete(j);
+      end else begin
+        j++;
+      end
+    end
+  end
+
+  task automatic test_workload();
+    logic [31:0] fill_start;
+    logic [31:0] run_start;
+    logic [31:0] probe_start;
+    int          append_base;
+    longint      first;
+    int          low;
+    int          high;
+    int          least;
+    int          none [4];
+
+    power_on();
+    sync_now(32'd1000);
+
+    fill_start = counter_now() + 440;
+    run_start = fill_start + 1040;
+    probe_start = run_start + 2040;
+    for (int p = 0; p < 4; p++)
+      commit(8'(p), append_descriptor(p, walk(0, 1, 255, 256, 3), fill_start + 32'(p)));
+    for (int k = 0; k < 4; k++) begin
+      measure_base[k] = $urandom_range(0, 1023);
+      measure_start[k] = run_start + 32'(k);
+      commit(8'(4 + k), read_descriptor(k, 4'(1 << k), walk(measure_base[k], 1, 249, 250, 7), measure_start[k]));
+    end
+
+    // the appends land two sub-banks away from partition 0's reads, so they never collide
+    append_base = (measure_base[0] + 2 + 4 * $urandom_range(0, 255)) % 1024;
+    commit(8'd8, append_descriptor(0, walk(append_base, 1, 249, 250, 7), run_start + 4));
+
+    for (int p = 0; p < 4; p++) arm(8'(p), edge_of(fill_start + 32'(p)) - 12);
+    first = edge_of(fill_start) + 2;
+    for (int j = 0; j < 1027; j++) plan_beat(first + j, random_beat());
+    for (int k = 0; k < 5; k++) arm(8'(4 + k), edge_of(run_start + 32'(k)) - 12);
+    first = edge_of(run_start + 4) + 2;
+    for (int j = 0; j < 2000; j++) plan_beat(first + j, random_beat());
+
+    for (int k = 0; k < 4; k++) begin
+      measure_seen[k] = 0;
+      for (int b = 0; b < 4; b++) begin
+        latency_low[k][b] = 1 << 20;
+        latency_high[k][b] = -(1 << 20);
+      end
+      visible_least[k] = 99;
+    end
+    window_first = edge_of(run_start + 3 + 11);
+    window_last = edge_of(run_start + 11 + 1999);
+    window_beats = 0;
+    measuring = 1;
+
+    // visibility probes: a one-beat append that enters at t and a one-beat read at t + lag
+    for (int p = 0; p < 4; p++)
+      for (int lag = 3; lag <= 8; lag++) begin
+        int          j;
+        int          address;
+        logic [31:0] start;
+        j = 6 * p + lag - 3;
+        address = $urandom_range(0, 1023);
+        start = probe_start + 32'(12 * j);
+        commit(8'(16 + 2 * j), append_descriptor(p, walk(address, 0, 0), start));
+        commit(8'(17 + 2 * j), read_descriptor(p, 4'(1 << p), walk(address, 0, 0), start + 32'(lag)));
+      end
+    for (int p = 0; p < 4; p++)
+      for (int lag = 3; lag <= 8; lag++) begin
+        int          j;
+        logic [31:0] start;
+        probe_t      probe;
+        j = 6 * p + lag - 3;
+        start = probe_start + 32'(12 * j);
+        arm(8'(16 + 2 * j), edge_of(start) - 12);
+        arm(8'(17 + 2 * j), edge_of(start + 32'(lag)) - 12);
+        probe.at_edge = edge_of(start + 32'(lag) + 6) + 5;
+        probe.partition = p;
+        probe.lag = lag;
+        probe.data = random_beat();
+        plan_beat(edge_of(start) + 6, probe.data);
+        probes.push_back(probe);
+      end
+
+    wait_counter(probe_start + 32'(12 * 24) + 40);
+    measuring = 0;
+
+    for (int p = 0; p < 4; p++) none[p] = 0;
+    counters_expect(none, none, 0, 0, 0, 0);
+
+    low = 1 << 20;
+    high = -(1 << 20);
+    for (int k = 0; k < 4; k++) begin
+      if (measure_seen[k] != 2000) fail($sformatf("stream %0d delivered %0d of 2000 beats", k, measure_seen[k]));
+      for (int b = 0; b < 4; b++) begin
+        if (latency_low[k][b] < low) low = latency_low[k][b];
+        if (latency_high[k][b] > high) high = latency_high[k][b];
+      end
+    end
+    least = 0;
+    for (int p = 0; p < 4; p++) if (visible_least[p] > least) least = visible_least[p];
+    $display("FIGURE stream_beats_per_cycle %0.3f", real'(window_beats) / real'(window_last - window_first + 1));
+    $display("FIGURE read_latency_max_cycles %0d", high);
+    $display("FIGURE read_latency_spread_cycles %0d", high - low);
+    $display("FIGURE append_visible_cycles %0d", least);
+    $display("FIGURE sustained_from_ns %0.1f", real'(window_first) * period_ns);
+    $display("FIGURE sustained_to_ns %0.1f", real'(window_last) * period_ns);
+    if (high != 5 || low != 5) fail($sformatf("read latency %0d to %0d cycles, expected 5", low, high));
+    if (least != 5) fail($sformatf("append visible after %0d cycles, expected 5", least));
+    if (window_beats != 4 * (window_last - window_first + 1)) fail("fewer than four beats per cycle in the sustained window");
+  endtask
+
+  // collisions and the append buffer
+
+  task automatic collide_run(int partition, logic [7:0] index, logic [31:0] start, logic [63:0] append_walk,
+                             logic [63:0] read_walk, int beats, ref logic [255:0] data [16]);
+    commit(index, append_descriptor(partition, append_walk, start));
+    commit(index + 8'd1, read_descriptor(partition, 4'(1 << partition), read_walk, start + 2));
+    arm(index, edge_of(start) - 12);
+    arm(index + 8'd1, edge_of(start + 2) - 12);
+    for (int m = 0; m < beats; m++) begin
+      data[m] = random_beat();
+      plan_beat(edge_of(start + 4) + m, data[m]);
+    end
+  endtask
+
+  task automatic test_collide();
+    logic [31:0]  base;
+    logic [31:0]  check;
+    logic [255:0] run_a [16];
+    logic [255:0] run_b [16];
+    logic [255:0] run_c [16];
+    logic [255:0] run_d [16];
+    int           ovf [4];
+    int           none [4];
+
+    power_on();
+    sync_now(32'd5000);
+    fill(0, 256);
+    write_expect(IRQ_MASK, 32'h0000_0ff0);
+
+    // every append beat m meets read beat m: both start four cycles apart
+    base = counter_now() + 400;
+    // six buffered with two pairs on one address, and reads of buffered beats
+    collide_run(1, 8'd20, base, walk(64, 4, 2, 0, 1), walk(32, 4, 9), 6, run_a);
+    // APPEND_DEPTH buffered in sub-bank 0, the next one dropped while a retire happens, then more in sub-bank 1
+    collide_run(2, 8'd22, base + 40, walk(128, 4, 6, 1, 1), walk(0, 4, 6, 1, 1), 14, run_b);
+    // three buffered, then three direct appends to the same addresses cancel them
+    collide_run(3, 8'd24, base + 80, walk(200, 4, 2, 0, 1), walk(8, 4, 2), 6, run_c);
+    // six buffered over two sub-banks, which retire two at a time
+    collide_run(0, 8'd26, base + 120, walk(100, 1, 1, 4, 2), walk(40, 1, 1, 4, 2), 6, run_d);
+
+    // a read of a still buffered beat returns the old content
+    expect_beat(1, base + 2 + 6 + 8, known_data[1][64]);
+    expect_beat(1, base + 2 + 6 + 9, known_data[1][68]);
+
+    known_data[1][64] = run_a[3];
+    known_data[1][68] = run_a[4];
+    known_data[1][72] = run_a[5];
+    for (int m = 0; m < 7; m++) known_data[2][128 + 4 * m] = run_b[m];
+    for (int m = 8; m < 14; m++) known_data[2][129 + 4 * (m - 7)] = run_b[m];
+    known_data[3][200] = run_c[3];
+    known_data[3][204] = run_c[4];
+    known_data[3][208] = run_c[5];
+    known_data[0][100] = run_d[0];
+    known_data[0][101] = run_d[1];
+    known_data[0][104] = run_d[2];
+    known_data[0][105] = run_d[3];
+    known_data[0][108] = run_d[4];
+    known_data[0][109] = run_d[5];
+
+    // read every touched beat back once the buffers have drained
+    check = base + 200;
+    commit(8'd28, read_descriptor(1, 4'b0010, walk(64, 4, 2), check));
+    commit(8'd29, read_descriptor(2, 4'b0100, walk(128, 1, 27), check + 10));
+    commit(8'd30, read_descriptor(3, 4'b1000, walk(200, 4, 2), check + 40));
+    commit(8'd31, read_descriptor(0, 4'b0001, walk(100, 1, 1, 4, 2), check + 50));
+    arm(8'd28, edge_of(check) - 12);
+    arm(8'd29, edge_of(check + 10) - 12);
+    arm(8'd30, edge_of(check + 40) - 12);
+    arm(8'd31, edge_of(check + 50) - 12);
+    for (int i = 0; i < 3; i++) expect_beat(1, check + 6 + 32'(i), known_data[1][64 + 4 * i]);
+    for (int i = 0; i < 28; i++) expect_beat(2, check + 16 + 32'(i), known_data[2][128 + i]);
+    for (int i = 0; i < 3; i++) expect_beat(3, check + 46 + 32'(i), known_data[3][200 + 4 * i]);
+    expect_beat(0, check + 56, known_data[0][100]);
+    expect_beat(0, check + 57, known_data[0][101]);
+    expect_beat(0, check + 58, known_data[0][104]);
+    expect_beat(0, check + 59, known_data[0][105]);
+    wait_counter(check + 80);
+
+    for (int p = 0; p < 4; p++) begin
+      ovf[p] = p == 2 ? 1 : 0;
+      none[p] = 0;
+    end
+    counters_expect(ovf, none, 0, 0, 0, 0);
+    read_expect(IRQ_STATUS, 32'h0000_0004);
+    if (dut_irq !== 1'b1) fail("irq low with ERR_OVF[2] set and unmasked");
+    write_expect(IRQ_MASK, 32'h0000_0fff);
+    wait_edges(12);
+    if (dut_irq !== 1'b0) fail("irq high with every counter masked");
+  endtask
+
+  // stream scheduling and the crossbar
+
+  task automatic read_stream(int partition, logic [3:0] mask, logic [7:0] index, int base, int beats,
+                             logic [31:0] start, bit expected = 1);
+    commit(index, read_descriptor(partition, mask, walk(base, 1, beats - 1), start));
+    arm(index, edge_of(start) - 12);
+    if (expected)
+      for (int i = 0; i < beats; i++)
+        for (int k = 0; k < 4; k++)
+          if (mask[k] && known_valid[partition][(base + i) % 1024])
+            expect_beat(k, start + 6 + 32'(i), known_data[partition][(base + i) % 1024]);
+  endtask
+
+  task automatic append_stream(int partition, logic [7:0] index, int base, int beats, logic [31:0] start);
+    commit(index, append_descriptor(partition, walk(base, 1, beats - 1), start));
+    arm(index, edge_of(start) - 12);
+  endtask
+
+  task automatic test_streams();
+    logic [31:0]  s;
+    logic [255:0] data [12];
+    int           busy [4];
+    int           none [4];
+
+    power_on();
+    sync_now(32'd7000);
+    fill(0, 256);
+
+    // descriptors first, so that every start below keeps its lead
+    s = counter_now() + 700;
+
+    // gapless pair on partition 0, then one that overlaps and is dropped
+    read_stream(0, 4'b0001, 8'd30, 0, 10, s);
+    read_stream(0, 4'b0001, 8'd31, 100, 10, s + 10);
+    read_stream(0, 4'b0001, 8'd32, 50, 4, s + 19, 0);
+    expect_idle(0, s + 26);
+    expect_idle(0, s + 27);
+
+    // partition 1 switches from stream 1 to stream 2 with no gap
+    read_stream(1, 4'b0010, 8'd33, 10, 10, s + 30);
+    read_stream(1, 4'b0100, 8'd34, 20, 10, s + 40);
+
+    // multicast to streams 0 and 3
+    read_stream(2, 4'b1001, 8'd35, 30, 8, s + 60);
+
+    // partitions 2 and 3 on stream 3 for five cycles, the lower one wins
+    read_stream(2, 4'b1000, 8'd36, 60, 8, s + 80);
+    commit(8'd37, read_descriptor(3, 4'b1000, walk(70, 1, 7), s + 83));
+    arm(8'd37, edge_of(s + 83) - 12);
+    for (int j = 5; j < 8; j++) expect_beat(3, s + 89 + 32'(j), known_data[3][70 + j]);
+
+    // an append stream dropped while the previous one still waits for beats
+    append_stream(3, 8'd38, 300, 8, s + 100);
+    append_stream(3, 8'd39, 200, 2, s + 110);
+    append_stream(3, 8'd40, 500, 2, s + 125);
+    for (int m = 0; m < 12; m++) data[m] = random_beat();
+    for (int m = 0; m < 4; m++) plan_beat(edge_of(s + 104) + m, data[m]);
+    for (int m = 4; m < 8; m++) plan_beat(edge_of(s + 111) + m, data[m]);
+    plan_beat(edge_of(s + 128), data[8]);
+    plan_beat(edge_of(s + 129), data[9]);
+    for (int m = 0; m < 8; m++) begin
+      known_data[3][300 + m] = data[m];
+      known_valid[3][300 + m] = 1;
+    end
+    for (int m = 0; m < 2; m++) begin
+      known_data[3][500 + m] = data[8 + m];
+      known_valid[3][500 + m] = 1;
+    end
+
+    // three read streams chained through the next-descriptor register
+    read_stream(1, 4'b0010, 8'd41, 0, 20, s + 160);
+    read_stream(1, 4'b0010, 8'd42, 40, 5, s + 180);
+    read_stream(1, 4'b0010, 8'd43, 60, 3, s + 185);
+    read_stream(1, 4'b0010, 8'd44, 80, 2, s + 188);
+
+    // read back what the append streams wrote
+    read_stream(3, 4'b1000, 8'd45, 300, 8, s + 200);
+    read_stream(3, 4'b1000, 8'd46, 200, 2, s + 210);
+    read_stream(3, 4'b1000, 8'd47, 500, 2, s + 215);
+
+    wait_counter(s + 240);
+    for (int p = 0; p < 4; p++) begin
+      busy[p] = p == 0 || p == 3 ? 1 : 0;
+      none[p] = 0;
+    end
+    counters_expect(none, busy, 0, 0, 0, 5);
+  endtask
+
+  // starts, the command FIFO and the queue
+
+  task automatic test_starts();
+    logic [31:0] s;
+    logic [31:0] z;
+    logic [31:0] fresh_value;
+    longint      e;
+    longint      sync_at;
+    longint      head_edge;
+    int          none [4];
+
+    power_on();
+
+    // ARM before any SYNC
+    commit(8'd1, read_descriptor(0, 4'b0001, walk(0, 1, 3), 32'd100));
+    arm(8'd1, edge_count + 4);
+    wait_edges(20);
+
+    sync_now(32'd5000);
+    fill(0, 64);
+
+    // four starts in four consecutive cycles
+    s = counter_now() + 250;
+    for (int p = 0; p < 4; p++) read_stream(p, 4'(1 << p), 8'(2 + p), 4 * p, 4, s + 32'(p));
+    wait_counter(s + 20);
+
+    // lead of exactly LEAD_MIN, one less, and a late command, with an idle FIFO and slave
+    e = edge_count + 200;
+    commit(8'd6, read_descriptor(1, 4'b0010, walk(8, 1, 1), counter_at(e) + LEAD_MIN));
+    commit(8'd7, read_descriptor(2, 4'b0100, walk(8, 1, 1), counter_at(e + 20) + LEAD_MIN - 1));
+    commit(8'd8, read_descriptor(3, 4'b1000, walk(8, 1, 1), counter_at(e + 40) + 3));
+    arm(8'd6, e);
+    arm(8'd7, e + 20);
+    arm(8'd8, e + 40);
+    expect_beat(1, counter_at(e) + LEAD_MIN + 6, known_data[1][8]);
+    expect_beat(1, counter_at(e) + LEAD_MIN + 7, known_data[1][9]);
+    expect_idle(2, counter_at(e + 20) + LEAD_MIN - 1 + 6);
+    expect_idle(3, counter_at(e + 40) + 3 + 6);
+    wait_until_edge(e + 80);
+
+    // starts out of order, and an equal start, are late
+    s = counter_now() + 300;
+    commit(8'd9, read_descriptor(0, 4'b0001, walk(16, 1, 1), s));
+    commit(8'd10, read_descriptor(1, 4'b0010, walk(16, 1, 1), s - 10));
+    commit(8'd11, read_descriptor(2, 4'b0100, walk(16, 1, 1), s));
+    commit(8'd12, read_descriptor(3, 4'b1000, walk(16, 1, 1), s + 5));
+    for (int j = 0; j < 4; j++) arm(8'(9 + j), edge_of(s) - 40 + 2 * j);
+    expect_beat(0, s + 6, known_data[0][16]);
+    expect_idle(1, s - 4);
+    expect_idle(2, s + 6);
+    expect_beat(3, s + 11, known_data[3][16]);
+    wait_counter(s + 20);
+
+    // Eight are queued and the ninth finds the queue full. The SYNC then drops all
+    // but the head, which matched its start in the cycle before the load.
+    z = counter_now() + 450;
+    for (int j = 0; j < 9; j++)
+      commit(8'(13 + j), read_descriptor(j % 4, 4'(1 << (j % 4)), walk(24, 1, 0), z + 32'(j)));
+    fresh_value = 32'd20000;
+    commit(8'd50, read_descriptor(2, 4'b0100, walk(32, 1, 1), fresh_value + 40));
+    write_expect(SYNC_VALUE, fresh_value);
+    for (int j = 0; j < 9; j++) arm(8'(13 + j), edge_of(z) - 60 + j);
+    head_edge = edge_of(z);
+    sync_at = head_edge - 1;
+    arm(8'd50, sync_at - 3);
+    expectations.push_back('{head_edge + 6 + 5, 0, known_data[0][24], 1});
+    for (int j = 1; j < 4; j++) expectations.push_back('{head_edge + j + 6 + 5, j, '0, 0});
+    plan_sync(sync_at, fresh_value);
+    expect_beat(2, fresh_value + 46, known_data[2][32]);
+    expect_beat(2, fresh_value + 47, known_data[2][33]);
+    wait_counter(fresh_value + 60);
+
+    // SYNC with an empty queue drops nothing
+    sync_now(fresh_value);
+
+    // Five commits take the macro port during a burst of late commands. The FIFO
+    // reaches four entries after the third and drops one command after each.
+    commit(8'd22, read_descriptor(0, 4'b0001, walk(0, 1, 0), 32'd5));
+    e = edge_count + 10;
+    for (int j = 0; j < 80; j++) arm(8'd22, e + j);
+    wait_until_edge(e + 6);
+    for (int j = 0; j < 5; j++) write_expect(DESC_COMMIT, 32'(23 + j));
+    wait_until_edge(e + 100);
+
+    // counter wrap
+    commit(8'd51, read_descriptor(0, 4'b0001, walk(40, 1, 1), 32'hffff_fff0));
+    commit(8'd52, read_descriptor(1, 4'b0010, walk(40, 1, 1), 32'hffff_fffe));
+    commit(8'd53, read_descriptor(2, 4'b0100, walk(40, 1, 1), 32'hffff_ffff));
+    commit(8'd54, read_descriptor(3, 4'b1000, walk(40, 1, 1), 32'h0000_0003));
+    commit(8'd55, read_descriptor(0, 4'b0001, walk(40, 1, 1), 32'hffff_fff8));
+    sync_now(32'hffff_ff80);
+    arm(8'd51, edge_of(32'hffff_fff0) - 20);
+    arm(8'd52, edge_of(32'hffff_fffe) - 20);
+    arm(8'd53, edge_of(32'hffff_ffff) - 20);
+    arm(8'd54, edge_of(32'h0000_0003) - 20);
+    arm(8'd55, edge_of(32'h0000_0010));
+    expect_beat(0, 32'hffff_fff6, known_data[0][40]);
+    expect_beat(1, 32'h0000_0004, known_data[1][40]);
+    expect_beat(2, 32'h0000_0005, known_data[2][40]);
+    expect_beat(3, 32'h0000_0009, known_data[3][40]);
+    expect_idle(0, 32'hffff_fffe);
+    wait_counter(32'h0000_0030);
+
+    for (int p = 0; p < 4; p++) none[p] = 0;
+    counters_expect(none, none, 1 + 2 + 2 + 77 + 1, 1 + 3, 1, 0);
+  endtask
+
+  // AXI slave
+
+  task automatic test_axi();
+    logic [31:0]  value;
+    logic [127:0] d;
+    logic [15:0]  unmapped [8];
+    logic [31:0]  b;
+    longint       e;
+    int           none [4];
+
+    power_on();
+    for (int p = 0; p < 4; p++) none[p] = 0;
+
+    // reset values
+    for (int w = 0; w < 4; w++) read_expect(16'(4 * w), '0);
+    read_expect(DESC_COMMIT, '0);
+    read_expect(SYNC_VALUE, '0);
+    read_expect(IRQ_MASK, '0);
+    read_expect(IRQ_STATUS, '0);
+    counters_expect(none, none, 0, 0, 0, 0);
+
+    // every read-write register, with the channels offset and the responses held
+    for (int w = 0; w < 4; w++) begin
+      value = $urandom;
+      axi_write(16'(4 * w), value, w, 3 - w, w);
+      if (last_bresp !== OKAY) fail("staging write not OKAY");
+      axi_read(16'(4 * w), w);
+      if (last_rdata !== value || last_rresp !== OKAY) fail($sformatf("staging word %0d read %h", w, last_rdata));
+    end
+    value = $urandom;
+    write_expect(SYNC_VALUE, value);
+    read_expect(SYNC_VALUE, value);
+    write_expect(IRQ_MASK, 32'hffff_ffff);
+    read_expect(IRQ_MASK, 32'h0000_0fff);
+    write_expect(IRQ_MASK, 32'h0000_0000);
+    read_expect(DESC_COMMIT, '0);
+
+    // unmapped addresses answer SLVERR, read zero and change nothing
+    unmapped = '{16'h0020, 16'h003c, 16'h0070, 16'h0100, 16'h0ffc, 16'h2000, 16'h8000, 16'hfffc};
+    foreach (unmapped[j]) begin
+      write_expect(unmapped[j], $urandom, SLVERR);
+      read_expect(unmapped[j], '0, SLVERR);
+    end
+    for (int w = 0; w < 4; w++) read_expect(16'(4 * w), staging_shadow[w]);
+    read_expect(SYNC_VALUE, value);
+    read_expect(IRQ_MASK, '0);
+
+    // commit and read back, reserved bits included
+    d = {$urandom, $urandom, $urandom, $urandom};
+    commit(8'd5, d);
+    for (int w = 0; w < 4; w++) read_expect(DESC_READ + 16'(16 * 5 + 4 * w), d[32 * w +: 32]);
+    d = ~d;
+    commit(8'd255, d);
+    for (int w = 0; w < 4; w++) read_expect(DESC_READ + 16'(16 * 255 + 4 * w), d[32 * w +: 32]);
+
+    // Commands arrive every cycle while the slave commits and reads back. Each
+    // access holds the fetch for one cycle, and with a lead of 12 and a four-entry
+    // FIFO the stream starts stay on time for two of them.
+    sync_now(32'd3000);
+    fill(0, 64);
+    e = edge_count + 1200;
+    b = counter_at(e) + 12;
+    for (int j = 0; j < 24; j++)
+      commit(8'(100 + j), read_descriptor(j % 4, 4'(1 << (j % 4)), walk(j, 0, 0), b + 32'(j)));
+    for (int j = 0; j < 24; j++) begin
+      arm(8'(100 + j), e + j);
+      expect_beat(j % 4, b + 6 + 32'(j), known_data[j % 4][j]);
+    end
+    wait_until_edge(e);
+    fork
+      write_expect(DESC_COMMIT, 32'd201);
+      begin
+        axi_read(DESC_READ + 16'(16 * 101 + 12));
+        if (last_rdata !== desc_shadow[101][127:96]) fail("read-back during commands differs");
+      end
+    join
+    wait_until_edge(e + 60);
+    for (int w = 0; w < 4; w++) read_expect(DESC_READ + 16'(16 * 201 + 4 * w), desc_shadow[123][32 * w +: 32]);
+
+    // irq with and without its mask
+    commit(8'd60, read_descriptor(0, 4'b0001, walk(0, 0, 0), counter_now()));
+    for (int j = 0; j < 3; j++) arm(8'd60, edge_count + 4 + 2 * j);
+    wait_edges(30);
+    counter_expect(ERR_LATE, 3);
+    if (dut_irq !== 1'b1) fail("irq low with ERR_LATE set and unmasked");
+    write_expect(IRQ_MASK, 32'h0000_0100);
+    wait_edges(12);
+    if (dut_irq !== 1'b0) fail("irq high with ERR_LATE masked");
+    read_expect(IRQ_STATUS, 32'h0000_0100);
+    write_expect(IRQ_MASK, 32'h0000_0000);
+    wait_edges(12);
+    if (dut_irq !== 1'b1) fail("irq low after ERR_LATE was unmasked");
+
+    // counter clear
+    write_expect(ERR_COUNT + 16'(4 * ERR_LATE), $urandom);
+    counter_expect(ERR_LATE, 0);
+    read_expect(IRQ_STATUS, '0);
+    wait_edges(12);
+    if (dut_irq !== 1'b0) fail("irq high after the counter was cleared");
+    write_expect(ERR_COUNT + 16'(4 * ERR_XBAR), '0);
+    counters_expect(none, none, 0, 0, 0, 0);
+  endtask
+
+  // resets at their minimum length
+
+  real fall_phase [4] = '{0.25, 0.75, 1.25, 1.75};
+
+  task automatic traffic(logic [7:0] index, int read_partition, int append_partition, int beats,
+                         logic [31:0] start);
+    commit(index, read_descriptor(read_partition, 4'(1 << read_partition), walk(0, 1, beats - 1), start));
+    commit(index + 8'd1, append_descriptor(append_partition, walk(512, 1, beats - 1), start + 1));
+    arm(index, edge_of(start) - 12);
+    arm(index + 8'd1, edge_of(start + 1) - 12);
+    for (int j = 0; j < beats; j++) plan_beat(edge_of(start + 1) + 2 + j, random_beat());
+  endtask
+
+  task automatic read_back_region(logic [7:0] index, int partition, int base, int beats, logic [31:0] start);
+    commit(index, read_descriptor(partition, 4'(1 << partition), walk(base, 1, beats - 1), start));
+    arm(index, edge_of(start) - 12);
+    for (int i = 0; i < beats; i++)
+      if (known_valid[partition][base + i])
+        expect_beat(partition, start + 6 + 32'(i), known_data[partition][base + i]);
+  endtask
+
+  task automatic late_arm(logic [7:0] index);
+    longint at_edge;
+    at_edge = edge_count + 4;
+    while (cmd_plan.exists(at_edge)) at_edge++;
+    arm(index, at_edge);
+  endtask
+
+  task automatic test_reset_core();
+    logic [31:0]  s;
+    logic [31:0]  kept_sync;
+    logic [127:0] kept;
+    int           none [4];
+
+    power_on();
+    for (int p = 0; p < 4; p++) none[p] = 0;
+    sync_now(32'd2000);
+    fill(0, 128);
+    kept_sync = 32'h1234_0000;
+    write_expect(SYNC_VALUE, kept_sync);
+    write_expect(IRQ_MASK, 32'h0000_00f0);
+    kept = {$urandom, $urandom, $urandom, $urandom};
+    commit(8'd90, kept);
+    commit(8'd91, read_descriptor(0, 4'b0001, walk(0, 0, 0), 32'd1));
+
+    for (int it = 0; it < 4; it++) begin
+      s = counter_now() + 160;
+      traffic(8'(60 + 2 * it), it, (it + 1) % 4, 60, s);
+      late_arm(8'd91);
+      wait_counter(s + 30);
+
+      // a commit and a read-back in flight when rst_n falls
+      fork
+        begin
+          axi_write(DESC_COMMIT, 32'(70 + it));
+          if (last_bresp !== SLVERR) fail("commit cut by rst_n not answered SLVERR");
+        end
+        begin
+          axi_read(DESC_READ + 16'(16 * 90));
+          if (last_rresp !== SLVERR || last_rdata !== '0) fail("read-back cut by rst_n not SLVERR with zero data");
+        end
+        begin
+          axi_wait();
+          reset_pulse(1, 0, fall_phase[it], 8);
+        end
+      join
+      if (last_b_edge > core_rise_axi + 7 || last_r_edge > core_rise_axi + 7)
+        fail("access cut by rst_n answered after the slave should accept again");
+
+      // the first certain edges after release
+      plan_sync(core_rise_edge + 7, kept_sync);
+      axi_read(SYNC_VALUE, 0, core_rise_axi + 7);
+      if (last_rdata !== kept_sync) fail("SYNC_VALUE lost in a core reset");
+
+      // the AXI domain keeps its registers; the core domain is cleared
+      read_expect(IRQ_MASK, 32'h0000_00f0);
+      for (int w = 0; w < 4; w++) read_expect(16'(4 * w), staging_shadow[w]);
+      counters_expect(none, none, 0, 0, 0, 0);
+      for (int w = 0; w < 4; w++) read_expect(DESC_READ + 16'(16 * 90 + 4 * w), kept[32 * w +: 32]);
+
+      // SRAM contents survive
+      s = counter_now() + 120;
+      read_back_region(8'd80, it, 0, 60, s);
+      read_back_region(8'd81, (it + 2) % 4, 64, 40, s + 60);
+      wait_counter(s + 110);
+    end
+  endtask
+
+  task automatic test_reset_axi();
+    logic [31:0]  s;
+    int           late;
+    int           none [4];
+    logic [127:0] d;
+
+    power_on();
+    for (int p = 0; p < 4; p++) none[p] = 0;
+    sync_now(32'd4000);
+    fill(0, 128);
+    commit(8'd91, read_descriptor(0, 4'b0001, walk(0, 0, 0), 32'd1));
+    late = 0;
+
+    for (int it = 0; it < 4; it++) begin
+      write_expect(SYNC_VALUE, 32'habcd_0000 + it);
+      write_expect(IRQ_MASK, 32'h0000_000f);
+      late_arm(8'd91);
+      late++;
+      s = counter_now() + 200;
+      traffic(8'(60 + 3 * it), it, (it + 1) % 4, 80, s);
+      commit(8'(62 + 3 * it), read_descriptor((it + 2) % 4, 4'(1 << ((it + 2) % 4)), walk(0, 1, 19), s + 60));
+      arm(8'(62 + 3 * it), edge_of(s + 60) - 12);
+      d = {$urandom, $urandom, $urandom, $urandom};
+      for (int w = 0; w < 4; w++) write_expect(16'(4 * w), d[32 * w +: 32]);
+      wait_counter(s + 30);
+
+      // streams, appends and commands go on while the slave is in reset
+      fork
+        begin
+          axi_write(DESC_COMMIT, 32'(70 + it));
+          if (!write_aborted) fail("commit answered although axi_rst_n cut it");
+        end
+        begin
+          axi_wait();
+          reset_pulse(0, 1, fall_phase[it], 16);
+        end
+      join
+
+      axi_read(16'h0000, 0, axi_rise_axi + 7);
+      if (last_rdata !== '0) fail("DESC_WORD0 kept through an AXI reset");
+      for (int w = 1; w < 4; w++) read_expect(16'(4 * w), '0);
+      read_expect(SYNC_VALUE, '0);
+      read_expect(IRQ_MASK, '0);
+      counters_expect(none, none, late, 0, 0, 0);
+      wait_edges(12);
+      if (dut_irq !== 1'b1) fail("irq low after an AXI reset with ERR_LATE set");
+
+      // the cut commit may have landed or not, so write it again
+      commit(8'(70 + it), d);
+      for (int w = 0; w < 4; w++) read_expect(DESC_READ + 16'(16 * (70 + it) + 4 * w), d[32 * w +: 32]);
+      wait_counter(s + 120);
+    end
+  endtask
+
+  task automatic test_reset_both();
+    logic [31:0]  s;
+    logic [127:0] kept;
+    int           none [4];
+
+    power_on();
+    for (int p = 0; p < 4; p++) none[p] = 0;
+    sync_now(32'd6000);
+    fill(0, 128);
+    kept = {$urandom, $urandom, $urandom, $urandom};
+    commit(8'd90, kept);
+    commit(8'd91, read_descriptor(0, 4'b0001, walk(0, 0, 0), 32'd1));
+
+    for (int it = 0; it < 4; it++) begin
+      write_expect(SYNC_VALUE, 32'h5555_0000);
+      write_expect(IRQ_MASK, 32'h0000_0ff0);
+      late_arm(8'd91);
+      s = counter_now() + 160;
+      traffic(8'(60 + 2 * it), it, (it + 1) % 4, 60, s);
+      wait_counter(s + 30);
+
+      fork
+        begin
+          axi_write(DESC_COMMIT, 32'(70 + it));
+          if (!write_aborted) fail("commit answered although both resets cut it");
+        end
+        begin
+          axi_wait();
+          reset_pulse(1, 1, fall_phase[it], 16);
+        end
+      join
+
+      // SYNC_VALUE is back at zero, so the counter restarts from zero
+      plan_sync(core_rise_edge + 7, '0);
+      axi_read(SYNC_VALUE, 0, axi_rise_axi + 7);
+      if (last_rdata !== '0) fail("SYNC_VALUE kept through both resets");
+      read_expect(IRQ_MASK, '0);
+      for (int w = 0; w < 4; w++) read_expect(16'(4 * w), '0);
+      counters_expect(none, none, 0, 0, 0, 0);
+      for (int w = 0; w < 4; w++) read_expect(DESC_READ + 16'(16 * 90 + 4 * w), kept[32 * w +: 32]);
+
+      s = counter_now() + 160;
+      read_back_region(8'd80, it, 0, 60, s);
+      read_back_region(8'd81, (it + 2) % 4, 64, 40, s + 60);
+      wait_counter(s + 110);
+    end
+  endtask
+
+  // seeded random traffic
+
+  bit     random_beats = 0;
+  longint random_end = 0;
+
+  always @(negedge clk) begin
+    if (random_beats && edge_count + 3 < random_end && $urandom_range(0, 99) < 60 && !app_plan.exists(edge_count + 3))
+      plan_beat(edge_count + 3, random_beat());
+  end
+
+  function automatic logic [63:0] random_walk();
+    return walk($urandom_range(0, 255), $urandom_range(0, 5), $urandom_range(0, 7), $urandom_range(0, 40),
+                $urandom_range(0, 2), $urandom_range(0, 300), $urandom_range(0, 1));
+  endfunction
+
+  task automatic test_random();
+    logic [31:0] next_start;
+    logic [31:0] last_start;
+    logic [31:0] start;
+    int          slot;
+    int          lead;
+    int          pick;
+    longint      at_edge;
+    logic [7:0]  recent [$];
+
+    power_on();
+    sync_now($urandom);
+    fill(0, 256);
+    write_expect(IRQ_MASK, 32'($urandom_range(0, 4095)));
+
+    random_end = edge_count + 2600;
+    random_beats = 1;
+    next_start = counter_now() + 80;
+    last_start = '0;
+    slot = 0;
+    while (edge_count < random_end - 200) begin
+      pick = $urandom_range(0, 99);
+      if (pick < 65) begin
+        // a stream whose start keeps at least 12 cycles of lead
+        logic [127:0] d;
+        logic [7:0]   index;
+        if (edge_of(next_start) < edge_count + 70) next_start = counter_now() + 70;
+        start = next_start;
+        next_start = next_start + 32'($urandom_range(4, 16));
+        index = 8'(128 + slot);
+        slot = (slot + 1) % 64;
+        if ($urandom_range(0, 99) < 30) d = append_descriptor($urandom_range(0, 3), random_walk(), start);
+        else d = read_descriptor($urandom_range(0, 3), 4'($urandom_range(1, 15)), random_walk(), start);
+        commit(index, d);
+        lead = $urandom_range(12, 20);
+        at_edge = edge_of(start) - lead;
+        while (cmd_plan.exists(at_edge) && at_edge < edge_of(start) - 12) at_edge++;
+        if (at_edge <= edge_count + 2 || cmd_plan.exists(at_edge)) continue;
+        arm(index, at_edge);
+        last_start = start;
+        recent.push_back(index);
+        if (recent.size() > 8) void'(recent.pop_front());
+      end else if (pick < 72) begin
+        // a command whose start has passed
+        if (recent.size() > 4) late_arm(recent[0]);
+      end else if (pick < 77) begin
+        // a start behind the last accepted one
+        logic [7:0] index;
+        if (last_start == 0 || edge_of(last_start) < edge_count + 40) continue;
+        index = 8'(128 + slot);
+        slot = (slot + 1) % 64;
+        commit(index, read_descriptor($urandom_range(0, 3), 4'($urandom_range(1, 15)), random_walk(),
+                                      last_start - 32'($urandom_range(0, 3))));
+        at_edge = edge_of(last_start) - 14;
+        while (cmd_plan.exists(at_edge) && at_edge < edge_of(last_start) - 12) at_edge++;
+        if (at_edge > edge_count + 2 && !cmd_plan.exists(at_edge)) arm(index, at_edge);
+      end else begin
+        // register traffic
+        int what;
+        what = $urandom_range(0, 9);
+        case (what)
+          0: axi_read(16'(4 * $urandom_range(0, 3)), $urandom_range(0, 2));
+          1: axi_read(ERR_COUNT + 16'(4 * $urandom_range(0, 11)), $urandom_range(0, 2));
+          2: axi_read(IRQ_STATUS);
+          3: axi_write(IRQ_MASK, $urandom, 0, 0, $urandom_range(0, 2));
+          4: axi_write(ERR_COUNT + 16'(4 * $urandom_range(0, 11)), $urandom);
+          5: axi_read(16'h0020 + 16'(4 * $urandom_range(0, 7)));
+          6: axi_write(16'h2000 + 16'(4 * $urandom_range(0, 7)), $urandom);
+          7: if (recent.size() > 0) axi_read(DESC_READ + 16'(16 * recent[recent.size() - 1] + 4 * $urandom_range(0, 3)));
+          8: axi_read(SYNC_VALUE);
+          default: axi_read(IRQ_MASK);
+        endcase
+      end
+    end
+    random_beats = 0;
+    wait_until_edge(random_end + 100);
+    for (int i = 0; i < 12; i++) axi_read(ERR_COUNT + 16'(4 * i));
+  endtask
+
+  process random_process;
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("errors=%d", error_limit));
+    random_process = process::self();
+    random_process.srandom(seed);
+    $display("test %s seed %0d period %0.4f ns", test_name, seed, period_ns);
+    case (test_name)
+      "workload": test_workload();
+      "collide": test_collide();
+      "streams": test_streams();
+      "starts": test_starts();
+      "axi": test_axi();
+      "reset_core": test_reset_core();
+      "reset_axi": test_reset_axi();
+      "reset_both": test_reset_both();
+      "random": test_random();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    wait_edges(40);
+    finish_bench();
+  end
+
+endmodule
