@@ -544,7 +544,7 @@ logic on a clock edge. All SRAM contents survive either reset.
      - staging registers, SYNC_VALUE, IRQ_MASK, the slave's channels, ``irq``
    * - entry into reset
      - the clk logic keeps running for three edges after ``rst_n`` falls and is in reset from the
-       4th; every east output is zero from the 5th edge
+       4th; every east output is zero in the cycle after the 5th edge and from then on
      - the AXI logic is in reset from the 3rd ``axi_clk`` edge after ``axi_rst_n`` falls
    * - first edge at which a transfer is certainly accepted after release
      - ``app_*`` and ``cmd_*``: the 7th ``clk`` edge after ``rst_n`` rises; AXI: a valid presented
