@@ -43,9 +43,9 @@ module kvsu_model (
   localparam int APPEND_DEPTH = 7;
   localparam int QUEUE_DEPTH = 8;
   localparam int FIFO_DEPTH = 4;
-  localparam int READ_DISPATCH = 6;
-  localparam int READ_LATENCY = 5;
-  localparam int HISTORY = 32;
+  localparam longint READ_DISPATCH = 6;
+  localparam longint READ_LATENCY = 5;
+  localparam longint HISTORY = 32;
 
   localparam logic [1:0] OKAY = 2'b00;
   localparam logic [1:0] SLVERR = 2'b10;
@@ -230,7 +230,7 @@ module kvsu_model (
     core_clear();
     axi_clear();
     for (int i = 0; i < 12; i++) begin
-      for (int h = 0; h < HISTORY; h++) begin
+      for (int h = 0; h < int'(HISTORY); h++) begin
         low_history[i][h] = 0;
         high_history[i][h] = 0;
       end
@@ -415,7 +415,7 @@ module kvsu_model (
     address = '0;
     mask = '0;
     for (int j = 0; j < read_runs[p].size(); j++) begin
-      if (n >= read_runs[p][j].first && n < read_runs[p][j].first + read_runs[p][j].beats) begin
+      if (n >= read_runs[p][j].first && n < read_runs[p][j].first + longint'(read_runs[p][j].beats)) begin
         address = beat_address(read_runs[p][j].walk, int'(n - read_runs[p][j].first));
         mask = read_runs[p][j].mask;
         return 1;
@@ -430,7 +430,7 @@ module kvsu_model (
     for (int p = 0; p < 4; p++) begin
       logic [9:0] address;
       logic [3:0] mask;
-      while (read_runs[p].size() > 0 && read_runs[p][0].first + read_runs[p][0].beats <= n)
+      while (read_runs[p].size() > 0 && read_runs[p][0].first + longint'(read_runs[p][0].beats) <= n)
         void'(read_runs[p].pop_front());
       hist_mask[slot][p] = '0;
       hist_data[slot][p] = '0;
@@ -593,7 +593,7 @@ module kvsu_model (
         r.mask = d[67:64];
         read_runs[p].push_back(r);
         read_busy[p] = 1;
-        read_last[p] = first + beats - 1;
+        read_last[p] = first + longint'(beats) - 1;
       end
     end else begin
       if (append_active[p] && append_taken[p] < append_beats[p]) begin
@@ -766,7 +766,7 @@ module kvsu_model (
     end
     if (address[15:2] >= 14'h0010 && address[15:2] < 14'h001c) begin
       kind = 1;
-      which = int'(address[15:2] - 14'h0010);
+      which = int'(address[15:2]) - 16;
       return {16'd0, 16'(count_low[which])};
     end
     return '0;
@@ -883,7 +883,7 @@ module kvsu_model (
       end else if (aw_address[15:2] == 14'h0006) begin
         irq_mask = w_word[11:0];
       end else if (aw_address[15:2] >= 14'h0010 && aw_address[15:2] < 14'h001c) begin
-        clear_request[int'(aw_address[15:2] - 14'h0010)] = 1;
+        clear_request[int'(aw_address[15:2]) - 16] = 1;
       end
     end
     if (write_busy && !bvalid_q && write_due == axi_index) begin

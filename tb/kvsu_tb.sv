@@ -548,7 +548,7 @@ module kvsu_tb;
         return;
       end
       if (dut_bvalid === 1'b1 && seen_edge < 0) seen_edge = axi_count;
-      s_axi_bready = seen_edge >= 0 && axi_count - seen_edge >= request.response_lag;
+      s_axi_bready = seen_edge >= 0 && axi_count - seen_edge >= longint'(request.response_lag);
       hs_b = s_axi_bready && dut_bvalid === 1'b1;
       if (hs_b) begin
         last_bresp = dut_bresp;
@@ -564,7 +564,7 @@ module kvsu_tb;
     end
     s_axi_bready = 0;
     expected = request.address == DESC_COMMIT ? 3 : 1;
-    if (generation == reset_generation && seen_edge - b_edge != expected)
+    if (generation == reset_generation && seen_edge - b_edge != longint'(expected))
       fail($sformatf("write to %h answered %0d axi_clk edges after the handshake, not %0d",
                      request.address, seen_edge - b_edge, expected));
     if (request.address[15:4] == 12'h000 && last_bresp == OKAY) staging_shadow[request.address[3:2]] = request.data;
@@ -618,7 +618,7 @@ module kvsu_tb;
         return;
       end
       if (dut_rvalid === 1'b1 && seen_edge < 0) seen_edge = axi_count;
-      s_axi_rready = seen_edge >= 0 && axi_count - seen_edge >= request.response_lag;
+      s_axi_rready = seen_edge >= 0 && axi_count - seen_edge >= longint'(request.response_lag);
       hs_r = s_axi_rready && dut_rvalid === 1'b1;
       if (hs_r) begin
         last_rresp = dut_rresp;
@@ -635,7 +635,7 @@ module kvsu_tb;
     end
     s_axi_rready = 0;
     expected = request.address[15:12] == 4'h1 ? 4 : 1;
-    if (generation == reset_generation && seen_edge - r_edge != expected)
+    if (generation == reset_generation && seen_edge - r_edge != longint'(expected))
       fail($sformatf("read of %h answered %0d axi_clk edges after the handshake, not %0d",
                      request.address, seen_edge - r_edge, expected));
   endtask
@@ -817,20 +817,20 @@ module kvsu_tb;
     for (int j = 0; j < beats + 3; j++) begin
       logic [255:0] data;
       data = random_beat();
-      plan_beat(first + j, data);
+      plan_beat(first + longint'(j), data);
       for (int p = 0; p < 4; p++)
         if (j >= p && j - p < beats) begin
           known_data[p][(base + j - p) % 1024] = data;
           known_valid[p][(base + j - p) % 1024] = 1;
         end
     end
-    wait_until_edge(first + beats + 12);
+    wait_until_edge(first + longint'(beats) + 12);
   endtask
 
   // comparison with the model
 
   function automatic void history_range(int i, longint around, output int low, output int high);
-    low = 16'hffff;
+    low = 65535;
     high = 0;
     for (longint e = around - 8; e <= around + 4; e++) begin
       int slot;
@@ -882,7 +882,7 @@ module kvsu_tb;
               int low;
               int high;
               history_range(model.read_counter, model.read_hs_edge, low, high);
-              if ($isunknown(dut_rdata) || dut_rdata[31:16] != 0 || dut_rdata[15:0] < low || dut_rdata[15:0] > high)
+              if ($isunknown(dut_rdata) || dut_rdata[31:16] != 0 || int'(dut_rdata[15:0]) < low || int'(dut_rdata[15:0]) > high)
                 fail($sformatf("ERR_COUNT[%0d] read %h, model allows %0d to %0d", model.read_counter, dut_rdata,
                                low, high));
             end
@@ -946,12 +946,12 @@ module kvsu_tb;
   task automatic drop_plans_after(longint at_edge);
     longint key;
     longint doomed [$];
-    if (app_plan.first(key))
-      do if (key > at_edge) doomed.push_back(key); while (app_plan.next(key));
+    if (app_plan.first(key) != 0)
+      do if (key > at_edge) doomed.push_back(key); while (app_plan.next(key) != 0);
     foreach (doomed[j]) app_plan.delete(doomed[j]);
     doomed.delete();
-    if (cmd_plan.first(key))
-      do if (key > at_edge) doomed.push_back(key); while (cmd_plan.next(key));
+    if (cmd_plan.first(key) != 0)
+      do if (key > at_edge) doomed.push_back(key); while (cmd_plan.next(key) != 0);
     foreach (doomed[j]) cmd_plan.delete(doomed[j]);
   endtask
 
@@ -1094,10 +1094,10 @@ module kvsu_tb;
 
     for (int p = 0; p < 4; p++) arm(8'(p), edge_of(fill_start + 32'(p)) - 12);
     first = edge_of(fill_start) + 2;
-    for (int j = 0; j < 1027; j++) plan_beat(first + j, random_beat());
+    for (int j = 0; j < 1027; j++) plan_beat(first + longint'(j), random_beat());
     for (int k = 0; k < 5; k++) arm(8'(4 + k), edge_of(run_start + 32'(k)) - 12);
     first = edge_of(run_start + 4) + 2;
-    for (int j = 0; j < 2000; j++) plan_beat(first + j, random_beat());
+    for (int j = 0; j < 2000; j++) plan_beat(first + longint'(j), random_beat());
 
     for (int k = 0; k < 4; k++) begin
       measure_seen[k] = 0;
@@ -1179,7 +1179,7 @@ module kvsu_tb;
     arm(index + 8'd1, edge_of(start + 2) - 12);
     for (int m = 0; m < beats; m++) begin
       data[m] = random_beat();
-      plan_beat(edge_of(start + 4) + m, data[m]);
+      plan_beat(edge_of(start + 4) + longint'(m), data[m]);
     end
   endtask
 
@@ -1315,8 +1315,8 @@ module kvsu_tb;
     append_stream(3, 8'd39, 200, 2, s + 110);
     append_stream(3, 8'd40, 500, 2, s + 125);
     for (int m = 0; m < 12; m++) data[m] = random_beat();
-    for (int m = 0; m < 4; m++) plan_beat(edge_of(s + 104) + m, data[m]);
-    for (int m = 4; m < 8; m++) plan_beat(edge_of(s + 111) + m, data[m]);
+    for (int m = 0; m < 4; m++) plan_beat(edge_of(s + 104) + longint'(m), data[m]);
+    for (int m = 4; m < 8; m++) plan_beat(edge_of(s + 111) + longint'(m), data[m]);
     plan_beat(edge_of(s + 128), data[8]);
     plan_beat(edge_of(s + 129), data[9]);
     for (int m = 0; m < 8; m++) begin
@@ -1339,12 +1339,24 @@ module kvsu_tb;
     read_stream(3, 4'b1000, 8'd46, 200, 2, s + 210);
     read_stream(3, 4'b1000, 8'd47, 500, 2, s + 215);
 
-    wait_counter(s + 240);
+    // two streams clash in the same three cycles, which count three
+    commit(8'd48, read_descriptor(0, 4'b0011, walk(0, 1, 3), s + 225));
+    commit(8'd49, read_descriptor(1, 4'b0011, walk(4, 1, 3), s + 226));
+    arm(8'd48, edge_of(s + 225) - 12);
+    arm(8'd49, edge_of(s + 226) - 12);
+    for (int i = 0; i < 4; i++) begin
+      expect_beat(0, s + 231 + 32'(i), known_data[0][i]);
+      expect_beat(1, s + 231 + 32'(i), known_data[0][i]);
+    end
+    expect_beat(0, s + 235, known_data[1][7]);
+    expect_beat(1, s + 235, known_data[1][7]);
+
+    wait_counter(s + 260);
     for (int p = 0; p < 4; p++) begin
       busy[p] = p == 0 || p == 3 ? 1 : 0;
       none[p] = 0;
     end
-    counters_expect(none, busy, 0, 0, 0, 5);
+    counters_expect(none, busy, 0, 0, 0, 5 + 3);
   endtask
 
   // starts, the command FIFO and the queue
@@ -1408,12 +1420,12 @@ module kvsu_tb;
     fresh_value = 32'd20000;
     commit(8'd50, read_descriptor(2, 4'b0100, walk(32, 1, 1), fresh_value + 40));
     write_expect(SYNC_VALUE, fresh_value);
-    for (int j = 0; j < 9; j++) arm(8'(13 + j), edge_of(z) - 60 + j);
+    for (int j = 0; j < 9; j++) arm(8'(13 + j), edge_of(z) - 60 + longint'(j));
     head_edge = edge_of(z);
     sync_at = head_edge - 1;
     arm(8'd50, sync_at - 3);
     expectations.push_back('{head_edge + 6 + 5, 0, known_data[0][24], 1});
-    for (int j = 1; j < 4; j++) expectations.push_back('{head_edge + j + 6 + 5, j, '0, 0});
+    for (int j = 1; j < 4; j++) expectations.push_back('{head_edge + longint'(j) + 6 + 5, j, '0, 0});
     plan_sync(sync_at, fresh_value);
     expect_beat(2, fresh_value + 46, known_data[2][32]);
     expect_beat(2, fresh_value + 47, known_data[2][33]);
@@ -1426,7 +1438,7 @@ module kvsu_tb;
     // reaches four entries after the third and drops one command after each.
     commit(8'd22, read_descriptor(0, 4'b0001, walk(0, 1, 0), 32'd5));
     e = edge_count + 10;
-    for (int j = 0; j < 80; j++) arm(8'd22, e + j);
+    for (int j = 0; j < 80; j++) arm(8'd22, e + longint'(j));
     wait_until_edge(e + 6);
     for (int j = 0; j < 5; j++) write_expect(DESC_COMMIT, 32'(23 + j));
     wait_until_edge(e + 100);
@@ -1505,6 +1517,16 @@ module kvsu_tb;
     d = {$urandom, $urandom, $urandom, $urandom};
     commit(8'd5, d);
     for (int w = 0; w < 4; w++) read_expect(DESC_READ + 16'(16 * 5 + 4 * w), d[32 * w +: 32]);
+
+    // writes to read-only registers answer OKAY and change nothing
+    write_expect(IRQ_STATUS, 32'hffff_ffff);
+    read_expect(IRQ_STATUS, '0);
+    write_expect(DESC_READ + 16'(16 * 5 + 4), ~d[63:32]);
+    read_expect(DESC_READ + 16'(16 * 5 + 4), d[63:32]);
+
+    // address bits [1:0] are ignored
+    read_expect(DESC_READ + 16'(16 * 5 + 4 + 3), d[63:32]);
+    read_expect(SYNC_VALUE + 16'd2, value);
     d = ~d;
     commit(8'd255, d);
     for (int w = 0; w < 4; w++) read_expect(DESC_READ + 16'(16 * 255 + 4 * w), d[32 * w +: 32]);
@@ -1519,7 +1541,7 @@ module kvsu_tb;
     for (int j = 0; j < 24; j++)
       commit(8'(100 + j), read_descriptor(j % 4, 4'(1 << (j % 4)), walk(j, 0, 0), b + 32'(j)));
     for (int j = 0; j < 24; j++) begin
-      arm(8'(100 + j), e + j);
+      arm(8'(100 + j), e + longint'(j));
       expect_beat(j % 4, b + 6 + 32'(j), known_data[j % 4][j]);
     end
     wait_until_edge(e);
@@ -1567,7 +1589,7 @@ module kvsu_tb;
     commit(index + 8'd1, append_descriptor(append_partition, walk(512, 1, beats - 1), start + 1));
     arm(index, edge_of(start) - 12);
     arm(index + 8'd1, edge_of(start + 1) - 12);
-    for (int j = 0; j < beats; j++) plan_beat(edge_of(start + 1) + 2 + j, random_beat());
+    for (int j = 0; j < beats; j++) plan_beat(edge_of(start + 1) + 2 + longint'(j), random_beat());
   endtask
 
   task automatic read_back_region(logic [7:0] index, int partition, int base, int beats, logic [31:0] start);
@@ -1797,7 +1819,7 @@ module kvsu_tb;
         else d = read_descriptor($urandom_range(0, 3), 4'($urandom_range(1, 15)), random_walk(), start);
         commit(index, d);
         lead = $urandom_range(12, 20);
-        at_edge = edge_of(start) - lead;
+        at_edge = edge_of(start) - longint'(lead);
         while (cmd_plan.exists(at_edge) && at_edge < edge_of(start) - 12) at_edge++;
         if (at_edge <= edge_count + 2 || cmd_plan.exists(at_edge)) continue;
         arm(index, at_edge);
@@ -1829,7 +1851,7 @@ module kvsu_tb;
           3: axi_write(IRQ_MASK, $urandom, 0, 0, $urandom_range(0, 2));
           4: axi_write(ERR_COUNT + 16'(4 * $urandom_range(0, 11)), $urandom);
           5: axi_read(16'h0020 + 16'(4 * $urandom_range(0, 7)));
-          6: axi_write(16'h2000 + 16'(4 * $urandom_range(0, 7)), $urandom);
+          6: axi_write($urandom_range(0, 1) ? IRQ_STATUS : 16'h1000 + 16'($urandom_range(0, 4095)), $urandom);
           7: if (recent.size() > 0) axi_read(DESC_READ + 16'(16 * recent[recent.size() - 1] + 4 * $urandom_range(0, 3)));
           8: axi_read(SYNC_VALUE);
           default: axi_read(IRQ_MASK);
