@@ -1,5 +1,3 @@
-// Properties on the unit's ports. The scheduled, fresh and expected-range
-// inputs come from the reference model and the bench, never from the unit.
 module kvsu_tb_assertions (
   input logic              clk,
   input logic              axi_clk,
@@ -10,6 +8,7 @@ module kvsu_tb_assertions (
   input logic              irq_check,
   input logic [3:0]        st_valid,
   input logic [3:0][255:0] st_data,
+  // from the reference model, never from the unit
   input logic [3:0]        scheduled,
   input logic [3:0]        fresh,
   input logic [3:0][255:0] fresh_data,
