@@ -16,7 +16,7 @@ module kvsu_east_port (
     end
   end
 
-  // the crossbar register is zero in the first idle cycle, and this copy of it then stops
+  // zero in the first idle cycle and in reset, then the clock stops
   for (genvar k = 0; k < 4; k++) begin : g_stream
     logic         data_clk;
     logic [255:0] data;
@@ -29,7 +29,11 @@ module kvsu_east_port (
     );
 
     always_ff @(posedge data_clk) begin
-      data <= stream_data[k];
+      if (!rst_n) begin
+        data <= '0;
+      end else begin
+        data <= stream_data[k];
+      end
     end
 
     assign east_data[k] = data;
