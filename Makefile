@@ -196,7 +196,7 @@ check_floorplan = ( LEVEL=$(1) DEF=$(2) LEGAL=$(4) LEFS="$(TECH_LEFS) $(MACRO_LE
   grep "^NOTE\|^PASS\|^FAIL" $(3); exit $$status )
 
 # CI: the partition through global placement, its checks, and its equivalence with the rtl
-ci: ci-flow ci-equiv
+include ci.mk
 
 # In shift mode the timer passes no clock edge through a clock gate whose test enable is held at 1,
 # so the registers behind the gates have no clock there; endpoints are judged in functional mode.

@@ -1,0 +1,29 @@
+# CI: every step runs, and the last line counts them
+CI_STEPS := ci-function-kvsu_bank ci-function-kvsu ci-flow ci-equiv ci-early-kvsu_bank ci-early-kvsu \
+  check-floorplan-cases
+CI_OUT := $(PROJECT)/build/signoff
+CI_THREADS := 4
+
+.PHONY: ci ci-function-kvsu_bank ci-function-kvsu ci-early-kvsu_bank ci-early-kvsu
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step; then echo "PASS $$step"; passed=$$((passed + 1)); \
+	  else echo "FAIL $$step"; failed=$$((failed + 1)); fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; test $$failed -eq 0
+
+# sources, bench, coverage and mutants of each level
+ci_function = signoff run signoff/$(1).toml --only lock,design,bench,coverage,mutants -j $(CI_THREADS) \
+  --out $(CI_OUT)/ci-$(1)
+ci-function-kvsu_bank:
+	$(call ci_function,kvsu_bank)
+ci-function-kvsu:
+	$(call ci_function,kvsu)
+
+# constraints and taps before routing: the partition as globally placed, the top as synthesized
+ci-early-kvsu_bank: $(kvsu_bank_RESULTS)/3_3_place_gp.def
+	signoff run signoff/kvsu_bank.toml --early $< -j $(CI_THREADS)
+
+ci-early-kvsu: $(kvsu_DIR)/synth/kvsu.v
+	signoff run signoff/kvsu.toml --early $< -j $(CI_THREADS)
