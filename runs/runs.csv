@@ -5,3 +5,5 @@ bank-2,2026-12-25,eb71a39,kvsu_bank,placed,21.5,0.0,3.5,0.0992,,2945,15536,APPEN
 top-2,2026-12-25,eb71a39,kvsu,placed,15.9,0.0,2.9,0.0991,,3830,22132,bank-2 abstract; synthesis aims at 94%
 bank-3,2026-12-25,,kvsu_bank,routed,14.0,0.0,3.3,0,0,3361,19656,first routed partition sized for 52% placed; sram clock buffers and clock gate copies; sign-off failed on scan output port buffers and a missing macro model
 bank-4,2026-12-25,976fcf1,kvsu_bank,signoff,13.1,0.0,2.2,0,0,3350,19803,scan output buffers and scan enable trees; sign-off passes layout timing logic and decks; bench fails on the RTL so power and IR are not judged
+top-3,2026-12-25,976fcf1,kvsu,signoff,22.3,0.0,-9.7,0,0,4724,33683,first routed top on the bank-4 abstract; clock trees balanced with the partitions; shift hold on AXI inputs and 18 unlisted ignored inputs failed
+top-4,2026-12-25,4c30aeb,kvsu,signoff,14.9,0.0,7.6,0,0,4770,32864,LVT clock trees and delay buffers on clk-referenced axi_clk inputs; layout timing logic and decks pass; bench fails on the RTL
