@@ -49,14 +49,15 @@ $(MACRO_COPIES)/%_fast.lib: $(NLDM)/%.lib
 	@mkdir -p $(@D)
 	sed 's/^library *( *$*)/library($*_fast)/' $< > $@
 
-# the stock flow, run by the router, in a folder of the level's run
+# the stock flow, run by the router, in a folder of the level's run; it may size the clock gates,
+# whose copies otherwise needed a buffer behind them and sat 120 ps up the tree
 stock_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT)/flow/$(1)/config.mk \
   PROJECT=$(PROJECT) BANK_VIEWS=$(BANK_VIEWS) BANK_GDS=$(BUILD)/kvsu_bank/$(BANK_RUN)/results/6_final.gds WORK_HOME=$(BUILD)/$(1)/$(RUN) FLOW_VARIANT=$(RUN) \
   RESULTS_DIR=$(BUILD)/$(1)/$(RUN)/results LOG_DIR=$(BUILD)/$(1)/$(RUN)/logs \
   REPORTS_DIR=$(BUILD)/$(1)/$(RUN)/reports OBJECTS_DIR=$(BUILD)/$(1)/$(RUN)/objects \
   SYNTH_NETLIST_FILES=$(BUILD)/$(1)/$(RUN)/synth/$(1).v MACRO_FAST_LIBS='$(call fast_libs,$(MACRO_LIBS_$(1)))' \
   OPENROAD_EXE=$(ROUTER_EXE) NUM_CORES=$(THREADS) \
-  DONT_USE_CELLS='$(DONT_USE)'
+  DONT_USE_CELLS='$(filter-out ICG*,$(DONT_USE))'
 
 # a stage's database as DEF, and its netlist, for the open tools
 export_stage = ODB=$(1).odb DEF=$(1).def NETLIST=$(2) $(ROUTER) $(PROJECT)/flow/export.tcl > $(1).export.log 2>&1
@@ -65,7 +66,8 @@ export_stage = ODB=$(1).odb DEF=$(1).def NETLIST=$(2) $(ROUTER) $(PROJECT)/flow/
 run_stage = $(call stock_flow,$(1)) $(2) > $(3) 2>&1 || { tail -40 $(3); false; }
 
 # Stages depend on content stamps. A stamp is rewritten only when its file's content changes, so
-# a stage runs again on new content and not on a new date. The kit's files are taken by date.
+# a stage runs again on new content and not on a new date. Every stage depends on the level's
+# settings; the kit's files are taken by date, and settings in this file are not followed.
 STAMPS := $(PROJECT)/build/stamps
 sha = $(foreach file,$(1),$(if $(filter $(BUILD)/%,$(file)),$(file).sha,$(if $(filter /%,$(file)),$(file),$(STAMPS)/$(file).sha)))
 
@@ -78,6 +80,7 @@ $(BUILD)/%.sha: $(BUILD)/% FORCE
 
 define LEVEL
 $(1)_DIR := $(BUILD)/$(1)/$(RUN)
+SETTINGS_$(1) := flow/common.mk flow/$(1)/config.mk
 $(1)_RESULTS := $$($(1)_DIR)/results
 
 .PHONY: $(1)-synth $(1)-floorplan $(1)-gp $(1)-place $(1)-timing $(1)-check $(1)-picture $(1)-equiv
@@ -112,30 +115,30 @@ $$($(1)_RESULTS)/2_floorplan.odb: $$(call sha,$$($(1)_DIR)/synth/$(1).v constrai
 	@$$(call run_stage,$(1),clean_synth synth do-floorplan,$$($(1)_DIR)/logs/floorplan.log)
 
 # global placement and scan stitching
-$$($(1)_RESULTS)/3_3_place_gp.odb: $$(call sha,$$($(1)_RESULTS)/2_floorplan.odb flow/scan_stitch.tcl)
+$$($(1)_RESULTS)/3_3_place_gp.odb: $$(call sha,$$($(1)_RESULTS)/2_floorplan.odb flow/scan_stitch.tcl $$(SETTINGS_$(1)))
 	@$$(call run_stage,$(1),do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp,$$($(1)_DIR)/logs/global_place.log)
 
 # repair, detailed placement, timing repair
-$$($(1)_RESULTS)/3_placed.odb: $$(call sha,$$($(1)_RESULTS)/3_3_place_gp.odb)
+$$($(1)_RESULTS)/3_placed.odb: $$(call sha,$$($(1)_RESULTS)/3_3_place_gp.odb $$(SETTINGS_$(1)))
 	@$$(call run_stage,$(1),do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-3_6_place_repair_timing,$$($(1)_DIR)/logs/place.log)
 	cp $$($(1)_RESULTS)/3_6_place_repair_timing.odb $$@
 
 # clock tree and its timing repair, from the repaired placement
-$$($(1)_RESULTS)/4_cts.odb: $$(call sha,$$($(1)_RESULTS)/3_placed.odb flow/cts_pre.tcl flow/cts_post.tcl)
+$$($(1)_RESULTS)/4_cts.odb: $$(call sha,$$($(1)_RESULTS)/3_placed.odb flow/cts_pre.tcl flow/cts_post.tcl $$(SETTINGS_$(1)))
 	cp $$($(1)_RESULTS)/3_placed.odb $$($(1)_RESULTS)/3_place.odb
 	@$$(call run_stage,$(1),do-4_1_cts do-4_cts,$$($(1)_DIR)/logs/cts.log)
 
 # global route, with repair on its parasitics
-$$($(1)_RESULTS)/5_1_grt.odb: $$(call sha,$$($(1)_RESULTS)/4_cts.odb)
+$$($(1)_RESULTS)/5_1_grt.odb: $$(call sha,$$($(1)_RESULTS)/4_cts.odb $$(SETTINGS_$(1)))
 	@$$(call run_stage,$(1),do-5_1_grt,$$($(1)_DIR)/logs/global_route.log)
 	grep -h "overflow\|worst slack" $$($(1)_DIR)/logs/5_1_grt.log | tail -4
 
 # detailed route and fill
-$$($(1)_RESULTS)/5_route.odb: $$(call sha,$$($(1)_RESULTS)/5_1_grt.odb)
+$$($(1)_RESULTS)/5_route.odb: $$(call sha,$$($(1)_RESULTS)/5_1_grt.odb $$(SETTINGS_$(1)))
 	@$$(call run_stage,$(1),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,$$($(1)_DIR)/logs/route.log)
 
 # final database, DEF, netlist and parasitics, then the GDS
-$$($(1)_RESULTS)/6_final.odb: $$(call sha,$$($(1)_RESULTS)/5_route.odb)
+$$($(1)_RESULTS)/6_final.odb: $$(call sha,$$($(1)_RESULTS)/5_route.odb $$(SETTINGS_$(1)))
 	@$$(call run_stage,$(1),do-finish,$$($(1)_DIR)/logs/final.log)
 $$($(1)_RESULTS)/6_final.gds: $$(call sha,$$($(1)_RESULTS)/6_final.odb)
 	@$$(call run_stage,$(1),do-gds,$$($(1)_DIR)/logs/gds.log)

@@ -46,7 +46,11 @@ export PRE_CTS_TCL = $(FLOW)/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW)/cts_post.tcl
 export CONSTRAINTS_SDC = $(SDC_FILE)
 export SKIP_CTS_REPAIR_TIMING = 1
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 20 -max_sink_slew 50 $(CTS_BUFFERS)
+# The trees are built of LVT buffers: at the top their depth costs about 5% of itself in derates on
+# paths between clk and axi_clk, whose trees share no cell, and the partitions' depth adds to it.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 20 -max_sink_slew 50 \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} \
+  -root_buf BUFx24_ASAP7_75t_L
 export CLOCK_GATE_REGISTERS = 8
 
 # routing; the supply drop is judged at sign-off, fed where the integration notes place the feeds

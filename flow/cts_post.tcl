@@ -1,11 +1,16 @@
 set block [ord::get_db_block]
 
-# the net that clocks the cell driving a register's clock pin, if buffers alone lead from it to
-# the root, through an even count of inverters
+# the net that clocks the cell driving a register's clock pin, or the clock gate ahead of that
+# cell, if buffers alone lead from it to the root, through an even count of inverters
 proc clock_parent {pin root} {
   set leaf [$pin getNet]
   if {$leaf eq "NULL" || [$leaf getName] eq $root || [$leaf getFirstOutput] eq "NULL"} { return "" }
   set cell [[$leaf getFirstOutput] getInst]
+  set input [$cell findITerm A]
+  if {$input ne "NULL" && [$input getNet] ne "NULL" && [[$input getNet] getFirstOutput] ne "NULL"} {
+    set gate [[[$input getNet] getFirstOutput] getInst]
+    if {[string match ICG* [[$gate getMaster] getName]]} { set cell $gate }
+  }
   set input [$cell findITerm [expr {[string match ICG* [[$cell getMaster] getName]] ? "CLK" : "A"}]]
   if {$input eq "NULL" || [$input getNet] eq "NULL"} { return "" }
   set parent [$input getNet]
@@ -23,9 +28,10 @@ proc clock_parent {pin root} {
   expr {$inverted ? "" : $parent}
 }
 
-# Each sram gets a buffer of its own beside the cell that clocks the nearest register, on the
-# same net. Its clock then arrives with the registers' and not later, as it would on a leaf that
-# its 25 fF pin loads like 40 flops, and its inputs need 50 ps of hold.
+# Each sram gets a buffer of its own beside the cell that clocks the nearest register, or the
+# clock gate ahead of it, on the same net. Its clock then arrives a little before the registers'
+# and not later, as it would on a leaf that its 25 fF pin loads like 40 flops, and its inputs need
+# 50 ps of hold.
 set units [$block getDbUnitsPerMicron]
 set added 0
 dict for {name root} $::sram_clock_nets {

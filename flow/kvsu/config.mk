@@ -12,13 +12,9 @@ export OUTLINE_RATIO_MIN = 1.2
 export OUTLINE_RATIO_MAX = 1.4
 export PARTITION_HALO = 1.08
 
-# clock tree: the partitions' registers lie behind their clock pin by the latency in this view.
-# The tree is built of LVT buffers, because its depth across the top costs about 5% of itself in
-# derates on paths between clk and axi_clk, whose trees share no cell.
+# clock tree: the partitions' registers lie behind their clock pin by the latency in this view
 export PARTITION_SLOW_VIEW = $(BANK_VIEWS)/kvsu_bank_slow.lib
 export HOLD_DELAY_CLOCKS = axi_clk
-export CTS_BUFFERS = -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} \
-  -root_buf BUFx24_ASAP7_75t_L
 
 # scan: the top's own flops on eight chains, scan_in[39:32]; the reset synchronizers stay plain
 export SCAN_CHAINS = 32 39
@@ -35,3 +31,7 @@ export LAYER_PARASITICS_FILE = $(PROJECT)/flow/kvsu/set_rc.tcl
 export ADDITIONAL_GDS = $(BANK_GDS)
 
 include $(PROJECT)/flow/common.mk
+
+# Repair aims 15 ps past zero: paths from axi_clk to clk get no credit for a common clock path,
+# as the two trees share no cell, and the derates on about 430 ps of each tree move them most.
+export SETUP_SLACK_MARGIN = 15
