@@ -48,3 +48,6 @@ space := $(subst ,, )
 # simulation in four states of a file list: $(SIMULATE) -f FILES --top BENCH +ARGUMENTS; netlists run
 # with zero delay, so the cells' specify blocks are left out
 SIMULATE = $(SIM_TOOL) sim -nospecify --threads $(THREADS) --seed 1
+
+# the synthesis log's slack lines
+synth_summary = grep -h "FLOW-040\|FLOW-042" $(1) || true
