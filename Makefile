@@ -106,7 +106,7 @@ $$($(1)_DIR)/synth/$(1).v: $$(call sha,$$(RTL_$(1)) constraints/$(1)/func.sdc to
 	SYNTH_LIBS="$$(CELL_LIBS) $$(MACRO_LIBS_$(1))" SYNTH_DONT_USE="$$(DONT_USE)" \
 	SYNTH_BLACKBOX="$$(BLACKBOX_$(1))" SYNTH_THREADS=$(THREADS) \
 	$$(SYNTHESIZE) > $$(@D)/synth.log 2>&1 || { tail -40 $$(@D)/synth.log; false; }
-	grep -h "FLOW-040\|FLOW-042" $$(@D)/synth.log
+	@$$(call synth_summary,$$(@D)/synth.log)
 
 # floorplan: import, size, scan swap, pins, macros, taps, power grid
 $$($(1)_RESULTS)/2_floorplan.odb: $$(call sha,$$($(1)_DIR)/synth/$(1).v constraints/$(1)/func.sdc flow/common.mk \
