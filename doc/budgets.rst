@@ -95,7 +95,7 @@ two-row grid (0.54 um) in y.
    * - synthesized standard cells
      - 12,747 cells, 2,301 um2, or 2,657 um2 with scan flops
    * - placed standard cells
-     - 15,974 cells, 2,867 um2, and 3,640 taps of 106 um2
+     - 15,606 cells, 2,899 um2, and 3,640 taps of 106 um2
    * - macros
      - 11,236 um2
    * - core
@@ -103,9 +103,9 @@ two-row grid (0.54 um) in y.
    * - partition
      - 207.36 x 139.32 um
    * - utilization, placed
-     - 51.6% (estimate at the floorplan 51.6%)
+     - 51.7% (estimate at the floorplan 51.6%)
    * - utilization, routed
-     - 53.4%, after the clock tree and hold buffers
+     - 54.6%, after the clock tree and hold buffers
 
 Top size
 --------

@@ -7,3 +7,4 @@ bank-3,2026-12-25,,kvsu_bank,routed,14.0,0.0,3.3,0,0,3361,19656,first routed par
 bank-4,2026-12-25,976fcf1,kvsu_bank,signoff,13.1,0.0,2.2,0,0,3350,19803,scan output buffers and scan enable trees; sign-off passes layout timing logic and decks; bench fails on the RTL so power and IR are not judged
 top-3,2026-12-25,976fcf1,kvsu,signoff,22.3,0.0,-9.7,0,0,4724,33683,first routed top on the bank-4 abstract; clock trees balanced with the partitions; shift hold on AXI inputs and 18 unlisted ignored inputs failed
 top-4,2026-12-25,4c30aeb,kvsu,signoff,14.9,0.0,7.6,0,0,4770,32864,LVT clock trees and delay buffers on clk-referenced axi_clk inputs; layout timing logic and decks pass; bench fails on the RTL
+bank-5,2026-12-25,e9e15a0,kvsu_bank,signoff,22.1,0.0,0.4,0,0,3688,20925,strap pairs at channel edges took the drop from 0.81% to 0.40%; sram clocks ahead of clock gates; gates sized; LVT tree; SIGNOFF PASS
