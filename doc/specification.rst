@@ -32,13 +32,33 @@ Levels and names
      - ``axi_clk`` (1777.8 ps), ``axi_rst_n``
    * - modes
      - ``func``, and ``shift`` (every clock at 5 ns, ``scan_en`` high)
-   * - cells, estimated before synthesis
-     - about 24,000 per partition and 16,000 in the top, 112,000 in all
    * - macros
      - 32 ``fakeram_256x128`` in the partitions, 2 ``fakeram_256x64`` in the top
 
-The cell counts are estimates. Synthesis settings alone move them by up to half, and the limits
-allow twice the estimate at each level.
+The plan estimated about 24,000 cells per partition and 16,000 in the top. The counts below are
+standard cells without macros, taps and fill, so the partition's synthesis count is the 12,747
+cells of run bank-2 less its eight macros. The routed counts include the clock trees, the hold
+buffers and placement repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - synthesized
+     - routed
+   * - ``kvsu_bank``
+     - 12,739, of which 4,875 registers (run bank-2)
+     - 20,925 (run bank-5)
+   * - ``kvsu``, its own cells
+     - 16,022, of which 6,375 registers (at the RTL freeze)
+     - 32,864 (run top-4)
+   * - the unit, four partitions and the top
+     - 66,978
+     - 116,564
+
+The unit's routed count takes the partition of run bank-5 and the top of run top-4. The top of run
+top-4 was laid out one RTL change before the freeze, without the reset of the east port data
+registers, which adds 21 cells in synthesis.
 
 Bank partition
 --------------
@@ -65,7 +85,7 @@ buffered appends into every sub-bank that neither of them uses.
      - the same walk for the active append stream, advanced by every beat the stream takes, with its
        own next-descriptor register
    * - append buffer
-     - ``APPEND_DEPTH`` = 6 entries of beat address and data, the collision compare, and per
+     - ``APPEND_DEPTH`` = 7 entries of beat address and data, the collision compare, and per
        sub-bank retirement, oldest entry first
    * - read select
      - a 4:1 sub-bank select into the partition output register at the pins, which carries the
@@ -86,6 +106,11 @@ stream ahead of it has taken its last beat from beats that entered before S + 2.
 
 A read of a beat whose append is still buffered returns the old content. There is no forwarding,
 because the compiler knows every retire cycle.
+
+The buffer depth moves the partition's size more than any other choice, and the accepted range is 4
+to 7. The partition synthesizes to 12,739 cells at depth 7 (run bank-2) and about 330 fewer at
+depth 6 in trial synthesis, both about half of the planned 24,000. ``APPEND_DEPTH`` is therefore 7,
+the accepted depth nearest the planned partition size.
 
 Top level
 ---------
@@ -112,8 +137,7 @@ Top level
      - four 4:1 selects of 256 bits, output k taking the partition whose beat carries bit k of the
        stream mask, the lowest partition number winning a conflict
    * - east port registers
-     - a column along the east edge, one register beside each pin, loading zero in every cycle
-       without a beat
+     - in the east column, loading zero in every cycle without a beat and cleared in reset
    * - AXI4-Lite slave
      - in ``axi_clk``, with descriptor staging, SYNC_VALUE, IRQ_MASK and IRQ_STATUS, and the
        pending commit or read-back request in ``clk``
@@ -210,7 +234,7 @@ D = 6, and the beat is in the east port register at s + L with the read latency 
      - east end of the spine
    * - s + 5
      - east port register
-     - east column, beside the pin
+     - east column
 
 The read latency is the same for every partition and sub-bank. The farthest bank sets the stations
 (see the latency budget below), and the near banks carry the same stations as padding. L = 5 lies
@@ -304,9 +328,10 @@ Clocks
 
 The chip derives ``axi_clk`` from the source of ``clk`` at half rate, with its rising edges on
 every other rising edge of ``clk``. The two clocks are one synchronous group, every path between
-them is timed, and there is no synchronizer on data. The two trees are balanced to each other at
-the registers that exchange data. A signal from ``clk`` to ``axi_clk`` is a level or a toggle held
-for at least two ``clk`` cycles, because ``axi_clk`` samples only every other ``clk`` edge.
+them is timed, and there is no synchronizer on data. The two trees are balanced to each other and
+to the partitions' registers (see Clock trees). A signal from ``clk`` to ``axi_clk`` is a level or
+a toggle held for at least two ``clk`` cycles, because ``axi_clk`` samples only every other
+``clk`` edge.
 
 .. list-table::
    :header-rows: 1
@@ -330,7 +355,7 @@ for at least two ``clk`` cycles, because ``axi_clk`` samples only every other ``
    * - scan ports in ``shift``
      - 1.0 ns each way
    * - partition ports
-     - 400 ps each way, every port registered on both sides
+     - split between the levels in the budgets manual, every data port registered on both sides
    * - threshold voltage mix
      - LVT unrestricted, SLVT at most 32% of cells
 
@@ -338,14 +363,54 @@ Every AXI output comes straight from an ``axi_clk`` register, so that the 890 ps
 spent only on the clock tree, the register and the wire from the foot of the channel to the north
 edge.
 
+Clock trees
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - structure
+     - latency and skew, slow corner
+   * - ``kvsu_bank``
+     - an LVT tree on ``clk``, a buffer of its own for each SRAM, each clock gate copied for every
+       group of at most 8 nearby registers before the tree is built and sized by the layout
+     - 233 ps latency (run bank-5)
+   * - ``kvsu``
+     - LVT trees on ``clk`` and ``axi_clk``, one buffer for each partition's clock pin behind a
+       trunk buffer at the clock port, roots balanced by added buffers
+     - 428 ps, 21 ps (run top-4)
+
+An SRAM hung on a register leaf loads it like 40 flip-flops and was clocked about 100 ps late,
+while its inputs need 50 ps of hold. Each SRAM therefore takes its own buffer on the net ahead of
+the clock gate of the nearest register, because the registers beside an SRAM are gated and the
+nearest plain branch lay about 49 um away. A clock gate that drives a few hundred registers sits
+about 200 ps up the tree, which its test enable could not meet. Copied for groups of 8 registers,
+each gate is about 88 ps ahead of its last register (run bank-5).
+
+In the top, the partitions are kept off the tree builder's sinks. As ordinary sinks their pins
+arrived with the top's registers, and their own registers about 200 ps later. After the trees are
+built, the mean arrival is measured at the top's ``clk`` registers, at its ``axi_clk`` registers
+and at the partitions' registers (the pin plus the latency of the partition's view). The earlier
+groups get buffers at their roots until all three lie within 12 ps. Flat timing across both levels, with
+each partition's parasitics under its instance, meets setup with 14.3 ps and hold with 6.3 ps in
+``func`` (run top-4).
+
+The scan enable is built as trees of clusters, in the partition one for the clock gates' test
+enable and one for the other registers, in the top one each for the registers, the clock gates and
+the partitions. In ``shift`` every input is timed against the mean arrival of ``clk``. The AXI
+inputs that reach a register and the AXI chain's scan input (66 in all) are taken on ``axi_clk``,
+whose tree shares no cell with that of ``clk``, so each carries three delay buffers at its pin to
+meet hold (run top-4).
+
 Resets
 ------
 
-Each reset is asserted asynchronously and released synchronously. It clears the two flip-flops of
-its synchronizer at once, and the synchronizer output then passes through plain registers before it
-resets any logic, so the logic sees the assertion on a clock edge as well. This keeps an SRAM write
-from being torn between its address and its enable. The plain registers also resolve a
-synchronizer output that falls close to an edge.
+Each reset is asserted asynchronously and released synchronously, through a two-flop synchronizer
+in its own clock domain. The synchronizer clears at once, and its output then passes through plain
+registers before it resets any logic, so the logic sees the assertion on a clock edge as well. This
+keeps an SRAM write from being torn between its address and its enable. The first plain register
+also resolves a synchronizer output that falls close to an edge.
 
 .. list-table::
    :header-rows: 1
@@ -359,16 +424,21 @@ synchronizer output that falls close to an edge.
      - three on ``clk`` in the top, then one more in each partition
      - the ``clk`` logic of the top, then the partitions
    * - ``axi_rst_n``
-     - two flip-flops on ``clk``
-     - one on ``clk``, then one on ``axi_clk``
+     - two flip-flops on ``axi_clk``
+     - two on ``axi_clk``
      - the ``axi_clk`` logic
 
-The AXI reset is synchronized on ``clk``, whose edges include every ``axi_clk`` edge. Released on
-the faster clock, the AXI logic leaves reset in time to accept a transfer at the fifth ``axi_clk``
-edge after ``axi_rst_n`` rises, even when the synchronizer resolves a cycle late. A two-flop
-synchronizer on ``axi_clk`` followed by a plain register would reach only the sixth edge. The first
-plain register of the core reset is also read by the AXI slave, which drops its ready outputs at
-the next ``axi_clk`` edge, one ``clk`` edge or more before the ``clk`` logic enters reset.
+The AXI slave also reads the first plain register of the core reset. It drops its ready outputs at
+the next ``axi_clk`` edge, one ``clk`` edge or more before the ``clk`` logic enters reset, and after
+release it keeps them low for two more ``axi_clk`` edges, so that the ``clk`` logic runs before the
+first access is taken. The ``clk`` side reads the first plain register of the AXI reset and cancels
+a commit or read-back that the macro port has not yet taken.
+
+On release the synchronizer output rises at the 2nd edge, or the 3rd when it resolves a cycle late,
+and each plain register adds one edge. The top's ``clk`` logic therefore leaves reset after the
+6th ``clk`` edge at the latest and takes ``app_*`` and ``cmd_*`` at the 7th. The AXI logic leaves
+reset after the 5th ``axi_clk`` edge at the latest, raises its ready outputs at the 6th and takes a
+transfer at the 7th. These are the first-accept edges of the interface manual.
 
 Minimum lengths
 ~~~~~~~~~~~~~~~
@@ -376,7 +446,9 @@ Minimum lengths
 Each minimum length covers the last event that the reset must reach while its pin is still low,
 with one cycle to spare. A testbench can then check every register at its reset value before the
 pin rises. Edges are counted from the first edge after the pin falls, and the worst case assumes
-that each register fed by an asynchronous change resolves one edge late.
+that the first plain register resolves one edge late. The interface manual's entry edges (the 4th
+``clk`` edge for the core and the 3rd ``axi_clk`` edge for AXI) are those of a first plain register
+that resolves at once.
 
 .. list-table:: ``rst_n``, minimum 8 ``clk`` cycles
    :header-rows: 1
@@ -387,7 +459,7 @@ that each register fed by an asynchronous change resolves one edge late.
      - before edge 1
    * - first plain register low
      - 2
-   * - AXI ready outputs low (next ``axi_clk`` edge)
+   * - AXI ready outputs low (2nd ``axi_clk`` edge)
      - 4
    * - ``clk`` logic of the top in reset, east outputs zero, counters, FIFO, queue and stations
        clear
@@ -405,18 +477,16 @@ that each register fed by an asynchronous change resolves one edge late.
      - ``axi_clk`` edge, at the latest
    * - synchronizer output low
      - before edge 1
-   * - ``axi_clk`` plain register low, a commit or read-back not yet taken by the macro port
-       cancelled
+   * - first plain register low, a commit or read-back not yet taken by the macro port cancelled
      - 2
    * - ``axi_clk`` logic in reset, ready outputs low, ``irq`` low
-     - 3
-   * - ``clk`` side samples the cleared AXI side
      - 4
+   * - ``clk`` side samples the cleared AXI side
+     - 5
 
-The AXI reset needs only 4 of its 8 cycles. It keeps the same count as the core reset, so the
-chip's reset sequencer can treat both alike. Before the first accepted edges that the interface
-manual gives, a transfer can be ignored, and a SYNC is needed after every ``rst_n`` before streams
-can start.
+The AXI reset needs only 6 of its 8 cycles. It keeps the same count as the core reset, so the
+chip's reset sequencer can treat both alike. Before the first-accept edges a transfer can be
+ignored, and a SYNC is needed after every ``rst_n`` before streams can start.
 
 Scan and clock gating
 ---------------------
@@ -424,8 +494,10 @@ Scan and clock gating
 Every flip-flop except those of the two reset synchronizers is a scan flip-flop (``SDFH``). That
 cell has only an inverted output, so the chains invert. The flow swaps the flip-flops after the
 floorplan and stitches the chains by location after a first global placement. Each partition has
-8 chains and the top 8 of its own, and all 40 reach the top's ports on the south edge. Shift runs
-at 5 ns on every clock with ``scan_en`` high.
+8 chains and the top 8 of its own, and all 40 reach the top's ports on the south edge. A chain never
+mixes clocks. The partition's chains hold about 609 flip-flops each (run bank-2). In the top, chain
+32 holds the 304 ``axi_clk`` flip-flops alone, and chains 33 to 39 hold 866 or 867 ``clk``
+flip-flops each (run top-2). Shift runs at 5 ns on every clock with ``scan_en`` high.
 
 The plain reset registers are on the chains, so after shift they hold scan data. Both resets must
 therefore be applied after shift and before functional use.
@@ -463,46 +535,71 @@ south partitions. The east port registers stand in a column along the east edge.
 Partition size
 ~~~~~~~~~~~~~~
 
-Utilization is the standard-cell area, before scan, taps and repair, over the core area less the
-macros, and the partition is sized at 52%. The eight macros take 11,236 um2. An estimated 24,000
-cells at about 0.17 um2 each take about 4,080 um2, which needs 7,850 um2 at 52%. The core is then
-about 19,100 um2.
+Utilization is the area of the placed standard cells, the tap cells and the macros over the core
+area, as the sign-off placement check reports it. The partition is sized so that the placed design,
+after placement repair and before the clock tree, is at 52%.
 
-The partition's aspect (width over height) is 1.64. This gives a core of about 177 x 108 um and,
-with the margins and the grid rounding below, a partition of about 181.4 x 112.3 um. The macro row
-takes 133.8 um of the core width, which leaves four pair channels of about 11 um. A sub-bank's own
-registers and write-data select need about 6.5 um of channel at 52% (estimate), and the rest takes
-part of the generators and buffer logic.
+The width is set by the macro row. Eight macros of 16.72 um and four pair channels of 17.28 um make
+a core 202.88 um wide. A pair channel is the narrowest that keeps 14 um between the macros' 1.08 um
+halos, below which the tap cells are left out of its rows, and it is ten steps of the 1.728 um grid.
+With a margin of 1.728 um on each side and the width rounded up to the grid, the partition is
+207.36 um wide and its core 203.904 um.
 
-These figures are estimates. The partition is sized again from its synthesized netlist, and the
-outline is fixed at RTL freeze.
+The height follows from the 52%. The floorplan counts each synthesized flip-flop as the scan
+flip-flop that replaces it, which gives 2,657 um2 of cells, and adds 8% for the buffers and resizing
+of placement repair. With the macros' 11,236 um2 the placed design takes 14,105 um2. At 52%, less
+0.4% of the core for the taps, this needs a core of 27,335 um2, or 134.7 um over the core width.
+With a margin of 2.16 um (eight rows) at top and bottom and the height rounded up to the two-row
+grid, the partition is 139.32 um high and its core 135.0 um. The logic band above the macros is
+then 49.9 um, well over its minimum of 21.6 um for the pin registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - partition
+     - 207.36 x 139.32 um
+   * - core
+     - 203.904 x 135.0 um, 27,527 um2
+   * - utilization at the floorplan
+     - 51.6% (estimate)
+   * - utilization, placed
+     - 51.7% (run bank-3)
+   * - utilization, routed, after the clock tree and hold buffers
+     - 54.6% (run bank-5)
 
 Outline
 ~~~~~~~
 
-The outline width is twice the partition width plus the channel and the east column, and its height
-is twice the partition height plus the spine.
+The outline is two partitions, the plain channel and the east column side by side, and two
+partition rows with the spine between them, with the partition's margins of 1.728 um and 2.16 um
+around them. The spine is at least 79.92 um high, and the floorplan makes it taller only where the
+outline would be more than 1.4 times as wide as it is high.
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - figure (estimate)
+     - figure
    * - partition
-     - 181.4 x 112.3 um
-   * - channel
+     - 207.36 x 139.32 um
+   * - plain channel
      - 10.368 um
    * - east column
-     - 20 um
+     - 20.736 um (12 grid steps)
    * - spine
      - 79.92 um
    * - outline
-     - 393.3 x 304.6 um, width over height 1.29
+     - 449.28 x 362.88 um, west-east 1.238 times the height
+   * - partition origins
+     - x 1.728 and 219.456 um, y 2.16 and 221.4 um
 
-The requirement is a width of 1.2 to 1.4 times the height. At the aspect of 1.64 the outline stays
-inside that band from the narrowest partition that still holds the macro row (about 165 um wide)
-up to about five times the estimated cell area, so the freeze does not depend on the estimate being
-close.
+The width is 2 x 207.36 + 10.368 + 20.736 + 2 x 1.728 = 449.28 um, and the height
+2 x 139.32 + 79.92 + 2 x 2.16 = 362.88 um. The outline would reach 1.4 times its height only below
+a height of 320.9 um, so the spine keeps its minimum. It would fall below 1.2 if the partition grew
+taller than 145.08 um, which leaves ten steps of the two-row grid (5.4 um). The partition can take
+about a fifth more synthesized cell area before the outline leaves the band.
 
 Placement grid
 ~~~~~~~~~~~~~~
@@ -519,9 +616,10 @@ Channel
 ~~~~~~~
 
 The plain channel must be at most 12 um wide. Because the east partitions' origin must also lie on
-the 1.728 um grid, the channel is 10.368 um (six grid steps). It carries about 125 AXI, clock and
-reset wires from the north edge to the spine on M5 and M7 (378 tracks, 33% used), and the 81 scan
-wires to the south edge in the southern half.
+the 1.728 um grid, the channel is 10.368 um, six grid steps and the widest such width under 12 um.
+It holds no cell rows, because a row that narrow has no room for taps. It carries about 125 AXI,
+clock and reset wires from the north edge to the spine on M5 and M7 (378 tracks, 33% used), and the
+81 scan wires to the south edge in the southern half.
 
 Spine
 ~~~~~
@@ -555,10 +653,14 @@ height, about 2,910 in all.
 The busiest cut lies just west of the crossbar, where all four partitions' read data converge,
 about 1,050 bits or 36% of the tracks. If every bus crossed one cut the sum would be about 2,030
 bits, 70%. The descriptor macros obstruct M4 over 42 um of the spine's height, which leaves about
-2,040 tracks beside them, so they stand at the west end, where only the append broadcast, the
-commands and the staging pass (about 420 bits, 20%). The spine's cells (the top's 16,000 cells and
-the two macros) fill only about 14% of its area, so the spine is sized by its wiring. The
-remaining tracks take the stations' and crossbar's own nets and the via stacks of the supply mesh.
+2,040 tracks beside them. They stand as a facing pair on the spine's north side at the foot of the
+plain channel, where the AXI wires arrive, so the staging to them stays short. The cut through them
+is crossed by the west partitions' read data and by the append broadcast and the dispatch to the
+east partitions, at most about 1,100 bits or 54% of the tracks beside them (estimate). The top's
+routed cells take 4,770 um2 (run top-4), and with the two macros they fill about 15% of the spine
+and the east column, so the spine is sized by its wiring. The remaining tracks take the stations'
+and crossbar's own nets and the via stacks of the supply mesh. The routed top has no router or DRC
+faults (run top-4).
 
 The east column carries the crossbar's outputs north and south to the east port registers, 514 bits
 each way. It has about 1,280 vertical tracks on M3, M5 and M7, of which they take 40%. Any overflow
@@ -575,11 +677,19 @@ area, which the integration notes place.
 
 The static IR drop may reach 2.5% per rail, shared between the levels because their drops add. The
 partition gets 0.5% and the top 2.0%. Inside a partition every M6 strap is fed wherever an M7 strap
-crosses it, so current travels only a few micrometres on M6 and on the cell rails, and a hand
-estimate gives about 1 mV (0.2%). The top carries the current of all 34 macros through M9 and M8
-from bump sites tens of micrometres apart, so it needs the larger share.
+crosses it, so current travels only a few micrometres on M6 and on the cell rails. The top carries
+the current of all 34 macros through M9 and M8 from bump sites tens of micrometres apart, so it
+needs the larger share.
 
-The macros alone draw about 2.2 W/mm2 in their rows (32 mW on about 177 x 84 um), well above the
+The partition's drop was 0.81% at first, against a hand estimate of 0.2%. The rows of the SRAM
+pair channels start 1.08 um past the macros, where the nearest M5 strap had no rail to meet, so a
+clock buffer at a row end drew its current along the M1 and M2 rails from a strap up to 5 um away.
+Each channel edge whose first M5 strap lies more than 1.2 um into the rows now gets a strap pair
+0.2 um inside them. The drop is then 0.40% (2.8 mV), within the partition's share (run bank-5).
+That run puts 57.8 mW of the partition's 69.7 mW at the workload in the SRAMs, above the 32 mW that
+the estimate of 4 mW per macro gives.
+
+The macros alone draw about 1.9 W/mm2 in their rows (32 mW on about 203 x 84 um), well above the
 block average. The M8 and M9 mesh is sized for 2.5 W/mm2 everywhere, which covers the registers
 beside the macros.
 
@@ -608,6 +718,10 @@ The straps stay just under 1.805 um, the width from which the kit demands at lea
 vias that reach them. The sign-off check runs at the typical corner, where the same power gives a
 lower percentage.
 
+No static drop has been computed yet at the top. Its last sign-off run, top-4, takes the power
+from the workload bench run on the final netlist, which failed there, so the top's figures above
+remain estimates. In the routed top every feed point lies on an M9 strap of its net (run top-4).
+
 Latency budget of the farthest bank
 -----------------------------------
 
@@ -615,7 +729,8 @@ The farthest read path starts at the westmost sub-bank of a west partition and e
 register at the far end of the east edge. The table gives the longest wire of each stage on the
 estimated outline, and a hand estimate of its delay at the slow corner. It assumes about 80 ps per
 100 um of buffered M4 or M6, 90 ps clock-to-output and 30 ps setup for the flip-flops, and the
-27 ps uncertainty. These are planning figures until the placed partition has been timed.
+27 ps uncertainty. The figures are the plan's estimates, made on an outline smaller than the one
+that was built.
 
 .. list-table::
    :header-rows: 1
@@ -651,11 +766,69 @@ estimated outline, and a hand estimate of its delay at the slow corner. It assum
      - 4:1 select with priority
      - 370
 
-No stage uses more than about 43% of the 888.9 ps cycle. L = 5 therefore leaves room for detours
-and for the placed wire lengths, and the ceiling of 12 cycles leaves seven more stations should the
-placed timing need them.
+No stage uses more than about 43% of the 888.9 ps cycle by this estimate, so L = 5 left room for
+detours and for the placed wire lengths. The routed layouts kept L = 5 with no added station. They
+meet 888.9 ps at the slow corner with 22.1 ps to spare in the partition (run bank-5) and 14.9 ps in
+the top (run top-4), and the latency report in runs/ measures L = 5 on the final netlists for
+every partition and sub-bank.
 
 The append path is shorter in stages but carries more logic. Its critical stage is t + 2 to t + 3,
 from the partition input register through the collision compare and the write-data select to the
-write register beside the farthest sub-bank, about 230 um and about 500 ps. In the partition the
-descriptor-to-address path of the generators is the other likely critical path.
+write register beside the farthest sub-bank, about 230 um and about 500 ps (estimate). In the first
+placed partition the append generator's address walk and the write-data registers of one sub-bank
+were the worst paths, with 48.6 ps to spare (run bank-1). Since the scan ports got their own
+budget, the scan enable sets the worst paths. In the routed partition of run bank-4 they ran from
+the scan enable to the clock gates' test enable, at 13 ps.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``e4b968c``, the last commit that changes ``rtl/``. The partition's RTL
+at the freeze is the one laid out in runs bank-3 to bank-5, and the partition signs off in run
+bank-5. The top laid out in run top-4 lacks only the reset of the east port data registers, and the
+top has not signed off yet. At the freeze commit all ten runs of the testbench pass on the RTL in
+the simulator.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - frozen value
+     - measured in
+   * - read latency L
+     - 5 cycles, every partition and sub-bank
+     - the latency report in runs/ (final netlists), the ``workload`` bench run (spread 0)
+   * - dispatch delay D
+     - 6 cycles
+     - the latency report
+   * - append visibility
+     - 5 cycles
+     - the latency report, the ``workload`` bench run
+   * - LEAD_MIN
+     - 7 cycles
+     - the ``starts`` bench run
+   * - ``APPEND_DEPTH``
+     - 7
+     - the ``collide`` bench run
+   * - standard cells, ``kvsu_bank``
+     - 12,739 synthesized, 20,925 routed
+     - runs bank-2 and bank-5
+   * - standard cells, ``kvsu``
+     - 16,022 synthesized, 32,864 routed
+     - synthesis at the freeze, run top-4
+   * - partition
+     - 207.36 x 139.32 um at 52% placed utilization
+     - runs bank-3 to bank-5
+   * - outline
+     - 449.28 x 362.88 um, west-east 1.238 times the height
+     - run top-4
+   * - plain channel
+     - 10.368 um
+     - run top-4
+
+The partition size and the outline follow from 52% partition utilization as derived under Partition
+size and Outline, and the outline stays within 1.2 to 1.4 with plain channels under 12 um. They
+hold while the synthesized partition grows by less than about a fifth of its cell area.
+
+After the freeze the RTL changes only for a reason given by a report, a row of the design review
+or a failing test, and the commit that changes it names that reason.
