@@ -544,8 +544,10 @@ logic on a clock edge. All SRAM contents survive either reset.
      - staging registers, SYNC_VALUE, IRQ_MASK, the slave's channels, ``irq``
    * - entry into reset
      - the clk logic keeps running for three edges after ``rst_n`` falls and is in reset from the
-       4th; every east output is zero in the cycle after the 5th edge and from then on
-     - the AXI logic is in reset from the 3rd ``axi_clk`` edge after ``axi_rst_n`` falls
+       4th, or from the 5th when ``rst_n`` falls within a register's setup time before an edge;
+       every east output is zero in the cycle after the edge that follows
+     - the AXI logic is in reset from the 3rd ``axi_clk`` edge after ``axi_rst_n`` falls, or from
+       the 4th when it falls within a register's setup time before an edge
    * - first edge at which a transfer is certainly accepted after release
      - ``app_*`` and ``cmd_*``: the 7th ``clk`` edge after ``rst_n`` rises; AXI: a valid presented
        at the 7th ``axi_clk`` edge after ``rst_n`` rises is accepted there
