@@ -114,10 +114,11 @@ Power feed
 ----------
 
 The block is fed on M9 at bump sites, each a 16 um square source area. The sites form two regular
-grids, one per net, with a pitch of 69.12 um, which is eight pitches of the top's supply mesh. The
-mesh has its VDD straps centred at 2.16 + 8.64 n um and its VSS straps at 6.48 + 8.64 n um, in x on
-M9 and in y on M8. Each site is centred midway between two straps of its own net in both
-directions, so every pad covers two M9 straps and two M8 straps of its net.
+grids, one per net, with a pitch of 43.2 um, which is five pitches of the top's supply mesh, and
+the grid of VSS sites is offset from that of VDD by half a pitch in both directions. The mesh has
+its VDD straps centred at 2.16 + 8.64 n um and its VSS straps at 6.48 + 8.64 n um, in x on M9 and
+in y on M8. Each site is centred midway between two straps of its own net in both directions, so
+every pad covers two M9 straps and two M8 straps of its net.
 
 .. list-table::
    :header-rows: 1
@@ -128,18 +129,20 @@ directions, so every pad covers two M9 straps and two M8 straps of its net.
      - sites on the outline
    * - VDD
      - 23.76, 23.76
-     - 69.12 um in x and y
-     - 7 x 5 = 35
+     - 43.2 um in x and y
+     - 10 x 8 = 80
    * - VSS
-     - 54.00, 54.00
-     - 69.12 um in x and y
-     - 6 x 5 = 30
+     - 45.36, 45.36
+     - 43.2 um in x and y
+     - 10 x 8 = 80
 
-At the mesh's design density of 2.5 W/mm2 a site supplies up to about 19 mA (estimate). The chip's
-physical design can move the sites to its bump plan. A site that keeps the pitch rule and the
-centre rule above needs no change in the block. The block's IR-drop check feeds the sites as given
-here, each through ten points on the two M9 straps under its pad, so any other placement must be
-checked again at both levels.
+At the mesh's design density of 2.5 W/mm2 a site supplies up to about 7 mA (estimate). The sites
+stand closer than the eight mesh pitches (69.12 um) of the first plan, because on that grid the
+drop at the partitions came to 2.9% of the supply, over the top's 2.0% share, and on this grid it
+is 1.6%. The chip's physical design can move the sites to its bump plan. A site that keeps the
+pitch rule and the centre rule above needs no change in the block. The block's IR-drop check feeds
+the sites as given here, each through ten points on the two M9 straps under its pad, so any other
+placement must be checked again at both levels.
 
 Scan
 ----

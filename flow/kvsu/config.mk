@@ -32,6 +32,6 @@ export ADDITIONAL_GDS = $(BANK_GDS)
 
 include $(PROJECT)/flow/common.mk
 
-# Repair aims 15 ps past zero: paths from axi_clk to clk get no credit for a common clock path,
+# Repair aims 30 ps past zero: paths from axi_clk to clk get no credit for a common clock path,
 # as the two trees share no cell, and the derates on about 430 ps of each tree move them most.
-export SETUP_SLACK_MARGIN = 15
+export SETUP_SLACK_MARGIN = 30

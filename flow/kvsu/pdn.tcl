@@ -10,7 +10,10 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.192 -pitch 21.6 -offset 2.0
+
+# M7 straps cross the partitions' M6 supply straps every 5.4 um, as the partitions' own analysis
+# feeds those straps along their length; at 21.6 um the top's drop at a partition was 5.7%
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.192 -pitch 5.4 -offset 2.0
 
 # The bump sites of the integration notes sit between two straps of their net, which puts the
 # VDD straps' centres at 2.16 + 8.64 n um and the VSS ones at 6.48 + 8.64 n um, in x on M9 and in y
