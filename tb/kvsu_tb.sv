@@ -263,8 +263,12 @@ module kvsu_tb;
   endtask
 
   initial begin
-    real limit_ns;
-    limit_ns = 40000.0 * period_ns;
+    real   limit_ns;
+    string name;
+    name = "";
+    void'($value$plusargs("test=%s", name));
+    // the axi run holds a clash for 65,536 cycles to saturate an error counter
+    limit_ns = (name == "axi" ? 110000.0 : 40000.0) * period_ns;
     #(limit_ns);
     fail("watchdog expired");
     finish_bench();
@@ -1183,9 +1187,29 @@ module kvsu_tb;
     end
   endtask
 
+  // Partition p collides in sub-bank (p + round) % 4, where seven beats are buffered and the
+  // eighth is dropped. A plain round repeats four addresses and every entry retires, oldest first.
+  // A cancelling round then appends directly to all eight addresses, which cancels every entry.
+  task automatic buffer_round(int round, bit cancelling, logic [7:0] index, logic [31:0] start);
+    int          base;
+    logic [63:0] append_walk;
+    for (int p = 0; p < 4; p++) begin
+      base = (cancelling ? 208 : 192) + (p + round) % 4;
+      append_walk = cancelling ? walk(base, 4, 3, 16, 1, 0, 1) : walk(base, 4, 3, 0, 1);
+      commit(index + 8'(2 * p), append_descriptor(p, append_walk, start + 32'(p)));
+      commit(index + 8'(2 * p + 1), read_descriptor(p, 4'(1 << p), walk(base, 4, 10 - p), start + 32'(4 + p)));
+    end
+    for (int p = 0; p < 4; p++) begin
+      arm(index + 8'(2 * p), edge_of(start + 32'(p)) - 12);
+      arm(index + 8'(2 * p + 1), edge_of(start + 32'(4 + p)) - 12);
+    end
+    for (int m = 0; m < (cancelling ? 16 : 8); m++) plan_beat(edge_of(start + 9) + longint'(m), random_beat());
+  endtask
+
   task automatic test_collide();
     logic [31:0]  base;
     logic [31:0]  check;
+    logic [31:0]  round_start;
     logic [255:0] run_a [16];
     logic [255:0] run_b [16];
     logic [255:0] run_c [16];
@@ -1257,6 +1281,19 @@ module kvsu_tb;
     write_expect(IRQ_MASK, 32'h0000_0fff);
     wait_edges(12);
     if (dut_irq !== 1'b0) fail("irq high with every counter masked");
+
+    // buffer rounds
+    round_start = counter_now();
+    for (int round = 0; round < 6; round++) begin
+      if (round_start < counter_now() + 420) round_start = counter_now() + 420;
+      buffer_round(round, round >= 4, 8'(40 + 8 * round), round_start);
+      round_start = round_start + 48;
+    end
+    if (round_start < counter_now() + 300) round_start = counter_now() + 300;
+    for (int p = 0; p < 4; p++) read_stream(p, 4'(1 << p), 8'(88 + p), 192, 64, round_start + 32'(100 * p), 0);
+    wait_counter(round_start + 400);
+    for (int p = 0; p < 4; p++) ovf[p] = (p == 2 ? 1 : 0) + 6;
+    counters_expect(ovf, none, 0, 0, 0, 0);
   endtask
 
   // stream scheduling and the crossbar
@@ -1357,6 +1394,65 @@ module kvsu_tb;
       none[p] = 0;
     end
     counters_expect(none, busy, 0, 0, 0, 5 + 3);
+
+    // a lone clash on each stream, from partitions 0 and 1 and from 2 and 3
+    s = counter_now() + 800;
+    for (int k = 0; k < 4; k++) begin
+      logic [31:0] c;
+      c = s + 32'(16 * k);
+      read_stream(0, 4'(1 << k), 8'(60 + 4 * k), 8 * k, 2, c, 0);
+      read_stream(1, 4'(1 << k), 8'(61 + 4 * k), 8 * k, 1, c + 1, 0);
+      read_stream(2, 4'(1 << k), 8'(62 + 4 * k), 8 * k, 2, c + 3, 0);
+      read_stream(3, 4'(1 << k), 8'(63 + 4 * k), 8 * k, 1, c + 4, 0);
+      for (int i = 0; i < 2; i++) begin
+        expect_beat(k, c + 6 + 32'(i), known_data[0][8 * k + i]);
+        expect_beat(k, c + 9 + 32'(i), known_data[2][8 * k + i]);
+      end
+    end
+    wait_counter(s + 80);
+
+    walk_shapes();
+    counters_expect(none, busy, 0, 0, 0, 5 + 3 + 8);
+  endtask
+
+  // Pages and groups on every partition, with counts past 128 and strides that wrap. Reads take
+  // even addresses and appends odd ones, so they never collide. Every stream is still running
+  // when the other generator of its partition loads a walk of another shape.
+  task automatic walk_shapes();
+    logic [31:0] s;
+    logic [31:0] t;
+    logic [63:0] pages;
+    logic [63:0] groups;
+
+    fill(256, 256);
+    pages = walk(1, 2, 1, 6, 65);
+    groups = walk(511, 0, 0, 1020, 1, 1018, 66);
+    s = counter_now() + 1400;
+    for (int p = 0; p < 4; p++) begin
+      t = s + 32'(p);
+      commit(8'(96 + 8 * p), read_descriptor(p, 4'(1 << p), walk(0, 0, 0, 2, 130), t));
+      commit(8'(97 + 8 * p), append_descriptor(p, pages, t + 4));
+      commit(8'(98 + 8 * p), read_descriptor(p, 4'(1 << p), walk(510, 0, 0, 0, 0, 1022, 133), t + 140));
+      commit(8'(99 + 8 * p), read_descriptor(p, 4'(1 << p), walk(100, 2, 3, 8, 2, 24, 2), t + 276));
+      commit(8'(100 + 8 * p), append_descriptor(p, groups, t + 290));
+      commit(8'(101 + 8 * p), read_descriptor(p, 4'(1 << p), pages, t + 440));
+      commit(8'(102 + 8 * p), read_descriptor(p, 4'(1 << p), groups, t + 580));
+    end
+    for (int p = 0; p < 4; p++) begin
+      t = s + 32'(p);
+      arm(8'(96 + 8 * p), edge_of(t) - 12);
+      arm(8'(97 + 8 * p), edge_of(t + 4) - 12);
+      arm(8'(98 + 8 * p), edge_of(t + 140) - 12);
+      arm(8'(99 + 8 * p), edge_of(t + 276) - 12);
+      arm(8'(100 + 8 * p), edge_of(t + 290) - 12);
+      arm(8'(101 + 8 * p), edge_of(t + 440) - 12);
+      arm(8'(102 + 8 * p), edge_of(t + 580) - 12);
+    end
+
+    // the first append walk takes a beat every other cycle, the second one every cycle
+    for (int m = 0; m < 132; m++) plan_beat(edge_of(s + 10) + longint'(2 * m), random_beat());
+    for (int m = 0; m < 134; m++) plan_beat(edge_of(s + 300) + longint'(m), random_beat());
+    wait_counter(s + 740);
   endtask
 
   // starts, the command FIFO and the queue
@@ -1464,6 +1560,20 @@ module kvsu_tb;
 
     for (int p = 0; p < 4; p++) none[p] = 0;
     counters_expect(none, none, 1 + 2 + 2 + 77 + 1, 1 + 3, 1, 0);
+
+    // ERR_FLUSH to 128, the first count with bit 7 alone, and irq unmasked for it only
+    write_expect(IRQ_MASK, 32'h0000_0bff);
+    write_expect(SYNC_VALUE, 32'd40000);
+    commit(8'd56, read_descriptor(1, 4'b0010, walk(0, 1, 0), 32'd40500));
+    e = edge_count + 10;
+    for (int j = 0; j < 127; j++) begin
+      arm(8'd56, e + longint'(12 * j));
+      plan_sync(e + longint'(12 * j + 8), 32'd40000);
+    end
+    wait_until_edge(e + 12 * 127 + 20);
+    counters_expect(none, none, 1 + 2 + 2 + 77 + 1, 1 + 3, 128, 0);
+    read_expect(IRQ_STATUS, 32'h0000_0700);
+    if (dut_irq !== 1'b1) fail("irq low with ERR_FLUSH at 128 and unmasked");
   endtask
 
   // AXI slave
@@ -1577,6 +1687,22 @@ module kvsu_tb;
     if (dut_irq !== 1'b0) fail("irq high after the counter was cleared");
     write_expect(ERR_COUNT + 16'(4 * ERR_XBAR), '0);
     counters_expect(none, none, 0, 0, 0, 0);
+
+    // ERR_XBAR saturation, from two streams of 65,536 beats and two short ones that prolong the clash
+    b = counter_now() + 400;
+    commit(8'd61, read_descriptor(0, 4'b0001, walk(0, 1, 255, 0, 255), b));
+    commit(8'd62, read_descriptor(1, 4'b0001, walk(0, 1, 255, 0, 255), b + 1));
+    commit(8'd63, read_descriptor(2, 4'b0001, walk(0, 1, 15), b + 65530));
+    commit(8'd64, read_descriptor(3, 4'b0001, walk(0, 1, 15), b + 65540));
+    arm(8'd61, edge_of(b) - 12);
+    arm(8'd62, edge_of(b + 1) - 12);
+    arm(8'd63, edge_of(b + 65530) - 12);
+    arm(8'd64, edge_of(b + 65540) - 12);
+    wait_counter(b + 65580);
+    counters_expect(none, none, 0, 0, 0, 65535);
+    read_expect(IRQ_STATUS, 32'h0000_0800);
+    write_expect(ERR_COUNT + 16'(4 * ERR_XBAR), '0);
+    counter_expect(ERR_XBAR, 0);
   endtask
 
   // resets at their minimum length
