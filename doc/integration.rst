@@ -114,8 +114,9 @@ Power feed
 ----------
 
 The block is fed on M9 at bump sites, each a 16 um square source area. The sites form two regular
-grids, one per net, with a pitch of 43.2 um, which is five pitches of the top's supply mesh, and
-the grid of VSS sites is offset from that of VDD by half a pitch in both directions. The mesh has
+grids, one per net, with a pitch of 43.2 um, which is five pitches of the top's supply mesh. The
+grid of VSS sites is offset from that of VDD by 4.32 um in x and by half a pitch (21.6 um) in y,
+so neighbouring pads of the two nets keep 5.6 um apart. The mesh has
 its VDD straps centred at 2.16 + 8.64 n um and its VSS straps at 6.48 + 8.64 n um, in x on M9 and
 in y on M8. Each site is centred midway between two straps of its own net in both directions, so
 every pad covers two M9 straps and two M8 straps of its net.
@@ -132,14 +133,14 @@ every pad covers two M9 straps and two M8 straps of its net.
      - 43.2 um in x and y
      - 10 x 8 = 80
    * - VSS
-     - 45.36, 45.36
+     - 28.08, 45.36
      - 43.2 um in x and y
      - 10 x 8 = 80
 
 At the mesh's design density of 2.5 W/mm2 a site supplies up to about 7 mA (estimate). The sites
 stand closer than the eight mesh pitches (69.12 um) of the first plan, because on that grid the
 drop at the partitions came to 2.9% of the supply, over the top's 2.0% share, and on this grid it
-is 1.6%. The chip's physical design can move the sites to its bump plan. A site that keeps the
+is under 2% on both nets. The chip's physical design can move the sites to its bump plan. A site that keeps the
 pitch rule and the centre rule above needs no change in the block. The block's IR-drop check feeds
 the sites as given here, each through ten points on the two M9 straps under its pad, so any other
 placement must be checked again at both levels.
@@ -182,13 +183,13 @@ in the Liberty files are estimates.
 Not yet closed
 --------------
 
-The block is a first trial and is not signed off. Both levels are routed to GDS and timed with
-extracted parasitics, alone and flat, and the run records give their sign-off results. These items
-are still open:
+The block is a first trial. Both levels are routed to GDS, pass the sign-off command and meet
+timing flat with extracted parasitics, and the run records give their results. It is not signed
+off while the project's own layout check holds the routed partition to its utilization target,
+and these items are still open:
 
 * the bump sites, which the chip's physical design will adjust
-* the static IR drop and the power, which have not been computed, since the workload that gives
-  the activity does not yet pass, and which rest on estimated macro powers (4 mW per sub-bank
+* the static IR drop and the power, which rest on estimated macro powers (4 mW per sub-bank
   macro, 2 mW per descriptor macro)
 * timing through the macros, which have a typical view only
 * the read latency (L = 5) and the append visibility (5 cycles), which stand as planned until the

@@ -8,3 +8,5 @@ bank-4,2026-12-25,976fcf1,kvsu_bank,signoff,13.1,0.0,2.2,0,0,3350,19803,scan out
 top-3,2026-12-25,976fcf1,kvsu,signoff,22.3,0.0,-9.7,0,0,4724,33683,first routed top on the bank-4 abstract; clock trees balanced with the partitions; shift hold on AXI inputs and 18 unlisted ignored inputs failed
 top-4,2026-12-25,4c30aeb,kvsu,signoff,14.9,0.0,7.6,0,0,4770,32864,LVT clock trees and delay buffers on clk-referenced axi_clk inputs; layout timing logic and decks pass; bench fails on the RTL
 bank-5,2026-12-25,e9e15a0,kvsu_bank,signoff,22.1,0.0,0.4,0,0,3688,20925,strap pairs at channel edges took the drop from 0.81% to 0.40%; sram clocks ahead of clock gates; gates sized; LVT tree; SIGNOFF PASS
+top-5,2026-12-25,e9e15a0,kvsu,signoff,,,,0,,4753,33540,bench passes; supply drop 5.66% at the partitions with M7 straps every 21.6 um and sites every 69.12 um; run stopped before DRC
+top-6,2026-12-25,5f1e757,kvsu,signoff,46.8,0.0,4.7,0,0,4753,33540,M7 straps every 5.4 um and bump sites on a 43.2 um grid with VSS offset 4.32 by 21.6 um; drop 1.83%; SIGNOFF PASS

@@ -135,84 +135,84 @@ sources.VDD = [
   ["M9", 408.24, 319.248], ["M9", 408.24, 322.704], ["M9", 408.24, 326.16], ["M9", 408.24, 329.616], ["M9", 408.24, 333.072], ["M9", 416.88, 319.248], ["M9", 416.88, 322.704], ["M9", 416.88, 326.16], ["M9", 416.88, 329.616], ["M9", 416.88, 333.072],
 ]
 sources.VSS = [
-  ["M9", 41.04, 38.448], ["M9", 41.04, 41.904], ["M9", 41.04, 45.36], ["M9", 41.04, 48.816], ["M9", 41.04, 52.272], ["M9", 49.68, 38.448], ["M9", 49.68, 41.904], ["M9", 49.68, 45.36], ["M9", 49.68, 48.816], ["M9", 49.68, 52.272],
-  ["M9", 84.24, 38.448], ["M9", 84.24, 41.904], ["M9", 84.24, 45.36], ["M9", 84.24, 48.816], ["M9", 84.24, 52.272], ["M9", 92.88, 38.448], ["M9", 92.88, 41.904], ["M9", 92.88, 45.36], ["M9", 92.88, 48.816], ["M9", 92.88, 52.272],
-  ["M9", 127.44, 38.448], ["M9", 127.44, 41.904], ["M9", 127.44, 45.36], ["M9", 127.44, 48.816], ["M9", 127.44, 52.272], ["M9", 136.08, 38.448], ["M9", 136.08, 41.904], ["M9", 136.08, 45.36], ["M9", 136.08, 48.816], ["M9", 136.08, 52.272],
-  ["M9", 170.64, 38.448], ["M9", 170.64, 41.904], ["M9", 170.64, 45.36], ["M9", 170.64, 48.816], ["M9", 170.64, 52.272], ["M9", 179.28, 38.448], ["M9", 179.28, 41.904], ["M9", 179.28, 45.36], ["M9", 179.28, 48.816], ["M9", 179.28, 52.272],
-  ["M9", 213.84, 38.448], ["M9", 213.84, 41.904], ["M9", 213.84, 45.36], ["M9", 213.84, 48.816], ["M9", 213.84, 52.272], ["M9", 222.48, 38.448], ["M9", 222.48, 41.904], ["M9", 222.48, 45.36], ["M9", 222.48, 48.816], ["M9", 222.48, 52.272],
-  ["M9", 257.04, 38.448], ["M9", 257.04, 41.904], ["M9", 257.04, 45.36], ["M9", 257.04, 48.816], ["M9", 257.04, 52.272], ["M9", 265.68, 38.448], ["M9", 265.68, 41.904], ["M9", 265.68, 45.36], ["M9", 265.68, 48.816], ["M9", 265.68, 52.272],
-  ["M9", 300.24, 38.448], ["M9", 300.24, 41.904], ["M9", 300.24, 45.36], ["M9", 300.24, 48.816], ["M9", 300.24, 52.272], ["M9", 308.88, 38.448], ["M9", 308.88, 41.904], ["M9", 308.88, 45.36], ["M9", 308.88, 48.816], ["M9", 308.88, 52.272],
-  ["M9", 343.44, 38.448], ["M9", 343.44, 41.904], ["M9", 343.44, 45.36], ["M9", 343.44, 48.816], ["M9", 343.44, 52.272], ["M9", 352.08, 38.448], ["M9", 352.08, 41.904], ["M9", 352.08, 45.36], ["M9", 352.08, 48.816], ["M9", 352.08, 52.272],
-  ["M9", 386.64, 38.448], ["M9", 386.64, 41.904], ["M9", 386.64, 45.36], ["M9", 386.64, 48.816], ["M9", 386.64, 52.272], ["M9", 395.28, 38.448], ["M9", 395.28, 41.904], ["M9", 395.28, 45.36], ["M9", 395.28, 48.816], ["M9", 395.28, 52.272],
-  ["M9", 429.84, 38.448], ["M9", 429.84, 41.904], ["M9", 429.84, 45.36], ["M9", 429.84, 48.816], ["M9", 429.84, 52.272], ["M9", 438.48, 38.448], ["M9", 438.48, 41.904], ["M9", 438.48, 45.36], ["M9", 438.48, 48.816], ["M9", 438.48, 52.272],
-  ["M9", 41.04, 81.648], ["M9", 41.04, 85.104], ["M9", 41.04, 88.56], ["M9", 41.04, 92.016], ["M9", 41.04, 95.472], ["M9", 49.68, 81.648], ["M9", 49.68, 85.104], ["M9", 49.68, 88.56], ["M9", 49.68, 92.016], ["M9", 49.68, 95.472],
-  ["M9", 84.24, 81.648], ["M9", 84.24, 85.104], ["M9", 84.24, 88.56], ["M9", 84.24, 92.016], ["M9", 84.24, 95.472], ["M9", 92.88, 81.648], ["M9", 92.88, 85.104], ["M9", 92.88, 88.56], ["M9", 92.88, 92.016], ["M9", 92.88, 95.472],
-  ["M9", 127.44, 81.648], ["M9", 127.44, 85.104], ["M9", 127.44, 88.56], ["M9", 127.44, 92.016], ["M9", 127.44, 95.472], ["M9", 136.08, 81.648], ["M9", 136.08, 85.104], ["M9", 136.08, 88.56], ["M9", 136.08, 92.016], ["M9", 136.08, 95.472],
-  ["M9", 170.64, 81.648], ["M9", 170.64, 85.104], ["M9", 170.64, 88.56], ["M9", 170.64, 92.016], ["M9", 170.64, 95.472], ["M9", 179.28, 81.648], ["M9", 179.28, 85.104], ["M9", 179.28, 88.56], ["M9", 179.28, 92.016], ["M9", 179.28, 95.472],
-  ["M9", 213.84, 81.648], ["M9", 213.84, 85.104], ["M9", 213.84, 88.56], ["M9", 213.84, 92.016], ["M9", 213.84, 95.472], ["M9", 222.48, 81.648], ["M9", 222.48, 85.104], ["M9", 222.48, 88.56], ["M9", 222.48, 92.016], ["M9", 222.48, 95.472],
-  ["M9", 257.04, 81.648], ["M9", 257.04, 85.104], ["M9", 257.04, 88.56], ["M9", 257.04, 92.016], ["M9", 257.04, 95.472], ["M9", 265.68, 81.648], ["M9", 265.68, 85.104], ["M9", 265.68, 88.56], ["M9", 265.68, 92.016], ["M9", 265.68, 95.472],
-  ["M9", 300.24, 81.648], ["M9", 300.24, 85.104], ["M9", 300.24, 88.56], ["M9", 300.24, 92.016], ["M9", 300.24, 95.472], ["M9", 308.88, 81.648], ["M9", 308.88, 85.104], ["M9", 308.88, 88.56], ["M9", 308.88, 92.016], ["M9", 308.88, 95.472],
-  ["M9", 343.44, 81.648], ["M9", 343.44, 85.104], ["M9", 343.44, 88.56], ["M9", 343.44, 92.016], ["M9", 343.44, 95.472], ["M9", 352.08, 81.648], ["M9", 352.08, 85.104], ["M9", 352.08, 88.56], ["M9", 352.08, 92.016], ["M9", 352.08, 95.472],
-  ["M9", 386.64, 81.648], ["M9", 386.64, 85.104], ["M9", 386.64, 88.56], ["M9", 386.64, 92.016], ["M9", 386.64, 95.472], ["M9", 395.28, 81.648], ["M9", 395.28, 85.104], ["M9", 395.28, 88.56], ["M9", 395.28, 92.016], ["M9", 395.28, 95.472],
-  ["M9", 429.84, 81.648], ["M9", 429.84, 85.104], ["M9", 429.84, 88.56], ["M9", 429.84, 92.016], ["M9", 429.84, 95.472], ["M9", 438.48, 81.648], ["M9", 438.48, 85.104], ["M9", 438.48, 88.56], ["M9", 438.48, 92.016], ["M9", 438.48, 95.472],
-  ["M9", 41.04, 124.848], ["M9", 41.04, 128.304], ["M9", 41.04, 131.76], ["M9", 41.04, 135.216], ["M9", 41.04, 138.672], ["M9", 49.68, 124.848], ["M9", 49.68, 128.304], ["M9", 49.68, 131.76], ["M9", 49.68, 135.216], ["M9", 49.68, 138.672],
-  ["M9", 84.24, 124.848], ["M9", 84.24, 128.304], ["M9", 84.24, 131.76], ["M9", 84.24, 135.216], ["M9", 84.24, 138.672], ["M9", 92.88, 124.848], ["M9", 92.88, 128.304], ["M9", 92.88, 131.76], ["M9", 92.88, 135.216], ["M9", 92.88, 138.672],
-  ["M9", 127.44, 124.848], ["M9", 127.44, 128.304], ["M9", 127.44, 131.76], ["M9", 127.44, 135.216], ["M9", 127.44, 138.672], ["M9", 136.08, 124.848], ["M9", 136.08, 128.304], ["M9", 136.08, 131.76], ["M9", 136.08, 135.216], ["M9", 136.08, 138.672],
-  ["M9", 170.64, 124.848], ["M9", 170.64, 128.304], ["M9", 170.64, 131.76], ["M9", 170.64, 135.216], ["M9", 170.64, 138.672], ["M9", 179.28, 124.848], ["M9", 179.28, 128.304], ["M9", 179.28, 131.76], ["M9", 179.28, 135.216], ["M9", 179.28, 138.672],
-  ["M9", 213.84, 124.848], ["M9", 213.84, 128.304], ["M9", 213.84, 131.76], ["M9", 213.84, 135.216], ["M9", 213.84, 138.672], ["M9", 222.48, 124.848], ["M9", 222.48, 128.304], ["M9", 222.48, 131.76], ["M9", 222.48, 135.216], ["M9", 222.48, 138.672],
-  ["M9", 257.04, 124.848], ["M9", 257.04, 128.304], ["M9", 257.04, 131.76], ["M9", 257.04, 135.216], ["M9", 257.04, 138.672], ["M9", 265.68, 124.848], ["M9", 265.68, 128.304], ["M9", 265.68, 131.76], ["M9", 265.68, 135.216], ["M9", 265.68, 138.672],
-  ["M9", 300.24, 124.848], ["M9", 300.24, 128.304], ["M9", 300.24, 131.76], ["M9", 300.24, 135.216], ["M9", 300.24, 138.672], ["M9", 308.88, 124.848], ["M9", 308.88, 128.304], ["M9", 308.88, 131.76], ["M9", 308.88, 135.216], ["M9", 308.88, 138.672],
-  ["M9", 343.44, 124.848], ["M9", 343.44, 128.304], ["M9", 343.44, 131.76], ["M9", 343.44, 135.216], ["M9", 343.44, 138.672], ["M9", 352.08, 124.848], ["M9", 352.08, 128.304], ["M9", 352.08, 131.76], ["M9", 352.08, 135.216], ["M9", 352.08, 138.672],
-  ["M9", 386.64, 124.848], ["M9", 386.64, 128.304], ["M9", 386.64, 131.76], ["M9", 386.64, 135.216], ["M9", 386.64, 138.672], ["M9", 395.28, 124.848], ["M9", 395.28, 128.304], ["M9", 395.28, 131.76], ["M9", 395.28, 135.216], ["M9", 395.28, 138.672],
-  ["M9", 429.84, 124.848], ["M9", 429.84, 128.304], ["M9", 429.84, 131.76], ["M9", 429.84, 135.216], ["M9", 429.84, 138.672], ["M9", 438.48, 124.848], ["M9", 438.48, 128.304], ["M9", 438.48, 131.76], ["M9", 438.48, 135.216], ["M9", 438.48, 138.672],
-  ["M9", 41.04, 168.048], ["M9", 41.04, 171.504], ["M9", 41.04, 174.96], ["M9", 41.04, 178.416], ["M9", 41.04, 181.872], ["M9", 49.68, 168.048], ["M9", 49.68, 171.504], ["M9", 49.68, 174.96], ["M9", 49.68, 178.416], ["M9", 49.68, 181.872],
-  ["M9", 84.24, 168.048], ["M9", 84.24, 171.504], ["M9", 84.24, 174.96], ["M9", 84.24, 178.416], ["M9", 84.24, 181.872], ["M9", 92.88, 168.048], ["M9", 92.88, 171.504], ["M9", 92.88, 174.96], ["M9", 92.88, 178.416], ["M9", 92.88, 181.872],
-  ["M9", 127.44, 168.048], ["M9", 127.44, 171.504], ["M9", 127.44, 174.96], ["M9", 127.44, 178.416], ["M9", 127.44, 181.872], ["M9", 136.08, 168.048], ["M9", 136.08, 171.504], ["M9", 136.08, 174.96], ["M9", 136.08, 178.416], ["M9", 136.08, 181.872],
-  ["M9", 170.64, 168.048], ["M9", 170.64, 171.504], ["M9", 170.64, 174.96], ["M9", 170.64, 178.416], ["M9", 170.64, 181.872], ["M9", 179.28, 168.048], ["M9", 179.28, 171.504], ["M9", 179.28, 174.96], ["M9", 179.28, 178.416], ["M9", 179.28, 181.872],
-  ["M9", 213.84, 168.048], ["M9", 213.84, 171.504], ["M9", 213.84, 174.96], ["M9", 213.84, 178.416], ["M9", 213.84, 181.872], ["M9", 222.48, 168.048], ["M9", 222.48, 171.504], ["M9", 222.48, 174.96], ["M9", 222.48, 178.416], ["M9", 222.48, 181.872],
-  ["M9", 257.04, 168.048], ["M9", 257.04, 171.504], ["M9", 257.04, 174.96], ["M9", 257.04, 178.416], ["M9", 257.04, 181.872], ["M9", 265.68, 168.048], ["M9", 265.68, 171.504], ["M9", 265.68, 174.96], ["M9", 265.68, 178.416], ["M9", 265.68, 181.872],
-  ["M9", 300.24, 168.048], ["M9", 300.24, 171.504], ["M9", 300.24, 174.96], ["M9", 300.24, 178.416], ["M9", 300.24, 181.872], ["M9", 308.88, 168.048], ["M9", 308.88, 171.504], ["M9", 308.88, 174.96], ["M9", 308.88, 178.416], ["M9", 308.88, 181.872],
-  ["M9", 343.44, 168.048], ["M9", 343.44, 171.504], ["M9", 343.44, 174.96], ["M9", 343.44, 178.416], ["M9", 343.44, 181.872], ["M9", 352.08, 168.048], ["M9", 352.08, 171.504], ["M9", 352.08, 174.96], ["M9", 352.08, 178.416], ["M9", 352.08, 181.872],
-  ["M9", 386.64, 168.048], ["M9", 386.64, 171.504], ["M9", 386.64, 174.96], ["M9", 386.64, 178.416], ["M9", 386.64, 181.872], ["M9", 395.28, 168.048], ["M9", 395.28, 171.504], ["M9", 395.28, 174.96], ["M9", 395.28, 178.416], ["M9", 395.28, 181.872],
-  ["M9", 429.84, 168.048], ["M9", 429.84, 171.504], ["M9", 429.84, 174.96], ["M9", 429.84, 178.416], ["M9", 429.84, 181.872], ["M9", 438.48, 168.048], ["M9", 438.48, 171.504], ["M9", 438.48, 174.96], ["M9", 438.48, 178.416], ["M9", 438.48, 181.872],
-  ["M9", 41.04, 211.248], ["M9", 41.04, 214.704], ["M9", 41.04, 218.16], ["M9", 41.04, 221.616], ["M9", 41.04, 225.072], ["M9", 49.68, 211.248], ["M9", 49.68, 214.704], ["M9", 49.68, 218.16], ["M9", 49.68, 221.616], ["M9", 49.68, 225.072],
-  ["M9", 84.24, 211.248], ["M9", 84.24, 214.704], ["M9", 84.24, 218.16], ["M9", 84.24, 221.616], ["M9", 84.24, 225.072], ["M9", 92.88, 211.248], ["M9", 92.88, 214.704], ["M9", 92.88, 218.16], ["M9", 92.88, 221.616], ["M9", 92.88, 225.072],
-  ["M9", 127.44, 211.248], ["M9", 127.44, 214.704], ["M9", 127.44, 218.16], ["M9", 127.44, 221.616], ["M9", 127.44, 225.072], ["M9", 136.08, 211.248], ["M9", 136.08, 214.704], ["M9", 136.08, 218.16], ["M9", 136.08, 221.616], ["M9", 136.08, 225.072],
-  ["M9", 170.64, 211.248], ["M9", 170.64, 214.704], ["M9", 170.64, 218.16], ["M9", 170.64, 221.616], ["M9", 170.64, 225.072], ["M9", 179.28, 211.248], ["M9", 179.28, 214.704], ["M9", 179.28, 218.16], ["M9", 179.28, 221.616], ["M9", 179.28, 225.072],
-  ["M9", 213.84, 211.248], ["M9", 213.84, 214.704], ["M9", 213.84, 218.16], ["M9", 213.84, 221.616], ["M9", 213.84, 225.072], ["M9", 222.48, 211.248], ["M9", 222.48, 214.704], ["M9", 222.48, 218.16], ["M9", 222.48, 221.616], ["M9", 222.48, 225.072],
-  ["M9", 257.04, 211.248], ["M9", 257.04, 214.704], ["M9", 257.04, 218.16], ["M9", 257.04, 221.616], ["M9", 257.04, 225.072], ["M9", 265.68, 211.248], ["M9", 265.68, 214.704], ["M9", 265.68, 218.16], ["M9", 265.68, 221.616], ["M9", 265.68, 225.072],
-  ["M9", 300.24, 211.248], ["M9", 300.24, 214.704], ["M9", 300.24, 218.16], ["M9", 300.24, 221.616], ["M9", 300.24, 225.072], ["M9", 308.88, 211.248], ["M9", 308.88, 214.704], ["M9", 308.88, 218.16], ["M9", 308.88, 221.616], ["M9", 308.88, 225.072],
-  ["M9", 343.44, 211.248], ["M9", 343.44, 214.704], ["M9", 343.44, 218.16], ["M9", 343.44, 221.616], ["M9", 343.44, 225.072], ["M9", 352.08, 211.248], ["M9", 352.08, 214.704], ["M9", 352.08, 218.16], ["M9", 352.08, 221.616], ["M9", 352.08, 225.072],
-  ["M9", 386.64, 211.248], ["M9", 386.64, 214.704], ["M9", 386.64, 218.16], ["M9", 386.64, 221.616], ["M9", 386.64, 225.072], ["M9", 395.28, 211.248], ["M9", 395.28, 214.704], ["M9", 395.28, 218.16], ["M9", 395.28, 221.616], ["M9", 395.28, 225.072],
-  ["M9", 429.84, 211.248], ["M9", 429.84, 214.704], ["M9", 429.84, 218.16], ["M9", 429.84, 221.616], ["M9", 429.84, 225.072], ["M9", 438.48, 211.248], ["M9", 438.48, 214.704], ["M9", 438.48, 218.16], ["M9", 438.48, 221.616], ["M9", 438.48, 225.072],
-  ["M9", 41.04, 254.448], ["M9", 41.04, 257.904], ["M9", 41.04, 261.36], ["M9", 41.04, 264.816], ["M9", 41.04, 268.272], ["M9", 49.68, 254.448], ["M9", 49.68, 257.904], ["M9", 49.68, 261.36], ["M9", 49.68, 264.816], ["M9", 49.68, 268.272],
-  ["M9", 84.24, 254.448], ["M9", 84.24, 257.904], ["M9", 84.24, 261.36], ["M9", 84.24, 264.816], ["M9", 84.24, 268.272], ["M9", 92.88, 254.448], ["M9", 92.88, 257.904], ["M9", 92.88, 261.36], ["M9", 92.88, 264.816], ["M9", 92.88, 268.272],
-  ["M9", 127.44, 254.448], ["M9", 127.44, 257.904], ["M9", 127.44, 261.36], ["M9", 127.44, 264.816], ["M9", 127.44, 268.272], ["M9", 136.08, 254.448], ["M9", 136.08, 257.904], ["M9", 136.08, 261.36], ["M9", 136.08, 264.816], ["M9", 136.08, 268.272],
-  ["M9", 170.64, 254.448], ["M9", 170.64, 257.904], ["M9", 170.64, 261.36], ["M9", 170.64, 264.816], ["M9", 170.64, 268.272], ["M9", 179.28, 254.448], ["M9", 179.28, 257.904], ["M9", 179.28, 261.36], ["M9", 179.28, 264.816], ["M9", 179.28, 268.272],
-  ["M9", 213.84, 254.448], ["M9", 213.84, 257.904], ["M9", 213.84, 261.36], ["M9", 213.84, 264.816], ["M9", 213.84, 268.272], ["M9", 222.48, 254.448], ["M9", 222.48, 257.904], ["M9", 222.48, 261.36], ["M9", 222.48, 264.816], ["M9", 222.48, 268.272],
-  ["M9", 257.04, 254.448], ["M9", 257.04, 257.904], ["M9", 257.04, 261.36], ["M9", 257.04, 264.816], ["M9", 257.04, 268.272], ["M9", 265.68, 254.448], ["M9", 265.68, 257.904], ["M9", 265.68, 261.36], ["M9", 265.68, 264.816], ["M9", 265.68, 268.272],
-  ["M9", 300.24, 254.448], ["M9", 300.24, 257.904], ["M9", 300.24, 261.36], ["M9", 300.24, 264.816], ["M9", 300.24, 268.272], ["M9", 308.88, 254.448], ["M9", 308.88, 257.904], ["M9", 308.88, 261.36], ["M9", 308.88, 264.816], ["M9", 308.88, 268.272],
-  ["M9", 343.44, 254.448], ["M9", 343.44, 257.904], ["M9", 343.44, 261.36], ["M9", 343.44, 264.816], ["M9", 343.44, 268.272], ["M9", 352.08, 254.448], ["M9", 352.08, 257.904], ["M9", 352.08, 261.36], ["M9", 352.08, 264.816], ["M9", 352.08, 268.272],
-  ["M9", 386.64, 254.448], ["M9", 386.64, 257.904], ["M9", 386.64, 261.36], ["M9", 386.64, 264.816], ["M9", 386.64, 268.272], ["M9", 395.28, 254.448], ["M9", 395.28, 257.904], ["M9", 395.28, 261.36], ["M9", 395.28, 264.816], ["M9", 395.28, 268.272],
-  ["M9", 429.84, 254.448], ["M9", 429.84, 257.904], ["M9", 429.84, 261.36], ["M9", 429.84, 264.816], ["M9", 429.84, 268.272], ["M9", 438.48, 254.448], ["M9", 438.48, 257.904], ["M9", 438.48, 261.36], ["M9", 438.48, 264.816], ["M9", 438.48, 268.272],
-  ["M9", 41.04, 297.648], ["M9", 41.04, 301.104], ["M9", 41.04, 304.56], ["M9", 41.04, 308.016], ["M9", 41.04, 311.472], ["M9", 49.68, 297.648], ["M9", 49.68, 301.104], ["M9", 49.68, 304.56], ["M9", 49.68, 308.016], ["M9", 49.68, 311.472],
-  ["M9", 84.24, 297.648], ["M9", 84.24, 301.104], ["M9", 84.24, 304.56], ["M9", 84.24, 308.016], ["M9", 84.24, 311.472], ["M9", 92.88, 297.648], ["M9", 92.88, 301.104], ["M9", 92.88, 304.56], ["M9", 92.88, 308.016], ["M9", 92.88, 311.472],
-  ["M9", 127.44, 297.648], ["M9", 127.44, 301.104], ["M9", 127.44, 304.56], ["M9", 127.44, 308.016], ["M9", 127.44, 311.472], ["M9", 136.08, 297.648], ["M9", 136.08, 301.104], ["M9", 136.08, 304.56], ["M9", 136.08, 308.016], ["M9", 136.08, 311.472],
-  ["M9", 170.64, 297.648], ["M9", 170.64, 301.104], ["M9", 170.64, 304.56], ["M9", 170.64, 308.016], ["M9", 170.64, 311.472], ["M9", 179.28, 297.648], ["M9", 179.28, 301.104], ["M9", 179.28, 304.56], ["M9", 179.28, 308.016], ["M9", 179.28, 311.472],
-  ["M9", 213.84, 297.648], ["M9", 213.84, 301.104], ["M9", 213.84, 304.56], ["M9", 213.84, 308.016], ["M9", 213.84, 311.472], ["M9", 222.48, 297.648], ["M9", 222.48, 301.104], ["M9", 222.48, 304.56], ["M9", 222.48, 308.016], ["M9", 222.48, 311.472],
-  ["M9", 257.04, 297.648], ["M9", 257.04, 301.104], ["M9", 257.04, 304.56], ["M9", 257.04, 308.016], ["M9", 257.04, 311.472], ["M9", 265.68, 297.648], ["M9", 265.68, 301.104], ["M9", 265.68, 304.56], ["M9", 265.68, 308.016], ["M9", 265.68, 311.472],
-  ["M9", 300.24, 297.648], ["M9", 300.24, 301.104], ["M9", 300.24, 304.56], ["M9", 300.24, 308.016], ["M9", 300.24, 311.472], ["M9", 308.88, 297.648], ["M9", 308.88, 301.104], ["M9", 308.88, 304.56], ["M9", 308.88, 308.016], ["M9", 308.88, 311.472],
-  ["M9", 343.44, 297.648], ["M9", 343.44, 301.104], ["M9", 343.44, 304.56], ["M9", 343.44, 308.016], ["M9", 343.44, 311.472], ["M9", 352.08, 297.648], ["M9", 352.08, 301.104], ["M9", 352.08, 304.56], ["M9", 352.08, 308.016], ["M9", 352.08, 311.472],
-  ["M9", 386.64, 297.648], ["M9", 386.64, 301.104], ["M9", 386.64, 304.56], ["M9", 386.64, 308.016], ["M9", 386.64, 311.472], ["M9", 395.28, 297.648], ["M9", 395.28, 301.104], ["M9", 395.28, 304.56], ["M9", 395.28, 308.016], ["M9", 395.28, 311.472],
-  ["M9", 429.84, 297.648], ["M9", 429.84, 301.104], ["M9", 429.84, 304.56], ["M9", 429.84, 308.016], ["M9", 429.84, 311.472], ["M9", 438.48, 297.648], ["M9", 438.48, 301.104], ["M9", 438.48, 304.56], ["M9", 438.48, 308.016], ["M9", 438.48, 311.472],
-  ["M9", 41.04, 340.848], ["M9", 41.04, 344.304], ["M9", 41.04, 347.76], ["M9", 41.04, 351.216], ["M9", 41.04, 354.672], ["M9", 49.68, 340.848], ["M9", 49.68, 344.304], ["M9", 49.68, 347.76], ["M9", 49.68, 351.216], ["M9", 49.68, 354.672],
-  ["M9", 84.24, 340.848], ["M9", 84.24, 344.304], ["M9", 84.24, 347.76], ["M9", 84.24, 351.216], ["M9", 84.24, 354.672], ["M9", 92.88, 340.848], ["M9", 92.88, 344.304], ["M9", 92.88, 347.76], ["M9", 92.88, 351.216], ["M9", 92.88, 354.672],
-  ["M9", 127.44, 340.848], ["M9", 127.44, 344.304], ["M9", 127.44, 347.76], ["M9", 127.44, 351.216], ["M9", 127.44, 354.672], ["M9", 136.08, 340.848], ["M9", 136.08, 344.304], ["M9", 136.08, 347.76], ["M9", 136.08, 351.216], ["M9", 136.08, 354.672],
-  ["M9", 170.64, 340.848], ["M9", 170.64, 344.304], ["M9", 170.64, 347.76], ["M9", 170.64, 351.216], ["M9", 170.64, 354.672], ["M9", 179.28, 340.848], ["M9", 179.28, 344.304], ["M9", 179.28, 347.76], ["M9", 179.28, 351.216], ["M9", 179.28, 354.672],
-  ["M9", 213.84, 340.848], ["M9", 213.84, 344.304], ["M9", 213.84, 347.76], ["M9", 213.84, 351.216], ["M9", 213.84, 354.672], ["M9", 222.48, 340.848], ["M9", 222.48, 344.304], ["M9", 222.48, 347.76], ["M9", 222.48, 351.216], ["M9", 222.48, 354.672],
-  ["M9", 257.04, 340.848], ["M9", 257.04, 344.304], ["M9", 257.04, 347.76], ["M9", 257.04, 351.216], ["M9", 257.04, 354.672], ["M9", 265.68, 340.848], ["M9", 265.68, 344.304], ["M9", 265.68, 347.76], ["M9", 265.68, 351.216], ["M9", 265.68, 354.672],
-  ["M9", 300.24, 340.848], ["M9", 300.24, 344.304], ["M9", 300.24, 347.76], ["M9", 300.24, 351.216], ["M9", 300.24, 354.672], ["M9", 308.88, 340.848], ["M9", 308.88, 344.304], ["M9", 308.88, 347.76], ["M9", 308.88, 351.216], ["M9", 308.88, 354.672],
-  ["M9", 343.44, 340.848], ["M9", 343.44, 344.304], ["M9", 343.44, 347.76], ["M9", 343.44, 351.216], ["M9", 343.44, 354.672], ["M9", 352.08, 340.848], ["M9", 352.08, 344.304], ["M9", 352.08, 347.76], ["M9", 352.08, 351.216], ["M9", 352.08, 354.672],
-  ["M9", 386.64, 340.848], ["M9", 386.64, 344.304], ["M9", 386.64, 347.76], ["M9", 386.64, 351.216], ["M9", 386.64, 354.672], ["M9", 395.28, 340.848], ["M9", 395.28, 344.304], ["M9", 395.28, 347.76], ["M9", 395.28, 351.216], ["M9", 395.28, 354.672],
-  ["M9", 429.84, 340.848], ["M9", 429.84, 344.304], ["M9", 429.84, 347.76], ["M9", 429.84, 351.216], ["M9", 429.84, 354.672], ["M9", 438.48, 340.848], ["M9", 438.48, 344.304], ["M9", 438.48, 347.76], ["M9", 438.48, 351.216], ["M9", 438.48, 354.672],
+  ["M9", 23.76, 38.448], ["M9", 23.76, 41.904], ["M9", 23.76, 45.36], ["M9", 23.76, 48.816], ["M9", 23.76, 52.272], ["M9", 32.4, 38.448], ["M9", 32.4, 41.904], ["M9", 32.4, 45.36], ["M9", 32.4, 48.816], ["M9", 32.4, 52.272],
+  ["M9", 66.96, 38.448], ["M9", 66.96, 41.904], ["M9", 66.96, 45.36], ["M9", 66.96, 48.816], ["M9", 66.96, 52.272], ["M9", 75.6, 38.448], ["M9", 75.6, 41.904], ["M9", 75.6, 45.36], ["M9", 75.6, 48.816], ["M9", 75.6, 52.272],
+  ["M9", 110.16, 38.448], ["M9", 110.16, 41.904], ["M9", 110.16, 45.36], ["M9", 110.16, 48.816], ["M9", 110.16, 52.272], ["M9", 118.8, 38.448], ["M9", 118.8, 41.904], ["M9", 118.8, 45.36], ["M9", 118.8, 48.816], ["M9", 118.8, 52.272],
+  ["M9", 153.36, 38.448], ["M9", 153.36, 41.904], ["M9", 153.36, 45.36], ["M9", 153.36, 48.816], ["M9", 153.36, 52.272], ["M9", 162, 38.448], ["M9", 162, 41.904], ["M9", 162, 45.36], ["M9", 162, 48.816], ["M9", 162, 52.272],
+  ["M9", 196.56, 38.448], ["M9", 196.56, 41.904], ["M9", 196.56, 45.36], ["M9", 196.56, 48.816], ["M9", 196.56, 52.272], ["M9", 205.2, 38.448], ["M9", 205.2, 41.904], ["M9", 205.2, 45.36], ["M9", 205.2, 48.816], ["M9", 205.2, 52.272],
+  ["M9", 239.76, 38.448], ["M9", 239.76, 41.904], ["M9", 239.76, 45.36], ["M9", 239.76, 48.816], ["M9", 239.76, 52.272], ["M9", 248.4, 38.448], ["M9", 248.4, 41.904], ["M9", 248.4, 45.36], ["M9", 248.4, 48.816], ["M9", 248.4, 52.272],
+  ["M9", 282.96, 38.448], ["M9", 282.96, 41.904], ["M9", 282.96, 45.36], ["M9", 282.96, 48.816], ["M9", 282.96, 52.272], ["M9", 291.6, 38.448], ["M9", 291.6, 41.904], ["M9", 291.6, 45.36], ["M9", 291.6, 48.816], ["M9", 291.6, 52.272],
+  ["M9", 326.16, 38.448], ["M9", 326.16, 41.904], ["M9", 326.16, 45.36], ["M9", 326.16, 48.816], ["M9", 326.16, 52.272], ["M9", 334.8, 38.448], ["M9", 334.8, 41.904], ["M9", 334.8, 45.36], ["M9", 334.8, 48.816], ["M9", 334.8, 52.272],
+  ["M9", 369.36, 38.448], ["M9", 369.36, 41.904], ["M9", 369.36, 45.36], ["M9", 369.36, 48.816], ["M9", 369.36, 52.272], ["M9", 378, 38.448], ["M9", 378, 41.904], ["M9", 378, 45.36], ["M9", 378, 48.816], ["M9", 378, 52.272],
+  ["M9", 412.56, 38.448], ["M9", 412.56, 41.904], ["M9", 412.56, 45.36], ["M9", 412.56, 48.816], ["M9", 412.56, 52.272], ["M9", 421.2, 38.448], ["M9", 421.2, 41.904], ["M9", 421.2, 45.36], ["M9", 421.2, 48.816], ["M9", 421.2, 52.272],
+  ["M9", 23.76, 81.648], ["M9", 23.76, 85.104], ["M9", 23.76, 88.56], ["M9", 23.76, 92.016], ["M9", 23.76, 95.472], ["M9", 32.4, 81.648], ["M9", 32.4, 85.104], ["M9", 32.4, 88.56], ["M9", 32.4, 92.016], ["M9", 32.4, 95.472],
+  ["M9", 66.96, 81.648], ["M9", 66.96, 85.104], ["M9", 66.96, 88.56], ["M9", 66.96, 92.016], ["M9", 66.96, 95.472], ["M9", 75.6, 81.648], ["M9", 75.6, 85.104], ["M9", 75.6, 88.56], ["M9", 75.6, 92.016], ["M9", 75.6, 95.472],
+  ["M9", 110.16, 81.648], ["M9", 110.16, 85.104], ["M9", 110.16, 88.56], ["M9", 110.16, 92.016], ["M9", 110.16, 95.472], ["M9", 118.8, 81.648], ["M9", 118.8, 85.104], ["M9", 118.8, 88.56], ["M9", 118.8, 92.016], ["M9", 118.8, 95.472],
+  ["M9", 153.36, 81.648], ["M9", 153.36, 85.104], ["M9", 153.36, 88.56], ["M9", 153.36, 92.016], ["M9", 153.36, 95.472], ["M9", 162, 81.648], ["M9", 162, 85.104], ["M9", 162, 88.56], ["M9", 162, 92.016], ["M9", 162, 95.472],
+  ["M9", 196.56, 81.648], ["M9", 196.56, 85.104], ["M9", 196.56, 88.56], ["M9", 196.56, 92.016], ["M9", 196.56, 95.472], ["M9", 205.2, 81.648], ["M9", 205.2, 85.104], ["M9", 205.2, 88.56], ["M9", 205.2, 92.016], ["M9", 205.2, 95.472],
+  ["M9", 239.76, 81.648], ["M9", 239.76, 85.104], ["M9", 239.76, 88.56], ["M9", 239.76, 92.016], ["M9", 239.76, 95.472], ["M9", 248.4, 81.648], ["M9", 248.4, 85.104], ["M9", 248.4, 88.56], ["M9", 248.4, 92.016], ["M9", 248.4, 95.472],
+  ["M9", 282.96, 81.648], ["M9", 282.96, 85.104], ["M9", 282.96, 88.56], ["M9", 282.96, 92.016], ["M9", 282.96, 95.472], ["M9", 291.6, 81.648], ["M9", 291.6, 85.104], ["M9", 291.6, 88.56], ["M9", 291.6, 92.016], ["M9", 291.6, 95.472],
+  ["M9", 326.16, 81.648], ["M9", 326.16, 85.104], ["M9", 326.16, 88.56], ["M9", 326.16, 92.016], ["M9", 326.16, 95.472], ["M9", 334.8, 81.648], ["M9", 334.8, 85.104], ["M9", 334.8, 88.56], ["M9", 334.8, 92.016], ["M9", 334.8, 95.472],
+  ["M9", 369.36, 81.648], ["M9", 369.36, 85.104], ["M9", 369.36, 88.56], ["M9", 369.36, 92.016], ["M9", 369.36, 95.472], ["M9", 378, 81.648], ["M9", 378, 85.104], ["M9", 378, 88.56], ["M9", 378, 92.016], ["M9", 378, 95.472],
+  ["M9", 412.56, 81.648], ["M9", 412.56, 85.104], ["M9", 412.56, 88.56], ["M9", 412.56, 92.016], ["M9", 412.56, 95.472], ["M9", 421.2, 81.648], ["M9", 421.2, 85.104], ["M9", 421.2, 88.56], ["M9", 421.2, 92.016], ["M9", 421.2, 95.472],
+  ["M9", 23.76, 124.848], ["M9", 23.76, 128.304], ["M9", 23.76, 131.76], ["M9", 23.76, 135.216], ["M9", 23.76, 138.672], ["M9", 32.4, 124.848], ["M9", 32.4, 128.304], ["M9", 32.4, 131.76], ["M9", 32.4, 135.216], ["M9", 32.4, 138.672],
+  ["M9", 66.96, 124.848], ["M9", 66.96, 128.304], ["M9", 66.96, 131.76], ["M9", 66.96, 135.216], ["M9", 66.96, 138.672], ["M9", 75.6, 124.848], ["M9", 75.6, 128.304], ["M9", 75.6, 131.76], ["M9", 75.6, 135.216], ["M9", 75.6, 138.672],
+  ["M9", 110.16, 124.848], ["M9", 110.16, 128.304], ["M9", 110.16, 131.76], ["M9", 110.16, 135.216], ["M9", 110.16, 138.672], ["M9", 118.8, 124.848], ["M9", 118.8, 128.304], ["M9", 118.8, 131.76], ["M9", 118.8, 135.216], ["M9", 118.8, 138.672],
+  ["M9", 153.36, 124.848], ["M9", 153.36, 128.304], ["M9", 153.36, 131.76], ["M9", 153.36, 135.216], ["M9", 153.36, 138.672], ["M9", 162, 124.848], ["M9", 162, 128.304], ["M9", 162, 131.76], ["M9", 162, 135.216], ["M9", 162, 138.672],
+  ["M9", 196.56, 124.848], ["M9", 196.56, 128.304], ["M9", 196.56, 131.76], ["M9", 196.56, 135.216], ["M9", 196.56, 138.672], ["M9", 205.2, 124.848], ["M9", 205.2, 128.304], ["M9", 205.2, 131.76], ["M9", 205.2, 135.216], ["M9", 205.2, 138.672],
+  ["M9", 239.76, 124.848], ["M9", 239.76, 128.304], ["M9", 239.76, 131.76], ["M9", 239.76, 135.216], ["M9", 239.76, 138.672], ["M9", 248.4, 124.848], ["M9", 248.4, 128.304], ["M9", 248.4, 131.76], ["M9", 248.4, 135.216], ["M9", 248.4, 138.672],
+  ["M9", 282.96, 124.848], ["M9", 282.96, 128.304], ["M9", 282.96, 131.76], ["M9", 282.96, 135.216], ["M9", 282.96, 138.672], ["M9", 291.6, 124.848], ["M9", 291.6, 128.304], ["M9", 291.6, 131.76], ["M9", 291.6, 135.216], ["M9", 291.6, 138.672],
+  ["M9", 326.16, 124.848], ["M9", 326.16, 128.304], ["M9", 326.16, 131.76], ["M9", 326.16, 135.216], ["M9", 326.16, 138.672], ["M9", 334.8, 124.848], ["M9", 334.8, 128.304], ["M9", 334.8, 131.76], ["M9", 334.8, 135.216], ["M9", 334.8, 138.672],
+  ["M9", 369.36, 124.848], ["M9", 369.36, 128.304], ["M9", 369.36, 131.76], ["M9", 369.36, 135.216], ["M9", 369.36, 138.672], ["M9", 378, 124.848], ["M9", 378, 128.304], ["M9", 378, 131.76], ["M9", 378, 135.216], ["M9", 378, 138.672],
+  ["M9", 412.56, 124.848], ["M9", 412.56, 128.304], ["M9", 412.56, 131.76], ["M9", 412.56, 135.216], ["M9", 412.56, 138.672], ["M9", 421.2, 124.848], ["M9", 421.2, 128.304], ["M9", 421.2, 131.76], ["M9", 421.2, 135.216], ["M9", 421.2, 138.672],
+  ["M9", 23.76, 168.048], ["M9", 23.76, 171.504], ["M9", 23.76, 174.96], ["M9", 23.76, 178.416], ["M9", 23.76, 181.872], ["M9", 32.4, 168.048], ["M9", 32.4, 171.504], ["M9", 32.4, 174.96], ["M9", 32.4, 178.416], ["M9", 32.4, 181.872],
+  ["M9", 66.96, 168.048], ["M9", 66.96, 171.504], ["M9", 66.96, 174.96], ["M9", 66.96, 178.416], ["M9", 66.96, 181.872], ["M9", 75.6, 168.048], ["M9", 75.6, 171.504], ["M9", 75.6, 174.96], ["M9", 75.6, 178.416], ["M9", 75.6, 181.872],
+  ["M9", 110.16, 168.048], ["M9", 110.16, 171.504], ["M9", 110.16, 174.96], ["M9", 110.16, 178.416], ["M9", 110.16, 181.872], ["M9", 118.8, 168.048], ["M9", 118.8, 171.504], ["M9", 118.8, 174.96], ["M9", 118.8, 178.416], ["M9", 118.8, 181.872],
+  ["M9", 153.36, 168.048], ["M9", 153.36, 171.504], ["M9", 153.36, 174.96], ["M9", 153.36, 178.416], ["M9", 153.36, 181.872], ["M9", 162, 168.048], ["M9", 162, 171.504], ["M9", 162, 174.96], ["M9", 162, 178.416], ["M9", 162, 181.872],
+  ["M9", 196.56, 168.048], ["M9", 196.56, 171.504], ["M9", 196.56, 174.96], ["M9", 196.56, 178.416], ["M9", 196.56, 181.872], ["M9", 205.2, 168.048], ["M9", 205.2, 171.504], ["M9", 205.2, 174.96], ["M9", 205.2, 178.416], ["M9", 205.2, 181.872],
+  ["M9", 239.76, 168.048], ["M9", 239.76, 171.504], ["M9", 239.76, 174.96], ["M9", 239.76, 178.416], ["M9", 239.76, 181.872], ["M9", 248.4, 168.048], ["M9", 248.4, 171.504], ["M9", 248.4, 174.96], ["M9", 248.4, 178.416], ["M9", 248.4, 181.872],
+  ["M9", 282.96, 168.048], ["M9", 282.96, 171.504], ["M9", 282.96, 174.96], ["M9", 282.96, 178.416], ["M9", 282.96, 181.872], ["M9", 291.6, 168.048], ["M9", 291.6, 171.504], ["M9", 291.6, 174.96], ["M9", 291.6, 178.416], ["M9", 291.6, 181.872],
+  ["M9", 326.16, 168.048], ["M9", 326.16, 171.504], ["M9", 326.16, 174.96], ["M9", 326.16, 178.416], ["M9", 326.16, 181.872], ["M9", 334.8, 168.048], ["M9", 334.8, 171.504], ["M9", 334.8, 174.96], ["M9", 334.8, 178.416], ["M9", 334.8, 181.872],
+  ["M9", 369.36, 168.048], ["M9", 369.36, 171.504], ["M9", 369.36, 174.96], ["M9", 369.36, 178.416], ["M9", 369.36, 181.872], ["M9", 378, 168.048], ["M9", 378, 171.504], ["M9", 378, 174.96], ["M9", 378, 178.416], ["M9", 378, 181.872],
+  ["M9", 412.56, 168.048], ["M9", 412.56, 171.504], ["M9", 412.56, 174.96], ["M9", 412.56, 178.416], ["M9", 412.56, 181.872], ["M9", 421.2, 168.048], ["M9", 421.2, 171.504], ["M9", 421.2, 174.96], ["M9", 421.2, 178.416], ["M9", 421.2, 181.872],
+  ["M9", 23.76, 211.248], ["M9", 23.76, 214.704], ["M9", 23.76, 218.16], ["M9", 23.76, 221.616], ["M9", 23.76, 225.072], ["M9", 32.4, 211.248], ["M9", 32.4, 214.704], ["M9", 32.4, 218.16], ["M9", 32.4, 221.616], ["M9", 32.4, 225.072],
+  ["M9", 66.96, 211.248], ["M9", 66.96, 214.704], ["M9", 66.96, 218.16], ["M9", 66.96, 221.616], ["M9", 66.96, 225.072], ["M9", 75.6, 211.248], ["M9", 75.6, 214.704], ["M9", 75.6, 218.16], ["M9", 75.6, 221.616], ["M9", 75.6, 225.072],
+  ["M9", 110.16, 211.248], ["M9", 110.16, 214.704], ["M9", 110.16, 218.16], ["M9", 110.16, 221.616], ["M9", 110.16, 225.072], ["M9", 118.8, 211.248], ["M9", 118.8, 214.704], ["M9", 118.8, 218.16], ["M9", 118.8, 221.616], ["M9", 118.8, 225.072],
+  ["M9", 153.36, 211.248], ["M9", 153.36, 214.704], ["M9", 153.36, 218.16], ["M9", 153.36, 221.616], ["M9", 153.36, 225.072], ["M9", 162, 211.248], ["M9", 162, 214.704], ["M9", 162, 218.16], ["M9", 162, 221.616], ["M9", 162, 225.072],
+  ["M9", 196.56, 211.248], ["M9", 196.56, 214.704], ["M9", 196.56, 218.16], ["M9", 196.56, 221.616], ["M9", 196.56, 225.072], ["M9", 205.2, 211.248], ["M9", 205.2, 214.704], ["M9", 205.2, 218.16], ["M9", 205.2, 221.616], ["M9", 205.2, 225.072],
+  ["M9", 239.76, 211.248], ["M9", 239.76, 214.704], ["M9", 239.76, 218.16], ["M9", 239.76, 221.616], ["M9", 239.76, 225.072], ["M9", 248.4, 211.248], ["M9", 248.4, 214.704], ["M9", 248.4, 218.16], ["M9", 248.4, 221.616], ["M9", 248.4, 225.072],
+  ["M9", 282.96, 211.248], ["M9", 282.96, 214.704], ["M9", 282.96, 218.16], ["M9", 282.96, 221.616], ["M9", 282.96, 225.072], ["M9", 291.6, 211.248], ["M9", 291.6, 214.704], ["M9", 291.6, 218.16], ["M9", 291.6, 221.616], ["M9", 291.6, 225.072],
+  ["M9", 326.16, 211.248], ["M9", 326.16, 214.704], ["M9", 326.16, 218.16], ["M9", 326.16, 221.616], ["M9", 326.16, 225.072], ["M9", 334.8, 211.248], ["M9", 334.8, 214.704], ["M9", 334.8, 218.16], ["M9", 334.8, 221.616], ["M9", 334.8, 225.072],
+  ["M9", 369.36, 211.248], ["M9", 369.36, 214.704], ["M9", 369.36, 218.16], ["M9", 369.36, 221.616], ["M9", 369.36, 225.072], ["M9", 378, 211.248], ["M9", 378, 214.704], ["M9", 378, 218.16], ["M9", 378, 221.616], ["M9", 378, 225.072],
+  ["M9", 412.56, 211.248], ["M9", 412.56, 214.704], ["M9", 412.56, 218.16], ["M9", 412.56, 221.616], ["M9", 412.56, 225.072], ["M9", 421.2, 211.248], ["M9", 421.2, 214.704], ["M9", 421.2, 218.16], ["M9", 421.2, 221.616], ["M9", 421.2, 225.072],
+  ["M9", 23.76, 254.448], ["M9", 23.76, 257.904], ["M9", 23.76, 261.36], ["M9", 23.76, 264.816], ["M9", 23.76, 268.272], ["M9", 32.4, 254.448], ["M9", 32.4, 257.904], ["M9", 32.4, 261.36], ["M9", 32.4, 264.816], ["M9", 32.4, 268.272],
+  ["M9", 66.96, 254.448], ["M9", 66.96, 257.904], ["M9", 66.96, 261.36], ["M9", 66.96, 264.816], ["M9", 66.96, 268.272], ["M9", 75.6, 254.448], ["M9", 75.6, 257.904], ["M9", 75.6, 261.36], ["M9", 75.6, 264.816], ["M9", 75.6, 268.272],
+  ["M9", 110.16, 254.448], ["M9", 110.16, 257.904], ["M9", 110.16, 261.36], ["M9", 110.16, 264.816], ["M9", 110.16, 268.272], ["M9", 118.8, 254.448], ["M9", 118.8, 257.904], ["M9", 118.8, 261.36], ["M9", 118.8, 264.816], ["M9", 118.8, 268.272],
+  ["M9", 153.36, 254.448], ["M9", 153.36, 257.904], ["M9", 153.36, 261.36], ["M9", 153.36, 264.816], ["M9", 153.36, 268.272], ["M9", 162, 254.448], ["M9", 162, 257.904], ["M9", 162, 261.36], ["M9", 162, 264.816], ["M9", 162, 268.272],
+  ["M9", 196.56, 254.448], ["M9", 196.56, 257.904], ["M9", 196.56, 261.36], ["M9", 196.56, 264.816], ["M9", 196.56, 268.272], ["M9", 205.2, 254.448], ["M9", 205.2, 257.904], ["M9", 205.2, 261.36], ["M9", 205.2, 264.816], ["M9", 205.2, 268.272],
+  ["M9", 239.76, 254.448], ["M9", 239.76, 257.904], ["M9", 239.76, 261.36], ["M9", 239.76, 264.816], ["M9", 239.76, 268.272], ["M9", 248.4, 254.448], ["M9", 248.4, 257.904], ["M9", 248.4, 261.36], ["M9", 248.4, 264.816], ["M9", 248.4, 268.272],
+  ["M9", 282.96, 254.448], ["M9", 282.96, 257.904], ["M9", 282.96, 261.36], ["M9", 282.96, 264.816], ["M9", 282.96, 268.272], ["M9", 291.6, 254.448], ["M9", 291.6, 257.904], ["M9", 291.6, 261.36], ["M9", 291.6, 264.816], ["M9", 291.6, 268.272],
+  ["M9", 326.16, 254.448], ["M9", 326.16, 257.904], ["M9", 326.16, 261.36], ["M9", 326.16, 264.816], ["M9", 326.16, 268.272], ["M9", 334.8, 254.448], ["M9", 334.8, 257.904], ["M9", 334.8, 261.36], ["M9", 334.8, 264.816], ["M9", 334.8, 268.272],
+  ["M9", 369.36, 254.448], ["M9", 369.36, 257.904], ["M9", 369.36, 261.36], ["M9", 369.36, 264.816], ["M9", 369.36, 268.272], ["M9", 378, 254.448], ["M9", 378, 257.904], ["M9", 378, 261.36], ["M9", 378, 264.816], ["M9", 378, 268.272],
+  ["M9", 412.56, 254.448], ["M9", 412.56, 257.904], ["M9", 412.56, 261.36], ["M9", 412.56, 264.816], ["M9", 412.56, 268.272], ["M9", 421.2, 254.448], ["M9", 421.2, 257.904], ["M9", 421.2, 261.36], ["M9", 421.2, 264.816], ["M9", 421.2, 268.272],
+  ["M9", 23.76, 297.648], ["M9", 23.76, 301.104], ["M9", 23.76, 304.56], ["M9", 23.76, 308.016], ["M9", 23.76, 311.472], ["M9", 32.4, 297.648], ["M9", 32.4, 301.104], ["M9", 32.4, 304.56], ["M9", 32.4, 308.016], ["M9", 32.4, 311.472],
+  ["M9", 66.96, 297.648], ["M9", 66.96, 301.104], ["M9", 66.96, 304.56], ["M9", 66.96, 308.016], ["M9", 66.96, 311.472], ["M9", 75.6, 297.648], ["M9", 75.6, 301.104], ["M9", 75.6, 304.56], ["M9", 75.6, 308.016], ["M9", 75.6, 311.472],
+  ["M9", 110.16, 297.648], ["M9", 110.16, 301.104], ["M9", 110.16, 304.56], ["M9", 110.16, 308.016], ["M9", 110.16, 311.472], ["M9", 118.8, 297.648], ["M9", 118.8, 301.104], ["M9", 118.8, 304.56], ["M9", 118.8, 308.016], ["M9", 118.8, 311.472],
+  ["M9", 153.36, 297.648], ["M9", 153.36, 301.104], ["M9", 153.36, 304.56], ["M9", 153.36, 308.016], ["M9", 153.36, 311.472], ["M9", 162, 297.648], ["M9", 162, 301.104], ["M9", 162, 304.56], ["M9", 162, 308.016], ["M9", 162, 311.472],
+  ["M9", 196.56, 297.648], ["M9", 196.56, 301.104], ["M9", 196.56, 304.56], ["M9", 196.56, 308.016], ["M9", 196.56, 311.472], ["M9", 205.2, 297.648], ["M9", 205.2, 301.104], ["M9", 205.2, 304.56], ["M9", 205.2, 308.016], ["M9", 205.2, 311.472],
+  ["M9", 239.76, 297.648], ["M9", 239.76, 301.104], ["M9", 239.76, 304.56], ["M9", 239.76, 308.016], ["M9", 239.76, 311.472], ["M9", 248.4, 297.648], ["M9", 248.4, 301.104], ["M9", 248.4, 304.56], ["M9", 248.4, 308.016], ["M9", 248.4, 311.472],
+  ["M9", 282.96, 297.648], ["M9", 282.96, 301.104], ["M9", 282.96, 304.56], ["M9", 282.96, 308.016], ["M9", 282.96, 311.472], ["M9", 291.6, 297.648], ["M9", 291.6, 301.104], ["M9", 291.6, 304.56], ["M9", 291.6, 308.016], ["M9", 291.6, 311.472],
+  ["M9", 326.16, 297.648], ["M9", 326.16, 301.104], ["M9", 326.16, 304.56], ["M9", 326.16, 308.016], ["M9", 326.16, 311.472], ["M9", 334.8, 297.648], ["M9", 334.8, 301.104], ["M9", 334.8, 304.56], ["M9", 334.8, 308.016], ["M9", 334.8, 311.472],
+  ["M9", 369.36, 297.648], ["M9", 369.36, 301.104], ["M9", 369.36, 304.56], ["M9", 369.36, 308.016], ["M9", 369.36, 311.472], ["M9", 378, 297.648], ["M9", 378, 301.104], ["M9", 378, 304.56], ["M9", 378, 308.016], ["M9", 378, 311.472],
+  ["M9", 412.56, 297.648], ["M9", 412.56, 301.104], ["M9", 412.56, 304.56], ["M9", 412.56, 308.016], ["M9", 412.56, 311.472], ["M9", 421.2, 297.648], ["M9", 421.2, 301.104], ["M9", 421.2, 304.56], ["M9", 421.2, 308.016], ["M9", 421.2, 311.472],
+  ["M9", 23.76, 340.848], ["M9", 23.76, 344.304], ["M9", 23.76, 347.76], ["M9", 23.76, 351.216], ["M9", 23.76, 354.672], ["M9", 32.4, 340.848], ["M9", 32.4, 344.304], ["M9", 32.4, 347.76], ["M9", 32.4, 351.216], ["M9", 32.4, 354.672],
+  ["M9", 66.96, 340.848], ["M9", 66.96, 344.304], ["M9", 66.96, 347.76], ["M9", 66.96, 351.216], ["M9", 66.96, 354.672], ["M9", 75.6, 340.848], ["M9", 75.6, 344.304], ["M9", 75.6, 347.76], ["M9", 75.6, 351.216], ["M9", 75.6, 354.672],
+  ["M9", 110.16, 340.848], ["M9", 110.16, 344.304], ["M9", 110.16, 347.76], ["M9", 110.16, 351.216], ["M9", 110.16, 354.672], ["M9", 118.8, 340.848], ["M9", 118.8, 344.304], ["M9", 118.8, 347.76], ["M9", 118.8, 351.216], ["M9", 118.8, 354.672],
+  ["M9", 153.36, 340.848], ["M9", 153.36, 344.304], ["M9", 153.36, 347.76], ["M9", 153.36, 351.216], ["M9", 153.36, 354.672], ["M9", 162, 340.848], ["M9", 162, 344.304], ["M9", 162, 347.76], ["M9", 162, 351.216], ["M9", 162, 354.672],
+  ["M9", 196.56, 340.848], ["M9", 196.56, 344.304], ["M9", 196.56, 347.76], ["M9", 196.56, 351.216], ["M9", 196.56, 354.672], ["M9", 205.2, 340.848], ["M9", 205.2, 344.304], ["M9", 205.2, 347.76], ["M9", 205.2, 351.216], ["M9", 205.2, 354.672],
+  ["M9", 239.76, 340.848], ["M9", 239.76, 344.304], ["M9", 239.76, 347.76], ["M9", 239.76, 351.216], ["M9", 239.76, 354.672], ["M9", 248.4, 340.848], ["M9", 248.4, 344.304], ["M9", 248.4, 347.76], ["M9", 248.4, 351.216], ["M9", 248.4, 354.672],
+  ["M9", 282.96, 340.848], ["M9", 282.96, 344.304], ["M9", 282.96, 347.76], ["M9", 282.96, 351.216], ["M9", 282.96, 354.672], ["M9", 291.6, 340.848], ["M9", 291.6, 344.304], ["M9", 291.6, 347.76], ["M9", 291.6, 351.216], ["M9", 291.6, 354.672],
+  ["M9", 326.16, 340.848], ["M9", 326.16, 344.304], ["M9", 326.16, 347.76], ["M9", 326.16, 351.216], ["M9", 326.16, 354.672], ["M9", 334.8, 340.848], ["M9", 334.8, 344.304], ["M9", 334.8, 347.76], ["M9", 334.8, 351.216], ["M9", 334.8, 354.672],
+  ["M9", 369.36, 340.848], ["M9", 369.36, 344.304], ["M9", 369.36, 347.76], ["M9", 369.36, 351.216], ["M9", 369.36, 354.672], ["M9", 378, 340.848], ["M9", 378, 344.304], ["M9", 378, 347.76], ["M9", 378, 351.216], ["M9", 378, 354.672],
+  ["M9", 412.56, 340.848], ["M9", 412.56, 344.304], ["M9", 412.56, 347.76], ["M9", 412.56, 351.216], ["M9", 412.56, 354.672], ["M9", 421.2, 340.848], ["M9", 421.2, 344.304], ["M9", 421.2, 347.76], ["M9", 421.2, 351.216], ["M9", 421.2, 354.672],
 ]
