@@ -10,14 +10,31 @@ AXI4-Lite slave at half the core clock. The compiler fixes every access cycle, s
 unit arbitrates, and every collision that a schedule can still cause has a defined outcome and an
 error counter.
 
-![placed top level](doc/images/kvsu_placed.png)
+![routed top level, with the four partitions as abstracts](doc/images/kvsu_routed.png)
 
-**Status: not signed off.** The table below gives each target against the latest measured figure,
-with the commit and run that produced it. Open items stand in `signoff/pending`.
+**Status: not signed off.** The latest sign-off run of each level says SIGNOFF PASS: the partition
+`kvsu_bank` in run bank-5 and the top `kvsu` in run top-6. They were separate runs, not one
+`make signoff` of a clean checkout, the testbench has been strengthened since (coverage and mutant
+runs), and the project's own layout check still fails on the partition's routed utilization, which
+stands in `signoff/pending`. The RTL is frozen at commit e4b968c. Each figure below names the run
+that measured it; the runs are recorded in `runs/`.
 
 | target | specification | measured | commit, run |
 |---|---|---|---|
-| core clock | 888.9 ps | see runs/runs.csv | |
+| core clock, partition, slow corner setup / fast corner hold | 888.9 ps, slack >= 0 | +22.1 ps / +0.4 ps | e9e15a0, bank-5 |
+| core clock, top, slow corner setup / fast corner hold | 888.9 ps, slack >= 0 | +46.8 ps / +4.7 ps | a955942, top-6 |
+| flat timing across both levels, setup at SS / hold at FF | slack >= 0 | func +40.8 / +1.1 ps, shift +841.6 / +1.1 ps | `make flat-timing` on top-6 and bank-5 |
+| east stream throughput | 4 beats per cycle | 4.0 (`FIGURE stream_beats_per_cycle`) | bench workload, bank-5 and top-6 |
+| read latency, every partition and sub-bank | at most 12, all equal | 5, spread 0 (bench); 5 on all 16 sub-banks of the final netlists | bank-5, top-6; runs/latency.rst |
+| append visibility | at most 7 cycles | 5 | bank-5, top-6; runs/latency.rst |
+| static IR drop, partition / top / sum | 0.5% / 2.0% / 2.5% | 0.40% / 1.83% / 2.23% (VSS) | bank-5, top-6, `make check-ir` |
+| SLVT share | at most 32% of cells | 11.2% of the unit (12.8% partition, 7.1% top) | `make check-layout` on bank-5 and top-6 |
+| partition utilization | 52% | 51.7% placed, 54.6% routed (the routed figure is listed as a miss) | bank-5 |
+| outline | west-east 1.2 to 1.4 times the height | 449.28 x 362.88 um (1.238) | top-6 |
+| plain channels | at most 12 um | 10.368 um | `make check-layout` |
+| cells, partition / top's own (synthesized) | about 24,000 / 16,000 | 12,739 / 16,022 (20,925 / 33,540 routed) | bank-5, top-6 |
+| coverage, lines and branches | 90% | 100% / 100% at both levels | 8cc8e9b, bench runs |
+| mutants, all / control | 26 of 30 / 14 of 20 | top 30 / 19, partition 30 / 20 | 8cc8e9b |
 
 ## Documents
 
@@ -50,3 +67,12 @@ them runs each step; all that names them lives in `tools/`.
 | `make checks` | the project's own checks (scan shift, four-state reset, latency report, layout targets, IR across levels, skew) |
 
 The test command is `make ci`, which `.ci/run` calls.
+
+## Own checks
+
+Beside the sign-off command, `make checks` runs the project's own checks: a scan shift through all
+40 chains of the final netlists (no macro enabled while shifting), a four-state reset simulation of
+the RTL and the netlists, the read latency report, the layout targets (utilization, SLVT share,
+channels, placement grid), the IR drop added across the levels, and the skew at the partition pins.
+`make flat-timing` times both levels flat with extracted parasitics. Each has a bad input under
+`tests/cases/` that it must reject (`make check-cases`).
