@@ -236,6 +236,8 @@ module kvsu_tb;
   longint core_rise_edge = 0;
   longint core_rise_axi = 0;
   longint axi_rise_axi = 0;
+  longint core_fall_axi = 1 << 40;
+  longint axi_fall_axi = 1 << 40;
   longint axi_quiet_until = 1 << 30;
   longint irq_quiet_until = 1 << 30;
   int     reset_generation = 0;
@@ -908,6 +910,22 @@ module kvsu_tb;
     end
   end
 
+  // AXI outputs that a reset pulse holds low, from the 2nd axi_clk edge after rst_n falls and from
+  // the 3rd after axi_rst_n falls. The readies may rise before the first-accept edge, so they are
+  // only judged while the reset is low. The power-on reset has no falling edge to count from.
+  always @(negedge clk) begin
+    if (axi_clk === 1'b1) begin
+      bit core_hold;
+      bit axi_hold;
+      core_hold = rst_n === 1'b0 && axi_count >= core_fall_axi + 2;
+      axi_hold = axi_rst_n === 1'b0 && axi_count >= axi_fall_axi + 3;
+      if ((core_hold || axi_hold) && (dut_awready !== 1'b0 || dut_wready !== 1'b0 || dut_arready !== 1'b0))
+        fail($sformatf("ready aw/w/ar %b%b%b while a reset holds the slave", dut_awready, dut_wready, dut_arready));
+      if (axi_hold && (dut_bvalid !== 1'b0 || dut_rvalid !== 1'b0 || dut_irq !== 1'b0))
+        fail($sformatf("bvalid %b, rvalid %b, irq %b in AXI reset", dut_bvalid, dut_rvalid, dut_irq));
+    end
+  end
+
   // irq judged against the model's counters and mask
   int irq_high_run = 0;
   int irq_low_run = 0;
@@ -988,12 +1006,14 @@ module kvsu_tb;
       app_valid = 0;
       cmd_valid = 0;
       core_fall_edge = edge_count;
+      core_fall_axi = axi_count;
       drop_plans_after(edge_count);
       sync_edges.delete();
       sync_values.delete();
     end
     if (axi) begin
       axi_rst_n = 0;
+      axi_fall_axi = axi_count;
       for (int w = 0; w < 4; w++) staging_shadow[w] = '0;
     end
     axi_quiet_until = 1 << 30;
@@ -1190,26 +1210,86 @@ module kvsu_tb;
   // Partition p collides in sub-bank (p + round) % 4, where seven beats are buffered and the
   // eighth is dropped. A plain round repeats four addresses and every entry retires, oldest first.
   // A cancelling round then appends directly to all eight addresses, which cancels every entry.
-  task automatic buffer_round(int round, bit cancelling, logic [7:0] index, logic [31:0] start);
+  // Addresses step by 37 rows, so that the rows of the entries take every bit pattern.
+  task automatic buffer_rounds(logic [31:0] value);
+    logic [31:0] s;
     int          base;
     logic [63:0] append_walk;
+    logic [7:0]  index;
+
+    s = value + 40;
+    for (int round = 0; round < 6; round++)
+      for (int p = 0; p < 4; p++) begin
+        base = round < 4 ? (p + 37 * round) % 1024 : p + 20 + 37 * (round - 4);
+        append_walk = round < 4 ? walk(base, 148, 3, 0, 1) : walk(base, 148, 3, 592, 1, 0, 1);
+        index = 8'(40 + 8 * round + 2 * p);
+        commit(index, append_descriptor(p, append_walk, s + 32'(48 * round + p)));
+        commit(index + 8'd1, read_descriptor(p, 4'(1 << p), walk(base, 148, 10 - p), s + 32'(48 * round + 4 + p)));
+      end
     for (int p = 0; p < 4; p++) begin
-      base = (cancelling ? 208 : 192) + (p + round) % 4;
-      append_walk = cancelling ? walk(base, 4, 3, 16, 1, 0, 1) : walk(base, 4, 3, 0, 1);
-      commit(index + 8'(2 * p), append_descriptor(p, append_walk, start + 32'(p)));
-      commit(index + 8'(2 * p + 1), read_descriptor(p, 4'(1 << p), walk(base, 4, 10 - p), start + 32'(4 + p)));
+      commit(8'(88 + 2 * p), read_descriptor(p, 4'(1 << p), walk(p, 148, 3, 37, 3), s + 32'(300 + 40 * p)));
+      commit(8'(89 + 2 * p), read_descriptor(p, 4'(1 << p), walk(p + 20, 148, 7, 37, 1), s + 32'(460 + 40 * p)));
+    end
+    sync_now(value);
+
+    for (int round = 0; round < 6; round++) begin
+      for (int p = 0; p < 4; p++) begin
+        arm(8'(40 + 8 * round + 2 * p), edge_of(s + 32'(48 * round + p)) - 12);
+        arm(8'(41 + 8 * round + 2 * p), edge_of(s + 32'(48 * round + 4 + p)) - 12);
+      end
+      for (int m = 0; m < (round < 4 ? 8 : 16); m++)
+        plan_beat(edge_of(s + 32'(48 * round + 9)) + longint'(m), random_beat());
     end
     for (int p = 0; p < 4; p++) begin
-      arm(index + 8'(2 * p), edge_of(start + 32'(p)) - 12);
-      arm(index + 8'(2 * p + 1), edge_of(start + 32'(4 + p)) - 12);
+      arm(8'(88 + 2 * p), edge_of(s + 32'(300 + 40 * p)) - 12);
+      arm(8'(89 + 2 * p), edge_of(s + 32'(460 + 40 * p)) - 12);
     end
-    for (int m = 0; m < (cancelling ? 16 : 8); m++) plan_beat(edge_of(start + 9) + longint'(m), random_beat());
+    wait_counter(s + 660);
+  endtask
+
+  // Age order against entry number. Of eight beats in sub-bank X, the last a meet reads of X and
+  // take entries 0 to a - 1. Seven beats in sub-bank Y then meet reads of Y: the first takes entry
+  // a, and the others take the entries that X frees one per cycle, so entry a is older than every
+  // entry below it. Reads then alternate between another sub-bank and Y, so that one entry retires
+  // in every other cycle and the next read finds its beat. Each case starts from its own SYNC, so
+  // the stored descriptors serve every case.
+  task automatic buffer_order(logic [31:0] value);
+    logic [31:0] s;
+    int          x;
+    int          y;
+    logic [7:0]  index;
+    longint      at_edge;
+
+    s = value + 40;
+    for (int p = 0; p < 4; p++) begin
+      x = (p + 2) % 4 + 600;
+      y = p + 800;
+      index = 8'(96 + 9 * p);
+      commit(index, append_descriptor(p, walk(x, 148, 6, (y - x + 1024) % 1024, 1), s));
+      commit(index + 8'd1, read_descriptor(p, 4'(1 << p), walk(y, 148, 6), s + 13));
+      commit(index + 8'd2, read_descriptor(p, 4'(1 << p), walk(y + 1, 1023, 1, 148, 6), s + 20));
+      for (int a = 1; a <= 6; a++)
+        commit(index + 8'(2 + a), read_descriptor(p, 4'(1 << p), walk(x, 148, a - 1), s + 32'(13 - a)));
+    end
+    write_expect(SYNC_VALUE, value);
+
+    for (int p = 0; p < 4; p++)
+      for (int a = 1; a <= 6; a++) begin
+        index = 8'(96 + 9 * p);
+        at_edge = edge_count + 4;
+        plan_sync(at_edge, value);
+        arm(index, edge_of(s) - 12);
+        arm(index + 8'(2 + a), edge_of(s + 32'(13 - a)) - 12);
+        arm(index + 8'd1, edge_of(s + 13) - 12);
+        arm(index + 8'd2, edge_of(s + 20) - 12);
+        for (int m = 0; m < 14; m++) plan_beat(edge_of(s + 8) + longint'(m), random_beat());
+        wait_counter(s + 44);
+      end
   endtask
 
   task automatic test_collide();
     logic [31:0]  base;
     logic [31:0]  check;
-    logic [31:0]  round_start;
     logic [255:0] run_a [16];
     logic [255:0] run_b [16];
     logic [255:0] run_c [16];
@@ -1282,16 +1362,8 @@ module kvsu_tb;
     wait_edges(12);
     if (dut_irq !== 1'b0) fail("irq high with every counter masked");
 
-    // buffer rounds
-    round_start = counter_now();
-    for (int round = 0; round < 6; round++) begin
-      if (round_start < counter_now() + 420) round_start = counter_now() + 420;
-      buffer_round(round, round >= 4, 8'(40 + 8 * round), round_start);
-      round_start = round_start + 48;
-    end
-    if (round_start < counter_now() + 300) round_start = counter_now() + 300;
-    for (int p = 0; p < 4; p++) read_stream(p, 4'(1 << p), 8'(88 + p), 192, 64, round_start + 32'(100 * p), 0);
-    wait_counter(round_start + 400);
+    buffer_rounds(32'd30000);
+    buffer_order(32'd40000);
     for (int p = 0; p < 4; p++) ovf[p] = (p == 2 ? 1 : 0) + 6;
     counters_expect(ovf, none, 0, 0, 0, 0);
   endtask
@@ -1416,43 +1488,51 @@ module kvsu_tb;
   endtask
 
   // Pages and groups on every partition, with counts past 128 and strides that wrap. Reads take
-  // even addresses and appends odd ones, so they never collide. Every stream is still running
-  // when the other generator of its partition loads a walk of another shape.
+  // even addresses and appends odd ones, so they never collide. Each walk but the first and the
+  // read-backs is loaded while the other generator of its partition is in the middle of one whose
+  // shape differs in every field, single beat and single page included, and the read-backs repeat
+  // the four append walks.
   task automatic walk_shapes();
     logic [31:0] s;
-    logic [31:0] t;
-    logic [63:0] pages;
-    logic [63:0] groups;
+    logic [63:0] shape [12];
+    int          offset [12];
+    bit          append [12];
+    logic [7:0]  index;
 
     fill(256, 256);
-    pages = walk(1, 2, 1, 6, 65);
-    groups = walk(511, 0, 0, 1020, 1, 1018, 66);
-    s = counter_now() + 1400;
-    for (int p = 0; p < 4; p++) begin
-      t = s + 32'(p);
-      commit(8'(96 + 8 * p), read_descriptor(p, 4'(1 << p), walk(0, 0, 0, 2, 130), t));
-      commit(8'(97 + 8 * p), append_descriptor(p, pages, t + 4));
-      commit(8'(98 + 8 * p), read_descriptor(p, 4'(1 << p), walk(510, 0, 0, 0, 0, 1022, 133), t + 140));
-      commit(8'(99 + 8 * p), read_descriptor(p, 4'(1 << p), walk(100, 2, 3, 8, 2, 24, 2), t + 276));
-      commit(8'(100 + 8 * p), append_descriptor(p, groups, t + 290));
-      commit(8'(101 + 8 * p), read_descriptor(p, 4'(1 << p), pages, t + 440));
-      commit(8'(102 + 8 * p), read_descriptor(p, 4'(1 << p), groups, t + 580));
-    end
-    for (int p = 0; p < 4; p++) begin
-      t = s + 32'(p);
-      arm(8'(96 + 8 * p), edge_of(t) - 12);
-      arm(8'(97 + 8 * p), edge_of(t + 4) - 12);
-      arm(8'(98 + 8 * p), edge_of(t + 140) - 12);
-      arm(8'(99 + 8 * p), edge_of(t + 276) - 12);
-      arm(8'(100 + 8 * p), edge_of(t + 290) - 12);
-      arm(8'(101 + 8 * p), edge_of(t + 440) - 12);
-      arm(8'(102 + 8 * p), edge_of(t + 580) - 12);
+    shape[0] = walk(0, 0, 0, 2, 130);
+    shape[1] = walk(1, 0, 0, 8, 140);
+    shape[2] = walk(0, 2, 3, 8, 3, 32, 15);
+    shape[3] = walk(1019, 0, 0, 0, 0, 1016, 150);
+    shape[4] = walk(100, 2, 1, 10, 4, 12, 20);
+    shape[5] = walk(5, 8, 2, 32, 3, 128, 10);
+    shape[6] = walk(508, 0, 0, 0, 0, 1022, 250);
+    shape[7] = walk(7, 8, 1, 1000, 2, 40, 5);
+    offset = '{0, 4, 160, 260, 422, 580, 640, 860, 920, 1070, 1230, 1370};
+    for (int i = 0; i < 8; i++) append[i] = i % 2 == 1;
+    for (int i = 8; i < 12; i++) begin
+      shape[i] = shape[2 * i - 15];
+      append[i] = 0;
     end
 
-    // the first append walk takes a beat every other cycle, the second one every cycle
-    for (int m = 0; m < 132; m++) plan_beat(edge_of(s + 10) + longint'(2 * m), random_beat());
-    for (int m = 0; m < 134; m++) plan_beat(edge_of(s + 300) + longint'(m), random_beat());
-    wait_counter(s + 740);
+    // stored ahead of a SYNC, which frees the starts from the time the commits take
+    s = 32'd60100;
+    for (int p = 0; p < 4; p++)
+      for (int i = 0; i < 12; i++) begin
+        index = 8'(96 + 12 * p + i);
+        if (append[i]) commit(index, append_descriptor(p, shape[i], s + 32'(p + offset[i])));
+        else commit(index, read_descriptor(p, 4'(1 << p), shape[i], s + 32'(p + offset[i])));
+      end
+    sync_now(32'd60000);
+    for (int p = 0; p < 4; p++)
+      for (int i = 0; i < 12; i++) arm(8'(96 + 12 * p + i), edge_of(s + 32'(p + offset[i])) - 12);
+
+    // beats every cycle for the first and last append walks, every other cycle for the two between
+    for (int m = 0; m < 141; m++) plan_beat(edge_of(s + 10) + longint'(m), random_beat());
+    for (int m = 0; m < 151; m++) plan_beat(edge_of(s + 270) + longint'(2 * m), random_beat());
+    for (int m = 0; m < 132; m++) plan_beat(edge_of(s + 590) + longint'(2 * m), random_beat());
+    for (int m = 0; m < 36; m++) plan_beat(edge_of(s + 870) + longint'(m), random_beat());
+    wait_counter(s + 1430);
   endtask
 
   // starts, the command FIFO and the queue
@@ -1910,6 +1990,37 @@ module kvsu_tb;
                 $urandom_range(0, 2), $urandom_range(0, 300), $urandom_range(0, 1));
   endfunction
 
+  // Long reads and appends on every partition whose pages each stay in one sub-bank and step
+  // through the sub-banks alike, with random page lengths, so that they fall in and out of step.
+  // They fill, retire, cancel and overflow the append buffers in orders that no directed case takes.
+  task automatic buffer_storm(logic [7:0] index);
+    logic [31:0] s;
+    int          base;
+    int          step;
+    int          length;
+
+    s = counter_now() + 500;
+    for (int p = 0; p < 4; p++) begin
+      base = $urandom_range(0, 1023);
+      step = $urandom_range(0, 1023);
+      length = $urandom_range(0, 11);
+      commit(index + 8'(2 * p), read_descriptor(p, 4'(1 << p), walk(base, 4 * $urandom_range(1, 3), length, step,
+                                                                     320 / (length + 1)), s + 32'(p)));
+      base = (base + 4 * $urandom_range(0, 255)) % 1024;
+      step = (step + 4 * $urandom_range(0, 255)) % 1024;
+      length = $urandom_range(0, 9);
+      commit(index + 8'(2 * p + 1), append_descriptor(p, walk(base, 4 * $urandom_range(0, 3), length, step,
+                                                               260 / (length + 1)), s + 32'(4 + p)));
+    end
+    for (int p = 0; p < 4; p++) begin
+      arm(index + 8'(2 * p), edge_of(s + 32'(p)) - 12);
+      arm(index + 8'(2 * p + 1), edge_of(s + 32'(4 + p)) - 12);
+    end
+    for (int m = 0; m < 400; m++)
+      if ($urandom_range(0, 99) < 85) plan_beat(edge_of(s + 10) + longint'(m), random_beat());
+    wait_counter(s + 440);
+  endtask
+
   task automatic test_random();
     logic [31:0] next_start;
     logic [31:0] last_start;
@@ -1924,6 +2035,7 @@ module kvsu_tb;
     sync_now($urandom);
     fill(0, 256);
     write_expect(IRQ_MASK, 32'($urandom_range(0, 4095)));
+    for (int storm = 0; storm < 4; storm++) buffer_storm(8'(192 + 8 * storm));
 
     random_end = edge_count + 2600;
     random_beats = 1;
@@ -1997,6 +2109,8 @@ module kvsu_tb;
     void'($value$plusargs("errors=%d", error_limit));
     random_process = process::self();
     random_process.srandom(seed);
+    // one of the simulators leaves $urandom unseeded by srandom
+    void'($urandom(seed));
     $display("test %s seed %0d period %0.4f ns", test_name, seed, period_ns);
     case (test_name)
       "workload": test_workload();
