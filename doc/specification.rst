@@ -704,23 +704,28 @@ beside the macros.
      - 1.728 um, 20% of each layer for each net
    * - M8 and M9 sheet resistance
      - about 0.36 ohm/sq (the platform's extraction rules give 8.9 ohm/um for a 0.04 um M9 wire)
+   * - M7 straps over the partitions
+     - every 5.4 um, one per partition M6 strap pair region (run top-6)
    * - bump sites of one net
-     - 16 um square, on a 69.12 um grid (eight strap pitches)
-   * - mesh drop at 2.5 W/mm2, 0.63 V
-     - about 7.0 mV (1.1%), estimate
-   * - left for vias, M7 straps and uneven load
-     - about 5.6 mV (0.9%)
+     - 16 um square, on a 43.2 um grid (five strap pitches), VSS offset by 4.32 um in x and
+       21.6 um in y (run top-6)
+   * - first hand estimate of the mesh drop, 69.12 um sites
+     - about 7.0 mV (1.1%)
+   * - sign-off drop at the top, run top-6
+     - 1.61% VDD, 1.83% VSS (12.8 mV)
 
-The mesh drop comes from a sheet of 1.8 ohm/sq per direction (0.36 ohm/sq over the 20% fill)
-drawing 4.0 uA/um2 around each bump site. Each site feeds a disc of the same area as its 69.12 um
-cell, from a contact about 13 um across, the two straps of its net under the pad in each layer.
+The first estimate took a sheet of 1.8 ohm/sq per direction (0.36 ohm/sq over the 20% fill)
+drawing 4.0 uA/um2 around each bump site, each site feeding a disc of the same area as a 69.12 um
+cell. It left out the partitions' M6 straps, which carry their current to the nearest M7 crossing.
+With M7 every 21.6 um and sites every 69.12 um, sign-off computed 5.66% at the partitions (run
+top-5). M7 every 5.4 um and sites every 43.2 um brought it to 1.83% (run top-6).
 The straps stay just under 1.805 um, the width from which the kit demands at least two cuts in the
 vias that reach them. The sign-off check runs at the typical corner, where the same power gives a
 lower percentage.
 
-No static drop has been computed yet at the top. Its last sign-off run, top-4, takes the power
-from the workload bench run on the final netlist, which failed there, so the top's figures above
-remain estimates. In the routed top every feed point lies on an M9 strap of its net (run top-4).
+The drops of the two levels add to at most 2.23% on a rail (``make check-ir`` on runs bank-5 and
+top-6). The power behind them rests on the SRAMs' typical-only views and the estimated macro power,
+so the drop figures are estimates.
 
 Latency budget of the farthest bank
 -----------------------------------
