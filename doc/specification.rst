@@ -705,7 +705,7 @@ beside the macros.
    * - M8 and M9 sheet resistance
      - about 0.36 ohm/sq (the platform's extraction rules give 8.9 ohm/um for a 0.04 um M9 wire)
    * - M7 straps over the partitions
-     - every 5.4 um, one per partition M6 strap pair region (run top-6)
+     - every 5.4 um (run top-6)
    * - bump sites of one net
      - 16 um square, on a 43.2 um grid (five strap pitches), VSS offset by 4.32 um in x and
        21.6 um in y (run top-6)
@@ -723,8 +723,8 @@ The straps stay just under 1.805 um, the width from which the kit demands at lea
 vias that reach them. The sign-off check runs at the typical corner, where the same power gives a
 lower percentage.
 
-The drops of the two levels add to at most 2.23% on a rail (``make check-ir`` on runs bank-5 and
-top-6). The power behind them rests on the SRAMs' typical-only views and the estimated macro power,
+The drops of the two levels add to 2.01% on VDD and 2.11% on VSS (``make check-ir`` on runs
+bank-5 and top-6). The power behind them rests on the SRAMs' typical-only views and the estimated macro power,
 so the drop figures are estimates.
 
 Latency budget of the farthest bank

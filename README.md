@@ -27,7 +27,7 @@ that measured it; the runs are recorded in `runs/`.
 | east stream throughput | 4 beats per cycle | 4.0 (`FIGURE stream_beats_per_cycle`) | bench workload, bank-5 and top-6 |
 | read latency, every partition and sub-bank | at most 12, all equal | 5, spread 0 (bench); 5 on all 16 sub-banks of the final netlists | bank-5, top-6; runs/latency.rst |
 | append visibility | at most 7 cycles | 5 | bank-5, top-6; runs/latency.rst |
-| static IR drop, partition / top / sum | 0.5% / 2.0% / 2.5% | 0.40% / 1.83% / 2.23% (VSS) | bank-5, top-6, `make check-ir` |
+| static IR drop, partition / top / sum, worst rail | 0.5% / 2.0% / 2.5% | 0.40% (VDD) / 1.83% (VSS) / 2.11% (VSS) | bank-5, top-6, `make check-ir` |
 | SLVT share | at most 32% of cells | 11.2% of the unit (12.8% partition, 7.1% top) | `make check-layout` on bank-5 and top-6 |
 | partition utilization | 52% | 51.7% placed, 54.6% routed (the routed figure is listed as a miss) | bank-5 |
 | outline | west-east 1.2 to 1.4 times the height | 449.28 x 362.88 um (1.238) | top-6 |
