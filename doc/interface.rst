@@ -555,7 +555,8 @@ logic on a clock edge. All SRAM contents survive either reset.
        there
    * - effect on the other domain
      - AXI ready outputs are low from the 2nd ``axi_clk`` edge after ``rst_n`` falls, before the
-       clk logic enters reset, until the first-accept edge above; an accepted access to the clk domain (DESC_COMMIT,
+       clk logic enters reset, while ``rst_n`` is low, and high again by the first-accept edge
+       above at the latest; an accepted access to the clk domain (DESC_COMMIT,
        DESC_READ, ERR_COUNT, IRQ_STATUS) that is not finished when the core reset is seen is answered
        with SLVERR, and a read returns zero
      - a commit or read-back not yet taken by the macro port is cancelled; streams, appends and
