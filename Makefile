@@ -272,3 +272,4 @@ check-flat-timing-cases:
 	    echo "$$case: flat timing passed a broken input"; exit 1; \
 	  else echo "$$case: flat timing failed as it should"; fi; \
 	done
+include handoff.mk

@@ -64,6 +64,7 @@ them runs each step; all that names them lives in `tools/`.
 | `make ci` | the CI checks: sign-off of the sources and bench at both levels, the partition's flow through global placement with its constraint, floorplan and scan checks, equivalence of that netlist with the RTL, and the early sign-off runs |
 | `make kvsu_bank-place`, `make kvsu-place` | a level through detailed placement |
 | `make signoff` | both levels from a clean checkout to GDS, the sign-off command on each, and the project's own checks |
+| `make handoff` | the hand-off views into build/handoff: GDS, netlist, SPEF and SDC of both levels, and the partition's LEF and Liberty views for each corner (the top's own LEF and Liberty views are not written yet) |
 | `make checks` | the project's own checks (scan shift, four-state reset, latency report, layout targets, IR across levels, skew) |
 
 The test command is `make ci`, which `.ci/run` calls.
