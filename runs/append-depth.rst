@@ -28,6 +28,6 @@ plan, so the deepest was taken. No logic was added to reach a size.
 The trial synthesis ran at the slow corner with zero port delays, no SRAM derate and no hold
 timing; its counts include the eight macros and the clock gates. The register count is set by the
 256-bit write-data and read-data registers beside each sub-bank (2,048 flip-flops), the buffer
-entries (228 bits each) and the input and output registers, which the interface's cycle plan
+entries (266 bits each, a beat and its address) and the input and output registers, which the interface's cycle plan
 requires. The top's own logic gave 16,044 cells in its trial synthesis, against an estimate of
 16,000.
