@@ -12,10 +12,10 @@ reference model in every cycle, or a property of ``kvsu_tb_assertions``, which h
 At the RTL freeze all ten runs (``workload``, ``collide``, ``streams``, ``starts``, ``axi``,
 ``reset_core``, ``reset_axi``, ``reset_both`` and ``random`` with seeds 1 and 2) pass on the RTL in
 the simulator. The partition's sign-off run bank-5 passed the bench and the mutant check, and the
-bench on the partition's netlists. The top's last sign-off run, top-4, failed the bench on an
-earlier bench and RTL, and with it the simulation of the top's netlists, power and IR drop, so no
-row is covered on the top's netlists yet. A row covered by a check says whether a run of that
-check on record has passed.
+bench on the partition's netlists. The top's sign-off run top-6 passed the bench, the simulation
+of the top's netlists, power and IR drop, on the frozen RTL. Rows below that say a check of the
+top has no passing run were written before top-6, and top-6 now stands for them. A row covered by
+a check says whether a run of that check on record has passed.
 
 .. list-table::
    :header-rows: 1
