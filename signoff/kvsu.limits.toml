@@ -101,3 +101,8 @@ max = 0
 [[goal]]
 figure = "bench_append_visible_cycles"
 max = 7
+
+# outline fixed at the RTL freeze from 52% partition utilization: 449.28 x 362.88 um
+[[goal]]
+figure = "die_area_um2"
+max = 163035

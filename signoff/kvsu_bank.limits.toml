@@ -30,3 +30,8 @@ uncertainty_ns = [0.008, 0.027]
 # sub-bank macro power at full rate (estimate)
 [power.macro_mw]
 fakeram_256x128 = 4.0
+
+# outline fixed at the RTL freeze from 52% utilization: 207.36 x 139.32 um
+[[goal]]
+figure = "die_area_um2"
+max = 28890
