@@ -7,6 +7,7 @@ NETLIST_kvsu_bank := $(BANK_RESULTS)/$(CHECK_STAGE).v
 NETLIST_kvsu := $(kvsu_RESULTS)/$(CHECK_STAGE).v
 DEF_kvsu_bank := $(BANK_RESULTS)/$(CHECK_STAGE).def
 DEF_kvsu := $(kvsu_RESULTS)/$(CHECK_STAGE).def
+PLACED_DEF_kvsu_bank := $(BANK_RESULTS)/3_placed.def
 
 export SIMULATE
 export CELL_MODELS := $(PROJECT)/build/checks/cells/flavours.f
@@ -37,20 +38,23 @@ check-xprop-netlist: $(CELL_MODELS)
 check-latency: $(CELL_MODELS)
 	@scripts/check_latency.sh $(CHECKS)/latency runs/latency.rst $(NETLIST_kvsu_bank) $(NETLIST_kvsu)
 
-# utilization, SLVT share, placement grid and channels of the layouts
-check-layout:
-	@$(call layout_check,$(DEF_kvsu_bank),$(DEF_kvsu),$(CHECKS)/layout)
+# utilization of the placed partition, SLVT share, placement grid and channels of the layouts
+check-layout: $(if $(wildcard $(BANK_RESULTS)/3_placed.odb),$(PLACED_DEF_kvsu_bank))
+	@$(call layout_check,$(DEF_kvsu_bank),$(DEF_kvsu),$(CHECKS)/layout,$(PLACED_DEF_kvsu_bank))
 
-layout_check = mkdir -p $(3) && for file in $(1) $(2); do \
+layout_check = mkdir -p $(3) && for file in $(1) $(2) $(4); do \
     if [ ! -f $$file ]; then echo "FAIL layout targets: no layout at $$file, the layout is not finished"; exit 1; fi; \
   done; \
-  LEVEL=kvsu_bank DEF=$(1) FIGURES=$(3)/kvsu_bank.figures \
+  LEVEL=kvsu_bank STAGE=placed DEF=$(4) FIGURES=$(3)/kvsu_bank_placed.figures \
+    LEFS="$(TECH_LEFS) $(MACRO_LEFS_kvsu_bank)" openroad -exit -no_init scripts/check_layout.tcl > $(3)/kvsu_bank_placed.log 2>&1; \
+  placed=$$?; grep "^NOTE\|^PASS\|^FAIL" $(3)/kvsu_bank_placed.log; \
+  LEVEL=kvsu_bank STAGE=routed DEF=$(1) FIGURES=$(3)/kvsu_bank.figures \
     LEFS="$(TECH_LEFS) $(MACRO_LEFS_kvsu_bank)" openroad -exit -no_init scripts/check_layout.tcl > $(3)/kvsu_bank.log 2>&1; \
   partition=$$?; grep "^NOTE\|^PASS\|^FAIL" $(3)/kvsu_bank.log; \
   LEVEL=kvsu DEF=$(2) FIGURES=$(3)/kvsu.figures PARTITION_FIGURES=$(3)/kvsu_bank.figures \
     LEFS="$(TECH_LEFS) $(MACRO_LEFS_kvsu)" openroad -exit -no_init scripts/check_layout.tcl > $(3)/kvsu.log 2>&1; \
   top=$$?; grep "^NOTE\|^PASS\|^FAIL" $(3)/kvsu.log; \
-  [ $$partition -eq 0 ] && [ $$top -eq 0 ] || { echo "FAIL layout targets, logs in $(3)"; exit 1; }
+  [ $$placed -eq 0 ] && [ $$partition -eq 0 ] && [ $$top -eq 0 ] || { echo "FAIL layout targets, logs in $(3)"; exit 1; }
 
 # static IR drop of both levels added on each rail, from the sign-off reports
 check-ir:
@@ -80,7 +84,7 @@ skew_check = mkdir -p $(3) && failed=0 && for corner in SS FF TT; do \
 
 # bad inputs, kept in tests/cases: every check must fail on its own
 CASES := $(CHECKS)/cases
-CASE_CHECKS := case-scan-enable case-scan-macro case-xprop case-latency case-layout-channel case-layout-slvt \
+CASE_CHECKS := case-scan-enable case-scan-macro case-xprop case-latency case-layout-channel case-layout-slvt case-layout-crowded \
   case-ir case-skew
 .PHONY: $(CASE_CHECKS)
 check-cases: $(CASE_CHECKS)
@@ -121,13 +125,19 @@ case-layout-channel:
 	@$(call case_inputs,$(DEF_kvsu_bank) $(DEF_kvsu))
 	@mkdir -p $(CASES) && DEF=$(DEF_kvsu) BROKEN=$(CASES)/channel_wide.def LEFS="$(TECH_LEFS) $(MACRO_LEFS_kvsu)" \
 	  openroad -exit -no_init tests/cases/layout_channel_wide.tcl > $(CASES)/channel_wide.def.log 2>&1
-	@$(call expect_failure,$@,$(call layout_check,$(DEF_kvsu_bank),$(CASES)/channel_wide.def,$(CASES)/channel),channel between)
+	@$(call expect_failure,$@,$(call layout_check,$(DEF_kvsu_bank),$(CASES)/channel_wide.def,$(CASES)/channel,$(PLACED_DEF_kvsu_bank)),channel between)
 
 case-layout-slvt:
 	@$(call case_inputs,$(DEF_kvsu_bank) $(DEF_kvsu))
 	@mkdir -p $(CASES) && DEF=$(DEF_kvsu_bank) BROKEN=$(CASES)/slvt_swap.def LEFS="$(TECH_LEFS) $(MACRO_LEFS_kvsu_bank)" \
 	  openroad -exit -no_init tests/cases/layout_slvt_swap.tcl > $(CASES)/slvt_swap.def.log 2>&1
-	@$(call expect_failure,$@,$(call layout_check,$(CASES)/slvt_swap.def,$(DEF_kvsu),$(CASES)/slvt),SLVT cells)
+	@$(call expect_failure,$@,$(call layout_check,$(CASES)/slvt_swap.def,$(DEF_kvsu),$(CASES)/slvt,$(PLACED_DEF_kvsu_bank)),SLVT cells)
+
+case-layout-crowded: $(if $(wildcard $(BANK_RESULTS)/3_placed.odb),$(PLACED_DEF_kvsu_bank))
+	@$(call case_inputs,$(DEF_kvsu_bank) $(DEF_kvsu) $(PLACED_DEF_kvsu_bank))
+	@mkdir -p $(CASES) && DEF=$(PLACED_DEF_kvsu_bank) BROKEN=$(CASES)/placed_crowded.def LEFS="$(TECH_LEFS) $(MACRO_LEFS_kvsu_bank)" \
+	  openroad -exit -no_init tests/cases/layout_placed_crowded.tcl > $(CASES)/placed_crowded.def.log 2>&1
+	@$(call expect_failure,$@,$(call layout_check,$(DEF_kvsu_bank),$(DEF_kvsu),$(CASES)/crowded,$(CASES)/placed_crowded.def),placed utilization)
 
 case-ir:
 	@$(call expect_failure,$@,python3 scripts/check_ir.py --partition tests/cases/ir_over/kvsu_bank.json \

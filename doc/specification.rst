@@ -537,7 +537,11 @@ Partition size
 
 Utilization is the area of the placed standard cells, the tap cells and the macros over the core
 area, as the sign-off placement check reports it. The partition is sized so that the placed design,
-after placement repair and before the clock tree, is at 52%.
+after placement repair and before the clock tree, is at 52%. The outline is fixed at the RTL freeze,
+when only the synthesized netlist is known, and placement repair is the last stage whose cells follow
+from that netlist alone. The clock tree and hold repair that come after it depend on the skew and the
+corners, and add about three points. The layout check therefore holds the placed partition within two
+points of 52% and reports the routed figure beside it.
 
 The width is set by the macro row. Eight macros of 16.72 um and four pair channels of 17.28 um make
 a core 202.88 um wide. A pair channel is the narrowest that keeps 14 um between the macros' 1.08 um

@@ -40,17 +40,31 @@ puts $figures "cells $cells"
 puts $figures "slvt $slvt"
 close $figures
 
-# partition utilization: cells, taps and macros over the core. The size is set from the synthesized
-# cells and rounded to the placement grid, and repair adds cells after that, so the layout is held
-# within two points of the 52% target.
+# Partition utilization: cells, taps and macros over the core. The outline is sized for 52% once
+# placed and repaired, before the clock tree, so the placed layout is held within two points of it
+# and the routed one, with the tree and hold buffers, is only reported.
 if {$level eq "kvsu_bank"} {
   set utilization [expr {100 * ($cell_area + $tap_area + $macro_area) / $core_area}]
+  set stage $::env(STAGE)
   set target 52.0
   set tolerance 2.0
-  puts [format "NOTE utilization %.1f%%, target %.0f%% within %.1f points" $utilization $target $tolerance]
-  if {abs($utilization - $target) > $tolerance} {
-    fail [format "utilization %.1f%% is more than %.1f points from the %.0f%% target" $utilization $tolerance $target]
+  if {$stage eq "placed"} {
+    puts [format "NOTE utilization placed %.1f%%, target %.0f%% within %.1f points" $utilization $target $tolerance]
+    if {abs($utilization - $target) > $tolerance} {
+      fail [format "placed utilization %.1f%% is more than %.1f points from the %.0f%% target" $utilization $tolerance $target]
+    }
+  } elseif {$stage eq "routed"} {
+    puts [format "NOTE utilization routed %.1f%%, reported only" $utilization]
+  } else {
+    fail "unknown stage '$stage'"
   }
+}
+
+if {$level eq "kvsu_bank" && $::env(STAGE) eq "placed"} {
+  foreach line $faults { puts "FAIL $line" }
+  if {[llength $faults]} { exit 1 }
+  puts "PASS placed utilization of $level"
+  exit 0
 }
 
 # SLVT share of the whole unit, the top's own cells with each partition's
