@@ -272,4 +272,29 @@ check-flat-timing-cases:
 	    echo "$$case: flat timing passed a broken input"; exit 1; \
 	  else echo "$$case: flat timing failed as it should"; fi; \
 	done
+# the bump sites of the integration notes, which the top's IR check feeds
+BUMP_SITES ?= signoff/kvsu.bumps.toml
+BUMP_SITES_OUT := $(PROJECT)/build/bump_sites
+
+.PHONY: bump-sites bump-sites-check case-bump-sites
+bump-sites:
+	tclsh scripts/bump_sites.tcl > $(BUMP_SITES).new && mv $(BUMP_SITES).new $(BUMP_SITES)
+
+bump-sites-check:
+	@mkdir -p $(BUMP_SITES_OUT)
+	@[ -f $(BUMP_SITES) ] || { echo "FAIL bump sites: no table at $(BUMP_SITES)"; exit 1; }
+	@tclsh scripts/bump_sites.tcl > $(BUMP_SITES_OUT)/generated.toml || { echo "FAIL bump sites: the generator stopped"; exit 1; }
+	@if diff $(BUMP_SITES) $(BUMP_SITES_OUT)/generated.toml > $(BUMP_SITES_OUT)/check.diff; then \
+	  echo "PASS bump sites: $(BUMP_SITES) is the output of scripts/bump_sites.tcl"; \
+	else echo "FAIL bump sites: $(BUMP_SITES) differs from the output of scripts/bump_sites.tcl (make bump-sites)"; \
+	  head -6 $(BUMP_SITES_OUT)/check.diff; exit 1; fi
+
+# a copy of the table with one feed point moved by hand, which the check must reject
+case-bump-sites:
+	@mkdir -p $(CASES)
+	@sed -f tests/cases/bump_sites_moved.sed signoff/kvsu.bumps.toml > $(CASES)/bump_sites_moved.toml
+	@if cmp -s signoff/kvsu.bumps.toml $(CASES)/bump_sites_moved.toml; then \
+	  echo "FAIL $@: the edit did not change the table, so the case cannot run"; exit 1; fi
+	@$(call expect_failure,$@,$(MAKE) --no-print-directory bump-sites-check BUMP_SITES=$(CASES)/bump_sites_moved.toml,differs from)
+
 include handoff.mk
