@@ -272,6 +272,7 @@ check-flat-timing-cases:
 	    echo "$$case: flat timing passed a broken input"; exit 1; \
 	  else echo "$$case: flat timing failed as it should"; fi; \
 	done
+
 # the bump sites of the integration notes, which the top's IR check feeds
 BUMP_SITES ?= signoff/kvsu.bumps.toml
 BUMP_SITES_OUT := $(PROJECT)/build/bump_sites
@@ -296,5 +297,19 @@ case-bump-sites:
 	@if cmp -s signoff/kvsu.bumps.toml $(CASES)/bump_sites_moved.toml; then \
 	  echo "FAIL $@: the edit did not change the table, so the case cannot run"; exit 1; fi
 	@$(call expect_failure,$@,$(MAKE) --no-print-directory bump-sites-check BUMP_SITES=$(CASES)/bump_sites_moved.toml,differs from)
+
+# the README's picture of the routed top, from the layouts of RUN and BANK_RUN under PICTURE_FLOW,
+# which can be the flow folder of another checkout
+PICTURE_FLOW ?= $(BUILD)
+PICTURE_DEF := $(PICTURE_FLOW)/kvsu/$(RUN)/results/6_final.def
+PICTURE_PARTITION := $(PICTURE_FLOW)/kvsu_bank/$(BANK_RUN)
+
+.PHONY: kvsu-overview-picture
+kvsu-overview-picture:
+	@for file in $(PICTURE_DEF) $(PICTURE_PARTITION)/results/6_final.def $(PICTURE_PARTITION)/views/kvsu_bank.lef; do \
+	  [ -f $$file ] || { echo "no $$file, so no picture"; exit 1; }; done
+	LEFS="$(TECH_LEFS) $(LEF)/fakeram_256x64.lef $(LEF)/fakeram_256x128.lef $(PICTURE_PARTITION)/views/kvsu_bank.lef" \
+	  DEF=$(PICTURE_DEF) PARTITION_DEF=$(PICTURE_PARTITION)/results/6_final.def METALS="$(METALS_kvsu)" \
+	  PNG=doc/images/kvsu_overview.png WIDTH=700 klayout -zz -r scripts/overview_picture.py
 
 include handoff.mk
