@@ -1287,6 +1287,74 @@ module kvsu_tb;
       end
   endtask
 
+  // Every ordered pair of entries (m, k) as the two oldest of one sub-bank Y, m the older. Seven
+  // beats of sub-bank X fill the buffer. Entries 0 to k - 1 are then cancelled by direct appends and
+  // stored again one at a time, which leaves k the oldest. Entry m is cancelled, and two beats of Y
+  // take m and then k, because storing each beat of Y retires the oldest entry of X. A read of Y
+  // holds both for a cycle before they retire. Each refill meets a read of the address that the
+  // direct append wrote in the cycle before, while older entries of its sub-bank wait, and the four
+  // append streams of a case follow one another with no gap.
+  task automatic buffer_pairs(logic [31:0] value);
+    logic [31:0] s;
+    logic [31:0] t;
+    logic [7:0]  index;
+    int          p;
+    int          x;
+    int          y;
+    int          z;
+    int          slot;
+    int          entry;
+
+    s = value + 40;
+    t = s + 10;
+    for (int k = 0; k < 7; k++) begin
+      p = k % 4;
+      x = 64 * (k % 4) + (k + 1) % 4;
+      y = 64 * (k % 4) + (k + 2) % 4;
+      z = 64 * (k % 4) + (k + 3) % 4;
+      index = 8'(132 + 14 * k);
+      commit(index, append_descriptor(p, walk(x, 4, 6), t - 3));
+      commit(index + 8'd1, read_descriptor(p, 4'(1 << p), walk(x, 4, 5), t - 2));
+      commit(index + 8'd2, read_descriptor(p, 4'(1 << p), walk((x + 1020) % 1024, (y - x + 1024) % 1024, 1, 4, k + 1),
+                                            t + 4));
+      if (k > 0) commit(index + 8'd3, append_descriptor(p, walk(x, 28, 1, 4, k - 1), t + 5));
+      commit(index + 8'd4, append_descriptor(p, walk(y + 48, 4, 1), t + 32'(7 + 2 * k)));
+      commit(index + 8'd5, read_descriptor(p, 4'(1 << p), walk(y, 4, 1), t + 32'(8 + 2 * k)));
+      commit(index + 8'd6, read_descriptor(p, 4'(1 << p), walk(y, 4, 13), t + 32'(30 + 2 * k)));
+      commit(index + 8'd7, read_descriptor(p, 4'(1 << p), walk((x + 1020) % 1024, 4, 14), t + 32'(50 + 2 * k)));
+      slot = 0;
+      for (int m = 0; m < 7; m++) begin
+        if (m == k) continue;
+        entry = m < k ? x + 28 + 4 * m : x + 4 * m;
+        commit(index + 8'(8 + slot), append_descriptor(p, walk(entry, (z - entry + 1024) % 1024, 1),
+                                                       t + 32'(5 + 2 * k)));
+        slot++;
+      end
+    end
+    write_expect(SYNC_VALUE, value);
+
+    for (int k = 0; k < 7; k++) begin
+      slot = 0;
+      for (int m = 0; m < 7; m++) begin
+        if (m == k) continue;
+        index = 8'(132 + 14 * k);
+        plan_sync(edge_count + 4, value);
+        arm(index, edge_of(t - 3) - 12);
+        arm(index + 8'd1, edge_of(t - 2) - 12);
+        arm(index + 8'd2, edge_of(t + 4) - 12);
+        if (k > 0) arm(index + 8'd3, edge_of(t + 5) - 12);
+        arm(index + 8'(8 + slot), edge_of(t + 32'(5 + 2 * k)) - 12);
+        arm(index + 8'd4, edge_of(t + 32'(7 + 2 * k)) - 12);
+        arm(index + 8'd5, edge_of(t + 32'(8 + 2 * k)) - 12);
+        arm(index + 8'd6, edge_of(t + 32'(30 + 2 * k)) - 12);
+        arm(index + 8'd7, edge_of(t + 32'(50 + 2 * k)) - 12);
+        for (int c = 0; c < 11 + 2 * k; c++) plan_beat(edge_of(t + 32'(c)), random_beat());
+        slot++;
+        wait_counter(t + 32'(80 + 2 * k));
+      end
+    end
+  endtask
+
   task automatic test_collide();
     logic [31:0]  base;
     logic [31:0]  check;
@@ -1364,6 +1432,7 @@ module kvsu_tb;
 
     buffer_rounds(32'd30000);
     buffer_order(32'd40000);
+    buffer_pairs(32'd50000);
     for (int p = 0; p < 4; p++) ovf[p] = (p == 2 ? 1 : 0) + 6;
     counters_expect(ovf, none, 0, 0, 0, 0);
   endtask
