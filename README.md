@@ -10,7 +10,11 @@ AXI4-Lite slave at half the core clock. The compiler fixes every access cycle, s
 unit arbitrates, and every collision that a schedule can still cause has a defined outcome and an
 error counter.
 
-![routed top level, with the four partitions as abstracts](doc/images/kvsu_routed.png)
+![routed top level](doc/images/kvsu_overview.png)
+
+*The routed top level of the clean baseline build at commit 02fd80b (RUN=base), drawn by
+`make kvsu-overview-picture`: the four partitions with their SRAM macros, the spine with the two
+descriptor macros, and the east column, over the top's signal wires (M2 to M7).*
 
 **Status: not signed off.** The latest sign-off run of each level says SIGNOFF PASS: the partition
 `kvsu_bank` in run bank-5 and the top `kvsu` in run top-6. They were separate runs, not one
