@@ -85,7 +85,7 @@ skew_check = mkdir -p $(3) && failed=0 && for corner in SS FF TT; do \
 # bad inputs, kept in tests/cases: every check must fail on its own
 CASES := $(CHECKS)/cases
 CASE_CHECKS := case-scan-enable case-scan-macro case-xprop case-latency case-layout-channel case-layout-slvt case-layout-crowded \
-  case-ir case-skew
+  case-ir case-skew case-bump-sites
 .PHONY: $(CASE_CHECKS)
 check-cases: $(CASE_CHECKS)
 

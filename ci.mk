@@ -1,6 +1,6 @@
 # CI: every step runs, and the last line counts them
 CI_STEPS := ci-function-kvsu_bank ci-function-kvsu ci-flow ci-equiv ci-early-kvsu_bank ci-early-kvsu \
-  check-floorplan-cases
+  check-floorplan-cases bump-sites-check
 CI_OUT := $(PROJECT)/build/signoff
 CI_THREADS := 4
 
