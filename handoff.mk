@@ -1,19 +1,98 @@
-# hand-off views for chip integration, from the final layouts
-HANDOFF := $(PROJECT)/build/handoff
+# hand-off views for chip integration, from the final layouts of a run; HANDOFF_BUILD may name
+# another build folder (with flow/ and signoff/ below it), which is then only read
+HANDOFF ?= $(PROJECT)/build/handoff
+HANDOFF_BUILD ?= $(PROJECT)/build
+handoff_top := $(HANDOFF_BUILD)/flow/kvsu/$(RUN)
+handoff_bank := $(HANDOFF_BUILD)/flow/kvsu_bank/$(BANK_RUN)
+handoff_signoff := $(HANDOFF_BUILD)/signoff
+handoff_layouts := $(if $(filter $(PROJECT)/build,$(HANDOFF_BUILD)),$(kvsu_RESULTS)/6_final.gds $(BANK_VIEWS)/kvsu_bank.lef)
+
+# per-corner parasitics come from the sign-off runs, which extract each corner from the final layout
+CORNER_NAMES := SS:slow TT:typical FF:fast
+HANDOFF_INPUTS = $(foreach level,kvsu kvsu_bank,$(handoff_signoff)/$(level)/parasitics/SS.spef \
+  $(handoff_signoff)/$(level)/parasitics/TT.spef $(handoff_signoff)/$(level)/parasitics/FF.spef) \
+  $(handoff_top)/results/6_final.odb $(handoff_top)/results/6_final.spef $(handoff_top)/results/6_final.gds \
+  $(handoff_top)/results/6_final.v $(handoff_bank)/results/6_final.gds $(handoff_bank)/results/6_final.v \
+  $(handoff_bank)/views/kvsu_bank.lef $(foreach corner,slow typical fast,$(handoff_bank)/views/kvsu_bank_$(corner).lib) \
+  doc/budgets.rst runs/latency.rst
 
 .PHONY: handoff
-handoff: $(kvsu_RESULTS)/6_final.gds $(BANK_VIEWS)/kvsu_bank.lef
+handoff: $(handoff_layouts)
+	@for file in $(HANDOFF_INPUTS); do \
+	  if [ ! -f $$file ]; then echo "FAIL handoff: no $$file"; exit 1; fi; \
+	done
 	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/kvsu $(HANDOFF)/kvsu_bank
-	cp $(kvsu_RESULTS)/6_final.gds $(HANDOFF)/kvsu/kvsu.gds
-	cp $(kvsu_RESULTS)/6_final.v $(HANDOFF)/kvsu/kvsu.v
-	cp $(kvsu_RESULTS)/6_final.spef $(HANDOFF)/kvsu/kvsu.spef
-	cp constraints/kvsu/func.sdc $(HANDOFF)/kvsu/kvsu_func.sdc
-	cp constraints/kvsu/shift.sdc $(HANDOFF)/kvsu/kvsu_shift.sdc
-	cp $(kvsu_bank_RESULTS)/6_final.gds $(HANDOFF)/kvsu_bank/kvsu_bank.gds
-	cp $(kvsu_bank_RESULTS)/6_final.v $(HANDOFF)/kvsu_bank/kvsu_bank.v
-	cp $(kvsu_bank_RESULTS)/6_final.spef $(HANDOFF)/kvsu_bank/kvsu_bank.spef
-	cp $(BANK_VIEWS)/kvsu_bank.lef $(BANK_VIEWS)/kvsu_bank_slow.lib $(BANK_VIEWS)/kvsu_bank_typical.lib \
-	  $(BANK_VIEWS)/kvsu_bank_fast.lib $(HANDOFF)/kvsu_bank/
-	cp constraints/kvsu_bank/func.sdc $(HANDOFF)/kvsu_bank/kvsu_bank_func.sdc
-	cp constraints/kvsu_bank/shift.sdc $(HANDOFF)/kvsu_bank/kvsu_bank_shift.sdc
+	mkdir -p $(HANDOFF)/kvsu $(HANDOFF)/kvsu_bank $(HANDOFF)/logs
+	@$(call top_views,slow,$(CELL_LIBS))
+	@$(call top_views,fast,$(FAST_CELL_LIBS))
+	@$(call top_views,typical,$(subst _SS_,_TT_,$(CELL_LIBS)))
+	cp $(handoff_top)/results/6_final.gds $(HANDOFF)/kvsu/kvsu.gds
+	cp $(handoff_top)/results/6_final.v $(HANDOFF)/kvsu/kvsu.v
+	cp $(handoff_bank)/results/6_final.gds $(HANDOFF)/kvsu_bank/kvsu_bank.gds
+	cp $(handoff_bank)/results/6_final.v $(HANDOFF)/kvsu_bank/kvsu_bank.v
+	cp $(handoff_bank)/views/kvsu_bank.lef $(handoff_bank)/views/kvsu_bank_slow.lib \
+	  $(handoff_bank)/views/kvsu_bank_typical.lib $(handoff_bank)/views/kvsu_bank_fast.lib $(HANDOFF)/kvsu_bank/
+	@for level in kvsu kvsu_bank; do \
+	  for pair in $(CORNER_NAMES); do \
+	    cp $(handoff_signoff)/$$level/parasitics/$${pair%%:*}.spef $(HANDOFF)/$$level/$${level}_$${pair##*:}.spef; \
+	  done; \
+	  for mode in func shift; do cp constraints/$$level/$$mode.sdc $(HANDOFF)/$$level/$${level}_$$mode.sdc; done; \
+	done
+	cp doc/budgets.rst runs/latency.rst $(HANDOFF)/
+	@{ echo "top run $(RUN): $(handoff_top)"; echo "partition run $(BANK_RUN): $(handoff_bank)"; \
+	  echo "sign-off outputs: $(handoff_signoff)"; echo "commit $$(git rev-parse --short HEAD)"; } > $(HANDOFF)/runs.txt
+	@cd $(HANDOFF) && find kvsu kvsu_bank *.rst runs.txt -type f | sort | xargs sha256sum > SHA256SUMS
+	@echo "hand-off views in $(HANDOFF):" && cd $(HANDOFF) && ls kvsu kvsu_bank
+
+# The top's LEF and Liberty views, one corner a session as the partition's are, with the
+# partition's view of that corner for the four instances and no port drivers in the constraints.
+top_views = ODB=$(handoff_top)/results/6_final.odb SPEF=$(handoff_top)/results/6_final.spef CORNER=$(1) \
+  LIBS="$(2) $(NLDM)/fakeram_256x64.lib $(handoff_bank)/views/kvsu_bank_$(1).lib" SDC=constraints/kvsu/func.sdc \
+  VIEWS=$(HANDOFF)/kvsu $(ROUTER) $(PROJECT)/flow/top_views.tcl > $(HANDOFF)/logs/views_$(1).log 2>&1 \
+  || { tail -30 $(HANDOFF)/logs/views_$(1).log; false; }
+
+# The one partition abstract in its four placements: its pins on the top's tracks, router markers
+# at its edges, its supply straps and drop, its timing against flat timing and the clock at its
+# port registers. ABSTRACT_BUILD names the build folder of the run, which is only read.
+ABSTRACT_BUILD ?= $(PROJECT)/build
+ABSTRACT_OUT ?= $(PROJECT)/build/abstract/$(RUN)
+abstract_top := $(ABSTRACT_BUILD)/flow/kvsu/$(RUN)
+abstract_bank := $(ABSTRACT_BUILD)/flow/kvsu_bank/$(BANK_RUN)
+abstract_signoff := $(ABSTRACT_BUILD)/signoff
+ABSTRACT_TIMING := $(foreach view,flat abstract,$(foreach corner,slow fast,$(foreach mode,func shift,\
+  $(ABSTRACT_OUT)/timing/$(view)_$(corner)_$(mode).tsv)))
+
+.PHONY: abstract-study abstract-timing case-abstract
+abstract-study: abstract-timing
+	@$(call abstract_study,$(abstract_top)/results/6_final.def,$(ABSTRACT_OUT)/abstract_study.rst)
+
+abstract-timing:
+	@rm -rf $(ABSTRACT_OUT)/timing && mkdir -p $(ABSTRACT_OUT)/timing
+	@for mode in func shift; do \
+	  $(call abstract_timing,flat,slow,SS,$(CELL_LIBS) $(FLAT_MACRO_LIBS)) || exit 1; \
+	  $(call abstract_timing,flat,fast,FF,$(FAST_CELL_LIBS) $(FLAT_MACRO_LIBS)) || exit 1; \
+	  $(call abstract_timing,abstract,slow,SS,$(CELL_LIBS) $(NLDM)/fakeram_256x64.lib $(abstract_bank)/views/kvsu_bank_slow.lib) || exit 1; \
+	  $(call abstract_timing,abstract,fast,FF,$(FAST_CELL_LIBS) $(NLDM)/fakeram_256x64.lib $(abstract_bank)/views/kvsu_bank_fast.lib) || exit 1; \
+	done
+
+# $(1) flat or abstract, $(2) corner, $(3) its parasitics, $(4) libraries; the mode comes from the loop
+abstract_timing = ( stem=$(ABSTRACT_OUT)/timing/$(1)_$(2)_$$mode; \
+  VIEW=$(1) CORNER=$(2) MODE=$$mode LIBS="$(4)" SDC=constraints/kvsu/$$mode.sdc \
+  TOP_NETLIST=$(abstract_signoff)/kvsu/layout/final.v TOP_SPEF=$(abstract_signoff)/kvsu/parasitics/$(3).spef \
+  BLOCK_NETLIST=$(abstract_signoff)/kvsu_bank/layout/final.v BLOCK_SPEF=$(abstract_signoff)/kvsu_bank/parasitics/$(3).spef \
+  OUT=$$stem.tsv $(ROUTER) scripts/abstract_timing.tcl > $$stem.log 2>&1; status=$$?; \
+  grep -h "^PASS\|^FAIL" $$stem.log || echo "FAIL abstract timing $(1) $(2) $$mode: no verdict, see $$stem.log"; \
+  [ $$status -eq 0 ] && grep -q "^PASS" $$stem.log )
+
+# $(1) the top's DEF, $(2) the table
+abstract_study = python3 scripts/abstract_study.py --run $(RUN) --lef $(abstract_bank)/views/kvsu_bank.lef \
+  --tech-lef $(LEF)/asap7_tech_1x_201209.lef --def $(1) --drc $(abstract_top)/reports/5_route_drc.rpt \
+  --route-log $(abstract_top)/logs/5_2_route.log --ir $(abstract_signoff)/kvsu/ir --timing $(ABSTRACT_OUT)/timing \
+  --slow-view $(abstract_bank)/views/kvsu_bank_slow.lib --fast-view $(abstract_bank)/views/kvsu_bank_fast.lib --out $(2)
+
+# bad input: u_bank3 half an M5 pitch off its place, which puts its pins between the top's tracks
+case-abstract:
+	@$(call case_inputs,$(ABSTRACT_TIMING) $(abstract_top)/results/6_final.def)
+	@mkdir -p $(CASES) && python3 tests/cases/abstract_bank_off_track.py $(abstract_top)/results/6_final.def \
+	  $(CASES)/abstract_off_track.def
+	@$(call expect_failure,$@,$(call abstract_study,$(CASES)/abstract_off_track.def,$(CASES)/abstract_off_track.rst),u_bank3: .* pins lie off)

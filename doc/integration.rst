@@ -157,28 +157,485 @@ nor written while ``scan_en`` is high. ``scan_en`` must be low in functional use
 Hand-off views
 --------------
 
-The Makefile builds every view from the checkout.
+``make handoff`` gathers the views of both levels into ``build/handoff`` from the final layouts of
+one run, ``RUN`` for the top and ``BANK_RUN`` for the partition, and from the sign-off runs on those
+layouts. On the checkout's own build it first brings both levels up to date. ``HANDOFF_BUILD`` can
+name another build folder (with ``flow`` and ``signoff`` below it), which is then only read. The
+target stops on the first view that is missing. Nothing under ``build`` is committed.
 
 .. list-table::
    :header-rows: 1
 
    * - view
-     - contents
+     - files
+     - written by
+     - from
    * - GDS
-     - the block with its four partitions, the macros and the standard cells merged
+     - ``kvsu/kvsu.gds``, ``kvsu_bank/kvsu_bank.gds``
+     - the flow's GDS merge (``make kvsu-final``, ``make kvsu_bank-final``)
+     - each level's final layout, the partition's merged into the top's
    * - LEF
-     - the outline, the pins with their layers, the obstructions and the supply pins on M9
+     - ``kvsu/kvsu.lef``
+     - ``write_abstract_lef`` in ``flow/top_views.tcl``, run by ``make handoff``
+     - the top's routed database
+   * - LEF
+     - ``kvsu_bank/kvsu_bank.lef``
+     - ``write_abstract_lef`` in ``flow/views.tcl`` (``make kvsu_bank-views``)
+     - the partition's routed database
    * - Liberty
-     - one file per corner, slow (SS, 0.63 V, 100 C) and fast (FF, 0.77 V, 0 C), for ``func``
+     - ``kvsu/kvsu_slow.lib``, ``kvsu_typical.lib``, ``kvsu_fast.lib``
+     - ``write_timing_model`` in ``flow/top_views.tcl``, run by ``make handoff``
+     - the top's routed database and its extracted parasitics, with the partition's view of the
+       same corner for the four instances
+   * - Liberty
+     - ``kvsu_bank/kvsu_bank_slow.lib``, ``kvsu_bank_typical.lib``, ``kvsu_bank_fast.lib``
+     - ``write_timing_model`` in ``flow/views.tcl`` (``make kvsu_bank-views``)
+     - the partition's routed database and its extracted parasitics
    * - netlist
-     - Verilog of both levels, with the scan chains stitched
+     - ``kvsu/kvsu.v``, ``kvsu_bank/kvsu_bank.v``
+     - the flow's final stage
+     - each level's final layout, with the scan chains stitched
    * - SPEF
-     - extracted parasitics of both levels, per corner
+     - ``LEVEL_slow.spef``, ``LEVEL_typical.spef``, ``LEVEL_fast.spef`` for each level
+     - the sign-off command's extraction (``make kvsu-signoff``, ``make kvsu_bank-signoff``)
+     - each level's final layout
    * - SDC
-     - the block's constraints for ``func`` and ``shift``
+     - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc`` for each level
+     - copied from the committed constraints
+     - the constraints of each mode
+   * - port budgets
+     - ``budgets.rst``
+     - copied from the budgets manual
+     - the partition's constraints
+   * - latency report
+     - ``latency.rst``
+     - the netlist latency bench (``make check-latency``)
+     - the final netlists of both levels
+   * - record
+     - ``runs.txt``, ``SHA256SUMS``
+     - ``make handoff``
+     - the run folders and the commit, and a checksum of every view
 
+The corners are slow (SS, 0.63 V, 100 C), typical (TT, 0.70 V, 25 C) and fast (FF, 0.77 V, 0 C).
+Every timing view is written in a router session that loads one corner alone, because with several
+corners loaded the fast view takes the slow corner's clock-to-output delays. The constraints are
+the functional ones, read without their ``set_driving_cell`` lines, because the model counts a
+port's driver into every arc that starts at the port. The Liberty files therefore model the
+functional mode, and scan shift is timed from the netlists, the SPEF and the shift constraints.
 Every timing arc through a macro rests on the macros' typical view with a 10% derate, so those arcs
-in the Liberty files are estimates.
+are estimates.
+
+The top's LEF gives the signal pins on the outline and blocks every layer that the layout uses
+over the whole outline. Its supply pins hold the top's whole grid, from the cell rails to the M9
+straps, and the chip connects to them on M9 at the bump sites above. The partition's LEF gives its
+signal pins on M5 along the edge that faces the spine and its supply pins on the M6 straps.
+
+The views were built from run ``base`` at commit 02fd80b, in which both levels were built from a
+clean checkout and signed off, by ``make handoff`` with ``HANDOFF_BUILD`` naming that run's build
+folder.
+
+Partition abstract in the four placements
+-----------------------------------------
+
+The four partitions are copies of one abstract, the partition's LEF and its Liberty view of each
+corner. The north copies are mirrored about the x axis (MX) and the south copies are not (R0), and
+every origin lies on the placement grid of the specification. ``make abstract-study`` measures the
+abstract in each placement from a run's top layout and sign-off outputs, and writes its tables to
+``build/abstract/RUN/abstract_study.rst``. It reads the checkout's own build unless
+``ABSTRACT_BUILD`` names another build folder. It fails on a missing input, on a report line that
+it cannot read and on every miss of the rules below. ``make case-abstract`` moves ``u_bank3`` by
+half an M5 pitch in a copy of the top's DEF, and the study must then fail on that copy's pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - measured from
+     - valid where
+   * - pins
+     - the LEF's pins placed as the top's DEF places the instance, against the DEF's tracks
+     - the centre line of every signal pin lies on a track of its layer
+   * - router markers
+     - the top's detailed-route report, whose count must equal the last count in the route log
+     - no marker touches the outline grown by the 1.08 um halo
+   * - supply straps
+     - the M6 to M7 vias of the top's supply nets over the outline
+     - every M6 strap of both nets has a via, and no via misses the partition's pins
+   * - static drop
+     - the top's sign-off IR results at the instance
+     - at most 2.0% of the supply, the top's share
+   * - timing
+     - flat timing and the abstract, for each port group
+     - flat slack is not negative, and the abstract reads at most 30 ps better setup slack or
+       5 ps better hold slack
+   * - clock
+     - flat timing, the mean arrival at the registers on both sides of the data pins
+     - the two means lie within 44.4 ps (5% of the period) of each other
+
+The timing margins are those that the top's repair keeps on the abstract (30 ps of setup at the
+top and 5 ps of hold at both levels). An abstract that reads better than flat timing by more than
+them can hide a flat miss from a top that is closed on it.
+
+The flat figures follow the method of flat timing. The final netlists of both sign-off runs are
+read with the partition's parasitics under each instance and the top's at the top, and timed in
+one router session per corner with the top's constraints of the mode. The abstract figures time the
+same top netlist and parasitics with the partition's Liberty view of the corner. The figure of a
+port group is the worst slack of the paths through its pins, or at the view's inputs of the paths
+that end on them. Setup is taken at the slow corner and hold at the fast one, in functional mode
+for every group and in shift mode as well for the scan chain pins. The top registers of a partition
+are those that drive its data inputs or capture its data outputs, and its port registers are those
+behind the same pins in the flat netlist. Clock arrivals are late at the slow corner and early at
+the fast one. The abstract's estimate of the port registers' arrival is the arrival at the
+instance's clock pin plus the view's own clock latency at its lowest clock slew
+(``max_clock_tree_path`` of the slow view, which is the figure that the top's clock tree balances,
+and ``min_clock_tree_path`` of the fast view).
+
+The figures below are from run ``base`` at commit 02fd80b, by ``make abstract-study`` with
+``ABSTRACT_BUILD`` naming that run's build folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - placement (um)
+     - signal pins on tracks
+     - router markers
+     - M6 to M7 vias, VDD and VSS
+     - M6 straps joined
+     - drop at the top, VDD and VSS (%)
+   * - ``u_bank0``
+     - MX at (1.728, 221.4)
+     - 672 of 672
+     - 0
+     - 950, 950
+     - 50 of 50
+     - 1.61, 1.64
+   * - ``u_bank1``
+     - MX at (219.456, 221.4)
+     - 672 of 672
+     - 0
+     - 925, 950
+     - 50 of 50
+     - 0.76, 1.49
+   * - ``u_bank2``
+     - R0 at (1.728, 2.16)
+     - 672 of 672
+     - 0
+     - 950, 950
+     - 50 of 50
+     - 1.61, 1.83
+   * - ``u_bank3``
+     - R0 at (219.456, 2.16)
+     - 672 of 672
+     - 0
+     - 925, 950
+     - 50 of 50
+     - 0.83, 1.68
+
+The pins, the router markers, the straps and the drop meet the rules in all four placements. The
+east copies meet one M7 VDD strap fewer than the west copies (925 vias against 950), because their
+origin lies 217.728 um east, which is not a whole number of M7 strap pitches (5.4 um). Every M6
+strap of theirs is still joined. The drop is largest at ``u_bank2`` on VSS (1.83%), the top's worst
+point.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - port group
+     - setup, flat (ps)
+     - setup, abstract (ps)
+     - abstract less flat
+     - hold, flat (ps)
+     - hold, abstract (ps)
+     - abstract less flat
+   * - ``u_bank0``
+     - append
+     - 392.5
+     - 391.3
+     - -1.2
+     - 41.9
+     - 44.1
+     - +2.2
+   * - ``u_bank0``
+     - descriptors
+     - 364.2
+     - 361.2
+     - -3.0
+     - 60.5
+     - 62.4
+     - +1.9
+   * - ``u_bank0``
+     - read data
+     - 113.4
+     - 112.8
+     - -0.6
+     - 76.3
+     - 75.4
+     - -0.9
+   * - ``u_bank0``
+     - errors
+     - 365.2
+     - 362.2
+     - -3.0
+     - 68.4
+     - 69.1
+     - +0.7
+   * - ``u_bank0``
+     - scan
+     - 82.7
+     - 68.3
+     - -14.4
+     - 87.1
+     - 92.2
+     - +5.1
+   * - ``u_bank0``
+     - scan, shift mode
+     - 3550.8
+     - 3536.1
+     - -14.7
+     - 100.6
+     - 100.3
+     - -0.3
+   * - ``u_bank1``
+     - append
+     - 382.4
+     - 375.4
+     - -6.9
+     - 37.2
+     - 39.2
+     - +2.0
+   * - ``u_bank1``
+     - descriptors
+     - 372.3
+     - 370.7
+     - -1.6
+     - 60.5
+     - 62.3
+     - +1.8
+   * - ``u_bank1``
+     - read data
+     - 145.7
+     - 145.5
+     - -0.2
+     - 66.7
+     - 70.2
+     - +3.6
+   * - ``u_bank1``
+     - errors
+     - 323.0
+     - 320.0
+     - -3.0
+     - 113.2
+     - 113.7
+     - +0.5
+   * - ``u_bank1``
+     - scan
+     - 94.7
+     - 80.2
+     - -14.5
+     - 74.4
+     - 79.6
+     - +5.2
+   * - ``u_bank1``
+     - scan, shift mode
+     - 3551.2
+     - 3525.6
+     - -25.6
+     - 95.3
+     - 101.4
+     - +6.1
+   * - ``u_bank2``
+     - append
+     - 413.9
+     - 411.3
+     - -2.6
+     - 38.6
+     - 40.8
+     - +2.2
+   * - ``u_bank2``
+     - descriptors
+     - 405.2
+     - 402.9
+     - -2.3
+     - 46.6
+     - 48.9
+     - +2.2
+   * - ``u_bank2``
+     - read data
+     - 107.5
+     - 103.1
+     - -4.4
+     - 93.6
+     - 93.9
+     - +0.4
+   * - ``u_bank2``
+     - errors
+     - 426.9
+     - 423.6
+     - -3.3
+     - 76.7
+     - 77.5
+     - +0.7
+   * - ``u_bank2``
+     - scan
+     - 106.3
+     - 92.2
+     - -14.1
+     - 69.5
+     - 74.6
+     - +5.1
+   * - ``u_bank2``
+     - scan, shift mode
+     - 3568.1
+     - 3556.5
+     - -11.6
+     - 91.1
+     - 83.7
+     - -7.5
+   * - ``u_bank3``
+     - append
+     - 408.2
+     - 406.9
+     - -1.3
+     - 37.9
+     - 41.1
+     - +3.2
+   * - ``u_bank3``
+     - descriptors
+     - 422.9
+     - 421.0
+     - -1.9
+     - 39.2
+     - 41.1
+     - +1.8
+   * - ``u_bank3``
+     - read data
+     - 125.2
+     - 118.9
+     - -6.3
+     - 67.7
+     - 73.0
+     - +5.3
+   * - ``u_bank3``
+     - errors
+     - 298.1
+     - 295.1
+     - -3.0
+     - 112.3
+     - 112.9
+     - +0.6
+   * - ``u_bank3``
+     - scan
+     - 100.0
+     - 85.7
+     - -14.4
+     - 66.2
+     - 71.3
+     - +5.1
+   * - ``u_bank3``
+     - scan, shift mode
+     - 3559.9
+     - 3546.2
+     - -13.7
+     - 85.5
+     - 91.3
+     - +5.8
+
+Every flat slack is positive, the least hold slack being 37.2 ps (``u_bank1`` append). Setup read
+through the abstract is worse than flat in every group, by 0.2 to 25.6 ps. Hold read through
+the abstract is up to 6.1 ps better than flat, and in seven groups by more than the 5 ps margin.
+Two effects add up there. The port delays of the constraints count from the mean clock arrival at
+the registers, which flat timing takes over the registers of both levels and the abstract over the
+top's alone. That reference lies 3.2 ps later with the abstract, so every path from a top port into
+a partition (the scan inputs) reads 3.2 ps more hold slack. On the paths between registers the
+view's arcs come out a few picoseconds longer than the flat path through the partition. On the
+worst read-data path of ``u_bank3``, the data reaches the top register 4.3 ps later through the
+view, and its slower slew there lowers the register's hold time by 1.1 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - corner
+     - port registers (ps)
+     - top registers (ps)
+     - port registers less top
+     - abstract estimate (ps)
+     - estimate less port registers
+   * - ``u_bank0``
+     - slow
+     - 454.0
+     - 479.2
+     - -25.2
+     - 466.0
+     - +12.0
+   * - ``u_bank1``
+     - slow
+     - 474.5
+     - 482.5
+     - -7.9
+     - 486.1
+     - +11.6
+   * - ``u_bank2``
+     - slow
+     - 461.6
+     - 480.7
+     - -19.0
+     - 473.5
+     - +11.9
+   * - ``u_bank3``
+     - slow
+     - 484.2
+     - 483.9
+     - +0.3
+     - 495.5
+     - +11.3
+   * - ``u_bank0``
+     - fast
+     - 250.9
+     - 259.9
+     - -9.0
+     - 247.4
+     - -3.5
+   * - ``u_bank1``
+     - fast
+     - 266.0
+     - 265.7
+     - +0.3
+     - 262.2
+     - -3.8
+   * - ``u_bank2``
+     - fast
+     - 256.6
+     - 261.3
+     - -4.7
+     - 253.0
+     - -3.6
+   * - ``u_bank3``
+     - fast
+     - 272.8
+     - 267.3
+     - +5.4
+     - 268.9
+     - -3.9
+
+The west copies' port registers are clocked up to 25.2 ps before the top registers that they talk
+to at the slow corner, and every copy is within the 44.4 ps of the rule. The abstract's estimate
+runs 11 to 12 ps behind the flat mean at the slow corner, because the view's latency is that of
+the partition's latest register, and about 4 ps ahead at the fast corner.
+
+The abstract is therefore not valid for hold within the 5 ps margin in these placements, which are
+listed misses of run ``base``:
+
+* ``u_bank0`` scan in functional mode, 5.1 ps more hold slack through the abstract
+* ``u_bank1`` scan, 5.2 ps in functional mode and 6.1 ps in shift mode
+* ``u_bank2`` scan in functional mode, 5.1 ps
+* ``u_bank3`` read data, 5.3 ps, and scan, 5.1 ps in functional mode and 5.8 ps in shift mode
+
+Flat timing meets hold in each of them with at least 66.2 ps, so no flat path fails in run
+``base``. Hold at the partition pins is judged by flat timing (``make flat-timing``), not by the
+abstract alone.
 
 Not yet closed
 --------------
