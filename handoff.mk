@@ -12,7 +12,9 @@ CORNER_NAMES := SS:slow TT:typical FF:fast
 HANDOFF_INPUTS = $(foreach level,kvsu kvsu_bank,$(handoff_signoff)/$(level)/parasitics/SS.spef \
   $(handoff_signoff)/$(level)/parasitics/TT.spef $(handoff_signoff)/$(level)/parasitics/FF.spef) \
   $(handoff_top)/results/6_final.odb $(handoff_top)/results/6_final.spef $(handoff_top)/results/6_final.gds \
-  $(handoff_top)/results/6_final.v $(handoff_bank)/results/6_final.gds $(handoff_bank)/results/6_final.v \
+  $(handoff_top)/results/6_final.v $(handoff_top)/results/6_final.def $(handoff_bank)/results/6_final.gds \
+  $(handoff_bank)/results/6_final.v $(handoff_bank)/results/6_final.def \
+  $(handoff_signoff)/kvsu/report.json $(handoff_signoff)/kvsu_bank/report.json \
   $(handoff_bank)/views/kvsu_bank.lef $(foreach corner,slow typical fast,$(handoff_bank)/views/kvsu_bank_$(corner).lib) \
   doc/budgets.rst runs/latency.rst
 
@@ -20,6 +22,12 @@ HANDOFF_INPUTS = $(foreach level,kvsu kvsu_bank,$(handoff_signoff)/$(level)/para
 handoff: $(handoff_layouts)
 	@for file in $(HANDOFF_INPUTS); do \
 	  if [ ! -f $$file ]; then echo "FAIL handoff: no $$file"; exit 1; fi; \
+	done
+	@for pair in kvsu:$(handoff_top) kvsu_bank:$(handoff_bank); do \
+	  layout=$${pair#*:}/results/6_final.def; \
+	  if ! grep -q $$(sha256sum $$layout | cut -c1-64) $(handoff_signoff)/$${pair%%:*}/report.json; then \
+	    echo "FAIL handoff: the sign-off run in $(handoff_signoff)/$${pair%%:*} was not made on $$layout"; exit 1; \
+	  fi; \
 	done
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/kvsu $(HANDOFF)/kvsu_bank $(HANDOFF)/logs
@@ -87,7 +95,7 @@ abstract_timing = ( stem=$(ABSTRACT_OUT)/timing/$(1)_$(2)_$$mode; \
 # $(1) the top's DEF, $(2) the table
 abstract_study = python3 scripts/abstract_study.py --run $(RUN) --lef $(abstract_bank)/views/kvsu_bank.lef \
   --tech-lef $(LEF)/asap7_tech_1x_201209.lef --def $(1) --drc $(abstract_top)/reports/5_route_drc.rpt \
-  --route-log $(abstract_top)/logs/5_2_route.log --ir $(abstract_signoff)/kvsu/ir --timing $(ABSTRACT_OUT)/timing \
+  --route-log $(abstract_top)/logs/5_2_route.log --ir $(abstract_signoff)/kvsu/ir --signoff-report $(abstract_signoff)/kvsu/report.json --timing $(ABSTRACT_OUT)/timing \
   --slow-view $(abstract_bank)/views/kvsu_bank_slow.lib --fast-view $(abstract_bank)/views/kvsu_bank_fast.lib --out $(2)
 
 # bad input: u_bank3 half an M5 pitch off its place, which puts its pins between the top's tracks

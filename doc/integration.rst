@@ -161,7 +161,8 @@ Hand-off views
 one run, ``RUN`` for the top and ``BANK_RUN`` for the partition, and from the sign-off runs on those
 layouts. On the checkout's own build it first brings both levels up to date. ``HANDOFF_BUILD`` can
 name another build folder (with ``flow`` and ``signoff`` below it), which is then only read. The
-target stops on the first view that is missing. Nothing under ``build`` is committed.
+target stops on the first view that is missing, and on a sign-off run whose inputs do not hold the
+final layout of its level. Nothing under ``build`` is committed.
 
 .. list-table::
    :header-rows: 1
@@ -243,7 +244,8 @@ every origin lies on the placement grid of the specification. ``make abstract-st
 abstract in each placement from a run's top layout and sign-off outputs, and writes its tables to
 ``build/abstract/RUN/abstract_study.rst``. It reads the checkout's own build unless
 ``ABSTRACT_BUILD`` names another build folder. It fails on a missing input, on a report line that
-it cannot read and on every miss of the rules below. ``make case-abstract`` moves ``u_bank3`` by
+it cannot read, on sign-off outputs that were not made on the measured layout and on every miss of
+the rules below. ``make case-abstract`` moves ``u_bank3`` by
 half an M5 pitch in a copy of the top's DEF, and the study must then fail on that copy's pins.
 
 .. list-table::

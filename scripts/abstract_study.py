@@ -1,6 +1,8 @@
 #!/usr/bin/env python3
 import argparse
 import csv
+import hashlib
+import json
 import pathlib
 import re
 import sys
@@ -35,12 +37,19 @@ def read_file(path):
     return path.read_text()
 
 
+def signoff_layouts(report):
+    # the digests of the layouts that the sign-off run read
+    inputs = json.loads(read_file(report)).get("inputs")
+    if not inputs:
+        raise InputError(f"{report} lists no inputs")
+    return set(inputs.values())
+
+
 def parse_lef(path):
     size = None
     pins = {}
     name = None
     layer = None
-    use = None
     for line in read_file(path).splitlines():
         words = line.split()
         if not words:
@@ -49,8 +58,7 @@ def parse_lef(path):
             size = (float(words[1]), float(words[3]))
         elif words[0] == "PIN":
             name = words[1]
-            use = "SIGNAL"
-            pins[name] = {"use": use, "shapes": []}
+            pins[name] = {"use": "SIGNAL", "shapes": []}
         elif name and words[0] == "USE":
             pins[name]["use"] = words[1]
         elif name and words[0] == "LAYER":
@@ -242,6 +250,7 @@ def main():
     parser.add_argument("--drc", required=True)
     parser.add_argument("--route-log", required=True)
     parser.add_argument("--ir", required=True)
+    parser.add_argument("--signoff-report", required=True, help="the top's sign-off report.json")
     parser.add_argument("--timing", required=True, help="folder with the timing figures of each view, corner and mode")
     parser.add_argument("--slow-view", required=True)
     parser.add_argument("--fast-view", required=True)
@@ -251,6 +260,7 @@ def main():
     try:
         size, pins = parse_lef(options.lef)
         scale, tracks, places, vias = parse_def(options.def_file, options.tech_lef)
+        signed = signoff_layouts(options.signoff_report)
         markers, logged = parse_drc(options.drc, options.route_log)
         supply, drops = parse_ir(options.ir)
         folder = pathlib.Path(options.timing)
@@ -263,6 +273,8 @@ def main():
         return 1
 
     faults = []
+    if hashlib.sha256(pathlib.Path(options.def_file).read_bytes()).hexdigest() not in signed:
+        faults.append(f"the sign-off outputs of {options.signoff_report} were not made on {options.def_file}")
     if logged != len(markers):
         faults.append(f"the router's log ends with {logged} violations and its report holds {len(markers)}")
 
@@ -282,12 +294,13 @@ def main():
                 x1, y1, x2, y2 = place_box(box, (x, y), orient, size, scale)
                 upright = (x2 - x1) < (y2 - y1)
                 axis = "X" if upright else "Y"
-                centre2 = (x1 + x2) if upright else (y1 + y2)
+                # twice the centre line, which stays in whole database units
+                doubled = (x1 + x2) if upright else (y1 + y2)
                 if (layer, axis) not in tracks:
                     faults.append(f"{name}: the top has no {axis} tracks on {layer} for {pin_name}")
                     continue
                 total += 1
-                if centre2 % 2 or not on_track(centre2 // 2, tracks[(layer, axis)]):
+                if doubled % 2 or not on_track(doubled // 2, tracks[(layer, axis)]):
                     off.append(pin_name)
         outline = place_box((0, 0, size[0], size[1]), (x, y), "N", size, scale)
         grown = [outline[0] / scale - HALO_UM, outline[1] / scale - HALO_UM,
