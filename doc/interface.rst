@@ -565,15 +565,18 @@ logic on a clock edge. All SRAM contents survive either reset.
 Both resets together clear both domains, and the later of the two first-accept edges applies to
 AXI. Between ``rst_n`` falling and the 5th edge after it, the east outputs are not specified, and
 an append or command that enters there may be lost. Each first-accept edge includes one cycle for the
-synchronizer, which can resolve in either of two cycles. Before the 7th ``clk`` edge after ``rst_n`` rises an
-append or command may be ignored. A SYNC is needed after every ``rst_n`` before streams can start.
+synchronizer, which can resolve in either of two cycles. An append or command that enters at one of
+the first five ``clk`` edges after ``rst_n`` rises is ignored, one at the 6th is taken only when the
+synchronizer resolves at once, and every one from the 7th is taken. A SYNC is needed after every
+``rst_n`` before streams can start.
 
 Bank partition ports
 --------------------
 
 ``kvsu_bank`` has only ``clk``. Its ``rst_n`` is a synchronous, active-low input driven by a top
-register; the partition registers it once before use. All its pins lie on the edge that faces the
-spine.
+register; the partition registers it once before use. When the partition samples ``rst_n`` low at an
+edge, ``rd_valid``, ``rd_data``, ``err_overflow`` and ``err_busy`` are zero after the next edge. All its
+pins lie on the edge that faces the spine.
 
 .. list-table::
    :header-rows: 1

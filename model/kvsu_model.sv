@@ -116,6 +116,7 @@ module kvsu_model (
   longint axi_index;
   bit     core_in_reset;
   int     core_low_edges;
+  int     core_high_edges;
   bit     lost;
 
   // read side
@@ -179,6 +180,9 @@ module kvsu_model (
   int          axi_low_edges;
   int          core_release;
   int          core_low_axi;
+  int          core_up_edges;
+  bit          core_up_before;
+  int          core_up_axi;
   bit          aw_done;
   bit          w_done;
   logic [15:0] aw_address;
@@ -223,9 +227,13 @@ module kvsu_model (
     axi_index = 0;
     core_in_reset = 1;
     core_low_edges = 0;
+    core_high_edges = 0;
     axi_low_edges = 0;
     core_low_axi = 0;
     core_release = 0;
+    core_up_edges = 0;
+    core_up_before = 0;
+    core_up_axi = 0;
     lost = 0;
     core_clear();
     axi_clear();
@@ -497,7 +505,7 @@ module kvsu_model (
   endtask
 
   task automatic step_append_entry(longint n);
-    if (!app_valid) return;
+    if (!app_valid || core_high_edges <= 5) return;
     for (int p = 0; p < 4; p++) begin
       if (append_active[p] && n >= append_first[p] && append_taken[p] < append_beats[p]) begin
         beat_t b;
@@ -715,7 +723,7 @@ module kvsu_model (
         j++;
       end
     end
-    if (cmd_valid && (cmd_data[15:12] == 4'd1 || cmd_data[15:12] == 4'd2)) begin
+    if (cmd_valid && core_high_edges > 5 && (cmd_data[15:12] == 4'd1 || cmd_data[15:12] == 4'd2)) begin
       command_t c;
       c.due = n + 2;
       c.opcode = cmd_data[15:12];
@@ -727,12 +735,22 @@ module kvsu_model (
   task automatic core_step();
     longint n;
     n = edge_index;
-    if (rst_n) core_low_edges = 0;
-    else if (core_low_edges < 16) core_low_edges++;
+    // the first plain register of the core reset, and the west port, which takes nothing before the
+    // 6th edge after rst_n rises
+    core_up_before = core_up_edges >= 3;
+    if (!rst_n) core_up_edges = 0;
+    else if (core_up_edges < 16) core_up_edges++;
+    if (rst_n) begin
+      core_low_edges = 0;
+      if (core_high_edges < 16) core_high_edges++;
+    end else if (core_low_edges < 16) begin
+      core_low_edges++;
+    end
     if (!rst_n && (core_in_reset || core_low_edges > 3)) begin
       if (!core_in_reset) core_reset_entry(n);
       core_clear();
       core_in_reset = 1;
+      core_high_edges = 0;
       return;
     end
     core_in_reset = 0;
@@ -803,8 +821,9 @@ module kvsu_model (
       return;
     end
 
-    // the slave sees a core reset at the 2nd edge after rst_n falls and accepts
-    // again at the 7th after it rises
+    // The readies follow the first plain register of each reset, as in a synchronizer that resolves
+    // at once: after axi_rst_n rises they rise at the 5th edge, and after rst_n rises at the third
+    // axi_clk edge that finds the core register high.
     if (axi_rst_n && axi_release < 16) axi_release++;
     if (rst_n) begin
       core_low_axi = 0;
@@ -813,7 +832,9 @@ module kvsu_model (
       if (core_low_axi < 16) core_low_axi++;
       if (core_low_axi >= 2) core_release = 0;
     end
-    gate = axi_release >= 6 && core_release >= 6 && axi_rst_n;
+    if (!core_up_before) core_up_axi = 0;
+    else if (core_up_axi < 16) core_up_axi++;
+    gate = axi_release >= 5 && core_up_axi >= 3 && axi_rst_n;
 
     hs_aw = s_axi_awvalid && awready_q;
     hs_w = s_axi_wvalid && wready_q;

@@ -197,6 +197,12 @@ module kvsu_tb;
     .scheduled     (model_scheduled),
     .fresh         (model_fresh),
     .fresh_data    (model_fresh_data),
+    .s_axi_awvalid (s_axi_awvalid),
+    .s_axi_awready (dut_awready),
+    .s_axi_wvalid  (s_axi_wvalid),
+    .s_axi_wready  (dut_wready),
+    .s_axi_arvalid (s_axi_arvalid),
+    .s_axi_arready (dut_arready),
     .s_axi_bvalid  (dut_bvalid),
     .s_axi_bready  (s_axi_bready),
     .s_axi_bresp   (dut_bresp),
@@ -209,7 +215,12 @@ module kvsu_tb;
     .irq_low_due   (irq_low_due),
     .overflow_read (overflow_read),
     .overflow_low  (overflow_low),
-    .overflow_high (overflow_high)
+    .overflow_high (overflow_high),
+    .bank_rst_n    ({dut.u_bank3.rst_n, dut.u_bank2.rst_n, dut.u_bank1.rst_n, dut.u_bank0.rst_n}),
+    .bank_rd_valid ({dut.u_bank3.rd_valid, dut.u_bank2.rd_valid, dut.u_bank1.rd_valid, dut.u_bank0.rd_valid}),
+    .bank_rd_data  ({dut.u_bank3.rd_data, dut.u_bank2.rd_data, dut.u_bank1.rd_data, dut.u_bank0.rd_data}),
+    .bank_errors   ({dut.u_bank3.err_overflow, dut.u_bank3.err_busy, dut.u_bank2.err_overflow, dut.u_bank2.err_busy,
+                     dut.u_bank1.err_overflow, dut.u_bank1.err_busy, dut.u_bank0.err_overflow, dut.u_bank0.err_busy})
   );
 
   // clocks
@@ -239,6 +250,7 @@ module kvsu_tb;
   longint core_fall_axi = 1 << 40;
   longint axi_fall_axi = 1 << 40;
   longint axi_quiet_until = 1 << 30;
+  int     axi_entry_edges = 3;
   longint irq_quiet_until = 1 << 30;
   int     reset_generation = 0;
 
@@ -911,14 +923,14 @@ module kvsu_tb;
   end
 
   // AXI outputs that a reset pulse holds low, from the 2nd axi_clk edge after rst_n falls and from
-  // the 3rd after axi_rst_n falls. The readies may rise before the first-accept edge, so they are
+  // the 3rd after axi_rst_n falls, or the 4th when it falls just before an edge. The readies may rise before the first-accept edge, so they are
   // only judged while the reset is low. The power-on reset has no falling edge to count from.
   always @(negedge clk) begin
     if (axi_clk === 1'b1) begin
       bit core_hold;
       bit axi_hold;
       core_hold = rst_n === 1'b0 && axi_count >= core_fall_axi + 2;
-      axi_hold = axi_rst_n === 1'b0 && axi_count >= axi_fall_axi + 3;
+      axi_hold = axi_rst_n === 1'b0 && axi_count >= axi_fall_axi + axi_entry_edges;
       if ((core_hold || axi_hold) && (dut_awready !== 1'b0 || dut_wready !== 1'b0 || dut_arready !== 1'b0))
         fail($sformatf("ready aw/w/ar %b%b%b while a reset holds the slave", dut_awready, dut_wready, dut_arready));
       if (axi_hold && (dut_bvalid !== 1'b0 || dut_rvalid !== 1'b0 || dut_irq !== 1'b0))
@@ -996,13 +1008,17 @@ module kvsu_tb;
     while (axi_count < core_rise_axi + 6) @(negedge clk);
   endtask
 
-  // rst_n alone or with axi_rst_n, falling a fraction of clk periods after an axi_clk edge
-  task automatic reset_pulse(bit core, bit axi, real fall_after, int low_periods);
-    @(posedge axi_clk);
-    #(period_ns * fall_after);
+  // The bench counts every reset edge from the time it names. A late entry drops the pin just after
+  // the next clk edge, as a synchronizer output that misses that edge would, and a late release holds
+  // it one more cycle of its own clock, as a synchronizer that resolves a cycle late would. Either
+  // gives the logic behind the synchronizer the same sequence as the real event.
+  bit     late_entry = 0;
+  bit     late_release = 0;
+  longint core_pin_rise_edge = 0;
+
+  task automatic reset_fall(bit core, bit axi);
     reset_generation++;
     if (core) begin
-      rst_n = 0;
       app_valid = 0;
       cmd_valid = 0;
       core_fall_edge = edge_count;
@@ -1012,24 +1028,65 @@ module kvsu_tb;
       sync_values.delete();
     end
     if (axi) begin
-      axi_rst_n = 0;
       axi_fall_axi = axi_count;
+      axi_entry_edges = late_entry ? 4 : 3;
       for (int w = 0; w < 4; w++) staging_shadow[w] = '0;
     end
     axi_quiet_until = 1 << 30;
     irq_quiet_until = 1 << 30;
-    #(period_ns * low_periods);
+    if (late_entry) #(period_ns * 0.02);
+    if (core) rst_n = 0;
+    if (axi) axi_rst_n = 0;
+  endtask
+
+  task automatic reset_rise(bit core, bit axi);
     if (core) begin
-      rst_n = 1;
       core_rise_edge = edge_count;
       core_rise_axi = axi_count;
     end
-    if (axi) begin
-      axi_rst_n = 1;
-      axi_rise_axi = axi_count;
-    end
+    if (axi) axi_rise_axi = axi_count;
     axi_quiet_until = axi_count + 6;
     irq_quiet_until = axi_count + 9;
+    if (late_release && core) one_cycle_later(0);
+    if (core) begin
+      rst_n = 1;
+      core_pin_rise_edge = edge_count;
+    end
+    if (late_release && axi) one_cycle_later(!core);
+    if (axi) axi_rst_n = 1;
+  endtask
+
+  // the same phase one cycle of clk or axi_clk later
+  realtime last_clk_time = 0;
+  realtime last_axi_time = 0;
+
+  always @(posedge clk) last_clk_time = $realtime;
+  always @(posedge axi_clk) last_axi_time = $realtime;
+
+  task automatic one_cycle_later(bit axi);
+    realtime since;
+    since = $realtime - (axi ? last_axi_time : last_clk_time);
+    if (axi) @(posedge axi_clk);
+    else @(posedge clk);
+    #(since);
+  endtask
+
+  // Delays are counted in clk edges and a fraction of the period, so that a fall just before an
+  // edge stays there however long the clocks have run.
+  task automatic wait_periods(real periods);
+    realtime since;
+    since = $realtime - last_clk_time;
+    repeat (int'($floor(periods))) @(posedge clk);
+    #(since + (periods - $floor(periods)) * period_ns);
+  endtask
+
+  // rst_n alone or with axi_rst_n, falling a fraction of clk periods after an axi_clk edge
+  task automatic reset_pulse(bit core, bit axi, real fall_after, int low_periods);
+    @(posedge axi_clk);
+    wait_periods(fall_after);
+    reset_fall(core, axi);
+    wait_periods(low_periods);
+    reset_rise(core, axi);
   endtask
 
   // sustained workload and the latency figures
@@ -1694,18 +1751,35 @@ module kvsu_tb;
     commit(8'd53, read_descriptor(2, 4'b0100, walk(40, 1, 1), 32'hffff_ffff));
     commit(8'd54, read_descriptor(3, 4'b1000, walk(40, 1, 1), 32'h0000_0003));
     commit(8'd55, read_descriptor(0, 4'b0001, walk(40, 1, 1), 32'hffff_fff8));
+    // a read and an append stream whose beats cross the wrap, a stream after the late ARM, and the
+    // appended beats read back
+    commit(8'd57, read_descriptor(3, 4'b1000, walk(44, 1, 7), 32'hffff_fff4));
+    commit(8'd58, append_descriptor(2, walk(600, 1, 5), 32'hffff_fffb));
+    commit(8'd59, read_descriptor(1, 4'b0010, walk(48, 1, 3), 32'h0000_0020));
+    commit(8'd60, read_descriptor(2, 4'b0100, walk(600, 1, 5), 32'h0000_0040));
     sync_now(32'hffff_ff80);
     arm(8'd51, edge_of(32'hffff_fff0) - 20);
+    arm(8'd57, edge_of(32'hffff_fff4) - 20);
+    arm(8'd58, edge_of(32'hffff_fffb) - 20);
     arm(8'd52, edge_of(32'hffff_fffe) - 20);
     arm(8'd53, edge_of(32'hffff_ffff) - 20);
     arm(8'd54, edge_of(32'h0000_0003) - 20);
     arm(8'd55, edge_of(32'h0000_0010));
+    arm(8'd59, edge_of(32'h0000_0020) - 12);
+    arm(8'd60, edge_of(32'h0000_0040) - 12);
+    for (int i = 0; i < 6; i++) begin
+      known_data[2][600 + i] = random_beat();
+      plan_beat(edge_of(32'hffff_fffd + 32'(i)), known_data[2][600 + i]);
+      expect_beat(2, 32'h0000_0046 + 32'(i), known_data[2][600 + i]);
+    end
     expect_beat(0, 32'hffff_fff6, known_data[0][40]);
+    for (int i = 0; i < 8; i++) expect_beat(3, 32'hffff_fffa + 32'(i), known_data[3][44 + i]);
     expect_beat(1, 32'h0000_0004, known_data[1][40]);
     expect_beat(2, 32'h0000_0005, known_data[2][40]);
     expect_beat(3, 32'h0000_0009, known_data[3][40]);
     expect_idle(0, 32'hffff_fffe);
-    wait_counter(32'h0000_0030);
+    for (int i = 0; i < 4; i++) expect_beat(1, 32'h0000_0026 + 32'(i), known_data[1][48 + i]);
+    wait_counter(32'h0000_0060);
 
     for (int p = 0; p < 4; p++) none[p] = 0;
     counters_expect(none, none, 1 + 2 + 2 + 77 + 1, 1 + 3, 1, 0);
@@ -1856,7 +1930,13 @@ module kvsu_tb;
 
   // resets at their minimum length
 
-  real fall_phase [4] = '{0.25, 0.75, 1.25, 1.75};
+  // the later four fall just before a clk edge, two of them entering one edge late, and release late
+  real fall_phase [8] = '{0.25, 0.75, 1.25, 1.75, 0.99, 1.99, 0.99, 1.99};
+
+  task automatic release_way(int it);
+    late_release = it >= 4;
+    late_entry = it == 5 || it == 6;
+  endtask
 
   task automatic traffic(logic [7:0] index, int read_partition, int append_partition, int beats,
                          logic [31:0] start);
@@ -1899,9 +1979,9 @@ module kvsu_tb;
     commit(8'd90, kept);
     commit(8'd91, read_descriptor(0, 4'b0001, walk(0, 0, 0), 32'd1));
 
-    for (int it = 0; it < 4; it++) begin
+    for (int it = 0; it < 8; it++) begin
       s = counter_now() + 160;
-      traffic(8'(60 + 2 * it), it, (it + 1) % 4, 60, s);
+      traffic(8'(60 + 2 * (it % 4)), it % 4, (it + 1) % 4, 60, s);
       late_arm(8'd91);
       wait_counter(s + 30);
 
@@ -1917,13 +1997,15 @@ module kvsu_tb;
         end
         begin
           axi_wait();
+          release_way(it);
           reset_pulse(1, 0, fall_phase[it], 8);
         end
       join
       if (last_b_edge > core_rise_axi + 7 || last_r_edge > core_rise_axi + 7)
         fail("access cut by rst_n answered after the slave should accept again");
 
-      // the first certain edges after release
+      // an ARM at the 5th edge after the pin rises is ignored; the first certain edges after release
+      arm(8'd91, core_pin_rise_edge + 5);
       plan_sync(core_rise_edge + 7, kept_sync);
       axi_read(SYNC_VALUE, 0, core_rise_axi + 7);
       if (last_rdata !== kept_sync) fail("SYNC_VALUE lost in a core reset");
@@ -1936,10 +2018,12 @@ module kvsu_tb;
 
       // SRAM contents survive
       s = counter_now() + 120;
-      read_back_region(8'd80, it, 0, 60, s);
+      read_back_region(8'd80, it % 4, 0, 60, s);
       read_back_region(8'd81, (it + 2) % 4, 64, 40, s + 60);
       wait_counter(s + 110);
     end
+    late_release = 0;
+    late_entry = 0;
   endtask
 
   task automatic test_reset_axi();
@@ -1955,15 +2039,15 @@ module kvsu_tb;
     commit(8'd91, read_descriptor(0, 4'b0001, walk(0, 0, 0), 32'd1));
     late = 0;
 
-    for (int it = 0; it < 4; it++) begin
+    for (int it = 0; it < 8; it++) begin
       write_expect(SYNC_VALUE, 32'habcd_0000 + it);
       write_expect(IRQ_MASK, 32'h0000_000f);
       late_arm(8'd91);
       late++;
       s = counter_now() + 200;
-      traffic(8'(60 + 3 * it), it, (it + 1) % 4, 80, s);
-      commit(8'(62 + 3 * it), read_descriptor((it + 2) % 4, 4'(1 << ((it + 2) % 4)), walk(0, 1, 19), s + 60));
-      arm(8'(62 + 3 * it), edge_of(s + 60) - 12);
+      traffic(8'(60 + 3 * (it % 4)), it % 4, (it + 1) % 4, 80, s);
+      commit(8'(62 + 3 * (it % 4)), read_descriptor((it + 2) % 4, 4'(1 << ((it + 2) % 4)), walk(0, 1, 19), s + 60));
+      arm(8'(62 + 3 * (it % 4)), edge_of(s + 60) - 12);
       d = {$urandom, $urandom, $urandom, $urandom};
       for (int w = 0; w < 4; w++) write_expect(16'(4 * w), d[32 * w +: 32]);
       wait_counter(s + 30);
@@ -1976,6 +2060,7 @@ module kvsu_tb;
         end
         begin
           axi_wait();
+          release_way(it);
           reset_pulse(0, 1, fall_phase[it], 16);
         end
       join
@@ -1994,6 +2079,8 @@ module kvsu_tb;
       for (int w = 0; w < 4; w++) read_expect(DESC_READ + 16'(16 * (70 + it) + 4 * w), d[32 * w +: 32]);
       wait_counter(s + 120);
     end
+    late_release = 0;
+    late_entry = 0;
   endtask
 
   task automatic test_reset_both();
@@ -2009,12 +2096,12 @@ module kvsu_tb;
     commit(8'd90, kept);
     commit(8'd91, read_descriptor(0, 4'b0001, walk(0, 0, 0), 32'd1));
 
-    for (int it = 0; it < 4; it++) begin
+    for (int it = 0; it < 8; it++) begin
       write_expect(SYNC_VALUE, 32'h5555_0000);
       write_expect(IRQ_MASK, 32'h0000_0ff0);
       late_arm(8'd91);
       s = counter_now() + 160;
-      traffic(8'(60 + 2 * it), it, (it + 1) % 4, 60, s);
+      traffic(8'(60 + 2 * (it % 4)), it % 4, (it + 1) % 4, 60, s);
       wait_counter(s + 30);
 
       fork
@@ -2023,13 +2110,25 @@ module kvsu_tb;
           if (!write_aborted) fail("commit answered although both resets cut it");
         end
         begin
+          // rst_n at its minimum of 8 clk cycles in the even iterations, 16 in the odd ones
           axi_wait();
-          reset_pulse(1, 1, fall_phase[it], 16);
+          release_way(it);
+          @(posedge axi_clk);
+          wait_periods(fall_phase[it]);
+          reset_fall(1, 1);
+          wait_periods(it % 2 == 0 ? 8 : 16);
+          reset_rise(1, it % 2 == 1);
+          arm(8'd91, core_pin_rise_edge + 5);
+          plan_sync(core_rise_edge + 7, '0);
+          if (it % 2 == 0) begin
+            if (late_release) wait_periods(7);
+            else wait_periods(8);
+            reset_rise(0, 1);
+          end
         end
       join
 
       // SYNC_VALUE is back at zero, so the counter restarts from zero
-      plan_sync(core_rise_edge + 7, '0);
       axi_read(SYNC_VALUE, 0, axi_rise_axi + 7);
       if (last_rdata !== '0) fail("SYNC_VALUE kept through both resets");
       read_expect(IRQ_MASK, '0);
@@ -2038,10 +2137,12 @@ module kvsu_tb;
       for (int w = 0; w < 4; w++) read_expect(DESC_READ + 16'(16 * 90 + 4 * w), kept[32 * w +: 32]);
 
       s = counter_now() + 160;
-      read_back_region(8'd80, it, 0, 60, s);
+      read_back_region(8'd80, it % 4, 0, 60, s);
       read_back_region(8'd81, (it + 2) % 4, 64, 40, s + 60);
       wait_counter(s + 110);
     end
+    late_release = 0;
+    late_entry = 0;
   endtask
 
   // seeded random traffic

@@ -12,6 +12,12 @@ module kvsu_tb_assertions (
   input logic [3:0]        scheduled,
   input logic [3:0]        fresh,
   input logic [3:0][255:0] fresh_data,
+  input logic              s_axi_awvalid,
+  input logic              s_axi_awready,
+  input logic              s_axi_wvalid,
+  input logic              s_axi_wready,
+  input logic              s_axi_arvalid,
+  input logic              s_axi_arready,
   input logic              s_axi_bvalid,
   input logic              s_axi_bready,
   input logic [1:0]        s_axi_bresp,
@@ -24,7 +30,12 @@ module kvsu_tb_assertions (
   input logic              irq_low_due,
   input logic              overflow_read,
   input logic [15:0]       overflow_low,
-  input logic [15:0]       overflow_high
+  input logic [15:0]       overflow_high,
+  // partition pins, which every netlist keeps
+  input logic [3:0]        bank_rst_n,
+  input logic [3:0][3:0]   bank_rd_valid,
+  input logic [3:0][255:0] bank_rd_data,
+  input logic [3:0][1:0]   bank_errors
 );
 
   // east streams, sampled at clk; the past values reach across the read
@@ -66,6 +77,73 @@ module kvsu_tb_assertions (
   a_irq_low: assert property (@(posedge axi_clk) disable iff (!irq_check)
     irq_low_due |-> !irq)
     else $error("irq high although every unmasked counter has been zero past the bound");
+
+  // AXI responses against accepted requests. A write counts as accepted once both its address and
+  // its data are taken, and the slave takes one write and one read at a time. The counts restart
+  // while axi_rst_n is low, which may cut an access without a response.
+  int aw_taken = 0;
+  int w_taken = 0;
+  int b_taken = 0;
+  int ar_taken = 0;
+  int r_taken = 0;
+  int write_waiting = 0;
+  int read_waiting = 0;
+
+  always @(posedge axi_clk) begin
+    if (axi_rst_n !== 1'b1) begin
+      aw_taken <= 0;
+      w_taken <= 0;
+      b_taken <= 0;
+      ar_taken <= 0;
+      r_taken <= 0;
+      write_waiting <= 0;
+      read_waiting <= 0;
+    end else begin
+      aw_taken <= aw_taken + int'(s_axi_awvalid && s_axi_awready);
+      w_taken <= w_taken + int'(s_axi_wvalid && s_axi_wready);
+      b_taken <= b_taken + int'(s_axi_bvalid && s_axi_bready);
+      ar_taken <= ar_taken + int'(s_axi_arvalid && s_axi_arready);
+      r_taken <= r_taken + int'(s_axi_rvalid && s_axi_rready);
+      write_waiting <= aw_taken > b_taken && w_taken > b_taken && !s_axi_bvalid ? write_waiting + 1 : 0;
+      read_waiting <= ar_taken > r_taken && !s_axi_rvalid ? read_waiting + 1 : 0;
+    end
+  end
+
+  a_write_response: assert property (@(posedge axi_clk) disable iff (!axi_rst_n)
+    s_axi_bvalid |-> aw_taken > b_taken && w_taken > b_taken)
+    else $error("bvalid with no accepted write left to answer (%0d AW, %0d W, %0d B)", aw_taken, w_taken, b_taken);
+
+  a_write_single: assert property (@(posedge axi_clk) disable iff (!axi_rst_n)
+    aw_taken <= b_taken + 1 && w_taken <= b_taken + 1)
+    else $error("a second write taken before the first was answered");
+
+  // a register answers at b + 1 and DESC_COMMIT at b + 3, SLVERR included
+  a_write_answered: assert property (@(posedge axi_clk) disable iff (!axi_rst_n)
+    write_waiting <= 3)
+    else $error("accepted write not answered within three axi_clk edges");
+
+  a_read_response: assert property (@(posedge axi_clk) disable iff (!axi_rst_n)
+    s_axi_rvalid |-> ar_taken > r_taken)
+    else $error("rvalid with no accepted read left to answer (%0d AR, %0d R)", ar_taken, r_taken);
+
+  a_read_single: assert property (@(posedge axi_clk) disable iff (!axi_rst_n)
+    ar_taken <= r_taken + 1)
+    else $error("a second read taken before the first was answered");
+
+  a_read_answered: assert property (@(posedge axi_clk) disable iff (!axi_rst_n)
+    read_waiting <= 4)
+    else $error("accepted read not answered within four axi_clk edges");
+
+  // a partition that samples rst_n low has its outputs at zero after the next edge
+  int clk_edges = 0;
+
+  always @(posedge clk) if (clk_edges < 3) clk_edges <= clk_edges + 1;
+
+  for (genvar p = 0; p < 4; p++) begin : g_bank
+    a_bank_reset: assert property (@(posedge clk) disable iff (clk_edges < 3)
+      $past(bank_rst_n[p], 2) === 1'b0 |-> bank_rd_valid[p] == '0 && bank_rd_data[p] == '0 && bank_errors[p] == '0)
+      else $error("partition %0d outputs not zero in reset", p);
+  end
 
   // valid and payload hold until the handshake (Assertion Based Verification,
   // step 3.2, with reset handled as in step 4.1)
