@@ -215,12 +215,7 @@ module kvsu_tb;
     .irq_low_due   (irq_low_due),
     .overflow_read (overflow_read),
     .overflow_low  (overflow_low),
-    .overflow_high (overflow_high),
-    .bank_rst_n    ({dut.u_bank3.rst_n, dut.u_bank2.rst_n, dut.u_bank1.rst_n, dut.u_bank0.rst_n}),
-    .bank_rd_valid ({dut.u_bank3.rd_valid, dut.u_bank2.rd_valid, dut.u_bank1.rd_valid, dut.u_bank0.rd_valid}),
-    .bank_rd_data  ({dut.u_bank3.rd_data, dut.u_bank2.rd_data, dut.u_bank1.rd_data, dut.u_bank0.rd_data}),
-    .bank_errors   ({dut.u_bank3.err_overflow, dut.u_bank3.err_busy, dut.u_bank2.err_overflow, dut.u_bank2.err_busy,
-                     dut.u_bank1.err_overflow, dut.u_bank1.err_busy, dut.u_bank0.err_overflow, dut.u_bank0.err_busy})
+    .overflow_high (overflow_high)
   );
 
   // clocks

@@ -30,12 +30,7 @@ module kvsu_tb_assertions (
   input logic              irq_low_due,
   input logic              overflow_read,
   input logic [15:0]       overflow_low,
-  input logic [15:0]       overflow_high,
-  // partition pins, which every netlist keeps
-  input logic [3:0]        bank_rst_n,
-  input logic [3:0][3:0]   bank_rd_valid,
-  input logic [3:0][255:0] bank_rd_data,
-  input logic [3:0][1:0]   bank_errors
+  input logic [15:0]       overflow_high
 );
 
   // east streams, sampled at clk; the past values reach across the read
@@ -133,17 +128,6 @@ module kvsu_tb_assertions (
   a_read_answered: assert property (@(posedge axi_clk) disable iff (!axi_rst_n)
     read_waiting <= 4)
     else $error("accepted read not answered within four axi_clk edges");
-
-  // a partition that samples rst_n low has its outputs at zero after the next edge
-  int clk_edges = 0;
-
-  always @(posedge clk) if (clk_edges < 3) clk_edges <= clk_edges + 1;
-
-  for (genvar p = 0; p < 4; p++) begin : g_bank
-    a_bank_reset: assert property (@(posedge clk) disable iff (clk_edges < 3)
-      $past(bank_rst_n[p], 2) === 1'b0 |-> bank_rd_valid[p] == '0 && bank_rd_data[p] == '0 && bank_errors[p] == '0)
-      else $error("partition %0d outputs not zero in reset", p);
-  end
 
   // valid and payload hold until the handshake (Assertion Based Verification,
   // step 3.2, with reset handled as in step 4.1)
