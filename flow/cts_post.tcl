@@ -1,69 +1,103 @@
 set block [ord::get_db_block]
 
-# the net that clocks the cell driving a register's clock pin, or the clock gate ahead of that
-# cell, if buffers alone lead from it to the root, through an even count of inverters
-proc clock_parent {pin root} {
-  set leaf [$pin getNet]
-  if {$leaf eq "NULL" || [$leaf getName] eq $root || [$leaf getFirstOutput] eq "NULL"} { return "" }
-  set cell [[$leaf getFirstOutput] getInst]
-  set input [$cell findITerm A]
-  if {$input ne "NULL" && [$input getNet] ne "NULL" && [[$input getNet] getFirstOutput] ne "NULL"} {
-    set gate [[[$input getNet] getFirstOutput] getInst]
-    if {[string match ICG* [[$gate getMaster] getName]]} { set cell $gate }
-  }
-  set input [$cell findITerm [expr {[string match ICG* [[$cell getMaster] getName]] ? "CLK" : "A"}]]
-  if {$input eq "NULL" || [$input getNet] eq "NULL"} { return "" }
-  set parent [$input getNet]
-  set net $parent
-  set inverted 0
-  while {[$net getName] ne $root} {
+# ungated nets of a register's clock path, lowest first, if buffers and clock gates alone lead
+# from it to the root
+proc clock_ancestors {pin root} {
+  set nets {}
+  set gated 0
+  set net [$pin getNet]
+  while {$net ne "NULL"} {
+    lappend nets $net
+    if {[$net getName] eq $root} { return [lrange $nets $gated end] }
     set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} { return "" }
-    set master [[$driver getInst] getMaster]
-    if {![regexp {^(BUF|HB|INV|CKINV)} [$master getName]]} { return "" }
-    if {[string match *INV* [$master getName]]} { set inverted [expr {!$inverted}] }
-    set net [[[$driver getInst] findITerm A] getNet]
-    if {$net eq "NULL"} { return "" }
+    if {$driver eq "NULL"} { return {} }
+    set cell [$driver getInst]
+    set master [[$cell getMaster] getName]
+    if {[string match ICG* $master]} {
+      set gated [llength $nets]
+      set net [[$cell findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|HB)} $master]} {
+      set net [[$cell findITerm A] getNet]
+    } else {
+      return {}
+    }
   }
-  expr {$inverted ? "" : $parent}
+  return {}
 }
 
-# Each sram gets a buffer of its own beside the cell that clocks the nearest register, or the
-# clock gate ahead of it, on the same net. Its clock then arrives a little before the registers'
-# and not later, as it would on a leaf that its 25 fF pin loads like 40 flops, and its inputs need
-# 50 ps of hold.
-set units [$block getDbUnitsPerMicron]
+# worst hold slack into an sram from the registers that drive it, both corners
+proc sram_hold {clocks pins} {
+  estimate_parasitics -placement
+  set worst 1e9
+  foreach end [find_timing_paths -path_delay min -from $clocks -to $pins -group_path_count 1] {
+    set worst [expr {min($worst, [get_property $end slack])}]
+  }
+  return $worst
+}
+
+# An sram takes its clock from a buffer of its own at its pin, fed from the tree of the earliest
+# register that drives it: the lowest net and the weakest buffer that give its inputs the repair's
+# hold margin and 5 ps more without hold buffers. Beside the nearest register's clock gate it came
+# 20 to 40 ps after the registers that drive it, and its inputs need 50 ps of hold. An earlier
+# clock costs its read path nothing, but the enable's path from scan_en.
+set_propagated_clock [all_clocks]
+set target [expr {$::env(HOLD_SLACK_MARGIN) + 5}]
+set sizes {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set added 0
 dict for {name root} $::sram_clock_nets {
   set sram [$block findInst $name]
   set pin [$sram findITerm clk]
   lassign [$pin getAvgXY] found x y
-  set nearest {}
-  foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} continue
-    set clock [$inst findITerm CLK]
-    lassign [$clock getAvgXY] found flop_x flop_y
-    lappend nearest [list [expr {abs($flop_x - $x) + abs($flop_y - $y)}] $clock]
-  }
-  set parent ""
-  foreach entry [lsort -integer -index 0 $nearest] {
-    lassign $entry distance clock
-    set parent [clock_parent $clock $root]
-    if {$parent ne ""} break
-  }
-  if {$parent eq ""} { error "no register of $root near $name" }
+  set inputs [get_pins -of_objects [get_cells [$sram getName]] -filter "direction == input"]
+  set inputs [lsearch -all -inline -not -exact $inputs [get_pins [$sram getName]/clk]]
 
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R] sram_clock_buffer_$added]
+  set clocks {}
+  set earliest ""
+  foreach start [get_fanin -to $inputs -startpoints_only -flat] {
+    if {[string first / [get_full_name $start]] < 0 || ![get_property $start is_register_clock]} continue
+    set cell [get_cells -of_objects $start]
+    if {![regexp {^(SDF|DFF)} [get_property $cell ref_name]]} continue
+    set clock [[$block findInst [get_full_name $cell]] findITerm [get_property $start name]]
+    if {![llength [clock_ancestors $clock $root]]} continue
+    lappend clocks $start
+    set arrival [get_property $start arrival_min_rise]
+    if {$earliest eq "" || $arrival < [lindex $earliest 0]} { set earliest [list $arrival $clock] }
+  }
+  if {$earliest eq ""} { error "no register of $root drives $name" }
+
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L] sram_clock_buffer_$added]
   set net [odb::dbNet_create $block sram_clock_net_$added]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect $parent
   [$buffer findITerm Y] connect $net
   $pin connect $net
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
-  puts [format "sram %s: buffer on %s, beside a register %.1f um away" $name [$parent getName] [expr {$distance / $units}]]
+
+  set best ""
+  set level 0
+  foreach parent [clock_ancestors [lindex $earliest 1] $root] {
+    [$buffer findITerm A] connect $parent
+    foreach master $sizes {
+      $buffer swapMaster [[ord::get_db] findMaster $master]
+      set slack [sram_hold $clocks $inputs]
+      if {$best eq "" || $slack > [lindex $best 0]} { set best [list $slack $parent $level $master] }
+      if {$slack >= $target} break
+    }
+    if {$slack >= $target} break
+    [$buffer findITerm A] disconnect
+    incr level
+  }
+  if {$slack < $target} {
+    lassign $best slack parent level master
+    if {[[$buffer findITerm A] getNet] ne "NULL"} { [$buffer findITerm A] disconnect }
+    [$buffer findITerm A] connect $parent
+    $buffer swapMaster [[ord::get_db] findMaster $master]
+  }
+  puts [format "sram %s: %s on %s, %d levels above its earliest register's, hold %.1f ps from %d registers" \
+    $name $master [$parent getName] $level $slack [llength $clocks]]
   incr added
 }
+estimate_parasitics -placement
 
 # Each partition's clock pin leaves the tree for a buffer of its own, fed by one trunk buffer at
 # the clock port. The partition's registers lie some 200 ps behind its pin, so the roots of all
@@ -205,7 +239,8 @@ detailed_placement
 # centre, those buffers grouped again, up to a buffer at the port. The clock gates, whose clock
 # comes up to 90 ps early and whose setup is 65 ps, and the partitions, whose pins lie up to 330 um
 # away, get trees of their own; theirs pairs a north and a south pin on a buffer in the spine.
-# Placement repair left the enable as chains of up to 12 buffers.
+# The logic that holds the srams' enables low in shift gets one too, as the srams are clocked
+# ahead of their registers. Placement repair left the enable as chains of up to 12 buffers.
 proc enable_sinks {net sinks repeaters} {
   upvar $sinks found
   upvar $repeaters chain
@@ -264,8 +299,10 @@ foreach pin $sinks {
     dict lappend branches gates $pin
   } elseif {[$master isBlock]} {
     dict lappend branches partitions $pin
-  } else {
+  } elseif {[regexp {^(SDF|DFF)} [$master getName]]} {
     dict lappend branches registers $pin
+  } else {
+    dict lappend branches logic $pin
   }
   $pin disconnect
 }
