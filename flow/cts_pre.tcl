@@ -70,3 +70,68 @@ foreach gate [$block getInsts] {
 global_connect
 detailed_placement
 puts "clock gate copies: $copies"
+
+# scan inputs that a net feeds, through buffers that repair put in
+proc scan_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+      lappend loads $iterm
+    } elseif {[regexp {^(BUF|HB)} $master] && ![string match scan_out_buffer_* [$inst getName]]} {
+      lappend loads {*}[scan_loads [[$inst findITerm Y] getNet]]
+    }
+  }
+  return $loads
+}
+
+# Chains were stitched by location before the clock gates were copied, so a link crossed from one
+# gate's group to another's every few registers and took that skew as hold, which buffers then
+# made up. Within each chain the registers of one gate copy now follow each other, in the order
+# in which the chain first reaches the group. A chain keeps its registers, its ends and the buffer
+# at its scan input.
+lassign $::env(SCAN_CHAINS) first_chain last_chain
+for {set chain $first_chain} {$chain <= $last_chain} {incr chain} {
+  set head [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set order {}
+  set net $head
+  while {[llength [set loads [scan_loads $net]]] == 1} {
+    set flop [[lindex $loads 0] getInst]
+    if {[lsearch -exact $order $flop] >= 0} break
+    lappend order $flop
+    set net [[$flop findITerm QN] getNet]
+  }
+  set tail [$block findInst scan_out_buffer_$chain]
+  set end ""
+  if {$tail ne "NULL"} {
+    set end [[$tail findITerm A] getNet]
+    while {[$end getFirstOutput] ne "NULL" && [regexp {^(BUF|HB)} [[[[$end getFirstOutput] getInst] getMaster] getName]]} {
+      set end [[[[$end getFirstOutput] getInst] findITerm A] getNet]
+    }
+  }
+  if {$end ne $net} {
+    puts "scan chain $chain: not traced to its end after [llength $order] registers, left as it is"
+    continue
+  }
+
+  set groups {}
+  foreach flop $order {
+    set driver [[[$flop findITerm CLK] getNet] getFirstOutput]
+    set key [expr {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]] ? [[$driver getInst] getName] : [$flop getName]}]
+    dict lappend groups $key $flop
+  }
+  set grouped [concat {*}[dict values $groups]]
+
+  set previous [[[lindex $order 0] findITerm SI] getNet]
+  foreach flop $grouped {
+    set pin [$flop findITerm SI]
+    $pin disconnect
+    $pin connect $previous
+    set previous [[$flop findITerm QN] getNet]
+  }
+  [$tail findITerm A] disconnect
+  [$tail findITerm A] connect $previous
+  puts "scan chain $chain: [llength $grouped] registers in [dict size $groups] groups"
+}
