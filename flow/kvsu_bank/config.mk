@@ -20,5 +20,11 @@ export PLACE_DENSITY = 0.62
 
 # routing stops at M6, so the top can route over the partition on M7
 export MAX_ROUTING_LAYER = M6
+export POST_DETAIL_ROUTE_TCL = $(FLOW)/kvsu_bank/route_post.tcl
 
 include $(PROJECT)/flow/common.mk
+
+# Hold repair aims 12 ps past zero in the partition: sign-off read its hold about 5 ps worse
+# than the flow, and flat timing reads hold inside a partition 4 to 6 ps worse than alone.
+export HOLD_SLACK_MARGIN = 12
+export ROUTED_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
