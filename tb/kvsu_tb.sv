@@ -1061,6 +1061,8 @@ module kvsu_tb;
   task automatic one_cycle_later(bit axi);
     realtime since;
     since = $realtime - (axi ? last_axi_time : last_clk_time);
+    if (!axi && clk === 1'b1 && since > period_ns / 2.0) since = 0;
+    if (axi && axi_clk === 1'b1 && since > period_ns) since = 0;
     if (axi) @(posedge axi_clk);
     else @(posedge clk);
     #(since);
@@ -1071,6 +1073,8 @@ module kvsu_tb;
   task automatic wait_periods(real periods);
     realtime since;
     since = $realtime - last_clk_time;
+    // called at a clk edge before the edge is recorded
+    if (clk === 1'b1 && since > period_ns / 2.0) since = 0;
     repeat (int'($floor(periods))) @(posedge clk);
     #(since + (periods - $floor(periods)) * period_ns);
   endtask
@@ -2140,6 +2144,142 @@ module kvsu_tb;
     late_entry = 0;
   endtask
 
+  // Both resets at their minimum from power on, the pins high until a fraction of a cycle in, so that
+  // the state before the fall is whatever the simulator starts from.
+  task automatic power_on_min();
+    rst_n = 1;
+    axi_rst_n = 1;
+    for (int w = 0; w < 4; w++) staging_shadow[w] = '0;
+    #(period_ns * 0.3);
+    reset_fall(1, 1);
+    wait_periods(8);
+    reset_rise(1, 0);
+    wait_periods(8);
+    reset_rise(0, 1);
+    while (axi_count < axi_rise_axi + 6) @(negedge clk);
+  endtask
+
+  // One reset of the minimum length cuts an access, falling the given number of clk periods after the
+  // axi_clk edge of its handshake. The access is a commit, a read-back, a counter clear or a counter
+  // read, and each outcome that the interface manual allows is accepted.
+  typedef enum int {CUT_COMMIT, CUT_READBACK, CUT_CLEAR, CUT_COUNT} cut_t;
+
+  int cut_points = 0;
+
+  task automatic cut_access(cut_t kind, bit axi_reset, real offset);
+    logic [127:0] old_descriptor;
+    logic [127:0] new_descriptor;
+    logic [7:0]   index;
+    logic [1:0]   word;
+    logic [31:0]  count;
+    logic [1:0]   response;
+    logic [31:0]  data;
+    bit           answered;
+
+    index = 8'(200 + cut_points % 16);
+    word = 2'(cut_points % 4);
+    cut_points++;
+    old_descriptor = desc_shadow[index];
+    new_descriptor = {$urandom, $urandom, $urandom, $urandom};
+    count = 0;
+    case (kind)
+      CUT_COMMIT: for (int w = 0; w < 4; w++) write_expect(16'(4 * w), new_descriptor[32 * w +: 32]);
+      CUT_CLEAR, CUT_COUNT: begin
+        late_arm(8'd91);
+        wait_edges(16);
+        axi_read(ERR_COUNT + 16'(4 * ERR_LATE));
+        count = last_rdata;
+        if (count == 0) fail("ERR_LATE still zero after a late ARM");
+      end
+      default: ;
+    endcase
+
+    fork
+      begin
+        case (kind)
+          CUT_COMMIT: begin
+            axi_write(DESC_COMMIT, 32'(index));
+            answered = !write_aborted;
+            response = last_bresp;
+          end
+          CUT_CLEAR: begin
+            axi_write(ERR_COUNT + 16'(4 * ERR_LATE), 32'd0);
+            answered = !write_aborted;
+            response = last_bresp;
+          end
+          CUT_READBACK: begin
+            axi_read(DESC_READ + 16'(16 * index + 4 * word));
+            answered = !read_aborted;
+            response = last_rresp;
+            data = last_rdata;
+          end
+          default: begin
+            axi_read(ERR_COUNT + 16'(4 * ERR_LATE));
+            answered = !read_aborted;
+            response = last_rresp;
+            data = last_rdata;
+          end
+        endcase
+      end
+      begin
+        if (kind == CUT_COMMIT || kind == CUT_CLEAR)
+          @(posedge axi_clk iff (s_axi_wvalid && dut_wready === 1'b1 && s_axi_awvalid && dut_awready === 1'b1));
+        else
+          @(posedge axi_clk iff (s_axi_arvalid && dut_arready === 1'b1));
+        wait_periods(offset);
+        reset_fall(!axi_reset, axi_reset);
+        wait_periods(axi_reset ? 16 : 8);
+        reset_rise(!axi_reset, axi_reset);
+      end
+    join
+    while (axi_count < (axi_reset ? axi_rise_axi : core_rise_axi) + 6) @(negedge clk);
+
+    // a core reset answers every cut access, SLVERR with zero data; an AXI reset may leave it unanswered
+    if (!axi_reset && !answered) fail($sformatf("access %0d cut by rst_n %0.2f periods in never answered", kind, offset));
+    if (answered && response != OKAY && (axi_reset || response != SLVERR))
+      fail($sformatf("access %0d cut %0.2f periods in answered %b", kind, offset, response));
+    case (kind)
+      CUT_COMMIT: begin
+        logic [127:0] stored;
+        for (int w = 0; w < 4; w++) begin
+          axi_read(DESC_READ + 16'(16 * index + 4 * w));
+          stored[32 * w +: 32] = last_rdata;
+        end
+        if (answered && response == OKAY ? stored !== new_descriptor
+                                          : stored !== new_descriptor && stored !== old_descriptor)
+          fail($sformatf("commit cut %0.2f periods in, answered %0d/%b, left %h", offset, answered, response, stored));
+        desc_shadow[index] = stored;
+      end
+      CUT_READBACK:
+        if (answered && (response == OKAY ? data !== old_descriptor[32 * word +: 32] : data !== '0))
+          fail($sformatf("read-back cut %0.2f periods in gave %h/%b", offset, data, response));
+      CUT_COUNT:
+        if (answered && (response == OKAY ? data !== count : data !== '0))
+          fail($sformatf("ERR_LATE read cut %0.2f periods in gave %h/%b, the count was %0d", offset, data, response,
+                         count));
+      default: ;
+    endcase
+  endtask
+
+  task automatic test_reset_sweep();
+    int none [4];
+
+    power_on_min();
+    for (int p = 0; p < 4; p++) none[p] = 0;
+    counters_expect(none, none, 0, 0, 0, 0);
+    commit(8'd91, read_descriptor(0, 4'b0001, walk(0, 0, 0), 32'd1));
+    for (int i = 0; i < 16; i++) commit(8'(200 + i), {$urandom, $urandom, $urandom, $urandom});
+
+    // every half cycle from the handshake until past the response
+    for (int i = 0; i < 16; i++) cut_access(CUT_COMMIT, 0, 0.25 + 0.5 * i);
+    for (int i = 0; i < 20; i++) cut_access(CUT_READBACK, 0, 0.25 + 0.5 * i);
+    for (int i = 0; i < 8; i++) cut_access(CUT_CLEAR, 0, 0.25 + 0.5 * i);
+    for (int i = 0; i < 6; i++) cut_access(CUT_COUNT, 0, 0.25 + 0.5 * i);
+    for (int i = 0; i < 16; i++) cut_access(CUT_COMMIT, 1, 0.25 + 0.5 * i);
+    for (int i = 0; i < 20; i++) cut_access(CUT_READBACK, 1, 0.25 + 0.5 * i);
+    for (int i = 0; i < 10; i++) cut_access(CUT_COUNT, 1, 0.25 + 0.5 * i);
+  endtask
+
   // seeded random traffic
 
   bit     random_beats = 0;
@@ -2286,6 +2426,7 @@ module kvsu_tb;
       "reset_core": test_reset_core();
       "reset_axi": test_reset_axi();
       "reset_both": test_reset_both();
+      "reset_sweep": test_reset_sweep();
       "random": test_random();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
