@@ -14,7 +14,13 @@ export CELL_MODELS := $(PROJECT)/build/checks/cells/flavours.f
 
 .PHONY: checks check-scan check-scan-kvsu_bank check-scan-kvsu check-xprop check-xprop-rtl check-xprop-netlist \
   check-latency check-layout check-ir check-skew check-cases
-checks: check-scan check-xprop check-latency check-layout check-ir check-skew
+CHECK_STEPS := check-scan check-xprop check-latency check-layout check-ir check-skew
+
+# every check runs, so that one failure does not hide the others
+checks:
+	@failed=0; for step in $(CHECK_STEPS); do $(MAKE) --no-print-directory $$step || failed=$$((failed + 1)); done; \
+	if [ $$failed -ne 0 ]; then echo "FAIL own checks: $$failed of $(words $(CHECK_STEPS)) failed"; exit 1; fi; \
+	echo "PASS own checks: $(words $(CHECK_STEPS)) of $(words $(CHECK_STEPS))"
 
 # the kit models only its RVT cells; the LVT and SLVT cells get copies under their own names
 $(CELL_MODELS): scripts/netlist_cells.py
