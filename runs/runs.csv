@@ -10,3 +10,5 @@ top-4,2026-12-25,4c30aeb,kvsu,signoff,14.9,0.0,7.6,0,0,4770,32864,LVT clock tree
 bank-5,2026-12-25,e9e15a0,kvsu_bank,signoff,22.1,0.0,0.4,0,0,3688,20925,strap pairs at channel edges took the drop from 0.81% to 0.40%; sram clocks ahead of clock gates; gates sized; LVT tree; SIGNOFF PASS
 top-5,2026-12-25,e9e15a0,kvsu,signoff,,,,0,,4753,33540,bench passes; supply drop 5.66% at the partitions with M7 straps every 21.6 um and sites every 69.12 um; run stopped before DRC
 top-6,2026-12-25,5f1e757,kvsu,signoff,46.8,0.0,4.7,0,0,4753,33540,M7 straps every 5.4 um and bump sites on a 43.2 um grid with VSS offset 4.32 by 21.6 um; drop 1.83%; SIGNOFF PASS
+clean-1,2026-12-25,02fd80b,kvsu_bank,signoff,22.1,0.0,0.4,0,0,3688,20925,clean checkout make signoff; SIGNOFF PASS both levels; flat timing passes; layout check failed on routed utilization (placed 51.7% passes)
+clean-1,2026-12-25,02fd80b,kvsu,signoff,46.8,0.0,4.7,0,0,4753,33540,clean checkout make signoff; SIGNOFF PASS; flat func +40.8/+1.1 ps shift +841.6/+1.1 ps
