@@ -12,3 +12,4 @@ top-5,2026-12-25,e9e15a0,kvsu,signoff,,,,0,,4753,33540,bench passes; supply drop
 top-6,2026-12-25,5f1e757,kvsu,signoff,46.8,0.0,4.7,0,0,4753,33540,M7 straps every 5.4 um and bump sites on a 43.2 um grid with VSS offset 4.32 by 21.6 um; drop 1.83%; SIGNOFF PASS
 clean-1,2026-12-25,02fd80b,kvsu_bank,signoff,22.1,0.0,0.4,0,0,3688,20925,clean checkout make signoff; SIGNOFF PASS both levels; flat timing passes; layout check failed on routed utilization (placed 51.7% passes)
 clean-1,2026-12-25,02fd80b,kvsu,signoff,46.8,0.0,4.7,0,0,4753,33540,clean checkout make signoff; SIGNOFF PASS; flat func +40.8/+1.1 ps shift +841.6/+1.1 ps
+bank-hold-1,2026-12-25,7399eed,kvsu_bank,signoff,8.6,0.0,14.3,0,0,3465,18564,srams clocked from their drivers' tree; chains in clock gate groups; hold margin 12 ps and a repair on extracted wires after routing; hold buffers 3622 to 1264; sign-off run for slack electrical and clocks only
