@@ -16,10 +16,10 @@ HANDOFF_INPUTS = $(foreach level,kvsu kvsu_bank,$(handoff_signoff)/$(level)/para
   $(handoff_bank)/results/6_final.v $(handoff_bank)/results/6_final.def \
   $(handoff_signoff)/kvsu/report.json $(handoff_signoff)/kvsu_bank/report.json \
   $(handoff_bank)/views/kvsu_bank.lef $(foreach corner,slow typical fast,$(handoff_bank)/views/kvsu_bank_$(corner).lib) \
-  doc/budgets.rst runs/latency.rst
+  doc/budgets.rst
 
 .PHONY: handoff
-handoff: $(handoff_layouts)
+handoff: $(handoff_layouts) $(CELL_MODELS)
 	@for file in $(HANDOFF_INPUTS); do \
 	  if [ ! -f $$file ]; then echo "FAIL handoff: no $$file"; exit 1; fi; \
 	done
@@ -46,9 +46,11 @@ handoff: $(handoff_layouts)
 	  done; \
 	  for mode in func shift; do cp constraints/$$level/$$mode.sdc $(HANDOFF)/$$level/$${level}_$$mode.sdc; done; \
 	done
-	cp doc/budgets.rst runs/latency.rst $(HANDOFF)/
+	cp doc/budgets.rst $(HANDOFF)/
+	@scripts/check_latency.sh $(HANDOFF)/logs/latency $(HANDOFF)/latency.rst \
+	  $(handoff_bank)/results/6_final.v $(handoff_top)/results/6_final.v
 	@{ echo "top run $(RUN): $(handoff_top)"; echo "partition run $(BANK_RUN): $(handoff_bank)"; \
-	  echo "sign-off outputs: $(handoff_signoff)"; echo "commit $$(git rev-parse --short HEAD)"; } > $(HANDOFF)/runs.txt
+	  echo "sign-off outputs: $(handoff_signoff)"; echo "written at commit $$(git rev-parse --short HEAD)"; } > $(HANDOFF)/runs.txt
 	@cd $(HANDOFF) && find kvsu kvsu_bank *.rst runs.txt -type f | sort | xargs sha256sum > SHA256SUMS
 	@echo "hand-off views in $(HANDOFF):" && cd $(HANDOFF) && ls kvsu kvsu_bank
 

@@ -210,7 +210,7 @@ final layout of its level. Nothing under ``build`` is committed.
      - the partition's constraints
    * - latency report
      - ``latency.rst``
-     - the netlist latency bench (``make check-latency``)
+     - the netlist latency bench, run by ``make handoff``
      - the final netlists of both levels
    * - record
      - ``runs.txt``, ``SHA256SUMS``
@@ -220,8 +220,8 @@ final layout of its level. Nothing under ``build`` is committed.
 The corners are slow (SS, 0.63 V, 100 C), typical (TT, 0.70 V, 25 C) and fast (FF, 0.77 V, 0 C).
 Every timing view is written in a router session that loads one corner alone, because with several
 corners loaded the fast view takes the slow corner's clock-to-output delays. The constraints are
-the functional ones, read without their ``set_driving_cell`` lines, because the model counts a
-port's driver into every arc that starts at the port. The Liberty files therefore model the
+the functional ones, read without their ``set_driving_cell`` lines, because the model would
+count the clock port's driver into every arc. The Liberty files therefore model the
 functional mode, and scan shift is timed from the netlists, the SPEF and the shift constraints.
 Every timing arc through a macro rests on the macros' typical view with a 10% derate, so those arcs
 are estimates.
@@ -232,8 +232,8 @@ straps, and the chip connects to them on M9 at the bump sites above. The partiti
 signal pins on M5 along the edge that faces the spine and its supply pins on the M6 straps.
 
 The views were built from run ``base`` at commit 02fd80b, in which both levels were built from a
-clean checkout and signed off, by ``make handoff`` with ``HANDOFF_BUILD`` naming that run's build
-folder.
+clean checkout and passed the sign-off command, by ``make handoff`` with ``HANDOFF_BUILD`` naming
+that run's build folder.
 
 Partition abstract in the four placements
 -----------------------------------------
