@@ -22,6 +22,9 @@ PERIOD_PS = 888.9
 SKEW_LIMIT_PS = max(0.05 * PERIOD_PS, 30.0)
 TOP_DROP_PCT = 2.0
 
+# DEF orientations by their usual names
+ORIENTATIONS = {"N": "R0", "FS": "MX", "S": "R180", "FN": "MY"}
+
 # a router marker counts for a partition when it touches the outline grown by the partition's halo
 HALO_UM = 1.08
 
@@ -109,6 +112,8 @@ def parse_def(path, tech_lef):
     places = {}
     for match in re.finditer(r"^\s*- (u_bank\d) kvsu_bank \+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) (\S+)", text, re.M):
         name, x, y, orient = match.groups()
+        if orient not in ORIENTATIONS:
+            raise InputError(f"{path} places {name} in orientation {orient}, which is not handled")
         places[name] = (int(x), int(y), orient)
     missing = [name for name in INSTANCES if name not in places]
     if missing:
@@ -331,11 +336,11 @@ def main():
             if value > TOP_DROP_PCT:
                 faults.append(f"{name}: {net} drops {value:.2f}% at the top, above its share of {TOP_DROP_PCT}%")
         placement_rows.append([
-            f"``{name}``", f"{orient} at ({x / scale:g}, {y / scale:g})", f"{total - len(off)} of {total}",
+            f"``{name}``", f"{ORIENTATIONS[orient]} at ({x / scale:g}, {y / scale:g})", f"{total - len(off)} of {total}",
             str(len(near)),
-            f"{joined['VDD'][0]} / {joined['VSS'][0]}",
+            f"{joined['VDD'][0]}, {joined['VSS'][0]}",
             f"{joined['VDD'][1] + joined['VSS'][1]} of {joined['VDD'][2] + joined['VSS'][2]}",
-            f"{drop['VDD']:.2f} / {drop['VSS']:.2f}"])
+            f"{drop['VDD']:.2f}, {drop['VSS']:.2f}"])
 
     # timing of each port group against flat timing
     timing_rows = []
@@ -375,17 +380,18 @@ def main():
             if abs(skew) > SKEW_LIMIT_PS:
                 faults.append(f"{name}, {corner} corner: its port registers are clocked {skew:+.1f} ps from the top's "
                               f"registers, over {SKEW_LIMIT_PS:.1f} ps")
-            clock_rows.append([f"``{name}``", corner, f"{inner:.1f} ({inner_count})", f"{outer:.1f} ({outer_count})",
-                               f"{skew:+.1f}", f"{estimate:.1f}", f"{estimate - inner:+.1f}"])
+            clock_rows.append([f"``{name}``", corner, f"{inner:.1f}", f"{outer:.1f}", f"{skew:+.1f}", f"{estimate:.1f}",
+                               f"{estimate - inner:+.1f}", f"{inner_count}, {outer_count}"])
 
     text = f"Abstract study of run {options.run}\n\n"
-    text += table(["instance", "placement (um)", "pins on tracks", "router markers at the edge",
-                   "M6 to M7 vias, VDD / VSS", "M6 straps joined", "static drop at the top, VDD / VSS (%)"],
+    text += table(["instance", "placement (um)", "signal pins on tracks", "router markers",
+                   "M6 to M7 vias, VDD and VSS", "M6 straps joined", "drop at the top, VDD and VSS (%)"],
                   placement_rows) + "\n"
-    text += table(["instance", "port group", "setup, flat (ps)", "setup, abstract (ps)", "difference",
-                   "hold, flat (ps)", "hold, abstract (ps)", "difference"], timing_rows) + "\n"
-    text += table(["instance", "corner", "port registers, flat (ps)", "top registers, flat (ps)", "skew",
-                   "abstract, pin and view latency (ps)", "abstract against flat"], clock_rows) + "\n"
+    text += table(["instance", "port group", "setup, flat (ps)", "setup, abstract (ps)", "abstract less flat",
+                   "hold, flat (ps)", "hold, abstract (ps)", "abstract less flat"], timing_rows) + "\n"
+    text += table(["instance", "corner", "port registers (ps)", "top registers (ps)", "port registers less top",
+                   "abstract estimate (ps)", "estimate less port registers", "registers, port and top"],
+                  clock_rows) + "\n"
     text += "Misses:\n\n" + ("".join(f"* {fault}\n" for fault in faults) if faults else "* none\n")
     out = pathlib.Path(options.out)
     out.parent.mkdir(parents=True, exist_ok=True)
