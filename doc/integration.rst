@@ -228,7 +228,10 @@ are estimates.
 
 The top's LEF gives the signal pins on the outline and blocks every layer that the layout uses
 over the whole outline. Its supply pins hold the top's whole grid, from the cell rails to the M9
-straps, and the chip connects to them on M9 at the bump sites above. The partition's LEF gives its
+straps, and the chip connects to them on M9 at the bump sites above. The top's layout has no
+supply ports of its own, so the session that writes its Liberty views adds ``VDD`` and ``VSS``
+ports to its copy of the database, and each view then states both supply pins as the partition's
+views do. The partition's LEF gives its
 signal pins on M5 along the edge that faces the spine and its supply pins on the M6 straps.
 
 The views were built from run ``base`` at commit 02fd80b, in which both levels were built from a

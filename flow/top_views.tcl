@@ -14,7 +14,16 @@ rename views_set_driving_cell set_driving_cell
 
 read_spef $::env(SPEF)
 set_propagated_clock [all_clocks]
-write_timing_model -library_name kvsu_$corner -cell_name kvsu $::env(VIEWS)/kvsu_$corner.lib
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(VIEWS)/kvsu.lef
 }
+
+# The top is fed at bump sites and has no supply ports, so its model would have no supply pins.
+# Ports made in this session alone give it those that the LEF shows.
+set block [ord::get_db_block]
+foreach {name type} {VDD POWER VSS GROUND} {
+  set port [odb::dbBTerm_create [$block findNet $name] $name]
+  $port setSigType $type
+  $port setIoType INOUT
+}
+write_timing_model -library_name kvsu_$corner -cell_name kvsu $::env(VIEWS)/kvsu_$corner.lib
