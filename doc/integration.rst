@@ -554,7 +554,7 @@ Two effects add up there. The port delays of the constraints count from the mean
 the registers, which flat timing takes over the registers of both levels and the abstract over the
 top's alone. That reference lies 3.2 ps later with the abstract, so every path from a top port into
 a partition (the scan inputs) reads 3.2 ps more hold slack. On the paths between registers the
-view's arcs come out a few picoseconds longer than the flat path through the partition. On the
+view's arcs can come out a few picoseconds longer than the flat path through the partition. On the
 worst read-data path of ``u_bank3``, the data reaches the top register 4.3 ps later through the
 view, and its slower slew there lowers the register's hold time by 1.1 ps.
 
