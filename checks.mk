@@ -14,7 +14,7 @@ export CELL_MODELS := $(PROJECT)/build/checks/cells/flavours.f
 
 .PHONY: checks check-scan check-scan-kvsu_bank check-scan-kvsu check-xprop check-xprop-rtl check-xprop-netlist \
   check-latency check-layout check-ir check-skew check-cases
-CHECK_STEPS := check-scan check-xprop check-latency check-layout check-ir check-skew
+CHECK_STEPS := check-scan check-xprop check-latency check-layout check-ir check-skew abstract-study
 
 # every check runs, so that one failure does not hide the others
 checks:
@@ -91,7 +91,7 @@ skew_check = mkdir -p $(3) && failed=0 && for corner in SS FF TT; do \
 # bad inputs, kept in tests/cases: every check must fail on its own
 CASES := $(CHECKS)/cases
 CASE_CHECKS := case-scan-enable case-scan-macro case-xprop case-latency case-layout-channel case-layout-slvt case-layout-crowded \
-  case-ir case-skew case-bump-sites
+  case-ir case-skew case-bump-sites case-abstract
 .PHONY: $(CASE_CHECKS)
 check-cases: $(CASE_CHECKS)
 

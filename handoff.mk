@@ -95,10 +95,16 @@ abstract_timing = ( stem=$(ABSTRACT_OUT)/timing/$(1)_$(2)_$$mode; \
   [ $$status -eq 0 ] && grep -q "^PASS" $$stem.log )
 
 # $(1) the top's DEF, $(2) the table
+# the margins that the top's repair keeps on the abstract, as its settings give them
+top_setting = $(shell sed -n 's/^export $(1) *= *//p' flow/kvsu/config.mk | tail -1)
+TOP_SETUP_MARGIN := $(call top_setting,SETUP_SLACK_MARGIN)
+TOP_HOLD_MARGIN := $(call top_setting,HOLD_SLACK_MARGIN)
+
 abstract_study = python3 scripts/abstract_study.py --run $(RUN) --lef $(abstract_bank)/views/kvsu_bank.lef \
   --tech-lef $(LEF)/asap7_tech_1x_201209.lef --def $(1) --drc $(abstract_top)/reports/5_route_drc.rpt \
   --route-log $(abstract_top)/logs/5_2_route.log --ir $(abstract_signoff)/kvsu/ir --signoff-report $(abstract_signoff)/kvsu/report.json --timing $(ABSTRACT_OUT)/timing \
-  --slow-view $(abstract_bank)/views/kvsu_bank_slow.lib --fast-view $(abstract_bank)/views/kvsu_bank_fast.lib --out $(2)
+  --slow-view $(abstract_bank)/views/kvsu_bank_slow.lib --fast-view $(abstract_bank)/views/kvsu_bank_fast.lib --out $(2) \
+  --setup-margin "$(TOP_SETUP_MARGIN)" --hold-margin "$(TOP_HOLD_MARGIN)"
 
 # bad input: u_bank3 half an M5 pitch off its place, which puts its pins between the top's tracks
 case-abstract:

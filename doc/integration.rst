@@ -271,15 +271,16 @@ half an M5 pitch in a copy of the top's DEF, and the study must then fail on tha
      - at most 2.0% of the supply, the top's share
    * - timing
      - flat timing and the abstract, for each port group
-     - flat slack is not negative, and the abstract reads at most 30 ps better setup slack or
-       5 ps better hold slack
+     - flat slack is not negative, and the abstract reads better setup or hold slack than flat
+       timing by no more than the top's repair margin for that check
    * - clock
      - flat timing, the mean arrival at the registers on both sides of the data pins
      - the two means lie within 44.4 ps (5% of the period) of each other
 
-The timing margins are those that the top's repair keeps on the abstract (30 ps of setup at the
-top and 5 ps of hold at both levels). An abstract that reads better than flat timing by more than
-them can hide a flat miss from a top that is closed on it.
+The timing margins are those that the top's repair keeps on the abstract (SETUP_SLACK_MARGIN and
+HOLD_SLACK_MARGIN of the top's settings, 30 ps and 12 ps), which the study reads from the settings.
+An abstract that reads better than flat timing by more than them can hide a flat miss from a top
+that is closed on it.
 
 The flat figures follow the method of flat timing. The final netlists of both sign-off runs are
 read with the partition's parasitics under each instance and the top's at the top, and timed in

@@ -12,10 +12,8 @@ GROUPS = ["append", "descriptors", "read_data", "errors", "scan", "scan_shift"]
 GROUP_NAMES = {"append": "append", "descriptors": "descriptors", "read_data": "read data", "errors": "errors",
                "scan": "scan", "scan_shift": "scan, shift mode"}
 
-# The top's repair keeps these margins on the abstract (SETUP_SLACK_MARGIN of the top, HOLD_SLACK_MARGIN
-# of both levels), so an abstract that is optimistic by more than them can hide a flat miss.
-SETUP_MARGIN_PS = 30.0
-HOLD_MARGIN_PS = 5.0
+# The top's repair keeps its setup and hold margins on the abstract (--setup-margin, --hold-margin),
+# so an abstract that is optimistic by more than them can hide a flat miss.
 
 # the sign-off skew bound at the port registers, 5% of the period or 30 ps, and the top's share of the drop
 PERIOD_PS = 888.9
@@ -260,6 +258,8 @@ def main():
     parser.add_argument("--slow-view", required=True)
     parser.add_argument("--fast-view", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--setup-margin", type=float, required=True, help="the top's setup repair margin, ps")
+    parser.add_argument("--hold-margin", type=float, required=True, help="the top's hold repair margin, ps")
     options = parser.parse_args()
 
     try:
@@ -351,8 +351,8 @@ def main():
             hold_flat = timing["flat_fast"][0][(name, group)]
             hold_view = timing["abstract_fast"][0][(name, group)]
             label = f"{name} {GROUP_NAMES[group]}"
-            for check, flat, view, margin in (("setup", setup_flat, setup_view, SETUP_MARGIN_PS),
-                                              ("hold", hold_flat, hold_view, HOLD_MARGIN_PS)):
+            for check, flat, view, margin in (("setup", setup_flat, setup_view, options.setup_margin),
+                                              ("hold", hold_flat, hold_view, options.hold_margin)):
                 if flat < 0:
                     faults.append(f"{label}: flat {check} slack is {flat:.1f} ps")
                 if view - flat > margin:

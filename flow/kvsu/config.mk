@@ -35,3 +35,8 @@ include $(PROJECT)/flow/common.mk
 # Repair aims 30 ps past zero: paths from axi_clk to clk get no credit for a common clock path,
 # as the two trees share no cell, and the derates on about 430 ps of each tree move them most.
 export SETUP_SLACK_MARGIN = 30
+
+# Hold repair aims 12 ps past zero at the top as in the partition: the partition's timing view reads
+# hold at its pins up to 6 ps better than flat timing, and flat timing read the top's own scan paths
+# about 4 ps worse than the top alone.
+export HOLD_SLACK_MARGIN = 12
