@@ -168,6 +168,29 @@ The sign-off figures of run base are those of its own whole sign-off run, which 
 Sign-off's skew spans all 4,883 clock pins, the srams' among them, and these now lead their
 registers on purpose.
 
+Flat timing in ``func``, with the top of the base build and its parasitics and this run's
+partition netlist and parasitics from sign-off under each instance:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - base partition
+     - bank-hold-1 partition
+   * - hold, fast corner
+     - 1.1 ps (top)
+     - 4.1 ps (top)
+   * - hold inside a partition, fast corner
+     - 8.7 ps
+     - 14.3 ps
+   * - setup, slow corner
+     - 40.8 ps
+     - 45.5 ps
+
+The worst hold path in both runs lies in the top's sequencer (``held[66]/SI``). Inside a partition
+flat timing read the same 14.3 ps as sign-off alone. The top was balanced against the base
+partition's views, and views of this partition were not made.
+
 The worst setup path now runs from ``scan_en`` to an sram's chip enable, at 8.6 ps, through a
 hold buffer that the routed repair put on it. The worst hold path is a scan chain link at the fast
 corner, at 14.3 ps. Of the 1,264 hold buffers, 903 serve input ports, 193 sram write data, 162
@@ -181,7 +204,9 @@ Input registers clocked earlier, by moving the cell that clocks them up the tree
 needed it, cut the hold buffers at the clock tree stage from 943 to 807 (5 ps margin) and from 920
 to 643 (12 ps). Setup at global route fell from +2.7 to -8.4 ps and from +6.7 to -24.1 ps, because
 the same registers take ``scan_en``, whose budget counts from the same mean and whose setup at the
-scan flop is 63 ps. It was not kept, so the port class (71% of the hold buffers) stays open. It
+scan flop is 63 ps. With the same registers' scan enable on a tree of its own, setup at global route was still
+-12.3 ps, on other registers' scan enables, and the routed repair then added 367 hold buffers, for
+1,231 in all against 1,264. It was not kept, so the port class (71% of the hold buffers) stays open. It
 would shrink with a tree that clocks the input registers at the mean, or with a minimum input
 delay that counts the top's own clock-to-output, which would be a constraint change.
 
