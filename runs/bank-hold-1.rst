@@ -123,7 +123,8 @@ Results
 -------
 
 Flow figures are from the flow's extraction of the final layout, both modes. Sign-off ran
-``--only slack,electrical`` on the DEF of each final layout.
+``--only slack,electrical`` and then ``--only clocks`` on the DEF of hold6's final layout. The
+figures of run base are those of the whole sign-off run on the base build, which equal run bank-5's.
 
 .. list-table::
    :header-rows: 1
@@ -164,7 +165,6 @@ Flow figures are from the flow's extraction of the final layout, both modes. Sig
    PASS  clocks       10 of 10 items passed
    slew/func/TT: 50.575 ps (at most 60), u_read_select.rd_data[206]$_DFF_P_/CLK
 
-The sign-off figures of run base are those of its own whole sign-off run, which equal run bank-5's.
 Sign-off's skew spans all 4,883 clock pins, the srams' among them, and these now lead their
 registers on purpose.
 
@@ -204,11 +204,11 @@ Input registers clocked earlier, by moving the cell that clocks them up the tree
 needed it, cut the hold buffers at the clock tree stage from 943 to 807 (5 ps margin) and from 920
 to 643 (12 ps). Setup at global route fell from +2.7 to -8.4 ps and from +6.7 to -24.1 ps, because
 the same registers take ``scan_en``, whose budget counts from the same mean and whose setup at the
-scan flop is 63 ps. With the same registers' scan enable on a tree of its own, setup at global route was still
+scan flop is 63 ps. With their scan enable on a tree of its own, setup at global route was still
 -12.3 ps, on other registers' scan enables, and the routed repair then added 367 hold buffers, for
-1,231 in all against 1,264. It was not kept, so the port class (71% of the hold buffers) stays open. It
-would shrink with a tree that clocks the input registers at the mean, or with a minimum input
-delay that counts the top's own clock-to-output, which would be a constraint change.
+1,231 in all against 1,264. It was not kept, so the port class (71% of the hold buffers) stays
+open. It would shrink with a tree that clocks the input registers at the mean, or with a minimum
+input delay that counts the top's own clock-to-output, which would be a constraint change.
 
 The timing repair after the tree gives results tens of ps apart in setup for small changes of its
 input, on the paths from ``scan_en`` to the clock gates and scan enables. The comparisons above
@@ -219,6 +219,7 @@ register stands 40 um from the seven others of its clock gate copy, and its cloc
 again in the routed repair (36.8 ps before it, 55.2 ps after, at the slow corner in the flow).
 
 Not checked: the top was not built, so the shared hooks were not seen there. At the top they give
-its two descriptor srams the same earlier clock, give the enable's logic its own tree and regroup
-its eight chains; the 12 ps margin and the routed repair are the partition's own. The partition's
-views, flat timing and a whole sign-off run were not made from this layout.
+its two descriptor srams the same earlier clock (to its own margin of 5 ps and 5 ps more), give the
+enable's logic its own tree and regroup its eight chains. The 12 ps margin and the routed repair
+are the partition's own. The partition's views and a whole sign-off run were not made from this
+layout.
