@@ -24,7 +24,7 @@ export POST_DETAIL_ROUTE_TCL = $(FLOW)/kvsu_bank/route_post.tcl
 
 include $(PROJECT)/flow/common.mk
 
-# Hold repair aims 12 ps past zero in the partition: sign-off read its hold about 5 ps worse
-# than the flow, and flat timing reads hold inside a partition 4 to 6 ps worse than alone.
+# Hold repair aims 12 ps past zero in the partition. Flat timing reads hold inside a partition
+# 4 to 6 ps worse than alone, and sign-off read it up to 5 ps under the repair's aim.
 export HOLD_SLACK_MARGIN = 12
 export ROUTED_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
