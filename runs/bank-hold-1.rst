@@ -195,7 +195,8 @@ The worst setup path now runs from ``scan_en`` to an sram's chip enable, at 8.6 
 hold buffer that the routed repair put on it. The worst hold path is a scan chain link at the fast
 corner, at 14.3 ps. Of the 1,264 hold buffers, 903 serve input ports, 193 sram write data, 162
 chain links and 6 the rest. The scan shift check passes on the final netlist of hold6, with every
-chain of its old length and polarity.
+chain of its old length and polarity. The flow at the last commit of these changes, run anew from
+synthesis (run hold7), gave a final DEF equal to hold6's.
 
 What failed or is open
 ----------------------
