@@ -233,8 +233,11 @@ include checks.mk
 SIGNOFF_OUT ?= $(PROJECT)/build/signoff
 SIGNOFF_THREADS := 8
 OWN_CHECKS ?= checks
+
+# RECORD=1 renews runs/signoff.csv from the run's figures, after a change that moves them
+SIGNOFF_RECORD := $(if $(RECORD),--record)
 SIGNOFF_TARGETS = kvsu_bank-signoff kvsu-signoff flat-timing $(OWN_CHECKS)
-signoff_run = nice flock /tmp/kvsu-signoff.lock signoff run signoff/$(1).toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/$(1)
+signoff_run = nice flock /tmp/kvsu-signoff.lock signoff run signoff/$(1).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/$(1)
 
 .PHONY: signoff kvsu_bank-signoff kvsu-signoff flat-timing check-flat-timing-cases
 signoff:
