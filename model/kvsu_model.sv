@@ -160,6 +160,8 @@ module kvsu_model (
   int     low_history [12][HISTORY];
   int     high_history [12][HISTORY];
   longint clear_until [12];
+  longint clear_axi_edge [12];
+  int     clear_saved_high [12];
   longint event_edges [12][8];
   int     event_slot [12];
   bit     clear_request [12];
@@ -246,6 +248,8 @@ module kvsu_model (
       event_slot[i] = 0;
       clear_until[i] = -100;
       clear_request[i] = 0;
+      clear_axi_edge[i] = -100;
+      clear_saved_high[i] = 0;
     end
     read_kind = 0;
     read_counter = 0;
@@ -317,6 +321,7 @@ module kvsu_model (
     recent = 0;
     for (int h = 0; h < 8; h++)
       if (event_edges[i][h] >= edge_index - 5 && event_edges[i][h] < edge_index) recent++;
+    clear_saved_high[i] = count_high[i];
     count_low[i] = 0;
     count_high[i] = recent;
     clear_until[i] = edge_index + 5;
@@ -809,6 +814,13 @@ module kvsu_model (
     if (axi_rst_n) axi_low_edges = 0;
     else if (axi_low_edges < 16) axi_low_edges++;
     if (axi_low_edges >= 3) begin
+      // The unit issues a clear one axi_clk edge after the model does, so a reset that takes the
+      // slave at that edge may have stopped it: the count may also have stayed.
+      if (axi_low_edges == 3)
+        for (int i = 0; i < 12; i++)
+          if (clear_axi_edge[i] == axi_index - 1)
+            count_high[i] = count_high[i] + clear_saved_high[i] > 16'hffff ? 16'hffff
+                                                                           : count_high[i] + clear_saved_high[i];
       foreach (axi_requests[j]) if (!axi_requests[j].readback) desc_known[axi_requests[j].index] = 0;
       foreach (port_pending[j]) if (!port_pending[j].readback) desc_known[port_pending[j].index] = 0;
       foreach (macro_ops[j]) if (!macro_ops[j].readback) desc_known[macro_ops[j].index] = 0;
@@ -905,6 +917,7 @@ module kvsu_model (
         irq_mask = w_word[11:0];
       end else if (aw_address[15:2] >= 14'h0010 && aw_address[15:2] < 14'h001c) begin
         clear_request[int'(aw_address[15:2]) - 16] = 1;
+        clear_axi_edge[int'(aw_address[15:2]) - 16] = axi_index;
       end
     end
     if (write_busy && !bvalid_q && write_due == axi_index) begin

@@ -2160,8 +2160,8 @@ module kvsu_tb;
   endtask
 
   // One reset of the minimum length cuts an access, falling the given number of clk periods after the
-  // axi_clk edge of its handshake. The access is a commit, a read-back, a counter clear or a counter
-  // read, and each outcome that the interface manual allows is accepted.
+  // axi_clk edge of its handshake, or before it. The access is a commit, a read-back, a counter clear
+  // or a counter read, and each outcome that the interface manual allows is accepted.
   typedef enum int {CUT_COMMIT, CUT_READBACK, CUT_CLEAR, CUT_COUNT} cut_t;
 
   int cut_points = 0;
@@ -2175,6 +2175,7 @@ module kvsu_tb;
     logic [1:0]   response;
     logic [31:0]  data;
     bit           answered;
+    longint       handshake;
 
     index = 8'(200 + cut_points % 16);
     word = 2'(cut_points % 4);
@@ -2194,27 +2195,30 @@ module kvsu_tb;
       default: ;
     endcase
 
+    // the handshake four axi_clk edges ahead, which leaves room for a fall before it
+    @(negedge clk iff axi_clk === 1'b1);
+    handshake = axi_count + 4;
     fork
       begin
         case (kind)
           CUT_COMMIT: begin
-            axi_write(DESC_COMMIT, 32'(index));
+            axi_write(DESC_COMMIT, 32'(index), 0, 0, 0, handshake);
             answered = !write_aborted;
             response = last_bresp;
           end
           CUT_CLEAR: begin
-            axi_write(ERR_COUNT + 16'(4 * ERR_LATE), 32'd0);
+            axi_write(ERR_COUNT + 16'(4 * ERR_LATE), 32'd0, 0, 0, 0, handshake);
             answered = !write_aborted;
             response = last_bresp;
           end
           CUT_READBACK: begin
-            axi_read(DESC_READ + 16'(16 * index + 4 * word));
+            axi_read(DESC_READ + 16'(16 * index + 4 * word), 0, handshake);
             answered = !read_aborted;
             response = last_rresp;
             data = last_rdata;
           end
           default: begin
-            axi_read(ERR_COUNT + 16'(4 * ERR_LATE));
+            axi_read(ERR_COUNT + 16'(4 * ERR_LATE), 0, handshake);
             answered = !read_aborted;
             response = last_rresp;
             data = last_rdata;
@@ -2222,11 +2226,7 @@ module kvsu_tb;
         endcase
       end
       begin
-        if (kind == CUT_COMMIT || kind == CUT_CLEAR)
-          @(posedge axi_clk iff (s_axi_wvalid && dut_wready === 1'b1 && s_axi_awvalid && dut_awready === 1'b1));
-        else
-          @(posedge axi_clk iff (s_axi_arvalid && dut_arready === 1'b1));
-        wait_periods(offset);
+        #((8.0 + offset) * period_ns - ($realtime - last_axi_time));
         reset_fall(!axi_reset, axi_reset);
         wait_periods(axi_reset ? 16 : 8);
         reset_rise(!axi_reset, axi_reset);
@@ -2253,6 +2253,12 @@ module kvsu_tb;
       CUT_READBACK:
         if (answered && (response == OKAY ? data !== old_descriptor[32 * word +: 32] : data !== '0))
           fail($sformatf("read-back cut %0.2f periods in gave %h/%b", offset, data, response));
+      CUT_CLEAR: begin
+        axi_read(ERR_COUNT + 16'(4 * ERR_LATE));
+        if (axi_reset ? last_rdata !== '0 && (answered || last_rdata !== count) : last_rdata !== '0)
+          fail($sformatf("ERR_LATE at %0d after a clear cut %0.2f periods in, answered %0d, from %0d", last_rdata,
+                         offset, answered, count));
+      end
       CUT_COUNT:
         if (answered && (response == OKAY ? data !== count : data !== '0))
           fail($sformatf("ERR_LATE read cut %0.2f periods in gave %h/%b, the count was %0d", offset, data, response,
@@ -2270,14 +2276,16 @@ module kvsu_tb;
     commit(8'd91, read_descriptor(0, 4'b0001, walk(0, 0, 0), 32'd1));
     for (int i = 0; i < 16; i++) commit(8'(200 + i), {$urandom, $urandom, $urandom, $urandom});
 
-    // every half cycle from the handshake until past the response
-    for (int i = 0; i < 16; i++) cut_access(CUT_COMMIT, 0, 0.25 + 0.5 * i);
-    for (int i = 0; i < 20; i++) cut_access(CUT_READBACK, 0, 0.25 + 0.5 * i);
-    for (int i = 0; i < 8; i++) cut_access(CUT_CLEAR, 0, 0.25 + 0.5 * i);
-    for (int i = 0; i < 6; i++) cut_access(CUT_COUNT, 0, 0.25 + 0.5 * i);
-    for (int i = 0; i < 16; i++) cut_access(CUT_COMMIT, 1, 0.25 + 0.5 * i);
-    for (int i = 0; i < 20; i++) cut_access(CUT_READBACK, 1, 0.25 + 0.5 * i);
-    for (int i = 0; i < 10; i++) cut_access(CUT_COUNT, 1, 0.25 + 0.5 * i);
+    // Every half cycle from the earliest fall that still lets the handshake happen until past the
+    // response: rst_n drops the readies at the 2nd axi_clk edge and axi_rst_n at the 3rd.
+    for (int i = 0; i < 20; i++) cut_access(CUT_COMMIT, 0, -1.75 + 0.5 * i);
+    for (int i = 0; i < 24; i++) cut_access(CUT_READBACK, 0, -1.75 + 0.5 * i);
+    for (int i = 0; i < 12; i++) cut_access(CUT_CLEAR, 0, -1.75 + 0.5 * i);
+    for (int i = 0; i < 10; i++) cut_access(CUT_COUNT, 0, -1.75 + 0.5 * i);
+    for (int i = 0; i < 28; i++) cut_access(CUT_COMMIT, 1, -5.75 + 0.5 * i);
+    for (int i = 0; i < 32; i++) cut_access(CUT_READBACK, 1, -5.75 + 0.5 * i);
+    for (int i = 0; i < 22; i++) cut_access(CUT_CLEAR, 1, -5.75 + 0.5 * i);
+    for (int i = 0; i < 20; i++) cut_access(CUT_COUNT, 1, -5.75 + 0.5 * i);
   endtask
 
   // seeded random traffic
