@@ -11,8 +11,13 @@ A test named below is a run of the top-level testbench ``kvsu_tb``, which compar
 reference model in every cycle, or a property of ``kvsu_tb_assertions``, which holds in every run.
 At the RTL freeze all ten runs (``workload``, ``collide``, ``streams``, ``starts``, ``axi``,
 ``reset_core``, ``reset_axi``, ``reset_both`` and ``random`` with seeds 1 and 2) pass on the RTL in
-the simulator. The partition's sign-off run bank-5 passed the bench and the mutant check, and the
-bench on the partition's netlists. The top's sign-off run top-6 passed the bench, the simulation
+the simulator. The bench has since gained an eleventh run, ``reset_sweep``, and at commit 3a09be2
+all eleven pass on the RTL in the simulator and in Verilator, as do the function checks of both
+levels (bench, coverage and mutants, with the sign-off draw and with seed 2). Two benches stand
+beside it. ``kvsu_bank_reset_tb`` drives a lone partition through resets in the middle of a read
+stream, and the proof in ``tb/formal`` decides one mutant of the AXI slave. Neither runs in CI.
+The partition's sign-off run bank-5 passed the bench and the mutant check, and the bench on the
+partition's netlists. The top's sign-off run top-6 passed the bench, the simulation
 of the top's netlists, power and IR drop, on the frozen RTL. Rows below that say a check of the
 top has no passing run were written before top-6, and top-6 now stands for them. A row covered by
 a check says whether a run of that check on record has passed.
@@ -35,12 +40,17 @@ a check says whether a run of that check on record has passed.
        ARMs before that are dropped (ERR_LATE). The first accepted edge after each reset is
        specified.
      - Run ``starts`` drops an ARM sent before the first SYNC and counts it in ERR_LATE. Runs
-       ``reset_core`` and ``reset_both`` release ``rst_n`` four times each, a quarter or three
-       quarters of a ``clk`` cycle after an edge and on both phases of ``axi_clk``. A SYNC at the
-       7th ``clk`` edge and an AXI read at the 7th ``axi_clk`` edge after release must be taken
-       there, and the streams that follow must arrive on their counter cycles. A synchronizer that
-       resolves a cycle late is not simulated, so a release in the later of the two cycles is not
-       covered.
+       ``reset_core``, ``reset_axi`` and ``reset_both`` release their resets eight times each, at
+       four phases of ``axi_clk``. In four of the eight the bench holds the pin low for one more
+       cycle of its own clock than the release it counts from. The logic behind the synchronizer
+       then sees exactly what a synchronizer that resolves one cycle late gives it, on the RTL and
+       on netlists alike. Both ways, an ARM at the 5th ``clk`` edge after the pin rises is ignored,
+       a SYNC at the 7th edge after the counted release and an AXI read at the 7th ``axi_clk`` edge
+       are taken there, and every beat of the read-back streams after the SYNC is expected on its
+       counter cycle, so the east beats land on the same cycles after SYNC either way. A copy of
+       the reset control with one more synchronizer stage passes the four prompt releases of run
+       ``reset_core`` and fails at the first late one. A synchronizer output that goes metastable
+       and settles is not simulated.
    * - DR2
      - A crossbar select set at the stream start changes D + 4 cycles before the new stream's
        first beat arrives, which cuts off the last beats of the previous stream. A partition
@@ -63,8 +73,11 @@ a check says whether a run of that check on record has passed.
      - Run ``streams`` sends a gapless pair of read streams on partition 0 and four chained read
        streams on partition 1, each following stream held in the next-descriptor register. Run
        ``workload`` runs four read streams of 2,000 beats while appends arrive at one beat per
-       cycle, and gives ``FIGURE stream_beats_per_cycle`` 4.000. No directed test loads the append
-       generator's next-descriptor register while the previous append stream still takes beats.
+       cycle, and gives ``FIGURE stream_beats_per_cycle`` 4.000. In each of the 42 append-buffer
+       cases of run ``collide`` (see DR6), three or four append streams follow one another with no
+       gap, and the descriptor of each following stream reaches the partition at the edge at which
+       the stream ahead of it takes its last beat, so the append generator's next-descriptor
+       register is loaded while that stream is still taking beats.
    * - DR4
      - With a queue of indices, the next start cycle leaves the macro a cycle after it was due,
        so starts one cycle apart are counted late.
@@ -96,8 +109,13 @@ a check says whether a run of that check on record has passed.
        case is read back once the buffers have drained. Property ``a_append_visible`` checks that a
        read scheduled five cycles after a direct append returns it, and ``a_overflow_count`` checks
        every ERR_OVF read. ``FIGURE append_visible_cycles`` (5) comes from run ``workload``, with
-       the buffer empty. The cycle in which a direct append passes buffered entries of its own
-       sub-bank is not checked, only the content left afterwards.
+       the buffer empty. The same run makes every ordered pair of the seven entries the two oldest
+       of one sub-bank, holds them for a cycle and lets them retire, then reads every touched beat
+       back (42 cases). Each case first cancels entries with direct appends and stores them again,
+       and each of these 126 refills meets a read of the beat that the direct append wrote in the
+       cycle before, while older entries of that sub-bank wait. The model and ``a_append_visible``
+       therefore check the cycle in which a direct append passes buffered entries of its own
+       sub-bank.
    * - DR7
      - With ``rst_n`` alone low, the AXI slave accepts a commit or a counter clear that the
        ``clk`` side drops or never acknowledges. A one-cycle pulse from ``clk`` is missed by
@@ -105,16 +123,26 @@ a check says whether a run of that check on record has passed.
      - medium
      - Ready outputs are low while the ``clk`` logic is in reset. Signals from ``clk`` to
        ``axi_clk`` are levels or toggles held two ``clk`` cycles. The counters count in ``clk``.
-     - Run ``reset_core`` holds ``rst_n`` alone low for its minimum of 8 cycles, four times
+     - Run ``reset_core`` holds ``rst_n`` alone low for its minimum of 8 cycles, eight times
        during a read and an append stream, falling at four ``clk`` phases of the ``axi_clk`` cycle
-       while a commit and a read-back are in flight. Both are answered SLVERR before the slave
-       accepts again, the AXI registers keep their values and the error counters are clear. Run
-       ``reset_axi`` holds ``axi_rst_n`` alone low for 8 ``axi_clk`` cycles, four times, cutting a
-       commit, while streams, appends and counters go on. Not covered are the ready outputs during
-       a reset (the comparison with the model pauses from the fall until six ``axi_clk`` edges
-       after release), a reset in every cycle of a transfer between the clocks and a counter clear
-       cut by a reset. A random start state was given only to the partition's netlists, in the
-       netlist simulation of run bank-5.
+       and just before a ``clk`` edge, while a commit and a read-back are in flight. Both are
+       answered SLVERR before the slave accepts again, the AXI registers keep their values and the
+       error counters are clear. Run ``reset_axi`` holds ``axi_rst_n`` alone low for 8 ``axi_clk``
+       cycles, eight times, cutting a commit, while streams, appends and counters go on. Run
+       ``reset_both`` holds both, ``rst_n`` for its own minimum in four of the eight. While a reset
+       holds the slave, every run checks the ready outputs low from the 2nd ``axi_clk`` edge after
+       ``rst_n`` falls and from the 3rd after ``axi_rst_n`` falls (the 4th for a fall just before
+       an edge), and the comparison with the model resumes six ``axi_clk`` edges after release.
+       Run ``reset_sweep`` lets one reset of minimum length fall every half ``clk`` cycle during a
+       commit, a read-back, a counter clear and a counter read, from the earliest fall that still
+       lets the handshake happen until past the response, 66 cuts by ``rst_n`` and 102 by
+       ``axi_rst_n``. Under ``rst_n`` each access is answered, SLVERR with zero data when the reset
+       falls early in it and OKAY with its whole effect when it falls late. Under ``axi_rst_n`` it
+       is answered or left open, a cut commit leaves the old or the new descriptor, and a cut clear
+       leaves the counter cleared or kept, both of which the run shows. The same run applies both
+       resets at their minimum from power on. Its start state was random in Verilator with eight
+       seeds and in the simulator with four two-state seeds, and X in the simulator's four states,
+       and all passed.
    * - DR8
      - The counter wraps after 3.82 s. A magnitude compare calls a start just after the wrap
        late, and an equality-only compare lets a late command block the queue for 3.8 s.
@@ -124,7 +152,9 @@ a check says whether a run of that check on record has passed.
      - Run ``starts`` loads the counter with 2^32 - 128 and starts streams at 2^32 - 16,
        2^32 - 2, 2^32 - 1 and 3, all on time. An ARM whose start has passed, sent just after the
        wrap, is counted in ERR_LATE. The same run accepts a lead of LEAD_MIN and drops a lead of
-       LEAD_MIN - 1. No stream follows the late ARM, so a queue blocked by it would not be seen.
+       LEAD_MIN - 1. A read stream whose beats run from 2^32 - 6 to 1 and an append stream whose
+       beats enter from 2^32 - 3 to 2 cross the wrap, and the appended beats are read back. A
+       stream armed after the late ARM starts on time, so a queue blocked by it would be seen.
    * - DR9
      - The top carries all 34 macros' current through M9, and the macro rows exceed 2 W/mm2, so
        1.5% at the top fails while the partition needs only about 0.2% of a 1.0% share.
@@ -165,23 +195,30 @@ a check says whether a run of that check on record has passed.
      - The synchronizer output passes through plain registers before it resets any logic, so the
        assertion reaches the logic on a clock edge. The minimum reset length covers the extra
        cycles.
-     - Runs ``reset_core`` and ``reset_both`` let ``rst_n`` fall a quarter or three quarters of a
-       ``clk`` cycle after an edge, during an append stream to beats 512 onward of one partition.
-       Afterwards beats 0 to 59 and 64 to 103 of two other partitions are read back, and those of
-       the appended partition in the next round, except after the last. A write torn inside the
-       appended region would not be seen, and the RTL simulation cannot tear a write, so the fix
-       rests on the design alone.
+     - This is a timing case, because the RTL simulation cannot tear a write. The top's
+       constraints bound both reset pins with ``set_max_delay -ignore_clock_latency 888.9 -from
+       [get_ports {rst_n axi_rst_n}]`` and ``set_false_path -hold`` from them (1000 ps in
+       ``shift``). In the top's sign-off run top-6, the crossings check finds four asynchronous
+       crossings from the reset pins, all into the flip-flops of the two synchronizers, so no
+       logic register or SRAM pin is reached from a pin directly. The slack check of the same run
+       meets recovery at those flip-flops with 730 ps at the slow corner, and every path after them
+       is synchronous and met setup and hold. Runs ``reset_core`` and ``reset_both`` let ``rst_n``
+       fall at four phases and just before a ``clk`` edge during an append stream, and read back
+       beats of two other partitions afterwards.
    * - DR13
      - A core reset alone leaves an accepted AXI access without a response, and the bus hangs.
      - high
      - The ready outputs go low before the ``clk`` logic enters reset. An accepted access that
        is not finished is answered with SLVERR, and a read returns zero.
-     - Run ``reset_core`` lets ``rst_n`` fall at four points while a commit and a read-back are in
+     - Run ``reset_core`` lets ``rst_n`` fall at eight points while a commit and a read-back are in
        flight, and both are answered SLVERR, the read with zero data, before the slave accepts
-       again. A counter access cut by the reset is not tested, and no property counts responses.
-       Properties ``a_bvalid_hold`` and ``a_rvalid_hold`` hold each response until its handshake,
-       the bench fails an access that is never answered, and outside the reset windows the
-       comparison with the model fails a response that the model does not give.
+       again. Run ``reset_sweep`` cuts counter clears and counter reads by ``rst_n`` at every half
+       cycle, and each is answered. Properties ``a_write_response`` and ``a_read_response`` allow a
+       response only for an accepted access, ``a_write_single`` and ``a_read_single`` one access of
+       each kind at a time, and ``a_write_answered`` and ``a_read_answered`` demand the response
+       within three and four ``axi_clk`` edges, in every run and through every core reset. Their
+       counts restart while ``axi_rst_n`` is low, which may leave an access unanswered.
+       Properties ``a_bvalid_hold`` and ``a_rvalid_hold`` hold each response until its handshake.
    * - DR14
      - A stream dispatched while its generator still has beats of the previous stream starts late
        without an error.
@@ -190,8 +227,9 @@ a check says whether a run of that check on record has passed.
        stream whose first beat directly follows the previous stream's last beat is accepted.
      - Run ``streams`` drops an overlapping read stream on partition 0 after a gapless pair, runs
        four gapless read streams on partition 1, and drops an append stream on partition 3 while
-       the previous one still waits for beats (ERR_BUSY), accepting a later one. A gapless
-       succession of append streams is not tested.
+       the previous one still waits for beats (ERR_BUSY), accepting a later one. Run ``collide``
+       takes 120 gapless successions of append streams in its append-buffer cases (see DR3), and
+       each stream's beats are read back.
    * - L1
      - Shift mode could read or write the macros.
      - low
@@ -229,3 +267,61 @@ a check says whether a run of that check on record has passed.
        checks, but its record does not name it either. Synthesis gives 12,739 cells in the
        partition, about half of the estimate, and 16,022 in the top, about equal to it. The routed
        counts with the hold buffers are 20,925 (run bank-5) and 32,864 (run top-4).
+
+Mutants
+-------
+
+The sign-off mutant check draws 30 mutants over all modules and 20 in control logic at each level.
+A second draw with seed 2 shows how the bench does on mutants that it was not written against. The
+function checks of both levels on the bench of commit 3a09be2 give these counts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - draw
+     - all
+     - control
+     - survivors
+   * - ``kvsu``
+     - sign-off
+     - 30 of 30
+     - 19 of 20
+     - 92
+   * - ``kvsu``
+     - seed 2
+     - 30 of 30
+     - 20 of 20
+     - none
+   * - ``kvsu_bank``
+     - sign-off
+     - 30 of 30
+     - 20 of 20
+     - none
+   * - ``kvsu_bank``
+     - seed 2
+     - 29 of 30
+     - 20 of 20
+     - 28
+
+Top mutant 92 resets the AXI slave's ``write_fault`` to 1 instead of 0. The first edge after the
+reset overwrites it before any write can use it, because the write channel's readies are still
+low. The sign-off prover left it undecided, and ``tb/formal/mutant92.sh`` decides it: a miter of the
+slave and the edited copy, with every register at zero and every input free, the slave's reset
+among them, proves in about 15 s that no output of the slave changes. The same proof fails at
+step 1 on ``irq`` reset to 1, which does change an output. The mutant therefore stays counted as a
+survivor by the check but changes nothing that the unit shows.
+
+Partition mutant 28 keeps ``rd_valid`` out of reset. The partition enters reset one edge after the
+top's read stations, which stay in reset until after the partition leaves it, so with a reset of
+legal length the stale ``rd_valid`` never reaches an east output. The interface manual now requires
+the partition's outputs to be zero after the edge that follows one at which it samples ``rst_n`` low,
+and ``kvsu_bank_reset_tb`` checks this on a lone partition, reset after each of ten beat counts of
+a read stream. A copy of the mutant fails 9 of the 10 cuts. The sign-off design check refuses a top
+bench that reads the partition's pins, so the draw still counts 28 as a survivor.
+
+Partition mutants 12 and 22 of the seed-2 draw break the age order of two entries of the append
+buffer, and the append-buffer cases of run ``collide`` (DR6) catch both. Top mutant 6 of that draw
+lets the west port take a command at the last edge of the core reset. The interface manual now
+says that a command at the first five ``clk`` edges after ``rst_n`` rises is ignored, and runs
+``reset_core`` and ``reset_both`` catch it with an ARM at the 5th edge.
