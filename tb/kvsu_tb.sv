@@ -918,8 +918,9 @@ module kvsu_tb;
   end
 
   // AXI outputs that a reset pulse holds low, from the 2nd axi_clk edge after rst_n falls and from
-  // the 3rd after axi_rst_n falls, or the 4th when it falls just before an edge. The readies may rise before the first-accept edge, so they are
-  // only judged while the reset is low. The power-on reset has no falling edge to count from.
+  // the 3rd after axi_rst_n falls, or the 4th when it falls just before an edge. The readies may
+  // rise before the first-accept edge, so they are only judged while the reset is low. A power-on
+  // reset from time zero has no falling edge to count from.
   always @(negedge clk) begin
     if (axi_clk === 1'b1) begin
       bit core_hold;
@@ -1343,13 +1344,11 @@ module kvsu_tb;
       end
   endtask
 
-  // Every ordered pair of entries (m, k) as the two oldest of one sub-bank Y, m the older. Seven
-  // beats of sub-bank X fill the buffer. Entries 0 to k - 1 are then cancelled by direct appends and
-  // stored again one at a time, which leaves k the oldest. Entry m is cancelled, and two beats of Y
-  // take m and then k, because storing each beat of Y retires the oldest entry of X. A read of Y
-  // holds both for a cycle before they retire. Each refill meets a read of the address that the
-  // direct append wrote in the cycle before, while older entries of its sub-bank wait, and the four
-  // append streams of a case follow one another with no gap.
+  // Every ordered pair of entries (m, k) as the two oldest of sub-bank Y, m the older. Seven beats of
+  // sub-bank X fill the buffer, and entries 0 to k - 1 are cancelled by direct appends and stored
+  // again, which leaves k the oldest of X. Entry m is cancelled, and two beats of Y then take m and k,
+  // because storing a beat of Y retires the oldest entry of X. A read of Y holds both for a cycle
+  // before they retire.
   task automatic buffer_pairs(logic [31:0] value);
     logic [31:0] s;
     logic [31:0] t;
