@@ -142,7 +142,10 @@ a check says whether a run of that check on record has passed.
        leaves the counter cleared or kept, both of which the run shows. The same run applies both
        resets at their minimum from power on. Its start state was random in Verilator with eight
        seeds and in the simulator with four two-state seeds, and X in the simulator's four states,
-       and all passed.
+       and all passed. The sign-off netlist simulation passed all eleven runs on the top's
+       synthesized and routed netlists from three random starts and from all ones, on the bench of
+       commit a5d4261, and the partition's five runs on its netlists on the bench of commit
+       274d992.
    * - DR8
      - The counter wraps after 3.82 s. A magnitude compare calls a start just after the wrap
        late, and an equality-only compare lets a late command block the queue for 3.8 s.
@@ -217,7 +220,9 @@ a check says whether a run of that check on record has passed.
        response only for an accepted access, ``a_write_single`` and ``a_read_single`` one access of
        each kind at a time, and ``a_write_answered`` and ``a_read_answered`` demand the response
        within three and four ``axi_clk`` edges, in every run and through every core reset. Their
-       counts restart while ``axi_rst_n`` is low, which may leave an access unanswered.
+       counts restart while ``axi_rst_n`` is low, which may leave an access unanswered. A copy of
+       the slave that never answers a commit cut by the core reset fails ``a_write_answered`` in
+       runs ``reset_core`` and ``reset_sweep``.
        Properties ``a_bvalid_hold`` and ``a_rvalid_hold`` hold each response until its handshake.
    * - DR14
      - A stream dispatched while its generator still has beats of the previous stream starts late
@@ -317,7 +322,8 @@ top's read stations, which stay in reset until after the partition leaves it, so
 legal length the stale ``rd_valid`` never reaches an east output. The interface manual now requires
 the partition's outputs to be zero after the edge that follows one at which it samples ``rst_n`` low,
 and ``kvsu_bank_reset_tb`` checks this on a lone partition, reset after each of ten beat counts of
-a read stream. A copy of the mutant fails 9 of the 10 cuts. The sign-off design check refuses a top
+a read stream. It passes on the RTL from X and from three two-state random starts, and on the
+partition's routed netlist, and a copy of the mutant fails 9 of the 10 cuts. The sign-off design check refuses a top
 bench that reads the partition's pins, so the draw still counts 28 as a survivor.
 
 Partition mutants 12 and 22 of the seed-2 draw break the age order of two entries of the append
