@@ -132,7 +132,7 @@ registers, 718 on 131 paths from AXI stage registers into logic and 495 on the d
 data pins, and fewer than 300 on scan links. The west port registers take ``app_data`` with a
 minimum input delay of 0 at the mean clock arrival, and are clocked about 30 ps after it, so their
 buffers follow from the constraint. The hold repair at global route reached its least slack of
-7.5 ps on a scan link early and then spent some 2,400 buffers on other ends between 7.5 and 12 ps.
+7.5 ps on a scan link early and then spent some 2,200 buffers on other ends between 7.5 and 12 ps.
 Flat timing reads 54 to 115 ps of hold at the partitions' port groups (the abstract study), well
 over the margin, so many of the station buffers serve the margin only. This class is open.
 
