@@ -1,6 +1,6 @@
 # CI: every step runs, and the last line counts them
 CI_STEPS := ci-function-kvsu_bank ci-function-kvsu ci-flow ci-equiv ci-early-kvsu_bank ci-early-kvsu \
-  check-floorplan-cases bump-sites-check
+  check-floorplan-cases bump-sites-check ci-bank-reset ci-mutant-proof
 CI_OUT := $(PROJECT)/build/signoff
 CI_THREADS := 4
 
@@ -27,3 +27,16 @@ ci-early-kvsu_bank: $(kvsu_bank_RESULTS)/3_3_place_gp.def
 
 ci-early-kvsu: $(kvsu_DIR)/synth/kvsu.v
 	signoff run signoff/kvsu.toml --early $< -j $(CI_THREADS)
+
+# the partition alone through resets in mid-stream: its outputs are zero in reset, which the top's
+# pins cannot show
+ci-bank-reset: $(CELL_MODELS)
+	@mkdir -p $(CI_OUT)/bank-reset && cat $(CELL_MODELS) > $(CI_OUT)/bank-reset/files.f
+	@printf '%s\n' $(RTL_kvsu_bank) model/macros/fakeram_256x128.sv tb/kvsu_bank_reset_tb.sv >> $(CI_OUT)/bank-reset/files.f
+	@$(SIMULATE) -f $(CI_OUT)/bank-reset/files.f --top kvsu_bank_reset_tb > $(CI_OUT)/bank-reset/simulation.log 2>&1 \
+	  && grep -h "BENCH PASS" $(CI_OUT)/bank-reset/simulation.log \
+	  || { grep -h "ERROR\|FAIL" $(CI_OUT)/bank-reset/simulation.log | head; false; }
+
+# the proof that top mutant 92 of the sign-off draw changes no output, and its failing control
+ci-mutant-proof:
+	@tb/formal/mutant92.sh $(CI_OUT)/formal

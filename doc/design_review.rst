@@ -15,7 +15,8 @@ the simulator. The bench has since gained an eleventh run, ``reset_sweep``, and 
 all eleven pass on the RTL in the simulator and in Verilator, as do the function checks of both
 levels (bench, coverage and mutants, with the sign-off draw and with seed 2). Two benches stand
 beside it. ``kvsu_bank_reset_tb`` drives a lone partition through resets in the middle of a read
-stream, and the proof in ``tb/formal`` decides one mutant of the AXI slave. Neither runs in CI.
+stream, and the proof in ``tb/formal`` decides one mutant of the AXI slave. Both run in CI
+(``ci-bank-reset`` and ``ci-mutant-proof``).
 The partition's sign-off run bank-5 passed the bench and the mutant check, and the bench on the
 partition's netlists. The top's sign-off run top-6 passed the bench, the simulation
 of the top's netlists, power and IR drop, on the frozen RTL. Rows below that say a check of the
