@@ -87,6 +87,9 @@ the placed design) and 0.4% of the core for the taps. The logic band above the m
 and 2.16 um (eight rows) in y, and the partition is rounded up to the 1.728 um grid in x and the
 two-row grid (0.54 um) in y.
 
+The figures below are from run clean-3. The clock tree and hold repair add about two points
+between the placed and the routed partition.
+
 .. list-table::
    :header-rows: 1
 
@@ -105,7 +108,7 @@ two-row grid (0.54 um) in y.
    * - utilization, placed
      - 51.7% (estimate at the floorplan 51.6%)
    * - utilization, routed
-     - 54.6%, after the clock tree and hold buffers
+     - 53.8%, after the clock tree and hold buffers
 
 Top size
 --------
