@@ -38,7 +38,7 @@ Levels and names
 The plan estimated about 24,000 cells per partition and 16,000 in the top. The counts below are
 standard cells without macros, taps and fill, so the partition's synthesis count is the 12,747
 cells of run bank-2 less its eight macros. The routed counts include the clock trees, the hold
-buffers and placement repair.
+buffers and placement repair. Every figure is from run clean-3, the sign-off run of the whole unit.
 
 .. list-table::
    :header-rows: 1
@@ -47,18 +47,19 @@ buffers and placement repair.
      - synthesized
      - routed
    * - ``kvsu_bank``
-     - 12,739, of which 4,875 registers (run bank-2)
-     - 20,925 (run bank-5)
+     - 12,739, of which 4,875 registers
+     - 18,564, of which 1,264 hold buffers
    * - ``kvsu``, its own cells
-     - 16,022, of which 6,375 registers (at the RTL freeze)
-     - 32,864 (run top-4)
+     - 15,998, of which 6,375 registers
+     - 33,690, of which 5,689 hold buffers and 198 delay buffers at the AXI inputs
    * - the unit, four partitions and the top
-     - 66,978
-     - 116,564
+     - 66,954
+     - 107,946
 
-The unit's routed count takes the partition of run bank-5 and the top of run top-4. The top of run
-top-4 was laid out one RTL change before the freeze, without the reset of the east port data
-registers, which adds 21 cells in synthesis.
+The top's synthesis reads the partition's timing views, so its count moves with the partition's
+layout. It was 16,022 with the partition of run bank-5 (run clean-1). That partition was routed
+to 20,925 cells, 3,622 of them hold buffers, before its hold repair was moved to the causes of the
+largest classes (run bank-hold-1).
 
 Bank partition
 --------------
@@ -371,37 +372,122 @@ Clock trees
 
    * - level
      - structure
-     - latency and skew, slow corner
+     - latency and skew at sign-off, slow corner
    * - ``kvsu_bank``
-     - an LVT tree on ``clk``, a buffer of its own for each SRAM, each clock gate copied for every
-       group of at most 8 nearby registers before the tree is built and sized by the layout
-     - 233 ps latency (run bank-5)
+     - an LVT tree on ``clk``, each clock gate copied for every group of at most 8 nearby registers
+       before the tree is built, and a buffer of its own for each SRAM, fed from the tree of the
+       registers that drive it
+     - 239.4 ps, 30.4 ps (run clean-3)
    * - ``kvsu``
      - LVT trees on ``clk`` and ``axi_clk``, one buffer for each partition's clock pin behind a
-       trunk buffer at the clock port, roots balanced by added buffers
-     - 428 ps, 21 ps (run top-4)
+       trunk buffer at the clock port, roots balanced by added buffers, and the descriptor SRAMs
+       clocked as in the partition
+     - 483.1 ps, 29.3 ps (run clean-3)
+
+The skew spans every clock pin of the level, the SRAMs' among them, and these lead their registers
+on purpose.
 
 An SRAM hung on a register leaf loads it like 40 flip-flops and was clocked about 100 ps late,
-while its inputs need 50 ps of hold. Each SRAM therefore takes its own buffer on the net ahead of
-the clock gate of the nearest register, because the registers beside an SRAM are gated and the
-nearest plain branch lay about 49 um away. A clock gate that drives a few hundred registers sits
-about 200 ps up the tree, which its test enable could not meet. Copied for groups of 8 registers,
-each gate is about 88 ps ahead of its last register (run bank-5).
+while its inputs need 50 ps of hold. Each SRAM therefore takes a clock buffer of its own at its
+pin. In run bank-5 that buffer hung on the net ahead of the clock gate of the nearest register,
+which is seldom one that drives the SRAM. The SRAM was then clocked 20 to 40 ps after its
+write-data registers, and 2,529 hold buffers made up the difference (run bank-hold-1).
+
+The buffer is now fed from the clock path of the earliest register that drives the SRAM. The flow
+takes the lowest net of that path, and on it the weakest LVT buffer (``BUFx6f`` to ``BUFx16f``),
+that leaves the SRAM's inputs the hold margin and 5 ps more without hold buffers. In the partition
+this lies one to three levels above the register's clock cell, with 19.8 to 34.7 ps of hold at the
+clock tree stage (run clean-3). The read path has over 500 ps to spare, so the earlier clock costs
+it nothing. The top clocks its two descriptor SRAMs by the same rule.
+
+A clock gate that drives a few hundred registers sits about 200 ps up the tree, which its test
+enable could not meet. Copied for groups of 8 registers, each gate is about 88 ps ahead of its
+last register (run bank-5).
 
 In the top, the partitions are kept off the tree builder's sinks. As ordinary sinks their pins
 arrived with the top's registers, and their own registers about 200 ps later. After the trees are
 built, the mean arrival is measured at the top's ``clk`` registers, at its ``axi_clk`` registers
-and at the partitions' registers (the pin plus the latency of the partition's view). The earlier
-groups get buffers at their roots until all three lie within 12 ps. Flat timing across both levels, with
-each partition's parasitics under its instance, meets setup with 14.3 ps and hold with 6.3 ps in
-``func`` (run top-4).
+and at the partitions' registers (the pin plus the latency of the partition's slow view). The
+earlier groups get buffers at their roots until all three lie within 12 ps. In run clean-3 the
+``axi_clk`` tree took 15 root buffers, which moved its registers from 191.2 to 482.0 ps, against
+478.6 ps for ``clk`` and 479.0 ps for the partitions (slow corner, wires estimated from the
+placement).
 
-The scan enable is built as trees of clusters, in the partition one for the clock gates' test
-enable and one for the other registers, in the top one each for the registers, the clock gates and
-the partitions. In ``shift`` every input is timed against the mean arrival of ``clk``. The AXI
-inputs that reach a register and the AXI chain's scan input (66 in all) are taken on ``axi_clk``,
-whose tree shares no cell with that of ``clk``, so each carries three delay buffers at its pin to
-meet hold (run top-4).
+The partition's port budgets count from the mean clock arrival at both levels. The registers on
+both sides of the partition pins must therefore lie within 44.4 ps (5% of the period) of the mean
+arrival of ``clk`` over the registers of both levels, in flat timing at every corner. In run
+clean-3 the farthest of these 4,976 registers (``u_bank3/rst_n_q``) lies 36.0 ps from the mean at
+the slow corner, 30.9 ps at the typical and 26.9 ps at the fast corner.
+
+The scan enable is built as trees of clusters. The partition has one for the clock gates' test
+enable, one for the other registers and one for the logic that holds the SRAMs' enables low in
+``shift``, which needs its own because the SRAMs are clocked early. The top has one each for its
+registers, its clock gates, the partitions and its logic. In ``shift`` every input is timed
+against the mean arrival of ``clk``. The AXI inputs that reach a register and the AXI chain's scan
+input (66 in all) are taken on ``axi_clk``, whose tree shares no cell with that of ``clk``, so each
+carries three delay buffers at its pin to meet hold (run clean-3).
+
+Repair margins
+~~~~~~~~~~~~~~
+
+The layout's timing repair aims past zero slack by a margin, so that the slack that sign-off and
+flat timing read stays positive.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - setup margin
+     - hold margin
+     - repaired at
+   * - ``kvsu_bank``
+     - 0
+     - 12 ps
+     - placement, clock tree, global route, and on extracted wires after detailed routing
+   * - ``kvsu``
+     - 30 ps
+     - 12 ps
+     - placement, clock tree, global route
+
+The partition's hold repair aimed at 5 ps in run bank-5, which signed off with 0.4 ps of hold (run
+clean-1). Sign-off read the partition's hold up to 5 ps under the repair's aim, and flat timing
+reads hold inside a partition 4 to 6 ps worse than the partition alone (run bank-hold-1). Most of
+the loss came after the last repair. The input registers' hold fell by 7 to 12 ps between the global
+route's estimate and extraction, as their clock wires were routed. The partition's timing is
+therefore repaired once more on extracted wires after detailed routing, with the constraints read
+anew so that the port budgets follow the routed tree.
+
+The top aims at 12 ps of hold because the partition's timing view reads hold at its pins up to
+6.1 ps better than flat timing (the abstract study of run clean-1), and flat timing read the top's
+own scan paths about 4 ps worse than the top alone. Its setup margin of 30 ps covers the paths
+from ``axi_clk`` to ``clk``, which get no credit for a common clock path. The two trees share no
+cell, and the derates act on about 480 ps of each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, run clean-3
+     - ``kvsu_bank``
+     - ``kvsu``
+     - flat, both levels
+   * - setup slack, slow corner
+     - 8.6 ps
+     - 34.9 ps
+     - 34.6 ps
+   * - hold slack, fast corner
+     - 14.3 ps
+     - 11.3 ps
+     - 11.4 ps
+   * - hold buffers (placement, clock tree, global route, after routing)
+     - 1,264 (49, 837, 140, 238)
+     - 5,689 (29, 1,568, 4,092)
+     -
+
+Flat timing reads both levels together, with each partition's netlist and parasitics under its
+instance, in ``func`` and ``shift``. The worst hold paths at both levels are scan links. Most of
+the partition's hold buffers serve its input registers, whose minimum input delay of 0 counts from
+the mean clock arrival while the registers lie later on their branch of the tree (run
+bank-hold-1).
 
 Resets
 ------
@@ -492,12 +578,23 @@ Scan and clock gating
 ---------------------
 
 Every flip-flop except those of the two reset synchronizers is a scan flip-flop (``SDFH``). That
-cell has only an inverted output, so the chains invert. The flow swaps the flip-flops after the
-floorplan and stitches the chains by location after a first global placement. Each partition has
-8 chains and the top 8 of its own, and all 40 reach the top's ports on the south edge. A chain never
-mixes clocks. The partition's chains hold about 609 flip-flops each (run bank-2). In the top, chain
-32 holds the 304 ``axi_clk`` flip-flops alone, and chains 33 to 39 hold 866 or 867 ``clk``
-flip-flops each (run top-2). Shift runs at 5 ns on every clock with ``scan_en`` high.
+cell has only an inverted output, so a chain of odd length inverts and one of even length keeps
+its polarity. The flow swaps the flip-flops after the floorplan and stitches the chains by
+location after a first global placement. Each partition has 8 chains and the top 8 of its own, and
+all 40 reach the top's ports on the south edge. A chain never mixes clocks. The partition's chains
+hold 609 or 610 flip-flops each. In the top, chain 32 holds the 304 ``axi_clk`` flip-flops alone,
+and chains 33 to 39 hold 866 or 867 ``clk`` flip-flops each (run clean-3). Shift runs at 5 ns on
+every clock with ``scan_en`` high.
+
+The clock gates are copied into groups of nearby registers after the chains are stitched, so a
+chain stitched by location alone crossed from one gate's group to another every few registers, and
+each such link took the skew between the groups as hold. Before the clock tree is built, each chain
+is therefore reordered so that the registers of one gate copy follow each other, in the order in
+which the chain first reaches the group. A chain keeps its registers, its ends and its length. In
+the partition the links that needed hold buffers at global route fell from 279 to 74 (run
+bank-hold-1). In the top, placement repair removes the scan output buffer of chains 33, 36, 37 and
+39, where the reordering looks for a chain's end, so those four keep their location order (run
+clean-3).
 
 The plain reset registers are on the chains, so after shift they hold scan data. Both resets must
 therefore be applied after shift and before functional use.
@@ -540,8 +637,9 @@ area, as the sign-off placement check reports it. The partition is sized so that
 after placement repair and before the clock tree, is at 52%. The outline is fixed at the RTL freeze,
 when only the synthesized netlist is known, and placement repair is the last stage whose cells follow
 from that netlist alone. The clock tree and hold repair that come after it depend on the skew and the
-corners, and add about three points. The layout check therefore holds the placed partition within two
-points of 52% and reports the routed figure beside it.
+corners, and add about two points (51.7% to 53.8%, run clean-3). Before the hold repair was moved to
+its causes they added three (54.6%, run bank-5). The layout check therefore holds the placed
+partition within two points of 52% and reports the routed figure beside it.
 
 The width is set by the macro row. Eight macros of 16.72 um and four pair channels of 17.28 um make
 a core 202.88 um wide. A pair channel is the narrowest that keeps 14 um between the macros' 1.08 um
@@ -569,9 +667,9 @@ then 49.9 um, well over its minimum of 21.6 um for the pin registers.
    * - utilization at the floorplan
      - 51.6% (estimate)
    * - utilization, placed
-     - 51.7% (run bank-3)
+     - 51.7% (runs bank-3 to clean-3)
    * - utilization, routed, after the clock tree and hold buffers
-     - 54.6% (run bank-5)
+     - 53.8% (run clean-3)
 
 Outline
 ~~~~~~~
@@ -661,10 +759,10 @@ bits, 70%. The descriptor macros obstruct M4 over 42 um of the spine's height, w
 plain channel, where the AXI wires arrive, so the staging to them stays short. The cut through them
 is crossed by the west partitions' read data and by the append broadcast and the dispatch to the
 east partitions, at most about 1,100 bits or 54% of the tracks beside them (estimate). The top's
-routed cells take 4,770 um2 (run top-4), and with the two macros they fill about 15% of the spine
+routed cells take 4,777 um2 (run clean-3), and with the two macros they fill about 15% of the spine
 and the east column, so the spine is sized by its wiring. The remaining tracks take the stations'
 and crossbar's own nets and the via stacks of the supply mesh. The routed top has no router or DRC
-faults (run top-4).
+faults (run clean-3).
 
 The east column carries the crossbar's outputs north and south to the east port registers, 514 bits
 each way. It has about 1,280 vertical tracks on M3, M5 and M7, of which they take 40%. Any overflow
@@ -689,9 +787,9 @@ The partition's drop was 0.81% at first, against a hand estimate of 0.2%. The ro
 pair channels start 1.08 um past the macros, where the nearest M5 strap had no rail to meet, so a
 clock buffer at a row end drew its current along the M1 and M2 rails from a strap up to 5 um away.
 Each channel edge whose first M5 strap lies more than 1.2 um into the rows now gets a strap pair
-0.2 um inside them. The drop is then 0.40% (2.8 mV), within the partition's share (run bank-5).
-That run puts 57.8 mW of the partition's 69.7 mW at the workload in the SRAMs, above the 32 mW that
-the estimate of 4 mW per macro gives.
+0.2 um inside them. The drop is then 0.40% (2.8 mV), within the partition's share (run bank-5),
+and 0.42% (2.9 mV) in run clean-3. That run puts 57.8 mW of the partition's 69.4 mW at the workload
+in the SRAMs, above the 32 mW that the estimate of 4 mW per macro gives.
 
 The macros alone draw about 1.9 W/mm2 in their rows (32 mW on about 203 x 84 um), well above the
 block average. The M8 and M9 mesh is sized for 2.5 W/mm2 everywhere, which covers the registers
@@ -715,8 +813,8 @@ beside the macros.
        21.6 um in y (run top-6)
    * - first hand estimate of the mesh drop, 69.12 um sites
      - about 7.0 mV (1.1%)
-   * - sign-off drop at the top, run top-6
-     - 1.61% VDD, 1.83% VSS (12.8 mV)
+   * - sign-off drop at the top, run clean-3
+     - 1.61% VDD, 1.82% VSS (12.8 mV)
 
 The first estimate took a sheet of 1.8 ohm/sq per direction (0.36 ohm/sq over the 20% fill)
 drawing 4.0 uA/um2 around each bump site, each site feeding a disc of the same area as a 69.12 um
@@ -727,8 +825,8 @@ The straps stay just under 1.805 um, the width from which the kit demands at lea
 vias that reach them. The sign-off check runs at the typical corner, where the same power gives a
 lower percentage.
 
-The drops of the two levels add to 2.01% on VDD and 2.11% on VSS (``make check-ir`` on runs
-bank-5 and top-6). The power behind them rests on the SRAMs' typical-only views and the estimated macro power,
+The drops of the two levels add to 2.03% on VDD and 2.20% on VSS (``make check-ir``, run
+clean-3). The power behind them rests on the SRAMs' typical-only views and the estimated macro power,
 so the drop figures are estimates.
 
 Latency budget of the farthest bank
@@ -777,9 +875,9 @@ that was built.
 
 No stage uses more than about 43% of the 888.9 ps cycle by this estimate, so L = 5 left room for
 detours and for the placed wire lengths. The routed layouts kept L = 5 with no added station. They
-meet 888.9 ps at the slow corner with 22.1 ps to spare in the partition (run bank-5) and 14.9 ps in
-the top (run top-4), and the latency report in runs/ measures L = 5 on the final netlists for
-every partition and sub-bank.
+meet 888.9 ps at the slow corner with 8.6 ps to spare in the partition and 34.9 ps in the top (run
+clean-3). The netlist latency bench measures L = 5 on the final netlists of that run for every
+partition and sub-bank.
 
 The append path is shorter in stages but carries more logic. Its critical stage is t + 2 to t + 3,
 from the partition input register through the collision compare and the write-data select to the
@@ -787,16 +885,21 @@ write register beside the farthest sub-bank, about 230 um and about 500 ps (esti
 placed partition the append generator's address walk and the write-data registers of one sub-bank
 were the worst paths, with 48.6 ps to spare (run bank-1). Since the scan ports got their own
 budget, the scan enable sets the worst paths. In the routed partition of run bank-4 they ran from
-the scan enable to the clock gates' test enable, at 13 ps.
+the scan enable to the clock gates' test enable, at 13 ps. With the SRAMs clocked ahead of their
+registers, the partition's worst setup path runs from ``scan_en`` to an SRAM's chip enable,
+which is held low in ``shift``, at 8.6 ps (run clean-3). The top's worst setup path runs from
+``u_axi.sync_value`` in ``axi_clk`` to the lead compare in ``clk``, at 34.9 ps (run clean-3).
 
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``e4b968c``, the last commit that changes ``rtl/``. The partition's RTL
-at the freeze is the one laid out in runs bank-3 to bank-5, and the partition signs off in run
-bank-5. The top laid out in run top-4 lacks only the reset of the east port data registers, and the
-top has not signed off yet. At the freeze commit all ten runs of the testbench pass on the RTL in
-the simulator.
+The RTL is frozen at commit ``e4b968c``, the last commit that changes ``rtl/``. At the freeze
+commit all ten runs of the testbench passed on the RTL in the simulator. Every layout since then
+is built from the frozen RTL. Both levels pass the sign-off command in run clean-1 (commit
+``02fd80b``) and in run clean-3, a clean checkout of commit ``e5be830`` that carries the
+partition's hold repair at its causes. In run clean-3 the testbench, now with the ``reset_sweep``
+run, passes all eleven runs, flat timing meets setup and hold in both modes and the project's own
+checks pass.
 
 .. list-table::
    :header-rows: 1
@@ -806,7 +909,7 @@ the simulator.
      - measured in
    * - read latency L
      - 5 cycles, every partition and sub-bank
-     - the latency report in runs/ (final netlists), the ``workload`` bench run (spread 0)
+     - the latency report (final netlists), the ``workload`` bench run (spread 0)
    * - dispatch delay D
      - 6 cycles
      - the latency report
@@ -820,20 +923,20 @@ the simulator.
      - 7
      - the ``collide`` bench run
    * - standard cells, ``kvsu_bank``
-     - 12,739 synthesized, 20,925 routed
-     - runs bank-2 and bank-5
+     - 12,739 synthesized, 18,564 routed
+     - run clean-3
    * - standard cells, ``kvsu``
-     - 16,022 synthesized, 32,864 routed
-     - synthesis at the freeze, run top-4
+     - 15,998 synthesized, 33,690 routed
+     - run clean-3
    * - partition
-     - 207.36 x 139.32 um at 52% placed utilization
-     - runs bank-3 to bank-5
+     - 207.36 x 139.32 um at 52% placed utilization (51.7%)
+     - runs bank-3 to bank-5, clean-3
    * - outline
      - 449.28 x 362.88 um, west-east 1.238 times the height
-     - run top-4
+     - runs top-4 to clean-3
    * - plain channel
      - 10.368 um
-     - run top-4
+     - runs top-4 to clean-3
 
 The partition size and the outline follow from 52% partition utilization as derived under Partition
 size and Outline, and the outline stays within 1.2 to 1.4 with plain channels under 12 um. They
