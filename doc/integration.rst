@@ -7,8 +7,10 @@ east, and the AXI4-Lite fabric and the chip's clock and reset reach it from the 
 and registers are specified in the interface manual, and the timing budgets of every port in the
 specification.
 
-This is the first trial of the block. It is not signed off, and every size and figure below is a
-plan or an estimate until the runs record it.
+The block signs off in run clean-3, a build of commit e5be830 from a clean checkout. Both levels
+pass the sign-off command, flat timing across the levels meets setup and hold in both modes, and
+the project's own checks pass. The figures below name the run that made them, and the items that
+still rest on estimates or are open are listed under Not yet closed.
 
 Outline and pins
 ----------------
@@ -138,31 +140,33 @@ every pad covers two M9 straps and two M8 straps of its net.
      - 10 x 8 = 80
 
 At the mesh's design density of 2.5 W/mm2 a site supplies up to about 7 mA (estimate). The sites
-stand closer than the eight mesh pitches (69.12 um) of the first plan, because on that grid the
-drop at the partitions came to 2.9% of the supply, over the top's 2.0% share, and on this grid it
-is under 2% on both nets. The chip's physical design can move the sites to its bump plan. A site that keeps the
-pitch rule and the centre rule above needs no change in the block. The block's IR-drop check feeds
-the sites as given here, each through ten points on the two M9 straps under its pad, so any other
-placement must be checked again at both levels.
+stand closer than the eight mesh pitches (69.12 um) of the first plan, because on that grid the drop
+at the partitions came to 2.9% of the supply, over the top's 2.0% share, and on this grid it is
+under 2% on both nets. The chip's physical design can move the sites to its bump plan. A site that
+keeps the pitch rule and the centre rule above needs no change in the block. The block's IR-drop
+check feeds the sites as given here, each through ten points on the two M9 straps under its pad, so
+any other placement must be checked again at both levels.
 
 Scan
 ----
 
 The block has 40 scan chains. Chains 8p to 8p + 7 run through ``u_bankp`` and chains 32 to 39
 through the top. Every flip-flop except those of the reset synchronizers is on a chain. The scan
-flip-flop has only an inverted output, so each chain inverts, and the netlist gives the chain order
-and lengths. Shift runs with ``scan_en`` high and every clock at 5 ns. The macros are neither read
-nor written while ``scan_en`` is high. ``scan_en`` must be low in functional use.
+flip-flop has only an inverted output, so a chain of odd length inverts the pattern and one of even
+length keeps it. The netlist gives the chain order and lengths. Shift runs with ``scan_en`` high and
+every clock at 5 ns. The macros are neither read nor written while ``scan_en`` is high. ``scan_en``
+must be low in functional use.
 
 Hand-off views
 --------------
 
-``make handoff`` gathers the views of both levels into ``build/handoff`` from the final layouts of
-one run, ``RUN`` for the top and ``BANK_RUN`` for the partition, and from the sign-off runs on those
-layouts. On the checkout's own build it first brings both levels up to date. ``HANDOFF_BUILD`` can
-name another build folder (with ``flow`` and ``signoff`` below it), which is then only read. The
-target stops on the first view that is missing, and on a sign-off run whose inputs do not hold the
-final layout of its level. Nothing under ``build`` is committed.
+``make handoff`` gathers the views of both levels into ``build/handoff``, or the folder that
+``HANDOFF`` names, from the final layouts of one run (``RUN`` for the top and ``BANK_RUN`` for the
+partition) and from the sign-off runs on those layouts. On the checkout's own build it first brings
+both levels up to date. ``HANDOFF_BUILD`` can name another build folder (with ``flow`` and
+``signoff`` below it), which is then only read. The target stops on the first view that is
+missing, and on a sign-off run whose inputs do not hold the final layout of its level. Nothing
+under ``build`` is committed.
 
 .. list-table::
    :header-rows: 1
@@ -234,9 +238,10 @@ ports to its copy of the database, and each view then states both supply pins as
 views do. The partition's LEF gives its
 signal pins on M5 along the edge that faces the spine and its supply pins on the M6 straps.
 
-The views were built from run ``base`` at commit 02fd80b, in which both levels were built from a
+The views were built from run clean-3 (commit e5be830), in which both levels were built from a
 clean checkout and passed the sign-off command, by ``make handoff`` with ``HANDOFF_BUILD`` naming
-that run's build folder.
+that run's build folder. Its latency report gives read latency 5, dispatch 6 and append visibility
+5 on all 16 sub-banks.
 
 Partition abstract in the four placements
 -----------------------------------------
@@ -296,8 +301,8 @@ instance's clock pin plus the view's own clock latency at its lowest clock slew
 (``max_clock_tree_path`` of the slow view, which is the figure that the top's clock tree balances,
 and ``min_clock_tree_path`` of the fast view).
 
-The figures below are from run ``base`` at commit 02fd80b, by ``make abstract-study`` with
-``ABSTRACT_BUILD`` naming that run's build folder.
+The figures below are from run clean-3, whose own checks ran ``make abstract-study`` on its build
+at commit e5be830.
 
 .. list-table::
    :header-rows: 1
@@ -322,26 +327,26 @@ The figures below are from run ``base`` at commit 02fd80b, by ``make abstract-st
      - 0
      - 925, 950
      - 50 of 50
-     - 0.76, 1.49
+     - 0.75, 1.49
    * - ``u_bank2``
      - R0 at (1.728, 2.16)
      - 672 of 672
      - 0
      - 950, 950
      - 50 of 50
-     - 1.61, 1.83
+     - 1.60, 1.82
    * - ``u_bank3``
      - R0 at (219.456, 2.16)
      - 672 of 672
      - 0
      - 925, 950
      - 50 of 50
-     - 0.83, 1.68
+     - 0.83, 1.67
 
 The pins, the router markers, the straps and the drop meet the rules in all four placements. The
 east copies meet one M7 VDD strap fewer than the west copies (925 vias against 950), because their
 origin lies 217.728 um east, which is not a whole number of M7 strap pitches (5.4 um). Every M6
-strap of theirs is still joined. The drop is largest at ``u_bank2`` on VSS (1.83%), the top's worst
+strap of theirs is still joined. The drop is largest at ``u_bank2`` on VSS (1.82%), the top's worst
 point.
 
 .. list-table::
@@ -357,207 +362,206 @@ point.
      - abstract less flat
    * - ``u_bank0``
      - append
-     - 392.5
-     - 391.3
-     - -1.2
-     - 41.9
-     - 44.1
-     - +2.2
+     - 387.6
+     - 383.7
+     - -3.9
+     - 56.6
+     - 58.1
+     - +1.5
    * - ``u_bank0``
      - descriptors
-     - 364.2
-     - 361.2
-     - -3.0
-     - 60.5
-     - 62.4
-     - +1.9
+     - 359.7
+     - 359.1
+     - -0.6
+     - 64.0
+     - 64.5
+     - +0.4
    * - ``u_bank0``
      - read data
-     - 113.4
-     - 112.8
-     - -0.6
-     - 76.3
-     - 75.4
-     - -0.9
+     - 139.9
+     - 125.0
+     - -14.9
+     - 81.7
+     - 83.1
+     - +1.4
    * - ``u_bank0``
      - errors
-     - 365.2
-     - 362.2
-     - -3.0
-     - 68.4
-     - 69.1
-     - +0.7
+     - 354.3
+     - 348.1
+     - -6.2
+     - 68.2
+     - 70.0
+     - +1.8
    * - ``u_bank0``
      - scan
-     - 82.7
-     - 68.3
-     - -14.4
-     - 87.1
-     - 92.2
-     - +5.1
+     - 82.1
+     - 89.9
+     - +7.7
+     - 92.0
+     - 95.9
+     - +3.8
    * - ``u_bank0``
      - scan, shift mode
-     - 3550.8
-     - 3536.1
-     - -14.7
-     - 100.6
-     - 100.3
-     - -0.3
+     - 3513.3
+     - 3516.6
+     - +3.3
+     - 106.8
+     - 95.9
+     - -10.9
    * - ``u_bank1``
      - append
-     - 382.4
-     - 375.4
-     - -6.9
-     - 37.2
-     - 39.2
-     - +2.0
+     - 327.8
+     - 319.6
+     - -8.2
+     - 57.8
+     - 60.4
+     - +2.6
    * - ``u_bank1``
      - descriptors
-     - 372.3
-     - 370.7
-     - -1.6
-     - 60.5
-     - 62.3
-     - +1.8
+     - 365.3
+     - 364.6
+     - -0.7
+     - 70.1
+     - 70.8
+     - +0.7
    * - ``u_bank1``
      - read data
-     - 145.7
-     - 145.5
-     - -0.2
-     - 66.7
-     - 70.2
-     - +3.6
+     - 203.2
+     - 195.8
+     - -7.4
+     - 74.2
+     - 76.3
+     - +2.1
    * - ``u_bank1``
      - errors
-     - 323.0
-     - 320.0
-     - -3.0
-     - 113.2
-     - 113.7
-     - +0.5
+     - 291.2
+     - 285.4
+     - -5.8
+     - 115.4
+     - 117.2
+     - +1.8
    * - ``u_bank1``
      - scan
-     - 94.7
-     - 80.2
-     - -14.5
-     - 74.4
-     - 79.6
-     - +5.2
+     - 85.0
+     - 92.5
+     - +7.5
+     - 81.8
+     - 86.5
+     - +4.8
    * - ``u_bank1``
      - scan, shift mode
-     - 3551.2
-     - 3525.6
-     - -25.6
-     - 95.3
-     - 101.4
+     - 3516.9
+     - 3517.9
+     - +1.1
+     - 119.2
+     - 125.3
      - +6.1
    * - ``u_bank2``
      - append
-     - 413.9
-     - 411.3
-     - -2.6
-     - 38.6
-     - 40.8
-     - +2.2
+     - 395.7
+     - 394.7
+     - -1.0
+     - 53.9
+     - 54.4
+     - +0.6
    * - ``u_bank2``
      - descriptors
-     - 405.2
-     - 402.9
-     - -2.3
-     - 46.6
-     - 48.9
-     - +2.2
+     - 415.1
+     - 415.1
+     - -0.0
+     - 48.6
+     - 49.4
+     - +0.8
    * - ``u_bank2``
      - read data
-     - 107.5
-     - 103.1
-     - -4.4
-     - 93.6
-     - 93.9
-     - +0.4
+     - 105.9
+     - 95.7
+     - -10.2
+     - 95.4
+     - 95.5
+     - +0.1
    * - ``u_bank2``
      - errors
-     - 426.9
-     - 423.6
-     - -3.3
-     - 76.7
-     - 77.5
-     - +0.7
+     - 394.5
+     - 388.4
+     - -6.1
+     - 83.7
+     - 85.5
+     - +1.8
    * - ``u_bank2``
      - scan
-     - 106.3
-     - 92.2
-     - -14.1
-     - 69.5
-     - 74.6
-     - +5.1
+     - 86.8
+     - 94.4
+     - +7.6
+     - 84.4
+     - 89.1
+     - +4.7
    * - ``u_bank2``
      - scan, shift mode
-     - 3568.1
-     - 3556.5
-     - -11.6
-     - 91.1
-     - 83.7
-     - -7.5
+     - 3524.8
+     - 3526.9
+     - +2.1
+     - 89.5
+     - 93.9
+     - +4.3
    * - ``u_bank3``
      - append
-     - 408.2
-     - 406.9
-     - -1.3
-     - 37.9
-     - 41.1
-     - +3.2
-   * - ``u_bank3``
-     - descriptors
-     - 422.9
-     - 421.0
-     - -1.9
-     - 39.2
-     - 41.1
-     - +1.8
-   * - ``u_bank3``
-     - read data
-     - 125.2
-     - 118.9
-     - -6.3
-     - 67.7
-     - 73.0
-     - +5.3
-   * - ``u_bank3``
-     - errors
-     - 298.1
-     - 295.1
-     - -3.0
-     - 112.3
-     - 112.9
+     - 395.5
+     - 380.6
+     - -14.9
+     - 39.9
+     - 40.5
      - +0.6
    * - ``u_bank3``
+     - descriptors
+     - 400.5
+     - 398.1
+     - -2.4
+     - 46.7
+     - 47.4
+     - +0.7
+   * - ``u_bank3``
+     - read data
+     - 138.7
+     - 129.9
+     - -8.8
+     - 77.2
+     - 80.4
+     - +3.2
+   * - ``u_bank3``
+     - errors
+     - 223.7
+     - 217.7
+     - -6.1
+     - 86.8
+     - 88.6
+     - +1.8
+   * - ``u_bank3``
      - scan
-     - 100.0
-     - 85.7
-     - -14.4
-     - 66.2
-     - 71.3
-     - +5.1
+     - 95.0
+     - 102.6
+     - +7.6
+     - 73.5
+     - 78.3
+     - +4.8
    * - ``u_bank3``
      - scan, shift mode
-     - 3559.9
-     - 3546.2
-     - -13.7
-     - 85.5
-     - 91.3
-     - +5.8
+     - 3548.3
+     - 3545.6
+     - -2.7
+     - 89.1
+     - 94.2
+     - +5.1
 
-Every flat slack is positive, the least hold slack being 37.2 ps (``u_bank1`` append). Setup read
-through the abstract is worse than flat in every group, by 0.2 to 25.6 ps. Hold read through
-the abstract is up to 6.1 ps better than flat, and in seven groups by more than the 5 ps margin.
-Two effects add up there. The port delays of the constraints count from the mean clock arrival at
-the registers, which flat timing takes over the registers of both levels and the abstract over the
-top's alone. That reference lies 3.2 ps later with the abstract, so every path from a top port into
-a partition (the scan inputs) reads 3.2 ps more hold slack. On the paths between registers the
-view's arcs can come out a few picoseconds longer than the flat path through the partition. On the
-worst read-data path of ``u_bank3``, the data reaches the top register 4.3 ps later through the
-view, and its slower slew there lowers the register's hold time by 1.1 ps.
+Every flat slack is positive. The least hold slack is 39.9 ps (``u_bank3`` append) and the least
+setup slack 82.1 ps (``u_bank0`` scan). Read through the abstract, setup differs from flat timing
+by -14.9 to +7.7 ps and hold by -10.9 to +6.1 ps, so every group lies within the top's margins of
+30 ps and 12 ps. The largest gains through the abstract are in the scan group, 7.5 to 7.7 ps of
+setup in functional mode and up to 6.1 ps of hold in shift mode (``u_bank1``). Two effects add up
+in these differences, and the study does not separate them. The port delays of the constraints
+count from the mean clock arrival at the registers, which flat timing takes over the registers of
+both levels and the abstract over the top's alone. On the paths between registers the view's arcs
+can also come out a few picoseconds longer or shorter than the flat path through the partition.
 
 .. list-table::
    :header-rows: 1
@@ -569,92 +573,116 @@ view, and its slower slew there lowers the register's hold time by 1.1 ps.
      - port registers less top
      - abstract estimate (ps)
      - estimate less port registers
+     - registers, port and top
    * - ``u_bank0``
      - slow
-     - 454.0
-     - 479.2
-     - -25.2
-     - 466.0
-     - +12.0
+     - 485.5
+     - 487.4
+     - -1.9
+     - 483.1
+     - -2.4
+     - 653, 589
    * - ``u_bank1``
      - slow
-     - 474.5
-     - 482.5
-     - -7.9
-     - 486.1
-     - +11.6
+     - 506.3
+     - 496.6
+     - +9.7
+     - 503.4
+     - -2.9
+     - 653, 589
    * - ``u_bank2``
      - slow
-     - 461.6
-     - 480.7
-     - -19.0
-     - 473.5
-     - +11.9
+     - 493.2
+     - 488.1
+     - +5.1
+     - 490.6
+     - -2.6
+     - 653, 589
    * - ``u_bank3``
      - slow
-     - 484.2
-     - 483.9
-     - +0.3
-     - 495.5
-     - +11.3
+     - 516.0
+     - 492.9
+     - +23.1
+     - 512.9
+     - -3.1
+     - 653, 589
    * - ``u_bank0``
      - fast
-     - 250.9
-     - 259.9
-     - -9.0
-     - 247.4
-     - -3.5
+     - 265.3
+     - 274.1
+     - -8.8
+     - 238.5
+     - -26.8
+     - 653, 589
    * - ``u_bank1``
      - fast
-     - 266.0
-     - 265.7
-     - +0.3
-     - 262.2
+     - 280.3
+     - 282.8
+     - -2.5
+     - 253.4
+     - -27.0
+     - 653, 589
+   * - ``u_bank2``
+     - fast
+     - 270.9
+     - 274.7
      - -3.8
-   * - ``u_bank2``
-     - fast
-     - 256.6
-     - 261.3
-     - -4.7
-     - 253.0
-     - -3.6
+     - 244.1
+     - -26.9
+     - 653, 589
    * - ``u_bank3``
      - fast
-     - 272.8
-     - 267.3
-     - +5.4
-     - 268.9
-     - -3.9
+     - 287.1
+     - 278.6
+     - +8.4
+     - 260.0
+     - -27.1
+     - 653, 589
 
-The west copies' port registers are clocked up to 25.2 ps before the top registers that they talk
-to at the slow corner, and every copy is within the 44.4 ps of the rule. The abstract's estimate
-runs 11 to 12 ps behind the flat mean at the slow corner, because the view's latency is that of
-the partition's latest register, and about 4 ps ahead at the fast corner.
+Each copy has 653 port registers and 589 top registers on the two sides of its data pins. The port
+registers lie within 23.1 ps of the top registers that they talk to (``u_bank3`` at the slow
+corner), well inside the 44.4 ps of the rule. The abstract's estimate runs 2.4 to 3.1 ps ahead of
+the port registers at the slow corner and about 27 ps ahead at the fast corner. The partition's
+earliest clock pins are now those of its SRAMs, which are clocked ahead of their registers, so the
+fast view's shortest clock path (``min_clock_tree_path``, 112.3 ps at the lowest slew) is 20.3 ps
+shorter than in run clean-1.
 
-The abstract is therefore not valid for hold within the 5 ps margin in these placements, which are
-listed misses of run ``base``:
-
-* ``u_bank0`` scan in functional mode, 5.1 ps more hold slack through the abstract
-* ``u_bank1`` scan, 5.2 ps in functional mode and 6.1 ps in shift mode
-* ``u_bank2`` scan in functional mode, 5.1 ps
-* ``u_bank3`` read data, 5.3 ps, and scan, 5.1 ps in functional mode and 5.8 ps in shift mode
-
-Flat timing meets hold in each of them with at least 66.2 ps, so no flat path fails in run
-``base``. Hold at the partition pins is judged by flat timing (``make flat-timing``), not by the
-abstract alone.
+The abstract is valid in all four placements of run clean-3, and the study lists no miss. In run
+clean-1 (commit 02fd80b), when the top's hold margin was 5 ps, hold read through the abstract was up
+to 6.1 ps better than flat timing, more than the margin in seven groups. With the margin at 12 ps
+the same difference stays inside it. Hold at the partition pins is judged by flat timing as well
+(``make flat-timing``), which ``make signoff`` runs.
 
 Not yet closed
 --------------
 
-The block is a first trial. Both levels are routed to GDS, pass the sign-off command and meet
-timing flat with extracted parasitics, and the run records give their results. It is not signed
-off while the project's own layout check holds the routed partition to its utilization target,
-and these items are still open:
+The read latency, the dispatch delay and the append visibility are measured by the netlist latency
+bench on the final netlists for every partition and sub-bank, in run clean-3 and in the hand-off's
+latency report, and equal the frozen figures. The scan chains are stitched in the netlists, and the
+scan shift check passes through all 40 chains (run clean-3). These items are still open:
 
-* the bump sites, which the chip's physical design will adjust
-* the static IR drop and the power, which rest on estimated macro powers (4 mW per sub-bank
-  macro, 2 mW per descriptor macro)
-* timing through the macros, which have a typical view only
-* the read latency (L = 5) and the append visibility (5 cycles), which stand as planned until the
-  netlist testbench measures them for every partition and sub-bank
-* the scan chain lengths, which come with the stitched netlist
+* The static IR drop and the power rest on estimated macro powers (4 mW per sub-bank macro, 2 mW
+  per descriptor macro).
+* The macros have a typical view only, so every timing arc through them is an estimate, with a 10%
+  derate at both corners.
+* The bump sites will be adjusted by the chip's physical design, and any other placement of them
+  must be checked again at both levels.
+* The top carries 5,689 hold buffers (run clean-3). In run clean-2, whose layout clean-3 repeats,
+  2,354 of them stood on 377 station registers that take the partitions' outputs, 957 on the 265
+  west port registers, 718 on 131 paths from AXI stage registers into logic and 495 on the
+  descriptor SRAMs' data pins. The west port registers take ``app_data`` with a minimum input delay
+  of 0 at the mean clock arrival and are clocked about 30 ps after it, so their buffers follow from
+  the constraint. Flat timing reads 68.2 to 115.4 ps of hold at the partitions' read data and error
+  outputs (run clean-3), well over the 12 ps margin, so many of the station buffers serve the margin
+  alone.
+* Of the partition's 1,264 hold buffers, 903 serve its input ports (run bank-hold-1). They would
+  shrink with a tree that clocks the input registers at the mean, or with a minimum input delay
+  that counts the top's own clock-to-output, which would be a constraint change.
+* Setup in the partition is thin at the SRAMs' chip enable, at 8.6 ps (run clean-3). The path runs
+  from ``scan_en`` through the logic that holds the enable low in shift, and the SRAMs are clocked
+  ahead of their registers on purpose. The timing repair after the clock tree moves the paths from
+  ``scan_en`` by tens of picoseconds for small changes of its input (run bank-hold-1).
+* In the top, chains 33, 36, 37 and 39 keep their location order, because placement repair removes
+  the scan output buffer at which the flow looks for a chain's end, so their links still cross
+  between clock gate groups. Fewer than 300 of the top's hold buffers stand on scan links (run
+  clean-2).
