@@ -115,7 +115,7 @@ Hold buffers
      - clean-2
    * - partition hold buffers (placement, tree, global route, after routing)
      - 3,622 (49, 2,506, 1,067, none)
-     - 1,264 (49, 833, 144, 238)
+     - 1,264 (49, 837, 140, 238)
    * - partition cells placed / routed
      - 15,606 / 20,925
      - 15,606 / 18,564

@@ -15,3 +15,5 @@ clean-1,2026-12-25,02fd80b,kvsu,signoff,46.8,0.0,4.7,0,0,4753,33540,clean checko
 bank-hold-1,2026-12-25,7399eed,kvsu_bank,signoff,8.6,0.0,14.3,0,0,3465,18564,srams clocked from their drivers' tree; chains in clock gate groups; hold margin 12 ps and a repair on extracted wires after routing; hold buffers 3622 to 1264; sign-off run for slack electrical and clocks only
 clean-2,2026-12-25,52dfa7c,kvsu_bank,signoff,8.6,0.0,14.3,0,0,3465,18564,clean make signoff; all checks pass but the record (cell area -6% after hold repair at its cause); 1264 hold buffers
 clean-2,2026-12-25,52dfa7c,kvsu,signoff,34.9,0.0,11.3,0,0,4777,33690,clean make signoff; fails only on the partition's verdict; flat func +34.6/+11.4 ps shift +898.2/+11.4 ps; own checks 7 of 7
+clean-3,2026-12-25,e5be830,kvsu_bank,signoff,8.6,0.0,14.3,0,0,3465,18564,closing make signoff RECORD=1 from a clean checkout; SIGNOFF PASS
+clean-3,2026-12-25,e5be830,kvsu,signoff,34.9,0.0,11.3,0,0,4777,33690,closing make signoff RECORD=1; SIGNOFF PASS; flat func +34.6/+11.4 ps shift +898.2/+11.4 ps; own checks 7 of 7
