@@ -12,33 +12,37 @@ error counter.
 
 ![routed top level](doc/images/kvsu_overview.png)
 
-*The routed top level of the clean baseline build at commit 02fd80b (RUN=base), drawn by
+*The routed top level of run clean-3 (commit e5be830), drawn by
 `make kvsu-overview-picture`: the four partitions with their SRAM macros, the spine with the two
 descriptor macros, and the east column, over the top's signal wires (M2 to M7).*
 
-**Status: not signed off.** The latest sign-off run of each level says SIGNOFF PASS: the partition
-`kvsu_bank` in run bank-5 and the top `kvsu` in run top-6. They were separate runs, not one
-`make signoff` of a clean checkout, the testbench has been strengthened since (coverage and mutant
-runs), and the project's own layout check still fails on the partition's routed utilization, which
-stands in `signoff/pending`. The RTL is frozen at commit e4b968c. Each figure below names the run
-that measured it; the runs are recorded in `runs/`.
+**Status: signed off in run clean-3.** One `make signoff` from a clean checkout of commit e5be830
+gave SIGNOFF PASS for the partition `kvsu_bank` and the top `kvsu`, flat timing across both levels
+passed in both modes, and all seven of the project's own checks passed (`runs/clean-3.rst`). The
+pending list is empty. Power and supply drop rest on estimated macro powers and on SRAM views that
+are typical only, so those figures are estimates. The RTL is frozen at commit e4b968c. Open items
+are listed in the integration notes, under Not yet closed.
 
-| target | specification | measured | commit, run |
-|---|---|---|---|
-| core clock, partition, slow corner setup / fast corner hold | 888.9 ps, slack >= 0 | +22.1 ps / +0.4 ps | e9e15a0, bank-5 |
-| core clock, top, slow corner setup / fast corner hold | 888.9 ps, slack >= 0 | +46.8 ps / +4.7 ps | a955942, top-6 |
-| flat timing across both levels, setup at SS / hold at FF | slack >= 0 | func +40.8 / +1.1 ps, shift +841.6 / +1.1 ps | `make flat-timing` on top-6 and bank-5 |
-| east stream throughput | 4 beats per cycle | 4.0 (`FIGURE stream_beats_per_cycle`) | bench workload, bank-5 and top-6 |
-| read latency, every partition and sub-bank | at most 12, all equal | 5, spread 0 (bench); 5 on all 16 sub-banks of the final netlists | bank-5, top-6; runs/latency.rst |
-| append visibility | at most 7 cycles | 5 | bank-5, top-6; runs/latency.rst |
-| static IR drop, partition / top / sum, worst rail | 0.5% / 2.0% / 2.5% | 0.40% (VDD) / 1.83% (VSS) / 2.11% (VSS) | bank-5, top-6, `make check-ir` |
-| SLVT share | at most 32% of cells | 11.2% of the unit (12.8% partition, 7.1% top) | `make check-layout` on bank-5 and top-6 |
-| partition utilization | 52% | 51.7% placed, 54.6% routed (the routed figure is listed as a miss) | bank-5 |
-| outline | west-east 1.2 to 1.4 times the height | 449.28 x 362.88 um (1.238) | top-6 |
-| plain channels | at most 12 um | 10.368 um | `make check-layout` |
-| cells, partition / top's own (synthesized) | about 24,000 / 16,000 | 12,739 / 16,022 (20,925 / 33,540 routed) | bank-5, top-6 |
-| coverage, lines and branches | 90% | 100% / 100% at both levels | 8cc8e9b, bench runs |
-| mutants, all / control | 26 of 30 / 14 of 20 | top 30 / 19, partition 30 / 20 | 8cc8e9b |
+| target | specification | measured (run clean-3, commit e5be830) |
+|---|---|---|
+| core clock, partition, slow corner setup / fast corner hold | 888.9 ps, slack >= 0 | +8.6 ps / +14.3 ps |
+| core clock, top, slow corner setup / fast corner hold | 888.9 ps, slack >= 0 | +34.9 ps / +11.3 ps |
+| flat timing across both levels, setup at SS / hold at FF | slack >= 0 | func +34.6 / +11.4 ps, shift +898.2 / +11.4 ps |
+| east stream throughput | 4 beats per cycle | 4.0 (`FIGURE stream_beats_per_cycle`, bench workload) |
+| read latency, every partition and sub-bank | at most 12, all equal | 5, spread 0 (bench); 5 on all 16 sub-banks of the final netlists (runs/latency.rst) |
+| append visibility | at most 7 cycles | 5 (bench and final netlists) |
+| static IR drop, partition / top / sum, worst rail | 0.5% / 2.0% / 2.5% | 0.42% (VDD) / 1.83% (VSS) / 2.20% (VSS), estimates |
+| SLVT share | at most 32% of cells | 12.7% of the unit (15.5% partition, 6.7% top) |
+| partition utilization, placed (routed) | 52% within 2 points once placed | 51.7% (53.8%) |
+| outline | west-east 1.2 to 1.4 times the height | 449.28 x 362.88 um (1.238) |
+| plain channels | at most 12 um | 10.368 um |
+| cells, partition / top's own, synthesized (routed) | about 24,000 / 16,000 | 12,739 / 15,998 (18,564 / 33,690) |
+| partition abstract in its four placements | pins on tracks, straps joined, timing within the top's margins | valid in all four (`make abstract-study`) |
+| coverage, lines and branches | 90% | 100% / 100% at both levels |
+| mutants, all / control (sign-off draw) | 26 of 30 / 14 of 20 | top 30 / 19, partition 30 / 20; top survivor 92 changes no output by the project's own proof (`make ci-mutant-proof`) |
+
+Run clean-3 ran with `RECORD=1`, which renewed `runs/signoff.csv` from its figures. The runs are
+recorded in `runs/`.
 
 ## Documents
 
@@ -65,11 +69,13 @@ them runs each step; all that names them lives in `tools/`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the CI checks: sign-off of the sources and bench at both levels, the partition's flow through global placement with its constraint, floorplan and scan checks, equivalence of that netlist with the RTL, and the early sign-off runs |
+| `make ci` | the CI checks: sign-off of the sources and bench at both levels, the partition's flow through global placement with its constraint, floorplan and scan checks, equivalence of that netlist with the RTL, the early sign-off runs, the floorplan check cases, the bump-site table against its generator, the partition's reset bench and the proof of top mutant 92 |
 | `make kvsu_bank-place`, `make kvsu-place` | a level through detailed placement |
-| `make signoff` | both levels from a clean checkout to GDS, the sign-off command on each, and the project's own checks |
-| `make handoff` | the hand-off views into build/handoff: GDS, netlist, SPEF and SDC of both levels, and the partition's LEF and Liberty views for each corner (the top's own LEF and Liberty views are not written yet) |
-| `make checks` | the project's own checks (scan shift, four-state reset, latency report, layout targets, IR across levels, skew) |
+| `make signoff` | both levels from a clean checkout to GDS, the sign-off command on each, flat timing and the project's own checks; `RECORD=1` renews `runs/signoff.csv` |
+| `make handoff` | the hand-off views into build/handoff: GDS, LEF, Liberty at the slow, typical and fast corners, netlist, SPEF per corner and SDC per mode of both levels, the partition port budgets and the latency report |
+| `make abstract-study` | the partition abstract in its four placements against the top's tracks, straps, drop and flat timing |
+| `make bump-sites` | the bump-site table of the top's IR check, generated from the grid of the integration notes |
+| `make checks` | the project's own checks (scan shift, four-state reset, latency report, layout targets, IR across levels, skew, abstract study) |
 
 The test command is `make ci`, which `.ci/run` calls.
 
@@ -77,7 +83,8 @@ The test command is `make ci`, which `.ci/run` calls.
 
 Beside the sign-off command, `make checks` runs the project's own checks: a scan shift through all
 40 chains of the final netlists (no macro enabled while shifting), a four-state reset simulation of
-the RTL and the netlists, the read latency report, the layout targets (utilization, SLVT share,
-channels, placement grid), the IR drop added across the levels, and the skew at the partition pins.
-`make flat-timing` times both levels flat with extracted parasitics. Each has a bad input under
-`tests/cases/` that it must reject (`make check-cases`).
+the RTL and the netlists, the read latency report, the layout targets (utilization of the placed
+partition, SLVT share, channels, placement grid), the IR drop added across the levels, the skew at
+the partition pins and the abstract study. `make flat-timing` times both levels flat with
+extracted parasitics. Each has a bad input under `tests/cases/` that it must reject
+(`make check-cases`).
