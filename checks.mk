@@ -1,3 +1,7 @@
+# the run's name and commit for the reports; a checkout with changes is marked so
+RUN_NAME ?= $(RUN)
+COMMIT := $(shell git rev-parse --short HEAD)$(if $(shell git status --porcelain --untracked-files=no), with uncommitted changes)
+
 # the checks read the final layouts; CHECK_STAGE=3_placed runs them on the placed ones
 CHECK_STAGE ?= 6_final
 CHECKS := $(PROJECT)/build/checks/$(RUN)
@@ -42,7 +46,7 @@ check-xprop-netlist: $(CELL_MODELS)
 
 # read latency per partition and sub-bank, written to the run records
 check-latency: $(CELL_MODELS)
-	@scripts/check_latency.sh $(CHECKS)/latency runs/latency.rst $(NETLIST_kvsu_bank) $(NETLIST_kvsu)
+	@RUN_NAME=$(RUN_NAME) COMMIT="$(COMMIT)" scripts/check_latency.sh $(CHECKS)/latency runs/latency.rst $(NETLIST_kvsu_bank) $(NETLIST_kvsu)
 
 # utilization of the placed partition, SLVT share, placement grid and channels of the layouts
 check-layout: $(if $(wildcard $(BANK_RESULTS)/3_placed.odb),$(PLACED_DEF_kvsu_bank))
@@ -124,7 +128,7 @@ case-xprop: $(CELL_MODELS)
 
 case-latency: $(CELL_MODELS)
 	@$(call case_inputs,$(NETLIST_kvsu_bank) $(NETLIST_kvsu))
-	@$(call expect_failure,$@,scripts/check_latency.sh $(CASES)/latency $(CASES)/latency.rst \
+	@$(call expect_failure,$@,RUN_NAME=$(RUN_NAME) COMMIT="$(COMMIT)" scripts/check_latency.sh $(CASES)/latency $(CASES)/latency.rst \
 	  $(NETLIST_kvsu_bank) $(NETLIST_kvsu) tests/cases/latency_slow_macro.sv,latency 6)
 
 case-layout-channel:

@@ -47,7 +47,7 @@ handoff: $(handoff_layouts) $(CELL_MODELS)
 	  for mode in func shift; do cp constraints/$$level/$$mode.sdc $(HANDOFF)/$$level/$${level}_$$mode.sdc; done; \
 	done
 	cp doc/budgets.rst $(HANDOFF)/
-	@scripts/check_latency.sh $(HANDOFF)/logs/latency $(HANDOFF)/latency.rst \
+	@RUN_NAME=$(RUN_NAME) COMMIT="$(COMMIT)" scripts/check_latency.sh $(HANDOFF)/logs/latency $(HANDOFF)/latency.rst \
 	  $(handoff_bank)/results/6_final.v $(handoff_top)/results/6_final.v
 	@{ echo "top run $(RUN): $(handoff_top)"; echo "partition run $(BANK_RUN): $(handoff_bank)"; \
 	  echo "sign-off outputs: $(handoff_signoff)"; echo "written at commit $$(git rev-parse --short HEAD)"; } > $(HANDOFF)/runs.txt

@@ -14,4 +14,4 @@ done
 scripts/simulate.sh "$folder" kvsu_latency_tb tb/netlist/kvsu_netlist_pkg.sv "$macro" tb/netlist/fakeram_256x64.sv \
   "$partition" "$top" tb/netlist/kvsu_latency_tb.sv
 python3 scripts/latency_report.py "$folder/simulation.log" --table "$table" \
-  --source "the netlists \`\`$(echo "$top" | sed 's|.*/build/|build/|')\`\` and \`\`$(echo "$partition" | sed 's|.*/build/|build/|')\`\`"
+  --source "the netlists \`\`$(echo "$top" | sed 's|.*/build/|build/|')\`\` and \`\`$(echo "$partition" | sed 's|.*/build/|build/|')\`\` of run ${RUN_NAME:?} at commit ${COMMIT:?}"
