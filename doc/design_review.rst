@@ -17,11 +17,10 @@ levels (bench, coverage and mutants, with the sign-off draw and with seed 2). Tw
 beside it. ``kvsu_bank_reset_tb`` drives a lone partition through resets in the middle of a read
 stream, and the proof in ``tb/formal`` decides one mutant of the AXI slave. Both run in CI
 (``ci-bank-reset`` and ``ci-mutant-proof``).
-The partition's sign-off run bank-5 passed the bench and the mutant check, and the bench on the
-partition's netlists. The top's sign-off run top-6 passed the bench, the simulation
-of the top's netlists, power and IR drop, on the frozen RTL. Rows below that say a check of the
-top has no passing run were written before top-6, and top-6 now stands for them. A row covered by
-a check says whether a run of that check on record has passed.
+The closing run clean-3, one ``make signoff`` from a clean checkout with this bench, passed every
+sign-off check at both levels, the bench and its simulation on the netlists among them, as well as
+flat timing and the project's own checks. A row covered by a check says which run of that check
+on record has passed.
 
 .. list-table::
    :header-rows: 1
@@ -166,10 +165,9 @@ a check says whether a run of that check on record has passed.
      - The static drop is split 0.5% in the partition and 2.0% at the top. The bump sites are
        pad-wide feed areas, and the M8 and M9 mesh is sized for the macro rows.
      - The sign-off IR check at both levels, fed at the bump sites of the integration notes, and
-       the project's check of the two drops added (``make check-ir``). The partition's check passed
-       in run bank-5 with 0.40% against its 0.5%. The top's check has not passed, because run top-4
-       could not compute the drop with its power run failing on the bench, and the check of the
-       sum has no run on record.
+       the project's check of the two drops added (``make check-ir``). In run clean-3 the partition
+       drops 0.42% against its 0.5%, the top 1.83% against its 2.0%, and the sum is 2.03% on VDD and
+       2.20% on VSS against 2.5%. The drops rest on estimated macro powers.
    * - DR10
      - A 220 um partition and a 12 um channel put the east partitions 0.016 um off the M3 and M5
        tracks.
@@ -177,8 +175,10 @@ a check says whether a run of that check on record has passed.
      - Partition origins lie on a 1.728 um grid in x and a two-row grid in y. The channel is a
        whole number of grid steps.
      - The floorplan check on each level's placed design and the layout target check (``make
-       check-layout``) hold the partition origins to the grid. No run of either is on record. The
-       routed top of run top-4 has its origins on the grid and passes the routing and DRC checks.
+       check-layout``) hold the partition origins to the grid. The floorplan check passes in CI on the
+       placed partition, and the layout check in run clean-3, whose top also passes the routing and
+       DRC checks. Every partition pin lies on the top's tracks in all four placements (abstract
+       study, run clean-3).
    * - DR11
      - Two streams with the same start, ARMs out of start order, or a SYNC that loads the counter
        beyond the queue head's start leave a head that never matches, which blocks the
@@ -256,23 +256,23 @@ a check says whether a run of that check on record has passed.
      - low
      - Every AXI output comes straight from an ``axi_clk`` register.
      - The sign-off slack check with the 890 ps AXI budgets in the top's constraints. It passed in
-       run top-4.
+       run clean-3.
    * - L4
      - Unbalanced ``clk`` and ``axi_clk`` trees give hold failures on the transfers between them.
      - low
      - The two trees are balanced at the registers that exchange data.
-     - The sign-off slack and clock checks at the fast corner. Both passed in run top-4, with
-       7.6 ps of hold slack in every mode and corner, and flat timing across both levels met hold
-       with 6.3 ps there.
+     - The sign-off slack and clock checks at the fast corner. Both passed in run clean-3, with
+       11.3 ps of hold slack at the top in every mode and corner, and flat timing across both levels
+       met hold with 11.4 ps. The worst path from ``axi_clk`` into ``clk`` has 34.9 ps of setup
+       slack at the slow corner, the least at the top.
    * - L5
      - The cell estimates leave out the hold buffers at the SRAM inputs and on the shift paths.
      - low
      - None needed. The cell limits allow twice the estimate at each level.
-     - The sign-off size check on the synthesized netlist. It passed for the partition in run
-       bank-5, where every check that applies passed. Run top-4 does not list it among its failed
-       checks, but its record does not name it either. Synthesis gives 12,739 cells in the
-       partition, about half of the estimate, and 16,022 in the top, about equal to it. The routed
-       counts with the hold buffers are 20,925 (run bank-5) and 32,864 (run top-4).
+     - The sign-off size check on the synthesized netlist, which passed at both levels in run
+       clean-3. Synthesis gives 12,739 cells in the partition, about half of the estimate, and
+       15,998 in the top, about equal to it. The routed counts with the hold buffers are 18,564 and
+       33,690 (run clean-3), of which 1,264 and 5,689 are hold buffers.
 
 Mutants
 -------
