@@ -17,3 +17,5 @@ clean-2,2026-12-25,52dfa7c,kvsu_bank,signoff,8.6,0.0,14.3,0,0,3465,18564,clean m
 clean-2,2026-12-25,52dfa7c,kvsu,signoff,34.9,0.0,11.3,0,0,4777,33690,clean make signoff; fails only on the partition's verdict; flat func +34.6/+11.4 ps shift +898.2/+11.4 ps; own checks 7 of 7
 clean-3,2026-12-25,e5be830,kvsu_bank,signoff,8.6,0.0,14.3,0,0,3465,18564,closing make signoff RECORD=1 from a clean checkout; SIGNOFF PASS
 clean-3,2026-12-25,e5be830,kvsu,signoff,34.9,0.0,11.3,0,0,4777,33690,closing make signoff RECORD=1; SIGNOFF PASS; flat func +34.6/+11.4 ps shift +898.2/+11.4 ps; own checks 7 of 7
+release-1,2026-12-25,e866bb3,kvsu_bank,signoff,8.6,0.0,14.3,0,0,3465,18564,release run of 1.0: make signoff and make handoff from a clean checkout; SIGNOFF PASS, record passes
+release-1,2026-12-25,e866bb3,kvsu,signoff,34.9,0.0,11.3,0,0,4777,33690,release run of 1.0; SIGNOFF PASS; flat func +34.6/+11.4 ps shift +898.2/+11.4 ps; own checks 7 of 7; hand-off written

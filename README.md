@@ -16,12 +16,22 @@ error counter.
 `make kvsu-overview-picture`: the four partitions with their SRAM macros, the spine with the two
 descriptor macros, and the east column, over the top's signal wires (M2 to M7).*
 
-**Status: signed off in run clean-3.** One `make signoff` from a clean checkout of commit e5be830
-gave SIGNOFF PASS for the partition `kvsu_bank` and the top `kvsu`, flat timing across both levels
-passed in both modes, and all seven of the project's own checks passed (`runs/clean-3.rst`). The
-pending list is empty. Power and supply drop rest on estimated macro powers and on SRAM views that
-are typical only, so those figures are estimates. The RTL is frozen at commit e4b968c. Open items
-are listed in the integration notes, under Not yet closed.
+**Release 1.0 is commit e866bb3, signed off in run release-1.** One `make signoff` and one
+`make handoff` from a clean checkout of that commit gave SIGNOFF PASS for the partition `kvsu_bank`
+and the top `kvsu`, flat timing across both levels passed in both modes, all seven of the project's
+own checks passed, and the hand-off views were written (`runs/release-1.rst`). Its figures equal
+those of the closing run clean-3 (commit e5be830), which the table gives. Later commits change only
+the run records and this file. The pending list is empty. Power and supply drop rest on estimated
+macro powers and on SRAM views that are typical only, so those figures are estimates. The RTL is
+frozen at commit e4b968c.
+
+Closed in 1.0: both levels from RTL to GDS, hand-off views of both levels, the partition abstract in
+its four placements, the latency report on the release netlists, and the design review rows, with
+the reset cases and the mutants of a second draw. Open, as the integration notes list under Not yet
+closed: the top's 5,689 hold buffers, many of which serve only the 12 ps margin; the partition's
+input-port hold buffers; the thin setup of 8.6 ps at the partition's SRAM chip enable; four top scan
+chains left in location order; partition mutant 28 of a second draw, which only the partition's reset
+bench in CI catches; and the estimates behind power and drop.
 
 | target | specification | measured (run clean-3, commit e5be830) |
 |---|---|---|
