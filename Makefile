@@ -56,7 +56,7 @@ stock_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG
   RESULTS_DIR=$(BUILD)/$(1)/$(RUN)/results LOG_DIR=$(BUILD)/$(1)/$(RUN)/logs \
   REPORTS_DIR=$(BUILD)/$(1)/$(RUN)/reports OBJECTS_DIR=$(BUILD)/$(1)/$(RUN)/objects \
   SYNTH_NETLIST_FILES=$(BUILD)/$(1)/$(RUN)/synth/$(1).v MACRO_FAST_LIBS='$(call fast_libs,$(MACRO_LIBS_$(1)))' \
-  OPENROAD_EXE=$(ROUTER_EXE) NUM_CORES=$(THREADS) \
+  OPENROAD_EXE=$(ROUTER_EXE) $(ROUTER_HOOKS) NUM_CORES=$(THREADS) \
   DONT_USE_CELLS='$(filter-out ICG*,$(DONT_USE))'
 
 # a stage's database as DEF, and its netlist, for the open tools

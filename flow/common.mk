@@ -14,6 +14,10 @@ export ADDITIONAL_LEFS += $(MACRO_LEFS)
 export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
 export SYNTH_HIERARCHICAL = 0
 
+# wire estimates: the level's layer values, read through the router's hook
+export LAYER_RC_FILE ?= $(FLOW)/set_rc.tcl
+export LAYER_PARASITICS_FILE = $(PARASITICS_HOOK)
+
 # floorplan
 export PRE_FLOORPLAN_TCL = $(FLOW)/$(DESIGN_NAME)/size.tcl
 export POST_FLOORPLAN_TCL = $(FLOW)/$(DESIGN_NAME)/floorplan.tcl
@@ -48,7 +52,8 @@ export CONSTRAINTS_SDC = $(SDC_FILE)
 export SKIP_CTS_REPAIR_TIMING = 1
 # The trees are built of LVT buffers: at the top their depth costs about 5% of itself in derates on
 # paths between clk and axi_clk, whose trees share no cell, and the partitions' depth adds to it.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 20 -max_sink_slew 50 \
+# TREE_LIMITS carries the tree builder's own bounds on skew (20 ps) and on slew at the registers (50 ps).
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets $(TREE_LIMITS) \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} \
   -root_buf BUFx24_ASAP7_75t_L
 export CLOCK_GATE_REGISTERS = 8

@@ -1,8 +1,5 @@
 set block [ord::get_db_block]
 
-# clock wires are estimated as M5, where the tree is routed, and not by the platform's average
-set_wire_rc -clock -layer M5
-
 # The srams leave their clock net while the tree is built and get a buffer of their own after it.
 # Otherwise the builder gives them a macro tree of their own, clocked well before the registers.
 set ::sram_clock_nets {}

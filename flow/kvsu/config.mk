@@ -25,7 +25,7 @@ export PLACE_DENSITY = 0.55
 
 # signals route to M7 over the partitions; M8 and M9 carry the supply mesh
 export MAX_ROUTING_LAYER = M7
-export LAYER_PARASITICS_FILE = $(PROJECT)/flow/kvsu/set_rc.tcl
+export LAYER_RC_FILE = $(PROJECT)/flow/kvsu/set_rc.tcl
 
 # the partitions' layout goes into the GDS
 export ADDITIONAL_GDS = $(BANK_GDS)

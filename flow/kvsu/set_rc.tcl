@@ -1,4 +1,4 @@
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(FLOW)/set_rc.tcl
 
 # the platform gives M8 and M9 no resistance, which the grid of the top needs; values of the extraction rules
 set_layer_rc -layer M8 -resistance 8.4e-3

@@ -20,7 +20,7 @@ export PLACE_DENSITY = 0.62
 
 # routing stops at M6, so the top can route over the partition on M7
 export MAX_ROUTING_LAYER = M6
-export POST_DETAIL_ROUTE_TCL = $(FLOW)/kvsu_bank/route_post.tcl
+export POST_DETAIL_ROUTE_TCL = $(ROUTED_REPAIR_HOOK)
 
 include $(PROJECT)/flow/common.mk
 
