@@ -41,11 +41,16 @@ from the mean clock arrival at the partition's registers, at both levels.
      - output, 400 ps before the next edge
      - 400 ps
      - 461.9 ps
-   * - ``scan_en``, ``scan_in``
+   * - ``scan_in``
      - top ports on the south edge
      - input, 550 ps
      - 550 ps
      - 311.9 ps
+   * - ``scan_en``
+     - top port on the south edge
+     - ``shift`` only, input, 1.2 ns against the 5 ns shift clock
+     - 1.2 ns
+     - 3.773 ns
    * - ``scan_out``
      - top ports on the south edge
      - output, 600 ps
@@ -59,10 +64,16 @@ the route to its input or output register and the register's setup or clock-to-o
 
 The scan ports are not driven by registers. The top's ports carry a 300 ps delay of their own,
 and the route from the scan pins under the channel to a partition's mid-edge scan pins is up to
-about 320 um, so the top takes 550 ps of the input path and 600 ps of the output path. The
-partition keeps 311.9 ps for its scan-enable tree to about 4,900 flops and 261.9 ps for the last
-chain flop's clock-to-output and route to the pin. The first layout of the top, with these ports
-at 400 ps, missed by up to 106 ps on the scan-enable paths.
+about 320 um, so the top takes 550 ps of the scan input path and 600 ps of the output path. The
+partition keeps 261.9 ps for the last chain flop's clock-to-output and route to the pin.
+
+``scan_en`` is low in functional use and switches only between shift and capture cycles, which
+both run on the 5 ns shift clock. Both levels therefore hold it at 0 in ``func`` and time its paths
+in ``shift`` alone, where the top's port carries its 1.0 ns and the top's enable tree reaches the
+partition pins within another 200 ps. In ``func`` it was timed as an at-speed input, so the
+partition's SRAM enables, which are held low from ``scan_en`` and clocked early on purpose, set
+the partition's worst setup path (8.6 ps in run clean-3), and the input registers could not be
+clocked earlier.
 
 Every partition input is driven by ``BUFx4_ASAP7_75t_L`` and every output drives 5 fF. All
 minimum delays are 0. The abstract views are written without the drivers, because a driver on

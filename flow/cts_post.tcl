@@ -313,6 +313,8 @@ foreach inst $repeaters {
   }
   odb::dbInst_destroy $inst
 }
+# The enable is timed at the 5 ns shift clock alone, so a buffer takes 32 register pins; the clock
+# gates keep groups of 12, as they lie farther apart.
 dict for {branch pins} $branches {
   set root [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL] scan_en_${branch}]
   set net [odb::dbNet_create $block scan_en_${branch}_net]
@@ -320,7 +322,7 @@ dict for {branch pins} $branches {
   [$root findITerm Y] connect $net
   $root setLocation [$port_box xMin] [$port_box yMin]
   $root setPlacementStatus PLACED
-  set levels [enable_tree $block $pins $net scan_en_${branch} [expr {$branch eq "partitions" ? 2 : 12}]]
+  set levels [enable_tree $block $pins $net scan_en_${branch} [dict get {registers 32 gates 12 logic 12 partitions 2} $branch]]
   puts "scan enable: [llength $pins] pins of the $branch on a tree of [expr {$levels + 1}] levels"
 }
 
@@ -370,7 +372,19 @@ if {$delayed} { puts "hold buffers at $delayed inputs of [join $::env(HOLD_DELAY
 global_connect
 detailed_placement
 estimate_parasitics -placement
+
+# The scan enable is held low in functional use, and repair leaves a port's nets under case analysis
+# alone, so its trees are repaired with the case taken off. The constraints are read anew below.
+unset_case_analysis [get_ports scan_en]
 repair_design
+
+# Later repairs read the enable as a constant and size its trees down for area (a root of BUFx2 drove
+# 160 um), so the trees keep the cells that they have now.
+set sinks {}
+set repeaters {}
+enable_sinks [[$block findBTerm scan_en] getNet] sinks repeaters
+foreach inst $repeaters { $inst setDoNotTouch 1 }
+puts "scan enable: [llength $repeaters] tree cells kept as they are"
 
 # port budgets follow the tree: the constraints are read again against the built clocks
 set ::clock_tree_built 1

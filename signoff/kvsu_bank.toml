@@ -35,7 +35,7 @@ modes = ["func"]
 output_ns = [0.0, 0.40]
 
 [[timing.port]]
-name = ["scan_en", "scan_in*"]
+name = ["scan_in*"]
 modes = ["func"]
 input_ns = [0.0, 0.55]
 
@@ -57,6 +57,12 @@ input_ns = [0.0, 1.0]
 output_ns = [0.0, 1.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
+
+# the scan enable, after the top's port and enable tree
+[[timing.port]]
+name = ["scan_en"]
+modes = ["shift"]
+input_ns = [0.0, 1.2]
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -40,6 +40,10 @@ set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in*}]
 set_output_delay {*}$outside -max 300 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
+# The scan enable is low in functional use and switches only between shift and capture, under the
+# 5 ns shift clock, so its paths are timed in shift mode alone.
+set_case_analysis 0 [get_ports scan_en]
+
 # north edge: axi4-lite slave and interrupt
 set axi_inputs [get_ports {s_axi_awvalid s_axi_awaddr* s_axi_awprot* s_axi_wvalid s_axi_wdata* s_axi_wstrb*
     s_axi_bready s_axi_arvalid s_axi_araddr* s_axi_arprot* s_axi_rready}]

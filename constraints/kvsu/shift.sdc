@@ -6,9 +6,6 @@ create_clock -name axi_clk -period 5000 [get_ports axi_clk]
 set_clock_uncertainty -setup 27 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
-# scan enable held high for the whole shift
-set_case_analysis 1 [get_ports scan_en]
-
 # on-chip variation
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
@@ -21,7 +18,8 @@ set_load 10 [all_outputs]
 
 # ports
 set outside [at_mean_arrival clk]
-set inputs [delete_from_list [all_inputs] [get_ports {clk axi_clk scan_en rst_n axi_rst_n}]]
+# the scan enable among them: it switches between shift and capture under the shift clocks
+set inputs [delete_from_list [all_inputs] [get_ports {clk axi_clk rst_n axi_rst_n}]]
 set_input_delay {*}$outside -max 1000 $inputs
 set_input_delay {*}$outside -min 0 $inputs
 set_output_delay {*}$outside -max 1000 [all_outputs]

@@ -27,7 +27,11 @@ set_output_delay {*}$outside -max 400 $outputs
 set_output_delay {*}$outside -min 0 $outputs
 
 # scan ports come from the top's own ports, 300 ps after the clock and across the top
-set_input_delay {*}$outside -max 550 [get_ports {scan_en scan_in*}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in*}]
+set_input_delay {*}$outside -max 550 [get_ports scan_in*]
+set_input_delay {*}$outside -min 0 [get_ports scan_in*]
+
+# The scan enable is low in functional use and switches only between shift and capture, under the
+# 5 ns shift clock, so its paths are timed in shift mode alone.
+set_case_analysis 0 [get_ports scan_en]
 set_output_delay {*}$outside -max 600 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]

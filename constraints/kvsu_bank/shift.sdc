@@ -5,9 +5,6 @@ create_clock -name clk -period 5000 [get_ports clk]
 set_clock_uncertainty -setup 27 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
-# scan enable held high for the whole shift
-set_case_analysis 1 [get_ports scan_en]
-
 # on-chip variation
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
@@ -23,5 +20,10 @@ set outside [at_mean_arrival clk]
 set inputs [delete_from_list [all_inputs] [get_ports {clk scan_en}]]
 set_input_delay {*}$outside -max 1000 $inputs
 set_input_delay {*}$outside -min 0 $inputs
+
+# the scan enable switches between shift and capture under this clock, and reaches the partition
+# through the top's enable tree after the top's own 1.0 ns
+set_input_delay {*}$outside -max 1200 [get_ports scan_en]
+set_input_delay {*}$outside -min 0 [get_ports scan_en]
 set_output_delay {*}$outside -max 1000 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
