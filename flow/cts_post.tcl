@@ -35,72 +35,10 @@ proc sram_hold {clocks pins} {
   return $worst
 }
 
-# An sram takes its clock from a buffer of its own at its pin, fed from the tree of the earliest
-# register that drives it: the lowest net and the weakest buffer that give its inputs the repair's
-# hold margin and 5 ps more without hold buffers. Beside the nearest register's clock gate it came
-# 20 to 40 ps after the registers that drive it, and its inputs need 50 ps of hold. An earlier
-# clock costs its read path nothing, but the enable's path from scan_en.
-set_propagated_clock [all_clocks]
-set target [expr {$::env(HOLD_SLACK_MARGIN) + 5}]
-set sizes {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-set added 0
-dict for {name root} $::sram_clock_nets {
-  set sram [$block findInst $name]
-  set pin [$sram findITerm clk]
-  lassign [$pin getAvgXY] found x y
-  set inputs [get_pins -of_objects [get_cells [$sram getName]] -filter "direction == input"]
-  set inputs [lsearch -all -inline -not -exact $inputs [get_pins [$sram getName]/clk]]
-
-  set clocks {}
-  set earliest ""
-  foreach start [get_fanin -to $inputs -startpoints_only -flat] {
-    if {[string first / [get_full_name $start]] < 0 || ![get_property $start is_register_clock]} continue
-    set cell [get_cells -of_objects $start]
-    if {![regexp {^(SDF|DFF)} [get_property $cell ref_name]]} continue
-    set clock [[$block findInst [get_full_name $cell]] findITerm [get_property $start name]]
-    if {![llength [clock_ancestors $clock $root]]} continue
-    lappend clocks $start
-    set arrival [get_property $start arrival_min_rise]
-    if {$earliest eq "" || $arrival < [lindex $earliest 0]} { set earliest [list $arrival $clock] }
-  }
-  if {$earliest eq ""} { error "no register of $root drives $name" }
-
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L] sram_clock_buffer_$added]
-  set net [odb::dbNet_create $block sram_clock_net_$added]
-  $net setSigType CLOCK
-  [$buffer findITerm Y] connect $net
-  $pin connect $net
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-
-  set best ""
-  set level 0
-  foreach parent [clock_ancestors [lindex $earliest 1] $root] {
-    [$buffer findITerm A] connect $parent
-    foreach master $sizes {
-      $buffer swapMaster [[ord::get_db] findMaster $master]
-      set slack [sram_hold $clocks $inputs]
-      if {$best eq "" || $slack > [lindex $best 0]} { set best [list $slack $parent $level $master] }
-      if {$slack >= $target} break
-    }
-    if {$slack >= $target} break
-    [$buffer findITerm A] disconnect
-    incr level
-  }
-  if {$slack < $target} {
-    lassign $best slack parent level master
-    if {[[$buffer findITerm A] getNet] ne "NULL"} { [$buffer findITerm A] disconnect }
-    [$buffer findITerm A] connect $parent
-    $buffer swapMaster [[ord::get_db] findMaster $master]
-  }
-  puts [format "sram %s: %s on %s, %d levels above its earliest register's, hold %.1f ps from %d registers" \
-    $name $master [$parent getName] $level $slack [llength $clocks]]
-  incr added
-}
-estimate_parasitics -placement
-
 # Each partition's clock pin leaves the tree for a buffer of its own, fed by one trunk buffer at
-# the clock port. The partition's registers lie some 200 ps behind its pin, so the roots of all
+# the clock port through a line of its own from a buffer beside the trunk. A star from the trunk
+# buffer to all four pins (400 um) was routed some 40 ps slower than its estimate foretold, and
+# the partitions came out 22 ps behind the top's registers. The partition's registers lie some 200 ps behind its pin, so the roots of all
 # clocks then get buffers one by one, or the trunk does, until they meet the top's registers.
 set_propagated_clock [all_clocks]
 
@@ -110,11 +48,11 @@ proc slow_arrival {pin clock} {
   expr {($early + $late) / 2}
 }
 
-# mean arrival at a sample of the clock's rising-edge registers, clock gates aside
+# mean arrival at a sample of the clock's rising-edge registers, clock gates and srams aside
 proc register_arrival {clock} {
   set pins {}
   foreach pin [all_registers -rise_clock [get_clocks $clock] -edge_triggered -clock_pins] {
-    if {![string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} { lappend pins $pin }
+    if {![regexp {^(ICG|fakeram)} [get_property [get_cells -of_objects $pin] ref_name]]} { lappend pins $pin }
   }
   set step [expr {max(1, [llength $pins] / 200)}]
   set sum 0.0
@@ -171,10 +109,17 @@ foreach root [lsort -unique [dict values $::partition_clock_nets]] {
     set pin [[$block findInst $name] findITerm clk]
     lassign [$pin getAvgXY] found x y
     $pin disconnect
+    set feed [odb::dbInst_create $block [[ord::get_db] findMaster BUFx24_ASAP7_75t_R] ${name}_clock_feed]
+    set line [odb::dbNet_create $block ${name}_clock_line]
+    $line setSigType CLOCK
+    [$feed findITerm A] connect $trunk
+    [$feed findITerm Y] connect $line
+    $feed setLocation [$port_box xMin] [$port_box yMin]
+    $feed setPlacementStatus PLACED
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_R] ${name}_clock_buffer]
     set net [odb::dbNet_create $block ${name}_clock]
     $net setSigType CLOCK
-    [$buffer findITerm A] connect $trunk
+    [$buffer findITerm A] connect $line
     [$buffer findITerm Y] connect $net
     $pin connect $net
     $buffer setLocation $x $y
@@ -216,6 +161,74 @@ foreach root [lsort -unique [dict values $::partition_clock_nets]] {
     detailed_placement
   }
 }
+
+# An sram takes its clock from a buffer of its own at its pin, fed from the tree of the earliest
+# register that drives it: the lowest net and the weakest buffer that give its inputs the repair's
+# hold margin and 5 ps more without hold buffers. Registers of another clock count among its
+# drivers too: the top's descriptor srams take their data from the AXI slave's staging registers on
+# axi_clk, whose tree shares no cell with that of clk, and those paths took 670 hold buffers while
+# the sram was clocked for its clk drivers alone. Beside the nearest register's clock gate it came
+# 20 to 40 ps after the registers that drive it, and its inputs need 50 ps of hold. An earlier
+# clock costs its read path nothing. The srams are clocked once the roots of all clocks are
+# balanced, since the AXI registers lie some 200 ps earlier before that.
+set_propagated_clock [all_clocks]
+set target [expr {$::env(HOLD_SLACK_MARGIN) + 5}]
+set sizes {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set added 0
+dict for {name root} $::sram_clock_nets {
+  set sram [$block findInst $name]
+  set pin [$sram findITerm clk]
+  lassign [$pin getAvgXY] found x y
+  set inputs [get_pins -of_objects [get_cells [$sram getName]] -filter "direction == input"]
+  set inputs [lsearch -all -inline -not -exact $inputs [get_pins [$sram getName]/clk]]
+
+  set clocks {}
+  set earliest ""
+  foreach start [get_fanin -to $inputs -startpoints_only -flat] {
+    if {[string first / [get_full_name $start]] < 0 || ![get_property $start is_register_clock]} continue
+    set cell [get_cells -of_objects $start]
+    if {![regexp {^(SDF|DFF)} [get_property $cell ref_name]]} continue
+    set clock [[$block findInst [get_full_name $cell]] findITerm [get_property $start name]]
+    lappend clocks $start
+    if {![llength [clock_ancestors $clock $root]]} continue
+    set arrival [get_property $start arrival_min_rise]
+    if {$earliest eq "" || $arrival < [lindex $earliest 0]} { set earliest [list $arrival $clock] }
+  }
+  if {$earliest eq ""} { error "no register of $root drives $name" }
+
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L] sram_clock_buffer_$added]
+  set net [odb::dbNet_create $block sram_clock_net_$added]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+
+  set best ""
+  set level 0
+  foreach parent [clock_ancestors [lindex $earliest 1] $root] {
+    [$buffer findITerm A] connect $parent
+    foreach master $sizes {
+      $buffer swapMaster [[ord::get_db] findMaster $master]
+      set slack [sram_hold $clocks $inputs]
+      if {$best eq "" || $slack > [lindex $best 0]} { set best [list $slack $parent $level $master] }
+      if {$slack >= $target} break
+    }
+    if {$slack >= $target} break
+    [$buffer findITerm A] disconnect
+    incr level
+  }
+  if {$slack < $target} {
+    lassign $best slack parent level master
+    if {[[$buffer findITerm A] getNet] ne "NULL"} { [$buffer findITerm A] disconnect }
+    [$buffer findITerm A] connect $parent
+    $buffer swapMaster [[ord::get_db] findMaster $master]
+  }
+  puts [format "sram %s: %s on %s, %d levels above its earliest register's, hold %.1f ps from %d registers" \
+    $name $master [$parent getName] $level $slack [llength $clocks]]
+  incr added
+}
+estimate_parasitics -placement
 
 # buffers of the tree that are left with no load
 set removed 1
