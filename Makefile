@@ -234,10 +234,12 @@ SIGNOFF_OUT ?= $(PROJECT)/build/signoff
 SIGNOFF_THREADS := 8
 OWN_CHECKS ?= checks
 
-# RECORD=1 renews runs/signoff.csv from the run's figures, after a change that moves them
+# RECORD=1 renews runs/signoff.csv and runs/latency.rst from the run's figures, after a change that
+# moves them; otherwise a run writes only under build/
 SIGNOFF_RECORD := $(if $(RECORD),--record)
 SIGNOFF_TARGETS = kvsu_bank-signoff kvsu-signoff flat-timing $(OWN_CHECKS)
-signoff_run = nice flock /tmp/kvsu-signoff.lock signoff run signoff/$(1).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/$(1)
+signoff_run = nice flock /tmp/kvsu-signoff.lock signoff run signoff/$(1).toml $(2) -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) \
+  --out $(SIGNOFF_OUT)/$(1)
 
 .PHONY: signoff kvsu_bank-signoff kvsu-signoff flat-timing check-flat-timing-cases
 signoff:
@@ -245,10 +247,10 @@ signoff:
 	exit $$status
 
 kvsu_bank-signoff: $(kvsu_bank_RESULTS)/6_final.gds $(BANK_VIEWS)/kvsu_bank.lef
-	$(call signoff_run,kvsu_bank)
+	$(call signoff_run,kvsu_bank,-D run=$(RUN))
 
 kvsu-signoff: $(kvsu_RESULTS)/6_final.gds
-	$(call signoff_run,kvsu)
+	$(call signoff_run,kvsu,-D run=$(RUN) -D bank_run=$(BANK_RUN))
 
 # flat timing on the sign-off runs' netlists and parasitics: setup at the slow corner and hold at
 # the fast one, in both modes, with the partitions' parasitics under each instance

@@ -44,9 +44,11 @@ check-xprop-rtl: $(CELL_MODELS)
 check-xprop-netlist: $(CELL_MODELS)
 	@scripts/check_xprop.sh netlists $(CHECKS)/xprop/netlist $(NETLIST_kvsu_bank) $(NETLIST_kvsu)
 
-# read latency per partition and sub-bank, written to the run records
+# read latency per partition and sub-bank; RECORD=1 renews the run records' copy of the report
 check-latency: $(CELL_MODELS)
-	@RUN_NAME=$(RUN_NAME) COMMIT="$(COMMIT)" scripts/check_latency.sh $(CHECKS)/latency runs/latency.rst $(NETLIST_kvsu_bank) $(NETLIST_kvsu)
+	@RUN_NAME=$(RUN_NAME) COMMIT="$(COMMIT)" scripts/check_latency.sh $(CHECKS)/latency $(CHECKS)/latency/latency.rst \
+	  $(NETLIST_kvsu_bank) $(NETLIST_kvsu)
+	@if [ -n "$(RECORD)" ]; then cp $(CHECKS)/latency/latency.rst runs/latency.rst && echo "NOTE runs/latency.rst renewed"; fi
 
 # utilization of the placed partition, SLVT share, placement grid and channels of the layouts
 check-layout: $(if $(wildcard $(BANK_RESULTS)/3_placed.odb),$(PLACED_DEF_kvsu_bank))

@@ -21,14 +21,18 @@ if {[info exists ::env(EXTRA)] && $::env(EXTRA) ne ""} {
   source $::env(EXTRA)
 }
 
-# clock arrival at every register of the core clock, the partitions' included
+# Arrival of the rising edge at every register of the core clock, the partitions' included. The
+# latest arrival at a clock pin is the falling edge's, half a period later, so the rising one is
+# asked for by name.
 set clock clk
 set period [get_property [get_clocks $clock] period]
 set arrivals {}
-foreach pin [all_registers -clock $clock -clock_pins] {
-  set path [sta::vertex_worst_arrival_path [lindex [$pin vertices] 0] max]
-  if {$path eq "NULL"} continue
-  dict set arrivals [get_full_name [$pin instance]] [sta::time_sta_ui [$path arrival]]
+foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+  set arrival [get_property $pin arrival_max_rise]
+  if {![string is double -strict $arrival] || abs($arrival) > $period} {
+    error "no rising-edge arrival of $clock at [get_full_name $pin]: $arrival"
+  }
+  dict set arrivals [get_full_name [$pin instance]] $arrival
 }
 set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
 set limit [expr {max(0.05 * $period, 30.0)}]

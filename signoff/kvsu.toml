@@ -1,11 +1,16 @@
 include = ["signoff/kvsu.limits.toml", "signoff/kvsu.bumps.toml"]
 design = "designs/kvsu.json"
+
+# the layout runs that sign-off reads: make passes RUN and BANK_RUN, base unless given
+[vars]
+run = "base"
+bank_run = "base"
 related_clocks = [["clk", "axi_clk"]]
 
 [files]
-synth = "build/flow/kvsu/base/synth/kvsu.v"
-def = "build/flow/kvsu/base/results/6_final.def"
-gds = "build/flow/kvsu/base/results/6_final.gds"
+synth = "build/flow/kvsu/$run/synth/kvsu.v"
+def = "build/flow/kvsu/$run/results/6_final.def"
+gds = "build/flow/kvsu/$run/results/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -25,9 +30,9 @@ model = ["model/macros/fakeram_256x128.sv"]
 
 [[macro]]
 name = "kvsu_bank"
-lef = "build/flow/kvsu_bank/base/views/kvsu_bank.lef"
-gds = "build/flow/kvsu_bank/base/results/6_final.gds"
-lib = { slow = "build/flow/kvsu_bank/base/views/kvsu_bank_slow.lib", typical = "build/flow/kvsu_bank/base/views/kvsu_bank_typical.lib", fast = "build/flow/kvsu_bank/base/views/kvsu_bank_fast.lib" }
+lef = "build/flow/kvsu_bank/$bank_run/views/kvsu_bank.lef"
+gds = "build/flow/kvsu_bank/$bank_run/results/6_final.gds"
+lib = { slow = "build/flow/kvsu_bank/$bank_run/views/kvsu_bank_slow.lib", typical = "build/flow/kvsu_bank/$bank_run/views/kvsu_bank_typical.lib", fast = "build/flow/kvsu_bank/$bank_run/views/kvsu_bank_fast.lib" }
 
 [[crossing]]
 scheme = "reset"

@@ -1,10 +1,14 @@
 include = "signoff/kvsu_bank.limits.toml"
 design = "designs/kvsu_bank.json"
 
+# the layout run that sign-off reads: make passes RUN, base unless given
+[vars]
+run = "base"
+
 [files]
-synth = "build/flow/kvsu_bank/base/synth/kvsu_bank.v"
-def = "build/flow/kvsu_bank/base/results/6_final.def"
-gds = "build/flow/kvsu_bank/base/results/6_final.gds"
+synth = "build/flow/kvsu_bank/$run/synth/kvsu_bank.v"
+def = "build/flow/kvsu_bank/$run/results/6_final.def"
+gds = "build/flow/kvsu_bank/$run/results/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -81,7 +81,7 @@ them runs each step; all that names them lives in `tools/`.
 |---|---|
 | `make ci` | the CI checks: sign-off of the sources and bench at both levels, the partition's flow through global placement with its constraint, floorplan and scan checks, equivalence of that netlist with the RTL, the early sign-off runs, the floorplan check cases, the bump-site table against its generator, the partition's reset bench and the proof of top mutant 92 |
 | `make kvsu_bank-place`, `make kvsu-place` | a level through detailed placement |
-| `make signoff` | both levels from a clean checkout to GDS, the sign-off command on each, flat timing and the project's own checks; `RECORD=1` renews `runs/signoff.csv` |
+| `make signoff` | both levels from a clean checkout to GDS, the sign-off command on each, flat timing and the project's own checks; `RECORD=1` renews `runs/signoff.csv` and `runs/latency.rst`, which a run otherwise leaves alone |
 | `make handoff` | the hand-off views into build/handoff: GDS, LEF, Liberty at the slow, typical and fast corners, netlist, SPEF per corner and SDC per mode of both levels, the partition port budgets and the latency report |
 | `make abstract-study` | the partition abstract in its four placements against the top's tracks, straps, drop and flat timing |
 | `make bump-sites` | the bump-site table of the top's IR check, generated from the grid of the integration notes |
