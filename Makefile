@@ -226,6 +226,7 @@ check-floorplan-cases: $(kvsu_bank_RESULTS)/3_placed.def
 	done
 
 include checks.mk
+include studies.mk
 
 # Sign-off from a clean checkout: every level to GDS, the sign-off command on each, flat timing
 # across both levels, then the project's own checks, which plug in through OWN_CHECKS. Runs of

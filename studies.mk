@@ -1,0 +1,74 @@
+# Studies behind the run records: cells by kind and hold buffers by the pin they serve, clock
+# latency per clock, the differences that set the repair margins, and the hold paths into the top's
+# station registers at a stage of the flow. They read a run's layouts and sign-off outputs, and
+# write under build/studies.
+STUDIES := $(PROJECT)/build/studies/$(RUN)
+STUDY_LIBS_SS := $(CELL_LIBS) $(NLDM)/fakeram_256x64.lib $(NLDM)/fakeram_256x128.lib
+STUDY_LIBS_FF := $(FAST_CELL_LIBS) $(NLDM)/fakeram_256x64.lib $(NLDM)/fakeram_256x128.lib
+BANK_SIGNOFF := $(SIGNOFF_OUT)/kvsu_bank
+TOP_SIGNOFF := $(SIGNOFF_OUT)/kvsu
+PARTITIONS := u_bank0 u_bank1 u_bank2 u_bank3
+
+.PHONY: cell-census clock-figures margin-study station-paths
+
+cell-census:
+	@mkdir -p $(STUDIES)
+	@for level in kvsu_bank kvsu; do \
+	  run=$(RUN); [ $$level = kvsu_bank ] && run=$(BANK_RUN); \
+	  TECH_LEF="$(word 1,$(TECH_LEFS))" LEFS="$(wordlist 2,9,$(TECH_LEFS)) $(MACRO_LEFS_kvsu) $(MACRO_LEFS_kvsu_bank)" \
+	    DEF=$(BUILD)/$$level/$$run/results/6_final.def OUT=$(STUDIES)/census_$$level.tsv \
+	    openroad -exit -no_init scripts/cell_census.tcl > $(STUDIES)/census_$$level.log 2>&1 \
+	    || { echo "FAIL cell census of $$level, see $(STUDIES)/census_$$level.log"; exit 1; }; \
+	  echo "== $$level"; cat $(STUDIES)/census_$$level.tsv; \
+	done
+
+clock-figures:
+	@mkdir -p $(STUDIES)
+	@for corner in SS FF; do \
+	  libs="$(STUDY_LIBS_SS)"; [ $$corner = FF ] && libs="$(STUDY_LIBS_FF)"; \
+	  LIBS="$$libs" NETLISTS="$(BANK_SIGNOFF)/layout/final.v" TOP=kvsu_bank SPEF=$(BANK_SIGNOFF)/parasitics/$$corner.spef \
+	    INSTANCES="" BLOCK_SPEF="" CORNER=$$corner SDC=constraints/kvsu_bank/func.sdc OUT=$(STUDIES)/clocks_kvsu_bank_$$corner.tsv \
+	    $(ROUTER) scripts/clock_figures.tcl > $(STUDIES)/clocks_kvsu_bank_$$corner.log 2>&1 || exit 1; \
+	  LIBS="$$libs" NETLISTS="$(BANK_SIGNOFF)/layout/final.v $(TOP_SIGNOFF)/layout/final.v" TOP=kvsu \
+	    SPEF=$(TOP_SIGNOFF)/parasitics/$$corner.spef INSTANCES="$(PARTITIONS)" BLOCK_SPEF=$(BANK_SIGNOFF)/parasitics/$$corner.spef \
+	    CORNER=$$corner SDC=constraints/kvsu/func.sdc OUT=$(STUDIES)/clocks_kvsu_$$corner.tsv \
+	    $(ROUTER) scripts/clock_figures.tcl > $(STUDIES)/clocks_kvsu_$$corner.log 2>&1 || exit 1; \
+	  cat $(STUDIES)/clocks_kvsu_bank_$$corner.tsv $(STUDIES)/clocks_kvsu_$$corner.tsv; \
+	done
+
+# hold at the fast corner of every endpoint near the margin: the flow's extraction against
+# sign-off's for each level, and each level alone against flat timing
+margin_run = LIBS="$(1)" NETLISTS="$(2)" TOP=$(3) SPEF=$(4) INSTANCES="$(5)" BLOCK_SPEF="$(6)" SDC=$(7) OUT=$(8) $(9) \
+  $(ROUTER) scripts/margin_study.tcl > $(8:.tsv=.log) 2>&1
+TOP_FAST_LIBS = $(FAST_CELL_LIBS) $(NLDM)/fakeram_256x128.lib $(MACRO_COPIES)/fakeram_256x64_fast.lib $(BANK_VIEWS)/kvsu_bank_fast.lib
+
+margin-study: $(MACRO_COPIES)/fakeram_256x64_fast.lib
+	@mkdir -p $(STUDIES)/margins
+	@( $(call margin_run,$(STUDY_LIBS_FF),$(BANK_SIGNOFF)/layout/final.v,kvsu_bank,$(BUILD)/kvsu_bank/$(BANK_RUN)/results/6_final.spef,,,constraints/kvsu_bank/func.sdc,$(STUDIES)/margins/kvsu_bank_flow.tsv,PORTS=1) ) & \
+	( $(call margin_run,$(STUDY_LIBS_FF),$(BANK_SIGNOFF)/layout/final.v,kvsu_bank,$(BANK_SIGNOFF)/parasitics/FF.spef,,,constraints/kvsu_bank/func.sdc,$(STUDIES)/margins/kvsu_bank_signoff.tsv,PORTS=1) ) & \
+	( $(call margin_run,$(TOP_FAST_LIBS),$(TOP_SIGNOFF)/layout/final.v,kvsu,$(kvsu_RESULTS)/6_final.spef,,,constraints/kvsu/func.sdc,$(STUDIES)/margins/kvsu_flow.tsv,PORTS=1) ) & \
+	( $(call margin_run,$(TOP_FAST_LIBS),$(TOP_SIGNOFF)/layout/final.v,kvsu,$(TOP_SIGNOFF)/parasitics/FF.spef,,,constraints/kvsu/func.sdc,$(STUDIES)/margins/kvsu_signoff.tsv,PORTS=1) ) & \
+	wait
+	@$(call margin_run,$(TOP_FAST_LIBS),$(TOP_SIGNOFF)/layout/final.v,kvsu,$(TOP_SIGNOFF)/parasitics/FF.spef,,,constraints/kvsu/func.sdc,$(STUDIES)/margins/kvsu_alone.tsv,)
+	@$(call margin_run,$(STUDY_LIBS_FF),$(BANK_SIGNOFF)/layout/final.v $(TOP_SIGNOFF)/layout/final.v,kvsu,$(TOP_SIGNOFF)/parasitics/FF.spef,$(PARTITIONS),$(BANK_SIGNOFF)/parasitics/FF.spef,constraints/kvsu/func.sdc,$(STUDIES)/margins/flat.tsv,)
+	@python3 scripts/margin_summary.py $(STUDIES)/margins
+
+# the ten station registers that take a partition output behind the most hold buffers in the final
+# layout, read at STAGE (4_cts or 5_1_grt) with its estimated wires and with ESTIMATES' layer values,
+# and on the final layout with extracted wires
+STAGE ?= 5_1_grt
+ESTIMATES ?= $(PROJECT)/tools/parasitics.tcl
+station_paths = FLOW=$(PROJECT)/flow LAYER_RC_FILE=$(PROJECT)/flow/kvsu/set_rc.tcl PLATFORM_DIR=$(PLATFORM_DIR) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+  SLOW_LIBS="$(CELL_LIBS) $(NLDM)/fakeram_256x64.lib $(BANK_VIEWS)/kvsu_bank_slow.lib" \
+  FAST_LIBS="$(FAST_CELL_LIBS) $(MACRO_COPIES)/fakeram_256x64_fast.lib $(BANK_VIEWS)/kvsu_bank_fast.lib" \
+  ODB=$(kvsu_RESULTS)/$(1).odb SDC=constraints/kvsu/func.sdc PARASITICS=$(2) ESTIMATES=$(ESTIMATES) \
+  SPEF_SLOW=$(kvsu_RESULTS)/6_final.spef SPEF_FAST=$(kvsu_RESULTS)/6_final.spef \
+  ENDPOINTS=$(STUDIES)/station_endpoints.txt REPORT=$(STUDIES)/station_$(1).rpt $(ROUTER) scripts/top_hold_paths.tcl
+
+station-paths: $(MACRO_COPIES)/fakeram_256x64_fast.lib
+	@mkdir -p $(STUDIES)
+	@rm -f $(STUDIES)/station_endpoints.txt
+	@$(call station_paths,6_final,spef) > $(STUDIES)/station_6_final.log 2>&1 || { tail -5 $(STUDIES)/station_6_final.log; exit 1; }
+	@$(call station_paths,4_cts,$(if $(filter 5_1_grt,$(STAGE)),global_route,placement)) > $(STUDIES)/station_$(STAGE).log 2>&1 \
+	  || { tail -5 $(STUDIES)/station_$(STAGE).log; exit 1; }
+	@for file in station_6_final station_$(STAGE); do echo "== $$file"; sed -n '/^endpoint/,$$p' $(STUDIES)/$$file.log; done
