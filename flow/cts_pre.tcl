@@ -87,8 +87,8 @@ proc scan_loads {net} {
 # Chains were stitched by location before the clock gates were copied, so a link crossed from one
 # gate's group to another's every few registers and took that skew as hold, which buffers then
 # made up. Within each chain the registers of one gate copy now follow each other, in the order
-# in which the chain first reaches the group. A chain keeps its registers, its ends and the buffer
-# at its scan input.
+# in which the chain first reaches the group. A chain keeps its registers, its ends and the buffers
+# at its scan input and output.
 lassign $::env(SCAN_CHAINS) first_chain last_chain
 for {set chain $first_chain} {$chain <= $last_chain} {incr chain} {
   set head [[$block findBTerm "scan_in\[$chain\]"] getNet]
@@ -100,13 +100,15 @@ for {set chain $first_chain} {$chain <= $last_chain} {incr chain} {
     lappend order $flop
     set net [[$flop findITerm QN] getNet]
   }
-  set tail [$block findInst scan_out_buffer_$chain]
-  set end ""
-  if {$tail ne "NULL"} {
-    set end [[$tail findITerm A] getNet]
-    while {[$end getFirstOutput] ne "NULL" && [regexp {^(BUF|HB)} [[[[$end getFirstOutput] getInst] getMaster] getName]]} {
-      set end [[[[$end getFirstOutput] getInst] findITerm A] getNet]
-    }
+
+  # the chain's end, walked back from its scan output port through the buffers on the way, which
+  # placement repair may have put in or taken out
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  set link $port
+  set end [$port getNet]
+  while {[$end getFirstOutput] ne "NULL" && [regexp {^(BUF|HB)} [[[[$end getFirstOutput] getInst] getMaster] getName]]} {
+    set link [[[$end getFirstOutput] getInst] findITerm A]
+    set end [$link getNet]
   }
   if {$end ne $net} {
     puts "scan chain $chain: not traced to its end after [llength $order] registers, left as it is"
@@ -128,7 +130,7 @@ for {set chain $first_chain} {$chain <= $last_chain} {incr chain} {
     $pin connect $previous
     set previous [[$flop findITerm QN] getNet]
   }
-  [$tail findITerm A] disconnect
-  [$tail findITerm A] connect $previous
+  $link disconnect
+  $link connect $previous
   puts "scan chain $chain: [llength $grouped] registers in [dict size $groups] groups"
 }
