@@ -53,7 +53,7 @@ SIMULATE = $(SIM_TOOL) sim -nospecify --threads $(THREADS) --seed 1
 synth_summary = grep -h "FLOW-040\|FLOW-042" $(1) || true
 
 # the router's hooks and options, which the flow's settings name: estimates from the extraction rules,
-# the repair on extracted wires after detailed routing, and the tree builder's bounds on skew and on
-# slew at the registers
+# the repair on extracted wires after detailed routing, and the tree builder's bounds on skew (the
+# level's TREE_SKEW) and on slew at the registers
 ROUTER_HOOKS = PARASITICS_HOOK=$(PROJECT)/tools/parasitics.tcl ROUTED_REPAIR_HOOK=$(PROJECT)/tools/route_post.tcl \
-  TREE_LIMITS='-max_skew 20 -max_sink_slew 50'
+  TREE_LIMITS='-max_skew $$(TREE_SKEW) -max_sink_slew 50'
