@@ -41,6 +41,12 @@ export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 5
 export TNS_END_PERCENT = 100
 
+# clock tree and global route: the hold margins of their repairs, the level's unless the level
+# repairs hold after routing
+export CTS_HOLD_SLACK_MARGIN ?= $(HOLD_SLACK_MARGIN)
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW)/grt_pre.tcl
+export GRT_HOLD_SLACK_MARGIN ?= $(HOLD_SLACK_MARGIN)
+
 # routing layers, used by the placer's congestion model
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4

@@ -405,7 +405,9 @@ read_sdc $::env(CONSTRAINTS_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# setup and hold repair on the built tree, then legal places for what it added
+# setup and hold repair on the built tree, then legal places for what it added; hold to the margin
+# of this stage (CTS_HOLD_SLACK_MARGIN)
+set ::env(HOLD_SLACK_MARGIN) $::env(CTS_HOLD_SLACK_MARGIN)
 repair_timing_helper
 detailed_placement
 check_placement -verbose

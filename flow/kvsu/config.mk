@@ -36,7 +36,7 @@ include $(PROJECT)/flow/common.mk
 # as the two trees share no cell, and the derates on about 430 ps of each tree move them most.
 export SETUP_SLACK_MARGIN = 30
 
-# Hold repair aims 12 ps past zero at the top as in the partition: the partition's timing view reads
-# hold at its pins up to 6 ps better than flat timing, and flat timing read the top's own scan paths
-# about 4 ps worse than the top alone.
-export HOLD_SLACK_MARGIN = 12
+# Hold repair aims 6 ps past zero at the top. Near the margin, sign-off read hold up to 3.8 ps worse
+# than the flow's extraction, but for the descriptor srams' data pins (9.2 ps), whose clock gives
+# them 17 ps; flat timing read the top's register paths within 1 ps of the top alone (run e20).
+export HOLD_SLACK_MARGIN = 6

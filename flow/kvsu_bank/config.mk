@@ -24,7 +24,13 @@ export POST_DETAIL_ROUTE_TCL = $(ROUTED_REPAIR_HOOK)
 
 include $(PROJECT)/flow/common.mk
 
-# Hold repair aims 12 ps past zero in the partition. Flat timing reads hold inside a partition
-# 4 to 6 ps worse than alone, and sign-off read it up to 5 ps under the repair's aim.
-export HOLD_SLACK_MARGIN = 12
+# Hold repair aims 6 ps past zero in the partition. Near the margin, sign-off read hold up to 5.2 ps
+# worse than the flow's extraction, and flat timing read the partition's own paths as the partition
+# alone does (run e20).
+export HOLD_SLACK_MARGIN = 6
 export ROUTED_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
+
+# The global route's repair mends hold misses beyond 1 ps only, as the partition's hold is repaired
+# to the margin on extracted wires after detailed routing. At the margin it padded ends that met it,
+# up to 13 ps, with 159 buffers where two ends missed (run e13).
+export GRT_HOLD_SLACK_MARGIN = -1
