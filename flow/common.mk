@@ -58,7 +58,9 @@ export CONSTRAINTS_SDC = $(SDC_FILE)
 export SKIP_CTS_REPAIR_TIMING = 1
 # The trees are built of LVT buffers: at the top their depth costs about 5% of itself in derates on
 # paths between clk and axi_clk, whose trees share no cell, and the partitions' depth adds to it.
-# TREE_LIMITS carries the tree builder's own bounds on skew (20 ps) and on slew at the registers (50 ps).
+# TREE_LIMITS carries the tree builder's own bounds on skew (TREE_SKEW, ps) and on slew at the
+# registers (50 ps).
+export TREE_SKEW ?= 20
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets $(TREE_LIMITS) \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} \
   -root_buf BUFx24_ASAP7_75t_L

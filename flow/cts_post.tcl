@@ -69,7 +69,7 @@ proc buffer_loads {block net port prefix keep} {
   set port_box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
   set index 0
   while {[$block findInst ${prefix}_$index] ne "NULL"} { incr index }
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R] ${prefix}_$index]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L] ${prefix}_$index]
   set output [odb::dbNet_create $block ${prefix}_net_$index]
   $output setSigType CLOCK
   foreach iterm [$net getITerms] {
@@ -85,18 +85,19 @@ proc buffer_loads {block net port prefix keep} {
   $buffer setPlacementStatus PLACED
 }
 
+# The partitions' registers lie behind their clock pin by the mean latency that the partition's
+# views give. The view's own clock tree path is the latest register's, 16 ps beyond the mean, and
+# with it the partitions came out that much ahead of the top's registers (run e10).
 if {[dict size $::partition_clock_nets]} {
-  set stream [open $::env(PARTITION_SLOW_VIEW)]
-  set view [read $stream]
+  set stream [open $::env(PARTITION_SLOW_LATENCY)]
+  set internal [string trim [read $stream]]
   close $stream
-  if {![regexp {max_clock_tree_path;\s*cell_rise\([^)]*\)\s*\{\s*values\("([0-9.]+)} $view -> internal]} {
-    error "the partition view gives no clock tree latency"
-  }
+  if {![string is double -strict $internal]} { error "no partition clock latency in $::env(PARTITION_SLOW_LATENCY)" }
 }
 
 foreach root [lsort -unique [dict values $::partition_clock_nets]] {
   set port_box [[lindex [[$block findBTerm $root] getBPins] 0] getBBox]
-  set trunk_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx24_ASAP7_75t_R] ${root}_partition_trunk]
+  set trunk_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx24_ASAP7_75t_L] ${root}_partition_trunk]
   set trunk [odb::dbNet_create $block ${root}_partitions]
   $trunk setSigType CLOCK
   [$trunk_buffer findITerm A] connect [$block findNet $root]
@@ -109,14 +110,14 @@ foreach root [lsort -unique [dict values $::partition_clock_nets]] {
     set pin [[$block findInst $name] findITerm clk]
     lassign [$pin getAvgXY] found x y
     $pin disconnect
-    set feed [odb::dbInst_create $block [[ord::get_db] findMaster BUFx24_ASAP7_75t_R] ${name}_clock_feed]
+    set feed [odb::dbInst_create $block [[ord::get_db] findMaster BUFx24_ASAP7_75t_L] ${name}_clock_feed]
     set line [odb::dbNet_create $block ${name}_clock_line]
     $line setSigType CLOCK
     [$feed findITerm A] connect $trunk
     [$feed findITerm Y] connect $line
     $feed setLocation [$port_box xMin] [$port_box yMin]
     $feed setPlacementStatus PLACED
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_R] ${name}_clock_buffer]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L] ${name}_clock_buffer]
     set net [odb::dbNet_create $block ${name}_clock]
     $net setSigType CLOCK
     [$buffer findITerm A] connect $line
@@ -129,13 +130,16 @@ foreach root [lsort -unique [dict values $::partition_clock_nets]] {
   detailed_placement
 
   # Every clock's registers and the partitions' registers come out together: the latest sets the
-  # aim and the others get one buffer at their root a round. The trees of clk and axi_clk differ
-  # in depth, and the port's driver slows the deeper one further.
+  # aim and the others get one buffer at their root a round, until all lie within 8 ps. The trees
+  # of clk and axi_clk differ in depth, and the port's driver slows the deeper one further. The
+  # buffers here are LVT, as the trees are; RVT root buffers and feeds put axi_clk 7.7 ps ahead of
+  # clk at the slow corner and 20.7 ps at the fast one (run e10).
   set ports {}
   foreach clock [all_clocks] {
     foreach source [get_property $clock sources] { dict set ports [get_name $clock] [get_full_name $source] }
   }
-  for {set round 0} {$round < 16} {incr round} {
+  set balanced 0
+  for {set round 0} {$round < 24} {incr round} {
     estimate_parasitics -placement
     set sum 0.0
     foreach pin $pins { set sum [expr {$sum + [slow_arrival [get_pins $pin] $root]}] }
@@ -145,7 +149,7 @@ foreach root [lsort -unique [dict values $::partition_clock_nets]] {
     puts "clock arrivals, slow corner: [dict map {name time} $arrivals { format %.1f $time }]"
     set late 1
     dict for {name time} $arrivals {
-      if {$latest - $time < 12} continue
+      if {$latest - $time < 8} continue
       set late 0
       if {$name eq "partitions"} {
         set trunk_input [[$trunk_buffer findITerm A] getNet]
@@ -157,22 +161,37 @@ foreach root [lsort -unique [dict values $::partition_clock_nets]] {
         buffer_loads $block [[$block findBTerm $port] getNet] $port ${port}_root_delay [list ${root}_partition_*]
       }
     }
-    if {$late} break
+    if {$late} {
+      set balanced 1
+      break
+    }
     detailed_placement
   }
+  if {!$balanced} { error "the clock roots are not balanced within 8 ps after 24 rounds" }
 }
 
 # An sram takes its clock from a buffer of its own at its pin, fed from the tree of the earliest
-# register that drives it: the lowest net and the weakest buffer that give its inputs the repair's
-# hold margin and 5 ps more without hold buffers. Registers of another clock count among its
+# register that drives it: the lowest net and the weakest buffer that give its inputs 17 ps of hold
+# without hold buffers. With 11 ps, three of the partition's srams were clocked a level later and
+# their data pins took 90 hold buffers (run e11). Registers of another clock count among its
 # drivers too: the top's descriptor srams take their data from the AXI slave's staging registers on
 # axi_clk, whose tree shares no cell with that of clk, and those paths took 670 hold buffers while
 # the sram was clocked for its clk drivers alone. Beside the nearest register's clock gate it came
 # 20 to 40 ps after the registers that drive it, and its inputs need 50 ps of hold. An earlier
 # clock costs its read path nothing. The srams are clocked once the roots of all clocks are
 # balanced, since the AXI registers lie some 200 ps earlier before that.
+# The buffer stands beside the driver of the net that feeds it and drives the wire to the sram, so
+# that the tree's net carries no long branch. At the sram's pin, on a net six levels up the top's
+# tree, that branch held back the net's whole subtree, and the top's registers spread over 49 ps
+# (run e10).
+proc place_beside_driver {buffer net x y} {
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL"} { lassign [[$driver getInst] getLocation] x y }
+  $buffer setLocation $x $y
+}
+
 set_propagated_clock [all_clocks]
-set target [expr {$::env(HOLD_SLACK_MARGIN) + 5}]
+set target 17.0
 set sizes {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set added 0
 dict for {name root} $::sram_clock_nets {
@@ -208,6 +227,7 @@ dict for {name root} $::sram_clock_nets {
   set level 0
   foreach parent [clock_ancestors [lindex $earliest 1] $root] {
     [$buffer findITerm A] connect $parent
+    place_beside_driver $buffer $parent $x $y
     foreach master $sizes {
       $buffer swapMaster [[ord::get_db] findMaster $master]
       set slack [sram_hold $clocks $inputs]
@@ -222,6 +242,7 @@ dict for {name root} $::sram_clock_nets {
     lassign $best slack parent level master
     if {[[$buffer findITerm A] getNet] ne "NULL"} { [$buffer findITerm A] disconnect }
     [$buffer findITerm A] connect $parent
+    place_beside_driver $buffer $parent $x $y
     $buffer swapMaster [[ord::get_db] findMaster $master]
   }
   puts [format "sram %s: %s on %s, %d levels above its earliest register's, hold %.1f ps from %d registers" \

@@ -12,9 +12,15 @@ export OUTLINE_RATIO_MIN = 1.2
 export OUTLINE_RATIO_MAX = 1.4
 export PARTITION_HALO = 1.08
 
-# clock tree: the partitions' registers lie behind their clock pin by the latency in this view
-export PARTITION_SLOW_VIEW = $(BANK_VIEWS)/kvsu_bank_slow.lib
+# clock tree: the partitions' registers lie behind their clock pin by this mean latency
+export PARTITION_SLOW_LATENCY = $(BANK_VIEWS)/kvsu_bank_slow_latency.txt
 export HOLD_DELAY_CLOCKS = axi_clk
+
+# The tree builder may spread the top's registers over 60 ps. Bound at 20 ps it spent nine to eleven
+# levels and up to 375 buffers on balancing, and the top's registers lay at 401 to 454 ps from one
+# placement to the next (runs e13 to e16); at 60 ps it built nine levels of 134 buffers. The skew
+# that matters, at the port registers, is held by sign-off and the own checks to 44.4 ps.
+export TREE_SKEW = 60
 
 # scan: the top's own flops on eight chains, scan_in[39:32]; the reset synchronizers stay plain
 export SCAN_CHAINS = 32 39
