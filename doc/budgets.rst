@@ -48,9 +48,9 @@ from the mean clock arrival at the partition's registers, at both levels.
      - 311.9 ps
    * - ``scan_en``
      - top port on the south edge
-     - ``shift`` only, input, 1.2 ns against the 5 ns shift clock
-     - 1.2 ns
-     - 3.773 ns
+     - ``shift`` only, input, 1.4 ns against the 5 ns shift clock
+     - 1.4 ns
+     - 3.573 ns
    * - ``scan_out``
      - top ports on the south edge
      - output, 600 ps
@@ -70,10 +70,9 @@ partition keeps 261.9 ps for the last chain flop's clock-to-output and route to 
 ``scan_en`` is low in functional use and switches only between shift and capture cycles, which
 both run on the 5 ns shift clock. Both levels therefore hold it at 0 in ``func`` and time its paths
 in ``shift`` alone, where the top's port carries its 1.0 ns and the top's enable tree reaches the
-partition pins within another 200 ps. In ``func`` it was timed as an at-speed input, so the
-partition's SRAM enables, which are held low from ``scan_en`` and clocked early on purpose, set
-the partition's worst setup path (8.6 ps in run clean-3), and the input registers could not be
-clocked earlier.
+partition pins within another 400 ps (325 ps in run e10). In ``func`` it was timed as an at-speed
+input, so the partition's SRAM enables, which are held low from ``scan_en`` and clocked early on
+purpose, set the partition's worst setup path (8.6 ps in run clean-3).
 
 Every partition input is driven by ``BUFx4_ASAP7_75t_L`` and every output drives 5 fF. All
 minimum delays are 0. The abstract views are written without the drivers, because a driver on

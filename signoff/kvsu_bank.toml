@@ -66,7 +66,7 @@ load_ff = 5.0
 [[timing.port]]
 name = ["scan_en"]
 modes = ["shift"]
-input_ns = [0.0, 1.2]
+input_ns = [0.0, 1.4]
 
 [[inserted]]
 hold = { scan_en = 0 }

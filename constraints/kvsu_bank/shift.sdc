@@ -23,7 +23,7 @@ set_input_delay {*}$outside -min 0 $inputs
 
 # the scan enable switches between shift and capture under this clock, and reaches the partition
 # through the top's enable tree after the top's own 1.0 ns
-set_input_delay {*}$outside -max 1200 [get_ports scan_en]
+set_input_delay {*}$outside -max 1400 [get_ports scan_en]
 set_input_delay {*}$outside -min 0 [get_ports scan_en]
 set_output_delay {*}$outside -max 1000 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
