@@ -49,8 +49,8 @@ margin-study: $(MACRO_COPIES)/fakeram_256x64_fast.lib
 	( $(call margin_run,$(TOP_FAST_LIBS),$(TOP_SIGNOFF)/layout/final.v,kvsu,$(kvsu_RESULTS)/6_final.spef,,,constraints/kvsu/func.sdc,$(STUDIES)/margins/kvsu_flow.tsv,PORTS=1) ) & \
 	( $(call margin_run,$(TOP_FAST_LIBS),$(TOP_SIGNOFF)/layout/final.v,kvsu,$(TOP_SIGNOFF)/parasitics/FF.spef,,,constraints/kvsu/func.sdc,$(STUDIES)/margins/kvsu_signoff.tsv,PORTS=1) ) & \
 	wait
-	@$(call margin_run,$(TOP_FAST_LIBS),$(TOP_SIGNOFF)/layout/final.v,kvsu,$(TOP_SIGNOFF)/parasitics/FF.spef,,,constraints/kvsu/func.sdc,$(STUDIES)/margins/kvsu_alone.tsv,)
-	@$(call margin_run,$(STUDY_LIBS_FF),$(BANK_SIGNOFF)/layout/final.v $(TOP_SIGNOFF)/layout/final.v,kvsu,$(TOP_SIGNOFF)/parasitics/FF.spef,$(PARTITIONS),$(BANK_SIGNOFF)/parasitics/FF.spef,constraints/kvsu/func.sdc,$(STUDIES)/margins/flat.tsv,)
+	@$(call margin_run,$(TOP_FAST_LIBS),$(TOP_SIGNOFF)/layout/final.v,kvsu,$(TOP_SIGNOFF)/parasitics/FF.spef,,,constraints/kvsu/func.sdc,$(STUDIES)/margins/kvsu_alone.tsv,PORTS=1)
+	@$(call margin_run,$(STUDY_LIBS_FF),$(BANK_SIGNOFF)/layout/final.v $(TOP_SIGNOFF)/layout/final.v,kvsu,$(TOP_SIGNOFF)/parasitics/FF.spef,$(PARTITIONS),$(BANK_SIGNOFF)/parasitics/FF.spef,constraints/kvsu/func.sdc,$(STUDIES)/margins/flat.tsv,PORTS=1)
 	@python3 scripts/margin_summary.py $(STUDIES)/margins
 
 # the ten station registers that take a partition output behind the most hold buffers in the final

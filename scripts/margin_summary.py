@@ -37,7 +37,7 @@ def main(folder):
             print(f"FAIL margin study: no {level} endpoint in both flat timing and the level alone")
             failed = True
             continue
-        print(f"{level} registers: {len(pairs)} endpoints; flat timing reads them up to {max(pairs):.1f} ps worse "
+        print(f"{level}: {len(pairs)} endpoints; flat timing reads them up to {max(pairs):.1f} ps worse "
               f"and up to {-min(pairs):.1f} ps better than the level alone")
     return 1 if failed else 0
 
