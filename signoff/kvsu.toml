@@ -1,11 +1,12 @@
 include = ["signoff/kvsu.limits.toml", "signoff/kvsu.bumps.toml"]
 design = "designs/kvsu.json"
 
+related_clocks = [["clk", "axi_clk"]]
+
 # the layout runs that sign-off reads: make passes RUN and BANK_RUN, base unless given
 [vars]
 run = "base"
 bank_run = "base"
-related_clocks = [["clk", "axi_clk"]]
 
 [files]
 synth = "build/flow/kvsu/$run/synth/kvsu.v"
@@ -39,6 +40,14 @@ scheme = "reset"
 from = ["rst_n", "axi_rst_n"]
 modes = ["func"]
 reason = "both resets are asynchronous pins, each into a two-flop synchronizer of its own clock"
+
+# In shift the scan enable is now free, so the resets' paths are traced in that mode too; they keep
+# the same synchronizers there, and both resets are applied after shift.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "axi_rst_n"]
+modes = ["shift"]
+reason = "in shift mode both resets still enter their two-flop synchronizers; the interface manual applies them after shift, before functional use"
 
 # inputs that the interface manual has the block ignore: the reserved command bits, the byte
 # offset of AXI addresses, the protection types and the write strobes
