@@ -5,7 +5,8 @@ The plan was checked against the requirements before design work by working conc
 it: area and pin counts against the floorplan, timing budgets across the boundaries and corners,
 the clock and power plans, and the unit's own hazards. Each row below gives a fault shown with its
 failing case, the fix now in the specification or the interface manual, and what covers it. Rows
-DR11 to DR14 come from a second review of the plan.
+DR11 to DR14 come from a second review of the plan, and C1 to C6 from the review of the changed
+clock plan of release 1.1, which worked its cases on the layouts of run e10.
 
 A test named below is a run of the top-level testbench ``kvsu_tb``, which compares the unit with the
 reference model in every cycle, or a property of ``kvsu_tb_assertions``, which holds in every run.
@@ -19,8 +20,9 @@ stream, and the proof in ``tb/formal`` decides one mutant of the AXI slave. Both
 (``ci-bank-reset`` and ``ci-mutant-proof``).
 The closing run clean-3, one ``make signoff`` from a clean checkout with this bench, passed every
 sign-off check at both levels, the bench and its simulation on the netlists among them, as well as
-flat timing and the project's own checks. A row covered by a check says which run of that check
-on record has passed.
+flat timing and the project's own checks. The closing run clean-4 of release 1.1 passed them again,
+but for the top's crossing check, which failed on a fault of its sign-off configuration that was
+mended after it. A row covered by a check says which run of that check on record has passed.
 
 .. list-table::
    :header-rows: 1
@@ -256,23 +258,68 @@ on record has passed.
      - low
      - Every AXI output comes straight from an ``axi_clk`` register.
      - The sign-off slack check with the 890 ps AXI budgets in the top's constraints. It passed in
-       run clean-3.
+       runs clean-3 and clean-4.
    * - L4
      - Unbalanced ``clk`` and ``axi_clk`` trees give hold failures on the transfers between them.
      - low
      - The two trees are balanced at the registers that exchange data.
-     - The sign-off slack and clock checks at the fast corner. Both passed in run clean-3, with
-       11.3 ps of hold slack at the top in every mode and corner, and flat timing across both levels
-       met hold with 11.4 ps. The worst path from ``axi_clk`` into ``clk`` has 34.9 ps of setup
-       slack at the slow corner, the least at the top.
+     - The sign-off slack and clock checks at the fast corner. Both passed in run clean-4, with
+       7.2 ps of hold slack at the top in every mode and corner, and flat timing across both levels
+       met hold with 7.2 ps. The top's least setup slack is 91.8 ps at the slow corner (34.9 ps in
+       run clean-3, on the path from ``axi_clk`` into ``clk``).
    * - L5
      - The cell estimates leave out the hold buffers at the SRAM inputs and on the shift paths.
      - low
      - None needed. The cell limits allow twice the estimate at each level.
      - The sign-off size check on the synthesized netlist, which passed at both levels in run
-       clean-3. Synthesis gives 12,739 cells in the partition, about half of the estimate, and
-       15,998 in the top, about equal to it. The routed counts with the hold buffers are 18,564 and
-       33,690 (run clean-3), of which 1,264 and 5,689 are hold buffers.
+       clean-4. Synthesis gives 12,742 cells in the partition, about half of the estimate, and
+       15,986 in the top, about equal to it. The routed counts with the hold buffers are 15,987 and
+       31,241 (run clean-4), of which 721 and 1,543 are hold buffers (1,264 and 5,672 in release
+       1.0).
+   * - C1
+     - The roots were balanced on the partitions' latest register (the view's clock tree path, 16 ps
+       beyond their mean) and stopped within 12 ps, and the routed top trees came out 23 ps later
+       than estimated. In run e10 the partitions' registers lay 31.7 ps ahead of the top's at the
+       slow corner, and 309 registers at the partition pins lay beyond 44.4 ps of the mean.
+     - high
+     - The partitions' views give the mean register latency, the roots are balanced within 8 ps or
+       the flow stops, the srams' clock buffers stand beside the driver of their feed, and the
+       top's tree builder takes a 60 ps bound, which builds it in fewer buffers.
+     - The project's skew check in run clean-4: the farthest register at the partition pins lies
+       28.3 ps from the mean at the slow corner (limit 44.4 ps).
+   * - C2
+     - Port budgets count from the mean clock arrival, which flat timing takes over both levels.
+       With the partitions 31.7 ps ahead, every top input read about 12 ps worse flat than at the
+       top alone (run e10), more than the 6 ps hold margin.
+     - high
+     - As C1, so that the two means meet; the differences behind the margin are measured again on
+       the final layouts, the top's port paths included (``make margin-study``).
+     - Flat timing in run clean-4, which meets hold with 7.2 ps in ``func``.
+   * - C3
+     - The run offered for the plan was built with 12 ps margins and another sram rule.
+     - medium
+     - The layouts were rebuilt with the plan's settings before its figures were taken.
+     - Runs e20 and clean-4, built from the committed settings.
+   * - C4
+     - RVT root buffers and partition feeds scale unlike the LVT trees between corners: balanced at
+       the slow corner, ``axi_clk`` lay 20.7 ps ahead of ``clk`` at the fast one (run e10).
+     - medium
+     - Delay buffers, trunk, feeds and pin buffers are LVT. The balance is still measured at the
+       slow corner only, and ``axi_clk`` lies 18.5 ps ahead of ``clk`` at the fast corner in run
+       clean-4, which hold repair absorbs.
+     - The sign-off slack check at the fast corner in run clean-4, and flat timing.
+   * - C5
+     - The balancing loop ended after 16 rounds without a word, whether balanced or not.
+     - low
+     - It runs up to 24 rounds and stops the flow if the roots are not within 8 ps.
+     - Every layout run since (the log's ``clock arrivals`` lines).
+   * - C6
+     - The top's enable tree reaches the partition pins 325 ps after its port, against 200 ps in
+       the budget, and no check times it against the partition's budget (the view has no arc on
+       ``scan_en``).
+     - low
+     - The partition's ``scan_en`` budget in ``shift`` is 1.4 ns.
+     - Flat timing in ``shift`` in run clean-4 (setup +772.8 ps).
 
 Mutants
 -------

@@ -7,10 +7,13 @@ east, and the AXI4-Lite fabric and the chip's clock and reset reach it from the 
 and registers are specified in the interface manual, and the timing budgets of every port in the
 specification.
 
-The block signs off in run clean-3, a build of commit e5be830 from a clean checkout. Both levels
-pass the sign-off command, flat timing across the levels meets setup and hold in both modes, and
-the project's own checks pass. The figures below name the run that made them, and the items that
-still rest on estimates or are open are listed under Not yet closed.
+Release 1.1 rebuilds both levels with the hold repair and the clock trees taken to their causes.
+Its figures below come from run clean-4, a build of commit 25a7cdc from a clean checkout, in which
+the partition passed the sign-off command, flat timing across the levels met setup and hold in both
+modes and the project's own checks passed. The top passed every sign-off check there but the
+crossing check, which failed on a fault of its sign-off configuration that was mended after it.
+The release runs are kept in the run records. The items that still rest on estimates or are open are
+listed under Not yet closed.
 
 Outline and pins
 ----------------
@@ -238,10 +241,13 @@ ports to its copy of the database, and each view then states both supply pins as
 views do. The partition's LEF gives its
 signal pins on M5 along the edge that faces the spine and its supply pins on the M6 straps.
 
-The views were built from run clean-3 (commit e5be830), in which both levels were built from a
-clean checkout and passed the sign-off command, by ``make handoff`` with ``HANDOFF_BUILD`` naming
-that run's build folder. Its latency report gives read latency 5, dispatch 6 and append visibility
-5 on all 16 sub-banks.
+Beside its Liberty files, the partition's views give the mean clock latency of its registers at
+each corner (``kvsu_bank_CORNER_latency.txt``, in ps, without derates), measured in the same
+session as the view. The top's clock tree balances its own registers against the partitions' pin
+arrival plus that latency, and a chip that places the partition elsewhere can do the same. The
+views of a release are written by ``make handoff`` in its release run, as the run records say. The
+latency report of run clean-4 gives read latency 5, dispatch 6 and append visibility 5 on all 16
+sub-banks.
 
 Partition abstract in the four placements
 -----------------------------------------
@@ -283,7 +289,7 @@ half an M5 pitch in a copy of the top's DEF, and the study must then fail on tha
      - the two means lie within 44.4 ps (5% of the period) of each other
 
 The timing margins are those that the top's repair keeps on the abstract (SETUP_SLACK_MARGIN and
-HOLD_SLACK_MARGIN of the top's settings, 30 ps and 12 ps), which the study reads from the settings.
+HOLD_SLACK_MARGIN of the top's settings, 30 ps and 6 ps), which the study reads from the settings.
 An abstract that reads better than flat timing by more than them can hide a flat miss from a top
 that is closed on it.
 
@@ -298,11 +304,11 @@ are those that drive its data inputs or capture its data outputs, and its port r
 behind the same pins in the flat netlist. Clock arrivals are late at the slow corner and early at
 the fast one. The abstract's estimate of the port registers' arrival is the arrival at the
 instance's clock pin plus the view's own clock latency at its lowest clock slew
-(``max_clock_tree_path`` of the slow view, which is the figure that the top's clock tree balances,
-and ``min_clock_tree_path`` of the fast view).
+(``max_clock_tree_path`` of the slow view and ``min_clock_tree_path`` of the fast view). These are
+the latest and the earliest sink of the partition, not the mean that the top's clock tree balances.
 
-The figures below are from run clean-3, whose own checks ran ``make abstract-study`` on its build
-at commit e5be830.
+The figures below are from run clean-4, whose own checks ran ``make abstract-study`` on its build
+at commit 25a7cdc.
 
 .. list-table::
    :header-rows: 1
@@ -320,28 +326,28 @@ at commit e5be830.
      - 0
      - 950, 950
      - 50 of 50
-     - 1.61, 1.64
+     - 1.54, 1.57
    * - ``u_bank1``
      - MX at (219.456, 221.4)
      - 672 of 672
      - 0
      - 925, 950
      - 50 of 50
-     - 0.75, 1.49
+     - 0.72, 1.43
    * - ``u_bank2``
      - R0 at (1.728, 2.16)
      - 672 of 672
      - 0
      - 950, 950
      - 50 of 50
-     - 1.60, 1.82
+     - 1.54, 1.75
    * - ``u_bank3``
      - R0 at (219.456, 2.16)
      - 672 of 672
      - 0
      - 925, 950
      - 50 of 50
-     - 0.83, 1.67
+     - 0.79, 1.61
 
 The pins, the router markers, the straps and the drop meet the rules in all four placements. The
 east copies meet one M7 VDD strap fewer than the west copies (925 vias against 950), because their
@@ -362,202 +368,202 @@ point.
      - abstract less flat
    * - ``u_bank0``
      - append
-     - 387.6
-     - 383.7
-     - -3.9
-     - 56.6
-     - 58.1
-     - +1.5
+     - 362.9
+     - 359.8
+     - -3.2
+     - 49.1
+     - 49.0
+     - -0.1
    * - ``u_bank0``
      - descriptors
-     - 359.7
-     - 359.1
-     - -0.6
-     - 64.0
-     - 64.5
+     - 346.6
+     - 346.9
      - +0.4
+     - 80.0
+     - 79.2
+     - -0.8
    * - ``u_bank0``
      - read data
-     - 139.9
-     - 125.0
-     - -14.9
-     - 81.7
-     - 83.1
-     - +1.4
-   * - ``u_bank0``
-     - errors
-     - 354.3
-     - 348.1
-     - -6.2
-     - 68.2
-     - 70.0
-     - +1.8
-   * - ``u_bank0``
-     - scan
-     - 82.1
-     - 89.9
-     - +7.7
-     - 92.0
-     - 95.9
-     - +3.8
-   * - ``u_bank0``
-     - scan, shift mode
-     - 3513.3
-     - 3516.6
+     - 129.2
+     - 118.1
+     - -11.1
+     - 91.3
+     - 94.5
      - +3.3
-     - 106.8
-     - 95.9
-     - -10.9
+   * - ``u_bank0``
+     - errors
+     - 381.6
+     - 375.5
+     - -6.1
+     - 50.5
+     - 52.3
+     - +1.8
+   * - ``u_bank0``
+     - scan
+     - 139.9
+     - 142.1
+     - +2.2
+     - 107.1
+     - 106.7
+     - -0.4
+   * - ``u_bank0``
+     - scan, shift mode
+     - 3551.0
+     - 3553.2
+     - +2.2
+     - 107.1
+     - 106.7
+     - -0.4
    * - ``u_bank1``
      - append
-     - 327.8
-     - 319.6
-     - -8.2
-     - 57.8
-     - 60.4
-     - +2.6
+     - 298.9
+     - 299.8
+     - +0.9
+     - 50.5
+     - 54.2
+     - +3.7
    * - ``u_bank1``
      - descriptors
-     - 365.3
-     - 364.6
-     - -0.7
-     - 70.1
-     - 70.8
+     - 349.6
+     - 350.3
      - +0.7
-   * - ``u_bank1``
-     - read data
-     - 203.2
-     - 195.8
-     - -7.4
-     - 74.2
-     - 76.3
-     - +2.1
-   * - ``u_bank1``
-     - errors
-     - 291.2
-     - 285.4
-     - -5.8
-     - 115.4
-     - 117.2
-     - +1.8
-   * - ``u_bank1``
-     - scan
-     - 85.0
-     - 92.5
-     - +7.5
-     - 81.8
-     - 86.5
-     - +4.8
-   * - ``u_bank1``
-     - scan, shift mode
-     - 3516.9
-     - 3517.9
-     - +1.1
-     - 119.2
-     - 125.3
-     - +6.1
-   * - ``u_bank2``
-     - append
-     - 395.7
-     - 394.7
+     - 72.9
+     - 71.9
      - -1.0
-     - 53.9
-     - 54.4
-     - +0.6
+   * - ``u_bank1``
+     - read data
+     - 188.1
+     - 181.4
+     - -6.7
+     - 38.0
+     - 42.0
+     - +4.0
+   * - ``u_bank1``
+     - errors
+     - 347.8
+     - 342.9
+     - -4.9
+     - 83.2
+     - 85.4
+     - +2.2
+   * - ``u_bank1``
+     - scan
+     - 110.8
+     - 113.4
+     - +2.6
+     - 116.8
+     - 114.3
+     - -2.5
+   * - ``u_bank1``
+     - scan, shift mode
+     - 3521.9
+     - 3524.5
+     - +2.6
+     - 116.8
+     - 114.3
+     - -2.5
+   * - ``u_bank2``
+     - append
+     - 380.7
+     - 377.2
+     - -3.6
+     - 40.7
+     - 40.2
+     - -0.5
    * - ``u_bank2``
      - descriptors
-     - 415.1
-     - 415.1
-     - -0.0
-     - 48.6
-     - 49.4
-     - +0.8
+     - 408.2
+     - 408.9
+     - +0.7
+     - 42.8
+     - 42.0
+     - -0.8
    * - ``u_bank2``
      - read data
-     - 105.9
-     - 95.7
-     - -10.2
-     - 95.4
-     - 95.5
-     - +0.1
+     - 159.8
+     - 146.1
+     - -13.7
+     - 98.2
+     - 100.5
+     - +2.3
    * - ``u_bank2``
      - errors
-     - 394.5
-     - 388.4
-     - -6.1
-     - 83.7
-     - 85.5
-     - +1.8
+     - 368.1
+     - 362.1
+     - -5.9
+     - 74.9
+     - 76.7
+     - +1.9
    * - ``u_bank2``
      - scan
-     - 86.8
-     - 94.4
-     - +7.6
-     - 84.4
-     - 89.1
-     - +4.7
+     - 128.6
+     - 129.2
+     - +0.7
+     - 92.4
+     - 92.7
+     - +0.2
    * - ``u_bank2``
      - scan, shift mode
-     - 3524.8
-     - 3526.9
-     - +2.1
-     - 89.5
-     - 93.9
-     - +4.3
+     - 3539.7
+     - 3540.3
+     - +0.7
+     - 92.4
+     - 92.7
+     - +0.2
    * - ``u_bank3``
      - append
-     - 395.5
-     - 380.6
-     - -14.9
-     - 39.9
-     - 40.5
-     - +0.6
+     - 389.2
+     - 396.2
+     - +7.0
+     - 27.0
+     - 26.7
+     - -0.3
    * - ``u_bank3``
      - descriptors
-     - 400.5
-     - 398.1
-     - -2.4
-     - 46.7
-     - 47.4
-     - +0.7
+     - 398.8
+     - 399.4
+     - +0.6
+     - 29.1
+     - 28.1
+     - -1.0
    * - ``u_bank3``
      - read data
-     - 138.7
-     - 129.9
-     - -8.8
-     - 77.2
-     - 80.4
-     - +3.2
+     - 186.2
+     - 175.0
+     - -11.1
+     - 40.1
+     - 42.7
+     - +2.6
    * - ``u_bank3``
      - errors
-     - 223.7
-     - 217.7
-     - -6.1
-     - 86.8
-     - 88.6
-     - +1.8
+     - 268.4
+     - 263.6
+     - -4.8
+     - 141.6
+     - 144.0
+     - +2.4
    * - ``u_bank3``
      - scan
-     - 95.0
-     - 102.6
-     - +7.6
-     - 73.5
-     - 78.3
-     - +4.8
+     - 101.3
+     - 99.6
+     - -1.7
+     - 93.4
+     - 86.7
+     - -6.7
    * - ``u_bank3``
      - scan, shift mode
-     - 3548.3
-     - 3545.6
-     - -2.7
-     - 89.1
-     - 94.2
-     - +5.1
+     - 3512.4
+     - 3510.7
+     - -1.7
+     - 93.4
+     - 86.7
+     - -6.7
 
-Every flat slack is positive. The least hold slack is 39.9 ps (``u_bank3`` append) and the least
-setup slack 82.1 ps (``u_bank0`` scan). Read through the abstract, setup differs from flat timing
-by -14.9 to +7.7 ps and hold by -10.9 to +6.1 ps, so every group lies within the top's margins of
-30 ps and 12 ps. The largest gains through the abstract are in the scan group, 7.5 to 7.7 ps of
-setup in functional mode and up to 6.1 ps of hold in shift mode (``u_bank1``). Two effects add up
+Every flat slack is positive. The least hold slack is 27.0 ps (``u_bank3`` append) and the least
+setup slack 101.3 ps (``u_bank3`` scan). Read through the abstract, setup differs from flat timing
+by -13.7 to +7.0 ps and hold by -6.7 to +4.0 ps, so every group lies within the top's margins of
+30 ps and 6 ps. The largest gains through the abstract are 7.0 ps of setup (``u_bank3`` append)
+and 4.0 ps of hold (``u_bank1`` read data). Two effects add up
 in these differences, and the study does not separate them. The port delays of the constraints
 count from the mean clock arrival at the registers, which flat timing takes over the registers of
 both levels and the abstract over the top's alone. On the paths between registers the view's arcs
@@ -576,90 +582,91 @@ can also come out a few picoseconds longer or shorter than the flat path through
      - registers, port and top
    * - ``u_bank0``
      - slow
-     - 485.5
-     - 487.4
-     - -1.9
-     - 483.1
-     - -2.4
+     - 440.2
+     - 468.6
+     - -28.4
+     - 436.7
+     - -3.5
      - 653, 589
    * - ``u_bank1``
      - slow
-     - 506.3
-     - 496.6
-     - +9.7
-     - 503.4
-     - -2.9
+     - 449.4
+     - 461.9
+     - -12.5
+     - 445.5
+     - -3.9
      - 653, 589
    * - ``u_bank2``
      - slow
-     - 493.2
-     - 488.1
-     - +5.1
-     - 490.6
-     - -2.6
+     - 458.0
+     - 467.7
+     - -9.7
+     - 453.9
+     - -4.1
      - 653, 589
    * - ``u_bank3``
      - slow
-     - 516.0
-     - 492.9
-     - +23.1
-     - 512.9
-     - -3.1
+     - 473.4
+     - 462.7
+     - +10.7
+     - 468.6
+     - -4.7
      - 653, 589
    * - ``u_bank0``
      - fast
-     - 265.3
-     - 274.1
-     - -8.8
-     - 238.5
-     - -26.8
+     - 245.0
+     - 255.8
+     - -10.8
+     - 190.7
+     - -54.3
      - 653, 589
    * - ``u_bank1``
      - fast
-     - 280.3
-     - 282.8
-     - -2.5
-     - 253.4
-     - -27.0
+     - 251.6
+     - 254.8
+     - -3.1
+     - 197.2
+     - -54.4
      - 653, 589
    * - ``u_bank2``
      - fast
-     - 270.9
-     - 274.7
-     - -3.8
-     - 244.1
-     - -26.9
+     - 258.1
+     - 253.9
+     - +4.1
+     - 203.6
+     - -54.5
      - 653, 589
    * - ``u_bank3``
      - fast
-     - 287.1
-     - 278.6
-     - +8.4
-     - 260.0
-     - -27.1
+     - 269.7
+     - 254.3
+     - +15.4
+     - 214.9
+     - -54.8
      - 653, 589
 
 Each copy has 653 port registers and 589 top registers on the two sides of its data pins. The port
-registers lie within 23.1 ps of the top registers that they talk to (``u_bank3`` at the slow
-corner), well inside the 44.4 ps of the rule. The abstract's estimate runs 2.4 to 3.1 ps ahead of
-the port registers at the slow corner and about 27 ps ahead at the fast corner. The partition's
-earliest clock pins are now those of its SRAMs, which are clocked ahead of their registers, so the
-fast view's shortest clock path (``min_clock_tree_path``, 112.3 ps at the lowest slew) is 20.3 ps
-shorter than in run clean-1.
+registers lie within 28.4 ps of the top registers that they talk to (``u_bank0`` at the slow
+corner), inside the 44.4 ps of the rule. The abstract's estimate runs 3.5 to 4.7 ps ahead of the
+port registers at the slow corner and about 54 ps ahead at the fast corner. The partition's
+earliest clock pins are those of its SRAMs, which are clocked ahead of their registers, and the
+fast view's shortest clock path (``min_clock_tree_path``) is 53.4 ps at the lowest slew, against a
+mean register latency of 119.7 ps at the fast corner.
 
-The abstract is valid in all four placements of run clean-3, and the study lists no miss. In run
+The abstract is valid in all four placements of run clean-4, and the study lists no miss. In run
 clean-1 (commit 02fd80b), when the top's hold margin was 5 ps, hold read through the abstract was up
-to 6.1 ps better than flat timing, more than the margin in seven groups. With the margin at 12 ps
-the same difference stays inside it. Hold at the partition pins is judged by flat timing as well
-(``make flat-timing``), which ``make signoff`` runs.
+to 6.1 ps better than flat timing, more than the margin in seven groups. In run clean-4, with the
+estimates on the extraction rules and the margin at 6 ps, it reads at most 4.0 ps better. Hold at
+the partition pins is judged by flat timing as well (``make flat-timing``), which ``make signoff``
+runs.
 
 Not yet closed
 --------------
 
 The read latency, the dispatch delay and the append visibility are measured by the netlist latency
-bench on the final netlists for every partition and sub-bank, in run clean-3 and in the hand-off's
+bench on the final netlists for every partition and sub-bank, in run clean-4 and in the hand-off's
 latency report, and equal the frozen figures. The scan chains are stitched in the netlists, and the
-scan shift check passes through all 40 chains (run clean-3). These items are still open:
+scan shift check passes through all 40 chains (run clean-4). These items are still open:
 
 * The static IR drop and the power rest on estimated macro powers (4 mW per sub-bank macro, 2 mW
   per descriptor macro).
@@ -667,22 +674,27 @@ scan shift check passes through all 40 chains (run clean-3). These items are sti
   derate at both corners.
 * The bump sites will be adjusted by the chip's physical design, and any other placement of them
   must be checked again at both levels.
-* The top carries 5,689 hold buffers (run clean-3). In run clean-2, whose layout clean-3 repeats,
-  2,354 of them stood on 377 station registers that take the partitions' outputs, 957 on the 265
-  west port registers, 718 on 131 paths from AXI stage registers into logic and 495 on the
-  descriptor SRAMs' data pins. The west port registers take ``app_data`` with a minimum input delay
-  of 0 at the mean clock arrival and are clocked about 30 ps after it, so their buffers follow from
-  the constraint. Flat timing reads 68.2 to 115.4 ps of hold at the partitions' read data and error
-  outputs (run clean-3), well over the 12 ps margin, so many of the station buffers serve the margin
-  alone.
-* Of the partition's 1,264 hold buffers, 903 serve its input ports (run bank-hold-1). They would
-  shrink with a tree that clocks the input registers at the mean, or with a minimum input delay
-  that counts the top's own clock-to-output, which would be a constraint change.
-* Setup in the partition is thin at the SRAMs' chip enable, at 8.6 ps (run clean-3). The path runs
-  from ``scan_en`` through the logic that holds the enable low in shift, and the SRAMs are clocked
-  ahead of their registers on purpose. The timing repair after the clock tree moves the paths from
-  ``scan_en`` by tens of picoseconds for small changes of its input (run bank-hold-1).
-* In the top, chains 33, 36, 37 and 39 keep their location order, because placement repair removes
-  the scan output buffer at which the flow looks for a chain's end, so their links still cross
-  between clock gate groups. Fewer than 300 of the top's hold buffers stand on scan links (run
-  clean-2).
+* The partition carries 721 hold buffers (run clean-4), against an aim of 632, half of release
+  1.0's 1,264. Of them 682 serve its input registers, which take ``app_data``, ``rdesc_data`` and
+  ``adesc_data`` with a minimum input delay of 0 at the mean clock arrival. Sign-off times that
+  delay from the register nearest the mean, early-derated and without credit for the clock path
+  that it shares with the input register, against the input register's clock late-derated; with
+  the 8 ps uncertainty this asks about two buffers of each input path. Clocking the input
+  registers ahead of the mean moved the buffers to their scan links and to the paths behind them
+  (run e3, 911 buffers), and clocking them at the mean did not lower the count (run e21, 774).
+* The top carries 1,543 hold buffers (run clean-4), of which 1,054 serve the west port registers
+  for the same reason as the partition's inputs, on a clock tree about 280 ps deep at the fast
+  corner, whose derates the budget pays on both sides.
+* The top's ``clk`` tree is 445.0 ps deep at the slow corner (mean of its registers, run clean-4),
+  against an aim of 350 ps. The partitions' registers lie behind about 160 ps of the top's trunk and
+  feed lines (of which about 25 ps on the port's 140 um down the channel, driven by the modelled
+  ``BUFx4``) and 186 ps of the partition's own tree, and the top's tree builder, over some 6,100
+  sinks along the spine and the east column, built nine to eleven levels, 401 to 468 ps deep from one
+  placement to the next (runs e7 to e16). ``axi_clk`` is padded to ``clk``, and lies 18.5 ps ahead
+  of it at the fast corner while balanced at the slow one.
+* The top's own cells draw 21.4 mW at the workload in run clean-4, against 21.0 mW in release 1.0,
+  though the top as a whole, partitions included, draws 298.2 mW against 308.9 mW. Its cells of
+  timing and limit repair grew from 10,609 to 12,270. Of them 6,872 (5,680 in release 1.0) are
+  buffers that the router's design repair puts on nets into and over the partitions at global
+  route, under a rule of its own against coupling that no sign-off limit asks for, and that this
+  release did not take out.

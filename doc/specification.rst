@@ -38,7 +38,7 @@ Levels and names
 The plan estimated about 24,000 cells per partition and 16,000 in the top. The counts below are
 standard cells without macros, taps and fill, so the partition's synthesis count is the 12,747
 cells of run bank-2 less its eight macros. The routed counts include the clock trees, the hold
-buffers and placement repair. Every figure is from run clean-3, the sign-off run of the whole unit.
+buffers and placement repair. Every figure is from run clean-4, the closing run of release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -47,19 +47,20 @@ buffers and placement repair. Every figure is from run clean-3, the sign-off run
      - synthesized
      - routed
    * - ``kvsu_bank``
-     - 12,739, of which 4,875 registers
-     - 18,564, of which 1,264 hold buffers
+     - 12,742, of which 4,875 registers
+     - 15,987, of which 721 hold buffers
    * - ``kvsu``, its own cells
-     - 15,998, of which 6,375 registers
-     - 33,690, of which 5,689 hold buffers and 198 delay buffers at the AXI inputs
+     - 15,986, of which 6,375 registers
+     - 31,241, of which 1,543 hold buffers and 198 delay buffers at the AXI inputs
    * - the unit, four partitions and the top
      - 66,954
-     - 107,946
+     - 95,189
 
 The top's synthesis reads the partition's timing views, so its count moves with the partition's
 layout. It was 16,022 with the partition of run bank-5 (run clean-1). That partition was routed
 to 20,925 cells, 3,622 of them hold buffers, before its hold repair was moved to the causes of the
-largest classes (run bank-hold-1).
+largest classes (run bank-hold-1). Release 1.0 routed 18,564 cells in the partition and 33,690 in the
+top, of which 1,264 and 5,672 were hold buffers (run release-1r).
 
 Bank partition
 --------------
@@ -372,60 +373,67 @@ Clock trees
 
    * - level
      - structure
-     - latency and skew at sign-off, slow corner
+     - mean latency and spread of the registers, slow corner (run clean-4)
    * - ``kvsu_bank``
-     - an LVT tree on ``clk``, each clock gate copied for every group of at most 8 nearby registers
-       before the tree is built, and a buffer of its own for each SRAM, fed from the tree of the
-       registers that drive it
-     - 239.4 ps, 30.4 ps (run clean-3)
+     - an LVT tree on ``clk`` with a skew bound of 20 ps, each clock gate copied for every group of
+       at most 8 nearby registers before the tree is built, and a buffer of its own for each SRAM,
+       fed from the tree of the registers that drive it
+     - 206.9 ps, spread 19.5 ps
    * - ``kvsu``
-     - LVT trees on ``clk`` and ``axi_clk``, one buffer for each partition's clock pin behind a
-       trunk buffer at the clock port, roots balanced by added buffers, and the descriptor SRAMs
-       clocked as in the partition
-     - 483.1 ps, 29.3 ps (run clean-3)
+     - LVT trees on ``clk`` and ``axi_clk`` with a skew bound of 60 ps, the partitions' clock pins
+       fed from a trunk buffer below the channel through a line each, roots balanced by LVT delay
+       buffers, and the descriptor SRAMs clocked as in the partition
+     - ``clk`` 445.0 ps, spread 29.3 ps; ``axi_clk`` 441.7 ps; the partitions' registers 434.3 ps
 
-The skew spans every clock pin of the level, the SRAMs' among them, and these lead their registers
-on purpose.
+The wire estimates at placement, clock tree and global route follow the extraction rules of the
+routed layout. With the layer values alone, the global route's estimate put the top's clock leaves
+about 70 ps late at the fast corner, and hold repair padded paths that the routed layout meets
+(run hold-clock-1). With the rules, the estimate of the capture clock at the top's station
+registers lies within 3 ps of the routed layout.
 
 An SRAM hung on a register leaf loads it like 40 flip-flops and was clocked about 100 ps late,
-while its inputs need 50 ps of hold. Each SRAM therefore takes a clock buffer of its own at its
-pin. In run bank-5 that buffer hung on the net ahead of the clock gate of the nearest register,
-which is seldom one that drives the SRAM. The SRAM was then clocked 20 to 40 ps after its
-write-data registers, and 2,529 hold buffers made up the difference (run bank-hold-1).
-
-The buffer is now fed from the clock path of the earliest register that drives the SRAM. The flow
-takes the lowest net of that path, and on it the weakest LVT buffer (``BUFx6f`` to ``BUFx16f``),
-that leaves the SRAM's inputs the hold margin and 5 ps more without hold buffers. In the partition
-this lies one to three levels above the register's clock cell, with 19.8 to 34.7 ps of hold at the
-clock tree stage (run clean-3). The read path has over 500 ps to spare, so the earlier clock costs
-it nothing. The top clocks its two descriptor SRAMs by the same rule.
+while its inputs need 50 ps of hold. Each SRAM therefore takes a clock buffer of its own, fed from
+the clock path of the earliest register that drives it. The flow takes the lowest net of that path,
+and on it the weakest LVT buffer (``BUFx6f`` to ``BUFx16f``), that leaves all the SRAM's inputs
+17 ps of hold without hold buffers. Registers of another clock count among the drivers, as the top's
+descriptor SRAMs take their data from the AXI slave's staging registers on ``axi_clk``. The buffer
+stands beside the driver of the net that feeds it, so that the tree's net carries no long branch.
+The read path has over 500 ps to spare, so the earlier clock costs it nothing.
 
 A clock gate that drives a few hundred registers sits about 200 ps up the tree, which its test
 enable could not meet. Copied for groups of 8 registers, each gate is about 88 ps ahead of its
 last register (run bank-5).
 
-In the top, the partitions are kept off the tree builder's sinks. As ordinary sinks their pins
-arrived with the top's registers, and their own registers about 200 ps later. After the trees are
-built, the mean arrival is measured at the top's ``clk`` registers, at its ``axi_clk`` registers
-and at the partitions' registers (the pin plus the latency of the partition's slow view). The
-earlier groups get buffers at their roots until all three lie within 12 ps. In run clean-3 the
-``axi_clk`` tree took 15 root buffers, which moved its registers from 191.2 to 482.0 ps, against
-478.6 ps for ``clk`` and 479.0 ps for the partitions (slow corner, wires estimated from the
-placement).
+In the top, the partitions are kept off the tree builder's sinks. The clock port stands on the north
+edge, and its net runs about 140 um down a channel that holds no cells to a trunk buffer in the
+first row below it. Four buffers beside the trunk each drive a line to a buffer at one partition's
+clock pin. A single trunk buffer wired as a star to all four pins (400 um) was routed some 40 ps
+slower than its estimate, and the partitions' registers came out 22 ps behind the top's. After the
+trees are built, the mean arrival is measured at the top's ``clk`` registers, at its ``axi_clk``
+registers and at the partitions' registers, the last as the pin's arrival plus the partition's
+mean register latency, which the partition's views give beside the Liberty files. The earlier groups
+get LVT delay buffers at their roots until all three lie within 8 ps, or the flow stops.
+
+The trees of ``clk`` and ``axi_clk`` share no cell, as the clocks enter on separate ports, so every
+path between them carries the derates on both trees. The ``axi_clk`` tree is about 190 ps deep on
+its own and is padded to the ``clk`` tree. The top's ``clk`` tree is nine to eleven levels deep
+over about 6,100 sinks spread along the spine and the east column.
 
 The partition's port budgets count from the mean clock arrival at both levels. The registers on
 both sides of the partition pins must therefore lie within 44.4 ps (5% of the period) of the mean
-arrival of ``clk`` over the registers of both levels, in flat timing at every corner. In run
-clean-3 the farthest of these 4,976 registers (``u_bank3/rst_n_q``) lies 36.0 ps from the mean at
-the slow corner, 30.9 ps at the typical and 26.9 ps at the fast corner.
+rising-edge arrival of ``clk`` over the registers of both levels, in flat timing at every corner.
+In run clean-4 the farthest of these 4,976 registers lies 28.3 ps from the mean at the slow corner,
+22.4 ps at the typical and 19.2 ps at the fast corner. The project's skew check reads the rising edge
+at each register's clock pin. Until release 1.1 it read the latest arrival, which is the falling
+edge's, half a period later.
 
 The scan enable is built as trees of clusters. The partition has one for the clock gates' test
 enable, one for the other registers and one for the logic that holds the SRAMs' enables low in
-``shift``, which needs its own because the SRAMs are clocked early. The top has one each for its
-registers, its clock gates, the partitions and its logic. In ``shift`` every input is timed
-against the mean arrival of ``clk``. The AXI inputs that reach a register and the AXI chain's scan
-input (66 in all) are taken on ``axi_clk``, whose tree shares no cell with that of ``clk``, so each
-carries three delay buffers at its pin to meet hold (run clean-3).
+``shift``. The top has one each for its registers, its clock gates, the partitions and its logic.
+A buffer takes 32 register pins, or 12 clock gates, as the enable is timed at 5 ns alone. In
+``shift`` every input is timed against the mean arrival of ``clk``. The AXI inputs that reach a
+register and the AXI chain's scan input (66 in all) are taken on ``axi_clk``, whose tree shares no
+cell with that of ``clk``, so each carries three delay buffers at its pin to meet hold.
 
 Repair margins
 ~~~~~~~~~~~~~~
@@ -439,55 +447,76 @@ flat timing read stays positive.
    * - level
      - setup margin
      - hold margin
-     - repaired at
+     - hold repaired at
    * - ``kvsu_bank``
      - 0
-     - 12 ps
-     - placement, clock tree, global route, and on extracted wires after detailed routing
+     - 6 ps
+     - placement, clock tree, global route (misses beyond 1 ps only), and on extracted wires after
+       detailed routing
    * - ``kvsu``
      - 30 ps
-     - 12 ps
+     - 6 ps
      - placement, clock tree, global route
 
-The partition's hold repair aimed at 5 ps in run bank-5, which signed off with 0.4 ps of hold (run
-clean-1). Sign-off read the partition's hold up to 5 ps under the repair's aim, and flat timing
-reads hold inside a partition 4 to 6 ps worse than the partition alone (run bank-hold-1). Most of
-the loss came after the last repair. The input registers' hold fell by 7 to 12 ps between the global
-route's estimate and extraction, as their clock wires were routed. The partition's timing is
-therefore repaired once more on extracted wires after detailed routing, with the constraints read
-anew so that the port budgets follow the routed tree.
-
-The top aims at 12 ps of hold because the partition's timing view reads hold at its pins up to
-6.1 ps better than flat timing (the abstract study of run clean-1), and flat timing read the top's
-own scan paths about 4 ps worse than the top alone. Its setup margin of 30 ps covers the paths
-from ``axi_clk`` to ``clk``, which get no credit for a common clock path. The two trees share no
-cell, and the derates act on about 480 ps of each.
+The hold margin covers what the repair's reading of a path does not see. Since the estimates follow
+the extraction rules, that is the difference between the flow's extraction and sign-off's, the
+difference between each level alone and flat timing, and the partition view's optimism at its
+pins. These were measured on the final layouts (``make margin-study`` and the abstract study), for
+endpoints within 25 ps of the margin.
 
 .. list-table::
    :header-rows: 1
 
-   * - figure, run clean-3
+   * - difference, fast corner
+     - run e8
+     - run clean-4
+   * - sign-off below the flow's extraction, partition
+     - up to 4.2 ps
+     - up to 5.2 ps
+   * - sign-off below the flow's extraction, top
+     - up to 2.5 ps
+     - up to 3.8 ps, and 9.2 ps at the descriptor SRAMs' data pins, whose clock gives them 17 ps
+   * - flat timing below the level alone
+     - 0.0 ps on register paths
+     - 0.0 ps in the partition, up to 1.0 ps at the top with its port paths
+   * - partition view above flat timing, at the partition pins
+     - up to 2.5 ps
+     - up to 4.0 ps
+
+The margin is 6 ps at both levels, the largest of these rounded up, the SRAM data pins aside. It was 12 ps, which rested on a
+view optimism of up to 6.1 ps and a flat reading 4 to 6 ps worse inside a partition, both measured
+before the estimates followed the extraction rules. The router's repair pads ends that meet hold
+narrowly past the margin, at the global route and after detailed routing, up to about 13 ps. So
+the partition's global route mends only misses beyond 1 ps, and its hold is repaired to the margin
+on extracted wires after detailed routing.
+
+Port paths are timed against the mean clock arrival, and in flat timing that mean spans both levels'
+registers, of which the partitions hold three quarters. Where the partitions' registers and the
+top's part, the top's port paths read differently flat. In run e16 the east outputs read up to 47 ps
+worse flat than at the top alone, where they had more than 30 ps of hold and lay outside the
+margin's reach. With the roots balanced on the partitions' mean latency, the two means lie within
+11 ps of each other and the top's port paths read within 1 ps (run clean-4). Flat timing is checked
+in every sign-off run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, run clean-4
      - ``kvsu_bank``
      - ``kvsu``
      - flat, both levels
    * - setup slack, slow corner
-     - 8.6 ps
-     - 34.9 ps
-     - 34.6 ps
+     - 61.7 ps
+     - 91.8 ps
+     - 94.0 ps
    * - hold slack, fast corner
-     - 14.3 ps
-     - 11.3 ps
-     - 11.4 ps
-   * - hold buffers (placement, clock tree, global route, after routing)
-     - 1,264 (49, 837, 140, 238)
-     - 5,689 (29, 1,568, 4,092)
+     - 12.9 ps
+     - 7.2 ps
+     - 7.2 ps
+   * - hold buffers
+     - 721 (622 at the clock tree, 99 after routing)
+     - 1,543 (882 at the clock tree, 661 at global route)
      -
-
-Flat timing reads both levels together, with each partition's netlist and parasitics under its
-instance, in ``func`` and ``shift``. The worst hold paths at both levels are scan links. Most of
-the partition's hold buffers serve its input registers, whose minimum input delay of 0 counts from
-the mean clock arrival while the registers lie later on their branch of the tree (run
-bank-hold-1).
 
 Resets
 ------
@@ -586,15 +615,25 @@ hold 609 or 610 flip-flops each. In the top, chain 32 holds the 304 ``axi_clk`` 
 and chains 33 to 39 hold 866 or 867 ``clk`` flip-flops each (run clean-3). Shift runs at 5 ns on
 every clock with ``scan_en`` high.
 
+``scan_en`` is low in functional use and switches only between shift and capture cycles, both on
+the 5 ns shift clocks. Both levels therefore hold it at 0 by case analysis in ``func`` and time it
+as an input in ``shift`` (1.0 ns at the top's port, 1.4 ns at the partition's pin after the top's
+enable tree), so every path from it is timed under the clock at which it switches. Timed at speed
+in ``func``, it set the partition's worst setup path at the SRAM enables, which are clocked early
+on purpose. The flow builds the enable trees itself and repairs them with the case analysis lifted.
+It then keeps their cells, as later repairs read the enable as a constant and sized a tree's root
+down to the smallest buffer.
+
 The clock gates are copied into groups of nearby registers after the chains are stitched, so a
 chain stitched by location alone crossed from one gate's group to another every few registers, and
 each such link took the skew between the groups as hold. Before the clock tree is built, each chain
 is therefore reordered so that the registers of one gate copy follow each other, in the order in
 which the chain first reaches the group. A chain keeps its registers, its ends and its length. In
 the partition the links that needed hold buffers at global route fell from 279 to 74 (run
-bank-hold-1). In the top, placement repair removes the scan output buffer of chains 33, 36, 37 and
-39, where the reordering looks for a chain's end, so those four keep their location order (run
-clean-3).
+bank-hold-1). The reordering finds each chain's end by walking back from its scan output port, so
+it holds when placement repair has moved the buffers on the way. Before, it looked for the buffer
+that stitching put there, and the top's chains 33, 36, 37 and 39, whose buffer repair had removed,
+kept their location order (run clean-3). In run clean-4 all 40 chains follow their clock gate groups.
 
 The plain reset registers are on the chains, so after shift they hold scan data. Both resets must
 therefore be applied after shift and before functional use.
@@ -637,7 +676,7 @@ area, as the sign-off placement check reports it. The partition is sized so that
 after placement repair and before the clock tree, is at 52%. The outline is fixed at the RTL freeze,
 when only the synthesized netlist is known, and placement repair is the last stage whose cells follow
 from that netlist alone. The clock tree and hold repair that come after it depend on the skew and the
-corners, and add about two points (51.7% to 53.8%, run clean-3). Before the hold repair was moved to
+corners, and add about one point (51.3% to 52.3%, run clean-4). Before the hold repair was moved to
 its causes they added three (54.6%, run bank-5). The layout check therefore holds the placed
 partition within two points of 52% and reports the routed figure beside it.
 
@@ -667,9 +706,9 @@ then 49.9 um, well over its minimum of 21.6 um for the pin registers.
    * - utilization at the floorplan
      - 51.6% (estimate)
    * - utilization, placed
-     - 51.7% (runs bank-3 to clean-3)
+     - 51.3% to 51.7% (runs bank-3 to clean-4)
    * - utilization, routed, after the clock tree and hold buffers
-     - 53.8% (run clean-3)
+     - 52.3% (run clean-4)
 
 Outline
 ~~~~~~~
@@ -759,10 +798,10 @@ bits, 70%. The descriptor macros obstruct M4 over 42 um of the spine's height, w
 plain channel, where the AXI wires arrive, so the staging to them stays short. The cut through them
 is crossed by the west partitions' read data and by the append broadcast and the dispatch to the
 east partitions, at most about 1,100 bits or 54% of the tracks beside them (estimate). The top's
-routed cells take 4,777 um2 (run clean-3), and with the two macros they fill about 15% of the spine
+routed cells take 4,609 um2 (run clean-4), and with the two macros they fill about 15% of the spine
 and the east column, so the spine is sized by its wiring. The remaining tracks take the stations'
 and crossbar's own nets and the via stacks of the supply mesh. The routed top has no router or DRC
-faults (run clean-3).
+faults (run clean-4).
 
 The east column carries the crossbar's outputs north and south to the east port registers, 514 bits
 each way. It has about 1,280 vertical tracks on M3, M5 and M7, of which they take 40%. Any overflow
@@ -788,7 +827,7 @@ pair channels start 1.08 um past the macros, where the nearest M5 strap had no r
 clock buffer at a row end drew its current along the M1 and M2 rails from a strap up to 5 um away.
 Each channel edge whose first M5 strap lies more than 1.2 um into the rows now gets a strap pair
 0.2 um inside them. The drop is then 0.40% (2.8 mV), within the partition's share (run bank-5),
-and 0.42% (2.9 mV) in run clean-3. That run puts 57.8 mW of the partition's 69.4 mW at the workload
+and 0.33% (2.3 mV) in run clean-4. That run puts 57.7 mW of the partition's 66.6 mW at the workload
 in the SRAMs, above the 32 mW that the estimate of 4 mW per macro gives.
 
 The macros alone draw about 1.9 W/mm2 in their rows (32 mW on about 203 x 84 um), well above the
@@ -813,8 +852,8 @@ beside the macros.
        21.6 um in y (run top-6)
    * - first hand estimate of the mesh drop, 69.12 um sites
      - about 7.0 mV (1.1%)
-   * - sign-off drop at the top, run clean-3
-     - 1.61% VDD, 1.82% VSS (12.8 mV)
+   * - sign-off drop at the top, run clean-4
+     - 1.54% VDD, 1.75% VSS (12.3 mV)
 
 The first estimate took a sheet of 1.8 ohm/sq per direction (0.36 ohm/sq over the 20% fill)
 drawing 4.0 uA/um2 around each bump site, each site feeding a disc of the same area as a 69.12 um
@@ -825,8 +864,8 @@ The straps stay just under 1.805 um, the width from which the kit demands at lea
 vias that reach them. The sign-off check runs at the typical corner, where the same power gives a
 lower percentage.
 
-The drops of the two levels add to 2.03% on VDD and 2.20% on VSS (``make check-ir``, run
-clean-3). The power behind them rests on the SRAMs' typical-only views and the estimated macro power,
+The drops of the two levels add to 1.82% on VDD and 2.08% on VSS (``make check-ir``, run
+clean-4). The power behind them rests on the SRAMs' typical-only views and the estimated macro power,
 so the drop figures are estimates.
 
 Latency budget of the farthest bank
@@ -875,8 +914,8 @@ that was built.
 
 No stage uses more than about 43% of the 888.9 ps cycle by this estimate, so L = 5 left room for
 detours and for the placed wire lengths. The routed layouts kept L = 5 with no added station. They
-meet 888.9 ps at the slow corner with 8.6 ps to spare in the partition and 34.9 ps in the top (run
-clean-3). The netlist latency bench measures L = 5 on the final netlists of that run for every
+meet 888.9 ps at the slow corner with 61.7 ps to spare in the partition and 91.8 ps in the top (run
+clean-4). The netlist latency bench measures L = 5 on the final netlists of that run for every
 partition and sub-bank.
 
 The append path is shorter in stages but carries more logic. Its critical stage is t + 2 to t + 3,
@@ -886,9 +925,10 @@ placed partition the append generator's address walk and the write-data register
 were the worst paths, with 48.6 ps to spare (run bank-1). Since the scan ports got their own
 budget, the scan enable sets the worst paths. In the routed partition of run bank-4 they ran from
 the scan enable to the clock gates' test enable, at 13 ps. With the SRAMs clocked ahead of their
-registers, the partition's worst setup path runs from ``scan_en`` to an SRAM's chip enable,
-which is held low in ``shift``, at 8.6 ps (run clean-3). The top's worst setup path runs from
-``u_axi.sync_value`` in ``axi_clk`` to the lead compare in ``clk``, at 34.9 ps (run clean-3).
+registers, the partition's worst setup path ran from ``scan_en`` to an SRAM's chip enable, which
+is held low in ``shift``, at 8.6 ps (run clean-3). ``scan_en`` is now timed in ``shift`` alone (see
+Scan and clock gating), and in run clean-4 the worst setup paths have 61.7 ps in the partition and
+91.8 ps at the top.
 
 RTL freeze
 ----------
@@ -899,7 +939,8 @@ is built from the frozen RTL. Both levels pass the sign-off command in run clean
 ``02fd80b``) and in run clean-3, a clean checkout of commit ``e5be830`` that carries the
 partition's hold repair at its causes. In run clean-3 the testbench, now with the ``reset_sweep``
 run, passes all eleven runs, flat timing meets setup and hold in both modes and the project's own
-checks pass.
+checks pass. Release 1.1 changes only the layout, the constraints and the checks; in its closing
+run clean-4 the bench, the netlist simulations, flat timing and the own checks pass again.
 
 .. list-table::
    :header-rows: 1
@@ -923,20 +964,20 @@ checks pass.
      - 7
      - the ``collide`` bench run
    * - standard cells, ``kvsu_bank``
-     - 12,739 synthesized, 18,564 routed
-     - run clean-3
+     - 12,742 synthesized, 15,987 routed
+     - run clean-4
    * - standard cells, ``kvsu``
-     - 15,998 synthesized, 33,690 routed
-     - run clean-3
+     - 15,986 synthesized, 31,241 routed
+     - run clean-4
    * - partition
-     - 207.36 x 139.32 um at 52% placed utilization (51.7%)
-     - runs bank-3 to bank-5, clean-3
+     - 207.36 x 139.32 um at 52% placed utilization (51.3%)
+     - runs bank-3 to bank-5, clean-3, clean-4
    * - outline
      - 449.28 x 362.88 um, west-east 1.238 times the height
-     - runs top-4 to clean-3
+     - runs top-4 to clean-4
    * - plain channel
      - 10.368 um
-     - runs top-4 to clean-3
+     - runs top-4 to clean-4
 
 The partition size and the outline follow from 52% partition utilization as derived under Partition
 size and Outline, and the outline stays within 1.2 to 1.4 with plain channels under 12 um. They

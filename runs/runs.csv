@@ -19,3 +19,11 @@ clean-3,2026-12-25,e5be830,kvsu_bank,signoff,8.6,0.0,14.3,0,0,3465,18564,closing
 clean-3,2026-12-25,e5be830,kvsu,signoff,34.9,0.0,11.3,0,0,4777,33690,closing make signoff RECORD=1; SIGNOFF PASS; flat func +34.6/+11.4 ps shift +898.2/+11.4 ps; own checks 7 of 7
 release-1,2026-12-25,e866bb3,kvsu_bank,signoff,8.6,0.0,14.3,0,0,3465,18564,release run of 1.0: make signoff and make handoff from a clean checkout; SIGNOFF PASS, record passes
 release-1,2026-12-25,e866bb3,kvsu,signoff,34.9,0.0,11.3,0,0,4777,33690,release run of 1.0; SIGNOFF PASS; flat func +34.6/+11.4 ps shift +898.2/+11.4 ps; own checks 7 of 7; hand-off written
+release-1r,2026-12-26,e866bb3,kvsu_bank,signoff,8.6,0.0,14.3,0,0,3465,18564,layouts of release 1.0 rebuilt from a clean checkout; make signoff; SIGNOFF PASS; 1264 hold buffers
+release-1r,2026-12-26,e866bb3,kvsu,signoff,34.9,0.0,11.3,0,0,4777,33690,layouts of release 1.0 rebuilt; SIGNOFF PASS; flat func +34.6/+11.4 ps; 5672 hold buffers
+e8,2026-12-26,30d0745 with changes,kvsu_bank,signoff-timing,72.9,0.0,7.8,,,,,estimates on the extraction rules; scan_en in shift only; enable trees kept; slack electrical clocks pass; 693 hold buffers
+e8,2026-12-26,30d0745 with changes,kvsu,signoff-timing,73.5,0.0,10.4,,,,,as kvsu_bank; flat hold -0.4 ps at the east outputs; 2193 hold buffers
+e20,2026-12-26,4a805d4 with changes,kvsu_bank,signoff-timing,61.7,0.0,12.9,,,,15987,settings of release 1.1; 721 hold buffers
+e20,2026-12-26,4a805d4 with changes,kvsu,signoff-timing,91.8,0.0,7.2,,,,31241,top tree bounded at 60 ps; flat +94.0/+7.2 ps; skew check 28.3 ps; 1543 hold buffers
+clean-4,2026-12-26,25a7cdc,kvsu_bank,signoff,61.7,0.0,12.9,0,0,3058,15987,closing run of 1.1 with RECORD=1; SIGNOFF PASS
+clean-4,2026-12-26,25a7cdc,kvsu,signoff,91.8,0.0,7.2,0,0,4609,31241,SIGNOFF FAIL on crossings only (configuration fault mended in 22e6c38); flat func +94.0/+7.2 ps shift +772.8/+7.2 ps; own checks 7 of 7
