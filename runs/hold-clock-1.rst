@@ -207,6 +207,31 @@ resets into their synchronizers in that mode. Both were mended (commit 22e6c38),
 check alone, run again on the same layouts, passes 6 of 6 items. RECORD=1 renewed
 ``runs/signoff.csv`` from this run.
 
+Run clean-5 is ``make signoff`` without ``RECORD`` on a fresh clone of commit 6340ade, which carries
+the mended configuration and the figures that clean-4 recorded (01:49 to 02:28 UTC). Its layouts
+equal those of clean-4.
+
+.. code-block:: text
+
+   SIGNOFF PASS kvsu_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS kvsu: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   flat timing func SS: worst setup slack 94.0 ps
+   flat timing func FF: worst hold slack 7.2 ps
+   flat timing shift SS: worst setup slack 772.8 ps
+   flat timing shift FF: worst hold slack 7.2 ps
+   PASS own checks: 7 of 7
+
+Own checks
+----------
+
+The skew check read each register's latest clock arrival, which is the falling edge's: a mean of
+963.4 ps at the slow corner and 781.3 ps at the fast one in run release-1r. It now reads the rising
+edge, 458.6 ps and 294.7 ps in run clean-4, with the farthest register at the partition pins
+28.3 ps and 19.2 ps from the mean. On the layouts of run clean-4 its bad case (``make case-skew``,
+the clock into ``u_bank1`` delayed by 80 ps) fails as it should, with 649 of ``u_bank1``'s 1,244
+port registers beyond 44.4 ps at the slow corner. The latency report is written under build and
+renewed in ``runs/`` only with ``RECORD=1``, so run clean-5, without it, left the checkout as it was.
+
 Before and after
 ----------------
 

@@ -27,3 +27,5 @@ e20,2026-12-26,4a805d4 with changes,kvsu_bank,signoff-timing,61.7,0.0,12.9,,,,15
 e20,2026-12-26,4a805d4 with changes,kvsu,signoff-timing,91.8,0.0,7.2,,,,31241,top tree bounded at 60 ps; flat +94.0/+7.2 ps; skew check 28.3 ps; 1543 hold buffers
 clean-4,2026-12-26,25a7cdc,kvsu_bank,signoff,61.7,0.0,12.9,0,0,3058,15987,closing run of 1.1 with RECORD=1; SIGNOFF PASS
 clean-4,2026-12-26,25a7cdc,kvsu,signoff,91.8,0.0,7.2,0,0,4609,31241,SIGNOFF FAIL on crossings only (configuration fault mended in 22e6c38); flat func +94.0/+7.2 ps shift +772.8/+7.2 ps; own checks 7 of 7
+clean-5,2026-12-26,6340ade,kvsu_bank,signoff,61.7,0.0,12.9,0,0,3058,15987,make signoff without RECORD on a clean checkout after the crossing fix; SIGNOFF PASS; record passes
+clean-5,2026-12-26,6340ade,kvsu,signoff,91.8,0.0,7.2,0,0,4609,31241,SIGNOFF PASS (30 passed); flat func +94.0/+7.2 ps shift +772.8/+7.2 ps; own checks 7 of 7; checkout left unmodified
