@@ -241,11 +241,12 @@ ports to its copy of the database, and each view then states both supply pins as
 views do. The partition's LEF gives its
 signal pins on M5 along the edge that faces the spine and its supply pins on the M6 straps.
 
-Beside its Liberty files, the partition's views give the mean clock latency of its registers at
-each corner (``kvsu_bank_CORNER_latency.txt``, in ps, without derates), measured in the same
-session as the view. The top's clock tree balances its own registers against the partitions' pin
-arrival plus that latency, and a chip that places the partition elsewhere can do the same. The
-views of a release are written by ``make handoff`` in its release run, as the run records say. The
+Beside its Liberty files, the flow writes the mean clock latency of the partition's registers at
+each corner (``kvsu_bank_CORNER_latency.txt`` in the build's views folder, in ps, without derates),
+measured in the same session as the view. The top's clock tree balances its own registers against
+the partitions' pin arrival plus that latency. The hand-off of release 1.1 does not carry these
+files yet. The views of a release are written by ``make handoff`` in its release run, as the run
+records say. The
 latency report of run clean-4 gives read latency 5, dispatch 6 and append visibility 5 on all 16
 sub-banks.
 
@@ -674,6 +675,8 @@ scan shift check passes through all 40 chains (run clean-4). These items are sti
   derate at both corners.
 * The bump sites will be adjusted by the chip's physical design, and any other placement of them
   must be checked again at both levels.
+* The hand-off does not carry the partition's mean register latency files, which a chip that
+  balances its own registers against the partition needs.
 * The partition carries 721 hold buffers (run clean-4), against an aim of 632, half of release
   1.0's 1,264. Of them 682 serve its input registers, which take ``app_data``, ``rdesc_data`` and
   ``adesc_data`` with a minimum input delay of 0 at the mean clock arrival. Sign-off times that

@@ -29,3 +29,5 @@ clean-4,2026-12-26,25a7cdc,kvsu_bank,signoff,61.7,0.0,12.9,0,0,3058,15987,closin
 clean-4,2026-12-26,25a7cdc,kvsu,signoff,91.8,0.0,7.2,0,0,4609,31241,SIGNOFF FAIL on crossings only (configuration fault mended in 22e6c38); flat func +94.0/+7.2 ps shift +772.8/+7.2 ps; own checks 7 of 7
 clean-5,2026-12-26,6340ade,kvsu_bank,signoff,61.7,0.0,12.9,0,0,3058,15987,make signoff without RECORD on a clean checkout after the crossing fix; SIGNOFF PASS; record passes
 clean-5,2026-12-26,6340ade,kvsu,signoff,91.8,0.0,7.2,0,0,4609,31241,SIGNOFF PASS (30 passed); flat func +94.0/+7.2 ps shift +772.8/+7.2 ps; own checks 7 of 7; checkout left unmodified
+release-1.1,2026-12-26,339d57a,kvsu_bank,signoff,61.7,0.0,12.9,0,0,3058,15987,release run of 1.1: make signoff and make handoff from a clean checkout; SIGNOFF PASS; record passes
+release-1.1,2026-12-26,339d57a,kvsu,signoff,91.8,0.0,7.2,0,0,4609,31241,release run of 1.1; SIGNOFF PASS; flat func +94.0/+7.2 ps shift +772.8/+7.2 ps; own checks 7 of 7; hand-off written

@@ -12,47 +12,57 @@ error counter.
 
 ![routed top level](doc/images/kvsu_overview.png)
 
-*The routed top level of run clean-3 (commit e5be830), drawn by
+*The routed top level of run release-1.1 (commit 339d57a), drawn by
 `make kvsu-overview-picture`: the four partitions with their SRAM macros, the spine with the two
 descriptor macros, and the east column, over the top's signal wires (M2 to M7).*
 
-**Release 1.0 is commit e866bb3, signed off in run release-1.** One `make signoff` and one
+**Release 1.1 is commit 339d57a, signed off in run release-1.1.** One `make signoff` and one
 `make handoff` from a clean checkout of that commit gave SIGNOFF PASS for the partition `kvsu_bank`
 and the top `kvsu`, flat timing across both levels passed in both modes, all seven of the project's
-own checks passed, and the hand-off views were written (`runs/release-1.rst`). Its figures equal
-those of the closing run clean-3 (commit e5be830), which the table gives. Later commits change only
-the run records and this file. The pending list is empty. Power and supply drop rest on estimated
-macro powers and on SRAM views that are typical only, so those figures are estimates. The RTL is
-frozen at commit e4b968c.
+own checks passed, and the hand-off views were written (`runs/release-1.1.rst`). The table gives its
+figures. Later commits change only documents and run records. Release 1.1 takes the hold buffers and the clock trees of release 1.0 to their causes
+(`runs/hold-clock-1.rst`): the layout's estimates follow the extraction rules, the scan enable is
+timed in shift alone, the SRAMs are clocked for all their drivers, the partitions' clock pins are
+fed by lines of their own, the roots are balanced on the partitions' mean register latency, and
+the hold margins are 6 ps, derived from measured differences. Hold buffers fell from 5,672 to 1,543
+at the top and from 1,264 to 721 in each partition, the routed unit from 107,946 cells to 95,189,
+and power at the workload from 308.9 to 298.2 mW at the top (partitions included) and from 69.4 to
+66.6 mW in a partition. The pending list is empty. Power and supply drop rest on estimated macro
+powers and on SRAM views that are typical only, so those figures are estimates. The RTL is frozen
+at commit e4b968c.
 
-Closed in 1.0: both levels from RTL to GDS, hand-off views of both levels, the partition abstract in
-its four placements, the latency report on the release netlists, and the design review rows, with
-the reset cases and the mutants of a second draw. Open, as the integration notes list under Not yet
-closed: the top's 5,689 hold buffers, many of which serve only the 12 ps margin; the partition's
-input-port hold buffers; the thin setup of 8.6 ps at the partition's SRAM chip enable; four top scan
-chains left in location order; partition mutant 28 of a second draw, which only the partition's reset
-bench in CI catches; and the estimates behind power and drop.
+**Release 1.0 is commit e866bb3, signed off in run release-1** (`runs/release-1.rst`), whose
+layouts were rebuilt from a clean checkout in run release-1r with the same figures.
 
-| target | specification | measured (run clean-3, commit e5be830) |
+Open, as the integration notes list under Not yet closed: the partition's 721 hold buffers against
+an aim of 632, most of them on its input registers; the top's `clk` tree, 445 ps deep at the slow
+corner against an aim of 350 ps; the top's own power, 21.4 mW against 21.0 mW in release 1.0, as the
+router's repair buffers on nets over the partitions grew; partition mutant 28 of a second draw,
+which only the partition's reset bench in CI catches; and the estimates behind power and drop.
+
+| target | specification | measured (run release-1.1, commit 339d57a) |
 |---|---|---|
-| core clock, partition, slow corner setup / fast corner hold | 888.9 ps, slack >= 0 | +8.6 ps / +14.3 ps |
-| core clock, top, slow corner setup / fast corner hold | 888.9 ps, slack >= 0 | +34.9 ps / +11.3 ps |
-| flat timing across both levels, setup at SS / hold at FF | slack >= 0 | func +34.6 / +11.4 ps, shift +898.2 / +11.4 ps |
+| core clock, partition, slow corner setup / fast corner hold | 888.9 ps, slack >= 0 | +61.7 ps / +12.9 ps |
+| core clock, top, slow corner setup / fast corner hold | 888.9 ps, slack >= 0 | +91.8 ps / +7.2 ps |
+| flat timing across both levels, setup at SS / hold at FF | slack >= 0 | func +94.0 / +7.2 ps, shift +772.8 / +7.2 ps |
 | east stream throughput | 4 beats per cycle | 4.0 (`FIGURE stream_beats_per_cycle`, bench workload) |
 | read latency, every partition and sub-bank | at most 12, all equal | 5, spread 0 (bench); 5 on all 16 sub-banks of the final netlists (runs/latency.rst) |
 | append visibility | at most 7 cycles | 5 (bench and final netlists) |
-| static IR drop, partition / top / sum, worst rail | 0.5% / 2.0% / 2.5% | 0.42% (VDD) / 1.83% (VSS) / 2.20% (VSS), estimates |
-| SLVT share | at most 32% of cells | 12.7% of the unit (15.5% partition, 6.7% top) |
-| partition utilization, placed (routed) | 52% within 2 points once placed | 51.7% (53.8%) |
+| static IR drop, partition / top / sum, worst rail | 0.5% / 2.0% / 2.5% | 0.33% (VSS) / 1.75% (VSS) / 2.08% (VSS), estimates |
+| SLVT share | at most 32% of cells | 4.6% of the unit (3.8% partition, 6.3% top) |
+| partition utilization, placed (routed) | 52% within 2 points once placed | 51.3% (52.3%) |
 | outline | west-east 1.2 to 1.4 times the height | 449.28 x 362.88 um (1.238) |
 | plain channels | at most 12 um | 10.368 um |
-| cells, partition / top's own, synthesized (routed) | about 24,000 / 16,000 | 12,739 / 15,998 (18,564 / 33,690) |
+| cells, partition / top's own, synthesized (routed) | about 24,000 / 16,000 | 12,742 / 15,986 (15,987 / 31,241) |
+| hold buffers, partition / top (aim of release 1.1: half of release 1.0) | at most 632 / 2,844 | 721 (missed) / 1,543 |
+| top clock insertion, slow corner (aim of release 1.1) | 350 ps or less | 436.0 ps (sign-off), 445.0 ps mean of the `clk` registers (missed) |
+| skew at the partition's port registers, flat, every corner | within 44.4 ps of the mean | 28.3 ps at the slow corner |
 | partition abstract in its four placements | pins on tracks, straps joined, timing within the top's margins | valid in all four (`make abstract-study`) |
 | coverage, lines and branches | 90% | 100% / 100% at both levels |
 | mutants, all / control (sign-off draw) | 26 of 30 / 14 of 20 | top 30 / 19, partition 30 / 20; top survivor 92 changes no output by the project's own proof (`make ci-mutant-proof`) |
 
-Run clean-3 ran with `RECORD=1`, which renewed `runs/signoff.csv` from its figures. The runs are
-recorded in `runs/`.
+The closing run clean-4 ran with `RECORD=1`, which renewed `runs/signoff.csv` from its figures. The
+runs are recorded in `runs/`.
 
 ## Documents
 
@@ -85,6 +95,7 @@ them runs each step; all that names them lives in `tools/`.
 | `make handoff` | the hand-off views into build/handoff: GDS, LEF, Liberty at the slow, typical and fast corners, netlist, SPEF per corner and SDC per mode of both levels, the partition port budgets and the latency report |
 | `make abstract-study` | the partition abstract in its four placements against the top's tracks, straps, drop and flat timing |
 | `make bump-sites` | the bump-site table of the top's IR check, generated from the grid of the integration notes |
+| `make cell-census`, `clock-figures`, `margin-study`, `station-paths` | the studies behind the run records: cells by kind and hold buffers by the pin they serve, clock latency per clock, the differences behind the repair margins, and the hold paths into the top's station registers at a stage |
 | `make checks` | the project's own checks (scan shift, four-state reset, latency report, layout targets, IR across levels, skew, abstract study) |
 
 The test command is `make ci`, which `.ci/run` calls.
