@@ -373,7 +373,7 @@ Clock trees
 
    * - level
      - structure
-     - mean latency and spread of the registers, slow corner (run clean-4)
+     - mean latency and spread of the registers, slow corner, without derates (run clean-4)
    * - ``kvsu_bank``
      - an LVT tree on ``clk`` with a skew bound of 20 ps, each clock gate copied for every group of
        at most 8 nearby registers before the tree is built, and a buffer of its own for each SRAM,
@@ -388,8 +388,8 @@ Clock trees
 The wire estimates at placement, clock tree and global route follow the extraction rules of the
 routed layout. With the layer values alone, the global route's estimate put the top's clock leaves
 about 70 ps late at the fast corner, and hold repair padded paths that the routed layout meets
-(run hold-clock-1). With the rules, the estimate of the capture clock at the top's station
-registers lies within 3 ps of the routed layout.
+(run release-1r, in the run record hold-clock-1). With the rules, the estimate of the capture clock
+at the top's station registers lies within 3 ps of the routed layout.
 
 An SRAM hung on a register leaf loads it like 40 flip-flops and was clocked about 100 ps late,
 while its inputs need 50 ps of hold. Each SRAM therefore takes a clock buffer of its own, fed from
@@ -412,7 +412,9 @@ slower than its estimate, and the partitions' registers came out 22 ps behind th
 trees are built, the mean arrival is measured at the top's ``clk`` registers, at its ``axi_clk``
 registers and at the partitions' registers, the last as the pin's arrival plus the partition's
 mean register latency, which the partition's views give beside the Liberty files. The earlier groups
-get LVT delay buffers at their roots until all three lie within 8 ps, or the flow stops.
+get LVT delay buffers at their roots until all three lie within 8 ps, or the flow stops. On the
+routed layout of run clean-4 the partitions' registers lie 10.7 ps ahead of the top's ``clk``
+registers at the slow corner and 1.7 ps behind them at the fast one.
 
 The trees of ``clk`` and ``axi_clk`` share no cell, as the clocks enter on separate ports, so every
 path between them carries the derates on both trees. The ``axi_clk`` tree is about 190 ps deep on

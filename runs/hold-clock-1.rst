@@ -1,5 +1,5 @@
 hold-clock-1: the hold buffers and clock trees of both levels at their causes
-==========================================================================
+=============================================================================
 
 Release 1.0 carried 5,672 hold buffers at the top and 1,264 in the partition, and the top's clock
 tree was 483 ps deep at the slow corner. This record follows those figures to their causes, from
