@@ -495,10 +495,45 @@ Registers
 
 Any other address answers SLVERR; a read of it returns zero and a write changes nothing. A write
 to a read-only register answers OKAY and changes nothing, and a read of DESC_COMMIT returns zero.
-Address bits [1:0] are ignored. Reserved bits read as zero. The counters count in ``clk``. A write to ERR_COUNT[i] clears it at the two
-``clk`` edges that follow the ``axi_clk`` edge at which the write takes effect, and an event at
-those edges is lost. ``irq`` is high when any counter that is not masked is not zero, at most two
-``axi_clk`` cycles after the count or the mask changes.
+Address bits [1:0] are ignored. Reserved bits read as zero. ``irq`` is high when any counter that
+is not masked is not zero, at most two ``axi_clk`` cycles after the count or the mask changes.
+
+Error counters
+~~~~~~~~~~~~~~
+
+The counters count in ``clk``. Each event is registered at one ``clk`` edge, given below, and the
+counter includes it from the next edge. ERR_FULL can register two events at one edge, one for a
+command dropped at the FIFO and one for a descriptor dropped at the queue. A counter stops at
+0xFFFF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - counter
+     - event registered at edge
+   * - ERR_OVF[p]
+     - t + 4 of the dropped beat (``err_overflow`` of partition p is high in the cycle before)
+   * - ERR_BUSY[p]
+     - S + 5 of the dropped stream (``err_busy`` of partition p is high in the cycle before)
+   * - ERR_LATE
+     - f + 3 of the dropped descriptor
+   * - ERR_FULL
+     - e + 2 of a command dropped at the FIFO, f + 3 of a descriptor dropped at the queue
+   * - ERR_FLUSH
+     - e + 2 of the SYNC command, the edge at which it loads the counter
+   * - ERR_XBAR
+     - s + 4 of the clashing beats, the edge at which the crossbar register takes them
+
+A write to ERR_COUNT[i] takes effect at the ``axi_clk`` edge b + 1, where b is the edge of the
+write in the handshake table below. Let c be the first ``clk`` edge after that ``axi_clk`` edge
+(it lies between ``axi_clk`` edges b + 1 and b + 2). After the write the counter holds exactly
+the events registered at edge c and later. Every event registered before edge c is cleared, and
+none from edge c on is lost or counted twice, whatever the count of events at edges c, c + 1 and
+after. A read of ERR_COUNT[i] whose address handshake is at ``axi_clk`` edge r returns the counter
+as it stands in the ``clk`` cycle before edge r + 1.
+
+Releases 1.0 and 1.1 cleared the counter at edges c and c + 1, so the events registered at edge c
+were lost.
 
 Handshakes and timing
 ~~~~~~~~~~~~~~~~~~~~~

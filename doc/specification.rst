@@ -987,3 +987,169 @@ hold while the synthesized partition grows by less than about a fifth of its cel
 
 After the freeze the RTL changes only for a reason given by a report, a row of the design review
 or a failing test, and the commit that changes it names that reason.
+
+ECO 1: error counter clear
+--------------------------
+
+Release 1.2 changes how a write clears an error counter, and it is made as an ECO on the routed top
+of release 1.1. The RTL, bench, scripts and layouts of release 1.1 stay as they are, so that make
+rebuilds that release exactly. The RTL, model and bench changes are one patch (``eco/eco1.patch``),
+which make applies to a copy of the sources under ``build/eco1/src``. The behaviour is given in the
+interface manual, AXI4-Lite slave, Error counters. Releases 1.0 and 1.1 clear a counter at both
+``clk`` edges that see the one ``axi_clk`` cycle of the clear, so an event registered at the first
+of them is lost.
+
+Changed logic
+~~~~~~~~~~~~~
+
+A clear reaches the counters as ``error_clear[i]``, an ``axi_clk`` register that is high for one
+``axi_clk`` cycle, so it is seen at two ``clk`` edges, c and c + 1. A new ``clk`` register,
+``clear_seen``, holds the OR of the twelve clear levels of the cycle before. A counter clears only
+where its clear is high and ``clear_seen`` is low, which is edge c alone. At edge c + 1 the counter
+adds the event registered at edge c as usual. Saturation, the step register and ``irq`` are
+unchanged.
+
+One register serves all twelve counters because two clears are at least three ``axi_clk`` cycles
+apart. A write is issued one cycle after both of its handshakes, its clear follows one cycle later,
+and the next write can be issued only after the B handshake and a new address handshake, which
+take two more cycles. So ``clear_seen`` is low again at the first edge of every clear. The register
+follows the clear levels in reset too, and needs no reset of its own, because a counter in reset
+is cleared anyway.
+
+``clear_seen`` is a scan flop like every other register of the top. The ECO puts it into the
+chain of the counter registers, between two registers on its clock leaf, so that chain is one flop
+longer and its polarity after the new flop changes. The scan shift check traces the chains from the
+netlist and follows both.
+
+Patch
+~~~~~
+
+The ECO synthesizes the patched RTL with the release's synthesis settings and compares that netlist
+with the routed top of release 1.1. Nets are paired by simulation: each register output, macro
+output and input port gets 256 random bits from its name, each gate computes its Liberty function,
+and a pair must also have the same sources. The registers whose next state differs are the 192
+counter registers, and ``clear_seen`` is added. For each counter the comparison finds one routed
+net, the counter's clear condition, whose loads lead to that counter's registers alone and whose
+replacement by a net of the patched netlist gives all sixteen registers their patched function.
+The new logic then drives that net, which keeps its buffers and wires.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - cells
+   * - ``clear_seen`` (SDFHx1)
+     - 1 added
+   * - OR of the twelve clears into ``clear_seen`` (AND4, two AND5, an inverter)
+     - 4 added
+   * - clear condition of each counter (inverter, AO21, inverter)
+     - 36 added
+   * - old clear gates of the counters (AND2)
+     - 12 removed
+   * - hold buffers on the inputs of the old clear gates
+     - 16 removed
+
+Before the patch is brought in, the planned netlist is simulated again, and each of the 193
+registers must compute its patched function, or the ECO stops. The sign-off command then proves the
+final netlist against the patched synthesis and against the patched RTL.
+
+The new cells go into the spine beside the cells they connect to. Each starts at the mean place of
+its nets, with nets of more than eight pins (resets, the output of ``clear_seen``) left out, and is
+legalized with every start cell locked. Fill cells and decaps within 1 um of a new cell give way,
+and the gaps are filled again after routing. ``clear_seen`` takes the clock leaf of most counter
+registers.
+
+Timing of the new logic
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The clear still crosses from ``axi_clk`` to ``clk`` as a synchronous path: ``error_clear[i]`` is
+launched at an ``axi_clk`` edge and taken by the counters and by ``clear_seen`` at the next ``clk``
+edge, 888.9 ps later, as in release 1.1. The patch adds two gates on that path, and the trees of
+the two clocks share no cell, so the path carries full derates on both trees. ``clear_seen`` feeds
+the twelve AO21 gates within ``clk``. No exception is added. The ECO's routed timing, extracted by
+the flow's rules with the release's constraints, is the deciding figure for repair: the ECO repairs
+only where the setup margin of 30 ps or the hold margin of 6 ps of the top, or a slew, load or
+fanout limit, is missed, because repair elsewhere would pad and rebuffer paths that the release
+signed off.
+
+Frozen design
+~~~~~~~~~~~~~
+
+The ECO's sign-off configuration keeps, against release 1.1's routed top, the ports, the pin shapes
+and their order on each edge, the die and core, the clock tree and the placement, so that the
+integration views of the top change only inside the spine. It keeps the supply layers above the
+signal layers (M8, V8 and M9). Its exceptions are the added register, a new sink of the clock tree,
+and the twelve clear gates and sixteen hold buffers that the patch removes. Fill cells and decaps
+are not counted.
+
+Targets of the ECO
+~~~~~~~~~~~~~~~~~~
+
+The targets follow from the patch's own count, with an allowance for repair, which runs only where
+a margin is missed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - patch
+     - allowance
+     - target
+   * - cells added
+     - 41
+     - 60 buffers, at most about four on each of the 13 paths of the new logic
+     - 101 at most
+   * - cells removed
+     - 28
+     - 10 buffers that repair may take out of the new logic's nets
+     - 38 at most
+   * - cells resized
+     - 0
+     - 20 where repair mends a margin
+     - 20 at most
+   * - cells moved
+     - 0
+     - none, as every start cell is locked
+     - 0
+   * - nets rerouted
+     - 75 nets whose pins change
+     - as many neighbours that the router may move
+     - 150 at most
+
+ECO flow
+~~~~~~~~
+
+``make eco`` runs the stages below, each a script under ``flow/eco`` that finds its objects by
+query and saves a database. A stage runs again when the content of its inputs changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - work
+     - result
+   * - synthesis
+     - the patched RTL with the release's synthesis settings
+     - ``build/eco1/synth/kvsu.v``
+   * - start
+     - the routed top's DEF must have the checksum of release 1.1's layout
+       (``eco/release-1.1.sha256``), or the ECO stops
+     - ``build/eco1/start.txt``
+   * - netlist, compare
+     - changed registers and the least logic that gives them the patched functions
+     - ``build/eco1/patch/plan.txt``, ``build/eco1/reports/patch.rpt``
+   * - patch
+     - new cells and nets, the new register on a clock leaf and a scan chain, dead logic removed
+     - ``1_patch.odb``
+   * - place
+     - new cells legalized with every start cell locked
+     - ``2_place.odb``
+   * - route
+     - incremental global route and detailed route of the touched nets
+     - ``3_route.odb``
+   * - repair
+     - timing on extracted wires; repair where the release's margins are missed
+     - ``4_repair.odb``
+   * - fill
+     - fill cells in the gaps, then the flow's final report and GDS merge
+     - ``6_final.def``, ``6_final.gds``
