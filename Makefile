@@ -3,6 +3,10 @@ include tools/tools.mk
 PROJECT := $(CURDIR)
 RUN ?= base
 BANK_RUN ?= $(RUN)
+
+# the top that flat timing, the own checks and the hand-off read: the ECO'd top of release 1.2, or
+# with CHECK_TOP=kvsu the top as the flow leaves it
+CHECK_TOP ?= kvsu_eco1
 THREADS := 4
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
@@ -69,13 +73,13 @@ run_stage = $(call stock_flow,$(1)) $(2) > $(3) 2>&1 || { tail -40 $(3); false; 
 # a stage runs again on new content and not on a new date. Every stage depends on the level's
 # settings; the kit's files are taken by date, and settings in this file are not followed.
 STAMPS := $(PROJECT)/build/stamps
-sha = $(foreach file,$(1),$(if $(filter $(BUILD)/%,$(file)),$(file).sha,$(if $(filter /%,$(file)),$(file),$(STAMPS)/$(file).sha)))
+sha = $(foreach file,$(1),$(if $(filter $(PROJECT)/build/%,$(file)),$(file).sha,$(if $(filter /%,$(file)),$(file),$(STAMPS)/$(file).sha)))
 
 .PHONY: FORCE
-.PRECIOUS: $(STAMPS)/%.sha $(BUILD)/%.sha
+.PRECIOUS: $(STAMPS)/%.sha $(PROJECT)/build/%.sha
 $(STAMPS)/%.sha: % FORCE
 	@mkdir -p $(@D) && sha256sum $< | cmp -s - $@ || sha256sum $< > $@
-$(BUILD)/%.sha: $(BUILD)/% FORCE
+$(PROJECT)/build/%.sha: $(PROJECT)/build/% FORCE
 	@sha256sum $< | cmp -s - $@ || sha256sum $< > $@
 
 define LEVEL
@@ -238,7 +242,8 @@ OWN_CHECKS ?= checks
 # RECORD=1 renews runs/signoff.csv and runs/latency.rst from the run's figures, after a change that
 # moves them; otherwise a run writes only under build/
 SIGNOFF_RECORD := $(if $(RECORD),--record)
-SIGNOFF_TARGETS = kvsu_bank-signoff kvsu-signoff flat-timing $(OWN_CHECKS)
+SIGNOFF_TARGETS = kvsu_bank-signoff kvsu-signoff $(if $(filter kvsu_eco1,$(CHECK_TOP)),eco-netlist-bench kvsu_eco1-signoff) \
+  flat-timing $(OWN_CHECKS)
 signoff_run = nice flock /tmp/kvsu-signoff.lock signoff run signoff/$(1).toml $(2) -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) \
   --out $(SIGNOFF_OUT)/$(1)
 
@@ -258,7 +263,7 @@ kvsu-signoff: $(kvsu_RESULTS)/6_final.gds
 FLAT_MACRO_LIBS := $(NLDM)/fakeram_256x128.lib $(NLDM)/fakeram_256x64.lib
 flat_timing = MODE=$(1) CORNER=$(2) ROLE=$(3) LIBS="$(4) $(FLAT_MACRO_LIBS)" SDC=constraints/kvsu/$(1).sdc \
   TOP=kvsu INSTANCES="u_bank0 u_bank1 u_bank2 u_bank3" \
-  TOP_NETLIST=$(SIGNOFF_OUT)/kvsu/layout/final.v TOP_SPEF=$(SIGNOFF_OUT)/kvsu/parasitics/$(2).spef \
+  TOP_NETLIST=$(SIGNOFF_OUT)/$(CHECK_TOP)/layout/final.v TOP_SPEF=$(SIGNOFF_OUT)/$(CHECK_TOP)/parasitics/$(2).spef \
   BLOCK_NETLIST=$(SIGNOFF_OUT)/kvsu_bank/layout/final.v BLOCK_SPEF=$(SIGNOFF_OUT)/kvsu_bank/parasitics/$(2).spef \
   $(ROUTER) $(5) > $(SIGNOFF_OUT)/flat_timing/$(1)_$(2).log 2>&1; status=$$?; \
   grep -h "^flat timing\|^FAIL" $(SIGNOFF_OUT)/flat_timing/$(1)_$(2).log; exit $$status
@@ -319,3 +324,4 @@ kvsu-overview-picture:
 	  PNG=doc/images/kvsu_overview.png WIDTH=700 klayout -zz -r scripts/overview_picture.py
 
 include handoff.mk
+include eco.mk

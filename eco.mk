@@ -1,0 +1,162 @@
+# ECO 1 on the routed top of release 1.1. The patch in eco/ holds the RTL, model and bench changes
+# and is applied to a copy under build/; the frozen sources, scripts and layouts stay as they are.
+ECO_NAME := eco1
+ECO := $(PROJECT)/build/$(ECO_NAME)
+ECO_SOURCES := $(ECO)/src
+ECO_PATCH := eco/$(ECO_NAME).patch
+ECO_INPUTS := $(RTL_kvsu) model/kvsu_model.sv $(wildcard model/macros/*.sv) $(wildcard tb/*.sv) $(wildcard tb/netlist/*.sv)
+ECO_RTL := $(addprefix $(ECO_SOURCES)/,$(RTL_kvsu))
+ECO_RESULTS := $(ECO)/results
+ECO_START := $(kvsu_RESULTS)/6_final
+ECO_SCRIPTS := $(PROJECT)/flow/eco
+
+# the release's margins at the top, and the routing of its flow
+ECO_SETUP_MARGIN := $(call top_setting,SETUP_SLACK_MARGIN)
+ECO_HOLD_MARGIN := $(call top_setting,HOLD_SLACK_MARGIN)
+ECO_SLOW_LIBS := $(CELL_LIBS) $(MACRO_LIBS_kvsu)
+ECO_FAST_LIBS := $(FAST_CELL_LIBS) $(call fast_libs,$(MACRO_LIBS_kvsu))
+ECO_ENV := ECO_SCRIPTS=$(ECO_SCRIPTS) PLATFORM_DIR=$(PLATFORM_DIR) FLOW=$(PROJECT)/flow THREADS=$(THREADS)
+
+.PHONY: eco eco-sources eco-synth eco-start
+eco: $(ECO_RESULTS)/6_final.gds
+
+eco-sources: $(ECO_SOURCES)/applied.txt
+$(ECO_SOURCES)/applied.txt: $(call sha,$(ECO_PATCH) $(ECO_INPUTS))
+	rm -rf $(ECO_SOURCES) && mkdir -p $(ECO_SOURCES)
+	cp -r rtl model tb $(ECO_SOURCES)/
+	patch -p1 -s -d $(ECO_SOURCES) --no-backup-if-mismatch < $(ECO_PATCH)
+	sha256sum $(ECO_PATCH) > $@
+
+# synthesis of the patched RTL with the release's settings
+eco-synth: $(ECO)/synth/kvsu.v
+$(ECO)/synth/kvsu.v: $(call sha,$(ECO_SOURCES)/applied.txt constraints/kvsu/func.sdc tools/synth.tcl $(MACRO_LIBS_kvsu))
+	@mkdir -p $(@D)
+	@SYNTH_TOP=kvsu SYNTH_OUT=$(@D) SYNTH_RTL="$(ECO_RTL)" SYNTH_SDC=constraints/kvsu/func.sdc \
+	SYNTH_LIBS="$(CELL_LIBS) $(MACRO_LIBS_kvsu)" SYNTH_DONT_USE="$(DONT_USE)" SYNTH_BLACKBOX="$(BLACKBOX_kvsu)" \
+	SYNTH_THREADS=$(THREADS) $(SYNTHESIZE) > $(@D)/synth.log 2>&1 || { tail -40 $(@D)/synth.log; false; }
+	@$(call synth_summary,$(@D)/synth.log)
+
+# The ECO starts only from release 1.1's routed top, as make rebuilds it from the frozen scripts.
+eco-start: $(ECO)/start.txt
+$(ECO)/start.txt: $(call sha,$(ECO_START).def eco/release-1.1.sha256)
+	@mkdir -p $(@D)
+	@if [ "$$(sha256sum < $(ECO_START).def | cut -c1-64)" != "$$(cut -c1-64 eco/release-1.1.sha256)" ]; then \
+	  echo "FAIL eco start: $(ECO_START).def is not release 1.1's routed top (eco/release-1.1.sha256), so the ECO stops"; \
+	  exit 1; fi
+	@echo "release 1.1 routed top: $(ECO_START).def, sha256 $$(cut -c1-64 eco/release-1.1.sha256)" | tee $@
+
+# an ECO stage: $(1) script, $(2) log, then the stage's own variables
+eco_stage = mkdir -p $(ECO)/logs $(ECO)/reports $(ECO_RESULTS) && $(2) $(ECO_ENV) $(ROUTER) $(ECO_SCRIPTS)/$(1) \
+  > $(ECO)/logs/$(3) 2>&1 || { tail -30 $(ECO)/logs/$(3); false; }
+
+# the patched netlist read into the lists that the comparison takes
+$(ECO)/patch/netlist.lists: $(call sha,$(ECO)/synth/kvsu.v $(ECO_SCRIPTS)/netlist.tcl $(ECO_SCRIPTS)/signatures.tcl $(MACRO_LEFS_kvsu))
+	@mkdir -p $(@D)
+	@$(call eco_stage,netlist.tcl,LEFS="$(TECH_LEFS) $(MACRO_LEFS_kvsu)" SYNTH_NETLIST=$(ECO)/synth/kvsu.v \
+	  DESIGN_NAME=kvsu NETLIST_LISTS=$@,1_netlist.log)
+
+# changed registers and the least logic that gives them their patched functions
+$(ECO)/patch/plan.txt: $(call sha,$(ECO)/start.txt $(ECO)/patch/netlist.lists $(ECO_SCRIPTS)/compare.tcl $(ECO_SCRIPTS)/signatures.tcl)
+	@$(call eco_stage,compare.tcl,LIBS="$(ECO_SLOW_LIBS)" START_DB=$(ECO_START).odb NETLIST_LISTS=$(ECO)/patch/netlist.lists \
+	  PLAN=$@ PLAN_REPORT=$(ECO)/reports/patch.rpt,2_compare.log)
+	@cat $(ECO)/reports/patch.rpt | grep -v "^  u_"
+
+# the planned netlist simulated again against the patched one
+eco_verify = $(call eco_stage,verify.tcl,LIBS="$(ECO_SLOW_LIBS)" START_DB=$(ECO_START).odb NETLIST_LISTS=$(ECO)/patch/netlist.lists \
+  PLAN=$(1) VERIFIED=$(2),$(3))
+$(ECO)/patch/verified.txt: $(call sha,$(ECO)/patch/plan.txt $(ECO_SCRIPTS)/verify.tcl $(ECO_SCRIPTS)/signatures.tcl)
+	@$(call eco_verify,$(ECO)/patch/plan.txt,$@,2_verify.log)
+	@grep "^PASS\|^FAIL" $(ECO)/logs/2_verify.log
+
+# the patch brought into the routed database
+$(ECO_RESULTS)/1_patch.odb: $(call sha,$(ECO)/patch/verified.txt $(ECO)/patch/plan.txt $(ECO_SCRIPTS)/patch.tcl)
+	@$(call eco_stage,patch.tcl,START_DB=$(ECO_START).odb PLAN=$(ECO)/patch/plan.txt TOUCHED_NETS=$(ECO)/patch/touched_nets.txt \
+	  PATCH_CELLS=$(ECO)/patch/cells.txt PATCHED_DB=$@,3_patch.log)
+	@grep "^scan\|^patch" $(ECO)/logs/3_patch.log
+
+# placement of the new cells, every start cell locked
+ECO_FILL_REACH := 1.0
+$(ECO_RESULTS)/2_place.odb: $(call sha,$(ECO_RESULTS)/1_patch.odb $(ECO_SCRIPTS)/place.tcl)
+	@$(call eco_stage,place.tcl,PATCHED_DB=$(ECO_RESULTS)/1_patch.odb PATCH_CELLS=$(ECO)/patch/cells.txt \
+	  ECO_FILL_REACH=$(ECO_FILL_REACH) PLACE_REPORT=$(ECO)/reports/place.rpt PLACED_DB=$@,4_place.log)
+	@grep "^place" $(ECO)/logs/4_place.log
+
+# incremental global and detailed routing of the touched nets
+$(ECO_RESULTS)/3_route.odb: $(call sha,$(ECO_RESULTS)/2_place.odb $(ECO_SCRIPTS)/route.tcl)
+	@$(call eco_stage,route.tcl,PLACED_DB=$(ECO_RESULTS)/2_place.odb TOUCHED_NETS=$(ECO)/patch/touched_nets.txt \
+	  SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 LAYER_ADJUSTMENT=0.25 ROUTE_REPORTS=$(ECO)/reports ROUTED_DB=$@,5_2_route.log)
+	@grep "^route" $(ECO)/logs/5_2_route.log
+
+# timing on extracted wires, repaired only where the release's margins or limits are missed
+$(ECO_RESULTS)/4_repair.odb: $(call sha,$(ECO_RESULTS)/3_route.odb $(ECO_SCRIPTS)/repair.tcl tools/eco_repair.tcl)
+	@$(call eco_stage,repair.tcl,SLOW_LIBS="$(ECO_SLOW_LIBS)" FAST_LIBS="$(ECO_FAST_LIBS)" ROUTED_DB=$(ECO_RESULTS)/3_route.odb \
+	  CONSTRAINTS_SDC=$(ECO_START).sdc PARASITICS_HOOK=$(PROJECT)/tools/parasitics.tcl LAYER_RC_FILE=$(PROJECT)/flow/kvsu/set_rc.tcl \
+	  RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules PATCH_CELLS=$(ECO)/patch/cells.txt ECO_REPAIR_HOOK=$(PROJECT)/tools/eco_repair.tcl \
+	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) REPAIRED_DB=$@,5_3_repair.log)
+	@sed -n '/^== before repair/,/^Endpoint/p' $(ECO)/logs/5_3_repair.log | grep "^worst"
+	@grep "^eco " $(ECO)/logs/5_3_repair.log
+
+# fill, then the final report and GDS merge of the release's flow
+$(ECO_RESULTS)/6_1_fill.odb: $(call sha,$(ECO_RESULTS)/4_repair.odb $(ECO_SCRIPTS)/fill.tcl)
+	@$(call eco_stage,fill.tcl,REPAIRED_DB=$(ECO_RESULTS)/4_repair.odb FILLED_DB=$@,6_1_fill.log)
+	@grep "^fill" $(ECO)/logs/6_1_fill.log
+	cp $(ECO_START).sdc $(ECO_RESULTS)/5_route.sdc
+	cp $(ECO_START).sdc $(ECO_RESULTS)/6_1_fill.sdc
+
+eco_flow = $(call stock_flow,kvsu) WORK_HOME=$(ECO) RESULTS_DIR=$(ECO_RESULTS) LOG_DIR=$(ECO)/logs \
+  REPORTS_DIR=$(ECO)/reports OBJECTS_DIR=$(ECO)/objects
+
+$(ECO_RESULTS)/6_final.odb: $(call sha,$(ECO_RESULTS)/6_1_fill.odb)
+	@$(eco_flow) do-6_final.sdc do-6_report > $(ECO)/logs/final.log 2>&1 || { tail -40 $(ECO)/logs/final.log; false; }
+$(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.v: $(ECO_RESULTS)/6_final.odb
+$(ECO_RESULTS)/6_final.gds: $(call sha,$(ECO_RESULTS)/6_final.odb $(BUILD)/kvsu_bank/$(BANK_RUN)/results/6_final.gds)
+	@$(eco_flow) do-gds > $(ECO)/logs/gds.log 2>&1 || { tail -40 $(ECO)/logs/gds.log; false; }
+	@ls -la $@
+
+# sign-off of the ECO'd top, with its frozen table and targets
+.PHONY: kvsu_eco1-signoff
+kvsu_eco1-signoff: $(ECO_RESULTS)/6_final.gds $(ECO)/synth/kvsu.v
+	$(call signoff_run,kvsu_eco1,-D run=$(RUN) -D bank_run=$(BANK_RUN))
+
+# The clear run of the bench in the simulator, on the patched RTL and on the ECO's synthesized and
+# routed netlists, with the partition's routed netlist and the macro models.
+ECO_BENCH_RUNS := clear
+ECO_BENCH_FILES := $(addprefix $(ECO_SOURCES)/,model/kvsu_model.sv tb/kvsu_tb_assertions.sv tb/kvsu_tb.sv)
+ECO_MACRO_MODELS := $(ECO_SOURCES)/model/macros/fakeram_256x128.sv $(ECO_SOURCES)/model/macros/fakeram_256x64.sv
+eco_design_rtl = $(ECO_RTL)
+eco_design_synth = $(BUILD)/kvsu_bank/$(BANK_RUN)/results/6_final.v $(ECO)/synth/kvsu.v
+eco_design_routed = $(BUILD)/kvsu_bank/$(BANK_RUN)/results/6_final.v $(ECO_RESULTS)/6_final.v
+
+.PHONY: eco-netlist-bench
+eco-netlist-bench: $(CELL_MODELS) $(ECO_SOURCES)/applied.txt $(ECO)/synth/kvsu.v $(ECO_RESULTS)/6_final.v
+	@status=0; for design in rtl synth routed; do \
+	  folder=$(ECO)/bench/$$design; mkdir -p $$folder; \
+	  case $$design in rtl) files="$(eco_design_rtl) $(ECO_MACRO_MODELS)";; \
+	    synth) files="$(ECO_MACRO_MODELS) $(eco_design_synth)";; *) files="$(ECO_MACRO_MODELS) $(eco_design_routed)";; esac; \
+	  { [ $$design = rtl ] || cat $(CELL_MODELS); printf '%s\n' $$files $(ECO_BENCH_FILES); } > $$folder/files.f; \
+	  for run in $(ECO_BENCH_RUNS); do \
+	    if $(SIMULATE) -f $$folder/files.f --top kvsu_tb +test=$$run > $$folder/$$run.log 2>&1 && grep -q "BENCH PASS" $$folder/$$run.log; then \
+	      echo "PASS eco bench: $$run on the $$design design"; \
+	    else echo "FAIL eco bench: $$run on the $$design design, see $$folder/$$run.log"; status=1; fi; \
+	  done; \
+	done; exit $$status
+
+# bad inputs of the ECO's own checks: a routed top that is not release 1.1's, and a plan that
+# lacks one connection of the new logic
+.PHONY: case-eco-start case-eco-plan
+check-cases: case-eco-start case-eco-plan
+
+case-eco-start:
+	@$(call case_inputs,$(ECO_START).def)
+	@mkdir -p $(CASES)/eco && sed '0,/^DIEAREA/s/^DIEAREA .*/DIEAREA ( 0 0 ) ( 1 1 ) ;/' $(ECO_START).def > $(CASES)/eco/start.def
+	@$(call expect_failure,$@,$(MAKE) --no-print-directory -o $(ECO_START).def ECO_START=$(CASES)/eco/start $(ECO)/cases-start.txt,not release 1.1)
+
+$(ECO)/cases-start.txt: FORCE
+	@if [ "$$(sha256sum < $(ECO_START).def | cut -c1-64)" != "$$(cut -c1-64 eco/release-1.1.sha256)" ]; then \
+	  echo "FAIL eco start: $(ECO_START).def is not release 1.1's routed top (eco/release-1.1.sha256), so the ECO stops"; \
+	  exit 1; fi
+
+case-eco-plan: $(ECO)/patch/plan.txt
+	@mkdir -p $(CASES)/eco && awk '/^connect eco1_/ && !done && $$4 == "routed" {done = 1; next} {print}' $(ECO)/patch/plan.txt > $(CASES)/eco/plan.txt
+	@if cmp -s $(ECO)/patch/plan.txt $(CASES)/eco/plan.txt; then echo "FAIL $@: the plan was not changed, so the case cannot run"; exit 1; fi
+	@$(call expect_failure,$@,$(call eco_verify,$(CASES)/eco/plan.txt,$(CASES)/eco/verified.txt,case_verify.log),misses the patched function)
