@@ -57,3 +57,6 @@ synth_summary = grep -h "FLOW-040\|FLOW-042" $(1) || true
 # level's TREE_SKEW) and on slew at the registers
 ROUTER_HOOKS = PARASITICS_HOOK=$(PROJECT)/tools/parasitics.tcl ROUTED_REPAIR_HOOK=$(PROJECT)/tools/route_post.tcl \
   TREE_LIMITS='-max_skew $$(TREE_SKEW) -max_sink_slew 50'
+
+# extraction for the ECO's timing reports, which the timer takes at once
+ECO_EXTRACT_ARGS = -for_timing -ext_model_file $(PLATFORM_DIR)/rcx_patterns.rules
