@@ -91,7 +91,7 @@ $(ECO_RESULTS)/3_route.odb: $(call sha,$(ECO_RESULTS)/2_place.odb $(ECO_SCRIPTS)
 $(ECO_RESULTS)/4_repair.odb: $(call sha,$(ECO_RESULTS)/3_route.odb $(ECO_SCRIPTS)/repair.tcl tools/eco_repair.tcl)
 	@$(call eco_stage,repair.tcl,SLOW_LIBS="$(ECO_SLOW_LIBS)" FAST_LIBS="$(ECO_FAST_LIBS)" ROUTED_DB=$(ECO_RESULTS)/3_route.odb \
 	  CONSTRAINTS_SDC=$(ECO_START).sdc PARASITICS_HOOK=$(PROJECT)/tools/parasitics.tcl LAYER_RC_FILE=$(PROJECT)/flow/kvsu/set_rc.tcl \
-	  RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules PATCH_CELLS=$(ECO)/patch/cells.txt ECO_REPAIR_HOOK=$(PROJECT)/tools/eco_repair.tcl \
+	  RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules EXTRACT_ARGS="$(ECO_EXTRACT_ARGS)" PATCH_CELLS=$(ECO)/patch/cells.txt ECO_REPAIR_HOOK=$(PROJECT)/tools/eco_repair.tcl \
 	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) REPAIRED_DB=$@,5_3_repair.log)
 	@sed -n '/^== before repair/,/^Endpoint/p' $(ECO)/logs/5_3_repair.log | grep "^worst"
 	@grep "^eco " $(ECO)/logs/5_3_repair.log
@@ -160,3 +160,9 @@ case-eco-plan: $(ECO)/patch/plan.txt
 	@mkdir -p $(CASES)/eco && awk '/^connect eco1_/ && !done && $$4 == "routed" {done = 1; next} {print}' $(ECO)/patch/plan.txt > $(CASES)/eco/plan.txt
 	@if cmp -s $(ECO)/patch/plan.txt $(CASES)/eco/plan.txt; then echo "FAIL $@: the plan was not changed, so the case cannot run"; exit 1; fi
 	@$(call expect_failure,$@,$(call eco_verify,$(CASES)/eco/plan.txt,$(CASES)/eco/verified.txt,case_verify.log),misses the patched function)
+
+# the ECO region of the routed top, the added cells in red over M2 and M3
+.PHONY: eco-picture
+eco-picture: $(ECO_RESULTS)/6_final.def
+	LEFS="$(TECH_LEFS) $(MACRO_LEFS_kvsu)" DEF=$< CELLS=$(ECO)/patch/cells.txt METALS="2 3" WIDTH=700 \
+	  PNG=doc/images/kvsu_eco1.png klayout -zz -r scripts/eco_picture.py

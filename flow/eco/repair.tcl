@@ -22,7 +22,7 @@ foreach line [split [read $in] "\n"] {
 close $in
 
 proc report_eco {title} {
-  extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+  extract_parasitics {*}$::env(EXTRACT_ARGS)
   set pins [get_pins -of_objects [get_cells $::new] -filter "direction == output"]
   puts "== $title"
   report_worst_slack -max -digits 1
