@@ -40,8 +40,9 @@ check-scan-kvsu: $(CELL_MODELS)
 
 # four-state reset of the rtl and of the netlists
 check-xprop: check-xprop-rtl check-xprop-netlist
-check-xprop-rtl: $(CELL_MODELS)
-	@scripts/check_xprop.sh rtl $(CHECKS)/xprop/rtl $(RTL_kvsu)
+CHECK_RTL := $(if $(filter kvsu_eco1,$(CHECK_TOP)),$(addprefix $(PROJECT)/build/eco1/src/,$(RTL_kvsu)),$(RTL_kvsu))
+check-xprop-rtl: $(CELL_MODELS) $(if $(filter kvsu_eco1,$(CHECK_TOP)),eco-sources)
+	@scripts/check_xprop.sh rtl $(CHECKS)/xprop/rtl $(CHECK_RTL)
 check-xprop-netlist: $(CELL_MODELS)
 	@scripts/check_xprop.sh netlists $(CHECKS)/xprop/netlist $(NETLIST_kvsu_bank) $(NETLIST_kvsu)
 

@@ -133,7 +133,7 @@ eco-netlist-bench: $(CELL_MODELS) $(ECO_SOURCES)/applied.txt $(ECO)/synth/kvsu.v
 	  folder=$(ECO)/bench/$$design; mkdir -p $$folder; \
 	  case $$design in rtl) files="$(eco_design_rtl) $(ECO_MACRO_MODELS)";; \
 	    synth) files="$(ECO_MACRO_MODELS) $(eco_design_synth)";; *) files="$(ECO_MACRO_MODELS) $(eco_design_routed)";; esac; \
-	  { [ $$design = rtl ] || cat $(CELL_MODELS); printf '%s\n' $$files $(ECO_BENCH_FILES); } > $$folder/files.f; \
+	  { cat $(CELL_MODELS); printf '%s\n' $$files $(ECO_BENCH_FILES); } > $$folder/files.f; \
 	  for run in $(ECO_BENCH_RUNS); do \
 	    if $(SIMULATE) -f $$folder/files.f --top kvsu_tb +test=$$run > $$folder/$$run.log 2>&1 && grep -q "BENCH PASS" $$folder/$$run.log; then \
 	      echo "PASS eco bench: $$run on the $$design design"; \

@@ -5,8 +5,10 @@ The plan was checked against the requirements before design work by working conc
 it: area and pin counts against the floorplan, timing budgets across the boundaries and corners,
 the clock and power plans, and the unit's own hazards. Each row below gives a fault shown with its
 failing case, the fix now in the specification or the interface manual, and what covers it. Rows
-DR11 to DR14 come from a second review of the plan, and C1 to C6 from the review of the changed
-clock plan of release 1.1, which worked its cases on the layouts of run e10.
+DR11 to DR14 come from a second review of the plan, C1 to C6 from the review of the changed
+clock plan of release 1.1, which worked its cases on the layouts of run e10, and E1 to E7 from the
+review of the plan of ECO 1 (release 1.2), which worked its cases on the patched RTL in a bench of
+its own and on a copy of the ECO's first layout.
 
 A test named below is a run of the top-level testbench ``kvsu_tb``, which compares the unit with the
 reference model in every cycle, or a property of ``kvsu_tb_assertions``, which holds in every run.
@@ -320,6 +322,59 @@ mended after it. A row covered by a check says which run of that check on record
      - low
      - The partition's ``scan_en`` budget in ``shift`` is 1.4 ns.
      - Flat timing in ``shift`` in run clean-4 (setup +772.8 ps).
+   * - E1
+     - A fix without a register, loading the counter with the step register at both edges of the
+       clear, ends with the right count, but between edges c and c + 1 the counter holds the
+       events registered at c - 1. A read then returns them, and ``irq`` rises for one ``axi_clk``
+       cycle with every unmasked counter at zero.
+     - medium
+     - The register ``clear_seen`` stays; the specification (ECO 1, Changed logic) gives this as
+       the reason a register is needed.
+     - The ``clear`` run of the bench, whose ``irq`` property fails on that variant in the
+       review's own bench.
+   * - E2
+     - ``make eco-netlist-bench`` listed no cell models for the RTL run, so the simulator found no
+       module for the clock gate cell and the run would fail.
+     - medium
+     - Every design's file list starts with the cell models.
+     - ``make eco-netlist-bench``, RTL, synthesized and routed netlists.
+   * - E3
+     - The interface manual said a counter read returns the counter "in the clk cycle before
+       edge r + 1"; read as a ``clk`` edge, that leaves out an event registered at the ``clk``
+       edge that coincides with ``axi_clk`` edge r, which the read returns.
+     - low
+     - The manual names the ``clk`` edge at ``axi_clk`` edge r as the last one a read includes.
+     - The ``clear`` run, which reads the counters after every clear.
+   * - E4
+     - The targets' allowances were not derived: four buffers on 13 paths are 52, not 60; an
+       allowance for removed cells can never be used, as any removed start cell fails the frozen
+       placement unless named; the allowance for resized cells had no basis.
+     - low
+     - Targets of 93 added, 28 removed and 13 resized, each with its basis in the specification
+       (ECO 1, Targets) and the sign-off configuration.
+     - The goals of ``kvsu_eco1`` in the closing run.
+   * - E5
+     - V7 carries only supply vias and could be held, but was not; the clock leaf that takes
+       ``clear_seen`` is routed again whole, 1 to 2 ps later at its 21 other sinks, and the
+       frozen clock tree (cells, places, sinks) does not show it.
+     - low
+     - V7 is held; the specification states the rerouted leaf.
+     - The frozen check of ``kvsu_eco1`` and flat timing in the closing run.
+   * - E6
+     - Integration was not told which scan chain changed: ``clear_seen`` makes chain 34 867 flops
+       long, so it now inverts; the interface manual said that every chain inverts, which is wrong
+       for chains of even length.
+     - low
+     - The specification names chain 34, its length and polarity; the manual gives the rule by
+       length.
+     - The scan shift check through all 40 chains in the closing run.
+   * - E7
+     - Three statements of the plan were wrong in detail: one of the sixteen removed buffers is a
+       slew buffer, the next flop on the chain is on another clock leaf, and a clear is set at
+       the edge after the write's handshakes, not a cycle later.
+     - low
+     - Corrected in the specification and the sign-off configuration.
+     - None; a matter of the documents.
 
 Mutants
 -------

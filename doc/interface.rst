@@ -530,7 +530,8 @@ write in the handshake table below. Let c be the first ``clk`` edge after that `
 the events registered at edge c and later. Every event registered before edge c is cleared, and
 none from edge c on is lost or counted twice, whatever the count of events at edges c, c + 1 and
 after. A read of ERR_COUNT[i] whose address handshake is at ``axi_clk`` edge r returns the counter
-as it stands in the ``clk`` cycle before edge r + 1.
+with every event registered up to and including the ``clk`` edge that coincides with ``axi_clk``
+edge r.
 
 Releases 1.0 and 1.1 cleared the counter at edges c and c + 1, so the events registered at edge c
 were lost.
@@ -657,6 +658,6 @@ Scan
 ----
 
 In shift mode every clock runs at 5 ns and ``scan_en`` is high. Every flip-flop but the reset
-synchronizers' is on a chain; the chains invert, because the scan flip-flop has only an inverted
-output. The SRAM wrappers hold chip enable low while ``scan_en`` is high, so shifting never reads
+synchronizers' is on a chain. The scan flip-flop has only an inverted output, so a chain of odd
+length inverts and one of even length keeps its polarity; the netlist gives each chain's length. The SRAM wrappers hold chip enable low while ``scan_en`` is high, so shifting never reads
 or writes a macro. Both resets must be applied after shifting and before functional use.

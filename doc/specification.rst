@@ -614,7 +614,8 @@ its polarity. The flow swaps the flip-flops after the floorplan and stitches the
 location after a first global placement. Each partition has 8 chains and the top 8 of its own, and
 all 40 reach the top's ports on the south edge. A chain never mixes clocks. The partition's chains
 hold 609 or 610 flip-flops each. In the top, chain 32 holds the 304 ``axi_clk`` flip-flops alone,
-and chains 33 to 39 hold 866 or 867 ``clk`` flip-flops each (run clean-3). Shift runs at 5 ns on
+and chains 33 to 39 hold 866 or 867 ``clk`` flip-flops each (run clean-3). Release 1.2 adds one
+flip-flop to chain 34, which then holds 867 and inverts (see ECO 1). Shift runs at 5 ns on
 every clock with ``scan_en`` high.
 
 ``scan_en`` is low in functional use and switches only between shift and capture cycles, both on
@@ -1009,17 +1010,24 @@ where its clear is high and ``clear_seen`` is low, which is edge c alone. At edg
 adds the event registered at edge c as usual. Saturation, the step register and ``irq`` are
 unchanged.
 
+A fix without a register would load the counter with the step register at both edges of the
+clear. The final count is then the same, but between edges c and c + 1 the counter holds the
+events registered at edge c - 1, which the clear must remove. A read at that moment returns them,
+and ``irq`` rises for one ``axi_clk`` cycle although every unmasked counter is zero. Release 1.1
+shows zero there, so the register is needed to change nothing else.
+
 One register serves all twelve counters because two clears are at least three ``axi_clk`` cycles
-apart. A write is issued one cycle after both of its handshakes, its clear follows one cycle later,
-and the next write can be issued only after the B handshake and a new address handshake, which
-take two more cycles. So ``clear_seen`` is low again at the first edge of every clear. The register
+apart. When both handshakes of a write have completed at ``axi_clk`` edge b, its clear is set at
+edge b + 1. The B handshake can come at edge b + 2 at the earliest, the ready outputs rise there,
+and the next write completes its handshakes at edge b + 3, so its clear is set at edge b + 4. So
+``clear_seen`` is low again at the first edge of every clear. The register
 follows the clear levels in reset too, and needs no reset of its own, because a counter in reset
 is cleared anyway.
 
 ``clear_seen`` is a scan flop like every other register of the top. The ECO puts it into the
-chain of the counter registers, between two registers on its clock leaf, so that chain is one flop
-longer and its polarity after the new flop changes. The scan shift check traces the chains from the
-netlist and follows both.
+chain after the nearest counter register on its clock leaf. That is chain 34, which grows from 866
+to 867 flip-flops and now inverts. The scan shift check traces the chains from the netlist and
+follows both.
 
 Patch
 ~~~~~
@@ -1046,7 +1054,7 @@ The new logic then drives that net, which keeps its buffers and wires.
      - 36 added
    * - old clear gates of the counters (AND2)
      - 12 removed
-   * - hold buffers on the inputs of the old clear gates
+   * - buffers on the inputs of the old clear gates (fifteen hold buffers, one slew buffer)
      - 16 removed
 
 Before the patch is brought in, the planned netlist is simulated again, and each of the 193
@@ -1057,7 +1065,8 @@ The new cells go into the spine beside the cells they connect to. Each starts at
 its nets, with nets of more than eight pins (resets, the output of ``clear_seen``) left out, and is
 legalized with every start cell locked. Fill cells and decaps within 1 um of a new cell give way,
 and the gaps are filled again after routing. ``clear_seen`` takes the clock leaf of most counter
-registers.
+registers. Each net whose pins change is routed again whole, and that includes this clock leaf:
+its 21 other sinks are 1 to 2 ps later than in release 1.1.
 
 Timing of the new logic
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -1078,15 +1087,17 @@ Frozen design
 The ECO's sign-off configuration keeps, against release 1.1's routed top, the ports, the pin shapes
 and their order on each edge, the die and core, the clock tree and the placement, so that the
 integration views of the top change only inside the spine. It keeps the supply layers above the
-signal layers (M8, V8 and M9). Its exceptions are the added register, a new sink of the clock tree,
-and the twelve clear gates and sixteen hold buffers that the patch removes. Fill cells and decaps
-are not counted.
+signal layers (V7, M8, V8 and M9), which the ECO's routing does not reach. Its exceptions are the
+added register, a new sink of the clock tree, and the twelve clear gates and sixteen buffers that
+the patch removes. Fill cells and decaps are not counted. The clock tree is kept as cells, places
+and sinks; the rerouted leaf above is not one of its changes.
 
 Targets of the ECO
 ~~~~~~~~~~~~~~~~~~
 
 The targets follow from the patch's own count, with an allowance for repair, which runs only where
-a margin is missed.
+a margin is missed. No allowance is given for removed cells, as every start cell that the ECO
+removes must be named in the frozen table.
 
 .. list-table::
    :header-rows: 1
@@ -1097,16 +1108,16 @@ a margin is missed.
      - target
    * - cells added
      - 41
-     - 60 buffers, at most about four on each of the 13 paths of the new logic
-     - 101 at most
+     - 52 buffers, four on each of the 13 paths of the new logic (12 counters and ``clear_seen``)
+     - 93 at most
    * - cells removed
      - 28
-     - 10 buffers that repair may take out of the new logic's nets
-     - 38 at most
+     - none
+     - 28 at most
    * - cells resized
      - 0
-     - 20 where repair mends a margin
-     - 20 at most
+     - one driver on each of the 13 paths of the new logic
+     - 13 at most
    * - cells moved
      - 0
      - none, as every start cell is locked

@@ -65,38 +65,39 @@ stage = "layout"
 reason = "the scan flops are swapped in after the floorplan and stitched after global placement"
 
 # The start is release 1.1's routed top as make rebuilds it; the ECO checks its checksum before it
-# begins (eco/release-1.1.sha256). The supply layers above the signal layers are held.
+# begins (eco/release-1.1.sha256). The layers above the signal layers, which carry the supply, are
+# held.
 [frozen]
 start = "build/flow/kvsu/$run/results/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-layers = ["M8", "V8", "M9"]
+layers = ["V7", "M8", "V8", "M9"]
 except = [
   # the register that the patch adds, one more sink on a leaf of the clk tree
   "u_errors.clear_seen$_DFF_P_",
   # the clear gates of the twelve counters, which the patch replaces
   "_19664_", "_19713_", "_19766_", "_19820_", "_19872_", "_19923_", "_19975_", "_20028_",
   "_20080_", "_20132_", "_20183_", "_20237_",
-  # the hold buffers on the inputs of those gates, left without loads
+  # the buffers on the inputs of those gates, left without loads
   "hold15674", "hold15679", "hold15683", "hold15686", "hold15689", "hold15704", "hold15720",
   "hold15759", "hold15854", "hold15871", "hold15880", "hold15887", "hold15889", "hold15910",
   "hold15922", "load_slew12848",
 ]
-reason = "u_errors.clear_seen$_DFF_P_ is the register that the patch adds, a new sink of the clk tree; the twelve AND2 cells and sixteen buffers are the old clear gates of the error counters and the hold buffers on their inputs, which the patch removes"
+reason = "u_errors.clear_seen$_DFF_P_ is the register that the patch adds, a new sink of the clk tree; the twelve AND2 cells and sixteen buffers are the old clear gates of the error counters and the buffers on their inputs (fifteen hold buffers and a slew buffer), which the patch removes"
 
 # The ECO's own targets, from the patch's count (reports/patch.rpt of the ECO): 41 cells added (40
 # gates and the register), 28 removed, no start cell resized or moved, and 75 nets whose pins change.
 # Fill cells and decaps, which the ECO clears around the new cells and places again, are not counted.
 [[goal]]
 figure = "cells_added"
-max = 101    # 41, and 60 buffers should repair have to mend the 13 paths of the new logic
+max = 93     # 41, and four buffers on each of the 13 paths of the new logic should repair have to mend them
 
 [[goal]]
 figure = "cells_removed"
-max = 38     # 28, and 10 buffers that repair may take out of the new logic's nets
+max = 28     # 28; any other removed start cell would have to be named in the frozen table
 
 [[goal]]
 figure = "cells_resized"
-max = 20     # none in the patch; repair may resize where a margin is missed
+max = 13     # none in the patch; one driver on each of the 13 paths where repair mends a margin
 
 [[goal]]
 figure = "cells_moved"
