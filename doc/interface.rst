@@ -531,7 +531,7 @@ the events registered at edge c and later. Every event registered before edge c 
 none from edge c on is lost or counted twice, whatever the count of events at edges c, c + 1 and
 after. A read of ERR_COUNT[i] whose address handshake is at ``axi_clk`` edge r returns the counter
 with every event registered up to and including the ``clk`` edge that coincides with ``axi_clk``
-edge r.
+edge r. A read of a counter whose clear takes effect at edge b + 1 = r therefore returns zero.
 
 Releases 1.0 and 1.1 cleared the counter at edges c and c + 1, so the events registered at edge c
 were lost.
@@ -556,7 +556,9 @@ from ``axi_clk`` registers. Edges in this table are ``axi_clk`` edges.
        at the edge of the R handshake
 
 A commit or a read-back sets a pending request in ``clk``, which takes the descriptor macro port
-in the next cycle, ahead of any command fetch. The fetch waits in the command FIFO for that cycle.
+ahead of any command fetch. The request loads the macro's address register at the 4th ``clk`` edge
+after the ``clk`` edge at ``axi_clk`` edge b of the write (edge r of the read), and a fetch that
+would load it at that edge waits in the command FIFO for one cycle.
 
 Reset
 -----

@@ -199,7 +199,7 @@ diff -ruN a/tb/kvsu_tb.sv b/tb/kvsu_tb.sv
      seen_edge = -1;
      cycles = 0;
      forever begin
-@@ -2413,6 +2417,359 @@
+@@ -2413,6 +2417,376 @@
      for (int i = 0; i < 12; i++) axi_read(ERR_COUNT + 16'(4 * i));
    endtask
  
@@ -214,8 +214,8 @@ diff -ruN a/tb/kvsu_tb.sv b/tb/kvsu_tb.sv
 +  localparam logic [7:0]  PROBE_INDEX = 8'd30;
 +  localparam logic [7:0]  FLUSH_INDEX = 8'd70;
 +
-+  typedef enum int {QUEUE_DROP, FIFO_DROP, BOTH_DROPS, FULL_STREAM} full_case_t;
-+  typedef enum int {PLACE_XBAR, PLACE_BUSY, PLACE_OVF, PLACE_FLUSH} place_t;
++  typedef enum int {QUEUE_DROP, FIFO_DROP, BOTH_DROPS, FULL_STREAM, FULL_LONG} full_case_t;
++  typedef enum int {PLACE_XBAR, PLACE_BUSY, PLACE_OVF, PLACE_FLUSH, PLACE_ORDER} place_t;
 +
 +  int         clear_counts [12];
 +  int         event_counters [$];
@@ -233,7 +233,7 @@ diff -ruN a/tb/kvsu_tb.sv b/tb/kvsu_tb.sv
 +
 +  // the noted events into the expected counts; the cleared counter keeps those from edge c on
 +  function automatic void settle(int cleared, longint c);
-+    clear_counts[cleared] = 0;
++    if (cleared >= 0) clear_counts[cleared] = 0;
 +    foreach (event_counters[j])
 +      if ((event_counters[j] != cleared || event_edges[j] >= c) && clear_counts[event_counters[j]] < 65535)
 +        clear_counts[event_counters[j]]++;
@@ -410,7 +410,7 @@ diff -ruN a/tb/kvsu_tb.sv b/tb/kvsu_tb.sv
 +  // Eight queued streams fill the queue, and ARMs follow in consecutive cycles. In all but the
 +  // first case three read-backs each hold one fetch, which takes the FIFO from one entry to four,
 +  // so that the ARM written at x is dropped there. ARMs of LATE_INDEX are late, and those of
-+  // FULL_INDEX find the queue full.
++  // FULL_INDEX find the queue full. The long case adds 100 to ERR_FULL without a clear.
 +  task automatic full_run(full_case_t kind, int d);
 +    longint b;
 +    longint c;
@@ -428,7 +428,8 @@ diff -ruN a/tb/kvsu_tb.sv b/tb/kvsu_tb.sv
 +      add_arm(x - 6, FULL_INDEX);
 +    end else begin
 +      for (int t = 0; t < 3; t++) port_taken[2 * (first_read + 8 * t) - 1 + steal_lag] = 1;
-+      for (longint e = base + 12; e <= x + 3; e++) add_arm(e, kind == FULL_STREAM ? FULL_INDEX : LATE_INDEX);
++      for (longint e = base + 12; e <= (kind == FULL_LONG ? base + 111 : x + 3); e++)
++        add_arm(e, kind == FULL_STREAM || kind == FULL_LONG ? FULL_INDEX : LATE_INDEX);
 +      // the ARM fetched at x - 3 checks at x, beside the drop at the FIFO
 +      if (kind == BOTH_DROPS) begin
 +        walk_fifo();
@@ -437,16 +438,18 @@ diff -ruN a/tb/kvsu_tb.sv b/tb/kvsu_tb.sv
 +    end
 +    play_arms(1);
 +    fork
-+      clear_counter(ERR_FULL, b);
++      if (kind != FULL_LONG) clear_counter(ERR_FULL, b);
 +      if (kind != QUEUE_DROP) for (int t = 0; t < 3; t++) take_port(first_read + 8 * t);
 +    join
 +    wait_until_edge(base + FILL_LEAD + 40);
-+    settle(ERR_FULL, c);
++    settle(kind == FULL_LONG ? -1 : ERR_FULL, c);
 +    check_counts();
 +  endtask
 +
 +  // One event at c + d: a crossbar clash on stream `unit`, a read stream that partition `unit`
-+  // drops as busy, an append beat dropped at its full buffer, or a SYNC that drops a queued stream.
++  // drops as busy, an append beat dropped at its full buffer, a SYNC that drops a queued stream, or
++  // an ARM whose start lies behind that of the ARM queued in the cycle before. That queued stream
++  // starts only after the counts are read, so that a late ARM taken into the queue would show.
 +  task automatic place(place_t kind, int unit, int d);
 +    int         counter;
 +    int         offset;
@@ -470,10 +473,15 @@ diff -ruN a/tb/kvsu_tb.sv b/tb/kvsu_tb.sv
 +        offset = 37;
 +        index = 8'(60 + 2 * unit);
 +      end
-+      default: begin
++      PLACE_FLUSH: begin
 +        counter = ERR_FLUSH;
 +        offset = 22;
 +        index = FLUSH_INDEX;
++      end
++      default: begin
++        counter = ERR_LATE;
++        offset = 16;
++        index = PROBE_INDEX;
 +      end
 +    endcase
 +    b = axi_count + 30;
@@ -483,6 +491,9 @@ diff -ruN a/tb/kvsu_tb.sv b/tb/kvsu_tb.sv
 +    if (kind == PLACE_FLUSH) begin
 +      arm(index, base + 4);
 +      plan_sync(base + 20, CLEAR_SYNC);
++    end else if (kind == PLACE_ORDER) begin
++      arm(FLUSH_INDEX, base + 9);
++      arm(index, base + 10);
 +    end else begin
 +      arm(index, base + 10);
 +      arm(index + 8'd1, base + (kind == PLACE_OVF ? 12 : 11));
@@ -493,6 +504,7 @@ diff -ruN a/tb/kvsu_tb.sv b/tb/kvsu_tb.sv
 +    wait_until_edge(base + 80);
 +    settle(counter, c);
 +    check_counts();
++    if (kind == PLACE_ORDER) wait_until_edge(base + 240);
 +  endtask
 +
 +  task automatic test_clear();
@@ -537,13 +549,18 @@ diff -ruN a/tb/kvsu_tb.sv b/tb/kvsu_tb.sv
 +      for (int d = -3; d <= 2; d++) if ((d - steal_lag) % 2 == 0) full_run(FULL_STREAM, d);
 +    end
 +
-+    for (int d = -2; d <= 2; d++) place(PLACE_FLUSH, 0, d);
++    for (int d = -2; d <= 2; d++) begin
++      place(PLACE_FLUSH, 0, d);
++      place(PLACE_ORDER, 0, d);
++    end
 +    for (int unit = 0; unit < 4; unit++)
 +      for (int d = -2; d <= 2; d++) begin
 +        place(PLACE_XBAR, unit, d);
 +        place(PLACE_BUSY, unit, d);
 +        place(PLACE_OVF, unit, d);
 +      end
++
++    if (steal_lag >= 0) full_run(FULL_LONG, steal_lag % 2);
 +
 +    // each counter cleared alone while the others hold their counts
 +    for (int i = 0; i < 12; i++) if (clear_counts[i] == 0) fail($sformatf("ERR_COUNT[%0d] zero before the lone clears", i));
@@ -559,7 +576,7 @@ diff -ruN a/tb/kvsu_tb.sv b/tb/kvsu_tb.sv
    process random_process;
  
    initial begin
-@@ -2435,6 +2792,7 @@
+@@ -2435,6 +2809,7 @@
        "reset_both": test_reset_both();
        "reset_sweep": test_reset_sweep();
        "random": test_random();
