@@ -166,3 +166,13 @@ case-eco-plan: $(ECO)/patch/plan.txt
 eco-picture: $(ECO_RESULTS)/6_final.def
 	LEFS="$(TECH_LEFS) $(MACRO_LEFS_kvsu)" DEF=$< CELLS=$(ECO)/patch/cells.txt METALS="2 3" WIDTH=700 \
 	  PNG=doc/images/kvsu_eco1.png klayout -zz -r scripts/eco_picture.py
+
+# the clear run on release 1.1's RTL, which loses the event at the clear's first edge and must fail
+.PHONY: case-eco-clear-frozen
+check-cases: case-eco-clear-frozen
+case-eco-clear-frozen: $(CELL_MODELS) $(ECO_SOURCES)/applied.txt
+	@mkdir -p $(CASES)/eco/frozen && { cat $(CELL_MODELS); printf '%s\n' $(RTL_kvsu) $(ECO_MACRO_MODELS) $(ECO_BENCH_FILES); } \
+	  > $(CASES)/eco/frozen/files.f
+	@$(call expect_failure,$@,$(SIMULATE) -f $(CASES)/eco/frozen/files.f --top kvsu_tb +test=clear > $(CASES)/eco/frozen/clear.log 2>&1 \
+	  && grep -q "BENCH PASS" $(CASES)/eco/frozen/clear.log \
+	  || { grep -m4 "ERROR" $(CASES)/eco/frozen/clear.log; echo "FAIL eco bench: clear on release 1.1's RTL"; false; },clear on release 1.1)
