@@ -38,3 +38,23 @@ kvsu_bank,setup_slack_ns,0.061654
 kvsu_bank,synth_cells,12751
 kvsu_bank,timed_endpoints,28869
 kvsu_bank,wire_length_um,315129
+kvsu_eco1,bench_append_visible_cycles,5
+kvsu_eco1,bench_cycles,4030
+kvsu_eco1,bench_read_latency_max_cycles,5
+kvsu_eco1,bench_read_latency_spread_cycles,0
+kvsu_eco1,bench_stream_beats_per_cycle,4
+kvsu_eco1,bench_sustained_from_ns,1368.9
+kvsu_eco1,bench_sustained_to_ns,3143.2
+kvsu_eco1,cell_area_um2,4609.69
+kvsu_eco1,core_area_um2,159855
+kvsu_eco1,die_area_um2,163035
+kvsu_eco1,excepted_endpoints,16
+kvsu_eco1,exceptions,5
+kvsu_eco1,hold_slack_ns,0.005207
+kvsu_eco1,max_delays_ns,1.8889
+kvsu_eco1,period_ns,0.8889
+kvsu_eco1,power_mw,298.18
+kvsu_eco1,setup_slack_ns,0.053168
+kvsu_eco1,synth_cells,16188
+kvsu_eco1,timed_endpoints,39783
+kvsu_eco1,wire_length_um,641926
