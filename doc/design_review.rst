@@ -337,7 +337,7 @@ mended after it. A row covered by a check says which run of that check on record
        module for the clock gate cell and the run would fail.
      - medium
      - Every design's file list starts with the cell models.
-     - ``make eco-netlist-bench``, RTL, synthesized and routed netlists.
+     - ``make eco-netlist-bench`` on the RTL, synthesized and routed netlists, in run release-1.2.
    * - E3
      - The interface manual said a counter read returns the counter "in the clk cycle before
        edge r + 1"; read as a ``clk`` edge, that leaves out an event registered at the ``clk``
@@ -352,14 +352,14 @@ mended after it. A row covered by a check says which run of that check on record
      - low
      - Targets of 93 added, 28 removed and 13 resized, each with its basis in the specification
        (ECO 1, Targets) and the sign-off configuration.
-     - The goals of ``kvsu_eco1`` in the closing run.
+     - The goals of ``kvsu_eco1`` in run release-1.2.
    * - E5
      - V7 carries only supply vias and could be held, but was not; the clock leaf that takes
        ``clear_seen`` is routed again whole, 1 to 2 ps later at its 21 other sinks, and the
        frozen clock tree (cells, places, sinks) does not show it.
      - low
      - V7 is held; the specification states the rerouted leaf.
-     - The frozen check of ``kvsu_eco1`` and flat timing in the closing run.
+     - The frozen check of ``kvsu_eco1`` and flat timing in run release-1.2.
    * - E6
      - Integration was not told which scan chain changed: ``clear_seen`` makes chain 34 867 flops
        long, so it now inverts; the interface manual said that every chain inverts, which is wrong
@@ -367,7 +367,7 @@ mended after it. A row covered by a check says which run of that check on record
      - low
      - The specification names chain 34, its length and polarity; the manual gives the rule by
        length.
-     - The scan shift check through all 40 chains in the closing run.
+     - The scan shift check through all 40 chains in run release-1.2.
    * - E7
      - Three statements of the plan were wrong in detail: one of the sixteen removed buffers is a
        slew buffer, the next flop on the chain is on another clock leaf, and a clear is set at

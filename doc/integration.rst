@@ -156,7 +156,8 @@ Scan
 The block has 40 scan chains. Chains 8p to 8p + 7 run through ``u_bankp`` and chains 32 to 39
 through the top. Every flip-flop except those of the reset synchronizers is on a chain. The scan
 flip-flop has only an inverted output, so a chain of odd length inverts the pattern and one of even
-length keeps it. The netlist gives the chain order and lengths. Shift runs with ``scan_en`` high and
+length keeps it. The netlist gives the chain order and lengths. Release 1.2 adds ``clear_seen`` to
+chain 34, which grows from 866 to 867 flip-flops and now inverts. Shift runs with ``scan_en`` high and
 every clock at 5 ns. The macros are neither read nor written while ``scan_en`` is high. ``scan_en``
 must be low in functional use.
 
@@ -165,7 +166,9 @@ Hand-off views
 
 ``make handoff`` gathers the views of both levels into ``build/handoff``, or the folder that
 ``HANDOFF`` names, from the final layouts of one run (``RUN`` for the top and ``BANK_RUN`` for the
-partition) and from the sign-off runs on those layouts. On the checkout's own build it first brings
+partition) and from the sign-off runs on those layouts. From release 1.2 the top's views come from
+the ECO'd database (``build/eco1``) and its sign-off run ``kvsu_eco1``; ``CHECK_TOP=kvsu`` takes the
+top as the flow leaves it instead. On the checkout's own build it first brings
 both levels up to date. ``HANDOFF_BUILD`` can name another build folder (with ``flow`` and
 ``signoff`` below it), which is then only read. The target stops on the first view that is
 missing, and on a sign-off run whose inputs do not hold the final layout of its level. Nothing
@@ -185,7 +188,7 @@ under ``build`` is committed.
    * - LEF
      - ``kvsu/kvsu.lef``
      - ``write_abstract_lef`` in ``flow/top_views.tcl``, run by ``make handoff``
-     - the top's routed database
+     - the top's routed database, after ECO 1
    * - LEF
      - ``kvsu_bank/kvsu_bank.lef``
      - ``write_abstract_lef`` in ``flow/views.tcl`` (``make kvsu_bank-views``)
@@ -201,8 +204,12 @@ under ``build`` is committed.
      - the partition's routed database and its extracted parasitics
    * - netlist
      - ``kvsu/kvsu.v``, ``kvsu_bank/kvsu_bank.v``
-     - the flow's final stage
+     - the flow's final stage (for the top, after ``make eco``)
      - each level's final layout, with the scan chains stitched
+   * - partition clock latency
+     - ``kvsu_bank/kvsu_bank_slow_latency.txt``, ``_typical_latency.txt``, ``_fast_latency.txt``
+     - ``flow/views.tcl`` (``make kvsu_bank-views``)
+     - the mean clock latency of the partition's registers at each corner, in ps
    * - SPEF
      - ``LEVEL_slow.spef``, ``LEVEL_typical.spef``, ``LEVEL_fast.spef`` for each level
      - the sign-off command's extraction (``make kvsu-signoff``, ``make kvsu_bank-signoff``)
@@ -244,9 +251,9 @@ signal pins on M5 along the edge that faces the spine and its supply pins on the
 Beside its Liberty files, the flow writes the mean clock latency of the partition's registers at
 each corner (``kvsu_bank_CORNER_latency.txt`` in the build's views folder, in ps, without derates),
 measured in the same session as the view. The top's clock tree balances its own registers against
-the partitions' pin arrival plus that latency. The hand-off of release 1.1 does not carry these
-files yet. The views of a release are written by ``make handoff`` in its release run, as the run
-records say. The
+the partitions' pin arrival plus that latency. The hand-off carries these files from release 1.2
+on; release 1.1's did not. The views of a release are written by ``make handoff`` in its release
+run, as the run records say. The
 latency report of run clean-4 gives read latency 5, dispatch 6 and append visibility 5 on all 16
 sub-banks.
 
@@ -665,9 +672,10 @@ Not yet closed
 --------------
 
 The read latency, the dispatch delay and the append visibility are measured by the netlist latency
-bench on the final netlists for every partition and sub-bank, in run clean-4 and in the hand-off's
-latency report, and equal the frozen figures. The scan chains are stitched in the netlists, and the
-scan shift check passes through all 40 chains (run clean-4). These items are still open:
+bench on the final netlists for every partition and sub-bank, in run release-1.2 (on the ECO'd top)
+and in the hand-off's latency report, and equal the frozen figures. The scan chains are stitched in
+the netlists, and the scan shift check passes through all 40 chains (run release-1.2). These items
+are still open:
 
 * The static IR drop and the power rest on estimated macro powers (4 mW per sub-bank macro, 2 mW
   per descriptor macro).
@@ -675,8 +683,13 @@ scan shift check passes through all 40 chains (run clean-4). These items are sti
   derate at both corners.
 * The bump sites will be adjusted by the chip's physical design, and any other placement of them
   must be checked again at both levels.
-* The hand-off does not carry the partition's mean register latency files, which a chip that
-  balances its own registers against the partition needs.
+* The ECO's new crossing from ``axi_clk`` into ``clear_seen`` holds by 5.2 ps at sign-off (run
+  release-1.2), the worst hold of the top and of flat timing, against 7.2 ps in release 1.1. The
+  router's extraction gives it 18.1 ps, above the top's repair margin of 6 ps, so the ECO did not
+  repair it. Sign-off gives the clock ports the delay of their modelled driver (35.5 ps on ``clk``
+  and 24.7 ps on ``axi_clk`` at the fast corner, against 7.4 and 6.5 ps in the router), which does
+  not cancel on a path between the two clocks; the 6 ps margin was derived from paths within one
+  clock.
 * The partition carries 721 hold buffers (run clean-4), against an aim of 632, half of release
   1.0's 1,264. Of them 682 serve its input registers, which take ``app_data``, ``rdesc_data`` and
   ``adesc_data`` with a minimum input delay of 0 at the mean clock arrival. Sign-off times that

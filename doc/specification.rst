@@ -987,7 +987,9 @@ size and Outline, and the outline stays within 1.2 to 1.4 with plain channels un
 hold while the synthesized partition grows by less than about a fifth of its cell area.
 
 After the freeze the RTL changes only for a reason given by a report, a row of the design review
-or a failing test, and the commit that changes it names that reason.
+or a failing test, and the commit that changes it names that reason. Release 1.2 changes it only
+through the ECO patch (ECO 1 below), which make applies to a copy under ``build/eco1``; ``rtl/`` and
+``tb/`` stay as at commit e4b968c, and the sign-off command's lock holds both.
 
 ECO 1: error counter clear
 --------------------------
@@ -1126,6 +1128,20 @@ removes must be named in the frozen table.
      - 75 nets whose pins change
      - as many neighbours that the router may move
      - 150 at most
+
+Results
+~~~~~~~
+
+In run release-1.2 the ECO added 41 cells, removed 28, resized and moved none, and routed 82 nets
+again, within every target. The extracted timing of the routed ECO met the release's margins
+(setup 41.4 ps, hold 9.5 ps), so no repair ran. At sign-off the top's worst setup path, +53.2 ps,
+runs from the core reset register into a new AO21, and its worst hold path, +5.2 ps, is the new
+crossing from ``error_clear[10]`` into ``clear_seen``. The router gives that crossing 18.1 ps,
+because unlike sign-off it gives the clock ports no delay of their modelled driver (at the fast
+corner 35.5 ps on ``clk`` and 24.7 ps on ``axi_clk`` at sign-off, 7.4 and 6.5 ps in the router), and
+on a path between the two clocks the difference does not cancel. The path is met at sign-off and in
+flat timing, but below the margin of 6 ps as sign-off reads it. Power at the workload is 298.18 mW
+before and after. The run record eco-1 gives the paths and what failed on the way.
 
 ECO flow
 ~~~~~~~~

@@ -31,3 +31,8 @@ clean-5,2026-12-26,6340ade,kvsu_bank,signoff,61.7,0.0,12.9,0,0,3058,15987,make s
 clean-5,2026-12-26,6340ade,kvsu,signoff,91.8,0.0,7.2,0,0,4609,31241,SIGNOFF PASS (30 passed); flat func +94.0/+7.2 ps shift +772.8/+7.2 ps; own checks 7 of 7; checkout left unmodified
 release-1.1,2026-12-26,339d57a,kvsu_bank,signoff,61.7,0.0,12.9,0,0,3058,15987,release run of 1.1: make signoff and make handoff from a clean checkout; SIGNOFF PASS; record passes
 release-1.1,2026-12-26,339d57a,kvsu,signoff,91.8,0.0,7.2,0,0,4609,31241,release run of 1.1; SIGNOFF PASS; flat func +94.0/+7.2 ps shift +772.8/+7.2 ps; own checks 7 of 7; hand-off written
+eco1-1,2026-12-26,85e305a,kvsu_eco1,signoff,53.2,0.0,5.2,0,0,4610,31254,first sign-off of the ECO'd top on a working tree with its configuration still being edited; every check passed but record (no row for kvsu_eco1)
+eco1-2,2026-12-26,85e305a,kvsu_eco1,signoff,53.2,0.0,5.2,0,0,4610,31254,make kvsu_eco1-signoff RECORD=1 with the bench patch as then edited; SIGNOFF PASS; figures written to runs/signoff.csv (31abc67)
+release-1.2,2026-12-26,31abc67,kvsu_bank,signoff,61.7,0.0,12.9,0,0,3058,15987,release run of 1.2: make signoff and make handoff from a clean checkout; SIGNOFF PASS; record passes
+release-1.2,2026-12-26,31abc67,kvsu,signoff,91.8,0.0,7.2,0,0,4609,31241,release run of 1.2; the top as release 1.1 builds it (checksum equal to release 1.1's); SIGNOFF PASS
+release-1.2,2026-12-26,31abc67,kvsu_eco1,signoff,53.2,0.0,5.2,0,0,4610,31254,release run of 1.2; ECO 1: 41 added 28 removed 0 resized 0 moved 82 nets rerouted; SIGNOFF PASS; flat func +53.2/+5.2 ps shift +772.8/+5.2 ps; own checks 7 of 7 on the ECO'd design; hand-off written

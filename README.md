@@ -12,57 +12,62 @@ error counter.
 
 ![routed top level](doc/images/kvsu_overview.png)
 
-*The routed top level of run release-1.1 (commit 339d57a), drawn by
+*The routed top level of release 1.2 (run release-1.2, commit 31abc67), drawn by
 `make kvsu-overview-picture`: the four partitions with their SRAM macros, the spine with the two
 descriptor macros, and the east column, over the top's signal wires (M2 to M7).*
 
-**Release 1.1 is commit 339d57a, signed off in run release-1.1.** One `make signoff` and one
-`make handoff` from a clean checkout of that commit gave SIGNOFF PASS for the partition `kvsu_bank`
-and the top `kvsu`, flat timing across both levels passed in both modes, all seven of the project's
-own checks passed, and the hand-off views were written (`runs/release-1.1.rst`). The table gives its
-figures. Later commits change only documents and run records. Release 1.1 takes the hold buffers and the clock trees of release 1.0 to their causes
-(`runs/hold-clock-1.rst`): the layout's estimates follow the extraction rules, the scan enable is
-timed in shift alone, the SRAMs are clocked for all their drivers, the partitions' clock pins are
-fed by lines of their own, the roots are balanced on the partitions' mean register latency, and
-the hold margins are 6 ps, derived from measured differences. Hold buffers fell from 5,672 to 1,543
-at the top and from 1,264 to 721 in each partition, the routed unit from 107,946 cells to 95,189,
-and power at the workload from 308.9 to 298.2 mW at the top (partitions included) and from 69.4 to
-66.6 mW in a partition. The pending list is empty. Power and supply drop rest on estimated macro
-powers and on SRAM views that are typical only, so those figures are estimates. The RTL is frozen
-at commit e4b968c.
+**Release 1.2 is commit 31abc67, signed off in run release-1.2.** One `make signoff` and one
+`make handoff` from a clean checkout of that commit gave SIGNOFF PASS for the partition
+`kvsu_bank`, for the top `kvsu` as release 1.1 built it, and for the ECO'd top `kvsu_eco1`; flat
+timing across both levels passed in both modes, all seven of the project's own checks passed on the
+ECO'd design, the latency report is unchanged, and the hand-off views were written from the ECO'd
+top (`runs/release-1.2.rst`). The table gives its figures. Release 1.2 changes one behaviour: a
+write to an error counter clears it at the first `clk` edge of the clear and loses no event, where
+release 1.1 lost the event registered at that edge. It is made as an ECO on release 1.1's routed
+top: make applies the patch in `eco/` (RTL, model and bench) to a copy of the sources under
+`build/eco1`, synthesizes it with the release's settings, and `make eco` brings the 41-cell patch
+into the routed top that make rebuilds from the frozen scripts, after checking that top's
+checksum against release 1.1's layout (`runs/eco-1.rst`). The frozen RTL, bench and scripts are
+unchanged, and `signoff lock` passes. Power and supply drop rest on estimated macro powers and on
+SRAM views that are typical only, so those figures are estimates.
 
-**Release 1.0 is commit e866bb3, signed off in run release-1** (`runs/release-1.rst`), whose
-layouts were rebuilt from a clean checkout in run release-1r with the same figures.
+**Release 1.1 is commit 339d57a, signed off in run release-1.1** (`runs/release-1.1.rst`). It took
+the hold buffers and the clock trees of release 1.0 to their causes (`runs/hold-clock-1.rst`).
+**Release 1.0 is commit e866bb3, signed off in run release-1** (`runs/release-1.rst`).
 
-Open, as the integration notes list under Not yet closed: the partition's 721 hold buffers against
-an aim of 632, most of them on its input registers; the top's `clk` tree, 445 ps deep at the slow
-corner against an aim of 350 ps; the top's own power, 21.4 mW against 21.0 mW in release 1.0, as the
-router's repair buffers on nets over the partitions grew; partition mutant 28 of a second draw,
-which only the partition's reset bench in CI catches; and the estimates behind power and drop.
+Open, as the integration notes list under Not yet closed: the ECO's new crossing into `clear_seen`
+holds by 5.2 ps at sign-off, below the top's repair margin of 6 ps, because sign-off gives the
+clock ports a driver delay that the router does not; the partition's 721 hold buffers against an
+aim of 632; the top's `clk` tree, 445 ps deep at the slow corner against an aim of 350 ps; the
+top's own power, above release 1.0's; partition mutant 28 of a second draw, which only the
+partition's reset bench in CI catches; and the estimates behind power and drop.
 
-| target | specification | measured (run release-1.1, commit 339d57a) |
+| target | specification | measured (run release-1.2, commit 31abc67) |
 |---|---|---|
 | core clock, partition, slow corner setup / fast corner hold | 888.9 ps, slack >= 0 | +61.7 ps / +12.9 ps |
-| core clock, top, slow corner setup / fast corner hold | 888.9 ps, slack >= 0 | +91.8 ps / +7.2 ps |
-| flat timing across both levels, setup at SS / hold at FF | slack >= 0 | func +94.0 / +7.2 ps, shift +772.8 / +7.2 ps |
+| core clock, ECO'd top, slow corner setup / fast corner hold | 888.9 ps, slack >= 0 | +53.2 ps / +5.2 ps (release 1.1: +91.8 / +7.2) |
+| flat timing across both levels, setup at SS / hold at FF | slack >= 0 | func +53.2 / +5.2 ps, shift +772.8 / +5.2 ps |
+| error counter clear | no event lost or counted twice | exact in the bench's `clear` run on the RTL and both ECO netlists; release 1.1's RTL fails it |
+| ECO, cells added / removed / resized / moved, nets rerouted | 93 / 28 / 13 / 0 / 150 at most (the ECO's targets) | 41 / 28 / 0 / 0 / 82 |
 | east stream throughput | 4 beats per cycle | 4.0 (`FIGURE stream_beats_per_cycle`, bench workload) |
 | read latency, every partition and sub-bank | at most 12, all equal | 5, spread 0 (bench); 5 on all 16 sub-banks of the final netlists (runs/latency.rst) |
 | append visibility | at most 7 cycles | 5 (bench and final netlists) |
 | static IR drop, partition / top / sum, worst rail | 0.5% / 2.0% / 2.5% | 0.33% (VSS) / 1.75% (VSS) / 2.08% (VSS), estimates |
+| power at the workload, top with partitions | no limit | 298.18 mW (release 1.1: 298.18), estimate |
 | SLVT share | at most 32% of cells | 4.6% of the unit (3.8% partition, 6.3% top) |
 | partition utilization, placed (routed) | 52% within 2 points once placed | 51.3% (52.3%) |
 | outline | west-east 1.2 to 1.4 times the height | 449.28 x 362.88 um (1.238) |
 | plain channels | at most 12 um | 10.368 um |
-| cells, partition / top's own, synthesized (routed) | about 24,000 / 16,000 | 12,742 / 15,986 (15,987 / 31,241) |
-| hold buffers, partition / top (aim of release 1.1: half of release 1.0) | at most 632 / 2,844 | 721 (missed) / 1,543 |
-| top clock insertion, slow corner (aim of release 1.1) | 350 ps or less | 436.0 ps (sign-off), 445.0 ps mean of the `clk` registers (missed) |
-| skew at the partition's port registers, flat, every corner | within 44.4 ps of the mean | 28.3 ps at the slow corner |
+| cells, partition / top's own, synthesized (routed) | about 24,000 / 16,000 | 12,742 / 16,178 (15,987 / 31,254) |
+| hold buffers, partition / top (aim of release 1.1: half of release 1.0) | at most 632 / 2,844 | 721 (missed) / 1,528 (release 1.1: 1,543; the ECO removed 15) |
+| top clock insertion, slow corner (aim of release 1.1) | 350 ps or less | 436.0 ps (sign-off, release 1.1), 445.0 ps mean of the `clk` registers (missed) |
+| skew at the partition's port registers, flat, every corner | within 44.4 ps of the mean | 28.2 ps at the slow corner |
 | partition abstract in its four placements | pins on tracks, straps joined, timing within the top's margins | valid in all four (`make abstract-study`) |
-| coverage, lines and branches | 90% | 100% / 100% at both levels |
-| mutants, all / control (sign-off draw) | 26 of 30 / 14 of 20 | top 30 / 19, partition 30 / 20; top survivor 92 changes no output by the project's own proof (`make ci-mutant-proof`) |
+| coverage, lines and branches | 90% | 100% / 100% at both levels and on the ECO's patched design |
+| mutants, all / control (sign-off draw) | 26 of 30 / 14 of 20 | top 30 / 19, partition 30 / 20, ECO'd top 30 / 19; the top's survivor 92 changes no output by the project's own proof (`make ci-mutant-proof`) |
 
-The closing run clean-4 ran with `RECORD=1`, which renewed `runs/signoff.csv` from its figures. The
-runs are recorded in `runs/`.
+`runs/signoff.csv` holds the figures that runs clean-4 (partition and top) and the ECO's sign-off
+with `RECORD=1` (`kvsu_eco1`) recorded. The runs are recorded in `runs/`.
 
 ## Documents
 
@@ -89,10 +94,12 @@ them runs each step; all that names them lives in `tools/`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the CI checks: sign-off of the sources and bench at both levels, the partition's flow through global placement with its constraint, floorplan and scan checks, equivalence of that netlist with the RTL, the early sign-off runs, the floorplan check cases, the bump-site table against its generator, the partition's reset bench and the proof of top mutant 92 |
+| `make ci` | the CI checks: sign-off of the sources and bench at both levels and of the ECO's patched sources, the partition's flow through global placement with its constraint, floorplan and scan checks, equivalence of that netlist with the RTL, the early sign-off runs, the floorplan check cases, the bump-site table against its generator, the partition's reset bench and the proof of top mutant 92 |
 | `make kvsu_bank-place`, `make kvsu-place` | a level through detailed placement |
-| `make signoff` | both levels from a clean checkout to GDS, the sign-off command on each, flat timing and the project's own checks; `RECORD=1` renews `runs/signoff.csv` and `runs/latency.rst`, which a run otherwise leaves alone |
-| `make handoff` | the hand-off views into build/handoff: GDS, LEF, Liberty at the slow, typical and fast corners, netlist, SPEF per corner and SDC per mode of both levels, the partition port budgets and the latency report |
+| `make signoff` | both levels from a clean checkout to GDS and the sign-off command on each, then ECO 1 on the routed top, the clear run on its netlists and the sign-off command on the ECO'd top (`kvsu_eco1`), flat timing and the project's own checks on the ECO'd design; `RECORD=1` renews `runs/signoff.csv` and `runs/latency.rst`, which a run otherwise leaves alone |
+| `make eco` | ECO 1: the patch in `eco/` applied to a copy of the sources, its synthesis, and the stages in `flow/eco` on the routed top of release 1.1, to `build/eco1/results/6_final.gds` |
+| `make eco-netlist-bench`, `make eco-picture` | the bench's clear run on the patched RTL and the ECO's synthesized and routed netlists; the picture of the ECO region |
+| `make handoff` | the hand-off views into build/handoff, the top's from the ECO'd database: GDS, LEF, Liberty at the slow, typical and fast corners, netlist, SPEF per corner and SDC per mode of both levels, the partition's mean register latency at each corner, the partition port budgets and the latency report, with their checksums |
 | `make abstract-study` | the partition abstract in its four placements against the top's tracks, straps, drop and flat timing |
 | `make bump-sites` | the bump-site table of the top's IR check, generated from the grid of the integration notes |
 | `make cell-census`, `clock-figures`, `margin-study`, `station-paths` | the studies behind the run records: cells by kind and hold buffers by the pin they serve, clock latency per clock, the differences behind the repair margins, and the hold paths into the top's station registers at a stage |
