@@ -1028,7 +1028,7 @@ is cleared anyway.
 
 ``clear_seen`` is a scan flop like every other register of the top. The ECO puts it into the
 chain after the nearest counter register on its clock leaf. That is chain 34, which grows from 866
-to 867 flip-flops and now inverts. The scan shift check traces the chains from the netlist and
+to 867 flip-flops and now inverts (scan shift check of runs release-1.1 and release-1.2). The scan shift check traces the chains from the netlist and
 follows both.
 
 Patch
@@ -1068,7 +1068,8 @@ its nets, with nets of more than eight pins (resets, the output of ``clear_seen`
 legalized with every start cell locked. Fill cells and decaps within 1 um of a new cell give way,
 and the gaps are filled again after routing. ``clear_seen`` takes the clock leaf of most counter
 registers. Each net whose pins change is routed again whole, and that includes this clock leaf:
-its 21 other sinks are 1 to 2 ps later than in release 1.1.
+its 21 other sinks are 1 to 2 ps later than in release 1.1, as the review of the plan measured
+(design review, row E5).
 
 Timing of the new logic
 ~~~~~~~~~~~~~~~~~~~~~~~

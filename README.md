@@ -21,7 +21,8 @@ descriptor macros, and the east column, over the top's signal wires (M2 to M7).*
 `kvsu_bank`, for the top `kvsu` as release 1.1 built it, and for the ECO'd top `kvsu_eco1`; flat
 timing across both levels passed in both modes, all seven of the project's own checks passed on the
 ECO'd design, the latency report is unchanged, and the hand-off views were written from the ECO'd
-top (`runs/release-1.2.rst`). The table gives its figures. Release 1.2 changes one behaviour: a
+top (`runs/release-1.2.rst`). The table gives its figures. Later commits change only documents,
+run records and the package list of the CI script. Release 1.2 changes one behaviour: a
 write to an error counter clears it at the first `clk` edge of the clear and loses no event, where
 release 1.1 lost the event registered at that edge. It is made as an ECO on release 1.1's routed
 top: make applies the patch in `eco/` (RTL, model and bench) to a copy of the sources under
