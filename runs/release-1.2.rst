@@ -40,3 +40,7 @@ corner and SDC per mode of both levels, the top's from the ECO'd database, with 
 mean register latency at each corner, the port budgets and the latency report, with their
 checksums. ``signoff lock`` passes in the clone, and the checkout was left unmodified. Its latency
 report, copied by hand, is ``runs/latency.rst``. The ECO itself is recorded in ``runs/eco-1.rst``.
+
+CI (``.ci/run`` in a fresh clone with an empty ``HOME``), which now also runs the sign-off command's
+lock, design, bench, coverage and mutant checks on ``kvsu_eco1``: 11 passed, 0 failed, in 862 s on
+commit 31abc67 (while this run shared the machine) and in 880 s on commit 2f96511.
