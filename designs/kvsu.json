@@ -72,7 +72,8 @@
       "+test=reset_both",
       "+test=reset_sweep",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=clear"
     ],
     "timescale": "1ns/1ps"
   },

@@ -154,14 +154,15 @@ module kvsu_model (
   logic [127:0]  readback_data;
   bit            readback_known;
 
-  // error counters, kept as a range where the unit's own timing is not fixed
+  // error counters, kept as a range where a reset makes the outcome of a clear open
   int     count_low [12];
   int     count_high [12];
   int     low_history [12][HISTORY];
   int     high_history [12][HISTORY];
-  longint clear_until [12];
+  longint keep_from [12];
   longint clear_axi_edge [12];
   int     clear_saved_high [12];
+  bit     clear_stopped [12];
   longint event_edges [12][8];
   int     event_slot [12];
   bit     clear_request [12];
@@ -246,10 +247,11 @@ module kvsu_model (
       end
       for (int h = 0; h < 8; h++) event_edges[i][h] = -100;
       event_slot[i] = 0;
-      clear_until[i] = -100;
+      keep_from[i] = -100;
       clear_request[i] = 0;
       clear_axi_edge[i] = -100;
       clear_saved_high[i] = 0;
+      clear_stopped[i] = 0;
     end
     read_kind = 0;
     read_counter = 0;
@@ -301,30 +303,43 @@ module kvsu_model (
 
   // error counters
 
+  // The model registers some events a few edges away from the interface manual's edge: ERR_OVF at
+  // t + 3, ERR_BUSY at dispatch (S + 1) and ERR_XBAR at the east port register (s + 5).
+  function automatic int event_skew(int i);
+    if (i < ERR_BUSY) return -1;
+    if (i < ERR_LATE) return -4;
+    if (i == ERR_XBAR) return 1;
+    return 0;
+  endfunction
+
   task automatic count_event(int i);
-    longint n;
-    n = edge_index;
-    event_edges[i][event_slot[i]] = n;
+    event_edges[i][event_slot[i]] = edge_index;
     event_slot[i] = (event_slot[i] + 1) % 8;
-    if (n <= clear_until[i]) begin
-      if (count_high[i] < 16'hffff) count_high[i]++;
-    end else begin
-      if (count_low[i] < 16'hffff) count_low[i]++;
-      if (count_high[i] < 16'hffff) count_high[i]++;
+    if (edge_index < keep_from[i]) begin
+      // cleared, unless a reset stopped the clear
+      if (clear_stopped[i]) begin
+        if (count_high[i] < 16'hffff) count_high[i]++;
+      end else if (clear_saved_high[i] < 16'hffff) begin
+        clear_saved_high[i]++;
+      end
+      return;
     end
+    if (count_low[i] < 16'hffff) count_low[i]++;
+    if (count_high[i] < 16'hffff) count_high[i]++;
   endtask
 
-  // The unit's own clear edges and event edges can sit a few cycles away from
-  // the model's, so events near a clear only widen the range.
+  // The clear keeps exactly the events from clk edge c on, and c is two edges after the one at
+  // which the model takes the write. Events the model registered early are counted again.
   task automatic count_clear(int i);
-    int recent;
-    recent = 0;
+    int kept;
+    kept = 0;
+    keep_from[i] = edge_index + 2 + longint'(event_skew(i));
     for (int h = 0; h < 8; h++)
-      if (event_edges[i][h] >= edge_index - 5 && event_edges[i][h] < edge_index) recent++;
+      if (event_edges[i][h] >= keep_from[i] && event_edges[i][h] < edge_index) kept++;
     clear_saved_high[i] = count_high[i];
-    count_low[i] = 0;
-    count_high[i] = recent;
-    clear_until[i] = edge_index + 5;
+    clear_stopped[i] = 0;
+    count_low[i] = kept;
+    count_high[i] = kept;
   endtask
 
   // resets
@@ -366,8 +381,9 @@ module kvsu_model (
     for (int i = 0; i < 12; i++) begin
       count_low[i] = 0;
       count_high[i] = 0;
-      clear_until[i] = -100;
+      keep_from[i] = -100;
       clear_request[i] = 0;
+      clear_stopped[i] = 0;
     end
     for (int k = 0; k < 4; k++) begin
       east_valid[k] = 0;
@@ -700,7 +716,8 @@ module kvsu_model (
       macro_op_due.push_back(n + 1);
       port_used = 1;
     end
-    while (axi_requests.size() > 0 && axi_requests[0].since <= n - 1) begin
+    // a commit or read-back holds the fetch at the 4th clk edge after its handshake's own edge
+    while (axi_requests.size() > 0 && axi_requests[0].since <= n - 3) begin
       port_request_t r;
       r = axi_requests.pop_front();
       r.since = n;
@@ -818,9 +835,11 @@ module kvsu_model (
       // slave at that edge may have stopped it: the count may also have stayed.
       if (axi_low_edges == 3)
         for (int i = 0; i < 12; i++)
-          if (clear_axi_edge[i] == axi_index - 1)
+          if (clear_axi_edge[i] == axi_index - 1) begin
             count_high[i] = count_high[i] + clear_saved_high[i] > 16'hffff ? 16'hffff
                                                                            : count_high[i] + clear_saved_high[i];
+            clear_stopped[i] = 1;
+          end
       foreach (axi_requests[j]) if (!axi_requests[j].readback) desc_known[axi_requests[j].index] = 0;
       foreach (port_pending[j]) if (!port_pending[j].readback) desc_known[port_pending[j].index] = 0;
       foreach (macro_ops[j]) if (!macro_ops[j].readback) desc_known[macro_ops[j].index] = 0;

@@ -14,6 +14,7 @@ module kvsu_error_counters (
 );
 
   logic [11:0][1:0] step;
+  logic             clear_seen;
 
   // events are registered first, as they come from across the block
   always_ff @(posedge clk) begin
@@ -31,6 +32,13 @@ module kvsu_error_counters (
     end
   end
 
+  // A clear is held for one axi_clk cycle, so it is seen at two clk edges. Only the first clears,
+  // and the second counts as usual, so that the event registered at the first edge is kept. Two
+  // clears are at least three axi_clk cycles apart, so one register serves all twelve counters.
+  always_ff @(posedge clk) begin
+    clear_seen <= |clear;
+  end
+
   // saturating counters, a clear winning over an event
   for (genvar i = 0; i < 12; i++) begin : g_counter
     logic [15:0] value;
@@ -41,7 +49,7 @@ module kvsu_error_counters (
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         value <= '0;
-      end else if (clear[i]) begin
+      end else if (clear[i] & ~clear_seen) begin
         value <= '0;
       end else if (sum[16]) begin
         value <= 16'hffff;
