@@ -161,3 +161,9 @@ case-skew:
 	@$(call case_inputs,$(foreach level,kvsu_bank $(CHECK_TOP),$(SIGNOFF_OUT)/$(level)/layout/final.v \
 	  $(foreach corner,SS FF TT,$(SIGNOFF_OUT)/$(level)/parasitics/$(corner).spef)))
 	@$(call expect_failure,$@,$(call skew_check,$(SIGNOFF_OUT)/kvsu_bank,$(SIGNOFF_OUT)/$(CHECK_TOP),$(CASES)/skew,$(PROJECT)/tests/cases/skew_late_partition.tcl),u_bank1 pins)
+
+# the clear spacing proof on a slave that takes writes back to back
+.PHONY: case-clear-spacing-back-to-back
+check-cases: case-clear-spacing-back-to-back
+case-clear-spacing-back-to-back:
+	@$(call expect_failure,$@,tb/formal/clear_spacing.sh $(CASES)/clear_spacing tests/cases/axi_slave_back_to_back.sed,counterexample)

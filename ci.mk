@@ -44,3 +44,9 @@ ci-bank-reset: $(CELL_MODELS)
 # the proof that top mutant 92 of the sign-off draw changes no output, and its failing control
 ci-mutant-proof:
 	@tb/formal/mutant92.sh $(CI_OUT)/formal
+
+# the proof that two error counter clears are at least three axi_clk cycles apart
+CI_STEPS += ci-clear-spacing
+.PHONY: ci-clear-spacing
+ci-clear-spacing:
+	@tb/formal/clear_spacing.sh $(CI_OUT)/formal/clear_spacing
