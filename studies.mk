@@ -1,7 +1,7 @@
 # Studies behind the run records: cells by kind and hold buffers by the pin they serve, clock
-# latency per clock, the differences that set the repair margins, and the hold paths into the top's
-# station registers at a stage of the flow. They read a run's layouts and sign-off outputs, and
-# write under build/studies.
+# latency per clock, the differences that set the repair margins, the hold paths into the top's
+# station registers at a stage of the flow, and the coupling of the top's buses. They read a run's
+# layouts and sign-off outputs, and write under build/studies.
 STUDIES := $(PROJECT)/build/studies/$(RUN)
 STUDY_LIBS_SS := $(CELL_LIBS) $(NLDM)/fakeram_256x64.lib $(NLDM)/fakeram_256x128.lib
 STUDY_LIBS_FF := $(FAST_CELL_LIBS) $(NLDM)/fakeram_256x64.lib $(NLDM)/fakeram_256x128.lib
@@ -72,3 +72,31 @@ station-paths: $(MACRO_COPIES)/fakeram_256x64_fast.lib
 	@$(call station_paths,4_cts,$(if $(filter 5_1_grt,$(STAGE)),global_route,placement)) > $(STUDIES)/station_$(STAGE).log 2>&1 \
 	  || { tail -5 $(STUDIES)/station_$(STAGE).log; exit 1; }
 	@for file in station_6_final station_$(STAGE); do echo "== $$file"; sed -n '/^endpoint/,$$p' $(STUDIES)/$$file.log; done
+
+# coupling capacitance of the top's nets by bus, from the flow's extraction and, where sign-off has
+# run on the top, from sign-off's at the slow corner
+BOUND ?= 0.5
+LONG ?= 50
+COUPLING_LEFS = $(TECH_LEFS) $(MACRO_LEFS_kvsu) $(MACRO_LEFS_kvsu_bank)
+coupling_study = python3 scripts/coupling.py --spef $(1) --def $(2) --lef $(COUPLING_LEFS) --bound $(BOUND) --long $(LONG) \
+  --nets $(3)_nets.tsv > $(3).tsv
+
+.PHONY: coupling case-coupling-missing-net
+coupling:
+	@mkdir -p $(STUDIES)
+	@$(call coupling_study,$(kvsu_RESULTS)/6_final.spef,$(kvsu_RESULTS)/6_final.def,$(STUDIES)/coupling_flow)
+	@echo "== flow"; cat $(STUDIES)/coupling_flow.tsv
+	@if [ -f $(TOP_SIGNOFF)/parasitics/SS.spef ]; then \
+	  layout=$(TOP_SIGNOFF)/layout/final.def; [ -f $$layout ] || layout=$(kvsu_RESULTS)/6_final.def; \
+	  $(call coupling_study,$(TOP_SIGNOFF)/parasitics/SS.spef,$$layout,$(STUDIES)/coupling_signoff) || exit 1; \
+	  echo "== signoff"; cat $(STUDIES)/coupling_signoff.tsv; \
+	else echo "no $(TOP_SIGNOFF)/parasitics/SS.spef, so the flow's extraction alone"; fi
+
+# bad input: the flow's SPEF without the section of its first net
+check-cases: case-coupling-missing-net
+case-coupling-missing-net:
+	@$(call case_inputs,$(kvsu_RESULTS)/6_final.spef $(kvsu_RESULTS)/6_final.def)
+	@mkdir -p $(CASES) && sed -f tests/cases/coupling_missing_net.sed $(kvsu_RESULTS)/6_final.spef > $(CASES)/coupling_missing_net.spef
+	@if cmp -s $(kvsu_RESULTS)/6_final.spef $(CASES)/coupling_missing_net.spef; then \
+	  echo "FAIL $@: the edit did not change the SPEF, so the case cannot run"; exit 1; fi
+	@$(call expect_failure,$@,$(call coupling_study,$(CASES)/coupling_missing_net.spef,$(kvsu_RESULTS)/6_final.def,$(CASES)/coupling_missing_net),missing from the SPEF)
