@@ -4,9 +4,6 @@ PROJECT := $(CURDIR)
 RUN ?= base
 BANK_RUN ?= $(RUN)
 
-# the top that flat timing, the own checks and the hand-off read: the ECO'd top of release 1.2, or
-# with CHECK_TOP=kvsu the top as the flow leaves it
-CHECK_TOP ?= kvsu_eco1
 THREADS := 4
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
@@ -84,7 +81,7 @@ $(PROJECT)/build/%.sha: $(PROJECT)/build/% FORCE
 
 define LEVEL
 $(1)_DIR := $(BUILD)/$(1)/$(RUN)
-SETTINGS_$(1) := flow/common.mk flow/$(1)/config.mk
+SETTINGS_$(1) := flow/common.mk flow/$(1)/config.mk tools/parasitics.tcl tools/route_post.tcl
 $(1)_RESULTS := $$($(1)_DIR)/results
 
 .PHONY: $(1)-synth $(1)-floorplan $(1)-gp $(1)-place $(1)-timing $(1)-check $(1)-picture $(1)-equiv
@@ -242,8 +239,7 @@ OWN_CHECKS ?= checks
 # RECORD=1 renews runs/signoff.csv and runs/latency.rst from the run's figures, after a change that
 # moves them; otherwise a run writes only under build/
 SIGNOFF_RECORD := $(if $(RECORD),--record)
-SIGNOFF_TARGETS = kvsu_bank-signoff kvsu-signoff $(if $(filter kvsu_eco1,$(CHECK_TOP)),eco-netlist-bench kvsu_eco1-signoff) \
-  flat-timing $(OWN_CHECKS)
+SIGNOFF_TARGETS = kvsu_bank-signoff kvsu-signoff flat-timing $(OWN_CHECKS)
 signoff_run = nice flock /tmp/kvsu-signoff.lock signoff run signoff/$(1).toml $(2) -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) \
   --out $(SIGNOFF_OUT)/$(1)
 
@@ -263,7 +259,7 @@ kvsu-signoff: $(kvsu_RESULTS)/6_final.gds
 FLAT_MACRO_LIBS := $(NLDM)/fakeram_256x128.lib $(NLDM)/fakeram_256x64.lib
 flat_timing = MODE=$(1) CORNER=$(2) ROLE=$(3) LIBS="$(4) $(FLAT_MACRO_LIBS)" SDC=constraints/kvsu/$(1).sdc \
   TOP=kvsu INSTANCES="u_bank0 u_bank1 u_bank2 u_bank3" \
-  TOP_NETLIST=$(SIGNOFF_OUT)/$(CHECK_TOP)/layout/final.v TOP_SPEF=$(SIGNOFF_OUT)/$(CHECK_TOP)/parasitics/$(2).spef \
+  TOP_NETLIST=$(SIGNOFF_OUT)/kvsu/layout/final.v TOP_SPEF=$(SIGNOFF_OUT)/kvsu/parasitics/$(2).spef \
   BLOCK_NETLIST=$(SIGNOFF_OUT)/kvsu_bank/layout/final.v BLOCK_SPEF=$(SIGNOFF_OUT)/kvsu_bank/parasitics/$(2).spef \
   $(ROUTER) $(5) > $(SIGNOFF_OUT)/flat_timing/$(1)_$(2).log 2>&1; status=$$?; \
   grep -h "^flat timing\|^FAIL" $(SIGNOFF_OUT)/flat_timing/$(1)_$(2).log; exit $$status

@@ -8,10 +8,9 @@ CHECKS := $(PROJECT)/build/checks/$(RUN)
 BANK_RESULTS := $(BUILD)/kvsu_bank/$(BANK_RUN)/results
 SIGNOFF_OUT := $(PROJECT)/build/signoff
 NETLIST_kvsu_bank := $(BANK_RESULTS)/$(CHECK_STAGE).v
-CHECK_TOP_RESULTS := $(if $(filter kvsu_eco1,$(CHECK_TOP)),$(PROJECT)/build/eco1/results,$(kvsu_RESULTS))
-NETLIST_kvsu := $(CHECK_TOP_RESULTS)/$(CHECK_STAGE).v
+NETLIST_kvsu := $(kvsu_RESULTS)/$(CHECK_STAGE).v
 DEF_kvsu_bank := $(BANK_RESULTS)/$(CHECK_STAGE).def
-DEF_kvsu := $(CHECK_TOP_RESULTS)/$(CHECK_STAGE).def
+DEF_kvsu := $(kvsu_RESULTS)/$(CHECK_STAGE).def
 PLACED_DEF_kvsu_bank := $(BANK_RESULTS)/3_placed.def
 
 export SIMULATE
@@ -40,9 +39,8 @@ check-scan-kvsu: $(CELL_MODELS)
 
 # four-state reset of the rtl and of the netlists
 check-xprop: check-xprop-rtl check-xprop-netlist
-CHECK_RTL := $(if $(filter kvsu_eco1,$(CHECK_TOP)),$(addprefix $(PROJECT)/build/eco1/src/,$(RTL_kvsu)),$(RTL_kvsu))
-check-xprop-rtl: $(CELL_MODELS) $(if $(filter kvsu_eco1,$(CHECK_TOP)),eco-sources)
-	@scripts/check_xprop.sh rtl $(CHECKS)/xprop/rtl $(CHECK_RTL)
+check-xprop-rtl: $(CELL_MODELS)
+	@scripts/check_xprop.sh rtl $(CHECKS)/xprop/rtl $(RTL_kvsu)
 check-xprop-netlist: $(CELL_MODELS)
 	@scripts/check_xprop.sh netlists $(CHECKS)/xprop/netlist $(NETLIST_kvsu_bank) $(NETLIST_kvsu)
 
@@ -72,7 +70,7 @@ layout_check = mkdir -p $(3) && for file in $(1) $(2) $(4); do \
 
 # static IR drop of both levels added on each rail, from the sign-off reports
 check-ir:
-	@python3 scripts/check_ir.py --partition $(SIGNOFF_OUT)/kvsu_bank/report.json --top $(SIGNOFF_OUT)/$(CHECK_TOP)/report.json \
+	@python3 scripts/check_ir.py --partition $(SIGNOFF_OUT)/kvsu_bank/report.json --top $(SIGNOFF_OUT)/kvsu/report.json \
 	  --layout $(CHECK_STAGE)
 
 # skew at the registers on both sides of the partition pins, flat, at every corner
@@ -82,7 +80,7 @@ SKEW_LIBS_TT := $(subst _SS_,_TT_,$(CELL_LIBS))
 SKEW_MACROS := $(NLDM)/fakeram_256x64.lib $(NLDM)/fakeram_256x128.lib
 
 check-skew:
-	@$(call skew_check,$(SIGNOFF_OUT)/kvsu_bank,$(SIGNOFF_OUT)/$(CHECK_TOP),$(CHECKS)/skew,)
+	@$(call skew_check,$(SIGNOFF_OUT)/kvsu_bank,$(SIGNOFF_OUT)/kvsu,$(CHECKS)/skew,)
 
 skew_check = mkdir -p $(3) && failed=0 && for corner in SS FF TT; do \
     for file in $(1)/layout/final.v $(2)/layout/final.v $(1)/parasitics/$$corner.spef $(2)/parasitics/$$corner.spef; do \
@@ -158,9 +156,9 @@ case-ir:
 	  --top tests/cases/ir_over/kvsu.json,VDD drops)
 
 case-skew:
-	@$(call case_inputs,$(foreach level,kvsu_bank $(CHECK_TOP),$(SIGNOFF_OUT)/$(level)/layout/final.v \
+	@$(call case_inputs,$(foreach level,kvsu_bank kvsu,$(SIGNOFF_OUT)/$(level)/layout/final.v \
 	  $(foreach corner,SS FF TT,$(SIGNOFF_OUT)/$(level)/parasitics/$(corner).spef)))
-	@$(call expect_failure,$@,$(call skew_check,$(SIGNOFF_OUT)/kvsu_bank,$(SIGNOFF_OUT)/$(CHECK_TOP),$(CASES)/skew,$(PROJECT)/tests/cases/skew_late_partition.tcl),u_bank1 pins)
+	@$(call expect_failure,$@,$(call skew_check,$(SIGNOFF_OUT)/kvsu_bank,$(SIGNOFF_OUT)/kvsu,$(CASES)/skew,$(PROJECT)/tests/cases/skew_late_partition.tcl),u_bank1 pins)
 
 # the clear spacing proof on a slave that takes writes back to back
 .PHONY: case-clear-spacing-back-to-back

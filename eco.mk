@@ -1,13 +1,16 @@
-# ECO 1 on the routed top of release 1.1. The patch in eco/ holds the RTL, model and bench changes
-# and is applied to a copy under build/; the frozen sources, scripts and layouts stay as they are.
-ECO_NAME := eco1
+# An ECO on the routed top of the current release, whose DEF checksum eco/start.sha256 holds. The
+# patch ECO_PATCH holds the RTL, model and bench changes and is applied to a copy under build/; the
+# release's sources, scripts and layouts stay as they are. ECO 1 of release 1.2 ran this flow from
+# release 1.1's routed top (commit 31abc67 rebuilds it).
+ECO_NAME ?= eco
+ECO_PATCH ?=
 ECO := $(PROJECT)/build/$(ECO_NAME)
 ECO_SOURCES := $(ECO)/src
-ECO_PATCH := eco/$(ECO_NAME).patch
 ECO_INPUTS := $(RTL_kvsu) model/kvsu_model.sv $(wildcard model/macros/*.sv) $(wildcard tb/*.sv) $(wildcard tb/netlist/*.sv)
 ECO_RTL := $(addprefix $(ECO_SOURCES)/,$(RTL_kvsu))
 ECO_RESULTS := $(ECO)/results
 ECO_START := $(kvsu_RESULTS)/6_final
+ECO_START_SHA := eco/start.sha256
 ECO_SCRIPTS := $(PROJECT)/flow/eco
 
 # the release's margins at the top, and the routing of its flow
@@ -15,13 +18,14 @@ ECO_SETUP_MARGIN := $(call top_setting,SETUP_SLACK_MARGIN)
 ECO_HOLD_MARGIN := $(call top_setting,HOLD_SLACK_MARGIN)
 ECO_SLOW_LIBS := $(CELL_LIBS) $(MACRO_LIBS_kvsu)
 ECO_FAST_LIBS := $(FAST_CELL_LIBS) $(call fast_libs,$(MACRO_LIBS_kvsu))
-ECO_ENV := ECO_SCRIPTS=$(ECO_SCRIPTS) PLATFORM_DIR=$(PLATFORM_DIR) FLOW=$(PROJECT)/flow THREADS=$(THREADS)
+ECO_ENV := ECO_SCRIPTS=$(ECO_SCRIPTS) ECO_NAME=$(ECO_NAME) PLATFORM_DIR=$(PLATFORM_DIR) FLOW=$(PROJECT)/flow THREADS=$(THREADS)
 
 .PHONY: eco eco-sources eco-synth eco-start
 eco: $(ECO_RESULTS)/6_final.gds
 
 eco-sources: $(ECO_SOURCES)/applied.txt
 $(ECO_SOURCES)/applied.txt: $(call sha,$(ECO_PATCH) $(ECO_INPUTS))
+	@if [ -z "$(ECO_PATCH)" ]; then echo "FAIL eco sources: no patch, give ECO_PATCH"; exit 1; fi
 	rm -rf $(ECO_SOURCES) && mkdir -p $(ECO_SOURCES)
 	cp -r rtl model tb $(ECO_SOURCES)/
 	patch -p1 -s -d $(ECO_SOURCES) --no-backup-if-mismatch < $(ECO_PATCH)
@@ -36,14 +40,15 @@ $(ECO)/synth/kvsu.v: $(call sha,$(ECO_SOURCES)/applied.txt constraints/kvsu/func
 	SYNTH_THREADS=$(THREADS) $(SYNTHESIZE) > $(@D)/synth.log 2>&1 || { tail -40 $(@D)/synth.log; false; }
 	@$(call synth_summary,$(@D)/synth.log)
 
-# The ECO starts only from release 1.1's routed top, as make rebuilds it from the frozen scripts.
+# The ECO starts only from the current release's routed top, as make rebuilds it from the release's
+# scripts.
+eco_start_check = if [ "$$(sha256sum < $(1) | cut -c1-64)" != "$$(cut -c1-64 $(ECO_START_SHA))" ]; then \
+    echo "FAIL eco start: $(1) is not the release's routed top ($(ECO_START_SHA)), so the ECO stops"; exit 1; fi
 eco-start: $(ECO)/start.txt
-$(ECO)/start.txt: $(call sha,$(ECO_START).def eco/release-1.1.sha256)
+$(ECO)/start.txt: $(call sha,$(ECO_START).def $(ECO_START_SHA))
 	@mkdir -p $(@D)
-	@if [ "$$(sha256sum < $(ECO_START).def | cut -c1-64)" != "$$(cut -c1-64 eco/release-1.1.sha256)" ]; then \
-	  echo "FAIL eco start: $(ECO_START).def is not release 1.1's routed top (eco/release-1.1.sha256), so the ECO stops"; \
-	  exit 1; fi
-	@echo "release 1.1 routed top: $(ECO_START).def, sha256 $$(cut -c1-64 eco/release-1.1.sha256)" | tee $@
+	@$(call eco_start_check,$(ECO_START).def)
+	@echo "release routed top: $(ECO_START).def, sha256 $$(cut -c1-64 $(ECO_START_SHA))" | tee $@
 
 # an ECO stage: $(1) script, $(2) log, then the stage's own variables
 eco_stage = mkdir -p $(ECO)/logs $(ECO)/reports $(ECO_RESULTS) && $(2) $(ECO_ENV) $(ROUTER) $(ECO_SCRIPTS)/$(1) \
@@ -113,14 +118,15 @@ $(ECO_RESULTS)/6_final.gds: $(call sha,$(ECO_RESULTS)/6_final.odb $(BUILD)/kvsu_
 	@$(eco_flow) do-gds > $(ECO)/logs/gds.log 2>&1 || { tail -40 $(ECO)/logs/gds.log; false; }
 	@ls -la $@
 
-# sign-off of the ECO'd top, with its frozen table and targets
-.PHONY: kvsu_eco1-signoff
-kvsu_eco1-signoff: $(ECO_RESULTS)/6_final.gds $(ECO)/synth/kvsu.v
-	$(call signoff_run,kvsu_eco1,-D run=$(RUN) -D bank_run=$(BANK_RUN))
+# sign-off of the ECO'd top, with its own configuration (designs/ and signoff/ under the ECO's
+# name), frozen table and targets
+.PHONY: eco-signoff
+eco-signoff: $(ECO_RESULTS)/6_final.gds $(ECO)/synth/kvsu.v
+	$(call signoff_run,$(ECO_NAME),-D run=$(RUN) -D bank_run=$(BANK_RUN))
 
-# The clear run of the bench in the simulator, on the patched RTL and on the ECO's synthesized and
-# routed netlists, with the partition's routed netlist and the macro models.
-ECO_BENCH_RUNS := clear
+# The bench runs that the ECO adds, in the simulator, on the patched RTL and on the ECO's synthesized
+# and routed netlists, with the partition's routed netlist and the macro models.
+ECO_BENCH_RUNS ?=
 ECO_BENCH_FILES := $(addprefix $(ECO_SOURCES)/,model/kvsu_model.sv tb/kvsu_tb_assertions.sv tb/kvsu_tb.sv)
 ECO_MACRO_MODELS := $(ECO_SOURCES)/model/macros/fakeram_256x128.sv $(ECO_SOURCES)/model/macros/fakeram_256x64.sv
 eco_design_rtl = $(ECO_RTL)
@@ -129,6 +135,7 @@ eco_design_routed = $(BUILD)/kvsu_bank/$(BANK_RUN)/results/6_final.v $(ECO_RESUL
 
 .PHONY: eco-netlist-bench
 eco-netlist-bench: $(CELL_MODELS) $(ECO_SOURCES)/applied.txt $(ECO)/synth/kvsu.v $(ECO_RESULTS)/6_final.v
+	@if [ -z "$(ECO_BENCH_RUNS)" ]; then echo "FAIL eco bench: no runs, give ECO_BENCH_RUNS"; exit 1; fi
 	@status=0; for design in rtl synth routed; do \
 	  folder=$(ECO)/bench/$$design; mkdir -p $$folder; \
 	  case $$design in rtl) files="$(eco_design_rtl) $(ECO_MACRO_MODELS)";; \
@@ -141,38 +148,43 @@ eco-netlist-bench: $(CELL_MODELS) $(ECO_SOURCES)/applied.txt $(ECO)/synth/kvsu.v
 	  done; \
 	done; exit $$status
 
-# bad inputs of the ECO's own checks: a routed top that is not release 1.1's, and a plan that
-# lacks one connection of the new logic
-.PHONY: case-eco-start case-eco-plan
-check-cases: case-eco-start case-eco-plan
-
-case-eco-start:
-	@$(call case_inputs,$(ECO_START).def)
-	@mkdir -p $(CASES)/eco && sed '0,/^DIEAREA/s/^DIEAREA .*/DIEAREA ( 0 0 ) ( 1 1 ) ;/' $(ECO_START).def > $(CASES)/eco/start.def
-	@$(call expect_failure,$@,$(MAKE) --no-print-directory -o $(ECO_START).def ECO_START=$(CASES)/eco/start $(ECO)/cases-start.txt,not release 1.1)
-
-$(ECO)/cases-start.txt: FORCE
-	@if [ "$$(sha256sum < $(ECO_START).def | cut -c1-64)" != "$$(cut -c1-64 eco/release-1.1.sha256)" ]; then \
-	  echo "FAIL eco start: $(ECO_START).def is not release 1.1's routed top (eco/release-1.1.sha256), so the ECO stops"; \
-	  exit 1; fi
-
-case-eco-plan: $(ECO)/patch/plan.txt
-	@mkdir -p $(CASES)/eco && awk '/^connect eco1_/ && !done && $$4 == "routed" {done = 1; next} {print}' $(ECO)/patch/plan.txt > $(CASES)/eco/plan.txt
-	@if cmp -s $(ECO)/patch/plan.txt $(CASES)/eco/plan.txt; then echo "FAIL $@: the plan was not changed, so the case cannot run"; exit 1; fi
-	@$(call expect_failure,$@,$(call eco_verify,$(CASES)/eco/plan.txt,$(CASES)/eco/verified.txt,case_verify.log),misses the patched function)
-
 # the ECO region of the routed top, the added cells in red over M2 and M3
 .PHONY: eco-picture
 eco-picture: $(ECO_RESULTS)/6_final.def
 	LEFS="$(TECH_LEFS) $(MACRO_LEFS_kvsu)" DEF=$< CELLS=$(ECO)/patch/cells.txt METALS="2 3" WIDTH=700 \
-	  PNG=doc/images/kvsu_eco1.png klayout -zz -r scripts/eco_picture.py
+	  PNG=doc/images/kvsu_$(ECO_NAME).png klayout -zz -r scripts/eco_picture.py
 
-# the clear run on release 1.1's RTL, which loses the event at the clear's first edge and must fail
-.PHONY: case-eco-clear-frozen
-check-cases: case-eco-clear-frozen
-case-eco-clear-frozen: $(CELL_MODELS) $(ECO_SOURCES)/applied.txt
-	@mkdir -p $(CASES)/eco/frozen && { cat $(CELL_MODELS); printf '%s\n' $(RTL_kvsu) $(ECO_MACRO_MODELS) $(ECO_BENCH_FILES); } \
-	  > $(CASES)/eco/frozen/files.f
-	@$(call expect_failure,$@,$(SIMULATE) -f $(CASES)/eco/frozen/files.f --top kvsu_tb +test=clear > $(CASES)/eco/frozen/clear.log 2>&1 \
-	  && grep -q "BENCH PASS" $(CASES)/eco/frozen/clear.log \
-	  || { grep -m4 "ERROR" $(CASES)/eco/frozen/clear.log; echo "FAIL eco bench: clear on release 1.1's RTL"; false; },clear on release 1.1)
+# Bad inputs of the ECO's own checks: a routed top that is not the release's, and a plan that lacks
+# one connection of the new logic. The plan is made for a change kept as a test input, the clear of
+# releases 1.0 and 1.1 at both clk edges, on the current release's routed top.
+.PHONY: case-eco-start case-eco-plan case-bench-clear-both-edges
+check-cases: case-eco-start case-eco-plan case-bench-clear-both-edges
+ECO_CASE := $(MAKE) --no-print-directory ECO_NAME=eco_case ECO_PATCH=tests/cases/eco_clear_both_edges.patch
+ECO_CASE_DIR := $(PROJECT)/build/eco_case
+
+case-eco-start:
+	@$(call case_inputs,$(ECO_START).def)
+	@mkdir -p $(CASES)/eco && sed '0,/^DIEAREA/s/^DIEAREA .*/DIEAREA ( 0 0 ) ( 1 1 ) ;/' $(ECO_START).def > $(CASES)/eco/start.def
+	@$(call expect_failure,$@,$(call eco_start_check,$(CASES)/eco/start.def),not the release)
+
+case-eco-plan:
+	@$(ECO_CASE) $(ECO_CASE_DIR)/patch/plan.txt > $(CASES)/eco_plan_make.log 2>&1 || { tail -20 $(CASES)/eco_plan_make.log; \
+	  echo "FAIL $@: no plan for the case's change, so the case cannot run"; exit 1; }
+	@mkdir -p $(CASES)/eco && awk '/^connect eco_case_/ && !done && $$4 == "routed" {done = 1; next} {print}' $(ECO_CASE_DIR)/patch/plan.txt > $(CASES)/eco/plan.txt
+	@if cmp -s $(ECO_CASE_DIR)/patch/plan.txt $(CASES)/eco/plan.txt; then echo "FAIL $@: the plan was not changed, so the case cannot run"; exit 1; fi
+	@$(call expect_failure,$@,$(ECO_CASE) eco-case-verify CASE_PLAN=$(CASES)/eco/plan.txt CASE_VERIFIED=$(CASES)/eco/verified.txt,misses the patched function)
+
+.PHONY: eco-case-verify
+eco-case-verify:
+	@$(call eco_verify,$(CASE_PLAN),$(CASE_VERIFIED),case_verify.log)
+
+# the clear run on the clear of releases 1.0 and 1.1, which loses the event at the clear's first
+# edge and must fail
+case-bench-clear-both-edges: $(CELL_MODELS)
+	@$(ECO_CASE) eco-sources > $(CASES)/clear_sources.log 2>&1 || { cat $(CASES)/clear_sources.log; exit 1; }
+	@mkdir -p $(CASES)/clear && { cat $(CELL_MODELS); printf '%s\n' $(addprefix $(ECO_CASE_DIR)/src/,$(RTL_kvsu)) \
+	  model/macros/fakeram_256x128.sv model/macros/fakeram_256x64.sv model/kvsu_model.sv tb/kvsu_tb_assertions.sv tb/kvsu_tb.sv; } \
+	  > $(CASES)/clear/files.f
+	@$(call expect_failure,$@,$(SIMULATE) -f $(CASES)/clear/files.f --top kvsu_tb +test=clear > $(CASES)/clear/clear.log 2>&1 \
+	  && grep -q "BENCH PASS" $(CASES)/clear/clear.log \
+	  || { grep -m4 "ERROR" $(CASES)/clear/clear.log; echo "FAIL bench: clear on the clear at both edges"; false; },clear at both edges)

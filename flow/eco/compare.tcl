@@ -128,13 +128,13 @@ proc new_cell {inst {near ""}} {
   set ::created($inst) 1
   set master [dict get $::patched master $inst]
   set kind [expr {[eco::is_register $master] ? "register" : "cell"}]
-  set name [expr {$kind eq "register" ? $inst : "eco1_$inst"}]
+  set name [expr {$kind eq "register" ? $inst : "$::env(ECO_NAME)_$inst"}]
   lappend ::actions [list $kind $name $master]
   set inputs {}
   foreach {pin net} [dict get $::patched pins $inst] {
     if {[dict exists $::patched driver $net] && [lindex [dict get $::patched driver $net] 0] eq $inst} {
-      set ::resolved($net) [list new eco1_$net]
-      lappend ::actions [list net eco1_$net] [list connect $name $pin new eco1_$net]
+      set ::resolved($net) [list new $::env(ECO_NAME)_$net]
+      lappend ::actions [list net $::env(ECO_NAME)_$net] [list connect $name $pin new $::env(ECO_NAME)_$net]
     } else {
       lappend inputs $pin $net
     }
