@@ -11,3 +11,6 @@ set_extraction_rules_file -flow $::env(RCX_RULES)
 # to the limits of slew, capacitance, fanout and timing; the buses' coupling is held by their routing
 # and measured on the extracted layout. The setting is kept in the database.
 set_signoff_parts -noise_cures 0
+
+# Every port keeps a buffer of its own through the repairs, as sign-off asks for one at each port.
+set_opt_config -keep_port_buffers 1
