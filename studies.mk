@@ -100,3 +100,48 @@ case-coupling-missing-net:
 	@if cmp -s $(kvsu_RESULTS)/6_final.spef $(CASES)/coupling_missing_net.spef; then \
 	  echo "FAIL $@: the edit did not change the SPEF, so the case cannot run"; exit 1; fi
 	@$(call expect_failure,$@,$(call coupling_study,$(CASES)/coupling_missing_net.spef,$(kvsu_RESULTS)/6_final.def,$(CASES)/coupling_missing_net),missing from the SPEF)
+
+# The coupling bound of the top's buses: the top timed with its extracted coupling doubled at the
+# slow corner (setup) and left out at the fast corner (hold), the partitions by their views
+COUPLING_TIMING_LIBS_SS := $(CELL_LIBS) $(NLDM)/fakeram_256x64.lib $(BANK_VIEWS)/kvsu_bank_slow.lib
+COUPLING_TIMING_LIBS_FF := $(FAST_CELL_LIBS) $(NLDM)/fakeram_256x64.lib $(BANK_VIEWS)/kvsu_bank_fast.lib
+coupling_timing = LIBS="$(COUPLING_TIMING_LIBS_$(2))" SDC=constraints/kvsu/$(1).sdc NETLIST=$(TOP_SIGNOFF)/layout/final.v TOP=kvsu \
+  SPEF=$(TOP_SIGNOFF)/parasitics/$(2).spef FACTOR=$(3) CHECK=$(4) MODE=$(1) CORNER=$(2) \
+  $(ROUTER) scripts/coupling_timing.tcl > $(STUDIES)/coupling_timing_$(1)_$(2).log 2>&1; status=$$?; \
+  grep -h "^coupling timing\|^FAIL" $(STUDIES)/coupling_timing_$(1)_$(2).log; exit $$status
+
+.PHONY: coupling-timing case-coupling-timing
+coupling-timing:
+	@mkdir -p $(STUDIES)
+	@status=0; \
+	( $(call coupling_timing,func,SS,2,max) ) || status=1; \
+	( $(call coupling_timing,func,FF,0,min) ) || status=1; \
+	exit $$status
+
+# bad input: coupling counted ten times over, which no layout meets
+check-cases: case-coupling-timing
+case-coupling-timing:
+	@$(call case_inputs,$(TOP_SIGNOFF)/layout/final.v $(TOP_SIGNOFF)/parasitics/SS.spef)
+	@mkdir -p $(STUDIES)
+	@$(call expect_failure,$@,$(call coupling_timing,func,SS,10,max),setup missed)
+
+# The partition's inputs: the worst hold slack through each input pin in flat timing in all four
+# placements, against the same in the partition alone, at the fast corner. Their difference is
+# what the partition's minimum input delays may take (budgets manual, Minimum input delays).
+PARTITION_INPUT_LIBS := $(FAST_CELL_LIBS) $(NLDM)/fakeram_256x128.lib $(NLDM)/fakeram_256x64.lib
+PARTITION_INPUT_GROUPS := app_* append rdesc_* read_descriptor adesc_* append_descriptor rst_n reset scan_in* scan_in
+
+.PHONY: partition-inputs
+partition-inputs:
+	@mkdir -p $(STUDIES)
+	@python3 scripts/partition_inputs.py ports $(BANK_SIGNOFF)/layout/final.v > $(STUDIES)/partition_ports.txt
+	@LIBS="$(PARTITION_INPUT_LIBS)" VIEW=flat SDC=constraints/kvsu/func.sdc TOP=kvsu INSTANCES="$(PARTITIONS)" \
+	  TOP_NETLIST=$(TOP_SIGNOFF)/layout/final.v TOP_SPEF=$(TOP_SIGNOFF)/parasitics/FF.spef \
+	  BLOCK_NETLIST=$(BANK_SIGNOFF)/layout/final.v BLOCK_SPEF=$(BANK_SIGNOFF)/parasitics/FF.spef \
+	  PORTS="$$(cat $(STUDIES)/partition_ports.txt)" PIN_GROUPS="$(PARTITION_INPUT_GROUPS)" OUT=$(STUDIES)/partition_inputs_flat.tsv \
+	  $(ROUTER) scripts/partition_inputs.tcl > $(STUDIES)/partition_inputs_flat.log 2>&1 || { tail -5 $(STUDIES)/partition_inputs_flat.log; exit 1; }
+	@LIBS="$(PARTITION_INPUT_LIBS)" VIEW=alone SDC=constraints/kvsu_bank/func.sdc \
+	  BLOCK_NETLIST=$(BANK_SIGNOFF)/layout/final.v BLOCK_SPEF=$(BANK_SIGNOFF)/parasitics/FF.spef \
+	  PORTS="$$(cat $(STUDIES)/partition_ports.txt)" PIN_GROUPS="$(PARTITION_INPUT_GROUPS)" OUT=$(STUDIES)/partition_inputs_alone.tsv \
+	  $(ROUTER) scripts/partition_inputs.tcl > $(STUDIES)/partition_inputs_alone.log 2>&1 || { tail -5 $(STUDIES)/partition_inputs_alone.log; exit 1; }
+	@python3 scripts/partition_inputs.py compare $(STUDIES)/partition_inputs_flat.tsv $(STUDIES)/partition_inputs_alone.tsv constraints/kvsu_bank/func.sdc

@@ -20,7 +20,7 @@ proc kind {inst} {
   if {[hold_buffer $inst]} { return hold }
   if {[regexp {^(clkbuf|clkload|sram_clock|early_clock|clk_partition|clk_root|axi_clk_root|delay_|.*_clock_buffer$|.*_clock_feed$|.*_root_delay)} $name]
       || [string match ICG* $master] || [string match *_copy_* $name]} { return "clock tree" }
-  if {[string match scan_en_* $name] || [string match scan_out_buffer* $name] || [regexp {_hold_[0-9]$} $name]} {
+  if {[string match scan_en_* $name] || [regexp {^scan_(in|out)_buffer} $name] || [regexp {_hold_[0-9]$} $name]} {
     return "scan and port delay"
   }
   if {[regexp {^(load_slew|rebuffer|wire|split|remap|input|output|max_length|fanout|place|gate|resize)} $name]} {
