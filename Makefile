@@ -130,12 +130,12 @@ $$($(1)_RESULTS)/4_cts.odb: $$(call sha,$$($(1)_RESULTS)/3_placed.odb flow/cts_p
 	@$$(call run_stage,$(1),do-4_1_cts do-4_cts,$$($(1)_DIR)/logs/cts.log)
 
 # global route, with repair on its parasitics
-$$($(1)_RESULTS)/5_1_grt.odb: $$(call sha,$$($(1)_RESULTS)/4_cts.odb $$(SETTINGS_$(1)))
+$$($(1)_RESULTS)/5_1_grt.odb: $$(call sha,$$($(1)_RESULTS)/4_cts.odb flow/grt_pre.tcl $$(SETTINGS_$(1)))
 	@$$(call run_stage,$(1),do-5_1_grt,$$($(1)_DIR)/logs/global_route.log)
 	grep -h "overflow\|worst slack" $$($(1)_DIR)/logs/5_1_grt.log | tail -4
 
 # detailed route and fill
-$$($(1)_RESULTS)/5_route.odb: $$(call sha,$$($(1)_RESULTS)/5_1_grt.odb $$(SETTINGS_$(1)))
+$$($(1)_RESULTS)/5_route.odb: $$(call sha,$$($(1)_RESULTS)/5_1_grt.odb flow/clock_trim.tcl $$(SETTINGS_$(1)))
 	@$$(call run_stage,$(1),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,$$($(1)_DIR)/logs/route.log)
 
 # final database, DEF, netlist and parasitics, then the GDS

@@ -38,18 +38,20 @@ proc sram_hold {clocks pins} {
 # Each partition's clock pin leaves the tree for a buffer of its own, fed by one trunk buffer at
 # the clock port through a line of its own from a buffer beside the trunk. A star from the trunk
 # buffer to all four pins (400 um) was routed some 40 ps slower than its estimate foretold, and
-# the partitions came out 22 ps behind the top's registers. The partition's registers lie some 200 ps behind its pin, so the roots of all
-# clocks then get buffers one by one, or the trunk does, until they meet the top's registers.
+# the partitions came out 22 ps behind the top's registers. The partition's registers lie some
+# 200 ps behind its pin, so the roots of all clocks then get delay buffers, or the trunk does,
+# until they meet the top's registers at both corners.
 set_propagated_clock [all_clocks]
+set corners {slow fast}
 
-proc slow_arrival {pin clock} {
-  with_output_to_variable text { report_arrival -scene slow -digits 3 $pin }
-  if {![regexp "\\($clock \\^\\) r (\\S+):(\\S+)" $text -> early late]} { error "no arrival of $clock at [get_full_name $pin]" }
+proc clock_arrival {pin clock corner} {
+  with_output_to_variable text { report_arrival -scene $corner -digits 3 $pin }
+  if {![regexp "\\($clock \\^\\) r (\\S+):(\\S+)" $text -> early late]} { error "no arrival of $clock at [get_full_name $pin] at the $corner corner" }
   expr {($early + $late) / 2}
 }
 
 # mean arrival at a sample of the clock's rising-edge registers, clock gates and srams aside
-proc register_arrival {clock} {
+proc register_arrival {clock corner} {
   set pins {}
   foreach pin [all_registers -rise_clock [get_clocks $clock] -edge_triggered -clock_pins] {
     if {![regexp {^(ICG|fakeram)} [get_property [get_cells -of_objects $pin] ref_name]]} { lappend pins $pin }
@@ -58,18 +60,18 @@ proc register_arrival {clock} {
   set sum 0.0
   set count 0
   for {set index 0} {$index < [llength $pins]} {incr index $step} {
-    set sum [expr {$sum + [slow_arrival [lindex $pins $index] $clock]}]
+    set sum [expr {$sum + [clock_arrival [lindex $pins $index] $clock $corner]}]
     incr count
   }
   expr {$sum / $count}
 }
 
-# a buffer at the port between a net and all its loads but those whose names match keep
-proc buffer_loads {block net port prefix keep} {
+# a buffer of master at the port between a net and all its loads but those whose names match keep
+proc buffer_loads {block net port prefix keep master} {
   set port_box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
   set index 0
   while {[$block findInst ${prefix}_$index] ne "NULL"} { incr index }
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L] ${prefix}_$index]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${prefix}_$index]
   set output [odb::dbNet_create $block ${prefix}_net_$index]
   $output setSigType CLOCK
   foreach iterm [$net getITerms] {
@@ -83,16 +85,46 @@ proc buffer_loads {block net port prefix keep} {
   [$buffer findITerm Y] connect $output
   $buffer setLocation [$port_box xMin] [$port_box yMin]
   $buffer setPlacementStatus PLACED
+  return $buffer
 }
 
 # The partitions' registers lie behind their clock pin by the mean latency that the partition's
-# views give. The view's own clock tree path is the latest register's, 16 ps beyond the mean, and
-# with it the partitions came out that much ahead of the top's registers (run e10).
+# views give at each corner. The view's own clock tree path is the latest register's, 16 ps beyond
+# the mean, and with it the partitions came out that much ahead of the top's registers (run e10).
+# buffers of the tree that are left with no load
+proc remove_unloaded {block} {
+  set count 0
+  set removed 1
+  while {$removed} {
+    set removed 0
+    foreach inst [$block getInsts] {
+      if {![regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]} continue
+      set output [$inst findITerm Y]
+      if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+      set net [$output getNet]
+      if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]]} continue
+      odb::dbNet_destroy $net
+      odb::dbInst_destroy $inst
+      set removed 1
+      incr count
+    }
+  }
+  puts "tree buffers left with no load, removed: $count"
+}
+
+# The estimate here reads each tree short of the routed layout, by more on the long trunk wires of
+# clk than on the others, so each mean is compared with this growth added (CLOCK_GROWTH: name,
+# slow, fast, in ps).
+set internal {}
+set growth {}
 if {[dict size $::partition_clock_nets]} {
-  set stream [open $::env(PARTITION_SLOW_LATENCY)]
-  set internal [string trim [read $stream]]
-  close $stream
-  if {![string is double -strict $internal]} { error "no partition clock latency in $::env(PARTITION_SLOW_LATENCY)" }
+  foreach corner $corners {
+    set stream [open $::env(PARTITION_[string toupper $corner]_LATENCY)]
+    dict set internal $corner [string trim [read $stream]]
+    close $stream
+    if {![string is double -strict [dict get $internal $corner]]} { error "no partition clock latency at the $corner corner" }
+  }
+  foreach {name slow fast} $::env(CLOCK_GROWTH) { dict set growth $name [dict create slow $slow fast $fast] }
 }
 
 foreach root [lsort -unique [dict values $::partition_clock_nets]] {
@@ -129,45 +161,160 @@ foreach root [lsort -unique [dict values $::partition_clock_nets]] {
   }
   detailed_placement
 
-  # Every clock's registers and the partitions' registers come out together: the latest sets the
-  # aim and the others get one buffer at their root a round, until all lie within 8 ps. The trees
-  # of clk and axi_clk differ in depth, and the port's driver slows the deeper one further. The
-  # buffers here are LVT, as the trees are; RVT root buffers and feeds put axi_clk 7.7 ps ahead of
-  # clk at the slow corner and 20.7 ps at the fast one (run e10).
+  # The registers of every clock and the partitions' registers are brought together at both corners.
+  # Each round takes the step that brings the means closest to the latest at each corner, summed
+  # over both corners: a delay buffer at a root, or a root's delay buffer swapped for another kind,
+  # whose smaller changes trim the last picoseconds. A step with one corner's spread as its aim
+  # stopped 12.8 ps apart, where only two steps together would help (run clk1), and measured from
+  # clk's mean it stopped 53 ps apart where clk and axi_clk both lay behind the partitions (run r15).
+  # An SLVT delay buffer loses less of its delay from the slow corner to the fast one than an LVT
+  # buffer, but a mix of the two moves the corners apart by a few picoseconds only. axi_clk's tree,
+  # a chain of delay buffers over a small tree, loses a larger share of its delay than clk's, whose
+  # long wires keep theirs, and came 11 to 16 ps ahead of clk at the fast corner where the two met
+  # at the slow one (runs r14 to r19, release-1.2 18.5 ps with LVT buffers alone).
   set ports {}
   foreach clock [all_clocks] {
     foreach source [get_property $clock sources] { dict set ports [get_name $clock] [get_full_name $source] }
   }
-  set balanced 0
-  for {set round 0} {$round < 24} {incr round} {
-    estimate_parasitics -placement
-    set sum 0.0
-    foreach pin $pins { set sum [expr {$sum + [slow_arrival [get_pins $pin] $root]}] }
-    set arrivals [dict create partitions [expr {$sum / [llength $pins] + $internal}]]
-    dict for {clock port} $ports { dict set arrivals $clock [register_arrival $clock] }
-    set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
-    puts "clock arrivals, slow corner: [dict map {name time} $arrivals { format %.1f $time }]"
-    set late 1
-    dict for {name time} $arrivals {
-      if {$latest - $time < 8} continue
-      set late 0
-      if {$name eq "partitions"} {
-        set trunk_input [[$trunk_buffer findITerm A] getNet]
-        set others [lmap iterm [$trunk_input getITerms] { [$iterm getInst] getName }]
-        buffer_loads $block $trunk_input $root ${root}_partition_delay \
-          [lsearch -all -inline -not $others ${root}_partition_trunk]
-      } else {
-        set port [dict get $ports $name]
-        buffer_loads $block [[$block findBTerm $port] getNet] $port ${port}_root_delay [list ${root}_partition_*]
+
+  # each kind's delay at a root (ps, slow and fast), from the library until a step measures it
+  set kinds {
+    BUFx4f_ASAP7_75t_L {slow 17.0 fast 10.4}
+    BUFx6f_ASAP7_75t_L {slow 16.0 fast 9.8}
+    BUFx4f_ASAP7_75t_SL {slow 14.0 fast 8.9}
+    BUFx6f_ASAP7_75t_SL {slow 13.1 fast 8.5}
+    BUFx12f_ASAP7_75t_SL {slow 13.2 fast 8.9}
+  }
+  set delays {}
+  foreach name [concat partitions [dict keys $ports]] { dict set delays $name $kinds }
+  set added {}
+
+  proc mean_arrivals {pins internal growth ports root} {
+    set arrivals {}
+    foreach corner {slow fast} {
+      set sum 0.0
+      foreach pin $pins { set sum [expr {$sum + [clock_arrival [get_pins $pin] $root $corner]}] }
+      dict set arrivals partitions $corner [expr {$sum / [llength $pins] + [dict get $internal $corner] + [dict get $growth partitions $corner]}]
+      dict for {clock port} $ports {
+        dict set arrivals $clock $corner [expr {[register_arrival $clock $corner] + [dict get $growth $clock $corner]}]
       }
     }
-    if {$late} {
+    return $arrivals
+  }
+
+  # the worse corner's spread, and the squared distances of the means from their average
+  proc spread {arrivals} {
+    set worst 0.0
+    foreach corner {slow fast} {
+      set times [lmap name [dict keys $arrivals] { dict get $arrivals $name $corner }]
+      set worst [expr {max($worst, [tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times])}]
+    }
+    return $worst
+  }
+  # The aims: clk's registers within 8 ps of axi_clk's, which they exchange data with, at both
+  # corners, and within 8 ps of the partitions' at the fast corner and 16 ps at the slow one.
+  # axi_clk's registers exchange nothing with the partitions. The partitions' own trees lose a
+  # smaller share of their delay from the slow corner to the fast one than the top's, and came
+  # 5.2 ps ahead of clk at the slow corner and 8.5 ps behind it at the fast one, which no delay at
+  # a root mends (run r2). They are set by the fast corner, where hold at their pins is decided;
+  # setup at the slow corner has 40 ps and more on both sides of the pins.
+  proc apart {arrivals} {
+    foreach corner {slow fast} {
+      set clk [dict get $arrivals clk $corner]
+      foreach {other bound} [dict get {slow {axi_clk 8 partitions 16} fast {axi_clk 8 partitions 8}} $corner] {
+        if {[dict exists $arrivals $other] && abs([dict get $arrivals $other $corner] - $clk) >= $bound} { return 0 }
+      }
+    }
+    return 1
+  }
+  # the squared distances from the latest mean at each corner, the partitions' at the slow corner
+  # at the share that their wider bound gives (8 / 16 squared)
+  proc scatter {arrivals} {
+    set sum 0.0
+    foreach corner {slow fast} {
+      set latest [tcl::mathfunc::max {*}[lmap name [dict keys $arrivals] { dict get $arrivals $name $corner }]]
+      foreach name [dict keys $arrivals] {
+        set weight [expr {$name eq "partitions" && $corner eq "slow" ? 0.25 : 1.0}]
+        set sum [expr {$sum + $weight * ($latest - [dict get $arrivals $name $corner]) ** 2}]
+      }
+    }
+    return $sum
+  }
+
+
+
+  set balanced 0
+  for {set round 0} {$round < 48} {incr round} {
+    estimate_parasitics -placement
+    set arrivals [mean_arrivals $pins $internal $growth $ports $root]
+    set now [spread $arrivals]
+    puts "clock arrivals with growth, slow / fast: [dict map {name times} $arrivals { format %.1f/%.1f [dict get $times slow] [dict get $times fast] }], spread [format %.1f $now]"
+    if {$now < 3} {
       set balanced 1
       break
     }
+
+    # each step's outcome, from the delays of its kind as last measured
+    set best {}
+    foreach name [dict keys $arrivals] {
+      set steps {}
+      dict for {kind delay} [dict get $delays $name] { lappend steps [list add $kind $delay] }
+      foreach buffer [lsearch -all -inline -index 0 $added $name] {
+        set master [[[$block findInst [lindex $buffer 1]] getMaster] getName]
+        dict for {kind delay} [dict get $delays $name] {
+          if {$kind eq $master} continue
+          set change [dict map {corner time} $delay { expr {$time - [dict get $delays $name $master $corner]} }]
+          lappend steps [list swap [list [lindex $buffer 1] $kind] $change]
+        }
+      }
+      foreach step $steps {
+        set trial $arrivals
+        foreach corner {slow fast} {
+          dict set trial $name $corner [expr {[dict get $arrivals $name $corner] + [dict get [lindex $step 2] $corner]}]
+        }
+        set outcome [scatter $trial]
+        if {$best eq "" || $outcome < [lindex $best 0]} { set best [list $outcome $name {*}[lrange $step 0 1]] }
+      }
+    }
+    lassign $best outcome name action what
+    if {$outcome > [scatter $arrivals] - 1.0} {
+      set balanced [apart $arrivals]
+      break
+    }
+    if {$action eq "add"} {
+      if {$name eq "partitions"} {
+        set trunk_input [[$trunk_buffer findITerm A] getNet]
+        set others [lmap iterm [$trunk_input getITerms] { [$iterm getInst] getName }]
+        set buffer [buffer_loads $block $trunk_input $root ${root}_partition_delay \
+          [lsearch -all -inline -not $others ${root}_partition_trunk] $what]
+      } else {
+        set port [dict get $ports $name]
+        set buffer [buffer_loads $block [[$block findBTerm $port] getNet] $port ${port}_root_delay [list ${root}_partition_*] $what]
+      }
+      lappend added [list $name [$buffer getName]]
+    } else {
+      lassign $what buffer kind
+      set master [[[$block findInst $buffer] getMaster] getName]
+      [$block findInst $buffer] swapMaster [[ord::get_db] findMaster $kind]
+    }
     detailed_placement
+
+    # The step's measured effect becomes the delay of its kind for that clock: an added buffer's
+    # own, or the swapped buffer's old kind's plus the change.
+    estimate_parasitics -placement
+    set after [mean_arrivals $pins $internal $growth $ports $root]
+    set change [dict map {corner time} [dict get $after $name] { expr {$time - [dict get $arrivals $name $corner]} }]
+    if {$action eq "add"} {
+      dict set delays $name $what $change
+    } else {
+      dict set delays $name $kind [dict map {corner time} $change { expr {$time + [dict get $delays $name $master $corner]} }]
+    }
   }
-  if {!$balanced} { error "the clock roots are not balanced within 8 ps after 24 rounds" }
+  # The routed layout is trimmed again after detailed routing (clock_trim.tcl), so a balance that
+  # misses the bounds here is reported and the flow goes on.
+  if {!$balanced} { puts "WARNING: the clock roots are not within their bounds at both corners after the balance" }
+  set slvt [llength [lmap buffer $added { if {[string match *_SL [[[$block findInst [lindex $buffer 1]] getMaster] getName]]} { set buffer } else continue }]]
+  puts "clock roots: [llength $added] delay buffers, $slvt of them SLVT, spread [format %.1f $now] ps with growth"
 }
 
 # An sram takes its clock from a buffer of its own at its pin, fed from the tree of the earliest
@@ -251,21 +398,7 @@ dict for {name root} $::sram_clock_nets {
 }
 estimate_parasitics -placement
 
-# buffers of the tree that are left with no load
-set removed 1
-while {$removed} {
-  set removed 0
-  foreach inst [$block getInsts] {
-    if {![regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]} continue
-    set output [$inst findITerm Y]
-    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
-    set net [$output getNet]
-    if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]]} continue
-    odb::dbNet_destroy $net
-    odb::dbInst_destroy $inst
-    set removed 1
-  }
-}
+remove_unloaded $block
 global_connect
 detailed_placement
 
@@ -275,17 +408,25 @@ detailed_placement
 # away, get trees of their own; theirs pairs a north and a south pin on a buffer in the spine.
 # The logic that holds the srams' enables low in shift gets one too, as the srams are clocked
 # ahead of their registers. Placement repair left the enable as chains of up to 12 buffers.
-proc enable_sinks {net sinks repeaters} {
+# Buffers and inverters on the way are passed through, and each pin is found with the number of
+# inversions before it. Placement repair had put inverter pairs (CKINVDCx16 and INVx1) on the enable:
+# passed through as buffers, the pins behind one of them took the enable itself, and AXI registers
+# shifted in functional use (run r4).
+proc enable_sinks {net sinks repeaters {inverted 0}} {
   upvar $sinks found
   upvar $repeaters chain
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} continue
     set inst [$iterm getInst]
-    if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|HB)} $master]} {
       lappend chain $inst
-      enable_sinks [[$inst findITerm Y] getNet] found chain
+      enable_sinks [[$inst findITerm Y] getNet] found chain $inverted
+    } elseif {[regexp {^(INV|CKINV)} $master]} {
+      lappend chain $inst
+      enable_sinks [[$inst findITerm Y] getNet] found chain [expr {!$inverted}]
     } else {
-      lappend found $iterm
+      lappend found [list $iterm $inverted]
     }
   }
 }
@@ -327,9 +468,12 @@ set sinks {}
 set repeaters {}
 enable_sinks $port_net sinks repeaters
 set branches {}
-foreach pin $sinks {
+foreach sink $sinks {
+  lassign $sink pin inverted
   set master [[$pin getInst] getMaster]
-  if {[string match ICG* [$master getName]]} {
+  if {$inverted} {
+    dict lappend branches inverted $pin
+  } elseif {[string match ICG* [$master getName]]} {
     dict lappend branches gates $pin
   } elseif {[$master isBlock]} {
     dict lappend branches partitions $pin
@@ -349,14 +493,16 @@ foreach inst $repeaters {
 }
 # The enable is timed at the 5 ns shift clock alone, so a buffer takes 32 register pins; the clock
 # gates keep groups of 12, as they lie farther apart.
+# Pins that took the enable inverted keep it so, through an inverter at the root of their tree.
 dict for {branch pins} $branches {
-  set root [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL] scan_en_${branch}]
+  set master [expr {$branch eq "inverted" ? "INVx8_ASAP7_75t_SL" : "BUFx16f_ASAP7_75t_SL"}]
+  set root [odb::dbInst_create $block [[ord::get_db] findMaster $master] scan_en_${branch}]
   set net [odb::dbNet_create $block scan_en_${branch}_net]
   [$root findITerm A] connect $port_net
   [$root findITerm Y] connect $net
   $root setLocation [$port_box xMin] [$port_box yMin]
   $root setPlacementStatus PLACED
-  set levels [enable_tree $block $pins $net scan_en_${branch} [dict get {registers 32 gates 12 logic 12 partitions 2} $branch]]
+  set levels [enable_tree $block $pins $net scan_en_${branch} [dict get {registers 32 gates 12 logic 12 partitions 2 inverted 12} $branch]]
   puts "scan enable: [llength $pins] pins of the $branch on a tree of [expr {$levels + 1}] levels"
 }
 
@@ -364,7 +510,9 @@ dict for {branch pins} $branches {
 # shift mode all of them, in functional mode the scan input of their chain) but taken on another
 # tree, which shares no cell with clk's, so their hold gets no credit for a common path (about
 # 25 ps at the slow corner). Each gets three buffers at its pin, which the budgets can spare, kept
-# out of setup repair, which otherwise takes some of them away.
+# out of setup repair, which otherwise takes some of them away. They are BUFx4f: at the foot of the
+# channel, where the north edge's wires all land, routes went round and BUFx2 edges reached 357 ps
+# against the limit of 320 (run r12).
 set delayed 0
 set clock_ports [lmap clock [all_clocks] { get_full_name [get_property $clock sources] }]
 set inputs {}
@@ -386,7 +534,7 @@ dict for {name bterm} $inputs {
   set input $net
   set stem [string map {[ _ ] {}} $name]
   foreach stage {0 1 2} {
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] ${stem}_hold_$stage]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R] ${stem}_hold_$stage]
     set output [odb::dbNet_create $block ${stem}_hold_net_$stage]
     [$buffer findITerm A] connect $input
     [$buffer findITerm Y] connect $output

@@ -13,7 +13,9 @@ foreach inst [$block getInsts] {
 }
 puts "sram clock pins held off the tree: [dict size $::sram_clock_nets]"
 
-# the partitions' clock nets, whose pins the tree builder takes as sinks and POST_CTS_TCL moves
+# The partitions' clock pins leave their net while the tree is built, and POST_CTS_TCL feeds them
+# from a trunk of their own. As sinks of the tree builder they drew the top's tree from 8 to 11
+# levels, and its registers' mean from 383 to 430 ps at the slow corner (runs r5b and r5).
 set ::partition_clock_nets {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -21,6 +23,7 @@ foreach inst [$block getInsts] {
   set pin [$inst findITerm clk]
   if {$pin eq "NULL" || [$pin getNet] eq "NULL"} continue
   dict set ::partition_clock_nets [$inst getName] [[$pin getNet] getName]
+  $pin disconnect
 }
 
 # registers split in two along the wider side of their box, until each group holds at most limit
@@ -101,12 +104,15 @@ for {set chain $first_chain} {$chain <= $last_chain} {incr chain} {
     set net [[$flop findITerm QN] getNet]
   }
 
-  # the chain's end, walked back from its scan output port through the buffers on the way, which
-  # placement repair may have put in or taken out
+  # The chain's end, walked back from its scan output port through the buffers on the way, which
+  # placement repair may have put in or taken out. A buffer whose output also feeds the logic is the
+  # last register's own, and the walk stops before it: walked through, its input moved to the new
+  # last register with the logic behind it, and a crossbar bit took another station bit (run r9).
   set port [$block findBTerm "scan_out\[$chain\]"]
   set link $port
   set end [$port getNet]
   while {[$end getFirstOutput] ne "NULL" && [regexp {^(BUF|HB)} [[[[$end getFirstOutput] getInst] getMaster] getName]]} {
+    if {[llength [$end getITerms]] + [llength [$end getBTerms]] != 2} break
     set link [[[$end getFirstOutput] getInst] findITerm A]
     set end [$link getNet]
   }

@@ -78,6 +78,16 @@ foreach clock $clocks {
       set previous [odb::dbNet_create $block "scan_in_$chain"]
       $head connect $previous
     }
+    # The input gets a buffer of its own too, as the ports' buffers were placed before the chains.
+    # Hold repair used to put one there while the input's minimum delay was 0 (run r3).
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] scan_in_buffer_$chain]
+    set input [odb::dbNet_create $block "scan_in_buffered_$chain"]
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm Y] connect $input
+    set pin [[lindex [$head getBPins] 0] getBBox]
+    $buffer setLocation [$pin xMin] [$pin yMin]
+    $buffer setPlacementStatus PLACED
+    set previous $input
     foreach inst $order {
       [$inst findITerm SI] connect $previous
       set previous [scan_net [$inst findITerm QN] $block "[$inst getName]_scan_q"]

@@ -14,6 +14,14 @@ export PARTITION_HALO = 1.08
 
 # clock tree: the partitions' registers lie behind their clock pin by this mean latency
 export PARTITION_SLOW_LATENCY = $(BANK_VIEWS)/kvsu_bank_slow_latency.txt
+export PARTITION_FAST_LATENCY = $(BANK_VIEWS)/kvsu_bank_fast_latency.txt
+
+# What the routed layout adds to each mean clock arrival over the balance's estimate, at the slow
+# and the fast corner (ps): sign-off's means of run r12 before its trim less the balance's figures.
+# The partitions' comes from the flow's extraction with clk's difference to sign-off added. The
+# figures moved by up to 40 ps from one placement to the next (runs r3 to r12), so the roots are
+# trimmed again on the routed layout.
+export CLOCK_GROWTH = partitions 16.9 17.9 clk 21.7 19.9 axi_clk 41.2 26.1
 export HOLD_DELAY_CLOCKS = axi_clk
 
 # The tree builder may spread the top's registers over 60 ps. Bound at 20 ps it spent nine to eleven
@@ -38,11 +46,45 @@ export ADDITIONAL_GDS = $(BANK_GDS)
 
 include $(PROJECT)/flow/common.mk
 
-# Repair aims 30 ps past zero: paths from axi_clk to clk get no credit for a common clock path,
-# as the two trees share no cell, and the derates on about 430 ps of each tree move them most.
-export SETUP_SLACK_MARGIN = 30
+# Placement is not timing-driven at the top: there it rebuffered 5,066 nets, which stayed to the end,
+# and the top met setup by 64.7 ps in the flow; placed by wire length alone, repair put in 3,735
+# slew buffers and 303 rebuffers, and setup was met by 57.1 ps (runs r9 and r11).
+export GPL_TIMING_DRIVEN = 0
+
+# Repair aims 10 ps past zero. Release 1.1 aimed 30 ps past it, as routing moved paths between the
+# trees of axi_clk and clk, which share no cell, and the flow's extraction left out the vias. With
+# the vias in and the roots trimmed on the routed layout, the flow's worst setup slack read
+# 82.75 ps where sign-off read 83.0 ps (run r6).
+export SETUP_SLACK_MARGIN = 10
 
 # Hold repair aims 6 ps past zero at the top. Near the margin, sign-off read hold up to 3.8 ps worse
 # than the flow's extraction, but for the descriptor srams' data pins (9.2 ps), whose clock gives
 # them 17 ps; flat timing read the top's register paths within 1 ps of the top alone (run e20).
 export HOLD_SLACK_MARGIN = 6
+
+# After detailed routing the clock roots are trimmed on extracted wires and hold is repaired there
+# to the same margin, as in the partition: the crossing from axi_clk into clear_seen read 18.1 ps in
+# the global route's estimate and 5.2 ps at sign-off (run release-1.2).
+export POST_DETAIL_ROUTE_TCL = $(PROJECT)/flow/kvsu/routed.tcl
+export ROUTED_HOLD_MARGIN = 6
+
+# The trim may make clk's registers later, up to this mean at the slow corner in the flow's
+# extraction: release 1.2's 436.0 ps as sign-off reads it, less the 7.4 ps by which sign-off read the
+# mean later than the flow (run r12).
+export CLOCK_TRIM_LIMIT = 428
+
+# repair sizes the port buffers for the shift constraints' output load, to an edge of 305 ps
+export OUTPUT_REPAIR_LOAD = 10
+export OUTPUT_REPAIR_SLEW = 305
+
+# Nets routed at twice the spacing: the resets from their ports, and the clock lines from the trunk
+# to the partitions. The clock ports' own nets, 140 um down the channel from the weak driver
+# that the constraints give, are left at the usual spacing: spaced, the extraction of the flow read
+# axi_clk's 8.8 ps sooner than sign-off's did, against 3.0 ps before (runs r6 and release-1.2).
+export SPACED_PORTS = rst_n axi_rst_n
+export SPACED_NETS = clk_partitions clk_partition_delay_net_* *_clock_line
+
+# The long runs of the read data and of the east streams keep a free track beside them: the read
+# data's share of coupling fell from 0.48 to 0.22 (run r7a, the flow's extraction).
+export SPACED_DRIVERS = u_bank*/rd_* g_station*u_read.beat_*/QN u_east*/QN
+export SPACED_MIN_LENGTH = 50
