@@ -74,9 +74,65 @@ partition pins within another 400 ps (325 ps in run e10). In ``func`` it was tim
 input, so the partition's SRAM enables, which are held low from ``scan_en`` and clocked early on
 purpose, set the partition's worst setup path (8.6 ps in run clean-3).
 
-Every partition input is driven by ``BUFx4_ASAP7_75t_L`` and every output drives 5 fF. All
-minimum delays are 0. The abstract views are written without the drivers, because a driver on
-the clock pin would count into every arc of the model.
+Every partition input is driven by ``BUFx4_ASAP7_75t_L`` and every output drives 5 fF. The
+abstract views are written without the drivers, because a driver on the clock pin would count into
+every arc of the model.
+
+Minimum input delays
+~~~~~~~~~~~~~~~~~~~~
+
+Since release 1.3 the inputs carry minimum delays that the top's layout has shown it gives, in both
+modes. Until then they were 0, and 682 of the partition's 721 hold buffers padded its input paths
+for data that arrives much later (run clean-4). A minimum delay counts from the register nearest
+the partition's mean clock arrival, as the maximum does, so the partition alone times an input
+path's hold with that register's clock early-derated and the input register's late-derated. Flat
+timing sees more: the top's clock line to the partition pin, late-derated on the capture side, and
+the top's own data path. The minimum delay that the partition may assume is therefore, for each
+input, the worst hold slack through its pin in flat timing less the worst hold slack of the same
+path in the partition alone with a minimum delay of 0. The hold buffers inside the partition count
+the same in both and drop out. ``scripts/partition_inputs.tcl`` reads both at the fast corner with
+the constraints' derates, on the sign-off parasitics of both levels, in all four placements.
+
+Measured on the top of run r1 with the partition of release 1.2, the least difference of each group
+over its pins and the four placements is below, always in ``u_bank3`` or ``u_bank2``, the south
+partitions, whose pins lie nearest the stations and the west port. The minimum delay is that less
+a margin of 12 ps: 8 ps because the top's clock tree places the partitions' registers within 8 ps
+of its own, which the rebuilt top may use in either direction, and 4 ps for the difference between
+the flow's extraction, on which the top repairs its hold, and sign-off's (3.8 ps at the top in run
+e20). The margin does not cover a top whose layout brings data to a pin earlier than this one, so
+the same figures are read again on each release's layout (below).
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - least difference (run r1)
+     - where
+     - minimum input delay
+   * - ``app_*``
+     - 20.3 ps
+     - ``u_bank3/app_data[29]``
+     - 8 ps
+   * - ``rdesc_*``
+     - 29.5 ps
+     - ``u_bank3/rdesc_data[66]``
+     - 17 ps
+   * - ``adesc_*``
+     - 38.0 ps
+     - ``u_bank3/adesc_valid``
+     - 26 ps
+   * - ``rst_n``
+     - 37.3 ps
+     - ``u_bank3/rst_n``
+     - 25 ps
+   * - ``scan_in``
+     - 67.7 ps
+     - ``u_bank2/scan_in[1]``
+     - 55 ps
+
+The views written from the partition's layout then carry the larger hold requirement of each input
+in their hold arcs, which the top's timing and its hold repair meet. ``scan_en`` keeps 0, as it is
+timed in ``shift`` alone, and the outputs keep 0.
 
 Partition size
 --------------

@@ -19,7 +19,14 @@ set_load 5 [all_outputs]
 set outside [at_mean_arrival clk]
 set inputs [delete_from_list [all_inputs] [get_ports {clk scan_en}]]
 set_input_delay {*}$outside -max 1000 $inputs
-set_input_delay {*}$outside -min 0 $inputs
+
+# Minimum input delays: the top's earliest arrival at each group of pins in the shortest of the
+# four placements, as flat hold reads it against this level's own, less 6 ps (budgets).
+set_input_delay {*}$outside -min 15 [get_ports app_*]
+set_input_delay {*}$outside -min 12 [get_ports rdesc_*]
+set_input_delay {*}$outside -min 22 [get_ports adesc_*]
+set_input_delay {*}$outside -min 30 [get_ports rst_n]
+set_input_delay {*}$outside -min 45 [get_ports scan_in*]
 
 # the scan enable switches between shift and capture under this clock, and reaches the partition
 # through the top's enable tree after the top's own 1.0 ns

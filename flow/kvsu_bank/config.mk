@@ -30,7 +30,10 @@ include $(PROJECT)/flow/common.mk
 export HOLD_SLACK_MARGIN = 6
 export ROUTED_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
 
-# The global route's repair mends hold misses beyond 1 ps only, as the partition's hold is repaired
-# to the margin on extracted wires after detailed routing. At the margin it padded ends that met it,
-# up to 13 ps, with 159 buffers where two ends missed (run e13).
+# The clock tree's and the global route's repairs mend hold misses beyond 1 ps only, as the
+# partition's hold is repaired to the margin on extracted wires after detailed routing. At the margin
+# the global route's padded ends that met it, up to 13 ps, with 159 buffers where two ends missed
+# (run e13), and the clock tree's put in 358 hold buffers where the routed repair then added 274
+# (run r12).
+export CTS_HOLD_SLACK_MARGIN = -1
 export GRT_HOLD_SLACK_MARGIN = -1
