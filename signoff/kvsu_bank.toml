@@ -27,11 +27,27 @@ model = ["model/macros/fakeram_256x128.sv"]
 name = "fakeram_256x64"
 model = ["model/macros/fakeram_256x64.sv"]
 
-# port budgets, split with the top's stations (the budgets manual)
+# Port budgets, split with the top's stations, and the minimum input delays that the top's layout
+# gives (the budgets manual). Each group's entry comes before the mode's entry for every port.
 [[timing.port]]
-name = ["app_*", "rdesc_*", "adesc_*", "rst_n"]
+name = ["app_*"]
 modes = ["func"]
-input_ns = [0.0, 0.40]
+input_ns = [0.015, 0.40]
+
+[[timing.port]]
+name = ["rdesc_*"]
+modes = ["func"]
+input_ns = [0.012, 0.40]
+
+[[timing.port]]
+name = ["adesc_*"]
+modes = ["func"]
+input_ns = [0.022, 0.40]
+
+[[timing.port]]
+name = ["rst_n"]
+modes = ["func"]
+input_ns = [0.030, 0.40]
 
 [[timing.port]]
 name = ["rd_*", "err_*"]
@@ -41,7 +57,7 @@ output_ns = [0.0, 0.40]
 [[timing.port]]
 name = ["scan_in*"]
 modes = ["func"]
-input_ns = [0.0, 0.55]
+input_ns = [0.045, 0.55]
 
 [[timing.port]]
 name = ["scan_out*"]
@@ -53,6 +69,31 @@ name = ["*"]
 modes = ["func"]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
+
+[[timing.port]]
+name = ["app_*"]
+modes = ["shift"]
+input_ns = [0.015, 1.0]
+
+[[timing.port]]
+name = ["rdesc_*"]
+modes = ["shift"]
+input_ns = [0.012, 1.0]
+
+[[timing.port]]
+name = ["adesc_*"]
+modes = ["shift"]
+input_ns = [0.022, 1.0]
+
+[[timing.port]]
+name = ["rst_n"]
+modes = ["shift"]
+input_ns = [0.030, 1.0]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["shift"]
+input_ns = [0.045, 1.0]
 
 [[timing.port]]
 name = ["*"]
