@@ -155,8 +155,10 @@ eco-picture: $(ECO_RESULTS)/6_final.def
 	  PNG=doc/images/kvsu_$(ECO_NAME).png klayout -zz -r scripts/eco_picture.py
 
 # Bad inputs of the ECO's own checks: a routed top that is not the release's, and a plan that lacks
-# one connection of the new logic. The plan is made for a change kept as a test input, the clear of
-# releases 1.0 and 1.1 at both clk edges, on the current release's routed top.
+# one input connection of the new logic. The plan is made for a change kept as a test input, error
+# counter 0 cleared at both clk edges as in releases 1.0 and 1.1, on the current release's routed
+# top. The flow handles added and changed registers, not removed ones, so the change keeps
+# clear_seen in use.
 .PHONY: case-eco-start case-eco-plan case-bench-clear-both-edges
 check-cases: case-eco-start case-eco-plan case-bench-clear-both-edges
 ECO_CASE := $(MAKE) --no-print-directory ECO_NAME=eco_case ECO_PATCH=tests/cases/eco_clear_both_edges.patch
@@ -170,7 +172,7 @@ case-eco-start:
 case-eco-plan:
 	@$(ECO_CASE) $(ECO_CASE_DIR)/patch/plan.txt > $(CASES)/eco_plan_make.log 2>&1 || { tail -20 $(CASES)/eco_plan_make.log; \
 	  echo "FAIL $@: no plan for the case's change, so the case cannot run"; exit 1; }
-	@mkdir -p $(CASES)/eco && awk '/^connect eco_case_/ && !done && $$4 == "routed" {done = 1; next} {print}' $(ECO_CASE_DIR)/patch/plan.txt > $(CASES)/eco/plan.txt
+	@mkdir -p $(CASES)/eco && awk '/^connect eco_case_/ && !done && $$4 == "routed" && $$3 != "Y" {done = 1; next} {print}' $(ECO_CASE_DIR)/patch/plan.txt > $(CASES)/eco/plan.txt
 	@if cmp -s $(ECO_CASE_DIR)/patch/plan.txt $(CASES)/eco/plan.txt; then echo "FAIL $@: the plan was not changed, so the case cannot run"; exit 1; fi
 	@$(call expect_failure,$@,$(ECO_CASE) eco-case-verify CASE_PLAN=$(CASES)/eco/plan.txt CASE_VERIFIED=$(CASES)/eco/verified.txt,misses the patched function)
 
@@ -178,8 +180,8 @@ case-eco-plan:
 eco-case-verify:
 	@$(call eco_verify,$(CASE_PLAN),$(CASE_VERIFIED),case_verify.log)
 
-# the clear run on the clear of releases 1.0 and 1.1, which loses the event at the clear's first
-# edge and must fail
+# the clear run on counter 0 cleared at both edges, which loses the event at the clear's first edge
+# and must fail
 case-bench-clear-both-edges: $(CELL_MODELS)
 	@$(ECO_CASE) eco-sources > $(CASES)/clear_sources.log 2>&1 || { cat $(CASES)/clear_sources.log; exit 1; }
 	@mkdir -p $(CASES)/clear && { cat $(CELL_MODELS); printf '%s\n' $(addprefix $(ECO_CASE_DIR)/src/,$(RTL_kvsu)) \
