@@ -43,7 +43,11 @@ proc trim_means {trim_pins partition_pins internal} {
       dict set means $clock $corner [expr {$sum / [llength $pins]}]
     }
     set sum 0.0
-    foreach pin $partition_pins { set sum [expr {$sum + [trim_arrival $pin clk $corner]}] }
+    foreach pin $partition_pins {
+      set arrival [trim_arrival $pin clk $corner]
+      dict set means "pin [get_name [get_cells -of_objects $pin]]" $corner $arrival
+      set sum [expr {$sum + $arrival}]
+    }
     dict set means partitions $corner [expr {$sum / [llength $partition_pins] + [dict get $internal $corner]}]
   }
   return $means
@@ -57,6 +61,16 @@ proc trim_cost {means} {
   set sum 0.0
   set over [expr {[dict get $means clk slow] - $::env(CLOCK_TRIM_LIMIT)}]
   if {$over > 0} { set sum [expr {$sum + 100.0 * $over ** 2}] }
+  # The four partitions' clock pins are drawn together too, at half the weight: their lines from
+  # the trunk differ in length, and in release 1.3's first run u_bank0's pin came 35 ps before
+  # u_bank3's at the slow corner, which put its registers 46.4 ps from the mean of both levels'
+  # registers, over the 44.4 ps that the port budgets allow.
+  set pins [dict keys [dict filter $means key "pin *"]]
+  foreach corner {slow fast} {
+    if {![llength $pins]} break
+    set mean [expr {[tcl::mathop::+ {*}[lmap pin $pins { dict get $means $pin $corner }]] / [llength $pins]}]
+    foreach pin $pins { set sum [expr {$sum + 0.5 * ([dict get $means $pin $corner] - $mean) ** 2}] }
+  }
   foreach corner {slow fast} {
     foreach {other weight} [dict get {slow {axi_clk 1.0 partitions 0.25} fast {axi_clk 1.0 partitions 1.0}} $corner] {
       set sum [expr {$sum + $weight * ([dict get $means $other $corner] - [dict get $means clk $corner]) ** 2}]
@@ -78,6 +92,8 @@ foreach inst [$block getInsts] {
     lappend buffers [list $name $clock $clock]
   } elseif {[regexp {^clk_partition_delay_[0-9]+$} $name]} {
     lappend buffers [list $name clk partitions]
+  } elseif {[regexp {^(u_bank[0-9]+)_clock_(feed|buffer)$} $name -> partition]} {
+    lappend buffers [list $name clk "pin $partition"]
   }
 }
 
@@ -97,6 +113,10 @@ for {set round 0} {$round < 40} {incr round} {
       foreach corner {slow fast} {
         set change [expr {[dict get $delays $corner] * ([dict get $factors $other $corner] / [dict get $factors $vt $corner] - 1)}]
         dict set trial $owner $corner [expr {[dict get $means $owner $corner] + $change}]
+        if {[string match "pin *" $owner]} {
+          set share [expr {$change / [llength $partition_pins]}]
+          dict set trial partitions $corner [expr {[dict get $means partitions $corner] + $share}]
+        }
       }
       set outcome [trim_cost $trial]
       if {$best eq "" || $outcome < [lindex $best 0]} { set best [list $outcome $buffer $stem$other] }

@@ -51,11 +51,13 @@ include $(PROJECT)/flow/common.mk
 # slew buffers and 303 rebuffers, and setup was met by 57.1 ps (runs r9 and r11).
 export GPL_TIMING_DRIVEN = 0
 
-# Repair aims 10 ps past zero. Release 1.1 aimed 30 ps past it, as routing moved paths between the
+# Repair aims 15 ps past zero. Release 1.1 aimed 30 ps past it, as routing moved paths between the
 # trees of axi_clk and clk, which share no cell, and the flow's extraction left out the vias. With
 # the vias in and the roots trimmed on the routed layout, the flow's worst setup slack read
-# 82.75 ps where sign-off read 83.0 ps (run r6).
-export SETUP_SLACK_MARGIN = 10
+# 82.75 ps where sign-off read 83.0 ps (run r6). The margin still covers the partition view's
+# optimism at its pins, which read u_bank1's append inputs 12.6 ps better than flat timing in
+# release 1.3's first run, where the margin was 10 ps and the abstract study failed.
+export SETUP_SLACK_MARGIN = 15
 
 # Hold repair aims 6 ps past zero at the top. Near the margin, sign-off read hold up to 3.8 ps worse
 # than the flow's extraction, but for the descriptor srams' data pins (9.2 ps), whose clock gives
