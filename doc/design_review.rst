@@ -6,9 +6,12 @@ it: area and pin counts against the floorplan, timing budgets across the boundar
 the clock and power plans, and the unit's own hazards. Each row below gives a fault shown with its
 failing case, the fix now in the specification or the interface manual, and what covers it. Rows
 DR11 to DR14 come from a second review of the plan, C1 to C6 from the review of the changed
-clock plan of release 1.1, which worked its cases on the layouts of run e10, and E1 to E7 from the
+clock plan of release 1.1, which worked its cases on the layouts of run e10, E1 to E7 from the
 review of the plan of ECO 1 (release 1.2), which worked its cases on the patched RTL in a bench of
-its own and on a copy of the ECO's first layout.
+its own and on a copy of the ECO's first layout, and P1 to P12 from the review of the plans of
+release 1.3 (repair buffers at the top, the partition's input budget and the offset between the
+clocks), which worked its cases by hand from the plans, the documents and the flow's scripts.
+Row E8 records the proof that ECO 1's single register rests on.
 
 A test named below is a run of the top-level testbench ``kvsu_tb``, which compares the unit with the
 reference model in every cycle, or a property of ``kvsu_tb_assertions``, which holds in every run.
@@ -374,6 +377,100 @@ mended after it. A row covered by a check says which run of that check on record
        the edge after the write's handshakes, not a cycle later.
      - low
      - Corrected in the specification and the sign-off configuration.
+     - None; a matter of the documents.
+   * - E8
+     - One ``clear_seen`` register serves all twelve counters, which is right only while two clears
+       are at least three ``axi_clk`` cycles apart. A slave that issued a write from its handshakes
+       would let a second clear follow the first two cycles later, and the specification argued the
+       spacing without a check.
+     - medium
+     - None needed in the RTL: the slave issues a write from its held flags one edge after the
+       handshakes and raises its readies only at the B handshake. The spacing is now proved.
+     - ``tb/formal/clear_spacing.sh`` (``make ci-clear-spacing``, in CI): from the slave's reset,
+       under any inputs and later resets, every clear lasts one cycle and follows the one before
+       by at least three (abc pdr, unbounded, under a second). Its control
+       (``case-clear-spacing-back-to-back``) fails with clears two cycles apart.
+   * - P1
+     - The partition's input budget took the earliest data arrival less the reference register's
+       early clock arrival, and so left out the late derate on the top's clock path to the
+       partition pin, which flat timing counts: about 13 ps at ``u_bank3``. For the append inputs
+       the plan's 26.9 ps was about 13 ps more than flat timing allows.
+     - high
+     - The budget of each input is the worst hold slack through its pin in flat timing less that of
+       the same path in the partition alone with a minimum delay of 0, the least over the four
+       placements (budgets manual, Minimum input delays).
+     - ``make partition-inputs`` on the release run; flat timing in both modes.
+   * - P2
+     - The 10 ps margin of the input budget was smaller than its own terms, and hold buffers taken
+       out of the partition could come back at the top, uncounted.
+     - medium
+     - The margin is stated term by term in the budgets manual; the top's hold buffers on nets into
+       the partitions are counted before and after in the run records.
+     - ``make cell-census`` on the release run.
+   * - P3
+     - Nothing in the plan made every path between the clocks meet 6 ps of hold as sign-off reads it;
+       the crossing into ``clear_seen`` had read 18.1 ps in the router and 5.2 ps at sign-off, and
+       the plan gave no cause.
+     - high
+     - The cause was found: the flow's extraction left out the vias' resistance, which sign-off
+       counts. Each cut layer now takes the platform's resistance, and the top's hold is repaired
+       on extracted wires after detailed routing at the 6 ps margin.
+     - The sign-off hold reports between the clocks in the release run.
+   * - P4
+     - The growth allowances of the root balance came from one run, differed between the clocks by
+       more than the 8 ps aim, and left no reserve.
+     - medium
+     - The roots are trimmed again after detailed routing on extracted wires, by swapping the
+       threshold voltage of root delay buffers, which moves no wire.
+     - Sign-off's clock means of the release run, against runs r3 to r16 in the run record
+       clock-offset-1.
+   * - P5
+     - The glitch bound of 0.5 was already missed by the worst clock net (0.683) and by
+       ``axi_rst_n`` (0.69 of the supply by the router's reading), and the plan added no spacing.
+     - high
+     - The resets, from their ports to the synchronizers, and the partitions' clock lines are routed
+       at twice the spacing. The clock ports' own nets are not, since spaced they were extracted
+       8.8 ps apart by the flow and sign-off (run r6).
+     - The coupling study of the release run, per net.
+   * - P6
+     - The delay bound compared the coupling push with the repair margins rather than with each
+       path's slack, and could not be measured as stated.
+     - medium
+     - The bound is the top's timing with its coupling doubled at the slow corner and left out at
+       the fast corner, which ``make coupling-timing`` measures.
+     - ``make coupling-timing`` on the release run (run record release-1.3).
+   * - P7
+     - Coupling on the clock lines moves the hold between the two clocks, which share no cell.
+     - medium
+     - The partitions' clock lines are spaced; the clock ports' nets are not (P5).
+     - The coupling timing and the sign-off hold reports of the release run.
+   * - P8
+     - The rebuilt top breaks ECO 1, whose start must be release 1.1's layout.
+     - high
+     - No fix needed: ECO 1 is part of the RTL since release 1.3, and the ECO flow starts from the
+       current release's routed top (``eco/start.sha256``).
+     - ``make check-cases`` on the release run (case-eco-start, case-eco-plan).
+   * - P9
+     - The plan counted the spine's tracks gross; the grid's straps and via stacks take about 470.
+     - low
+     - The specification counts them net.
+     - None; a matter of the documents.
+   * - P10
+     - The coupling figure cannot see coupling between the levels, the top's M7 over the
+       partitions' M6.
+     - low
+     - Not fixed: each level's extraction sees its own wires only, and the figure says so.
+     - None.
+   * - P11
+     - A minimum input delay raised in functional mode alone would fail the partition's hold in
+       shift at its chain heads.
+     - low
+     - Both modes carry the same minimum delays.
+     - The partition's sign-off and flat timing in shift mode.
+   * - P12
+     - Three of the plans' figures rested on measurements that no longer held.
+     - low
+     - The documents cite the figures of the release 1.3 runs.
      - None; a matter of the documents.
 
 Mutants

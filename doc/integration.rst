@@ -7,13 +7,11 @@ east, and the AXI4-Lite fabric and the chip's clock and reset reach it from the 
 and registers are specified in the interface manual, and the timing budgets of every port in the
 specification.
 
-Release 1.1 rebuilds both levels with the hold repair and the clock trees taken to their causes.
-Its figures below come from run clean-4, a build of commit 25a7cdc from a clean checkout, in which
-the partition passed the sign-off command, flat timing across the levels met setup and hold in both
-modes and the project's own checks passed. The top passed every sign-off check there but the
-crossing check, which failed on a fault of its sign-off configuration that was mended after it.
-The release runs are kept in the run records. The items that still rest on estimates or are open are
-listed under Not yet closed.
+Release 1.3 rebuilds both levels with ECO 1, the error counter clear of release 1.2, in its RTL.
+Run release-1.3 is one ``make signoff`` and one ``make handoff`` of its commit from a clean
+checkout; the run records give its results. Each figure below names the run that gave it; where
+that is an earlier run, the figure describes the floorplan, pins and grid, which release 1.3 keeps. The items that
+still rest on estimates or are open are listed under Not yet closed.
 
 Outline and pins
 ----------------
@@ -156,8 +154,8 @@ Scan
 The block has 40 scan chains. Chains 8p to 8p + 7 run through ``u_bankp`` and chains 32 to 39
 through the top. Every flip-flop except those of the reset synchronizers is on a chain. The scan
 flip-flop has only an inverted output, so a chain of odd length inverts the pattern and one of even
-length keeps it. The netlist gives the chain order and lengths. Release 1.2 adds ``clear_seen`` to
-chain 34, which grows from 866 to 867 flip-flops and now inverts. Shift runs with ``scan_en`` high and
+length keeps it. The netlist gives the chain order and lengths, and the chains are stitched anew in each
+release, ``clear_seen`` among the other flip-flops since release 1.3. Shift runs with ``scan_en`` high and
 every clock at 5 ns. The macros are neither read nor written while ``scan_en`` is high. ``scan_en``
 must be low in functional use.
 
@@ -166,10 +164,10 @@ Hand-off views
 
 ``make handoff`` gathers the views of both levels into ``build/handoff``, or the folder that
 ``HANDOFF`` names, from the final layouts of one run (``RUN`` for the top and ``BANK_RUN`` for the
-partition) and from the sign-off runs on those layouts. From release 1.2 the top's views come from
-the ECO'd database (``build/eco1``) and its sign-off run ``kvsu_eco1``; ``CHECK_TOP=kvsu`` takes the
-top as the flow leaves it instead. On the checkout's own build it first brings
-both levels up to date. ``HANDOFF_BUILD`` can name another build folder (with ``flow`` and
+partition) and from the sign-off runs on those layouts. Release 1.2's top views came from
+the ECO'd database and its sign-off run ``kvsu_eco1``; since release 1.3, which carries ECO 1 in its
+RTL, they come from the flow's top again. On the checkout's own build it first brings both levels
+up to date. ``HANDOFF_BUILD`` can name another build folder (with ``flow`` and
 ``signoff`` below it), which is then only read. The target stops on the first view that is
 missing, and on a sign-off run whose inputs do not hold the final layout of its level. Nothing
 under ``build`` is committed.
@@ -188,7 +186,7 @@ under ``build`` is committed.
    * - LEF
      - ``kvsu/kvsu.lef``
      - ``write_abstract_lef`` in ``flow/top_views.tcl``, run by ``make handoff``
-     - the top's routed database, after ECO 1
+     - the top's routed database
    * - LEF
      - ``kvsu_bank/kvsu_bank.lef``
      - ``write_abstract_lef`` in ``flow/views.tcl`` (``make kvsu_bank-views``)
@@ -204,7 +202,7 @@ under ``build`` is committed.
      - the partition's routed database and its extracted parasitics
    * - netlist
      - ``kvsu/kvsu.v``, ``kvsu_bank/kvsu_bank.v``
-     - the flow's final stage (for the top, after ``make eco``)
+     - the flow's final stage
      - each level's final layout, with the scan chains stitched
    * - partition clock latency
      - ``kvsu_bank/kvsu_bank_slow_latency.txt``, ``_typical_latency.txt``, ``_fast_latency.txt``
@@ -247,6 +245,13 @@ supply ports of its own, so the session that writes its Liberty views adds ``VDD
 ports to its copy of the database, and each view then states both supply pins as the partition's
 views do. The partition's LEF gives its
 signal pins on M5 along the edge that faces the spine and its supply pins on the M6 straps.
+
+Since release 1.3 the partition's inputs carry minimum delays (``app_*`` 15 ps, ``rdesc_*``
+12 ps, ``adesc_*`` 22 ps, ``rst_n`` 30 ps, ``scan_in`` 45 ps, against the register nearest the
+partition's mean clock arrival, in both modes), which the budgets manual derives from the top's
+layout. The partition's own hold repair leaves those paths that much less padded, so its Liberty
+views carry larger hold requirements at these inputs, which the top meets in its own timing and
+flat timing confirms. A top other than this one must meet the views' hold arcs as they stand.
 
 Beside its Liberty files, the flow writes the mean clock latency of the partition's registers at
 each corner (``kvsu_bank_CORNER_latency.txt`` in the build's views folder, in ps, without derates),
@@ -672,10 +677,10 @@ Not yet closed
 --------------
 
 The read latency, the dispatch delay and the append visibility are measured by the netlist latency
-bench on the final netlists for every partition and sub-bank, in run release-1.2 (on the ECO'd top)
-and in the hand-off's latency report, and equal the frozen figures. The scan chains are stitched in
-the netlists, and the scan shift check passes through all 40 chains (run release-1.2). These items
-are still open:
+bench on the final netlists for every partition and sub-bank, in run release-1.3 and in the
+hand-off's latency report, and equal the frozen figures. The scan chains are stitched in the
+netlists, and the scan shift check passes through all 40 chains (run release-1.3). These items are
+still open:
 
 * The static IR drop and the power rest on estimated macro powers (4 mW per sub-bank macro, 2 mW
   per descriptor macro).
@@ -683,34 +688,19 @@ are still open:
   derate at both corners.
 * The bump sites will be adjusted by the chip's physical design, and any other placement of them
   must be checked again at both levels.
-* The ECO's new crossing from ``axi_clk`` into ``clear_seen`` holds by 5.2 ps at sign-off (run
-  release-1.2), the worst hold of the top and of flat timing, against 7.2 ps in release 1.1. The
-  router's extraction gives it 18.1 ps, above the top's repair margin of 6 ps, so the ECO did not
-  repair it. Sign-off gives the clock ports the delay of their modelled driver (35.5 ps on ``clk``
-  and 24.7 ps on ``axi_clk`` at the fast corner, against 7.4 and 6.5 ps in the router), which does
-  not cancel on a path between the two clocks; the 6 ps margin was derived from paths within one
-  clock.
-* The partition carries 721 hold buffers (run clean-4), against an aim of 632, half of release
-  1.0's 1,264. Of them 682 serve its input registers, which take ``app_data``, ``rdesc_data`` and
-  ``adesc_data`` with a minimum input delay of 0 at the mean clock arrival. Sign-off times that
-  delay from the register nearest the mean, early-derated and without credit for the clock path
-  that it shares with the input register, against the input register's clock late-derated; with
-  the 8 ps uncertainty this asks about two buffers of each input path. Clocking the input
-  registers ahead of the mean moved the buffers to their scan links and to the paths behind them
-  (run e3, 911 buffers), and clocking them at the mean did not lower the count (run e21, 774).
-* The top carries 1,543 hold buffers (run clean-4), of which 1,054 serve the west port registers
-  for the same reason as the partition's inputs, on a clock tree about 280 ps deep at the fast
-  corner, whose derates the budget pays on both sides.
-* The top's ``clk`` tree is 445.0 ps deep at the slow corner (mean of its registers, run clean-4),
-  against an aim of 350 ps. The partitions' registers lie behind about 160 ps of the top's trunk and
-  feed lines (of which about 25 ps on the port's 140 um down the channel, driven by the modelled
-  ``BUFx4``) and 186 ps of the partition's own tree, and the top's tree builder, over some 6,100
-  sinks along the spine and the east column, built nine to eleven levels, 401 to 468 ps deep from one
-  placement to the next (runs e7 to e16). ``axi_clk`` is padded to ``clk``, and lies 18.5 ps ahead
-  of it at the fast corner while balanced at the slow one.
-* The top's own cells draw 21.4 mW at the workload in run clean-4, against 21.0 mW in release 1.0,
-  though the top as a whole, partitions included, draws 298.2 mW against 308.9 mW. Its cells of
-  timing and limit repair grew from 10,609 to 12,270. Of them 6,872 (5,680 in release 1.0) are
-  buffers that the router's design repair puts on nets into and over the partitions at global
-  route, under a rule of its own against coupling that no sign-off limit asks for, and that this
-  release did not take out.
+* Sign-off times coupling capacitance as grounded and has no noise check. With the coupling of the
+  top's extracted wires doubled at the slow corner, as if every neighbour switched against each net,
+  the top misses setup (run record release-1.3), on AXI read data, scan ports in functional mode and
+  one stream bit; with it left out at the fast corner, hold is met. The coupling between the top's
+  M7 and the partitions' M6 lies in neither level's extraction and is not measured.
+* ``axi_clk``'s tree, a chain of delay buffers over a small tree, loses a larger share of its delay
+  from the slow corner to the fast one than ``clk``'s, whose long wires keep theirs. The roots are
+  trimmed on the routed layout to hold the two within 8 ps at both corners, and the trim works
+  within that difference (run record clock-offset-1).
+* The partition's minimum input delays rest on the top's layout of run r12, less 6 ps. Read again
+  on release 1.3's layout, flat timing gives the reset input less hold than the partition alone
+  assumes (run record release-1.3); flat hold is met in both modes. A top that brings data to the
+  partition pins earlier must be checked flat.
+* Partition mutant 28 of the seed-2 draw and top mutant 92 of the sign-off draw survive the sign-off
+  mutant check; ``kvsu_bank_reset_tb`` (CI) catches the first, and the project's own proof (CI)
+  shows that the second changes no output.

@@ -404,22 +404,49 @@ A clock gate that drives a few hundred registers sits about 200 ps up the tree, 
 enable could not meet. Copied for groups of 8 registers, each gate is about 88 ps ahead of its
 last register (run bank-5).
 
-In the top, the partitions are kept off the tree builder's sinks. The clock port stands on the north
-edge, and its net runs about 140 um down a channel that holds no cells to a trunk buffer in the
-first row below it. Four buffers beside the trunk each drive a line to a buffer at one partition's
-clock pin. A single trunk buffer wired as a star to all four pins (400 um) was routed some 40 ps
-slower than its estimate, and the partitions' registers came out 22 ps behind the top's. After the
-trees are built, the mean arrival is measured at the top's ``clk`` registers, at its ``axi_clk``
-registers and at the partitions' registers, the last as the pin's arrival plus the partition's
-mean register latency, which the partition's views give beside the Liberty files. The earlier groups
-get LVT delay buffers at their roots until all three lie within 8 ps, or the flow stops. On the
-routed layout of run clean-4 the partitions' registers lie 10.7 ps ahead of the top's ``clk``
-registers at the slow corner and 1.7 ps behind them at the fast one.
+In the top, the partitions' clock pins are taken off their net before the tree is built, so that
+the tree builder sees the top's registers alone. As its sinks they drew the top's ``clk`` tree from
+8 to 11 levels and its registers' mean from 383 to 430 ps at the slow corner (runs r5b and r5). The
+clock port stands on the north edge, and its net runs about 140 um down a channel that holds no
+cells to a trunk buffer in the first row below it. Four buffers beside the trunk each drive a line
+to a buffer at one partition's clock pin. A single trunk buffer wired as a star to all four pins
+(400 um) was routed some 40 ps slower than its estimate, and the partitions' registers came out
+22 ps behind the top's.
+
+After the trees are built, the mean arrival is measured at the top's ``clk`` registers, at its
+``axi_clk`` registers and at the partitions' registers, the last as the pin's arrival plus the
+partition's mean register latency, which the partition's views give for each corner beside the
+Liberty files. Delay buffers at the roots bring the other means to ``clk``'s at both corners. An
+SLVT buffer loses less of its delay from the slow corner to the fast one than an LVT buffer, so the
+mix of the two sets the gap at each corner, and each step is the buffer, or the swap of a buffer's
+kind, that brings the means closest. The estimate at this stage reads each tree short of the routed
+one, by a growth that the settings give for each clock and corner, measured on a previous run.
+That growth moved by up to 40 ps from one placement to the next (runs r3 to r12), so the roots are
+trimmed again after detailed routing, on the routed layout extracted with the resistance of its
+vias: each root delay buffer may take the LVT, RVT or SLVT cell of its size, which has the same
+footprint and pins, so no wire moves. The trim does not make ``clk``'s tree later.
+
+``axi_clk``'s registers exchange data with ``clk``'s, and are held within 8 ps of them at both
+corners. The partitions' registers exchange data with the top's ``clk`` registers alone. Their own
+trees lose a smaller share of their delay from the slow corner to the fast one than the top's, and
+no delay at a root corrects that, so they are held within 8 ps of the top's ``clk`` registers at
+the fast corner, where hold at their pins is decided, and within 16 ps at the slow corner, where
+setup has 40 ps and more on both sides of the pins.
+
+Release 1.2 balanced the roots at the slow corner alone, with LVT delay buffers, on estimates that
+left out the vias' resistance, and ``axi_clk`` lay 17.0 ps ahead of ``clk`` at the fast corner as
+sign-off reads the means (436.0 and 434.4 ps at the slow corner, 274.4 and 257.4 ps at the fast).
+The crossing from ``error_clear`` into ``clear_seen`` then held by 5.2 ps, under the top's margin of
+6 ps. The router models the clock ports' driver as sign-off does: on the same parasitics both give
+``clk``'s driver 6.3 ps at the fast corner, and sign-off's report line for the port holds the
+delay of the port's 140 um wire as well. What differed were the vias, which the technology LEF
+gives no resistance, so the flow extracted the routed wires without them, and the balance at one
+corner. Each cut layer now takes the platform's resistance in the database, and the flow's worst
+setup slack at the top read 82.75 ps where sign-off read 83.0 ps (run r6).
 
 The trees of ``clk`` and ``axi_clk`` share no cell, as the clocks enter on separate ports, so every
 path between them carries the derates on both trees. The ``axi_clk`` tree is about 190 ps deep on
-its own and is padded to the ``clk`` tree. The top's ``clk`` tree is nine to eleven levels deep
-over about 6,100 sinks spread along the spine and the east column.
+its own and is padded to the ``clk`` tree.
 
 The partition's port budgets count from the mean clock arrival at both levels. The registers on
 both sides of the partition pins must therefore lie within 44.4 ps (5% of the period) of the mean
@@ -453,12 +480,17 @@ flat timing read stays positive.
    * - ``kvsu_bank``
      - 0
      - 6 ps
-     - placement, clock tree, global route (misses beyond 1 ps only), and on extracted wires after
-       detailed routing
+     - placement, clock tree and global route (misses beyond 1 ps only), and on extracted wires
+       after detailed routing
    * - ``kvsu``
-     - 30 ps
+     - 10 ps
      - 6 ps
-     - placement, clock tree, global route
+     - placement, clock tree, global route, and on extracted wires after detailed routing
+
+Release 1.1 aimed setup repair at the top 30 ps past zero, as routing moved the paths between the
+trees of ``axi_clk`` and ``clk`` and the flow's extraction left out the vias. Since release 1.3 the
+extraction counts the vias, the roots are trimmed on the routed layout, and the flow's worst setup
+slack at the top read 82.75 ps where sign-off read 83.0 ps (run r6), so 10 ps is kept.
 
 The hold margin covers what the repair's reading of a path does not see. Since the estimates follow
 the extraction rules, that is the difference between the flow's extraction and sign-off's, the
@@ -811,6 +843,60 @@ each way. It has about 1,280 vertical tracks on M3, M5 and M7, of which they tak
 moves onto M7 over the east edge of ``u_bank1`` and ``u_bank3``, which the partitions leave free
 because they route only up to M6.
 
+Bus routing
+~~~~~~~~~~~
+
+The top routes signals on M2 to M7, and the partitions fill M1 to M6 inside their outlines, so
+over a partition the top has M7 alone, which runs north and south. East-west buses therefore run
+in the spine on M4 and M6, with M2 under the cell rows, and rise to the partition pins on M5 and
+M3. The east streams run north and south in the east column on M3, M5 and M7, and move onto M7 over
+the east edge of ``u_bank1`` and ``u_bank3`` where the column is full. The AXI wires run down the
+channel on M5 and M7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer in the spine (79.92 um)
+     - pitch
+     - tracks
+     - taken by the supply
+     - left
+   * - M4, east-west
+     - 48 nm
+     - 1,665
+     - about 300, the via stacks from the rails to the mesh
+     - about 1,365
+   * - M6, east-west
+     - 64 nm
+     - 1,248
+     - about 170, under the top's M6 straps
+     - about 1,080
+
+The read data and stream masks cross the busiest cut, west of the crossbar, on about 1,050 tracks,
+43% of the 2,440 left. A free track beside every bit would take 86% and leave too little for the
+append broadcast (257 bits), the descriptor dispatch (up to 536) and the staging (about 140). Only
+the long runs are spaced: each net of the read data and of the east streams whose pins span 50 um or
+more keeps a free track beside it by a rule of twice the spacing, 1,680 nets in run r14. The global
+route then used 25% of M4 and 28% of M6 over the die, with 30 gcell edges over their capacity, all
+with free tracks. The resets, from their ports through the buffers to the synchronizers, and the
+clock lines from the trunk to the partitions are spaced as well. The clock ports' own nets are not:
+spaced, their extraction by the flow and by sign-off differed by 8.8 ps on ``axi_clk``.
+
+The router's repair has a rule of its own against crosstalk. It buffers every net into or over a
+hardened block until its edges are sharper than 71.3 ps, and nets ahead of set and reset pins
+against glitches, which in release 1.2 put 6,872 buffers into the top (4,093 on the read data, 871
+on the append broadcast, 598 on the east streams). No limit of the specification or of sign-off
+asks for it, and since release 1.3 it is off at both levels. Repair keeps the limits of slew,
+capacitance and fanout and the timing, and the coupling is held by the routing above.
+
+The coupling is bounded in two ways. A net whose glitch acts without a clock edge, a reset or a
+clock line, keeps a free track beside it. On a data bus every bit settles before the capture edge,
+so a neighbour can only move its edges: against it, its coupling capacitance counts twice, and with
+it not at all. The bound is that the top meets its timing with the coupling of its extracted wires
+doubled at the slow corner for setup, and left out at the fast corner for hold
+(``make coupling-timing``). The share of coupling in each bus's capacitance is the figure that the
+routing moves (``make coupling``). The run records give both before and after.
+
 Power grid
 ----------
 
@@ -936,8 +1022,10 @@ Scan and clock gating), and in run clean-4 the worst setup paths have 61.7 ps in
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``e4b968c``, the last commit that changes ``rtl/``. At the freeze
-commit all ten runs of the testbench passed on the RTL in the simulator. Every layout since then
+The RTL is frozen at commit ``d3c1bf9``, which folds ECO 1 (below) into ``rtl/``, ``tb/`` and
+``model/``, so that the error counters clear at the first ``clk`` edge of a clear only. It is the
+last commit that changes ``rtl/``. The first freeze was at commit ``e4b968c``, at which all ten runs
+of the testbench passed on the RTL in the simulator. Every layout since then
 is built from the frozen RTL. Both levels pass the sign-off command in run clean-1 (commit
 ``02fd80b``) and in run clean-3, a clean checkout of commit ``e5be830`` that carries the
 partition's hold repair at its causes. In run clean-3 the testbench, now with the ``reset_sweep``
@@ -987,17 +1075,21 @@ size and Outline, and the outline stays within 1.2 to 1.4 with plain channels un
 hold while the synthesized partition grows by less than about a fifth of its cell area.
 
 After the freeze the RTL changes only for a reason given by a report, a row of the design review
-or a failing test, and the commit that changes it names that reason. Release 1.2 changes it only
-through the ECO patch (ECO 1 below), which make applies to a copy under ``build/eco1``; ``rtl/`` and
-``tb/`` stay as at commit e4b968c, and the sign-off command's lock holds both.
+or a failing test, and the commit that changes it names that reason. Release 1.2 changed it only
+through the ECO patch of ECO 1, which make applied to a copy of the sources, with ``rtl/`` and
+``tb/`` as at commit e4b968c. Release 1.3 carries the patched RTL, model and bench as the design of
+record, and the bench's ``clear`` run is one of the top's sign-off runs. The sign-off command's lock
+holds ``rtl/`` and ``tb/``.
 
 ECO 1: error counter clear
 --------------------------
 
-Release 1.2 changes how a write clears an error counter, and it is made as an ECO on the routed top
-of release 1.1. The RTL, bench, scripts and layouts of release 1.1 stay as they are, so that make
-rebuilds that release exactly. The RTL, model and bench changes are one patch (``eco/eco1.patch``),
-which make applies to a copy of the sources under ``build/eco1/src``. The behaviour is given in the
+Release 1.2 changes how a write clears an error counter, and it was made as an ECO on the routed
+top of release 1.1. This section keeps the ECO as release 1.2 made it. Since release 1.3 the change
+is part of the RTL (RTL freeze), and the ECO flow below starts from the current release's routed
+top. In release 1.2 the RTL, bench, scripts and layouts of release 1.1 stayed as they were, so that
+make rebuilt that release exactly, and the RTL, model and bench changes were one patch
+(``eco/eco1.patch`` at commit 31abc67), which make applied to a copy of the sources. The behaviour is given in the
 interface manual, AXI4-Lite slave, Error counters. Releases 1.0 and 1.1 clear a counter at both
 ``clk`` edges that see the one ``axi_clk`` cycle of the clear, so an event registered at the first
 of them is lost.
@@ -1137,18 +1229,30 @@ In run release-1.2 the ECO added 41 cells, removed 28, resized and moved none, a
 again, within every target. The extracted timing of the routed ECO met the release's margins
 (setup 41.4 ps, hold 9.5 ps), so no repair ran. At sign-off the top's worst setup path, +53.2 ps,
 runs from the core reset register into a new AO21, and its worst hold path, +5.2 ps, is the new
-crossing from ``error_clear[10]`` into ``clear_seen``. The router gives that crossing 18.1 ps,
-because unlike sign-off it gives the clock ports no delay of their modelled driver (at the fast
-corner 35.5 ps on ``clk`` and 24.7 ps on ``axi_clk`` at sign-off, 7.4 and 6.5 ps in the router), and
-on a path between the two clocks the difference does not cancel. The path is met at sign-off and in
+crossing from ``error_clear[10]`` into ``clear_seen``. The router gives that crossing 18.1 ps.
+Release 1.2 put the difference down to the clock ports' modelled driver, which sign-off's reports
+show as 35.5 ps on ``clk`` and 24.7 ps on ``axi_clk`` at the fast corner against 7.4 and 6.5 ps in
+the router's. Measured again for release 1.3, the router and sign-off give the driver the same
+delay on the same parasitics (6.3 ps on ``clk``), and sign-off's report line for the port holds the
+140 um wire down the channel as well. The difference lay in the wires: the flow's extraction left
+out the resistance of the vias, and the clock roots were balanced at the slow corner alone, which
+left ``axi_clk`` 17.0 ps ahead of ``clk`` at the fast corner as sign-off reads them (Clock trees). The path is met at sign-off and in
 flat timing, but below the margin of 6 ps as sign-off reads it. Power at the workload is 298.18 mW
 before and after. The run record eco-1 gives the paths and what failed on the way.
 
 ECO flow
 ~~~~~~~~
 
-``make eco`` runs the stages below, each a script under ``flow/eco`` that finds its objects by
-query and saves a database. A stage runs again when the content of its inputs changes.
+``make eco ECO_PATCH=FILE ECO_NAME=NAME`` runs the stages below, each a script under ``flow/eco``
+that finds its objects by query and saves a database, under ``build/NAME``. A stage runs again when
+the content of its inputs changes. The start is the current release's routed top, whose DEF
+checksum ``eco/start.sha256`` holds, and an ECO is signed off by ``make eco-signoff`` with a
+configuration of its own under its name (designs and sign-off), as ``kvsu_eco1`` was. The flow's
+bad-input cases run on a change kept as a test input, the clear at both edges of releases 1.0 and
+1.1 (``tests/cases/eco_clear_both_edges.patch``): ``case-eco-start`` fails the start on a changed
+DEF, ``case-eco-plan`` fails the plan's simulation when one connection is taken out, and
+``case-bench-clear-both-edges`` fails the bench's ``clear`` run on that RTL. The table gives the
+stages as ECO 1 ran them.
 
 .. list-table::
    :header-rows: 1

@@ -36,3 +36,19 @@ eco1-2,2026-12-26,85e305a,kvsu_eco1,signoff,53.2,0.0,5.2,0,0,4610,31254,make kvs
 release-1.2,2026-12-26,31abc67,kvsu_bank,signoff,61.7,0.0,12.9,0,0,3058,15987,release run of 1.2: make signoff and make handoff from a clean checkout; SIGNOFF PASS; record passes
 release-1.2,2026-12-26,31abc67,kvsu,signoff,91.8,0.0,7.2,0,0,4609,31241,release run of 1.2; the top as release 1.1 builds it (checksum equal to release 1.1's); SIGNOFF PASS
 release-1.2,2026-12-26,31abc67,kvsu_eco1,signoff,53.2,0.0,5.2,0,0,4610,31254,release run of 1.2; ECO 1: 41 added 28 removed 0 resized 0 moved 82 nets rerouted; SIGNOFF PASS; flat func +53.2/+5.2 ps shift +772.8/+5.2 ps; own checks 7 of 7 on the ECO'd design; hand-off written
+clk1,2026-12-26,d3c1bf9 with changes,kvsu,signoff-timing,76.6,0.0,3.9,,,,,roots balanced at both corners with LVT and SLVT delay buffers; clk 370.7/239.6 axi_clk 398.7/249.4 ps (sign-off means SS/FF)
+r1,2026-12-26,d3c1bf9 with changes,kvsu,signoff-timing,62.4,0.0,9.1,,,,,noise cures off; top repair cells 6095 (release 1.2: 12270); own power 19.25 mW; electrical failed on stream output edges in shift; coupling timing x2 -109.9 ps x0 -24.2 ps
+r2,2026-12-26,d3c1bf9 with changes,kvsu_bank,signoff-timing,57.8,0.0,10.8,,,,,minimum input delays 8/17/26/25/55 ps from run r1; 503 hold buffers (flow extraction without vias)
+r2,2026-12-26,d3c1bf9 with changes,kvsu,signoff-timing,56.6,0.0,10.2,,,,,first routed trim of the roots; clk-axi_clk 9.5/7.9 ps
+r3,2026-12-26,d3c1bf9 with changes,kvsu,signoff-timing,39.8,0.0,8.5,,,,,vias in the flow's extraction; clk-axi_clk 1.1/11.8 ps; flat func +35.1/+8.5 ps; coupling timing x2 -56.0 ps x0 +5.2 ps
+r4,2026-12-26,d3c1bf9 with changes,kvsu,signoff-timing,45.7,0.0,11.1,,,,,clk-axi_clk 3.6/5.6 ps; clk 452.6 ps at SS; workload failed on the final netlist (scan enable polarity)
+r6,2026-12-26,d3c1bf9 with changes,kvsu,signoff-timing,83.0,0.0,11.2,,,,,partition clock pins off the tree builder's net; clk 400.6 ps; flow setup 82.75 ps against sign-off 83.0; workload failed (scan enable polarity)
+r7a,2026-12-26,d3c1bf9 with changes,kvsu,routed,,,,,,,,read bus spaced at twice the pitch: its coupling share 0.481 to 0.215 (flow extraction); detailed route 9.7 min
+r9,2026-12-26,d3c1bf9 with changes,kvsu,signoff-timing,,,,,,,,equivalence failed: crossbar data[203] took another station bit (scan chain regrouping); mended in r12
+r11,2026-12-26,d3c1bf9 with changes,kvsu,routed,,,,,,,,placement not timing-driven: repair cells 5537 (timing-driven r9: 6740)
+r12,2026-12-26,d3c1bf9 with changes,kvsu,signoff-timing,71.2,0.0,7.5,,,,,equivalence passes; repair cells 5405; clk-axi_clk 1.6/4.7 ps; clk 433.2 ps; own power 19.58 mW; flat func +19.4/+6.7 ps
+r14,2026-12-26,d3c1bf9 with changes,kvsu_bank,signoff-timing,,,,,,,,minimum input delays 15/12/22/30/45 ps from run r12; 556 hold buffers
+r20,2026-12-26,f918ccf,kvsu_bank,signoff-partial,57.6,0.0,11.1,,,,,SRAM clock buffers spread; IR 0.352% VDD (first release attempt 0.528%); sdc passes with the budgets
+release-1.3a,2026-12-26,d6682d3,kvsu_bank,signoff,45.6,0.0,12.7,0,0,3041,,first release run of 1.3; SIGNOFF FAIL on sdc (port budgets of the sign-off configuration still 0) and ir (0.528% VDD at four SRAM clock buffers side by side); stopped; both mended in f918ccf
+release-1.3b,2026-12-26,f918ccf,kvsu_bank,signoff,45.6,0.0,12.7,0,0,3041,,second release run of 1.3; SIGNOFF PASS (28 passed); supply drop 0.352% VDD
+release-1.3b,2026-12-26,f918ccf,kvsu,signoff,,,,0,0,,,SIGNOFF PASS (29 passed); flat func +45.2/+8.2 ps shift +926.8/+8.2 ps; own checks 5 of 7: skew at the partition pins (u_bank0 46.4 ps from the mean at SS, limit 44.4) and abstract study (u_bank1 append setup 12.6 ps better than flat, margin 10) failed; top repair cells 5425, own power 18.91 mW
