@@ -380,10 +380,13 @@ Clock trees
        fed from the tree of the registers that drive it
      - 206.9 ps, spread 19.5 ps
    * - ``kvsu``
-     - LVT trees on ``clk`` and ``axi_clk`` with a skew bound of 60 ps, the partitions' clock pins
-       fed from a trunk buffer below the channel through a line each, roots balanced by LVT delay
-       buffers, and the descriptor SRAMs clocked as in the partition
-     - ``clk`` 445.0 ps, spread 29.3 ps; ``axi_clk`` 441.7 ps; the partitions' registers 434.3 ps
+     - LVT trees on ``clk`` and ``axi_clk`` with a skew bound of 60 ps, built without the
+       partitions' clock pins, which are fed from a trunk buffer below the channel through a line
+       each; roots balanced at both corners by LVT and SLVT delay buffers and trimmed after
+       routing; the descriptor SRAMs clocked as in the partition
+     - release 1.3 as sign-off reads the means (with derates, run release-1.3): ``clk`` 422.6 ps at
+       the slow corner and 265.4 ps at the fast one, ``axi_clk`` 427.7 and 271.7 ps; release 1.2
+       436.0 / 274.4 and 434.4 / 257.4 ps
 
 The wire estimates at placement, clock tree and global route follow the extraction rules of the
 routed layout. With the layer values alone, the global route's estimate put the top's clock leaves
@@ -535,21 +538,21 @@ in every sign-off run.
 .. list-table::
    :header-rows: 1
 
-   * - figure, run clean-4
+   * - figure, run release-1.3
      - ``kvsu_bank``
      - ``kvsu``
      - flat, both levels
    * - setup slack, slow corner
-     - 61.7 ps
-     - 91.8 ps
-     - 94.0 ps
+     - 57.6 ps
+     - 52.1 ps
+     - 13.0 ps
    * - hold slack, fast corner
-     - 12.9 ps
-     - 7.2 ps
-     - 7.2 ps
+     - 11.1 ps
+     - 8.5 ps
+     - 8.4 ps
    * - hold buffers
-     - 721 (622 at the clock tree, 99 after routing)
-     - 1,543 (882 at the clock tree, 661 at global route)
+     - 463 (721 in run clean-4)
+     - 1,816 (1,543 in run clean-4)
      -
 
 Resets

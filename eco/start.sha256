@@ -1,1 +1,1 @@
-d3ecc2950121bced8f744f7de4c74f19c1e5bd6f9a802155d702163ced9b1aeb  release 1.3 routed top, build/flow/kvsu/base/results/6_final.def
+3b52e3a0a8cd729e8f7b87a1b39edafc458309121e98e7fac84b09320176d960  release 1.3 routed top, build/flow/kvsu/base/results/6_final.def (run release-1.3)

@@ -6,10 +6,10 @@ port register at edge s + 5. The beat is scheduled 6 cycles after its stream's s
 beat that enters at edge t is returned by a read scheduled at t + 5. These figures are frozen and
 must be the same for every partition and sub-bank.
 
-The table was measured on the netlists ``build/eco1/results/6_final.v`` and
-``build/flow/kvsu_bank/base/results/6_final.v`` of run release-1.2 at commit 31abc67 by the netlist
-latency bench (``make check-latency``). It reads the sampling and write edges at the macro pins and
-the data at the east ports, and matches each beat by its data.
+The table was measured on the netlists ``build/flow/kvsu/base/results/6_final.v`` and
+``build/flow/kvsu_bank/base/results/6_final.v`` of run release-1.3 at commit 3bcb925 with
+uncommitted changes by the netlist latency bench (``make check-latency``). It reads the sampling and
+write edges at the macro pins and the data at the east ports, and matches each beat by its data.
 
 .. list-table::
    :header-rows: 1

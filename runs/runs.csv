@@ -52,3 +52,5 @@ r20,2026-12-26,f918ccf,kvsu_bank,signoff-partial,57.6,0.0,11.1,,,,,SRAM clock bu
 release-1.3a,2026-12-26,d6682d3,kvsu_bank,signoff,45.6,0.0,12.7,0,0,3041,,first release run of 1.3; SIGNOFF FAIL on sdc (port budgets of the sign-off configuration still 0) and ir (0.528% VDD at four SRAM clock buffers side by side); stopped; both mended in f918ccf
 release-1.3b,2026-12-26,f918ccf,kvsu_bank,signoff,45.6,0.0,12.7,0,0,3041,,second release run of 1.3; SIGNOFF PASS (28 passed); supply drop 0.352% VDD
 release-1.3b,2026-12-26,f918ccf,kvsu,signoff,,,,0,0,,,SIGNOFF PASS (29 passed); flat func +45.2/+8.2 ps shift +926.8/+8.2 ps; own checks 5 of 7: skew at the partition pins (u_bank0 46.4 ps from the mean at SS, limit 44.4) and abstract study (u_bank1 append setup 12.6 ps better than flat, margin 10) failed; top repair cells 5425, own power 18.91 mW
+release-1.3,2026-12-26,3bcb925,kvsu_bank,signoff,57.6,0.0,11.1,0,0,3037,15712,release run of 1.3: make signoff RECORD=1 and make handoff from a clean checkout; SIGNOFF PASS (28 passed); 463 hold buffers; supply drop 0.352% VDD
+release-1.3,2026-12-26,3bcb925,kvsu,signoff,52.1,0.0,8.5,0,0,4021,24670,release run of 1.3; SIGNOFF PASS (29 passed); flat func +13.0/+8.4 ps shift +919.1/+8.4 ps; own checks 7 of 7; clk/axi_clk means 422.6/427.7 ps SS and 265.4/271.7 ps FF; repair cells 5296; own power 18.91 mW; hand-off written

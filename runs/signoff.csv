@@ -6,19 +6,19 @@ kvsu,bench_read_latency_spread_cycles,0
 kvsu,bench_stream_beats_per_cycle,4
 kvsu,bench_sustained_from_ns,1368.9
 kvsu,bench_sustained_to_ns,3143.2
-kvsu,cell_area_um2,4609.23
+kvsu,cell_area_um2,4020.71
 kvsu,core_area_um2,159855
 kvsu,die_area_um2,163035
 kvsu,excepted_endpoints,16
 kvsu,exceptions,5
-kvsu,hold_slack_ns,0.00719
+kvsu,hold_slack_ns,0.008455
 kvsu,max_delays_ns,1.8889
 kvsu,period_ns,0.8889
-kvsu,power_mw,298.177
-kvsu,setup_slack_ns,0.091807
-kvsu,synth_cells,15996
-kvsu,timed_endpoints,39778
-kvsu,wire_length_um,641807
+kvsu,power_mw,295.981
+kvsu,setup_slack_ns,0.052093
+kvsu,synth_cells,16206
+kvsu,timed_endpoints,39783
+kvsu,wire_length_um,674503
 kvsu_bank,bench_append_visible_cycles,5
 kvsu_bank,bench_cycles,4030
 kvsu_bank,bench_read_latency_max_cycles,5
@@ -26,18 +26,18 @@ kvsu_bank,bench_read_latency_spread_cycles,0
 kvsu_bank,bench_stream_beats_per_cycle,4
 kvsu_bank,bench_sustained_from_ns,1368.9
 kvsu_bank,bench_sustained_to_ns,3143.2
-kvsu_bank,cell_area_um2,3057.67
+kvsu_bank,cell_area_um2,3036.55
 kvsu_bank,core_area_um2,27527
 kvsu_bank,die_area_um2,28889.4
 kvsu_bank,excepted_endpoints,0
 kvsu_bank,exceptions,1
-kvsu_bank,hold_slack_ns,0.012908
+kvsu_bank,hold_slack_ns,0.011122
 kvsu_bank,period_ns,0.8889
-kvsu_bank,power_mw,66.6126
-kvsu_bank,setup_slack_ns,0.061654
+kvsu_bank,power_mw,66.6869
+kvsu_bank,setup_slack_ns,0.057649
 kvsu_bank,synth_cells,12751
 kvsu_bank,timed_endpoints,28869
-kvsu_bank,wire_length_um,315129
+kvsu_bank,wire_length_um,313423
 kvsu_eco1,bench_append_visible_cycles,5
 kvsu_eco1,bench_cycles,4030
 kvsu_eco1,bench_read_latency_max_cycles,5
