@@ -690,16 +690,17 @@ still open:
   must be checked again at both levels.
 * Sign-off times coupling capacitance as grounded and has no noise check. With the coupling of the
   top's extracted wires doubled at the slow corner, as if every neighbour switched against each net,
-  the top misses setup (run record release-1.3), on AXI read data, scan ports in functional mode and
-  one stream bit; with it left out at the fast corner, hold is met. The coupling between the top's
+  the top misses setup at 31 endpoints by up to 59.8 ps (run record release-1.3), 16 of them east
+  stream outputs, the others the sequencer's port address, AXI read data, the append stations and
+  scan ports in functional mode; with it left out at the fast corner, hold is met. The coupling between the top's
   M7 and the partitions' M6 lies in neither level's extraction and is not measured.
 * ``axi_clk``'s tree, a chain of delay buffers over a small tree, loses a larger share of its delay
   from the slow corner to the fast one than ``clk``'s, whose long wires keep theirs. The roots are
   trimmed on the routed layout to hold the two within 8 ps at both corners, and the trim works
   within that difference (run record clock-offset-1).
 * The partition's minimum input delays rest on the top's layout of run r12, less 6 ps. Read again
-  on release 1.3's layout, flat timing gives the reset input less hold than the partition alone
-  assumes (run record release-1.3); flat hold is met in both modes. A top that brings data to the
+  on release 1.3's layout, flat timing gives the append inputs and the reset up to 1.3 ps less hold
+  than the partition alone assumes (run record release-1.3); flat hold is met in both modes. A top that brings data to the
   partition pins earlier must be checked flat.
 * Partition mutant 28 of the seed-2 draw and top mutant 92 of the sign-off draw survive the sign-off
   mutant check; ``kvsu_bank_reset_tb`` (CI) catches the first, and the project's own proof (CI)

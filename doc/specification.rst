@@ -879,9 +879,10 @@ The read data and stream masks cross the busiest cut, west of the crossbar, on a
 43% of the 2,440 left. A free track beside every bit would take 86% and leave too little for the
 append broadcast (257 bits), the descriptor dispatch (up to 536) and the staging (about 140). Only
 the long runs are spaced: each net of the read data and of the east streams whose pins span 50 um or
-more keeps a free track beside it by a rule of twice the spacing, 1,680 nets in run r14. The global
-route then used 25% of M4 and 28% of M6 over the die, with 30 gcell edges over their capacity, all
-with free tracks. The resets, from their ports through the buffers to the synchronizers, and the
+more keeps a free track beside it by a rule of twice the spacing, 2,205 nets in run release-1.3.
+With 1,680 such nets (run r14) the global route used 25% of M4 and 28% of M6 over the die, with 30
+gcell edges over their capacity, all with free tracks, and detailed routing took about five
+minutes where it had taken under one. The resets, from their ports through the buffers to the synchronizers, and the
 clock lines from the trunk to the partitions are spaced as well. The clock ports' own nets are not:
 spaced, their extraction by the flow and by sign-off differed by 8.8 ps on ``axi_clk``.
 

@@ -105,4 +105,27 @@ r19), did not close it at the estimate and were not kept. The trim may therefore
 later, up to 428 ps in the flow's extraction, release 1.2's 436.0 ps as sign-off reads it less the
 7.4 ps by which sign-off read the mean later than the flow in run r12.
 
-The release's figures are in its record (release-1.3).
+In release 1.3's second run (release-1.3b) the four partitions' clock pins lay 35 ps apart at the
+slow corner, as their lines from the trunk differ, and a register of ``u_bank0`` came 46.4 ps from
+the mean of both levels' registers, over the 44.4 ps of the skew check. The trim now also draws the
+four pins together by swaps of their feed and pin buffers (in run r21, 35 to 9 ps at the slow
+corner), and setup repair aims 15 ps past zero, as the abstract study needs.
+
+.. list-table:: Release 1.3, sign-off's means (run release-1.3)
+   :header-rows: 1
+
+   * - clock
+     - slow corner
+     - fast corner
+   * - ``clk``
+     - 422.6 ps
+     - 265.4 ps
+   * - ``axi_clk``
+     - 427.7 ps
+     - 271.7 ps
+   * - apart
+     - 5.1 ps
+     - 6.3 ps
+
+The top's worst hold at sign-off is +8.5 ps over all paths, those between the clocks among them, and
+flat timing reads +8.4 ps. The record release-1.3 gives the rest.
