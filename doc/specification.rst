@@ -649,8 +649,7 @@ its polarity. The flow swaps the flip-flops after the floorplan and stitches the
 location after a first global placement. Each partition has 8 chains and the top 8 of its own, and
 all 40 reach the top's ports on the south edge. A chain never mixes clocks. The partition's chains
 hold 609 or 610 flip-flops each. In the top, chain 32 holds the 304 ``axi_clk`` flip-flops alone,
-and chains 33 to 39 hold 866 or 867 ``clk`` flip-flops each (run clean-3). Release 1.2 adds one
-flip-flop to chain 34, which then holds 867 and inverts (see ECO 1). Shift runs at 5 ns on
+and chains 33 to 39 hold 866 or 867 ``clk`` flip-flops each (run clean-3). Release 1.2 added one flip-flop to chain 34 by its ECO (see ECO 1); since release 1.3 ``clear_seen`` is stitched by location with the others. Shift runs at 5 ns on
 every clock with ``scan_en`` high.
 
 ``scan_en`` is low in functional use and switches only between shift and capture cycles, both on

@@ -4,7 +4,7 @@ repair-buffers-1: the top's repair buffers, the rule behind them and the buses' 
 The top's own cells grew from 16,178 synthesized to 31,254 routed in run release-1.2, and 12,270 of
 them were repair cells (run clean-4). This record finds the rule behind the largest group, takes it
 out, plans the three buses' routing so that what that rule guards against is held by the routing,
-and measures the coupling before and after. The runs r1 to r16 were layout runs of both levels on
+and measures the coupling before and after. The runs r1 to r21 were layout runs of both levels on
 the release 1.3 RTL, each followed by a sign-off run of the timing, electrical, power and, from r9
 on, equivalence checks (``signoff run --only``) and by the studies below. The whole flow took about
 two to twelve minutes a run, so each change was judged on the routed layout and sign-off's figures
