@@ -2,7 +2,8 @@
 foreach lef $::env(LEFS) { read_lef $lef }
 read_def $::env(DEF)
 set block [ord::get_db_block]
-set master [[ord::get_db] findMaster BUFx24f_ASAP7_75t_R]
+set master [[ord::get_db] findMaster BUFx24_ASAP7_75t_R]
+if {$master eq "NULL"} { error "no BUFx24_ASAP7_75t_R in the LEFs read" }
 set units [expr {double([$block getDbUnitsPerMicron])}]
 set core [$block getCoreArea]
 set core_area [expr {[$core dx] / $units * [$core dy] / $units}]
