@@ -144,11 +144,15 @@ modes (+8.4 ps), which is the check of it.
 The worst flat setup path is an east stream output, timed against the mean arrival of both
 levels' registers (+13.0 ps); the top alone reads it at +52.1 ps, against the top's mean.
 
-``make check-cases`` was not run whole on this run. ``case-eco-start`` failed as it should on this
-run's routed top with ``eco/start.sha256`` set to its checksum. ``case-eco-plan`` and
-``case-bench-clear-both-edges`` failed as they should on the layout of run release-1.3b (run r20),
-not on this one: run from another checkout against this run's build folder, make took the flow's
-stages for out of date, and reran synthesis to the clock tree stage before it was stopped at the
-global route. The rerun stages came out with the checksums that this run had recorded for them, and
-the routed databases, sign-off outputs and hand-off views, written before it, were not touched.
+``make check-cases`` was run whole on this run's build folder afterwards, from a checkout of
+8300e1e in the run's own folder (no flow stage was rerun; 12:33-12:35 UTC): 16 of the 17 cases
+failed their checks as they should, ``case-eco-start``, ``case-eco-plan`` and
+``case-bench-clear-both-edges`` on this run's routed top among them. ``case-layout-crowded`` stopped in
+its own script before the check ran: it asked for a BUFx24f cell, which the kit does not have. With
+the case mended (6b9f763) it fails the layout check as it should (placed utilization 56.3%, more
+than 2.0 points from 52%). An earlier attempt, run from another checkout against this run's build
+folder, made make take the flow's stages for out of date and rerun synthesis to the clock tree
+stage before it was stopped at the global route; the rerun stages came out with the checksums that
+this run had recorded for them, and the routed databases, sign-off outputs and hand-off views,
+written before it, were not touched.
 
