@@ -79,6 +79,35 @@ $(STAMPS)/%.sha: % FORCE
 $(PROJECT)/build/%.sha: $(PROJECT)/build/% FORCE
 	@sha256sum $< | cmp -s - $@ || sha256sum $< > $@
 
+# The coupling bound's second pass (flow/coupling_bound.tcl): the sizes that the bound asks for are
+# chosen on the first pass's routed layout, made on a copy of its global route, and the layout is
+# routed in detail again from there, in a folder of its own, whose routed database then stands for
+# the level's. Routed again in detail around the other nets' wires, the sized cells' nets had left
+# the detailed router with over 50,000 violations.
+COUPLING_SCRIPTS := flow/coupling_bound.tcl flow/coupling_size.tcl flow/coupling_apply.tcl
+coupling_setting = $(shell sed -n 's/^export $(2) *= *//p' flow/$(1)/config.mk)
+coupling_env = FLOW=$(PROJECT)/flow PLATFORM_DIR=$(PLATFORM_DIR) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+  LAYER_RC_FILE=$(PROJECT)/$(firstword $(wildcard flow/$(1)/set_rc.tcl) flow/set_rc.tcl) $(ROUTER_HOOKS) \
+  SIZING=$($(1)_RESULTS)/coupling_sizing.txt OBJECTS_DIR=$($(1)_DIR)/objects
+coupling_pass = mkdir -p $($(1)_DIR)/pass2/results && \
+  $(call coupling_env,$(1)) ODB=$($(1)_RESULTS)/5_2_route.odb SDC=constraints/$(1)/func.sdc \
+  SLOW_LIBS="$(CELL_LIBS) $(MACRO_LIBS_$(1))" FAST_LIBS="$(FAST_CELL_LIBS) $(call fast_libs,$(MACRO_LIBS_$(1)))" \
+  DONT_USE_CELLS='$(filter-out ICG*,$(DONT_USE))' \
+  COUPLING_SETUP_FACTOR=$(call coupling_setting,$(1),COUPLING_SETUP_FACTOR) \
+  COUPLING_SETUP_MARGIN=$(call coupling_setting,$(1),COUPLING_SETUP_MARGIN) \
+  COUPLING_SIZING_ROUNDS=$(call coupling_setting,$(1),COUPLING_SIZING_ROUNDS) \
+  $(ROUTER) $(PROJECT)/flow/coupling_size.tcl > $($(1)_DIR)/logs/coupling_size.log 2>&1 \
+  || { tail -30 $($(1)_DIR)/logs/coupling_size.log; false; } && grep -h "^coupling bound: [w0-9]" $($(1)_DIR)/logs/coupling_size.log && \
+  cp $($(1)_RESULTS)/5_1_grt.odb $($(1)_RESULTS)/5_1_grt.sdc $($(1)_DIR)/pass2/results/ && \
+  $(call coupling_env,$(1)) ODB=$($(1)_DIR)/pass2/results/5_1_grt.odb $(ROUTER) $(PROJECT)/flow/coupling_apply.tcl \
+  > $($(1)_DIR)/logs/coupling_apply.log 2>&1 || { tail -30 $($(1)_DIR)/logs/coupling_apply.log; false; } && \
+  grep -h "^coupling bound:" $($(1)_DIR)/logs/coupling_apply.log && \
+  $(call stock_flow,$(1)) RESULTS_DIR=$($(1)_DIR)/pass2/results LOG_DIR=$($(1)_DIR)/pass2/logs \
+  REPORTS_DIR=$($(1)_DIR)/pass2/reports do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc \
+  > $($(1)_DIR)/logs/route_pass2.log 2>&1 || { tail -40 $($(1)_DIR)/logs/route_pass2.log; false; } && \
+  cp $($(1)_DIR)/pass2/results/5_2_route.odb $($(1)_DIR)/pass2/results/5_route.odb \
+  $($(1)_DIR)/pass2/results/5_route.sdc $($(1)_RESULTS)/
+
 define LEVEL
 $(1)_DIR := $(BUILD)/$(1)/$(RUN)
 SETTINGS_$(1) := flow/common.mk flow/$(1)/config.mk tools/parasitics.tcl tools/route_post.tcl
@@ -134,9 +163,11 @@ $$($(1)_RESULTS)/5_1_grt.odb: $$(call sha,$$($(1)_RESULTS)/4_cts.odb flow/grt_pr
 	@$$(call run_stage,$(1),do-5_1_grt,$$($(1)_DIR)/logs/global_route.log)
 	grep -h "overflow\|worst slack" $$($(1)_DIR)/logs/5_1_grt.log | tail -4
 
-# detailed route and fill
-$$($(1)_RESULTS)/5_route.odb: $$(call sha,$$($(1)_RESULTS)/5_1_grt.odb flow/clock_trim.tcl $$(SETTINGS_$(1)))
+# detailed route and fill; at a level whose settings give COUPLING_SETUP_FACTOR, the coupling bound's
+# second pass follows
+$$($(1)_RESULTS)/5_route.odb: $$(call sha,$$($(1)_RESULTS)/5_1_grt.odb flow/clock_trim.tcl $$(COUPLING_SCRIPTS) $$(SETTINGS_$(1)))
 	@$$(call run_stage,$(1),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,$$($(1)_DIR)/logs/route.log)
+	@$$(if $$(call coupling_setting,$(1),COUPLING_SETUP_FACTOR),$$(call coupling_pass,$(1)))
 
 # final database, DEF, netlist and parasitics, then the GDS
 $$($(1)_RESULTS)/6_final.odb: $$(call sha,$$($(1)_RESULTS)/5_route.odb $$(SETTINGS_$(1)))

@@ -70,6 +70,17 @@ export HOLD_SLACK_MARGIN = 6
 export POST_DETAIL_ROUTE_TCL = $(PROJECT)/flow/kvsu/routed.tcl
 export ROUTED_HOLD_MARGIN = 6
 
+# The coupling bound (specification, Bus routing; the Makefile's second pass): cells on paths that
+# miss setup with the extracted coupling doubled at the slow corner are sized up, and the layout is
+# routed in detail again. The flow's extraction keeps fewer small couplings apart than sign-off's
+# and reads the doubled coupling more kindly (the AXI read data +20.9 ps where sign-off read -13.2
+# ps, run r26), and the second route moves paths, so sizing aims past zero: at 60 ps sign-off read
+# -13.2 ps at 3 endpoints (run r26), at 90 ps -3.9 ps at 1 (run r27), at 120 ps -29.6 ps at 1 (run
+# r28), where the second route lost more than the margin bought.
+export COUPLING_SETUP_FACTOR = 2
+export COUPLING_SETUP_MARGIN = 90
+export COUPLING_SIZING_ROUNDS = 400
+
 # The trim may make clk's registers later, up to this mean at the slow corner in the flow's
 # extraction: release 1.2's 436.0 ps as sign-off reads it, less the 7.4 ps by which sign-off read the
 # mean later than the flow (run r12).

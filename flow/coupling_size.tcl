@@ -1,0 +1,20 @@
+# Chooses the sizes that the coupling bound asks for on a routed layout (flow/coupling_bound.tcl)
+# and writes them to SIZING: one line a cell, its name and its new master.
+define_corners slow fast
+foreach lib $::env(SLOW_LIBS) { read_liberty -corner slow $lib }
+foreach lib $::env(FAST_LIBS) { read_liberty -corner fast $lib }
+read_db $::env(ODB)
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+source $::env(PARASITICS_HOOK)
+source $::env(FLOW)/coupling_bound.tcl
+set sized [coupling_bound_sizing $::env(COUPLING_SETUP_FACTOR) $::env(COUPLING_SETUP_MARGIN) \
+  $::env(COUPLING_SIZING_ROUNDS)]
+set block [ord::get_db_block]
+set out [open $::env(SIZING) w]
+foreach name $sized {
+  puts $out "$name [[[$block findInst $name] getMaster] getName]"
+}
+close $out
+puts "coupling bound: [llength $sized] sizes written to $::env(SIZING)"
