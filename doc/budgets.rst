@@ -93,42 +93,48 @@ path in the partition alone with a minimum delay of 0. The hold buffers inside t
 the same in both and drop out. ``scripts/partition_inputs.tcl`` reads both at the fast corner with
 the constraints' derates, on the sign-off parasitics of both levels, in all four placements.
 
-Measured on the top of run r1 with the partition of release 1.2, the least difference of each group
-over its pins and the four placements is below, always in ``u_bank3`` or ``u_bank2``, the south
-partitions, whose pins lie nearest the stations and the west port. The minimum delay is that less
-a margin of 12 ps: 8 ps because the top's clock tree places the partitions' registers within 8 ps
-of its own, which the rebuilt top may use in either direction, and 4 ps for the difference between
-the flow's extraction, on which the top repairs its hold, and sign-off's (3.8 ps at the top in run
-e20). The margin does not cover a top whose layout brings data to a pin earlier than this one, so
-the same figures are read again on each release's layout (below).
+Measured on the top and partition of run r12, the least difference of each group over its pins
+and the four placements is below (run record input-budget-1). The minimum delay is that less a margin of 6 ps, which
+holds two terms: the difference between the flow's extraction, on which the top repairs its hold,
+and sign-off's, which the vias in the flow's extraction bring within about 1 ps (run r6), and the
+tolerance of the partitions' registers against ``clk`` at the fast corner as the trim after routing
+lands it (2 to 6 ps in runs r12 to r16). The margin does not cover a top whose layout brings data to
+a pin earlier than run r12's, so the same figures are read again on each release's layout
+(``make partition-inputs``), and flat timing in every sign-off run checks hold at the partition
+pins.
 
 .. list-table::
    :header-rows: 1
 
    * - ports
-     - least difference (run r1)
-     - where
+     - least difference (run r12)
      - minimum input delay
+     - least difference, release 1.3 (run release-1.3c)
    * - ``app_*``
-     - 20.3 ps
-     - ``u_bank3/app_data[29]``
-     - 8 ps
+     - 21.2 ps
+     - 15 ps
+     - 19.1 ps (``u_bank3/app_data[110]``)
    * - ``rdesc_*``
-     - 29.5 ps
-     - ``u_bank3/rdesc_data[66]``
-     - 17 ps
+     - 18.0 ps
+     - 12 ps
+     - 25.5 ps (``u_bank1/rdesc_data[65]``)
    * - ``adesc_*``
-     - 38.0 ps
-     - ``u_bank3/adesc_valid``
-     - 26 ps
+     - 28.8 ps
+     - 22 ps
+     - 33.3 ps (``u_bank1/adesc_data[26]``)
    * - ``rst_n``
-     - 37.3 ps
-     - ``u_bank3/rst_n``
-     - 25 ps
+     - 36.5 ps
+     - 30 ps
+     - 33.6 ps (``u_bank2/rst_n``)
    * - ``scan_in``
-     - 67.7 ps
-     - ``u_bank2/scan_in[1]``
-     - 55 ps
+     - 51.9 ps
+     - 45 ps
+     - 49.5 ps (``u_bank2/scan_in[3]``)
+
+The first derivation, on the top of run r1 with the partition of release 1.2 and a margin of 12 ps,
+gave 8, 17, 26, 25 and 55 ps; the differences moved by up to 20 ps between tops until the clock
+roots held the partitions within 8 ps of ``clk`` at the fast corner (run record input-budget-1).
+On release 1.3's layout every group keeps at least 3.6 ps above its minimum delay.
 
 The views written from the partition's layout then carry the larger hold requirement of each input
 in their hold arcs, which the top's timing and its hold repair meet. ``scan_en`` keeps 0, as it is
