@@ -11,7 +11,10 @@ review of the plan of ECO 1 (release 1.2), which worked its cases on the patched
 its own and on a copy of the ECO's first layout, and P1 to P12 from the review of the plans of
 release 1.3 (repair buffers at the top, the partition's input budget and the offset between the
 clocks), which worked its cases by hand from the plans, the documents and the flow's scripts.
-Row E8 records the proof that ECO 1's single register rests on.
+Row E8 records the proof that ECO 1's single register rests on. Row E9 records a fault of the flow
+against the bus routing plan, found by reading the coupling bound's worst path after release 1.3's
+first build (run release-1.3), and row E10 a fault of the budgets manual, found by reading it
+against the partition's constraints after the release run.
 
 A test named below is a run of the top-level testbench ``kvsu_tb``, which compares the unit with the
 reference model in every cycle, or a property of ``kvsu_tb_assertions``, which holds in every run.
@@ -438,7 +441,7 @@ mended after it. A row covered by a check says which run of that check on record
      - medium
      - The bound is the top's timing with its coupling doubled at the slow corner and left out at
        the fast corner, which ``make coupling-timing`` measures.
-     - ``make coupling-timing`` on the release run (run record release-1.3).
+     - ``make coupling-timing`` on the release run (run records release-1.3 and release-1.3c).
    * - P7
      - Coupling on the clock lines moves the hold between the two clocks, which share no cell.
      - medium
@@ -472,6 +475,28 @@ mended after it. A row covered by a check says which run of that check on record
      - low
      - The documents cite the figures of the release 1.3 runs.
      - None; a matter of the documents.
+   * - E9
+     - The plan spaces the east streams' long runs, but 728 of their 730 nets of 50 um or more had
+       no spacing rule on the routed layout: a net to an output port counted only its driver's pin,
+       and the global route's repair split the others into new nets, which take no rule. Behind an
+       INVx1 over 54 um of M7, ``st_key0_data[32]`` missed the coupling bound by 59.8 ps.
+     - medium
+     - Spacing them all overflowed the global route (run r22), so the specification (Bus routing)
+       no longer claims it. The top's flow routes twice and sizes, between the passes, the slowest
+       stage of each path that misses the bound in the flow's extraction by 90 ps or less (run
+       record coupling-bound-1). The bound is still missed, by 3.9 ps at one endpoint.
+     - ``make coupling-timing`` on run release-1.3c (run record release-1.3c).
+   * - E10
+     - The budgets manual (Minimum input delays) gave the first derivation of the partition's
+       minimum input delays, from run r1 less 12 ps (8, 17, 26, 25 and 55 ps), while the
+       partition's constraints and views carry those from run r12 less 6 ps (15, 12, 22, 30 and
+       45 ps). The manual is part of the hand-off, and release 1.3's hand-off (run release-1.3c)
+       carries the stale text.
+     - medium
+     - The manual gives run r12's differences, the 6 ps margin and its terms, and the differences
+       read on release 1.3's layout; the first derivation stays as history.
+     - ``make partition-inputs`` on run release-1.3c; no check compares the manual's table with
+       the constraints.
 
 Mutants
 -------

@@ -8,7 +8,7 @@ and registers are specified in the interface manual, and the timing budgets of e
 specification.
 
 Release 1.3 rebuilds both levels with ECO 1, the error counter clear of release 1.2, in its RTL.
-Run release-1.3 is one ``make signoff`` and one ``make handoff`` of its commit from a clean
+Run release-1.3c is one ``make signoff`` and one ``make handoff`` of its commit from a clean
 checkout; the run records give its results. Each figure below names the run that gave it; where
 that is an earlier run, the figure describes the floorplan, pins and grid, which release 1.3 keeps. The items that
 still rest on estimates or are open are listed under Not yet closed.
@@ -677,9 +677,9 @@ Not yet closed
 --------------
 
 The read latency, the dispatch delay and the append visibility are measured by the netlist latency
-bench on the final netlists for every partition and sub-bank, in run release-1.3 and in the
+bench on the final netlists for every partition and sub-bank, in run release-1.3c and in the
 hand-off's latency report, and equal the frozen figures. The scan chains are stitched in the
-netlists, and the scan shift check passes through all 40 chains (run release-1.3). These items are
+netlists, and the scan shift check passes through all 40 chains (run release-1.3c). These items are
 still open:
 
 * The static IR drop and the power rest on estimated macro powers (4 mW per sub-bank macro, 2 mW
@@ -690,18 +690,20 @@ still open:
   must be checked again at both levels.
 * Sign-off times coupling capacitance as grounded and has no noise check. With the coupling of the
   top's extracted wires doubled at the slow corner, as if every neighbour switched against each net,
-  the top misses setup at 31 endpoints by up to 59.8 ps (run record release-1.3), 16 of them east
-  stream outputs, the others the sequencer's port address, AXI read data, the append stations and
-  scan ports in functional mode; with it left out at the fast corner, hold is met. The coupling between the top's
-  M7 and the partitions' M6 lies in neither level's extraction and is not measured.
+  the top misses setup at one endpoint by 3.9 ps (a read data bit into station 0; run record
+  release-1.3c), after the flow's second routing pass sized 318 cells for it; the first build of
+  release 1.3 missed it at 31 endpoints by up to 59.8 ps. With the coupling left out at the fast
+  corner, hold is met. The coupling between the top's M7 and the partitions' M6 lies in neither
+  level's extraction and is not measured.
 * ``axi_clk``'s tree, a chain of delay buffers over a small tree, loses a larger share of its delay
   from the slow corner to the fast one than ``clk``'s, whose long wires keep theirs. The roots are
   trimmed on the routed layout to hold the two within 8 ps at both corners, and the trim works
   within that difference (run record clock-offset-1).
 * The partition's minimum input delays rest on the top's layout of run r12, less 6 ps. Read again
-  on release 1.3's layout, flat timing gives the append inputs and the reset up to 1.3 ps less hold
-  than the partition alone assumes (run record release-1.3); flat hold is met in both modes. A top that brings data to the
-  partition pins earlier must be checked flat.
+  on release 1.3's layout, every input keeps at least 3.6 ps of hold above the delay that the
+  partition alone assumes (the reset; run record release-1.3c). On release 1.3's first build the
+  append inputs and the reset fell short of it by up to 1.3 ps (run record release-1.3). Flat hold
+  is met in both modes. A top that brings data to the partition pins earlier must be checked flat.
 * Partition mutant 28 of the seed-2 draw and top mutant 92 of the sign-off draw survive the sign-off
   mutant check; ``kvsu_bank_reset_tb`` (CI) catches the first, and the project's own proof (CI)
   shows that the second changes no output.

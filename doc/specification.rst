@@ -384,8 +384,8 @@ Clock trees
        partitions' clock pins, which are fed from a trunk buffer below the channel through a line
        each; roots balanced at both corners by LVT and SLVT delay buffers and trimmed after
        routing; the descriptor SRAMs clocked as in the partition
-     - release 1.3 as sign-off reads the means (with derates, run release-1.3): ``clk`` 422.6 ps at
-       the slow corner and 265.4 ps at the fast one, ``axi_clk`` 427.7 and 271.7 ps; release 1.2
+     - release 1.3 as sign-off reads the means (with derates, run release-1.3c): ``clk`` 426.4 ps
+       at the slow corner and 269.7 ps at the fast one, ``axi_clk`` 424.0 and 270.1 ps; release 1.2
        436.0 / 274.4 and 434.4 / 257.4 ps
 
 The wire estimates at placement, clock tree and global route follow the extraction rules of the
@@ -538,18 +538,18 @@ in every sign-off run.
 .. list-table::
    :header-rows: 1
 
-   * - figure, run release-1.3
+   * - figure, run release-1.3c
      - ``kvsu_bank``
      - ``kvsu``
      - flat, both levels
    * - setup slack, slow corner
      - 57.6 ps
-     - 52.1 ps
-     - 13.0 ps
+     - 66.9 ps
+     - 63.8 ps
    * - hold slack, fast corner
      - 11.1 ps
-     - 8.5 ps
-     - 8.4 ps
+     - 9.0 ps
+     - 9.0 ps
    * - hold buffers
      - 463 (721 in run clean-4)
      - 1,816 (1,543 in run clean-4)
@@ -877,9 +877,15 @@ channel on M5 and M7.
 The read data and stream masks cross the busiest cut, west of the crossbar, on about 1,050 tracks,
 43% of the 2,440 left. A free track beside every bit would take 86% and leave too little for the
 append broadcast (257 bits), the descriptor dispatch (up to 536) and the staging (about 140). Only
-the long runs are spaced: each net of the read data and of the east streams whose pins span 50 um or
-more keeps a free track beside it by a rule of twice the spacing, 2,205 nets in run release-1.3.
-With 1,680 such nets (run r14) the global route used 25% of M4 and 28% of M6 over the die, with 30
+the long runs are spaced: each net of the read data whose pins span 50 um or more keeps a free track
+beside it by a rule of twice the spacing, 2,140 of its 2,147 such nets on the routed layout of run
+release-1.3. The rule names the east streams' drivers as well, but their long runs keep little of
+it: a net to an output port counts only its driver's pin, and the global route's repair splits the
+others with buffers into new nets, which take no rule, so 2 of their 730 long runs had it in run
+release-1.3. Given to all of them, ports counted and the rule given again after the repair (run
+r22), the spacing overflowed the global route by 112 tracks at 102 gcell edges: the east column
+cannot hold the streams at twice the spacing, and they are held by the sizing below instead.
+With 1,680 spaced nets (run r14) the global route used 25% of M4 and 28% of M6 over the die, with 30
 gcell edges over their capacity, all with free tracks, and detailed routing took about five
 minutes where it had taken under one. The resets, from their ports through the buffers to the synchronizers, and the
 clock lines from the trunk to the partitions are spaced as well. The clock ports' own nets are not:
@@ -890,7 +896,8 @@ hardened block until its edges are sharper than 71.3 ps, and nets ahead of set a
 against glitches, which in release 1.2 put 6,872 buffers into the top (4,093 on the read data, 871
 on the append broadcast, 598 on the east streams). No limit of the specification or of sign-off
 asks for it, and since release 1.3 it is off at both levels. Repair keeps the limits of slew,
-capacitance and fanout and the timing, and the coupling is held by the routing above.
+capacitance and fanout and the timing, and the coupling is held by the routing above and the
+sizing below.
 
 The coupling is bounded in two ways. A net whose glitch acts without a clock edge, a reset or a
 clock line, keeps a free track beside it. On a data bus every bit settles before the capture edge,
@@ -899,6 +906,21 @@ it not at all. The bound is that the top meets its timing with the coupling of i
 doubled at the slow corner for setup, and left out at the fast corner for hold
 (``make coupling-timing``). The share of coupling in each bus's capacitance is the figure that the
 routing moves (``make coupling``). The run records give both before and after.
+
+Repair for the plain extraction leaves weak drivers on long coupled wires, where doubling the
+coupling costs most: in run release-1.3 an INVx1 drove 54 um of an east stream on M7, 8.3 fF of its
+12.2 fF coupling, and the path to ``st_key0_data[32]`` met by 69.1 ps as extracted and missed by
+59.8 ps with the coupling doubled. The top's flow therefore routes twice. On the first pass's
+routed layout it times the slow corner with the extracted coupling doubled, and gives the slowest
+stage of each path under 90 ps one size larger, of the same function, threshold voltage and kind,
+while that gains time at the path's end; the sizes are made on a copy of the global route, and the
+layout is routed in detail again from there (the Makefile's second pass, ``flow/coupling_*.tcl``).
+The 90 ps cover the flow's extraction, which reads doubled coupling more kindly than sign-off's, and
+the paths that the second route moves. The pass resizes 318 cells and adds none. Sized on the routed
+layout and routed again in place, the sized cells' nets had left the detailed router diverging, and
+aims of 60 and 120 ps did worse at sign-off (run record coupling-bound-1). With the pass the bound
+is missed by 3.9 ps at one endpoint, a read data bit behind two INVx1 rebuffers, against 59.8 ps at
+31 endpoints before it (run release-1.3c); it is listed as a miss.
 
 Power grid
 ----------

@@ -80,5 +80,5 @@ The margin of 6 ps holds two terms: the flow's extraction against sign-off's, wh
 bring within about 1 ps on setup (run r6), and the trim's tolerance of the partitions against
 ``clk`` at the fast corner as it lands (2 to 6 ps in runs r12 to r16). It does not cover a top whose
 layout brings the data earlier than run r12's did; flat timing in every sign-off run is the check
-of that, and ``make partition-inputs`` reads the differences again on each release (run record
-release-1.3).
+of that, and ``make partition-inputs`` reads the differences again on each release (run records
+release-1.3 and release-1.3c).

@@ -1,5 +1,10 @@
-release-1.3: the new base revision of both levels
-=================================================
+release-1.3: the new base revision of both levels, first build
+===============================================================
+
+This build passed every check that release 1.3 asks for, but missed the buses' coupling bound by
+59.8 ps at 31 endpoints. The flow's second routing pass for that bound came after it (run record
+coupling-bound-1), and release 1.3 is the later run release-1.3c of commit e4ff983 (run record
+release-1.3c). The figures below are this build's.
 
 ``make signoff RECORD=1`` and then ``make handoff`` ran on a fresh clone of commit 3bcb925, with
 the lock's folder beside it and an empty build folder (11:31 to 12:22 UTC). The run built both

@@ -54,3 +54,12 @@ release-1.3b,2026-12-26,f918ccf,kvsu_bank,signoff,45.6,0.0,12.7,0,0,3041,,second
 release-1.3b,2026-12-26,f918ccf,kvsu,signoff,,,,0,0,,,SIGNOFF PASS (29 passed); flat func +45.2/+8.2 ps shift +926.8/+8.2 ps; own checks 5 of 7: skew at the partition pins (u_bank0 46.4 ps from the mean at SS, limit 44.4) and abstract study (u_bank1 append setup 12.6 ps better than flat, margin 10) failed; top repair cells 5425, own power 18.91 mW
 release-1.3,2026-12-26,3bcb925,kvsu_bank,signoff,57.6,0.0,11.1,0,0,3037,15712,release run of 1.3: make signoff RECORD=1 and make handoff from a clean checkout; SIGNOFF PASS (28 passed); 463 hold buffers; supply drop 0.352% VDD
 release-1.3,2026-12-26,3bcb925,kvsu,signoff,52.1,0.0,8.5,0,0,4021,24670,release run of 1.3; SIGNOFF PASS (29 passed); flat func +13.0/+8.4 ps shift +919.1/+8.4 ps; own checks 7 of 7; clk/axi_clk means 422.6/427.7 ps SS and 265.4/271.7 ps FF; repair cells 5296; own power 18.91 mW; hand-off written
+r22,2026-12-26,40eeef6 with changes,kvsu,grt,-126.9,,-58.4,112,,,,east stream long runs spaced with their ports counted and the rule given again after the repair: 2814 spaced bus nets; global route overflow 112 tracks at 102 edges; stopped; not kept
+r23,2026-12-26,40eeef6 with changes,kvsu,route,,,,,,,,coupling-bound sizing in the routing stage's session (80 cells) with the sized nets routed again in place: detailed route 271 to over 50000 violations; stopped; not kept
+r24,2026-12-26,40eeef6 with changes,kvsu,route,,,,,,,,the same in the fill stage's session after a full global route (145 cells): detailed route 1990 to over 60000 violations; stopped; not kept
+r25,2026-12-26,40eeef6 with changes,kvsu,routed,,,,,,,,second routing pass with sizes kept to free sites (78 cells; 10 ends could not gain): flow's doubled-coupling slack -7.9 ps
+r26,2026-12-26,40eeef6 with changes,kvsu,signoff,63.2,0.0,8.7,,,,,second pass aiming 60 ps (120 cells): coupling bound -13.2 ps at 3 endpoints / hold +5.9; flat func +43.8/+8.7; levels and record fail outside a release build
+r27,2026-12-26,40eeef6 with changes,kvsu,signoff-partial,,,,,,,,second pass aiming 90 ps (318 cells): coupling bound -3.9 ps at 1 endpoint / hold +6.3; slack electrical power clocks pass; own power 18.98 mW; kept
+r28,2026-12-26,40eeef6 with changes,kvsu,signoff-partial,,,,,,,,second pass aiming 120 ps (376 cells): coupling bound -29.6 ps at 1 endpoint / hold +6.5; not kept
+release-1.3c,2026-12-26,e4ff983,kvsu_bank,signoff,57.6,0.0,11.1,0,0,3037,15712,release run of 1.3 with the top's second routing pass: make signoff RECORD=1 and make handoff from a clean checkout; SIGNOFF PASS (28 passed); partition as in release-1.3; 463 hold buffers; supply drop 0.352% VDD
+release-1.3c,2026-12-26,e4ff983,kvsu,signoff,66.9,0.0,9.0,0,0,4034,24674,release run of 1.3; SIGNOFF PASS (29 passed); flat func +63.8/+9.0 ps shift +901.5/+9.0 ps; own checks 7 of 7; clk/axi_clk means 426.4/424.0 ps SS and 269.7/270.1 ps FF; repair cells 5300 (318 resized by the second pass); own power 18.98 mW; coupling bound -3.9 ps at 1 endpoint / hold +6.3 ps; check-cases 17 of 17 failed as they should; hand-off written

@@ -6,19 +6,19 @@ kvsu,bench_read_latency_spread_cycles,0
 kvsu,bench_stream_beats_per_cycle,4
 kvsu,bench_sustained_from_ns,1368.9
 kvsu,bench_sustained_to_ns,3143.2
-kvsu,cell_area_um2,4020.71
+kvsu,cell_area_um2,4033.88
 kvsu,core_area_um2,159855
 kvsu,die_area_um2,163035
 kvsu,excepted_endpoints,16
 kvsu,exceptions,5
-kvsu,hold_slack_ns,0.008455
+kvsu,hold_slack_ns,0.009011
 kvsu,max_delays_ns,1.8889
 kvsu,period_ns,0.8889
-kvsu,power_mw,295.981
-kvsu,setup_slack_ns,0.052093
+kvsu,power_mw,296.05
+kvsu,setup_slack_ns,0.066887
 kvsu,synth_cells,16206
 kvsu,timed_endpoints,39783
-kvsu,wire_length_um,674503
+kvsu,wire_length_um,675191
 kvsu_bank,bench_append_visible_cycles,5
 kvsu_bank,bench_cycles,4030
 kvsu_bank,bench_read_latency_max_cycles,5

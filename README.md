@@ -12,19 +12,27 @@ error counter.
 
 ![routed top level](doc/images/kvsu_overview.png)
 
-*The routed top level of release 1.3 (run release-1.3, commit 3bcb925), drawn by
+*The routed top level of release 1.3 (run release-1.3c, commit e4ff983), drawn by
 `make kvsu-overview-picture`: the four partitions with their SRAM macros, the spine with the two
 descriptor macros, and the east column, over the top's signal wires (M2 to M7).*
 
-**Release 1.3 is commit 3bcb925, signed off in run release-1.3.** One `make signoff RECORD=1` and
-one `make handoff` from a clean checkout of that commit gave SIGNOFF PASS for the partition `kvsu_bank` and the top `kvsu`; flat timing across both levels passed in both modes, all seven of the project's own checks passed, the latency report is unchanged at 5, 6 and 5, and the hand-off views were written (`runs/release-1.3.rst`). It is a
-new base revision of both levels: ECO 1, the error counter clear of release 1.2, is part of the RTL
+**Release 1.3 is commit e4ff983, signed off in run release-1.3c.** One `make signoff RECORD=1` and
+one `make handoff` from a clean checkout of that commit gave SIGNOFF PASS for the partition
+`kvsu_bank` and the top `kvsu`; flat timing across both levels passed in both modes, all seven of
+the project's own checks passed, the latency report is unchanged at 5, 6 and 5, and the hand-off
+views were written (`runs/release-1.3c.rst`). It is a new base revision of both levels: ECO 1, the error counter clear of release 1.2, is part of the RTL
 (the RTL freeze moved to commit d3c1bf9 for it), the router's own noise cures no longer put
 buffers on the nets into and over the partitions, the partition takes minimum input delays that the
 top's layout gives, and the clock roots are balanced at both corners and trimmed on the routed
-layout. Power and supply drop rest on estimated macro powers and on SRAM views that are typical
-only, so those figures are estimates. Later commits change only documents, run records and the ECO
-flow's start checksum (`eco/start.sha256`, that of this run's routed top).
+layout. The top is routed twice: between the passes the weak drivers of paths that the buses'
+coupling slows most are sized up. Power and supply drop rest on estimated macro powers and on SRAM
+views that are typical only, so those figures are estimates. Later commits change only documents,
+run records and the ECO flow's start checksum (`eco/start.sha256`, that of this run's routed top).
+One of those documents is in the hand-off: the budgets manual of commit e4ff983 gave an earlier
+derivation of the partition's minimum input delays (8, 17, 26, 25 and 55 ps) than its constraints
+and views carry (15, 12, 22, 30 and 45 ps); take `doc/budgets.rst` from main (design review E10).
+Release 1.3's first build, commit 3bcb925 in run release-1.3 (`runs/release-1.3.rst`), passed
+sign-off as well, without the second routing pass, and missed the coupling bound at 31 endpoints.
 
 **Release 1.2 is commit 31abc67, signed off in run release-1.2** (`runs/release-1.2.rst`): ECO 1 as a
 patch on release 1.1's routed top. **Release 1.1 is commit 339d57a, signed off in run release-1.1**
@@ -34,46 +42,46 @@ patch on release 1.1's routed top. **Release 1.1 is commit 339d57a, signed off i
 top and signs off `kvsu_eco1`), with `../shared` beside the checkout for the lock.
 
 Open, as the integration notes list under Not yet closed: the buses' coupling bound, which the top
-misses for setup with its coupling doubled (31 endpoints, worst -59.8 ps, most on east stream
-outputs) and meets for hold with it left out; the coupling between the levels, which neither
-extraction sees; the partition's minimum input delays, which on release 1.3's layout the top
-undercuts by up to 1.3 ps at the append inputs (flat hold is met); the surviving mutants 28
-(partition, second draw) and 92 (top); and the estimates behind power and drop.
+misses for setup with its coupling doubled (one endpoint, -3.9 ps, a read data bit into station 0;
+`runs/coupling-bound-1.rst`) and meets for hold with it left out; the coupling between the levels,
+which neither extraction sees; the partition's minimum input delays, which rest on an earlier
+layout of the top (met on release 1.3's, by at least 3.6 ps); the surviving mutants 28 (partition,
+second draw) and 92 (top); and the estimates behind power and drop.
 
-| target | specification or aim | measured (run release-1.3, commit 3bcb925) |
+| target | specification or aim | measured (run release-1.3c, commit e4ff983) |
 |---|---|---|
 | core clock, partition, slow corner setup / fast corner hold | 888.9 ps, slack >= 0 | +57.6 ps / +11.1 ps |
-| core clock, top, slow corner setup / fast corner hold | 888.9 ps, slack >= 0 | +52.1 ps / +8.5 ps (release 1.2's ECO'd top: +53.2 / +5.2) |
-| flat timing across both levels, setup at SS / hold at FF | slack >= 0 | func +13.0 / +8.4 ps, shift +919.1 / +8.4 ps |
+| core clock, top, slow corner setup / fast corner hold | 888.9 ps, slack >= 0 | +66.9 ps / +9.0 ps (release 1.2's ECO'd top: +53.2 / +5.2) |
+| flat timing across both levels, setup at SS / hold at FF | slack >= 0 | func +63.8 / +9.0 ps, shift +901.5 / +9.0 ps |
 | error counter clear | no event lost or counted twice | exact in the bench's `clear` run, a sign-off run of the top since release 1.3 |
 | two clears at least three `axi_clk` cycles apart | proved | unbounded proof on the AXI slave (`make ci-clear-spacing`); a slave that takes writes back to back fails it |
 | east stream throughput | 4 beats per cycle | 4.0 (bench workload) |
 | read latency, every partition and sub-bank | at most 12, all equal | 5, spread 0 (bench); 5 on all 16 sub-banks of the final netlists (runs/latency.rst) |
 | append visibility | at most 7 cycles | 5 (bench and final netlists) |
 | static IR drop, partition / top / sum, worst rail | 0.5% / 2.0% / 2.5% | 0.352% (VDD) / 1.753% (VSS) / 1.984% (VSS), estimates |
-| power at the workload, top with partitions | no limit | 295.98 mW (release 1.2: 298.18), estimate |
+| power at the workload, top with partitions | no limit | 296.05 mW (release 1.2: 298.18), estimate |
 | SLVT share | at most 32% of cells | 4.0% of the unit (3.7% partition, 4.9% top) |
 | partition utilization, placed (routed) | 52% within 2 points once placed | 51.3% (52.2%) |
 | outline | west-east 1.2 to 1.4 times the height | 449.28 x 362.88 um (1.238) |
 | plain channels | at most 12 um | 10.368 um |
-| cells, partition / top's own, synthesized (routed) | about 24,000 / 16,000 | 12,751 / 16,206 (15,712 / 24,670) |
-| skew at the partition's port registers, flat, every corner | within 44.4 ps of the mean | 27.1 ps at the slow corner |
+| cells, partition / top's own, synthesized (routed) | about 24,000 / 16,000 | 12,751 / 16,206 (15,712 / 24,674) |
+| skew at the partition's port registers, flat, every corner | within 44.4 ps of the mean | 27.8 ps at the slow corner |
 | partition abstract in its four placements | pins on tracks, straps joined, timing within the top's margins | valid in all four (`make abstract-study`) |
 | coverage, lines and branches | 90% | 100% / 100% at both levels |
 | mutants, all / control (sign-off draw) | 26 of 30 / 14 of 20 | top 30 / 19, partition 30 / 20; the top's survivor 92 changes no output by the project's own proof |
-| aim: the top's repair cells | at most 6,135 (half of 12,270) | 5,296 (met) |
-| aim: the top's own power at the workload | at most 21.0 mW | 18.91 mW (met; release 1.2: 21.40) |
+| aim: the top's repair cells | at most 6,135 (half of 12,270) | 5,300 (met; 318 more resized by the second routing pass) |
+| aim: the top's own power at the workload | at most 21.0 mW | 18.98 mW (met; release 1.2: 21.40) |
 | aim: no electrical margin given away | slew, load and fanout limits and margins as before | electrical check passes at both levels with the limits and repair margins of release 1.2 (met) |
 | aim: hold buffers in the partition | at most 632 | 463 (met; release 1.2: 721) |
-| aim: flat hold in both modes | met | +8.4 ps in both (met) |
+| aim: flat hold in both modes | met | +9.0 ps in both (met) |
 | aim: abstract study in all four placements | valid | valid (met) |
-| aim: register means of `clk` and `axi_clk`, sign-off, slow / fast corner | within 8 ps at both | 5.1 / 6.3 ps apart (met; release 1.2: 1.6 / 17.0) |
-| aim: every path between the clocks, hold at sign-off | at least 6 ps | top's worst hold +8.5 ps over all paths (met) |
-| `clk` tree, sign-off mean at the slow corner | not above release 1.2's 436.0 ps | 422.6 ps |
-| coupling bound of the buses (the plan's): top timed with coupling doubled (setup) / left out (hold) | slack >= 0 | -59.8 ps at 31 endpoints (missed) / +5.7 ps (met) |
-| share of coupling capacitance, all top nets, sign-off's extraction | as low as the routing plan gives | 0.459 (release 1.2: 0.534); read data 0.443 (0.599), east streams 0.502 (0.614) |
+| aim: register means of `clk` and `axi_clk`, sign-off, slow / fast corner | within 8 ps at both | 2.4 / 0.4 ps apart (met; release 1.2: 1.6 / 17.0) |
+| aim: every path between the clocks, hold at sign-off | at least 6 ps | top's worst hold +9.0 ps over all paths (met) |
+| `clk` tree, sign-off mean at the slow corner | not above release 1.2's 436.0 ps | 426.4 ps |
+| coupling bound of the buses (the plan's): top timed with coupling doubled (setup) / left out (hold) | slack >= 0 | -3.9 ps at 1 endpoint (missed; first build -59.8 ps at 31) / +6.3 ps (met) |
+| share of coupling capacitance, all top nets, sign-off's extraction | as low as the routing plan gives | 0.458 (release 1.2: 0.534); read data 0.442 (0.599), east streams 0.508 (0.614) |
 
-`runs/signoff.csv` holds the figures that run release-1.3 recorded with `RECORD=1` for both levels,
+`runs/signoff.csv` holds the figures that run release-1.3c recorded with `RECORD=1` for both levels,
 beside the ECO'd top's of release 1.2. The runs are recorded in `runs/`.
 
 ## Documents
