@@ -165,3 +165,11 @@ case-skew:
 check-cases: case-clear-spacing-back-to-back
 case-clear-spacing-back-to-back:
 	@$(call expect_failure,$@,tb/formal/clear_spacing.sh $(CASES)/clear_spacing tests/cases/axi_slave_back_to_back.sed,counterexample)
+
+# bad input: the manual's table back at the first derivation's 8 ps for the append inputs
+check-cases: case-budget-doc
+.PHONY: case-budget-doc
+case-budget-doc:
+	@mkdir -p $(CASES) && sed -f tests/cases/budgets_stale.sed doc/budgets.rst > $(CASES)/budgets_stale.rst
+	@$(call expect_failure,$@,python3 scripts/check_budget_doc.py $(CASES)/budgets_stale.rst \
+	  constraints/kvsu_bank/func.sdc constraints/kvsu_bank/shift.sdc,has 8 ps in the manual)

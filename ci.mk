@@ -46,3 +46,9 @@ CI_STEPS += ci-clear-spacing
 .PHONY: ci-clear-spacing
 ci-clear-spacing:
 	@tb/formal/clear_spacing.sh $(CI_OUT)/formal/clear_spacing
+
+# the budgets manual's minimum input delays against the partition's constraints, and its bad input
+CI_STEPS += ci-budget-doc case-budget-doc
+.PHONY: ci-budget-doc
+ci-budget-doc:
+	@python3 scripts/check_budget_doc.py doc/budgets.rst constraints/kvsu_bank/func.sdc constraints/kvsu_bank/shift.sdc

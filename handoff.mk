@@ -48,6 +48,7 @@ handoff: $(handoff_layouts) $(CELL_MODELS)
 	  done; \
 	  for mode in func shift; do cp constraints/$$level/$$mode.sdc $(HANDOFF)/$$level/$${level}_$$mode.sdc; done; \
 	done
+	@python3 scripts/check_budget_doc.py doc/budgets.rst constraints/kvsu_bank/func.sdc constraints/kvsu_bank/shift.sdc
 	cp doc/budgets.rst $(HANDOFF)/
 	@RUN_NAME=$(RUN_NAME) COMMIT="$(COMMIT)" scripts/check_latency.sh $(HANDOFF)/logs/latency $(HANDOFF)/latency.rst \
 	  $(handoff_bank)/results/6_final.v $(handoff_top)/results/6_final.v

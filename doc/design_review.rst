@@ -495,8 +495,8 @@ mended after it. A row covered by a check says which run of that check on record
      - medium
      - The manual gives run r12's differences, the 6 ps margin and its terms, and the differences
        read on release 1.3's layout; the first derivation stays as history.
-     - ``make partition-inputs`` on run release-1.3c; no check compares the manual's table with
-       the constraints.
+     - ``make ci-budget-doc`` (CI and ``make handoff``) compares the manual's table with both
+       modes' constraints; ``case-budget-doc`` sets the append inputs back to 8 ps and must fail.
 
 Mutants
 -------

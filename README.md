@@ -109,7 +109,7 @@ them runs each step; all that names them lives in `tools/`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the CI checks: sign-off of the sources and bench at both levels, the partition's flow through global placement with its constraint, floorplan and scan checks, equivalence of that netlist with the RTL, the early sign-off runs, the floorplan check cases, the bump-site table against its generator, the partition's reset bench, the proof of top mutant 92 and the proof that two error counter clears are three `axi_clk` cycles apart |
+| `make ci` | the CI checks: sign-off of the sources and bench at both levels, the partition's flow through global placement with its constraint, floorplan and scan checks, equivalence of that netlist with the RTL, the early sign-off runs, the floorplan check cases, the bump-site table against its generator, the partition's reset bench, the proof of top mutant 92, the proof that two error counter clears are three `axi_clk` cycles apart, and the budgets manual's minimum input delays against the partition's constraints with its bad input |
 | `make kvsu_bank-place`, `make kvsu-place` | a level through detailed placement |
 | `make signoff` | both levels from a clean checkout to GDS and the sign-off command on each, flat timing and the project's own checks; `RECORD=1` renews `runs/signoff.csv` and `runs/latency.rst`, which a run otherwise leaves alone |
 | `make eco ECO_PATCH=FILE ECO_NAME=NAME` | an ECO: the patch applied to a copy of the sources, its synthesis, and the stages in `flow/eco` on the routed top of the release that `eco/start.sha256` names (release 1.3), to `build/NAME/results/6_final.gds`; `make eco-signoff` signs it off with a configuration of its own |
@@ -128,6 +128,7 @@ Beside the sign-off command, `make checks` runs the project's own checks: a scan
 40 chains of the final netlists (no macro enabled while shifting), a four-state reset simulation of
 the RTL and the netlists, the read latency report, the layout targets (utilization of the placed
 partition, SLVT share, channels, placement grid), the IR drop added across the levels, the skew at
-the partition pins and the abstract study. `make flat-timing` times both levels flat with
+the partition pins and the abstract study. The budgets manual's minimum input delays are compared with
+the partition's constraints in CI and by `make handoff`, which ships the manual. `make flat-timing` times both levels flat with
 extracted parasitics. Each has a bad input under `tests/cases/` that it must reject
 (`make check-cases`).
