@@ -42,7 +42,9 @@ patch on release 1.1's routed top. **Release 1.1 is commit 339d57a, signed off i
 top and signs off `kvsu_eco1`), with `../shared` beside the checkout for the lock.
 
 Open, as the integration notes list under Not yet closed: the buses' coupling bound, which the top
-misses for setup with its coupling doubled (one endpoint, -3.9 ps, a read data bit into station 0;
+misses for setup with its coupling doubled (one endpoint, -3.9 ps, a read data bit into station 0
+behind two INVx1 rebuffers; the cause, weak drivers on long coupled wires, and the three ways tried,
+spacing, sizing on the routed layout and the kept second routing pass, are in
 `runs/coupling-bound-1.rst`) and meets for hold with it left out; the coupling between the levels,
 which neither extraction sees; the partition's minimum input delays, which rest on an earlier
 layout of the top (met on release 1.3's, by at least 3.6 ps); the surviving mutants 28 (partition,
