@@ -1,8 +1,3 @@
-# The clock roots are trimmed once more on the routed layout, where the trees' wires are known. At
-# the clock tree stage they are balanced on estimates, which read each tree short of the routed
-# one by a growth that moved by 10 ps between runs (runs clk1 and r1). Each delay buffer at a root
-# may take the LVT, RVT or SLVT cell of its size, which has the same footprint and pins, so no wire
-# is routed again.
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 extract_parasitics -ext_model_file $::env(RCX_RULES)

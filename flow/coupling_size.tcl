@@ -1,5 +1,3 @@
-# Chooses the sizes that the coupling bound asks for on a routed layout (flow/coupling_bound.tcl)
-# and writes them to SIZING: one line a cell, its name and its new master.
 define_corners slow fast
 foreach lib $::env(SLOW_LIBS) { read_liberty -corner slow $lib }
 foreach lib $::env(FAST_LIBS) { read_liberty -corner fast $lib }

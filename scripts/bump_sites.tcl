@@ -1,8 +1,7 @@
 #!/usr/bin/env tclsh
-# Lengths are whole nanometres, so that every coordinate prints exactly and the table only
-# changes when the grid does.
 
-# bump grid of the integration notes
+# Bump grid of the integration notes. Lengths are whole nanometres, so that every coordinate
+# prints exactly and the table only changes when the grid does.
 set pitch 43200
 set columns 10
 set rows 8

@@ -1,14 +1,5 @@
 #!/usr/bin/env python3
-"""The budgets manual against the partition's constraints.
-
-The manual's section Minimum input delays gives, in a list table, the minimum input delay of each
-group of partition inputs. The partition's SDC files set them with ``set_input_delay -min``. Every
-group of the table must carry the same delay in every SDC file given, and every input with a
-minimum delay above 0 in an SDC file must have its row in the table. A section, table or column
-that cannot be found, or a cell that does not parse, fails the check.
-
-usage: check_budget_doc.py BUDGETS_RST SDC [SDC ...]
-"""
+"""usage: check_budget_doc.py BUDGETS_RST SDC [SDC ...]"""
 import re
 import sys
 

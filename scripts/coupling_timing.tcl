@@ -1,6 +1,3 @@
-# The top timed with the coupling of its extracted wires scaled: doubled at the slow corner for
-# setup, as if every neighbour switched against the net, and left out at the fast corner for hold,
-# as if every neighbour switched with it. The partitions are their timing views.
 set inputs [concat $::env(LIBS) $::env(SDC) $::env(NETLIST) $::env(SPEF)]
 set missing [lmap file $inputs { if {[file exists $file]} continue; set file }]
 if {[llength $missing]} {
@@ -8,6 +5,7 @@ if {[llength $missing]} {
   exit 1
 }
 foreach lib $::env(LIBS) { read_liberty $lib }
+# the top alone, its partitions as their timing views
 read_verilog $::env(NETLIST)
 link_design $::env(TOP)
 read_spef -coupling_reduction_factor $::env(FACTOR) $::env(SPEF)

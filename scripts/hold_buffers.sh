@@ -1,6 +1,4 @@
 #!/bin/bash
-# usage: ROUTER="..." scripts/hold_buffers.sh LAYOUT.odb FOLDER
-# writes FOLDER/MODE/CORNER for scripts/hold_classes.py
 set -eu
 odb=$1
 out=$2

@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-# usage: scripts/hold_classes.py FOLDER [MARGIN_PS], on the folder of scripts/hold_buffers.sh
 import collections
 import statistics
 import sys

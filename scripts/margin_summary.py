@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-# usage: scripts/margin_summary.py FOLDER, on the files of make margin-study
 import sys
 from pathlib import Path
 

@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""The partition's input ports, and the flat hold slack of each against the partition alone."""
 import collections
 import csv
 import re

@@ -1,6 +1,3 @@
-# The worst hold slack of the paths through each partition input, at the fast corner: flat, with
-# both levels' netlists and parasitics, in every instance, or in the partition alone against its
-# own constraints. Their difference is what the partition's minimum input delay may take.
 set inputs [concat $::env(LIBS) $::env(SDC) $::env(BLOCK_NETLIST) $::env(BLOCK_SPEF)]
 if {$::env(VIEW) eq "flat"} { lappend inputs $::env(TOP_NETLIST) $::env(TOP_SPEF) }
 set missing [lmap file $inputs { if {[file exists $file]} continue; set file }]
@@ -28,6 +25,8 @@ set_propagated_clock [all_clocks]
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x128]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x128]
 
+# An input's flat hold slack less its slack in the partition alone is what the partition's
+# minimum input delay may take.
 set stream [open $::env(OUT) w]
 puts $stream "instance\tpin\tgroup\thold_slack_ps"
 set failed 0

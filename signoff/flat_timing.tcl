@@ -1,4 +1,3 @@
-# inputs: both levels' final netlists and each level's parasitics at this corner
 set mode $::env(MODE)
 set corner $::env(CORNER)
 set inputs [concat $::env(LIBS) $::env(SDC) $::env(TOP_NETLIST) $::env(BLOCK_NETLIST) $::env(TOP_SPEF) $::env(BLOCK_SPEF)]

@@ -1,7 +1,3 @@
-# Finds the registers whose next state the patch changes, and the least logic that gives them the
-# patched netlist's functions on the routed database. A routed net is reused wherever one computes
-# the same function of the same sources; a routed gate is kept, and only its changed inputs are
-# rewired, where it has the patched gate's function and feeds nothing but changed registers.
 source $::env(ECO_SCRIPTS)/signatures.tcl
 
 foreach lib $::env(LIBS) {

@@ -1,8 +1,7 @@
-# Fills the gaps left around the new cells with the fill cells and decaps that the release placed,
-# and saves the database that the flow's final report and GDS merge take.
 read_db $::env(REPAIRED_DB)
 set block [ord::get_db_block]
 
+# fill masters that the release placed, decaps among them
 set fillers {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]

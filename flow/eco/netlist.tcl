@@ -1,5 +1,3 @@
-# The patched RTL's netlist, as synthesized with the release's settings, held as the lists that the
-# comparison reads.
 source $::env(ECO_SCRIPTS)/signatures.tcl
 
 foreach lef $::env(LEFS) {

@@ -1,5 +1,3 @@
-# Brings the patch into the routed database: new cells and nets, rewired pins, the new register on
-# a scan chain and a clock leaf, and the logic that no longer drives anything taken out.
 source $::env(ECO_SCRIPTS)/signatures.tcl
 
 read_db $::env(START_DB)

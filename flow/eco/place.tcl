@@ -1,5 +1,3 @@
-# Legalizes the new cells with every start cell locked. Fill cells and decaps give way around each
-# new cell's mean place, as the spine has no free sites left between them.
 source $::env(ECO_SCRIPTS)/signatures.tcl
 
 read_db $::env(PATCHED_DB)
@@ -14,7 +12,8 @@ foreach line [split [read $in] "\n"] {
 }
 close $in
 
-# fill near the new cells: within ECO_FILL_REACH um across and one row above and below
+# The spine has no free sites left, so the fill within ECO_FILL_REACH um across and one row above
+# and below each new cell is taken out.
 set reach [expr {round($::env(ECO_FILL_REACH) * $dbu)}]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set boxes {}

@@ -1,5 +1,3 @@
-# Times the routed ECO on extracted wires at both corners, repairs it at the release's margins with
-# every start cell locked, and reports the paths through the new cells before and after.
 define_corners slow fast
 foreach lib $::env(SLOW_LIBS) {
   read_liberty -corner slow $lib

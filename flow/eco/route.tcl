@@ -1,5 +1,3 @@
-# Routes the touched nets again, globally in an incremental session and then in detail, with the
-# layers and adjustment of the release's flow.
 read_db $::env(PLACED_DB)
 set block [ord::get_db_block]
 

@@ -1,7 +1,4 @@
 #!/bin/sh
-# Proves on the AXI slave that any error counter clear lasts one axi_clk cycle and starts at least
-# three cycles after the one before, from the slave's reset and under any inputs.
-# Usage: clear_spacing.sh FOLDER [SED_FILE], where SED_FILE edits a copy of the slave first.
 set -e
 out=$1
 edit=$2
