@@ -1,13 +1,3 @@
-# The coupling bound on the routed layout (specification, Bus routing): setup is met at the slow
-# corner with the coupling of the extracted wires counted COUPLING_SETUP_FACTOR times, as if every
-# neighbour switched against the net. Repair for the plain extraction leaves weak drivers on long
-# coupled wires, where the bound costs most: in release 1.3 an INVx1 drove 60 um of an east stream
-# and lost 109 ps to it, which an INVx4 in its place won back. Here each path that misses the bound
-# gets its slowest stage's cell one size larger, in the same threshold voltage and footprint family
-# of equal function, while that gains time at the path's end. The sizes are chosen on the routed
-# layout (flow/coupling_size.tcl) and made on the global route (flow/coupling_apply.tcl), from which
-# the layout is routed in detail once more.
-
 # the slow corner's parasitics with the coupling scaled; the fast corner keeps the plain extraction
 proc bound_parasitics {factor} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
@@ -100,6 +90,7 @@ proc coupling_bound_sizing {factor margin rounds} {
     set best_slack $start
     foreach stage [lrange [bound_stages $target] 0 2] {
       set inst [lindex $stage 0]
+      if {[[[ord::get_db_block] findInst [get_full_name $inst]] isDoNotTouch]} continue
       set cell [get_lib_cells -of_objects $inst]
       foreach larger [lrange [bound_larger $cell] 0 2] {
         replace_cell $inst $larger

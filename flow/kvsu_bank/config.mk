@@ -18,6 +18,10 @@ export SCAN_EXCLUDE =
 # placement
 export PLACE_DENSITY = 0.62
 
+# spare cells on a finer grid than the top's, as the append buffer's paths have the least slack
+# (specification, Spare cells)
+export SPARE_PITCH = 15.552
+
 # routing stops at M6, so the top can route over the partition on M7
 export MAX_ROUTING_LAYER = M6
 export POST_DETAIL_ROUTE_TCL = $(ROUTED_REPAIR_HOOK)

@@ -1,0 +1,2 @@
+source $::env(FLOW)/scan_stitch.tcl
+source $::env(FLOW)/spares.tcl
