@@ -1,9 +1,7 @@
 read_db $::env(ODB)
 set block [ord::get_db_block]
 
-# The global route's layers and adjustment, as the flow's stage sets them. The incremental route
-# accepts overflow, which the detailed router clears: the sized cells' legalization left a net that
-# had to cross gcells with no track left in the spine, and the route stopped (GRT-0232, run spare-2).
+# the global route's layers and adjustment, as the flow's stage sets them
 source $::env(PLATFORM_DIR)/fastroute.tcl
 global_route -start_incremental
 set sized {}
@@ -23,6 +21,10 @@ foreach line [split [read $in] "\n"] {
 close $in
 detailed_placement
 check_placement
+
+# The incremental route accepts overflow, which the detailed router clears: the sized cells'
+# legalization left a net that had to cross gcells with no track left in the spine, and the route
+# stopped (GRT-0232, run spare-2).
 global_route -end_incremental -allow_congestion
 foreach name $missing { puts "coupling bound: $name is not in the global route, left as it is" }
 puts "coupling bound: [llength $sized] cells sized on the global route, [llength $missing] left out"
