@@ -8,17 +8,18 @@ CHECKS := $(PROJECT)/build/checks/$(RUN)
 BANK_RESULTS := $(BUILD)/kvsu_bank/$(BANK_RUN)/results
 SIGNOFF_OUT := $(PROJECT)/build/signoff
 NETLIST_kvsu_bank := $(BANK_RESULTS)/$(CHECK_STAGE).v
-NETLIST_kvsu := $(kvsu_RESULTS)/$(CHECK_STAGE).v
+CHECK_TOP_RESULTS := $(if $(filter kvsu_eco2,$(CHECK_TOP)),$(PROJECT)/build/eco2/results,$(kvsu_RESULTS))
+NETLIST_kvsu := $(CHECK_TOP_RESULTS)/$(CHECK_STAGE).v
 DEF_kvsu_bank := $(BANK_RESULTS)/$(CHECK_STAGE).def
-DEF_kvsu := $(kvsu_RESULTS)/$(CHECK_STAGE).def
+DEF_kvsu := $(CHECK_TOP_RESULTS)/$(CHECK_STAGE).def
 PLACED_DEF_kvsu_bank := $(BANK_RESULTS)/3_placed.def
 
 export SIMULATE
 export CELL_MODELS := $(PROJECT)/build/checks/cells/flavours.f
 
 .PHONY: checks check-scan check-scan-kvsu_bank check-scan-kvsu check-xprop check-xprop-rtl check-xprop-netlist \
-  check-latency check-layout check-ir check-skew check-cases
-CHECK_STEPS := check-scan check-xprop check-latency check-layout check-ir check-skew abstract-study
+  check-latency check-layout check-ir check-skew check-spares check-cases
+CHECK_STEPS := check-scan check-xprop check-latency check-layout check-ir check-skew check-spares abstract-study
 
 # every check runs, so that one failure does not hide the others
 checks:
@@ -39,8 +40,9 @@ check-scan-kvsu: $(CELL_MODELS)
 
 # four-state reset of the rtl and of the netlists
 check-xprop: check-xprop-rtl check-xprop-netlist
-check-xprop-rtl: $(CELL_MODELS)
-	@scripts/check_xprop.sh rtl $(CHECKS)/xprop/rtl $(RTL_kvsu)
+CHECK_RTL := $(if $(filter kvsu_eco2,$(CHECK_TOP)),$(addprefix $(PROJECT)/build/eco2/src/,$(RTL_kvsu)),$(RTL_kvsu))
+check-xprop-rtl: $(CELL_MODELS) $(if $(filter kvsu_eco2,$(CHECK_TOP)),eco-sources)
+	@scripts/check_xprop.sh rtl $(CHECKS)/xprop/rtl $(CHECK_RTL)
 check-xprop-netlist: $(CELL_MODELS)
 	@scripts/check_xprop.sh netlists $(CHECKS)/xprop/netlist $(NETLIST_kvsu_bank) $(NETLIST_kvsu)
 
@@ -70,7 +72,7 @@ layout_check = mkdir -p $(3) && for file in $(1) $(2) $(4); do \
 
 # static IR drop of both levels added on each rail, from the sign-off reports
 check-ir:
-	@python3 scripts/check_ir.py --partition $(SIGNOFF_OUT)/kvsu_bank/report.json --top $(SIGNOFF_OUT)/kvsu/report.json \
+	@python3 scripts/check_ir.py --partition $(SIGNOFF_OUT)/kvsu_bank/report.json --top $(SIGNOFF_OUT)/$(CHECK_TOP)/report.json \
 	  --layout $(CHECK_STAGE)
 
 # skew at the registers on both sides of the partition pins, flat, at every corner
@@ -80,7 +82,7 @@ SKEW_LIBS_TT := $(subst _SS_,_TT_,$(CELL_LIBS))
 SKEW_MACROS := $(NLDM)/fakeram_256x64.lib $(NLDM)/fakeram_256x128.lib
 
 check-skew:
-	@$(call skew_check,$(SIGNOFF_OUT)/kvsu_bank,$(SIGNOFF_OUT)/kvsu,$(CHECKS)/skew,)
+	@$(call skew_check,$(SIGNOFF_OUT)/kvsu_bank,$(SIGNOFF_OUT)/$(CHECK_TOP),$(CHECKS)/skew,)
 
 skew_check = mkdir -p $(3) && failed=0 && for corner in SS FF TT; do \
     for file in $(1)/layout/final.v $(2)/layout/final.v $(1)/parasitics/$$corner.spef $(2)/parasitics/$$corner.spef; do \
@@ -94,10 +96,36 @@ skew_check = mkdir -p $(3) && failed=0 && for corner in SS FF TT; do \
     grep "^NOTE\|^PASS\|^FAIL" $(3)/$$corner.log; \
   done; [ $$failed -eq 0 ] || { echo "FAIL skew at the partition pins, logs in $(3)"; exit 1; }
 
+# spare cells of each level: tie-offs, scan chains, reach and counts against the plan of the
+# specification's table, less the spares that an ECO has used
+SPARE_REACH_kvsu_bank := 18
+SPARE_REACH_kvsu := 22
+SPARE_PLAN_kvsu_bank := INVx1_ASAP7_75t_L:288 INVx3_ASAP7_75t_L:108 BUFx2_ASAP7_75t_L:108 BUFx4_ASAP7_75t_L:108 \
+  NAND2x1_ASAP7_75t_L:252 NOR2x1_ASAP7_75t_L:252 AND2x2_ASAP7_75t_L:108 OR2x2_ASAP7_75t_L:108 AOI21x1_ASAP7_75t_L:144 \
+  OAI21x1_ASAP7_75t_L:144 AO22x1_ASAP7_75t_L:108 XOR2x1_ASAP7_75t_L:108 DFFHQNx1_ASAP7_75t_L:108 TIELOx1_ASAP7_75t_L:252 \
+  TIEHIx1_ASAP7_75t_L:108
+SPARE_PLAN_kvsu := INVx1_ASAP7_75t_L:450 INVx3_ASAP7_75t_L:179 BUFx2_ASAP7_75t_L:179 BUFx4_ASAP7_75t_L:179 \
+  NAND2x1_ASAP7_75t_L:404 NOR2x1_ASAP7_75t_L:404 AND2x2_ASAP7_75t_L:179 OR2x2_ASAP7_75t_L:179 AOI21x1_ASAP7_75t_L:225 \
+  OAI21x1_ASAP7_75t_L:225 AO22x1_ASAP7_75t_L:179 XOR2x1_ASAP7_75t_L:179 DFFHQNx1_ASAP7_75t_L:179 TIELOx1_ASAP7_75t_L:404 \
+  TIEHIx1_ASAP7_75t_L:179
+
+check-spares:
+	@failed=0; { $(call spare_check,kvsu_bank,$(DEF_kvsu_bank),$(CHECKS)/spares); } || failed=1; \
+	{ $(call spare_check,kvsu,$(DEF_kvsu),$(CHECKS)/spares); } || failed=1; \
+	[ $$failed -eq 0 ] || { echo "FAIL spare cells, logs in $(CHECKS)/spares"; exit 1; }
+
+# $(1) the level, $(2) its layout, $(3) the folder of its log and figures
+spare_check = mkdir -p $(3) && python3 scripts/check_spares.py --level $(1) --def $(2) \
+    --lefs "$(TECH_LEFS) $(MACRO_LEFS_$(1))" --reach $(SPARE_REACH_$(1)) --plan "$(SPARE_PLAN_$(1))" \
+    --figures $(3)/$(1).json > $(3)/$(1).log 2>&1; \
+  status=$$?; grep "^NOTE\|^PASS\|^FAIL" $(3)/$(1).log; \
+  if [ $$status -ne 0 ] && ! grep -q "^FAIL" $(3)/$(1).log; then echo "FAIL spares $(1): the check stopped, see $(3)/$(1).log"; fi; \
+  [ $$status -eq 0 ]
+
 # bad inputs, kept in tests/cases: every check must fail on its own
 CASES := $(CHECKS)/cases
 CASE_CHECKS := case-scan-enable case-scan-macro case-xprop case-latency case-layout-channel case-layout-slvt case-layout-crowded \
-  case-ir case-skew case-bump-sites case-abstract
+  case-ir case-skew case-bump-sites case-abstract case-spares
 .PHONY: $(CASE_CHECKS)
 check-cases: $(CASE_CHECKS)
 
@@ -156,9 +184,18 @@ case-ir:
 	  --top tests/cases/ir_over/kvsu.json,VDD drops)
 
 case-skew:
-	@$(call case_inputs,$(foreach level,kvsu_bank kvsu,$(SIGNOFF_OUT)/$(level)/layout/final.v \
+	@$(call case_inputs,$(foreach level,kvsu_bank $(CHECK_TOP),$(SIGNOFF_OUT)/$(level)/layout/final.v \
 	  $(foreach corner,SS FF TT,$(SIGNOFF_OUT)/$(level)/parasitics/$(corner).spef)))
-	@$(call expect_failure,$@,$(call skew_check,$(SIGNOFF_OUT)/kvsu_bank,$(SIGNOFF_OUT)/kvsu,$(CASES)/skew,$(PROJECT)/tests/cases/skew_late_partition.tcl),u_bank1 pins)
+	@$(call expect_failure,$@,$(call skew_check,$(SIGNOFF_OUT)/kvsu_bank,$(SIGNOFF_OUT)/$(CHECK_TOP),$(CASES)/skew,$(PROJECT)/tests/cases/skew_late_partition.tcl),u_bank1 pins)
+
+# a spare input moved from its tie net onto a logic net, and the partition's XOR2x1 spares taken
+# out of its west part, which leaves the cells there beyond the reach
+case-spares:
+	@$(call case_inputs,$(DEF_kvsu_bank))
+	@mkdir -p $(CASES) && python3 tests/cases/spare_input_on_logic.py $(DEF_kvsu_bank) $(CASES)/spare_input_on_logic.def
+	@$(call expect_failure,$@-input,$(call spare_check,kvsu_bank,$(CASES)/spare_input_on_logic.def,$(CASES)/spares_input),which no tie cell drives)
+	@python3 tests/cases/spare_kind_removed.py $(DEF_kvsu_bank) $(CASES)/spare_kind_removed.def XOR2x1 80
+	@$(call expect_failure,$@-reach,$(call spare_check,kvsu_bank,$(CASES)/spare_kind_removed.def,$(CASES)/spares_reach),XOR2x1 reach)
 
 # the clear spacing proof on a slave that takes writes back to back
 .PHONY: case-clear-spacing-back-to-back

@@ -145,3 +145,23 @@ partition-inputs:
 	  PORTS="$$(cat $(STUDIES)/partition_ports.txt)" PIN_GROUPS="$(PARTITION_INPUT_GROUPS)" OUT=$(STUDIES)/partition_inputs_alone.tsv \
 	  $(ROUTER) scripts/partition_inputs.tcl > $(STUDIES)/partition_inputs_alone.log 2>&1 || { tail -5 $(STUDIES)/partition_inputs_alone.log; exit 1; }
 	@python3 scripts/partition_inputs.py compare $(STUDIES)/partition_inputs_flat.tsv $(STUDIES)/partition_inputs_alone.tsv constraints/kvsu_bank/func.sdc
+
+# The spares' reach: the delay that a spare at distance R adds behind each kind of old driver, from
+# the kit's slow tables, and the setup slack at the registers of the units that an ECO would touch,
+# on the routed layouts of RUN (specification, Spare cells).
+.PHONY: spare-reach spare-slack
+spare-reach:
+	@python3 scripts/spare_reach.py $(NLDM) 10,18,22,40
+
+SPARE_SLACK_UNITS_kvsu_bank := u_append_buffer.head u_append_buffer.entry u_append_buffer.g_entry u_append_gen \
+  u_read_gen u_read_select g_subbank
+SPARE_SLACK_UNITS_kvsu := u_axi u_sequencer g_station u_crossbar u_east u_west u_errors
+spare-slack:
+	@mkdir -p $(STUDIES)
+	@LIBS="$(CELL_LIBS) $(MACRO_LIBS_kvsu_bank)" ODB=$(kvsu_bank_RESULTS)/6_final.odb SPEF=$(kvsu_bank_RESULTS)/6_final.spef \
+	  SDC=$(kvsu_bank_RESULTS)/6_final.sdc UNITS="$(SPARE_SLACK_UNITS_kvsu_bank)" OUT=$(STUDIES)/spare_slack_kvsu_bank.tsv \
+	  $(ROUTER) scripts/unit_slack.tcl > $(STUDIES)/spare_slack_kvsu_bank.log 2>&1 || { tail -5 $(STUDIES)/spare_slack_kvsu_bank.log; exit 1; }
+	@LIBS="$(CELL_LIBS) $(MACRO_LIBS_kvsu)" ODB=$(kvsu_RESULTS)/6_final.odb SPEF=$(kvsu_RESULTS)/6_final.spef \
+	  SDC=$(kvsu_RESULTS)/6_final.sdc UNITS="$(SPARE_SLACK_UNITS_kvsu)" OUT=$(STUDIES)/spare_slack_kvsu.tsv \
+	  $(ROUTER) scripts/unit_slack.tcl > $(STUDIES)/spare_slack_kvsu.log 2>&1 || { tail -5 $(STUDIES)/spare_slack_kvsu.log; exit 1; }
+	@cat $(STUDIES)/spare_slack_kvsu_bank.tsv $(STUDIES)/spare_slack_kvsu.tsv
