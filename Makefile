@@ -4,6 +4,10 @@ PROJECT := $(CURDIR)
 RUN ?= base
 BANK_RUN ?= $(RUN)
 
+# The top that flat timing, the own checks and the hand-off read: the top as the flow leaves it, or
+# with CHECK_TOP=kvsu_eco2 the top after ECO 2, whose metal-only route is not closed (run record
+# eco2-1).
+CHECK_TOP ?= kvsu
 THREADS := 4
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
@@ -88,7 +92,8 @@ COUPLING_SCRIPTS := flow/coupling_bound.tcl flow/coupling_size.tcl flow/coupling
 coupling_setting = $(shell sed -n 's/^export $(2) *= *//p' flow/$(1)/config.mk)
 coupling_env = FLOW=$(PROJECT)/flow PLATFORM_DIR=$(PLATFORM_DIR) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
   LAYER_RC_FILE=$(PROJECT)/$(firstword $(wildcard flow/$(1)/set_rc.tcl) flow/set_rc.tcl) $(ROUTER_HOOKS) \
-  SIZING=$($(1)_RESULTS)/coupling_sizing.txt OBJECTS_DIR=$($(1)_DIR)/objects
+  SIZING=$($(1)_RESULTS)/coupling_sizing.txt OBJECTS_DIR=$($(1)_DIR)/objects MIN_ROUTING_LAYER=M2 MIN_CLK_ROUTING_LAYER=M4 \
+  MAX_ROUTING_LAYER=$(call coupling_setting,$(1),MAX_ROUTING_LAYER)
 coupling_pass = mkdir -p $($(1)_DIR)/pass2/results && \
   $(call coupling_env,$(1)) ODB=$($(1)_RESULTS)/5_2_route.odb SDC=constraints/$(1)/func.sdc \
   SLOW_LIBS="$(CELL_LIBS) $(MACRO_LIBS_$(1))" FAST_LIBS="$(FAST_CELL_LIBS) $(call fast_libs,$(MACRO_LIBS_$(1)))" \
@@ -145,7 +150,7 @@ $$($(1)_RESULTS)/2_floorplan.odb: $$(call sha,$$($(1)_DIR)/synth/$(1).v constrai
 	@$$(call run_stage,$(1),clean_synth synth do-floorplan,$$($(1)_DIR)/logs/floorplan.log)
 
 # global placement and scan stitching
-$$($(1)_RESULTS)/3_3_place_gp.odb: $$(call sha,$$($(1)_RESULTS)/2_floorplan.odb flow/scan_stitch.tcl $$(SETTINGS_$(1)))
+$$($(1)_RESULTS)/3_3_place_gp.odb: $$(call sha,$$($(1)_RESULTS)/2_floorplan.odb flow/global_placed.tcl flow/scan_stitch.tcl flow/spares.tcl $$(SETTINGS_$(1)))
 	@$$(call run_stage,$(1),do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp,$$($(1)_DIR)/logs/global_place.log)
 
 # repair, detailed placement, timing repair
@@ -270,7 +275,7 @@ OWN_CHECKS ?= checks
 # RECORD=1 renews runs/signoff.csv and runs/latency.rst from the run's figures, after a change that
 # moves them; otherwise a run writes only under build/
 SIGNOFF_RECORD := $(if $(RECORD),--record)
-SIGNOFF_TARGETS = kvsu_bank-signoff kvsu-signoff flat-timing $(OWN_CHECKS)
+SIGNOFF_TARGETS = kvsu_bank-signoff kvsu-signoff flat-timing $(OWN_CHECKS) eco eco-netlist-bench eco-signoff
 signoff_run = nice flock /tmp/kvsu-signoff.lock signoff run signoff/$(1).toml $(2) -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) \
   --out $(SIGNOFF_OUT)/$(1)
 
@@ -290,7 +295,7 @@ kvsu-signoff: $(kvsu_RESULTS)/6_final.gds
 FLAT_MACRO_LIBS := $(NLDM)/fakeram_256x128.lib $(NLDM)/fakeram_256x64.lib
 flat_timing = MODE=$(1) CORNER=$(2) ROLE=$(3) LIBS="$(4) $(FLAT_MACRO_LIBS)" SDC=constraints/kvsu/$(1).sdc \
   TOP=kvsu INSTANCES="u_bank0 u_bank1 u_bank2 u_bank3" \
-  TOP_NETLIST=$(SIGNOFF_OUT)/kvsu/layout/final.v TOP_SPEF=$(SIGNOFF_OUT)/kvsu/parasitics/$(2).spef \
+  TOP_NETLIST=$(SIGNOFF_OUT)/$(CHECK_TOP)/layout/final.v TOP_SPEF=$(SIGNOFF_OUT)/$(CHECK_TOP)/parasitics/$(2).spef \
   BLOCK_NETLIST=$(SIGNOFF_OUT)/kvsu_bank/layout/final.v BLOCK_SPEF=$(SIGNOFF_OUT)/kvsu_bank/parasitics/$(2).spef \
   $(ROUTER) $(5) > $(SIGNOFF_OUT)/flat_timing/$(1)_$(2).log 2>&1; status=$$?; \
   grep -h "^flat timing\|^FAIL" $(SIGNOFF_OUT)/flat_timing/$(1)_$(2).log; exit $$status

@@ -1,10 +1,10 @@
 # CI: every step runs, and the last line counts them
-CI_STEPS := ci-function-kvsu_bank ci-function-kvsu ci-flow ci-equiv ci-early-kvsu_bank ci-early-kvsu \
+CI_STEPS := ci-function-kvsu_bank ci-function-kvsu ci-function-kvsu_eco2 case-bench-irq-status ci-flow ci-equiv ci-early-kvsu_bank ci-early-kvsu \
   check-floorplan-cases bump-sites-check ci-bank-reset ci-mutant-proof
 CI_OUT := $(PROJECT)/build/signoff
 CI_THREADS := 4
 
-.PHONY: ci ci-function-kvsu_bank ci-function-kvsu ci-early-kvsu_bank ci-early-kvsu
+.PHONY: ci ci-function-kvsu_bank ci-function-kvsu ci-function-kvsu_eco2 ci-early-kvsu_bank ci-early-kvsu
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -20,6 +20,10 @@ ci-function-kvsu_bank:
 	$(call ci_function,kvsu_bank)
 ci-function-kvsu:
 	$(call ci_function,kvsu)
+
+# ECO 2's patched sources and bench, applied to a copy under build/
+ci-function-kvsu_eco2: eco-sources
+	$(call ci_function,kvsu_eco2)
 
 # constraints and taps before routing: the partition as globally placed, the top as synthesized
 ci-early-kvsu_bank: $(kvsu_bank_RESULTS)/3_3_place_gp.def

@@ -1,15 +1,16 @@
-# An ECO on the routed top of the current release, whose DEF checksum eco/start.sha256 holds. The
-# patch ECO_PATCH holds the RTL, model and bench changes and is applied to a copy under build/; the
-# release's sources, scripts and layouts stay as they are. ECO 1 of release 1.2 ran this flow from
-# release 1.1's routed top (commit 31abc67 rebuilds it).
-ECO_NAME ?= eco
-ECO_PATCH ?=
+# ECO 2 of release 1.4 is the default: the masked interrupt status, a metal-only change on the
+# release's routed top. ECO 1 of release 1.2 ran the logic flow below from release 1.1's routed top
+# (commit 31abc67 rebuilds it).
+ECO_NAME ?= eco2
+ECO_PATCH ?= eco/eco2.patch
+ECO_KIND ?= metal
 ECO := $(PROJECT)/build/$(ECO_NAME)
 ECO_SOURCES := $(ECO)/src
-ECO_INPUTS := $(RTL_kvsu) model/kvsu_model.sv $(wildcard model/macros/*.sv) $(wildcard tb/*.sv) $(wildcard tb/netlist/*.sv)
+ECO_INPUTS := $(RTL_kvsu) doc/interface.rst model/kvsu_model.sv $(wildcard model/macros/*.sv) $(wildcard tb/*.sv) $(wildcard tb/netlist/*.sv)
 ECO_RTL := $(addprefix $(ECO_SOURCES)/,$(RTL_kvsu))
 ECO_RESULTS := $(ECO)/results
 ECO_START := $(kvsu_RESULTS)/6_final
+ECO_START_DB ?= $(ECO_START).odb
 ECO_START_SHA := eco/start.sha256
 ECO_SCRIPTS := $(PROJECT)/flow/eco
 
@@ -21,13 +22,28 @@ ECO_FAST_LIBS := $(FAST_CELL_LIBS) $(call fast_libs,$(MACRO_LIBS_kvsu))
 ECO_ENV := ECO_SCRIPTS=$(ECO_SCRIPTS) ECO_NAME=$(ECO_NAME) PLATFORM_DIR=$(PLATFORM_DIR) FLOW=$(PROJECT)/flow THREADS=$(THREADS)
 
 .PHONY: eco eco-sources eco-synth eco-start
+ifeq ($(ECO_KIND),metal)
+# The router may find no access to a pin that the plan chose, or leave a violation beside it, where
+# the held wires of other nets cover the tracks over it; the cells of such pins are kept from the
+# next plan, for at most three rounds.
+eco:
+	@rm -f $(ECO)/patch/no_access.txt
+	@for round in 1 2 3; do \
+	  if $(MAKE) --no-print-directory $(ECO_RESULTS)/6_1_fill.odb; then exit 0; fi; \
+	  if [ ! -s $(ECO)/patch/no_access.txt ]; then exit 1; fi; \
+	  echo "eco: round $$round found no access to $$(tr '\n' ' ' < $(ECO)/patch/no_access.txt), which the next plan avoids"; \
+	  rm -f $(ECO)/patch/no_access.txt; \
+	done; echo "FAIL eco: no plan in three rounds that the router can route"; exit 1
+	@$(MAKE) --no-print-directory $(ECO_RESULTS)/6_final.gds
+else
 eco: $(ECO_RESULTS)/6_final.gds
+endif
 
 eco-sources: $(ECO_SOURCES)/applied.txt
 $(ECO_SOURCES)/applied.txt: $(call sha,$(ECO_PATCH) $(ECO_INPUTS))
 	@if [ -z "$(ECO_PATCH)" ]; then echo "FAIL eco sources: no patch, give ECO_PATCH"; exit 1; fi
 	rm -rf $(ECO_SOURCES) && mkdir -p $(ECO_SOURCES)
-	cp -r rtl model tb $(ECO_SOURCES)/
+	cp -r rtl model tb doc $(ECO_SOURCES)/
 	patch -p1 -s -d $(ECO_SOURCES) --no-backup-if-mismatch < $(ECO_PATCH)
 	sha256sum $(ECO_PATCH) > $@
 
@@ -49,6 +65,7 @@ $(ECO)/start.txt: $(call sha,$(ECO_START).def $(ECO_START_SHA))
 	@mkdir -p $(@D)
 	@$(call eco_start_check,$(ECO_START).def)
 	@echo "release routed top: $(ECO_START).def, sha256 $$(cut -c1-64 $(ECO_START_SHA))" | tee $@
+	@mkdir -p $(ECO)/patch && touch $(ECO)/patch/avoid.txt
 
 # an ECO stage: $(1) script, $(2) log, then the stage's own variables
 eco_stage = mkdir -p $(ECO)/logs $(ECO)/reports $(ECO_RESULTS) && $(2) $(ECO_ENV) $(ROUTER) $(ECO_SCRIPTS)/$(1) \
@@ -60,18 +77,62 @@ $(ECO)/patch/netlist.lists: $(call sha,$(ECO)/synth/kvsu.v $(ECO_SCRIPTS)/netlis
 	@$(call eco_stage,netlist.tcl,LEFS="$(TECH_LEFS) $(MACRO_LEFS_kvsu)" SYNTH_NETLIST=$(ECO)/synth/kvsu.v \
 	  DESIGN_NAME=kvsu NETLIST_LISTS=$@,1_netlist.log)
 
+ifeq ($(ECO_KIND),metal)
+# A metal-only change (ECO_KIND=metal) uses the spares and nets that the routed top holds, and routes
+# the nets whose pins change on the masks that ECO_LAYERS and ECO_VIAS name, with every other net held.
+ECO_LAYERS := M1 M2 M3 M4
+ECO_VIAS := VIA12 VIA23 VIA34
+ECO_ROUTE_LAYERS := M2-M4
+ECO_MOVABLE_MARGIN := 10
+
+$(ECO)/patch/plan.txt: $(call sha,$(ECO)/start.txt $(ECO)/patch/netlist.lists $(ECO)/patch/avoid.txt $(ECO_SCRIPTS)/spare_plan.tcl $(ECO_SCRIPTS)/signatures.tcl)
+	@$(call eco_stage,spare_plan.tcl,LIBS="$(ECO_SLOW_LIBS)" START_DB=$(ECO_START_DB) NETLIST_LISTS=$(ECO)/patch/netlist.lists AVOID=$(ECO)/patch/avoid.txt \
+	  SPARE_REACH=$(SPARE_REACH_kvsu) PLAN=$@ PLAN_REPORT=$(ECO)/reports/patch.rpt REROUTED=$(ECO)/patch/rerouted.txt,2_plan.log)
+	@grep -v "^  u_" $(ECO)/reports/patch.rpt
+
+$(ECO_RESULTS)/1_patch.odb: $(call sha,$(ECO)/patch/verified.txt $(ECO)/patch/plan.txt $(ECO_SCRIPTS)/spare_patch.tcl)
+	@$(call eco_stage,spare_patch.tcl,START_DB=$(ECO_START_DB) PLAN=$(ECO)/patch/plan.txt REROUTED=$(ECO)/patch/rerouted.txt \
+	  TOUCHED_NETS=$(ECO)/patch/touched_nets.txt TOUCHED_PINS=$(ECO)/patch/touched_pins.txt PATCHED_DB=$@,3_patch.log)
+	@grep "^patch" $(ECO)/logs/3_patch.log
+$(ECO_RESULTS)/1_patch.def: $(ECO_RESULTS)/1_patch.odb
+	@$(call export_stage,$(ECO_RESULTS)/1_patch,)
+
+# the wires that led to pins which left their nets, taken off back to the nearest junction
+$(ECO_RESULTS)/2_pruned.def: $(call sha,$(ECO_RESULTS)/1_patch.def $(ECO)/patch/avoid.txt $(ECO_SCRIPTS)/metal_prune.py)
+	@python3 $(ECO_SCRIPTS)/metal_prune.py --def $(ECO_RESULTS)/1_patch.def --pins $(ECO)/patch/touched_pins.txt --avoid $(ECO)/patch/avoid.txt \
+	  --tech-lef $(LEF)/asap7_tech_1x_201209.lef --out $@ --anchors $(ECO)/patch/anchors.txt --report $(ECO)/reports/prune.rpt \
+	  --layers "$(ECO_LAYERS)" --vias "$(ECO_VIAS)"
+
+# new nets and the branches to added pins, routed in a session where every other wire is held
+$(ECO_RESULTS)/3_route.def: $(call sha,$(ECO_RESULTS)/2_pruned.def $(ECO_SCRIPTS)/metal_route.tcl)
+	@mkdir -p $(ECO)/logs $(ECO)/reports && LEFS="$(TECH_LEFS) $(MACRO_LEFS_kvsu)" PRUNED_DEF=$(ECO_RESULTS)/2_pruned.def \
+	  TOUCHED_NETS=$(ECO)/patch/touched_nets.txt ANCHORS=$(ECO)/patch/anchors.txt ROUTE_LAYERS=$(ECO_ROUTE_LAYERS) \
+	  MOVABLE_MARGIN=$(ECO_MOVABLE_MARGIN) MOVABLE_NETS=$(ECO)/patch/movable.txt \
+	  ROUTE_REPORTS=$(ECO)/reports ROUTED_DEF=$@ $(ECO_ENV) $(ROUTER) $(ECO_SCRIPTS)/metal_route.tcl > $(ECO)/logs/5_2_route.log 2>&1 \
+	  || { grep -h "^FAIL" $(ECO)/logs/5_2_route.log | cut -c1-200; \
+	    grep -o "No access point for [^ ]*" $(ECO)/logs/5_2_route.log | sed 's/No access point for //' | sort -u > $(ECO)/patch/no_access.txt; \
+	    cat $(ECO)/patch/no_access.txt >> $(ECO)/patch/avoid.txt; false; }
+	@grep "^route" $(ECO)/logs/5_2_route.log
+
+# the layout with the pruned wires and the new routes, which must keep every other net, cell and
+# supply wire as at the start
+$(ECO_RESULTS)/6_1_fill.def: $(call sha,$(ECO_RESULTS)/3_route.def $(ECO_SCRIPTS)/splice_def.py)
+	@python3 $(ECO_SCRIPTS)/splice_def.py --start $(ECO_START).def --patched $(ECO_RESULTS)/1_patch.def \
+	  --pruned $(ECO_RESULTS)/2_pruned.def --routed $(ECO_RESULTS)/3_route.def --touched $(ECO)/patch/touched_nets.txt \
+	  --branches $(ECO)/logs/5_2_route.log --movable $(ECO)/patch/movable.txt --layers "$(ECO_LAYERS)" --vias "$(ECO_VIAS)" \
+	  --out $@ --report $(ECO)/reports/masks.rpt
+
+$(ECO_RESULTS)/6_1_fill.odb: $(call sha,$(ECO_RESULTS)/6_1_fill.def $(ECO_SCRIPTS)/load_def.tcl)
+	@$(call eco_stage,load_def.tcl,LEFS="$(TECH_LEFS) $(MACRO_LEFS_kvsu)" DEF=$(ECO_RESULTS)/6_1_fill.def ODB=$@,6_1_load.log)
+	cp $(ECO_START).sdc $(ECO_RESULTS)/5_route.sdc
+	cp $(ECO_START).sdc $(ECO_RESULTS)/6_1_fill.sdc
+
+else
 # changed registers and the least logic that gives them their patched functions
 $(ECO)/patch/plan.txt: $(call sha,$(ECO)/start.txt $(ECO)/patch/netlist.lists $(ECO_SCRIPTS)/compare.tcl $(ECO_SCRIPTS)/signatures.tcl)
 	@$(call eco_stage,compare.tcl,LIBS="$(ECO_SLOW_LIBS)" START_DB=$(ECO_START).odb NETLIST_LISTS=$(ECO)/patch/netlist.lists \
 	  PLAN=$@ PLAN_REPORT=$(ECO)/reports/patch.rpt,2_compare.log)
 	@cat $(ECO)/reports/patch.rpt | grep -v "^  u_"
-
-# the planned netlist simulated again against the patched one
-eco_verify = $(call eco_stage,verify.tcl,LIBS="$(ECO_SLOW_LIBS)" START_DB=$(ECO_START).odb NETLIST_LISTS=$(ECO)/patch/netlist.lists \
-  PLAN=$(1) VERIFIED=$(2),$(3))
-$(ECO)/patch/verified.txt: $(call sha,$(ECO)/patch/plan.txt $(ECO_SCRIPTS)/verify.tcl $(ECO_SCRIPTS)/signatures.tcl)
-	@$(call eco_verify,$(ECO)/patch/plan.txt,$@,2_verify.log)
-	@grep "^PASS\|^FAIL" $(ECO)/logs/2_verify.log
 
 # the patch brought into the routed database
 $(ECO_RESULTS)/1_patch.odb: $(call sha,$(ECO)/patch/verified.txt $(ECO)/patch/plan.txt $(ECO_SCRIPTS)/patch.tcl)
@@ -108,6 +169,15 @@ $(ECO_RESULTS)/6_1_fill.odb: $(call sha,$(ECO_RESULTS)/4_repair.odb $(ECO_SCRIPT
 	cp $(ECO_START).sdc $(ECO_RESULTS)/5_route.sdc
 	cp $(ECO_START).sdc $(ECO_RESULTS)/6_1_fill.sdc
 
+endif
+
+# the planned netlist simulated again against the patched one
+eco_verify = $(call eco_stage,verify.tcl,LIBS="$(ECO_SLOW_LIBS)" START_DB=$(ECO_START_DB) NETLIST_LISTS=$(ECO)/patch/netlist.lists \
+  PLAN=$(1) VERIFIED=$(2),$(3))
+$(ECO)/patch/verified.txt: $(call sha,$(ECO)/patch/plan.txt $(ECO_SCRIPTS)/verify.tcl $(ECO_SCRIPTS)/signatures.tcl)
+	@$(call eco_verify,$(ECO)/patch/plan.txt,$@,2_verify.log)
+	@grep "^PASS\|^FAIL" $(ECO)/logs/2_verify.log
+
 eco_flow = $(call stock_flow,kvsu) WORK_HOME=$(ECO) RESULTS_DIR=$(ECO_RESULTS) LOG_DIR=$(ECO)/logs \
   REPORTS_DIR=$(ECO)/reports OBJECTS_DIR=$(ECO)/objects
 
@@ -122,11 +192,11 @@ $(ECO_RESULTS)/6_final.gds: $(call sha,$(ECO_RESULTS)/6_final.odb $(BUILD)/kvsu_
 # name), frozen table and targets
 .PHONY: eco-signoff
 eco-signoff: $(ECO_RESULTS)/6_final.gds $(ECO)/synth/kvsu.v
-	$(call signoff_run,$(ECO_NAME),-D run=$(RUN) -D bank_run=$(BANK_RUN))
+	$(call signoff_run,kvsu_$(ECO_NAME),-D run=$(RUN) -D bank_run=$(BANK_RUN))
 
 # The bench runs that the ECO adds, in the simulator, on the patched RTL and on the ECO's synthesized
 # and routed netlists, with the partition's routed netlist and the macro models.
-ECO_BENCH_RUNS ?=
+ECO_BENCH_RUNS ?= irq_status
 ECO_BENCH_FILES := $(addprefix $(ECO_SOURCES)/,model/kvsu_model.sv tb/kvsu_tb_assertions.sv tb/kvsu_tb.sv)
 ECO_MACRO_MODELS := $(ECO_SOURCES)/model/macros/fakeram_256x128.sv $(ECO_SOURCES)/model/macros/fakeram_256x64.sv
 eco_design_rtl = $(ECO_RTL)
@@ -161,7 +231,7 @@ eco-picture: $(ECO_RESULTS)/6_final.def
 # clear_seen in use.
 .PHONY: case-eco-start case-eco-plan case-bench-clear-both-edges
 check-cases: case-eco-start case-eco-plan case-bench-clear-both-edges
-ECO_CASE := $(MAKE) --no-print-directory ECO_NAME=eco_case ECO_PATCH=tests/cases/eco_clear_both_edges.patch
+ECO_CASE := $(MAKE) --no-print-directory ECO_NAME=eco_case ECO_KIND=logic ECO_PATCH=tests/cases/eco_clear_both_edges.patch
 ECO_CASE_DIR := $(PROJECT)/build/eco_case
 
 case-eco-start:
@@ -190,3 +260,38 @@ case-bench-clear-both-edges: $(CELL_MODELS)
 	@$(call expect_failure,$@,$(SIMULATE) -f $(CASES)/clear/files.f --top kvsu_tb +test=clear > $(CASES)/clear/clear.log 2>&1 \
 	  && grep -q "BENCH PASS" $(CASES)/clear/clear.log \
 	  || { grep -m4 "ERROR" $(CASES)/clear/clear.log; echo "FAIL bench: clear on the clear at both edges"; false; },clear at both edges)
+
+# Bad input of the metal-only plan: the start with every free logic spare within 120 um of the AXI
+# slave taken, as earlier changes would take them. ECO 2 then needs a kind that no free spare within
+# the reach offers, and the plan must stop, name it and leave no patched layout.
+.PHONY: case-eco-spares
+check-cases: case-eco-spares
+ECO_SPARES_CASE := $(MAKE) --no-print-directory ECO_NAME=eco_spares ECO_START_DB=$(CASES)/eco_spares/taken.odb
+
+case-eco-spares:
+	@$(call case_inputs,$(ECO_START).odb $(ECO_START).def)
+	@mkdir -p $(CASES)/eco_spares && rm -rf $(PROJECT)/build/eco_spares
+	@START_DB=$(ECO_START).odb TAKEN_DB=$(CASES)/eco_spares/taken.odb RADIUS=120 $(ROUTER) tests/cases/eco_spares_taken.tcl \
+	  > $(CASES)/eco_spares/taken.log 2>&1 || { tail -20 $(CASES)/eco_spares/taken.log; exit 1; }
+	@grep "^spares taken" $(CASES)/eco_spares/taken.log
+	@$(call expect_failure,$@,$(ECO_SPARES_CASE) $(PROJECT)/build/eco_spares/results/1_patch.odb,needs a spare)
+	@if [ -e $(PROJECT)/build/eco_spares/results/1_patch.odb ]; then echo "FAIL $@: a patched layout was written"; exit 1; fi
+
+# the irq_status run on the release's RTL, whose IRQ_STATUS ignores the mask, with ECO 2's bench and
+# model; every error must be an IRQ_STATUS mismatch
+.PHONY: case-bench-irq-status
+check-cases: case-bench-irq-status
+IRQ_CASE_DIR := $(PROJECT)/build/eco2_case
+
+case-bench-irq-status: $(CELL_MODELS)
+	@mkdir -p $(CASES)/irq_status
+	@$(MAKE) --no-print-directory ECO_NAME=eco2_case ECO_PATCH=eco/eco2.patch eco-sources > $(CASES)/irq_status_sources.log 2>&1 \
+	  || { cat $(CASES)/irq_status_sources.log; exit 1; }
+	@{ cat $(CELL_MODELS); printf '%s\n' $(RTL_kvsu) model/macros/fakeram_256x128.sv model/macros/fakeram_256x64.sv \
+	  $(addprefix $(IRQ_CASE_DIR)/src/,model/kvsu_model.sv tb/kvsu_tb_assertions.sv tb/kvsu_tb.sv); } > $(CASES)/irq_status/files.f
+	@$(call expect_failure,$@,$(SIMULATE) -f $(CASES)/irq_status/files.f --top kvsu_tb +test=irq_status > $(CASES)/irq_status/irq_status.log 2>&1 \
+	  && grep -q "BENCH PASS" $(CASES)/irq_status/irq_status.log \
+	  || { grep -m4 "ERROR" $(CASES)/irq_status/irq_status.log; \
+	       if grep "ERROR" $(CASES)/irq_status/irq_status.log | grep -qv "IRQ_STATUS"; then echo "FAIL bench: irq_status failed on more than IRQ_STATUS"; \
+	       elif grep -q "^ERROR.*IRQ_STATUS" $(CASES)/irq_status/irq_status.log; then echo "FAIL bench: irq_status on the unmasked IRQ_STATUS"; \
+	       else echo "FAIL bench: irq_status failed without an error line"; fi; false; },unmasked IRQ_STATUS)

@@ -2,19 +2,20 @@
 # another build folder (with flow/ and signoff/ below it), which is then only read
 HANDOFF ?= $(PROJECT)/build/handoff
 HANDOFF_BUILD ?= $(PROJECT)/build
-handoff_top := $(HANDOFF_BUILD)/flow/kvsu/$(RUN)
+check_top_layout = $(if $(filter kvsu_eco2,$(CHECK_TOP)),$(1)/eco2,$(1)/flow/kvsu/$(RUN))
+handoff_top := $(call check_top_layout,$(HANDOFF_BUILD))
 handoff_bank := $(HANDOFF_BUILD)/flow/kvsu_bank/$(BANK_RUN)
 handoff_signoff := $(HANDOFF_BUILD)/signoff
 handoff_layouts := $(if $(filter $(PROJECT)/build,$(HANDOFF_BUILD)),$(handoff_top)/results/6_final.gds $(BANK_VIEWS)/kvsu_bank.lef)
 
 # per-corner parasitics come from the sign-off runs, which extract each corner from the final layout
 CORNER_NAMES := SS:slow TT:typical FF:fast
-HANDOFF_INPUTS = $(foreach level,kvsu kvsu_bank,$(handoff_signoff)/$(level)/parasitics/SS.spef \
+HANDOFF_INPUTS = $(foreach level,$(CHECK_TOP) kvsu_bank,$(handoff_signoff)/$(level)/parasitics/SS.spef \
   $(handoff_signoff)/$(level)/parasitics/TT.spef $(handoff_signoff)/$(level)/parasitics/FF.spef) \
   $(handoff_top)/results/6_final.odb $(handoff_top)/results/6_final.spef $(handoff_top)/results/6_final.gds \
   $(handoff_top)/results/6_final.v $(handoff_top)/results/6_final.def $(handoff_bank)/results/6_final.gds \
   $(handoff_bank)/results/6_final.v $(handoff_bank)/results/6_final.def \
-  $(handoff_signoff)/kvsu/report.json $(handoff_signoff)/kvsu_bank/report.json \
+  $(handoff_signoff)/$(CHECK_TOP)/report.json $(handoff_signoff)/kvsu_bank/report.json \
   $(handoff_bank)/views/kvsu_bank.lef $(foreach corner,slow typical fast,$(handoff_bank)/views/kvsu_bank_$(corner).lib \
   $(handoff_bank)/views/kvsu_bank_$(corner)_latency.txt) \
   doc/budgets.rst
@@ -24,7 +25,7 @@ handoff: $(handoff_layouts) $(CELL_MODELS)
 	@for file in $(HANDOFF_INPUTS); do \
 	  if [ ! -f $$file ]; then echo "FAIL handoff: no $$file"; exit 1; fi; \
 	done
-	@for pair in kvsu:$(handoff_top) kvsu_bank:$(handoff_bank); do \
+	@for pair in $(CHECK_TOP):$(handoff_top) kvsu_bank:$(handoff_bank); do \
 	  layout=$${pair#*:}/results/6_final.def; \
 	  if ! grep -q $$(sha256sum $$layout | cut -c1-64) $(handoff_signoff)/$${pair%%:*}/report.json; then \
 	    echo "FAIL handoff: the sign-off run in $(handoff_signoff)/$${pair%%:*} was not made on $$layout"; exit 1; \
@@ -43,8 +44,9 @@ handoff: $(handoff_layouts) $(CELL_MODELS)
 	  $(handoff_bank)/views/kvsu_bank_typical.lib $(handoff_bank)/views/kvsu_bank_fast.lib $(HANDOFF)/kvsu_bank/
 	cp $(foreach corner,slow typical fast,$(handoff_bank)/views/kvsu_bank_$(corner)_latency.txt) $(HANDOFF)/kvsu_bank/
 	@for level in kvsu kvsu_bank; do \
+	  run=$$level; [ $$level = kvsu ] && run=$(CHECK_TOP); \
 	  for pair in $(CORNER_NAMES); do \
-	    cp $(handoff_signoff)/$$level/parasitics/$${pair%%:*}.spef $(HANDOFF)/$$level/$${level}_$${pair##*:}.spef; \
+	    cp $(handoff_signoff)/$$run/parasitics/$${pair%%:*}.spef $(HANDOFF)/$$level/$${level}_$${pair##*:}.spef; \
 	  done; \
 	  for mode in func shift; do cp constraints/$$level/$$mode.sdc $(HANDOFF)/$$level/$${level}_$$mode.sdc; done; \
 	done
@@ -52,7 +54,7 @@ handoff: $(handoff_layouts) $(CELL_MODELS)
 	cp doc/budgets.rst $(HANDOFF)/
 	@RUN_NAME=$(RUN_NAME) COMMIT="$(COMMIT)" scripts/check_latency.sh $(HANDOFF)/logs/latency $(HANDOFF)/latency.rst \
 	  $(handoff_bank)/results/6_final.v $(handoff_top)/results/6_final.v
-	@{ echo "top run $(RUN): $(handoff_top)"; echo "partition run $(BANK_RUN): $(handoff_bank)"; \
+	@{ echo "top run $(RUN), $(CHECK_TOP): $(handoff_top)"; echo "partition run $(BANK_RUN): $(handoff_bank)"; \
 	  echo "sign-off outputs: $(handoff_signoff)"; echo "written at commit $$(git rev-parse --short HEAD)"; } > $(HANDOFF)/runs.txt
 	@cd $(HANDOFF) && find kvsu kvsu_bank *.rst runs.txt -type f | sort | xargs sha256sum > SHA256SUMS
 	@echo "hand-off views in $(HANDOFF):" && cd $(HANDOFF) && ls kvsu kvsu_bank
@@ -70,6 +72,7 @@ top_views = ODB=$(handoff_top)/results/6_final.odb SPEF=$(handoff_top)/results/6
 ABSTRACT_BUILD ?= $(PROJECT)/build
 ABSTRACT_OUT ?= $(PROJECT)/build/abstract/$(RUN)
 abstract_top := $(ABSTRACT_BUILD)/flow/kvsu/$(RUN)
+abstract_def := $(call check_top_layout,$(ABSTRACT_BUILD))/results/6_final.def
 abstract_bank := $(ABSTRACT_BUILD)/flow/kvsu_bank/$(BANK_RUN)
 abstract_signoff := $(ABSTRACT_BUILD)/signoff
 ABSTRACT_TIMING := $(foreach view,flat abstract,$(foreach corner,slow fast,$(foreach mode,func shift,\
@@ -77,7 +80,7 @@ ABSTRACT_TIMING := $(foreach view,flat abstract,$(foreach corner,slow fast,$(for
 
 .PHONY: abstract-study abstract-timing case-abstract
 abstract-study: abstract-timing
-	@$(call abstract_study,$(abstract_top)/results/6_final.def,$(ABSTRACT_OUT)/abstract_study.rst)
+	@$(call abstract_study,$(abstract_def),$(ABSTRACT_OUT)/abstract_study.rst)
 
 abstract-timing:
 	@rm -rf $(ABSTRACT_OUT)/timing && mkdir -p $(ABSTRACT_OUT)/timing
@@ -91,7 +94,7 @@ abstract-timing:
 # $(1) flat or abstract, $(2) corner, $(3) its parasitics, $(4) libraries; the mode comes from the loop
 abstract_timing = ( stem=$(ABSTRACT_OUT)/timing/$(1)_$(2)_$$mode; \
   VIEW=$(1) CORNER=$(2) MODE=$$mode LIBS="$(4)" SDC=constraints/kvsu/$$mode.sdc \
-  TOP_NETLIST=$(abstract_signoff)/kvsu/layout/final.v TOP_SPEF=$(abstract_signoff)/kvsu/parasitics/$(3).spef \
+  TOP_NETLIST=$(abstract_signoff)/$(CHECK_TOP)/layout/final.v TOP_SPEF=$(abstract_signoff)/$(CHECK_TOP)/parasitics/$(3).spef \
   BLOCK_NETLIST=$(abstract_signoff)/kvsu_bank/layout/final.v BLOCK_SPEF=$(abstract_signoff)/kvsu_bank/parasitics/$(3).spef \
   OUT=$$stem.tsv $(ROUTER) scripts/abstract_timing.tcl > $$stem.log 2>&1; status=$$?; \
   grep -h "^PASS\|^FAIL" $$stem.log || echo "FAIL abstract timing $(1) $(2) $$mode: no verdict, see $$stem.log"; \
@@ -105,13 +108,13 @@ TOP_HOLD_MARGIN := $(call top_setting,HOLD_SLACK_MARGIN)
 
 abstract_study = python3 scripts/abstract_study.py --run $(RUN) --lef $(abstract_bank)/views/kvsu_bank.lef \
   --tech-lef $(LEF)/asap7_tech_1x_201209.lef --def $(1) --drc $(abstract_top)/reports/5_route_drc.rpt \
-  --route-log $(abstract_top)/logs/5_2_route.log --ir $(abstract_signoff)/kvsu/ir --signoff-report $(abstract_signoff)/kvsu/report.json --timing $(ABSTRACT_OUT)/timing \
+  --route-log $(abstract_top)/logs/5_2_route.log --ir $(abstract_signoff)/$(CHECK_TOP)/ir --signoff-report $(abstract_signoff)/$(CHECK_TOP)/report.json --timing $(ABSTRACT_OUT)/timing \
   --slow-view $(abstract_bank)/views/kvsu_bank_slow.lib --fast-view $(abstract_bank)/views/kvsu_bank_fast.lib --out $(2) \
   --setup-margin "$(TOP_SETUP_MARGIN)" --hold-margin "$(TOP_HOLD_MARGIN)"
 
 # bad input: u_bank3 half an M5 pitch off its place, which puts its pins between the top's tracks
 case-abstract:
-	@$(call case_inputs,$(ABSTRACT_TIMING) $(abstract_top)/results/6_final.def)
-	@mkdir -p $(CASES) && python3 tests/cases/abstract_bank_off_track.py $(abstract_top)/results/6_final.def \
+	@$(call case_inputs,$(ABSTRACT_TIMING) $(abstract_def))
+	@mkdir -p $(CASES) && python3 tests/cases/abstract_bank_off_track.py $(abstract_def) \
 	  $(CASES)/abstract_off_track.def
 	@$(call expect_failure,$@,$(call abstract_study,$(CASES)/abstract_off_track.def,$(CASES)/abstract_off_track.rst),u_bank3: .* pins lie off)

@@ -1,34 +1,91 @@
-# Nets of the two netlists are paired by simulation. Every register output, macro output and input
-# port gets 256 random bits drawn from its name, and each gate computes its Liberty function on them
-# bit by bit, so that nets with the same bits compute the same function of the same sources. A pair
-# must also have the same sources, as a function that is rarely 1 can still match another by chance.
-
 namespace eval eco {
-  variable mask [expr {(1 << 256) - 1}]
+  variable mask [expr {(1 << 16640) - 1}]
   variable evaluators [dict create]
+  variable words [dict create]
+}
+
+proc eco::mix {hash} {
+  set word 0xFFFFFFFFFFFFFFFF
+  set mix [expr {(($hash ^ ($hash >> 30)) * 0xbf58476d1ce4e5b9) & $word}]
+  set mix [expr {(($mix ^ ($mix >> 27)) * 0x94d049bb133111eb) & $word}]
+  return [expr {$mix ^ ($mix >> 31)}]
+}
+
+proc eco::hash {text} {
+  set word 0xFFFFFFFFFFFFFFFF
+  set hash 0xcbf29ce484222325
+  foreach byte [split [encoding convertto utf-8 $text] ""] {
+    scan $byte %c code
+    set hash [expr {(($hash ^ $code) * 0x100000001b3) & $word}]
+  }
+  return $hash
+}
+
+# random bits of a name, 64 at a time
+proc eco::plane {name words} {
+  set word 0xFFFFFFFFFFFFFFFF
+  set hash [hash $name]
+  set bits 0
+  for {set part 0} {$part < $words} {incr part} {
+    set hash [expr {($hash + 0x9e3779b97f4a7c15) & $word}]
+    set bits [expr {($bits << 64) | [mix $hash]}]
+  }
+  return $bits
+}
+
+# A bus, the bits of one register or port name, takes one value in each of 16,384 word patterns: zero
+# a quarter of the time, 0 to 7 a quarter of the time and any value otherwise. Address decodes,
+# counters at zero and masks then meet in a useful share of the patterns, where bits drawn alone
+# would almost never make a 14-bit address equal one register's.
+proc eco::bus_planes {bus} {
+  variable words
+  if {![dict exists $words $bus]} {
+    set first [plane mode/$bus 256]
+    set second [plane mode2/$bus 256]
+    set small [expr {$first & ~$second}]
+    set any $second
+    set values [list $small $any [plane small0/$bus 256] [plane small1/$bus 256] [plane small2/$bus 256]]
+    dict set words $bus $values
+  }
+  return [dict get $words $bus]
+}
+
+# the word patterns of one bit: its bus and index from the name, inverted at a QN pin
+proc eco::word_bits {name} {
+  set pin ""
+  set object $name
+  if {![string match port/* $name]} {
+    regexp {^(.*)/([^/]+)$} $name -> object pin
+  }
+  set bus $object
+  set index 0
+  regexp {^(.*)\[(\d+)\][^\[\]]*$} $object -> bus index
+  lassign [bus_planes $bus] small any bit0 bit1 bit2
+  set bits [expr {$any & [plane any/$name 256]}]
+  if {$index < 3} {
+    set bits [expr {$bits | ($small & [set bit$index])}]
+  }
+  if {$pin eq "QN"} {
+    set bits [expr {~$bits & ((1 << 16384) - 1)}]
+  }
+  return $bits
 }
 
 # FNV-1a over the name, spread by splitmix64 into four lanes of 64 patterns: two where a source is 1
 # half the time, one where it is 1 a sixteenth of the time and one where it is 0 a sixteenth of the
-# time, so that wide ANDs and ORs are seen to switch too.
+# time, so that wide ANDs and ORs are seen to switch too; then the 16,384 word patterns.
 proc eco::random_bits {name} {
   set word 0xFFFFFFFFFFFFFFFF
-  set hash 0xcbf29ce484222325
-  foreach byte [split [encoding convertto utf-8 $name] ""] {
-    scan $byte %c code
-    set hash [expr {(($hash ^ $code) * 0x100000001b3) & $word}]
-  }
+  set hash [hash $name]
   set words {}
   for {set part 0} {$part < 10} {incr part} {
     set hash [expr {($hash + 0x9e3779b97f4a7c15) & $word}]
-    set mix [expr {(($hash ^ ($hash >> 30)) * 0xbf58476d1ce4e5b9) & $word}]
-    set mix [expr {(($mix ^ ($mix >> 27)) * 0x94d049bb133111eb) & $word}]
-    lappend words [expr {$mix ^ ($mix >> 31)}]
+    lappend words [mix $hash]
   }
   lassign $words w0 w1 w2 w3 w4 w5 w6 w7 w8 w9
   set rare [expr {$w1 & $w2 & $w3 & $w4}]
   set common [expr {$w5 | $w6 | $w7 | $w8}]
-  return [expr {($w0 << 192) | ($rare << 128) | ($common << 64) | $w9}]
+  return [expr {([word_bits $name] << 256) | ($w0 << 192) | ($rare << 128) | ($common << 64) | $w9}]
 }
 
 # Each output pin of a library cell becomes a procedure over its input pins. Sequential cells and
@@ -110,7 +167,7 @@ proc eco::read_block {block} {
   return $netlist
 }
 
-# bits of a net, and the sources behind it
+# bits of a net
 proc eco::signature {netlist_name net} {
   upvar #0 $netlist_name netlist
   upvar #0 ${netlist_name}_bits bits
@@ -145,6 +202,8 @@ proc eco::signature {netlist_name net} {
   return $bits($net)
 }
 
+# Paired nets must have the same sources too, as a function that is rarely 1 can still match
+# another by chance.
 proc eco::sources {netlist_name net} {
   upvar #0 $netlist_name netlist
   upvar #0 ${netlist_name}_sources memo

@@ -1,5 +1,3 @@
-# The planned netlist is simulated again: each changed and added register must get its patched
-# function, or the ECO stops before the database is touched.
 source $::env(ECO_SCRIPTS)/signatures.tcl
 
 foreach lib $::env(LIBS) {
@@ -27,7 +25,7 @@ if {[llength $changed] + [llength $added] == 0} {
 set planned $routed
 foreach action $actions {
   switch [lindex $action 0] {
-    cell - register {
+    cell - register - spare {
       lassign $action - inst master
       dict set planned master $inst $master
       dict set planned pins $inst {}
@@ -58,6 +56,6 @@ if {[llength $mismatched] > 0} {
 }
 
 set out [open $::env(VERIFIED) w]
-puts $out "simulated on 256 random patterns: [llength $changed] changed and [llength $added] added registers get the patched function"
+puts $out "simulated on 16,640 patterns: [llength $changed] changed and [llength $added] added registers get the patched function"
 close $out
 puts "PASS eco plan: [llength $changed] changed and [llength $added] added registers get the patched function"
