@@ -14,7 +14,10 @@ clocks), which worked its cases by hand from the plans, the documents and the fl
 Row E8 records the proof that ECO 1's single register rests on. Row E9 records a fault of the flow
 against the bus routing plan, found by reading the coupling bound's worst path after release 1.3's
 first build (run release-1.3), and row E10 a fault of the budgets manual, found by reading it
-against the partition's constraints after the release run.
+against the partition's constraints after the release run. Rows S1 to S11 come from the review of
+the plans of release 1.4 (spare cells at both levels and ECO 2 as a metal-only change), which worked
+its cases from the requirements and the plans on release 1.3's routed layouts, its sign-off
+reports and the kit's slow tables.
 
 A test named below is a run of the top-level testbench ``kvsu_tb``, which compares the unit with the
 reference model in every cycle, or a property of ``kvsu_tb_assertions``, which holds in every run.
@@ -497,6 +500,95 @@ mended after it. A row covered by a check says which run of that check on record
        read on release 1.3's layout; the first derivation stays as history.
      - ``make ci-budget-doc`` (CI and ``make handoff``) compares the manual's table with both
        modes' constraints; ``case-budget-doc`` sets the append inputs back to 8 ps and must fail.
+   * - S1
+     - The reach of 40 um rested on a delay model that took the old driver as an x1 LVT gate, the
+       spare's input edge as 10 ps and nothing at the old load. Worked through the slow tables, an
+       INVx1 (LVT) driving a NAND2x1 spare 40 um away and back into an AO221 input adds 215 ps
+       with the 5% derate, and an INVxp33 (RVT), common in the netlist, 451 ps; 57% of the top's
+       logic gates are RVT cells weaker than x1. Even the plan's own 141 ps exceeded the sub-banks'
+       tenth percentile of 143 ps once derated.
+     - high
+     - The specification (Spare cells, Reach) takes the delay from the tables with the wires'
+       edges, the derate and four kinds of old driver (``make spare-reach``): R is 18 um in the
+       partition and 22 um at the top, where an x1 driver costs at most 111 and 132 ps, and a
+       change behind a weaker driver takes a BUFx4 or INVx3 spare. The grid is 15.552 um in the
+       partition and 19.008 um at the top.
+     - ``make check-spares`` holds every kind's reach to R on the routed layouts (run
+       release-1.4); ``case-spares`` must fail where a kind's spares are taken out.
+   * - S2
+     - The slack figures left out the append buffer, which the requirements name: its head
+       pointer's registers have 71.9 to 83.4 ps, below the cost of a spare at the planned reach.
+     - medium
+     - The specification gives every named unit's worst and tenth-percentile slack (``make
+       spare-slack``) and states that a change at the head pointer takes a spare nearer than R.
+     - ``make spare-slack`` on release 1.3's layouts.
+   * - S3
+     - The plan routed every net whose pins change again on M2 to M4 and refused a net with wires
+       on M5 or above, but 10 of the 12 zero-flag nets have wires on M5 to M7 (bit 0's has 12.4 um
+       on M7), so ECO 2 could not be made.
+     - high
+     - A pin that leaves a net takes only the wires that led to it, back to the nearest junction; a
+       pin that joins a net that keeps its wires is routed as a branch to the nearest pin that
+       stays; every other net is held as fixed wiring while the router works
+       (``flow/eco/metal_prune.py``, ``metal_route.tcl``, ``splice_def.py``).
+     - The ECO's route stage compares the result with the start net by net and mask by mask; the
+       sign-off configuration ``kvsu_eco2`` holds V4 to M9 (run eco2-1).
+   * - S4
+     - For bits 1 and 11 synthesis had made the OR of the zero flag and the mask bit a net of its
+       own (an OR2x2 feeding ``irq``), which can replace the zero flag at the read select with no
+       spare; the plan said no net carried the term.
+     - medium
+     - The plan searches existing nets first, among the patched logic's terms and the gates that
+       they feed, and names each net that it reuses.
+     - The ECO's plan report (run eco2-1).
+   * - S5
+     - With one OR2 a cluster, only five to seven clusters lay within 40 um of each read select
+       gate, and taking OR2 spares for bits 0 to 6 while keeping the reach left bit 7 with none.
+     - medium
+     - The finer grid of S1 gives about twice the spares near the AXI slave, and the plan takes
+       any kind whose function fits, nearest first, and only a spare whose use keeps its kind's
+       reach.
+     - The ECO's plan report and ``make check-spares`` on the ECO'd top (run eco2-1).
+   * - S6
+     - Spare flip-flops clocked from the tree would draw about 1 uW each of internal and clock
+       power at the workload, 0.24 mW for all of them, where the power target allows only the
+       spares' leakage.
+     - high
+     - A spare flip-flop's clock pin is tied low like its data pin. An ECO that takes one joins it
+       to the nearest leaf of the wanted clock by a branch, which its frozen table names.
+     - Power at the workload in run release-1.4 against release 1.3's figure.
+   * - S7
+     - A clocked spare flip-flop would fail the spare check's rule that every spare input is on a
+       tie cell.
+     - low
+     - Resolved by S6: every spare input, the clock pins among them, is on a tie cell.
+     - ``make check-spares``.
+   * - S8
+     - Only three top tiles had a majority of ``axi_clk`` registers, so an AXI change needing more
+       than three new state bits would have found no spare flip-flop on that clock.
+     - medium
+     - Resolved by S6: an unclocked spare flip-flop can join either clock.
+     - None; a matter of the plan.
+   * - S9
+     - Measured from every standard cell, the reach would fail on a correct layout, since tap,
+       fill and decap cells lie up to 86.9 um from the nearest spare.
+     - medium
+     - The reach is taken from logic cells alone: taps, fill, decaps, tie cells and the spares are
+       left out.
+     - ``make check-spares``; ``case-spares`` must fail where a kind's spares are taken out.
+   * - S10
+     - The target on nets routed again was the stage's own list, so it could not fail, and the
+       plan gave no failing case for a changed start or for the spare check.
+     - medium
+     - The count of run eco2-1's plan stands in ``kvsu_eco2`` as a fixed goal; ``case-eco-start``,
+       ``case-eco-spares``, ``case-bench-irq-status`` and ``case-spares`` must each fail.
+     - ``make check-cases``.
+   * - S11
+     - The plan said the spares are LVT because the registers are, but 5,868 of the top's 6,376
+       registers are RVT.
+     - low
+     - The specification gives the reason for LVT spares: they drive the new wires fastest.
+     - None; a matter of the documents.
 
 Mutants
 -------

@@ -922,6 +922,297 @@ aims of 60 and 120 ps did worse at sign-off (run record coupling-bound-1). With 
 is missed by 3.9 ps at one endpoint, a read data bit behind two INVx1 rebuffers, against 59.8 ps at
 31 endpoints before it (run release-1.3c); it is listed as a miss.
 
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry spare cells, so that a change after tape-out can be made on the metal layers
+alone. The spares are placed with the logic, tied off, and kept from every later edit of the flow.
+An ECO connects them by wires and leaves every base layer as it was.
+
+Kinds
+^^^^^
+
+The kinds are those that a small change to the AXI slave, the sequencer, a station or the append
+buffer needs: inversion and repeaters of two strengths, the two-input gates, the and-or terms into
+which an enable or a mask is added, a selector, a comparison and a register bit. The library has no
+two-input multiplexer, so a selector is an AO22 with an inverter on its select. Every kind is LVT.
+A change lengthens the paths that it touches by the wires to and from the spare, and the LVT cells
+drive those wires fastest, at a leakage that the power figures state.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - cell
+     - in a cluster
+     - added in a dense cluster
+     - serves
+   * - inverter
+     - INVx1, INVx3
+     - 2, 1
+     - 2, 0
+     - a polarity, a select's complement, a drive for a longer new wire
+   * - buffer
+     - BUFx2, BUFx4
+     - 1, 1
+     - 0, 0
+     - a repeater behind a weak driver, a hold delay
+   * - NAND2, NOR2
+     - NAND2x1, NOR2x1
+     - 2, 2
+     - 1, 1
+     - any two-input function with the inverters
+   * - AND2, OR2
+     - AND2x2, OR2x2
+     - 1, 1
+     - 0, 0
+     - gating or masking a signal in one cell
+   * - AOI21, OAI21
+     - AOI21x1, OAI21x1
+     - 1, 1
+     - 1, 1
+     - a term added to or removed from an existing condition
+   * - selector
+     - AO22x1
+     - 1
+     - 0
+     - a two-way selection, with an inverter
+   * - XOR2
+     - XOR2x1
+     - 1
+     - 0
+     - a comparison, or a polarity that a signal chooses
+   * - flip-flop
+     - DFFHQNx1
+     - 1
+     - 0
+     - a new state bit or a pipeline stage
+   * - tie low
+     - TIELOx1
+     - 2
+     - 1
+     - holds the spare inputs, at most 16 each
+   * - tie high
+     - TIEHIx1
+     - 1
+     - 0
+     - a constant one for a change, its output open
+
+A cluster holds 16 logic cells and three tie cells, 19 cells and 1.8 um2. A dense cluster adds six
+cells of the kinds that a change uses most often and a third tie-low cell, 26 cells in all.
+
+Reach
+^^^^^
+
+The reach R of a level is the longest distance, along the axes, from any logic cell (taps, fill,
+decaps, tie cells and the spares themselves aside) to the nearest spare of each kind. R is set by
+what a change can afford. A spare at distance R from the place of a change adds a wire of R from the
+old driver to the spare and one of R back to the old load, on M2 to M4, where an ECO routes. The
+table gives that added delay at the slow corner with the sign-off derate of 5%, for a NAND2x1 spare
+between an inverter of the kind named and an AO221 input, from the kit's slow tables with the input
+edges that the wires give (``make spare-reach``). The wires are taken at 36 ohm/um and 0.25 fF/um,
+the platform's M3 resistance and a capacitance that covers a neighbour that doubles its coupling.
+
+.. list-table::
+   :header-rows: 1
+
+   * - old driver
+     - R = 10 um
+     - R = 18 um
+     - R = 22 um
+     - R = 40 um
+   * - INVx1, LVT
+     - 62 ps
+     - 101 ps
+     - 120 ps
+     - 207 ps
+   * - INVx1, RVT
+     - 68 ps
+     - 111 ps
+     - 132 ps
+     - 231 ps
+   * - INVxp67, RVT
+     - 83 ps
+     - 136 ps
+     - 163 ps
+     - 284 ps
+   * - INVxp33, RVT
+     - 123 ps
+     - 205 ps
+     - 247 ps
+     - 443 ps
+
+The paths that an ECO would touch end at the registers of the named units. On release 1.3's
+routed layout (run release-1.3c, the flow's extraction at the slow corner, ``make spare-slack``) the
+tenth percentile of their setup slack is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - unit
+     - registers
+     - worst
+     - tenth percentile
+   * - partition
+     - append buffer, head pointer
+     - 7
+     - 71.9 ps
+     - 71.9 ps
+   * - partition
+     - append buffer, entry state
+     - 28
+     - 160.5 ps
+     - 180.1 ps
+   * - partition
+     - append buffer, entries
+     - 1,862
+     - 370.5 ps
+     - 548.5 ps
+   * - partition
+     - append generator
+     - 171
+     - 89.8 ps
+     - 196.7 ps
+   * - partition
+     - read generator
+     - 179
+     - 77.4 ps
+     - 150.9 ps
+   * - partition
+     - read select
+     - 276
+     - 124.6 ps
+     - 173.8 ps
+   * - partition
+     - sub-bank registers
+     - 2,092
+     - 97.7 ps
+     - 143.4 ps
+   * - top
+     - error counters
+     - 206
+     - 121.4 ps
+     - 162.5 ps
+   * - top
+     - west port
+     - 270
+     - 87.1 ps
+     - 194.1 ps
+   * - top
+     - crossbar
+     - 1,028
+     - 155.5 ps
+     - 199.9 ps
+   * - top
+     - sequencer
+     - 1,170
+     - 58.9 ps
+     - 222.9 ps
+   * - top
+     - AXI slave
+     - 300
+     - 144.1 ps
+     - 260.3 ps
+
+In the partition R is 18 um: behind an x1 driver a spare at that distance costs at most 111 ps,
+which fits nine endpoints in ten of every unit, the sub-banks' 143.4 ps the tightest. At the top R is
+22 um: 132 ps fits the error counters' 162.5 ps less the top's repair margin of 15 ps. Behind a
+driver weaker than x1 the change puts a BUFx4 or INVx3 spare next to the driver, which then drives
+the wire, since an INVxp33 at R costs 205 ps in the partition and 247 ps at the top. Closer than
+these figures lie the append buffer's head pointer (seven registers, 71.9 to 83.4 ps) and the worst
+paths of each unit: a change there takes a spare nearer than R, or gives back slack elsewhere, and
+the ECO's own timing decides. The grids below give a reach of about 16.4 um in the partition and
+19.9 um at the top (run spare-2), so that an ECO can take spares and leave every kind within R.
+
+Placement and counts
+^^^^^^^^^^^^^^^^^^^^
+
+The spares are placed after global placement, when the logic's positions are known, and before
+placement repair and legalization. The core is divided into square tiles from its lower left
+corner, 15.552 um in the partition and 19.008 um at the top, so that a cluster lies within R of every
+logic cell with room for the cluster's own extent. Every tile that holds standard cells gets one
+cluster at the centre of those cells, two rows wide. A tile with free rows and no cells yet gets a
+cluster at the centre of its free rows, because placement repair later puts buffers there (the
+east column's long runs took buffers in tiles that held no cells at global placement, run spare-1).
+A tile whose cell count is at least twice the median of the occupied tiles gets a dense cluster, so
+the spares follow the logic's density. In the partition the grid covers the logic band along the
+pin edge, which holds the address generators, the read select and the pin registers, and the four
+pair channels between the macros, which hold the sub-bank registers and the append buffer. At the
+top it covers the spine with the stations, the crossbar, the sequencer and the descriptor macros'
+logic, the AXI slave at the foot of the north channel, and the east column. Tiles that hold only
+macros or partitions get no cluster.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - partition (each of four)
+     - top
+   * - clusters, in tiles without cells yet, dense
+     - 108, 18, 36
+     - 179, 62, 46
+   * - INVx1 / INVx3
+     - 288 / 108
+     - 450 / 179
+   * - BUFx2 / BUFx4
+     - 108 / 108
+     - 179 / 179
+   * - NAND2x1 / NOR2x1
+     - 252 / 252
+     - 404 / 404
+   * - AND2x2 / OR2x2
+     - 108 / 108
+     - 179 / 179
+   * - AOI21x1 / OAI21x1
+     - 144 / 144
+     - 225 / 225
+   * - AO22x1 / XOR2x1
+     - 108 / 108
+     - 179 / 179
+   * - DFFHQNx1
+     - 108
+     - 179
+   * - TIELOx1 / TIEHIx1
+     - 252 / 108
+     - 404 / 179
+   * - cells, all kinds
+     - 2,304
+     - 3,723
+   * - reach, largest of any kind
+     - 16.4 um (R = 18 um)
+     - 19.9 um (R = 22 um)
+
+The counts and reaches are those of run spare-2, whose placement the release repeats exactly, and
+the spare check holds each level to the counts. The spares take 216 um2 of a partition's core, 0.8
+points of utilization, and 351 um2 at the top. About one cell in seven of the partition and one in
+seven of the top's own cells is a spare, but they are small and their inputs are static.
+
+Connection
+^^^^^^^^^^
+
+Every spare input is held low by a TIELOx1 of its cluster, never by a rail, and every output is
+open. The spare cells and their tie nets are kept from placement repair, timing and hold repair,
+the top's coupling pass and the clock trim, which edit only cells that they may touch. The spares
+are placed after the scan chains are stitched, so none is on a chain, and a flip-flop that an ECO
+takes into use is not scanned.
+
+A spare flip-flop's clock pin is tied low like its data pin. A clocked spare would draw about 1 uW
+of internal and clock power at the workload (a DFFHQNx1 with static data, from the kit's tables),
+which the power target, release 1.3's figure plus the spares' leakage, does not allow, and the tree
+builder stops on a register that it may not edit. An ECO that takes a spare flip-flop joins its
+clock pin to the nearest leaf net of the wanted clock by a short branch on M2 to M4. That adds one
+sink to a built tree, which the ECO's frozen table names, and the ECO checks skew and hold on it.
+Any spare flip-flop can so serve either clock at the top.
+
+Spare check
+^^^^^^^^^^^
+
+``make check-spares`` reads the routed layout of each level and fails where a spare input is not
+on a tie cell, a spare is on a scan chain, a kind's reach exceeds R or a kind's count is below the
+plan. After an ECO it names the spares that were taken into use, which are no longer spares, and
+judges the reach and counts of those that are left against the plan less the ones used.
+
 Power grid
 ----------
 
@@ -1310,3 +1601,78 @@ stages as ECO 1 ran them.
    * - fill
      - fill cells in the gaps, then the flow's final report and GDS merge
      - ``6_final.def``, ``6_final.gds``
+
+ECO 2: masked interrupt status
+------------------------------
+
+Release 1.4 changes what IRQ_STATUS reads, as a metal-only ECO on its own routed top. Bit i reads 1
+only when error counter i is not zero and bit i of IRQ_MASK is 0, so the register names exactly the
+causes of ``irq``. Up to release 1.4 the bit reads 1 whenever counter i is not zero. ``irq``, the
+counters and every other register are unchanged. The behaviour is given in the interface manual,
+AXI4-Lite slave. The RTL, model, interface manual and bench changes are one patch
+(``eco/eco2.patch``), which make applies to a copy of the sources, and the bench gains the run
+``irq_status``, which fails on the unpatched RTL.
+
+Changed logic
+~~~~~~~~~~~~~
+
+In the RTL the read select takes ``error_nonzero & ~irq_mask`` in place of ``error_nonzero`` for
+IRQ_STATUS, which changes the next state of ``s_axi_rdata[11:0]`` alone. In the routed top a
+counter's status reaches the read select as the counter's zero flag, the AND of the inverted
+outputs of its 16 registers, and the mask as the inverter after the IRQ_MASK register. ``irq``
+takes the same two nets, mostly inside OA33x gates, but for some bits synthesis made the OR of the
+zero flag and the mask bit a net of its own, which is the complement of the masked status and can
+stand in the read select in place of the zero flag with no spare (bits 1 and 11 of release 1.3,
+design review S4). Every other bit needs one spare a bit that forms that OR, or the masked status at
+another input of its read select, from existing nets.
+
+Metal-only patch
+~~~~~~~~~~~~~~~~
+
+The ECO uses only what is placed: spare cells, and existing nets that carry a wanted term. Its plan
+stage compares the patched netlist with the routed top by simulation, as ECO 1's did, and finds
+the changed registers. The simulation drives each register or port bus with a value that is zero a
+quarter of the time and small a quarter of the time, so that the read decode meets IRQ_STATUS in
+about one pattern in thirty. For each changed register it tries the inputs of the gates in its
+routed fan-in that feed that register alone: with the pin forced to 0 and to 1 it finds the
+function that the pin must carry, and it looks for that function among the existing nets near the
+patched logic's terms, then in one spare gate, then in a spare gate with an inverter, of the planned
+kinds. It takes the nearest free spare of the kind within R of the pin, and only one whose use leaves
+every kind's reach within R. A change that needs a kind that is not in reach stops the stage, which
+names the kind and the pin and adds no cell. Before the layout is touched the planned netlist is
+simulated again against the patched one, and the sign-off command proves the ECO'd netlist equal to
+the patched RTL's synthesis.
+
+The patch takes the chosen spares' inputs off their tie nets and joins the nets. A pin that leaves a
+net takes with it the wires that led only to it, back to the nearest junction, so that the rest of
+the net keeps its wires, on whatever layers they run. A pin that joins a net that keeps its wires
+is routed as a branch to the nearest pin that stays on the net, and a new net is routed whole.
+
+Masks
+~~~~~
+
+The branches and new nets run on M2 to M4, and the wires taken off lie at the pins, so the masks
+that change are M1 (the landing of a V1 via on a cell pin), V1, M2, V2, M3, V3 and M4. No mask above
+M4 or its vias changes. The router works in a session in which every net with wires above M4, the
+clock nets and every net away from the change are fixed as they are routed. Signal nets whose wires
+all lie on M2 to M4 and pass within 5 um of a pin of the change stay routed as they are, and the
+router may move them where the new wires need their tracks: with every net held, the new wires met
+other nets' line ends beside the pins in the crowded read select and left violations that no route
+could clear (run record eco2-1). The result is checked against the start: every other net keeps
+exactly its wires, the cells and the supply wiring are unchanged, and every wire that was taken off,
+added or moved lies on the masks above. The plan lists the nets whose pins change; the route adds
+the neighbours that it moved, and the ECO's target is their sum on the layout that the release
+repeats.
+
+Frozen design and targets
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO's sign-off configuration (``kvsu_eco2``) takes the release's limits and holds against the
+release's routed top its ports, placement, base layers (the same cells in the same places, fill
+included), clock tree, pin shapes, pin order and outline. Its ``layers`` names the masks that must
+stay as they were, V4 to M9: the sign-off command holds the layers that the table names, and a
+test on release 1.3's top showed one M5 segment taken out failing ``layer/M5`` with ``layers =
+["M5"]``, and one M2 segment taken out passing it (run frozen-layers). Its targets are no cell added,
+removed, moved or resized, and no more nets routed again than the plan lists. The ECO'd top must pass
+sign-off, flat timing in both modes and every own check, the spare check included.
+
