@@ -275,7 +275,7 @@ OWN_CHECKS ?= checks
 # RECORD=1 renews runs/signoff.csv and runs/latency.rst from the run's figures, after a change that
 # moves them; otherwise a run writes only under build/
 SIGNOFF_RECORD := $(if $(RECORD),--record)
-SIGNOFF_TARGETS = kvsu_bank-signoff kvsu-signoff flat-timing $(OWN_CHECKS) eco eco-netlist-bench eco-signoff
+SIGNOFF_TARGETS = kvsu_bank-signoff kvsu-signoff flat-timing $(OWN_CHECKS) eco eco-netlist-bench eco-signoff eco-checks
 signoff_run = nice flock /tmp/kvsu-signoff.lock signoff run signoff/$(1).toml $(2) -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) \
   --out $(SIGNOFF_OUT)/$(1)
 
@@ -293,15 +293,16 @@ kvsu-signoff: $(kvsu_RESULTS)/6_final.gds
 # flat timing on the sign-off runs' netlists and parasitics: setup at the slow corner and hold at
 # the fast one, in both modes, with the partitions' parasitics under each instance
 FLAT_MACRO_LIBS := $(NLDM)/fakeram_256x128.lib $(NLDM)/fakeram_256x64.lib
+FLAT_TIMING_OUT ?= $(SIGNOFF_OUT)/flat_timing
 flat_timing = MODE=$(1) CORNER=$(2) ROLE=$(3) LIBS="$(4) $(FLAT_MACRO_LIBS)" SDC=constraints/kvsu/$(1).sdc \
   TOP=kvsu INSTANCES="u_bank0 u_bank1 u_bank2 u_bank3" \
   TOP_NETLIST=$(SIGNOFF_OUT)/$(CHECK_TOP)/layout/final.v TOP_SPEF=$(SIGNOFF_OUT)/$(CHECK_TOP)/parasitics/$(2).spef \
   BLOCK_NETLIST=$(SIGNOFF_OUT)/kvsu_bank/layout/final.v BLOCK_SPEF=$(SIGNOFF_OUT)/kvsu_bank/parasitics/$(2).spef \
-  $(ROUTER) $(5) > $(SIGNOFF_OUT)/flat_timing/$(1)_$(2).log 2>&1; status=$$?; \
-  grep -h "^flat timing\|^FAIL" $(SIGNOFF_OUT)/flat_timing/$(1)_$(2).log; exit $$status
+  $(ROUTER) $(5) > $(FLAT_TIMING_OUT)/$(1)_$(2).log 2>&1; status=$$?; \
+  grep -h "^flat timing\|^FAIL" $(FLAT_TIMING_OUT)/$(1)_$(2).log; exit $$status
 
 flat-timing:
-	@mkdir -p $(SIGNOFF_OUT)/flat_timing
+	@mkdir -p $(FLAT_TIMING_OUT)
 	@status=0; for mode in func shift; do \
 	  ( $(call flat_timing,$${mode},SS,slow,$(CELL_LIBS),signoff/flat_timing.tcl) ) || status=1; \
 	  ( $(call flat_timing,$${mode},FF,fast,$(FAST_CELL_LIBS),signoff/flat_timing.tcl) ) || status=1; \
@@ -309,7 +310,7 @@ flat-timing:
 
 # each case breaks an input of flat timing, which must then fail
 check-flat-timing-cases:
-	@mkdir -p $(SIGNOFF_OUT)/flat_timing
+	@mkdir -p $(FLAT_TIMING_OUT)
 	@for case in tests/cases/flat_timing_*.tcl; do \
 	  if ( $(call flat_timing,func,SS,slow,$(CELL_LIBS),$$case) ); then \
 	    echo "$$case: flat timing passed a broken input"; exit 1; \

@@ -194,6 +194,13 @@ $(ECO_RESULTS)/6_final.gds: $(call sha,$(ECO_RESULTS)/6_final.odb $(BUILD)/kvsu_
 eco-signoff: $(ECO_RESULTS)/6_final.gds $(ECO)/synth/kvsu.v
 	$(call signoff_run,kvsu_$(ECO_NAME),-D run=$(RUN) -D bank_run=$(BANK_RUN))
 
+# flat timing and the own checks on the ECO'd top, in folders of their own beside the base top's
+.PHONY: eco-checks
+eco-checks:
+	@$(MAKE) --no-print-directory flat-timing $(OWN_CHECKS) CHECK_TOP=kvsu_$(ECO_NAME) RECORD= \
+	  FLAT_TIMING_OUT=$(SIGNOFF_OUT)/flat_timing_$(ECO_NAME) CHECKS=$(PROJECT)/build/checks/$(ECO_NAME) \
+	  ABSTRACT_OUT=$(PROJECT)/build/abstract/$(ECO_NAME)
+
 # The bench runs that the ECO adds, in the simulator, on the patched RTL and on the ECO's synthesized
 # and routed netlists, with the partition's routed netlist and the macro models.
 ECO_BENCH_RUNS ?= irq_status

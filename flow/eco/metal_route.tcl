@@ -152,7 +152,7 @@ if {[catch {detailed_route -output_drc $::env(ROUTE_REPORTS)/metal_route_drc.rpt
 set left [finish_route]
 puts "route: $left markers left after mending"
 
-# Violations left by the router name the cells whose nets hold them; the next plan avoids those
+# Markers left after the mending name the cells whose nets hold them; the next plan avoids those
 # cells (the Makefile's eco target).
 set report [open $::env(ROUTE_REPORTS)/metal_route_drc.rpt]
 set violations 0
@@ -186,12 +186,13 @@ foreach line $lines {
   }
 }
 close $report
-if {$violations > 0} {
+# the report is the router's last iteration's, from before the mending, so it only names cells
+if {$left > 0} {
   write_def $::env(ROUTED_DEF).failed
   foreach pin [dict keys $blamed] {
     puts "No access point for $pin (a violation of the route lies on its net)"
   }
-  puts "FAIL eco route: $violations violations left by the router"
+  puts "FAIL eco route: $left markers left by the router ($violations in its last iteration's report)"
   exit 3
 }
 
