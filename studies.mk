@@ -165,3 +165,13 @@ spare-slack:
 	  SDC=$(kvsu_RESULTS)/6_final.sdc UNITS="$(SPARE_SLACK_UNITS_kvsu)" OUT=$(STUDIES)/spare_slack_kvsu.tsv \
 	  $(ROUTER) scripts/unit_slack.tcl > $(STUDIES)/spare_slack_kvsu.log 2>&1 || { tail -5 $(STUDIES)/spare_slack_kvsu.log; exit 1; }
 	@cat $(STUDIES)/spare_slack_kvsu_bank.tsv $(STUDIES)/spare_slack_kvsu.tsv
+
+# the spares' leakage at the typical corner, at which sign-off states the power
+.PHONY: spare-leakage
+spare-leakage:
+	@for level in kvsu_bank kvsu; do \
+	  run=$(RUN); [ $$level = kvsu_bank ] && run=$(BANK_RUN); \
+	  macros="$(NLDM)/fakeram_256x128.lib"; [ $$level = kvsu ] && macros="$(NLDM)/fakeram_256x64.lib $(BANK_VIEWS)/kvsu_bank_typical.lib"; \
+	  LEVEL=$$level LIBS="$(subst _SS_,_TT_,$(CELL_LIBS)) $$macros" ODB=$(BUILD)/$$level/$$run/results/6_final.odb \
+	    $(ROUTER) scripts/spare_leakage.tcl 2>&1 | grep "^spare leakage" || { echo "FAIL spare leakage of $$level"; exit 1; }; \
+	done
