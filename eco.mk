@@ -225,10 +225,12 @@ eco-netlist-bench: $(CELL_MODELS) $(ECO_SOURCES)/applied.txt $(ECO)/synth/kvsu.v
 	  done; \
 	done; exit $$status
 
-# the ECO region of the routed top, the added cells in red over M2 and M3
+# the ECO region of the routed top, the added cells (or the spares taken) in red over M2 to M4
 .PHONY: eco-picture
+ECO_PICTURE_CELLS := $(ECO)/patch/$(if $(filter metal,$(ECO_KIND)),spares,cells).txt
 eco-picture: $(ECO_RESULTS)/6_final.def
-	LEFS="$(TECH_LEFS) $(MACRO_LEFS_kvsu)" DEF=$< CELLS=$(ECO)/patch/cells.txt METALS="2 3" WIDTH=700 \
+	$(if $(filter metal,$(ECO_KIND)),awk '$$1 == "spare" {print $$2}' $(ECO)/patch/plan.txt > $(ECO_PICTURE_CELLS))
+	LEFS="$(TECH_LEFS) $(MACRO_LEFS_kvsu)" DEF=$< CELLS=$(ECO_PICTURE_CELLS) METALS="2 3 4" WIDTH=700 \
 	  PNG=doc/images/kvsu_$(ECO_NAME).png klayout -zz -r scripts/eco_picture.py
 
 # Bad inputs of the ECO's own checks: a routed top that is not the release's, and a plan that lacks

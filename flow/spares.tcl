@@ -170,7 +170,10 @@ foreach tile $tiles {
   }
   incr clusters
 }
-# kept from every repair and sizing step; the flops are freed for the tree builder alone (cts_pre.tcl)
+# the supply pins of the new cells, by the grid's connection rules
+global_connect
+
+# kept from every repair and sizing step
 foreach object [concat $::spare_insts $::spare_nets] {
   $object setDoNotTouch 1
 }
