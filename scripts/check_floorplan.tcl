@@ -244,8 +244,14 @@ foreach inst [$block getInsts] {
   incr scan_flops
   if {![dict exists $stitched [$inst getName]]} { fail "scan flop [$inst getName] is on no chain" }
 }
-set plain [llength [lsearch -all -inline -regexp [lmap inst [$block getInsts] { [$inst getMaster] getName }] {^DFF}]]
-note "scan chains [join $lengths { }], $scan_flops scan flops, $plain plain flops"
+# the spare flip-flops stay off the chains, as the spare plan has them
+set plain 0
+set spare_flops 0
+foreach inst [$block getInsts] {
+  if {![string match DFF* [[$inst getMaster] getName]]} continue
+  if {[string match spare_* [$inst getName]]} { incr spare_flops } else { incr plain }
+}
+note "scan chains [join $lengths { }], $scan_flops scan flops, $plain plain flops, $spare_flops spare flops"
 if {$level eq "kvsu_bank" && $plain} { fail "$plain flops of the partition are not scan flops" }
 if {[llength $lengths] && [tcl::mathfunc::min {*}$lengths] > 0} {
   set spread [expr {double([tcl::mathfunc::max {*}$lengths]) / [tcl::mathfunc::min {*}$lengths]}]
