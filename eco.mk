@@ -19,7 +19,9 @@ ECO_SETUP_MARGIN := $(call top_setting,SETUP_SLACK_MARGIN)
 ECO_HOLD_MARGIN := $(call top_setting,HOLD_SLACK_MARGIN)
 ECO_SLOW_LIBS := $(CELL_LIBS) $(MACRO_LIBS_kvsu)
 ECO_FAST_LIBS := $(FAST_CELL_LIBS) $(call fast_libs,$(MACRO_LIBS_kvsu))
-ECO_ENV := ECO_SCRIPTS=$(ECO_SCRIPTS) ECO_NAME=$(ECO_NAME) PLATFORM_DIR=$(PLATFORM_DIR) FLOW=$(PROJECT)/flow THREADS=$(THREADS)
+ECO_COUNTEREXAMPLES := $(ECO)/patch/counterexamples.txt
+ECO_ENV := ECO_SCRIPTS=$(ECO_SCRIPTS) ECO_NAME=$(ECO_NAME) PLATFORM_DIR=$(PLATFORM_DIR) FLOW=$(PROJECT)/flow THREADS=$(THREADS) \
+  COUNTEREXAMPLES=$(ECO_COUNTEREXAMPLES)
 
 .PHONY: eco eco-sources eco-synth eco-start
 ifeq ($(ECO_KIND),metal)
@@ -29,6 +31,7 @@ ifeq ($(ECO_KIND),metal)
 eco:
 	@rm -f $(ECO)/patch/no_access.txt
 	@for round in 1 2 3; do \
+	  $(MAKE) --no-print-directory eco-proof || exit 1; \
 	  if $(MAKE) --no-print-directory $(ECO_RESULTS)/6_1_fill.odb; then exit 0; fi; \
 	  if [ ! -s $(ECO)/patch/no_access.txt ]; then exit 1; fi; \
 	  echo "eco: round $$round found no access to $$(tr '\n' ' ' < $(ECO)/patch/no_access.txt), which the next plan avoids"; \
@@ -65,7 +68,7 @@ $(ECO)/start.txt: $(call sha,$(ECO_START).def $(ECO_START_SHA))
 	@mkdir -p $(@D)
 	@$(call eco_start_check,$(ECO_START).def)
 	@echo "release routed top: $(ECO_START).def, sha256 $$(cut -c1-64 $(ECO_START_SHA))" | tee $@
-	@mkdir -p $(ECO)/patch && touch $(ECO)/patch/avoid.txt
+	@mkdir -p $(ECO)/patch && touch $(ECO)/patch/avoid.txt $(ECO_COUNTEREXAMPLES)
 
 # an ECO stage: $(1) script, $(2) log, then the stage's own variables
 eco_stage = mkdir -p $(ECO)/logs $(ECO)/reports $(ECO_RESULTS) && $(2) $(ECO_ENV) $(ROUTER) $(ECO_SCRIPTS)/$(1) \
@@ -85,7 +88,7 @@ ECO_VIAS := VIA12 VIA23 VIA34
 ECO_ROUTE_LAYERS := M2-M4
 ECO_MOVABLE_MARGIN := 10
 
-$(ECO)/patch/plan.txt: $(call sha,$(ECO)/start.txt $(ECO)/patch/netlist.lists $(ECO)/patch/avoid.txt $(ECO_SCRIPTS)/spare_plan.tcl $(ECO_SCRIPTS)/signatures.tcl)
+$(ECO)/patch/plan.txt: $(call sha,$(ECO)/start.txt $(ECO)/patch/netlist.lists $(ECO)/patch/avoid.txt $(ECO_COUNTEREXAMPLES) $(ECO_SCRIPTS)/spare_plan.tcl $(ECO_SCRIPTS)/signatures.tcl)
 	@$(call eco_stage,spare_plan.tcl,LIBS="$(ECO_SLOW_LIBS)" START_DB=$(ECO_START_DB) NETLIST_LISTS=$(ECO)/patch/netlist.lists AVOID=$(ECO)/patch/avoid.txt \
 	  SPARE_REACH=$(SPARE_REACH_kvsu) PLAN=$@ PLAN_REPORT=$(ECO)/reports/patch.rpt REROUTED=$(ECO)/patch/rerouted.txt,2_plan.log)
 	@grep -v "^  u_" $(ECO)/reports/patch.rpt
@@ -95,7 +98,40 @@ $(ECO_RESULTS)/1_patch.odb: $(call sha,$(ECO)/patch/verified.txt $(ECO)/patch/pl
 	  TOUCHED_NETS=$(ECO)/patch/touched_nets.txt TOUCHED_PINS=$(ECO)/patch/touched_pins.txt PATCHED_DB=$@,3_patch.log)
 	@grep "^patch" $(ECO)/logs/3_patch.log
 $(ECO_RESULTS)/1_patch.def: $(ECO_RESULTS)/1_patch.odb
-	@$(call export_stage,$(ECO_RESULTS)/1_patch,)
+	@$(call export_stage,$(ECO_RESULTS)/1_patch,$(ECO_RESULTS)/1_patch.v)
+
+# The patched layout's netlist is proved equal to the synthesis of the patched RTL before any wire is
+# drawn (sign-off's equiv and rtl checks then compare the ECO'd top with that synthesis and with the
+# RTL). The plan is chosen by simulation, which can miss a rare case; where the proof fails, each
+# register whose next state differs gives a counterexample, which the next plan must meet too (at
+# most six plans).
+ECO_PROOF_PLANS := 1 2 3 4 5 6
+.PHONY: eco-proof eco-differences
+eco-proof:
+	@for plan in $(ECO_PROOF_PLANS); do \
+	  rm -f $(ECO)/patch/disproved.txt; \
+	  if $(MAKE) --no-print-directory $(ECO)/patch/proved.txt; then exit 0; fi; \
+	  if [ ! -f $(ECO)/patch/disproved.txt ]; then exit 1; fi; \
+	  $(MAKE) --no-print-directory eco-differences || exit 1; \
+	  echo "eco: plan $$plan is not equal to the patched synthesis; the next plan meets $$(grep -c . $(ECO_COUNTEREXAMPLES)) counterexamples"; \
+	done; echo "FAIL eco proof: no plan in $(words $(ECO_PROOF_PLANS)) that equals the patched synthesis"; exit 1
+
+$(ECO_COUNTEREXAMPLES):
+	@mkdir -p $(@D) && touch $@
+
+ECO_PROOF = $(or $(realpath $(ECO)),$(error no folder $(ECO)))/proof
+$(ECO)/patch/proved.txt: $(call sha,$(ECO_RESULTS)/1_patch.def $(ECO_SOURCES)/applied.txt $(ECO)/synth/kvsu.v)
+	@rm -f $@ $(ECO)/patch/disproved.txt
+	@$(call prove_netlist_equivalence,kvsu,$(ECO)/synth/kvsu.v,$(ECO_RESULTS)/1_patch.v,$(ECO_PROOF),$(CLOCKS_kvsu),$(CELL_LIBS) $(MACRO_LIBS_kvsu),$(ECO_RTL),$(BLACKBOX_kvsu)) \
+	  > $(ECO)/logs/2_prove.log 2>&1 || { status=$$?; grep -h "Verdict" $(ECO)/logs/2_prove.log | tail -1 | cut -c1-200; \
+	  if [ $$status -eq 1 ]; then touch $(ECO)/patch/disproved.txt; fi; \
+	  echo "FAIL eco proof: the patched layout's netlist is not proved equal to the patched synthesis, see $(ECO)/logs/2_prove.log"; false; }
+	@echo "PASS eco proof: the patched layout's netlist ($$(grep -c . $(ECO)/patch/plan.txt) plan lines, $$(grep -c . $(ECO_COUNTEREXAMPLES)) counterexamples met) equals the patched synthesis" | tee $@
+
+# the registers whose next state differs between the patched layout and the patched synthesis,
+# each with the values of its sources, added to the counterexamples
+eco-differences:
+	@$(call find_differences,$(ECO)/synth/kvsu.v,$(ECO_PROOF)/in/netlist.v,$(ECO_PROOF)/in/reference.v.boxes,$(ECO_PROOF)/differences,$(CLOCKS_kvsu),$(CELL_LIBS) $(MACRO_LIBS_kvsu),$(ECO_COUNTEREXAMPLES))
 
 # the wires that led to pins which left their nets, taken off back to the nearest junction
 $(ECO_RESULTS)/2_pruned.def: $(call sha,$(ECO_RESULTS)/1_patch.def $(ECO)/patch/avoid.txt $(ECO_SCRIPTS)/metal_prune.py)
@@ -174,7 +210,7 @@ endif
 # the planned netlist simulated again against the patched one
 eco_verify = $(call eco_stage,verify.tcl,LIBS="$(ECO_SLOW_LIBS)" START_DB=$(ECO_START_DB) NETLIST_LISTS=$(ECO)/patch/netlist.lists \
   PLAN=$(1) VERIFIED=$(2),$(3))
-$(ECO)/patch/verified.txt: $(call sha,$(ECO)/patch/plan.txt $(ECO_SCRIPTS)/verify.tcl $(ECO_SCRIPTS)/signatures.tcl)
+$(ECO)/patch/verified.txt: $(call sha,$(ECO)/patch/plan.txt $(ECO_COUNTEREXAMPLES) $(ECO_SCRIPTS)/verify.tcl $(ECO_SCRIPTS)/signatures.tcl)
 	@$(call eco_verify,$(ECO)/patch/plan.txt,$@,2_verify.log)
 	@grep "^PASS\|^FAIL" $(ECO)/logs/2_verify.log
 
@@ -304,3 +340,37 @@ case-bench-irq-status: $(CELL_MODELS)
 	       if grep "ERROR" $(CASES)/irq_status/irq_status.log | grep -qv "IRQ_STATUS"; then echo "FAIL bench: irq_status failed on more than IRQ_STATUS"; \
 	       elif grep -q "^ERROR.*IRQ_STATUS" $(CASES)/irq_status/irq_status.log; then echo "FAIL bench: irq_status on the unmasked IRQ_STATUS"; \
 	       else echo "FAIL bench: irq_status failed without an error line"; fi; false; },unmasked IRQ_STATUS)
+
+# Bad inputs of the metal-only change's own checks, each made from the ECO's own files: a plan in
+# which two spare inputs trade their existing nets, which the proof must refuse (the simulation of
+# the plan is left out, so that the proof alone judges it); a routed layout whose branch puts a V1
+# cut within the cut spacing of its net's landing, which the splice must refuse; and a report of
+# the equivalence tool that names no differing point, from which no counterexample can be drawn.
+.PHONY: case-eco-proof case-eco-splice case-eco-differences eco-case-proof
+check-cases: case-eco-proof case-eco-splice case-eco-differences
+
+case-eco-proof:
+	@$(call case_inputs,$(ECO)/patch/plan.txt $(ECO)/patch/rerouted.txt $(ECO)/patch/proved.txt)
+	@mkdir -p $(CASES)/eco_proof && python3 tests/cases/eco_plan_swap.py $(ECO)/patch/plan.txt $(CASES)/eco_proof/plan.txt
+	@$(call eco_stage,spare_patch.tcl,START_DB=$(ECO_START_DB) PLAN=$(CASES)/eco_proof/plan.txt REROUTED=$(ECO)/patch/rerouted.txt \
+	  TOUCHED_NETS=$(CASES)/eco_proof/touched_nets.txt TOUCHED_PINS=$(CASES)/eco_proof/touched_pins.txt \
+	  PATCHED_DB=$(CASES)/eco_proof/patch.odb,case_patch.log)
+	@$(call export_stage,$(CASES)/eco_proof/patch,$(CASES)/eco_proof/patch.v)
+	@$(call expect_failure,$@,$(MAKE) --no-print-directory eco-case-proof CASE_NETLIST=$(CASES)/eco_proof/patch.v,not proved equal)
+
+eco-case-proof:
+	@$(call prove_netlist_equivalence,kvsu,$(ECO)/synth/kvsu.v,$(CASE_NETLIST),$(or $(realpath $(CASES)),$(error no folder $(CASES)))/eco_proof/proof,$(CLOCKS_kvsu),$(CELL_LIBS) $(MACRO_LIBS_kvsu),$(ECO_RTL),$(BLACKBOX_kvsu)) \
+	  > $(CASES)/eco_proof/prove.log 2>&1 || { echo "FAIL eco proof: the case's netlist is not proved equal to the patched synthesis"; false; }
+
+case-eco-splice:
+	@$(call case_inputs,$(ECO_RESULTS)/3_route.def $(ECO_RESULTS)/2_pruned.def $(ECO_RESULTS)/1_patch.def $(ECO)/logs/5_2_route.log)
+	@mkdir -p $(CASES)/eco_splice && python3 tests/cases/eco_branch_via.py $(ECO_RESULTS)/3_route.def $(ECO_RESULTS)/2_pruned.def \
+	  $(ECO)/logs/5_2_route.log $(CASES)/eco_splice/route.def
+	@$(call expect_failure,$@,python3 $(ECO_SCRIPTS)/splice_def.py --start $(ECO_START).def --patched $(ECO_RESULTS)/1_patch.def \
+	  --pruned $(ECO_RESULTS)/2_pruned.def --routed $(CASES)/eco_splice/route.def --touched $(ECO)/patch/touched_nets.txt \
+	  --branches $(ECO)/logs/5_2_route.log --movable $(ECO)/patch/movable.txt --layers "$(ECO_LAYERS)" --vias "$(ECO_VIAS)" \
+	  --out $(CASES)/eco_splice/spliced.def --report $(CASES)/eco_splice/masks.rpt,within the cut spacing)
+
+case-eco-differences:
+	@mkdir -p $(CASES)/eco_differences && echo '{"verdict": "NOT-EQUIVALENT", "diagnosis": {"failing": []}}' > $(CASES)/eco_differences/report.json
+	@$(call expect_failure,$@,python3 tools/differences.py $(CASES)/eco_differences/report.json,names no differing point)

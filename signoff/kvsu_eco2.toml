@@ -73,8 +73,8 @@ layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
 reason = "a metal-only change on spares: no cell is added, moved, removed or resized, and the new wires run on M2 to M4 with their vias V1 to V3"
 
 # The ECO's own targets: no cell added, removed, moved or resized, and no more nets routed again than
-# the plan and its route give: 45 nets whose pins change and 66 neighbours that the router moved on
-# M2 to M4 (reports/masks.rpt of the ECO, run eco2-2, which the release repeats).
+# the plan and its route give: 41 nets whose pins change and 76 neighbours that the router moved on
+# M2 to M4 (reports/masks.rpt of the ECO, run eco2-3, which the release repeats).
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -93,4 +93,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 111
+max = 117

@@ -145,6 +145,19 @@ def dangling(element, neighbours):
     return False
 
 
+def dead_end(element, neighbours):
+    """A wire with an end that meets nothing: the stub that led to a pin which left the net, past a
+    junction where other elements meet its far end."""
+    points = element["points"]
+    if element["via"] or len(points) < 2:
+        return False
+    for x, y in (points[0], points[-1]):
+        probe = {"layer": element["layer"], "points": [(x, y)], "via": None, "patch": None}
+        if not any(touch(probe, other) for other in neighbours):
+            return True
+    return False
+
+
 def landing(element, box):
     """A V1 via of the element inside a pin's box."""
     if element["via"] != "VIA12":
@@ -212,7 +225,7 @@ for entry in entries:
                 continue
             neighbours = [element for third, element in enumerate(parts)
                           if third != other and third not in removed and touch(part, element)]
-            if len(neighbours) <= 1 or dangling(part, neighbours):
+            if len(neighbours) <= 1 or dangling(part, neighbours) or dead_end(part, neighbours):
                 queue.append(other)
     for index in removed:
         pruned_layers.add(parts[index]["layer"])

@@ -1,7 +1,65 @@
+# Patterns: 16,640 drawn ones, then one for each counterexample that the equivalence check of an
+# earlier plan gave (COUNTEREXAMPLES, one line each: the register that differed, the patched
+# netlist's value of its next state, then pairs of a source and its value, where a source is a
+# register's output or an input port). The plan must then meet the patched function there too.
 namespace eval eco {
-  variable mask [expr {(1 << 16640) - 1}]
+  variable drawn 16640
+  variable examples {}
+  if {[info exists ::env(COUNTEREXAMPLES)] && [file exists $::env(COUNTEREXAMPLES)]} {
+    set in [open $::env(COUNTEREXAMPLES)]
+    foreach line [split [read $in] "\n"] {
+      if {[string trim $line] ne ""} { lappend examples $line }
+    }
+    close $in
+  }
+  variable patterns [expr {$drawn + [llength $examples]}]
+  variable mask [expr {(1 << $patterns) - 1}]
   variable evaluators [dict create]
   variable words [dict create]
+  variable example_values [dict create]
+  set index 0
+  foreach example $examples {
+    foreach {source value} [lrange $example 2 end] {
+      dict set example_values $source [expr {[dict exists $example_values $source] ? [dict get $example_values $source] : 0}]
+      if {$value} {
+        dict set example_values $source [expr {[dict get $example_values $source] | (1 << $index)}]
+      }
+    }
+    incr index
+  }
+}
+
+# the counterexample patterns' bits of a source: its value where a pattern names it, random bits
+# elsewhere. The equivalence check states a register by the value of its output pin (QN on the
+# kit's flip-flops), so the value is the pin's as it stands.
+proc eco::example_bits {name} {
+  variable examples
+  variable example_values
+  set count [llength $examples]
+  if {$count == 0} {
+    return 0
+  }
+  set all [expr {(1 << $count) - 1}]
+  set given 0
+  set named 0
+  if {[string match port/* $name]} {
+    set key port:[string range $name 5 end]
+  } else {
+    regexp {^(.*)/([^/]+)$} $name -> inst pin
+    set key register:$inst
+  }
+  set index 0
+  foreach example $examples {
+    if {[lsearch -exact [lmap {source value} [lrange $example 2 end] { set source }] $key] >= 0} {
+      set named [expr {$named | (1 << $index)}]
+    }
+    incr index
+  }
+  if {[dict exists $example_values $key]} {
+    set given [dict get $example_values $key]
+  }
+  set drawn [expr {[plane example/$name [expr {($count + 63) / 64}]] & $all}]
+  return [expr {($given & $named) | ($drawn & ~$named & $all)}]
 }
 
 proc eco::mix {hash} {
@@ -85,7 +143,8 @@ proc eco::random_bits {name} {
   lassign $words w0 w1 w2 w3 w4 w5 w6 w7 w8 w9
   set rare [expr {$w1 & $w2 & $w3 & $w4}]
   set common [expr {$w5 | $w6 | $w7 | $w8}]
-  return [expr {([word_bits $name] << 256) | ($w0 << 192) | ($rare << 128) | ($common << 64) | $w9}]
+  set bits [expr {([word_bits $name] << 256) | ($w0 << 192) | ($rare << 128) | ($common << 64) | $w9}]
+  return [expr {$bits | ([example_bits $name] << $::eco::drawn)}]
 }
 
 # Each output pin of a library cell becomes a procedure over its input pins. Sequential cells and

@@ -92,6 +92,28 @@ proc low_wired {name} {
   return $result
 }
 
+# Each counterexample must give the patched netlist's next state that the equivalence check read,
+# or its sources were not mapped to this netlist's and the pattern would mislead the plan. The check
+# states a next state in the polarity of the register's output, inverted where that is QN.
+set index 0
+foreach example $eco::examples {
+  lassign $example register value
+  if {![dict exists $patched pins $register D]} {
+    error "counterexample [expr {$index + 1}] names $register, which is no register of the patched netlist"
+  }
+  set bit [expr {([eco::signature patched [dict get $patched pins $register D]] >> ($eco::drawn + $index)) & 1}]
+  if {[dict exists $patched pins $register QN]} {
+    set bit [expr {1 - $bit}]
+  }
+  if {$bit != $value} {
+    error "counterexample [expr {$index + 1}] gives $register a next state of $bit in the patched netlist, where the equivalence check read $value"
+  }
+  incr index
+}
+if {[llength $eco::examples]} {
+  puts "counterexamples: [llength $eco::examples], each giving the patched next state that the equivalence check read"
+}
+
 # registers whose next state the patch changes
 set changed {}
 dict for {inst master} [dict get $patched master] {

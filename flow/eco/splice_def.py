@@ -51,6 +51,17 @@ def split(entry):
     return header.rstrip(), [part.strip() for part in re.split(r"\s+NEW\s+", routing) if part.strip()]
 
 
+# two cuts of one layer whose centres lie closer than a cut's width and spacing (0.018 and 0.018 um
+# on V1 to V3) overlap or break the spacing
+CUT_REACH = 36
+
+
+def via_at(element):
+    """The via name and place of a via element, or None."""
+    match = re.match(r"^(\S+) \( (-?\d+) (-?\d+) \) (VIA\w+)$", element)
+    return (match.group(4), int(match.group(2)), int(match.group(3))) if match else None
+
+
 def masks(element):
     found = {element.split()[0]}
     for via in re.findall(r"\b(VIA\d\d)\b", element):
@@ -117,6 +128,7 @@ taken_masks = set()
 added_masks = set()
 taken = 0
 added = 0
+shared = 0
 for name in sorted(touched):
     if name not in patched_nets or name not in pruned_nets:
         faults.append(f"touched net {name} is missing from the patched layout")
@@ -131,11 +143,25 @@ for name in sorted(touched):
             taken += 1
             taken_masks |= masks(element)
     new = []
+    kept_vias = [via_at(element) for element in left if via_at(element)]
     for branch in sorted(branch_of.get(name, [])):
         if branch not in routed_nets:
             faults.append(f"{branch} of net {name} was not routed")
             continue
-        new.extend(split(routed_nets[branch])[1])
+        for element in split(routed_nets[branch])[1]:
+            # A branch that ends on its anchor pin through the net's own landing, which the router's
+            # session left out, draws that via again: the layout keeps the one cut. A cut of the
+            # branch beside a kept one, closer than the cut spacing, is a fault that the router
+            # could not see.
+            via = via_at(element)
+            if via and via in kept_vias:
+                shared += 1
+                continue
+            if via:
+                for kept in kept_vias:
+                    if kept[0] == via[0] and abs(kept[1] - via[1]) < CUT_REACH and abs(kept[2] - via[2]) < CUT_REACH:
+                        faults.append(f"{branch} of net {name} puts a {via[0]} at ({via[1]}, {via[2]}), within the cut spacing of the net's landing at ({kept[1]}, {kept[2]})")
+            new.append(element)
     if name in routed_nets:
         new.extend(split(routed_nets[name])[1])
     elif name not in start_nets:
@@ -193,6 +219,7 @@ with open(arguments.report, "w") as stream:
     stream.write(f"nets routed again in all: {len(touched) + len(moved)}\n")
     stream.write(f"wire elements taken off: {taken}, on {' '.join(sorted(taken_masks)) or 'none'}\n")
     stream.write(f"wire elements added: {added}, on {' '.join(sorted(added_masks)) or 'none'}\n")
+    stream.write(f"branch landings that are the net's own kept via, drawn once: {shared}\n")
     stream.write("cells and supply wiring: as at the start\n")
 print(open(arguments.report).read(), end="")
 print(f"PASS eco route: {len(touched) + len(moved)} nets changed ({len(moved)} of them moved neighbours) on {' '.join(sorted(taken_masks | added_masks))}, {held} nets as at the start")

@@ -56,6 +56,6 @@ if {[llength $mismatched] > 0} {
 }
 
 set out [open $::env(VERIFIED) w]
-puts $out "simulated on 16,640 patterns: [llength $changed] changed and [llength $added] added registers get the patched function"
+puts $out "simulated on [format %d $eco::drawn] drawn patterns and [llength $eco::examples] counterexamples: [llength $changed] changed and [llength $added] added registers get the patched function"
 close $out
 puts "PASS eco plan: [llength $changed] changed and [llength $added] added registers get the patched function"

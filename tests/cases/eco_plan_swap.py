@@ -1,0 +1,18 @@
+"""A metal-only plan in which two spare inputs that take existing nets trade those nets, as a wrong
+choice of the simulated plan would connect them. Every net keeps its changed pins, so the patch
+accepts the plan and the proof alone must refuse it."""
+import sys
+
+source, target = sys.argv[1:3]
+lines = open(source).read().split("\n")
+inputs = [number for number, line in enumerate(lines)
+          if line.split()[:1] == ["connect"] and line.split()[3] == "routed"]
+for first in inputs:
+    for second in inputs:
+        one, other = lines[first].split(), lines[second].split()
+        if one[1] != other[1] and one[4] != other[4]:
+            one[4], other[4] = other[4], one[4]
+            lines[first], lines[second] = " ".join(one), " ".join(other)
+            open(target, "w").write("\n".join(lines))
+            sys.exit(0)
+sys.exit("the plan has no two spares that take different existing nets, so the case cannot run")
