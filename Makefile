@@ -4,9 +4,9 @@ PROJECT := $(CURDIR)
 RUN ?= base
 BANK_RUN ?= $(RUN)
 
-# The top that flat timing, the own checks and the hand-off read: the top as the flow leaves it, or
-# with CHECK_TOP=kvsu_eco2 the top after ECO 2, whose metal-only route is not closed (run record
-# eco2-1).
+# The top that flat timing and the own checks read: the top as the flow leaves it, or with
+# CHECK_TOP=kvsu_eco2 the top after ECO 2 (make signoff reads both; the hand-off carries the latter,
+# HANDOFF_TOP in handoff.mk).
 CHECK_TOP ?= kvsu
 THREADS := 4
 FLOW_HOME ?= /opt/orfs/flow

@@ -2,20 +2,23 @@
 # another build folder (with flow/ and signoff/ below it), which is then only read
 HANDOFF ?= $(PROJECT)/build/handoff
 HANDOFF_BUILD ?= $(PROJECT)/build
-check_top_layout = $(if $(filter kvsu_eco2,$(CHECK_TOP)),$(1)/eco2,$(1)/flow/kvsu/$(RUN))
-handoff_top := $(call check_top_layout,$(HANDOFF_BUILD))
+check_top_layout = $(if $(filter kvsu_eco2,$(2)),$(1)/eco2,$(1)/flow/kvsu/$(RUN))
+# The hand-off carries the top after ECO 2, the change that the release makes on its routed top
+# (HANDOFF_TOP=kvsu gives the top as the flow leaves it).
+HANDOFF_TOP ?= kvsu_eco2
+handoff_top := $(call check_top_layout,$(HANDOFF_BUILD),$(HANDOFF_TOP))
 handoff_bank := $(HANDOFF_BUILD)/flow/kvsu_bank/$(BANK_RUN)
 handoff_signoff := $(HANDOFF_BUILD)/signoff
 handoff_layouts := $(if $(filter $(PROJECT)/build,$(HANDOFF_BUILD)),$(handoff_top)/results/6_final.gds $(BANK_VIEWS)/kvsu_bank.lef)
 
 # per-corner parasitics come from the sign-off runs, which extract each corner from the final layout
 CORNER_NAMES := SS:slow TT:typical FF:fast
-HANDOFF_INPUTS = $(foreach level,$(CHECK_TOP) kvsu_bank,$(handoff_signoff)/$(level)/parasitics/SS.spef \
+HANDOFF_INPUTS = $(foreach level,$(HANDOFF_TOP) kvsu_bank,$(handoff_signoff)/$(level)/parasitics/SS.spef \
   $(handoff_signoff)/$(level)/parasitics/TT.spef $(handoff_signoff)/$(level)/parasitics/FF.spef) \
   $(handoff_top)/results/6_final.odb $(handoff_top)/results/6_final.spef $(handoff_top)/results/6_final.gds \
   $(handoff_top)/results/6_final.v $(handoff_top)/results/6_final.def $(handoff_bank)/results/6_final.gds \
   $(handoff_bank)/results/6_final.v $(handoff_bank)/results/6_final.def \
-  $(handoff_signoff)/$(CHECK_TOP)/report.json $(handoff_signoff)/kvsu_bank/report.json \
+  $(handoff_signoff)/$(HANDOFF_TOP)/report.json $(handoff_signoff)/kvsu_bank/report.json \
   $(handoff_bank)/views/kvsu_bank.lef $(foreach corner,slow typical fast,$(handoff_bank)/views/kvsu_bank_$(corner).lib \
   $(handoff_bank)/views/kvsu_bank_$(corner)_latency.txt) \
   doc/budgets.rst
@@ -25,7 +28,7 @@ handoff: $(handoff_layouts) $(CELL_MODELS)
 	@for file in $(HANDOFF_INPUTS); do \
 	  if [ ! -f $$file ]; then echo "FAIL handoff: no $$file"; exit 1; fi; \
 	done
-	@for pair in $(CHECK_TOP):$(handoff_top) kvsu_bank:$(handoff_bank); do \
+	@for pair in $(HANDOFF_TOP):$(handoff_top) kvsu_bank:$(handoff_bank); do \
 	  layout=$${pair#*:}/results/6_final.def; \
 	  if ! grep -q $$(sha256sum $$layout | cut -c1-64) $(handoff_signoff)/$${pair%%:*}/report.json; then \
 	    echo "FAIL handoff: the sign-off run in $(handoff_signoff)/$${pair%%:*} was not made on $$layout"; exit 1; \
@@ -44,7 +47,7 @@ handoff: $(handoff_layouts) $(CELL_MODELS)
 	  $(handoff_bank)/views/kvsu_bank_typical.lib $(handoff_bank)/views/kvsu_bank_fast.lib $(HANDOFF)/kvsu_bank/
 	cp $(foreach corner,slow typical fast,$(handoff_bank)/views/kvsu_bank_$(corner)_latency.txt) $(HANDOFF)/kvsu_bank/
 	@for level in kvsu kvsu_bank; do \
-	  run=$$level; [ $$level = kvsu ] && run=$(CHECK_TOP); \
+	  run=$$level; [ $$level = kvsu ] && run=$(HANDOFF_TOP); \
 	  for pair in $(CORNER_NAMES); do \
 	    cp $(handoff_signoff)/$$run/parasitics/$${pair%%:*}.spef $(HANDOFF)/$$level/$${level}_$${pair##*:}.spef; \
 	  done; \
@@ -54,7 +57,7 @@ handoff: $(handoff_layouts) $(CELL_MODELS)
 	cp doc/budgets.rst $(HANDOFF)/
 	@RUN_NAME=$(RUN_NAME) COMMIT="$(COMMIT)" scripts/check_latency.sh $(HANDOFF)/logs/latency $(HANDOFF)/latency.rst \
 	  $(handoff_bank)/results/6_final.v $(handoff_top)/results/6_final.v
-	@{ echo "top run $(RUN), $(CHECK_TOP): $(handoff_top)"; echo "partition run $(BANK_RUN): $(handoff_bank)"; \
+	@{ echo "top run $(RUN), $(HANDOFF_TOP): $(handoff_top)"; echo "partition run $(BANK_RUN): $(handoff_bank)"; \
 	  echo "sign-off outputs: $(handoff_signoff)"; echo "written at commit $$(git rev-parse --short HEAD)"; } > $(HANDOFF)/runs.txt
 	@cd $(HANDOFF) && find kvsu kvsu_bank *.rst runs.txt -type f | sort | xargs sha256sum > SHA256SUMS
 	@echo "hand-off views in $(HANDOFF):" && cd $(HANDOFF) && ls kvsu kvsu_bank
@@ -72,7 +75,7 @@ top_views = ODB=$(handoff_top)/results/6_final.odb SPEF=$(handoff_top)/results/6
 ABSTRACT_BUILD ?= $(PROJECT)/build
 ABSTRACT_OUT ?= $(PROJECT)/build/abstract/$(RUN)
 abstract_top := $(ABSTRACT_BUILD)/flow/kvsu/$(RUN)
-abstract_def := $(call check_top_layout,$(ABSTRACT_BUILD))/results/6_final.def
+abstract_def := $(call check_top_layout,$(ABSTRACT_BUILD),$(CHECK_TOP))/results/6_final.def
 abstract_bank := $(ABSTRACT_BUILD)/flow/kvsu_bank/$(BANK_RUN)
 abstract_signoff := $(ABSTRACT_BUILD)/signoff
 ABSTRACT_TIMING := $(foreach view,flat abstract,$(foreach corner,slow fast,$(foreach mode,func shift,\
