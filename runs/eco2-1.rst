@@ -47,13 +47,13 @@ layout is touched:
    PASS eco plan: 12 changed and 0 added registers get the patched function
    patch: 13 spares taken, 40 to 48 nets with changed pins, no cell added, removed or moved
 
-Routing, and why the ECO is not signed off
---------------------------------------------
+Routing
+-------
 
 The read select sits in the top's most crowded gcells (203% of what detailed routing can fill near
-(220, 212) um at global route). Three ways of routing the new connections with the rest held were
-tried; none left the layout free of violations, so ECO 2 stops before its final layout and is a
-listed miss.
+(220, 212) um at global route). The new connections were routed in a session where the rest is held
+as fixed wiring; the route stage judges by the markers that remain after the router's mending
+(``finish_route``).
 
 .. list-table::
    :header-rows: 1
@@ -69,20 +69,54 @@ listed miss.
        with none, then 114 violations, most of them the split net shorting its own branch
    * - 2
      - as 1, the net's landings on its pins left out of the session, and the spares on whose nets a
-       violation lay kept from the next plan (four rounds)
-     - 18, 26 violations: line-end keep-outs and corner spacing between the new wires and held
-       nets at the pins, and a min-area stub that pruning left on a held net
+       violation lay kept from the next plan
+     - 18, 26 violations by round: line-end keep-outs and corner spacing between the new wires and
+       held nets at the pins, and a min-area stub that the pruning left on a held net
    * - 3
-     - as 2, with the signal nets that lie wholly on M2 to M4 within 5 um of the change left free to
-       move, dangling via pads pruned, and every cell of a violating net kept from the next plan
-     - 9, 3, 3, 3 violations by round; the fifth plan found no OR2 spare within the reach that kept
-       its kind's reach whole. Best: 3 violations, two of a branch against a held net's line end on
-       M4 and one min-area patch that the pruning left (mended since)
+     - as 2, with the signal nets that lie wholly on M2 to M4 within 5, then 10 um of the change
+       free to move, dangling via pads and patches pruned, and every cell of a marked net kept from
+       the next plan
+     - 9, 3, 3, 3 violations in the router's last iteration by round at 5 um. At 10 um the mending
+       left 6 markers in round one and none in round two, which the stage first misread from the
+       last iteration's report as 8 violations; judged by the mending (commit e2de7df), round two
+       routes (run eco2-2)
 
-The aim of the masks (no mask above M4 changes) was held throughout: every wire taken off or added
-lay on M1 to M4 with their vias. The frozen table's ``layers`` names the masks that must stay (V4 to
-M9): a test on release 1.3's top showed one M5 segment taken out failing ``layer/M5`` with
-``layers = ["M5"]`` and one M2 segment taken out passing it (run frozen-layers).
+Run eco2-2, the second round on spare-2's top, which release 1.4 repeats:
+
+.. code-block:: text
+
+   route: 23730 nets held as they are, 2605 in the region that the router may move, 45 nets touched, 14 of them with branches
+   route: 0 markers left after mending
+   PASS eco route: 111 nets changed (66 of them moved neighbours) on M1 M2 M3 M4 VIA12 VIA23 VIA34, 26273 nets as at the start
+
+Every wire taken off, added or moved lies on M1 to M4 with their vias, so no mask above M4 changes.
+66 neighbours that lie wholly on M2 to M4 were moved; every other wire, the clock nets among them,
+is as at the start. Sign-off's frozen check on this layout (``--only frozen``) passed 17 of 17
+items: ports, placement, base layers, clock tree, pins, pin order, outline and the held layers V4
+to M9, with no cell added, removed, moved or resized. The frozen table's ``layers`` names the masks
+that must stay: a test on release 1.3's top showed one M5 segment taken out failing ``layer/M5``
+with ``layers = ["M5"]`` and one M2 segment taken out passing it (run frozen-layers).
+
+Equivalence, and why the ECO is not signed off
+----------------------------------------------
+
+Sign-off's equivalence check on run eco2-2's layout found 4 of the 12 changed registers wrong:
+
+.. code-block:: text
+
+   FAIL  equiv        5 of 6 items passed, 101 s
+           fail registers: 4 of 6376 registers' next states differ from the synthesised netlist: u_axi.s_axi_rdata[10], u_axi.s_axi_rdata[1], u_axi.s_axi_rdata[2], u_axi.s_axi_rdata[3]
+
+The plan judged each way by simulation, and for these bits it took a pin of the read decode rather
+than the counter's zero flag. For bit 1 it put OR2(``_09452_``, the mask bit) in place of the
+decode net ``_09453_`` at an AO221 input, which stands in for ``_09111_``, an OR of four address
+bits, by the mask bit: equal on every pattern where the pin decided the register, and wrong in
+states near reset, which the counterexamples show (almost every register at 0). Two ways of making
+the simulation see it were tried and not kept, since neither changed the plan: patterns that repeat
+the states where the pin decides and draw the change's own sources anew, and sparse patterns near
+the reset state. ``kvsu_eco2`` failed its equivalence in run release-1.4 as well. Run eco2-3 takes
+up the cause: the plan is now proved before any wire is drawn, and a failed proof gives the next
+plan its counterexamples.
 
 Failing cases
 -------------
@@ -94,5 +128,6 @@ plan stop, name the kind and the pin, and write no patched layout.
 Not done
 --------
 
-No layout of ECO 2 was finished, so ``kvsu_eco2`` was not signed off, flat timing and the own checks
-ran on the base top of release 1.4, and the ECO's timing, power and region picture are not given.
+The layouts of this record were not signed off whole: eco2-2's was checked with ``--only frozen``
+and ``--only equiv``. The ECO's timing, power and region picture are given in the record of the
+release that carries it.

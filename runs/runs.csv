@@ -17,7 +17,7 @@ clean-2,2026-12-25,52dfa7c,kvsu_bank,signoff,8.6,0.0,14.3,0,0,3465,18564,clean m
 clean-2,2026-12-25,52dfa7c,kvsu,signoff,34.9,0.0,11.3,0,0,4777,33690,clean make signoff; fails only on the partition's verdict; flat func +34.6/+11.4 ps shift +898.2/+11.4 ps; own checks 7 of 7
 clean-3,2026-12-25,e5be830,kvsu_bank,signoff,8.6,0.0,14.3,0,0,3465,18564,closing make signoff RECORD=1 from a clean checkout; SIGNOFF PASS
 clean-3,2026-12-25,e5be830,kvsu,signoff,34.9,0.0,11.3,0,0,4777,33690,closing make signoff RECORD=1; SIGNOFF PASS; flat func +34.6/+11.4 ps shift +898.2/+11.4 ps; own checks 7 of 7
-release-1,2026-12-25,e866bb3,kvsu_bank,signoff,8.6,0.0,14.3,0,0,3465,18564,release run of 1.0: make signoff and make handoff from a clean checkout; SIGNOFF PASS, record passes
+release-1,2026-12-25,e866bb3,kvsu_bank,signoff,8.6,0.0,14.3,0,0,3465,18564,"release run of 1.0: make signoff and make handoff from a clean checkout; SIGNOFF PASS, record passes"
 release-1,2026-12-25,e866bb3,kvsu,signoff,34.9,0.0,11.3,0,0,4777,33690,release run of 1.0; SIGNOFF PASS; flat func +34.6/+11.4 ps shift +898.2/+11.4 ps; own checks 7 of 7; hand-off written
 release-1r,2026-12-26,e866bb3,kvsu_bank,signoff,8.6,0.0,14.3,0,0,3465,18564,layouts of release 1.0 rebuilt from a clean checkout; make signoff; SIGNOFF PASS; 1264 hold buffers
 release-1r,2026-12-26,e866bb3,kvsu,signoff,34.9,0.0,11.3,0,0,4777,33690,layouts of release 1.0 rebuilt; SIGNOFF PASS; flat func +34.6/+11.4 ps; 5672 hold buffers
@@ -51,7 +51,7 @@ r14,2026-12-26,d3c1bf9 with changes,kvsu_bank,signoff-timing,,,,,,,,minimum inpu
 r20,2026-12-26,f918ccf,kvsu_bank,signoff-partial,57.6,0.0,11.1,,,,,SRAM clock buffers spread; IR 0.352% VDD (first release attempt 0.528%); sdc passes with the budgets
 release-1.3a,2026-12-26,d6682d3,kvsu_bank,signoff,45.6,0.0,12.7,0,0,3041,,first release run of 1.3; SIGNOFF FAIL on sdc (port budgets of the sign-off configuration still 0) and ir (0.528% VDD at four SRAM clock buffers side by side); stopped; both mended in f918ccf
 release-1.3b,2026-12-26,f918ccf,kvsu_bank,signoff,45.6,0.0,12.7,0,0,3041,,second release run of 1.3; SIGNOFF PASS (28 passed); supply drop 0.352% VDD
-release-1.3b,2026-12-26,f918ccf,kvsu,signoff,,,,0,0,,,SIGNOFF PASS (29 passed); flat func +45.2/+8.2 ps shift +926.8/+8.2 ps; own checks 5 of 7: skew at the partition pins (u_bank0 46.4 ps from the mean at SS, limit 44.4) and abstract study (u_bank1 append setup 12.6 ps better than flat, margin 10) failed; top repair cells 5425, own power 18.91 mW
+release-1.3b,2026-12-26,f918ccf,kvsu,signoff,,,,0,0,,,"SIGNOFF PASS (29 passed); flat func +45.2/+8.2 ps shift +926.8/+8.2 ps; own checks 5 of 7: skew at the partition pins (u_bank0 46.4 ps from the mean at SS, limit 44.4) and abstract study (u_bank1 append setup 12.6 ps better than flat, margin 10) failed; top repair cells 5425, own power 18.91 mW"
 release-1.3,2026-12-26,3bcb925,kvsu_bank,signoff,57.6,0.0,11.1,0,0,3037,15712,release run of 1.3: make signoff RECORD=1 and make handoff from a clean checkout; SIGNOFF PASS (28 passed); 463 hold buffers; supply drop 0.352% VDD
 release-1.3,2026-12-26,3bcb925,kvsu,signoff,52.1,0.0,8.5,0,0,4021,24670,release run of 1.3; SIGNOFF PASS (29 passed); flat func +13.0/+8.4 ps shift +919.1/+8.4 ps; own checks 7 of 7; clk/axi_clk means 422.6/427.7 ps SS and 265.4/271.7 ps FF; repair cells 5296; own power 18.91 mW; hand-off written
 r22,2026-12-26,40eeef6 with changes,kvsu,grt,-126.9,,-58.4,112,,,,east stream long runs spaced with their ports counted and the rule given again after the repair: 2814 spaced bus nets; global route overflow 112 tracks at 102 edges; stopped; not kept
@@ -63,3 +63,18 @@ r27,2026-12-26,40eeef6 with changes,kvsu,signoff-partial,,,,,,,,second pass aimi
 r28,2026-12-26,40eeef6 with changes,kvsu,signoff-partial,,,,,,,,second pass aiming 120 ps (376 cells): coupling bound -29.6 ps at 1 endpoint / hold +6.5; not kept
 release-1.3c,2026-12-26,e4ff983,kvsu_bank,signoff,57.6,0.0,11.1,0,0,3037,15712,release run of 1.3 with the top's second routing pass: make signoff RECORD=1 and make handoff from a clean checkout; SIGNOFF PASS (28 passed); partition as in release-1.3; 463 hold buffers; supply drop 0.352% VDD
 release-1.3c,2026-12-26,e4ff983,kvsu,signoff,66.9,0.0,9.0,0,0,4034,24674,release run of 1.3; SIGNOFF PASS (29 passed); flat func +63.8/+9.0 ps shift +901.5/+9.0 ps; own checks 7 of 7; clk/axi_clk means 426.4/424.0 ps SS and 269.7/270.1 ps FF; repair cells 5300 (318 resized by the second pass); own power 18.98 mW; coupling bound -3.9 ps at 1 endpoint / hold +6.3 ps; check-cases 17 of 17 failed as they should; hand-off written
+spare-1,2026-12-26,96221cb with changes,kvsu_bank,routed,,,,,,,,first spare plan: 950 spares on a 26 um grid with clocked flip-flops; reach 23.8 um against 40; review S1 to S11 replaced the plan
+spare-1,2026-12-26,96221cb with changes,kvsu,routed,,,,,,,,first spare plan: 1695 spares; reach 71.4 to 74.5 um in the east column where repair buffers stood in tiles empty at global placement; the top's second pass stopped on a kept hold buffer (ODB-0368)
+spare-2,2026-12-26,96221cb with changes,kvsu_bank,signoff-partial,56.0,0.0,13.3,,0,3254,,spare plan of 7f353d8: 2304 spares on 15.552 um; reach 16.4 um (R 18); placed utilization 52.1%; every sign-off check passed but record (cell area over the recorded figure; renewed by release-1.4); power 66.741 mW
+spare-2,2026-12-26,96221cb with changes,kvsu,signoff-partial,,,,,,,,3723 spares on 19.008 um; reach 19.9 um (R 22); second pass stopped on GRT-0232 until its incremental route took the flow's layers and accepted overflow (252 cells sized); repair cells 5466; sign-off checks run passed; drc stopped to start release-1.4
+frozen-layers,2026-12-26,96221cb with changes,kvsu,signoff-partial,,,,,,,,frozen table semantics on release 1.3's top: one M5 segment removed fails layer/M5 with layers = [M5]; one M2 segment removed passes it: layers names the held masks
+eco2-1,2026-12-26,1c01a98 with changes,kvsu,eco-route,,,,,,,,ECO 2 metal-only on spare-2's top: 12 changed registers; 13 to 19 spares; three routing attempts with the other nets held left 114 / 9 to 26 / 3 violations; route not closed
+eco2-2,2026-12-26,e2de7df,kvsu,eco-route,,,,,0,,,ECO 2 second round on spare-2's top with the route judged after the router's mending: 0 markers; 111 nets changed (45 with changed pins; 66 neighbours moved) on M1 to M4; frozen 17 of 17; equiv failed on rdata bits 1 2 3 10
+spare-3,2026-12-26,0eaef13,kvsu_bank,routed,,,,,,,,rebuilt with the spares joined to the supplies as they are made: DEF checksum b2d38fd8 as in release-1.4
+spare-3,2026-12-26,0eaef13,kvsu,routed,,,,,,,,rebuilt with the spares joined to the supplies as they are made: DEF checksum b83f00f2 as in release-1.4
+release-1.4,2026-12-26,e2de7df,kvsu_bank,signoff,56.0,0.0,13.3,0,0,3254,,release run of 1.4 with spares: make signoff RECORD=1 from a clean checkout; SIGNOFF PASS (28 passed); placed utilization 52.1%; 514 hold buffers; power 66.741 mW
+release-1.4,2026-12-26,e2de7df,kvsu,signoff,88.1,0.0,6.6,0,0,,,"SIGNOFF PASS (29 passed); flat func +55.6/+6.6 shift +919.7/+6.6 ps; own checks 8 of 8; repair cells 5466; power 296.48 mW; coupling bound +0.6/+2.6 ps met; kvsu_eco2 SIGNOFF FAIL (equiv rtl gatesim routing): unproved plan wrong at 4 bits, 6 V1 cuts drawn twice, one M4 stub; no hand-off; superseded by release-1.4a"
+eco2-3,2026-12-26,c04bcd2,kvsu,eco-route,,,,,0,,,ECO 2 on release-1.4's top proved before routing: plan 1 not equal at 4 bits; 4 counterexamples; plans 2 and 3 proved against the patched synthesis; route 0 markers in round 2; 117 nets changed (41 + 76 moved); bench irq_status passes on rtl synth routed; sign-off equiv rtl frozen routing pass
+release-1.4a,2026-12-27,123cd8a,kvsu_bank,signoff,56.0,0.0,13.3,0,0,3254,18092,release run of 1.4: make signoff RECORD=1 and make handoff from a clean checkout; SIGNOFF PASS (28 passed); layout as in release-1.4 (DEF b2d38fd8); placed utilization 52.1%; power 66.741 mW
+release-1.4a,2026-12-27,123cd8a,kvsu,signoff,88.1,0.0,6.6,0,0,4385,28066,SIGNOFF PASS (29 passed); layout as in release-1.4 (DEF b83f00f2); flat func +55.6/+6.6 shift +919.7/+6.6 ps; own checks 8 of 8; power 296.48 mW (aim missed by 0.42 mW); coupling bound +0.6/+2.6 ps met
+release-1.4a,2026-12-27,123cd8a,kvsu_eco2,signoff,88.1,0.0,6.6,0,0,4385,28066,ECO 2 on the routed top: plan 1 refused by the proof; plan 3 proved and routed; 13 spares; 117 nets routed again on M1 to M4; SIGNOFF PASS (30 passed); flat func +55.6/+6.6 shift +919.8/+6.6 ps; own checks 8 of 8 (13 spares used); power 296.479 mW; hand-off written from this top

@@ -6,19 +6,19 @@ kvsu,bench_read_latency_spread_cycles,0
 kvsu,bench_stream_beats_per_cycle,4
 kvsu,bench_sustained_from_ns,1368.9
 kvsu,bench_sustained_to_ns,3143.2
-kvsu,cell_area_um2,4033.88
+kvsu,cell_area_um2,4385.3
 kvsu,core_area_um2,159855
 kvsu,die_area_um2,163035
 kvsu,excepted_endpoints,16
 kvsu,exceptions,5
-kvsu,hold_slack_ns,0.009011
+kvsu,hold_slack_ns,0.00655
 kvsu,max_delays_ns,1.8889
 kvsu,period_ns,0.8889
-kvsu,power_mw,296.05
-kvsu,setup_slack_ns,0.066887
-kvsu,synth_cells,16206
+kvsu,power_mw,296.478
+kvsu,setup_slack_ns,0.088102
+kvsu,synth_cells,16009
 kvsu,timed_endpoints,39783
-kvsu,wire_length_um,675191
+kvsu,wire_length_um,676602
 kvsu_bank,bench_append_visible_cycles,5
 kvsu_bank,bench_cycles,4030
 kvsu_bank,bench_read_latency_max_cycles,5
@@ -26,18 +26,18 @@ kvsu_bank,bench_read_latency_spread_cycles,0
 kvsu_bank,bench_stream_beats_per_cycle,4
 kvsu_bank,bench_sustained_from_ns,1368.9
 kvsu_bank,bench_sustained_to_ns,3143.2
-kvsu_bank,cell_area_um2,3036.55
+kvsu_bank,cell_area_um2,3254.14
 kvsu_bank,core_area_um2,27527
 kvsu_bank,die_area_um2,28889.4
 kvsu_bank,excepted_endpoints,0
 kvsu_bank,exceptions,1
-kvsu_bank,hold_slack_ns,0.011122
+kvsu_bank,hold_slack_ns,0.013302
 kvsu_bank,period_ns,0.8889
-kvsu_bank,power_mw,66.6869
-kvsu_bank,setup_slack_ns,0.057649
+kvsu_bank,power_mw,66.741
+kvsu_bank,setup_slack_ns,0.055985
 kvsu_bank,synth_cells,12751
 kvsu_bank,timed_endpoints,28869
-kvsu_bank,wire_length_um,313423
+kvsu_bank,wire_length_um,313809
 kvsu_eco1,bench_append_visible_cycles,5
 kvsu_eco1,bench_cycles,4030
 kvsu_eco1,bench_read_latency_max_cycles,5
@@ -58,3 +58,23 @@ kvsu_eco1,setup_slack_ns,0.053168
 kvsu_eco1,synth_cells,16188
 kvsu_eco1,timed_endpoints,39783
 kvsu_eco1,wire_length_um,641926
+kvsu_eco2,bench_append_visible_cycles,5
+kvsu_eco2,bench_cycles,4030
+kvsu_eco2,bench_read_latency_max_cycles,5
+kvsu_eco2,bench_read_latency_spread_cycles,0
+kvsu_eco2,bench_stream_beats_per_cycle,4
+kvsu_eco2,bench_sustained_from_ns,1368.9
+kvsu_eco2,bench_sustained_to_ns,3143.2
+kvsu_eco2,cell_area_um2,4385.3
+kvsu_eco2,core_area_um2,159855
+kvsu_eco2,die_area_um2,163035
+kvsu_eco2,excepted_endpoints,16
+kvsu_eco2,exceptions,5
+kvsu_eco2,hold_slack_ns,0.00655
+kvsu_eco2,max_delays_ns,1.8889
+kvsu_eco2,period_ns,0.8889
+kvsu_eco2,power_mw,296.479
+kvsu_eco2,setup_slack_ns,0.088102
+kvsu_eco2,synth_cells,16017
+kvsu_eco2,timed_endpoints,39783
+kvsu_eco2,wire_length_um,676938
