@@ -17,7 +17,8 @@ first build (run release-1.3), and row E10 a fault of the budgets manual, found 
 against the partition's constraints after the release run. Rows S1 to S11 come from the review of
 the plans of release 1.4 (spare cells at both levels and ECO 2 as a metal-only change), which worked
 its cases from the requirements and the plans on release 1.3's routed layouts, its sign-off
-reports and the kit's slow tables.
+reports and the kit's slow tables. Rows E11 and E12 record faults of ECO 2's flow that the sign-off
+of its first release build found (run release-1.4), read from that build's layout and reports.
 
 A test named below is a run of the top-level testbench ``kvsu_tb``, which compares the unit with the
 reference model in every cycle, or a property of ``kvsu_tb_assertions``, which holds in every run.
@@ -500,6 +501,28 @@ mended after it. A row covered by a check says which run of that check on record
        read on release 1.3's layout; the first derivation stays as history.
      - ``make ci-budget-doc`` (CI and ``make handoff``) compares the manual's table with both
        modes' constraints; ``case-budget-doc`` sets the append inputs back to 8 ps and must fail.
+   * - E11
+     - ECO 2's plan judged each change by simulation on 16,640 patterns, and nothing proved it
+       before its wires were drawn. For bits 1, 2, 3 and 10 of ``s_axi_rdata`` it took a pin that
+       a read of an error counter also reaches; sign-off's equiv, rtl and gatesim checks failed
+       after the whole ECO had run (ERR_COUNT[7] read 2 where it held 0).
+     - high
+     - The patched layout's netlist is proved equal to the patched RTL's synthesis before routing
+       (``make eco-proof``); a failed proof lists each register that differs with its sources'
+       values, and the next plan must meet those as patterns of its simulation (run eco2-3).
+     - ``case-eco-proof`` trades two spare inputs' nets and must see the proof refuse the plan;
+       ``kvsu_eco2`` passes equiv, rtl and gatesim (run release-1.4a).
+   * - E12
+     - The ECO'd layout broke the technology rules that the router's session could not see: six
+       V1 cuts drawn twice, where a branch ended through its net's own landing that the session
+       had left out, and an M4 stub kept by the pruning because its far end met a junction of two
+       elements, which failed corner spacing beside another net.
+     - high
+     - The splice keeps one cut where the two coincide and stops where a branch cut lies nearer to
+       a kept landing than the cut spacing; the pruning also takes off a wire with an end that
+       meets nothing.
+     - ``case-eco-splice`` puts a branch cut 18 nm beside a landing and must see the splice stop;
+       ``kvsu_eco2`` passes routing and drc (run release-1.4a).
    * - S1
      - The reach of 40 um rested on a delay model that took the old driver as an x1 LVT gate, the
        spare's input edge as 10 ps and nothing at the old load. Worked through the slow tables, an
@@ -556,7 +579,7 @@ mended after it. A row covered by a check says which run of that check on record
      - high
      - A spare flip-flop's clock pin is tied low like its data pin. An ECO that takes one joins it
        to the nearest leaf of the wanted clock by a branch, which its frozen table names.
-     - Power at the workload in run release-1.4 against release 1.3's figure.
+     - Power at the workload in runs release-1.4 and release-1.4a against release 1.3's figure.
    * - S7
      - A clocked spare flip-flop would fail the spare check's rule that every spare input is on a
        tie cell.
@@ -580,8 +603,9 @@ mended after it. A row covered by a check says which run of that check on record
      - The target on nets routed again was the stage's own list, so it could not fail, and the
        plan gave no failing case for a changed start or for the spare check.
      - medium
-     - The count of run eco2-1's plan stands in ``kvsu_eco2`` as a fixed goal; ``case-eco-start``,
-       ``case-eco-spares``, ``case-bench-irq-status`` and ``case-spares`` must each fail.
+     - The count of the plan and its route (117 in run eco2-3, which release-1.4a repeats) stands
+       in ``kvsu_eco2`` as a fixed goal; ``case-eco-start``, ``case-eco-spares``,
+       ``case-bench-irq-status`` and ``case-spares`` must each fail.
      - ``make check-cases``.
    * - S11
      - The plan said the spares are LVT because the registers are, but 5,868 of the top's 6,376

@@ -7,11 +7,12 @@ east, and the AXI4-Lite fabric and the chip's clock and reset reach it from the 
 and registers are specified in the interface manual, and the timing budgets of every port in the
 specification.
 
-Release 1.3 rebuilds both levels with ECO 1, the error counter clear of release 1.2, in its RTL.
-Run release-1.3c is one ``make signoff`` and one ``make handoff`` of its commit from a clean
-checkout; the run records give its results. Each figure below names the run that gave it; where
-that is an earlier run, the figure describes the floorplan, pins and grid, which release 1.3 keeps. The items that
-still rest on estimates or are open are listed under Not yet closed.
+Release 1.4 rebuilds both levels with spare cells for later metal-only changes, and makes ECO 2,
+the masked interrupt status, as a metal-only change on its routed top. Run release-1.4a is one
+``make signoff`` and one ``make handoff`` of its commit from a clean checkout; the run records give
+its results. Each figure below names the run that gave it; where that is an earlier run, the
+figure describes the floorplan, pins and grid, which release 1.4 keeps. The items that still rest
+on estimates or are open are listed under Not yet closed.
 
 Outline and pins
 ----------------
@@ -159,15 +160,86 @@ release, ``clear_seen`` among the other flip-flops since release 1.3. Shift runs
 every clock at 5 ns. The macros are neither read nor written while ``scan_en`` is high. ``scan_en``
 must be low in functional use.
 
+Spare cells and metal-only changes
+----------------------------------
+
+Since release 1.4 both levels carry spare cells for a change after tape-out (specification, Spare
+cells). Every spare's inputs, the flip-flops' clock pins among them, are on tie-low cells of its
+cluster, and its output is open. The spares are named ``spare_<column>_<row>_<cell>_<index>`` by
+their tile, the tie nets ``spare_<column>_<row>_tie_low_<index>``, and none is on a scan chain. A
+change that takes a spare flip-flop joins its clock pin to a leaf of the wanted clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - grid
+     - clusters
+     - spares
+     - reach R, largest measured
+     - where
+   * - partition
+     - 15.552 um
+     - 108
+     - 2,304
+     - 18 um, 16.4 um
+     - the logic band along the pin edge and the four pair channels
+   * - top
+     - 19.008 um
+     - 179
+     - 3,723
+     - 22 um, 19.9 um
+     - the spine, the AXI slave at the foot of the north channel and the east column
+
+A cluster holds two INVx1, an INVx3, a BUFx2, a BUFx4, two each of NAND2x1 and NOR2x1, an AND2x2, an
+OR2x2, an AOI21x1, an OAI21x1, an AO22x1, an XOR2x1, a DFFHQNx1, two TIELOx1 and a TIEHIx1, all
+LVT; a cluster in a tile at twice the median logic density has two more INVx1 and one more of
+NAND2x1, NOR2x1, AOI21x1 and OAI21x1. The figures are those of run spare-2, which release 1.4
+repeats. ``make check-spares`` holds each level's routed layout to them.
+
+ECO 2, the masked interrupt status (specification, ECO 2), is made on release 1.4's routed top as a
+metal-only change, and the hand-off carries the ECO'd top. Bit i of IRQ_STATUS reads 1 only when
+error counter i is not zero and bit i of IRQ_MASK is 0; ``irq`` and every other register behave as
+before. The change lives in ``eco/eco2.patch`` (RTL, model, interface manual and bench); the
+committed RTL and interface manual stay those of release 1.3 and read the unmasked status, so a
+simulation of the chip with the unit's RTL must take the patched copy (``make eco-sources``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - what
+     - ECO 2 in run release-1.4a
+   * - spares taken
+     - 13 at the top, by the AXI slave's read select: 8 NAND2x1, 4 OR2x2, 1 INVx1
+       (``build/eco2/reports/patch.rpt`` names each; the spare check counts them as used)
+   * - existing nets used
+     - nets of the read select (its decode net ``_09453_`` among them, which one INVx1 spare
+       inverts for eight of the gates) and nets that already carry a counter's status or its mask
+       term; ``patch.rpt`` names them bit by bit
+   * - masks changed
+     - M1 (the V1 landings), V1, M2, V2, M3, V3 and M4; V4 to M9 and every base layer as released
+   * - cells
+     - none added, removed, moved or resized; the 13 spares' inputs leave their tie nets
+   * - nets routed again
+     - 117: 41 whose pins changed and 76 neighbours on M2 to M4 that the router moved
+   * - proof
+     - the patched layout's netlist equals the patched RTL's synthesis (before routing), and
+       sign-off's equiv and rtl checks pass on the ECO'd top
+
+A later metal fix starts from the ECO'd top (``build/eco2/results``) and takes the spares that the
+spare check still counts as free.
+
 Hand-off views
 --------------
 
 ``make handoff`` gathers the views of both levels into ``build/handoff``, or the folder that
 ``HANDOFF`` names, from the final layouts of one run (``RUN`` for the top and ``BANK_RUN`` for the
 partition) and from the sign-off runs on those layouts. Release 1.2's top views came from
-the ECO'd database and its sign-off run ``kvsu_eco1``; since release 1.3, which carries ECO 1 in its
-RTL, they come from the flow's top again. On the checkout's own build it first brings both levels
-up to date. ``HANDOFF_BUILD`` can name another build folder (with ``flow`` and
+the ECO'd database and its sign-off run ``kvsu_eco1``; release 1.3, which carries ECO 1 in its RTL,
+took them from the flow's top. Since release 1.4 they come from the top after ECO 2, the metal-only
+change that the release makes on its routed top, and its sign-off run ``kvsu_eco2``
+(``HANDOFF_TOP=kvsu`` gives the flow's top instead). On the checkout's own build it first brings both
+levels up to date. ``HANDOFF_BUILD`` can name another build folder (with ``flow`` and
 ``signoff`` below it), which is then only read. The target stops on the first view that is
 missing, and on a sign-off run whose inputs do not hold the final layout of its level. Nothing
 under ``build`` is committed.
@@ -677,9 +749,9 @@ Not yet closed
 --------------
 
 The read latency, the dispatch delay and the append visibility are measured by the netlist latency
-bench on the final netlists for every partition and sub-bank, in run release-1.3c and in the
+bench on the final netlists for every partition and sub-bank, in run release-1.4a and in the
 hand-off's latency report, and equal the frozen figures. The scan chains are stitched in the
-netlists, and the scan shift check passes through all 40 chains (run release-1.3c). These items are
+netlists, and the scan shift check passes through all 40 chains (run release-1.4a). These items are
 still open:
 
 * The static IR drop and the power rest on estimated macro powers (4 mW per sub-bank macro, 2 mW
@@ -690,20 +762,23 @@ still open:
   must be checked again at both levels.
 * Sign-off times coupling capacitance as grounded and has no noise check. With the coupling of the
   top's extracted wires doubled at the slow corner, as if every neighbour switched against each net,
-  the top misses setup at one endpoint by 3.9 ps (a read data bit into station 0; run record
-  release-1.3c), after the flow's second routing pass sized 318 cells for it; the first build of
-  release 1.3 missed it at 31 endpoints by up to 59.8 ps. With the coupling left out at the fast
-  corner, hold is met. The coupling between the top's M7 and the partitions' M6 lies in neither
-  level's extraction and is not measured.
+  the top meets setup by 0.6 ps, and with the coupling left out at the fast corner it meets hold by
+  2.6 ps (run release-1.4a); release 1.3 missed setup by 3.9 ps at one endpoint. The margin is thin,
+  and the coupling between the top's M7 and the partitions' M6 lies in neither level's extraction
+  and is not measured.
+* Power at the workload is 296.48 mW, 0.42 mW above release 1.3's 296.05 mW, where the spares'
+  leakage (12 uW at the typical corner) would allow 0.012 mW: the partitions and the top's clock
+  trees and wires moved with the spares (run records release-1.4 and release-1.4a).
 * ``axi_clk``'s tree, a chain of delay buffers over a small tree, loses a larger share of its delay
   from the slow corner to the fast one than ``clk``'s, whose long wires keep theirs. The roots are
   trimmed on the routed layout to hold the two within 8 ps at both corners, and the trim works
   within that difference (run record clock-offset-1).
 * The partition's minimum input delays rest on the top's layout of run r12, less 6 ps. Read again
-  on release 1.3's layout, every input keeps at least 3.6 ps of hold above the delay that the
-  partition alone assumes (the reset; run record release-1.3c). On release 1.3's first build the
-  append inputs and the reset fell short of it by up to 1.3 ps (run record release-1.3). Flat hold
-  is met in both modes. A top that brings data to the partition pins earlier must be checked flat.
+  on release 1.4's layout, every input keeps at least 1.5 ps of hold above the delay that the
+  partition alone assumes (the reset; 3.6 ps on release 1.3's; run record release-1.4a). On release
+  1.3's first build the append inputs and the reset fell short of it by up to 1.3 ps (run record
+  release-1.3). Flat hold is met in both modes. A top that brings data to the partition pins earlier
+  must be checked flat.
 * Partition mutant 28 of the seed-2 draw and top mutant 92 of the sign-off draw survive the sign-off
   mutant check; ``kvsu_bank_reset_tb`` (CI) catches the first, and the project's own proof (CI)
   shows that the second changes no output.

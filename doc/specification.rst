@@ -916,11 +916,13 @@ stage of each path under 90 ps one size larger, of the same function, threshold 
 while that gains time at the path's end; the sizes are made on a copy of the global route, and the
 layout is routed in detail again from there (the Makefile's second pass, ``flow/coupling_*.tcl``).
 The 90 ps cover the flow's extraction, which reads doubled coupling more kindly than sign-off's, and
-the paths that the second route moves. The pass resizes 318 cells and adds none. Sized on the routed
-layout and routed again in place, the sized cells' nets had left the detailed router diverging, and
-aims of 60 and 120 ps did worse at sign-off (run record coupling-bound-1). With the pass the bound
-is missed by 3.9 ps at one endpoint, a read data bit behind two INVx1 rebuffers, against 59.8 ps at
-31 endpoints before it (run release-1.3c); it is listed as a miss.
+the paths that the second route moves. The pass resizes cells and adds none, 318 in release 1.3
+and 252 in release 1.4. Sized on the routed layout and routed again in place, the sized cells' nets
+had left the detailed router diverging, and aims of 60 and 120 ps did worse at sign-off (run record
+coupling-bound-1). With the pass release 1.3 missed the bound by 3.9 ps at one endpoint, a read data
+bit behind two INVx1 rebuffers, against 59.8 ps at 31 endpoints before it (run release-1.3c). On
+release 1.4's layout the bound is met by 0.6 ps for setup and 2.6 ps for hold (runs release-1.4
+and release-1.4a), a thin margin that any change of the top's layout can take.
 
 Spare cells
 ~~~~~~~~~~~
@@ -1605,10 +1607,12 @@ stages as ECO 1 ran them.
 ECO 2: masked interrupt status
 ------------------------------
 
-Release 1.4 changes what IRQ_STATUS reads, as a metal-only ECO on its own routed top. Bit i reads 1
+ECO 2 changes what IRQ_STATUS reads, as a metal-only ECO on release 1.4's routed top. Bit i reads 1
 only when error counter i is not zero and bit i of IRQ_MASK is 0, so the register names exactly the
-causes of ``irq``. Up to release 1.4 the bit reads 1 whenever counter i is not zero. ``irq``, the
-counters and every other register are unchanged. The behaviour is given in the interface manual,
+causes of ``irq``. Up to release 1.3 the bit reads 1 whenever counter i is not zero. Release 1.4
+makes the change on its routed top and hands off the ECO'd top (run record release-1.4a); its RTL
+stays that of release 1.3, with the change in the patch. ``irq``, the counters and every other
+register are unchanged. The behaviour is given in the interface manual,
 AXI4-Lite slave. The RTL, model, interface manual and bench changes are one patch
 (``eco/eco2.patch``), which make applies to a copy of the sources, and the bench gains the run
 ``irq_status``, which fails on the unpatched RTL.
@@ -1639,14 +1643,25 @@ function that the pin must carry, and it looks for that function among the exist
 patched logic's terms, then in one spare gate, then in a spare gate with an inverter, of the planned
 kinds. It takes the nearest free spare of the kind within R of the pin, and only one whose use leaves
 every kind's reach within R. A change that needs a kind that is not in reach stops the stage, which
-names the kind and the pin and adds no cell. Before the layout is touched the planned netlist is
-simulated again against the patched one, and the sign-off command proves the ECO'd netlist equal to
-the patched RTL's synthesis.
+names the kind and the pin and adds no cell. The planned netlist is simulated again against the
+patched one, and then, before any wire is drawn, the patched layout's netlist is proved equal to
+the synthesis of the patched RTL. Simulation alone can pass a wrong choice: in the first plan on
+release 1.4's top four bits took a pin whose function matched on all 16,640 patterns, but which a
+read of an error counter at one address reaches too (run release-1.4). Where the proof fails, a
+comparison of each register with its namesake gives, for every register whose next state differs,
+the values of the register outputs and ports behind it; each becomes one more pattern, which the
+next plan must meet, for at most six plans. The sign-off command then proves the ECO'd top equal to
+that synthesis and to the RTL.
 
 The patch takes the chosen spares' inputs off their tie nets and joins the nets. A pin that leaves a
 net takes with it the wires that led only to it, back to the nearest junction, so that the rest of
 the net keeps its wires, on whatever layers they run. A pin that joins a net that keeps its wires
-is routed as a branch to the nearest pin that stays on the net, and a new net is routed whole.
+is routed as a branch to the nearest pin that stays on the net, and a new net is routed whole. A
+wire that is left with an end that meets nothing, once the pin it led to has left, goes too, even
+where its other end meets a junction. The router's session leaves out the V1 landing on the pin where
+a branch ends, so that the branch can end there; where the branch ends through a cut at the same
+place, the layout keeps the one cut, and a branch cut nearer to a kept one than the cut spacing
+stops the stage.
 
 Masks
 ~~~~~
@@ -1655,7 +1670,7 @@ The branches and new nets run on M2 to M4, and the wires taken off lie at the pi
 that change are M1 (the landing of a V1 via on a cell pin), V1, M2, V2, M3, V3 and M4. No mask above
 M4 or its vias changes. The router works in a session in which every net with wires above M4, the
 clock nets and every net away from the change are fixed as they are routed. Signal nets whose wires
-all lie on M2 to M4 and pass within 5 um of a pin of the change stay routed as they are, and the
+all lie on M2 to M4 and pass within 10 um of a pin of the change stay routed as they are, and the
 router may move them where the new wires need their tracks: with every net held, the new wires met
 other nets' line ends beside the pins in the crowded read select and left violations that no route
 could clear (run record eco2-1). The result is checked against the start: every other net keeps

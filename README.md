@@ -12,79 +12,77 @@ error counter.
 
 ![routed top level](doc/images/kvsu_overview.png)
 
-*The routed top level of release 1.3 (run release-1.3c, commit e4ff983), drawn by
+*The routed top level of release 1.4 (run release-1.4a, commit 123cd8a), drawn by
 `make kvsu-overview-picture`: the four partitions with their SRAM macros, the spine with the two
 descriptor macros, and the east column, over the top's signal wires (M2 to M7).*
 
-**Release 1.3 is commit e4ff983, signed off in run release-1.3c.** One `make signoff RECORD=1` and
+**Release 1.4 is commit 123cd8a, signed off in run release-1.4a.** One `make signoff RECORD=1` and
 one `make handoff` from a clean checkout of that commit gave SIGNOFF PASS for the partition
-`kvsu_bank` and the top `kvsu`; flat timing across both levels passed in both modes, all seven of
-the project's own checks passed, the latency report is unchanged at 5, 6 and 5, and the hand-off
-views were written (`runs/release-1.3c.rst`). It is a new base revision of both levels: ECO 1, the error counter clear of release 1.2, is part of the RTL
-(the RTL freeze moved to commit d3c1bf9 for it), the router's own noise cures no longer put
-buffers on the nets into and over the partitions, the partition takes minimum input delays that the
-top's layout gives, and the clock roots are balanced at both corners and trimmed on the routed
-layout. The top is routed twice: between the passes the weak drivers of paths that the buses'
-coupling slows most are sized up. Power and supply drop rest on estimated macro powers and on SRAM
-views that are typical only, so those figures are estimates. Later commits change only documents,
-run records and the ECO flow's start checksum (`eco/start.sha256`, that of this run's routed top).
-One of those documents is in the hand-off: the budgets manual of commit e4ff983 gave an earlier
-derivation of the partition's minimum input delays (8, 17, 26, 25 and 55 ps) than its constraints
-and views carry (15, 12, 22, 30 and 45 ps); take `doc/budgets.rst` from main (design review E10).
-Release 1.3's first build, commit 3bcb925 in run release-1.3 (`runs/release-1.3.rst`), passed
-sign-off as well, without the second routing pass, and missed the coupling bound at 31 endpoints.
+`kvsu_bank`, the top `kvsu` and the top after ECO 2 (`kvsu_eco2`); flat timing across both levels
+passed in both modes on both tops, all eight of the project's own checks passed on both, the spare
+check among them, the latency report is unchanged at 5, 6 and 5, and the hand-off views were written
+from the ECO'd top (`runs/release-1.4a.rst`). It is a new base revision of both levels with spare
+cells for changes after tape-out: 2,304 in each partition and 3,723 at the top, in clusters on grids
+of 15.552 and 19.008 um, every kind within 18 and 22 um of every logic cell, all inputs on tie cells
+(specification, Spare cells). ECO 2, IRQ_STATUS reading the masked status, is made on the release's
+routed top as a metal-only change: 13 spares and existing nets, wires changed on M1 to M4 and their
+vias only, no cell added, removed, moved or resized, and the patched layout proved equal to the
+patched RTL's synthesis before it was routed (`runs/eco2-3.rst`). The hand-off carries the budgets
+manual of the same commit, which `make handoff` compares with both modes' constraints. Power and
+supply drop rest on estimated macro powers and on SRAM views that are typical only, so those figures
+are estimates. Later commits change only documents and run records.
 
-**Release 1.2 is commit 31abc67, signed off in run release-1.2** (`runs/release-1.2.rst`): ECO 1 as a
-patch on release 1.1's routed top. **Release 1.1 is commit 339d57a, signed off in run release-1.1**
-(`runs/release-1.1.rst`), and **release 1.0 is commit e866bb3, signed off in run release-1**
-(`runs/release-1.rst`). Each release is rebuilt from a clean checkout of its commit with
+Earlier releases: **1.3 is commit e4ff983** (run release-1.3c, `runs/release-1.3c.rst`), **1.2 is
+commit 31abc67** (run release-1.2, ECO 1 on release 1.1's top), **1.1 is commit 339d57a** and
+**1.0 is commit e866bb3**. Each release is rebuilt from a clean checkout of its commit with
 `make signoff` then `make handoff` (release 1.2's `make signoff` also runs ECO 1 on release 1.1's
-top and signs off `kvsu_eco1`), with `../shared` beside the checkout for the lock.
+top and signs off `kvsu_eco1`), with `../shared` beside the checkout for the lock. An earlier
+build of 1.4, run release-1.4 of commit e2de7df, signed off both levels with the same layouts but
+not ECO 2, whose plan, chosen by simulation alone, was wrong at four registers and whose layout
+held six doubled V1 cuts and an M4 stub (`runs/release-1.4.rst`).
 
-Open, as the integration notes list under Not yet closed: the buses' coupling bound, which the top
-misses for setup with its coupling doubled (one endpoint, -3.9 ps, a read data bit into station 0
-behind two INVx1 rebuffers; the cause, weak drivers on long coupled wires, and the three ways tried,
-spacing, sizing on the routed layout and the kept second routing pass, are in
-`runs/coupling-bound-1.rst`) and meets for hold with it left out; the coupling between the levels,
-which neither extraction sees; the partition's minimum input delays, which rest on an earlier
-layout of the top (met on release 1.3's, by at least 3.6 ps); the surviving mutants 28 (partition,
-second draw) and 92 (top); and the estimates behind power and drop.
+Open, as the integration notes list under Not yet closed: power at the workload, 0.42 mW above
+release 1.3's where the spares' leakage allows 0.012 mW (listed in `signoff/pending`); the coupling
+between the levels, which neither extraction sees; the partition's minimum input delays, which rest
+on an earlier layout of the top; the surviving mutants 28 (partition, second draw) and 92 (top); and
+the estimates behind power and drop.
 
-| target | specification or aim | measured (run release-1.3c, commit e4ff983) |
+| target | specification or aim | measured (run release-1.4a, commit 123cd8a) |
 |---|---|---|
-| core clock, partition, slow corner setup / fast corner hold | 888.9 ps, slack >= 0 | +57.6 ps / +11.1 ps |
-| core clock, top, slow corner setup / fast corner hold | 888.9 ps, slack >= 0 | +66.9 ps / +9.0 ps (release 1.2's ECO'd top: +53.2 / +5.2) |
-| flat timing across both levels, setup at SS / hold at FF | slack >= 0 | func +63.8 / +9.0 ps, shift +901.5 / +9.0 ps |
-| error counter clear | no event lost or counted twice | exact in the bench's `clear` run, a sign-off run of the top since release 1.3 |
-| two clears at least three `axi_clk` cycles apart | proved | unbounded proof on the AXI slave (`make ci-clear-spacing`); a slave that takes writes back to back fails it |
+| core clock, partition, slow corner setup / fast corner hold | 888.9 ps, slack >= 0 | +56.0 ps / +13.3 ps |
+| core clock, top, slow corner setup / fast corner hold | 888.9 ps, slack >= 0 | +88.1 ps / +6.6 ps; after ECO 2 the same |
+| flat timing across both levels, setup at SS / hold at FF | slack >= 0 | func +55.6 / +6.6 ps, shift +919.7 / +6.6 ps; after ECO 2 func +55.6 / +6.6 ps, shift +919.8 / +6.6 ps |
+| error counter clear | no event lost or counted twice | exact in the bench's `clear` run, a sign-off run of the top |
 | east stream throughput | 4 beats per cycle | 4.0 (bench workload) |
 | read latency, every partition and sub-bank | at most 12, all equal | 5, spread 0 (bench); 5 on all 16 sub-banks of the final netlists (runs/latency.rst) |
 | append visibility | at most 7 cycles | 5 (bench and final netlists) |
-| static IR drop, partition / top / sum, worst rail | 0.5% / 2.0% / 2.5% | 0.352% (VDD) / 1.753% (VSS) / 1.984% (VSS), estimates |
-| power at the workload, top with partitions | no limit | 296.05 mW (release 1.2: 298.18), estimate |
-| SLVT share | at most 32% of cells | 4.0% of the unit (3.7% partition, 4.9% top) |
-| partition utilization, placed (routed) | 52% within 2 points once placed | 51.3% (52.2%) |
+| static IR drop, partition / top / sum, worst rail | 0.5% / 2.0% / 2.5% | 0.289% (VDD) / 1.755% (VSS) / 2.028% (VSS), estimates |
+| power at the workload, top with partitions | no limit | 296.48 mW (release 1.3: 296.05); after ECO 2 296.48 mW (+0.001), estimates |
+| SLVT share | at most 32% of cells | 4.3% of the unit (3.5% partition, 6.3% top) |
+| partition utilization, placed (routed) | 52% within 2 points once placed | 52.1% (53.0%) |
 | outline | west-east 1.2 to 1.4 times the height | 449.28 x 362.88 um (1.238) |
 | plain channels | at most 12 um | 10.368 um |
-| cells, partition / top's own, synthesized (routed) | about 24,000 / 16,000 | 12,751 / 16,206 (15,712 / 24,674) |
-| skew at the partition's port registers, flat, every corner | within 44.4 ps of the mean | 27.8 ps at the slow corner |
+| cells, partition / top's own, synthesized (routed, spares included) | about 24,000 / 16,000 | 12,751 / 16,009 (18,092 / 28,066) |
+| skew at the partition's port registers, flat, every corner | within 44.4 ps of the mean | 23.2 ps at the slow corner |
 | partition abstract in its four placements | pins on tracks, straps joined, timing within the top's margins | valid in all four (`make abstract-study`) |
 | coverage, lines and branches | 90% | 100% / 100% at both levels |
 | mutants, all / control (sign-off draw) | 26 of 30 / 14 of 20 | top 30 / 19, partition 30 / 20; the top's survivor 92 changes no output by the project's own proof |
-| aim: the top's repair cells | at most 6,135 (half of 12,270) | 5,300 (met; 318 more resized by the second routing pass) |
-| aim: the top's own power at the workload | at most 21.0 mW | 18.98 mW (met; release 1.2: 21.40) |
-| aim: no electrical margin given away | slew, load and fanout limits and margins as before | electrical check passes at both levels with the limits and repair margins of release 1.2 (met) |
-| aim: hold buffers in the partition | at most 632 | 463 (met; release 1.2: 721) |
-| aim: flat hold in both modes | met | +9.0 ps in both (met) |
-| aim: abstract study in all four placements | valid | valid (met) |
-| aim: register means of `clk` and `axi_clk`, sign-off, slow / fast corner | within 8 ps at both | 2.4 / 0.4 ps apart (met; release 1.2: 1.6 / 17.0) |
-| aim: every path between the clocks, hold at sign-off | at least 6 ps | top's worst hold +9.0 ps over all paths (met) |
-| `clk` tree, sign-off mean at the slow corner | not above release 1.2's 436.0 ps | 426.4 ps |
-| coupling bound of the buses (the plan's): top timed with coupling doubled (setup) / left out (hold) | slack >= 0 | -3.9 ps at 1 endpoint (missed; first build -59.8 ps at 31) / +6.3 ps (met) |
-| share of coupling capacitance, all top nets, sign-off's extraction | as low as the routing plan gives | 0.458 (release 1.2: 0.534); read data 0.442 (0.599), east streams 0.508 (0.614) |
+| register means of `clk` and `axi_clk`, sign-off, slow / fast corner | within 8 ps at both | 7.7 / 6.9 ps apart |
+| `clk` tree, sign-off mean at the slow corner | not above release 1.2's 436.0 ps | 402.0 ps |
+| coupling bound of the buses (the plan's): top timed with coupling doubled (setup) / left out (hold) | slack >= 0 | +0.6 ps / +2.6 ps (met; release 1.3: -3.9 ps at 1 endpoint / +6.3 ps) |
+| aim: spare cells at both levels, counts per kind | at least the plan (specification, Spare cells) | 2,304 / 3,723, every kind at its plan (met; `make check-spares`) |
+| aim: spare reach, partition / top | at most 18 / 22 um | 16.4 / 19.9 um (met) |
+| aim: spares tied, off the scan chains, kept from repair | every input on a tie cell, none on a chain | met (`make check-spares`, scan shift through all 40 chains) |
+| aim: the top's repair cells | at most 6,135 | 5,466 (met; release 1.3: 5,300) |
+| aim: power at the workload | at most release 1.3's plus the spares' leakage (296.05 + 0.012 mW) | 296.48 mW (missed by 0.42 mW) |
+| aim: ECO 2, IRQ_STATUS masked, metal-only on the released top | SIGNOFF PASS for `kvsu_eco2` | SIGNOFF PASS, 30 passed (met) |
+| aim: ECO 2's masks | none above M4 and its vias | M1, V1, M2, V2, M3, V3 and M4 changed; V4 to M9 held (frozen check, 17 of 17) (met) |
+| aim: ECO 2's frozen figures | no cell added, removed, moved or resized; nets routed again at most the plan's | 0 / 0 / 0 / 0; 117 nets (41 with changed pins, 76 neighbours moved), goal 117 (met) |
+| aim: ECO 2's bench run | fails on release 1.3's RTL, passes on the patched RTL and both netlists | fails on release 1.3's RTL (`case-bench-irq-status`, CI), passes on the patched RTL, its synthesis and the ECO'd netlist (met) |
+| aim: ECO 2's top, flat timing and own checks | slack >= 0 in both modes; every own check | flat timing as above; own checks 8 of 8, the spare check counting 13 spares used (met) |
 
-`runs/signoff.csv` holds the figures that run release-1.3c recorded with `RECORD=1` for both levels,
-beside the ECO'd top's of release 1.2. The runs are recorded in `runs/`.
+`runs/signoff.csv` holds the figures that run release-1.4a recorded with `RECORD=1` for both levels
+and the ECO'd top. The runs are recorded in `runs/`.
 
 ## Documents
 
@@ -111,16 +109,17 @@ them runs each step; all that names them lives in `tools/`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the CI checks: sign-off of the sources and bench at both levels, the partition's flow through global placement with its constraint, floorplan and scan checks, equivalence of that netlist with the RTL, the early sign-off runs, the floorplan check cases, the bump-site table against its generator, the partition's reset bench, the proof of top mutant 92, the proof that two error counter clears are three `axi_clk` cycles apart, and the budgets manual's minimum input delays against the partition's constraints with its bad input |
+| `make ci` | the CI checks: sign-off of the sources and bench at both levels and of ECO 2's patched sources, the ECO 2 bench run failing on the unpatched RTL, the partition's flow through global placement with its constraint, floorplan and scan checks, equivalence of that netlist with the RTL, the early sign-off runs, the floorplan check cases, the bump-site table against its generator, the partition's reset bench, the proof of top mutant 92, the proof that two error counter clears are three `axi_clk` cycles apart, and the budgets manual's minimum input delays against the partition's constraints with its bad input |
 | `make kvsu_bank-place`, `make kvsu-place` | a level through detailed placement |
-| `make signoff` | both levels from a clean checkout to GDS and the sign-off command on each, flat timing and the project's own checks; `RECORD=1` renews `runs/signoff.csv` and `runs/latency.rst`, which a run otherwise leaves alone |
-| `make eco ECO_PATCH=FILE ECO_NAME=NAME` | an ECO: the patch applied to a copy of the sources, its synthesis, and the stages in `flow/eco` on the routed top of the release that `eco/start.sha256` names (release 1.3), to `build/NAME/results/6_final.gds`; `make eco-signoff` signs it off with a configuration of its own |
+| `make signoff` | both levels from a clean checkout to GDS and the sign-off command on each, flat timing and the project's own checks, then ECO 2 on the routed top with its bench runs, its sign-off and its checks; `RECORD=1` renews `runs/signoff.csv` and `runs/latency.rst`, which a run otherwise leaves alone |
+| `make eco` | ECO 2 (the default: `ECO_PATCH=eco/eco2.patch`, `ECO_KIND=metal`): the patch applied to a copy of the sources, its synthesis, and the metal-only stages in `flow/eco` on the routed top that `eco/start.sha256` names (release 1.4): the plan on spares, its proof against the patched synthesis (`make eco-proof`, whose failures give the next plan its counterexamples), the patch, the route of the new connections and the splice, to `build/eco2/results/6_final.gds`; `ECO_KIND=logic` runs ECO 1's flow, which places new cells; `make eco-signoff` signs the ECO off with a configuration of its own (`kvsu_eco2`), and `make eco-checks` runs flat timing and the own checks on the ECO'd top |
 | `make eco-netlist-bench ECO_BENCH_RUNS=...`, `make eco-picture` | the bench runs that an ECO adds on its patched RTL and netlists; the picture of the ECO region |
-| `make handoff` | the hand-off views into build/handoff: GDS, LEF, Liberty at the slow, typical and fast corners, netlist, SPEF per corner and SDC per mode of both levels, the partition's mean register latency at each corner, the partition port budgets and the latency report, with their checksums |
+| `make handoff` | the hand-off views, of the top after ECO 2 unless `HANDOFF_TOP=kvsu`, into build/handoff: GDS, LEF, Liberty at the slow, typical and fast corners, netlist, SPEF per corner and SDC per mode of both levels, the partition's mean register latency at each corner, the partition port budgets and the latency report, with their checksums |
 | `make abstract-study` | the partition abstract in its four placements against the top's tracks, straps, drop and flat timing |
 | `make bump-sites` | the bump-site table of the top's IR check, generated from the grid of the integration notes |
 | `make cell-census`, `clock-figures`, `margin-study`, `station-paths`, `coupling`, `coupling-timing`, `partition-inputs` | the studies behind the run records: cells by kind and hold buffers by the pin they serve, clock latency per clock, the differences behind the repair margins, the hold paths into the top's station registers at a stage, the buses' coupling and repair cells by bus, the top timed with its coupling doubled and left out, and the partition's inputs flat against alone |
-| `make checks` | the project's own checks (scan shift, four-state reset, latency report, layout targets, IR across levels, skew, abstract study) |
+| `make checks` | the project's own checks (scan shift, four-state reset, latency report, layout targets, IR across levels, skew, spare cells, abstract study) |
+| `make spare-reach`, `spare-slack`, `spare-leakage` | the delay that a spare at distance R adds, the slack of the units that an ECO would touch, and the spares' leakage |
 
 The test command is `make ci`, which `.ci/run` calls.
 
@@ -130,7 +129,8 @@ Beside the sign-off command, `make checks` runs the project's own checks: a scan
 40 chains of the final netlists (no macro enabled while shifting), a four-state reset simulation of
 the RTL and the netlists, the read latency report, the layout targets (utilization of the placed
 partition, SLVT share, channels, placement grid), the IR drop added across the levels, the skew at
-the partition pins and the abstract study. The budgets manual's minimum input delays are compared with
+the partition pins, the spare cells (tie-offs, scan chains, reach and counts against the plan) and
+the abstract study. The budgets manual's minimum input delays are compared with
 the partition's constraints in CI and by `make handoff`, which ships the manual. `make flat-timing` times both levels flat with
 extracted parasitics. Each has a bad input under `tests/cases/` that it must reject
 (`make check-cases`).
