@@ -1,12 +1,3 @@
-"""Counterexamples from the equivalence tool's report of a register-by-register comparison.
-
-Each point of the report's diagnosis that differs becomes one line: the register, the golden
-netlist's value of its next state, then pairs of a source and its value. A source is written
-register:NAME for a register's output and port:NAME for an input port. The report states a
-register's output and next state in the polarity of its output pin (QN on flip-flops that have
-only that). The lines go to stdout.
-A report without a diagnosis, or one with no differing point, fails: nothing can then be learned.
-"""
 import json
 import sys
 
@@ -26,6 +17,9 @@ def main(path):
     diagnosis = report.get("diagnosis")
     if not isinstance(diagnosis, dict) or "failing" not in diagnosis:
         sys.exit("FAIL eco differences: the report %s has no diagnosis of differing points (verdict %s)" % (path, report.get("verdict")))
+    # one line a differing register: its name, the golden netlist's value of its next state, then
+    # pairs of a source (register:NAME for a register's output, port:NAME for an input port) and
+    # its value, all in the polarity of the register's output pin as the report states them
     lines = []
     for point in diagnosis["failing"]:
         golden = point.get("golden", "")
