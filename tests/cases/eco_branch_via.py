@@ -1,5 +1,3 @@
-"""The ECO's routed layout with one branch given a second V1 cut beside a landing of its net, half a
-cut's pitch away, where the router could not see the landing."""
 import re
 import sys
 

@@ -1,6 +1,3 @@
-"""A metal-only plan in which two spare inputs that take existing nets trade those nets, as a wrong
-choice of the simulated plan would connect them. Every net keeps its changed pins, so the patch
-accepts the plan and the proof alone must refuse it."""
 import sys
 
 source, target = sys.argv[1:3]
