@@ -5,6 +5,13 @@ ECO 2 changes IRQ_STATUS to read ``error_nonzero & ~irq_mask`` (specification, E
 the routed top of run spare-2, the layout that release 1.4 repeats, with ``make eco`` (ECO_KIND
 metal). The start's checksum is that of spare-2's routed top (``eco/start.sha256``).
 
+This record follows ECO 2 from its patch to its first routed layout. Its sign-off, the proof added
+before routing and the mended splice are in run records release-1.4 and eco2-3; the ECO as
+released, signed off, with the spares and nets it uses, its masks, its frozen figures against their
+goals, timing and power before and after and a picture of its region, is in run record
+release-1.4a (SIGNOFF PASS for ``kvsu_eco2``, 13 spares, M1 to M4, 0 cells changed, 117 nets
+routed again against a goal of 117, worst slack and power unchanged to 0.1 ps and 0.001 mW).
+
 Patch and bench
 ---------------
 

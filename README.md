@@ -30,7 +30,7 @@ vias only, no cell added, removed, moved or resized, and the patched layout prov
 patched RTL's synthesis before it was routed (`runs/eco2-3.rst`). The hand-off carries the budgets
 manual of the same commit, which `make handoff` compares with both modes' constraints. Power and
 supply drop rest on estimated macro powers and on SRAM views that are typical only, so those figures
-are estimates. Later commits change only documents and run records.
+are estimates. Later commits change only documents, run records and the opening lines of three scripts.
 
 Earlier releases: **1.3 is commit e4ff983** (run release-1.3c, `runs/release-1.3c.rst`), **1.2 is
 commit 31abc67** (run release-1.2, ECO 1 on release 1.1's top), **1.1 is commit 339d57a** and
