@@ -456,7 +456,7 @@ Registers
      - IRQ_STATUS
      - R
      - 0
-     - bit i is set when error counter i is not zero
+     - bit i is set when error counter i is not zero and bit i of IRQ_MASK is 0
    * - 0x0040 + 4i, i = 0 to 11
      - ERR_COUNT[i]
      - R, W clears
@@ -496,7 +496,8 @@ Registers
 Any other address answers SLVERR; a read of it returns zero and a write changes nothing. A write
 to a read-only register answers OKAY and changes nothing, and a read of DESC_COMMIT returns zero.
 Address bits [1:0] are ignored. Reserved bits read as zero. ``irq`` is high when any counter that
-is not masked is not zero, at most two ``axi_clk`` cycles after the count or the mask changes.
+is not masked is not zero, at most two ``axi_clk`` cycles after the count or the mask changes, and
+IRQ_STATUS names those counters.
 
 Error counters
 ~~~~~~~~~~~~~~
@@ -533,8 +534,17 @@ after. A read of ERR_COUNT[i] whose address handshake is at ``axi_clk`` edge r r
 with every event registered up to and including the ``clk`` edge that coincides with ``axi_clk``
 edge r. A read of a counter whose clear takes effect at edge b + 1 = r therefore returns zero.
 
+A write to IRQ_MASK takes effect at the ``axi_clk`` edge b + 1 too, and the two cycles allowed to
+``irq`` after a mask change count from that edge. A read of IRQ_MASK or IRQ_STATUS whose address
+handshake is at ``axi_clk`` edge r uses the mask in effect at edge r. A read at edge b + 1 or later
+sees the new mask, so a read whose address handshake is at or after the write's B handshake
+always sees it, and a read at edge b or earlier sees the old mask. Bit i of IRQ_STATUS is 1 when a
+read of ERR_COUNT[i] at the same edge r would return a count that is not zero and bit i of the mask
+in effect at edge r is 0.
+
 Releases 1.0 and 1.1 cleared the counter at edges c and c + 1, so the events registered at edge c
-were lost.
+were lost. Releases up to 1.3 set bit i of IRQ_STATUS whenever counter i was not zero, whatever the
+mask.
 
 Handshakes and timing
 ~~~~~~~~~~~~~~~~~~~~~

@@ -210,9 +210,10 @@ module kvsu_model (
   bit          irq_q;
 
   // how the bench must judge the read data on the R channel
-  int     read_kind;
-  int     read_counter;
-  longint read_hs_edge;
+  int          read_kind;
+  int          read_counter;
+  longint      read_hs_edge;
+  logic [11:0] read_mask;
 
   initial begin
     for (int p = 0; p < 4; p++)
@@ -436,6 +437,7 @@ module kvsu_model (
     rdata_q = '0;
     rresp_q = OKAY;
     irq_q = 0;
+    read_mask = '0;
   endtask
 
   // read generators
@@ -797,11 +799,11 @@ module kvsu_model (
     if (address[15:4] == 12'h000) return staging[address[3:2]];
     if (address[15:2] == 14'h0004) return '0;
     if (address[15:2] == 14'h0005) return sync_value;
-    if (address[15:2] == 14'h0006) return {20'd0, irq_mask};
+    if (address[15:2] == 14'h0006) return {20'd0, read_mask};
     if (address[15:2] == 14'h0007) begin
       logic [11:0] status;
       kind = 2;
-      for (int i = 0; i < 12; i++) status[i] = count_low[i] != 0;
+      for (int i = 0; i < 12; i++) status[i] = count_low[i] != 0 && !read_mask[i];
       return {20'd0, status};
     end
     if (address[15:2] >= 14'h0010 && address[15:2] < 14'h001c) begin
@@ -826,6 +828,7 @@ module kvsu_model (
     bit hs_ar;
     bit hs_r;
     bit gate;
+    logic [11:0] mask_held;
 
     // the AXI logic runs for two edges after axi_rst_n falls and is reset at the 3rd
     if (axi_rst_n) axi_low_edges = 0;
@@ -867,6 +870,9 @@ module kvsu_model (
     else if (core_up_axi < 16) core_up_axi++;
     gate = axi_release >= 5 && core_up_axi >= 3 && axi_rst_n;
 
+    // A read samples the mask as it was before this edge, so a mask write whose handshakes
+    // complete at the read's handshake edge is not yet seen.
+    mask_held = irq_mask;
     hs_aw = s_axi_awvalid && awready_q;
     hs_w = s_axi_wvalid && wready_q;
     hs_b = bvalid_q && s_axi_bready;
@@ -948,6 +954,7 @@ module kvsu_model (
       read_busy_axi = 1;
       read_address = s_axi_araddr;
       read_edge = edge_index;
+      read_mask = mask_held;
       read_due = axi_index + 1;
       if (s_axi_araddr[15:12] == 4'h1) begin
         port_request_t r;

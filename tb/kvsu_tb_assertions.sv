@@ -28,6 +28,8 @@ module kvsu_tb_assertions (
   input logic              irq,
   input logic              irq_high_due,
   input logic              irq_low_due,
+  input logic              irq_rule,
+  input logic              irq_rule_due,
   input logic              overflow_read,
   input logic [15:0]       overflow_low,
   input logic [15:0]       overflow_high
@@ -72,6 +74,12 @@ module kvsu_tb_assertions (
   a_irq_low: assert property (@(posedge axi_clk) disable iff (!irq_check)
     irq_low_due |-> !irq)
     else $error("irq high although every unmasked counter has been zero past the bound");
+
+  // irq against the run's own account of counts and mask
+  a_irq_rule: assert property (@(posedge axi_clk) disable iff (!irq_check)
+    irq_rule_due |-> irq == irq_rule)
+    else $error("irq %b two axi_clk cycles after the last change of a count or the mask, the rule gives %b",
+                $sampled(irq), $sampled(irq_rule));
 
   // AXI responses against accepted requests. A write counts as accepted once both its address and
   // its data are taken, and the slave takes one write and one read at a time. The counts restart

@@ -235,7 +235,7 @@ module kvsu_axi_slave (
     end else if (read_mask_hit) begin
       register_value[11:0] = irq_mask;
     end else if (read_status_hit) begin
-      register_value[11:0] = error_nonzero;
+      register_value[11:0] = error_nonzero & ~irq_mask;
     end else if (read_counter_hit) begin
       for (int i = 0; i < 12; i++) begin
         if (read_address[3:0] == 4'(i)) begin
