@@ -9,6 +9,13 @@ BANK_RUN ?= $(RUN)
 # HANDOFF_TOP in handoff.mk).
 CHECK_TOP ?= kvsu
 THREADS := 4
+
+# Speed grades: 1125 (1.125 GHz) and 1250 (1.25 GHz), from the same RTL, outline and pins. The grade
+# names the sign-off configurations and build folders (kvsu_1250 and the rest) and gives the
+# constraints their core period, which is read from the grade's limits.
+GRADE ?= 1125
+GRADE_SUFFIX := $(if $(filter 1250,$(GRADE)),_1250,$(if $(filter 1125,$(GRADE)),,$(error GRADE is 1125 or 1250, not $(GRADE))))
+export CORE_PERIOD := $(shell awk '/^period_ns/ {print $$3 * 1000; exit}' signoff/kvsu$(GRADE_SUFFIX).limits.toml)
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 NLDM := $(PLATFORM_DIR)/lib/NLDM
@@ -264,6 +271,7 @@ check-floorplan-cases: $(kvsu_bank_RESULTS)/3_placed.def
 
 include checks.mk
 include studies.mk
+include coupling.mk
 
 # Sign-off from a clean checkout: every level to GDS, the sign-off command on each, flat timing
 # across both levels, then the project's own checks, which plug in through OWN_CHECKS. Runs of

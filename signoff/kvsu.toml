@@ -16,6 +16,7 @@ gds = "build/flow/kvsu/$run/results/6_final.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/kvsu/func.sdc"]
+vars = { CORE_PERIOD = "888.9" }
 
 [[mode]]
 name = "shift"

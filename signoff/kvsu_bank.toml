@@ -13,6 +13,7 @@ gds = "build/flow/kvsu_bank/$run/results/6_final.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/kvsu_bank/func.sdc"]
+vars = { CORE_PERIOD = "888.9" }
 
 [[mode]]
 name = "shift"

@@ -17,6 +17,7 @@ gds = "build/eco2/results/6_final.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/kvsu/func.sdc"]
+vars = { CORE_PERIOD = "888.9" }
 
 [[mode]]
 name = "shift"

@@ -1,11 +1,13 @@
 source /opt/signoff/sdc.tcl
 
-# clocks
-create_clock -name clk -period 888.9 [get_ports clk]
+# clocks: the grade's core period in ps (888.9 at 1.125 GHz, 800 at 1.25 GHz), which make and the
+# sign-off configurations set
+set core_period $::env(CORE_PERIOD)
+create_clock -name clk -period $core_period [get_ports clk]
 
 # axi_clk comes from the core clock's source at half rate, rising with every other clk edge,
 # so the two are one synchronous group and every path between them is timed
-create_clock -name axi_clk -period 1777.8 -waveform {0 888.9} [get_ports axi_clk]
+create_clock -name axi_clk -period [expr {2 * $core_period}] -waveform [list 0 $core_period] [get_ports axi_clk]
 
 set_clock_uncertainty -setup 27 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -57,5 +59,5 @@ set_output_delay {*}$axi_outside -min 0 $axi_outputs
 
 # rst_n and axi_rst_n are asynchronous and only clear their reset synchronizers. A bound of one
 # core cycle, with no hold check, keeps the assertion path short without timing it to a clock.
-set_max_delay -ignore_clock_latency 888.9 -from [get_ports {rst_n axi_rst_n}]
+set_max_delay -ignore_clock_latency $core_period -from [get_ports {rst_n axi_rst_n}]
 set_false_path -hold -from [get_ports {rst_n axi_rst_n}]

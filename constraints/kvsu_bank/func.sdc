@@ -1,7 +1,9 @@
 source /opt/signoff/sdc.tcl
 
-# clock
-create_clock -name clk -period 888.9 [get_ports clk]
+# clock: the grade's period in ps (888.9 at 1.125 GHz, 800 at 1.25 GHz), which make and the
+# sign-off configurations set
+set core_period $::env(CORE_PERIOD)
+create_clock -name clk -period $core_period [get_ports clk]
 set_clock_uncertainty -setup 27 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 

@@ -1,0 +1,1 @@
+# coupling between the levels
