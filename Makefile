@@ -5,8 +5,7 @@ RUN ?= base
 BANK_RUN ?= $(RUN)
 
 # The top that flat timing and the own checks read: the top as the flow leaves it, or with
-# CHECK_TOP=kvsu_eco2 the top after ECO 2 (make signoff reads both; the hand-off carries the latter,
-# HANDOFF_TOP in handoff.mk).
+# CHECK_TOP=kvsu_NAME the top after the ECO of that name (eco-checks in eco.mk).
 CHECK_TOP ?= kvsu
 THREADS := 4
 
@@ -16,6 +15,8 @@ THREADS := 4
 GRADE ?= 1125
 GRADE_SUFFIX := $(if $(filter 1250,$(GRADE)),_1250,$(if $(filter 1125,$(GRADE)),,$(error GRADE is 1125 or 1250, not $(GRADE))))
 export CORE_PERIOD := $(shell awk '/^period_ns/ {print $$3 * 1000; exit}' signoff/kvsu$(GRADE_SUFFIX).limits.toml)
+BANK_CONFIG := kvsu_bank$(GRADE_SUFFIX)
+TOP_CONFIG := kvsu$(GRADE_SUFFIX)
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 NLDM := $(PLATFORM_DIR)/lib/NLDM
@@ -39,7 +40,7 @@ CELL_LIBS := $(foreach vt,LVT RVT SLVT,$(NLDM)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220
 TECH_LEFS := $(LEF)/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
 # the partition's views, which the top reads in place of its rtl
-BANK_VIEWS := $(BUILD)/kvsu_bank/$(BANK_RUN)/views
+BANK_VIEWS := $(BUILD)/$(BANK_CONFIG)/$(BANK_RUN)/views
 
 MACRO_LIBS_kvsu_bank := $(NLDM)/fakeram_256x128.lib
 MACRO_LIBS_kvsu := $(NLDM)/fakeram_256x64.lib $(BANK_VIEWS)/kvsu_bank_slow.lib
@@ -62,12 +63,15 @@ $(MACRO_COPIES)/%_fast.lib: $(NLDM)/%.lib
 	sed 's/^library *( *$*)/library($*_fast)/' $< > $@
 
 # the stock flow, run by the router, in a folder of the level's run; it may size the clock gates,
-# whose copies otherwise needed a buffer behind them and sat 120 ps up the tree
-stock_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT)/flow/$(1)/config.mk \
-  PROJECT=$(PROJECT) BANK_VIEWS=$(BANK_VIEWS) BANK_GDS=$(BUILD)/kvsu_bank/$(BANK_RUN)/results/6_final.gds WORK_HOME=$(BUILD)/$(1)/$(RUN) FLOW_VARIANT=$(RUN) \
-  RESULTS_DIR=$(BUILD)/$(1)/$(RUN)/results LOG_DIR=$(BUILD)/$(1)/$(RUN)/logs \
-  REPORTS_DIR=$(BUILD)/$(1)/$(RUN)/reports OBJECTS_DIR=$(BUILD)/$(1)/$(RUN)/objects \
-  SYNTH_NETLIST_FILES=$(BUILD)/$(1)/$(RUN)/synth/$(1).v MACRO_FAST_LIBS='$(call fast_libs,$(MACRO_LIBS_$(1)))' \
+# whose copies otherwise needed a buffer behind them and sat 120 ps up the tree. A grade's settings
+# (flow/LEVEL_1250/config.mk) include the level's and change some of them.
+level_config = flow/$(1)$(GRADE_SUFFIX)/config.mk
+level_dir = $(BUILD)/$(1)$(GRADE_SUFFIX)/$(RUN)
+stock_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT)/$(call level_config,$(1)) \
+  PROJECT=$(PROJECT) BANK_VIEWS=$(BANK_VIEWS) BANK_GDS=$(BUILD)/$(BANK_CONFIG)/$(BANK_RUN)/results/6_final.gds WORK_HOME=$(call level_dir,$(1)) FLOW_VARIANT=$(RUN) \
+  RESULTS_DIR=$(call level_dir,$(1))/results LOG_DIR=$(call level_dir,$(1))/logs \
+  REPORTS_DIR=$(call level_dir,$(1))/reports OBJECTS_DIR=$(call level_dir,$(1))/objects \
+  SYNTH_NETLIST_FILES=$(call level_dir,$(1))/synth/$(1).v MACRO_FAST_LIBS='$(call fast_libs,$(MACRO_LIBS_$(1)))' \
   OPENROAD_EXE=$(ROUTER_EXE) $(ROUTER_HOOKS) NUM_CORES=$(THREADS) \
   DONT_USE_CELLS='$(filter-out ICG*,$(DONT_USE))'
 
@@ -96,7 +100,7 @@ $(PROJECT)/build/%.sha: $(PROJECT)/build/% FORCE
 # the level's. Routed again in detail around the other nets' wires, the sized cells' nets had left
 # the detailed router with over 50,000 violations.
 COUPLING_SCRIPTS := flow/coupling_bound.tcl flow/coupling_size.tcl flow/coupling_apply.tcl
-coupling_setting = $(shell sed -n 's/^export $(2) *= *//p' flow/$(1)/config.mk)
+coupling_setting = $(shell sed -n 's/^export $(2) *= *//p' flow/$(1)/config.mk $(filter-out flow/$(1)/config.mk,$(call level_config,$(1))) | tail -1)
 coupling_env = FLOW=$(PROJECT)/flow PLATFORM_DIR=$(PLATFORM_DIR) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
   LAYER_RC_FILE=$(PROJECT)/$(firstword $(wildcard flow/$(1)/set_rc.tcl) flow/set_rc.tcl) $(ROUTER_HOOKS) \
   SIZING=$($(1)_RESULTS)/coupling_sizing.txt OBJECTS_DIR=$($(1)_DIR)/objects MIN_ROUTING_LAYER=M2 MIN_CLK_ROUTING_LAYER=M4 \
@@ -121,8 +125,8 @@ coupling_pass = mkdir -p $($(1)_DIR)/pass2/results && \
   $($(1)_DIR)/pass2/results/5_route.sdc $($(1)_RESULTS)/
 
 define LEVEL
-$(1)_DIR := $(BUILD)/$(1)/$(RUN)
-SETTINGS_$(1) := flow/common.mk flow/$(1)/config.mk tools/parasitics.tcl tools/route_post.tcl
+$(1)_DIR := $(call level_dir,$(1))
+SETTINGS_$(1) := flow/common.mk $(sort flow/$(1)/config.mk $(call level_config,$(1))) tools/parasitics.tcl tools/route_post.tcl
 $(1)_RESULTS := $$($(1)_DIR)/results
 
 .PHONY: $(1)-synth $(1)-floorplan $(1)-gp $(1)-place $(1)-timing $(1)-check $(1)-picture $(1)-equiv
@@ -152,7 +156,7 @@ $$($(1)_DIR)/synth/$(1).v: $$(call sha,$$(RTL_$(1)) constraints/$(1)/func.sdc to
 
 # floorplan: import, size, scan swap, pins, macros, taps, power grid
 $$($(1)_RESULTS)/2_floorplan.odb: $$(call sha,$$($(1)_DIR)/synth/$(1).v constraints/$(1)/func.sdc flow/common.mk \
-    $$(wildcard flow/$(1)/*) flow/scan_swap.tcl $$(MACRO_LEFS_$(1)) $$(call fast_libs,$$(MACRO_LIBS_$(1))))
+    $$(wildcard flow/$(1)/* flow/$(1)$(GRADE_SUFFIX)/*) flow/scan_swap.tcl $$(MACRO_LEFS_$(1)) $$(call fast_libs,$$(MACRO_LIBS_$(1))))
 	mkdir -p $$($(1)_DIR)/logs
 	@$$(call run_stage,$(1),clean_synth synth do-floorplan,$$($(1)_DIR)/logs/floorplan.log)
 
@@ -220,7 +224,7 @@ $(eval $(call LEVEL,kvsu))
 # the partition's abstract: LEF and one Liberty view a corner, each in a session of its own
 .PHONY: kvsu_bank-views
 kvsu_bank-views: $(BANK_VIEWS)/kvsu_bank.lef
-BANK_FINAL := $(BUILD)/kvsu_bank/$(BANK_RUN)/results/6_final.odb
+BANK_FINAL := $(BUILD)/$(BANK_CONFIG)/$(BANK_RUN)/results/6_final.odb
 $(BANK_VIEWS)/kvsu_bank.lef: $(call sha,$(BANK_FINAL) flow/views.tcl constraints/kvsu_bank/func.sdc)
 	mkdir -p $(BANK_VIEWS)
 	@$(call write_views,$(BANK_FINAL),slow,$(CELL_LIBS) $(MACRO_LIBS_kvsu_bank))
@@ -233,7 +237,7 @@ write_views = ODB=$(1) SPEF=$(1:.odb=.spef) CORNER=$(2) LIBS="$(3)" SDC=constrai
 
 $(kvsu_DIR)/synth/kvsu.v: $(call sha,$(BANK_VIEWS)/kvsu_bank.lef)
 $(kvsu_RESULTS)/2_floorplan.odb: $(call sha,$(BANK_VIEWS)/kvsu_bank.lef)
-$(kvsu_RESULTS)/6_final.gds: $(call sha,$(BUILD)/kvsu_bank/$(BANK_RUN)/results/6_final.gds)
+$(kvsu_RESULTS)/6_final.gds: $(call sha,$(BUILD)/$(BANK_CONFIG)/$(BANK_RUN)/results/6_final.gds)
 $(BANK_VIEWS)/kvsu_bank_slow.lib $(BANK_VIEWS)/kvsu_bank_fast.lib $(BANK_VIEWS)/kvsu_bank_typical.lib: $(BANK_VIEWS)/kvsu_bank.lef
 
 # floorplan check: settings of the flow, then the script on the placed design
@@ -273,23 +277,37 @@ include checks.mk
 include studies.mk
 include coupling.mk
 
-# Sign-off from a clean checkout: every level to GDS, the sign-off command on each, flat timing
-# across both levels, then the project's own checks, which plug in through OWN_CHECKS. Runs of
-# the sign-off command take a lock, since one can use 36 GB.
+# Sign-off from a clean checkout: both grades side by side, each with every level to GDS, the
+# sign-off command on each, flat timing across both levels, then the project's own checks, which
+# plug in through OWN_CHECKS. Runs of the sign-off command take a lock, since one can use 36 GB,
+# so the grades' layouts overlap and their sign-off runs follow one another.
 SIGNOFF_OUT ?= $(PROJECT)/build/signoff
+SIGNOFF_GRADES := 1125 1250
 SIGNOFF_THREADS := 8
 OWN_CHECKS ?= checks
 
 # RECORD=1 renews runs/signoff.csv and runs/latency.rst from the run's figures, after a change that
 # moves them; otherwise a run writes only under build/
 SIGNOFF_RECORD := $(if $(RECORD),--record)
-SIGNOFF_TARGETS = kvsu_bank-signoff kvsu-signoff flat-timing $(OWN_CHECKS) eco eco-netlist-bench eco-signoff eco-checks
-signoff_run = nice flock /tmp/kvsu-signoff.lock signoff run signoff/$(1).toml $(2) -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) \
-  --out $(SIGNOFF_OUT)/$(1)
+SIGNOFF_TARGETS = kvsu_bank-signoff kvsu-signoff flat-timing $(OWN_CHECKS)
+signoff_run = nice flock /tmp/kvsu-signoff.lock signoff run signoff/$(1)$(GRADE_SUFFIX).toml $(2) -j $(SIGNOFF_THREADS) \
+  $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/$(1)$(GRADE_SUFFIX)
+SIGNOFF_LOGS := $(PROJECT)/build/signoff_logs
 
-.PHONY: signoff kvsu_bank-signoff kvsu-signoff flat-timing check-flat-timing-cases
+.PHONY: signoff signoff-grade kvsu_bank-signoff kvsu-signoff flat-timing check-flat-timing-cases
 signoff:
+	@mkdir -p $(SIGNOFF_LOGS)
+	@jobs=""; for grade in $(SIGNOFF_GRADES); do \
+	  $(MAKE) --no-print-directory GRADE=$$grade signoff-grade > $(SIGNOFF_LOGS)/grade_$$grade.log 2>&1 & jobs="$$jobs $$!"; \
+	done; status=0; for job in $$jobs; do wait $$job || status=1; done; \
+	for grade in $(SIGNOFF_GRADES); do \
+	  echo "== grade $$grade ($(SIGNOFF_LOGS)/grade_$$grade.log)"; \
+	  grep -h "^SIGNOFF\|^PASS\|^FAIL\|^flat timing" $(SIGNOFF_LOGS)/grade_$$grade.log; \
+	done; exit $$status
+
+signoff-grade:
 	@status=0; for target in $(SIGNOFF_TARGETS); do $(MAKE) --no-print-directory $$target || status=1; done; \
+	echo "$(if $(GRADE_SUFFIX),grade 1250,grade 1125): make signoff-grade $$([ $$status -eq 0 ] && echo passed || echo failed)"; \
 	exit $$status
 
 kvsu_bank-signoff: $(kvsu_bank_RESULTS)/6_final.gds $(BANK_VIEWS)/kvsu_bank.lef
@@ -301,11 +319,13 @@ kvsu-signoff: $(kvsu_RESULTS)/6_final.gds
 # flat timing on the sign-off runs' netlists and parasitics: setup at the slow corner and hold at
 # the fast one, in both modes, with the partitions' parasitics under each instance
 FLAT_MACRO_LIBS := $(NLDM)/fakeram_256x128.lib $(NLDM)/fakeram_256x64.lib
-FLAT_TIMING_OUT ?= $(SIGNOFF_OUT)/flat_timing
+FLAT_TIMING_OUT ?= $(SIGNOFF_OUT)/flat_timing$(GRADE_SUFFIX)
+CHECK_TOP_SIGNOFF = $(SIGNOFF_OUT)/$(CHECK_TOP)$(GRADE_SUFFIX)
+BANK_SIGNOFF_OUT = $(SIGNOFF_OUT)/$(BANK_CONFIG)
 flat_timing = MODE=$(1) CORNER=$(2) ROLE=$(3) LIBS="$(4) $(FLAT_MACRO_LIBS)" SDC=constraints/kvsu/$(1).sdc \
   TOP=kvsu INSTANCES="u_bank0 u_bank1 u_bank2 u_bank3" \
-  TOP_NETLIST=$(SIGNOFF_OUT)/$(CHECK_TOP)/layout/final.v TOP_SPEF=$(SIGNOFF_OUT)/$(CHECK_TOP)/parasitics/$(2).spef \
-  BLOCK_NETLIST=$(SIGNOFF_OUT)/kvsu_bank/layout/final.v BLOCK_SPEF=$(SIGNOFF_OUT)/kvsu_bank/parasitics/$(2).spef \
+  TOP_NETLIST=$(CHECK_TOP_SIGNOFF)/layout/final.v TOP_SPEF=$(CHECK_TOP_SIGNOFF)/parasitics/$(2).spef \
+  BLOCK_NETLIST=$(BANK_SIGNOFF_OUT)/layout/final.v BLOCK_SPEF=$(BANK_SIGNOFF_OUT)/parasitics/$(2).spef \
   $(ROUTER) $(5) > $(FLAT_TIMING_OUT)/$(1)_$(2).log 2>&1; status=$$?; \
   grep -h "^flat timing\|^FAIL" $(FLAT_TIMING_OUT)/$(1)_$(2).log; exit $$status
 
@@ -353,8 +373,8 @@ case-bump-sites:
 # the README's picture of the routed top, from the layouts of RUN and BANK_RUN under PICTURE_FLOW,
 # which can be the flow folder of another checkout
 PICTURE_FLOW ?= $(BUILD)
-PICTURE_DEF := $(PICTURE_FLOW)/kvsu/$(RUN)/results/6_final.def
-PICTURE_PARTITION := $(PICTURE_FLOW)/kvsu_bank/$(BANK_RUN)
+PICTURE_DEF := $(PICTURE_FLOW)/$(TOP_CONFIG)/$(RUN)/results/6_final.def
+PICTURE_PARTITION := $(PICTURE_FLOW)/$(BANK_CONFIG)/$(BANK_RUN)
 
 .PHONY: kvsu-overview-picture
 kvsu-overview-picture:

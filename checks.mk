@@ -4,11 +4,11 @@ COMMIT := $(shell git rev-parse --short HEAD)$(if $(shell git status --porcelain
 
 # the checks read the final layouts; CHECK_STAGE=3_placed runs them on the placed ones
 CHECK_STAGE ?= 6_final
-CHECKS := $(PROJECT)/build/checks/$(RUN)
-BANK_RESULTS := $(BUILD)/kvsu_bank/$(BANK_RUN)/results
+CHECKS := $(PROJECT)/build/checks$(GRADE_SUFFIX)/$(RUN)
+BANK_RESULTS := $(BUILD)/$(BANK_CONFIG)/$(BANK_RUN)/results
 SIGNOFF_OUT := $(PROJECT)/build/signoff
 NETLIST_kvsu_bank := $(BANK_RESULTS)/$(CHECK_STAGE).v
-CHECK_TOP_RESULTS := $(if $(filter kvsu_eco2,$(CHECK_TOP)),$(PROJECT)/build/eco2/results,$(kvsu_RESULTS))
+CHECK_TOP_RESULTS := $(if $(filter kvsu,$(CHECK_TOP)),$(kvsu_RESULTS),$(PROJECT)/build/$(CHECK_TOP:kvsu_%=%)/results)
 NETLIST_kvsu := $(CHECK_TOP_RESULTS)/$(CHECK_STAGE).v
 DEF_kvsu_bank := $(BANK_RESULTS)/$(CHECK_STAGE).def
 DEF_kvsu := $(CHECK_TOP_RESULTS)/$(CHECK_STAGE).def
@@ -40,17 +40,17 @@ check-scan-kvsu: $(CELL_MODELS)
 
 # four-state reset of the rtl and of the netlists
 check-xprop: check-xprop-rtl check-xprop-netlist
-CHECK_RTL := $(if $(filter kvsu_eco2,$(CHECK_TOP)),$(addprefix $(PROJECT)/build/eco2/src/,$(RTL_kvsu)),$(RTL_kvsu))
-check-xprop-rtl: $(CELL_MODELS) $(if $(filter kvsu_eco2,$(CHECK_TOP)),eco-sources)
+CHECK_RTL := $(if $(filter kvsu,$(CHECK_TOP)),$(RTL_kvsu),$(addprefix $(PROJECT)/build/$(CHECK_TOP:kvsu_%=%)/src/,$(RTL_kvsu)))
+check-xprop-rtl: $(CELL_MODELS) $(if $(filter kvsu,$(CHECK_TOP)),,eco-sources)
 	@scripts/check_xprop.sh rtl $(CHECKS)/xprop/rtl $(CHECK_RTL)
 check-xprop-netlist: $(CELL_MODELS)
 	@scripts/check_xprop.sh netlists $(CHECKS)/xprop/netlist $(NETLIST_kvsu_bank) $(NETLIST_kvsu)
 
-# read latency per partition and sub-bank; RECORD=1 renews the run records' copy of the report
+# read latency per partition and sub-bank; RECORD=1 renews the run records' copy of the grade's report
 check-latency: $(CELL_MODELS)
 	@RUN_NAME=$(RUN_NAME) COMMIT="$(COMMIT)" scripts/check_latency.sh $(CHECKS)/latency $(CHECKS)/latency/latency.rst \
 	  $(NETLIST_kvsu_bank) $(NETLIST_kvsu)
-	@if [ -n "$(RECORD)" ]; then cp $(CHECKS)/latency/latency.rst runs/latency.rst && echo "NOTE runs/latency.rst renewed"; fi
+	@if [ -n "$(RECORD)" ]; then cp $(CHECKS)/latency/latency.rst runs/latency$(GRADE_SUFFIX).rst && echo "NOTE runs/latency$(GRADE_SUFFIX).rst renewed"; fi
 
 # utilization of the placed partition, SLVT share, placement grid and channels of the layouts
 check-layout: $(if $(wildcard $(BANK_RESULTS)/3_placed.odb),$(PLACED_DEF_kvsu_bank))
@@ -72,7 +72,7 @@ layout_check = mkdir -p $(3) && for file in $(1) $(2) $(4); do \
 
 # static IR drop of both levels added on each rail, from the sign-off reports
 check-ir:
-	@python3 scripts/check_ir.py --partition $(SIGNOFF_OUT)/kvsu_bank/report.json --top $(SIGNOFF_OUT)/$(CHECK_TOP)/report.json \
+	@python3 scripts/check_ir.py --partition $(BANK_SIGNOFF_OUT)/report.json --top $(CHECK_TOP_SIGNOFF)/report.json \
 	  --layout $(CHECK_STAGE)
 
 # skew at the registers on both sides of the partition pins, flat, at every corner
@@ -82,7 +82,7 @@ SKEW_LIBS_TT := $(subst _SS_,_TT_,$(CELL_LIBS))
 SKEW_MACROS := $(NLDM)/fakeram_256x64.lib $(NLDM)/fakeram_256x128.lib
 
 check-skew:
-	@$(call skew_check,$(SIGNOFF_OUT)/kvsu_bank,$(SIGNOFF_OUT)/$(CHECK_TOP),$(CHECKS)/skew,)
+	@$(call skew_check,$(BANK_SIGNOFF_OUT),$(CHECK_TOP_SIGNOFF),$(CHECKS)/skew,)
 
 skew_check = mkdir -p $(3) && failed=0 && for corner in SS FF TT; do \
     for file in $(1)/layout/final.v $(2)/layout/final.v $(1)/parasitics/$$corner.spef $(2)/parasitics/$$corner.spef; do \
@@ -184,9 +184,9 @@ case-ir:
 	  --top tests/cases/ir_over/kvsu.json,VDD drops)
 
 case-skew:
-	@$(call case_inputs,$(foreach level,kvsu_bank $(CHECK_TOP),$(SIGNOFF_OUT)/$(level)/layout/final.v \
-	  $(foreach corner,SS FF TT,$(SIGNOFF_OUT)/$(level)/parasitics/$(corner).spef)))
-	@$(call expect_failure,$@,$(call skew_check,$(SIGNOFF_OUT)/kvsu_bank,$(SIGNOFF_OUT)/$(CHECK_TOP),$(CASES)/skew,$(PROJECT)/tests/cases/skew_late_partition.tcl),u_bank1 pins)
+	@$(call case_inputs,$(foreach level,$(BANK_SIGNOFF_OUT) $(CHECK_TOP_SIGNOFF),$(level)/layout/final.v \
+	  $(foreach corner,SS FF TT,$(level)/parasitics/$(corner).spef)))
+	@$(call expect_failure,$@,$(call skew_check,$(BANK_SIGNOFF_OUT),$(CHECK_TOP_SIGNOFF),$(CASES)/skew,$(PROJECT)/tests/cases/skew_late_partition.tcl),u_bank1 pins)
 
 # a spare input moved from its tie net onto a logic net, and the partition's XOR2x1 spares taken
 # out of its west part, which leaves the cells there beyond the reach

@@ -1,10 +1,10 @@
 # CI: every step runs, and the last line counts them
-CI_STEPS := ci-function-kvsu_bank ci-function-kvsu ci-function-kvsu_eco2 case-bench-irq-status ci-flow ci-equiv ci-early-kvsu_bank ci-early-kvsu \
-  check-floorplan-cases bump-sites-check ci-bank-reset ci-mutant-proof
+CI_STEPS := ci-function-kvsu_bank ci-function-kvsu ci-grade-kvsu_bank ci-grade-kvsu ci-flow ci-equiv ci-early-kvsu_bank ci-early-kvsu \
+  ci-early-grade check-floorplan-cases bump-sites-check ci-bank-reset ci-mutant-proof
 CI_OUT := $(PROJECT)/build/signoff
 CI_THREADS := 4
 
-.PHONY: ci ci-function-kvsu_bank ci-function-kvsu ci-function-kvsu_eco2 ci-early-kvsu_bank ci-early-kvsu
+.PHONY: ci ci-function-kvsu_bank ci-function-kvsu ci-grade-kvsu_bank ci-grade-kvsu ci-early-kvsu_bank ci-early-kvsu ci-early-grade
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -21,16 +21,23 @@ ci-function-kvsu_bank:
 ci-function-kvsu:
 	$(call ci_function,kvsu)
 
-# ECO 2's patched sources and bench, applied to a copy under build/
-ci-function-kvsu_eco2: eco-sources
-	$(call ci_function,kvsu_eco2)
+# The 1.25 GHz grade's configurations: the same sources and bench, so the lock and the design's
+# description alone; its bench runs at 0.8 ns in the sign-off runs.
+ci-grade-kvsu_bank:
+	signoff run signoff/kvsu_bank_1250.toml --only lock,design -j $(CI_THREADS) --out $(CI_OUT)/ci-kvsu_bank_1250
+ci-grade-kvsu:
+	signoff run signoff/kvsu_1250.toml --only lock,design -j $(CI_THREADS) --out $(CI_OUT)/ci-kvsu_1250
 
 # constraints and taps before routing: the partition as globally placed, the top as synthesized
 ci-early-kvsu_bank: $(kvsu_bank_RESULTS)/3_3_place_gp.def
-	signoff run signoff/kvsu_bank.toml --early $< -j $(CI_THREADS)
+	signoff run signoff/$(BANK_CONFIG).toml --early $< -j $(CI_THREADS) --out $(CI_OUT)/early-$(BANK_CONFIG)
 
 ci-early-kvsu: $(kvsu_DIR)/synth/kvsu.v
-	signoff run signoff/kvsu.toml --early $< -j $(CI_THREADS)
+	signoff run signoff/$(TOP_CONFIG).toml --early $< -j $(CI_THREADS) --out $(CI_OUT)/early-$(TOP_CONFIG)
+
+# the same early runs on the 1.25 GHz grade's own partition placement and top synthesis
+ci-early-grade:
+	@$(MAKE) --no-print-directory GRADE=1250 ci-early-kvsu_bank ci-early-kvsu
 
 # the partition alone through resets in mid-stream: its outputs are zero in reset, which the top's
 # pins cannot show

@@ -220,7 +220,7 @@ eco_flow = $(call stock_flow,kvsu) WORK_HOME=$(ECO) RESULTS_DIR=$(ECO_RESULTS) L
 $(ECO_RESULTS)/6_final.odb: $(call sha,$(ECO_RESULTS)/6_1_fill.odb)
 	@$(eco_flow) do-6_final.sdc do-6_report > $(ECO)/logs/final.log 2>&1 || { tail -40 $(ECO)/logs/final.log; false; }
 $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.v: $(ECO_RESULTS)/6_final.odb
-$(ECO_RESULTS)/6_final.gds: $(call sha,$(ECO_RESULTS)/6_final.odb $(BUILD)/kvsu_bank/$(BANK_RUN)/results/6_final.gds)
+$(ECO_RESULTS)/6_final.gds: $(call sha,$(ECO_RESULTS)/6_final.odb $(BUILD)/$(BANK_CONFIG)/$(BANK_RUN)/results/6_final.gds)
 	@$(eco_flow) do-gds > $(ECO)/logs/gds.log 2>&1 || { tail -40 $(ECO)/logs/gds.log; false; }
 	@ls -la $@
 
@@ -243,8 +243,8 @@ ECO_BENCH_RUNS ?= irq_status
 ECO_BENCH_FILES := $(addprefix $(ECO_SOURCES)/,model/kvsu_model.sv tb/kvsu_tb_assertions.sv tb/kvsu_tb.sv)
 ECO_MACRO_MODELS := $(ECO_SOURCES)/model/macros/fakeram_256x128.sv $(ECO_SOURCES)/model/macros/fakeram_256x64.sv
 eco_design_rtl = $(ECO_RTL)
-eco_design_synth = $(BUILD)/kvsu_bank/$(BANK_RUN)/results/6_final.v $(ECO)/synth/kvsu.v
-eco_design_routed = $(BUILD)/kvsu_bank/$(BANK_RUN)/results/6_final.v $(ECO_RESULTS)/6_final.v
+eco_design_synth = $(BUILD)/$(BANK_CONFIG)/$(BANK_RUN)/results/6_final.v $(ECO)/synth/kvsu.v
+eco_design_routed = $(BUILD)/$(BANK_CONFIG)/$(BANK_RUN)/results/6_final.v $(ECO_RESULTS)/6_final.v
 
 .PHONY: eco-netlist-bench
 eco-netlist-bench: $(CELL_MODELS) $(ECO_SOURCES)/applied.txt $(ECO)/synth/kvsu.v $(ECO_RESULTS)/6_final.v

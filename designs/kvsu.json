@@ -73,7 +73,8 @@
       "+test=reset_sweep",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=clear"
+      "+test=clear",
+      "+test=irq_status"
     ],
     "timescale": "1ns/1ps"
   },

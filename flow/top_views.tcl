@@ -15,7 +15,7 @@ rename views_set_driving_cell set_driving_cell
 read_spef $::env(SPEF)
 set_propagated_clock [all_clocks]
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $::env(VIEWS)/kvsu.lef
+  write_abstract_lef -bloat_occupied_layers $::env(VIEWS)/$::env(VIEW_NAME).lef
 }
 
 # The top is fed at bump sites and has no supply ports, so its model would have no supply pins.
@@ -26,4 +26,4 @@ foreach {name type} {VDD POWER VSS GROUND} {
   $port setSigType $type
   $port setIoType INOUT
 }
-write_timing_model -library_name kvsu_$corner -cell_name kvsu $::env(VIEWS)/kvsu_$corner.lib
+write_timing_model -library_name $::env(VIEW_NAME)_$corner -cell_name kvsu $::env(VIEWS)/$::env(VIEW_NAME)_$corner.lib

@@ -15,9 +15,8 @@ GROUP_NAMES = {"append": "append", "descriptors": "descriptors", "read_data": "r
 # The top's repair keeps its setup and hold margins on the abstract (--setup-margin, --hold-margin),
 # so an abstract that is optimistic by more than them can hide a flat miss.
 
-# the sign-off skew bound at the port registers, 5% of the period or 30 ps, and the top's share of the drop
-PERIOD_PS = 888.9
-SKEW_LIMIT_PS = max(0.05 * PERIOD_PS, 30.0)
+# the sign-off skew bound at the port registers is 5% of the grade's period (--period) or 30 ps;
+# the top's share of the drop
 TOP_DROP_PCT = 2.0
 
 # DEF orientations by their usual names
@@ -260,7 +259,9 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--setup-margin", type=float, required=True, help="the top's setup repair margin, ps")
     parser.add_argument("--hold-margin", type=float, required=True, help="the top's hold repair margin, ps")
+    parser.add_argument("--period", type=float, required=True, help="the grade's core clock period, ps")
     options = parser.parse_args()
+    skew_limit = max(0.05 * options.period, 30.0)
 
     try:
         size, pins = parse_lef(options.lef)
@@ -377,9 +378,9 @@ def main():
                 return 1
             estimate = pin + latency[corner]
             skew = inner - outer
-            if abs(skew) > SKEW_LIMIT_PS:
+            if abs(skew) > skew_limit:
                 faults.append(f"{name}, {corner} corner: its port registers are clocked {skew:+.1f} ps from the top's "
-                              f"registers, over {SKEW_LIMIT_PS:.1f} ps")
+                              f"registers, over {skew_limit:.1f} ps")
             clock_rows.append([f"``{name}``", corner, f"{inner:.1f}", f"{outer:.1f}", f"{skew:+.1f}", f"{estimate:.1f}",
                                f"{estimate - inner:+.1f}", f"{inner_count}, {outer_count}"])
 

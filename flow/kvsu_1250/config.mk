@@ -1,0 +1,2 @@
+# the top at 1.25 GHz: its settings at 1.125 GHz, with the changes below
+include $(PROJECT)/flow/kvsu/config.mk
