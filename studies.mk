@@ -175,3 +175,41 @@ spare-leakage:
 	  LEVEL=$$level LIBS="$(subst _SS_,_TT_,$(CELL_LIBS)) $$macros" ODB=$(BUILD)/$$level/$$run/results/6_final.odb \
 	    $(ROUTER) scripts/spare_leakage.tcl 2>&1 | grep "^spare leakage" || { echo "FAIL spare leakage of $$level"; exit 1; }; \
 	done
+
+# A grade's reading of a run's sign-off layouts at CORE_PERIOD: both levels flat, setup at the slow
+# corner and hold at the fast one, by unit (endpoints grouped by the register's instance path),
+# through the partition pins and between the clocks, with the worst paths' stages, cells by
+# threshold voltage and share of wire delay. Every endpoint must fall under a unit below.
+GRADE_READING_UNITS_kvsu_bank := u_append_buffer u_append_gen u_append_gen.u_walk u_read_gen u_read_gen.u_walk \
+  u_read_select g_subbank beat_ err_busy rst_n_q
+GRADE_READING_UNITS_kvsu := u_axi u_sequencer g_station*.u_read g_station*.u_append g_station*.u_desc u_crossbar \
+  u_east u_west u_errors u_reset st_ s_axi_ irq scan_out
+GRADE_READING_OUT ?= $(STUDIES)/grade_reading_$(CORE_PERIOD)
+GRADE_READING_PATHS ?= 12
+grade_reading = CHECK=$(1) CORNER=$(2) LIBS="$(3) $(FLAT_MACRO_LIBS)" SDC=constraints/kvsu/func.sdc TOP=kvsu \
+  INSTANCES="$(PARTITIONS)" TOP_NETLIST=$(SIGNOFF_OUT)/$(CHECK_TOP)/layout/final.v \
+  TOP_SPEF=$(SIGNOFF_OUT)/$(CHECK_TOP)/parasitics/$(2).spef BLOCK_NETLIST=$(BANK_SIGNOFF)/layout/final.v \
+  BLOCK_SPEF=$(BANK_SIGNOFF)/parasitics/$(2).spef UNITS_kvsu_bank="$(GRADE_READING_UNITS_kvsu_bank)" \
+  UNITS_kvsu="$(4)" PATHS=$(GRADE_READING_PATHS) OUT=$(5) $(6) \
+  $(ROUTER) scripts/grade_reading.tcl > $(5).log 2>&1; status=$$?; \
+  grep -h "^grade reading\|^FAIL" $(5).log; exit $$status
+
+# the coupling bound read the same way: the top alone with its partitions as their views and its
+# coupling doubled at the slow corner
+grade_reading_bound = $(call grade_reading,max,SS,$(COUPLING_TIMING_LIBS_SS),$(GRADE_READING_UNITS_kvsu),$(1),BLOCK_NETLIST= FACTOR=2)
+
+.PHONY: grade-reading case-grade-reading
+grade-reading:
+	@mkdir -p $(GRADE_READING_OUT)
+	@status=0; \
+	( $(call grade_reading,max,SS,$(CELL_LIBS),$(GRADE_READING_UNITS_kvsu),$(GRADE_READING_OUT)/SS) ) & setup=$$!; \
+	( $(call grade_reading,min,FF,$(FAST_CELL_LIBS),$(GRADE_READING_UNITS_kvsu),$(GRADE_READING_OUT)/FF) ) & hold=$$!; \
+	( $(call grade_reading_bound,$(GRADE_READING_OUT)/bound_SS) ) || status=1; \
+	wait $$setup || status=1; wait $$hold || status=1; exit $$status
+
+# bad input: the top's units without the west port, whose registers then fall under no unit
+check-cases: case-grade-reading
+case-grade-reading:
+	@$(call case_inputs,$(SIGNOFF_OUT)/$(CHECK_TOP)/layout/final.v $(BANK_SIGNOFF)/layout/final.v)
+	@mkdir -p $(CASES)/grade_reading
+	@$(call expect_failure,$@,$(call grade_reading,max,SS,$(CELL_LIBS),$$(cat tests/cases/grade_reading_units.txt),$(CASES)/grade_reading/SS),under no unit)
