@@ -78,3 +78,4 @@ eco2-3,2026-12-26,c04bcd2,kvsu,eco-route,,,,,0,,,ECO 2 on release-1.4's top prov
 release-1.4a,2026-12-27,123cd8a,kvsu_bank,signoff,56.0,0.0,13.3,0,0,3254,18092,release run of 1.4: make signoff RECORD=1 and make handoff from a clean checkout; SIGNOFF PASS (28 passed); layout as in release-1.4 (DEF b2d38fd8); placed utilization 52.1%; power 66.741 mW
 release-1.4a,2026-12-27,123cd8a,kvsu,signoff,88.1,0.0,6.6,0,0,4385,28066,SIGNOFF PASS (29 passed); layout as in release-1.4 (DEF b83f00f2); flat func +55.6/+6.6 shift +919.7/+6.6 ps; own checks 8 of 8; power 296.48 mW (aim missed by 0.42 mW); coupling bound +0.6/+2.6 ps met
 release-1.4a,2026-12-27,123cd8a,kvsu_eco2,signoff,88.1,0.0,6.6,0,0,4385,28066,ECO 2 on the routed top: plan 1 refused by the proof; plan 3 proved and routed; 13 spares; 117 nets routed again on M1 to M4; SIGNOFF PASS (30 passed); flat func +55.6/+6.6 shift +919.8/+6.6 ps; own checks 8 of 8 (13 spares used); power 296.479 mW; hand-off written from this top
+trial-800,2026-12-27,123cd8a,kvsu,reading,-35.7,-306.9,6.6,,,,,"release-1.4a layouts (kvsu_bank and kvsu) read flat at 800 ps: 30 endpoints fail in u_axi (-35.7; absolute 890 ps AXI budget), append walk (-33.3; 15 RVT stages), st_* (-13.4), append buffer (-7.1), u_sequencer and read walk (-4.5); hold +6.6; at 888.9 ps +55.6/+6.6 as sign-off; coupling bound -163.3/+2.6 ps (st_* -63.8, rd_data -34.2, rd_valid -31.0)"
