@@ -25,8 +25,8 @@ proc exit {{status 0}} {
 
 # The constraints time the ports from the register nearest the mean clock arrival. The other level's
 # wires move that mean by a picosecond or so, which can choose another register and with it another
-# reconvergence credit, up to 16 ps on the ports: a run given REFERENCE_PINS keeps the registers that
-# the level-alone run chose.
+# reconvergence credit (28.6 ps on the ports in run coupling-levels-1): a run given REFERENCE_PINS
+# keeps the registers that the level-alone run chose.
 set references {}
 if {[info exists ::env(REFERENCE_PINS)]} {
   set stream [open $::env(REFERENCE_PINS)]
