@@ -2,11 +2,11 @@
 # latency per clock, the differences that set the repair margins, the hold paths into the top's
 # station registers at a stage of the flow, and the coupling of the top's buses. They read a run's
 # layouts and sign-off outputs, and write under build/studies.
-STUDIES := $(PROJECT)/build/studies/$(RUN)
+STUDIES := $(PROJECT)/build/studies$(GRADE_SUFFIX)/$(RUN)
 STUDY_LIBS_SS := $(CELL_LIBS) $(NLDM)/fakeram_256x64.lib $(NLDM)/fakeram_256x128.lib
 STUDY_LIBS_FF := $(FAST_CELL_LIBS) $(NLDM)/fakeram_256x64.lib $(NLDM)/fakeram_256x128.lib
-BANK_SIGNOFF := $(SIGNOFF_OUT)/kvsu_bank
-TOP_SIGNOFF := $(SIGNOFF_OUT)/kvsu
+BANK_SIGNOFF = $(BANK_SIGNOFF_OUT)
+TOP_SIGNOFF = $(SIGNOFF_OUT)/$(TOP_CONFIG)
 PARTITIONS := u_bank0 u_bank1 u_bank2 u_bank3
 
 .PHONY: cell-census clock-figures margin-study station-paths
@@ -16,7 +16,7 @@ cell-census:
 	@for level in kvsu_bank kvsu; do \
 	  run=$(RUN); [ $$level = kvsu_bank ] && run=$(BANK_RUN); \
 	  TECH_LEF="$(word 1,$(TECH_LEFS))" LEFS="$(wordlist 2,9,$(TECH_LEFS)) $(MACRO_LEFS_kvsu) $(MACRO_LEFS_kvsu_bank)" \
-	    DEF=$(BUILD)/$$level/$$run/results/6_final.def OUT=$(STUDIES)/census_$$level.tsv \
+	    DEF=$(BUILD)/$$level$(GRADE_SUFFIX)/$$run/results/6_final.def OUT=$(STUDIES)/census_$$level.tsv \
 	    openroad -exit -no_init scripts/cell_census.tcl > $(STUDIES)/census_$$level.log 2>&1 \
 	    || { echo "FAIL cell census of $$level, see $(STUDIES)/census_$$level.log"; exit 1; }; \
 	  echo "== $$level"; cat $(STUDIES)/census_$$level.tsv; \
@@ -44,7 +44,7 @@ TOP_FAST_LIBS = $(FAST_CELL_LIBS) $(NLDM)/fakeram_256x128.lib $(MACRO_COPIES)/fa
 
 margin-study: $(MACRO_COPIES)/fakeram_256x64_fast.lib
 	@mkdir -p $(STUDIES)/margins
-	@( $(call margin_run,$(STUDY_LIBS_FF),$(BANK_SIGNOFF)/layout/final.v,kvsu_bank,$(BUILD)/kvsu_bank/$(BANK_RUN)/results/6_final.spef,,,constraints/kvsu_bank/func.sdc,$(STUDIES)/margins/kvsu_bank_flow.tsv,PORTS=1) ) & \
+	@( $(call margin_run,$(STUDY_LIBS_FF),$(BANK_SIGNOFF)/layout/final.v,kvsu_bank,$(BUILD)/$(BANK_CONFIG)/$(BANK_RUN)/results/6_final.spef,,,constraints/kvsu_bank/func.sdc,$(STUDIES)/margins/kvsu_bank_flow.tsv,PORTS=1) ) & \
 	( $(call margin_run,$(STUDY_LIBS_FF),$(BANK_SIGNOFF)/layout/final.v,kvsu_bank,$(BANK_SIGNOFF)/parasitics/FF.spef,,,constraints/kvsu_bank/func.sdc,$(STUDIES)/margins/kvsu_bank_signoff.tsv,PORTS=1) ) & \
 	( $(call margin_run,$(TOP_FAST_LIBS),$(TOP_SIGNOFF)/layout/final.v,kvsu,$(kvsu_RESULTS)/6_final.spef,,,constraints/kvsu/func.sdc,$(STUDIES)/margins/kvsu_flow.tsv,PORTS=1) ) & \
 	( $(call margin_run,$(TOP_FAST_LIBS),$(TOP_SIGNOFF)/layout/final.v,kvsu,$(TOP_SIGNOFF)/parasitics/FF.spef,,,constraints/kvsu/func.sdc,$(STUDIES)/margins/kvsu_signoff.tsv,PORTS=1) ) & \
@@ -172,7 +172,7 @@ spare-leakage:
 	@for level in kvsu_bank kvsu; do \
 	  run=$(RUN); [ $$level = kvsu_bank ] && run=$(BANK_RUN); \
 	  macros="$(NLDM)/fakeram_256x128.lib"; [ $$level = kvsu ] && macros="$(NLDM)/fakeram_256x64.lib $(BANK_VIEWS)/kvsu_bank_typical.lib"; \
-	  LEVEL=$$level LIBS="$(subst _SS_,_TT_,$(CELL_LIBS)) $$macros" ODB=$(BUILD)/$$level/$$run/results/6_final.odb \
+	  LEVEL=$$level LIBS="$(subst _SS_,_TT_,$(CELL_LIBS)) $$macros" ODB=$(BUILD)/$$level$(GRADE_SUFFIX)/$$run/results/6_final.odb \
 	    $(ROUTER) scripts/spare_leakage.tcl 2>&1 | grep "^spare leakage" || { echo "FAIL spare leakage of $$level"; exit 1; }; \
 	done
 

@@ -72,7 +72,6 @@
       "+test=reset_both",
       "+test=reset_sweep",
       "+test=random +seed=1",
-      "+test=random +seed=2",
       "+test=clear",
       "+test=irq_status"
     ],

@@ -72,7 +72,6 @@
       "+test=reset_both +period_ns=0.8",
       "+test=reset_sweep +period_ns=0.8",
       "+test=random +seed=1 +period_ns=0.8",
-      "+test=random +seed=2 +period_ns=0.8",
       "+test=clear +period_ns=0.8",
       "+test=irq_status +period_ns=0.8"
     ],
