@@ -1337,6 +1337,154 @@ is held low in ``shift``, at 8.6 ps (run clean-3). ``scan_en`` is now timed in `
 Scan and clock gating), and in run clean-4 the worst setup paths have 61.7 ps in the partition and
 91.8 ps at the top.
 
+Speed grades
+------------
+
+The unit is built in two speed grades from the same RTL and bench, in the same outline, with the
+same pins and pin order at both levels and the partition in the same four placements. The grade sets
+the core period, which the constraints read (``CORE_PERIOD``, in ps), the macro power estimates,
+the sign-off configurations and the build folders. ``make GRADE=1250`` builds the faster grade, and
+``make signoff`` builds and signs off both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - grade
+     - ``clk``
+     - ``axi_clk``
+     - shift
+     - macro power estimates, 256x128 / 256x64
+     - configurations
+   * - 1.125 GHz
+     - 888.9 ps
+     - 1,777.8 ps
+     - 5 ns
+     - 4.0 / 2.0 mW
+     - ``kvsu_bank``, ``kvsu``
+   * - 1.25 GHz
+     - 800 ps
+     - 1,600 ps
+     - 5 ns
+     - 4.45 / 2.23 mW
+     - ``kvsu_bank_1250``, ``kvsu_1250``
+
+The port budgets of the top keep their figures in ns at both grades, since the neighbours' paths
+do not shorten with the unit's clock. The uncertainties, the derates, the hold margins of 6 ps and
+the drop shares (0.5% for the partition, 2.0% for the top, 2.5% summed) are the same. The faster
+grade takes its cycle from the unit's own share: an AXI input path has 1,600 - 890 ps where it had
+1,777.8 - 890 ps.
+
+Release 1.4 at 800 ps
+~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4's layouts were read at 800 ps before any layout was built for the grade (run record
+trial-800). Flat setup fails by 35.7 ps at 30 endpoints, and hold is unchanged at +6.6 ps. Every
+``clk`` path loses 88.9 ps, and paths from the AXI inputs lose 177.8 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - worst setup at 800 ps
+     - worst path: stages, cells LVT / RVT / SLVT, wire share
+     - cause
+   * - AXI slave
+     - -35.7 ps
+     - ``s_axi_wvalid`` to ``write_fault``: 23 stages (20 buffers), 0 / 3 / 20, 9%
+     - the input budget of 890 ps is now 56% of ``axi_clk``, and the port drives three hold
+       buffers (168 ps) and a fanout tree
+   * - append walk
+     - -33.3 ps
+     - page address to address: 15 stages, 0 / 15 / 0, 0.2%
+     - logic depth in RVT (a carry chain of seven full adders); in LVT the path meets by 22.4 ps
+   * - east stream ports
+     - -13.4 ps
+     - ``u_east`` data to ``st_val1_data``: 3 stages, 1 / 2 / 0, 9%
+     - the output budget of 400 ps stays, and the wires run the length of the east column
+   * - append buffer
+     - -7.1 ps
+     - stored address to head: 12 stages, 0 / 12 / 0, 0.6%
+     - logic depth in RVT; in LVT it meets by 35.7 ps
+   * - sequencer
+     - -4.5 ps
+     - sync load to ``lead_ok``: 22 stages, 5 / 5 / 12, 6%
+     - logic depth, mostly SLVT already
+   * - read walk
+     - -4.5 ps
+     - group address to address: 14 stages, 0 / 14 / 0, 0.1%
+     - logic depth in RVT; in LVT it meets by 38.6 ps
+
+The SRAMs are not the cause: paths from the sub-bank macros meet by 485.5 ps and from the
+descriptor macros by 147.3 ps. Between the levels and the clocks every path meets at 800 ps, the
+least being ``axi_clk`` to ``clk`` at +11.7 ps. The coupling bound misses by 163.3 ps at 800 ps: the
+east streams by 63.8 ps, the read data by 34.2 ps, and the AXI inputs, which set the worst figure,
+by their budget. Most misses are logic depth in RVT cells, which the flow's repair can mend by
+threshold voltage and size, since the layouts of release 1.4 were repaired to 888.9 ps only.
+
+Plan
+~~~~
+
+The grade is built by the 1.125 GHz grade's flow with the grade's period, and with the changes
+below, each in the grade's settings (``flow/kvsu_bank_1250/config.mk``, ``flow/kvsu_1250/config.mk``)
+unless it serves both grades.
+
+Synthesis
+  Synthesis reads the period from the constraints, so the netlists are made for 800 ps. The first
+  layout run of the grade (run grade-1, with the 1.125 GHz settings) synthesized 12,760 cells in the
+  partition and 16,062 at the top, within 0.3% of the 1.125 GHz netlists, and its estimate met
+  800 ps in both.
+
+Threshold voltages
+  The cells are LVT, RVT and SLVT as at 1.125 GHz. Repair changes a cell's flavour only on a path
+  that misses, and takes LVT before SLVT, so SLVT goes only where LVT is not enough. In run grade-1
+  SLVT was 4.1% of the partition's cells and 8.4% of the top's own, against the specification's
+  32%. The layout check reads the share at each level.
+
+Coupling bound of the buses
+  The bound is timed as at 1.125 GHz: the top meets setup with its extracted coupling doubled at the
+  slow corner and hold with it left out at the fast one. In run grade-1 the bound missed by 53.7 ps
+  for setup (a scan input's long wire to ``u_bank3``, a chain hop into a read station, the AXI read
+  data and the append broadcast) and by 2.2 ps for hold, after the second routing pass had sized 356
+  cells. The fix comes before routing: from placement on, the top's timing and repairs count the
+  late edges that switching neighbours give each net, at the bound's factor of 2
+  (``COUPLING_ESTIMATE``), so that drivers and repeaters are chosen for the coupled wires before
+  they are routed. The second pass stays as a check of the routed layout, and the run records give
+  the bound before and after it.
+
+Supply drop at the top
+  The grade's currents are about 11% higher (74.05 mW per partition at the workload in run grade-1,
+  against 66.74 mW in release 1.4). Release 1.4's top dropped 1.755% on VSS, so the grade's would
+  reach about 1.95%, close to the top's share of 2.0%. The drop map of the grade's first full
+  sign-off decides the change to the M8 and M9 mesh: the strap width or pitch where the drop is set
+  by the mesh between bump sites, and the M7 straps where it is set at the partitions.
+
+Hold
+  Hold is repaired at the fast corner after every change of size and flavour, to 6 ps at both
+  levels, on extracted wires after detailed routing, with the clock ports driven as the constraints
+  drive them. The scan enable's paths, which the functional constraints hold at 0, are repaired
+  again with the enable free: in a rebuild of the 1.125 GHz top the enable missed hold into a
+  descriptor SRAM's chip enable by 58 ps in shift (run grade-1125-1). This change serves both grades.
+
+Partition inputs
+  The partition's minimum input delays are derived again on the grade's top, as the earliest flat
+  arrival at each group of pins with the delay at 0, less 6 ps. On the top of run grade-1 that gives
+  8 ps for the append inputs, 10 ps for the read descriptors, 13 ps for the append descriptors,
+  16 ps for the reset and 34 ps for the scan inputs, each below the 1.125 GHz figure. The
+  partition's constraints take the grade's figures, and the budgets manual gives both.
+
+Spares
+  The spare plan keeps its kinds and clusters, with the reach derived again from the grade's slack
+  (``make spare-slack`` on run grade-1). The tightest tenth percentile in the partition is the append
+  buffer's entry state, 85.2 ps, which an x1 driver meets at 13 um (84 ps). At the top it is the west
+  port's 113.9 ps, which less the repair margin of 15 ps allows 15 um (95 ps). The grids shrink
+  with the reach, to 12.096 um in the partition and 13.824 um at the top, and the spare check reads
+  the grade's reach.
+
+The aims are power at the workload at most 1.15 times the 1.125 GHz grade's of the same release run,
+the register means of ``clk`` and ``axi_clk`` within 8 ps at both corners, crossing hold of at least
+6 ps, the coupling bound met, and the top's repair cells and hold buffers tabled by kind beside the
+1.125 GHz grade's.
+
 RTL freeze
 ----------
 
