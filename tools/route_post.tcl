@@ -6,3 +6,13 @@ set ::clock_tree_built 1
 read_sdc $::env(CONSTRAINTS_SDC)
 set_propagated_clock [all_clocks]
 repair_routed_timing -hold_margin $::env(ROUTED_HOLD_MARGIN) -extract_args [list -ext_model_file $::env(RCX_RULES)]
+
+# The functional constraints hold the scan enable at 0, so no repair sees its hold paths, which sign-off
+# times in shift. Into the descriptor srams' chip enables they depend on where the enable's logic
+# lands: a rebuild of the 1.125 GHz top missed by 58 ps at the fast corner there (run grade-1125-1).
+# Hold is repaired once more with the enable free, and setup is left as it is, since the enable's
+# paths are timed at the 5 ns shift clock alone.
+unset_case_analysis [get_ports scan_en]
+repair_routed_timing -setup_margin -100000 -hold_margin $::env(ROUTED_HOLD_MARGIN) -skip_design \
+  -extract_args [list -ext_model_file $::env(RCX_RULES)]
+set_case_analysis 0 [get_ports scan_en]
