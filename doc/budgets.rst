@@ -108,28 +108,40 @@ pins.
 
    * - ports
      - least difference (run r12)
-     - minimum input delay
+     - minimum input delay, 1.125 GHz
      - least difference, release 1.3 (run release-1.3c)
+     - least difference at 1.25 GHz (run grade-1)
+     - minimum input delay, 1.25 GHz
    * - ``app_*``
      - 21.2 ps
      - 15 ps
      - 19.1 ps (``u_bank3/app_data[110]``)
+     - 14.1 ps (``u_bank3/app_data[12]``)
+     - 8 ps
    * - ``rdesc_*``
      - 18.0 ps
      - 12 ps
      - 25.5 ps (``u_bank1/rdesc_data[65]``)
+     - 16.9 ps (``u_bank3/rdesc_data[65]``)
+     - 10 ps
    * - ``adesc_*``
      - 28.8 ps
      - 22 ps
      - 33.3 ps (``u_bank1/adesc_data[26]``)
+     - 19.5 ps (``u_bank3/adesc_data[21]``)
+     - 13 ps
    * - ``rst_n``
      - 36.5 ps
      - 30 ps
      - 33.6 ps (``u_bank2/rst_n``)
+     - 22.3 ps (``u_bank3/rst_n``)
+     - 16 ps
    * - ``scan_in``
      - 51.9 ps
      - 45 ps
      - 49.5 ps (``u_bank2/scan_in[3]``)
+     - 40.2 ps (``u_bank2/scan_in[7]``)
+     - 34 ps
 
 The first derivation, on the top of run r1 with the partition of release 1.2 and a margin of 12 ps,
 gave 8, 17, 26, 25 and 55 ps; the differences moved by up to 20 ps between tops until the clock

@@ -13,7 +13,8 @@ def fail(message):
 
 
 def table_delays(path):
-    """{group: delay in ps} from the list table of the section Minimum input delays."""
+    """{period in ps: {group: delay in ps}} from the list table of the section Minimum input delays,
+    one column 'minimum input delay, F GHz' for each grade."""
     lines = open(path).read().splitlines()
     try:
         start = lines.index("Minimum input delays")
@@ -30,7 +31,7 @@ def table_delays(path):
     in_table = False
     for line in section:
         if line.startswith(".. list-table::"):
-            if rows and any("minimum input delay" in cell for cell in rows[0]):
+            if rows and any(cell.startswith("minimum input delay") for cell in rows[0]):
                 break
             rows, row, in_table = [], None, True
             continue
@@ -46,38 +47,57 @@ def table_delays(path):
         elif line.strip() and not line.startswith("   :") and row is not None \
                 and not line.startswith("       "):
             in_table = False
-    if not rows or not any("minimum input delay" in cell for cell in rows[0]):
-        raise ValueError(f"{path}: no list table with a column 'minimum input delay' in the section")
+    if not rows or not any(cell.startswith("minimum input delay") for cell in rows[0]):
+        raise ValueError(f"{path}: no list table with a column 'minimum input delay, F GHz' in the section")
     header = rows[0]
-    column = [i for i, cell in enumerate(header) if cell == "minimum input delay"]
-    if len(column) != 1:
-        raise ValueError(f"{path}: the column 'minimum input delay' is not found once in {header}")
-    delays = {}
+    columns = {}
+    for index, cell in enumerate(header):
+        if not cell.startswith("minimum input delay"):
+            continue
+        grade = re.fullmatch(r"minimum input delay, (\d+(?:\.\d+)?) GHz", cell)
+        if not grade:
+            raise ValueError(f"{path}: the column '{cell}' names no grade ('minimum input delay, F GHz')")
+        columns[round(1000.0 / float(grade.group(1)), 1)] = index
+    delays = {period: {} for period in columns}
     for row in rows[1:]:
         if len(row) != len(header):
             raise ValueError(f"{path}: row {row} has {len(row)} cells, the header {len(header)}")
         group = re.fullmatch(r"``([A-Za-z_]+\*?)``", row[0])
-        value = re.fullmatch(r"(\d+(?:\.\d+)?) ps", row[column[0]])
-        if not group or not value:
+        if not group:
             raise ValueError(f"{path}: cannot read the row {row}")
-        delays[group.group(1).rstrip("*")] = float(value.group(1))
+        for period, index in columns.items():
+            value = re.fullmatch(r"(\d+(?:\.\d+)?) ps", row[index])
+            if not value:
+                raise ValueError(f"{path}: cannot read the row {row}")
+            delays[period][group.group(1).rstrip("*")] = float(value.group(1))
         NAMES[group.group(1).rstrip("*")] = group.group(1)
     return delays
 
 
 def sdc_delays(path):
-    """{group: delay in ps} from the set_input_delay -min lines of an SDC file."""
+    """{period in ps: {group: delay in ps}} from the table of minimum input delays of an SDC file,
+    one line 'PERIOD {PORTS DELAY ...}' for each grade."""
     delays = {}
-    for line in open(path):
-        if "set_input_delay" not in line or "-min" not in line:
-            continue
-        match = re.search(r"-min\s+(\d+(?:\.\d+)?)\s+\[get_ports\s+\{?([A-Za-z_]+\*?)\}?\]", line)
-        if not match:
+    text = open(path).read()
+    table = re.search(r"set minimum_inputs \[dict get \{\n(.*?)\n\} \$::env\(CORE_PERIOD\)\]", text, re.S)
+    if not table:
+        raise ValueError(f"{path}: no table 'set minimum_inputs [dict get {{...}} $::env(CORE_PERIOD)]'")
+    for line in table.group(1).splitlines():
+        entry = re.fullmatch(r"\s*(\d+(?:\.\d+)?) \{(.*)\}\s*", line)
+        if not entry:
             raise ValueError(f"{path}: cannot read '{line.strip()}'")
-        delays[match.group(2).rstrip("*")] = float(match.group(1))
-        NAMES.setdefault(match.group(2).rstrip("*"), match.group(2))
-    if not delays:
-        raise ValueError(f"{path}: no set_input_delay -min")
+        words = entry.group(2).split()
+        if len(words) % 2:
+            raise ValueError(f"{path}: '{line.strip()}' does not pair ports with delays")
+        grade = {}
+        for ports, delay in zip(words[0::2], words[1::2]):
+            if not re.fullmatch(r"[A-Za-z_]+\*?", ports) or not re.fullmatch(r"\d+(?:\.\d+)?", delay):
+                raise ValueError(f"{path}: cannot read '{ports} {delay}' in '{line.strip()}'")
+            grade[ports.rstrip("*")] = float(delay)
+            NAMES.setdefault(ports.rstrip("*"), ports)
+        delays[round(float(entry.group(1)), 1)] = grade
+    if re.search(r"set_input_delay[^\n]*-min\s+\d", text.replace("-min 0 ", "")):
+        raise ValueError(f"{path}: a minimum input delay stands outside the table")
     return delays
 
 
@@ -91,19 +111,28 @@ def main(argv):
     except (OSError, ValueError) as error:
         return fail(str(error))
     failed = 0
-    for path, delays in sdcs.items():
-        for group, delay in sorted(table.items()):
-            if group not in delays:
-                failed += fail(f"{NAMES[group]} has {delay:g} ps in the manual and no minimum delay in {path}")
-            elif delays[group] != delay:
-                failed += fail(f"{NAMES[group]} has {delay:g} ps in the manual and {delays[group]:g} ps in {path}")
-        for group, delay in sorted(delays.items()):
-            if delay > 0 and group not in table:
-                failed += fail(f"{NAMES[group]} has {delay:g} ps in {path} and no row in the manual")
+    for path, grades in sdcs.items():
+        for period in sorted(set(table) | set(grades)):
+            if period not in table:
+                failed += fail(f"{path} has minimum delays for a period of {period:g} ps, and the manual no column")
+                continue
+            if period not in grades:
+                failed += fail(f"the manual has a column for a period of {period:g} ps, and {path} no line")
+                continue
+            delays = grades[period]
+            for group, delay in sorted(table[period].items()):
+                if group not in delays:
+                    failed += fail(f"{NAMES[group]} has {delay:g} ps in the manual at {period:g} ps and no minimum delay in {path}")
+                elif delays[group] != delay:
+                    failed += fail(f"{NAMES[group]} has {delay:g} ps in the manual at {period:g} ps and {delays[group]:g} ps in {path}")
+            for group, delay in sorted(delays.items()):
+                if delay > 0 and group not in table[period]:
+                    failed += fail(f"{NAMES[group]} has {delay:g} ps in {path} at {period:g} ps and no row in the manual")
     if failed:
         return 1
-    groups = ", ".join(f"{NAMES[group]} {delay:g}" for group, delay in sorted(table.items()))
-    print(f"PASS budgets manual: minimum input delays ({groups} ps) as in {len(sdcs)} SDC files")
+    for period in sorted(table, reverse=True):
+        groups = ", ".join(f"{NAMES[group]} {delay:g}" for group, delay in sorted(table[period].items()))
+        print(f"PASS budgets manual: minimum input delays at {period:g} ps ({groups} ps) as in {len(sdcs)} SDC files")
     return 0
 
 

@@ -18,6 +18,7 @@ vars = { CORE_PERIOD = "888.9" }
 [[mode]]
 name = "shift"
 sdc = ["constraints/kvsu_bank/shift.sdc"]
+vars = { CORE_PERIOD = "888.9" }
 
 [[macro]]
 name = "fakeram_256x128"

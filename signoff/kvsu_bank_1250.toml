@@ -18,6 +18,7 @@ vars = { CORE_PERIOD = "800" }
 [[mode]]
 name = "shift"
 sdc = ["constraints/kvsu_bank/shift.sdc"]
+vars = { CORE_PERIOD = "800" }
 
 [[macro]]
 name = "fakeram_256x128"
@@ -28,27 +29,27 @@ model = ["model/macros/fakeram_256x128.sv"]
 name = "fakeram_256x64"
 model = ["model/macros/fakeram_256x64.sv"]
 
-# Port budgets, split with the top's stations, and the minimum input delays that the top's layout
+# Port budgets, split with the top's stations, and the minimum input delays that the grade's top
 # gives (the budgets manual). Each group's entry comes before the mode's entry for every port.
 [[timing.port]]
 name = ["app_*"]
 modes = ["func"]
-input_ns = [0.015, 0.40]
+input_ns = [0.008, 0.40]
 
 [[timing.port]]
 name = ["rdesc_*"]
 modes = ["func"]
-input_ns = [0.012, 0.40]
+input_ns = [0.010, 0.40]
 
 [[timing.port]]
 name = ["adesc_*"]
 modes = ["func"]
-input_ns = [0.022, 0.40]
+input_ns = [0.013, 0.40]
 
 [[timing.port]]
 name = ["rst_n"]
 modes = ["func"]
-input_ns = [0.030, 0.40]
+input_ns = [0.016, 0.40]
 
 [[timing.port]]
 name = ["rd_*", "err_*"]
@@ -58,7 +59,7 @@ output_ns = [0.0, 0.40]
 [[timing.port]]
 name = ["scan_in*"]
 modes = ["func"]
-input_ns = [0.045, 0.55]
+input_ns = [0.034, 0.55]
 
 [[timing.port]]
 name = ["scan_out*"]
@@ -74,27 +75,27 @@ load_ff = 5.0
 [[timing.port]]
 name = ["app_*"]
 modes = ["shift"]
-input_ns = [0.015, 1.0]
+input_ns = [0.008, 1.0]
 
 [[timing.port]]
 name = ["rdesc_*"]
 modes = ["shift"]
-input_ns = [0.012, 1.0]
+input_ns = [0.010, 1.0]
 
 [[timing.port]]
 name = ["adesc_*"]
 modes = ["shift"]
-input_ns = [0.022, 1.0]
+input_ns = [0.013, 1.0]
 
 [[timing.port]]
 name = ["rst_n"]
 modes = ["shift"]
-input_ns = [0.030, 1.0]
+input_ns = [0.016, 1.0]
 
 [[timing.port]]
 name = ["scan_in*"]
 modes = ["shift"]
-input_ns = [0.045, 1.0]
+input_ns = [0.034, 1.0]
 
 [[timing.port]]
 name = ["*"]

@@ -26,17 +26,20 @@ set outputs [get_ports {rd_* err_*}]
 set_input_delay {*}$outside -max 400 $inputs
 
 # Minimum input delays: the top's earliest arrival at each group of pins in the shortest of the
-# four placements, as flat hold reads it against this level's own, less 6 ps (budgets).
-set_input_delay {*}$outside -min 15 [get_ports app_*]
-set_input_delay {*}$outside -min 12 [get_ports rdesc_*]
-set_input_delay {*}$outside -min 22 [get_ports adesc_*]
-set_input_delay {*}$outside -min 30 [get_ports rst_n]
+# four placements, as flat hold reads it against this level's own, less 6 ps (budgets), for the
+# grade of the period.
+set minimum_inputs [dict get {
+  888.9 {app_* 15 rdesc_* 12 adesc_* 22 rst_n 30 scan_in* 45}
+  800 {app_* 8 rdesc_* 10 adesc_* 13 rst_n 16 scan_in* 34}
+} $::env(CORE_PERIOD)]
+foreach {ports delay} $minimum_inputs {
+  set_input_delay {*}$outside -min $delay [get_ports $ports]
+}
 set_output_delay {*}$outside -max 400 $outputs
 set_output_delay {*}$outside -min 0 $outputs
 
 # scan ports come from the top's own ports, 300 ps after the clock and across the top
 set_input_delay {*}$outside -max 550 [get_ports scan_in*]
-set_input_delay {*}$outside -min 45 [get_ports scan_in*]
 
 # The scan enable is low in functional use and switches only between shift and capture, under the
 # 5 ns shift clock, so its paths are timed in shift mode alone.

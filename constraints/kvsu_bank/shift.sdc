@@ -21,12 +21,15 @@ set inputs [delete_from_list [all_inputs] [get_ports {clk scan_en}]]
 set_input_delay {*}$outside -max 1000 $inputs
 
 # Minimum input delays: the top's earliest arrival at each group of pins in the shortest of the
-# four placements, as flat hold reads it against this level's own, less 6 ps (budgets).
-set_input_delay {*}$outside -min 15 [get_ports app_*]
-set_input_delay {*}$outside -min 12 [get_ports rdesc_*]
-set_input_delay {*}$outside -min 22 [get_ports adesc_*]
-set_input_delay {*}$outside -min 30 [get_ports rst_n]
-set_input_delay {*}$outside -min 45 [get_ports scan_in*]
+# four placements, as flat hold reads it against this level's own, less 6 ps (budgets), for the
+# grade of the period.
+set minimum_inputs [dict get {
+  888.9 {app_* 15 rdesc_* 12 adesc_* 22 rst_n 30 scan_in* 45}
+  800 {app_* 8 rdesc_* 10 adesc_* 13 rst_n 16 scan_in* 34}
+} $::env(CORE_PERIOD)]
+foreach {ports delay} $minimum_inputs {
+  set_input_delay {*}$outside -min $delay [get_ports $ports]
+}
 
 # the scan enable switches between shift and capture under this clock, and reaches the partition
 # through the top's enable tree after the top's own 1.0 ns
