@@ -98,8 +98,8 @@ skew_check = mkdir -p $(3) && failed=0 && for corner in SS FF TT; do \
 
 # spare cells of each level: tie-offs, scan chains, reach and counts against the plan of the
 # specification's table, less the spares that an ECO has used
-SPARE_REACH_kvsu_bank := 18
-SPARE_REACH_kvsu := 22
+SPARE_REACH_kvsu_bank := $(if $(GRADE_SUFFIX),13,18)
+SPARE_REACH_kvsu := $(if $(GRADE_SUFFIX),15,22)
 SPARE_PLAN_kvsu_bank := INVx1_ASAP7_75t_L:288 INVx3_ASAP7_75t_L:108 BUFx2_ASAP7_75t_L:108 BUFx4_ASAP7_75t_L:108 \
   NAND2x1_ASAP7_75t_L:252 NOR2x1_ASAP7_75t_L:252 AND2x2_ASAP7_75t_L:108 OR2x2_ASAP7_75t_L:108 AOI21x1_ASAP7_75t_L:144 \
   OAI21x1_ASAP7_75t_L:144 AO22x1_ASAP7_75t_L:108 XOR2x1_ASAP7_75t_L:108 DFFHQNx1_ASAP7_75t_L:108 TIELOx1_ASAP7_75t_L:252 \

@@ -187,8 +187,8 @@ GRADE_READING_UNITS_kvsu := u_axi u_sequencer g_station*.u_read g_station*.u_app
 GRADE_READING_OUT ?= $(STUDIES)/grade_reading_$(CORE_PERIOD)
 GRADE_READING_PATHS ?= 12
 grade_reading = CHECK=$(1) CORNER=$(2) LIBS="$(3) $(FLAT_MACRO_LIBS)" SDC=constraints/kvsu/func.sdc TOP=kvsu \
-  INSTANCES="$(PARTITIONS)" TOP_NETLIST=$(SIGNOFF_OUT)/$(CHECK_TOP)/layout/final.v \
-  TOP_SPEF=$(SIGNOFF_OUT)/$(CHECK_TOP)/parasitics/$(2).spef BLOCK_NETLIST=$(BANK_SIGNOFF)/layout/final.v \
+  INSTANCES="$(PARTITIONS)" TOP_NETLIST=$(CHECK_TOP_SIGNOFF)/layout/final.v \
+  TOP_SPEF=$(CHECK_TOP_SIGNOFF)/parasitics/$(2).spef BLOCK_NETLIST=$(BANK_SIGNOFF)/layout/final.v \
   BLOCK_SPEF=$(BANK_SIGNOFF)/parasitics/$(2).spef UNITS_kvsu_bank="$(GRADE_READING_UNITS_kvsu_bank)" \
   UNITS_kvsu="$(4)" PATHS=$(GRADE_READING_PATHS) OUT=$(5) $(6) \
   $(ROUTER) scripts/grade_reading.tcl > $(5).log 2>&1; status=$$?; \
@@ -210,6 +210,25 @@ grade-reading:
 # bad input: the top's units without the west port, whose registers then fall under no unit
 check-cases: case-grade-reading
 case-grade-reading:
-	@$(call case_inputs,$(SIGNOFF_OUT)/$(CHECK_TOP)/layout/final.v $(BANK_SIGNOFF)/layout/final.v)
+	@$(call case_inputs,$(CHECK_TOP_SIGNOFF)/layout/final.v $(BANK_SIGNOFF)/layout/final.v)
 	@mkdir -p $(CASES)/grade_reading
 	@$(call expect_failure,$@,$(call grade_reading,max,SS,$(CELL_LIBS),$$(cat tests/cases/grade_reading_units.txt),$(CASES)/grade_reading/SS),under no unit)
+
+# The top's static drop on a rail for a grid, from a layout with that grid (a floorplan serves) and
+# the instance powers of a sign-off run, fed at the bump sites: what the M8 pitch of the 1.25 GHz
+# grade was chosen by. GRID_DEF, GRID_POWER and GRID_PARTITION_MW name the inputs.
+GRID_DEF ?= $(kvsu_RESULTS)/2_floorplan.def
+GRID_POWER ?= $(TOP_SIGNOFF)/power/instances.tsv
+GRID_PARTITION_MW ?= $(shell python3 -c "import json; print(json.load(open('$(BANK_SIGNOFF)/report.json'))['figures']['power_mw'])" 2>/dev/null)
+.PHONY: grid-drop
+grid-drop: $(GRID_DEF)
+	@mkdir -p $(STUDIES)
+	@for file in $(GRID_POWER) $(BUMP_SITES); do [ -f $$file ] || { echo "FAIL grid drop: no $$file"; exit 1; }; done
+	@[ -n "$(GRID_PARTITION_MW)" ] || { echo "FAIL grid drop: no partition power, give GRID_PARTITION_MW"; exit 1; }
+	@for net in VDD VSS; do \
+	  PLATFORM_DIR=$(PLATFORM_DIR) LEFS="$(TECH_LEFS) $(MACRO_LEFS_kvsu) $(LEF)/fakeram_256x128.lef" DEF=$(GRID_DEF) \
+	    POWER_TABLE=$(GRID_POWER) PARTITION_MW=$(GRID_PARTITION_MW) NET=$$net BUMPS=$(BUMP_SITES) OUT=$(STUDIES)/grid_drop_$$net \
+	    openroad -exit -no_init scripts/grid_drop.tcl > $(STUDIES)/grid_drop_$$net.log 2>&1 \
+	    || { tail -5 $(STUDIES)/grid_drop_$$net.log; exit 1; }; \
+	  grep "^grid drop" $(STUDIES)/grid_drop_$$net.log; \
+	done

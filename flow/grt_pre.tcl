@@ -33,8 +33,10 @@ if {[info exists ::env(SPACED_PORTS)]} {
   set block [ord::get_db_block]
   create_ndr -name double_spacing -spacing *2
   set spaced {}
-  foreach port $::env(SPACED_PORTS) {
-    lappend spaced {*}[spaced_nets [[$block findBTerm $port] getNet]]
+  foreach pattern $::env(SPACED_PORTS) {
+    foreach port [$block getBTerms] {
+      if {[string match $pattern [$port getName]]} { lappend spaced {*}[spaced_nets [$port getNet]] }
+    }
   }
   foreach net [$block getNets] {
     foreach pattern $::env(SPACED_NETS) {

@@ -32,8 +32,10 @@ model = ["model/macros/fakeram_256x128.sv"]
 
 [[macro]]
 name = "kvsu_bank"
+# the grade's partition: its layout, views and sign-off run (for its power and the levels check)
 lef = "build/flow/kvsu_bank_1250/$bank_run/views/kvsu_bank.lef"
 gds = "build/flow/kvsu_bank_1250/$bank_run/results/6_final.gds"
+report = "build/signoff/kvsu_bank_1250/report.json"
 lib = { slow = "build/flow/kvsu_bank_1250/$bank_run/views/kvsu_bank_slow.lib", typical = "build/flow/kvsu_bank_1250/$bank_run/views/kvsu_bank_typical.lib", fast = "build/flow/kvsu_bank_1250/$bank_run/views/kvsu_bank_fast.lib" }
 
 [[crossing]]

@@ -38,6 +38,8 @@ export SCAN_EXCLUDE = ^u_reset\.u_(core|axi)_sync\.
 export PLACE_DENSITY = 0.55
 
 # signals route to M7 over the partitions; M8 and M9 carry the supply mesh
+# The M8 straps' pitch (um); M9 keeps 8.64 um, as the bump sites' feed points lie on its straps.
+export MESH_M8_PITCH ?= 8.64
 export MAX_ROUTING_LAYER = M7
 export LAYER_RC_FILE = $(PROJECT)/flow/kvsu/set_rc.tcl
 

@@ -18,7 +18,8 @@ add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.192 -pitch 5.4 -offs
 # The bump sites of the integration notes sit between two straps of their net, which puts the
 # VDD straps' centres at 2.16 + 8.64 n um and the VSS ones at 6.48 + 8.64 n um, in x on M9 and in y
 # on M8. Offsets count from the core's corner (1.728, 2.16) to the centre of the first VSS strap.
-add_pdn_stripe -grid core -layer M8 -width 1.728 -spacing 2.592 -pitch 8.64 -offset 4.32 -starts_with GROUND
+add_pdn_stripe -grid core -layer M8 -width 1.728 -spacing [expr {$::env(MESH_M8_PITCH) / 2 - 1.728}] \
+  -pitch $::env(MESH_M8_PITCH) -offset 4.32 -starts_with GROUND
 add_pdn_stripe -grid core -layer M9 -width 1.728 -spacing 2.592 -pitch 8.64 -offset 4.752 -starts_with GROUND
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

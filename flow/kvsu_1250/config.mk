@@ -1,2 +1,21 @@
 # the top at 1.25 GHz: its settings at 1.125 GHz, with the changes below
 include $(PROJECT)/flow/kvsu/config.mk
+
+# Spares on a finer grid, as the reach shrinks to 15 um with the grade's slack (specification, Speed
+# grades).
+export SPARE_PITCH = 13.824
+
+# The coupling bound at 800 ps (specification, Speed grades). With the 1.125 GHz settings it missed by
+# 53.7 ps on a scan input's long net to u_bank3 (half of its delay in the wire), by 24.0 ps on another
+# into a read station, by 12.8 ps on the append broadcast and by 16.6 ps on a path from clk to
+# axi_clk whose two trees share no cell (run grade-1). Before routing, the scan inputs' nets, the
+# append broadcast's long runs and every net of the clock trees keep a free track beside them too.
+export SPACED_PORTS = rst_n axi_rst_n scan_in*
+export SPACED_NETS = clk_partitions clk_partition_delay_net_* *_clock_line clknet_*
+export SPACED_DRIVERS = u_bank*/rd_* g_station*u_read.beat_*/QN u_east*/QN u_west.beat_*/QN
+
+# M8 straps every 4.32 um in place of 8.64 um: the grade's currents, 11% above the 1.125 GHz grade's,
+# would drop the top's VSS by about 1.94% against its share of 2.0%. By scripts/grid_drop.tcl on the
+# grade's floorplan, fed at the bump sites with run grade-1's power, the drop at u_bank2 falls from
+# 1.839% to 1.440%. M9 keeps its pitch, so the bump sites and their feed points stay as they are.
+export MESH_M8_PITCH = 4.32
