@@ -19,3 +19,8 @@ export SPACED_DRIVERS = u_bank*/rd_* g_station*u_read.beat_*/QN u_east*/QN u_wes
 # grade's floorplan, fed at the bump sites with run grade-1's power, the drop at u_bank2 falls from
 # 1.839% to 1.440%. M9 keeps its pitch, so the bump sites and their feed points stay as they are.
 export MESH_M8_PITCH = 4.32
+
+# Hold after routing aims 12 ps past zero in place of 6: the bound's hold half, timed with the
+# coupling left out at the fast corner, missed by 2.2 ps at a command input register (run grade-1),
+# whose hold the coupling of its port net had lengthened by about 8 ps.
+export ROUTED_HOLD_MARGIN = 12
