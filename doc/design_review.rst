@@ -18,7 +18,10 @@ against the partition's constraints after the release run. Rows S1 to S11 come f
 the plans of release 1.4 (spare cells at both levels and ECO 2 as a metal-only change), which worked
 its cases from the requirements and the plans on release 1.3's routed layouts, its sign-off
 reports and the kit's slow tables. Rows E11 and E12 record faults of ECO 2's flow that the sign-off
-of its first release build found (run release-1.4), read from that build's layout and reports.
+of its first release build found (run release-1.4), read from that build's layout and reports. Rows
+G1 to G11 come from the review of the plan of the 1.25 GHz grade (release 1.5), which worked its
+cases from the requirements, the plan and the grade's limits and constraints, by hand and with the
+kit's slow tables.
 
 A test named below is a run of the top-level testbench ``kvsu_tb``, which compares the unit with the
 reference model in every cycle, or a property of ``kvsu_tb_assertions``, which holds in every run.
@@ -613,6 +616,88 @@ mended after it. A row covered by a check says which run of that check on record
      - low
      - The specification gives the reason for LVT spares: they drive the new wires fastest.
      - None; a matter of the documents.
+   * - G1
+     - The top's drop was left to the grade's first sign-off: 1.755% on VSS in release 1.4 times the
+       grade's 1.11 times the current gives 1.95%, and the power aim's 1.15 gives 2.02%, over the
+       top's share of 2.0%. Wider straps gain at most 4% before their vias need two cuts.
+     - high
+     - The M8 pitch is derived before the grade's layout from the drop on its floorplan
+       (``scripts/grid_drop.tcl``, fed at the bump sites with run grade-1's power): 4.32 um in
+       place of 8.64 um takes the drop at ``u_bank2`` from 1.839% to 1.440%. M9 and the bump sites
+       stay as they are.
+     - Sign-off ir of ``kvsu_1250`` and ``make check-ir`` on the grade.
+   * - G2
+     - A change that serves both grades rebuilds the 1.125 GHz top, whose routed layout ECO 2 was
+       made on, so ECO 2 no longer starts from it.
+     - high
+     - No change: the 1.125 GHz grade is rebuilt from the RTL that now holds ECO 2, as the release
+       requires, so its routed top changes in any case. ECO 2 leaves ``make signoff``, release 1.4's
+       commit rebuilds it, and ``eco/start.sha256`` names the new top. The change to the routed
+       repair carries its reason (the scan enable's hold into the descriptor SRAMs, which missed by
+       58.5 ps at the fast corner in the rebuild).
+     - Sign-off of ``kvsu`` in the release run; the ECO cases on the new top.
+   * - G3
+     - The bound's hold half has no fix: run grade-1 missed it by 2.2 ps, and sizing for the setup
+       half makes data earlier.
+     - medium
+     - The grade's top repairs hold after routing to 12 ps in place of 6 ps, which covers the
+       about 8 ps by which coupling lengthened that path.
+     - ``make coupling-timing`` on the grade's layouts.
+   * - G4
+     - The partition's minimum input delays come from run grade-1's top, built before the grade's
+       changes, which can make arrivals earlier by more than the 6 ps margin.
+     - medium
+     - The delays are read again on the grade's final top (``make partition-inputs``), and the
+       partition is rebuilt once if they fall; flat hold at the partition pins stays the gate.
+     - ``make partition-inputs`` and flat timing on the grade's release layouts.
+   * - G5
+     - The grade's plan does not measure the coupling between the levels, which the grade must.
+     - medium
+     - ``make coupling-levels`` runs on the grade's own layouts, at both corners, in all four
+       placements.
+     - The run record of the coupling between the levels on the grade.
+   * - G6
+     - The scan data paths into SI pins are timed in the functional mode, where they never switch,
+       and two of them set the bound's worst misses.
+     - medium
+     - No exception: a false path on every SI pin would be a blanket exception, and the scan ports'
+       functional budgets stand in the constraints. The scan inputs' nets keep a free track beside
+       them instead.
+     - ``make coupling-timing`` on the grade's layouts.
+   * - G7
+     - Sizing chosen on the routed layout can be credited to the bound, which the grade's
+       requirements do not count.
+     - low
+     - The run records give the bound on the first routed layout, which only the fixes made before
+       routing shape, beside the bound after the second pass, and say which one meets.
+     - The grade's run records.
+   * - G8
+     - Nothing holds SLVT to paths that miss without it, and the clock roots' trim takes SLVT on
+       paths that do not miss.
+     - low
+     - Not fixed by a check. Repair takes a faster flavour only on a path that misses, and the
+       trim's SLVT buffers set a clock root's arrival; the layout check reads the share at each
+       level against the limit.
+     - ``make check-layout``; listed as a weakness in the grade's records.
+   * - G9
+     - At the grade's grids the reach leaves about 0.05 um in the partition, and the spare check
+       keeps the 1.125 GHz counts.
+     - low
+     - The reach is measured on the grade's placed layout, and the grid falls to 10.368 um where it
+       exceeds 13 um; the grade's counts stand in the specification's table and the check.
+     - ``make check-spares`` on the grade.
+   * - G10
+     - The budgets manual gives the partition's shares at 888.9 ps alone, which the hand-off ships
+       with the 1.25 GHz views.
+     - low
+     - The manual gives each grade's shares.
+     - None; a matter of the documents.
+   * - G11
+     - The partition's constraints carried the 1.125 GHz minimum input delays for both grades.
+     - low
+     - The constraints take the grade's row of one table, and the budgets manual's check compares
+       each grade's column with it.
+     - ``make ci`` (budgets manual check) and ``case-budget-doc``.
 
 Mutants
 -------

@@ -1445,18 +1445,32 @@ Coupling bound of the buses
   slow corner and hold with it left out at the fast one. In run grade-1 the bound missed by 53.7 ps
   for setup (a scan input's long wire to ``u_bank3``, a chain hop into a read station, the AXI read
   data and the append broadcast) and by 2.2 ps for hold, after the second routing pass had sized 356
-  cells. The fix comes before routing: from placement on, the top's timing and repairs count the
-  late edges that switching neighbours give each net, at the bound's factor of 2
-  (``COUPLING_ESTIMATE``), so that drivers and repeaters are chosen for the coupled wires before
-  they are routed. The second pass stays as a check of the routed layout, and the run records give
-  the bound before and after it.
+  cells. The fix comes before routing. The misses lie on long nets (half of the scan input's delay
+  is wire) and on a path between ``clk`` and ``axi_clk``, whose trees share no cell, so each
+  coupled tree net counts twice against the path. The scan inputs' nets, the append broadcast's
+  long runs and every net of both clock trees therefore keep a free track beside them, as the read
+  data and the resets already do. A first attempt had the router's repairs count the late edges
+  that switching neighbours give each net from placement on, at the bound's factor of 2. Its global
+  route asked for up to 214% of the tracks near the crossbar and the bound read -312.5 ps before
+  the second pass (run coupling-estimate-1), so it was dropped. The second pass stays. The run
+  records give the bound on the first routed layout, which only the fixes before routing shape,
+  beside the bound after the pass. The hold half is met by repairing the top's hold after routing
+  to 12 ps in place of 6 ps: in run grade-1 the coupling of a command input's port net had
+  lengthened its hold by about 8 ps, and the bound read -2.2 ps there.
 
 Supply drop at the top
   The grade's currents are about 11% higher (74.05 mW per partition at the workload in run grade-1,
   against 66.74 mW in release 1.4). Release 1.4's top dropped 1.755% on VSS, so the grade's would
-  reach about 1.95%, close to the top's share of 2.0%. The drop map of the grade's first full
-  sign-off decides the change to the M8 and M9 mesh: the strap width or pitch where the drop is set
-  by the mesh between bump sites, and the M7 straps where it is set at the partitions.
+  reach about 1.95%, close to the top's share of 2.0%, and 2.02% at the power aim's 1.15. On
+  release 1.4's drop map the worst points are the four partitions (12.3 mV at ``u_bank2``), fed
+  through the M7 straps from the M8 and M9 mesh, against 5.3 mV in the spine. The straps cannot
+  widen by more than 4% before their vias need two cuts, and the bump sites are the chip's, so the
+  M8 pitch halves to 4.32 um. ``scripts/grid_drop.tcl`` (``make grid-drop``) solves the top's
+  grid on the grade's floorplan, fed at the bump sites' points with the instance powers of run
+  grade-1: the drop at ``u_bank2`` falls from 1.839% to 1.440%. It reads 1.658% where sign-off
+  reads 1.75% on the same layout, as it takes M8 and M9 at the extraction rules' resistance and
+  leaves out some power, so it serves to compare grids. M9 keeps its pitch, so the feed points
+  stay on its straps. The 1.125 GHz grade keeps its grid.
 
 Hold
   Hold is repaired at the fast corner after every change of size and flavour, to 6 ps at both
@@ -1470,7 +1484,8 @@ Partition inputs
   arrival at each group of pins with the delay at 0, less 6 ps. On the top of run grade-1 that gives
   8 ps for the append inputs, 10 ps for the read descriptors, 13 ps for the append descriptors,
   16 ps for the reset and 34 ps for the scan inputs, each below the 1.125 GHz figure. The
-  partition's constraints take the grade's figures, and the budgets manual gives both.
+  partition's constraints take the grade's figures, and the budgets manual gives both. The figures
+  are read again on the grade's final top, and the partition is rebuilt once if they fall.
 
 Spares
   The spare plan keeps its kinds and clusters, with the reach derived again from the grade's slack
@@ -1478,7 +1493,15 @@ Spares
   buffer's entry state, 85.2 ps, which an x1 driver meets at 13 um (84 ps). At the top it is the west
   port's 113.9 ps, which less the repair margin of 15 ps allows 15 um (95 ps). The grids shrink
   with the reach, to 12.096 um in the partition and 13.824 um at the top, and the spare check reads
-  the grade's reach.
+  the grade's reach. At 1.125 GHz the reach came out about 0.9 um above the tile, which would
+  leave the partition almost no room, so the reach is measured on the grade's layout, and the
+  partition's grid falls to 10.368 um if it exceeds 13 um. The grade's counts stand in the table
+  under Spare cells.
+
+Coupling between the levels
+  ``make coupling-levels`` places the partition's routed wires into a copy of the routed top in
+  its four placements, extracts the whole, and times both levels flat on it against each level
+  extracted alone. It runs on the grade's layouts.
 
 The aims are power at the workload at most 1.15 times the 1.125 GHz grade's of the same release run,
 the register means of ``clk`` and ``axi_clk`` within 8 ps at both corners, crossing hold of at least
