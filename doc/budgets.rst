@@ -9,9 +9,10 @@ Partition port budgets
 ----------------------
 
 Every partition input is driven by a top register one cycle earlier and every output is captured
-by a top register one cycle later, so each port path is split between the two levels. The period
-is 888.9 ps and the setup uncertainty 27 ps, which leaves 861.9 ps for the path. Delays count
-from the mean clock arrival at the partition's registers, at both levels.
+by a top register one cycle later, so each port path is split between the two levels. The setup
+uncertainty of 27 ps leaves 861.9 ps for the path at 1.125 GHz (888.9 ps) and 773.0 ps at 1.25 GHz
+(800 ps). The budgets are the same at both grades, so the partition's share is the part that
+shrinks. Delays count from the mean clock arrival at the partition's registers, at both levels.
 
 .. list-table::
    :header-rows: 1
@@ -20,52 +21,62 @@ from the mean clock arrival at the partition's registers, at both levels.
      - top end
      - budget
      - top's share
-     - partition's share
+     - partition's share, 1.125 GHz
+     - partition's share, 1.25 GHz
    * - ``app_*``
      - append spine station beside the partition (edge t + 1)
      - input, 400 ps after the clock
      - 400 ps
      - 461.9 ps
+     - 373.0 ps
    * - ``rdesc_*``, ``adesc_*``
      - descriptor spine station (edge S + 2)
      - input, 400 ps
      - 400 ps
      - 461.9 ps
+     - 373.0 ps
    * - ``rst_n``
      - top reset register
      - input, 400 ps
      - 400 ps
      - 461.9 ps
+     - 373.0 ps
    * - ``rd_valid``, ``rd_data``, ``err_*``
      - read spine station, error counters
      - output, 400 ps before the next edge
      - 400 ps
      - 461.9 ps
+     - 373.0 ps
    * - ``scan_in``
      - top ports on the south edge
      - input, 550 ps
      - 550 ps
      - 311.9 ps
+     - 223.0 ps
    * - ``scan_en``
      - top port on the south edge
      - ``shift`` only, input, 1.4 ns against the 5 ns shift clock
      - 1.4 ns
+     - 3.573 ns
      - 3.573 ns
    * - ``scan_out``
      - top ports on the south edge
      - output, 600 ps
      - 600 ps
      - 261.9 ps
+     - 173.0 ps
 
-The data ports are split evenly. The top's 400 ps hold the station register's clock-to-output of
+At 1.125 GHz the data ports are split evenly. The top's 400 ps hold the station register's clock-to-output of
 about 60 ps and a buffered route of up to about 150 um from the station to the pins, because the
-stations stand beside each partition's pin groups. The partition's 461.9 ps hold the pin buffer,
-the route to its input or output register and the register's setup or clock-to-output.
+stations stand beside each partition's pin groups. The partition's 461.9 ps, and 373.0 ps at
+1.25 GHz, hold the pin buffer, the route to its input or output register and the register's setup
+or clock-to-output.
 
 The scan ports are not driven by registers. The top's ports carry a 300 ps delay of their own,
 and the route from the scan pins under the channel to a partition's mid-edge scan pins is up to
 about 320 um, so the top takes 550 ps of the scan input path and 600 ps of the output path. The
-partition keeps 261.9 ps for the last chain flop's clock-to-output and route to the pin.
+partition keeps 261.9 ps, and 173.0 ps at 1.25 GHz, for the last chain flop's clock-to-output and
+route to the pin.
 
 ``scan_en`` is low in functional use and switches only between shift and capture cycles, which
 both run on the 5 ns shift clock. Both levels therefore hold it at 0 in ``func`` and time its paths

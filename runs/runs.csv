@@ -80,3 +80,8 @@ release-1.4a,2026-12-27,123cd8a,kvsu,signoff,88.1,0.0,6.6,0,0,4385,28066,SIGNOFF
 release-1.4a,2026-12-27,123cd8a,kvsu_eco2,signoff,88.1,0.0,6.6,0,0,4385,28066,ECO 2 on the routed top: plan 1 refused by the proof; plan 3 proved and routed; 13 spares; 117 nets routed again on M1 to M4; SIGNOFF PASS (30 passed); flat func +55.6/+6.6 shift +919.8/+6.6 ps; own checks 8 of 8 (13 spares used); power 296.479 mW; hand-off written from this top
 trial-800,2026-12-27,123cd8a,kvsu,reading,-35.7,-306.9,6.6,,,,,"release-1.4a layouts (kvsu_bank and kvsu) read flat at 800 ps: 30 endpoints fail in u_axi (-35.7; absolute 890 ps AXI budget), append walk (-33.3; 15 RVT stages), st_* (-13.4), append buffer (-7.1), u_sequencer and read walk (-4.5); hold +6.6; at 888.9 ps +55.6/+6.6 as sign-off; coupling bound -163.3/+2.6 ps (st_* -63.8, rd_data -34.2, rd_valid -31.0)"
 coupling-levels-1,2026-12-27,5de9907,kvsu,coupling,50.1,,6.8,,,,,"make coupling-levels on release-1.4a's layouts (commit 123cd8a): both levels merged in all four placements and extracted by the router against each alone; flat func 888.9 ps +50.5/+6.8 alone, +50.1/+6.8 merged; 800 ps setup -38.4 alone, -38.8 merged; largest loss 16.1 ps at one read data bit (rd_data[222] +2.2 fF under the top's M7 straps); partition nets +4563 fF, 99.2% from the top's supply; top buses +1.5 fF; 18 nets keep 1.34 fF of cross-level coupling; case-coupling-levels fails as it should"
+grade-1,2026-12-27,4b5ef81,kvsu_bank_1250,signoff-part,29.9,0.0,11.3,,0,,18560,"1.25 GHz grade with the 1.125 GHz settings; sign-off timing, electrical, power, ir passed; power 74.05 mW, drop 0.314%; SLVT 4.1%"
+grade-1,2026-12-27,4b5ef81,kvsu_1250,signoff-part,45.1,0.0,4.6,,,,28735,"sign-off timing and electrical passed; flat func +48.4/+3.7 shift +904.1/+6.9 ps; coupling bound -53.7/-2.2 ps after the second pass sized 356 cells (-92.6 before it); SLVT 8.4%; partition inputs 8/10/13/16/34 ps"
+grade-1125-1,2026-12-27,4b5ef81,kvsu_bank,signoff,,,,,0,,,"1.125 GHz grade rebuilt from the RTL with ECO 2: SIGNOFF PASS (29 passed)"
+grade-1125-1,2026-12-27,4b5ef81,kvsu,signoff,61.8,0.0,-58.5,,0,,,"SIGNOFF FAIL: bench list of 13 runs; shift hold scan_en to a descriptor SRAM's chip enable -58.5 ps at FF; record; flat func +55.6/+8.1 ps"
+coupling-estimate-1,2026-12-27,4b5ef81,kvsu_1250,route,-74.4,,,122535,11296,,,"router's coupling-aware repair from placement on (not committed): global route up to 214% near the crossbar; coupling bound -312.5 ps before the second pass (-92.6 in grade-1); stopped and dropped"
