@@ -5,7 +5,10 @@
 set ::clock_tree_built 1
 read_sdc $::env(CONSTRAINTS_SDC)
 set_propagated_clock [all_clocks]
-repair_routed_timing -hold_margin $::env(ROUTED_HOLD_MARGIN) -extract_args [list -ext_model_file $::env(RCX_RULES)]
+# Where a level's settings give ROUTED_MORE_ROUNDS, the repair may take further rounds for limits and
+# near misses, as a crowded route can undo the rounds that would mend the last pins over a limit.
+set rounds [expr {[info exists ::env(ROUTED_MORE_ROUNDS)] && $::env(ROUTED_MORE_ROUNDS) ? {-more_rounds} : {}}]
+repair_routed_timing -hold_margin $::env(ROUTED_HOLD_MARGIN) -extract_args [list -ext_model_file $::env(RCX_RULES)] {*}$rounds
 
 # The functional constraints hold the scan enable at 0, so no repair sees its hold paths, which sign-off
 # times in shift. Into the descriptor srams' chip enables they depend on where the enable's logic
