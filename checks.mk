@@ -100,14 +100,20 @@ skew_check = mkdir -p $(3) && failed=0 && for corner in SS FF TT; do \
 # specification's table, less the spares that an ECO has used
 SPARE_REACH_kvsu_bank := $(if $(GRADE_SUFFIX),13,18)
 SPARE_REACH_kvsu := $(if $(GRADE_SUFFIX),15,22)
-SPARE_PLAN_kvsu_bank := INVx1_ASAP7_75t_L:288 INVx3_ASAP7_75t_L:108 BUFx2_ASAP7_75t_L:108 BUFx4_ASAP7_75t_L:108 \
+SPARE_PLAN_kvsu_bank_1125 := INVx1_ASAP7_75t_L:288 INVx3_ASAP7_75t_L:108 BUFx2_ASAP7_75t_L:108 BUFx4_ASAP7_75t_L:108 \
   NAND2x1_ASAP7_75t_L:252 NOR2x1_ASAP7_75t_L:252 AND2x2_ASAP7_75t_L:108 OR2x2_ASAP7_75t_L:108 AOI21x1_ASAP7_75t_L:144 \
   OAI21x1_ASAP7_75t_L:144 AO22x1_ASAP7_75t_L:108 XOR2x1_ASAP7_75t_L:108 DFFHQNx1_ASAP7_75t_L:108 TIELOx1_ASAP7_75t_L:252 \
   TIEHIx1_ASAP7_75t_L:108
-SPARE_PLAN_kvsu := INVx1_ASAP7_75t_L:450 INVx3_ASAP7_75t_L:179 BUFx2_ASAP7_75t_L:179 BUFx4_ASAP7_75t_L:179 \
+SPARE_PLAN_kvsu_1125 := INVx1_ASAP7_75t_L:450 INVx3_ASAP7_75t_L:179 BUFx2_ASAP7_75t_L:179 BUFx4_ASAP7_75t_L:179 \
   NAND2x1_ASAP7_75t_L:404 NOR2x1_ASAP7_75t_L:404 AND2x2_ASAP7_75t_L:179 OR2x2_ASAP7_75t_L:179 AOI21x1_ASAP7_75t_L:225 \
   OAI21x1_ASAP7_75t_L:225 AO22x1_ASAP7_75t_L:179 XOR2x1_ASAP7_75t_L:179 DFFHQNx1_ASAP7_75t_L:179 TIELOx1_ASAP7_75t_L:404 \
   TIEHIx1_ASAP7_75t_L:179
+SPARE_PLAN_kvsu_bank_1250 := INVx1_ASAP7_75t_L:442 INVx3_ASAP7_75t_L:174 BUFx2_ASAP7_75t_L:174 BUFx4_ASAP7_75t_L:174 \
+  NAND2x1_ASAP7_75t_L:395 NOR2x1_ASAP7_75t_L:395 AND2x2_ASAP7_75t_L:174 OR2x2_ASAP7_75t_L:174 AOI21x1_ASAP7_75t_L:221 \
+  OAI21x1_ASAP7_75t_L:221 AO22x1_ASAP7_75t_L:174 XOR2x1_ASAP7_75t_L:174 DFFHQNx1_ASAP7_75t_L:174 TIELOx1_ASAP7_75t_L:395 \
+  TIEHIx1_ASAP7_75t_L:174
+SPARE_PLAN_kvsu_bank = $(SPARE_PLAN_kvsu_bank_$(GRADE))
+SPARE_PLAN_kvsu = $(SPARE_PLAN_kvsu_$(GRADE))
 
 check-spares:
 	@failed=0; { $(call spare_check,kvsu_bank,$(DEF_kvsu_bank),$(CHECKS)/spares); } || failed=1; \
@@ -115,7 +121,8 @@ check-spares:
 	[ $$failed -eq 0 ] || { echo "FAIL spare cells, logs in $(CHECKS)/spares"; exit 1; }
 
 # $(1) the level, $(2) its layout, $(3) the folder of its log and figures
-spare_check = mkdir -p $(3) && python3 scripts/check_spares.py --level $(1) --def $(2) \
+spare_check = mkdir -p $(3) && { [ -n "$(SPARE_PLAN_$(1))" ] || { echo "FAIL spares $(1): no plan for grade $(GRADE)"; false; }; } && \
+  python3 scripts/check_spares.py --level $(1) --def $(2) \
     --lefs "$(TECH_LEFS) $(MACRO_LEFS_$(1))" --reach $(SPARE_REACH_$(1)) --plan "$(SPARE_PLAN_$(1))" \
     --figures $(3)/$(1).json > $(3)/$(1).log 2>&1; \
   status=$$?; grep "^NOTE\|^PASS\|^FAIL" $(3)/$(1).log; \

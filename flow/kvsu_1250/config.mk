@@ -2,8 +2,9 @@
 include $(PROJECT)/flow/kvsu/config.mk
 
 # Spares on a finer grid, as the reach shrinks to 15 um with the grade's slack (specification, Speed
-# grades).
-export SPARE_PITCH = 13.824
+# grades). On a 13.824 um grid the reach came out at 16.8 um, at repair buffers in the spine (run
+# grade-2), so the top takes the partition's grid.
+export SPARE_PITCH = 12.096
 
 # The coupling bound at 800 ps (specification, Speed grades). With the 1.125 GHz settings it missed by
 # 53.7 ps on a scan input's long net to u_bank3 (half of its delay in the wire), by 24.0 ps on another
@@ -24,3 +25,7 @@ export MESH_M8_PITCH = 4.32
 # coupling left out at the fast corner, missed by 2.2 ps at a command input register (run grade-1),
 # whose hold the coupling of its port net had lengthened by about 8 ps.
 export ROUTED_HOLD_MARGIN = 12
+
+# The routed repair may take further rounds: in run grade-2 its second round on the second pass was
+# undone for 453 new routing violations, which left two pins over the slew limit (0.369 ns).
+export ROUTED_MORE_ROUNDS = 1
