@@ -330,9 +330,10 @@ foreach root [lsort -unique [dict values $::partition_clock_nets]] {
 # The buffer stands beside the driver of the net that feeds it and drives the wire to the sram, so
 # that the tree's net carries no long branch. At the sram's pin, on a net six levels up the top's
 # tree, that branch held back the net's whole subtree, and the top's registers spread over 49 ps
-# (run e10). Buffers beside one driver stand 4 um apart along its row: four of them side by side,
-# each driving a wire to its sram, drew their current from one spot of the rails and the supply
-# drop reached 0.53% there, over the partition's 0.5% (run release-1.3 at first).
+# (run e10). Buffers beside one driver stand 4 um apart along its row, and 4 um from the driver:
+# four of them side by side, each driving a wire to its sram, drew their current from one spot of
+# the rails and the supply drop reached 0.53% there, over the partition's 0.5% (run release-1.3 at
+# first), and one beside the clock root's BUFx24 took the drop to 0.546% at 1.25 GHz (run grade-2).
 proc place_beside_driver {buffer net x y} {
   set driver [$net getFirstOutput]
   if {$driver ne "NULL"} { lassign [[$driver getInst] getLocation] x y }
@@ -340,7 +341,7 @@ proc place_beside_driver {buffer net x y} {
   if {![info exists ::sram_buffer_spots]} { set ::sram_buffer_spots {} }
   set count [expr {[dict exists $::sram_buffer_spots $key] ? [dict get $::sram_buffer_spots $key] : 0}]
   set step [expr {4 * [[ord::get_db_block] getDbUnitsPerMicron]}]
-  set shift [expr {($count + 1) / 2 * $step * ($count % 2 ? 1 : -1)}]
+  set shift [expr {($count + 2) / 2 * $step * ($count % 2 ? -1 : 1)}]
   $buffer setLocation [expr {max(0, $x + $shift)}] $y
 }
 
