@@ -3,11 +3,11 @@
 # partition's routed wires into the routed top in all four placements, extracts the whole as the flow
 # does, splits the result into the top's nets and each placement's own, and times the flat design
 # with these against each level extracted alone by the same extraction.
-COUPLING_TOP_DIR ?= $(BUILD)/kvsu/$(RUN)
-COUPLING_BANK_DIR ?= $(BUILD)/kvsu_bank/$(BANK_RUN)
+COUPLING_TOP_DIR ?= $(kvsu_DIR)
+COUPLING_BANK_DIR ?= $(BUILD)/$(BANK_CONFIG)/$(BANK_RUN)
 COUPLING_SIGNOFF ?= $(SIGNOFF_OUT)
-COUPLING_OUT ?= $(PROJECT)/build/coupling_levels/$(RUN)
-COUPLING_PERIODS ?= 888.9 800
+COUPLING_OUT ?= $(PROJECT)/build/coupling_levels$(GRADE_SUFFIX)/$(RUN)
+COUPLING_PERIODS ?= $(CORE_PERIOD)
 COUPLING_INSTANCES := u_bank0 u_bank1 u_bank2 u_bank3
 
 COUPLING_TOP_DEF = $(COUPLING_TOP_DIR)/results/6_final.def
@@ -15,7 +15,7 @@ COUPLING_BANK_DEF = $(COUPLING_BANK_DIR)/results/6_final.def
 COUPLING_ABSTRACT = $(COUPLING_BANK_DIR)/views/kvsu_bank.lef
 COUPLING_CELL_LEFS = $(wordlist 2,9,$(TECH_LEFS)) $(LEF)/fakeram_256x128.lef $(LEF)/fakeram_256x64.lef
 COUPLING_INPUTS = $(COUPLING_TOP_DEF) $(COUPLING_BANK_DEF) $(COUPLING_ABSTRACT) \
-  $(COUPLING_SIGNOFF)/kvsu/layout/final.v $(COUPLING_SIGNOFF)/kvsu_bank/layout/final.v
+  $(COUPLING_SIGNOFF)/$(TOP_CONFIG)/layout/final.v $(COUPLING_SIGNOFF)/$(BANK_CONFIG)/layout/final.v
 
 # $(1) top DEF, $(2) folder, $(3) merged DEF, $(4) options
 coupling_merge = python3 scripts/coupling_levels_merge.py --top $(1) --partition $(COUPLING_BANK_DEF) \
@@ -33,8 +33,8 @@ coupling_extract = $(call coupling_extraction,$(1),$(2),$(3),$(4)) \
 # port reference registers to keep, or nothing
 coupling_timing = mkdir -p $(7) && $(if $(8),REFERENCE_PINS=$(8)) CORE_PERIOD=$(1) MODE=func CORNER=$(2) ROLE=$(3) LIBS="$(4) $(FLAT_MACRO_LIBS)" \
   SDC=constraints/kvsu/func.sdc TOP=kvsu INSTANCES="$(COUPLING_INSTANCES)" \
-  TOP_NETLIST=$(COUPLING_SIGNOFF)/kvsu/layout/final.v TOP_SPEF=$(5) \
-  BLOCK_NETLIST=$(COUPLING_SIGNOFF)/kvsu_bank/layout/final.v BLOCK_SPEFS="$(6)" FLAT_TIMING=signoff/flat_timing.tcl \
+  TOP_NETLIST=$(COUPLING_SIGNOFF)/$(TOP_CONFIG)/layout/final.v TOP_SPEF=$(5) \
+  BLOCK_NETLIST=$(COUPLING_SIGNOFF)/$(BANK_CONFIG)/layout/final.v BLOCK_SPEFS="$(6)" FLAT_TIMING=signoff/flat_timing.tcl \
   NET_GROUPS=$(COUPLING_OUT)/groups.txt OUT=$(7)/groups.tsv ENDPOINTS=$(7)/endpoints.tsv CHOSEN_PINS=$(7)/references.tsv THREADS=$(THREADS) \
   $(ROUTER) scripts/coupling_levels_timing.tcl > $(7)/timing.log 2>&1 \
   && grep -h "^coupling levels timing" $(7)/timing.log \
