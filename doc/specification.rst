@@ -1151,42 +1151,68 @@ macros or partitions get no cluster.
    * - kind
      - partition (each of four)
      - top
+     - partition, 1.25 GHz
+     - top, 1.25 GHz
    * - clusters, in tiles without cells yet, dense
      - 108, 18, 36
      - 179, 62, 46
+     - 174, 32, 47
+     - 375, 151, 89
    * - INVx1 / INVx3
      - 288 / 108
      - 450 / 179
+     - 442 / 174
+     - 928 / 375
    * - BUFx2 / BUFx4
      - 108 / 108
      - 179 / 179
+     - 174 / 174
+     - 375 / 375
    * - NAND2x1 / NOR2x1
      - 252 / 252
      - 404 / 404
+     - 395 / 395
+     - 839 / 839
    * - AND2x2 / OR2x2
      - 108 / 108
      - 179 / 179
+     - 174 / 174
+     - 375 / 375
    * - AOI21x1 / OAI21x1
      - 144 / 144
      - 225 / 225
+     - 221 / 221
+     - 464 / 464
    * - AO22x1 / XOR2x1
      - 108 / 108
      - 179 / 179
+     - 174 / 174
+     - 375 / 375
    * - DFFHQNx1
      - 108
      - 179
+     - 174
+     - 375
    * - TIELOx1 / TIEHIx1
      - 252 / 108
      - 404 / 179
+     - 395 / 174
+     - 839 / 375
    * - cells, all kinds
      - 2,304
      - 3,723
+     - 3,635
+     - 7,748
    * - reach, largest of any kind
      - 16.4 um (R = 18 um)
      - 19.9 um (R = 22 um)
+     - 12.9 um (R = 13 um)
+     - 14.7 um (R = 15 um)
 
 The counts and reaches are those of run spare-2, whose placement the release repeats exactly, and
-the spare check holds each level to the counts. The spares take 216 um2 of a partition's core, 0.8
+at 1.25 GHz those of run grade-3,
+on grids of 12.096 um at both levels; the spare check holds each level of each grade to its
+counts. The spares take 216 um2 of a partition's core, 0.8
 points of utilization, and 351 um2 at the top. About one cell in seven of the partition and one in
 seven of the top's own cells is a spare, but they are small and their inputs are static.
 
@@ -1496,7 +1522,9 @@ Spares
   the grade's reach. At 1.125 GHz the reach came out about 0.9 um above the tile, which would
   leave the partition almost no room, so the reach is measured on the grade's layout, and the
   partition's grid falls to 10.368 um if it exceeds 13 um. The grade's counts stand in the table
-  under Spare cells.
+  under Spare cells. On the top of run grade-2 the west port's tenth percentile read 105.4 ps,
+  which would allow only 14 um: the figure moves by some 10 ps from one layout to the next, and the
+  reach stays at 15 um, so an ECO at the edge of the reach there may need a nearer spare.
 
 Coupling between the levels
   ``make coupling-levels`` places the partition's routed wires into a copy of the routed top in

@@ -85,3 +85,7 @@ grade-1,2026-12-27,4b5ef81,kvsu_1250,signoff-part,45.1,0.0,4.6,,,,28735,"sign-of
 grade-1125-1,2026-12-27,4b5ef81,kvsu_bank,signoff,,,,,0,,,"1.125 GHz grade rebuilt from the RTL with ECO 2: SIGNOFF PASS (29 passed)"
 grade-1125-1,2026-12-27,4b5ef81,kvsu,signoff,61.8,0.0,-58.5,,0,,,"SIGNOFF FAIL: bench list of 13 runs; shift hold scan_en to a descriptor SRAM's chip enable -58.5 ps at FF; record; flat func +55.6/+8.1 ps"
 coupling-estimate-1,2026-12-27,4b5ef81,kvsu_1250,route,-74.4,,,122535,11296,,,"router's coupling-aware repair from placement on (not committed): global route up to 214% near the crossbar; coupling bound -312.5 ps before the second pass (-92.6 in grade-1); stopped and dropped"
+grade-2,2026-12-27,3f2285f,kvsu_bank_1250,signoff,,,,,0,,,"grade's plan: 27 passed; failed ir (0.546% VDD at the clock root beside an SRAM clock buffer) and record; spares 3,635, reach 12.9 um"
+grade-2,2026-12-27,3f2285f,kvsu_1250,signoff-part,,,,,,,,"timing passed, electrical failed (2 pins over slew, 0.369 ns); coupling bound -50.7 ps before the second pass (-92.6 in grade-1), +33.8 after (flow's extraction); 3,463 spaced nets; spare reach 16.8 um against 15"
+grade-1125-2,2026-12-27,3f2285f,kvsu_bank,signoff,56.0,0.0,13.3,,0,,12751,SIGNOFF PASS (29 passed); the same layout as release 1.4
+grade-1125-2,2026-12-27,3f2285f,kvsu,signoff,61.1,0.0,8.1,,0,,16017,"SIGNOFF FAIL on record alone (setup moved from 88.1 ps); flat func +55.6/+8.1 shift +898.4/+8.1 ps; own checks 8 of 8; power 296.70 mW; drop 1.834%/2.028%"
