@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import collections
 import csv
+import os
 import re
 import sys
 
@@ -25,12 +26,18 @@ def ports(netlist):
 
 
 def minimum_delays(sdc):
-    delays = {}
-    for line in open(sdc):
-        match = re.search(r"set_input_delay .*-min (\S+) \[get_ports (\S+)\]", line)
-        if match:
-            delays[match.group(2)] = float(match.group(1))
-    return delays
+    """{ports: delay in ps} of the grade whose period CORE_PERIOD gives, from the SDC's table"""
+    text = open(sdc).read()
+    table = re.search(r"set minimum_inputs \[dict get \{\n(.*?)\n\} \$::env\(CORE_PERIOD\)\]", text, re.S)
+    if not table:
+        sys.exit(f"FAIL partition inputs: no table of minimum input delays in {sdc}")
+    period = float(os.environ["CORE_PERIOD"])
+    for line in table.group(1).splitlines():
+        key, _, entries = line.strip().partition(" ")
+        if float(key) == period:
+            words = entries.strip("{}").split()
+            return {ports: float(delay) for ports, delay in zip(words[0::2], words[1::2])}
+    sys.exit(f"FAIL partition inputs: {sdc} has no minimum input delays for a period of {period:g} ps")
 
 
 def compare(flat_file, alone_file, sdc):
