@@ -10,9 +10,11 @@ export SPARE_PITCH = 12.096
 # 53.7 ps on a scan input's long net to u_bank3 (half of its delay in the wire), by 24.0 ps on another
 # into a read station, by 12.8 ps on the append broadcast and by 16.6 ps on a path from clk to
 # axi_clk whose two trees share no cell (run grade-1). Before routing, the scan inputs' nets, the
-# append broadcast's long runs and every net of the clock trees keep a free track beside them too.
+# append broadcast's long runs and the clock trees' nets above the leaves keep a free track beside
+# them too. Spaced, a leaf net of 24 registers went round on M7 and its edge reached 80 ps at the
+# registers at the typical corner, over the 60 ps limit (run grade-3).
 export SPACED_PORTS = rst_n axi_rst_n scan_in*
-export SPACED_NETS = clk_partitions clk_partition_delay_net_* *_clock_line clknet_*
+export SPACED_NETS = clk_partitions clk_partition_delay_net_* *_clock_line clknet_[0-9]*
 export SPACED_DRIVERS = u_bank*/rd_* g_station*u_read.beat_*/QN u_east*/QN u_west.beat_*/QN
 
 # M8 straps every 4.32 um in place of 8.64 um: the grade's currents, 11% above the 1.125 GHz grade's,
