@@ -31,7 +31,7 @@ coupling_extract = $(call coupling_extraction,$(1),$(2),$(3),$(4)) \
 # flat timing as the Makefile's flat_timing runs it, with these parasitics: $(1) period, $(2) corner,
 # $(3) role, $(4) cell libraries, $(5) top SPEF, $(6) instance and SPEF pairs, $(7) folder, $(8) the
 # port reference registers to keep, or nothing
-coupling_timing = mkdir -p $(7) && $(if $(8),REFERENCE_PINS=$(8)) CORE_PERIOD=$(1) MODE=func CORNER=$(2) ROLE=$(3) LIBS="$(4) $(FLAT_MACRO_LIBS)" \
+coupling_levels_timing = mkdir -p $(7) && $(if $(8),REFERENCE_PINS=$(8)) CORE_PERIOD=$(1) MODE=func CORNER=$(2) ROLE=$(3) LIBS="$(4) $(FLAT_MACRO_LIBS)" \
   SDC=constraints/kvsu/func.sdc TOP=kvsu INSTANCES="$(COUPLING_INSTANCES)" \
   TOP_NETLIST=$(COUPLING_SIGNOFF)/$(TOP_CONFIG)/layout/final.v TOP_SPEF=$(5) \
   BLOCK_NETLIST=$(COUPLING_SIGNOFF)/$(BANK_CONFIG)/layout/final.v BLOCK_SPEFS="$(6)" FLAT_TIMING=signoff/flat_timing.tcl \
@@ -83,8 +83,8 @@ coupling-levels:
 	  for corner in SS FF; do \
 	    role=slow; libs="$(CELL_LIBS)"; [ $$corner = FF ] && { role=fast; libs="$(FAST_CELL_LIBS)"; }; \
 	    alone=$(COUPLING_OUT)/$$period/$${corner}_alone; \
-	    $(call coupling_timing,$$period,$$corner,$$role,$$libs,$(COUPLING_OUT)/kvsu_alone.spef,$(COUPLING_ALONE_SPEFS),$$alone) || exit 1; \
-	    $(call coupling_timing,$$period,$$corner,$$role,$$libs,$(COUPLING_OUT)/merged_top.spef,$(COUPLING_MERGED_SPEFS),$(COUPLING_OUT)/$$period/$${corner}_merged,$$alone/references.tsv) || exit 1; \
+	    $(call coupling_levels_timing,$$period,$$corner,$$role,$$libs,$(COUPLING_OUT)/kvsu_alone.spef,$(COUPLING_ALONE_SPEFS),$$alone) || exit 1; \
+	    $(call coupling_levels_timing,$$period,$$corner,$$role,$$libs,$(COUPLING_OUT)/merged_top.spef,$(COUPLING_MERGED_SPEFS),$(COUPLING_OUT)/$$period/$${corner}_merged,$$alone/references.tsv) || exit 1; \
 	  done; \
 	done
 	@python3 scripts/coupling_levels_report.py table --out $(COUPLING_OUT)/table.rst --summary $(COUPLING_OUT)/summary.tsv \
