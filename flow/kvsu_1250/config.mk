@@ -12,9 +12,11 @@ export SPARE_PITCH = 12.096
 # axi_clk whose two trees share no cell (run grade-1). Before routing, the scan inputs' nets, the
 # append broadcast's long runs and the clock trees' nets above the leaves keep a free track beside
 # them too. Spaced, a leaf net of 24 registers went round on M7 and its edge reached 80 ps at the
-# registers at the typical corner, over the 60 ps limit (run grade-3).
+# registers at the typical corner, over the 60 ps limit (run grade-3). The roots' delay chains are
+# spaced as well: with the coupling doubled, axi_clk's reached a crossing register 144 ps after
+# clk's, and the bound missed by 72.5 ps there (run grade-3).
 export SPACED_PORTS = rst_n axi_rst_n scan_in*
-export SPACED_NETS = clk_partitions clk_partition_delay_net_* *_clock_line clknet_[0-9]*
+export SPACED_NETS = clk_partitions clk_partition_delay_net_* *_clock_line clknet_[0-9]* *_root_delay_net_*
 export SPACED_DRIVERS = u_bank*/rd_* g_station*u_read.beat_*/QN u_east*/QN u_west.beat_*/QN
 
 # M8 straps every 4.32 um in place of 8.64 um: the grade's currents, 11% above the 1.125 GHz grade's,
