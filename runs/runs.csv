@@ -89,3 +89,6 @@ grade-2,2026-12-27,3f2285f,kvsu_bank_1250,signoff,,,,,0,,,"grade's plan: 27 pass
 grade-2,2026-12-27,3f2285f,kvsu_1250,signoff-part,,,,,,,,"timing passed, electrical failed (2 pins over slew, 0.369 ns); coupling bound -50.7 ps before the second pass (-92.6 in grade-1), +33.8 after (flow's extraction); 3,463 spaced nets; spare reach 16.8 um against 15"
 grade-1125-2,2026-12-27,3f2285f,kvsu_bank,signoff,56.0,0.0,13.3,,0,,12751,SIGNOFF PASS (29 passed); the same layout as release 1.4
 grade-1125-2,2026-12-27,3f2285f,kvsu,signoff,61.1,0.0,8.1,,0,,16017,"SIGNOFF FAIL on record alone (setup moved from 88.1 ps); flat func +55.6/+8.1 shift +898.4/+8.1 ps; own checks 8 of 8; power 296.70 mW; drop 1.834%/2.028%"
+grade-3,2026-12-27,17527b8,kvsu_bank_1250,signoff,34.6,0.0,8.2,,0,3401,19818,"28 passed, record failed (no row yet); drop 0.397%; power 74.18 mW; spares 3,635, reach 12.9 um"
+grade-3,2026-12-27,17527b8,kvsu_1250,signoff,12.9,0.0,9.7,,0,5026,35723,"27 passed; failed clocks (leaf slew 80 ps at TT), levels, record; flat func +8.5/-7.2 shift +895.0/-7.2 ps; skew at partition pins 43.3 ps (limit 40.0); power 331.09 mW; drop 1.917% summed; coupling bound -72.5/-2.3 ps"
+coupling-levels-2,2026-12-27,7a2ac1b,kvsu_1250,coupling,-1.7,,-5.0,,,,,"make coupling-levels on grade-3's layouts at 800 ps: setup -4.9 alone -1.7 merged, hold -6.7 alone -5.0 merged (router's extraction); largest loss 18.0 ps at a read data bit (85.6 ps left); partitions lose up to 3.1 ps"
