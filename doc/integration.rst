@@ -232,13 +232,14 @@ spare check still counts as free.
 Hand-off views
 --------------
 
-``make handoff`` gathers the views of both levels into ``build/handoff``, or the folder that
-``HANDOFF`` names, from the final layouts of one run (``RUN`` for the top and ``BANK_RUN`` for the
-partition) and from the sign-off runs on those layouts. Release 1.2's top views came from
-the ECO'd database and its sign-off run ``kvsu_eco1``; release 1.3, which carries ECO 1 in its RTL,
-took them from the flow's top. Since release 1.4 they come from the top after ECO 2, the metal-only
-change that the release makes on its routed top, and its sign-off run ``kvsu_eco2``
-(``HANDOFF_TOP=kvsu`` gives the flow's top instead). On the checkout's own build it first brings both
+``make handoff`` gathers the views of both levels of both grades into ``build/handoff``, or the
+folder that ``HANDOFF`` names, one folder for each grade (``grade_1125``, ``grade_1250``), from the
+final layouts of one run (``RUN`` for the top and ``BANK_RUN`` for the partition) and from the
+sign-off runs on those layouts. The files carry the grade's configuration name (``kvsu_1250.gds``,
+``kvsu_bank_1250.lef`` and the rest), and the modules inside keep theirs. Release 1.2's top views
+came from the ECO'd database and its sign-off run ``kvsu_eco1``, and release 1.4's from the top
+after ECO 2 (``kvsu_eco2``); releases 1.3 and 1.5, which carry those changes in their RTL, take them
+from the flow's top (``HANDOFF_TOP=kvsu_NAME`` gives the top after an ECO of that name). On the checkout's own build it first brings both
 levels up to date. ``HANDOFF_BUILD`` can name another build folder (with ``flow`` and
 ``signoff`` below it), which is then only read. The target stops on the first view that is
 missing, and on a sign-off run whose inputs do not hold the final layout of its level. Nothing
@@ -744,6 +745,48 @@ to 6.1 ps better than flat timing, more than the margin in seven groups. In run 
 estimates on the extraction rules and the margin at 6 ps, it reads at most 4.0 ps better. Hold at
 the partition pins is judged by flat timing as well (``make flat-timing``), which ``make signoff``
 runs.
+
+Speed grades
+------------
+
+The block comes in two speed grades, built from the same RTL and bench: 1.125 GHz (``kvsu``, with
+the partition ``kvsu_bank``) and 1.25 GHz (``kvsu_1250``, with ``kvsu_bank_1250``). A chip can take
+either in the same place, as both grades keep the outline, the pins and their order at both levels,
+the partition in the same four placements with one abstract, the bump sites and the spare cells'
+kinds and clusters. What differs is below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - 1.125 GHz
+     - 1.25 GHz
+   * - ``clk`` / ``axi_clk``
+     - 888.9 / 1,777.8 ps
+     - 800 / 1,600 ps
+   * - port budgets of the top
+     - as in the specification, in ns
+     - the same figures in ns, so the block keeps the shorter share of each cycle
+   * - partition's minimum input delays (budgets manual)
+     - 15, 12, 22, 30, 45 ps
+     - 8, 10, 13, 16, 34 ps
+   * - macro power estimates, 256x128 / 256x64
+     - 4.0 / 2.0 mW
+     - 4.45 / 2.23 mW
+   * - M8 strap pitch of the top's mesh
+     - 8.64 um
+     - 4.32 um (M9 and the bump sites unchanged)
+   * - spare grid, partition / top
+     - 15.552 / 19.008 um (reach 18 / 22 um)
+     - 12.096 / 12.096 um (reach 13 / 15 um)
+   * - hand-off views
+     - ``build/handoff/grade_1125``, files named ``kvsu`` and ``kvsu_bank``
+     - ``build/handoff/grade_1250``, files named ``kvsu_1250`` and ``kvsu_bank_1250``; the modules
+       inside keep their names
+
+The cells' threshold-voltage share, the power at the workload and the supply drop of each grade are
+given with the release's figures in the README's tables. The hand-off's constraints carry the
+grade's core period at their head (``CORE_PERIOD``), which the constraints read.
 
 Not yet closed
 --------------

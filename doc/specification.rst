@@ -1539,9 +1539,11 @@ the register means of ``clk`` and ``axi_clk`` within 8 ps at both corners, cross
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``d3c1bf9``, which folds ECO 1 (below) into ``rtl/``, ``tb/`` and
-``model/``, so that the error counters clear at the first ``clk`` edge of a clear only. It is the
-last commit that changes ``rtl/``. The first freeze was at commit ``e4b968c``, at which all ten runs
+The RTL is frozen at commit ``b664a95``, which folds ECO 2 (below) into ``rtl/``, ``tb/``,
+``model/`` and the interface manual, so that IRQ_STATUS reads the masked status. It is the last
+commit that changes ``rtl/``. The freeze before it was at commit ``d3c1bf9``, which folded ECO 1
+(below) in the same way, so that the error counters clear at the first ``clk`` edge of a clear
+only. The first freeze was at commit ``e4b968c``, at which all ten runs
 of the testbench passed on the RTL in the simulator. Every layout since then
 is built from the frozen RTL. Both levels pass the sign-off command in run clean-1 (commit
 ``02fd80b``) and in run clean-3, a clean checkout of commit ``e5be830`` that carries the
@@ -1595,8 +1597,11 @@ After the freeze the RTL changes only for a reason given by a report, a row of t
 or a failing test, and the commit that changes it names that reason. Release 1.2 changed it only
 through the ECO patch of ECO 1, which make applied to a copy of the sources, with ``rtl/`` and
 ``tb/`` as at commit e4b968c. Release 1.3 carries the patched RTL, model and bench as the design of
-record, and the bench's ``clear`` run is one of the top's sign-off runs. The sign-off command's lock
-holds ``rtl/`` and ``tb/``.
+record, and the bench's ``clear`` run is one of the top's sign-off runs. Release 1.4 made ECO 2 in
+the same way, as a patch applied to a copy, and release 1.5 carries it in the RTL, model, bench and
+interface manual (``eco/eco2.patch`` applied), with the bench's ``irq_status`` run among the top's
+sign-off runs in place of the second random seed, since the sign-off command takes twelve runs at
+most. The sign-off command's lock holds ``rtl/`` and ``tb/``.
 
 ECO 1: error counter clear
 --------------------------
@@ -1814,7 +1819,9 @@ stays that of release 1.3, with the change in the patch. ``irq``, the counters a
 register are unchanged. The behaviour is given in the interface manual,
 AXI4-Lite slave. The RTL, model, interface manual and bench changes are one patch
 (``eco/eco2.patch``), which make applies to a copy of the sources, and the bench gains the run
-``irq_status``, which fails on the unpatched RTL.
+``irq_status``, which fails on the unpatched RTL. This section keeps the ECO as release 1.4 made it.
+Since release 1.5 the change is part of the RTL (RTL freeze), ECO 2 has left ``make signoff``, and
+release 1.4's commit (123cd8a) rebuilds it with its sign-off configuration ``kvsu_eco2``.
 
 Changed logic
 ~~~~~~~~~~~~~

@@ -1,7 +1,8 @@
 # yaroslavl-kvsu
 
-A KV-cache streaming unit for a deterministic language-model inference chip, in ASAP7 at 1.125 GHz
-(888.9 ps at SS, 0.63 V, 100 C). The unit stores the key and value cache of one pair of attention
+A KV-cache streaming unit for a deterministic language-model inference chip, in ASAP7, in two speed
+grades from the same RTL: 1.125 GHz (888.9 ps at SS, 0.63 V, 100 C) and 1.25 GHz (800 ps), in the
+same outline and with the same pins. The unit stores the key and value cache of one pair of attention
 slices in four identical hardened bank partitions (`kvsu_bank`, 32 SRAM macros of 256x128) and
 streams it east at a fixed latency, four 256-bit beats per cycle, while append beats arrive from
 the west at one beat per cycle. The top level (`kvsu`) holds the append broadcast, the spine
@@ -15,6 +16,13 @@ error counter.
 *The routed top level of release 1.4 (run release-1.4a, commit 123cd8a), drawn by
 `make kvsu-overview-picture`: the four partitions with their SRAM macros, the spine with the two
 descriptor macros, and the east column, over the top's signal wires (M2 to M7).*
+
+**Release 1.5 is in progress and not signed off.** It adds the 1.25 GHz grade (`make GRADE=1250`,
+configurations `kvsu_bank_1250` and `kvsu_1250`) and folds ECO 2 into the RTL, so the 1.125 GHz
+grade is rebuilt from it; `make signoff` now builds and signs off both grades. The grade's plan, its
+review (design review rows G1 to G11) and the runs so far are in the specification (Speed grades)
+and in `runs/` (trial-800, grade-1 to grade-3, grade-1125-1 and grade-1125-2); the tables below give
+their latest figures. No release run of 1.5 has been made, so release 1.4 stays the signed-off one.
 
 **Release 1.4 is commit 123cd8a, signed off in run release-1.4a.** One `make signoff RECORD=1` and
 one `make handoff` from a clean checkout of that commit gave SIGNOFF PASS for the partition
@@ -30,7 +38,9 @@ vias only, no cell added, removed, moved or resized, and the patched layout prov
 patched RTL's synthesis before it was routed (`runs/eco2-3.rst`). The hand-off carries the budgets
 manual of the same commit, which `make handoff` compares with both modes' constraints. Power and
 supply drop rest on estimated macro powers and on SRAM views that are typical only, so those figures
-are estimates. Later commits change only documents, run records and the opening lines of three scripts.
+are estimates. Since release 1.5 ECO 2 is part of the RTL, so it has left `make signoff`; release 1.4's
+commit rebuilds it. Release 1.4 missed one aim: power at the workload, 296.48 mW, 0.42 mW above
+release 1.3's where the spares' leakage allowed 0.012 mW.
 
 Earlier releases: **1.3 is commit e4ff983** (run release-1.3c, `runs/release-1.3c.rst`), **1.2 is
 commit 31abc67** (run release-1.2, ECO 1 on release 1.1's top), **1.1 is commit 339d57a** and
@@ -41,11 +51,13 @@ build of 1.4, run release-1.4 of commit e2de7df, signed off both levels with the
 not ECO 2, whose plan, chosen by simulation alone, was wrong at four registers and whose layout
 held six doubled V1 cuts and an M4 stub (`runs/release-1.4.rst`).
 
-Open, as the integration notes list under Not yet closed: power at the workload, 0.42 mW above
-release 1.3's where the spares' leakage allows 0.012 mW (listed in `signoff/pending`); the coupling
-between the levels, which neither extraction sees; the partition's minimum input delays, which rest
-on an earlier layout of the top; the surviving mutants 28 (partition, second draw) and 92 (top); and
-the estimates behind power and drop.
+Open, as the integration notes list under Not yet closed: the release run of 1.5 and the items
+that the tables below mark as missed or not yet run; the surviving mutants 28 (partition, second
+draw) and 92 (top); and the estimates behind power and drop.
+
+## Targets
+
+### Release 1.4 (signed off)
 
 | target | specification or aim | measured (run release-1.4a, commit 123cd8a) |
 |---|---|---|
@@ -81,6 +93,42 @@ the estimates behind power and drop.
 | aim: ECO 2's bench run | fails on release 1.3's RTL, passes on the patched RTL and both netlists | fails on release 1.3's RTL (`case-bench-irq-status`, CI), passes on the patched RTL, its synthesis and the ECO'd netlist (met) |
 | aim: ECO 2's top, flat timing and own checks | slack >= 0 in both modes; every own check | flat timing as above; own checks 8 of 8, the spare check counting 13 spares used (met) |
 
+### Release 1.5 in progress: the latest runs of each grade
+
+These are development runs, each a whole build and sign-off of one grade in a clone of the commit
+named; release 1.5's own run is still to come, and its figures will replace these. A row marked
+missed is open.
+
+1.25 GHz grade, run grade-3 (commit 17527b8):
+
+| target | specification or aim | measured |
+|---|---|---|
+| core clock, partition, sign-off setup / hold | 800 ps, slack >= 0 | +34.6 / +8.2 ps (the partition's first run fails only its record check) |
+| core clock, top, sign-off setup / hold | 800 ps, slack >= 0 | +12.9 / +9.7 ps; missed: clock slew 80.0 ps at the typical corner against 60 ps |
+| flat timing across both levels, setup at SS / hold at FF | slack >= 0 | func +8.5 / -7.2 ps, shift +895.0 / -7.2 ps (missed: hold at six west-port input registers) |
+| read latency, every partition and sub-bank / append visibility | 5, spread 0 / 5 | 5, 6 and 5 on all 16 sub-banks of the final netlists (met) |
+| static IR drop, partition / top / sum, worst rail | 0.5% / 2.0% / 2.5% | 0.397% / 1.521% (VSS) / 1.917%, estimates (met) |
+| SLVT share | at most 32% of cells | 6.0% of the unit (5.4% partition, 7.4% top) (met) |
+| partition utilization, placed | 52% within 2 points | 52.6% (met) |
+| skew at the partition's port registers, flat, every corner | within 40.0 ps of the mean | 43.3 ps at the slow corner (missed) |
+| spare cells, partition / top; reach | at least the plan; R = 13 / 15 um | 3,635 / 7,748; 12.9 / 14.7 um (met) |
+| partition abstract in its four placements | valid | valid (`make abstract-study`) |
+| aim: power at the workload | at most 1.15 times the 1.125 GHz grade's | 331.09 mW, 1.116 times run grade-1125-2's (not yet from one release run) |
+| aim: coupling bound, setup doubled / hold left out | slack >= 0 | -72.5 / -2.3 ps (missed; attempts: coupling-estimate-1, spacing in grade-2 and grade-3) |
+| coupling between the levels | measured, and a miss if beyond the sign-off slack | at most 18.0 ps lost at one read data bit, which keeps 85.6 ps (run coupling-levels-2) |
+
+1.125 GHz grade, run grade-1125-2 (commit 3f2285f):
+
+| target | specification or aim | measured |
+|---|---|---|
+| core clock, partition / top, sign-off setup / hold | 888.9 ps, slack >= 0 | +56.0 / +13.3 ps; +61.1 / +8.1 ps (the top fails only the record check against release 1.4's figures) |
+| flat timing across both levels | slack >= 0 | func +55.6 / +8.1 ps, shift +898.4 / +8.1 ps (met) |
+| own checks | all pass | 8 of 8 (met) |
+| static IR drop, sum, worst rail | 2.5% | 2.028% (VSS), estimates (met) |
+| SLVT share | at most 32% | 4.2% of the unit (met) |
+| power at the workload | no limit | 296.70 mW, estimates |
+| spare cells, partition / top; reach | at least the plan; 18 / 22 um | 2,304 / 3,780; 16.4 / 20.7 um (met) |
+
 `runs/signoff.csv` holds the figures that run release-1.4a recorded with `RECORD=1` for both levels
 and the ECO'd top. The runs are recorded in `runs/`.
 
@@ -109,15 +157,15 @@ them runs each step; all that names them lives in `tools/`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the CI checks: sign-off of the sources and bench at both levels and of ECO 2's patched sources, the ECO 2 bench run failing on the unpatched RTL, the partition's flow through global placement with its constraint, floorplan and scan checks, equivalence of that netlist with the RTL, the early sign-off runs, the floorplan check cases, the bump-site table against its generator, the partition's reset bench, the proof of top mutant 92, the proof that two error counter clears are three `axi_clk` cycles apart, and the budgets manual's minimum input delays against the partition's constraints with its bad input |
-| `make kvsu_bank-place`, `make kvsu-place` | a level through detailed placement |
-| `make signoff` | both levels from a clean checkout to GDS and the sign-off command on each, flat timing and the project's own checks, then ECO 2 on the routed top with its bench runs, its sign-off and its checks; `RECORD=1` renews `runs/signoff.csv` and `runs/latency.rst`, which a run otherwise leaves alone |
+| `make ci` | the CI checks: sign-off of the sources and bench at both levels, the lock and design descriptions of the 1.25 GHz configurations, the partition's flow through global placement with its constraint, floorplan and scan checks, equivalence of that netlist with the RTL, the early sign-off runs of both levels at both grades, the floorplan check cases, the bump-site table against its generator, the partition's reset bench, the proof of top mutant 92, the proof that two error counter clears are three `axi_clk` cycles apart, and the budgets manual's minimum input delays against the partition's constraints with its bad input |
+| `make kvsu_bank-place`, `make kvsu-place` | a level through detailed placement; `GRADE=1250` builds the 1.25 GHz grade (build folders `kvsu_bank_1250` and `kvsu_1250`), `GRADE=1125` (the default) the 1.125 GHz grade |
+| `make signoff` | both grades side by side, each with both levels from a clean checkout to GDS and the sign-off command on each (one sign-off run at a time), flat timing and the project's own checks; `make GRADE=1250 signoff-grade` does one grade; `RECORD=1` renews `runs/signoff.csv` and each grade's `runs/latency*.rst`, which a run otherwise leaves alone |
 | `make eco` | ECO 2 (the default: `ECO_PATCH=eco/eco2.patch`, `ECO_KIND=metal`): the patch applied to a copy of the sources, its synthesis, and the metal-only stages in `flow/eco` on the routed top that `eco/start.sha256` names (release 1.4): the plan on spares, its proof against the patched synthesis (`make eco-proof`, whose failures give the next plan its counterexamples), the patch, the route of the new connections and the splice, to `build/eco2/results/6_final.gds`; `ECO_KIND=logic` runs ECO 1's flow, which places new cells; `make eco-signoff` signs the ECO off with a configuration of its own (`kvsu_eco2`), and `make eco-checks` runs flat timing and the own checks on the ECO'd top |
 | `make eco-netlist-bench ECO_BENCH_RUNS=...`, `make eco-picture` | the bench runs that an ECO adds on its patched RTL and netlists; the picture of the ECO region |
-| `make handoff` | the hand-off views, of the top after ECO 2 unless `HANDOFF_TOP=kvsu`, into build/handoff: GDS, LEF, Liberty at the slow, typical and fast corners, netlist, SPEF per corner and SDC per mode of both levels, the partition's mean register latency at each corner, the partition port budgets and the latency report, with their checksums |
+| `make handoff` | the hand-off views of both grades, into build/handoff/grade_1125 and grade_1250 with the files named by grade: GDS, LEF, Liberty at the slow, typical and fast corners, netlist, SPEF per corner and SDC per mode (with the grade's period) of both levels, the partition's mean register latency at each corner, the budgets manual and the latency report, with their checksums |
 | `make abstract-study` | the partition abstract in its four placements against the top's tracks, straps, drop and flat timing |
 | `make bump-sites` | the bump-site table of the top's IR check, generated from the grid of the integration notes |
-| `make cell-census`, `clock-figures`, `margin-study`, `station-paths`, `coupling`, `coupling-timing`, `partition-inputs` | the studies behind the run records: cells by kind and hold buffers by the pin they serve, clock latency per clock, the differences behind the repair margins, the hold paths into the top's station registers at a stage, the buses' coupling and repair cells by bus, the top timed with its coupling doubled and left out, and the partition's inputs flat against alone |
+| `make cell-census`, `clock-figures`, `margin-study`, `station-paths`, `coupling`, `coupling-timing`, `partition-inputs`, `grade-reading`, `grid-drop`, `coupling-levels` | the studies behind the run records: cells by kind and hold buffers by the pin they serve, clock latency per clock, the differences behind the repair margins, the hold paths into the top's station registers at a stage, the buses' coupling and repair cells by bus, the top timed with its coupling doubled and left out, the partition's inputs flat against alone, a run's timing by unit at a grade's period, the top's supply drop for a grid from its floorplan, and the coupling between the levels |
 | `make checks` | the project's own checks (scan shift, four-state reset, latency report, layout targets, IR across levels, skew, spare cells, abstract study) |
 | `make spare-reach`, `spare-slack`, `spare-leakage` | the delay that a spare at distance R adds, the slack of the units that an ECO would touch, and the spares' leakage |
 
