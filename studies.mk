@@ -16,7 +16,7 @@ cell-census:
 	@for level in kvsu_bank kvsu; do \
 	  run=$(RUN); [ $$level = kvsu_bank ] && run=$(BANK_RUN); \
 	  TECH_LEF="$(word 1,$(TECH_LEFS))" LEFS="$(wordlist 2,9,$(TECH_LEFS)) $(MACRO_LEFS_kvsu) $(MACRO_LEFS_kvsu_bank)" \
-	    DEF=$(BUILD)/$$level$(GRADE_SUFFIX)/$$run/results/6_final.def OUT=$(STUDIES)/census_$$level.tsv \
+	    DEF=$(BUILD)/$${level}$(GRADE_SUFFIX)/$$run/results/6_final.def OUT=$(STUDIES)/census_$$level.tsv \
 	    openroad -exit -no_init scripts/cell_census.tcl > $(STUDIES)/census_$$level.log 2>&1 \
 	    || { echo "FAIL cell census of $$level, see $(STUDIES)/census_$$level.log"; exit 1; }; \
 	  echo "== $$level"; cat $(STUDIES)/census_$$level.tsv; \
@@ -172,7 +172,7 @@ spare-leakage:
 	@for level in kvsu_bank kvsu; do \
 	  run=$(RUN); [ $$level = kvsu_bank ] && run=$(BANK_RUN); \
 	  macros="$(NLDM)/fakeram_256x128.lib"; [ $$level = kvsu ] && macros="$(NLDM)/fakeram_256x64.lib $(BANK_VIEWS)/kvsu_bank_typical.lib"; \
-	  LEVEL=$$level LIBS="$(subst _SS_,_TT_,$(CELL_LIBS)) $$macros" ODB=$(BUILD)/$$level$(GRADE_SUFFIX)/$$run/results/6_final.odb \
+	  LEVEL=$$level LIBS="$(subst _SS_,_TT_,$(CELL_LIBS)) $$macros" ODB=$(BUILD)/$${level}$(GRADE_SUFFIX)/$$run/results/6_final.odb \
 	    $(ROUTER) scripts/spare_leakage.tcl 2>&1 | grep "^spare leakage" || { echo "FAIL spare leakage of $$level"; exit 1; }; \
 	done
 
