@@ -28,8 +28,9 @@ dict for {inst master} [dict get $patched master] {
     lappend changed $inst
   }
 }
+# the spare flip-flops are placed cells without logic, which the patched netlist lacks
 dict for {inst master} [dict get $routed master] {
-  if {[eco::is_register $master] && ![dict exists $patched master $inst]} {
+  if {[eco::is_register $master] && ![string match spare_* $inst] && ![dict exists $patched master $inst]} {
     error "register $inst is gone from the patched netlist, which this ECO does not handle"
   }
 }

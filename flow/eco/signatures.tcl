@@ -92,17 +92,25 @@ proc eco::plane {name words} {
 }
 
 # A bus, the bits of one register or port name, takes one value in each of 16,384 word patterns: zero
-# a quarter of the time, 0 to 7 a quarter of the time and any value otherwise. Address decodes,
-# counters at zero and masks then meet in a useful share of the patterns, where bits drawn alone
-# would almost never make a 14-bit address equal one register's.
+# a quarter of the time, 0 to 7 a quarter of the time, one of its lowest 16 bits alone a quarter of
+# the time and any value otherwise. Address decodes, counters at zero and masks then meet in a useful
+# share of the patterns, where bits drawn alone would almost never make a 14-bit address equal one
+# register's. A single bit set shows each gate of a wide zero test deciding alone: with small and
+# any values only, one gate of a counter's zero flag passed for the whole flag on every pattern
+# that read IRQ_STATUS.
 proc eco::bus_planes {bus} {
   variable words
   if {![dict exists $words $bus]} {
     set first [plane mode/$bus 256]
     set second [plane mode2/$bus 256]
+    set third [plane mode3/$bus 256]
     set small [expr {$first & ~$second}]
-    set any $second
-    set values [list $small $any [plane small0/$bus 256] [plane small1/$bus 256] [plane small2/$bus 256]]
+    set single [expr {$second & $third}]
+    set any [expr {$second & ~$third}]
+    set values [list $small $any [plane small0/$bus 256] [plane small1/$bus 256] [plane small2/$bus 256] $single]
+    for {set bit 0} {$bit < 4} {incr bit} {
+      lappend values [plane single$bit/$bus 256]
+    }
     dict set words $bus $values
   }
   return [dict get $words $bus]
@@ -118,10 +126,16 @@ proc eco::word_bits {name} {
   set bus $object
   set index 0
   regexp {^(.*)\[(\d+)\][^\[\]]*$} $object -> bus index
-  lassign [bus_planes $bus] small any bit0 bit1 bit2
+  lassign [bus_planes $bus] small any bit0 bit1 bit2 single
   set bits [expr {$any & [plane any/$name 256]}]
   if {$index < 3} {
     set bits [expr {$bits | ($small & [set bit$index])}]
+  }
+  if {$index < 16} {
+    foreach bit {0 1 2 3} position [lrange [bus_planes $bus] 6 9] {
+      set single [expr {($index >> $bit) & 1 ? $single & $position : $single & ~$position}]
+    }
+    set bits [expr {$bits | $single}]
   }
   if {$pin eq "QN"} {
     set bits [expr {~$bits & ((1 << 16384) - 1)}]
