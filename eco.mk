@@ -1,8 +1,11 @@
-# ECO 2 of release 1.4 is the default: the masked interrupt status, a metal-only change on the
-# release's routed top. ECO 1 of release 1.2 ran the logic flow below from release 1.1's routed top
-# (commit 31abc67 rebuilds it).
-ECO_NAME ?= eco2
-ECO_PATCH ?= eco/eco2.patch
+# The default is a test change kept under tests/cases, in which the four ERR_OVF bits of IRQ_STATUS
+# ignore the mask again. It keeps the metal-only flow and its cases ready on the release's routed
+# top, and a real change gives its own ECO_PATCH and ECO_NAME. ECO 2 of release 1.4 was made with
+# this flow (commit 123cd8a rebuilds it), and ECO 1 of release 1.2 ran the logic flow below from
+# release 1.1's routed top (commit 31abc67 rebuilds it).
+ECO_TEST_PATCH := tests/cases/eco_status_unmasked.patch
+ECO_NAME ?= status_unmasked
+ECO_PATCH ?= $(ECO_TEST_PATCH)
 ECO_KIND ?= metal
 ECO := $(PROJECT)/build/$(ECO_NAME)
 ECO_SOURCES := $(ECO)/src
@@ -104,7 +107,9 @@ $(ECO_RESULTS)/1_patch.def: $(ECO_RESULTS)/1_patch.odb
 # drawn (sign-off's equiv and rtl checks then compare the ECO'd top with that synthesis and with the
 # RTL). The plan is chosen by simulation, which can miss a rare case; where the proof fails, each
 # register whose next state differs gives a counterexample, which the next plan must meet too (at
-# most six plans).
+# most six plans). A proof that ends without an answer is followed by the same comparison, because
+# the search can fail to relate the registers of a plan that differs at one register; where the
+# comparison finds no register that differs, the ECO stops.
 ECO_PROOF_PLANS := 1 2 3 4 5 6
 .PHONY: eco-proof eco-differences
 eco-proof:
@@ -124,7 +129,7 @@ $(ECO)/patch/proved.txt: $(call sha,$(ECO_RESULTS)/1_patch.def $(ECO_SOURCES)/ap
 	@rm -f $@ $(ECO)/patch/disproved.txt
 	@$(call prove_netlist_equivalence,kvsu,$(ECO)/synth/kvsu.v,$(ECO_RESULTS)/1_patch.v,$(ECO_PROOF),$(CLOCKS_kvsu),$(CELL_LIBS) $(MACRO_LIBS_kvsu),$(ECO_RTL),$(BLACKBOX_kvsu)) \
 	  > $(ECO)/logs/2_prove.log 2>&1 || { status=$$?; grep -h "Verdict" $(ECO)/logs/2_prove.log | tail -1 | cut -c1-200; \
-	  if [ $$status -eq 1 ]; then touch $(ECO)/patch/disproved.txt; fi; \
+	  if [ $$status -le 2 ]; then touch $(ECO)/patch/disproved.txt; fi; \
 	  echo "FAIL eco proof: the patched layout's netlist is not proved equal to the patched synthesis, see $(ECO)/logs/2_prove.log"; false; }
 	@echo "PASS eco proof: the patched layout's netlist ($$(grep -c . $(ECO)/patch/plan.txt) plan lines, $$(grep -c . $(ECO_COUNTEREXAMPLES)) counterexamples met) equals the patched synthesis" | tee $@
 
@@ -224,13 +229,17 @@ $(ECO_RESULTS)/6_final.gds: $(call sha,$(ECO_RESULTS)/6_final.odb $(BUILD)/$(BAN
 	@$(eco_flow) do-gds > $(ECO)/logs/gds.log 2>&1 || { tail -40 $(ECO)/logs/gds.log; false; }
 	@ls -la $@
 
-# sign-off of the ECO'd top, with its own configuration (designs/ and signoff/ under the ECO's
-# name), frozen table and targets
+# Sign-off of the ECO'd top is for a real change, which brings its own configuration (designs/ and
+# signoff/ under kvsu_ECO_NAME), frozen table and targets. The test change has none and is not signed
+# off.
 .PHONY: eco-signoff
 eco-signoff: $(ECO_RESULTS)/6_final.gds $(ECO)/synth/kvsu.v
+	@if [ ! -f signoff/kvsu_$(ECO_NAME)$(GRADE_SUFFIX).toml ]; then \
+	  echo "FAIL eco signoff: no configuration signoff/kvsu_$(ECO_NAME)$(GRADE_SUFFIX).toml for this change"; exit 1; fi
 	$(call signoff_run,kvsu_$(ECO_NAME),-D run=$(RUN) -D bank_run=$(BANK_RUN))
 
-# flat timing and the own checks on the ECO'd top, in folders of their own beside the base top's
+# flat timing and the own checks on a signed-off ECO'd top, in folders of their own beside the base
+# top's
 .PHONY: eco-checks
 eco-checks:
 	@$(MAKE) --no-print-directory flat-timing $(OWN_CHECKS) CHECK_TOP=kvsu_$(ECO_NAME) RECORD= \
@@ -307,8 +316,8 @@ case-bench-clear-both-edges: $(CELL_MODELS)
 	  || { grep -m4 "ERROR" $(CASES)/clear/clear.log; echo "FAIL bench: clear on the clear at both edges"; false; },clear at both edges)
 
 # Bad input of the metal-only plan: the start with every free logic spare within 120 um of the AXI
-# slave taken, as earlier changes would take them. ECO 2 then needs a kind that no free spare within
-# the reach offers, and the plan must stop, name it and leave no patched layout.
+# slave taken, as earlier changes would take them. The change then needs a kind that no free spare
+# within the reach offers, and the plan must stop, name it and leave no patched layout.
 .PHONY: case-eco-spares
 check-cases: case-eco-spares
 ECO_SPARES_CASE := $(MAKE) --no-print-directory ECO_NAME=eco_spares ECO_START_DB=$(CASES)/eco_spares/taken.odb
@@ -322,18 +331,18 @@ case-eco-spares:
 	@$(call expect_failure,$@,$(ECO_SPARES_CASE) $(PROJECT)/build/eco_spares/results/1_patch.odb,needs a spare)
 	@if [ -e $(PROJECT)/build/eco_spares/results/1_patch.odb ]; then echo "FAIL $@: a patched layout was written"; exit 1; fi
 
-# the irq_status run on the release's RTL, whose IRQ_STATUS ignores the mask, with ECO 2's bench and
-# model; every error must be an IRQ_STATUS mismatch
+# the bench's irq_status run on an AXI slave whose IRQ_STATUS ignores the mask, as up to release
+# 1.3; every error must be an IRQ_STATUS mismatch
 .PHONY: case-bench-irq-status
 check-cases: case-bench-irq-status
-IRQ_CASE_DIR := $(PROJECT)/build/eco2_case
 
 case-bench-irq-status: $(CELL_MODELS)
 	@mkdir -p $(CASES)/irq_status
-	@$(MAKE) --no-print-directory ECO_NAME=eco2_case ECO_PATCH=eco/eco2.patch eco-sources > $(CASES)/irq_status_sources.log 2>&1 \
-	  || { cat $(CASES)/irq_status_sources.log; exit 1; }
-	@{ cat $(CELL_MODELS); printf '%s\n' $(RTL_kvsu) model/macros/fakeram_256x128.sv model/macros/fakeram_256x64.sv \
-	  $(addprefix $(IRQ_CASE_DIR)/src/,model/kvsu_model.sv tb/kvsu_tb_assertions.sv tb/kvsu_tb.sv); } > $(CASES)/irq_status/files.f
+	@patch -s -o $(CASES)/irq_status/kvsu_axi_slave.sv rtl/top/kvsu_axi_slave.sv < tests/cases/irq_status_unmasked.patch \
+	  || { echo "FAIL $@: tests/cases/irq_status_unmasked.patch does not apply, so the case cannot run"; exit 1; }
+	@{ cat $(CELL_MODELS); printf '%s\n' $(filter-out rtl/top/kvsu_axi_slave.sv,$(RTL_kvsu)) $(CASES)/irq_status/kvsu_axi_slave.sv \
+	  model/macros/fakeram_256x128.sv model/macros/fakeram_256x64.sv model/kvsu_model.sv tb/kvsu_tb_assertions.sv tb/kvsu_tb.sv; } \
+	  > $(CASES)/irq_status/files.f
 	@$(call expect_failure,$@,$(SIMULATE) -f $(CASES)/irq_status/files.f --top kvsu_tb +test=irq_status > $(CASES)/irq_status/irq_status.log 2>&1 \
 	  && grep -q "BENCH PASS" $(CASES)/irq_status/irq_status.log \
 	  || { grep -m4 "ERROR" $(CASES)/irq_status/irq_status.log; \
@@ -342,10 +351,11 @@ case-bench-irq-status: $(CELL_MODELS)
 	       else echo "FAIL bench: irq_status failed without an error line"; fi; false; },unmasked IRQ_STATUS)
 
 # Bad inputs of the metal-only change's own checks, each made from the ECO's own files: a plan in
-# which two spare inputs trade their existing nets, which the proof must refuse (the simulation of
-# the plan is left out, so that the proof alone judges it); a routed layout whose branch puts a V1
-# cut within the cut spacing of its net's landing, which the splice must refuse; and a report of
-# the equivalence tool that names no differing point, from which no counterexample can be drawn.
+# which pins of two cells trade the existing nets that the plan joins them to, which the proof must
+# refuse (the simulation of the plan is left out, so that the proof alone judges it); a routed
+# layout whose branch puts a V1 cut within the cut spacing of its net's landing, which the splice
+# must refuse; and a report of the equivalence tool that names no differing point, from which no
+# counterexample can be drawn.
 .PHONY: case-eco-proof case-eco-splice case-eco-differences eco-case-proof
 check-cases: case-eco-proof case-eco-splice case-eco-differences
 
