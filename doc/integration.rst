@@ -197,12 +197,13 @@ LVT; a cluster in a tile at twice the median logic density has two more INVx1 an
 NAND2x1, NOR2x1, AOI21x1 and OAI21x1. The figures are those of run spare-2, which release 1.4
 repeats. ``make check-spares`` holds each level's routed layout to them.
 
-ECO 2, the masked interrupt status (specification, ECO 2), is made on release 1.4's routed top as a
-metal-only change, and the hand-off carries the ECO'd top. Bit i of IRQ_STATUS reads 1 only when
-error counter i is not zero and bit i of IRQ_MASK is 0; ``irq`` and every other register behave as
-before. The change lives in ``eco/eco2.patch`` (RTL, model, interface manual and bench); the
-committed RTL and interface manual stay those of release 1.3 and read the unmasked status, so a
-simulation of the chip with the unit's RTL must take the patched copy (``make eco-sources``).
+ECO 2, the masked interrupt status (specification, ECO 2), was made on release 1.4's routed top as a
+metal-only change, and release 1.4's hand-off carries the ECO'd top. Bit i of IRQ_STATUS reads 1
+only when error counter i is not zero and bit i of IRQ_MASK is 0; ``irq`` and every other register
+behave as before. Since release 1.5 the change is part of the RTL and the interface manual
+(commit b664a95), so both grades read the masked status; release 1.4's commit (123cd8a) keeps the
+patch (``eco/eco2.patch``) and rebuilds the ECO. The table below gives ECO 2 as release 1.4 made
+it.
 
 .. list-table::
    :header-rows: 1

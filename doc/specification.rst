@@ -1474,8 +1474,12 @@ Coupling bound of the buses
   cells. The fix comes before routing. The misses lie on long nets (half of the scan input's delay
   is wire) and on a path between ``clk`` and ``axi_clk``, whose trees share no cell, so each
   coupled tree net counts twice against the path. The scan inputs' nets, the append broadcast's
-  long runs and every net of both clock trees therefore keep a free track beside them, as the read
-  data and the resets already do. A first attempt had the router's repairs count the late edges
+  long runs, the clock trees' nets above the leaves and the roots' delay chains therefore keep a
+  free track beside them, as the read data and the resets already do. The leaves stay at the usual
+  spacing: spaced, one of them went round on M7, its registers' clock edge reached 80 ps against
+  the 60 ps limit, and the top's skew grew to 96 ps (run grade-3). The delay chain of ``axi_clk``'s
+  root, left unspaced in run grade-3, put its crossing registers 144 ps behind ``clk``'s with the
+  coupling doubled. A first attempt had the router's repairs count the late edges
   that switching neighbours give each net from placement on, at the bound's factor of 2. Its global
   route asked for up to 214% of the tracks near the crossbar and the bound read -312.5 ps before
   the second pass (run coupling-estimate-1), so it was dropped. The second pass stays. The run
@@ -1599,7 +1603,7 @@ through the ECO patch of ECO 1, which make applied to a copy of the sources, wit
 ``tb/`` as at commit e4b968c. Release 1.3 carries the patched RTL, model and bench as the design of
 record, and the bench's ``clear`` run is one of the top's sign-off runs. Release 1.4 made ECO 2 in
 the same way, as a patch applied to a copy, and release 1.5 carries it in the RTL, model, bench and
-interface manual (``eco/eco2.patch`` applied), with the bench's ``irq_status`` run among the top's
+interface manual (``eco/eco2.patch`` of commit 123cd8a applied), with the bench's ``irq_status`` run among the top's
 sign-off runs in place of the second random seed, since the sign-off command takes twelve runs at
 most. The sign-off command's lock holds ``rtl/`` and ``tb/``.
 
@@ -1818,7 +1822,7 @@ makes the change on its routed top and hands off the ECO'd top (run record relea
 stays that of release 1.3, with the change in the patch. ``irq``, the counters and every other
 register are unchanged. The behaviour is given in the interface manual,
 AXI4-Lite slave. The RTL, model, interface manual and bench changes are one patch
-(``eco/eco2.patch``), which make applies to a copy of the sources, and the bench gains the run
+(``eco/eco2.patch`` at commit 123cd8a), which make applies to a copy of the sources, and the bench gains the run
 ``irq_status``, which fails on the unpatched RTL. This section keeps the ECO as release 1.4 made it.
 Since release 1.5 the change is part of the RTL (RTL freeze), ECO 2 has left ``make signoff``, and
 release 1.4's commit (123cd8a) rebuilds it with its sign-off configuration ``kvsu_eco2``.
@@ -1842,8 +1846,11 @@ Metal-only patch
 The ECO uses only what is placed: spare cells, and existing nets that carry a wanted term. Its plan
 stage compares the patched netlist with the routed top by simulation, as ECO 1's did, and finds
 the changed registers. The simulation drives each register or port bus with a value that is zero a
-quarter of the time and small a quarter of the time, so that the read decode meets IRQ_STATUS in
-about one pattern in thirty. For each changed register it tries the inputs of the gates in its
+quarter of the time, between 0 and 7 a quarter of the time, one set bit among the lowest 16 a
+quarter of the time and any value otherwise, so that the read decode meets IRQ_STATUS in about one
+pattern in thirty and each gate of a counter's zero flag is seen deciding alone: without the single
+set bits, one AND5 half of a zero flag passed for the whole flag and six plans of a test change were
+refused in a row (run eco-test-1). For each changed register it tries the inputs of the gates in its
 routed fan-in that feed that register alone: with the pin forced to 0 and to 1 it finds the
 function that the pin must carry, and it looks for that function among the existing nets near the
 patched logic's terms, then in one spare gate, then in a spare gate with an inverter, of the planned
@@ -1856,8 +1863,15 @@ release 1.4's top four bits took a pin whose function matched on all 16,640 patt
 read of an error counter at one address reaches too (run release-1.4). Where the proof fails, a
 comparison of each register with its namesake gives, for every register whose next state differs,
 the values of the register outputs and ports behind it; each becomes one more pattern, which the
-next plan must meet, for at most six plans. The sign-off command then proves the ECO'd top equal to
-that synthesis and to the RTL.
+next plan must meet, for at most six plans. A proof that ends without an answer is followed by the
+same comparison, and the plan goes on where it names a differing register. The sign-off command
+then proves the ECO'd top equal to that synthesis and to the RTL.
+
+Since ECO 2 is part of the RTL, the flow and its failing cases run on a test change that is kept
+for them (``tests/cases/eco_status_unmasked.patch``): the four ERR_OVF bits of IRQ_STATUS ignore
+the mask again, on the routed 1.125 GHz top of the current release. In run eco-test-1 the fifth
+plan was proved, with four AND2x2 spares and 20 nets whose pins change, four of them as branches. A
+test change is not signed off; a real change brings its own sign-off configuration.
 
 The patch takes the chosen spares' inputs off their tie nets and joins the nets. A pin that leaves a
 net takes with it the wires that led only to it, back to the nearest junction, so that the rest of

@@ -160,7 +160,7 @@ them runs each step; all that names them lives in `tools/`.
 | `make ci` | the CI checks: sign-off of the sources and bench at both levels, the lock and design descriptions of the 1.25 GHz configurations, the partition's flow through global placement with its constraint, floorplan and scan checks, equivalence of that netlist with the RTL, the early sign-off runs of both levels at both grades, the floorplan check cases, the bump-site table against its generator, the partition's reset bench, the proof of top mutant 92, the proof that two error counter clears are three `axi_clk` cycles apart, and the budgets manual's minimum input delays against the partition's constraints with its bad input |
 | `make kvsu_bank-place`, `make kvsu-place` | a level through detailed placement; `GRADE=1250` builds the 1.25 GHz grade (build folders `kvsu_bank_1250` and `kvsu_1250`), `GRADE=1125` (the default) the 1.125 GHz grade |
 | `make signoff` | both grades side by side, each with both levels from a clean checkout to GDS and the sign-off command on each (one sign-off run at a time), flat timing and the project's own checks; `make GRADE=1250 signoff-grade` does one grade; `RECORD=1` renews `runs/signoff.csv` and each grade's `runs/latency*.rst`, which a run otherwise leaves alone |
-| `make eco` | ECO 2 (the default: `ECO_PATCH=eco/eco2.patch`, `ECO_KIND=metal`): the patch applied to a copy of the sources, its synthesis, and the metal-only stages in `flow/eco` on the routed top that `eco/start.sha256` names (release 1.4): the plan on spares, its proof against the patched synthesis (`make eco-proof`, whose failures give the next plan its counterexamples), the patch, the route of the new connections and the splice, to `build/eco2/results/6_final.gds`; `ECO_KIND=logic` runs ECO 1's flow, which places new cells; `make eco-signoff` signs the ECO off with a configuration of its own (`kvsu_eco2`), and `make eco-checks` runs flat timing and the own checks on the ECO'd top |
+| `make eco` | the ECO flow on the routed 1.125 GHz top that `eco/start.sha256` names (release 1.5's): a patch applied to a copy of the sources, its synthesis, and the metal-only stages in `flow/eco` (`ECO_KIND=metal`): the plan on spares, its proof against the patched synthesis (`make eco-proof`, whose failures give the next plan its counterexamples), the patch, the route of the new connections and the splice; `ECO_KIND=logic` runs ECO 1's flow, which places new cells. The default is a test change kept for the flow and its cases (`tests/cases/eco_status_unmasked.patch`, `ECO_NAME=status_unmasked`, run eco-test-1); a real change gives its own `ECO_PATCH` and `ECO_NAME`, and `make eco-signoff` needs its configuration `kvsu_NAME`; `make eco-checks` runs flat timing and the own checks on the ECO'd top. Release 1.4's commit rebuilds ECO 2 |
 | `make eco-netlist-bench ECO_BENCH_RUNS=...`, `make eco-picture` | the bench runs that an ECO adds on its patched RTL and netlists; the picture of the ECO region |
 | `make handoff` | the hand-off views of both grades, into build/handoff/grade_1125 and grade_1250 with the files named by grade: GDS, LEF, Liberty at the slow, typical and fast corners, netlist, SPEF per corner and SDC per mode (with the grade's period) of both levels, the partition's mean register latency at each corner, the budgets manual and the latency report, with their checksums |
 | `make abstract-study` | the partition abstract in its four placements against the top's tracks, straps, drop and flat timing |
