@@ -93,3 +93,6 @@ grade-3,2026-12-27,17527b8,kvsu_bank_1250,signoff,34.6,0.0,8.2,,0,3401,19818,"28
 grade-3,2026-12-27,17527b8,kvsu_1250,signoff,12.9,0.0,9.7,,0,5026,35723,"27 passed; failed clocks (leaf slew 80 ps at TT), levels, record; flat func +8.5/-7.2 shift +895.0/-7.2 ps; skew at partition pins 43.3 ps (limit 40.0); power 331.09 mW; drop 1.917% summed; coupling bound -72.5/-2.3 ps"
 coupling-levels-2,2026-12-27,7a2ac1b,kvsu_1250,coupling,-1.7,,-5.0,,,,,"make coupling-levels on grade-3's layouts at 800 ps: setup -4.9 alone -1.7 merged, hold -6.7 alone -5.0 merged (router's extraction); largest loss 18.0 ps at a read data bit (85.6 ps left); partitions lose up to 3.1 ps"
 eco-test-1,2026-12-27,9b9d179,kvsu,eco-route,,,,,,,,"make eco with the test change tests/cases/eco_status_unmasked.patch (ERR_OVF bits of IRQ_STATUS unmasked) on the 1.125 GHz top of commit 4b5ef81 (DEF 1c2ace84): plans 1 to 4 not equal at bits 0 and 2; plan 5 proved (8 counterexamples); 4 AND2x2 spares; 20 nets touched, 4 with branches; 0 markers; 75 nets changed (55 moved); bench irq_status passes on rtl synth routed; all 8 ECO cases fail as they should; not signed off (test change)"
+grade-4,2026-12-27,2cedde3,kvsu_bank_1250,signoff,34.6,0.0,8.2,,0,3401,19818,"SIGNOFF PASS (28 passed, figures recorded in the clone); the same layout as grade-3"
+grade-4,2026-12-27,2cedde3,kvsu_1250,signoff,18.0,0.0,9.9,,0,4878,,"SIGNOFF PASS (29 passed); flat func +11.7/-0.1 shift +936.7/-0.1 ps; own checks 7 of 8 (abstract study: 164 M8 spacing markers, scan hold optimism 13.1 ps, port registers 43.6 ps from the top's); coupling bound +3.3/+1.0 ps with the second pass (-47.6 before it, flow); power 330.56 mW (1.114x); drop 1.917%; SLVT 6.2%; means 0.7/6.0 ps apart"
+coupling-levels-3,2026-12-27,2cedde3,kvsu_1250,coupling,11.2,,2.3,,,,,"make coupling-levels on grade-4's layouts at 800 ps: setup +8.8 alone +11.2 merged, hold +0.6 alone +2.3 merged (router's extraction); largest loss 18.8 ps at a read data bit whose group keeps 156.4 ps"

@@ -21,7 +21,7 @@ descriptor macros, and the east column, over the top's signal wires (M2 to M7).*
 configurations `kvsu_bank_1250` and `kvsu_1250`) and folds ECO 2 into the RTL, so the 1.125 GHz
 grade is rebuilt from it; `make signoff` now builds and signs off both grades. The grade's plan, its
 review (design review rows G1 to G11) and the runs so far are in the specification (Speed grades)
-and in `runs/` (trial-800, grade-1 to grade-3, grade-1125-1 and grade-1125-2); the tables below give
+and in `runs/` (trial-800, grade-1 to grade-4, grade-1125-1 and grade-1125-2); the tables below give
 their latest figures. No release run of 1.5 has been made, so release 1.4 stays the signed-off one.
 
 **Release 1.4 is commit 123cd8a, signed off in run release-1.4a.** One `make signoff RECORD=1` and
@@ -99,23 +99,27 @@ These are development runs, each a whole build and sign-off of one grade in a cl
 named; release 1.5's own run is still to come, and its figures will replace these. A row marked
 missed is open.
 
-1.25 GHz grade, run grade-3 (commit 17527b8):
+1.25 GHz grade, run grade-4 (commit 2cedde3):
 
 | target | specification or aim | measured |
 |---|---|---|
-| core clock, partition, sign-off setup / hold | 800 ps, slack >= 0 | +34.6 / +8.2 ps (the partition's first run fails only its record check) |
-| core clock, top, sign-off setup / hold | 800 ps, slack >= 0 | +12.9 / +9.7 ps; missed: clock slew 80.0 ps at the typical corner against 60 ps |
-| flat timing across both levels, setup at SS / hold at FF | slack >= 0 | func +8.5 / -7.2 ps, shift +895.0 / -7.2 ps (missed: hold at six west-port input registers) |
+| sign-off, partition / top | SIGNOFF PASS | SIGNOFF PASS, 28 and 29 passed (figures recorded in the run's clone) |
+| core clock, partition, sign-off setup / hold | 800 ps, slack >= 0 | +34.6 / +8.2 ps |
+| core clock, top, sign-off setup / hold | 800 ps, slack >= 0 | +18.0 / +9.9 ps |
+| flat timing across both levels, setup at SS / hold at FF | slack >= 0 | func +11.7 / -0.1 ps, shift +936.7 / -0.1 ps (missed by 0.1 ps at a west-port input register) |
 | read latency, every partition and sub-bank / append visibility | 5, spread 0 / 5 | 5, 6 and 5 on all 16 sub-banks of the final netlists (met) |
 | static IR drop, partition / top / sum, worst rail | 0.5% / 2.0% / 2.5% | 0.397% / 1.521% (VSS) / 1.917%, estimates (met) |
-| SLVT share | at most 32% of cells | 6.0% of the unit (5.4% partition, 7.4% top) (met) |
+| SLVT share | at most 32% of cells | 6.2% of the unit (5.4% partition, 8.1% top) (met) |
 | partition utilization, placed | 52% within 2 points | 52.6% (met) |
-| skew at the partition's port registers, flat, every corner | within 40.0 ps of the mean | 43.3 ps at the slow corner (missed) |
+| skew at the partition's port registers, flat, every corner | within 40.0 ps of the mean | 38.6 ps at the slow corner (met) |
 | spare cells, partition / top; reach | at least the plan; R = 13 / 15 um | 3,635 / 7,748; 12.9 / 14.7 um (met) |
-| partition abstract in its four placements | valid | valid (`make abstract-study`) |
-| aim: power at the workload | at most 1.15 times the 1.125 GHz grade's | 331.09 mW, 1.116 times run grade-1125-2's (not yet from one release run) |
-| aim: coupling bound, setup doubled / hold left out | slack >= 0 | -72.5 / -2.3 ps (missed; attempts: coupling-estimate-1, spacing in grade-2 and grade-3) |
-| coupling between the levels | measured, and a miss if beyond the sign-off slack | at most 18.0 ps lost at one read data bit, which keeps 85.6 ps (run coupling-levels-2) |
+| partition abstract in its four placements | valid | missed: 164 router markers on M8 (straps 0.432 um apart), scan input hold read 13.1 ps better than flat, port registers 43.6 ps ahead of the top's |
+| aim: power at the workload | at most 1.15 times the 1.125 GHz grade's | 330.56 mW, 1.114 times run grade-1125-2's (not yet from one release run) |
+| aim: register means of `clk` and `axi_clk`, slow / fast corner | within 8 ps | 0.7 / 6.0 ps apart (met) |
+| aim: crossing hold | at least 6 ps | 34.8 ps `axi_clk` to `clk`, 51.4 ps `clk` to `axi_clk` (`make grade-reading`) (met) |
+| aim: coupling bound, setup doubled / hold left out | slack >= 0 | +3.3 / +1.0 ps after the second pass's sizing; the fixes before routing alone read -47.6 ps in the flow (attempts: coupling-estimate-1, spacing in grade-2 to grade-4) |
+| aim: the top's repair cells and hold buffers beside the 1.125 GHz grade's | tabled | repair 6,047 / 5,970, hold 2,452 / 2,114, clock tree 903 / 886 (runs grade-4 and grade-1125-2) |
+| coupling between the levels | measured, and a miss if beyond the sign-off slack | at most 18.8 ps lost at one read data bit, whose paths keep 156.4 ps (run coupling-levels-3); no miss |
 
 1.125 GHz grade, run grade-1125-2 (commit 3f2285f):
 
