@@ -810,9 +810,10 @@ still open:
   2.6 ps (run release-1.4a); release 1.3 missed setup by 3.9 ps at one endpoint. The margin is thin,
   and the coupling between the top's M7 and the partitions' M6 lies in neither level's extraction
   and is not measured.
-* Power at the workload is 296.48 mW, 0.42 mW above release 1.3's 296.05 mW, where the spares'
-  leakage (12 uW at the typical corner) would allow 0.012 mW: the partitions and the top's clock
-  trees and wires moved with the spares (run records release-1.4 and release-1.4a).
+* Release 1.4's power at the workload was 296.48 mW, 0.42 mW above release 1.3's 296.05 mW, where
+  the spares' leakage (12 uW at the typical corner) would have allowed 0.012 mW: the partitions and
+  the top's clock trees and wires moved with the spares (run records release-1.4 and release-1.4a).
+  That aim belonged to release 1.4.
 * ``axi_clk``'s tree, a chain of delay buffers over a small tree, loses a larger share of its delay
   from the slow corner to the fast one than ``clk``'s, whose long wires keep theirs. The roots are
   trimmed on the routed layout to hold the two within 8 ps at both corners, and the trim works
@@ -823,6 +824,11 @@ still open:
   1.3's first build the append inputs and the reset fell short of it by up to 1.3 ps (run record
   release-1.3). Flat hold is met in both modes. A top that brings data to the partition pins earlier
   must be checked flat.
+* The 1.25 GHz grade is not yet released. In its latest run (grade-4) both levels pass the sign-off
+  command, but flat hold misses by 0.1 ps at a west-port input, as the partitions' registers are
+  clocked 36 ps before the top's, and the abstract study fails on the top's M8 strap spacing, on the
+  scan inputs' hold as the abstract reads it and on that clock offset. Its coupling bound is met
+  only after the second routing pass's sizing. ``signoff/pending`` lists each item.
 * Partition mutant 28 of the seed-2 draw and top mutant 92 of the sign-off draw survive the sign-off
   mutant check; ``kvsu_bank_reset_tb`` (CI) catches the first, and the project's own proof (CI)
   shows that the second changes no output.

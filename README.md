@@ -181,7 +181,7 @@ Beside the sign-off command, `make checks` runs the project's own checks: a scan
 40 chains of the final netlists (no macro enabled while shifting), a four-state reset simulation of
 the RTL and the netlists, the read latency report, the layout targets (utilization of the placed
 partition, SLVT share, channels, placement grid), the IR drop added across the levels, the skew at
-the partition pins, the spare cells (tie-offs, scan chains, reach and counts against the plan) and
+the partition pins (within 5% of the grade's period), the spare cells (tie-offs, scan chains, reach and counts against the grade's plan) and
 the abstract study. The budgets manual's minimum input delays are compared with
 the partition's constraints in CI and by `make handoff`, which ships the manual. `make flat-timing` times both levels flat with
 extracted parasitics. Each has a bad input under `tests/cases/` that it must reject
