@@ -52,7 +52,7 @@ not ECO 2, whose plan, chosen by simulation alone, was wrong at four registers a
 held six doubled V1 cuts and an M4 stub (`runs/release-1.4.rst`).
 
 Open, as the integration notes list under Not yet closed: the release run of 1.5 and the items
-that the tables below mark as missed or not yet run; the surviving mutants 28 (partition, second
+that the tables below mark as missed or not yet run (listed in `signoff/pending`); the surviving mutants 28 (partition, second
 draw) and 92 (top); and the estimates behind power and drop.
 
 ## Targets
