@@ -19,11 +19,14 @@ export SPACED_PORTS = rst_n axi_rst_n scan_in*
 export SPACED_NETS = clk_partitions clk_partition_delay_net_* *_clock_line clknet_[0-9]* *_root_delay_net_*
 export SPACED_DRIVERS = u_bank*/rd_* g_station*u_read.beat_*/QN u_east*/QN u_west.beat_*/QN
 
-# M8 straps every 4.32 um in place of 8.64 um: the grade's currents, 11% above the 1.125 GHz grade's,
+# M8 straps every 5.76 um in place of 8.64 um: the grade's currents, 11% above the 1.125 GHz grade's,
 # would drop the top's VSS by about 1.94% against its share of 2.0%. By scripts/grid_drop.tcl on the
-# grade's floorplan, fed at the bump sites with run grade-1's power, the drop at u_bank2 falls from
-# 1.839% to 1.440%. M9 keeps its pitch, so the bump sites and their feed points stay as they are.
-export MESH_M8_PITCH = 4.32
+# grade's floorplan, fed at the bump sites with run grade-4's power, the drop at u_bank2 is 1.842% at
+# 8.64 um, 1.567% at 5.76 um and 1.442% at 4.32 um. At 4.32 um the straps stood 0.432 um apart, where
+# the router's rules ask 1.0 um between wires over 1 um wide, and it left 164 markers on M8 (run
+# grade-4); at 5.76 um they are 1.152 um apart. Narrower straps at 4.32 um (0.99 um, under the wide
+# rule) drop more: 1.722%. M9 keeps its pitch, so the bump sites and their feed points stay as they are.
+export MESH_M8_PITCH = 5.76
 
 # Hold after routing aims 12 ps past zero in place of 6: the bound's hold half, timed with the
 # coupling left out at the fast corner, missed by 2.2 ps at a command input register (run grade-1),
@@ -33,3 +36,10 @@ export ROUTED_HOLD_MARGIN = 12
 # The routed repair may take further rounds: in run grade-2 its second round on the second pass was
 # undone for 453 new routing violations, which left two pins over the slew limit (0.369 ns).
 export ROUTED_MORE_ROUNDS = 1
+
+# What the routed layout adds to each mean clock arrival over the balance's estimate, slow and fast
+# (ps), derived again at the grade: sign-off's means of run grade-4 less its balance's figures, the
+# partitions' before the trim's swap. With the 1.125 GHz figures the partitions' registers came 36 ps
+# ahead of the top's at the slow corner and 14 ps at the fast one, flat hold missed by 0.1 ps at a
+# west port input, and two partitions' port registers lay over 40 ps from the top's (run grade-4).
+export CLOCK_GROWTH = partitions 48.8 34.3 clk 76.0 53.0 axi_clk 97.3 70.3
