@@ -272,8 +272,9 @@ def main():
         folder = pathlib.Path(options.timing)
         timing = {name: parse_timing([folder / f"{name}_func.tsv", folder / f"{name}_shift.tsv"])
                   for name in ("flat_slow", "flat_fast", "abstract_slow", "abstract_fast")}
+        # the latest sink at both corners; the earliest is an SRAM's clock, which is early on purpose
         latency = {"slow": view_latency(options.slow_view, "max_clock_tree_path"),
-                   "fast": view_latency(options.fast_view, "min_clock_tree_path")}
+                   "fast": view_latency(options.fast_view, "max_clock_tree_path")}
     except (InputError, ValueError) as error:
         print(f"FAIL abstract study: {error}")
         return 1
