@@ -74,3 +74,49 @@ if {[info exists ::env(SPACED_PORTS)]} {
   foreach net [lsort -unique $spaced] { assign_ndr -ndr double_spacing -net [$net getName] }
   puts "nets with twice the spacing: [llength [lsort -unique $spaced]]"
 }
+
+# The drivers of long runs, on the spaced nets and on the chains from the ports that SIZED_PORTS
+# names, are raised to SIZED_MIN_DRIVE before routing wherever their net spans SIZED_MIN_LENGTH (um)
+# or more, as a long net's coupling, timed doubled, weighs most behind a weak driver: in run grade-4
+# eleven of the fifteen misses of the coupling bound lay behind x1 and x2 drivers of the scan inputs'
+# runs of about 105 um, and two behind the command inputs' port buffers.
+proc net_span {net} {
+  set xs {}
+  set ys {}
+  foreach pin [$net getITerms] {
+    lassign [$pin getAvgXY] found x y
+    if {$found} { lappend xs $x; lappend ys $y }
+  }
+  foreach port [$net getBTerms] {
+    foreach pin [$port getBPins] { lappend xs [[$pin getBBox] xMin]; lappend ys [[$pin getBBox] yMin] }
+  }
+  if {[llength $xs] < 2} { return 0.0 }
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($units)}
+}
+if {[info exists ::env(SIZED_MIN_LENGTH)]} {
+  set block [ord::get_db_block]
+  set long_runs [expr {[info exists spaced] ? $spaced : {}}]
+  foreach pattern $::env(SIZED_PORTS) {
+    foreach port [$block getBTerms] {
+      if {[string match $pattern [$port getName]]} { lappend long_runs {*}[spaced_nets [$port getNet]] }
+    }
+  }
+  set raised 0
+  foreach net [lsort -unique $long_runs] {
+    if {[net_span $net] < $::env(SIZED_MIN_LENGTH)} continue
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {![regexp {^(INV|BUF)x([0-9]+)f?_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] -> kind drive vt]} continue
+      if {$drive >= $::env(SIZED_MIN_DRIVE)} continue
+      set master [[ord::get_db] findMaster ${kind}x$::env(SIZED_MIN_DRIVE)_ASAP7_75t_$vt]
+      if {$master eq "NULL"} { set master [[ord::get_db] findMaster ${kind}x$::env(SIZED_MIN_DRIVE)f_ASAP7_75t_$vt] }
+      if {$master eq "NULL"} { error "no ${kind}x$::env(SIZED_MIN_DRIVE) of $vt for [$inst getName]" }
+      $inst swapMaster $master
+      incr raised
+    }
+  }
+  detailed_placement
+  puts "drivers of long runs raised to x$::env(SIZED_MIN_DRIVE): $raised"
+}
