@@ -46,8 +46,10 @@ export ROUTED_HOLD_MARGIN = 12
 export ROUTED_MORE_ROUNDS = 1
 
 # What the routed layout adds to each mean clock arrival over the balance's estimate, slow and fast
-# (ps), derived again at the grade: sign-off's means of run grade-4 less its balance's figures, the
-# partitions' before the trim's swap. With the 1.125 GHz figures the partitions' registers came 36 ps
-# ahead of the top's at the slow corner and 14 ps at the fast one, flat hold missed by 0.1 ps at a
-# west port input, and two partitions' port registers lay over 40 ps from the top's (run grade-4).
-export CLOCK_GROWTH = partitions 48.8 34.3 clk 76.0 53.0 axi_clk 97.3 70.3
+# (ps), derived again at the grade: the routed trim's means of run grade-6 less its balance's figures,
+# with each one's difference between the trim and sign-off in run grade-4 added. The figures moved
+# with the M8 pitch: with straps every 4.32 um clk's grew 76 ps at the slow corner and axi_clk's
+# 97 ps (run grade-4), every 5.76 um 50 and 25 ps (run grade-6). Balanced with the former, axi_clk's
+# registers came 45 ps before clk's, and the trim, which only swaps the delay buffers' threshold
+# voltages, closed that at the slow corner only (23 ps apart at the fast one, run grade-6).
+export CLOCK_GROWTH = partitions 5.5 2.8 clk 50.4 34.4 axi_clk 24.5 15.2
