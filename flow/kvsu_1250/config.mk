@@ -19,11 +19,13 @@ export SPACED_PORTS = rst_n axi_rst_n scan_in*
 export SPACED_NETS = clk_partitions clk_partition_delay_net_* *_clock_line clknet_[0-9]* *_root_delay_net_*
 export SPACED_DRIVERS = u_bank*/rd_* g_station*u_read.beat_*/QN u_east*/QN u_west.beat_*/QN
 
-# Before routing, the drivers of the spaced nets and of the scan and command inputs' chains are
+# Before routing, the drivers of the spaced nets and of the scan and command ports' chains are
 # raised to x6 where their net spans 100 um or more (flow/grt_pre.tcl). After the spacing alone the
 # bound read -47.6 ps in the flow's extraction, behind an x2 inverter on a scan input's 105 um run
-# to u_bank3, and was met only by the second pass's sizing (run grade-4).
-export SIZED_PORTS = scan_in* cmd_*
+# to u_bank3, and was met only by the second pass's sizing (run grade-4). With the inputs raised the
+# scan inputs left the misses, and the worst before the second pass was a scan output's x2 port
+# buffer, at -55.0 ps (run grade-6).
+export SIZED_PORTS = scan_in* scan_out* cmd_*
 export SIZED_MIN_LENGTH = 100
 export SIZED_MIN_DRIVE = 6
 
