@@ -624,7 +624,8 @@ mended after it. A row covered by a check says which run of that check on record
      - The M8 pitch is derived before the grade's layout from the drop on its floorplan
        (``scripts/grid_drop.tcl``, fed at the bump sites with run grade-1's power): 4.32 um in
        place of 8.64 um takes the drop at ``u_bank2`` from 1.839% to 1.440%. M9 and the bump sites
-       stay as they are.
+       stay as they are. At 4.32 um the straps broke the router's wide-metal spacing (run
+       grade-4), so the pitch became 5.76 um (1.567% with run grade-4's power).
      - Sign-off ir of ``kvsu_1250`` and ``make check-ir`` on the grade.
    * - G2
      - A change that serves both grades rebuilds the 1.125 GHz top, whose routed layout ECO 2 was

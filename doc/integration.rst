@@ -123,7 +123,8 @@ grid of VSS sites is offset from that of VDD by 4.32 um in x and by half a pitch
 so neighbouring pads of the two nets keep 5.6 um apart. The mesh has
 its VDD straps centred at 2.16 + 8.64 n um and its VSS straps at 6.48 + 8.64 n um, in x on M9 and
 in y on M8. Each site is centred midway between two straps of its own net in both directions, so
-every pad covers two M9 straps and two M8 straps of its net.
+every pad covers two M9 straps and two M8 straps of its net. In the 1.25 GHz grade the M8 straps
+of each net repeat every 5.76 um, so a pad covers two or three of them.
 
 .. list-table::
    :header-rows: 1
@@ -776,7 +777,7 @@ kinds and clusters. What differs is below.
      - 4.45 / 2.23 mW
    * - M8 strap pitch of the top's mesh
      - 8.64 um
-     - 4.32 um (M9 and the bump sites unchanged)
+     - 5.76 um (M9 and the bump sites unchanged)
    * - spare grid, partition / top
      - 15.552 / 19.008 um (reach 18 / 22 um)
      - 12.096 / 12.096 um (reach 13 / 15 um)

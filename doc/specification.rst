@@ -1495,12 +1495,16 @@ Supply drop at the top
   release 1.4's drop map the worst points are the four partitions (12.3 mV at ``u_bank2``), fed
   through the M7 straps from the M8 and M9 mesh, against 5.3 mV in the spine. The straps cannot
   widen by more than 4% before their vias need two cuts, and the bump sites are the chip's, so the
-  M8 pitch halves to 4.32 um. ``scripts/grid_drop.tcl`` (``make grid-drop``) solves the top's
-  grid on the grade's floorplan, fed at the bump sites' points with the instance powers of run
-  grade-1: the drop at ``u_bank2`` falls from 1.839% to 1.440%. It reads 1.658% where sign-off
-  reads 1.75% on the same layout, as it takes M8 and M9 at the extraction rules' resistance and
-  leaves out some power, so it serves to compare grids. M9 keeps its pitch, so the feed points
-  stay on its straps. The 1.125 GHz grade keeps its grid.
+  M8 pitch shrinks. ``scripts/grid_drop.tcl`` (``make grid-drop``) solves the top's grid on the
+  grade's floorplan, fed at the bump sites' points with the instance powers of a sign-off run. It
+  reads 1.658% where sign-off reads 1.75% on the same layout, as it takes M8 and M9 at the
+  extraction rules' resistance and leaves out some power, so it serves to compare grids. With run
+  grade-4's power the drop at ``u_bank2`` is 1.842% at 8.64 um, 1.567% at 5.76 um and 1.442% at
+  4.32 um. At 4.32 um the straps of the two nets stand 0.432 um apart, where the router's rules ask
+  1.0 um between wires over 1 um wide, and run grade-4 left 164 router markers on M8 that the
+  sign-off decks do not hold. Straps under 1 um wide at 4.32 um would keep the narrow rule but drop
+  1.722%. The pitch is therefore 5.76 um, which leaves 1.152 um between straps. M9 keeps its pitch,
+  so the feed points stay on its straps. The 1.125 GHz grade keeps its grid.
 
 Hold
   Hold is repaired at the fast corner after every change of size and flavour, to 6 ps at both
