@@ -537,10 +537,27 @@ if {[info exists ::env(HOLD_DELAY_CLOCKS)]} {
     }
   }
 }
+# Where HOLD_DELAY_AT_LOADS is set, a chain stands at its loads in place of its pin. From the pins on
+# the north edge the legalizer took all 66 chains to the first free rows below the descriptor srams,
+# beside the clock roots' delay chains, and that spot overflowed in global routing: two of a chain's
+# nets, 16 um apart, were routed 297 um long on M7, and the path missed setup by 47.8 ps (run grade-5).
 dict for {name bterm} $inputs {
   set net [$bterm getNet]
   set loads [$net getITerms]
   set box [[lindex [$bterm getBPins] 0] getBBox]
+  set x [$box xMin]
+  set y [$box yMin]
+  if {[info exists ::env(HOLD_DELAY_AT_LOADS)] && [llength $loads]} {
+    set x 0
+    set y 0
+    foreach iterm $loads {
+      lassign [[$iterm getInst] getLocation] load_x load_y
+      incr x $load_x
+      incr y $load_y
+    }
+    set x [expr {$x / [llength $loads]}]
+    set y [expr {$y / [llength $loads]}]
+  }
   set input $net
   set stem [string map {[ _ ] {}} $name]
   foreach stage {0 1 2} {
@@ -548,7 +565,7 @@ dict for {name bterm} $inputs {
     set output [odb::dbNet_create $block ${stem}_hold_net_$stage]
     [$buffer findITerm A] connect $input
     [$buffer findITerm Y] connect $output
-    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     $buffer setDoNotTouch 1
     set input $output

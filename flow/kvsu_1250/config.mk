@@ -55,3 +55,9 @@ export ROUTED_MORE_ROUNDS = 1
 # registers came 45 ps before clk's, and the trim, which only swaps the delay buffers' threshold
 # voltages, closed that at the slow corner only (23 ps apart at the fast one, run grade-6).
 export CLOCK_GROWTH = partitions 5.5 2.8 clk 50.4 34.4 axi_clk 24.5 15.2
+
+# The AXI inputs' hold buffer chains stand at their loads (flow/cts_post.tcl), as at their pins all
+# 66 chains were legalized into the rows at the foot of the channel, beside the clock roots' delay
+# chains, where global routing overflowed and two of a chain's nets were routed 297 um long on M7
+# (run grade-5).
+export HOLD_DELAY_AT_LOADS = 1
