@@ -188,15 +188,17 @@ change that takes a spare flip-flop joins its clock pin to a leaf of the wanted 
    * - top
      - 19.008 um
      - 179
-     - 3,723
-     - 22 um, 19.9 um
+     - 3,709
+     - 22 um, 21.7 um
      - the spine, the AXI slave at the foot of the north channel and the east column
 
 A cluster holds two INVx1, an INVx3, a BUFx2, a BUFx4, two each of NAND2x1 and NOR2x1, an AND2x2, an
 OR2x2, an AOI21x1, an OAI21x1, an AO22x1, an XOR2x1, a DFFHQNx1, two TIELOx1 and a TIEHIx1, all
 LVT; a cluster in a tile at twice the median logic density has two more INVx1 and one more of
-NAND2x1, NOR2x1, AOI21x1 and OAI21x1. The figures are those of run spare-2, which release 1.4
-repeats. ``make check-spares`` holds each level's routed layout to them.
+NAND2x1, NOR2x1, AOI21x1 and OAI21x1. The partition's figures are those of run spare-2, and the
+top's those of release 1.5's layout, whose placement has 44 dense tiles where release 1.4's had 46
+(3,723 spares). ``make check-spares`` holds each level's routed layout to them. The 1.25 GHz grade's
+grids and counts are given under Speed grades.
 
 ECO 2, the masked interrupt status (specification, ECO 2), was made on release 1.4's routed top as a
 metal-only change, and release 1.4's hand-off carries the ECO'd top. Bit i of IRQ_STATUS reads 1
@@ -779,8 +781,8 @@ kinds and clusters. What differs is below.
      - 8.64 um
      - 5.76 um (M9 and the bump sites unchanged)
    * - spare grid, partition / top
-     - 15.552 / 19.008 um (reach 18 / 22 um)
-     - 12.096 / 12.096 um (reach 13 / 15 um)
+     - 15.552 / 19.008 um (reach 18 / 22 um), 2,304 / 3,709 spares
+     - 12.096 / 12.096 um (reach 13 / 15 um), 3,635 / 7,720 spares
    * - hand-off views
      - ``build/handoff/grade_1125``, files named ``kvsu`` and ``kvsu_bank``
      - ``build/handoff/grade_1250``, files named ``kvsu_1250`` and ``kvsu_bank_1250``; the modules

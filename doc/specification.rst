@@ -1155,14 +1155,14 @@ macros or partitions get no cluster.
      - top, 1.25 GHz
    * - clusters, in tiles without cells yet, dense
      - 108, 18, 36
-     - 179, 62, 46
+     - 179, 61, 44
      - 174, 32, 47
-     - 375, 151, 89
+     - 375, 151, 85
    * - INVx1 / INVx3
      - 288 / 108
-     - 450 / 179
+     - 446 / 179
      - 442 / 174
-     - 928 / 375
+     - 920 / 375
    * - BUFx2 / BUFx4
      - 108 / 108
      - 179 / 179
@@ -1170,9 +1170,9 @@ macros or partitions get no cluster.
      - 375 / 375
    * - NAND2x1 / NOR2x1
      - 252 / 252
-     - 404 / 404
+     - 402 / 402
      - 395 / 395
-     - 839 / 839
+     - 835 / 835
    * - AND2x2 / OR2x2
      - 108 / 108
      - 179 / 179
@@ -1180,9 +1180,9 @@ macros or partitions get no cluster.
      - 375 / 375
    * - AOI21x1 / OAI21x1
      - 144 / 144
-     - 225 / 225
+     - 223 / 223
      - 221 / 221
-     - 464 / 464
+     - 460 / 460
    * - AO22x1 / XOR2x1
      - 108 / 108
      - 179 / 179
@@ -1195,25 +1195,27 @@ macros or partitions get no cluster.
      - 375
    * - TIELOx1 / TIEHIx1
      - 252 / 108
-     - 404 / 179
+     - 402 / 179
      - 395 / 174
-     - 839 / 375
+     - 835 / 375
    * - cells, all kinds
      - 2,304
-     - 3,723
+     - 3,709
      - 3,635
-     - 7,748
+     - 7,720
    * - reach, largest of any kind
      - 16.4 um (R = 18 um)
-     - 19.9 um (R = 22 um)
+     - 21.7 um (R = 22 um)
      - 12.9 um (R = 13 um)
-     - 14.7 um (R = 15 um)
+     - 14.0 um (R = 15 um)
 
-The counts and reaches are those of run spare-2, whose placement the release repeats exactly, and
-at 1.25 GHz those of run grade-3,
-on grids of 12.096 um at both levels; the spare check holds each level of each grade to its
-counts. The spares take 216 um2 of a partition's core, 0.8
-points of utilization, and 351 um2 at the top. About one cell in seven of the partition and one in
+The partitions' counts and reaches are those of run spare-2 and, at 1.25 GHz, of run grade-3; the
+tops' are those of release 1.5's layouts, built first in runs grade-1125-3 and grade-7, whose
+placements the release repeats exactly. The 1.25 GHz grade's grids are 12.096 um at both levels.
+The dense clusters follow the placement, so the tops' counts moved with release 1.5's placements:
+release 1.4's top had 46 dense tiles and 3,723 spares, and run grade-4's 1.25 GHz top 89 and 7,748.
+The spare check holds each level of each grade to its counts. The spares take 216 um2 of a
+partition's core, 0.8 points of utilization, and 351 um2 at the top. About one cell in seven of the partition and one in
 seven of the top's own cells is a spare, but they are small and their inputs are static.
 
 Connection
