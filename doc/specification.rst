@@ -1484,9 +1484,17 @@ Coupling bound of the buses
   coupling doubled. A first attempt had the router's repairs count the late edges
   that switching neighbours give each net from placement on, at the bound's factor of 2. Its global
   route asked for up to 214% of the tracks near the crossbar and the bound read -312.5 ps before
-  the second pass (run coupling-estimate-1), so it was dropped. The second pass stays. The run
-  records give the bound on the first routed layout, which only the fixes before routing shape,
-  beside the bound after the pass. The hold half is met by repairing the top's hold after routing
+  the second pass (run coupling-estimate-1), so it was dropped. A third attempt raises drivers
+  before global routing: where a spaced net, or a net on the chain of a scan or command port, spans
+  100 um or more, its buffer or inverter below x6 becomes the x6 of its threshold voltage. With the
+  spacing alone the bound read -47.6 ps before the second pass, behind an x2 inverter on a scan
+  input's 105 um run (run grade-4); with the inputs' drivers raised the scan inputs left the misses
+  and the worst was -55.0 ps at a scan output's port buffer (run grade-6), and with the outputs'
+  raised too -35.0 ps (run grade-7). The misses left before the pass lie on the east streams' key
+  data and the read stations' beat data, behind x1 inverters on short nets with the long wire
+  elsewhere on the path, which the rule does not reach. The second pass stays. The run records give
+  the bound on the first routed layout, which only the fixes before routing shape, beside the bound
+  after the pass. The hold half is met by repairing the top's hold after routing
   to 12 ps in place of 6 ps: in run grade-1 the coupling of a command input's port net had
   lengthened its hold by about 8 ps, and the bound read -2.2 ps there.
 
@@ -1515,6 +1523,18 @@ Hold
   again with the enable free: in a rebuild of the 1.125 GHz top the enable missed hold into a
   descriptor SRAM's chip enable by 58 ps in shift (run grade-1125-1). This change serves both grades.
 
+Clock balance
+  The balance after the tree adds to each mean clock arrival what the routed layout adds over its
+  estimate (``CLOCK_GROWTH``), and these figures are the grade's own. Derived from run grade-4, with
+  M8 straps every 4.32 um, they were 76 ps for ``clk`` and 97 ps for ``axi_clk`` at the slow corner;
+  with straps every 5.76 um the trees grew 41 and 18 ps (run grade-6), so ``axi_clk`` came 45 ps
+  before ``clk``, which the trim after routing closed at the slow corner only. The grade's figures
+  come from run grade-6. The same tree grew 14 ps on ``clk`` in another routing (run grade-5): the
+  roots' delay chains stand at the foot of the channel between ``u_bank0`` and ``u_bank1``, where
+  global routing overflows, and a detour of a root net moves every register of its clock. The AXI
+  inputs' hold buffer chains stand at their loads rather than at their pins for the same reason, as
+  two of a chain's nets were routed 297 um long there and missed setup by 47.8 ps (run grade-5).
+
 Partition inputs
   The partition's minimum input delays are derived again on the grade's top, as the earliest flat
   arrival at each group of pins with the delay at 0, less 6 ps. On the top of run grade-1 that gives
@@ -1528,8 +1548,8 @@ Spares
   (``make spare-slack`` on run grade-1). The tightest tenth percentile in the partition is the append
   buffer's entry state, 85.2 ps, which an x1 driver meets at 13 um (84 ps). At the top it is the west
   port's 113.9 ps, which less the repair margin of 15 ps allows 15 um (95 ps). The grids shrink
-  with the reach, to 12.096 um in the partition and 13.824 um at the top, and the spare check reads
-  the grade's reach. At 1.125 GHz the reach came out about 0.9 um above the tile, which would
+  with the reach, to 12.096 um at both levels (at the top a grid of 13.824 um left a reach of
+  16.8 um in run grade-2), and the spare check reads the grade's reach. At 1.125 GHz the reach came out about 0.9 um above the tile, which would
   leave the partition almost no room, so the reach is measured on the grade's layout, and the
   partition's grid falls to 10.368 um if it exceeds 13 um. The grade's counts stand in the table
   under Spare cells. On the top of run grade-2 the west port's tenth percentile read 105.4 ps,
