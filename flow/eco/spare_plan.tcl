@@ -164,16 +164,19 @@ proc is_logic {inst master pin} {
   expr {$inst ne "port" && ![eco::is_register $master] && [eco::evaluator $master $pin] ne ""}
 }
 
-# nets of the routed fan-in of a net, to a depth
+# Nets of the routed fan-in of a net, to a depth of logic gates. A buffer costs no depth: hold repair
+# put chains of up to five buffers before the read data registers, which used up the whole depth
+# before the read select was reached.
 proc fan_in {net depth} {
   set result [list $net]
   lassign [driver_of $net] inst master pin
   if {$depth == 0 || $inst eq "" || ![is_logic $inst $master $pin]} {
     return $result
   }
+  set next [expr {[eco::is_buffer $master $pin] ? $depth : $depth - 1}]
   foreach input [lindex [eco::evaluator $master $pin] 1] {
     if {[dict exists $::routed pins $inst $input]} {
-      lappend result {*}[fan_in [dict get $::routed pins $inst $input] [expr {$depth - 1}]]
+      lappend result {*}[fan_in [dict get $::routed pins $inst $input] $next]
     }
   }
   return [lsort -unique $result]
