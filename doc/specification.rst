@@ -1876,8 +1876,10 @@ quarter of the time, between 0 and 7 a quarter of the time, one set bit among th
 quarter of the time and any value otherwise, so that the read decode meets IRQ_STATUS in about one
 pattern in thirty and each gate of a counter's zero flag is seen deciding alone: without the single
 set bits, one AND5 half of a zero flag passed for the whole flag and six plans of a test change were
-refused in a row (run eco-test-1). For each changed register it tries the inputs of the gates in its
-routed fan-in that feed that register alone: with the pin forced to 0 and to 1 it finds the
+refused in a row (run eco-test-1). For each changed register it tries the inputs of the gates within
+four levels of its D pin that feed that register alone, where a buffer takes no level: on release
+1.5's top three to five hold buffers stand before each read data register, and counted as levels
+they left no place for the change (run eco-test-2). With the pin forced to 0 and to 1 it finds the
 function that the pin must carry, and it looks for that function among the existing nets near the
 patched logic's terms, then in one spare gate, then in a spare gate with an inverter, of the planned
 kinds. It takes the nearest free spare of the kind within R of the pin, and only one whose use leaves
