@@ -519,11 +519,10 @@ dict for {branch pins} $branches {
 # Inputs into the registers of HOLD_DELAY_CLOCKS are timed against the mean arrival of clk (in
 # shift mode all of them, in functional mode the scan input of their chain) but taken on another
 # tree, which shares no cell with clk's, so their hold gets no credit for a common path (about
-# 25 ps at the slow corner). Each gets a chain of HOLD_DELAY_STAGES buffers (three unless a level's
-# settings say otherwise) at its pin, which the budgets can spare, kept out of setup repair, which
-# otherwise takes some of them away. They are BUFx4f: at the foot of the channel, where the north
-# edge's wires all land, routes went round and BUFx2 edges reached 357 ps against the limit of 320
-# (run r12).
+# 25 ps at the slow corner). Each gets three buffers at its pin, which the budgets can spare, kept
+# out of setup repair, which otherwise takes some of them away. They are BUFx4f: at the foot of the
+# channel, where the north edge's wires all land, routes went round and BUFx2 edges reached 357 ps
+# against the limit of 320 (run r12).
 set delayed 0
 set clock_ports [lmap clock [all_clocks] { get_full_name [get_property $clock sources] }]
 set inputs {}
@@ -561,8 +560,7 @@ dict for {name bterm} $inputs {
   }
   set input $net
   set stem [string map {[ _ ] {}} $name]
-  set stages [expr {[info exists ::env(HOLD_DELAY_STAGES)] ? $::env(HOLD_DELAY_STAGES) : 3}]
-  for {set stage 0} {$stage < $stages} {incr stage} {
+  foreach stage {0 1 2} {
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R] ${stem}_hold_$stage]
     set output [odb::dbNet_create $block ${stem}_hold_net_$stage]
     [$buffer findITerm A] connect $input

@@ -23,11 +23,6 @@ export PARTITION_FAST_LATENCY = $(BANK_VIEWS)/kvsu_bank_fast_latency.txt
 # trimmed again on the routed layout.
 export CLOCK_GROWTH = partitions 16.9 17.9 clk 21.7 19.9 axi_clk 41.2 26.1
 export HOLD_DELAY_CLOCKS = axi_clk
-# Four buffers on each AXI input in place of three: with axi_clk's registers about 25 ps behind
-# clk's at the fast corner, sign-off missed hold in shift by 2.5 ps from s_axi_awaddr[6] (run
-# release-1.5), and a fourth buffer adds about 13 ps there. No input path was among the worst of
-# axi_clk's group at the slow corner in that run, whose worst kept 72.4 ps of setup.
-export HOLD_DELAY_STAGES = 4
 
 # The tree builder may spread the top's registers over 60 ps. Bound at 20 ps it spent nine to eleven
 # levels and up to 375 buffers on balancing, and the top's registers lay at 401 to 454 ps from one

@@ -61,7 +61,3 @@ export CLOCK_GROWTH = partitions 5.5 2.8 clk 50.4 34.4 axi_clk 24.5 15.2
 # chains, where global routing overflowed and two of a chain's nets were routed 297 um long on M7
 # (run grade-5).
 export HOLD_DELAY_AT_LOADS = 1
-
-# Three buffers on each AXI input, as in run grade-7: at 800 ps an AXI input's path into the read
-# response kept only tens of picoseconds of setup (run grade-5), and hold in shift held 11.0 ps.
-export HOLD_DELAY_STAGES = 3
