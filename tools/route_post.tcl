@@ -19,3 +19,22 @@ unset_case_analysis [get_ports scan_en]
 repair_routed_timing -setup_margin -100000 -hold_margin $::env(ROUTED_HOLD_MARGIN) -skip_design \
   -extract_args [list -ext_model_file $::env(RCX_RULES)]
 set_case_analysis 0 [get_ports scan_en]
+
+# Where a level's settings give ROUTED_SHIFT_SDC, the inputs into axi_clk's registers are repaired for
+# hold once more in shift mode, to ROUTED_SHIFT_HOLD_MARGIN. In shift they are timed from the register
+# nearest clk's mean, which the functional constraints do not give, and axi_clk's tree, whose root
+# delay chain stands at the crowded foot of the north channel, came 25 to 33 ps behind clk's at the
+# fast corner from one routing to the next: sign-off missed hold by 2.5 and 12.8 ps there (runs
+# release-1.5 and release-1.5a), where the flow's extraction read +8.4 ps, hence the wider margin.
+# Every other path is set apart for this pass only.
+if {[info exists ::env(ROUTED_SHIFT_SDC)] && $::env(ROUTED_SHIFT_SDC) ne ""} {
+  unset_case_analysis [get_ports scan_en]
+  read_sdc $::env(ROUTED_SHIFT_SDC)
+  set_propagated_clock [all_clocks]
+  set_false_path -hold -from [all_registers]
+  set_false_path -hold -to [all_registers -clock clk]
+  set_false_path -hold -to [all_outputs]
+  set_false_path -hold -to [get_cells {u_bank* u_sequencer.u_port.u_desc_sram*.u_macro}]
+  repair_routed_timing -setup_margin -100000 -hold_margin $::env(ROUTED_SHIFT_HOLD_MARGIN) -skip_design \
+    -extract_args [list -ext_model_file $::env(RCX_RULES)]
+}
