@@ -71,6 +71,9 @@ export HOLD_SLACK_MARGIN = 6
 # the global route's estimate and 5.2 ps at sign-off (run release-1.2).
 export POST_DETAIL_ROUTE_TCL = $(PROJECT)/flow/kvsu/routed.tcl
 export ROUTED_HOLD_MARGIN = 6
+# the inputs into axi_clk's registers repaired for hold in shift mode as well (tools/route_post.tcl)
+export ROUTED_SHIFT_SDC = $(PROJECT)/constraints/kvsu/shift.sdc
+export ROUTED_SHIFT_HOLD_MARGIN = 20
 
 # The coupling bound (specification, Bus routing; the Makefile's second pass): cells on paths that
 # miss setup with the extracted coupling doubled at the slow corner are sized up, and the layout is

@@ -61,3 +61,7 @@ export CLOCK_GROWTH = partitions 5.5 2.8 clk 50.4 34.4 axi_clk 24.5 15.2
 # chains, where global routing overflowed and two of a chain's nets were routed 297 um long on M7
 # (run grade-5).
 export HOLD_DELAY_AT_LOADS = 1
+
+# The 1.25 GHz top leaves out the shift-mode hold repair of the AXI inputs: it met hold in shift by
+# 11.0 ps without it (run grade-7), and its layout stays as that run built it.
+export ROUTED_SHIFT_SDC =
