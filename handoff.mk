@@ -57,7 +57,7 @@ handoff-grade: $(handoff_layouts) $(CELL_MODELS)
 	  cp $(handoff_bank)/views/kvsu_bank_$${corner}_latency.txt $(HANDOFF_GRADE)/$(BANK_CONFIG)/$(BANK_CONFIG)_$${corner}_latency.txt; \
 	done
 	@for level in kvsu kvsu_bank; do \
-	  name=$$level$(GRADE_SUFFIX); run=$$name; [ $$level = kvsu ] && run=$(handoff_top_signoff); \
+	  name=$${level}$(GRADE_SUFFIX); run=$$name; [ $$level = kvsu ] && run=$(handoff_top_signoff); \
 	  for pair in $(CORNER_NAMES); do \
 	    cp $(handoff_signoff)/$$run/parasitics/$${pair%%:*}.spef $(HANDOFF_GRADE)/$$name/$${name}_$${pair##*:}.spef; \
 	  done; \
