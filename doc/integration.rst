@@ -783,55 +783,64 @@ kinds and clusters. What differs is below.
    * - spare grid, partition / top
      - 15.552 / 19.008 um (reach 18 / 22 um), 2,304 / 3,709 spares
      - 12.096 / 12.096 um (reach 13 / 15 um), 3,635 / 7,720 spares
+   * - SLVT share, unit / partition / top
+     - 3.9% / 3.5% / 4.9%
+     - 5.6% / 5.4% / 6.0%
+   * - power at the workload, top with partitions (estimate)
+     - 296.46 mW
+     - 330.19 mW
+   * - static drop, partition / top / sum, worst rail (estimate)
+     - 0.286% / 1.756% / 1.998%
+     - 0.397% / 1.652% / 2.048%
    * - hand-off views
      - ``build/handoff/grade_1125``, files named ``kvsu`` and ``kvsu_bank``
      - ``build/handoff/grade_1250``, files named ``kvsu_1250`` and ``kvsu_bank_1250``; the modules
        inside keep their names
 
-The cells' threshold-voltage share, the power at the workload and the supply drop of each grade are
-given with the release's figures in the README's tables. The hand-off's constraints carry the
+The threshold-voltage share, power and drop are those of run release-1.5b. The outline, the pins
+and their order, the partition abstract and its four placements, and the spare plan's kinds and
+clusters are the same at both grades. The hand-off's constraints carry the
 grade's core period at their head (``CORE_PERIOD``), which the constraints read.
 
 Not yet closed
 --------------
 
-The read latency, the dispatch delay and the append visibility are measured by the netlist latency
-bench on the final netlists for every partition and sub-bank, in run release-1.4a and in the
-hand-off's latency report, and equal the frozen figures. The scan chains are stitched in the
-netlists, and the scan shift check passes through all 40 chains (run release-1.4a). These items are
-still open:
+Release 1.5 (run release-1.5b) passes the sign-off command at both levels of both grades, and flat
+timing in both modes at both grades. The read latency, the dispatch delay and the append visibility
+are measured by the netlist latency bench on the final netlists of each grade, for every partition
+and sub-bank, and equal the frozen figures. The scan chains are stitched in the netlists, and the
+scan shift check passes through all 40 chains at both grades. These items are still open:
 
-* The static IR drop and the power rest on estimated macro powers (4 mW per sub-bank macro, 2 mW
-  per descriptor macro).
+* The static IR drop and the power rest on estimated macro powers (4 mW per sub-bank macro and 2 mW
+  per descriptor macro at 1.125 GHz, 4.45 and 2.23 mW at 1.25 GHz).
 * The macros have a typical view only, so every timing arc through them is an estimate, with a 10%
   derate at both corners.
 * The bump sites will be adjusted by the chip's physical design, and any other placement of them
   must be checked again at both levels.
+* ``axi_clk``'s tree has its root delay chain at the foot of the north channel, where the top's
+  global route overflows, and its routed delay moved by 25 ps from one routing of the same tree to
+  the next. The trim after routing can only slow a root. At 1.125 GHz it slowed ``clk``'s root by
+  about 45 ps to meet ``axi_clk`` at the slow corner, which left the partitions' registers 41 ps
+  before the top's: the skew check at the partition pins fails (52.7 ps against 44.4 ps at 7 of
+  4,976 registers), the abstract study fails on the same offset (port registers 52.1 ps from the
+  top's), and the register means of the two clocks lie 24.6 ps apart at the fast corner. At
+  1.25 GHz they lie 9.6 ps apart at the fast corner, against the aim of 8 ps. The AXI inputs'
+  hold in shift mode, which this offset cuts, is repaired after routing at the 1.125 GHz top.
 * Sign-off times coupling capacitance as grounded and has no noise check. With the coupling of the
   top's extracted wires doubled at the slow corner, as if every neighbour switched against each net,
-  the top meets setup by 0.6 ps, and with the coupling left out at the fast corner it meets hold by
-  2.6 ps (run release-1.4a); release 1.3 missed setup by 3.9 ps at one endpoint. The margin is thin,
-  and the coupling between the top's M7 and the partitions' M6 lies in neither level's extraction
-  and is not measured.
+  the 1.125 GHz top misses setup by 47.1 ps and, with it left out at the fast corner, hold by
+  5.1 ps (release 1.4: +0.6 and +2.6 ps); the 1.25 GHz top misses setup by 25.8 ps at an east
+  stream output and meets hold by 4.6 ps, after the second routing pass's sizing. The coupling
+  between the top's M7 and the partitions' M6 was measured on an earlier build of the 1.25 GHz
+  grade (run coupling-levels-3): at most 18.8 ps at a read data bit whose paths keep 156.4 ps.
 * Release 1.4's power at the workload was 296.48 mW, 0.42 mW above release 1.3's 296.05 mW, where
   the spares' leakage (12 uW at the typical corner) would have allowed 0.012 mW: the partitions and
   the top's clock trees and wires moved with the spares (run records release-1.4 and release-1.4a).
   That aim belonged to release 1.4.
-* ``axi_clk``'s tree, a chain of delay buffers over a small tree, loses a larger share of its delay
-  from the slow corner to the fast one than ``clk``'s, whose long wires keep theirs. The roots are
-  trimmed on the routed layout to hold the two within 8 ps at both corners, and the trim works
-  within that difference (run record clock-offset-1).
-* The partition's minimum input delays rest on the top's layout of run r12, less 6 ps. Read again
-  on release 1.4's layout, every input keeps at least 1.5 ps of hold above the delay that the
-  partition alone assumes (the reset; 3.6 ps on release 1.3's; run record release-1.4a). On release
-  1.3's first build the append inputs and the reset fell short of it by up to 1.3 ps (run record
-  release-1.3). Flat hold is met in both modes. A top that brings data to the partition pins earlier
-  must be checked flat.
-* The 1.25 GHz grade is not yet released. In its latest run (grade-4) both levels pass the sign-off
-  command, but flat hold misses by 0.1 ps at a west-port input, as the partitions' registers are
-  clocked 36 ps before the top's, and the abstract study fails on the top's M8 strap spacing, on the
-  scan inputs' hold as the abstract reads it and on that clock offset. Its coupling bound is met
-  only after the second routing pass's sizing. ``signoff/pending`` lists each item.
+* The partition's minimum input delays of the 1.125 GHz grade rest on the top's layout of run r12,
+  less 6 ps, and those of the 1.25 GHz grade on the grade's first top. Read again on release 1.5's
+  1.25 GHz top, every input keeps at least 3.1 ps of hold above the delay that the partition alone
+  assumes (the reset). A top that brings data to the partition pins earlier must be checked flat.
 * Partition mutant 28 of the seed-2 draw and top mutant 92 of the sign-off draw survive the sign-off
   mutant check; ``kvsu_bank_reset_tb`` (CI) catches the first, and the project's own proof (CI)
   shows that the second changes no output.

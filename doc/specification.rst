@@ -1494,7 +1494,8 @@ Coupling bound of the buses
   data and the read stations' beat data, behind x1 inverters on short nets with the long wire
   elsewhere on the path, which the rule does not reach. The second pass stays. The run records give
   the bound on the first routed layout, which only the fixes before routing shape, beside the bound
-  after the pass. The hold half is met by repairing the top's hold after routing
+  after the pass. On release 1.5's layout sign-off's parasitics read -25.8 ps after the pass, at the
+  east stream output ``st_key0_data[41]`` (run release-1.5b), so the bound stays a listed miss. The hold half is met by repairing the top's hold after routing
   to 12 ps in place of 6 ps: in run grade-1 the coupling of a command input's port net had
   lengthened its hold by about 8 ps, and the bound read -2.2 ps there.
 

@@ -96,3 +96,15 @@ eco-test-1,2026-12-27,9b9d179,kvsu,eco-route,,,,,,,,"make eco with the test chan
 grade-4,2026-12-27,2cedde3,kvsu_bank_1250,signoff,34.6,0.0,8.2,,0,3401,19818,"SIGNOFF PASS (28 passed, figures recorded in the clone); the same layout as grade-3"
 grade-4,2026-12-27,2cedde3,kvsu_1250,signoff,18.0,0.0,9.9,,0,4878,,"SIGNOFF PASS (29 passed); flat func +11.7/-0.1 shift +936.7/-0.1 ps; own checks 7 of 8 (abstract study: 164 M8 spacing markers, scan hold optimism 13.1 ps, port registers 43.6 ps from the top's); coupling bound +3.3/+1.0 ps with the second pass (-47.6 before it, flow); power 330.56 mW (1.114x); drop 1.917%; SLVT 6.2%; means 0.7/6.0 ps apart"
 coupling-levels-3,2026-12-27,2cedde3,kvsu_1250,coupling,11.2,,2.3,,,,,"make coupling-levels on grade-4's layouts at 800 ps: setup +8.8 alone +11.2 merged, hold +0.6 alone +2.3 merged (router's extraction); largest loss 18.8 ps at a read data bit whose group keeps 156.4 ps"
+grade-5,2026-12-27,6dc62de,kvsu_1250,route,-47.8,,,,,,,"M8 straps every 5.76 um (grid study: VSS 1.567% against 1.442% at 4.32 um) and growth figures from grade-4; flow's final setup -47.8 ps at s_axi_rready to s_axi_rresp[1] behind two hold-buffer nets routed 297 um on M7 at the foot of the channel; coupling bound -140.2 ps before and after the second pass; not signed off"
+grade-6,2026-12-27,3500e25,kvsu_1250,signoff-partial,24.0,,10.5,,,,,"drivers of long runs raised to x6 before routing (234); coupling bound before the second pass -55.0 ps at scan_out[10] (scan inputs left the misses), +32.9 after; axi_clk 45 ps before clk after routing, 23 ps at the fast corner after the trim; sign-off stopped after 24 groups passed"
+grade-7,2026-12-27,863ddd4,kvsu_1250,signoff-partial,51.7,,11.0,,,4791,32817,"growth from grade-6, scan outputs raised, AXI hold chains at their loads; 10 sign-off groups passed (--only); flat func +35.4/+9.8 shift +897.3/+11.0 ps; own checks 7 of 8 (spares against grade-4's plan: 85 dense tiles not 89; plan renewed); abstract study passed; coupling bound -35.0 before the second pass, +38.5 after (flow)"
+grade-1125-3,2026-12-27,c1f8605,kvsu,route,64.4,,,,,,,"1.125 GHz grade with release 1.5's flow (the 1.25 GHz rules off); top DEF 300276d6; axi_clk 25.7 ps behind clk at the fast corner after the trim; 44 dense spare tiles (3,709 spares); make eco failed to plan at s_axi_rdata[0]"
+eco-test-2,2026-12-27,a326f79,kvsu,eco-route,,,,,,,,"make eco with the test change tests/cases/eco_status_unmasked.patch on the 1.125 GHz top of commit 9e6fa58 (DEF 300276d6): before the fix no plan (no place in the fan-in of s_axi_rdata[0], behind five hold buffers); with buffers costing no depth plans 1 to 3 not equal (bits 0 1 2, then 0 2); plan 4 proved (7 counterexamples); 4 AND2x2 spares; 20 nets touched, 4 with branches; 0 markers; 62 nets changed (42 moved); bench irq_status passes on rtl synth routed; all 8 ECO cases fail as they should; not signed off (test change)"
+release-1.5,2026-12-27,9e6fa58,kvsu,signoff,,,-2.5,,,,,"first release run: kvsu_bank and kvsu_bank_1250 SIGNOFF PASS; kvsu failed slack: hold in shift -2.5 ps at s_axi_awaddr[6] to u_axi.write_address[4] (axi_clk about 25 ps behind clk at the fast corner); stopped"
+release-1.5a,2026-12-27,c9865af,kvsu,signoff,,,-12.8,,,,,"second release run with four hold buffers on each AXI input: kvsu_bank and kvsu_bank_1250 SIGNOFF PASS; kvsu failed slack: hold in shift -12.8 ps at s_axi_wdata[9], 8 endpoints (axi_clk 33 ps behind clk at the fast corner); coupling bound -46.7 after the second pass (flow); stopped"
+release-1.5b,2026-12-27,24f4883,kvsu_bank,signoff,86.0,0.0,12.0,,0,,18208,"release 1.5, 1.125 GHz: SIGNOFF PASS (28 passed)"
+release-1.5b,2026-12-27,24f4883,kvsu,signoff,70.4,0.0,6.6,,0,4403,28950,"release 1.5, 1.125 GHz: SIGNOFF PASS (29 passed); flat func +44.3/+4.7 shift +916.1/+4.7 ps; own checks 6 of 8 (skew at the partition pins 52.7 ps against 44.4; abstract study: port registers 52.1 ps from the top's, u_bank1 append setup 18.9 ps optimistic); power 296.46 mW; drop 1.998%; clock means 0.2/24.6 ps; coupling bound -47.1/-5.1 ps; repair/hold/clock cells 5,902/1,928/909"
+release-1.5b,2026-12-27,24f4883,kvsu_bank_1250,signoff,34.6,0.0,8.2,,0,,19818,"release 1.5, 1.25 GHz: SIGNOFF PASS (28 passed); the layout of grade-3 and grade-7"
+release-1.5b,2026-12-27,24f4883,kvsu_1250,signoff,51.7,0.0,11.0,,0,4791,32817,"release 1.5, 1.25 GHz: SIGNOFF PASS (29 passed); the layout of grade-7 bit for bit; flat func +35.4/+9.8 shift +897.3/+11.0 ps; own checks 8 of 8; power 330.19 mW (1.114x); drop 2.048%; SLVT 5.6%; clock means 1.1/9.6 ps; crossing hold 25.4/53.7 ps; coupling bound -25.8/+4.6 ps at st_key0_data[41]; repair/hold/clock cells 5,752/1,727/941; partition inputs least 3.1 ps left (reset)"
+eco-test-3,2026-12-27,790bc14,kvsu,eco-route,,,,,,,,"make eco with the test change on release 1.5's routed 1.125 GHz top (run release-1.5b, DEF 031cce14): plans 1 to 4 not equal, plan 5 proved (9 counterexamples); 4 spares; 20 nets touched, 5 with branches; 0 markers; 76 nets changed (56 moved); all 8 ECO cases fail as they should; netlist benches, eco-checks and sign-off not run"

@@ -6,19 +6,39 @@ kvsu,bench_read_latency_spread_cycles,0
 kvsu,bench_stream_beats_per_cycle,4
 kvsu,bench_sustained_from_ns,1368.9
 kvsu,bench_sustained_to_ns,3143.2
-kvsu,cell_area_um2,4385.3
+kvsu,cell_area_um2,4402.8
 kvsu,core_area_um2,159855
 kvsu,die_area_um2,163035
 kvsu,excepted_endpoints,16
 kvsu,exceptions,5
-kvsu,hold_slack_ns,0.00655
+kvsu,hold_slack_ns,0.006582
 kvsu,max_delays_ns,1.8889
 kvsu,period_ns,0.8889
-kvsu,power_mw,296.478
-kvsu,setup_slack_ns,0.088102
-kvsu,synth_cells,16009
+kvsu,power_mw,296.46
+kvsu,setup_slack_ns,0.070409
+kvsu,synth_cells,15978
 kvsu,timed_endpoints,39783
-kvsu,wire_length_um,676602
+kvsu,wire_length_um,678431
+kvsu_1250,bench_append_visible_cycles,5
+kvsu_1250,bench_cycles,4030
+kvsu_1250,bench_read_latency_max_cycles,5
+kvsu_1250,bench_read_latency_spread_cycles,0
+kvsu_1250,bench_stream_beats_per_cycle,4
+kvsu_1250,bench_sustained_from_ns,1232
+kvsu_1250,bench_sustained_to_ns,2828.8
+kvsu_1250,cell_area_um2,4791.4
+kvsu_1250,core_area_um2,159855
+kvsu_1250,die_area_um2,163035
+kvsu_1250,excepted_endpoints,16
+kvsu_1250,exceptions,5
+kvsu_1250,hold_slack_ns,0.010991
+kvsu_1250,max_delays_ns,1.8
+kvsu_1250,period_ns,0.8
+kvsu_1250,power_mw,330.189
+kvsu_1250,setup_slack_ns,0.0517
+kvsu_1250,synth_cells,16204
+kvsu_1250,timed_endpoints,39783
+kvsu_1250,wire_length_um,690230
 kvsu_bank,bench_append_visible_cycles,5
 kvsu_bank,bench_cycles,4030
 kvsu_bank,bench_read_latency_max_cycles,5
@@ -26,18 +46,37 @@ kvsu_bank,bench_read_latency_spread_cycles,0
 kvsu_bank,bench_stream_beats_per_cycle,4
 kvsu_bank,bench_sustained_from_ns,1368.9
 kvsu_bank,bench_sustained_to_ns,3143.2
-kvsu_bank,cell_area_um2,3254.14
+kvsu_bank,cell_area_um2,3266.23
 kvsu_bank,core_area_um2,27527
 kvsu_bank,die_area_um2,28889.4
 kvsu_bank,excepted_endpoints,0
 kvsu_bank,exceptions,1
-kvsu_bank,hold_slack_ns,0.013302
+kvsu_bank,hold_slack_ns,0.012044
 kvsu_bank,period_ns,0.8889
-kvsu_bank,power_mw,66.741
-kvsu_bank,setup_slack_ns,0.055985
+kvsu_bank,power_mw,66.7638
+kvsu_bank,setup_slack_ns,0.086022
 kvsu_bank,synth_cells,12751
 kvsu_bank,timed_endpoints,28869
-kvsu_bank,wire_length_um,313809
+kvsu_bank,wire_length_um,314161
+kvsu_bank_1250,bench_append_visible_cycles,5
+kvsu_bank_1250,bench_cycles,4030
+kvsu_bank_1250,bench_read_latency_max_cycles,5
+kvsu_bank_1250,bench_read_latency_spread_cycles,0
+kvsu_bank_1250,bench_stream_beats_per_cycle,4
+kvsu_bank_1250,bench_sustained_from_ns,1232
+kvsu_bank_1250,bench_sustained_to_ns,2828.8
+kvsu_bank_1250,cell_area_um2,3400.62
+kvsu_bank_1250,core_area_um2,27527
+kvsu_bank_1250,die_area_um2,28889.4
+kvsu_bank_1250,excepted_endpoints,0
+kvsu_bank_1250,exceptions,1
+kvsu_bank_1250,hold_slack_ns,0.008163
+kvsu_bank_1250,period_ns,0.8
+kvsu_bank_1250,power_mw,74.18
+kvsu_bank_1250,setup_slack_ns,0.034612
+kvsu_bank_1250,synth_cells,12752
+kvsu_bank_1250,timed_endpoints,28869
+kvsu_bank_1250,wire_length_um,333237
 kvsu_eco1,bench_append_visible_cycles,5
 kvsu_eco1,bench_cycles,4030
 kvsu_eco1,bench_read_latency_max_cycles,5

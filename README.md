@@ -17,12 +17,25 @@ error counter.
 `make kvsu-overview-picture`: the four partitions with their SRAM macros, the spine with the two
 descriptor macros, and the east column, over the top's signal wires (M2 to M7).*
 
-**Release 1.5 is in progress and not signed off.** It adds the 1.25 GHz grade (`make GRADE=1250`,
-configurations `kvsu_bank_1250` and `kvsu_1250`) and folds ECO 2 into the RTL, so the 1.125 GHz
-grade is rebuilt from it; `make signoff` now builds and signs off both grades. The grade's plan, its
-review (design review rows G1 to G11) and the runs so far are in the specification (Speed grades)
-and in `runs/` (trial-800, grade-1 to grade-4, grade-1125-1 and grade-1125-2); the tables below give
-their latest figures. No release run of 1.5 has been made, so release 1.4 stays the signed-off one.
+**Release 1.5 is commit 24f4883, built and signed off in run release-1.5b.** One `make signoff
+RECORD=1` from a clean checkout of that commit built both grades and gave SIGNOFF PASS for all four
+configurations: `kvsu_bank` and `kvsu` at 1.125 GHz, `kvsu_bank_1250` and `kvsu_1250` at 1.25 GHz
+(`runs/release-1.5b.rst`). Flat timing across both levels passed in both modes at both grades. The
+1.25 GHz grade is new: the same RTL and bench, outline, pins and pin order at both levels, the
+partition in the same four placements and the same spare plan with its reach derived again, with
+the grade's own settings where its period needs them (specification, Speed grades). ECO 2 is now
+part of the RTL, so the 1.125 GHz grade was rebuilt from it; release 1.4's commit rebuilds ECO 2.
+`make eco` stays ready on the release's routed 1.125 GHz top with a test change (run eco-test-3).
+
+The release leaves these open, each with its figure in the tables below and in `signoff/pending`:
+at 1.125 GHz two of the eight own checks fail (the skew at the partition pins, 52.7 ps against
+44.4 ps at the slow corner at 7 of 4,976 registers, and the abstract study, whose port registers
+lie 52.1 ps from the top's), and the aims on the clock means and the coupling bound are missed; at
+1.25 GHz the coupling bound is met only after the second routing pass, and `axi_clk`'s registers
+lie 12 ps from `clk`'s at the fast corner. Both come from `axi_clk`'s tree, whose root delay
+chain stands at the crowded foot of the north channel and whose routed delay moved by 25 ps from
+one routing to the next (runs release-1.5 to release-1.5b). Power and supply drop rest on estimated
+macro powers and on SRAM views that are typical only.
 
 **Release 1.4 is commit 123cd8a, signed off in run release-1.4a.** One `make signoff RECORD=1` and
 one `make handoff` from a clean checkout of that commit gave SIGNOFF PASS for the partition
@@ -56,6 +69,57 @@ that the tables below mark as missed or not yet run (listed in `signoff/pending`
 draw) and 92 (top); and the estimates behind power and drop.
 
 ## Targets
+
+### Release 1.5, 1.125 GHz grade (run release-1.5b, commit 24f4883)
+
+| target | specification or aim | measured |
+|---|---|---|
+| sign-off, partition / top | SIGNOFF PASS | SIGNOFF PASS, 28 and 29 passed |
+| core clock, partition, slow corner setup / fast corner hold | 888.9 ps, slack >= 0 | +86.0 ps / +12.0 ps |
+| core clock, top, slow corner setup / fast corner hold | 888.9 ps, slack >= 0 | +70.4 ps / +6.6 ps |
+| flat timing across both levels, setup at SS / hold at FF | slack >= 0 | func +44.3 / +4.7 ps, shift +916.1 / +4.7 ps |
+| error counter clear | no event lost or counted twice | exact in the bench's `clear` run, a sign-off run of the top |
+| east stream throughput | 4 beats per cycle | 4.0 (bench workload) |
+| read latency, every partition and sub-bank | at most 12, all equal | 5, spread 0 (bench); 5 on all 16 sub-banks of the final netlists (runs/latency.rst) |
+| append visibility | at most 7 cycles | 5 (bench and final netlists) |
+| static IR drop, partition / top / sum, worst rail | 0.5% / 2.0% / 2.5% | 0.286% (VDD) / 1.756% (VSS) / 1.998% (VSS), estimates |
+| power at the workload, top with partitions | no limit | 296.46 mW, estimates |
+| SLVT share | at most 32% of cells | 3.9% of the unit (3.5% partition, 4.9% top) |
+| partition utilization, placed (routed) | 52% within 2 points once placed | 52.1% (53.1%) |
+| outline / plain channels | west-east 1.2 to 1.4 times the height / at most 12 um | 449.28 x 362.88 um (1.238) / 10.368 um |
+| cells, partition / top's own, synthesized (routed, spares included) | about 24,000 / 16,000 | 12,751 / 15,978 (18,208 / 28,950) |
+| skew at the partition's port registers, flat, every corner | within 44.4 ps of the mean | missed: 52.7 ps at the slow corner (7 of 4,976 registers over); 24.0 ps at the fast one |
+| partition abstract in its four placements | pins on tracks, straps joined, timing within the top's margins | missed: `u_bank0` and `u_bank1`'s port registers 52.1 and 48.2 ps from the top's at the slow corner (bound 44.4 ps); `u_bank1`'s append setup read 18.9 ps better than flat (margin 15 ps) |
+| coverage, lines and branches / mutants, all and control | 90% / 26 of 30 and 14 of 20 | passed at both levels (sign-off); top 100% / 95% of the draw, survivor 92 changes no output by the project's own proof |
+| aim: register means of `clk` and `axi_clk`, sign-off, slow / fast corner | within 8 ps at both | 0.2 / 24.6 ps apart (missed at the fast corner) |
+| aim: `clk` tree, sign-off mean at the slow corner | not above release 1.2's 436.0 ps | 435.7 ps (met) |
+| aim: coupling bound of the buses, setup doubled / hold left out | slack >= 0 | -47.1 / -5.1 ps (missed; release 1.4: +0.6 / +2.6 ps) |
+| aim: spare cells at both levels, counts per kind; reach | at least the plan; 18 / 22 um | 2,304 / 3,709, every kind at its plan; 16.4 / 21.7 um (met; `make check-spares`) |
+| aim: the top's repair cells | at most 6,135 | 5,902 (met) |
+| the ECO flow on the released top | `make eco` and its cases ready | plan 5 proved with 4 spares, 20 nets, 0 markers; all eight cases fail as they should (run eco-test-3) |
+
+### Release 1.5, 1.25 GHz grade (run release-1.5b, commit 24f4883)
+
+| target | specification or aim | measured |
+|---|---|---|
+| sign-off, partition / top | SIGNOFF PASS | SIGNOFF PASS, 28 and 29 passed |
+| core clock, partition, slow corner setup / fast corner hold | 800 ps, slack >= 0 | +34.6 ps / +8.2 ps |
+| core clock, top, slow corner setup / fast corner hold | 800 ps, slack >= 0 | +51.7 ps / +11.0 ps |
+| flat timing across both levels at 800 ps, setup at SS / hold at FF | slack >= 0 in both modes | func +35.4 / +9.8 ps, shift +897.3 / +11.0 ps (met) |
+| scan shift through all 40 chains / four-state reset / latency report | pass / pass / 5, 6 and 5 | passed / passed / 5, 6 and 5 on all 16 sub-banks (runs/latency_1250.rst) |
+| layout targets: placed partition utilization, SLVT share, channels, grid | 52% within 2 points; at most 32% | 52.6%; 5.6% of the unit (5.4% partition, 6.0% top); 10.368 um; passed |
+| static IR drop, partition / top / sum, worst rail | 0.5% / 2.0% / 2.5% | 0.397% / 1.652% (VSS) / 2.048% (VSS), estimates (met) |
+| skew at the partition's port registers, flat, every corner | within 40.0 ps of the mean | 24.7 ps at the fast corner, 14.7 ps at the slow one (met) |
+| spare cells, partition / top; reach | at least the plan; R = 13 / 15 um | 3,635 / 7,720; 12.9 / 14.0 um (met) |
+| partition abstract in its four placements | valid | valid, no router marker over the partitions (met) |
+| own checks | 8 of 8 | 8 of 8 (met) |
+| partition's minimum input delays, read again on the grade's top | every group at or above its delay | least left 3.1 ps, at the reset (release 1.4 at 1.125 GHz: 1.5 ps) (`make partition-inputs`) |
+| aim: power at the workload, top with partitions | at most 1.15 times the 1.125 GHz grade's | 330.19 mW, 1.114 times the 1.125 GHz grade's 296.46 mW (met) |
+| aim: register means of `clk` and `axi_clk`, sign-off, slow / fast corner | within 8 ps at both | 1.1 / 9.6 ps apart (missed at the fast corner by 1.6 ps) |
+| aim: crossing hold | at least 6 ps | 25.4 ps `axi_clk` to `clk`, 53.7 ps `clk` to `axi_clk` (met; `make grade-reading`) |
+| aim: coupling bound of the buses, setup doubled / hold left out | slack >= 0 | -25.8 / +4.6 ps after the second pass's sizing, at the east stream output `st_key0_data[41]` (missed); before the pass -35.0 ps in the flow's extraction; attempts before routing: the router's coupling aim (coupling-estimate-1), spacing (grade-2 to grade-4), drivers raised (grade-6, grade-7) |
+| aim: the top's repair cells, hold buffers and clock tree cells, beside the 1.125 GHz grade's | tabled | repair 5,752 / 5,902, hold 1,727 / 1,928, clock tree 941 / 909 (`make cell-census`) |
+| coupling between the levels | measured, and a miss if beyond the sign-off slack | at most 18.8 ps lost at one read data bit, whose paths keep 156.4 ps (run coupling-levels-3, grade-4's layouts); not run again on the release's layouts |
 
 ### Release 1.4 (signed off)
 
@@ -93,46 +157,6 @@ draw) and 92 (top); and the estimates behind power and drop.
 | aim: ECO 2's bench run | fails on release 1.3's RTL, passes on the patched RTL and both netlists | fails on release 1.3's RTL (`case-bench-irq-status`, CI), passes on the patched RTL, its synthesis and the ECO'd netlist (met) |
 | aim: ECO 2's top, flat timing and own checks | slack >= 0 in both modes; every own check | flat timing as above; own checks 8 of 8, the spare check counting 13 spares used (met) |
 
-### Release 1.5 in progress: the latest runs of each grade
-
-These are development runs, each a whole build and sign-off of one grade in a clone of the commit
-named; release 1.5's own run is still to come, and its figures will replace these. A row marked
-missed is open.
-
-1.25 GHz grade, run grade-4 (commit 2cedde3):
-
-| target | specification or aim | measured |
-|---|---|---|
-| sign-off, partition / top | SIGNOFF PASS | SIGNOFF PASS, 28 and 29 passed (figures recorded in the run's clone) |
-| core clock, partition, sign-off setup / hold | 800 ps, slack >= 0 | +34.6 / +8.2 ps |
-| core clock, top, sign-off setup / hold | 800 ps, slack >= 0 | +18.0 / +9.9 ps |
-| flat timing across both levels, setup at SS / hold at FF | slack >= 0 | func +11.7 / -0.1 ps, shift +936.7 / -0.1 ps (missed by 0.1 ps at a west-port input register) |
-| read latency, every partition and sub-bank / append visibility | 5, spread 0 / 5 | 5, 6 and 5 on all 16 sub-banks of the final netlists (met) |
-| static IR drop, partition / top / sum, worst rail | 0.5% / 2.0% / 2.5% | 0.397% / 1.521% (VSS) / 1.917%, estimates (met) |
-| SLVT share | at most 32% of cells | 6.2% of the unit (5.4% partition, 8.1% top) (met) |
-| partition utilization, placed | 52% within 2 points | 52.6% (met) |
-| skew at the partition's port registers, flat, every corner | within 40.0 ps of the mean | 38.6 ps at the slow corner (met) |
-| spare cells, partition / top; reach | at least the plan; R = 13 / 15 um | 3,635 / 7,748; 12.9 / 14.7 um (met) |
-| partition abstract in its four placements | valid | missed: 164 router markers on M8 (straps 0.432 um apart), scan input hold read 13.1 ps better than flat, port registers 43.6 ps ahead of the top's |
-| aim: power at the workload | at most 1.15 times the 1.125 GHz grade's | 330.56 mW, 1.114 times run grade-1125-2's (not yet from one release run) |
-| aim: register means of `clk` and `axi_clk`, slow / fast corner | within 8 ps | 0.7 / 6.0 ps apart (met) |
-| aim: crossing hold | at least 6 ps | 34.8 ps `axi_clk` to `clk`, 51.4 ps `clk` to `axi_clk` (`make grade-reading`) (met) |
-| aim: coupling bound, setup doubled / hold left out | slack >= 0 | +3.3 / +1.0 ps after the second pass's sizing; the fixes before routing alone read -47.6 ps in the flow (attempts: coupling-estimate-1, spacing in grade-2 to grade-4) |
-| aim: the top's repair cells and hold buffers beside the 1.125 GHz grade's | tabled | repair 6,047 / 5,970, hold 2,452 / 2,114, clock tree 903 / 886 (runs grade-4 and grade-1125-2) |
-| coupling between the levels | measured, and a miss if beyond the sign-off slack | at most 18.8 ps lost at one read data bit, whose paths keep 156.4 ps (run coupling-levels-3); no miss |
-
-1.125 GHz grade, run grade-1125-2 (commit 3f2285f):
-
-| target | specification or aim | measured |
-|---|---|---|
-| core clock, partition / top, sign-off setup / hold | 888.9 ps, slack >= 0 | +56.0 / +13.3 ps; +61.1 / +8.1 ps (the top fails only the record check against release 1.4's figures) |
-| flat timing across both levels | slack >= 0 | func +55.6 / +8.1 ps, shift +898.4 / +8.1 ps (met) |
-| own checks | all pass | 8 of 8 (met) |
-| static IR drop, sum, worst rail | 2.5% | 2.028% (VSS), estimates (met) |
-| SLVT share | at most 32% | 4.2% of the unit (met) |
-| power at the workload | no limit | 296.70 mW, estimates |
-| spare cells, partition / top; reach | at least the plan; 18 / 22 um | 2,304 / 3,780; 16.4 / 20.7 um (met) |
-
 `runs/signoff.csv` holds the figures that run release-1.4a recorded with `RECORD=1` for both levels
 and the ECO'd top. The runs are recorded in `runs/`.
 
@@ -164,7 +188,7 @@ them runs each step; all that names them lives in `tools/`.
 | `make ci` | the CI checks: sign-off of the sources and bench at both levels, the lock and design descriptions of the 1.25 GHz configurations, the partition's flow through global placement with its constraint, floorplan and scan checks, equivalence of that netlist with the RTL, the early sign-off runs of both levels at both grades, the floorplan check cases, the bump-site table against its generator, the partition's reset bench, the proof of top mutant 92, the proof that two error counter clears are three `axi_clk` cycles apart, and the budgets manual's minimum input delays against the partition's constraints with its bad input |
 | `make kvsu_bank-place`, `make kvsu-place` | a level through detailed placement; `GRADE=1250` builds the 1.25 GHz grade (build folders `kvsu_bank_1250` and `kvsu_1250`), `GRADE=1125` (the default) the 1.125 GHz grade |
 | `make signoff` | both grades side by side, each with both levels from a clean checkout to GDS and the sign-off command on each (one sign-off run at a time), flat timing and the project's own checks; `make GRADE=1250 signoff-grade` does one grade; `RECORD=1` renews `runs/signoff.csv` and each grade's `runs/latency*.rst`, which a run otherwise leaves alone |
-| `make eco` | the ECO flow on the routed 1.125 GHz top that `eco/start.sha256` names (release 1.5's): a patch applied to a copy of the sources, its synthesis, and the metal-only stages in `flow/eco` (`ECO_KIND=metal`): the plan on spares, its proof against the patched synthesis (`make eco-proof`, whose failures give the next plan its counterexamples), the patch, the route of the new connections and the splice; `ECO_KIND=logic` runs ECO 1's flow, which places new cells. The default is a test change kept for the flow and its cases (`tests/cases/eco_status_unmasked.patch`, `ECO_NAME=status_unmasked`, run eco-test-1); a real change gives its own `ECO_PATCH` and `ECO_NAME`, and `make eco-signoff` needs its configuration `kvsu_NAME`; `make eco-checks` runs flat timing and the own checks on the ECO'd top. Release 1.4's commit rebuilds ECO 2 |
+| `make eco` | the ECO flow on the routed 1.125 GHz top that `eco/start.sha256` names (release 1.5's): a patch applied to a copy of the sources, its synthesis, and the metal-only stages in `flow/eco` (`ECO_KIND=metal`): the plan on spares, its proof against the patched synthesis (`make eco-proof`, whose failures give the next plan its counterexamples), the patch, the route of the new connections and the splice; `ECO_KIND=logic` runs ECO 1's flow, which places new cells. The default is a test change kept for the flow and its cases (`tests/cases/eco_status_unmasked.patch`, `ECO_NAME=status_unmasked`, run eco-test-3); a real change gives its own `ECO_PATCH` and `ECO_NAME`, and `make eco-signoff` needs its configuration `kvsu_NAME`; `make eco-checks` runs flat timing and the own checks on the ECO'd top. Release 1.4's commit rebuilds ECO 2 |
 | `make eco-netlist-bench ECO_BENCH_RUNS=...`, `make eco-picture` | the bench runs that an ECO adds on its patched RTL and netlists; the picture of the ECO region |
 | `make handoff` | the hand-off views of both grades, into build/handoff/grade_1125 and grade_1250 with the files named by grade: GDS, LEF, Liberty at the slow, typical and fast corners, netlist, SPEF per corner and SDC per mode (with the grade's period) of both levels, the partition's mean register latency at each corner, the budgets manual and the latency report, with their checksums |
 | `make abstract-study` | the partition abstract in its four placements against the top's tracks, straps, drop and flat timing |
