@@ -13,9 +13,11 @@ error counter.
 
 ![routed top level](doc/images/kvsu_overview.png)
 
-*The routed top level of release 1.4 (run release-1.4a, commit 123cd8a), drawn by
+*The routed 1.125 GHz top level of release 1.5 (run release-1.5b, commit 24f4883), drawn by
 `make kvsu-overview-picture`: the four partitions with their SRAM macros, the spine with the two
-descriptor macros, and the east column, over the top's signal wires (M2 to M7).*
+descriptor macros, and the east column, over the top's signal wires (M2 to M7). The 1.25 GHz top of
+the same run is in `doc/images/kvsu_1250_overview.png`, drawn by `make GRADE=1250
+kvsu-overview-picture` and saved under the grade's name.*
 
 **Release 1.5 is commit 24f4883, built and signed off in run release-1.5b.** One `make signoff
 RECORD=1` from a clean checkout of that commit built both grades and gave SIGNOFF PASS for all four
