@@ -831,8 +831,10 @@ scan shift check passes through all 40 chains at both grades. These items are st
   the 1.125 GHz top misses setup by 47.1 ps and, with it left out at the fast corner, hold by
   5.1 ps (release 1.4: +0.6 and +2.6 ps); the 1.25 GHz top misses setup by 25.8 ps at an east
   stream output and meets hold by 4.6 ps, after the second routing pass's sizing. The coupling
-  between the top's M7 and the partitions' M6 was measured on an earlier build of the 1.25 GHz
-  grade (run coupling-levels-3): at most 18.8 ps at a read data bit whose paths keep 156.4 ps.
+  between the top's M7 and the partitions' M6, measured on release 1.5's 1.25 GHz layouts (run
+  coupling-levels-4), moves the worst slack by +2.1 ps for setup and -0.2 ps for hold, and costs at
+  most 15.6 ps at a read station register whose paths keep 242.7 ps. It was not measured at
+  1.125 GHz.
 * Release 1.4's power at the workload was 296.48 mW, 0.42 mW above release 1.3's 296.05 mW, where
   the spares' leakage (12 uW at the typical corner) would have allowed 0.012 mW: the partitions and
   the top's clock trees and wires moved with the spares (run records release-1.4 and release-1.4a).

@@ -84,6 +84,6 @@ where the flow's own extraction had read +38.5 ps after the pass in run grade-7;
 latency reports name the commit "with uncommitted changes": the change is ``runs/signoff.csv``,
 which the same run had just renewed. The first ``make handoff`` put the 1.25 GHz grade's SPEF and
 constraints at its folder's root with empty names; it was run again in the same build folder from
-commit 3d39961, which fixes only ``handoff.mk``. Not run on these layouts: the coupling between the
-levels (run coupling-levels-3 measured it on run grade-4's), and the crossing hold of the 1.125 GHz
-grade.
+commit 3d39961, which fixes only ``handoff.mk``. The coupling between the levels was measured on
+the 1.25 GHz layouts afterwards (run coupling-levels-4). Not run: the crossing hold and the coupling
+between the levels of the 1.125 GHz grade.

@@ -108,3 +108,4 @@ release-1.5b,2026-12-27,24f4883,kvsu,signoff,70.4,0.0,6.6,,0,4403,28950,"release
 release-1.5b,2026-12-27,24f4883,kvsu_bank_1250,signoff,34.6,0.0,8.2,,0,,19818,"release 1.5, 1.25 GHz: SIGNOFF PASS (28 passed); the layout of grade-3 and grade-7"
 release-1.5b,2026-12-27,24f4883,kvsu_1250,signoff,51.7,0.0,11.0,,0,4791,32817,"release 1.5, 1.25 GHz: SIGNOFF PASS (29 passed); the layout of grade-7 bit for bit; flat func +35.4/+9.8 shift +897.3/+11.0 ps; own checks 8 of 8; power 330.19 mW (1.114x); drop 2.048%; SLVT 5.6%; clock means 1.1/9.6 ps; crossing hold 25.4/53.7 ps; coupling bound -25.8/+4.6 ps at st_key0_data[41]; repair/hold/clock cells 5,752/1,727/941; partition inputs least 3.1 ps left (reset)"
 eco-test-3,2026-12-27,790bc14,kvsu,eco-route,,,,,,,,"make eco with the test change on release 1.5's routed 1.125 GHz top (run release-1.5b, DEF 031cce14): plans 1 to 4 not equal, plan 5 proved (9 counterexamples); 4 spares; 20 nets touched, 5 with branches; 0 markers; 76 nets changed (56 moved); all 8 ECO cases fail as they should; netlist benches, eco-checks and sign-off not run"
+coupling-levels-4,2026-12-27,24f4883,kvsu_1250,coupling,32.5,,11.5,,,,,"make coupling-levels on release-1.5b's 1.25 GHz layouts at 800 ps: setup +30.4 alone +32.5 merged, hold +11.7 alone +11.5 merged (router's extraction); largest loss 15.6 ps at a read station register whose group keeps 242.7 ps; no miss"

@@ -121,7 +121,7 @@ draw) and 92 (top); and the estimates behind power and drop.
 | aim: crossing hold | at least 6 ps | 25.4 ps `axi_clk` to `clk`, 53.7 ps `clk` to `axi_clk` (met; `make grade-reading`) |
 | aim: coupling bound of the buses, setup doubled / hold left out | slack >= 0 | -25.8 / +4.6 ps after the second pass's sizing, at the east stream output `st_key0_data[41]` (missed); before the pass -35.0 ps in the flow's extraction; attempts before routing: the router's coupling aim (coupling-estimate-1), spacing (grade-2 to grade-4), drivers raised (grade-6, grade-7) |
 | aim: the top's repair cells, hold buffers and clock tree cells, beside the 1.125 GHz grade's | tabled | repair 5,752 / 5,902, hold 1,727 / 1,928, clock tree 941 / 909 (`make cell-census`) |
-| coupling between the levels | measured, and a miss if beyond the sign-off slack | at most 18.8 ps lost at one read data bit, whose paths keep 156.4 ps (run coupling-levels-3, grade-4's layouts); not run again on the release's layouts |
+| coupling between the levels | measured, and a miss if beyond the sign-off slack | worst slack +2.1 ps setup, -0.2 ps hold against each level alone; at most 15.6 ps lost at one read station register, whose paths keep 242.7 ps; no miss (run coupling-levels-4, the release's layouts) |
 
 ### Release 1.4 (signed off)
 
