@@ -29,15 +29,21 @@ the grade's own settings where its period needs them (specification, Speed grade
 part of the RTL, so the 1.125 GHz grade was rebuilt from it; release 1.4's commit rebuilds ECO 2.
 `make eco` stays ready on the release's routed 1.125 GHz top with a test change (run eco-test-3).
 
-The release leaves these open, each with its figure in the tables below and in `signoff/pending`:
-at 1.125 GHz two of the eight own checks fail (the skew at the partition pins, 52.7 ps against
-44.4 ps at the slow corner at 7 of 4,976 registers, and the abstract study, whose port registers
-lie 52.1 ps from the top's), and the aims on the clock means and the coupling bound are missed; at
-1.25 GHz the coupling bound is met only after the second routing pass, and `axi_clk`'s registers
-lie 12 ps from `clk`'s at the fast corner. Both come from `axi_clk`'s tree, whose root delay
-chain stands at the crowded foot of the north channel and whose routed delay moved by 25 ps from
-one routing to the next (runs release-1.5 to release-1.5b). Power and supply drop rest on estimated
-macro powers and on SRAM views that are typical only.
+`make handoff` then wrote both grades' views in the same build folder, from commit 3d39961, which
+changes only `handoff.mk` (the first hand-off put the 1.25 GHz grade's SPEF and constraints under
+empty names). `make ci` passed in 1,155 s at commit 7feca8f, on a machine that was also running
+the release's sign-off.
+
+The release leaves these open, each with its figure in the tables below and in `signoff/pending`.
+At 1.125 GHz two of the eight own checks fail (the skew at the partition pins, 52.7 ps against
+44.4 ps at the slow corner at 7 of 4,976 registers, and the abstract study, whose port registers lie
+52.1 ps from the top's), and the aims on the clock means and the coupling bound are missed. At
+1.25 GHz the coupling bound misses by 25.8 ps at an east stream output even after the second
+routing pass, and `axi_clk`'s registers lie 9.6 ps from `clk`'s at the fast corner (aim 8 ps). The
+clock offsets come from `axi_clk`'s tree, whose root delay chain stands at the crowded foot of the
+north channel and whose routed delay moved by 25 ps from one routing to the next (runs release-1.5
+to release-1.5b). Power and supply drop rest on estimated macro powers and on SRAM views that are
+typical only.
 
 **Release 1.4 is commit 123cd8a, signed off in run release-1.4a.** One `make signoff RECORD=1` and
 one `make handoff` from a clean checkout of that commit gave SIGNOFF PASS for the partition
