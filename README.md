@@ -165,8 +165,9 @@ draw) and 92 (top); and the estimates behind power and drop.
 | aim: ECO 2's bench run | fails on release 1.3's RTL, passes on the patched RTL and both netlists | fails on release 1.3's RTL (`case-bench-irq-status`, CI), passes on the patched RTL, its synthesis and the ECO'd netlist (met) |
 | aim: ECO 2's top, flat timing and own checks | slack >= 0 in both modes; every own check | flat timing as above; own checks 8 of 8, the spare check counting 13 spares used (met) |
 
-`runs/signoff.csv` holds the figures that run release-1.4a recorded with `RECORD=1` for both levels
-and the ECO'd top. The runs are recorded in `runs/`.
+`runs/signoff.csv` holds the figures that run release-1.5b recorded with `RECORD=1` for both levels
+of both grades, beside the rows of the ECO'd tops of releases 1.2 and 1.4 (`kvsu_eco1`, `kvsu_eco2`),
+which those releases' commits rebuild. The runs are recorded in `runs/`.
 
 ## Documents
 
