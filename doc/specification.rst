@@ -1898,8 +1898,9 @@ then proves the ECO'd top equal to that synthesis and to the RTL.
 
 Since ECO 2 is part of the RTL, the flow and its failing cases run on a test change that is kept
 for them (``tests/cases/eco_status_unmasked.patch``): the four ERR_OVF bits of IRQ_STATUS ignore
-the mask again, on the routed 1.125 GHz top of the current release. In run eco-test-1 the fifth
-plan was proved, with four AND2x2 spares and 20 nets whose pins change, four of them as branches. A
+the mask again, on the routed 1.125 GHz top of the current release. On release 1.5's top (run
+eco-test-3) the fifth plan was proved, with four spares and 20 nets whose pins change, five of them
+as branches. A
 test change is not signed off; a real change brings its own sign-off configuration.
 
 The patch takes the chosen spares' inputs off their tie nets and joins the nets. A pin that leaves a
