@@ -246,22 +246,33 @@ check_floorplan = ( LEVEL=$(1) DEF=$(2) LEGAL=$(4) LEFS="$(TECH_LEFS) $(MACRO_LE
   openroad -exit -no_init scripts/check_floorplan.tcl > $(3) 2>&1; status=$$?; \
   grep "^NOTE\|^PASS\|^FAIL" $(3); exit $$status )
 
+# the kit's cell models for the simulator, which CI's benches and the own checks read
+export CELL_MODELS := $(PROJECT)/build/checks/cells/flavours.f
+
 # CI: the partition through global placement, its checks, and its equivalence with the rtl
 include ci.mk
 
-# In shift mode the timer passes no clock edge through a clock gate whose test enable is held at 1,
-# so the registers behind the gates have no clock there; endpoints are judged in functional mode.
 ci-flow: $(kvsu_bank_RESULTS)/3_3_place_gp.def
 	@$(call check_constraints,kvsu_bank,$<,func,1)
-	@$(call check_constraints,kvsu_bank,$<,shift,0)
+	@$(call check_constraints,kvsu_bank,$<,shift,1)
 	@$(call check_floorplan,kvsu_bank,$<,$(kvsu_bank_DIR)/logs/check_floorplan_gp.log,0)
 
-check_constraints = DEF=$(2) SDC=constraints/$(1)/$(3).sdc ENDPOINTS=$(4) LEFS="$(TECH_LEFS) $(MACRO_LEFS_$(1))" \
+check_constraints = DEF=$(2) SDC=$(or $(5),constraints/$(1)/$(3).sdc) ENDPOINTS=$(4) LEFS="$(TECH_LEFS) $(MACRO_LEFS_$(1))" \
   LIBS="$(CELL_LIBS) $(MACRO_LIBS_$(1))" openroad -exit -no_init scripts/check_constraints.tcl \
-  > $($(1)_DIR)/logs/constraints_$(3).log 2>&1; status=$$?; grep "^PASS\|^FAIL" $($(1)_DIR)/logs/constraints_$(3).log; \
+  > $($(1)_DIR)/logs/constraints_$(3)$(if $(5),_case).log 2>&1; status=$$?; \
+  grep "^PASS\|^FAIL" $($(1)_DIR)/logs/constraints_$(3)$(if $(5),_case).log; \
   exit $$status
 
 ci-equiv: kvsu_bank-equiv
+
+# the shift constraints with the scan enable held, which the endpoint search must fail
+.PHONY: case-constraints-shift
+case-constraints-shift: $(kvsu_bank_RESULTS)/3_3_place_gp.def
+	@mkdir -p $(kvsu_bank_DIR)/cases
+	@sed -f tests/cases/constraints_enable_held.sed constraints/kvsu_bank/shift.sdc > $(kvsu_bank_DIR)/cases/shift.sdc
+	@if ( $(call check_constraints,kvsu_bank,$<,shift,1,$(kvsu_bank_DIR)/cases/shift.sdc) ); then \
+	  echo "FAIL $@: the constraint check passed the shift constraints with the scan enable held"; exit 1; \
+	else echo "PASS $@: the constraint check failed as it should"; fi
 
 # floorplan check cases: each breaks a copy of the placed partition, and the check must fail on it
 check-floorplan-cases: $(kvsu_bank_RESULTS)/3_placed.def

@@ -15,7 +15,6 @@ DEF_kvsu := $(CHECK_TOP_RESULTS)/$(CHECK_STAGE).def
 PLACED_DEF_kvsu_bank := $(BANK_RESULTS)/3_placed.def
 
 export SIMULATE
-export CELL_MODELS := $(PROJECT)/build/checks/cells/flavours.f
 
 .PHONY: checks check-scan check-scan-kvsu_bank check-scan-kvsu check-xprop check-xprop-rtl check-xprop-netlist \
   check-latency check-layout check-ir check-skew check-spares check-cases
