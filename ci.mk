@@ -63,3 +63,13 @@ CI_STEPS += ci-budget-doc case-budget-doc
 .PHONY: ci-budget-doc
 ci-budget-doc:
 	@python3 scripts/check_budget_doc.py doc/budgets.rst constraints/kvsu_bank/func.sdc constraints/kvsu_bank/shift.sdc
+
+# the descriptor queue alone, its counter driven by the bench and carried over idle gaps near 2^31 and 2^32
+CI_STEPS += ci-queue-age
+.PHONY: ci-queue-age
+ci-queue-age: $(CELL_MODELS)
+	@mkdir -p $(CI_OUT)/queue-age && cat $(CELL_MODELS) > $(CI_OUT)/queue-age/files.f
+	@printf '%s\n' rtl/common/kvsu_clock_gate.sv rtl/top/kvsu_desc_queue.sv tb/kvsu_desc_queue_tb.sv >> $(CI_OUT)/queue-age/files.f
+	@$(SIMULATE) -f $(CI_OUT)/queue-age/files.f --top kvsu_desc_queue_tb > $(CI_OUT)/queue-age/simulation.log 2>&1 \
+	  && grep -h "BENCH PASS" $(CI_OUT)/queue-age/simulation.log \
+	  || { grep -h "ERROR\|FAIL" $(CI_OUT)/queue-age/simulation.log | head; false; }

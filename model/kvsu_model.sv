@@ -145,7 +145,6 @@ module kvsu_model (
   logic [7:0]    command_fifo [$];
   fetch_t        fetches [$];
   logic [127:0]  desc_queue [$];
-  bit            start_last_valid;
   logic [31:0]   start_last;
   port_request_t axi_requests [$];
   port_request_t port_pending [$];
@@ -372,7 +371,6 @@ module kvsu_model (
     command_fifo.delete();
     fetches.delete();
     desc_queue.delete();
-    start_last_valid = 0;
     start_last = '0;
     port_pending.delete();
     macro_ops.delete();
@@ -676,12 +674,12 @@ module kvsu_model (
       start = f.descriptor[127:96];
       if (!synced_before) count_event(ERR_LATE);
       else if (!in_window(start - counter_before, 32'd2)) count_event(ERR_LATE);
-      else if (start_last_valid && !in_window(start - start_last, 32'd1)) count_event(ERR_LATE);
+      // the last accepted start binds while its stream is queued
+      else if (desc_queue.size() > 0 && !in_window(start - start_last, 32'd1)) count_event(ERR_LATE);
       else if (queue_before >= QUEUE_DEPTH) count_event(ERR_FULL);
       else if (sync_load) flush_drop = 1;
       else begin
         desc_queue.push_back(f.descriptor);
-        start_last_valid = 1;
         start_last = start;
       end
     end
@@ -690,7 +688,6 @@ module kvsu_model (
     if (sync_load) begin
       if (desc_queue.size() > 0 || flush_drop) count_event(ERR_FLUSH);
       desc_queue.delete();
-      start_last_valid = 0;
       counter = sync_value;
       synced = 1;
     end else if (synced) begin

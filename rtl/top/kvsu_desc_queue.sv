@@ -92,15 +92,9 @@ module kvsu_desc_queue (
   end
 
   // last accepted start
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      last_valid <= 1'b0;
-    end else if (sync_load) begin
-      last_valid <= 1'b0;
-    end else if (enqueue) begin
-      last_valid <= 1'b1;
-    end
-  end
+  // It binds only while its stream is queued. Once that stream has started the queue is empty,
+  // and the lead rule alone keeps a new start after it, however long ago that was.
+  assign last_valid = count != 4'd0;
 
   kvsu_clock_gate u_last_gate (
     .clk       (clk),
