@@ -68,7 +68,7 @@
       "+test=starts",
       "+test=axi",
       "+test=reset_core",
-      "+test=reset_axi",
+      "+test=reset_response,reset_axi",
       "+test=reset_both",
       "+test=reset_sweep",
       "+test=random +seed=1",

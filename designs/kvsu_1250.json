@@ -68,7 +68,7 @@
       "+test=starts +period_ns=0.8",
       "+test=axi +period_ns=0.8",
       "+test=reset_core +period_ns=0.8",
-      "+test=reset_axi +period_ns=0.8",
+      "+test=reset_response,reset_axi +period_ns=0.8",
       "+test=reset_both +period_ns=0.8",
       "+test=reset_sweep +period_ns=0.8",
       "+test=random +seed=1 +period_ns=0.8",

@@ -994,6 +994,12 @@ module kvsu_model (
       for (int i = 0; i < 12; i++) if (count_low[i] != 0 && !irq_mask[i]) any = 1;
       irq_q = any;
     end
+
+    // the response valids are low from the first edge of an AXI reset
+    if (axi_low_edges > 0) begin
+      bvalid_q = 0;
+      rvalid_q = 0;
+    end
   endtask
 
   // clocking

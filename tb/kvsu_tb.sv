@@ -275,13 +275,31 @@ module kvsu_tb;
     end
   endtask
 
+  // a run may chain several tests, named in order and separated by commas
+  typedef string names_t [$];
+
+  function automatic names_t test_list(string text);
+    names_t names;
+    int     from;
+    from = 0;
+    for (int i = 0; i <= text.len(); i++)
+      if (i == text.len() || text[i] == ",") begin
+        names.push_back(text.substr(from, i - 1));
+        from = i + 1;
+      end
+    return names;
+  endfunction
+
   initial begin
-    real   limit_ns;
-    string name;
+    real    limit_ns;
+    string  name;
+    names_t names;
     name = "";
     void'($value$plusargs("test=%s", name));
-    // the axi and clear runs saturate an error counter, which takes 65,536 cycles
-    limit_ns = (name == "axi" || name == "clear" ? 110000.0 : 40000.0) * period_ns;
+    names = test_list(name);
+    // the axi and clear tests saturate an error counter, which takes 65,536 cycles
+    limit_ns = 0.0;
+    foreach (names[i]) limit_ns += (names[i] == "axi" || names[i] == "clear" ? 110000.0 : 40000.0) * period_ns;
     #(limit_ns);
     fail("watchdog expired");
     finish_bench();
@@ -927,19 +945,22 @@ module kvsu_tb;
   end
 
   // AXI outputs that a reset pulse holds low, from the 2nd axi_clk edge after rst_n falls and from
-  // the 3rd after axi_rst_n falls, or the 4th when it falls just before an edge. The readies may
-  // rise before the first-accept edge, so they are only judged while the reset is low. A power-on
-  // reset from time zero has no falling edge to count from.
+  // the 3rd after axi_rst_n falls, or the 4th when it falls just before an edge. The response valids
+  // are low two edges sooner. The readies may rise before the first-accept edge, so they are only
+  // judged while the reset is low. A power-on reset from time zero has no falling edge to count from.
   always @(negedge clk) begin
     if (axi_clk === 1'b1) begin
       bit core_hold;
       bit axi_hold;
+      bit response_hold;
       core_hold = rst_n === 1'b0 && axi_count >= core_fall_axi + 2;
       axi_hold = axi_rst_n === 1'b0 && axi_count >= axi_fall_axi + axi_entry_edges;
+      response_hold = axi_rst_n === 1'b0 && axi_count >= axi_fall_axi + axi_entry_edges - 2;
       if ((core_hold || axi_hold) && (dut_awready !== 1'b0 || dut_wready !== 1'b0 || dut_arready !== 1'b0))
         fail($sformatf("ready aw/w/ar %b%b%b while a reset holds the slave", dut_awready, dut_wready, dut_arready));
-      if (axi_hold && (dut_bvalid !== 1'b0 || dut_rvalid !== 1'b0 || dut_irq !== 1'b0))
-        fail($sformatf("bvalid %b, rvalid %b, irq %b in AXI reset", dut_bvalid, dut_rvalid, dut_irq));
+      if (response_hold && (dut_bvalid !== 1'b0 || dut_rvalid !== 1'b0))
+        fail($sformatf("bvalid %b, rvalid %b in AXI reset", dut_bvalid, dut_rvalid));
+      if (axi_hold && dut_irq !== 1'b0) fail($sformatf("irq %b in AXI reset", dut_irq));
     end
   end
 
@@ -994,21 +1015,27 @@ module kvsu_tb;
     foreach (doomed[j]) cmd_plan.delete(doomed[j]);
   endtask
 
+  // A test that follows another in the same run starts from a pulse of both resets instead, which
+  // keeps the reset bookkeeping of the checks.
   task automatic power_on();
-    rst_n = 0;
-    axi_rst_n = 0;
     for (int w = 0; w < 4; w++) staging_shadow[w] = '0;
     for (int p = 0; p < 4; p++)
       for (int a = 0; a < 1024; a++) known_valid[p][a] = 0;
-    wait_edges(20);
-    #(period_ns * 0.25);
-    rst_n = 1;
-    axi_rst_n = 1;
-    core_rise_edge = edge_count;
-    core_rise_axi = axi_count;
-    axi_rise_axi = axi_count;
-    axi_quiet_until = axi_count + 6;
-    irq_quiet_until = axi_count + 9;
+    if (edge_count > 0) begin
+      reset_pulse(1, 1, 0.25, 20);
+    end else begin
+      rst_n = 0;
+      axi_rst_n = 0;
+      wait_edges(20);
+      #(period_ns * 0.25);
+      rst_n = 1;
+      axi_rst_n = 1;
+      core_rise_edge = edge_count;
+      core_rise_axi = axi_count;
+      axi_rise_axi = axi_count;
+      axi_quiet_until = axi_count + 6;
+      irq_quiet_until = axi_count + 9;
+    end
     wait_until_edge(core_rise_edge + 7);
     while (axi_count < core_rise_axi + 6) @(negedge clk);
   endtask
@@ -2297,6 +2324,46 @@ module kvsu_tb;
     for (int i = 0; i < 20; i++) cut_access(CUT_COUNT, 1, -5.75 + 0.5 * i);
   endtask
 
+  // A write and a read are left unanswered with BREADY and RREADY low, and axi_rst_n falls two or
+  // three axi_clk cycles after both valids rise. axi_clk has a single phase to clk in this bench, so
+  // the fall alternates instead between the two clk cycles of the axi_clk cycle, a quarter clk cycle
+  // either side of its middle, to stay off every clk edge.
+  task automatic test_reset_response();
+    logic [31:0] value;
+    logic [31:0] mask;
+
+    power_on();
+    value = 32'h5a5a_0000;
+    sync_now(value);
+
+    for (int it = 0; it < 8; it++) begin
+      mask = 32'($urandom_range(1, 12'hfff));
+      fork
+        axi_write(IRQ_MASK, mask, 0, 0, 100);
+        axi_read(SYNC_VALUE, 100);
+        begin
+          int waited;
+          for (waited = 0; waited < 16 && !(dut_bvalid === 1'b1 && dut_rvalid === 1'b1); waited++) axi_wait();
+          if (dut_bvalid !== 1'b1 || dut_rvalid !== 1'b1)
+            fail("bvalid and rvalid not both high with BREADY and RREADY low");
+          repeat (1 + it % 2) @(posedge axi_clk);
+          reset_pulse(0, 1, (it / 2) % 2 == 0 ? 0.75 : 1.25, 16);
+        end
+      join
+      if (!write_aborted || !read_aborted) fail("a held response was taken although BREADY and RREADY stayed low");
+
+      // the slave restarts with its registers cleared and serves as before
+      axi_read(IRQ_MASK, 0, axi_rise_axi + 7);
+      if (last_rdata !== '0) fail("IRQ_MASK kept through an AXI reset");
+      read_expect(SYNC_VALUE, '0);
+      value = 32'h5a5a_0000 + 32'(it + 1);
+      write_expect(IRQ_MASK, mask);
+      read_expect(IRQ_MASK, mask);
+      write_expect(SYNC_VALUE, value);
+      read_expect(SYNC_VALUE, value);
+    end
+  endtask
+
   // seeded random traffic
 
   bit     random_beats = 0;
@@ -3015,6 +3082,7 @@ module kvsu_tb;
   process random_process;
 
   initial begin
+    names_t names;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("errors=%d", error_limit));
@@ -3023,21 +3091,25 @@ module kvsu_tb;
     // one of the simulators leaves $urandom unseeded by srandom
     void'($urandom(seed));
     $display("test %s seed %0d period %0.4f ns", test_name, seed, period_ns);
-    case (test_name)
-      "workload": test_workload();
-      "collide": test_collide();
-      "streams": test_streams();
-      "starts": test_starts();
-      "axi": test_axi();
-      "reset_core": test_reset_core();
-      "reset_axi": test_reset_axi();
-      "reset_both": test_reset_both();
-      "reset_sweep": test_reset_sweep();
-      "random": test_random();
-      "clear": test_clear();
-      "irq_status": test_irq_status();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    names = test_list(test_name);
+    foreach (names[i]) begin
+      case (names[i])
+        "workload": test_workload();
+        "collide": test_collide();
+        "streams": test_streams();
+        "starts": test_starts();
+        "axi": test_axi();
+        "reset_core": test_reset_core();
+        "reset_axi": test_reset_axi();
+        "reset_both": test_reset_both();
+        "reset_sweep": test_reset_sweep();
+        "reset_response": test_reset_response();
+        "random": test_random();
+        "clear": test_clear();
+        "irq_status": test_irq_status();
+        default: fail($sformatf("unknown test %s", names[i]));
+      endcase
+    end
     wait_edges(40);
     finish_bench();
   end

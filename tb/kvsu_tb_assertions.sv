@@ -137,6 +137,19 @@ module kvsu_tb_assertions (
     read_waiting <= 4)
     else $error("accepted read not answered within four axi_clk edges");
 
+  // Both response valids must be low during reset (AMBA AXI and ACE Protocol Specification, A3.1.2
+  // Reset), so this property has no disable and holds from the first axi_clk edge that samples
+  // axi_rst_n low. The first edge of a run is not judged, because a pin that is low from time zero
+  // never falls and the synchronizer is only cleared at that edge.
+  bit axi_started = 0;
+
+  always @(posedge axi_clk) axi_started <= 1;
+
+  a_response_reset: assert property (@(posedge axi_clk)
+    axi_started && !axi_rst_n |=> !s_axi_bvalid && !s_axi_rvalid)
+    else $error("bvalid %b, rvalid %b after an axi_clk edge at which axi_rst_n was low",
+                $sampled(s_axi_bvalid), $sampled(s_axi_rvalid));
+
   // valid and payload hold until the handshake (Assertion Based Verification,
   // step 3.2, with reset handled as in step 4.1)
   a_bvalid_hold: assert property (@(posedge axi_clk) disable iff (!axi_rst_n)

@@ -46,6 +46,7 @@ module kvsu (
   logic              core_ready;
   logic              axi_up;
   logic              axi_logic_rst_n;
+  logic              axi_response_rst_n;
 
   logic              beat_valid;
   logic [255:0]      beat_data;
@@ -95,16 +96,17 @@ module kvsu (
   logic [31:0]       readback_data;
 
   kvsu_reset_ctrl u_reset (
-    .clk             (clk),
-    .axi_clk         (axi_clk),
-    .rst_n           (rst_n),
-    .axi_rst_n       (axi_rst_n),
-    .core_rst_n      (core_rst_n),
-    .bank_rst_n      (bank_rst_n),
-    .core_up         (core_up),
-    .core_ready      (core_ready),
-    .axi_up          (axi_up),
-    .axi_logic_rst_n (axi_logic_rst_n)
+    .clk                (clk),
+    .axi_clk            (axi_clk),
+    .rst_n              (rst_n),
+    .axi_rst_n          (axi_rst_n),
+    .core_rst_n         (core_rst_n),
+    .bank_rst_n         (bank_rst_n),
+    .core_up            (core_up),
+    .core_ready         (core_ready),
+    .axi_up             (axi_up),
+    .axi_logic_rst_n    (axi_logic_rst_n),
+    .axi_response_rst_n (axi_response_rst_n)
   );
 
   kvsu_west_port u_west (
@@ -308,6 +310,7 @@ module kvsu (
   kvsu_axi_slave u_axi (
     .axi_clk         (axi_clk),
     .rst_n           (axi_logic_rst_n),
+    .response_rst_n  (axi_response_rst_n),
     .scan_en         (scan_en),
     .core_up         (core_up),
     .core_ready      (core_ready),

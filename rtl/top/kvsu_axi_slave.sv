@@ -1,6 +1,7 @@
 module kvsu_axi_slave (
   input  logic              axi_clk,
   input  logic              rst_n,
+  input  logic              response_rst_n,
   input  logic              scan_en,
   input  logic              core_up,
   input  logic              core_ready,
@@ -126,7 +127,6 @@ module kvsu_axi_slave (
       commit_wait <= '0;
       commit_toggle <= 1'b0;
       error_clear <= '0;
-      s_axi_bvalid <= 1'b0;
       s_axi_bresp <= OKAY;
     end else begin
       aw_held <= aw_held_next;
@@ -146,15 +146,22 @@ module kvsu_axi_slave (
         error_clear[i] <= write_issue & write_allowed & write_counter_hit & (write_address[3:0] == 4'(i));
       end
 
-      if (b_handshake) begin
-        s_axi_bvalid <= 1'b0;
-      end else if (write_issue & ~write_commit_hit) begin
-        s_axi_bvalid <= 1'b1;
+      if (write_issue & ~write_commit_hit) begin
         s_axi_bresp <= write_allowed ? OKAY : SLVERR;
       end else if (commit_wait[1]) begin
-        s_axi_bvalid <= 1'b1;
         s_axi_bresp <= write_fault_now ? SLVERR : OKAY;
       end
+    end
+  end
+
+  // write response valid, low from the first edge of an AXI reset
+  always_ff @(posedge axi_clk) begin
+    if (!response_rst_n || !rst_n) begin
+      s_axi_bvalid <= 1'b0;
+    end else if (b_handshake) begin
+      s_axi_bvalid <= 1'b0;
+    end else if ((write_issue & ~write_commit_hit) | commit_wait[1]) begin
+      s_axi_bvalid <= 1'b1;
     end
   end
 
@@ -254,7 +261,6 @@ module kvsu_axi_slave (
       read_fault <= 1'b0;
       readback_wait <= '0;
       readback_toggle <= 1'b0;
-      s_axi_rvalid <= 1'b0;
       s_axi_rresp <= OKAY;
     end else begin
       read_held <= read_held_next;
@@ -267,15 +273,22 @@ module kvsu_axi_slave (
         readback_toggle <= ~readback_toggle;
       end
 
-      if (r_handshake) begin
-        s_axi_rvalid <= 1'b0;
-      end else if (read_issue & ~read_readback_hit) begin
-        s_axi_rvalid <= 1'b1;
+      if (read_issue & ~read_readback_hit) begin
         s_axi_rresp <= read_allowed ? OKAY : SLVERR;
       end else if (readback_wait[2]) begin
-        s_axi_rvalid <= 1'b1;
         s_axi_rresp <= read_fault_now ? SLVERR : OKAY;
       end
+    end
+  end
+
+  // read response valid, low from the first edge of an AXI reset
+  always_ff @(posedge axi_clk) begin
+    if (!response_rst_n || !rst_n) begin
+      s_axi_rvalid <= 1'b0;
+    end else if (r_handshake) begin
+      s_axi_rvalid <= 1'b0;
+    end else if ((read_issue & ~read_readback_hit) | readback_wait[2]) begin
+      s_axi_rvalid <= 1'b1;
     end
   end
 

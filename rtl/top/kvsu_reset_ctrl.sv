@@ -8,7 +8,8 @@ module kvsu_reset_ctrl (
   output logic       core_up,
   output logic       core_ready,
   output logic       axi_up,
-  output logic       axi_logic_rst_n
+  output logic       axi_logic_rst_n,
+  output logic       axi_response_rst_n
 );
 
   logic       core_sync_n;
@@ -38,10 +39,15 @@ module kvsu_reset_ctrl (
     .rst_n_sync  (axi_sync_n)
   );
 
+  // The AXI logic is reset at the third axi_clk edge, so that a reset tears no descriptor write.
+  // The response valids are cleared from the synchronizer at the first, as AXI requires them low
+  // during reset.
   always_ff @(posedge axi_clk) begin
     axi_up <= axi_sync_n;
     axi_logic_rst_n <= axi_up;
   end
+
+  assign axi_response_rst_n = axi_sync_n;
 
   // ready hold after a core reset
   always_ff @(posedge axi_clk) begin

@@ -1,6 +1,7 @@
 module kvsu_axi_slave_clear_spacing (
   input logic axi_clk,
   input logic rst_n,
+  input logic response_rst_n,
   input logic scan_en,
   input logic core_up,
   input logic core_ready,

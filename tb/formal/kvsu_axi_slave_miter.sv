@@ -1,6 +1,7 @@
 module kvsu_axi_slave_miter (
   input logic axi_clk,
   input logic rst_n,
+  input logic response_rst_n,
   input logic scan_en,
   input logic core_up,
   input logic core_ready,
@@ -55,6 +56,7 @@ module kvsu_axi_slave_miter (
   kvsu_axi_slave u_gold (
     .axi_clk (axi_clk),
     .rst_n (rst_n),
+    .response_rst_n (response_rst_n),
     .scan_en (scan_en),
     .core_up (core_up),
     .core_ready (core_ready),
@@ -91,6 +93,7 @@ module kvsu_axi_slave_miter (
   kvsu_axi_slave_mutant u_mutant (
     .axi_clk (axi_clk),
     .rst_n (rst_n),
+    .response_rst_n (response_rst_n),
     .scan_en (scan_en),
     .core_up (core_up),
     .core_ready (core_ready),

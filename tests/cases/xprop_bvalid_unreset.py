@@ -4,7 +4,7 @@ import sys
 
 source, copy = sys.argv[1:3]
 text = open(source).read()
-reset = "      s_axi_bvalid <= 1'b0;\n      s_axi_bresp <= OKAY;\n"
+reset = "    if (!response_rst_n || !rst_n) begin\n      s_axi_bvalid <= 1'b0;\n    end else if (b_handshake) begin\n"
 if text.count(reset) != 1:
     sys.exit(f"{source} no longer resets s_axi_bvalid as this case expects")
-open(copy, "w").write(text.replace(reset, "      s_axi_bresp <= OKAY;\n"))
+open(copy, "w").write(text.replace(reset, "    if (b_handshake) begin\n"))
