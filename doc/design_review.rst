@@ -150,6 +150,11 @@ mended after it. A row covered by a check says which run of that check on record
        holds the slave, every run checks the ready outputs low from the 2nd ``axi_clk`` edge after
        ``rst_n`` falls and from the 3rd after ``axi_rst_n`` falls (the 4th for a fall just before
        an edge), and the comparison with the model resumes six ``axi_clk`` edges after release.
+       Property ``a_response_reset`` checks in every run that ``s_axi_bvalid`` and ``s_axi_rvalid``
+       are low after every ``axi_clk`` edge at which ``axi_rst_n`` is low. Run ``reset_response``,
+       chained ahead of ``reset_axi`` in one bench run, as the bench takes at most 12 runs, holds a
+       write and a read response with BREADY and RREADY low through eight AXI resets; the RTL of
+       release 1.5, whose valids fell at the 3rd edge, fails it.
        Run ``reset_sweep`` lets one reset of minimum length fall every half ``clk`` cycle during a
        commit, a read-back, a counter clear and a counter read, from the earliest fall that still
        lets the handshake happen until past the response, 66 cuts by ``rst_n`` and 102 by
@@ -201,9 +206,13 @@ mended after it. A row covered by a check says which run of that check on record
        beyond the queue head's start leave a head that never matches, which blocks the
        sequencer.
      - high
-     - The queue takes a start only if it is strictly later than the last accepted one, and drops
-       it otherwise (ERR_LATE). SYNC empties the queue (ERR_FLUSH).
-     - Run ``starts`` drops an ARM whose start lies 10 cycles before the last accepted one and an
+     - While the last accepted stream is queued, the queue takes a start only if it is strictly
+       later than that one's, and drops it otherwise (ERR_LATE). Once that stream has started, the
+       lead rule alone keeps a new start after it, so no idle time blocks the queue. SYNC empties
+       the queue (ERR_FLUSH).
+     - The queue bench (``make ci-queue-age``) drives the queue alone over idle gaps of 2^31 - 1 to
+       2^32 + 7 cycles after a started stream and accepts the next start after each. Run
+       ``starts`` drops an ARM whose start lies 10 cycles before the last accepted one and an
        ARM with an equal start (ERR_LATE), and the stream after them starts on time. It then
        queues 8 starts, drops a 9th at the full queue (ERR_FULL) and sends a SYNC that loads the
        counter past them. The head that matched in the cycle before the load is dispatched, the

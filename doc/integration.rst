@@ -77,8 +77,8 @@ Resets and start-up
 -------------------
 
 Both resets are active low and may be asserted at any time. Each is released inside the block
-through its own synchronizer. ``axi_rst_n`` is synchronized on ``clk``, so ``clk`` must run while
-either reset is applied or released.
+through its own synchronizer. ``axi_rst_n`` is synchronized on ``axi_clk``, so both clocks must run
+while either reset is applied or released.
 
 .. list-table::
    :header-rows: 1

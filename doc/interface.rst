@@ -271,8 +271,8 @@ edge (C = f + 2). It enters the queue only if all of these hold, and is dropped 
      - ERR_LATE
    * - 2 <= (S - C) mod 2^32 < 2^31
      - ERR_LATE
-   * - when a start has been accepted since the last SYNC, 1 <= (S - S_last) mod 2^32 < 2^31, where
-       S_last is the start of the last accepted descriptor
+   * - when the queue is not empty in the cycle before the edge, 1 <= (S - S_last) mod 2^32 < 2^31,
+       where S_last is the start of the last accepted descriptor
      - ERR_LATE
    * - the queue holds fewer than 8 entries in the cycle before the edge
      - ERR_FULL
@@ -280,7 +280,9 @@ edge (C = f + 2). It enters the queue only if all of these hold, and is dropped 
 The first failing rule in the table decides the counter. The minimum command lead follows: with
 an empty FIFO and no AXI access, an ARM that enters at edge e is accepted when its start is at
 least e + 7 (LEAD_MIN = 7). Starts must strictly increase in the order of the ARM commands, so the
-queue head always has the earliest start.
+queue head always has the earliest start. The order rule binds only while the last accepted stream
+is queued. Once it has started, the lead rule keeps every later start after it, so no idle time
+between two streams can block the sequencer.
 
 Start and dispatch
 ~~~~~~~~~~~~~~~~~~
@@ -305,10 +307,12 @@ to its partition's read or append generator. At most one stream starts in a cycl
 SYNC and the queue
 ~~~~~~~~~~~~~~~~~~
 
-At the edge at which SYNC loads the counter, the queue is emptied and S_last is forgotten. A
-stream that matched its start in the cycle before that edge is still dispatched. A descriptor that
-would enter the queue at that edge is dropped too. ERR_FLUSH counts one for each SYNC that drops at
-least one stream. The command FIFO is kept, and its commands are checked against the new counter.
+At the edge at which SYNC loads the counter, the queue is emptied. A stream that matched its start
+in the cycle before that edge is still dispatched. A descriptor that reaches the queue at that edge
+is checked against the old counter. One that fails a rule counts under that rule, and one that
+passes is dropped and counts in ERR_FLUSH. ERR_FLUSH counts one for each SYNC that drops a stream,
+queued or arriving at its edge. The command FIFO is kept, and its commands are checked against the
+new counter.
 
 Read streams
 ------------
@@ -411,9 +415,10 @@ The beat that enters at t meets, in the cycle after edge t + 2, the read beat sc
    * - two buffered entries with one beat address
      - both retire, oldest first, so the newer data remains
 
-The buffer count used for the overflow decision is the count held at the start of the cycle;
-entries that retire in that cycle free their place one cycle later. APPEND_DEPTH is 7, the value
-in its accepted range of 4 to 7 that brings the partition nearest its planned size.
+The buffer count used for the overflow decision is the count held at the start of the cycle. An
+entry that its macro writes at edge u, or that a direct write at edge u cancels, still counts for
+the beat whose direct write would be at u, and no longer for the beat at u + 1. APPEND_DEPTH is 7,
+the value in its accepted range of 4 to 7 that brings the partition nearest its planned size.
 
 A partition pulses ``err_busy`` for one cycle from edge S + 4 of the dropped stream, and
 ``err_overflow`` for one cycle from edge t + 3 of the dropped beat.
@@ -488,7 +493,7 @@ Registers
      - ARM commands dropped at a full command FIFO or a full queue
    * - 10
      - ERR_FLUSH
-     - SYNC commands that dropped queued streams
+     - SYNC commands that dropped a stream, queued or arriving at the SYNC's edge
    * - 11
      - ERR_XBAR
      - cycles in which two partitions sent a beat to one stream
@@ -534,10 +539,12 @@ after. A read of ERR_COUNT[i] whose address handshake is at ``axi_clk`` edge r r
 with every event registered up to and including the ``clk`` edge that coincides with ``axi_clk``
 edge r. A read of a counter whose clear takes effect at edge b + 1 = r therefore returns zero.
 
-A write to IRQ_MASK takes effect at the ``axi_clk`` edge b + 1 too, and the two cycles allowed to
-``irq`` after a mask change count from that edge. A read of IRQ_MASK or IRQ_STATUS whose address
-handshake is at ``axi_clk`` edge r uses the mask in effect at edge r. A read at edge b + 1 or later
-sees the new mask, so a read whose address handshake is at or after the write's B handshake
+A write to DESC_WORDn, SYNC_VALUE or IRQ_MASK takes effect at ``axi_clk`` edge b + 1. A read whose
+address handshake is at edge r returns the value in effect at edge r, so a read at r = b returns the
+old value. SYNC loads the SYNC_VALUE held in the ``clk`` cycle before edge e + 2. The two cycles
+allowed to ``irq`` after a mask change count from edge b + 1. A read of IRQ_MASK or IRQ_STATUS whose
+address handshake is at ``axi_clk`` edge r uses the mask in effect at edge r. A read at edge b + 1
+or later sees the new mask, so a read whose address handshake is at or after the write's B handshake
 always sees it, and a read at edge b or earlier sees the old mask. Bit i of IRQ_STATUS is 1 when a
 read of ERR_COUNT[i] at the same edge r would return a count that is not zero and bit i of the mask
 in effect at edge r is 0.
@@ -550,7 +557,8 @@ Handshakes and timing
 ~~~~~~~~~~~~~~~~~~~~~
 
 The slave takes one write and one read at a time, and each channel's ready and valid come straight
-from ``axi_clk`` registers. Edges in this table are ``axi_clk`` edges.
+from ``axi_clk`` registers. Edges in this table are ``axi_clk`` edges, and its response edges hold
+for every address, SLVERR included.
 
 .. list-table::
    :header-rows: 1
@@ -558,9 +566,9 @@ from ``axi_clk`` registers. Edges in this table are ``axi_clk`` edges.
    * - access
      - response
    * - write, once both the address and the data handshakes have completed (at edge b)
-     - ``s_axi_bvalid`` high from edge b + 1 for a register, from edge b + 3 for DESC_COMMIT
+     - ``s_axi_bvalid`` high from edge b + 1, or from b + 3 for DESC_COMMIT
    * - read, address handshake at edge r
-     - ``s_axi_rvalid`` high from edge r + 1 for a register, from edge r + 4 for DESC_READ
+     - ``s_axi_rvalid`` high from edge r + 1, or from r + 4 for DESC_READ
    * - ready after a response
      - ``s_axi_awready`` and ``s_axi_wready`` rise at the edge of the B handshake, ``s_axi_arready``
        at the edge of the R handshake
@@ -568,14 +576,20 @@ from ``axi_clk`` registers. Edges in this table are ``axi_clk`` edges.
 A commit or a read-back sets a pending request in ``clk``, which takes the descriptor macro port
 ahead of any command fetch. The request loads the macro's address register at the 4th ``clk`` edge
 after the ``clk`` edge at ``axi_clk`` edge b of the write (edge r of the read), and a fetch that
-would load it at that edge waits in the command FIFO for one cycle.
+would load it at that edge waits in the command FIFO for one cycle. The port serves one access at
+each edge, a commit before a read-back before a fetch. When a commit and a read-back want it at one
+edge, the read-back loads the address register at the next edge and is still answered at r + 4. An
+access sees every commit that loaded the address register before it, so a read-back or fetch after
+a commit of its index returns the new descriptor.
 
 Reset
 -----
 
 Each reset is asserted asynchronously and released synchronously. The synchronizer output is
 passed through plain registers before it resets any logic, so the assertion also reaches the
-logic on a clock edge. All SRAM contents survive either reset.
+logic on a clock edge. ``s_axi_bvalid`` and ``s_axi_rvalid`` are the exception, as AXI requires
+them low during reset: they are cleared straight from the synchronizer. All SRAM contents survive
+either reset.
 
 .. list-table::
    :header-rows: 1
@@ -587,15 +601,17 @@ logic on a clock edge. All SRAM contents survive either reset.
      - 8 ``clk`` cycles
      - 8 ``axi_clk`` cycles
    * - what it clears
-     - counter (to zero, unsynchronized), command FIFO, queue, S_last, generators, append buffer
+     - counter (to zero, unsynchronized), command FIFO, queue, generators, append buffer
        (buffered beats are lost uncounted), pipelines, east outputs (zero), error counters
      - staging registers, SYNC_VALUE, IRQ_MASK, the slave's channels, ``irq``
    * - entry into reset
      - the clk logic keeps running for three edges after ``rst_n`` falls and is in reset from the
        4th, or from the 5th when ``rst_n`` falls within a register's setup time before an edge;
        every east output is zero in the cycle after the edge that follows
-     - the AXI logic is in reset from the 3rd ``axi_clk`` edge after ``axi_rst_n`` falls, or from
-       the 4th when it falls within a register's setup time before an edge
+     - ``s_axi_bvalid`` and ``s_axi_rvalid`` are low from the 1st ``axi_clk`` edge after
+       ``axi_rst_n`` falls, or from the 2nd when it falls within a register's setup time before an
+       edge, and stay low while it is low. The rest of the AXI logic is in reset from the 3rd
+       edge, or from the 4th.
    * - first edge at which a transfer is certainly accepted after release
      - ``app_*`` and ``cmd_*``: the 7th ``clk`` edge after ``rst_n`` rises; AXI: a valid presented
        at the 7th ``axi_clk`` edge after ``rst_n`` rises is accepted there
@@ -606,13 +622,15 @@ logic on a clock edge. All SRAM contents survive either reset.
        clk logic enters reset, while ``rst_n`` is low, and high again by the first-accept edge
        above at the latest; an accepted access to the clk domain (DESC_COMMIT,
        DESC_READ, ERR_COUNT, IRQ_STATUS) that is not finished when the core reset is seen is answered
-       with SLVERR, and a read returns zero
+       with SLVERR, and a read returns zero. A write to DESC_COMMIT or ERR_COUNT that has completed
+       its address or its data handshake when the core reset is seen is answered SLVERR and has no
+       effect, even when its other handshake comes after the release.
      - a commit or read-back not yet taken by the macro port is cancelled; streams, appends and
        counters go on
 
-Both resets together clear both domains, and the later of the two first-accept edges applies to
-AXI. Between ``rst_n`` falling and the 5th edge after it, the east outputs are not specified, and
-an append or command that enters there may be lost. Each first-accept edge includes one cycle for the
+Both resets together clear both domains, and the later of the two first-accept edges applies to AXI.
+Between ``rst_n`` falling and the 5th edge after it, the east outputs are not specified, and an
+append or command that enters there may be lost. Each first-accept edge includes one cycle for the
 synchronizer, which can resolve in either of two cycles. An append or command that enters at one of
 the first five ``clk`` edges after ``rst_n`` rises is ignored, one at the 6th is taken only when the
 synchronizer resolves at once, and every one from the 7th is taken. A SYNC is needed after every
@@ -623,8 +641,8 @@ Bank partition ports
 
 ``kvsu_bank`` has only ``clk``. Its ``rst_n`` is a synchronous, active-low input driven by a top
 register; the partition registers it once before use. When the partition samples ``rst_n`` low at an
-edge, ``rd_valid``, ``rd_data``, ``err_overflow`` and ``err_busy`` are zero after the next edge. All its
-pins lie on the edge that faces the spine.
+edge, ``rd_valid``, ``rd_data``, ``err_overflow`` and ``err_busy`` are zero after the next edge. All
+its pins lie on the edge that faces the spine.
 
 .. list-table::
    :header-rows: 1
@@ -671,5 +689,6 @@ Scan
 
 In shift mode every clock runs at 5 ns and ``scan_en`` is high. Every flip-flop but the reset
 synchronizers' is on a chain. The scan flip-flop has only an inverted output, so a chain of odd
-length inverts and one of even length keeps its polarity; the netlist gives each chain's length. The SRAM wrappers hold chip enable low while ``scan_en`` is high, so shifting never reads
-or writes a macro. Both resets must be applied after shifting and before functional use.
+length inverts and one of even length keeps its polarity; the netlist gives each chain's length. The
+SRAM wrappers hold chip enable low while ``scan_en`` is high, so shifting never reads or writes a
+macro. Both resets must be applied after shifting and before functional use.

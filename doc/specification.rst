@@ -562,7 +562,9 @@ Each reset is asserted asynchronously and released synchronously, through a two-
 in its own clock domain. The synchronizer clears at once, and its output then passes through plain
 registers before it resets any logic, so the logic sees the assertion on a clock edge as well. This
 keeps an SRAM write from being torn between its address and its enable. The first plain register
-also resolves a synchronizer output that falls close to an edge.
+also resolves a synchronizer output that falls close to an edge. The AXI slave's response valids,
+which drive no SRAM, are cleared straight from the AXI synchronizer at the first edge, as AXI
+requires BVALID and RVALID low during reset. They are released with the rest of the AXI logic.
 
 .. list-table::
    :header-rows: 1
@@ -577,7 +579,7 @@ also resolves a synchronizer output that falls close to an edge.
      - the ``clk`` logic of the top, then the partitions
    * - ``axi_rst_n``
      - two flip-flops on ``axi_clk``
-     - two on ``axi_clk``
+     - two on ``axi_clk``, none for ``s_axi_bvalid`` and ``s_axi_rvalid``
      - the ``axi_clk`` logic
 
 The AXI slave also reads the first plain register of the core reset. It drops its ready outputs at
@@ -599,8 +601,8 @@ Each minimum length covers the last event that the reset must reach while its pi
 with one cycle to spare. A testbench can then check every register at its reset value before the
 pin rises. Edges are counted from the first edge after the pin falls, and the worst case assumes
 that the first plain register resolves one edge late. The interface manual's entry edges (the 4th
-``clk`` edge for the core and the 3rd ``axi_clk`` edge for AXI) are those of a first plain register
-that resolves at once.
+``clk`` edge for the core, the 3rd ``axi_clk`` edge for AXI and the 1st for its response valids)
+are those of a first plain register that resolves at once.
 
 .. list-table:: ``rst_n``, minimum 8 ``clk`` cycles
    :header-rows: 1
@@ -629,6 +631,8 @@ that resolves at once.
      - ``axi_clk`` edge, at the latest
    * - synchronizer output low
      - before edge 1
+   * - ``s_axi_bvalid`` and ``s_axi_rvalid`` low
+     - 2
    * - first plain register low, a commit or read-back not yet taken by the macro port cancelled
      - 2
    * - ``axi_clk`` logic in reset, ready outputs low, ``irq`` low
