@@ -187,9 +187,9 @@ change that takes a spare flip-flop joins its clock pin to a leaf of the wanted 
      - the logic band along the pin edge and the four pair channels
    * - top
      - 19.008 um
-     - 179
-     - 3,709
-     - 22 um, 21.7 um
+     - 177
+     - 3,692
+     - 22 um, 20.0 um
      - the spine, the AXI slave at the foot of the north channel and the east column
 
 A cluster holds two INVx1, an INVx3, a BUFx2, a BUFx4, two each of NAND2x1 and NOR2x1, an AND2x2, an
@@ -781,8 +781,8 @@ kinds and clusters. What differs is below.
      - 8.64 um
      - 5.76 um (M9 and the bump sites unchanged)
    * - spare grid, partition / top
-     - 15.552 / 19.008 um (reach 18 / 22 um), 2,304 / 3,709 spares
-     - 12.096 / 12.096 um (reach 13 / 15 um), 3,635 / 7,720 spares
+     - 15.552 / 19.008 um (reach 18 / 22 um), 2,304 / 3,692 spares
+     - 12.096 / 12.096 um (reach 13 / 15 um), 3,635 / 7,651 spares
    * - SLVT share, unit / partition / top
      - 3.9% / 3.5% / 4.9%
      - 5.6% / 5.4% / 6.0%

@@ -1159,67 +1159,67 @@ macros or partitions get no cluster.
      - top, 1.25 GHz
    * - clusters, in tiles without cells yet, dense
      - 108, 18, 36
-     - 179, 61, 44
+     - 177, 60, 47
      - 174, 32, 47
-     - 375, 151, 85
+     - 371, 149, 86
    * - INVx1 / INVx3
      - 288 / 108
-     - 446 / 179
+     - 448 / 177
      - 442 / 174
-     - 920 / 375
+     - 914 / 371
    * - BUFx2 / BUFx4
      - 108 / 108
-     - 179 / 179
+     - 177 / 177
      - 174 / 174
-     - 375 / 375
+     - 371 / 371
    * - NAND2x1 / NOR2x1
      - 252 / 252
-     - 402 / 402
+     - 401 / 401
      - 395 / 395
-     - 835 / 835
+     - 828 / 828
    * - AND2x2 / OR2x2
      - 108 / 108
-     - 179 / 179
+     - 177 / 177
      - 174 / 174
-     - 375 / 375
+     - 371 / 371
    * - AOI21x1 / OAI21x1
      - 144 / 144
-     - 223 / 223
+     - 224 / 224
      - 221 / 221
-     - 460 / 460
+     - 457 / 457
    * - AO22x1 / XOR2x1
      - 108 / 108
-     - 179 / 179
+     - 177 / 177
      - 174 / 174
-     - 375 / 375
+     - 371 / 371
    * - DFFHQNx1
      - 108
-     - 179
+     - 177
      - 174
-     - 375
+     - 371
    * - TIELOx1 / TIEHIx1
      - 252 / 108
-     - 402 / 179
+     - 401 / 177
      - 395 / 174
-     - 835 / 375
+     - 828 / 371
    * - cells, all kinds
      - 2,304
-     - 3,709
+     - 3,692
      - 3,635
-     - 7,720
+     - 7,651
    * - reach, largest of any kind
      - 16.4 um (R = 18 um)
-     - 21.7 um (R = 22 um)
+     - 20.0 um (R = 22 um)
      - 12.9 um (R = 13 um)
      - 14.0 um (R = 15 um)
 
 The partitions' counts and reaches are those of run spare-2 and, at 1.25 GHz, of run grade-3; the
-tops' are those of release 1.5's layouts, built first in runs grade-1125-3 and grade-7, whose
-placements the release repeats exactly. The 1.25 GHz grade's grids are 12.096 um at both levels.
-The dense clusters follow the placement, so the tops' counts moved with release 1.5's placements:
-release 1.4's top had 46 dense tiles and 3,723 spares, and run grade-4's 1.25 GHz top 89 and 7,748.
-The spare check holds each level of each grade to its counts. The spares take 216 um2 of a
-partition's core, 0.8 points of utilization, and 351 um2 at the top. About one cell in seven of the partition and one in
+tops' are those of release 1.6's layouts (run release-1.6). The 1.25 GHz grade's grids are
+12.096 um at both levels. The clusters follow the placement, so the tops' counts move with each
+placement: release 1.5's tops had 179 clusters, 44 of them dense, and 3,709 spares (1.25 GHz: 375,
+85 and 7,720), and release 1.4's top 46 dense tiles and 3,723 spares. The spare check holds each
+level of each grade to its counts. The spares take 216 um2 of a partition's core, 0.8 points of
+utilization, and 348 um2 at the top. About one cell in seven of the partition and one in
 seven of the top's own cells is a spare, but they are small and their inputs are static.
 
 Connection
