@@ -196,8 +196,8 @@ A cluster holds two INVx1, an INVx3, a BUFx2, a BUFx4, two each of NAND2x1 and N
 OR2x2, an AOI21x1, an OAI21x1, an AO22x1, an XOR2x1, a DFFHQNx1, two TIELOx1 and a TIEHIx1, all
 LVT; a cluster in a tile at twice the median logic density has two more INVx1 and one more of
 NAND2x1, NOR2x1, AOI21x1 and OAI21x1. The partition's figures are those of run spare-2, and the
-top's those of release 1.5's layout, whose placement has 44 dense tiles where release 1.4's had 46
-(3,723 spares). ``make check-spares`` holds each level's routed layout to them. The 1.25 GHz grade's
+top's those of release 1.6's layout, whose placement has 47 dense tiles where release 1.5's had 44
+(3,709 spares). ``make check-spares`` holds each level's routed layout to them. The 1.25 GHz grade's
 grids and counts are given under Speed grades.
 
 ECO 2, the masked interrupt status (specification, ECO 2), was made on release 1.4's routed top as a
@@ -784,11 +784,11 @@ kinds and clusters. What differs is below.
      - 15.552 / 19.008 um (reach 18 / 22 um), 2,304 / 3,692 spares
      - 12.096 / 12.096 um (reach 13 / 15 um), 3,635 / 7,651 spares
    * - SLVT share, unit / partition / top
-     - 3.9% / 3.5% / 4.9%
-     - 5.6% / 5.4% / 6.0%
+     - 4.1% / 3.5% / 5.4%
+     - 6.5% / 5.4% / 9.2%
    * - power at the workload, top with partitions (estimate)
-     - 296.46 mW
-     - 330.19 mW
+     - 297.07 mW
+     - 330.94 mW
    * - static drop, partition / top / sum, worst rail (estimate)
      - 0.286% / 1.756% / 1.998%
      - 0.397% / 1.652% / 2.048%
@@ -797,7 +797,7 @@ kinds and clusters. What differs is below.
      - ``build/handoff/grade_1250``, files named ``kvsu_1250`` and ``kvsu_bank_1250``; the modules
        inside keep their names
 
-The threshold-voltage share, power and drop are those of run release-1.5b. The outline, the pins
+The threshold-voltage share, power and drop are those of run release-1.6. The outline, the pins
 and their order, the partition abstract and its four placements, and the spare plan's kinds and
 clusters are the same at both grades. The hand-off's constraints carry the
 grade's core period at their head (``CORE_PERIOD``), which the constraints read.
@@ -805,11 +805,13 @@ grade's core period at their head (``CORE_PERIOD``), which the constraints read.
 Not yet closed
 --------------
 
-Release 1.5 (run release-1.5b) passes the sign-off command at both levels of both grades, and flat
-timing in both modes at both grades. The read latency, the dispatch delay and the append visibility
-are measured by the netlist latency bench on the final netlists of each grade, for every partition
-and sub-bank, and equal the frozen figures. The scan chains are stitched in the netlists, and the
-scan shift check passes through all 40 chains at both grades. These items are still open:
+Release 1.6 (run release-1.6) passes the sign-off command at both levels of both grades. The
+1.125 GHz grade passes flat timing in both modes and every own check, and is signed off. The
+1.25 GHz grade is not: flat timing misses hold and the abstract study fails, as listed below. The
+read latency, the dispatch delay and the append visibility are measured by the netlist latency
+bench on the final netlists of each grade, for every partition and sub-bank, and equal the frozen
+figures. The scan chains are stitched in the netlists, and the scan shift check passes through all
+40 chains at both grades. These items are still open:
 
 * The static IR drop and the power rest on estimated macro powers (4 mW per sub-bank macro and 2 mW
   per descriptor macro at 1.125 GHz, 4.45 and 2.23 mW at 1.25 GHz).
@@ -817,32 +819,31 @@ scan shift check passes through all 40 chains at both grades. These items are st
   derate at both corners.
 * The bump sites will be adjusted by the chip's physical design, and any other placement of them
   must be checked again at both levels.
+* At 1.25 GHz the partitions' registers arrive 20.7 ps after the top's ``clk`` registers at the
+  slow corner and 19.4 ps at the fast one. Flat timing misses hold by 3.0 ps at six east stream
+  outputs (``st_key1_data[13]`` and neighbours), whose minimum output delay is taken from the mean
+  register arrival, which flat timing reads over the partitions' registers too. The abstract study
+  reads the scan paths' setup 24.3 ps better through the abstract than flat at ``u_bank0`` (margin
+  15 ps), and the partition's reset, append descriptor and append data inputs get 4.1, 2.6 and
+  1.5 ps less hold than their minimum input delays assume; flat timing meets those inputs.
+* At 1.125 GHz the partition's scan inputs get 6.3 ps less hold than their minimum input delay of
+  45 ps assumes (``u_bank2/scan_in[6]``), which flat timing covers and meets.
 * ``axi_clk``'s tree has its root delay chain at the foot of the north channel, where the top's
-  global route overflows, and its routed delay moved by 25 ps from one routing of the same tree to
-  the next. The trim after routing can only slow a root. At 1.125 GHz it slowed ``clk``'s root by
-  about 45 ps to meet ``axi_clk`` at the slow corner, which left the partitions' registers 41 ps
-  before the top's: the skew check at the partition pins fails (52.7 ps against 44.4 ps at 7 of
-  4,976 registers), the abstract study fails on the same offset (port registers 52.1 ps from the
-  top's), and the register means of the two clocks lie 24.6 ps apart at the fast corner. At
-  1.25 GHz they lie 9.6 ps apart at the fast corner, against the aim of 8 ps. The AXI inputs'
-  hold in shift mode, which this offset cuts, is repaired after routing at the 1.125 GHz top.
+  global route overflows. The trim after routing only swaps threshold voltages, so it meets the
+  slow corner: the register means of the top's ``clk`` and ``axi_clk`` registers lie 2.4 and
+  1.3 ps apart there at the two grades, but 10.0 and 14.1 ps at the fast corner, against the aim
+  of 8 ps.
 * Sign-off times coupling capacitance as grounded and has no noise check. With the coupling of the
   top's extracted wires doubled at the slow corner, as if every neighbour switched against each net,
-  the 1.125 GHz top misses setup by 47.1 ps and, with it left out at the fast corner, hold by
-  5.1 ps (release 1.4: +0.6 and +2.6 ps); the 1.25 GHz top misses setup by 25.8 ps at an east
-  stream output and meets hold by 4.6 ps, after the second routing pass's sizing. The coupling
-  between the top's M7 and the partitions' M6, measured on release 1.5's 1.25 GHz layouts (run
-  coupling-levels-4), moves the worst slack by +2.1 ps for setup and -0.2 ps for hold, and costs at
-  most 15.6 ps at a read station register whose paths keep 242.7 ps. It was not measured at
-  1.125 GHz.
-* Release 1.4's power at the workload was 296.48 mW, 0.42 mW above release 1.3's 296.05 mW, where
-  the spares' leakage (12 uW at the typical corner) would have allowed 0.012 mW: the partitions and
-  the top's clock trees and wires moved with the spares (run records release-1.4 and release-1.4a).
-  That aim belonged to release 1.4.
+  the 1.125 GHz top meets setup by 24.6 ps, and with it left out at the fast corner misses hold by
+  7.9 ps at the scan input ``scan_in[35]``; the 1.25 GHz top meets both (+8.6 and +4.6 ps). The
+  coupling between the top's M7 and the partitions' M6 was measured on release 1.5's 1.25 GHz
+  layouts (run coupling-levels-4: +2.1 ps setup, -0.2 ps hold, no miss), not on release 1.6's.
 * The partition's minimum input delays of the 1.125 GHz grade rest on the top's layout of run r12,
-  less 6 ps, and those of the 1.25 GHz grade on the grade's first top. Read again on release 1.5's
-  1.25 GHz top, every input keeps at least 3.1 ps of hold above the delay that the partition alone
-  assumes (the reset). A top that brings data to the partition pins earlier must be checked flat.
+  less 6 ps, and those of the 1.25 GHz grade on the grade's first top. Release 1.6's tops bring some
+  inputs earlier, as given above, so a top must be checked flat, as ``make signoff`` does.
+* The ECO splice check's bad input breaks a via of a branch that the ECO route made. The test
+  change on release 1.6's top made no branch, so that case did not run there (run eco-test-4).
 * Partition mutant 28 of the seed-2 draw and top mutant 92 of the sign-off draw survive the sign-off
   mutant check; ``kvsu_bank_reset_tb`` (CI) catches the first, and the project's own proof (CI)
   shows that the second changes no output.

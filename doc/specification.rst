@@ -1498,8 +1498,9 @@ Coupling bound of the buses
   data and the read stations' beat data, behind x1 inverters on short nets with the long wire
   elsewhere on the path, which the rule does not reach. The second pass stays. The run records give
   the bound on the first routed layout, which only the fixes before routing shape, beside the bound
-  after the pass. On release 1.5's layout sign-off's parasitics read -25.8 ps after the pass, at the
-  east stream output ``st_key0_data[41]`` (run release-1.5b), so the bound stays a listed miss. The hold half is met by repairing the top's hold after routing
+  after the pass. On release 1.6's layout sign-off's parasitics read +8.6 ps after the pass (run
+  release-1.6), against -25.8 ps on release 1.5's. The hold half is met by repairing the top's hold
+  after routing
   to 12 ps in place of 6 ps: in run grade-1 the coupling of a command input's port net had
   lengthened its hold by about 8 ps, and the bound read -2.2 ps there.
 
@@ -1902,10 +1903,9 @@ then proves the ECO'd top equal to that synthesis and to the RTL.
 
 Since ECO 2 is part of the RTL, the flow and its failing cases run on a test change that is kept
 for them (``tests/cases/eco_status_unmasked.patch``): the four ERR_OVF bits of IRQ_STATUS ignore
-the mask again, on the routed 1.125 GHz top of the current release. On release 1.5's top (run
-eco-test-3) the fifth plan was proved, with four spares and 20 nets whose pins change, five of them
-as branches. A
-test change is not signed off; a real change brings its own sign-off configuration.
+the mask again, on the routed 1.125 GHz top of the current release. On release 1.6's top (run
+eco-test-4) the second plan was proved, with four spares and 20 nets whose pins change, none of them
+as branches. A test change is not signed off; a real change brings its own sign-off configuration.
 
 The patch takes the chosen spares' inputs off their tie nets and joins the nets. A pin that leaves a
 net takes with it the wires that led only to it, back to the nearest junction, so that the rest of

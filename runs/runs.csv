@@ -109,3 +109,9 @@ release-1.5b,2026-12-27,24f4883,kvsu_bank_1250,signoff,34.6,0.0,8.2,,0,,19818,"r
 release-1.5b,2026-12-27,24f4883,kvsu_1250,signoff,51.7,0.0,11.0,,0,4791,32817,"release 1.5, 1.25 GHz: SIGNOFF PASS (29 passed); the layout of grade-7 bit for bit; flat func +35.4/+9.8 shift +897.3/+11.0 ps; own checks 8 of 8; power 330.19 mW (1.114x); drop 2.048%; SLVT 5.6%; clock means 1.1/9.6 ps; crossing hold 25.4/53.7 ps; coupling bound -25.8/+4.6 ps at st_key0_data[41]; repair/hold/clock cells 5,752/1,727/941; partition inputs least 3.1 ps left (reset)"
 eco-test-3,2026-12-27,790bc14,kvsu,eco-route,,,,,,,,"make eco with the test change on release 1.5's routed 1.125 GHz top (run release-1.5b, DEF 031cce14): plans 1 to 4 not equal, plan 5 proved (9 counterexamples); 4 spares; 20 nets touched, 5 with branches; 0 markers; 76 nets changed (56 moved); all 8 ECO cases fail as they should; netlist benches, eco-checks and sign-off not run"
 coupling-levels-4,2026-12-27,24f4883,kvsu_1250,coupling,32.5,,11.5,,,,,"make coupling-levels on release-1.5b's 1.25 GHz layouts at 800 ps: setup +30.4 alone +32.5 merged, hold +11.7 alone +11.5 merged (router's extraction); largest loss 15.6 ps at a read station register whose group keeps 242.7 ps; no miss"
+mend-1,2026-12-27,691f8ad,kvsu,rtl,,,,,,,,"the three faults of release 1.5 shown on its RTL: bench fails reset_response (a_response_reset: bvalid 1, rvalid 1 after an axi_clk edge with axi_rst_n low), reset_both and reset_sweep; queue bench fails cases a, d and e (gaps 2^31 - 1 to 2^31 + 1); shift endpoint search fails with the scan enable held (5,446 endpoints); all pass on the mended RTL"
+release-1.6,2026-12-28,691f8ad,kvsu_bank,signoff,86.0,0.0,12.0,,0,,18208,"release 1.6, 1.125 GHz: SIGNOFF PASS (28 passed); the layout of release 1.5 bit for bit"
+release-1.6,2026-12-28,691f8ad,kvsu,signoff,90.6,0.0,6.5,,0,4576,30543,"release 1.6, 1.125 GHz, signed off: SIGNOFF PASS (29 passed); flat func +84.2/+6.5 shift +923.9/+6.5 ps; own checks 8 of 8 (skew 23.1 ps); power 297.07 mW; drop 1.998%; SLVT 4.1%; clock means 2.4/10.0 ps; coupling bound +24.6/-7.9 ps; crossing hold 52.2/23.1 ps; repair/hold/clock cells 5,569/3,703/944; partition scan inputs -6.3 ps"
+release-1.6,2026-12-28,691f8ad,kvsu_bank_1250,signoff,34.6,0.0,8.2,,0,,19818,"release 1.6, 1.25 GHz: SIGNOFF PASS (28 passed); the layout of release 1.5 bit for bit"
+release-1.6,2026-12-28,691f8ad,kvsu_1250,signoff,36.0,0.0,10.9,,0,,32925,"release 1.6, 1.25 GHz, not signed off: SIGNOFF PASS (29 passed); flat func +20.4/-3.0 (six east stream outputs) shift +909.5/+1.7 ps; own checks 7 of 8 (abstract study: scan setup 24.3 ps over flat); power 330.94 mW (1.114x); drop 2.048%; SLVT 6.5%; clock means 1.3/14.1 ps; coupling bound +8.6/+4.6 ps; crossing hold 29.9/26.4 ps; repair/hold/clock cells 5,279/2,651/892; partition inputs -4.1 ps (reset)"
+eco-test-4,2026-12-27,691f8ad,kvsu,eco-route,,,,,,,,"make eco with the test change on release 1.6's routed 1.125 GHz top (DEF 67528761): plan 1 not equal, plan 2 proved (2 counterexamples); 4 spares; 20 nets touched, none with branches; 0 markers; 37 nets changed (17 moved); 7 of 8 ECO cases fail as they should, case-eco-splice could not run (no branch); netlist benches, eco-checks and sign-off not run"

@@ -6,19 +6,19 @@ kvsu,bench_read_latency_spread_cycles,0
 kvsu,bench_stream_beats_per_cycle,4
 kvsu,bench_sustained_from_ns,1368.9
 kvsu,bench_sustained_to_ns,3143.2
-kvsu,cell_area_um2,4402.8
+kvsu,cell_area_um2,4575.83
 kvsu,core_area_um2,159855
 kvsu,die_area_um2,163035
 kvsu,excepted_endpoints,16
 kvsu,exceptions,5
-kvsu,hold_slack_ns,0.006582
+kvsu,hold_slack_ns,0.006489
 kvsu,max_delays_ns,1.8889
 kvsu,period_ns,0.8889
-kvsu,power_mw,296.46
-kvsu,setup_slack_ns,0.070409
-kvsu,synth_cells,15978
-kvsu,timed_endpoints,39783
-kvsu,wire_length_um,678431
+kvsu,power_mw,297.07
+kvsu,setup_slack_ns,0.090639
+kvsu,synth_cells,16148
+kvsu,timed_endpoints,39778
+kvsu,wire_length_um,677158
 kvsu_1250,bench_append_visible_cycles,5
 kvsu_1250,bench_cycles,4030
 kvsu_1250,bench_read_latency_max_cycles,5
@@ -26,19 +26,19 @@ kvsu_1250,bench_read_latency_spread_cycles,0
 kvsu_1250,bench_stream_beats_per_cycle,4
 kvsu_1250,bench_sustained_from_ns,1232
 kvsu_1250,bench_sustained_to_ns,2828.8
-kvsu_1250,cell_area_um2,4791.4
+kvsu_1250,cell_area_um2,4919.01
 kvsu_1250,core_area_um2,159855
 kvsu_1250,die_area_um2,163035
 kvsu_1250,excepted_endpoints,16
 kvsu_1250,exceptions,5
-kvsu_1250,hold_slack_ns,0.010991
+kvsu_1250,hold_slack_ns,0.010914
 kvsu_1250,max_delays_ns,1.8
 kvsu_1250,period_ns,0.8
-kvsu_1250,power_mw,330.189
-kvsu_1250,setup_slack_ns,0.0517
-kvsu_1250,synth_cells,16204
-kvsu_1250,timed_endpoints,39783
-kvsu_1250,wire_length_um,690230
+kvsu_1250,power_mw,330.936
+kvsu_1250,setup_slack_ns,0.036035
+kvsu_1250,synth_cells,15967
+kvsu_1250,timed_endpoints,39778
+kvsu_1250,wire_length_um,684598
 kvsu_bank,bench_append_visible_cycles,5
 kvsu_bank,bench_cycles,4030
 kvsu_bank,bench_read_latency_max_cycles,5
