@@ -1,14 +1,14 @@
 release-1.6: release 1.6, the 1.125 GHz grade signed off, the 1.25 GHz grade not
 ===================================================================================
 
-``make signoff RECORD=1`` on a clean checkout of commit 691f8ad, with the lock beside it, from
-21:43 UTC on 2026-12-27 to 00:23 on 2026-12-28 (both grades side by side, the sign-off runs one at
-a time), then ``make handoff``. The commit holds the mended AXI response valids and descriptor queue
-(run mend-1), so both grades' tops were built again from RTL; the partition's RTL did not change, and
-both partitions' DEFs equal release 1.5's bit for bit (``926d5947...`` and ``f81b0174...``). An
-earlier start of the same run at commit 39a5710 was stopped after eight minutes, before any sign-off,
-when the spare check on a build of the same RTL found the tops' spare counts moved with their new
-placements (commit 691f8ad renews the plan).
+``make signoff RECORD=1`` on a clean checkout of commit 691f8ad, with the lock beside it, from 21:43
+UTC on 2026-12-27 to 00:23 on 2026-12-28 (both grades side by side, the sign-off runs one at a
+time), then ``make handoff``. The commit holds the mended AXI response valids and descriptor queue
+(run mend-1), so both grades' tops were built again from RTL; the partition's RTL did not change,
+and both partitions' DEFs equal release 1.5's bit for bit (``926d5947...`` and ``f81b0174...``). An
+earlier start of the same run at commit 39a5710 was stopped after eight minutes, before any
+sign-off, when the spare check on a build of the same RTL found the tops' spare counts moved with
+their new placements (commit 691f8ad renews the plan).
 
 .. code-block:: text
 
@@ -78,22 +78,26 @@ The clock means, the coupling bound, the crossing hold, the cell counts and the 
 come from ``make clock-figures``, ``coupling-timing``, ``grade-reading``, ``cell-census`` and
 ``partition-inputs`` run on this run's sign-off outputs after it.
 
-Both 1.25 GHz misses come from one offset: the partitions' registers arrive 20.7 ps after the top's
-``clk`` registers at the slow corner and 19.4 ps at the fast one (release 1.5: 1.0 ps before and 15.1 ps
-after). Flat hold fails at six east stream outputs (``st_key1_data[13]`` and its neighbours, from a
-``u_east`` register through an inverter and the port buffer). Their minimum output delay is taken
-from the mean register arrival, which flat timing reads over the partitions' registers as well (the
-paths' required time starts at 290.5 ps) and sign-off of the top alone over the top's own (255.9 ps
-at the fast corner), so flat timing moves the ports' hold requirement later by the offset. The abstract study's scan group reads setup through the abstract 24.3 and 18.5 ps
-better than flat at ``u_bank0`` and ``u_bank2``. The same offset leaves the partitions' append, append
-descriptor and reset inputs with 1.5 to 4.1 ps less hold than their minimum input delays assume;
-flat timing covers those paths and meets them. At 1.125 GHz the offset has the other sign (the
-partitions 9.2 and 1.3 ps before the top's registers), and the partitions' scan inputs keep 6.3 ps
-less hold than their 45 ps delay assumes.
+Both 1.25 GHz misses come from one offset. The tree's balance before routing expected the
+partitions' registers at 380.4 / 251.0 ps and the top's ``clk`` registers at 396.2 / 258.2 ps (slow
+/ fast), with the partitions' routed growth taken as 5.5 / 2.8 ps from run grade-6's layout. Routed,
+the top's registers came where expected and the partitions' 36.1 / 29.8 ps later: the partitions'
+registers arrive 20.7 ps after the top's ``clk`` registers at the slow corner and 19.4 ps at the
+fast one (release 1.5: 1.0 ps before and 15.1 ps after). Flat hold fails at six east stream outputs
+(``st_key1_data[13]`` and its neighbours, from a ``u_east`` register through an inverter and the
+port buffer). Their minimum output delay is taken from the mean register arrival, which flat timing
+reads over the partitions' registers as well (the paths' required time starts at 290.5 ps) and
+sign-off of the top alone over the top's own (255.9 ps at the fast corner), so flat timing moves the
+ports' hold requirement later by the offset. The abstract study's scan group reads setup through the
+abstract 24.3 and 18.5 ps better than flat at ``u_bank0`` and ``u_bank2``. The same offset leaves
+the partitions' append, append descriptor and reset inputs with 1.5 to 4.1 ps less hold than their
+minimum input delays assume; flat timing covers those paths and meets them. At 1.125 GHz the offset
+has the other sign (the partitions 9.2 and 1.3 ps before the top's registers), and the partitions'
+scan inputs keep 6.3 ps less hold than their 45 ps delay assumes.
 
 The aims: the coupling bound is met at 1.25 GHz for the first time (+8.6 / +4.6 ps) and at 1.125 GHz
-for setup (+24.6 ps), while hold with the coupling left out misses by 7.9 ps at ``scan_in[35]`` into a
-queue entry register. The top's register means of ``clk`` and ``axi_clk`` lie within 2.4 ps at the
+for setup (+24.6 ps), while hold with the coupling left out misses by 7.9 ps at ``scan_in[35]`` into
+a queue entry register. The top's register means of ``clk`` and ``axi_clk`` lie within 2.4 ps at the
 slow corner at both grades and 10.0 and 14.1 ps apart at the fast one (aim 8 ps), as the trim after
 routing, which only swaps threshold voltages, meets the slow corner alone. ``clk``'s tree at the
 slow corner, 391.7 ps at 1.125 GHz, stays under release 1.2's 436.0 ps. The top's repair cells,
