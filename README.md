@@ -36,7 +36,8 @@ cycles or more no longer makes every ARM late. The partition's RTL did not chang
 partitions' layouts equal release 1.5's bit for bit; both tops were laid out again. CI's constraint
 check now searches the shift constraints for unconstrained endpoints too. `make eco` is ready on the
 release's routed 1.125 GHz top with a test change (run eco-test-4). `make handoff` wrote both
-grades' views in the run's build folder.
+grades' views in the run's build folder. `make ci` passed all 17 steps in 1,627 s at commit e81d11b,
+over the aim of 20 minutes, on a machine that was also running a layout of the 1.25 GHz top.
 
 **Release 1.5 is commit 24f4883, built in run release-1.5b. Its 1.25 GHz grade was signed off; its
 1.125 GHz grade was not**, as two own checks failed there (the skew at the partition pins, 52.7 ps
