@@ -825,7 +825,9 @@ figures. The scan chains are stitched in the netlists, and the scan shift check 
   register arrival, which flat timing reads over the partitions' registers too. The abstract study
   reads the scan paths' setup 24.3 ps better through the abstract than flat at ``u_bank0`` (margin
   15 ps), and the partition's reset, append descriptor and append data inputs get 4.1, 2.6 and
-  1.5 ps less hold than their minimum input delays assume; flat timing meets those inputs.
+  1.5 ps less hold than their minimum input delays assume; flat timing meets those inputs. The
+  partition pins' routed clock latency moved by up to 50 ps between two routings of one placement
+  (run growth-1), more than the trim after routing can move.
 * At 1.125 GHz the partition's scan inputs get 6.3 ps less hold than their minimum input delay of
   45 ps assumes (``u_bank2/scan_in[6]``), which flat timing covers and meets.
 * ``axi_clk``'s tree has its root delay chain at the foot of the north channel, where the top's

@@ -27,7 +27,9 @@ across both levels passed in both modes and all eight own checks passed, the ske
 pins and the abstract study among them. At 1.25 GHz flat timing misses hold by 3.0 ps at six east
 stream outputs and the abstract study fails on the scan paths (24.3 ps against a 15 ps margin), so
 that grade is not signed off. Both misses come from the partitions' registers arriving about 20 ps
-after the top's `clk` registers in the grade's new top.
+after the top's `clk` registers in the grade's new top; the partition pins' routed clock latency
+moves by up to 50 ps between routings of one placement (run growth-1), more than the trim after
+routing can take up.
 
 The release mends two faults of the top's RTL (run mend-1): `s_axi_bvalid` and `s_axi_rvalid` are
 now low from the first `axi_clk` edge of an AXI reset, as AXI requires, and the descriptor queue
