@@ -839,8 +839,9 @@ figures. The scan chains are stitched in the netlists, and the scan shift check 
   top's extracted wires doubled at the slow corner, as if every neighbour switched against each net,
   the 1.125 GHz top meets setup by 24.6 ps, and with it left out at the fast corner misses hold by
   7.9 ps at the scan input ``scan_in[35]``; the 1.25 GHz top meets both (+8.6 and +4.6 ps). The
-  coupling between the top's M7 and the partitions' M6 was measured on release 1.5's 1.25 GHz
-  layouts (run coupling-levels-4: +2.1 ps setup, -0.2 ps hold, no miss), not on release 1.6's.
+  coupling between the top's M7 and the partitions' M6 (run coupling-levels-5) moves the worst
+  slack by +0.5 ps for setup and 0.0 ps for hold at 1.125 GHz, and by -2.2 and -1.9 ps at 1.25 GHz,
+  where the hold loss lies at the east stream outputs whose flat hold already misses.
 * The partition's minimum input delays of the 1.125 GHz grade rest on the top's layout of run r12,
   less 6 ps, and those of the 1.25 GHz grade on the grade's first top. Release 1.6's tops bring some
   inputs earlier, as given above, so a top must be checked flat, as ``make signoff`` does.

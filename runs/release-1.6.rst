@@ -106,4 +106,5 @@ partition outputs (1,202) and the AXI slave's outputs (679).
 
 ``RECORD=1`` renewed ``runs/signoff.csv``, ``runs/latency.rst`` and ``runs/latency_1250.rst``. The
 latency reports name the commit "with uncommitted changes": the change is ``runs/signoff.csv``,
-which the same run had just renewed. Not run: the coupling between the levels, at either grade.
+which the same run had just renewed. The coupling between the levels was measured afterwards on the
+same layouts (run coupling-levels-5).

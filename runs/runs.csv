@@ -116,3 +116,4 @@ release-1.6,2026-12-28,691f8ad,kvsu_bank_1250,signoff,34.6,0.0,8.2,,0,,19818,"re
 release-1.6,2026-12-28,691f8ad,kvsu_1250,signoff,36.0,0.0,10.9,,0,,32925,"release 1.6, 1.25 GHz, not signed off: SIGNOFF PASS (29 passed); flat func +20.4/-3.0 (six east stream outputs) shift +909.5/+1.7 ps; own checks 7 of 8 (abstract study: scan setup 24.3 ps over flat); power 330.94 mW (1.114x); drop 2.048%; SLVT 6.5%; clock means 1.3/14.1 ps; coupling bound +8.6/+4.6 ps; crossing hold 29.9/26.4 ps; repair/hold/clock cells 5,279/2,651/892; partition inputs -4.1 ps (reset)"
 eco-test-4,2026-12-27,691f8ad,kvsu,eco-route,,,,,,,,"make eco with the test change on release 1.6's routed 1.125 GHz top (DEF 67528761): plan 1 not equal, plan 2 proved (2 counterexamples); 4 spares; 20 nets touched, none with branches; 0 markers; 37 nets changed (17 moved); 7 of 8 ECO cases fail as they should, case-eco-splice could not run (no branch); netlist benches, eco-checks and sign-off not run"
 growth-1,2026-12-28,0a4105a,kvsu_1250,route,,,,,,,,"experiment, not committed: CLOCK_GROWTH partitions 41.6/32.6 on release-1.6's placed 1.25 GHz top; routed partitions came 28.4 ps before clk (release-1.6: 25.4 after), pin latencies moved up to 50 ps between routings; stopped in the second routing pass; not signed off"
+coupling-levels-5,2026-12-28,691f8ad,kvsu,coupling,79.7,,6.0,,,,,"make coupling-levels on release-1.6's layouts, both grades: 1.125 GHz setup +79.2 alone +79.7 merged, hold +6.0/+6.0, no miss; 1.25 GHz setup +20.9/+18.7, hold +2.0/+0.1, the hold loss of 1.9 ps at the east stream outputs whose flat hold already misses; largest loss 19.9 / 15.9 ps at a read station register with over 160 ps left (router's extraction)"

@@ -93,6 +93,7 @@ behind power and drop.
 | aim: `clk` tree, mean at the slow corner | not above release 1.2's 436.0 ps | 391.7 ps (met) |
 | aim: coupling bound of the buses, setup doubled / hold left out | slack >= 0 | +24.6 / -7.9 ps at `scan_in[35]` (hold missed; release 1.5: -47.1 / -5.1 ps) |
 | aim: crossing hold | at least 6 ps | 52.2 ps `axi_clk` to `clk`, 23.1 ps `clk` to `axi_clk` (met) |
+| coupling between the levels | measured, and a miss if beyond the sign-off slack | worst slack +0.5 ps setup, 0.0 ps hold against each level alone; at most 19.9 ps lost at a read station register with over 160 ps left; no miss (run coupling-levels-5) |
 | aim: spare cells at both levels, counts per kind; reach | at least the plan; 18 / 22 um | 2,304 / 3,692, every kind at its plan; 16.4 / 20.0 um (met; `make check-spares`) |
 | aim: the top's repair cells | at most 6,135 | 5,569 (met); hold buffers 3,703, clock tree cells 944 (`make cell-census`) |
 | the ECO flow on the released top | `make eco` and its cases ready | plan 2 proved with 4 spares, 20 nets, 0 markers; seven of the eight cases fail as they should, the splice case could not run (run eco-test-4) |
@@ -118,7 +119,7 @@ behind power and drop.
 | aim: crossing hold | at least 6 ps | 29.9 ps `axi_clk` to `clk`, 26.4 ps `clk` to `axi_clk` (met; `make grade-reading`) |
 | aim: coupling bound of the buses, setup doubled / hold left out | slack >= 0 | +8.6 / +4.6 ps (met; release 1.5: -25.8 / +4.6 ps) |
 | aim: the top's repair cells, hold buffers and clock tree cells, beside the 1.125 GHz grade's | tabled | repair 5,279 / 5,569, hold 2,651 / 3,703, clock tree 892 / 944 (`make cell-census`) |
-| coupling between the levels | measured, and a miss if beyond the sign-off slack | not measured on this release's layouts (release 1.5: no miss, run coupling-levels-4) |
+| coupling between the levels | measured, and a miss if beyond the sign-off slack | worst slack -2.2 ps setup, -1.9 ps hold against each level alone, the hold loss at the east stream outputs whose flat hold already misses (run coupling-levels-5) |
 
 `runs/signoff.csv` holds the figures that run release-1.6 recorded with `RECORD=1` for both levels
 of both grades, beside the rows of the ECO'd tops of releases 1.2 and 1.4 (`kvsu_eco1`, `kvsu_eco2`),
