@@ -5,6 +5,11 @@
 set ::clock_tree_built 1
 read_sdc $::env(CONSTRAINTS_SDC)
 set_propagated_clock [all_clocks]
+# Where a level's settings give HOLD_BUDGET_MARGIN, the partitions' inputs are held to the partition's
+# minimum input delays as well (flow/hold_budget.tcl).
+if {[info exists ::env(HOLD_BUDGET_MARGIN)] && $::env(HOLD_BUDGET_MARGIN) ne ""} { hold_budget }
+# Where they give COUPLING_HOLD_MARGIN, hold with the coupling left out is held to it as well.
+if {[info exists ::env(COUPLING_HOLD_MARGIN)] && $::env(COUPLING_HOLD_MARGIN) ne ""} { coupling_hold }
 # Where a level's settings give ROUTED_MORE_ROUNDS, the repair may take further rounds for limits and
 # near misses, as a crowded route can undo the rounds that would mend the last pins over a limit.
 set rounds [expr {[info exists ::env(ROUTED_MORE_ROUNDS)] && $::env(ROUTED_MORE_ROUNDS) ? {-more_rounds} : {}}]
