@@ -117,3 +117,6 @@ release-1.6,2026-12-28,691f8ad,kvsu_1250,signoff,36.0,0.0,10.9,,0,,32925,"releas
 eco-test-4,2026-12-27,691f8ad,kvsu,eco-route,,,,,,,,"make eco with the test change on release 1.6's routed 1.125 GHz top (DEF 67528761): plan 1 not equal, plan 2 proved (2 counterexamples); 4 spares; 20 nets touched, none with branches; 0 markers; 37 nets changed (17 moved); 7 of 8 ECO cases fail as they should, case-eco-splice could not run (no branch); netlist benches, eco-checks and sign-off not run"
 growth-1,2026-12-28,0a4105a,kvsu_1250,route,,,,,,,,"experiment, not committed: CLOCK_GROWTH partitions 41.6/32.6 on release-1.6's placed 1.25 GHz top; routed partitions came 28.4 ps before clk (release-1.6: 25.4 after), pin latencies moved up to 50 ps between routings; stopped in the second routing pass; not signed off"
 coupling-levels-5,2026-12-28,691f8ad,kvsu,coupling,79.7,,6.0,,,,,"make coupling-levels on release-1.6's layouts, both grades: 1.125 GHz setup +79.2 alone +79.7 merged, hold +6.0/+6.0, no miss; 1.25 GHz setup +20.9/+18.7, hold +2.0/+0.1, the hold loss of 1.9 ps at the east stream outputs whose flat hold already misses; largest loss 19.9 / 15.9 ps at a read station register with over 160 ps left (router's extraction)"
+hold-budget-1,2026-12-28,c159e5b,kvsu,signoff-timing,90.5,0.0,11.0,,,,,"release-1.6's 1.125 GHz top from its global route, routed hold margin 12 ps and the partition inputs held to their budgets (uncommitted settings); partition inputs +7.2 ps, scan +15.2 ps; coupling bound -13.9 / -8.6 ps (a scan port's input buffer made a delay cell; held[19] without coupling); timing groups of sign-off only"
+hold-budget-2,2026-12-28,c159e5b,kvsu,signoff-timing,79.3,0.0,10.9,,,,,"as hold-budget-1 with the budgets' drivers kept and the scan inputs' nets spaced before global routing (uncommitted); partition inputs +5.3 ps; coupling bound -9.5 / +7.7 ps (the append broadcast's setup with coupling doubled); timing groups of sign-off only"
+hold-budget-3,2026-12-28,c159e5b,kvsu,signoff-timing,90.6,0.0,7.6,,,,,"release-1.6's global route, routed hold margin 6 ps, partition input budgets with drivers kept, hold without coupling held to 4 ps (the settings committed); partition inputs +7.4 ps, scan +15.7 ps; coupling bound +24.6 / +1.5 ps; clock means as release-1.6; DEF bbe1372a (08358d12 without comments); timing groups of sign-off only"

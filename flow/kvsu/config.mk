@@ -71,6 +71,21 @@ export HOLD_SLACK_MARGIN = 6
 # the global route's estimate and 5.2 ps at sign-off (run release-1.2).
 export POST_DETAIL_ROUTE_TCL = $(PROJECT)/flow/kvsu/routed.tcl
 export ROUTED_HOLD_MARGIN = 6
+
+# The routed repair also holds each register's hold with the coupling left out to
+# COUPLING_HOLD_MARGIN (flow/hold_budget.tcl). Without it the coupling bound's hold half missed by
+# 7.9 ps at scan_in[35] into a queue entry register, whose port net's coupling had lengthened its
+# hold by about 20 ps (run release-1.6). A margin of 12 ps for all hold (as at 1.25 GHz) left it at
+# -8.6 ps (run hold-budget-1), and spacing the scan inputs' nets met it but moved the append
+# broadcast's route, whose setup with the coupling doubled then missed by 9.5 ps (run
+# hold-budget-2).
+export COUPLING_HOLD_MARGIN = 4
+# The partitions' inputs are held to the partition's minimum input delays after routing
+# (flow/hold_budget.tcl), 10 ps past them in the flow's extraction, which read the scan input
+# u_bank2/scan_in[6] 6.9 ps kinder than flat timing at sign-off (run release-1.6: +0.6 ps against
+# -6.3 ps).
+export PARTITION_SDC = $(PROJECT)/constraints/kvsu_bank/func.sdc
+export HOLD_BUDGET_MARGIN = 10
 # the inputs into axi_clk's registers repaired for hold in shift mode as well (tools/route_post.tcl)
 export ROUTED_SHIFT_SDC = $(PROJECT)/constraints/kvsu/shift.sdc
 export ROUTED_SHIFT_HOLD_MARGIN = 20

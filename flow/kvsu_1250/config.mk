@@ -62,6 +62,11 @@ export CLOCK_GROWTH = partitions 5.5 2.8 clk 50.4 34.4 axi_clk 24.5 15.2
 # (run grade-5).
 export HOLD_DELAY_AT_LOADS = 1
 
+# The 1.25 GHz top is laid out from the base rtl as in release 1.5 (the Makefile's TOP_ECO_PATCH), and
+# so without the hold budgets at the partitions' inputs, which it met by 3.1 ps (run release-1.5b).
+export HOLD_BUDGET_MARGIN =
+export COUPLING_HOLD_MARGIN =
+
 # The 1.25 GHz top leaves out the shift-mode hold repair of the AXI inputs: it met hold in shift by
 # 11.0 ps without it (run grade-7), and its layout stays as that run built it.
 export ROUTED_SHIFT_SDC =
