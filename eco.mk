@@ -23,7 +23,9 @@ ECO_HOLD_MARGIN := $(call top_setting,HOLD_SLACK_MARGIN)
 ECO_SLOW_LIBS := $(CELL_LIBS) $(MACRO_LIBS_kvsu)
 ECO_FAST_LIBS := $(FAST_CELL_LIBS) $(call fast_libs,$(MACRO_LIBS_kvsu))
 ECO_COUNTEREXAMPLES := $(ECO)/patch/counterexamples.txt
+ECO_REPLACE_NETS ?= 1
 ECO_ENV := ECO_SCRIPTS=$(ECO_SCRIPTS) ECO_NAME=$(ECO_NAME) PLATFORM_DIR=$(PLATFORM_DIR) FLOW=$(PROJECT)/flow THREADS=$(THREADS) \
+  ECO_REPLACE_NETS=$(ECO_REPLACE_NETS) \
   COUNTEREXAMPLES=$(ECO_COUNTEREXAMPLES)
 
 .PHONY: eco eco-sources eco-synth eco-start
@@ -45,11 +47,15 @@ else
 eco: $(ECO_RESULTS)/6_final.gds
 endif
 
+# ECO_BASE_PATCH, where the tree already holds the change (the 1.25 GHz top's mends), is first taken
+# back from the copy, which gives the rtl that the start was laid out from.
+ECO_BASE_PATCH ?=
 eco-sources: $(ECO_SOURCES)/applied.txt
-$(ECO_SOURCES)/applied.txt: $(call sha,$(ECO_PATCH) $(ECO_INPUTS))
+$(ECO_SOURCES)/applied.txt: $(call sha,$(ECO_PATCH) $(ECO_BASE_PATCH) $(ECO_INPUTS))
 	@if [ -z "$(ECO_PATCH)" ]; then echo "FAIL eco sources: no patch, give ECO_PATCH"; exit 1; fi
 	rm -rf $(ECO_SOURCES) && mkdir -p $(ECO_SOURCES)
 	cp -r rtl model tb doc $(ECO_SOURCES)/
+	$(if $(ECO_BASE_PATCH),patch -R -p1 -s -d $(ECO_SOURCES) --no-backup-if-mismatch < $(ECO_BASE_PATCH))
 	patch -p1 -s -d $(ECO_SOURCES) --no-backup-if-mismatch < $(ECO_PATCH)
 	sha256sum $(ECO_PATCH) > $@
 
@@ -63,14 +69,15 @@ $(ECO)/synth/kvsu.v: $(call sha,$(ECO_SOURCES)/applied.txt constraints/kvsu/func
 	@$(call synth_summary,$(@D)/synth.log)
 
 # The ECO starts only from the current release's routed top, as make rebuilds it from the release's
-# scripts.
-eco_start_check = if [ "$$(sha256sum < $(1) | cut -c1-64)" != "$$(cut -c1-64 $(ECO_START_SHA))" ]; then \
+# scripts. The checksum leaves out the DEF's comment lines: the router writes a line naming itself
+# at the head of some DEFs and not of others of the same database.
+eco_start_check = if [ "$$(grep -v '^\#' $(1) | sha256sum | cut -c1-64)" != "$$(cut -c1-64 $(ECO_START_SHA))" ]; then \
     echo "FAIL eco start: $(1) is not the release's routed top ($(ECO_START_SHA)), so the ECO stops"; exit 1; fi
 eco-start: $(ECO)/start.txt
 $(ECO)/start.txt: $(call sha,$(ECO_START).def $(ECO_START_SHA))
 	@mkdir -p $(@D)
 	@$(call eco_start_check,$(ECO_START).def)
-	@echo "release routed top: $(ECO_START).def, sha256 $$(cut -c1-64 $(ECO_START_SHA))" | tee $@
+	@echo "release routed top: $(ECO_START).def, sha256 $$(cut -c1-64 $(ECO_START_SHA)) without its comment lines" | tee $@
 	@mkdir -p $(ECO)/patch && touch $(ECO)/patch/avoid.txt $(ECO_COUNTEREXAMPLES)
 
 # an ECO stage: $(1) script, $(2) log, then the stage's own variables

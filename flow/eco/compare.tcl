@@ -28,12 +28,47 @@ dict for {inst master} [dict get $patched master] {
     lappend changed $inst
   }
 }
-# the spare flip-flops are placed cells without logic, which the patched netlist lacks
+# Registers that the patched netlist lacks are taken out (the spare flip-flops, placed cells without
+# logic, aside): each leaves its scan chain, which closes over it, and the logic that fed it alone
+# goes with it. Whatever read its output must read other nets once the plan is made.
+set gone {}
 dict for {inst master} [dict get $routed master] {
   if {[eco::is_register $master] && ![string match spare_* $inst] && ![dict exists $patched master $inst]} {
-    error "register $inst is gone from the patched netlist, which this ECO does not handle"
+    lappend gone $inst
   }
 }
+
+# Routed nets whose value depends on a removed register are tainted: no new logic may read them,
+# and every register or clock gate that they reach takes new logic, even where the drawn patterns
+# show no change: with the mends of release 1.6, the queue's count[3] read the removed last_valid
+# through the enqueue logic, while no drawn pattern gave it another next state.
+set ::tainted [dict create]
+proc taint_from {net} {
+  if {![dict exists $::routed loads $net]} return
+  foreach load [dict get $::routed loads $net] {
+    lassign $load inst pin
+    if {$inst eq "port"} continue
+    set master [dict get $::routed master $inst]
+    if {[eco::is_register $master] || [string match ICG* $master]} continue
+    foreach {output output_net} [dict get $::routed pins $inst] {
+      if {![dict exists $::routed driver $output_net] || [lindex [dict get $::routed driver $output_net] 0] ne $inst} continue
+      if {[dict exists $::tainted $output_net]} continue
+      dict set ::tainted $output_net 1
+      taint_from $output_net
+    }
+  }
+}
+foreach inst $gone {
+  set output [dict get $routed pins $inst QN]
+  dict set ::tainted $output 1
+  taint_from $output
+}
+dict for {inst master} [dict get $patched master] {
+  if {![eco::is_register $master] || $inst in $changed || $inst in $added} continue
+  if {[dict exists $::tainted [dict get $routed pins $inst D]]} { lappend changed $inst }
+}
+puts "nets behind removed registers: [dict size $::tainted]"
+
 
 proc same_net {patched_net routed_net} {
   expr {[eco::signature patched $patched_net] == [eco::signature routed $routed_net]
@@ -59,6 +94,7 @@ proc routed_match {net {near ""}} {
   set found ""
   set best ""
   foreach candidate $::by_bits($bits) {
+    if {[dict exists $::tainted $candidate]} continue
     if {![same_net $net $candidate]} continue
     lassign [dict get $::routed driver $candidate] inst master pin
     if {$near ne ""} {
@@ -168,7 +204,7 @@ proc resolve {net hint {near ""}} {
       foreach input [lindex [eco::evaluator $master $pin] 1] {
         set new_input [dict get $::patched pins $inst $input]
         set old_input [dict get $::routed pins $old_inst $input]
-        if {[same_net $new_input $old_input]} continue
+        if {[same_net $new_input $old_input] && ![dict exists $::tainted [root $old_input]] && ![dict exists $::tainted $old_input]} continue
         lappend ::actions [list rewire $old_inst $input {*}[resolve $new_input $old_input $near]]
       }
       return $::resolved($net)
@@ -321,9 +357,14 @@ foreach inst $added {
 
 set fixed {}
 set rectified 0
+# ECO_REPLACE_NETS=0 leaves every routed net its function: each changed register's input is then
+# rewired to logic that reads only nets as they are. A replaced net changes the function of the nets
+# behind it, which the matching by function does not follow: with the mends of release 1.6 on the
+# 1.25 GHz top, new logic read a net behind the one it replaced, and closed a loop.
+set replace_nets [expr {![info exists ::env(ECO_REPLACE_NETS)] || $::env(ECO_REPLACE_NETS) ne "0"}]
 foreach inst $changed {
   if {$inst in $fixed} continue
-  set best [rectify $inst]
+  set best [expr {$replace_nets ? [rectify $inst] : ""}]
   if {$best ne ""} {
     lassign $best x y group
     set target [resolve $y "" [driver_place $x]]
@@ -355,14 +396,80 @@ foreach inst $changed {
   lappend fixed $inst
 }
 
-# logic left without loads once the rewired pins have left it
+# Clock gates' enables, which decide when their registers load, are held to the patched gate's the
+# same way: each copy that the layout made of a gate (NAME_copy_N) to that of the gate it copies.
+# With the mends of release 1.6 the queue's enqueue, which the order rule decides, enables the
+# entries' and the last start's gates.
+set gates {}
+set gate_roots {}
+dict for {inst master} [dict get $routed master] {
+  if {![string match ICG* $master]} continue
+  set original [regsub {_copy_\d+$} $inst {}]
+  if {![dict exists $patched master $original] || ![dict exists $patched pins $original ENA]} continue
+  set enable [dict get $routed pins $inst ENA]
+  set patched_enable [dict get $patched pins $original ENA]
+  if {[eco::signature patched $patched_enable] == [eco::signature routed $enable] && ![dict exists $::tainted $enable]} continue
+  lappend gates $inst
+  dict lappend gate_roots [root $enable] [list $inst $original]
+  lappend actions [list gate $inst $original]
+}
+# A gate's copies take their enable from one net through the buffers that repair put in. Where that
+# net is tainted and feeds these copies alone, all of one gate, the new logic drives it in place of
+# its old driver, and the buffers stay; a per-copy rewire left 132 enables on new nets of up to
+# 29 fF behind single new gates, and the repair met -130 ps with over 50,000 routing violations.
+dict for {net members} $gate_roots {
+  set originals [lsort -unique [lmap member $members { lindex $member 1 }]]
+  set pins [lsort [lmap member $members { list [lindex $member 0] ENA }]]
+  set driver [expr {[dict exists $routed driver $net] ? [dict get $routed driver $net] : {port}}]
+  if {[llength $originals] == 1 && [dict exists $::tainted $net] && [lindex $driver 0] ne "port"
+      && [lsort [sinks $net]] eq $pins} {
+    set target [resolve [dict get $patched pins [lindex $originals 0] ENA] ""]
+    if {[lindex $target 0] eq "new"} {
+      set name [lindex $target 1]
+      set actions [lsearch -all -inline -not -exact $actions [list net $name]]
+      set actions [lmap action $actions {
+        if {[lrange $action end-1 end] eq [list new $name]} { lreplace $action end-1 end routed $net } else { set action }
+      }]
+      foreach {key value} [array get ::resolved] {
+        if {$value eq $target} { set ::resolved($key) [list routed $net] }
+      }
+      lappend actions [list release [lindex $driver 0] [lindex $driver 2]]
+    } else {
+      foreach load [dict get $routed loads $net] {
+        lappend actions [list rewire {*}$load {*}$target]
+      }
+    }
+    continue
+  }
+  foreach member $members {
+    lassign $member inst original
+    set target [resolve [dict get $patched pins $original ENA] [dict get $routed pins $inst ENA]]
+    if {$target ne [list routed $net]} {
+      lappend actions [list rewire $inst ENA {*}$target]
+    }
+  }
+}
+puts "changed clock gates: [llength $gates], on [dict size $gate_roots] enable nets"
+
+# logic left without loads once the rewired pins have left it; a routed net that new logic reads
+# keeps that load
 set loads [dict get $routed loads]
+foreach action $actions {
+  if {[lindex $action 0] ne "connect" || [lindex $action 3] ne "routed"} continue
+  lassign $action - inst pin kind net
+  dict lappend loads $net [list $inst $pin]
+}
 set unloaded {}
 foreach action $actions {
   if {[lindex $action 0] ne "rewire"} continue
   lassign $action - inst pin
   set net [dict get $routed pins $inst $pin]
   dict set loads $net [lsearch -all -inline -not -exact [dict get $loads $net] [list $inst $pin]]
+  lappend unloaded $net
+}
+foreach inst $gone {
+  set net [dict get $routed pins $inst D]
+  dict set loads $net [lsearch -all -inline -not -exact [dict get $loads $net] [list $inst D]]
   lappend unloaded $net
 }
 set dead {}
@@ -381,6 +488,14 @@ while {[llength $unloaded] > 0} {
   if {[llength [dict get $loads $net]] > 0 || ![dict exists $routed driver $net]} continue
   lassign [dict get $routed driver $net] inst master pin
   if {$inst eq "port" || $inst in $dead || [eco::evaluator $master $pin] eq ""} continue
+  # a cell of two outputs (a full adder) is dead only once neither output has a load
+  set used 0
+  foreach {output output_net} [dict get $routed pins $inst] {
+    if {$output_net eq $net || ![dict exists $routed driver $output_net]} continue
+    if {[lindex [dict get $routed driver $output_net] 0] ne $inst} continue
+    if {[dict exists $loads $output_net] && [llength [dict get $loads $output_net]] > 0} { set used 1 }
+  }
+  if {$used} continue
   lappend dead $inst
   foreach {input input_net} [dict get $routed pins $inst] {
     if {$input eq $pin} continue
@@ -390,6 +505,9 @@ while {[llength $unloaded] > 0} {
 }
 foreach inst $dead {
   lappend actions [list remove $inst [dict get $routed master $inst]]
+}
+foreach inst $gone {
+  lappend actions [list unregister $inst [dict get $routed master $inst]]
 }
 
 set out [open $::env(PLAN) w]
@@ -412,6 +530,8 @@ foreach group [lsort -unique [lmap inst $changed {regsub {\[\d+\]\$.*$} $inst {}
   puts $report "  $group ([llength $members])"
 }
 puts $report "added registers: [llength $added] ([join $added {, }])"
+puts $report "removed registers: [llength $gone] ([join $gone {, }])"
+puts $report "changed clock gates: [llength $gates]"
 puts $report "added cells: [llength $cells]"
 foreach master [lsort -unique [lmap action $cells {lindex $action 2}]] {
   puts $report "  $master [llength [lsearch -all -index 2 $cells $master]]"

@@ -198,11 +198,39 @@ foreach inst $registers {
   puts "scan: [$inst getName] follows [$other getName] and drives [[$scan_input getInst] getName]/SI"
 }
 
-# logic without loads, found by query and taken out until none is left
+# Registers that the patched netlist lacks leave their scan chain, whose next scan input takes their
+# own scan input's net, and are taken out. Their output must by now feed nothing else; their clock's
+# wire keeps its branch to the empty site, as routing the clock again would move its arrivals.
 set removed {}
+set unregistered_outputs {}
+foreach action [lsearch -all -inline -index 0 $plan unregister] {
+  lassign $action - name master
+  set inst [eco::find_inst $block $name]
+  set output [$inst findITerm QN]
+  set output_net [$output getNet]
+  set successor [expr {$output_net eq "NULL" ? "" : [scan_successor $output_net]}]
+  if {$successor ne ""} {
+    set link [[$inst findITerm SI] getNet]
+    $successor disconnect
+    $successor connect $link
+    touch $link
+    puts "scan: [[$successor getInst] getName] leaves [eco::plain $name], and its scan input takes [$link getName]"
+  }
+  foreach pin {D SE SI} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} { touch [$iterm getNet] }
+  }
+  if {$output_net ne "NULL"} { lappend unregistered_outputs [$output_net getName] }
+  lappend removed [list $name $master]
+  odb::dbInst_destroy $inst
+}
+
+# logic without loads, found by query and taken out until none is left
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {![regexp {^(AND|OR|NAND|NOR|INV|BUF|AO|OA|XOR|XNOR|MAJ|HB)} $master]} continue
+  if {![regexp {^(AND|OR|NAND|NOR|INV|BUF|AO|OA|XOR|XNOR|MAJ|HB|FA|HA)} $master]} continue
+  # the spares stand with open outputs, and stay
+  if {[$inst isDoNotTouch] || [string match spare_* [$inst getName]]} continue
   set open 1
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { set open 0 }
@@ -218,7 +246,9 @@ foreach inst [$block getInsts] {
 set sweep 1
 while {$sweep} {
   set sweep 0
+  set destroyed [dict create]
   foreach net [$block getNets] {
+    if {[dict exists $destroyed $net]} continue
     if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0} continue
     set drivers {}
     set loads 0
@@ -232,10 +262,18 @@ while {$sweep} {
     }
     set inst [[lindex $drivers 0] getInst]
     set master [[$inst getMaster] getName]
-    if {[eco::is_register $master] || ![regexp {^(AND|OR|NAND|NOR|INV|BUF|AO|OA|XOR|XNOR|MAJ|TIE|HB)} $master]} continue
+    if {[eco::is_register $master] || ![regexp {^(AND|OR|NAND|NOR|INV|BUF|AO|OA|XOR|XNOR|MAJ|TIE|HB|FA|HA)} $master]} continue
+    # a cell of two outputs (a full adder) goes once neither output has a load
     set outputs_free 1
+    set outputs {}
     foreach iterm [$inst getITerms] {
-      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [$iterm getNet] ne $net} { set outputs_free 0 }
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      set output [$iterm getNet]
+      lappend outputs $output
+      if {[llength [$output getBTerms]] > 0} { set outputs_free 0 }
+      foreach other [$output getITerms] {
+        if {![$other isOutputSignal]} { set outputs_free 0 }
+      }
     }
     if {!$outputs_free} continue
     foreach iterm [$inst getITerms] {
@@ -244,16 +282,29 @@ while {$sweep} {
     }
     lappend removed [list [$inst getName] $master]
     odb::dbInst_destroy $inst
-    odb::dbNet_destroy $net
+    foreach output [lsort -unique $outputs] {
+      dict set destroyed $output 1
+      odb::dbNet_destroy $output
+    }
     set sweep 1
   }
 }
 
 # the sweep must take out what the comparison found dead
-set planned [lsort [lmap action $plan {expr {[lindex $action 0] eq "remove" ? [lindex $action 1] : [continue]}}]]
+set planned [lsort [lmap action $plan {expr {[lindex $action 0] in {remove unregister} ? [lindex $action 1] : [continue]}}]]
 set found [lsort [lmap entry $removed {eco::plain [lindex $entry 0]}]]
 if {$planned ne $found} {
-  error "removed cells differ from the plan: planned [llength $planned], found [llength $found]"
+  set missing [lmap name $planned { expr {$name in $found ? [continue] : $name} }]
+  set extra [lmap name $found { expr {$name in $planned ? [continue] : $name} }]
+  error "removed cells differ from the plan: planned [llength $planned], found [llength $found]; planned alone: [lrange $missing 0 5]; found alone: [lrange $extra 0 5]"
+}
+# the removed registers' outputs, which the sweep takes out with their last loads
+foreach name $unregistered_outputs {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} continue
+  set loads [lmap iterm [$net getITerms] { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]
+  if {[llength $loads]} { error "a removed register's output $name still reaches [join [lrange $loads 0 4] {, }]" }
+  odb::dbNet_destroy $net
 }
 
 # supplies of the new cells

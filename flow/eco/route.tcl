@@ -28,6 +28,8 @@ detailed_route -output_drc $::env(ROUTE_REPORTS)/5_route_drc.rpt -droute_end_ite
 
 set unrouted 0
 foreach net $touched {
+  # a new cell's second output that nothing reads (a full adder's carry) needs no wire
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
   if {[$net getWire] eq "NULL"} {
     incr unrouted
     puts "unrouted: [$net getName]"

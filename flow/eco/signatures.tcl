@@ -263,6 +263,12 @@ proc eco::signature {netlist_name net} {
   }
   lassign $evaluator function inputs
   set pins [dict get $netlist pins $inst]
+  # a net met again before its value is known lies on a loop of logic
+  upvar #0 ${netlist_name}_open open
+  if {[info exists open($net)]} {
+    error "$netlist_name netlist: $net lies on a loop of logic through $inst"
+  }
+  set open($net) 1
   set values {}
   foreach input $inputs {
     if {[dict exists $pins $input]} {
@@ -271,6 +277,7 @@ proc eco::signature {netlist_name net} {
       lappend values 0
     }
   }
+  unset open($net)
   set bits($net) [$function {*}$values]
   return $bits($net)
 }

@@ -50,6 +50,14 @@ foreach inst [concat $changed $added] {
     lappend mismatched $inst
   }
 }
+# changed clock gates: each enable against that of the patched gate it copies
+set gates [lsearch -all -inline -index 0 $actions gate]
+foreach action $gates {
+  lassign $action - inst original
+  if {[eco::signature planned [dict get $planned pins $inst ENA]] != [eco::signature patched [dict get $patched pins $original ENA]]} {
+    lappend mismatched $inst
+  }
+}
 if {[llength $mismatched] > 0} {
   puts "FAIL eco plan: the planned patch misses the patched function at [llength $mismatched] registers: [lrange $mismatched 0 4]"
   exit 1
@@ -58,4 +66,4 @@ if {[llength $mismatched] > 0} {
 set out [open $::env(VERIFIED) w]
 puts $out "simulated on [format %d $eco::drawn] drawn patterns and [llength $eco::examples] counterexamples: [llength $changed] changed and [llength $added] added registers get the patched function"
 close $out
-puts "PASS eco plan: [llength $changed] changed and [llength $added] added registers get the patched function"
+puts "PASS eco plan: [llength $changed] changed and [llength $added] added registers and [llength $gates] clock gates get the patched function"
