@@ -17,6 +17,17 @@ GRADE_SUFFIX := $(if $(filter 1250,$(GRADE)),_1250,$(if $(filter 1125,$(GRADE)),
 export CORE_PERIOD := $(shell awk '/^period_ns/ {print $$3 * 1000; exit}' signoff/kvsu$(GRADE_SUFFIX).limits.toml)
 BANK_CONFIG := kvsu_bank$(GRADE_SUFFIX)
 TOP_CONFIG := kvsu$(GRADE_SUFFIX)
+
+# TOP_ECO_PATCH=eco/mends.patch (on make's command line, outside the build and CI) makes kvsu-top lay
+# the top out from the RTL with that patch taken back, which at 1.25 GHz gives release 1.5's layout
+# bit for bit, and then make the patch by the logic ECO of eco.mk on its routed database, in
+# build/mends_1250; the own checks, the studies and the hand-off then read that result, and the
+# grade's sign-off configuration would have to name its files too. The patch holds the two RTL mends
+# of release 1.6. Run mends-eco-1 planned, proved by simulation and placed them on release 1.5's
+# 1.25 GHz top, but the ECO's routing left 11,344 violations where the new logic met the crowded
+# queue, and its repair did not converge, so the grade's top is laid out from the tree's RTL.
+TOP_ECO_PATCH ?=
+TOP_ECO_NAME := $(if $(TOP_ECO_PATCH),mends$(GRADE_SUFFIX))
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 NLDM := $(PLATFORM_DIR)/lib/NLDM
@@ -38,6 +49,12 @@ CELL_LIBS := $(foreach vt,LVT RVT SLVT,$(NLDM)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220
   $(NLDM)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz $(NLDM)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
   $(NLDM)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz $(NLDM)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz)
 TECH_LEFS := $(LEF)/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+# the rtl that each level is laid out from: the top's with the ECO's patch taken back, where the
+# grade's top is an ECO (TOP_ECO_PATCH)
+LAYOUT_RTL_kvsu_bank := $(RTL_kvsu_bank)
+TOP_BASE_SOURCES := $(BUILD)/$(TOP_CONFIG)/$(RUN)/base_src
+LAYOUT_RTL_kvsu := $(if $(TOP_ECO_PATCH),$(addprefix $(TOP_BASE_SOURCES)/,$(RTL_kvsu)),$(RTL_kvsu))
 
 # the partition's views, which the top reads in place of its rtl
 BANK_VIEWS := $(BUILD)/$(BANK_CONFIG)/$(BANK_RUN)/views
@@ -146,9 +163,9 @@ $(1)-timing: $$($(1)_RESULTS)/3_placed.odb
 	$$(MAKE) --no-print-directory $$($(1)_DIR)/reports/placed_timing.rpt
 
 # synthesis
-$$($(1)_DIR)/synth/$(1).v: $$(call sha,$$(RTL_$(1)) constraints/$(1)/func.sdc tools/synth.tcl $$(MACRO_LIBS_$(1)))
+$$($(1)_DIR)/synth/$(1).v: $$(call sha,$$(LAYOUT_RTL_$(1)) constraints/$(1)/func.sdc tools/synth.tcl $$(MACRO_LIBS_$(1)))
 	@mkdir -p $$(@D)
-	@SYNTH_TOP=$(1) SYNTH_OUT=$$(@D) SYNTH_RTL="$$(RTL_$(1))" SYNTH_SDC=constraints/$(1)/func.sdc \
+	@SYNTH_TOP=$(1) SYNTH_OUT=$$(@D) SYNTH_RTL="$$(LAYOUT_RTL_$(1))" SYNTH_SDC=constraints/$(1)/func.sdc \
 	SYNTH_LIBS="$$(CELL_LIBS) $$(MACRO_LIBS_$(1))" SYNTH_DONT_USE="$$(DONT_USE)" \
 	SYNTH_BLACKBOX="$$(BLACKBOX_$(1))" SYNTH_THREADS=$(THREADS) \
 	$$(SYNTHESIZE) > $$(@D)/synth.log 2>&1 || { tail -40 $$(@D)/synth.log; false; }
@@ -236,6 +253,23 @@ write_views = ODB=$(1) SPEF=$(1:.odb=.spef) CORNER=$(2) LIBS="$(3)" SDC=constrai
   || { tail -30 $(BANK_VIEWS)/$(2).log; false; }
 
 $(kvsu_DIR)/synth/kvsu.v: $(call sha,$(BANK_VIEWS)/kvsu_bank.lef)
+
+# the top's base rtl, where the grade's top is an ECO: the tree's rtl with the ECO's patch taken back
+$(addprefix $(TOP_BASE_SOURCES)/,$(RTL_kvsu)): $(TOP_BASE_SOURCES)/applied.txt ;
+$(TOP_BASE_SOURCES)/applied.txt: $(call sha,$(RTL_kvsu) $(TOP_ECO_PATCH))
+	@if [ -z "$(TOP_ECO_PATCH)" ]; then echo "FAIL base rtl: grade $(GRADE) lays out the tree's rtl"; exit 1; fi
+	@rm -rf $(@D) && mkdir -p $(@D) && cp --parents $(RTL_kvsu) $(@D)/
+	@patch -R -p1 -s -d $(@D) --no-backup-if-mismatch < $(TOP_ECO_PATCH) \
+	  || { echo "FAIL base rtl: $(TOP_ECO_PATCH) does not come off the tree's rtl"; exit 1; }
+	@sha256sum $(TOP_ECO_PATCH) $(RTL_kvsu) > $@
+
+# The grade's top as sign-off takes it: the flow's, or the ECO's result on the flow's routed top.
+TOP_FINAL := $(if $(TOP_ECO_NAME),$(PROJECT)/build/$(TOP_ECO_NAME)/results,$(kvsu_RESULTS))
+TOP_ECO_VARS = ECO_NAME=$(TOP_ECO_NAME) ECO_KIND=logic ECO_REPLACE_NETS=0 ECO_PATCH=$(TOP_ECO_PATCH) ECO_BASE_PATCH=$(TOP_ECO_PATCH) \
+  ECO_START_SHA=eco/start$(GRADE_SUFFIX).sha256
+.PHONY: kvsu-top
+kvsu-top:
+	@$(if $(TOP_ECO_NAME),$(MAKE) --no-print-directory eco $(TOP_ECO_VARS),$(MAKE) --no-print-directory $(kvsu_RESULTS)/6_final.gds)
 $(kvsu_RESULTS)/2_floorplan.odb: $(call sha,$(BANK_VIEWS)/kvsu_bank.lef)
 $(kvsu_RESULTS)/6_final.gds: $(call sha,$(BUILD)/$(BANK_CONFIG)/$(BANK_RUN)/results/6_final.gds)
 $(BANK_VIEWS)/kvsu_bank_slow.lib $(BANK_VIEWS)/kvsu_bank_fast.lib $(BANK_VIEWS)/kvsu_bank_typical.lib: $(BANK_VIEWS)/kvsu_bank.lef
@@ -324,7 +358,7 @@ signoff-grade:
 kvsu_bank-signoff: $(kvsu_bank_RESULTS)/6_final.gds $(BANK_VIEWS)/kvsu_bank.lef
 	$(call signoff_run,kvsu_bank,-D run=$(RUN))
 
-kvsu-signoff: $(kvsu_RESULTS)/6_final.gds
+kvsu-signoff: kvsu-top
 	$(call signoff_run,kvsu,-D run=$(RUN) -D bank_run=$(BANK_RUN))
 
 # flat timing on the sign-off runs' netlists and parasitics: setup at the slow corner and hold at

@@ -8,7 +8,7 @@ CHECKS := $(PROJECT)/build/checks$(GRADE_SUFFIX)/$(RUN)
 BANK_RESULTS := $(BUILD)/$(BANK_CONFIG)/$(BANK_RUN)/results
 SIGNOFF_OUT := $(PROJECT)/build/signoff
 NETLIST_kvsu_bank := $(BANK_RESULTS)/$(CHECK_STAGE).v
-CHECK_TOP_RESULTS := $(if $(filter kvsu,$(CHECK_TOP)),$(kvsu_RESULTS),$(PROJECT)/build/$(CHECK_TOP:kvsu_%=%)/results)
+CHECK_TOP_RESULTS := $(if $(filter kvsu,$(CHECK_TOP)),$(TOP_FINAL),$(PROJECT)/build/$(CHECK_TOP:kvsu_%=%)/results)
 NETLIST_kvsu := $(CHECK_TOP_RESULTS)/$(CHECK_STAGE).v
 DEF_kvsu_bank := $(BANK_RESULTS)/$(CHECK_STAGE).def
 DEF_kvsu := $(CHECK_TOP_RESULTS)/$(CHECK_STAGE).def

@@ -5,7 +5,7 @@
 HANDOFF ?= $(PROJECT)/build/handoff
 HANDOFF_GRADE := $(HANDOFF)/grade_$(GRADE)
 HANDOFF_BUILD ?= $(PROJECT)/build
-check_top_layout = $(if $(filter kvsu,$(2)),$(1)/flow/$(TOP_CONFIG)/$(RUN),$(1)/$(2:kvsu_%=%))
+check_top_layout = $(if $(filter kvsu,$(2)),$(if $(TOP_ECO_NAME),$(1)/$(TOP_ECO_NAME),$(1)/flow/$(TOP_CONFIG)/$(RUN)),$(1)/$(2:kvsu_%=%))
 # the top as the flow leaves it, or HANDOFF_TOP=kvsu_NAME for the top after the ECO of that name
 HANDOFF_TOP ?= kvsu
 handoff_top := $(call check_top_layout,$(HANDOFF_BUILD),$(HANDOFF_TOP))

@@ -46,7 +46,7 @@ margin-study: $(MACRO_COPIES)/fakeram_256x64_fast.lib
 	@mkdir -p $(STUDIES)/margins
 	@( $(call margin_run,$(STUDY_LIBS_FF),$(BANK_SIGNOFF)/layout/final.v,kvsu_bank,$(BUILD)/$(BANK_CONFIG)/$(BANK_RUN)/results/6_final.spef,,,constraints/kvsu_bank/func.sdc,$(STUDIES)/margins/kvsu_bank_flow.tsv,PORTS=1) ) & \
 	( $(call margin_run,$(STUDY_LIBS_FF),$(BANK_SIGNOFF)/layout/final.v,kvsu_bank,$(BANK_SIGNOFF)/parasitics/FF.spef,,,constraints/kvsu_bank/func.sdc,$(STUDIES)/margins/kvsu_bank_signoff.tsv,PORTS=1) ) & \
-	( $(call margin_run,$(TOP_FAST_LIBS),$(TOP_SIGNOFF)/layout/final.v,kvsu,$(kvsu_RESULTS)/6_final.spef,,,constraints/kvsu/func.sdc,$(STUDIES)/margins/kvsu_flow.tsv,PORTS=1) ) & \
+	( $(call margin_run,$(TOP_FAST_LIBS),$(TOP_SIGNOFF)/layout/final.v,kvsu,$(TOP_FINAL)/6_final.spef,,,constraints/kvsu/func.sdc,$(STUDIES)/margins/kvsu_flow.tsv,PORTS=1) ) & \
 	( $(call margin_run,$(TOP_FAST_LIBS),$(TOP_SIGNOFF)/layout/final.v,kvsu,$(TOP_SIGNOFF)/parasitics/FF.spef,,,constraints/kvsu/func.sdc,$(STUDIES)/margins/kvsu_signoff.tsv,PORTS=1) ) & \
 	wait
 	@$(call margin_run,$(TOP_FAST_LIBS),$(TOP_SIGNOFF)/layout/final.v,kvsu,$(TOP_SIGNOFF)/parasitics/FF.spef,,,constraints/kvsu/func.sdc,$(STUDIES)/margins/kvsu_alone.tsv,PORTS=1)
@@ -62,7 +62,7 @@ station_paths = FLOW=$(PROJECT)/flow LAYER_RC_FILE=$(PROJECT)/flow/kvsu/set_rc.t
   SLOW_LIBS="$(CELL_LIBS) $(NLDM)/fakeram_256x64.lib $(BANK_VIEWS)/kvsu_bank_slow.lib" \
   FAST_LIBS="$(FAST_CELL_LIBS) $(MACRO_COPIES)/fakeram_256x64_fast.lib $(BANK_VIEWS)/kvsu_bank_fast.lib" \
   ODB=$(kvsu_RESULTS)/$(1).odb SDC=constraints/kvsu/func.sdc PARASITICS=$(2) ESTIMATES=$(ESTIMATES) \
-  SPEF_SLOW=$(kvsu_RESULTS)/6_final.spef SPEF_FAST=$(kvsu_RESULTS)/6_final.spef \
+  SPEF_SLOW=$(TOP_FINAL)/6_final.spef SPEF_FAST=$(TOP_FINAL)/6_final.spef \
   ENDPOINTS=$(STUDIES)/station_endpoints.txt REPORT=$(STUDIES)/station_$(1).rpt $(ROUTER) scripts/top_hold_paths.tcl
 
 station-paths: $(MACRO_COPIES)/fakeram_256x64_fast.lib
@@ -84,10 +84,10 @@ coupling_study = python3 scripts/coupling.py --spef $(1) --def $(2) --lef $(COUP
 .PHONY: coupling case-coupling-missing-net
 coupling:
 	@mkdir -p $(STUDIES)
-	@$(call coupling_study,$(kvsu_RESULTS)/6_final.spef,$(kvsu_RESULTS)/6_final.def,$(STUDIES)/coupling_flow)
+	@$(call coupling_study,$(TOP_FINAL)/6_final.spef,$(TOP_FINAL)/6_final.def,$(STUDIES)/coupling_flow)
 	@echo "== flow"; cat $(STUDIES)/coupling_flow.tsv
 	@if [ -f $(TOP_SIGNOFF)/parasitics/SS.spef ]; then \
-	  layout=$(TOP_SIGNOFF)/layout/final.def; [ -f $$layout ] || layout=$(kvsu_RESULTS)/6_final.def; \
+	  layout=$(TOP_SIGNOFF)/layout/final.def; [ -f $$layout ] || layout=$(TOP_FINAL)/6_final.def; \
 	  $(call coupling_study,$(TOP_SIGNOFF)/parasitics/SS.spef,$$layout,$(STUDIES)/coupling_signoff) || exit 1; \
 	  echo "== signoff"; cat $(STUDIES)/coupling_signoff.tsv; \
 	else echo "no $(TOP_SIGNOFF)/parasitics/SS.spef, so the flow's extraction alone"; fi
@@ -95,11 +95,11 @@ coupling:
 # bad input: the flow's SPEF without the section of its first net
 check-cases: case-coupling-missing-net
 case-coupling-missing-net:
-	@$(call case_inputs,$(kvsu_RESULTS)/6_final.spef $(kvsu_RESULTS)/6_final.def)
-	@mkdir -p $(CASES) && sed -f tests/cases/coupling_missing_net.sed $(kvsu_RESULTS)/6_final.spef > $(CASES)/coupling_missing_net.spef
-	@if cmp -s $(kvsu_RESULTS)/6_final.spef $(CASES)/coupling_missing_net.spef; then \
+	@$(call case_inputs,$(TOP_FINAL)/6_final.spef $(TOP_FINAL)/6_final.def)
+	@mkdir -p $(CASES) && sed -f tests/cases/coupling_missing_net.sed $(TOP_FINAL)/6_final.spef > $(CASES)/coupling_missing_net.spef
+	@if cmp -s $(TOP_FINAL)/6_final.spef $(CASES)/coupling_missing_net.spef; then \
 	  echo "FAIL $@: the edit did not change the SPEF, so the case cannot run"; exit 1; fi
-	@$(call expect_failure,$@,$(call coupling_study,$(CASES)/coupling_missing_net.spef,$(kvsu_RESULTS)/6_final.def,$(CASES)/coupling_missing_net),missing from the SPEF)
+	@$(call expect_failure,$@,$(call coupling_study,$(CASES)/coupling_missing_net.spef,$(TOP_FINAL)/6_final.def,$(CASES)/coupling_missing_net),missing from the SPEF)
 
 # The coupling bound of the top's buses: the top timed with its extracted coupling doubled at the
 # slow corner (setup) and left out at the fast corner (hold), the partitions by their views
@@ -161,8 +161,8 @@ spare-slack:
 	@LIBS="$(CELL_LIBS) $(MACRO_LIBS_kvsu_bank)" ODB=$(kvsu_bank_RESULTS)/6_final.odb SPEF=$(kvsu_bank_RESULTS)/6_final.spef \
 	  SDC=$(kvsu_bank_RESULTS)/6_final.sdc UNITS="$(SPARE_SLACK_UNITS_kvsu_bank)" OUT=$(STUDIES)/spare_slack_kvsu_bank.tsv \
 	  $(ROUTER) scripts/unit_slack.tcl > $(STUDIES)/spare_slack_kvsu_bank.log 2>&1 || { tail -5 $(STUDIES)/spare_slack_kvsu_bank.log; exit 1; }
-	@LIBS="$(CELL_LIBS) $(MACRO_LIBS_kvsu)" ODB=$(kvsu_RESULTS)/6_final.odb SPEF=$(kvsu_RESULTS)/6_final.spef \
-	  SDC=$(kvsu_RESULTS)/6_final.sdc UNITS="$(SPARE_SLACK_UNITS_kvsu)" OUT=$(STUDIES)/spare_slack_kvsu.tsv \
+	@LIBS="$(CELL_LIBS) $(MACRO_LIBS_kvsu)" ODB=$(TOP_FINAL)/6_final.odb SPEF=$(TOP_FINAL)/6_final.spef \
+	  SDC=$(TOP_FINAL)/6_final.sdc UNITS="$(SPARE_SLACK_UNITS_kvsu)" OUT=$(STUDIES)/spare_slack_kvsu.tsv \
 	  $(ROUTER) scripts/unit_slack.tcl > $(STUDIES)/spare_slack_kvsu.log 2>&1 || { tail -5 $(STUDIES)/spare_slack_kvsu.log; exit 1; }
 	@cat $(STUDIES)/spare_slack_kvsu_bank.tsv $(STUDIES)/spare_slack_kvsu.tsv
 

@@ -120,3 +120,4 @@ coupling-levels-5,2026-12-28,691f8ad,kvsu,coupling,79.7,,6.0,,,,,"make coupling-
 hold-budget-1,2026-12-28,c159e5b,kvsu,signoff-timing,90.5,0.0,11.0,,,,,"release-1.6's 1.125 GHz top from its global route, routed hold margin 12 ps and the partition inputs held to their budgets (uncommitted settings); partition inputs +7.2 ps, scan +15.2 ps; coupling bound -13.9 / -8.6 ps (a scan port's input buffer made a delay cell; held[19] without coupling); timing groups of sign-off only"
 hold-budget-2,2026-12-28,c159e5b,kvsu,signoff-timing,79.3,0.0,10.9,,,,,"as hold-budget-1 with the budgets' drivers kept and the scan inputs' nets spaced before global routing (uncommitted); partition inputs +5.3 ps; coupling bound -9.5 / +7.7 ps (the append broadcast's setup with coupling doubled); timing groups of sign-off only"
 hold-budget-3,2026-12-28,c159e5b,kvsu,signoff-timing,90.6,0.0,7.6,,,,,"release-1.6's global route, routed hold margin 6 ps, partition input budgets with drivers kept, hold without coupling held to 4 ps (the settings committed); partition inputs +7.4 ps, scan +15.7 ps; coupling bound +24.6 / +1.5 ps; clock means as release-1.6; DEF bbe1372a (08358d12 without comments); timing groups of sign-off only"
+mends-eco-1,2026-12-28,97dc2c0,kvsu_1250,eco-route,-74.1,,11.9,,11344,,,"release 1.6 mends as an ECO on release 1.5's 1.25 GHz top (rebuilt bit for bit, DEF 81f8d966): metal plan refused (bresp[0]); logic plan 15 registers and 132 gate copies, 39 cells added, 44 removed; incremental route left 11,344 violations at the queue, repair began at -74.1 ps and its route grew past 41,000 violations; stopped; not signed off"

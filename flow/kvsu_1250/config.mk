@@ -62,8 +62,10 @@ export CLOCK_GROWTH = partitions 5.5 2.8 clk 50.4 34.4 axi_clk 24.5 15.2
 # (run grade-5).
 export HOLD_DELAY_AT_LOADS = 1
 
-# The 1.25 GHz top is laid out from the base rtl as in release 1.5 (the Makefile's TOP_ECO_PATCH), and
-# so without the hold budgets at the partitions' inputs, which it met by 3.1 ps (run release-1.5b).
+# The 1.25 GHz top's routed repair keeps its aims of release 1.6: the partitions' input budgets and
+# hold without coupling are left to the 1.125 GHz top (flow/hold_budget.tcl), so that this layout
+# stays as release 1.6 built it. It met hold without coupling by 4.6 ps there; its partition inputs
+# miss their budgets by the partitions' late clock (signoff/pending).
 export HOLD_BUDGET_MARGIN =
 export COUPLING_HOLD_MARGIN =
 
