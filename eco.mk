@@ -379,7 +379,20 @@ eco-case-proof:
 	@$(call prove_netlist_equivalence,kvsu,$(ECO)/synth/kvsu.v,$(CASE_NETLIST),$(or $(realpath $(CASES)),$(error no folder $(CASES)))/eco_proof/proof,$(CLOCKS_kvsu),$(CELL_LIBS) $(MACRO_LIBS_kvsu),$(ECO_RTL),$(BLACKBOX_kvsu)) \
 	  > $(CASES)/eco_proof/prove.log 2>&1 || { echo "FAIL eco proof: the case's netlist is not proved equal to the patched synthesis"; false; }
 
+# The splice case takes a test change of its own, the error bits of IRQ_STATUS read as 0 until the
+# core is ready (tests/cases/eco_status_core_ready.patch), whose logic joins core_ready, a net with
+# wires above M4, so that its route makes branches. The status test change's nets on the released
+# 1.125 GHz top lie on M1 to M4 alone and are routed again whole, with no branch (runs eco-test-4
+# and eco-test-5).
+ECO_SPLICE_CASE := $(MAKE) --no-print-directory ECO_NAME=eco_branch ECO_PATCH=tests/cases/eco_status_core_ready.patch
 case-eco-splice:
+	@mkdir -p $(CASES)
+	@$(ECO_SPLICE_CASE) eco > $(CASES)/eco_branch.log 2>&1 \
+	  || { tail -5 $(CASES)/eco_branch.log; echo "FAIL $@: the splice case's test change did not reach a routed layout, so the case cannot run"; exit 1; }
+	@$(ECO_SPLICE_CASE) case-eco-splice-branch
+
+.PHONY: case-eco-splice-branch
+case-eco-splice-branch:
 	@$(call case_inputs,$(ECO_RESULTS)/3_route.def $(ECO_RESULTS)/2_pruned.def $(ECO_RESULTS)/1_patch.def $(ECO)/logs/5_2_route.log)
 	@mkdir -p $(CASES)/eco_splice && python3 tests/cases/eco_branch_via.py $(ECO_RESULTS)/3_route.def $(ECO_RESULTS)/2_pruned.def \
 	  $(ECO)/logs/5_2_route.log $(CASES)/eco_splice/route.def
