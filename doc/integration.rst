@@ -196,7 +196,7 @@ A cluster holds two INVx1, an INVx3, a BUFx2, a BUFx4, two each of NAND2x1 and N
 OR2x2, an AOI21x1, an OAI21x1, an AO22x1, an XOR2x1, a DFFHQNx1, two TIELOx1 and a TIEHIx1, all
 LVT; a cluster in a tile at twice the median logic density has two more INVx1 and one more of
 NAND2x1, NOR2x1, AOI21x1 and OAI21x1. The partition's figures are those of run spare-2, and the
-top's those of release 1.6's layout, whose placement has 47 dense tiles where release 1.5's had 44
+top's those of release 1.6's placement, which release 1.7 keeps, with 47 dense tiles where release 1.5's had 44
 (3,709 spares). ``make check-spares`` holds each level's routed layout to them. The 1.25 GHz grade's
 grids and counts are given under Speed grades.
 
@@ -797,7 +797,7 @@ kinds and clusters. What differs is below.
      - ``build/handoff/grade_1250``, files named ``kvsu_1250`` and ``kvsu_bank_1250``; the modules
        inside keep their names
 
-The threshold-voltage share, power and drop are those of run release-1.6. The outline, the pins
+The threshold-voltage share, power and drop are those of run release-1.7 (at 1.25 GHz equal to run release-1.6's, the same layout). The outline, the pins
 and their order, the partition abstract and its four placements, and the spare plan's kinds and
 clusters are the same at both grades. The hand-off's constraints carry the
 grade's core period at their head (``CORE_PERIOD``), which the constraints read.
@@ -805,9 +805,10 @@ grade's core period at their head (``CORE_PERIOD``), which the constraints read.
 Not yet closed
 --------------
 
-Release 1.6 (run release-1.6) passes the sign-off command at both levels of both grades. The
+Release 1.7 (run release-1.7) passes the sign-off command at both levels of both grades. The
 1.125 GHz grade passes flat timing in both modes and every own check, and is signed off. The
-1.25 GHz grade is not: flat timing misses hold and the abstract study fails, as listed below. The
+1.25 GHz grade, whose layouts are release 1.6's, is not: flat timing misses hold and the abstract
+study fails, as listed below. The
 read latency, the dispatch delay and the append visibility are measured by the netlist latency
 bench on the final netlists of each grade, for every partition and sub-bank, and equal the frozen
 figures. The scan chains are stitched in the netlists, and the scan shift check passes through all
@@ -827,9 +828,9 @@ figures. The scan chains are stitched in the netlists, and the scan shift check 
   15 ps), and the partition's reset, append descriptor and append data inputs get 4.1, 2.6 and
   1.5 ps less hold than their minimum input delays assume; flat timing meets those inputs. The
   partition pins' routed clock latency moved by up to 50 ps between two routings of one placement
-  (run growth-1), more than the trim after routing can move.
-* At 1.125 GHz the partition's scan inputs get 6.3 ps less hold than their minimum input delay of
-  45 ps assumes (``u_bank2/scan_in[6]``), which flat timing covers and meets.
+  (run growth-1), more than the trim after routing can move. Release 1.5's layout of the grade met
+  these figures; the two RTL mends of release 1.6 could not yet be made on it by ECO (run
+  mends-eco-1: the plan and its placement were made, the route did not converge).
 * ``axi_clk``'s tree has its root delay chain at the foot of the north channel, where the top's
   global route overflows. The trim after routing only swaps threshold voltages, so it meets the
   slow corner: the register means of the top's ``clk`` and ``axi_clk`` registers lie 2.4 and
@@ -837,16 +838,15 @@ figures. The scan chains are stitched in the netlists, and the scan shift check 
   of 8 ps.
 * Sign-off times coupling capacitance as grounded and has no noise check. With the coupling of the
   top's extracted wires doubled at the slow corner, as if every neighbour switched against each net,
-  the 1.125 GHz top meets setup by 24.6 ps, and with it left out at the fast corner misses hold by
-  7.9 ps at the scan input ``scan_in[35]``; the 1.25 GHz top meets both (+8.6 and +4.6 ps). The
+  the 1.125 GHz top meets setup by 24.6 ps, and with it left out at the fast corner hold by 1.5 ps,
+  which its repair after routing now aims at; the 1.25 GHz top meets both (+8.6 and +4.6 ps). The
   coupling between the top's M7 and the partitions' M6 (run coupling-levels-5) moves the worst
   slack by +0.5 ps for setup and 0.0 ps for hold at 1.125 GHz, and by -2.2 and -1.9 ps at 1.25 GHz,
   where the hold loss lies at the east stream outputs whose flat hold already misses.
 * The partition's minimum input delays of the 1.125 GHz grade rest on the top's layout of run r12,
-  less 6 ps, and those of the 1.25 GHz grade on the grade's first top. Release 1.6's tops bring some
-  inputs earlier, as given above, so a top must be checked flat, as ``make signoff`` does.
-* The ECO splice check's bad input breaks a via of a branch that the ECO route made. The test
-  change on release 1.6's top made no branch, so that case did not run there (run eco-test-4).
+  less 6 ps, and those of the 1.25 GHz grade on the grade's first top. The 1.125 GHz top's repair
+  after routing holds the partition's inputs to them; the 1.25 GHz top brings some inputs earlier,
+  as given above, so a top must be checked flat, as ``make signoff`` does.
 * Partition mutant 28 of the seed-2 draw and top mutant 92 of the sign-off draw survive the sign-off
   mutant check; ``kvsu_bank_reset_tb`` (CI) catches the first, and the project's own proof (CI)
   shows that the second changes no output.

@@ -527,6 +527,18 @@ narrowly past the margin, at the global route and after detailed routing, up to 
 the partition's global route mends only misses beyond 1 ps, and its hold is repaired to the margin
 on extracted wires after detailed routing.
 
+At 1.125 GHz the top's repair after detailed routing has two further aims, which its settings give
+and ``flow/hold_budget.tcl`` states to it by ``set_min_delay`` for that repair alone. Each partition
+input must arrive no sooner than the partition's minimum input delay (its budget, as the budgets
+manual gives it) after the clock at the partition pin and the partition's mean latency behind it, 10 ps
+past that in the flow's extraction, which read a scan input 6.9 ps kinder than sign-off's flat
+reading; the driver of such a net keeps its size, so that the delay comes from buffers at the pin.
+And each register's hold with the coupling of its wires left out must keep 4 ps, the hold half of
+the coupling bound (under Bus routing), as the coupling of a long port net lengthened one path's
+hold by about 20 ps. The view of the partition cannot carry the first aim, as its hold check at a
+pin stands for the register behind it, not for the budget that the partition was laid out for.
+The 1.25 GHz grade keeps its repair as it is (under Speed grades).
+
 Port paths are timed against the mean clock arrival, and in flat timing that mean spans both levels'
 registers, of which the partitions hold three quarters. Where the partitions' registers and the
 top's part, the top's port paths read differently flat. In run e16 the east outputs read up to 47 ps

@@ -122,3 +122,6 @@ hold-budget-2,2026-12-28,c159e5b,kvsu,signoff-timing,79.3,0.0,10.9,,,,,"as hold-
 hold-budget-3,2026-12-28,c159e5b,kvsu,signoff-timing,90.6,0.0,7.6,,,,,"release-1.6's global route, routed hold margin 6 ps, partition input budgets with drivers kept, hold without coupling held to 4 ps (the settings committed); partition inputs +7.4 ps, scan +15.7 ps; coupling bound +24.6 / +1.5 ps; clock means as release-1.6; DEF bbe1372a (08358d12 without comments); timing groups of sign-off only"
 mends-eco-1,2026-12-28,97dc2c0,kvsu_1250,eco-route,-74.1,,11.9,,11344,,,"release 1.6 mends as an ECO on release 1.5's 1.25 GHz top (rebuilt bit for bit, DEF 81f8d966): metal plan refused (bresp[0]); logic plan 15 registers and 132 gate copies, 39 cells added, 44 removed; incremental route left 11,344 violations at the queue, repair began at -74.1 ps and its route grew past 41,000 violations; stopped; not signed off"
 eco-test-5,2026-12-28,e0ce018,kvsu,eco-route,,,,,0,,,"make eco with the test change on the 1.125 GHz top of run hold-budget-3 (DEF 08358d12 without comments): plan 2 proved, 4 spares, 20 nets, no branch, 0 markers; the splice case's change (core_ready) proved at plan 2, 14 spares, 26 nets, branch_1; all eight ECO cases fail as they should"
+release-1.7,2026-12-28,2788ec5,kvsu_bank,signoff,86.0,0.0,12.0,,0,,18208,"release 1.7, 1.125 GHz: SIGNOFF PASS (28 passed); release 1.6's layout bit for bit"
+release-1.7,2026-12-28,2788ec5,kvsu,signoff,90.6,0.0,7.6,,0,,30553,"release 1.7, 1.125 GHz, signed off: SIGNOFF PASS (29 passed); flat func +84.2/+7.6 shift +923.9/+7.6 ps; own checks 8 of 8; partition inputs +7.4 ps (scan +15.7); coupling bound +24.6/+1.5 ps; clock means 2.4/10.0 ps; power 297.07 mW; drop 1.998%; SLVT 4.1%; repair/hold/clock cells 5,569/3,713/944; top DEF bbe1372a"
+release-1.7,2026-12-28,2788ec5,kvsu_bank_1250,signoff,34.6,0.0,8.2,,0,,19818,"release 1.7, 1.25 GHz: SIGNOFF PASS (28 passed); release 1.6's layout bit for bit"

@@ -6,19 +6,19 @@ kvsu,bench_read_latency_spread_cycles,0
 kvsu,bench_stream_beats_per_cycle,4
 kvsu,bench_sustained_from_ns,1368.9
 kvsu,bench_sustained_to_ns,3143.2
-kvsu,cell_area_um2,4575.83
+kvsu,cell_area_um2,4576.4
 kvsu,core_area_um2,159855
 kvsu,die_area_um2,163035
 kvsu,excepted_endpoints,16
 kvsu,exceptions,5
-kvsu,hold_slack_ns,0.006489
+kvsu,hold_slack_ns,0.007628
 kvsu,max_delays_ns,1.8889
 kvsu,period_ns,0.8889
 kvsu,power_mw,297.07
 kvsu,setup_slack_ns,0.090639
 kvsu,synth_cells,16148
 kvsu,timed_endpoints,39778
-kvsu,wire_length_um,677158
+kvsu,wire_length_um,677169
 kvsu_1250,bench_append_visible_cycles,5
 kvsu_1250,bench_cycles,4030
 kvsu_1250,bench_read_latency_max_cycles,5
