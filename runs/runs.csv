@@ -125,3 +125,4 @@ eco-test-5,2026-12-28,e0ce018,kvsu,eco-route,,,,,0,,,"make eco with the test cha
 release-1.7,2026-12-28,2788ec5,kvsu_bank,signoff,86.0,0.0,12.0,,0,,18208,"release 1.7, 1.125 GHz: SIGNOFF PASS (28 passed); release 1.6's layout bit for bit"
 release-1.7,2026-12-28,2788ec5,kvsu,signoff,90.6,0.0,7.6,,0,,30553,"release 1.7, 1.125 GHz, signed off: SIGNOFF PASS (29 passed); flat func +84.2/+7.6 shift +923.9/+7.6 ps; own checks 8 of 8; partition inputs +7.4 ps (scan +15.7); coupling bound +24.6/+1.5 ps; clock means 2.4/10.0 ps; power 297.07 mW; drop 1.998%; SLVT 4.1%; repair/hold/clock cells 5,569/3,713/944; top DEF bbe1372a"
 release-1.7,2026-12-28,2788ec5,kvsu_bank_1250,signoff,34.6,0.0,8.2,,0,,19818,"release 1.7, 1.25 GHz: SIGNOFF PASS (28 passed); release 1.6's layout bit for bit"
+release-1.7,2026-12-28,2788ec5,kvsu_1250,signoff,36.0,0.0,10.9,,0,,32925,"release 1.7, 1.25 GHz, not signed off: SIGNOFF PASS (29 passed); release 1.6's layout bit for bit (DEF 178ff62a) and its figures: flat func +20.4/-3.0 shift +909.5/+1.7 ps; own checks 7 of 8 (abstract study); partition inputs -4.1 ps; clock means 1.3/14.1 ps; coupling bound +8.6/+4.6 ps"

@@ -123,6 +123,8 @@ behind power and drop.
 | aim: the top's repair cells, hold buffers and clock tree cells, beside the 1.125 GHz grade's | tabled | repair 5,279 / 5,569, hold 2,651 / 3,703, clock tree 892 / 944 (`make cell-census`) |
 | coupling between the levels | measured, and a miss if beyond the sign-off slack | worst slack -2.2 ps setup, -1.9 ps hold against each level alone, the hold loss at the east stream outputs whose flat hold already misses (run coupling-levels-5) |
 
+The 1.25 GHz figures above are run release-1.7's, equal to run release-1.6's on the same layouts; the coupling between the levels was measured on them in run coupling-levels-5.
+
 `runs/signoff.csv` holds the figures that run release-1.7 recorded with `RECORD=1` for both levels
 of both grades, beside the rows of the ECO'd tops of releases 1.2 and 1.4 (`kvsu_eco1`, `kvsu_eco2`),
 which those releases' commits rebuild. The runs are recorded in `runs/`.
