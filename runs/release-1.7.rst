@@ -45,6 +45,8 @@ partitions' clock about 20 ps after the top's ``clk`` registers, is that of run 
 of release 1.6's two RTL mends on release 1.5's layout of the grade, which met these figures, did
 not converge in routing (run mends-eco-1).
 
+``make handoff`` then wrote both grades' views in the run's build folder (66 files in its checksum list).
+
 ``RECORD=1`` renewed ``runs/signoff.csv``, ``runs/latency.rst`` and ``runs/latency_1250.rst``. Not run
 on this release: the coupling between the levels, and the ECO flow on the release build itself (run
 eco-test-5 ran it on run hold-budget-3's top, which equals this run's bit for bit).

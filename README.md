@@ -36,7 +36,7 @@ fails on the scan paths. Release 1.5's layout of that grade met both; making rel
 mends on it as an ECO (`TOP_ECO_PATCH=eco/mends.patch`, outside the build and CI) reached a verified
 plan and a placement, but its route did not converge (run mends-eco-1). `make eco` is ready on the
 new 1.125 GHz top, and all eight ECO cases fail as they should, the splice case with a test change
-of its own whose route makes branches (run eco-test-5). `make ci` passed all 17 steps in 1,798 s at commit 2788ec5, on a machine that was also running the release's sign-off.
+of its own whose route makes branches (run eco-test-5). `make handoff` wrote both grades' views in the run's build folder. `make ci` passed all 17 steps in 1,798 s at commit 2788ec5, on a machine that was also running the release's sign-off.
 
 **Release 1.6 is commit 691f8ad, built in run release-1.6**, with the two RTL mends (run mend-1):
 `s_axi_bvalid` and `s_axi_rvalid` low from the first `axi_clk` edge of an AXI reset, and the
