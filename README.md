@@ -120,7 +120,7 @@ behind power and drop.
 | aim: register means of the top's `clk` and `axi_clk`, slow / fast corner | within 8 ps at both | 1.3 / 14.1 ps apart (missed at the fast corner) |
 | aim: crossing hold | at least 6 ps | 29.9 ps `axi_clk` to `clk`, 26.4 ps `clk` to `axi_clk` (met; `make grade-reading`) |
 | aim: coupling bound of the buses, setup doubled / hold left out | slack >= 0 | +8.6 / +4.6 ps (met; release 1.5: -25.8 / +4.6 ps) |
-| aim: the top's repair cells, hold buffers and clock tree cells, beside the 1.125 GHz grade's | tabled | repair 5,279 / 5,569, hold 2,651 / 3,703, clock tree 892 / 944 (`make cell-census`) |
+| aim: the top's repair cells, hold buffers and clock tree cells, beside the 1.125 GHz grade's | tabled | repair 5,279 / 5,569, hold 2,651 / 3,713, clock tree 892 / 944 (`make cell-census`) |
 | coupling between the levels | measured, and a miss if beyond the sign-off slack | worst slack -2.2 ps setup, -1.9 ps hold against each level alone, the hold loss at the east stream outputs whose flat hold already misses (run coupling-levels-5) |
 
 The 1.25 GHz figures above are run release-1.7's, equal to run release-1.6's on the same layouts; the coupling between the levels was measured on them in run coupling-levels-5.
