@@ -271,6 +271,8 @@ TOP_ECO_VARS = ECO_NAME=$(TOP_ECO_NAME) ECO_KIND=logic ECO_REPLACE_NETS=0 ECO_PA
 kvsu-top:
 	@$(if $(TOP_ECO_NAME),$(MAKE) --no-print-directory eco $(TOP_ECO_VARS),$(MAKE) --no-print-directory $(kvsu_RESULTS)/6_final.gds)
 $(kvsu_RESULTS)/2_floorplan.odb: $(call sha,$(BANK_VIEWS)/kvsu_bank.lef)
+# the top's repair after routing reads the hold budgets' procedures (flow/kvsu/routed.tcl)
+$(kvsu_RESULTS)/5_route.odb: $(call sha,flow/hold_budget.tcl)
 $(kvsu_RESULTS)/6_final.gds: $(call sha,$(BUILD)/$(BANK_CONFIG)/$(BANK_RUN)/results/6_final.gds)
 $(BANK_VIEWS)/kvsu_bank_slow.lib $(BANK_VIEWS)/kvsu_bank_fast.lib $(BANK_VIEWS)/kvsu_bank_typical.lib: $(BANK_VIEWS)/kvsu_bank.lef
 

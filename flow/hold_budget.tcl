@@ -75,7 +75,87 @@ proc hold_budget {{report_only 0}} {
     puts [format "hold budget: %s least room %.1f ps over the budget at %s" $pattern {*}$entry]
   }
   if {!$report_only} { puts "hold budget: $raised partition inputs raised to their budget and $margin ps" }
+  # Where a level's settings give OUTPUT_BUDGET, the outputs timed from clk's mean are held against
+  # the mean that flat timing takes as well (output_budget).
+  if {!$report_only && [info exists ::env(OUTPUT_BUDGET)] && $::env(OUTPUT_BUDGET) ne ""} { output_budget }
   return $raised
+}
+
+# Outputs against the mean clock arrival of both levels. The constraints time the east streams and
+# the scan outputs from the register nearest clk's mean arrival (at_mean_arrival). At the top alone
+# that is one of the top's registers, whose clock path the outputs' own registers share, so the
+# check takes back the pessimism of the shared path; flat timing takes the partitions' registers in
+# as well, three in four of all, takes one of theirs, and shares no more than the clock port. The
+# top alone met hold at the east stream outputs by 50.1 ps and flat timing missed it by 3.0 ps at
+# six of them (run release-1.6, 1.25 GHz). Here the mean at the fast corner of both levels'
+# registers, from the top's registers, each partition's clock pin with its mean latency behind it,
+# and the partition's registers counted in its netlist (PARTITION_NETLIST, spares aside), gives the
+# top register nearest it; each output's minimum output delay is lowered by what its hold
+# requirement gains when timed from that register without the shared path's credit, so that the
+# routed repair that follows delays the outputs as flat timing asks.
+proc output_budget_arrival {pin} {
+  with_output_to_variable text { report_arrival -scene fast -digits 3 $pin }
+  if {![regexp {\(clk \^\) r (\S+):(\S+)} $text -> early late]} { error "output budget: no arrival of clk at [get_full_name $pin]" }
+  expr {($early + $late) / 2}
+}
+
+# the hold requirement at the fast corner of each port that has a path, by name
+proc output_budget_required {ports} {
+  set required {}
+  foreach port $ports {
+    set paths [find_timing_paths -path_delay min -scenes fast -to $port -group_path_count 1]
+    if {[llength $paths]} { dict set required [get_full_name $port] [get_property [lindex $paths 0] required] }
+  }
+  return $required
+}
+
+proc output_budget {} {
+  set mids {}
+  foreach pin [all_registers -rise_clock [get_clocks clk] -edge_triggered -clock_pins] {
+    if {[regexp {^(ICG|fakeram)} [get_property [get_cells -of_objects $pin] ref_name]]} continue
+    lappend mids [list $pin [output_budget_arrival $pin]]
+  }
+  if {![llength $mids]} { error "output budget: no registers of clk" }
+  set sum [tcl::mathop::+ {*}[lmap entry $mids { lindex $entry 1 }]]
+  set count [llength $mids]
+  set stream [open $::env(PARTITION_FAST_LATENCY)]
+  set latency [string trim [read $stream]]
+  close $stream
+  set stream [open $::env(PARTITION_NETLIST)]
+  set registers [regexp -all -line {^\s*(SDFH|DFFHQN)\w*\s+(?!spare_)\S+\s*\(} [read $stream]]
+  close $stream
+  if {!$registers} { error "output budget: no registers in $::env(PARTITION_NETLIST)" }
+  set all_sum $sum
+  set all_count $count
+  foreach partition [get_cells -quiet -filter "ref_name == kvsu_bank" *] {
+    set all_sum [expr {$all_sum + $registers * ([output_budget_arrival [get_pins [get_full_name $partition]/clk]] + $latency)}]
+    incr all_count $registers
+  }
+  set both [expr {$all_sum / $all_count}]
+  set nearest [lindex [lsort -real -index 1 [lmap entry $mids { list [lindex $entry 0] [expr {abs([lindex $entry 1] - $both)}] }]] 0 0]
+  set reference [at_mean_arrival clk]
+  set outputs [get_ports {st_* scan_out*}]
+  set now [output_budget_required $outputs]
+  set crpr [sta::crpr_enabled]
+  sta::set_crpr_enabled 0
+  set_output_delay -clock clk -reference_pin $nearest -min 0 $outputs
+  set flat [output_budget_required $outputs]
+  sta::set_crpr_enabled $crpr
+  set lowered 0
+  set most 0.0
+  foreach port $outputs {
+    set name [get_full_name $port]
+    set lower [expr {[dict exists $now $name] && [dict exists $flat $name] ? [dict get $flat $name] - [dict get $now $name] : 0}]
+    if {$lower > 0} {
+      set_output_delay {*}$reference -min [expr {-$lower}] $port
+      set most [expr {max($most, $lower)}]
+      incr lowered
+    } else {
+      set_output_delay {*}$reference -min 0 $port
+    }
+  }
+  puts [format "output budget: fast corner means %.1f ps of the top's %d registers, %.1f ps of both levels' %d at %s; %d outputs lowered, by up to %.1f ps" \
+    [expr {$sum / $count}] $count $both $all_count [get_full_name $nearest] $lowered $most]
 }
 
 # Hold with the coupling left out (the coupling bound of the specification's Bus routing): each

@@ -62,13 +62,27 @@ export CLOCK_GROWTH = partitions 5.5 2.8 clk 50.4 34.4 axi_clk 24.5 15.2
 # (run grade-5).
 export HOLD_DELAY_AT_LOADS = 1
 
-# The 1.25 GHz top's routed repair keeps its aims of release 1.6: the partitions' input budgets and
-# hold without coupling are left to the 1.125 GHz top (flow/hold_budget.tcl), so that this layout
-# stays as release 1.6 built it. It met hold without coupling by 4.6 ps there; its partition inputs
-# miss their budgets by the partitions' late clock (signoff/pending).
-export HOLD_BUDGET_MARGIN =
-export COUPLING_HOLD_MARGIN =
+# The routed repair holds the partitions' inputs to their budgets and hold with the coupling left
+# out, as at 1.125 GHz (flow/hold_budget.tcl), and the east streams' and scan outputs' hold against
+# the mean clock arrival of both levels, which flat timing takes (OUTPUT_BUDGET): with the
+# partitions' clock 19.4 ps after the top's registers at the fast corner, flat timing missed hold at
+# six east stream outputs by 3.0 ps, and the partition's reset, append descriptor and append data
+# inputs missed their budgets by 4.1, 2.6 and 1.5 ps (run release-1.6).
+export HOLD_BUDGET_MARGIN = 10
+export COUPLING_HOLD_MARGIN = 4
+export OUTPUT_BUDGET = 1
+export PARTITION_NETLIST = $(dir $(BANK_VIEWS))results/6_final.v
 
 # The 1.25 GHz top leaves out the shift-mode hold repair of the AXI inputs: it met hold in shift by
 # 11.0 ps without it (run grade-7), and its layout stays as that run built it.
 export ROUTED_SHIFT_SDC =
+
+# The routed trim may also take out root delay buffers and swap the trees' roots
+# (flow/kvsu_1250/clock_steps.tcl), in up to eight tries, each for a fall in the trim's cost of
+# 25 ps squared. After the trim, which only swaps the delay buffers' threshold voltages, the
+# partitions' registers came 21.3 ps after clk's at the slow corner and 19.6 ps at the fast one
+# (run release-1.6); the lines to the partition pins had been routed up to 50 ps slower or faster
+# than the balance before routing foresaw (run growth-1).
+export POST_DETAIL_ROUTE_TCL = $(PROJECT)/flow/kvsu_1250/routed.tcl
+export CLOCK_TRIM_STEPS = 8
+export CLOCK_TRIM_STEP_GAIN = 25
