@@ -126,3 +126,5 @@ release-1.7,2026-12-28,2788ec5,kvsu_bank,signoff,86.0,0.0,12.0,,0,,18208,"releas
 release-1.7,2026-12-28,2788ec5,kvsu,signoff,90.6,0.0,7.6,,0,,30553,"release 1.7, 1.125 GHz, signed off: SIGNOFF PASS (29 passed); flat func +84.2/+7.6 shift +923.9/+7.6 ps; own checks 8 of 8; partition inputs +7.4 ps (scan +15.7); coupling bound +24.6/+1.5 ps; clock means 2.4/10.0 ps; power 297.07 mW; drop 1.998%; SLVT 4.1%; repair/hold/clock cells 5,569/3,713/944; top DEF bbe1372a"
 release-1.7,2026-12-28,2788ec5,kvsu_bank_1250,signoff,34.6,0.0,8.2,,0,,19818,"release 1.7, 1.25 GHz: SIGNOFF PASS (28 passed); release 1.6's layout bit for bit"
 release-1.7,2026-12-28,2788ec5,kvsu_1250,signoff,36.0,0.0,10.9,,0,,32925,"release 1.7, 1.25 GHz, not signed off: SIGNOFF PASS (29 passed); release 1.6's layout bit for bit (DEF 178ff62a) and its figures: flat func +20.4/-3.0 shift +909.5/+1.7 ps; own checks 7 of 8 (abstract study); partition inputs -4.1 ps; clock means 1.3/14.1 ps; coupling bound +8.6/+4.6 ps"
+steps-1,2026-12-28,9a72766,kvsu_1250,route,28.9,,3.4,,,,,"working tree with flow/kvsu_1250/clock_steps.tcl (as in f8245e1) from release 1.7's global route: clk_partition_delay_1 taken out in both passes; partitions 396.6/266.0 ps against clk 384.9/252.7 (trim's extraction); signoff --only timing 8 passed; flat func +28.9/+3.4 shift +907.7/+8.0 ps; partition inputs +5.3 ps at worst; abstract scan paths 12.6/9.0 ps; clock means 14.7 ps at FF"
+steps-2,2026-12-28,9a72766,kvsu_1250,route,28.5,,1.5,,,,,"steps-1 with HOLD_BUDGET_MARGIN 10, COUPLING_HOLD_MARGIN 4 and a first output budget (difference of means, 10.9 ps, which the repair met already); flat func +28.5/+1.5 shift +908.0/+6.3 ps; partition inputs +6.6 ps at worst; clock means 12.6 ps at FF"
