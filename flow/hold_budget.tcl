@@ -174,6 +174,10 @@ proc coupling_hold {} {
   set uncoupled {}
   foreach path [find_timing_paths -path_delay min -scenes fast -slack_max $margin -group_path_count 10000 -endpoint_path_count 1] {
     set pin [get_property $path endpoint]
+    # Register inputs only. An output port's hold is the output budget's, and with it the east
+    # stream outputs came under the margin and stopped the 1.25 GHz top here, as a port is no pin
+    # (run release-1.8).
+    if {![string match */* [get_full_name $pin]]} continue
     if {[get_property [get_cells -of_objects $pin] ref_name] eq "kvsu_bank"} continue
     dict set uncoupled [get_full_name $pin] [get_property $path slack]
   }
