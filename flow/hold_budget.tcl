@@ -156,6 +156,11 @@ proc output_budget {} {
   }
   puts [format "output budget: fast corner means %.1f ps of the top's %d registers, %.1f ps of both levels' %d at %s; %d outputs lowered, by up to %.1f ps" \
     [expr {$sum / $count}] $count $both $all_count [get_full_name $nearest] $lowered $most]
+  # The repair that delays the outputs sees the load and edge limit of the shift constraints, as the
+  # global route's does (flow/grt_pre.tcl): with the functional load of 4 fF, it left 23 port
+  # buffers over the 320 ps edge limit in shift at the slow corner, up to 373 ps (run release-1.8).
+  if {[info exists ::env(OUTPUT_REPAIR_LOAD)]} { set_load $::env(OUTPUT_REPAIR_LOAD) [all_outputs] }
+  if {[info exists ::env(OUTPUT_REPAIR_SLEW)]} { set_max_transition $::env(OUTPUT_REPAIR_SLEW) [all_outputs] }
 }
 
 # Hold with the coupling left out (the coupling bound of the specification's Bus routing): each
