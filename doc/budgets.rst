@@ -112,8 +112,8 @@ tolerance of the partitions' registers against ``clk`` at the fast corner as the
 lands it (2 to 6 ps in runs r12 to r16). The margin does not cover a top whose layout brings data to
 a pin earlier than run r12's, so the same figures are read again on each release's layout
 (``make partition-inputs``), and flat timing in every sign-off run checks hold at the partition
-pins. The 1.125 GHz top's repair after routing holds its inputs to these delays as well, 10 ps past
-them in the flow's extraction; the 1.25 GHz top's does not.
+pins. The top's repair after routing holds its inputs to these delays as well at both grades, 10 ps
+past them in the flow's extraction.
 
 .. list-table::
    :header-rows: 1

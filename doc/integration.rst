@@ -797,7 +797,7 @@ kinds and clusters. What differs is below.
      - ``build/handoff/grade_1250``, files named ``kvsu_1250`` and ``kvsu_bank_1250``; the modules
        inside keep their names
 
-The threshold-voltage share, power and drop are those of run release-1.7 (at 1.25 GHz equal to run release-1.6's, the same layout). The outline, the pins
+The threshold-voltage share, power and drop are those of run release-1.7 at 1.125 GHz (release 1.8 has the same layout) and of run release-1.8 at 1.25 GHz. The outline, the pins
 and their order, the partition abstract and its four placements, and the spare plan's kinds and
 clusters are the same at both grades. The hand-off's constraints carry the
 grade's core period at their head (``CORE_PERIOD``), which the constraints read.
@@ -805,10 +805,10 @@ grade's core period at their head (``CORE_PERIOD``), which the constraints read.
 Not yet closed
 --------------
 
-Release 1.7 (run release-1.7) passes the sign-off command at both levels of both grades. The
-1.125 GHz grade passes flat timing in both modes and every own check, and is signed off. The
-1.25 GHz grade, whose layouts are release 1.6's, is not: flat timing misses hold and the abstract
-study fails, as listed below. The
+Release 1.8 (run release-1.8) passes the sign-off command at both levels of the 1.125 GHz grade
+and at the 1.25 GHz partition. The 1.125 GHz grade passes flat timing in both modes and every own
+check, and is signed off. The 1.25 GHz top fails sign-off's electrical check, as listed below, so
+that grade is not. The
 read latency, the dispatch delay and the append visibility are measured by the netlist latency
 bench on the final netlists of each grade, for every partition and sub-bank, and equal the frozen
 figures. The scan chains are stitched in the netlists, and the scan shift check passes through all
@@ -820,33 +820,33 @@ figures. The scan chains are stitched in the netlists, and the scan shift check 
   derate at both corners.
 * The bump sites will be adjusted by the chip's physical design, and any other placement of them
   must be checked again at both levels.
-* At 1.25 GHz the partitions' registers arrive 20.7 ps after the top's ``clk`` registers at the
-  slow corner and 19.4 ps at the fast one. Flat timing misses hold by 3.0 ps at six east stream
-  outputs (``st_key1_data[13]`` and neighbours), whose minimum output delay is taken from the mean
-  register arrival, which flat timing reads over the partitions' registers too. The abstract study
-  reads the scan paths' setup 24.3 ps better through the abstract than flat at ``u_bank0`` (margin
-  15 ps), and the partition's reset, append descriptor and append data inputs get 4.1, 2.6 and
-  1.5 ps less hold than their minimum input delays assume; flat timing meets those inputs. The
-  partition pins' routed clock latency moved by up to 50 ps between two routings of one placement
-  (run growth-1), more than the trim after routing can move. Release 1.5's layout of the grade met
-  these figures; the two RTL mends of release 1.6 could not yet be made on it by ECO (run
-  mends-eco-1: the plan and its placement were made, the route did not converge).
+* At 1.25 GHz the top's repair after routing delays the east stream and scan outputs to the hold
+  that flat timing asks (the output budget), and left 23 east stream port buffers over the 320 ps
+  edge limit in shift at the slow corner (372.6 ps, run release-1.8), as it timed them with the
+  functional load of 4 fF. The repair now takes the shift load of 10 fF and a limit of 305 ps, as
+  the global route's does; the top built so has no output edge over the limit in the flow's
+  extraction (run steps-3) and has not been signed off. Flat timing meets hold by
+  11.1 ps, and the partition inputs meet their budgets by 8.0 ps or more, on the grade's top. The
+  partitions' registers lie 8.2 / 11.9 ps after the top's ``clk`` registers there (slow / fast), after
+  the trim took out one of the partitions' root delay buffers.
 * ``axi_clk``'s tree has its root delay chain at the foot of the north channel, where the top's
   global route overflows. The trim after routing only swaps threshold voltages, so it meets the
   slow corner: the register means of the top's ``clk`` and ``axi_clk`` registers lie 2.4 and
-  1.3 ps apart there at the two grades, but 10.0 and 14.1 ps at the fast corner, against the aim
-  of 8 ps.
+  4.6 ps apart there at the two grades, but 10.0 and 17.4 ps at the fast corner, against the aim
+  of 8 ps. ``axi_clk``'s delay chain loses a larger share of its delay at the fast corner than
+  ``clk``'s longer wires, and no step of the trim moves the two corners apart.
 * Sign-off times coupling capacitance as grounded and has no noise check. With the coupling of the
   top's extracted wires doubled at the slow corner, as if every neighbour switched against each net,
   the 1.125 GHz top meets setup by 24.6 ps, and with it left out at the fast corner hold by 1.5 ps,
-  which its repair after routing now aims at; the 1.25 GHz top meets both (+8.6 and +4.6 ps). The
+  which its repair after routing now aims at at both grades; release 1.7's 1.25 GHz top met both
+  (+8.6 and +4.6 ps), and the bound was not read on release 1.8's. The
   coupling between the top's M7 and the partitions' M6 (run coupling-levels-5) moves the worst
   slack by +0.5 ps for setup and 0.0 ps for hold at 1.125 GHz, and by -2.2 and -1.9 ps at 1.25 GHz,
   where the hold loss lies at the east stream outputs whose flat hold already misses.
 * The partition's minimum input delays of the 1.125 GHz grade rest on the top's layout of run r12,
   less 6 ps, and those of the 1.25 GHz grade on the grade's first top. The 1.125 GHz top's repair
-  after routing holds the partition's inputs to them; the 1.25 GHz top brings some inputs earlier,
-  as given above, so a top must be checked flat, as ``make signoff`` does.
+  after routing holds the partition's inputs to them at both grades; a top must still be checked
+  flat, as ``make signoff`` does.
 * Partition mutant 28 of the seed-2 draw and top mutant 92 of the sign-off draw survive the sign-off
   mutant check; ``kvsu_bank_reset_tb`` (CI) catches the first, and the project's own proof (CI)
   shows that the second changes no output.

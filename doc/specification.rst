@@ -427,7 +427,14 @@ one, by a growth that the settings give for each clock and corner, measured on a
 That growth moved by up to 40 ps from one placement to the next (runs r3 to r12), so the roots are
 trimmed again after detailed routing, on the routed layout extracted with the resistance of its
 vias: each root delay buffer may take the LVT, RVT or SLVT cell of its size, which has the same
-footprint and pins, so no wire moves. The trim does not make ``clk``'s tree later.
+footprint and pins, so no wire moves. The trim does not make ``clk``'s tree later. At 1.25 GHz the
+trim may also take out a root delay buffer whose input is not a port's net, or swap the trees'
+roots, between two passes of the swaps (``flow/kvsu_1250/clock_steps.tcl``): each step is routed
+again in place, measured, and undone unless the means come closer. The lines from the trunk to the
+partition pins are long unbuffered runs, whose routed delay moved by up to 50 ps at a pin between
+two routings of one placement (run growth-1), so the balance before routing cannot set the
+partitions' offset there. No step puts a buffer in: copies legalized at the foot of the north
+channel left detailed routing diverging in the spine (run steps-1).
 
 ``axi_clk``'s registers exchange data with ``clk``'s, and are held within 8 ps of them at both
 corners. The partitions' registers exchange data with the top's ``clk`` registers alone. Their own
@@ -527,17 +534,23 @@ narrowly past the margin, at the global route and after detailed routing, up to 
 the partition's global route mends only misses beyond 1 ps, and its hold is repaired to the margin
 on extracted wires after detailed routing.
 
-At 1.125 GHz the top's repair after detailed routing has two further aims, which its settings give
-and ``flow/hold_budget.tcl`` states to it by ``set_min_delay`` for that repair alone. Each partition
-input must arrive no sooner than the partition's minimum input delay (its budget, as the budgets
-manual gives it) after the clock at the partition pin and the partition's mean latency behind it, 10 ps
-past that in the flow's extraction, which read a scan input 6.9 ps kinder than sign-off's flat
-reading; the driver of such a net keeps its size, so that the delay comes from buffers at the pin.
-And each register's hold with the coupling of its wires left out must keep 4 ps, the hold half of
-the coupling bound (under Bus routing), as the coupling of a long port net lengthened one path's
-hold by about 20 ps. The view of the partition cannot carry the first aim, as its hold check at a
-pin stands for the register behind it, not for the budget that the partition was laid out for.
-The 1.25 GHz grade keeps its repair as it is (under Speed grades).
+The top's repair after detailed routing has further aims at both grades, which their settings give
+and ``flow/hold_budget.tcl`` states to it by ``set_min_delay`` and ``set_output_delay`` for that
+repair alone. Each partition input must arrive no sooner than the partition's minimum input delay
+(its budget, as the budgets manual gives it) after the clock at the partition pin and the
+partition's mean latency behind it, 10 ps past that in the flow's extraction, which read a scan
+input 6.9 ps kinder than sign-off's flat reading; the driver of such a net keeps its size, so that
+the delay comes from buffers at the pin. And each register's hold with the coupling of its wires
+left out must keep 4 ps, the hold half of the coupling bound (under Bus routing), as the coupling
+of a long port net lengthened one path's hold by about 20 ps. The view of the partition cannot
+carry the first aim, as its hold check at a pin stands for the register behind it, not for the
+budget that the partition was laid out for. At 1.25 GHz the east streams' and scan outputs' hold is
+also held as flat timing times it, from the top register nearest the mean of both levels'
+registers, without the credit of a clock path shared with the output's own register: the top alone
+times the outputs from a register near its own mean, whose clock path the output registers share,
+and met them by 50.1 ps where flat timing, which takes a partition register, missed them by 3.0 ps
+(runs release-1.6 and release-1.7, one layout). Each output's minimum output delay is lowered by the
+difference.
 
 Port paths are timed against the mean clock arrival, and in flat timing that mean spans both levels'
 registers, of which the partitions hold three quarters. Where the partitions' registers and the
@@ -1552,6 +1565,10 @@ Clock balance
   global routing overflows, and a detour of a root net moves every register of its clock. The AXI
   inputs' hold buffer chains stand at their loads rather than at their pins for the same reason, as
   two of a chain's nets were routed 297 um long there and missed setup by 47.8 ps (run grade-5).
+  Routed, the partitions came 21.3 / 19.6 ps after ``clk``'s registers at the slow / fast corner
+  after the trim (run release-1.6), so the grade's trim may also take out a root delay buffer and
+  swap the trees' roots (under Clock trees), and its repair after routing holds the partition
+  inputs and the outputs as flat timing times them (under Repair margins).
 
 Partition inputs
   The partition's minimum input delays are derived again on the grade's top, as the earliest flat

@@ -128,3 +128,8 @@ release-1.7,2026-12-28,2788ec5,kvsu_bank_1250,signoff,34.6,0.0,8.2,,0,,19818,"re
 release-1.7,2026-12-28,2788ec5,kvsu_1250,signoff,36.0,0.0,10.9,,0,,32925,"release 1.7, 1.25 GHz, not signed off: SIGNOFF PASS (29 passed); release 1.6's layout bit for bit (DEF 178ff62a) and its figures: flat func +20.4/-3.0 shift +909.5/+1.7 ps; own checks 7 of 8 (abstract study); partition inputs -4.1 ps; clock means 1.3/14.1 ps; coupling bound +8.6/+4.6 ps"
 steps-1,2026-12-28,9a72766,kvsu_1250,route,28.9,,3.4,,,,,"working tree with flow/kvsu_1250/clock_steps.tcl (as in f8245e1) from release 1.7's global route: clk_partition_delay_1 taken out in both passes; partitions 396.6/266.0 ps against clk 384.9/252.7 (trim's extraction); signoff --only timing 8 passed; flat func +28.9/+3.4 shift +907.7/+8.0 ps; partition inputs +5.3 ps at worst; abstract scan paths 12.6/9.0 ps; clock means 14.7 ps at FF"
 steps-2,2026-12-28,9a72766,kvsu_1250,route,28.5,,1.5,,,,,"steps-1 with HOLD_BUDGET_MARGIN 10, COUPLING_HOLD_MARGIN 4 and a first output budget (difference of means, 10.9 ps, which the repair met already); flat func +28.5/+1.5 shift +908.0/+6.3 ps; partition inputs +6.6 ps at worst; clock means 12.6 ps at FF"
+release-1.8,2026-12-28,90ad52b,kvsu_bank,signoff,,,,,0,,,"release 1.8, 1.125 GHz: SIGNOFF PASS (28 passed); release 1.7's layout bit for bit"
+release-1.8,2026-12-28,90ad52b,kvsu,signoff,,,,,0,,,"release 1.8, 1.125 GHz, signed off: SIGNOFF PASS (29 passed); release 1.7's layout bit for bit (DEF bbe1372a); flat func +84.2/+7.6 shift +923.9/+7.6 ps; own checks 8 of 8"
+release-1.8,2026-12-28,90ad52b,kvsu_bank_1250,signoff,,,,,0,,,"release 1.8, 1.25 GHz: SIGNOFF PASS (28 passed); release 1.7's layout bit for bit"
+release-1.8,2026-12-28,b48146c,kvsu_1250,signoff,,,,,,,,"release 1.8, 1.25 GHz, not signed off: electrical fails (23 port buffers over 320 ps in shift, 372.6 ps); top from its route stage at b48146c (DEF 8afef33c); flat func +30.7/+11.1 shift +909.5/+11.1 ps; partition inputs +8.0 ps at worst; clock means 4.6/17.4 ps"
+steps-3,2026-12-28,e586a0c,kvsu_1250,route,,,,,,,,"the output budget's repair under the shift load (10 fF, 305 ps): outputs' edges in shift 177.1 ps at worst on the flow's extraction, none over 320 (release-1.8: 23 over); sign-off not run"

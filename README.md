@@ -13,30 +13,36 @@ error counter.
 
 ![routed top level](doc/images/kvsu_overview.png)
 
-*The routed 1.125 GHz top level of release 1.7 (run release-1.7, commit 2788ec5), drawn by
-`make kvsu-overview-picture`: the four partitions with their SRAM macros, the spine with the two
-descriptor macros, and the east column, over the top's signal wires (M2 to M7). At this size the
-picture equals release 1.6's byte for byte. The 1.25 GHz top, the same layout in releases 1.6 and
-1.7, is in `doc/images/kvsu_1250_overview.png`, drawn by `make GRADE=1250 kvsu-overview-picture` and
-saved under the grade's name.*
+*The routed 1.125 GHz top level of releases 1.7 and 1.8 (run release-1.7, commit 2788ec5; release
+1.8's is the same layout bit for bit), drawn by `make kvsu-overview-picture`: the four partitions
+with their SRAM macros, the spine with the two descriptor macros, and the east column, over the
+top's signal wires (M2 to M7). The 1.25 GHz top of release 1.8 (run release-1.8) is in
+`doc/images/kvsu_1250_overview.png`, drawn by `make GRADE=1250 kvsu-overview-picture` and saved
+under the grade's name.*
 
-**Release 1.7 is commit 2788ec5, built in run release-1.7. Its 1.125 GHz grade is signed off; its
-1.25 GHz grade is not.** One `make signoff RECORD=1` from a clean checkout of that commit built both
-grades and gave SIGNOFF PASS for all four configurations (`runs/release-1.7.rst`). At 1.125 GHz flat timing across both levels passed in both modes and all eight own checks passed, so that grade is signed off, with every target, own check and aim of release 1.6 met again or bettered.
+**Release 1.8 is commit b48146c, built in run release-1.8. Its 1.125 GHz grade is signed off; its
+1.25 GHz grade is not.** `make signoff RECORD=1` at commit 90ad52b signed off the 1.125 GHz grade
+again on release 1.7's layouts, bit for bit, with release 1.7's figures, and the 1.25 GHz partition.
+The 1.25 GHz top stopped in its routing there; after the fix of commit b48146c its top was built
+again and signed off with `make GRADE=1250 signoff-grade` in the same build folder
+(`runs/release-1.8.rst`). Its trim after routing may now take out a root delay buffer
+(`flow/kvsu_1250/clock_steps.tcl`), and took out one of the partitions' two, which brought their
+registers from 21.3 / 19.6 ps after `clk`'s (slow / fast) to 11.3 / 13.6 ps in the flow's extraction
+(8.2 / 11.9 ps flat); its repair after
+routing now holds the partition inputs to their budgets, as at 1.125 GHz, and the east streams' and
+scan outputs' hold as flat timing times it (`flow/hold_budget.tcl`). Flat hold is +11.1 ps (release
+1.7: -3.0, release 1.5: +9.8) and the partition inputs +8.0 ps at worst (release 1.7: -4.1, release
+1.5: +3.1). The grade is not signed off: sign-off's electrical check fails on the top, as the
+repair that delayed the outputs left 23 east stream port buffers over the 320 ps edge limit in
+shift (372.6 ps), and the clock means lie 17.4 ps apart at the fast corner (release 1.7: 14.1).
+`output_budget` now gives that repair the shift load and edge limit (commit e586a0c); the top built
+with it has no output edge over the limit in the flow's extraction (run steps-3), and has not been
+signed off. `make ci` passed all 17 steps in 2,069 s at commit 0a2aca0.
 
-The 1.125 GHz top's repair after routing now holds two more aims (`flow/hold_budget.tcl`): each
-partition input no sooner than the partition's minimum input delay after the clock at the
-partition pin, and each register's hold with the coupling of its wires left out. That took the
-partition's scan inputs from 6.3 ps short of their delay to 15.7 ps over it, and the coupling
-bound's hold from -7.9 to +1.5 ps, with its setup at +24.6 ps as before (runs hold-budget-1 to 3).
-The partitions and the 1.25 GHz top are release 1.6's layouts bit for bit. The 1.25 GHz grade keeps
-release 1.6's misses, which come from its partitions' clock arriving about 20 ps after the top's
-`clk` registers: flat hold misses by 3.0 ps at six east stream outputs, and the abstract study
-fails on the scan paths. Release 1.5's layout of that grade met both; making release 1.6's two RTL
-mends on it as an ECO (`TOP_ECO_PATCH=eco/mends.patch`, outside the build and CI) reached a verified
-plan and a placement, but its route did not converge (run mends-eco-1). `make eco` is ready on the
-new 1.125 GHz top, and all eight ECO cases fail as they should, the splice case with a test change
-of its own whose route makes branches (run eco-test-5). `make handoff` wrote both grades' views in the run's build folder. `make ci` passed all 17 steps in 1,798 s at commit 2788ec5, on a machine that was also running the release's sign-off.
+**Release 1.7 is commit 2788ec5, built in run release-1.7**, with the 1.125 GHz top's repair after
+routing holding the partition inputs to their budgets and hold with the coupling left out (runs
+hold-budget-1 to 3). Its 1.125 GHz grade was signed off and its 1.25 GHz grade, release 1.6's
+layout, was not (`runs/release-1.7.rst`).
 
 **Release 1.6 is commit 691f8ad, built in run release-1.6**, with the two RTL mends (run mend-1):
 `s_axi_bvalid` and `s_axi_rvalid` low from the first `axi_clk` edge of an AXI reset, and the
@@ -61,13 +67,13 @@ commit 2788ec5 and later with `make GRADE=1250 kvsu-top TOP_ECO_PATCH=eco/mends.
 in its repair after routing (run mends-eco-1).
 
 Open, as the integration notes list under Not yet closed and `signoff/pending` lists with figures:
-the 1.25 GHz grade's flat hold, abstract study and partition inputs; the aims on the clock means at
+the 1.25 GHz top's electrical check (the port buffers' edge in shift); the aims on the clock means at
 both grades; the surviving mutants 28 (partition, second draw) and 92 (top); and the estimates
 behind power and drop.
 
 ## Targets
 
-### Release 1.7, 1.125 GHz grade (run release-1.7, commit 2788ec5), signed off
+### Release 1.8, 1.125 GHz grade (runs release-1.8 and release-1.7, one layout), signed off
 
 | target | specification or aim | measured |
 |---|---|---|
@@ -100,30 +106,22 @@ behind power and drop.
 | aim: the top's repair cells | at most 6,135 | 5,569 (met); hold buffers 3,713, clock tree cells 944 (`make cell-census`) |
 | the ECO flow on the released top | `make eco` and its cases ready | plan 2 proved with 4 spares, 20 nets, 0 markers; all eight cases fail as they should, the splice case on a test change of its own (run eco-test-5) |
 
-### Release 1.7, 1.25 GHz grade (run release-1.7, commit 2788ec5, release 1.6's layout), not signed off
+The 1.125 GHz figures are run release-1.7's; run release-1.8 gave the same sign-off verdicts, flat
+timing and own checks on the same layouts, and the studies were not run again on them.
+
+### Release 1.8, 1.25 GHz grade (run release-1.8, commit b48146c), not signed off
 
 | target | specification or aim | measured |
 |---|---|---|
-| sign-off, partition / top | SIGNOFF PASS | SIGNOFF PASS, 28 and 29 passed |
-| core clock, partition, slow corner setup / fast corner hold | 800 ps, slack >= 0 | +34.6 ps / +8.2 ps |
-| core clock, top, slow corner setup / fast corner hold | 800 ps, slack >= 0 | +36.0 ps / +10.9 ps |
-| flat timing across both levels at 800 ps, setup at SS / hold at FF | slack >= 0 in both modes | func +20.4 / -3.0 ps (missed at six east stream outputs), shift +909.5 / +1.7 ps |
-| own checks | 8 of 8 | 7 of 8: the abstract study fails |
-| scan shift through all 40 chains / four-state reset / latency report | pass / pass / 5, 6 and 5 | passed / passed / 5, 6 and 5 on all 16 sub-banks (runs/latency_1250.rst) |
-| layout targets: placed partition utilization, SLVT share, channels, grid | 52% within 2 points; at most 32% | 52.6%; 6.5% of the unit (5.4% partition, 9.2% top); 10.368 um; passed |
-| static IR drop, partition / top / sum, worst rail | 0.5% / 2.0% / 2.5% | 0.397% / 1.652% (VSS) / 2.048% (VSS), estimates (met) |
-| skew at the partition's port registers, flat, every corner | within 40.0 ps of the mean | 31.6 ps at the slow corner, 30.1 ps at the fast one (met) |
-| spare cells, partition / top; reach | at least the plan; R = 13 / 15 um | 3,635 / 7,651; 12.9 / 14.0 um (met) |
-| partition abstract in its four placements | valid | missed: the scan paths' setup read 24.3 ps (`u_bank0`) and 18.5 ps (`u_bank2`) better through the abstract than flat, margin 15 ps |
-| partition's minimum input delays, read again on the grade's top | every group at or above its delay | missed: reset 4.1 ps, append descriptors 2.6 ps and append data 1.5 ps short (`make partition-inputs`) |
-| aim: power at the workload, top with partitions | at most 1.15 times the 1.125 GHz grade's | 330.94 mW, 1.114 times the 1.125 GHz grade's 297.07 mW (met) |
-| aim: register means of the top's `clk` and `axi_clk`, slow / fast corner | within 8 ps at both | 1.3 / 14.1 ps apart (missed at the fast corner) |
-| aim: crossing hold | at least 6 ps | 29.9 ps `axi_clk` to `clk`, 26.4 ps `clk` to `axi_clk` (met; `make grade-reading`) |
-| aim: coupling bound of the buses, setup doubled / hold left out | slack >= 0 | +8.6 / +4.6 ps (met; release 1.5: -25.8 / +4.6 ps) |
-| aim: the top's repair cells, hold buffers and clock tree cells, beside the 1.125 GHz grade's | tabled | repair 5,279 / 5,569, hold 2,651 / 3,713, clock tree 892 / 944 (`make cell-census`) |
-| coupling between the levels | measured, and a miss if beyond the sign-off slack | worst slack -2.2 ps setup, -1.9 ps hold against each level alone, the hold loss at the east stream outputs whose flat hold already misses (run coupling-levels-5) |
+| sign-off, partition / top | SIGNOFF PASS | partition SIGNOFF PASS, 28 passed; top: electrical fails, 23 east stream port buffers over the 320 ps edge limit in shift at the slow corner (372.6 ps) |
+| flat timing across both levels at 800 ps, setup at SS / hold at FF | slack >= 0 in both modes | func +30.7 / +11.1 ps, shift +909.5 / +11.1 ps (release 1.7: func -3.0 ps hold) |
+| partition's minimum input delays, read again on the grade's top | every group at or above its delay | met: 8.0 ps or more over every group's delay (release 1.7: 4.1 ps short; `make partition-inputs`) |
+| aim: register means of the top's `clk` and `axi_clk`, slow / fast corner | within 8 ps at both | 4.6 / 17.4 ps apart (missed at the fast corner; release 1.7: 1.3 / 14.1) |
+| partitions' registers after the top's `clk` registers, flat, slow / fast | within 16 / 8 ps (the balance's aims) | 8.2 / 11.9 ps (missed at the fast corner; release 1.7: 20.7 / 19.4) |
 
-The 1.25 GHz figures above are run release-1.7's, equal to run release-1.6's on the same layouts; the coupling between the levels was measured on them in run coupling-levels-5.
+The rest of the grade's figures (own checks, abstract study, power, drop, skew, spares, coupling,
+cells) are given in `runs/release-1.8.rst` where that run read them; release 1.7's table of the
+grade holds for its earlier layout (`runs/release-1.7.rst`).
 
 `runs/signoff.csv` holds the figures that run release-1.7 recorded with `RECORD=1` for both levels
 of both grades, beside the rows of the ECO'd tops of releases 1.2 and 1.4 (`kvsu_eco1`, `kvsu_eco2`),
