@@ -57,3 +57,10 @@ hold +11.1 ps (release 1.5: +9.8, release 1.7: -3.0), the partition inputs +8.0 
 Commit e586a0c gives the output budget's repair the shift load and edge limit; run steps-3 built
 the top with it, and sign-off has not been run on that layout. ``make ci`` passed all 17 steps in
 2,069 s at commit 0a2aca0, beside this run.
+
+The 1.25 GHz top's sign-off run ended at 21:02 UTC:
+
+.. code-block:: text
+
+   SIGNOFF FAIL kvsu_1250 (not signed off): 28 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, faults, record
+   top alone: setup +36.7 ps (func, SS), hold +8.6 ps (FF); power at the workload 330.97 mW; drop 1.652%

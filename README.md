@@ -113,7 +113,9 @@ timing and own checks on the same layouts, and the studies were not run again on
 
 | target | specification or aim | measured |
 |---|---|---|
-| sign-off, partition / top | SIGNOFF PASS | partition SIGNOFF PASS, 28 passed; top: electrical fails, 23 east stream port buffers over the 320 ps edge limit in shift at the slow corner (372.6 ps) |
+| sign-off, partition / top | SIGNOFF PASS | partition SIGNOFF PASS, 28 passed; top SIGNOFF FAIL, 28 passed, electrical fails: 23 east stream port buffers over the 320 ps edge limit in shift at the slow corner (372.6 ps) |
+| core clock, top, slow corner setup / fast corner hold | 800 ps, slack >= 0 | +36.7 ps / +8.6 ps |
+| static IR drop of the top / power at the workload | 2.0% / at most 1.15 times the 1.125 GHz grade's (aim) | 1.652% / 330.97 mW, 1.114 times 297.07 mW, estimates (met) |
 | flat timing across both levels at 800 ps, setup at SS / hold at FF | slack >= 0 in both modes | func +30.7 / +11.1 ps, shift +909.5 / +11.1 ps (release 1.7: func -3.0 ps hold) |
 | partition's minimum input delays, read again on the grade's top | every group at or above its delay | met: 8.0 ps or more over every group's delay (release 1.7: 4.1 ps short; `make partition-inputs`) |
 | aim: register means of the top's `clk` and `axi_clk`, slow / fast corner | within 8 ps at both | 4.6 / 17.4 ps apart (missed at the fast corner; release 1.7: 1.3 / 14.1) |
