@@ -7,7 +7,7 @@ beat that enters at edge t is returned by a read scheduled at t + 5. These figur
 must be the same for every partition and sub-bank.
 
 The table was measured on the netlists ``build/flow/kvsu/base/results/6_final.v`` and
-``build/flow/kvsu_bank/base/results/6_final.v`` of run base at commit 2788ec5 with uncommitted
+``build/flow/kvsu_bank/base/results/6_final.v`` of run base at commit b48146c with uncommitted
 changes by the netlist latency bench (``make check-latency``). It reads the sampling and write edges
 at the macro pins and the data at the east ports, and matches each beat by its data.
 

@@ -64,3 +64,14 @@ The 1.25 GHz top's sign-off run ended at 21:02 UTC:
 
    SIGNOFF FAIL kvsu_1250 (not signed off): 28 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, faults, record
    top alone: setup +36.7 ps (func, SS), hold +8.6 ps (FF); power at the workload 330.97 mW; drop 1.652%
+
+Then, at commit b48146c, the grade's own flat timing and checks:
+
+.. code-block:: text
+
+   flat timing func SS / FF: 30.7 / 11.1 ps; shift SS / FF: 909.5 / 11.1 ps
+   PASS own checks: 8 of 8 (the abstract study passes in all four placements)
+
+``RECORD=1`` renewed ``runs/signoff.csv`` (the 1.25 GHz top's row from this layout, though its
+sign-off failed), ``runs/latency.rst`` and ``runs/latency_1250.rst``. Not run: ``make handoff``,
+the coupling studies, the cell census and the ECO flow on this release.

@@ -26,19 +26,19 @@ kvsu_1250,bench_read_latency_spread_cycles,0
 kvsu_1250,bench_stream_beats_per_cycle,4
 kvsu_1250,bench_sustained_from_ns,1232
 kvsu_1250,bench_sustained_to_ns,2828.8
-kvsu_1250,cell_area_um2,4919.01
+kvsu_1250,cell_area_um2,4917.67
 kvsu_1250,core_area_um2,159855
 kvsu_1250,die_area_um2,163035
 kvsu_1250,excepted_endpoints,16
 kvsu_1250,exceptions,5
-kvsu_1250,hold_slack_ns,0.010914
+kvsu_1250,hold_slack_ns,0.008642
 kvsu_1250,max_delays_ns,1.8
 kvsu_1250,period_ns,0.8
-kvsu_1250,power_mw,330.936
-kvsu_1250,setup_slack_ns,0.036035
+kvsu_1250,power_mw,330.968
+kvsu_1250,setup_slack_ns,0.036664
 kvsu_1250,synth_cells,15967
 kvsu_1250,timed_endpoints,39778
-kvsu_1250,wire_length_um,684598
+kvsu_1250,wire_length_um,687093
 kvsu_bank,bench_append_visible_cycles,5
 kvsu_bank,bench_cycles,4030
 kvsu_bank,bench_read_latency_max_cycles,5

@@ -35,6 +35,7 @@ scan outputs' hold as flat timing times it (`flow/hold_budget.tcl`). Flat hold i
 1.5: +3.1). The grade is not signed off: sign-off's electrical check fails on the top, as the
 repair that delayed the outputs left 23 east stream port buffers over the 320 ps edge limit in
 shift (372.6 ps), and the clock means lie 17.4 ps apart at the fast corner (release 1.7: 14.1).
+All eight own checks pass at both grades, the abstract study at 1.25 GHz among them.
 `output_budget` now gives that repair the shift load and edge limit (commit e586a0c); the top built
 with it has no output edge over the limit in the flow's extraction (run steps-3), and has not been
 signed off. `make ci` passed all 17 steps in 2,069 s at commit 0a2aca0.
@@ -117,15 +118,16 @@ timing and own checks on the same layouts, and the studies were not run again on
 | core clock, top, slow corner setup / fast corner hold | 800 ps, slack >= 0 | +36.7 ps / +8.6 ps |
 | static IR drop of the top / power at the workload | 2.0% / at most 1.15 times the 1.125 GHz grade's (aim) | 1.652% / 330.97 mW, 1.114 times 297.07 mW, estimates (met) |
 | flat timing across both levels at 800 ps, setup at SS / hold at FF | slack >= 0 in both modes | func +30.7 / +11.1 ps, shift +909.5 / +11.1 ps (release 1.7: func -3.0 ps hold) |
+| own checks, the abstract study among them | 8 of 8 | 8 of 8 (release 1.7: 7 of 8, the abstract study failing) |
 | partition's minimum input delays, read again on the grade's top | every group at or above its delay | met: 8.0 ps or more over every group's delay (release 1.7: 4.1 ps short; `make partition-inputs`) |
 | aim: register means of the top's `clk` and `axi_clk`, slow / fast corner | within 8 ps at both | 4.6 / 17.4 ps apart (missed at the fast corner; release 1.7: 1.3 / 14.1) |
 | partitions' registers after the top's `clk` registers, flat, slow / fast | within 16 / 8 ps (the balance's aims) | 8.2 / 11.9 ps (missed at the fast corner; release 1.7: 20.7 / 19.4) |
 
-The rest of the grade's figures (own checks, abstract study, power, drop, skew, spares, coupling,
-cells) are given in `runs/release-1.8.rst` where that run read them; release 1.7's table of the
+The grade's other figures (skew, spares, coupling, cells) were not read on this layout beyond what
+`runs/release-1.8.rst` gives; release 1.7's table of the
 grade holds for its earlier layout (`runs/release-1.7.rst`).
 
-`runs/signoff.csv` holds the figures that run release-1.7 recorded with `RECORD=1` for both levels
+`runs/signoff.csv` holds the figures that run release-1.8 recorded with `RECORD=1` for both levels
 of both grades, beside the rows of the ECO'd tops of releases 1.2 and 1.4 (`kvsu_eco1`, `kvsu_eco2`),
 which those releases' commits rebuild. The runs are recorded in `runs/`.
 
