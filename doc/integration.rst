@@ -824,8 +824,8 @@ figures. The scan chains are stitched in the netlists, and the scan shift check 
   that flat timing asks (the output budget), and left 23 east stream port buffers over the 320 ps
   edge limit in shift at the slow corner (372.6 ps, run release-1.8), as it timed them with the
   functional load of 4 fF. The repair now takes the shift load of 10 fF and a limit of 305 ps, as
-  the global route's does; the top built so has no output edge over the limit in the flow's
-  extraction (run steps-3) and has not been signed off. Flat timing meets hold by
+  the global route's does; the top built so passes sign-off's timing group, but its flat hold falls
+  to +3.3 ps, as the repair then times the outputs' hold at 10 fF (run steps-3), so that is open. Flat timing meets hold by
   11.1 ps, and the partition inputs meet their budgets by 8.0 ps or more, on the grade's top. The
   partitions' registers lie 8.2 / 11.9 ps after the top's ``clk`` registers there (slow / fast), after
   the trim took out one of the partitions' root delay buffers.

@@ -132,4 +132,4 @@ release-1.8,2026-12-28,90ad52b,kvsu_bank,signoff,,,,,0,,,"release 1.8, 1.125 GHz
 release-1.8,2026-12-28,90ad52b,kvsu,signoff,,,,,0,,,"release 1.8, 1.125 GHz, signed off: SIGNOFF PASS (29 passed); release 1.7's layout bit for bit (DEF bbe1372a); flat func +84.2/+7.6 shift +923.9/+7.6 ps; own checks 8 of 8"
 release-1.8,2026-12-28,90ad52b,kvsu_bank_1250,signoff,,,,,0,,,"release 1.8, 1.25 GHz: SIGNOFF PASS (28 passed); release 1.7's layout bit for bit"
 release-1.8,2026-12-28,b48146c,kvsu_1250,signoff,,,,,,,,"release 1.8, 1.25 GHz, not signed off: electrical fails (23 port buffers over 320 ps in shift, 372.6 ps); top from its route stage at b48146c (DEF 8afef33c); flat func +30.7/+11.1 shift +909.5/+11.1 ps; partition inputs +8.0 ps at worst; clock means 4.6/17.4 ps"
-steps-3,2026-12-28,e586a0c,kvsu_1250,route,,,,,,,,"the output budget's repair under the shift load (10 fF, 305 ps): outputs' edges in shift 177.1 ps at worst on the flow's extraction, none over 320 (release-1.8: 23 over); sign-off not run"
+steps-3,2026-12-28,e586a0c,kvsu_1250,route,27.2,,3.3,,,,,"the output budget's repair under the shift load (10 fF, 305 ps): outputs' edges in shift 177.1 ps at worst on the flow's extraction (release-1.8: 23 over); signoff --only timing 8 passed; flat func +27.2/+3.3 shift +908.1/+8.6 ps"

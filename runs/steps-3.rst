@@ -22,4 +22,11 @@ extraction (``6_final.spef``) with the shift constraints: worst 177.1 ps at ``st
 none over 320 ps. The same script on run release-1.8's top found 23 over, worst 374.2 ps, where
 sign-off found 23 and 372.6 ps.
 
-Not run in this session: sign-off, flat timing and the own checks on this layout.
+Sign-off's timing group on this layout (``signoff run ... --only timing``, its own ``--out``) passed
+all 8 checks, the electrical check among them. Flat timing then read func +27.2 / +3.3 ps and shift
++908.1 / +8.6 ps: with the outputs timed at 10 fF in the repair, their paths read slower there than
+at the functional 4 fF that flat timing uses, and the repair delayed them less, so flat hold fell
+back under release 1.5's +9.8 ps. The edge limit and the hold of the outputs want the two loads
+apart: the load for the limits and the functional load for the hold.
+
+Not run: the rest of sign-off and the own checks on this layout.

@@ -37,8 +37,8 @@ repair that delayed the outputs left 23 east stream port buffers over the 320 ps
 shift (372.6 ps), and the clock means lie 17.4 ps apart at the fast corner (release 1.7: 14.1).
 All eight own checks pass at both grades, the abstract study at 1.25 GHz among them.
 `output_budget` now gives that repair the shift load and edge limit (commit e586a0c); the top built
-with it has no output edge over the limit in the flow's extraction (run steps-3), and has not been
-signed off. `make ci` passed all 17 steps in 2,069 s at commit 0a2aca0.
+with it passes sign-off's timing group, its electrical check among them, but flat hold falls back to
++3.3 ps, as the repair then times the outputs at 10 fF (run steps-3); it has not been signed off. `make ci` passed all 17 steps in 2,069 s at commit 0a2aca0.
 
 **Release 1.7 is commit 2788ec5, built in run release-1.7**, with the 1.125 GHz top's repair after
 routing holding the partition inputs to their budgets and hold with the coupling left out (runs
